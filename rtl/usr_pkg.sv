@@ -14,7 +14,12 @@ package usr_pkg;
   localparam int MACROS = 13;
 
   // Memory BIST broadcast bus
+  // Every field comes straight from a sequencer register. The compare
+  // and expect_bit fields line up with the read register, two cycles
+  // after the read was issued on men and ren.
   typedef struct packed {
+    logic       active;
+    logic       clear;
     logic       en;
     logic       men;
     logic       wen;

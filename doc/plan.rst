@@ -1,0 +1,995 @@
+================================
+Upstream segment reassembler
+================================
+
+The upstream segment reassembler (USR) sits between the burst receivers and the
+packet classifier of the remote MAC-PHY chip. The burst receivers hand it DOCSIS
+upstream segments on a 64-bit AXI4-Stream, one 8-byte beat per cycle, and tag
+each beat with the upstream channel it came from and the service flow (one of
+256) that the grant named. A bonded flow spreads its segments over several
+channels, so they arrive out of order and interleaved beat by beat with other
+channels. The USR stores each segment, puts each flow back in sequence order,
+strips the segment headers, cuts the byte stream into MAC frames and sends each
+frame whole on a second 64-bit AXI4-Stream, tagged with its flow.
+
+Here is a typical case. Flow 3 is bonded over channels 1 and 4 and expects
+sequence number 20. Segment 21 ends first, on channel 4, so we hold it in the
+flow's reorder slot 5 (21 mod 16). Segment 20 ends a few cycles later on
+channel 1. The window manager releases 20 and then 21 and moves the flow on to
+22. The frame extractor reads the two segments in that order, finds the MAC
+headers from the pointer field and the LEN fields, and sends each frame whose
+last byte it now holds.
+
+When a segment does not come, the flow waits for the programmed loss timeout,
+skips the gap and drops the frame that spanned it. Everything seen at the ports
+and registers (formats, framing, counters, resets and the outcome of colliding
+requests) is set out in the *USR interface specification*. This document
+describes how the block works inside, how it is tested, and how it is laid out.
+
+The block is one flat sign-off level, ``usr``, in IHP SG13G2. It runs on
+``core_clk`` at 117.5 MHz with a 50 MHz ``reg_clk`` for the register port and
+the test access port, and it contains 13 SRAM macros and about 31,000 placed
+instances. No trial synthesis or placement has been run yet, so all area,
+power and delay figure below that is not read from the kit is an estimate.
+The first synthesis and the trial placement will replace them.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - What it does
+   * - Ingress parser
+     - One context per channel (``CHANNELS``, planned 16). It registers each
+       beat, checks the header CRC, and keeps the open segment's flow,
+       sequence number, pointer, byte count, head cell and current cell. It
+       allocates cells from the buffer manager and sends the window manager one
+       message when a segment opens and one when it ends.
+   * - Word store
+     - Eight slices, one beside each payload bank. Slice *k* holds word *k* of
+       every channel's 64-byte assembly cell, the channel-select mux in front
+       of the bank's ``A_DIN``, the bank's read register, test bypass and BIST
+       collar. A full cell, or the last partial cell of a segment, is written
+       to all eight banks in one cycle.
+   * - Buffer manager
+     - 512 cells of 64 bytes. Cell *c* word *k* lives at address *c* of
+       payload bank *k*. The link memory holds each cell's next cell, an
+       end-of-segment flag and the byte count of a segment's last cell. The
+       free list is threaded through the link memory, a whole chain goes back
+       with one write, and a small prefetch queue keeps free cells ready for
+       the parser.
+   * - Window manager
+     - One transaction per segment after its last beat is stored. It reads the
+       flow's window state through a write-back cache of 2 x ``CHANNELS``
+       fully associative entries, places the segment in its reorder slot or
+       drops it, and releases in-order runs to the extractor. It also decides
+       cut-through at each segment header.
+   * - Loss timer
+     - Visits the flows with an armed timer in the window manager's idle
+       cycles, so that it sees cached state. At the timeout it skips the gap or
+       flushes the flow.
+   * - Frame extractor
+     - Links each released segment behind the flow's previous one, follows the
+       pointer and LEN fields, drops the segment headers and realigns the frame
+       bytes onto the output with TKEEP. Its own state memory holds each flow's
+       resume point, tail cell and partial-frame state.
+   * - Register file
+     - Core-domain configuration and event counters, reached from the
+       ``reg_clk`` register port through a handshake.
+   * - Test
+     - Memory BIST sequencer and collars, the test access port, the reset
+       bypass, the clock-gate test enables and the SRAM test bypass.
+
+A segment's payload goes from the west pins through the parser into the word
+store, and from there into the payload banks in whole cells. Only the
+64-bit beat and a few control bits are broadcast along the word store. The
+header fields go from the parser to the window manager, and the release
+messages from the window manager to the extractor. The extractor reads cells
+back from the payload banks, walks the links and drives the east pins.
+
+After a core reset, and again after BIST, the block sweeps its memories for
+512 cycles. The sweep threads the free list through all 512 cells and clears
+the window and extractor state, so nothing left over from before the
+reset or from the BIST patterns is ever read. Every flow starts unsynchronised.
+
+
+Pipeline
+========
+
+The stage counts in this section are planned figures. The RTL fixes them, and
+the latency run measures the result.
+
+Ingress
+-------
+
+A beat is registered at the west pins. In the next stage the parser checks
+the keep pattern and, on a header beat, the CRC over the six header bytes, and
+finds where each channel's segments start. A good header sends ``seg_open`` to
+the window manager one cycle later, and the window manager fetches and pins
+the flow's cache entry. It answers each open with a cut-through decision
+exactly three cycles later. The beats wait in three delay stages, so the
+answer is there when the header reaches its channel context. The context
+stage takes and links cells, counts the length and tells the word store what
+to keep and what to write.
+
+In the word store a beat lands in the channel's assembly cell, in slice *k* for
+word *k*. When the cell is full, or the segment ends, the cell is written to
+all eight banks at once at the cell's address. The header word of a
+segment's head cell is stored with its upper half replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header word bits
+     - Content
+   * - [31:0]
+     - Header bytes b0 to b3 as received (pointer-field-valid bit, pointer,
+       sequence number, SID cluster)
+   * - [40:32]
+     - Tail cell of the segment
+   * - [47:41]
+     - 0
+   * - [59:48]
+     - Segment length L in bytes
+   * - [63:60]
+     - 0
+
+For a one-cell segment this is part of the cell write. For a longer one it is
+an extra masked write of bank 0 at the head cell (``A_BM`` set on bits 63:32
+only) when the segment ends. The extractor then learns a segment's tail and
+length from one bank read without walking the links. Each segment end
+passes a small queue that sends the header update, or returns the cells of a
+dropped segment, and then reports ``seg_done`` (OK, dropped for lack of cells,
+or dropped for length) to the window manager. After a header update the report
+waits one more cycle, so that the window manager cannot act on a segment
+before its bank write has happened. The queue keeps the order in which the
+segments ended.
+
+Window manager
+--------------
+
+Each segment passes the window pipeline twice, at its header (to fetch and
+pin the flow's state and answer the cut-through question) and when its done
+arrives. The window update takes two cycles from flow-state register to
+flow-state register. In the first cycle the transaction reads its cache entry,
+and in the second it computes the distance, decides, and writes the new state
+back into the entry. A following transaction of the same flow gets the new
+state by forwarding, so back-to-back segments of one flow cost no stall. A
+missing entry is filled from the window-state macro, and a dirty victim is
+written back in a free cycle.
+
+A hold is a masked write of one 16-bit slot, one cycle after the decision.
+Slot *s* of flow *f* lives in reorder macro ``s[2]``, at word ``{f, s[3]}``,
+in the 16-bit field ``s[1:0]`` of that word. Consecutive groups of four slots
+therefore alternate between the two macros, and one read cycle delivers eight
+slots. A run behind an in-order segment, or behind a skip, is read out while
+the pipeline waits, and one release message per segment goes to the extractor
+in sequence order. A done that arrives during a run is set aside and replayed
+after it, so a run's slot reads finish before any later slot write.
+
+The window state word holds these fields (bits 63:51 are 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [12:0]
+     - Expected sequence number E
+   * - [28:13]
+     - Occupancy map, one bit per slot
+   * - [45:29]
+     - Timer stamp (tick count at arming)
+   * - [46]
+     - Synchronised
+   * - [47]
+     - Timer armed
+   * - [49:48]
+     - Timer cause (gap, drop, idle)
+   * - [50]
+     - A late, ahead or NOCELL drop seen since the flow last moved on
+
+Frame extractor
+---------------
+
+For each release the extractor reads the flow's state, reads the head cell's
+header word for the tail cell and length, and links the segment behind the
+flow's previous tail (a masked write of that cell's next field). It then reads
+whole cells, eight banks in parallel, and walks the links. A parse stage tracks
+the pointer field and the LEN fields, and a realign stage shifts the frame
+bytes onto 8-byte output beats. Consumed cells go back to the free list as a
+chain. A frame is started only when its last byte has been released, except in
+cut-through, so a stored frame leaves at one beat per cycle while
+``m_axis_tready`` is high.
+
+Cut-through path
+----------------
+
+In cut-through the parser writes each beat straight into its bank as it
+arrives, and the extractor reads it back the next cycle. The last beat of a
+segment therefore passes the input register (1 cycle), the context and
+decision stages (3), the word-store slice (1), the bank write (1), the bank
+read (1), the read register (1) and the extractor's realign and output
+registers (2). That is about 10 cycles from the last beat in to the last byte
+out, which leaves 4 cycles of margin against the latency limit.
+
+
+Memories
+========
+
+Each macro has its read data registered right at its pins, and ``A_DLY`` is
+tied high as the datasheet recommends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 33 47
+
+   * - Memory
+     - Macro
+     - Contents
+   * - Payload 0 to 7
+     - 8 x RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Word *k* of each cell in bank *k*
+   * - Reorder slots 0, 1
+     - 2 x RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 256 flows x 16 slots x 16 bits (head cell in the low 9 bits), four
+       slots a word
+   * - Window state
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Window state word of each flow (see the window manager)
+   * - Extractor state
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Resume cell and offset, tail cell, frame sync and partial-frame state
+   * - Links
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - Next cell [8:0], end of segment [9], byte count of a last cell [15:10]
+       (0 means 64), free list
+
+The macros are single-ported, so we budget all their accesses. At the peak input
+rate a 64-byte segment arrives every eight cycles. A backlog drains one cell
+in seven cycles, because a cell carries 56 payload bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Memory
+     - Accesses per segment
+     - Per cycle, 64 B
+     - Per cycle, 72 B
+   * - Payload bank 0
+     - one write per cell, a header patch for multi-cell segments, one header
+       read at release, one read per cell
+     - 0.39
+     - 0.69
+   * - Payload banks 1 to 7
+     - one write and one read per cell
+     - 0.27
+     - 0.47
+   * - Reorder slots (each)
+     - at most one masked write, one read per eight released slots
+     - 0.25
+     - 0.22
+   * - Window state
+     - at most one fill and one write-back
+     - 0.25
+     - 0.22
+   * - Extractor state
+     - one read and one write
+     - 0.25
+     - 0.22
+   * - Links
+     - see below
+     - 0.66
+     - 0.93
+
+Link memory
+-----------
+
+The link memory is the busiest macro, so we count it in full. For a one-cell
+64-byte segment it sees one allocation read (popping the free list), one
+end-of-segment write, one release link (the masked write of the previous
+tail's next field), one extractor read and one chain return. The first three
+follow the input, at one segment per eight cycles, and the last two follow the
+output, at one cell per seven cycles, so the load is 3/8 + 2/7 = 0.66 accesses
+a cycle.
+
+Two-cell segments are harder. A 72-byte segment (nine beats, 64 payload bytes)
+needs two allocation reads, a next-cell write, an end write and a release link
+on the input side, and two extractor reads and a chain return on the output
+side. Because the tail cell and the length travel in the header word, the
+extractor does not walk the chain at release. That gives 5/9 + 3/8 = 0.93
+accesses a cycle while a backlog drains, and 8/9 = 0.89 in steady state. The
+worst case with two cells is a 65-byte segment. Its 57 payload bytes leave in
+about seven cycles, so the load reaches 0.98 while a backlog drains. That is
+still under one access a cycle, so the backlog still shrinks, but only if the
+buffer manager's arbitration loses no cycles. Without the header-word tail,
+the two walk reads would make it 10 accesses in nine cycles, which cannot be
+sustained. Three or more cells per segment load it less (0.65 in steady state
+at 129 bytes). One-cell segments of 40 bytes or less exceed one access a cycle
+while a backlog drains, and from 41 to 63 bytes the margin is thin (0.98 at
+41 bytes), which is why the block is sized for segments of 64 bytes and up.
+Shorter segments, down to 9 bytes, are still reassembled correctly, but not at
+full input rate.
+
+These link figures count accesses only. The workload run will confirm them
+with 64-byte and 72-byte segments.
+
+
+Window rules
+============
+
+Each flow has a window state: a synchronised flag, the expected sequence
+number E (13 bits), a 16-bit occupancy map indexed by sequence number mod 16,
+a timer (armed flag, cause and stamp) and a flag that records a drop since E
+last moved. For a segment with sequence number
+*s* the window manager computes the distance d = (*s* - E) mod 8192.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Action
+   * - Flow unsynchronised
+     - E := *s*, the flow becomes synchronised (RESYNC counted), and the
+       segment is handled as in order.
+   * - d = 0
+     - In order. The segment is released, then E moves past it and past every
+       held segment that follows without a gap, each released in turn.
+   * - 1 <= d <= 15
+     - Held in slot *s* mod 16. If that slot is already occupied the segment
+       is a duplicate and is dropped (LATE_DROP).
+   * - 16 <= d <= 4095
+     - Ahead of the window, dropped (WINDOW_DROP).
+   * - 4096 <= d <= 8191
+     - Late or duplicate, dropped (LATE_DROP).
+
+A segment that the parser drops for lack of cells (NOCELL_DROP) still reaches
+the window manager, which arms the flow's timer for it. A length drop reaches
+it only to unpin the cache entry and changes no window state. CRC and channel
+drops do not reach it.
+
+Loss and idle timers
+--------------------
+
+A flow has one timer. A held segment arms it with cause *gap*, and a segment
+ahead of the window, a late segment or a NOCELL drop arm it with cause *drop*,
+unless it is already armed with one of these two causes. It is armed with
+cause *idle* when the extractor reports that it holds an unfinished frame of
+the flow and nothing else is armed. The stamp is the tick count at arming. The
+timer expires when the tick count minus the stamp reaches ``LOSS_TIMEOUT``
+(causes gap and drop) or ``IDLE_TIMEOUT`` (cause idle).
+
+Whenever E moves forward, the timer is rearmed with cause gap and a new stamp
+if any segment is still held. Otherwise it becomes idle with a new stamp if the
+extractor holds an unfinished frame of the flow, and is disarmed if not. This
+is also what cancels a timer armed by a late segment once the flow makes
+progress.
+
+At expiry:
+
+* If a segment is held, E skips to the first held one and GAP_SKIP grows by
+  the number of sequence numbers skipped. The extractor drops the flow's
+  partial frame (FRAME_DROP if there was one) and loses frame sync, and the
+  run is released.
+* If nothing is held, the extractor flushes the flow, dropping any partial
+  frame (FRAME_DROP) and losing frame sync. A flush with cause idle also
+  counts IDLE_FLUSH. An idle expiry that finds the frame already finished does
+  nothing.
+* The flow becomes unsynchronised at a flush only if a late, ahead or NOCELL
+  drop was seen since E last moved. A flow that was merely quiet keeps E,
+  because a bonded flow's next segments can end out of order, and
+  resynchronising on whichever ended first would drop the others as late.
+
+The timers tick at ``TICK_PRESCALE`` + 1 core cycles, which is about 1 us at
+reset (118 cycles). The loss timer keeps a bitmap of the armed flows and one of
+the flows with an unfinished-frame report still to apply. After each tick it
+sweeps both and offers every marked flow to the window pipeline, in cycles the
+pipeline has no segment for. With segments of 64 bytes and up at least six
+cycles in eight are free, so a sweep of all 256 flows takes under 350 cycles,
+and a timeout is acted on within 1,024 core cycles of being reached. A long
+flood of shorter segments can delay the sweep further. The tick counter and
+the stamps are 17 bits wide, so a timeout of 65,536 ticks (a register value
+of 0) compares correctly.
+
+These rules close three cases from the reviews. A flow that lost 16 or more
+segments in a row drops the later ones as ahead, so it resynchronises at the
+timeout instead of waiting for the 13-bit sequence to wrap. A flow whose modem
+restarts its numbering (its segments now look late) resynchronises one
+timeout later. A flow that falls silent in the middle of a frame gives back
+its cells after the idle timeout, so silent flows cannot fill the buffer.
+
+Cut-through
+-----------
+
+Cut-through serves the latency target. A segment is granted cut-through at its
+header when all of these hold:
+
+* ``CONTROL.cut_through`` is set,
+* the flow is synchronised, holds no segments, and the segment's sequence
+  number equals E,
+* no segment is open on any other channel,
+* the extractor is idle, or busy only with this flow's previous cut-through
+  segment, and no release is waiting for it,
+* a free cell is ready in the prefetch queue.
+
+A granted segment counts as released at its header, so E moves on at once and
+the release message is marked cut-through. Its cells are stored as usual while
+it streams. If its segment ends before the frame does, the frame is held open
+on the output for the flow's next segment.
+
+A held cut-through frame is ended with the aborted flag when another frame
+becomes ready, when ``CT_WAIT`` ticks pass without the next segment, or when
+its tail is lost. In the first two cases its cells are kept, and once the
+frame's last byte is released the whole frame is sent again from its first
+byte. This way an intact frame is not lost because another flow had traffic.
+The interface specification gives the exact outcomes and counts.
+
+Model checking
+--------------
+
+The sequencing rules are model-checked in Murphi. One model covers the
+messages between parser, window manager, loss timer and extractor, and treats
+a message that a state does not expect as an error. The other runs the window
+pipeline cycle by cycle with its cache, pinning, forwarding and slot reads,
+and only the stalls and bypasses that this document states. Both check cell
+ownership, data, order and deadlock, at the smallest size at which requests
+collide (two channels, two flows, four cells). The message model is written
+and being run, and the pipeline model is planned. No result is recorded yet.
+Their findings, the choices their writer had to make, and what each model
+leaves out belong in this section, and each counterexample becomes a
+testbench case.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - core_clk
+     - 117.5 MHz
+     - 8.51 ns in the constraints, set by the 512-word SRAM read (6.48 ns from
+       clock to output at 1.08 V, 125 C). About 16,000 sinks.
+   * - reg_clk
+     - 50 MHz
+     - Asynchronous to core_clk. Register port, test access port (as TCK) and
+       the reg_clk side of their crossings. A few hundred sinks.
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchroniser in its own domain.
+In ``test_mode`` each domain takes its reset straight from the pin, through a
+mux after the synchroniser, because the synchroniser flops sit in a scan chain
+and a shifted 0 would otherwise clear the domain in the middle of a shift.
+
+The two domains meet only at the crossings below. Each crossing path has a
+``set_max_delay`` of 8.5 ns from flop to flop, the specification's limit,
+which is under one core_clk period so that a held word has settled before its
+synchronised qualifier samples it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Form
+   * - Register request
+     - reg to core
+     - Level through two flops, address, direction and write data as held
+       words
+   * - Register answer
+     - core to reg
+     - Level through two flops, read data as a held word
+   * - Core ready state
+     - core to reg
+     - Two flops, cleared at once by the core reset, so that ``csr_ack``
+       stays low while the core is in reset, in BIST or sweeping
+   * - BIST start
+     - reg to core
+     - Handshake from the test access port
+   * - BIST result
+     - core to reg
+     - Done through two flops, fail flags as held words qualified by it
+   * - Resets
+     - pin to domain
+     - Asynchronous assertion, synchronised release
+
+The register handshake is four-phase: the request level rises, the core
+answers with a level, the request falls, and the answer falls. It therefore
+recovers from a reset of either side alone without repeating or inventing an
+access. The BIST start crossing must have the same property, so that a reset of
+either domain alone never starts a BIST run.
+
+
+Test
+====
+
+Scan
+----
+
+Full scan replaces all flops with ``sg13g2_sdfrbp_1``, and the flow stitches
+eight chains of about 2,000 flops, ordered by placement and grouped by clock
+gate. Scan in and out are ``scan_in[7:0]`` and ``scan_out[7:0]``. The RTL leaves
+them unconnected, and the flow connects them after stitching. Clock gates are
+``sg13g2_slgcp_1`` behind the project's wrapper, with ``scan_en`` on their test
+enable, so the gates pass the clock while shifting. The gates of the SRAM
+read registers take ``test_mode`` instead, because those registers capture the
+test bypass on each test clock.
+
+In shift both clock pins carry the same 25 MHz tester clock. The reg_clk flops
+form the head of chain 0, and a negative-level lockup latch
+(``sg13g2_dllrq_1``, ``RESET_B`` tied high) joins them to the core_clk flops
+of the same chain. The latch is clocked by reg_clk, the launching clock, and is
+placed on the same leaf buffer as the last reg_clk flop. It then gives the
+join half a shift cycle (20 ns) of hold margin against the skew between the
+two trees, which can reach a couple of nanoseconds. This follows "Robust timing
+closure in scan shift", section "Scan chains" (flops of one clock gate kept
+together, the latch on the launching clock) and section "Different cases",
+case 1 (a negative-level latch between rising-edge flops).
+
+SRAM test bypass
+----------------
+
+The macros are black boxes to scan, so in ``test_mode`` each SRAM is switched
+off (``A_MEN`` and ``A_BIST_MEN`` low) and its read register loads an XOR fold
+of everything the logic drives into the macro's functional port. The fold
+covers the address, write data, bit mask (``A_BM``), write enable (which also
+sets ``A_REN``) and the access request before its ``test_mode`` gate (the
+source of ``A_MEN``). Scan thus observes the logic in front of the macro and
+controls the logic behind the read register, as "Raising ASIC fault coverage
+with DFT rules" recommends in its discussion of DFT rule 1 (test points around
+embedded RAMs). Its section on the second step of fault simulation explains
+why the logic that drives a RAM directly is otherwise left untested. The BIST
+port pins are driven straight from sequencer flops, so only their wires lie
+outside scan, and the March run itself covers them.
+
+Memory BIST
+-----------
+
+One March C- sequencer drives the macros' BIST ports at core_clk, with a
+collar per macro that compares the registered read data and keeps a sticky
+fail flag. Data is a solid background of all zeros or all ones. The 13 macros
+run in four groups, one group at a time, so at most four macros are active at
+once and the memory power stays under the functional peak:
+
+#. payload 0 to 3,
+#. payload 4 to 7,
+#. reorder slots 0 and 1 and the links,
+#. window state and extractor state (256 words).
+
+The sequencer keeps ``A_MEN`` and ``A_BIST_MEN`` low for a cycle on each side of
+any change of ``A_BIST_EN``, as the macro datasheet requires. March C- takes
+10 operations a word, so a run lasts about 18,000 core cycles (150 us). The
+sweep follows it. BIST is started and read through the test access port. It
+must pass in simulation on the final netlist.
+
+Test access port
+----------------
+
+The test access port is an IEEE 1149.1 state machine with reg_clk as TCK and
+``reg_rst_n`` in place of TRST. It holds IDCODE, the BIST control and status
+registers and BYPASS. ``tap_tdo`` is launched on the rising edge, a stated
+difference from the standard, because a falling-edge launch leaves almost
+nothing of the 9 ns output budget. The instructions and registers are listed in
+the interface specification.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Mode
+     - Pins
+     - Timing
+   * - func
+     - test_mode 0, scan_en 0
+     - core_clk 8.51 ns, reg_clk 20 ns, port budgets, crossings
+   * - mbist
+     - test_mode 0, BIST running
+     - As func, with the BIST bus to the macros' BIST ports active
+   * - shift
+     - test_mode 1, scan_en 1
+     - Both clock pins at 40 ns from one tester clock, timed together, scan
+       ports at 10 ns each way
+   * - capture
+     - test_mode 1, scan_en 0
+     - Planned, see below
+
+In a capture cycle the scan flops load what the logic presents, and the two
+clock trees differ by up to a couple of nanoseconds of insertion delay. If both
+domains were pulsed on the same tester edge, a reg_clk flop could launch new
+data into a core_clk flop before that flop's own edge. The rule is therefore
+that only one clock domain is pulsed in each capture cycle. The pattern
+generator must group the clocks accordingly, and the integration notes will
+say so. Capture timing, including the SRAM bypass paths, is to be checked in
+its own mode (test_mode high, scan_en low) for setup and hold at both corners.
+This mode is not built yet, because the specification's limits list only func,
+mbist and shift.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.6:1 rectangle, wider than tall because data flows west to
+east. Utilisation is the standard-cell area of the netlist as it is placed
+(after scan replacement, before clock-tree and repair buffers) plus the macro
+area, over the core area less the keep-out. It is 52% at the floorplan, and the
+project's floorplan check measures it that way. Sign-off's own
+utilisation figure counts the whole core, so it reads lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Macro area
+     - 1.733 mm2
+     - 10 x 784.48 x 191.34 + 2 x 784.48 x 118.78 + 236.8 x 191.34 um2,
+       from the kit's LEF
+   * - Standard-cell area
+     - 1.30 mm2, estimate
+     - 16,000 scan flops at 68.9 um2 (1.10 mm2) and about 15,000 other cells
+       at about 13 um2
+   * - Core less keep-out
+     - 5.83 mm2
+     - (1.733 + 1.30) / 0.52
+   * - Core
+     - 6.63 mm2
+     - The keep-out takes 12%
+   * - Outline
+     - 3.26 mm x 2.04 mm, estimate
+     - 1.6:1, with core margins of a few microns ignored
+   * - Keep-out
+     - 0.98 mm x 0.81 mm
+     - 30% of the width by 40% of the height
+
+Note that the scan flops alone (1.10 mm2) are larger than the 0.84 mm2 of the
+same flops before scan, so an estimate taken before scan replacement would
+give an outline that is too small. The first synthesis replaces the estimate,
+and the outline is fixed at RTL freeze.
+
+Keep-out
+--------
+
+The keep-out is the northeast corner of the outline, 30% of the width by 40% of
+the height, which is 12% of the outline. It is reserved for the chip's eFuse
+bank. It holds no cells, straps, routing or pins.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - West strip
+     - Ingress parser and the segment input pins, up to about 450 um wide
+   * - Payload array
+     - Two columns of four payload banks, with a 60 um gap between the
+       columns for the clock trunk. The array lies wholly west of the
+       keep-out.
+   * - Streets
+     - Two horizontal streets of at least 450 um inside the array. They hold
+       the word-store slices, read registers, bypasses and BIST collars.
+   * - East strip
+     - At least 200 um between the array and the keep-out, for the upper
+       street's read data
+   * - East region
+     - South of the keep-out. Window manager and cache, the reorder,
+       window-state and extractor-state macros, buffer manager, frame
+       extractor beside the output pins, and a band along the south edge for
+       the register file, register port, test access port and BIST
+       sequencer.
+
+The array needs at least 4 x 191.34 + 2 x 450 = 1,665 um of height, but the
+region under the keep-out is only 0.6 x 2,040 = 1,220 um tall, so the array
+cannot sit below it and lies west of it instead. Its bottom and top rows are
+placed flush with the south and north core edges, and the two streets share
+the height that is left, about 620 um each at the estimated outline. The array
+is 2 x 784.48 + 60 = 1,630 um wide and the keep-out starts at
+0.7 x 3,260 = 2,280 um, which leaves 650 um beside the array. That is split
+between the west strip and the east strip, and the east strip gets at least
+200 um. The core margin is small, so that the lowest macro row and the clock
+pin sit close to the south edge.
+
+Streets
+-------
+
+From south to north the array holds a row of banks, the lower street, two rows
+back to back, the upper street and the top row. Each street serves four banks,
+two on each side, and carries four word-store slices. One slice at 16 channels
+is 1,024 word-store flops plus 64 read-register flops (about 75,000 um2 with
+scan) and a 16-to-1 select mux on 64 bits (about 12,000 um2), about
+90,000 um2 in all (estimate). Four slices are 0.36 mm2, which at about 50%
+local density need 0.72 mm2 of street. Over a street 1,630 um long that is
+about 440 um, so a street must be at least 450 um wide. The need grows by
+about 25 um for each channel added, and the 620 um that the outline gives
+covers up to about 23 channels. Banks 0 to 3 face the lower street, because
+bank 0 holds the header words that the extractor reads first. Banks 4 to 7
+face the upper street.
+
+The input beat runs east along each street from the west strip, and read data
+leaves at the east end. The upper street is level with the keep-out, so its
+256 read-data bits turn south through the east strip. Over
+200 um, Metal2 and Metal4 give about 830 vertical tracks at 0.48 um pitch, so
+the read data uses about a third of them and leaves room for the clock branch,
+control wires and repeaters.
+
+Macros
+------
+
+Each macro has its pins on one long edge (the south edge in R0), so every
+macro is placed in R0 or MX with its pins facing the logic it serves. In the
+array the row below a street is MX and the row above it is R0, and the two
+middle rows stand back to back. In the east region the macros form one column
+at the keep-out's west edge. The two reorder macros face each other across
+the window street, which holds the window manager and its cache, and the
+window-state and extractor-state macros face each other across a second
+street above it. The link memory stands at the foot of the east strip with
+its pins up, toward the buffer manager. The macros are placed by script from
+their pin edges and the data flow, on the placement grid, with halos that
+leave room for their hold-delay cells.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Interface
+     - Edge
+     - Notes
+   * - Segment input
+     - West
+     - 88 pins beside the parser
+   * - Packet output
+     - East
+     - 84 pins, all south of the keep-out, beside the extractor
+   * - Register port, test access port, scan, test_mode
+     - South
+     - Under the east region
+   * - core_clk
+     - South
+     - Below the gap between the payload columns, where the trunk starts
+   * - reg_clk, resets
+     - South
+     - Beside the register port
+   * - Supply taps
+     - North and south
+     - TopMetal1, see the power grid
+
+Signal pins use the horizontal layers on the west and east edges and the
+vertical layers on the south edge, between Metal2 and Metal5.
+
+
+Power grid
+==========
+
+The block's grid has Metal1 rails along the cell rows, horizontal Metal5
+straps, which also cross the macros' Metal4 supply pins, and vertical
+TopMetal1 straps. TopMetal2 belongs to the chip and is not used. Supply comes
+in only at ten taps, which are TopMetal1 pins on the straps and the block's
+only supply pins. Each tap is a VDD pin and a VSS pin on neighbouring straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - Tap
+     - Edge
+     - Position, fraction of width
+     - At the estimated outline
+   * - South 1
+     - South
+     - 1/6
+     - 543 um
+   * - South 2
+     - South
+     - 1/2
+     - 1,630 um
+   * - South 3
+     - South
+     - 5/6
+     - 2,717 um
+   * - North 1
+     - North
+     - 0.175 (a quarter of the edge west of the keep-out)
+     - 571 um
+   * - North 2
+     - North
+     - 0.525 (three quarters of that edge)
+     - 1,712 um
+
+The keep-out starts at 0.7 of the width, so both north taps lie west of it.
+
+The peak power is estimated at 105 to 120 mW, so at 1.25 times the peak a net
+carries up to 150 mW / 1.2 V = 125 mA, and a tap 25 mA if the five share it
+evenly. The technology LEF allows 15 mA/um on TopMetal1, and 60% of that is
+9 mA/um, so an even share needs 2.8 um. The taps will not share evenly,
+because the keep-out shortens the north edge and the macros beside it draw
+their current past its corner. The tap pins and the straps under them are
+therefore at least 5 um wide, good for 45 mA each. Straps near the keep-out are
+widened for the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - LEF DC limit
+     - 60% of it
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 9 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.24 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.84 mA per cut
+
+A 0.44 um rail may carry 0.26 mA, and because it is fed at each TopMetal1
+strap it carries only the current of the cells between two straps. The
+project's own script scales the sign-off currents by 1.25 and keeps all
+power wires and vias under 60% of the LEF's limit. The 60% covers a 125 C
+junction and a 15-year field life.
+
+The static drop limit is 2% at 1.25 times the peak power, which is 1.6% at
+the peak power itself, and the sign-off limit is set at 1.6%. The 2% is the
+block's share, since the chip grid's drop comes on top. The drop is estimated
+at 0.35% to 0.9% at peak. The peak workload is the testbench's sustained run
+with minimum-size segments on every channel and most flows out of order.
+
+
+Clock tree
+==========
+
+The core_clk pin is on the south edge below the gap between the two payload
+columns. The trunk runs north in that gap, with branches east and west along
+both streets, west to the parser strip, and east through the lower part of
+the array to the east region. Trunk and branch nets above the leaf buffers
+use a rule of double width and double spacing on Metal3 to Metal5, for the
+same wearout reason as the supply limits. Leaves drive at most eight sinks
+(the Liberty fanout limit), so about 2,000 leaf buffers serve the 16,000
+sinks.
+
+Skew must stay under 0.6 ns and insertion delay under 3.0 ns over all
+core_clk sinks, SRAM clock pins included. The SRAM clock pins are balanced
+with the registers rather than clocked early, because an early SRAM clock plus
+the spread between gated and free branches would break the skew limit. The
+SRAM input hold (1.05 ns on ``A_DIN`` and ``A_BM`` at the slow corner,
+0.41 ns at the fast one) is met with delay cells at the macro pins. We
+estimate 2.0 to 2.3 ns of insertion delay, from five to six buffer levels over
+about 2 mm of trunk.
+
+reg_clk enters on the south edge beside the register port and serves the
+register port, the test access port and the lockup latch in the east region.
+
+
+Timing budgets
+==============
+
+Uncertainty is 0.26 ns for setup and 0.05 ns for hold on all clocks in all
+modes, and sign-off adds 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - 8.51 - 0.26 - 6.48 = 1.77 ns is left for the wire from ``A_DOUT``, the
+       bypass mux and the read register's setup. We estimate 0.8 ns of slack
+       with the register beside the macro.
+   * - Segment input
+     - 3.4 ns outside, so 8.51 - 3.4 - 0.26 = 4.85 ns from pin to input
+       register. The minimum input delay is 0, so at the fast corner each
+       input path needs about the insertion delay of its register's clock in
+       delay cells.
+   * - Packet output
+     - 4.25 ns outside, so 4.0 ns from the clock pin's edge to the output pin.
+       That holds the insertion delay (3.0 ns at most), the clock-to-output
+       delay and the wire, so the output registers sit at the east pins.
+   * - Register port and test access port
+     - 9 ns outside each way on the 20 ns reg_clk, so 10.74 ns inside.
+       ``tap_tdo`` is launched on the rising edge because a falling-edge
+       launch would leave about 0.1 ns.
+   * - Crossings
+     - 8.5 ns from flop to flop
+   * - Scan ports
+     - 10 ns each way in the 40 ns shift cycle
+
+Size
+====
+
+About 31,000 placed instances. The word store dominates: each channel adds 512
+word-store flops, its share of the select muxes, a parser context and two
+cache entries, about 1,300 instances. The clock tree, port buffers and SRAM
+hold cells add about 3,500 instances after synthesis, so ``CHANNELS`` is set
+within 12 to 24 from the placed count, not the synthesised one. All of these
+are estimates until the trial placement.
+
+
+Verification
+============
+
+The self-checking testbench is written from this document and the interface
+specification by someone other than the RTL's author, and checks each frame
+against a reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it shows
+   * - test=workload
+     - Sustained 64-byte segments on every channel with most flows out of
+       order, and a second phase with 72-byte two-cell segments. Prints
+       ``FIGURE in_words_per_cycle`` and ``FIGURE out_words_per_cycle``,
+       fails on any loss it did not cause, and gives the activity for power.
+   * - test=latency
+     - ``FIGURE latency_cycles`` with no other traffic, including
+       back-to-back segments of one flow and frames over two segments
+   * - test=reorder
+     - Out-of-order and multi-cell segments, frames over many segments, a
+       same-flow segment ending during a 16-slot release
+   * - test=loss
+     - Single gaps, 20 consecutive lost segments, a flow whose numbering
+       restarts, a flow that falls silent in mid-frame
+   * - test=errors
+     - CRC, length, channel, pointer and framing errors
+   * - test=exhaustion
+     - Full-size frames on every channel until cells run out, then recovery
+       within the loss timeout
+   * - test=cut_through
+     - Held cut-through frames aborted by another flow's frame, by the wait
+       and by a lost tail, and the whole frame sent again
+   * - test=core_reset
+     - Core reset alone in mid-traffic, and a segment and a register access in
+       the first cycle after it
+   * - test=reg_reset
+     - Register reset alone in mid-traffic and in mid-access, and an access in
+       the first cycle after it
+   * - test=registers
+     - All registers, counter clears against increments
+   * - test=bist
+     - BIST through the test access port, then traffic right after the sweep.
+       Also run on the final netlist.
+   * - test=short_segments
+     - Segments from 9 to 63 bytes, reassembled correctly at reduced rate
+
+The project's own checks add the scan shift simulation through every chain
+(with patterns that contain zeros, and a capture through each SRAM bypass), a
+four-state reset simulation, the clock skew and insertion measurement, and the
+floorplan check in CI.

@@ -1,0 +1,66 @@
+# usr on IHP SG13G2, flat, through OpenROAD-flow-scripts
+
+export DESIGN_NAME = usr
+export DESIGN_NICKNAME = usr
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export FLOW_DIR PROJECT_DIR
+
+export NUM_CORES ?= 4
+
+# Sources
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+RTL_LIST = import json, os; d = json.load(open("$(DESIGN_JSON)")); \
+  print(" ".join(os.path.join("$(PROJECT_DIR)", f) for f in d["$(1)"] or []))
+export VERILOG_FILES := $(shell python3 -c '$(call RTL_LIST,files)')
+export VERILOG_INCLUDE_DIRS := $(shell python3 -c '$(call RTL_LIST,inc)')
+export SDC_FILE = $(PROJECT_DIR)/constraints/usr.sdc
+
+# SRAM macros, with slow and fast views for the two-corner flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# Floorplan
+# The outline is derived from the synthesised area in outline.tcl, so
+# neither CORE_UTILIZATION nor DIE_AREA is set here.
+export OUTLINE_UTILIZATION = 0.52
+export OUTLINE_ASPECT_RATIO = 1.6
+export OUTLINE_MARGIN = 11.3
+export KEEPOUT_WIDTH_FRACTION = 0.30
+export KEEPOUT_HEIGHT_FRACTION = 0.40
+export ARRAY_STRIP_WIDTH = 200
+export PAYLOAD_COLUMN_GAP = 60
+export MACRO_HALO = 10
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export SUPPLY_TAP_WIDTH = 6.0
+
+# Routing layers, signals only
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Run the ORFS stages of usr that are out of date, judged by content."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
+PROJECT_DIR = os.path.dirname(FLOW_DIR)
+
+# Each step: ORFS targets, the project files it reads, the results it reads
+# from earlier steps, and the results it leaves. A step reruns when any of
+# these inputs differs in content from its last successful run, because the
+# build folder outlives checkouts and file dates say nothing.
+FLOOR = ["flow/geometry.tcl"]
+STEPS = [
+    ("synth", ["do-yosys-canonicalize", "do-yosys"], [], [], ["1_2_yosys.v"]),
+    ("constraints", ["do-1_synth"], ["constraints/usr.sdc"], ["1_2_yosys.v"], ["1_synth.odb", "1_synth.sdc"]),
+    ("floorplan", ["do-2_1_floorplan"],
+     ["flow/outline.tcl", "flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/pins.tcl"] + FLOOR,
+     ["1_synth.odb", "1_synth.sdc"], ["2_1_floorplan.odb", "2_1_floorplan.sdc"]),
+    ("macro_place", ["do-2_2_floorplan_macro"], ["flow/macros.tcl"] + FLOOR,
+     ["2_1_floorplan.odb", "2_1_floorplan.sdc"], ["2_2_floorplan_macro.odb"]),
+    ("tapcell", ["do-2_3_floorplan_tapcell"], [],
+     ["2_2_floorplan_macro.odb"], ["2_3_floorplan_tapcell.odb"]),
+    ("pdn", ["do-2_4_floorplan_pdn", "do-2_floorplan", "do-2_floorplan.sdc"],
+     ["flow/pdn.tcl", "flow/supply_pins.tcl"] + FLOOR,
+     ["2_3_floorplan_tapcell.odb", "2_1_floorplan.sdc"], ["2_floorplan.odb", "2_floorplan.sdc"]),
+    ("global_place", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
+     ["flow/scan_stitch.tcl"], ["2_floorplan.odb", "2_floorplan.sdc"], ["3_3_place_gp.odb"]),
+]
+CHECK_MODES = ["func", "shift", "mbist"]
+
+
+def digest(path, hasher):
+    hasher.update(path.encode() + b"\0")
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+
+
+def rtl_files(design_json):
+    with open(design_json) as stream:
+        design = json.load(stream)
+    return [os.path.join(PROJECT_DIR, name) for name in design["files"]]
+
+
+def step_key(name, sources, results_in, settings, results_dir):
+    hasher = hashlib.sha256()
+    hasher.update(json.dumps([name, settings], sort_keys=True).encode())
+    for path in sources:
+        digest(path, hasher)
+    for result in results_in:
+        digest(os.path.join(results_dir, result), hasher)
+    return hasher.hexdigest()
+
+
+def peak_memory(log):
+    """Elapsed seconds and peak memory in MB from an ORFS step log."""
+    seconds, megabytes = 0.0, 0.0
+    with open(log, errors="replace") as stream:
+        for line in stream:
+            found = re.search(r"Elapsed time: ([\d:.]+).*Peak memory: (\d+)KB", line)
+            if found:
+                parts = [float(part) for part in found.group(1).split(":")]
+                seconds += sum(value * 60 ** index for index, value in enumerate(reversed(parts)))
+                megabytes = max(megabytes, int(found.group(2)) / 1024)
+    return seconds, megabytes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("through", choices=[step[0] for step in STEPS] + ["checks"],
+                        help="last step to bring up to date; checks adds the placed report")
+    parser.add_argument("--work", default=os.path.join(PROJECT_DIR, "build", "flow"),
+                        help="ORFS WORK_HOME")
+    parser.add_argument("--variant", default="base", help="ORFS FLOW_VARIANT")
+    parser.add_argument("--design", default=os.path.join(PROJECT_DIR, "design.json"),
+                        help="design description that lists the RTL")
+    parser.add_argument("--force", action="store_true", help="rerun every step up to the last")
+    arguments = parser.parse_args()
+
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    design = os.path.abspath(arguments.design)
+    make = ["make", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
+            "DESIGN_CONFIG=" + os.path.join(FLOW_DIR, "config.mk"), "WORK_HOME=" + work,
+            "FLOW_VARIANT=" + arguments.variant, "DESIGN_JSON=" + design]
+    results_dir = os.path.join(work, "results", "ihp-sg13g2", "usr", arguments.variant)
+    logs_dir = os.path.join(work, "logs", "ihp-sg13g2", "usr", arguments.variant)
+    keys_dir = os.path.join(work, "objects", "ihp-sg13g2", "usr", arguments.variant, "keys")
+    os.makedirs(keys_dir, exist_ok=True)
+    settings = {"flow_home": os.environ["FLOW_HOME"], "pdk_root": os.environ["PDK_ROOT"],
+                "design": design, "variant": arguments.variant}
+    common = [os.path.join(FLOW_DIR, "config.mk")]
+
+    for name, targets, sources, results_in, results_out in STEPS:
+        paths = common + [os.path.join(PROJECT_DIR, source) for source in sources]
+        if name == "synth":
+            paths += rtl_files(design)
+        key = step_key(name, paths, results_in, settings, results_dir)
+        key_file = os.path.join(keys_dir, name)
+        done = all(os.path.exists(os.path.join(results_dir, result)) for result in results_out)
+        previous = open(key_file).read().strip() if os.path.exists(key_file) else ""
+        if done and previous == key and not arguments.force:
+            print(f"{name}: up to date")
+        else:
+            if os.path.exists(key_file):
+                os.remove(key_file)
+            started = time.time()
+            print(f"{name}: running {' '.join(targets)}", flush=True)
+            if name == "constraints":
+                # ORFS copies the constraints only when it synthesises, so a
+                # change to them alone is brought in here.
+                shutil.copyfile(os.path.join(PROJECT_DIR, "constraints", "usr.sdc"),
+                                os.path.join(results_dir, "1_2_yosys.sdc"))
+            result = subprocess.run(make + targets, cwd=work)
+            if result.returncode:
+                print(f"{name}: FAILED, see {logs_dir}", file=sys.stderr)
+                return 1
+            with open(key_file, "w") as stream:
+                stream.write(key + "\n")
+            print(f"{name}: done in {time.time() - started:.0f} s", flush=True)
+        if name == arguments.through:
+            return 0
+
+    # Placed report and checks, every mode
+    # The run target pipes through tee, so its exit status says nothing: a
+    # mode passes only if its log ends with the pass line and has no failure.
+    failed = False
+    for mode in CHECK_MODES:
+        stem = f"3_placed_{mode}"
+        subprocess.run(make + ["run", "RUN_SCRIPT=" + os.path.join(FLOW_DIR, "placed_report.tcl"),
+                               "RUN_LOG_NAME_STEM=" + stem],
+                       cwd=work, env=dict(os.environ, CHECK_MODE=mode),
+                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        passed = False
+        log = os.path.join(logs_dir, stem + ".log")
+        with open(log, errors="replace") if os.path.exists(log) else open(os.devnull) as stream:
+            for line in stream:
+                if line.startswith(("FAIL", "Placed")):
+                    print(line.rstrip())
+                if line.startswith("FAIL"):
+                    failed = True
+                if line.startswith(f"Placed checks in {mode} passed"):
+                    passed = True
+        if not passed:
+            print(f"FAIL placed checks in {mode} did not finish, see {log}")
+            failed = True
+
+    print("step                      seconds  peak MB")
+    for log in sorted(os.listdir(logs_dir)):
+        if re.match(r"[123]_\d?_?.*\.log$", log) and not log.startswith("3_placed"):
+            seconds, megabytes = peak_memory(os.path.join(logs_dir, log))
+            if seconds:
+                print(f"{log[:-4]:24s} {seconds:8.0f} {megabytes:8.0f}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

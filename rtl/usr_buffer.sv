@@ -1,0 +1,337 @@
+// Buffer manager: cell links, free lists and the prefetch queue
+//
+// Free cells are kept on two lists threaded through the link memory, each
+// with its own head and count, so that one list can be popped while the read
+// of the other is still on its way. A returned chain is pushed on a list with
+// one write of its tail's next pointer, after it has waited in a return
+// register. The ingress takes cells from a small prefetch queue and cannot
+// wait, so its link writes and the queue refills come first on the single
+// port, then the returns, then the extractor.
+module usr_buffer #(
+  parameter int CHANNELS = 16
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               scan_en,
+  input  logic               bist_active,
+  input  logic               init_active,
+  input  logic [8:0]         init_addr,
+  input  usr_pkg::bist_bus_t bist,
+  input  logic [0:0]         bist_select,
+  output logic [0:0]         bist_fail,
+  // allocation
+  output logic               alloc_valid,
+  output logic [8:0]         alloc_cell,
+  input  logic               alloc_take,
+  output logic [9:0]         free_count,
+  // ingress link writes
+  input  logic               link_write_req,
+  input  logic [8:0]         link_write_cell,
+  input  logic [8:0]         link_write_next,
+  input  logic               link_write_end,
+  input  logic [5:0]         link_write_count,
+  // extractor link read
+  input  logic               ex_link_req,
+  input  logic [8:0]         ex_link_cell,
+  output logic               ex_link_grant,
+  output logic [15:0]        ex_link_data,
+  // extractor segment linking
+  input  logic               ex_chain_req,
+  input  logic [8:0]         ex_chain_tail,
+  input  logic [8:0]         ex_chain_next,
+  output logic               ex_chain_grant,
+  // chain returns from the ingress, the window manager and the extractor
+  input  logic               free_req [3],
+  input  logic [8:0]         free_head [3],
+  input  logic [8:0]         free_tail [3],
+  input  logic [9:0]         free_cells [3],
+  output logic               free_ready [3]
+);
+
+  // A burst in which every channel reaches word 7 of a cell at once takes
+  // CHANNELS cells while the link writes hold the port, hence the depth.
+  localparam int PREFETCH = CHANNELS + 2;
+  localparam int QUEUE_BITS = $clog2(PREFETCH + 1);
+
+  logic                  active;
+  logic [8:0]            list_head [2];
+  logic [9:0]            list_count [2];
+  logic [9:0]            count_less [2];
+  logic [9:0]            count_more [2];
+  logic [1:0]            read_pending;
+  logic [1:0]            read_arriving;
+  logic [8:0]            head_now [2];
+  logic [1:0]            can_pop;
+  logic                  ingress_write;
+  logic                  ingress_pending;
+  logic [15:0]           ingress_word;
+  logic [8:0]            ingress_cell;
+  logic                  refill;
+  logic                  refill_list;
+  logic                  open_slot;
+  logic                  return_write;
+  logic                  return_take;
+  logic                  return_valid;
+  logic [8:0]            return_head;
+  logic [8:0]            return_tail;
+  logic [9:0]            return_cells;
+  logic                  return_clk;
+  logic                  free_any;
+  logic [1:0]            free_pick;
+  logic [1:0]            free_turn;
+  logic                  return_list;
+  logic                  link_req;
+  logic                  link_write;
+  logic [8:0]            link_addr;
+  logic [15:0]           link_wdata;
+  logic [15:0]           link_wmask;
+  logic [15:0]           link_rdata;
+  logic [8:0]            queue [PREFETCH];
+  logic [QUEUE_BITS-1:0] queue_count;
+  logic                  push;
+  logic                  pop;
+  logic [8:0]            push_cell;
+  logic                  queue_clk;
+
+  assign active = !init_active && !bist_active;
+
+  // List heads
+  // A pop reads the head's link word, and the next head arrives in the read
+  // register two cycles later. It is used from there in that cycle.
+  for (genvar j = 0; j < 2; j++) begin : g_list
+    assign head_now[j] = read_arriving[j] ? link_rdata[8:0] : list_head[j];
+    assign can_pop[j] = list_count[j] != 10'd0 && !read_pending[j];
+    assign count_less[j] = list_count[j] - 10'd1;
+    assign count_more[j] = list_count[j] + return_cells;
+  end
+
+  // Ingress link writes
+  // They are registered here once more, which keeps the port decision and
+  // the list counts clear of the long wires from the ingress. A link written
+  // a cycle later is still in place long before anyone reads it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_pending <= 1'b0;
+    end else begin
+      ingress_pending <= active && link_write_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ingress_cell <= link_write_cell;
+    ingress_word <= {link_write_count, link_write_end, link_write_next};
+  end
+
+  // Port arbitration
+  assign ingress_write = active && ingress_pending;
+  assign refill = active && !ingress_write && queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00;
+  assign refill_list = can_pop == 2'b11 ? list_count[1] > list_count[0] : can_pop[1];
+  assign open_slot = active && !ingress_write && !refill;
+  assign return_write = open_slot && return_valid;
+  assign ex_chain_grant = open_slot && !return_valid && ex_chain_req;
+  assign ex_link_grant = open_slot && !return_valid && !ex_chain_req && ex_link_req;
+
+  // Chain returns, round robin
+  // A return is taken into the return register whenever that is free, so
+  // the requesters far across the die see a ready that does not depend on
+  // the port.
+  always_comb begin
+    logic [1:0] index;
+
+    free_any = 1'b0;
+    free_pick = 2'd0;
+    for (int step = 2; step >= 0; step--) begin
+      index = 2'((int'(free_turn) + step) % 3);
+      if (free_req[index]) begin
+        free_any = 1'b1;
+        free_pick = index;
+      end
+    end
+  end
+
+  assign return_take = active && free_any && (!return_valid || return_write);
+
+  for (genvar i = 0; i < 3; i++) begin : g_free_ready
+    assign free_ready[i] = return_take && free_pick == 2'(i);
+  end
+
+  usr_clock_gate u_return_gate (
+    .clk(clk),
+    .enable(return_take),
+    .test_enable(scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_head <= free_head[free_pick];
+    return_tail <= free_tail[free_pick];
+    return_cells <= free_cells[free_pick];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      free_turn <= 2'd0;
+    end else if (init_active) begin
+      return_valid <= 1'b0;
+      free_turn <= 2'd0;
+    end else begin
+      return_valid <= return_take || (return_valid && !return_write);
+      if (return_take) begin
+        free_turn <= free_pick == 2'd2 ? 2'd0 : free_pick + 2'd1;
+      end
+    end
+  end
+
+  // A chain goes on the list whose head is known, else on the shorter one.
+  always_comb begin
+    if (read_pending[0]) begin
+      return_list = 1'b1;
+    end else if (read_pending[1]) begin
+      return_list = 1'b0;
+    end else begin
+      return_list = list_count[1] < list_count[0];
+    end
+  end
+
+  // Link port
+  always_comb begin
+    link_req = 1'b0;
+    link_write = 1'b1;
+    link_addr = init_addr;
+    link_wdata = {7'b0000000, init_addr + 9'd1};
+    link_wmask = 16'hFFFF;
+    if (init_active) begin
+      link_req = 1'b1;
+    end else if (ingress_write) begin
+      link_req = 1'b1;
+      link_addr = ingress_cell;
+      link_wdata = ingress_word;
+    end else if (refill) begin
+      link_req = 1'b1;
+      link_write = 1'b0;
+      link_addr = head_now[refill_list];
+    end else if (return_write) begin
+      link_req = 1'b1;
+      link_addr = return_tail;
+      link_wdata = {7'b0000000, head_now[return_list]};
+      link_wmask = 16'h01FF;
+    end else if (ex_chain_grant) begin
+      link_req = 1'b1;
+      link_addr = ex_chain_tail;
+      link_wdata = {7'b0000000, ex_chain_next};
+      link_wmask = 16'h01FF;
+    end else if (ex_link_grant) begin
+      link_req = 1'b1;
+      link_write = 1'b0;
+      link_addr = ex_link_cell;
+    end
+  end
+
+  usr_sram #(
+    .WORDS(512),
+    .WIDTH(16),
+    .ADDR_BITS(9)
+  ) u_link_ram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(link_req && !bist_active),
+    .write(link_write),
+    .addr(link_addr),
+    .wdata(link_wdata),
+    .wmask(link_wmask),
+    .rdata(link_rdata),
+    .bist(bist),
+    .bist_select(bist_select[0]),
+    .bist_fail(bist_fail[0])
+  );
+
+  assign ex_link_data = link_rdata;
+
+  // Free lists
+  // The sweep writes link[i].next = i + 1, so cells 0 to 255 and 256 to 511
+  // form the two lists, each ended by its count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_head[0] <= 9'd0;
+      list_head[1] <= 9'd256;
+      list_count[0] <= 10'd256;
+      list_count[1] <= 10'd256;
+      read_pending <= 2'b00;
+      read_arriving <= 2'b00;
+    end else if (init_active) begin
+      list_head[0] <= 9'd0;
+      list_head[1] <= 9'd256;
+      list_count[0] <= 10'd256;
+      list_count[1] <= 10'd256;
+      read_pending <= 2'b00;
+      read_arriving <= 2'b00;
+    end else begin
+      read_arriving <= read_pending;
+      read_pending <= refill ? (refill_list ? 2'b10 : 2'b01) : 2'b00;
+      for (int j = 0; j < 2; j++) begin
+        if (return_write && return_list == 1'(j)) begin
+          list_head[j] <= return_head;
+          list_count[j] <= count_more[j];
+        end else begin
+          list_head[j] <= head_now[j];
+          if (refill && refill_list == 1'(j)) begin
+            list_count[j] <= count_less[j];
+          end
+        end
+      end
+    end
+  end
+
+  // Prefetch queue
+  // A popped cell enters the queue when its link read is issued, because
+  // the cell itself is already known then.
+  assign push = refill;
+  assign push_cell = head_now[refill_list];
+  assign pop = alloc_take && alloc_valid;
+  assign alloc_valid = active && queue_count != '0;
+  assign alloc_cell = queue[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else if (init_active) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + QUEUE_BITS'(push) - QUEUE_BITS'(pop);
+    end
+  end
+
+  usr_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(push || pop),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int i = 0; i < PREFETCH; i++) begin
+      if (pop) begin
+        if (push && QUEUE_BITS'(i + 1) == queue_count) begin
+          queue[i] <= push_cell;
+        end else if (i < PREFETCH - 1) begin
+          queue[i] <= queue[i + 1];
+        end
+      end else if (push && QUEUE_BITS'(i) == queue_count) begin
+        queue[i] <= push_cell;
+      end
+    end
+  end
+
+  // Free cells, lists, queue and return register together
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= 10'd0;
+    end else begin
+      free_count <= list_count[0] + list_count[1] + 10'(queue_count) + (return_valid ? return_cells : 10'd0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,668 @@
+// Cell fetch for the realigner
+//
+// A job runs from the flow's head to the end of its last complete frame. We
+// walk its cells through the link memory, read each one whole into a slot and
+// count the job's bytes for the realigner. A live job goes on past the last
+// complete frame into the cut-through segment, whose words are read as the
+// ingress writes them, and then waits at the end of the flow's bytes until
+// the realigner ends it.
+module usr_extract_fetch (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+  // next job from the scheduler
+  input  logic                         job_valid,
+  input  logic [7:0]                   job_flow,
+  input  usr_extract_pkg::flow_state_t job_state,
+  input  logic                         job_live,
+  output logic                         job_take,
+  // front-end state writes
+  input  logic                         front_write,
+  input  logic [7:0]                   front_flow,
+  input  usr_extract_pkg::flow_state_t front_state,
+  // cut-through segment of the live flow
+  input  logic                         streaming,
+  input  logic [1:0]                   live_id,
+  input  logic                         live_after_valid,
+  input  logic [8:0]                   live_after,
+  input  logic [5:0]                   live_head_index,
+  // cut-through segment the front end has not yet checked, and a job of
+  // our own on it when the back end is idle as its release is taken
+  input  logic                         spec_take,
+  input  logic [7:0]                   spec_take_flow,
+  input  logic                         spec_valid,
+  input  logic [7:0]                   spec_flow,
+  input  logic [1:0]                   spec_id,
+  input  logic                         spec_confirm,
+  input  logic                         spec_cancel,
+  // segment monitor
+  input  logic                         segment_valid,
+  input  logic [1:0]                   segment_id,
+  input  logic [8:0]                   segment_head,
+  input  logic [8:0]                   segment_cell,
+  input  logic [5:0]                   segment_index,
+  input  logic [8:0]                   segment_beats,
+  input  logic                         segment_ended,
+  input  logic [3:0]                   segment_last_bytes,
+  input  logic                         starting_now,
+  input  logic [1:0]                   starting_id,
+  input  logic [8:0]                   starting_cell,
+  input  logic                         advancing_now,
+  // realigner slots and jobs
+  input  logic                         slot_space,
+  input  logic [1:0]                   slot_next,
+  output logic                         open_valid,
+  output logic [8:0]                   open_cell,
+  output logic [5:0]                   open_first,
+  output logic                         open_live,
+  output logic                         open_job,
+  output logic                         open_spec,
+  output logic                         close_valid,
+  output logic [1:0]                   close_slot,
+  output logic [6:0]                   close_end,
+  output logic                         job_push,
+  output logic [7:0]                   job_push_flow,
+  output usr_extract_pkg::position_t   job_push_head,
+  output logic                         job_push_live,
+  output usr_extract_pkg::position_t   job_push_ready,
+  output logic [1:0]                   job_push_partial,
+  output logic                         job_push_spec,
+  input  logic                         job_space,
+  output logic                         bytes_valid,
+  output logic [15:0]                  bytes_total,
+  input  logic                         job_over,
+  input  logic [7:0]                   job_over_flow,
+  input  logic                         job_over_live,
+  // payload and link reads
+  output logic                         read_request,
+  output logic [8:0]                   read_cell,
+  output logic [7:0]                   read_banks,
+  output logic [1:0]                   read_slot,
+  input  logic                         read_grant,
+  output logic                         link_request,
+  output logic [8:0]                   link_cell,
+  input  logic                         link_grant,
+  input  logic                         link_arrived,
+  input  logic [15:0]                  link_data,
+  input  logic                         reads_pending,
+  input  logic [7:0]                   ct_bank,
+  // status
+  output logic                         owner_valid,
+  output logic [7:0]                   owner_flow,
+  output logic                         owner_live,
+  output logic                         owner_spec,
+  output logic                         following,
+  output logic                         quiet
+);
+
+  import usr_extract_pkg::*;
+
+  typedef enum logic [3:0] {
+    FETCH_IDLE,
+    FETCH_HEAD,
+    FETCH_CELL,
+    FETCH_LINK,
+    FETCH_LIVE,
+    FETCH_STEP,
+    FETCH_WAIT,
+    FETCH_SPEC,
+    FETCH_PARK
+  } fetch_state_t;
+
+  fetch_state_t state;
+  logic [7:0]   flow;
+  logic         live;
+  position_t    head;
+  position_t    ready;
+  logic [8:0]   tail;
+  logic [1:0]   partial;
+  logic         pushed;
+  logic [8:0]   walk_cell;
+  logic [5:0]   first;
+  logic [15:0]  bytes;
+  logic         opened;
+  logic         closed;
+  logic [1:0]   slot;
+  logic [7:0]   got;
+  logic         link_asked;
+  logic         link_waiting;
+  logic         link_known;
+  logic [6:0]   cell_end;
+  logic [8:0]   next_cell;
+  logic         next_head;
+
+  // Reading ahead on a segment the front end has not yet checked, for a job
+  // of our own or as the next segment of the live job
+  logic         ahead;
+  logic         ahead_job;
+  logic         walked;
+
+  // Cut-through segment being walked, and the monitor's view of it, kept
+  // after the monitor has moved on to the next segment
+  logic         in_segment;
+  logic [5:0]   index;
+  logic [2:0]   next_word;
+  logic [1:0]   seen_id;
+  logic [8:0]   seen_cell;
+  logic [5:0]   seen_index;
+  logic [8:0]   seen_beats;
+  logic         seen_ended;
+  logic [3:0]   seen_last_bytes;
+  logic         segment_here;
+  logic [8:0]   view_cell;
+  logic [5:0]   view_index;
+  logic [8:0]   view_beats;
+  logic         view_ended;
+  logic [3:0]   view_last_bytes;
+
+  assign segment_here = segment_valid && segment_id == seen_id;
+  assign view_cell = segment_here ? segment_cell : seen_cell;
+  assign view_index = segment_here ? segment_index : seen_index;
+  assign view_beats = segment_here ? segment_beats : seen_beats;
+  assign view_ended = segment_here ? segment_ended : seen_ended;
+  assign view_last_bytes = segment_here ? segment_last_bytes : seen_last_bytes;
+
+  always_ff @(posedge clk) begin
+    if (segment_here) begin
+      seen_cell <= segment_cell;
+      seen_index <= segment_index;
+      seen_beats <= segment_beats;
+      seen_ended <= segment_ended;
+      seen_last_bytes <= segment_last_bytes;
+    end
+  end
+
+  // Front-end writes of this cycle count at once, so that no decision is made
+  // on a state that has just changed.
+  position_t ready_now;
+  logic [8:0] tail_now;
+  logic [1:0] partial_now;
+  logic       front_here;
+
+  assign front_here = front_write && front_flow == flow;
+  assign ready_now = front_here ? front_state.ready : ready;
+  assign tail_now = front_here ? front_state.tail : tail;
+  assign partial_now = front_here ? front_state.partial : partial;
+
+  // Words of the current segment cell that the ingress has written
+  logic [3:0] words_written;
+  logic       last_here;
+  logic [6:0] live_end;
+  logic       cell_complete;
+
+  always_comb begin
+    logic [8:0] below;
+    below = {index, 3'b000};
+    if (view_beats >= below + 9'd8) begin
+      words_written = 4'd8;
+    end else if (view_beats > below) begin
+      words_written = 4'(view_beats - below);
+    end else begin
+      words_written = 4'd0;
+    end
+    last_here = view_ended && 6'((view_beats - 9'd1) >> 3) == index;
+    live_end = {1'b0, 3'((view_beats - 9'd1) & 9'd7), 3'b000} + 7'(view_last_bytes);
+    cell_complete = words_written == 4'd8 || last_here;
+  end
+
+  // A live job is ended by the realigner.
+  logic over;
+  assign over = job_over && job_over_live && live && pushed && job_over_flow == flow;
+
+  // ---------------------------------------------------------------------------
+  // Requests
+
+  logic       stop_here;
+  logic [6:0] ready_end;
+  logic       need_read;
+  logic [7:0] banks;
+
+  // The cell of the job's last complete byte ends the walk, except in a live
+  // job, which goes on to the end of the flow's bytes.
+  assign stop_here = !live && walk_cell == ready.cell_id;
+  assign ready_end = ready.end_byte == 6'd0 ? 7'd64 : 7'(ready.end_byte);
+
+  // Words of the cell wanted so far, and those still to read. The bank the
+  // ingress writes this cycle is left for the next read.
+  logic [7:0] wanted;
+  logic       read_done;
+  logic       done_now;
+
+  always_comb begin
+    logic [2:0] high;
+    if (in_segment) begin
+      high = words_written == 4'd0 ? 3'd0 : 3'(words_written - 4'd1);
+      wanted = words_written > 4'(next_word) ? (8'hFF << next_word) & ~(8'hFE << high) : 8'h00;
+    end else begin
+      high = stop_here ? 3'((ready_end - 7'd1) >> 3) : 3'd7;
+      wanted = (8'hFF << first[5:3]) & ~(8'hFE << high);
+    end
+    banks = wanted & ~got & ~ct_bank;
+    need_read = banks != 8'h00;
+  end
+
+  assign read_done = (wanted & ~got) == 8'h00 && (!in_segment || cell_complete);
+  assign done_now = (wanted & ~got & ~(read_request && read_grant ? banks : 8'h00)) == 8'h00
+                    && (!in_segment || cell_complete);
+
+  // A cell of the live segment is read in the cycle its slot opens.
+  logic read_want;
+  logic link_want;
+  logic open_want;
+
+  assign read_want = (opened || open_want) && need_read
+                     && (state == FETCH_CELL || state == FETCH_LINK || state == FETCH_LIVE);
+  assign read_request = read_want && !over;
+  assign read_cell = walk_cell;
+  assign read_banks = banks;
+  assign read_slot = opened ? slot : slot_next;
+
+  logic link_needed;
+  always_comb begin
+    case (state)
+      FETCH_HEAD: link_needed = 1'b1;
+      FETCH_CELL: link_needed = (opened || open_want) && !stop_here;
+      FETCH_STEP: link_needed = view_index > index + 6'd1;
+      default: link_needed = 1'b0;
+    endcase
+  end
+
+  assign link_want = link_needed && !link_asked;
+  assign link_request = link_want && !over;
+  assign link_cell = walk_cell;
+
+  // ---------------------------------------------------------------------------
+  // Slots
+
+  logic open_now;
+  assign open_want = !opened && slot_space && (pushed || job_space) && (state == FETCH_CELL || state == FETCH_LIVE);
+  assign open_now = open_want && !over;
+
+  assign open_valid = open_now;
+  assign open_cell = walk_cell;
+  assign open_first = first;
+  assign open_live = in_segment;
+  assign open_job = !pushed;
+  assign open_spec = ahead && !spec_confirm;
+
+  assign job_push = open_now && !pushed;
+  assign job_push_flow = flow;
+  assign job_push_head = head;
+  assign job_push_live = live;
+  assign job_push_ready = ready_now;
+  assign job_push_partial = partial_now;
+  assign job_push_spec = ahead_job && !spec_confirm;
+
+  assign bytes_valid = open_now && stop_here;
+  assign bytes_total = bytes + 16'(ready_end - 7'(first));
+
+  logic       link_end;
+  logic [6:0] link_count;
+  assign link_end = link_data[9];
+  assign link_count = link_data[15:10] == 6'd0 ? 7'd64 : 7'(link_data[15:10]);
+
+  always_comb begin
+    close_valid = 1'b0;
+    close_slot = slot;
+    close_end = 7'd64;
+    if (state == FETCH_CELL && open_now && stop_here) begin
+      close_valid = 1'b1;
+      close_slot = slot_next;
+      close_end = ready_end;
+    end else if (state == FETCH_LINK && link_arrived) begin
+      close_valid = 1'b1;
+      close_end = link_end ? link_count : 7'd64;
+    end else if (state == FETCH_LIVE && opened && !closed && cell_complete) begin
+      close_valid = 1'b1;
+      close_end = last_here ? live_end : 7'd64;
+    end
+  end
+
+  assign job_take = state == FETCH_IDLE && job_valid && !spec_take;
+  assign owner_valid = state != FETCH_IDLE;
+  assign owner_flow = flow;
+  assign owner_live = live;
+  assign owner_spec = ahead_job;
+  assign following = ahead;
+
+  // Nothing more will come from here for the current frame until the ingress
+  // or the front end moves. What we read ahead does not count.
+  assign quiet = ahead || state == FETCH_PARK
+                 || (!reads_pending && !link_waiting && !read_want && !link_want && !open_want
+                     && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC
+                         || (state == FETCH_LIVE && !(opened && cell_complete && read_done))
+                         || (state == FETCH_STEP && view_index <= index + 6'd1 && view_index != index + 6'd1)));
+
+  // ---------------------------------------------------------------------------
+  // Walk
+
+  // Where a new job starts
+  position_t  take_ready;
+  logic [8:0] take_tail;
+  logic [1:0] take_partial;
+  logic       take_here;
+  logic       take_in_segment;
+
+  assign take_here = front_write && front_flow == job_flow;
+  assign take_ready = take_here ? front_state.ready : job_state.ready;
+  assign take_tail = take_here ? front_state.tail : job_state.tail;
+  assign take_partial = take_here ? front_state.partial : job_state.partial;
+  assign take_in_segment = job_live && !live_after_valid && segment_valid && segment_id == live_id;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= FETCH_IDLE;
+      flow <= '0;
+      live <= 1'b0;
+      head <= '0;
+      ready <= '0;
+      tail <= '0;
+      partial <= '0;
+      pushed <= 1'b0;
+      walk_cell <= '0;
+      first <= '0;
+      bytes <= '0;
+      opened <= 1'b0;
+      closed <= 1'b0;
+      slot <= '0;
+      got <= '0;
+      link_asked <= 1'b0;
+      link_waiting <= 1'b0;
+      link_known <= 1'b0;
+      cell_end <= '0;
+      next_cell <= '0;
+      next_head <= 1'b0;
+      in_segment <= 1'b0;
+      index <= '0;
+      next_word <= '0;
+      seen_id <= '0;
+      ahead <= 1'b0;
+      ahead_job <= 1'b0;
+      walked <= 1'b0;
+    end else if (clear) begin
+      state <= FETCH_IDLE;
+      opened <= 1'b0;
+      link_asked <= 1'b0;
+      link_waiting <= 1'b0;
+      in_segment <= 1'b0;
+      ahead <= 1'b0;
+      ahead_job <= 1'b0;
+    end else begin
+      if (spec_confirm || over) begin
+        ahead <= 1'b0;
+        ahead_job <= 1'b0;
+      end
+      if (in_segment) begin
+        walked <= 1'b1;
+      end
+      if (state == FETCH_IDLE) begin
+        walked <= 1'b0;
+      end
+      if (front_here) begin
+        ready <= front_state.ready;
+        tail <= front_state.tail;
+        partial <= front_state.partial;
+      end
+      if (link_request && link_grant) begin
+        link_asked <= 1'b1;
+        link_waiting <= 1'b1;
+      end
+      if (link_arrived) begin
+        link_waiting <= 1'b0;
+      end
+      if (open_now) begin
+        opened <= 1'b1;
+        slot <= slot_next;
+        pushed <= 1'b1;
+      end
+      if (close_valid) begin
+        closed <= 1'b1;
+      end
+      if (read_request && read_grant) begin
+        got <= got | banks;
+      end
+
+      case (state)
+        FETCH_IDLE: begin
+          if (spec_take) begin
+            // Our own job on the cut-through segment about to arrive
+            flow <= spec_take_flow;
+            live <= 1'b1;
+            pushed <= 1'b0;
+            bytes <= '0;
+            opened <= 1'b0;
+            closed <= 1'b0;
+            got <= '0;
+            link_asked <= 1'b0;
+            in_segment <= 1'b0;
+            partial <= PARTIAL_NONE;
+            ahead <= 1'b1;
+            ahead_job <= 1'b1;
+            state <= FETCH_SPEC;
+          end else if (job_valid) begin
+            flow <= job_flow;
+            live <= job_live;
+            head <= job_state.head;
+            ready <= take_ready;
+            tail <= take_tail;
+            partial <= take_partial;
+            pushed <= 1'b0;
+            bytes <= '0;
+            opened <= 1'b0;
+            closed <= 1'b0;
+            got <= '0;
+            link_asked <= 1'b0;
+            in_segment <= 1'b0;
+            walk_cell <= job_state.head.cell_id;
+            first <= job_state.head.end_byte;
+            next_word <= job_state.head.end_byte[5:3];
+            if (!job_live && job_state.head == take_ready) begin
+              state <= FETCH_IDLE;
+            end else if (take_in_segment) begin
+              // A queue that starts inside the live segment
+              in_segment <= 1'b1;
+              seen_id <= live_id;
+              index <= live_head_index;
+              state <= job_state.head.end_byte == 6'd0 ? FETCH_STEP : FETCH_LIVE;
+            end else if ((!job_live && job_state.head.cell_id == take_ready.cell_id)
+                         || (!job_state.head_at_end && job_state.head.end_byte != 6'd0)) begin
+              // The head cell has bytes left.
+              state <= FETCH_CELL;
+            end else begin
+              state <= FETCH_HEAD;
+            end
+          end
+        end
+
+        // The job's first byte is in the head cell or at the start of the one
+        // after it.
+        FETCH_HEAD: begin
+          if (over) begin
+            state <= FETCH_IDLE;
+          end else if (link_arrived) begin
+            logic [6:0] head_end;
+            head_end = head.end_byte == 6'd0 ? 7'd64 : 7'(head.end_byte);
+            link_asked <= 1'b0;
+            if (head_end < (link_end ? link_count : 7'd64)) begin
+              first <= head.end_byte;
+            end else begin
+              walk_cell <= link_data[8:0];
+              first <= link_end ? 6'd8 : 6'd0;
+            end
+            state <= FETCH_CELL;
+          end
+        end
+
+        FETCH_CELL: begin
+          if (over) begin
+            state <= FETCH_IDLE;
+          end else if ((opened || open_now) && stop_here && done_now) begin
+            opened <= 1'b0;
+            state <= FETCH_IDLE;
+          end else if ((opened || open_now) && !stop_here && (link_asked || (link_request && link_grant))) begin
+            state <= FETCH_LINK;
+          end
+        end
+
+        FETCH_LINK: begin
+          if (link_arrived) begin
+            logic [6:0] end_byte;
+            end_byte = link_end ? link_count : 7'd64;
+            cell_end <= end_byte;
+            bytes <= bytes + 16'(end_byte - 7'(first));
+            next_cell <= link_data[8:0];
+            next_head <= link_end;
+            link_known <= 1'b1;
+          end
+          if (over) begin
+            state <= FETCH_IDLE;
+          end else if ((link_known || link_arrived) && done_now) begin
+            logic [8:0] following_cell;
+            logic       following_head;
+            following_cell = link_arrived ? link_data[8:0] : next_cell;
+            following_head = link_arrived ? link_end : next_head;
+            opened <= 1'b0;
+            closed <= 1'b0;
+            got <= '0;
+            link_asked <= 1'b0;
+            link_known <= 1'b0;
+            if (live && live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
+              // Into the cut-through segment chained behind this cell
+              walk_cell <= segment_head;
+              first <= 6'd8;
+              next_word <= 3'd1;
+              index <= '0;
+              in_segment <= 1'b1;
+              seen_id <= live_id;
+              state <= FETCH_LIVE;
+            end else if (live && walk_cell == tail_now) begin
+              state <= FETCH_WAIT;
+            end else begin
+              walk_cell <= following_cell;
+              first <= following_head ? 6'd8 : 6'd0;
+              state <= FETCH_CELL;
+            end
+          end
+        end
+
+        // A cell of the segment being written. The next one is taken at
+        // once when the monitor shows it, or as its first beat is written.
+        FETCH_LIVE: begin
+          if (over) begin
+            in_segment <= 1'b0;
+            state <= FETCH_IDLE;
+          end else if (opened && cell_complete && done_now) begin
+            opened <= 1'b0;
+            closed <= 1'b0;
+            got <= '0;
+            next_word <= '0;
+            if (last_here) begin
+              cell_end <= live_end;
+              in_segment <= 1'b0;
+              state <= FETCH_WAIT;
+            end else if (view_index == index + 6'd1 || (advancing_now && segment_here && view_index == index)) begin
+              walk_cell <= view_index == index + 6'd1 ? view_cell : starting_cell;
+              index <= index + 6'd1;
+              first <= '0;
+              link_asked <= 1'b0;
+            end else begin
+              state <= FETCH_STEP;
+            end
+          end
+        end
+
+        // Next cell of the segment, from the monitor while it is the newest,
+        // else from the link the ingress wrote when this cell filled
+        FETCH_STEP: begin
+          if (over) begin
+            in_segment <= 1'b0;
+            state <= FETCH_IDLE;
+          end else if (view_index == index + 6'd1) begin
+            walk_cell <= view_cell;
+            index <= index + 6'd1;
+            first <= '0;
+            next_word <= '0;
+            link_asked <= 1'b0;
+            state <= FETCH_LIVE;
+          end else if (link_arrived) begin
+            walk_cell <= link_data[8:0];
+            index <= index + 6'd1;
+            first <= '0;
+            next_word <= '0;
+            link_asked <= 1'b0;
+            state <= FETCH_LIVE;
+          end
+        end
+
+        // End of the flow's bytes in a live job
+        FETCH_WAIT: begin
+          if (over) begin
+            state <= FETCH_IDLE;
+          end else if (live && (!spec_valid || spec_flow == flow) && walked
+                       && ((segment_valid && segment_id == seen_id + 2'd1)
+                           || (starting_now && starting_id == seen_id + 2'd1))) begin
+            // The segment after the one just read, read ahead of the front
+            // end's check. While we hold a live job, the window manager gives
+            // cut-through only to this flow.
+            walk_cell <= starting_now ? starting_cell : segment_head;
+            first <= 6'd8;
+            next_word <= '0;
+            index <= '0;
+            in_segment <= 1'b1;
+            seen_id <= seen_id + 2'd1;
+            ahead <= 1'b1;
+            state <= FETCH_LIVE;
+          end else if (live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
+            walk_cell <= segment_head;
+            first <= 6'd8;
+            next_word <= 3'd1;
+            index <= '0;
+            in_segment <= 1'b1;
+            seen_id <= live_id;
+            state <= FETCH_LIVE;
+          end else if (!streaming && tail_now != walk_cell) begin
+            head.cell_id <= walk_cell;
+            head.end_byte <= cell_end[5:0];
+            state <= FETCH_HEAD;
+          end
+        end
+
+        // The segment's first beat is its header, read with the payload.
+        FETCH_SPEC: begin
+          if ((segment_valid && segment_id == spec_id) || (starting_now && starting_id == spec_id)) begin
+            walk_cell <= starting_now ? starting_cell : segment_head;
+            head.cell_id <= starting_now ? starting_cell : segment_head;
+            head.end_byte <= 6'd8;
+            ready.cell_id <= starting_now ? starting_cell : segment_head;
+            ready.end_byte <= 6'd8;
+            first <= 6'd8;
+            next_word <= '0;
+            index <= '0;
+            in_segment <= 1'b1;
+            seen_id <= spec_id;
+            state <= FETCH_LIVE;
+          end
+        end
+
+        // Read ahead given up: wait for the realigner to end the job.
+        FETCH_PARK: begin
+          if (over) begin
+            state <= FETCH_IDLE;
+          end
+        end
+
+        default: state <= FETCH_IDLE;
+      endcase
+
+      // Read ahead given up
+      if (spec_cancel && ahead) begin
+        ahead <= 1'b0;
+        ahead_job <= 1'b0;
+        in_segment <= 1'b0;
+        opened <= 1'b0;
+        state <= ahead_job ? FETCH_IDLE : FETCH_PARK;
+      end
+    end
+  end
+
+endmodule

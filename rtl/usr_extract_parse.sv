@@ -1,0 +1,1449 @@
+// Release handling and framing for the frame extractor
+//
+// Each release from the window manager is taken whole: we read the flow's
+// state and the segment's head cell, check the pointer field, link the
+// segment behind the flow's tail and follow the LEN fields through it, so
+// that the flow's state always says where its last complete frame ends. The
+// back end sends everything up to there. A cut-through segment is checked at
+// its header, handed to the back end to stream while it arrives, and parsed
+// like any other once its last beat is in.
+module usr_extract_parse (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+  // releases
+  input  logic                         rel_valid,
+  output logic                         rel_ready,
+  input  logic [7:0]                   rel_flow,
+  input  logic                         rel_segment,
+  input  logic [8:0]                   rel_head,
+  input  logic                         rel_gap,
+  input  logic                         rel_ct,
+  // state memory
+  output logic                         state_read,
+  output logic                         state_write,
+  output logic [7:0]                   state_flow,
+  output usr_extract_pkg::flow_state_t state_wdata,
+  input  logic                         state_grant,
+  input  logic                         state_arrived,
+  input  usr_extract_pkg::flow_state_t state_data,
+  // the next release's state and head cell, read while this one is handled
+  output logic                         pre_state_read,
+  input  logic                         pre_state_grant,
+  input  logic                         pre_state_arrived,
+  output logic                         pre_read_request,
+  input  logic                         pre_read_grant,
+  // back-end state writes, and whether the back end holds the flow
+  input  logic                         back_write,
+  input  logic [7:0]                   back_flow,
+  input  usr_extract_pkg::flow_state_t back_state,
+  input  logic                         back_owns,
+  output logic                         make_ready,
+  // payload reads, and the data of every extractor read
+  output logic                         read_request,
+  output logic [8:0]                   read_cell,
+  output logic [7:0]                   read_banks,
+  output logic                         read_live,
+  input  logic                         read_grant,
+  input  logic [7:0]                   ct_bank,
+  input  logic                         data_valid,
+  input  logic [8:0]                   data_cell,
+  input  logic [7:0]                   data_mask,
+  input  logic [63:0]                  data_words [8],
+  // link reads, segment linking and returns
+  output logic                         link_request,
+  output logic [8:0]                   link_cell,
+  input  logic                         link_grant,
+  input  logic                         link_arrived,
+  input  logic [15:0]                  link_data,
+  output logic                         chain_request,
+  output logic [8:0]                   chain_tail,
+  output logic [8:0]                   chain_next,
+  input  logic                         chain_grant,
+  output logic                         free_request,
+  output logic [8:0]                   free_head,
+  output logic [8:0]                   free_tail,
+  output logic [9:0]                   free_count,
+  input  logic                         free_ready,
+  // segment monitor
+  input  logic                         segment_valid,
+  input  logic [1:0]                   segment_id,
+  input  logic [8:0]                   segment_head,
+  input  logic [8:0]                   segment_cell,
+  input  logic [5:0]                   segment_index,
+  input  logic [8:0]                   segment_beats,
+  input  logic                         segment_ended,
+  input  logic [3:0]                   segment_last_bytes,
+  input  logic                         before_valid,
+  input  logic [1:0]                   before_id,
+  input  logic [8:0]                   before_head,
+  input  logic [8:0]                   before_cell,
+  input  logic [5:0]                   before_index,
+  input  logic [8:0]                   before_beats,
+  input  logic [3:0]                   before_last_bytes,
+  output logic                         segment_fail,
+  // header word of the newest cut-through segment, from any read of it
+  input  logic                         header_valid,
+  input  logic [1:0]                   header_id,
+  input  logic [63:0]                  header_word,
+  // the back end may run ahead on a cut-through segment until we decide
+  output logic                         spec_valid,
+  output logic [7:0]                   spec_flow,
+  output logic [1:0]                   spec_id,
+  output logic                         spec_confirm,
+  output logic                         spec_cancel,
+  // live cut-through flow
+  output logic                         live_request,
+  output logic [7:0]                   live_flow,
+  input  logic                         live_taken,
+  output logic                         streaming,
+  output logic [1:0]                   live_id,
+  output logic                         live_after_valid,
+  output logic [8:0]                   live_after,
+  output logic [5:0]                   live_head_index,
+  // held frame
+  input  logic                         held,
+  input  logic [7:0]                   held_flow,
+  input  logic                         live_frame,
+  output logic                         stop,
+  input  logic                         other_ready,
+  input  logic                         tick,
+  input  logic [15:0]                  cfg_ct_wait,
+  output logic                         abort_request,
+  input  logic                         abort_done,
+  // status
+  output logic                         holding,
+  output logic                         holding_cut,
+  output logic                         idle,
+  output logic                         ex_partial_valid,
+  output logic [7:0]                   ex_partial_flow,
+  output logic                         count_frame_drop,
+  output logic                         count_frame_error
+);
+
+  import usr_extract_pkg::*;
+
+  typedef enum logic [4:0] {
+    PARSE_IDLE,
+    PARSE_READ,
+    PARSE_LOAD,
+    PARSE_GAP,
+    PARSE_HEADER,
+    PARSE_CT_START,
+    PARSE_DECIDE,
+    PARSE_SAVE,
+    PARSE_DRAIN,
+    PARSE_WALK,
+    PARSE_RETURN,
+    PARSE_RESYNC,
+    PARSE_LIVE,
+    PARSE_STREAM,
+    PARSE_LOST,
+    PARSE_RESOLVE,
+    PARSE_START,
+    PARSE_MSB,
+    PARSE_LSB,
+    PARSE_EVAL,
+    PARSE_DISCARD,
+    PARSE_COMMIT,
+    PARSE_ABORT
+  } parse_state_t;
+
+  // Where to go once a dropped queue has been returned
+  typedef enum logic [1:0] {
+    THEN_GAP,
+    THEN_RESYNC,
+    THEN_DISCARD,
+    THEN_COMMIT
+  } then_t;
+
+  // How the partial frame meets the segment
+  typedef enum logic [1:0] {
+    FIRST_NONE,
+    FIRST_BODY,
+    FIRST_SHORT
+  } first_t;
+
+  // Outcome of the pointer check
+  typedef enum logic [3:0] {
+    CHECK_WAIT,
+    CHECK_LOST,
+    CHECK_SYNC,
+    CHECK_DISCARD,
+    CHECK_MOVED,
+    CHECK_CHAIN,
+    CHECK_NEW,
+    CHECK_SHORT_MOVED,
+    CHECK_SHORT,
+    CHECK_OVERSIZE,
+    CHECK_MISMATCH,
+    CHECK_BODY
+  } check_t;
+
+  parse_state_t state;
+  parse_state_t resume;
+  then_t        then_go;
+  first_t       first_kind;
+
+  // Release and flow state
+  logic [7:0]  flow;
+  logic        segment;
+  logic        gap;
+  logic        cut;
+  logic        tail_lost;
+  logic        current;
+  flow_state_t st;
+
+  // Segment
+  logic [8:0]  seg_head;
+  logic [8:0]  seg_tail;
+  logic [11:0] seg_length;
+  logic [5:0]  seg_cells;
+  logic        seg_known;
+  logic        seg_started;
+  logic        seg_pfv;
+  logic [10:0] seg_pointer;
+  logic [1:0]  seg_id;
+  logic [1:0]  next_id;
+
+  // Parse
+  logic [11:0] x;
+  logic        ready_due;
+  logic [7:0]  len_high;
+  logic [15:0] len_field;
+  logic        chained;
+  logic        chain_done;
+  logic [8:0]  chain_from;
+  logic        queue_new;
+  logic        discard;
+  logic        started_live;
+  logic        lead_valid;
+  logic [8:0]  lead_tail;
+  logic [9:0]  lead_count;
+
+  // Cell register, one cell of the segment at a time, with the one before it
+  // for frame ends just behind a cell boundary
+  logic [63:0] cell_words [8];
+  logic [7:0]  cell_have;
+  logic [8:0]  cell_id;
+  logic [5:0]  cell_index;
+  logic [8:0]  cell_pred;
+  logic [8:0]  cell_next;
+  logic        cell_next_known;
+  logic        cell_read_pending;
+  logic        cell_link_asked;
+  logic [11:0] want;
+  logic        want_valid;
+  logic        want_data;
+
+  // Walk of a dropped queue
+  logic [8:0]  walk_cell;
+  logic [9:0]  walk_count;
+  logic        walk_asked;
+
+  // ---------------------------------------------------------------------------
+  // Cell register view
+  // Read data landing this cycle counts as already in the register.
+
+  logic [63:0] view_words [8];
+  logic [7:0]  view_have;
+  logic        landing;
+
+  // Before its header is checked, a cut-through segment's head cell is
+  // caught as the back end reads it.
+  logic early_head;
+  logic cell_stale;
+
+  assign landing = data_valid && (data_cell == cell_id || (early_head && data_cell == seen_head));
+  assign cell_stale = early_head && cell_id != seen_head;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      view_words[w] = landing && data_mask[w] ? data_words[w] : cell_words[w];
+    end
+    view_have = (cell_stale ? 8'h00 : cell_have) | (landing ? data_mask : 8'h00);
+  end
+
+  function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [11:0] place);
+    return words[place[5:3]][8 * place[2:0] +: 8];
+  endfunction
+
+  // End of the byte at a segment position
+  function automatic position_t position_of(input logic [8:0] cell_number, input logic [11:0] place);
+    position_t result;
+    result.cell_id = cell_number;
+    result.end_byte = 6'(place[5:0] + 6'd1);
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Our cut-through segment, as the monitor sees it now or just saw it
+
+  logic        segment_mine;
+  logic        segment_seen;
+  logic        segment_over;
+  logic [8:0]  seen_head;
+  logic [8:0]  seen_cell;
+  logic [5:0]  seen_index;
+  logic [8:0]  seen_beats;
+  logic [3:0]  seen_last_bytes;
+  logic [11:0] seen_length;
+  logic [11:0] limit;
+  logic        final_known;
+  logic [8:0]  written;
+
+  assign segment_mine = segment_valid && segment_id == seg_id;
+  assign segment_seen = segment_mine || (before_valid && before_id == seg_id);
+  assign segment_over = !segment_mine || segment_ended;
+  assign seen_head = segment_mine ? segment_head : before_head;
+  assign seen_cell = segment_mine ? segment_cell : before_cell;
+  assign seen_index = segment_mine ? segment_index : before_index;
+  assign seen_beats = segment_mine ? segment_beats : before_beats;
+  assign seen_last_bytes = segment_mine ? segment_last_bytes : before_last_bytes;
+  assign seen_length = 12'({seen_beats - 9'd1, 3'b000}) + 12'(seen_last_bytes);
+
+  // Payload bytes we may parse: all of a stored or finished segment, else
+  // the whole beats written so far
+  always_comb begin
+    final_known = seg_known || (segment_seen && segment_over);
+    if (seg_known) begin
+      limit = seg_length;
+    end else if (final_known) begin
+      limit = seen_length - 12'd8;
+    end else begin
+      limit = 12'({seen_beats - 9'd1, 3'b000});
+    end
+  end
+
+  assign written = cut && segment_mine && !segment_ended ? segment_beats : 9'd511;
+  assign early_head = cut && !seg_started && segment_seen && state != PARSE_IDLE;
+
+  logic [5:0] want_index;
+  logic       have_want;
+  logic       step_needed;
+
+  assign want_index = 6'(want >> 6);
+  assign have_want = want_valid && want_index == cell_index && (!want_data || view_have[want[5:3]]);
+  assign step_needed = want_valid && want_index != cell_index;
+
+  // Next cell: the tail when it is one step away, the monitor's newest cell
+  // while the segment is written, else the link written when the cell filled.
+  logic       next_ready;
+  logic [8:0] next_cell;
+  logic       link_valid_now;
+
+  always_comb begin
+    next_ready = 1'b0;
+    next_cell = cell_next;
+    if (seg_known && cell_index + 6'd1 == seg_cells - 6'd1) begin
+      next_ready = 1'b1;
+      next_cell = seg_tail;
+    end else if (cut && segment_mine && segment_index == cell_index + 6'd1) begin
+      next_ready = 1'b1;
+      next_cell = segment_cell;
+    end else if (cell_next_known) begin
+      next_ready = 1'b1;
+    end
+  end
+
+  assign link_valid_now = !cut || segment_over || segment_index > cell_index;
+
+  // ---------------------------------------------------------------------------
+  // Requests
+
+  logic [7:0] present;
+  logic       walking;
+
+  always_comb begin
+    logic [8:0] below;
+    below = {cell_index, 3'b000};
+    if (written >= below + 9'd8) begin
+      present = 8'hFF;
+    end else if (written > below) begin
+      present = ~(8'hFF << 3'(written - below));
+    end else begin
+      present = 8'h00;
+    end
+  end
+
+  assign walking = state == PARSE_WALK;
+  assign read_request = want_valid && want_data && want_index == cell_index && !view_have[want[5:3]]
+                        && present[want[5:3]] && !ct_bank[want[5:3]] && !cell_read_pending;
+  assign read_cell = cell_id;
+  // While a cut-through segment streams in, one bank is written every cycle,
+  // so only the wanted word and the one after it are asked for.
+  assign read_live = cut;
+  assign read_banks = present & ~view_have & ~ct_bank & (segment_valid && !segment_ended ? 8'h03 << want[5:3] : 8'hFF);
+
+  always_comb begin
+    if (walking) begin
+      link_request = !walk_asked;
+      link_cell = walk_cell;
+    end else begin
+      link_request = step_needed && !next_ready && link_valid_now && !cell_link_asked;
+      link_cell = cell_id;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read ahead for the next release
+  // The release at the head of the queue stays there until we take it, so
+  // its flow's state word and its head cell are read while we are busy with
+  // the one before. A release of the same flow needs neither.
+
+  logic        pre_valid;
+  logic [7:0]  pre_flow;
+  logic [8:0]  pre_head;
+  logic        pre_state_asked;
+  logic        pre_state_have;
+  flow_state_t pre_st;
+  logic        pre_cell_asked;
+  logic [7:0]  pre_cell_have;
+  logic [63:0] pre_words [8];
+  logic        pre_wanted;
+  logic        pre_same;
+  logic        pre_landing;
+  logic [1:0]  pre_flight;
+  logic        pre_arrival;
+  logic        load_ahead;
+
+  // A state read in flight when its release is taken is waited for in
+  // PARSE_LOAD. Later ones belong to the next release.
+  assign pre_arrival = pre_state_arrived && pre_flight[1];
+
+  assign pre_wanted = rel_valid && state != PARSE_IDLE && rel_flow != flow && !clear;
+  assign pre_same = pre_valid && pre_flow == rel_flow && pre_head == rel_head;
+  assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
+  assign pre_read_request = pre_wanted && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
+  assign pre_landing = pre_valid && pre_cell_asked && data_valid && data_cell == pre_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_valid <= 1'b0;
+      pre_flow <= '0;
+      pre_head <= '0;
+      pre_state_asked <= 1'b0;
+      pre_state_have <= 1'b0;
+      pre_st <= '0;
+      pre_cell_asked <= 1'b0;
+      pre_cell_have <= '0;
+      pre_flight <= '0;
+    end else if (clear || take) begin
+      pre_flight <= '0;
+      pre_valid <= 1'b0;
+      pre_state_asked <= 1'b0;
+      pre_state_have <= 1'b0;
+      pre_cell_asked <= 1'b0;
+      pre_cell_have <= '0;
+    end else begin
+      pre_flight <= {pre_flight[0], pre_state_read && pre_state_grant};
+      if ((pre_state_read && pre_state_grant) || (pre_read_request && pre_read_grant)) begin
+        if (!pre_same) begin
+          pre_state_asked <= 1'b0;
+          pre_state_have <= 1'b0;
+          pre_cell_asked <= 1'b0;
+          pre_cell_have <= '0;
+        end
+        pre_valid <= 1'b1;
+        pre_flow <= rel_flow;
+        pre_head <= rel_head;
+        if (pre_state_read && pre_state_grant) begin
+          pre_state_asked <= 1'b1;
+        end
+        if (pre_read_request && pre_read_grant) begin
+          pre_cell_asked <= 1'b1;
+        end
+      end
+      if (pre_arrival) begin
+        pre_st <= state_data;
+        pre_state_have <= 1'b1;
+      end else if (back_write && back_flow == pre_flow && pre_state_have) begin
+        pre_st.open <= back_state.open;
+        pre_st.head <= back_state.head;
+        pre_st.head_at_end <= back_state.head_at_end;
+      end
+      if (pre_landing) begin
+        pre_cell_have <= pre_cell_have | data_mask;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pre_landing) begin
+      for (int w = 0; w < 8; w++) begin
+        if (data_mask[w]) begin
+          pre_words[w] <= data_words[w];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held cut-through frame
+
+  logic [16:0] wait_ticks;
+  logic        wait_over;
+  logic        abort_now;
+  logic        held_mine;
+
+  assign wait_over = wait_ticks >= (cfg_ct_wait == 16'd0 ? 17'h10000 : 17'(cfg_ct_wait));
+  assign abort_now = held && (other_ready || wait_over);
+  assign held_mine = live_frame && held_flow == flow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_ticks <= '0;
+    end else if (!held || clear) begin
+      wait_ticks <= '0;
+    end else if (tick && !wait_over) begin
+      wait_ticks <= wait_ticks + 17'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+
+  logic close_empty;
+  logic commit_done;
+  logic take;
+  logic lost_now;
+
+  // A queue left open and empty by the back end is closed here, since the
+  // back end leaves that to us while we hold the flow.
+  assign close_empty = st.open && !chained && !queue_new && st.head == st.ready && st.partial == PARTIAL_NONE
+                       && !back_owns && !free_request && !lead_valid;
+
+  assign state_read = state == PARSE_READ;
+  assign state_write = (state == PARSE_COMMIT && !free_request && !lead_valid || state == PARSE_SAVE
+                        || state == PARSE_LIVE) && (!chained || chain_done);
+  assign state_flow = flow;
+  assign state_wdata = st;
+
+  // The next release is taken as the last one's state write goes in.
+  assign commit_done = state == PARSE_COMMIT && !close_empty && state_write && state_grant;
+  assign rel_ready = (state == PARSE_IDLE || commit_done) && !abort_now;
+  assign take = rel_valid && rel_ready;
+
+  assign chain_request = chained && !chain_done;
+  assign chain_tail = chain_from;
+  assign chain_next = seg_head;
+
+  // The back end may start on the flow once its complete frames have moved.
+  assign make_ready = state_write && state_grant && st.open && st.head != st.ready && !back_owns;
+
+  assign abort_request = state == PARSE_ABORT;
+
+  // While the flow's partial frame is being dropped, the back end must not
+  // start it.
+  assign stop = state == PARSE_SAVE || state == PARSE_LOST || (state == PARSE_GAP && gap)
+                || (state == PARSE_DECIDE && check != CHECK_WAIT && check != CHECK_CHAIN && check != CHECK_NEW
+                    && check != CHECK_SHORT && check != CHECK_BODY);
+  assign holding = state != PARSE_IDLE;
+  assign holding_cut = state != PARSE_IDLE && cut;
+  assign idle = state == PARSE_IDLE && !rel_valid;
+
+  // The window reports a cut-through segment lost while it streams.
+  assign lost_now = cut && seg_started && !seg_known && rel_valid && rel_flow == flow && rel_gap && !segment_over;
+
+  // ---------------------------------------------------------------------------
+  // Partial header completed from the segment's first bytes
+
+  logic [1:0]  seen;
+  logic [2:0]  need;
+  logic [15:0] completed;
+  logic [11:0] completed_left;
+
+  assign seen = st.left[9:8];
+  assign need = 3'd4 - 3'(seen);
+
+  always_comb begin
+    logic [7:0] high;
+    logic [7:0] low;
+    case (seen)
+      2'd1: begin
+        high = byte_at(view_words, 12'd9);
+        low = byte_at(view_words, 12'd10);
+      end
+      2'd2: begin
+        high = byte_at(view_words, 12'd8);
+        low = byte_at(view_words, 12'd9);
+      end
+      default: begin
+        high = st.left[7:0];
+        low = byte_at(view_words, 12'd8);
+      end
+    endcase
+    completed = {high, low};
+    completed_left = 12'(completed) + 12'd6 - 12'(seen);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer check
+
+  check_t      check_now;
+  check_t      check;
+  check_t      check_early;
+  logic        early;
+  logic [11:0] remaining;
+  logic        new_start;
+
+  // The check runs as soon as the header is in, from the header word itself.
+  logic        header_here;
+  logic        pfv_now;
+  logic [10:0] pointer_now;
+
+  assign header_here = state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id;
+  assign pfv_now = header_here ? header_word[7] : seg_pfv;
+  assign pointer_now = header_here ? 11'({header_word[5:0], header_word[15:8]}) : seg_pointer;
+
+  always_comb begin
+    logic short;
+    short = final_known && limit < 12'(need);
+    remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
+    check_now = CHECK_WAIT;
+    if (lost_now) begin
+      check_now = CHECK_LOST;
+    end else if (!st.sync || st.partial != PARTIAL_HEADER || have_want || short) begin
+      if (!st.sync) begin
+        check_now = pfv_now ? CHECK_SYNC : CHECK_DISCARD;
+      end else if (st.partial == PARTIAL_NONE) begin
+        if (pfv_now && pointer_now != 11'd0) begin
+          check_now = CHECK_MOVED;
+        end else if (st.open || back_owns) begin
+          check_now = CHECK_CHAIN;
+        end else begin
+          check_now = CHECK_NEW;
+        end
+      end else if (st.partial == PARTIAL_HEADER && short) begin
+        check_now = pfv_now ? CHECK_SHORT_MOVED : CHECK_SHORT;
+      end else if (st.partial == PARTIAL_HEADER && completed > 16'd2042) begin
+        // An oversized frame at a pointer is left for the frame there.
+        check_now = pfv_now ? CHECK_MISMATCH : CHECK_OVERSIZE;
+      end else if (pfv_now && 12'(pointer_now) != remaining) begin
+        check_now = CHECK_MISMATCH;
+      end else begin
+        check_now = CHECK_BODY;
+      end
+    end
+  end
+
+  // Without a partial header the check needs only the header word, and its
+  // outcome is kept from the cycle the header came in.
+  assign check = lost_now ? CHECK_LOST : early ? check_early : check_now;
+
+  // A new queue needs no drain when the flow has none and the back end has
+  // nothing of it.
+  assign new_start = !st.open && !back_owns;
+
+  // What the back end ran ahead on is good when the segment carries on the
+  // flow's live job, or starts a new queue at its first byte.
+  always_comb begin
+    spec_confirm = 1'b0;
+    spec_cancel = 1'b0;
+    if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER
+        && (check_now == CHECK_NEW || ((check_now == CHECK_CHAIN || check_now == CHECK_BODY) && back_owns))) begin
+      spec_confirm = 1'b1;
+    end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
+      case (check)
+        CHECK_CHAIN, CHECK_SHORT, CHECK_BODY: spec_confirm = back_owns;
+        CHECK_NEW: spec_confirm = 1'b1;
+        default: spec_confirm = 1'b0;
+      endcase
+      spec_cancel = !spec_confirm;
+    end else if (spec_valid && (state == PARSE_LOST
+                                || (state == PARSE_CT_START && rel_valid && rel_flow == flow && rel_gap
+                                    && !segment_seen))) begin
+      spec_cancel = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // LEN field and where its frame ends
+
+  typedef enum logic [2:0] {
+    EVAL_WAIT,
+    EVAL_OVERSIZE,
+    EVAL_NEXT,
+    EVAL_START,
+    EVAL_PARTIAL
+  } eval_t;
+
+  logic        len_ready;
+  logic [15:0] len_use;
+  logic [12:0] frame_end;
+  eval_t       eval_kind;
+
+  always_comb begin
+    len_ready = 1'b0;
+    len_use = len_field;
+    if (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
+        && 6'((x + 12'd11) >> 6) == cell_index && view_have[3'((x + 12'd11) >> 3)]) begin
+      len_ready = 1'b1;
+      len_use = {byte_at(view_words, x + 12'd10), byte_at(view_words, x + 12'd11)};
+    end else if (state == PARSE_LSB && have_want) begin
+      len_ready = 1'b1;
+      len_use = {len_high, byte_at(view_words, x + 12'd11)};
+    end
+    frame_end = 13'(x) + 13'(len_use) + 13'd6;
+    if (len_use > 16'd2042) begin
+      eval_kind = seg_known ? EVAL_OVERSIZE : EVAL_WAIT;
+    end else if (frame_end < 13'(limit) && (final_known || 13'(limit) - frame_end >= 13'd4)) begin
+      eval_kind = EVAL_NEXT;
+    end else if (frame_end <= 13'(limit)) begin
+      eval_kind = EVAL_START;
+    end else begin
+      eval_kind = seg_known ? EVAL_PARTIAL : EVAL_WAIT;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // State machine
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= PARSE_IDLE;
+      resume <= PARSE_IDLE;
+      then_go <= THEN_COMMIT;
+      first_kind <= FIRST_NONE;
+      flow <= '0;
+      segment <= 1'b0;
+      gap <= 1'b0;
+      cut <= 1'b0;
+      tail_lost <= 1'b0;
+      current <= 1'b0;
+      st <= '0;
+      seg_head <= '0;
+      seg_tail <= '0;
+      seg_length <= '0;
+      seg_cells <= '0;
+      seg_known <= 1'b0;
+      seg_started <= 1'b0;
+      early <= 1'b0;
+      load_ahead <= 1'b0;
+      check_early <= CHECK_WAIT;
+      seg_pfv <= 1'b0;
+      seg_pointer <= '0;
+      seg_id <= '0;
+      next_id <= 2'd1;
+      x <= '0;
+      ready_due <= 1'b0;
+      len_high <= '0;
+      len_field <= '0;
+      chained <= 1'b0;
+      chain_done <= 1'b0;
+      chain_from <= '0;
+      queue_new <= 1'b0;
+      discard <= 1'b0;
+      started_live <= 1'b0;
+      lead_valid <= 1'b0;
+      lead_tail <= '0;
+      lead_count <= '0;
+      cell_have <= '0;
+      cell_id <= '0;
+      cell_index <= '0;
+      cell_pred <= '0;
+      cell_next <= '0;
+      cell_next_known <= 1'b0;
+      cell_read_pending <= 1'b0;
+      cell_link_asked <= 1'b0;
+      want <= '0;
+      want_valid <= 1'b0;
+      want_data <= 1'b0;
+      walk_cell <= '0;
+      walk_count <= '0;
+      walk_asked <= 1'b0;
+      live_request <= 1'b0;
+      live_flow <= '0;
+      streaming <= 1'b0;
+      live_id <= '0;
+      live_after_valid <= 1'b0;
+      live_after <= '0;
+      live_head_index <= '0;
+      spec_valid <= 1'b0;
+      spec_flow <= '0;
+      spec_id <= '0;
+      free_request <= 1'b0;
+      free_head <= '0;
+      free_tail <= '0;
+      free_count <= '0;
+      segment_fail <= 1'b0;
+      ex_partial_valid <= 1'b0;
+      ex_partial_flow <= '0;
+      count_frame_drop <= 1'b0;
+      count_frame_error <= 1'b0;
+    end else if (clear) begin
+      state <= PARSE_IDLE;
+      current <= 1'b0;
+      next_id <= 2'd1;
+      want_valid <= 1'b0;
+      live_request <= 1'b0;
+      streaming <= 1'b0;
+      live_after_valid <= 1'b0;
+      spec_valid <= 1'b0;
+      free_request <= 1'b0;
+      lead_valid <= 1'b0;
+      cell_read_pending <= 1'b0;
+      cell_link_asked <= 1'b0;
+      walk_asked <= 1'b0;
+      segment_fail <= 1'b0;
+      ex_partial_valid <= 1'b0;
+      count_frame_drop <= 1'b0;
+      count_frame_error <= 1'b0;
+    end else begin
+      ex_partial_valid <= 1'b0;
+      count_frame_drop <= 1'b0;
+      count_frame_error <= 1'b0;
+      segment_fail <= 1'b0;
+
+      // Back-end writes keep our copy of the flow current.
+      if (back_write && back_flow == flow) begin
+        st.open <= back_state.open;
+        st.head <= back_state.head;
+        st.head_at_end <= back_state.head_at_end;
+      end
+
+      // Cell register
+      if (cell_stale) begin
+        cell_id <= seen_head;
+        cell_have <= view_have;
+      end
+      if (landing) begin
+        for (int w = 0; w < 8; w++) begin
+          if (data_mask[w]) begin
+            cell_words[w] <= data_words[w];
+          end
+        end
+        cell_have <= view_have;
+        cell_read_pending <= 1'b0;
+      end
+      if (read_request && read_grant) begin
+        cell_read_pending <= 1'b1;
+      end
+      if (link_request && link_grant) begin
+        if (walking) begin
+          walk_asked <= 1'b1;
+        end else begin
+          cell_link_asked <= 1'b1;
+        end
+      end
+      if (link_arrived && !walking) begin
+        cell_next <= link_data[8:0];
+        cell_next_known <= 1'b1;
+      end
+      if (step_needed && next_ready) begin
+        cell_pred <= cell_id;
+        cell_id <= next_cell;
+        cell_index <= cell_index + 6'd1;
+        cell_have <= '0;
+        cell_next_known <= 1'b0;
+        cell_link_asked <= 1'b0;
+        cell_read_pending <= 1'b0;
+      end
+
+      if (chain_request && chain_grant) begin
+        chain_done <= 1'b1;
+      end
+      if (free_request && free_ready) begin
+        free_request <= 1'b0;
+      end
+      if (live_taken) begin
+        live_request <= 1'b0;
+      end
+      if (spec_confirm || spec_cancel) begin
+        spec_valid <= 1'b0;
+      end
+      if (spec_confirm) begin
+        streaming <= 1'b1;
+      end
+
+      // The end of a cut-through segment, once its last beat is in
+      if (cut && seg_started && !seg_known && segment_seen && segment_over) begin
+        seg_tail <= seen_cell;
+        seg_length <= seen_length - 12'd8;
+        seg_cells <= seen_index + 6'd1;
+        seg_known <= 1'b1;
+      end
+
+      case (state)
+        PARSE_IDLE: begin
+          if (abort_now) begin
+            flow <= held_flow;
+            current <= current && held_flow == flow;
+            resume <= PARSE_IDLE;
+            state <= PARSE_ABORT;
+          end
+        end
+
+        PARSE_READ: begin
+          if (state_grant) begin
+            state <= PARSE_LOAD;
+          end
+        end
+
+        PARSE_LOAD: begin
+          if (load_ahead ? pre_state_arrived : state_arrived) begin
+            st <= state_data;
+            current <= 1'b1;
+            state <= PARSE_GAP;
+          end
+        end
+
+        // A gap or flush drops the partial frame. A held cut-through frame
+        // has lost its tail: it ends aborted and is not counted as dropped.
+        PARSE_GAP: begin
+          if (gap && held_mine) begin
+            tail_lost <= 1'b1;
+            resume <= PARSE_GAP;
+            state <= PARSE_ABORT;
+          end else if (gap) begin
+            gap <= 1'b0;
+            count_frame_drop <= st.sync && st.partial != PARTIAL_NONE && !tail_lost;
+            st.sync <= 1'b0;
+            st.partial <= PARTIAL_NONE;
+            if (st.partial != PARTIAL_NONE) begin
+              then_go <= THEN_GAP;
+              state <= PARSE_SAVE;
+            end
+          end else if (!segment) begin
+            state <= PARSE_COMMIT;
+          end else if (cut) begin
+            seg_id <= next_id;
+            state <= PARSE_CT_START;
+          end else begin
+            state <= PARSE_HEADER;
+          end
+        end
+
+        // A stored segment's header word holds its tail cell and length.
+        PARSE_HEADER: begin
+          if (view_have[0] && cell_index == 6'd0) begin
+            seg_pfv <= view_words[0][7];
+            seg_pointer <= 11'({view_words[0][5:0], view_words[0][15:8]});
+            seg_tail <= view_words[0][40:32];
+            seg_length <= view_words[0][59:48] - 12'd8;
+            seg_cells <= 6'((13'(view_words[0][59:48]) + 13'd63) >> 6);
+            seg_known <= 1'b1;
+            want <= 12'd8 + 12'(need) - 12'd1;
+            want_valid <= st.sync && st.partial == PARTIAL_HEADER;
+            state <= PARSE_DECIDE;
+          end
+        end
+
+        // A cut-through segment: its header word is normally caught from the
+        // back end's first read. If the window reports the segment lost
+        // before any beat was written, there is nothing to do.
+        PARSE_CT_START: begin
+          if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin
+            cut <= 1'b0;
+            state <= PARSE_COMMIT;
+          end else if (segment_seen) begin
+            if (header_valid && header_id == seg_id) begin
+              early <= st.partial != PARTIAL_HEADER;
+              check_early <= check_now;
+              seg_head <= seen_head;
+              cell_id <= seen_head;
+              cell_words[0] <= header_word;
+              cell_have <= view_have | 8'h01;
+              cell_read_pending <= 1'b0;
+              seg_pfv <= header_word[7];
+              seg_pointer <= 11'({header_word[5:0], header_word[15:8]});
+              seg_started <= 1'b1;
+              next_id <= next_id + 2'd1;
+              want <= 12'd8 + 12'(need) - 12'd1;
+              want_valid <= st.sync && st.partial == PARTIAL_HEADER;
+              want_data <= 1'b1;
+              state <= PARSE_DECIDE;
+            end else if (!want_valid) begin
+              cell_id <= seen_head;
+              seg_head <= seen_head;
+              want <= '0;
+              want_valid <= 1'b1;
+              want_data <= 1'b1;
+            end else if (have_want) begin
+              seg_pfv <= view_words[0][7];
+              seg_pointer <= 11'({view_words[0][5:0], view_words[0][15:8]});
+              seg_started <= 1'b1;
+              next_id <= next_id + 2'd1;
+              want <= 12'd8 + 12'(need) - 12'd1;
+              want_valid <= st.sync && st.partial == PARTIAL_HEADER;
+              state <= PARSE_DECIDE;
+            end
+          end
+        end
+
+        // Pointer check, and where the segment's first frame starts
+        PARSE_DECIDE: begin
+          if (check != CHECK_WAIT) begin
+            want_valid <= 1'b0;
+          end
+          case (check)
+            CHECK_LOST: state <= PARSE_LOST;
+            // Out of frame sync, up to a pointer
+            CHECK_SYNC: begin
+              st.sync <= 1'b1;
+              x <= 12'(seg_pointer);
+              if (new_start) begin
+                want <= 12'(seg_pointer) + 12'd7;
+                want_valid <= 1'b1;
+                want_data <= 1'b0;
+                state <= PARSE_RESYNC;
+              end else begin
+                then_go <= THEN_RESYNC;
+                state <= PARSE_SAVE;
+              end
+            end
+            CHECK_DISCARD: begin
+              discard <= 1'b1;
+              state <= PARSE_DISCARD;
+            end
+            CHECK_MOVED: begin
+              count_frame_error <= 1'b1;
+              x <= 12'(seg_pointer);
+              if (new_start) begin
+                want <= 12'(seg_pointer) + 12'd7;
+                want_valid <= 1'b1;
+                want_data <= 1'b0;
+                state <= PARSE_RESYNC;
+              end else begin
+                then_go <= THEN_RESYNC;
+                state <= PARSE_SAVE;
+              end
+            end
+            CHECK_CHAIN: begin
+              chained <= 1'b1;
+              chain_from <= st.tail;
+              x <= '0;
+              state <= cut ? PARSE_LIVE : PARSE_START;
+            end
+            CHECK_NEW: begin
+              x <= '0;
+              want <= 12'd7;
+              want_valid <= 1'b1;
+              want_data <= 1'b0;
+              state <= PARSE_RESYNC;
+            end
+            // The partial header does not complete in this segment.
+            CHECK_SHORT_MOVED: begin
+              count_frame_error <= 1'b1;
+              st.partial <= PARTIAL_NONE;
+              x <= 12'(seg_pointer);
+              then_go <= THEN_RESYNC;
+              state <= PARSE_SAVE;
+            end
+            CHECK_SHORT: begin
+              chained <= 1'b1;
+              chain_from <= st.tail;
+              first_kind <= FIRST_SHORT;
+              state <= cut ? PARSE_LIVE : PARSE_RESOLVE;
+            end
+            // Oversized frame: it and this segment are dropped.
+            CHECK_OVERSIZE: begin
+              count_frame_error <= 1'b1;
+              st.sync <= 1'b0;
+              st.partial <= PARTIAL_NONE;
+              discard <= 1'b1;
+              then_go <= THEN_DISCARD;
+              state <= PARSE_SAVE;
+            end
+            CHECK_MISMATCH: begin
+              count_frame_error <= 1'b1;
+              st.partial <= PARTIAL_NONE;
+              x <= 12'(seg_pointer);
+              then_go <= THEN_RESYNC;
+              if (held_mine) begin
+                tail_lost <= 1'b1;
+                resume <= PARSE_SAVE;
+                state <= PARSE_ABORT;
+              end else begin
+                state <= PARSE_SAVE;
+              end
+            end
+            // The partial frame goes on into this segment.
+            CHECK_BODY: begin
+              chained <= 1'b1;
+              chain_from <= st.tail;
+              first_kind <= FIRST_BODY;
+              st.partial <= PARTIAL_BODY;
+              st.left <= 11'(remaining);
+              x <= remaining;
+              ready_due <= 1'b1;
+              state <= cut ? PARSE_LIVE : PARSE_START;
+            end
+            default: ;
+          endcase
+        end
+
+        // Before a drop the flow's state is written, so that the back end
+        // sends the complete frames, and the queue's cells are returned once
+        // it has. Our copy then says the queue is closed.
+        PARSE_SAVE: begin
+          if ((!chained || chain_done) && state_grant) begin
+            state <= PARSE_DRAIN;
+          end
+        end
+
+        // A frame still held open for the flow has to end first.
+        PARSE_DRAIN: begin
+          if (held_mine) begin
+            resume <= PARSE_DRAIN;
+            state <= PARSE_ABORT;
+          end else if (!back_owns && st.head == st.ready && !free_request) begin
+            walk_cell <= st.head.cell_id;
+            walk_count <= 10'd1;
+            walk_asked <= 1'b0;
+            if (!st.open) begin
+              state <= PARSE_RETURN;
+            end else if (st.head.cell_id == st.tail) begin
+              state <= PARSE_RETURN;
+            end else begin
+              state <= PARSE_WALK;
+            end
+          end
+        end
+
+        PARSE_WALK: begin
+          if (link_arrived) begin
+            walk_cell <= link_data[8:0];
+            walk_count <= walk_count + 10'd1;
+            walk_asked <= 1'b0;
+            if (link_data[8:0] == st.tail) begin
+              state <= PARSE_RETURN;
+            end
+          end
+        end
+
+        PARSE_RETURN: begin
+          if (st.open) begin
+            free_request <= 1'b1;
+            free_head <= st.head.cell_id;
+            free_tail <= st.tail;
+            free_count <= walk_count;
+            st.open <= 1'b0;
+          end
+          want <= x + 12'd7;
+          want_valid <= then_go == THEN_RESYNC;
+          want_data <= 1'b0;
+          case (then_go)
+            THEN_GAP: state <= PARSE_GAP;
+            THEN_RESYNC: state <= PARSE_RESYNC;
+            THEN_DISCARD: state <= PARSE_DISCARD;
+            default: state <= PARSE_COMMIT;
+          endcase
+        end
+
+        // A new queue from the pointer. The bytes in front of it are dropped,
+        // and whole cells of them go back when the segment is done.
+        PARSE_RESYNC: begin
+          want <= x + 12'd7;
+          want_valid <= 1'b1;
+          want_data <= 1'b0;
+          if (have_want && want == x + 12'd7) begin
+            logic [5:0] leading;
+            leading = 6'((x + 12'd7) >> 6);
+            st.open <= 1'b1;
+            st.head <= position_of(cell_id, x + 12'd7);
+            st.head_at_end <= 1'b0;
+            st.ready <= position_of(cell_id, x + 12'd7);
+            st.partial <= PARTIAL_NONE;
+            queue_new <= 1'b1;
+            want_valid <= 1'b0;
+            if (leading != 6'd0) begin
+              lead_valid <= 1'b1;
+              lead_tail <= cell_pred;
+              lead_count <= 10'(leading);
+            end
+            live_head_index <= leading;
+            state <= cut ? PARSE_LIVE : PARSE_START;
+          end
+        end
+
+        // Hand the segment to the back end, which sends it as it arrives,
+        // and parse it as it comes in.
+        PARSE_LIVE: begin
+          if ((!chained || chain_done) && state_grant) begin
+            live_request <= 1'b1;
+            live_flow <= flow;
+            streaming <= 1'b1;
+            started_live <= 1'b1;
+            live_id <= seg_id;
+            live_after_valid <= chained;
+            live_after <= chain_from;
+            state <= first_kind == FIRST_SHORT ? PARSE_RESOLVE : PARSE_START;
+          end
+        end
+
+        // A segment out of frame sync waits here for its last beat.
+        PARSE_STREAM: begin
+          if (lost_now) begin
+            state <= PARSE_LOST;
+          end else if (seg_known) begin
+            state <= PARSE_DISCARD;
+          end
+        end
+
+        // A lost cut-through segment: its cells are already back, so the old
+        // queue ends at its old tail. The frame that was streaming ends
+        // aborted.
+        PARSE_LOST: begin
+          segment_fail <= 1'b1;
+          streaming <= 1'b0;
+          count_frame_drop <= st.sync && st.partial != PARTIAL_NONE && !held_mine;
+          st.sync <= 1'b0;
+          st.partial <= PARTIAL_NONE;
+          cut <= 1'b0;
+          discard <= 1'b0;
+          chained <= 1'b0;
+          then_go <= THEN_COMMIT;
+          lead_valid <= 1'b0;
+          if (held_mine) begin
+            resume <= PARSE_SAVE;
+            state <= PARSE_ABORT;
+          end else begin
+            state <= PARSE_SAVE;
+          end
+        end
+
+        // A partial header that the segment does not complete
+        PARSE_RESOLVE: begin
+          want <= 12'd8 + 12'd2 - 12'(seen);
+          want_valid <= seen != 2'd3 && 12'(seen) + seg_length == 12'd3;
+          want_data <= 1'b1;
+          if (seg_known && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || have_want)) begin
+            st.left[9:8] <= seen + 2'(seg_length);
+            if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
+              st.left[7:0] <= byte_at(view_words, 12'd10 - 12'(seen));
+            end
+            st.tail <= seg_tail;
+            state <= PARSE_COMMIT;
+          end
+        end
+
+        // A frame starts at x, or the partial frame goes on past the segment.
+        // The byte before x ends the last complete frame, and the frame's LEN
+        // field is wanted.
+        PARSE_START: begin
+          if (final_known && x > limit) begin
+            st.left <= 11'(x - limit);
+            st.tail <= seg_tail;
+            if (seg_known) begin
+              state <= PARSE_COMMIT;
+            end
+          end else if (final_known && x == limit) begin
+            if (seg_known) begin
+              if (ready_due) begin
+                st.ready <= position_of(seg_tail, x + 12'd7);
+              end
+              st.partial <= PARTIAL_NONE;
+              st.tail <= seg_tail;
+              state <= PARSE_COMMIT;
+            end
+          end else if (final_known || limit >= x + 12'd4) begin
+            want <= limit - x >= 12'd3 ? x + 12'd10 : x + 12'd7;
+            want_valid <= 1'b1;
+            want_data <= limit - x >= 12'd3;
+            state <= PARSE_MSB;
+          end else if (x <= limit) begin
+            want <= limit + 12'd7;
+            want_valid <= 1'b1;
+            want_data <= 1'b0;
+          end
+        end
+
+        PARSE_MSB: begin
+          if (have_want && (seg_known || limit - x >= 12'd4)) begin
+            if (ready_due) begin
+              st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, x + 12'd7);
+              ready_due <= 1'b0;
+            end
+            len_high <= byte_at(view_words, x + 12'd10);
+            if (limit - x < 12'd4) begin
+              // The segment ends inside the frame's header.
+              st.partial <= PARTIAL_HEADER;
+              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(view_words, x + 12'd10) : 8'h00};
+              st.tail <= seg_tail;
+              want_valid <= 1'b0;
+              state <= PARSE_COMMIT;
+            end else if (!len_ready) begin
+              want <= x + 12'd11;
+              state <= PARSE_LSB;
+            end
+          end
+        end
+
+        PARSE_LSB: ;
+
+        // Waiting for the end of a cut-through segment
+        PARSE_EVAL: ;
+
+        // A segment out of frame sync goes straight back, a cut-through one
+        // once its last beat is in.
+        PARSE_DISCARD: begin
+          if (!seg_known) begin
+            state <= PARSE_STREAM;
+          end else if (!free_request) begin
+            free_request <= 1'b1;
+            free_head <= seg_head;
+            free_tail <= seg_tail;
+            free_count <= 10'(seg_cells);
+            state <= PARSE_COMMIT;
+          end
+        end
+
+        // Cells in front of a pointer go back first.
+        PARSE_COMMIT: begin
+          if (lead_valid) begin
+            if (!free_request) begin
+              lead_valid <= 1'b0;
+              free_request <= 1'b1;
+              free_head <= seg_head;
+              free_tail <= lead_tail;
+              free_count <= lead_count;
+            end
+          end else if (close_empty) begin
+            free_request <= 1'b1;
+            free_head <= st.head.cell_id;
+            free_tail <= st.head.cell_id;
+            free_count <= 10'd1;
+            st.open <= 1'b0;
+          end else if (state_write && state_grant) begin
+            ex_partial_valid <= st.sync && st.partial != PARTIAL_NONE;
+            ex_partial_flow <= flow;
+            if (started_live) begin
+              streaming <= 1'b0;
+            end
+            want_valid <= 1'b0;
+            state <= PARSE_IDLE;
+          end
+        end
+
+        PARSE_ABORT: begin
+          if (abort_done || !held_mine) begin
+            state <= resume;
+          end
+        end
+
+        default: state <= PARSE_IDLE;
+      endcase
+
+      // A frame's LEN field is in: on to the next frame, or the segment ends
+      // inside this one.
+      if (len_ready || state == PARSE_EVAL) begin
+        len_field <= len_use;
+        case (eval_kind)
+          // While the segment streams in, the cell register follows it, so
+          // that it is at hand when the next LEN field is written.
+          EVAL_WAIT: begin
+            want <= 13'(frame_end) + 13'd10 > 13'(limit) + 13'd7 ? limit + 12'd7 : 12'(frame_end) + 12'd10;
+            want_valid <= !seg_known;
+            want_data <= 1'b0;
+            state <= PARSE_EVAL;
+          end
+          // Oversized frame: it and the rest of the segment are dropped.
+          EVAL_OVERSIZE: begin
+            count_frame_error <= 1'b1;
+            st.sync <= 1'b0;
+            st.partial <= PARTIAL_NONE;
+            st.tail <= seg_tail;
+            then_go <= THEN_COMMIT;
+            want_valid <= 1'b0;
+            state <= PARSE_SAVE;
+          end
+          EVAL_NEXT: begin
+            x <= 12'(frame_end);
+            ready_due <= 1'b1;
+            want <= 12'(frame_end) + (13'(limit) - frame_end >= 13'd3 ? 12'd10 : 12'd7);
+            want_valid <= 1'b1;
+            want_data <= 13'(limit) - frame_end >= 13'd3;
+            state <= PARSE_MSB;
+          end
+          EVAL_START: begin
+            x <= 12'(frame_end);
+            ready_due <= 1'b1;
+            want_valid <= 1'b0;
+            state <= PARSE_START;
+          end
+          default: begin
+            st.partial <= PARTIAL_BODY;
+            st.left <= 11'(frame_end - 13'(seg_length));
+            st.tail <= seg_tail;
+            want_valid <= 1'b0;
+            state <= PARSE_COMMIT;
+          end
+        endcase
+      end
+
+      // A cut-through segment lost while we parse it
+      if (lost_now && (state == PARSE_RESOLVE || state == PARSE_START || state == PARSE_MSB
+                       || state == PARSE_LSB || state == PARSE_EVAL)) begin
+        want_valid <= 1'b0;
+        state <= PARSE_LOST;
+      end
+
+      // The next release, with our copy of the flow's state kept when it is
+      // the same flow
+      if (take) begin
+        flow <= rel_flow;
+        segment <= rel_segment;
+        gap <= rel_gap;
+        cut <= rel_ct && rel_segment;
+        tail_lost <= 1'b0;
+        seg_head <= rel_head;
+        seg_known <= 1'b0;
+        seg_started <= 1'b0;
+        early <= 1'b0;
+        chained <= 1'b0;
+        chain_done <= 1'b0;
+        queue_new <= 1'b0;
+        discard <= 1'b0;
+        started_live <= 1'b0;
+        ready_due <= 1'b0;
+        first_kind <= FIRST_NONE;
+        cell_id <= rel_head;
+        cell_index <= '0;
+        cell_have <= '0;
+        cell_next_known <= 1'b0;
+        cell_link_asked <= 1'b0;
+        cell_read_pending <= 1'b0;
+        want <= '0;
+        want_data <= 1'b1;
+        want_valid <= rel_segment && !rel_ct;
+        if (rel_ct && rel_segment && !rel_gap) begin
+          spec_valid <= 1'b1;
+          spec_flow <= rel_flow;
+          spec_id <= next_id;
+        end
+        seg_id <= next_id;
+        load_ahead <= 1'b0;
+        if ((current && rel_flow == flow) || (pre_same && (pre_state_have || pre_arrival))) begin
+          if (!(current && rel_flow == flow)) begin
+            st <= pre_state_have ? pre_st : state_data;
+            if (back_write && back_flow == rel_flow) begin
+              st.open <= back_state.open;
+              st.head <= back_state.head;
+              st.head_at_end <= back_state.head_at_end;
+            end
+          end
+          current <= 1'b1;
+          if (rel_gap || !rel_segment) begin
+            state <= PARSE_GAP;
+          end else if (rel_ct) begin
+            state <= PARSE_CT_START;
+          end else begin
+            state <= PARSE_HEADER;
+          end
+        end else begin
+          current <= 1'b0;
+          load_ahead <= pre_same && pre_state_asked;
+          state <= pre_same && pre_state_asked ? PARSE_LOAD : PARSE_READ;
+        end
+        if (pre_same && rel_segment && !rel_ct) begin
+          for (int w = 0; w < 8; w++) begin
+            cell_words[w] <= pre_landing && data_mask[w] ? data_words[w] : pre_words[w];
+          end
+          cell_have <= pre_cell_have | (pre_landing ? data_mask : 8'h00);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,971 @@
+// Frame extractor
+//
+// The front end takes the window manager's releases in order and keeps each
+// flow's state word current: where its bytes are queued, where its last
+// complete frame ends, and the frame it is in the middle of. Flows with
+// complete frames wait in a ready set, and the back end takes them one at a
+// time, fetching their cells and realigning the frames onto the output. The
+// two halves share the state memory and the read, link and return ports, and
+// each keeps its copy of a flow current from the other's state writes.
+module usr_extractor (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               scan_en,
+  input  logic               bist_active,
+  input  logic               init_active,
+  input  logic [8:0]         init_addr,
+  input  logic               tick,
+  input  logic [15:0]        cfg_ct_wait,
+  // releases from the window manager
+  input  logic               rel_valid,
+  output logic               rel_ready,
+  input  logic [7:0]         rel_flow,
+  input  logic               rel_segment,
+  input  logic [8:0]         rel_head,
+  input  logic               rel_gap,
+  input  logic               rel_ct,
+  // idle frame tracking and cut-through
+  output logic               ex_partial_valid,
+  output logic [7:0]         ex_partial_flow,
+  output logic               ex_ct_ready,
+  output logic               ex_ct_busy,
+  output logic [7:0]         ex_ct_flow,
+  input  logic               ct_beat_valid,
+  input  logic [8:0]         ct_beat_cell,
+  input  logic [2:0]         ct_beat_word,
+  input  logic [3:0]         ct_beat_bytes,
+  input  logic               ct_beat_last,
+  // word store read port
+  output logic               ex_read_req,
+  output logic [8:0]         ex_read_cell,
+  output logic [7:0]         ex_read_banks,
+  input  logic               ex_read_grant,
+  input  logic [63:0]        ex_read_data [8],
+  // buffer manager
+  output logic               ex_link_req,
+  output logic [8:0]         ex_link_cell,
+  input  logic               ex_link_grant,
+  input  logic [15:0]        ex_link_data,
+  output logic               ex_chain_req,
+  output logic [8:0]         ex_chain_tail,
+  output logic [8:0]         ex_chain_next,
+  input  logic               ex_chain_grant,
+  output logic               free_req,
+  output logic [8:0]         free_head,
+  output logic [8:0]         free_tail,
+  output logic [9:0]         free_cells,
+  input  logic               free_ready,
+  // packet output
+  output logic [63:0]        m_axis_tdata,
+  output logic [7:0]         m_axis_tkeep,
+  output logic               m_axis_tlast,
+  output logic [8:0]         m_axis_tuser,
+  output logic               m_axis_tvalid,
+  input  logic               m_axis_tready,
+  // counter pulses
+  output logic               count_frames_out,
+  output logic               count_frame_drop,
+  output logic               count_frame_error,
+  output logic               count_frame_abort,
+  // memory BIST
+  input  usr_pkg::bist_bus_t bist,
+  input  logic [0:0]         bist_select,
+  output logic [0:0]         bist_fail
+);
+
+  import usr_extract_pkg::*;
+
+  logic clear;
+
+  // Both sweeps and BIST leave every part of the extractor idle and empty.
+  assign clear = init_active || bist_active;
+
+  // ---------------------------------------------------------------------------
+  // Signals between the parts
+
+  // front end
+  logic        fe_state_read;
+  logic        fe_state_write;
+  logic [7:0]  fe_flow;
+  flow_state_t fe_wdata;
+  logic        fe_state_grant;
+  logic        fe_state_arrived;
+  logic        pre_state_read;
+  logic        pre_state_grant;
+  logic        pre_state_arrived;
+  logic        pre_read_request;
+  logic        pre_read_grant;
+  logic        fe_make_ready;
+  logic        fe_read_request;
+  logic [8:0]  fe_read_cell;
+  logic [7:0]  fe_read_banks;
+  logic        fe_read_live;
+  logic        fe_read_grant;
+  logic        fe_link_request;
+  logic [8:0]  fe_link_cell;
+  logic        fe_link_grant;
+  logic        fe_link_arrived;
+  logic        fe_free_request;
+  logic [8:0]  fe_free_head;
+  logic [8:0]  fe_free_tail;
+  logic [9:0]  fe_free_count;
+  logic        fe_free_ready;
+  logic        fe_holding;
+  logic        fe_holding_cut;
+  logic        fe_idle;
+  logic        fe_back_owns;
+  logic        live_request;
+  logic [7:0]  live_flow;
+  logic        live_taken;
+  logic        streaming;
+  logic [1:0]  live_id;
+  logic        live_after_valid;
+  logic [8:0]  live_after;
+  logic [5:0]  live_head_index;
+  logic        segment_fail;
+  logic        abort_request;
+  logic        abort_done;
+  logic        spec_take;
+  logic        spec_valid;
+  logic [7:0]  spec_flow;
+  logic [1:0]  spec_id;
+  logic        spec_confirm;
+  logic        spec_cancel;
+
+  // monitor
+  logic        segment_valid;
+  logic [1:0]  segment_id;
+  logic [8:0]  segment_head;
+  logic [8:0]  segment_cell;
+  logic [5:0]  segment_index;
+  logic [8:0]  segment_beats;
+  logic        segment_ended;
+  logic        segment_failed;
+  logic [3:0]  segment_last_bytes;
+  logic        starting_now;
+  logic [1:0]  starting_id;
+  logic [8:0]  starting_cell;
+  logic        advancing_now;
+  logic        before_valid;
+  logic [1:0]  before_id;
+  logic [8:0]  before_head;
+  logic [8:0]  before_cell;
+  logic [5:0]  before_index;
+  logic [8:0]  before_beats;
+  logic [3:0]  before_last_bytes;
+
+  // scheduler and fetcher
+  logic        job_valid;
+  logic [7:0]  job_flow;
+  flow_state_t job_state;
+  logic        job_live;
+  logic        job_take;
+  logic        fetch_read_request;
+  logic [8:0]  fetch_read_cell;
+  logic [7:0]  fetch_read_banks;
+  logic [1:0]  fetch_read_slot;
+  logic        fetch_read_grant;
+  logic        fetch_link_request;
+  logic [8:0]  fetch_link_cell;
+  logic        fetch_link_grant;
+  logic        fetch_link_arrived;
+  logic        fetch_reads_pending;
+  logic        fetch_owner_valid;
+  logic [7:0]  fetch_owner_flow;
+  logic        fetch_quiet;
+  logic        fetch_live;
+  logic        fetch_owner_spec;
+  logic        fetch_following;
+
+  // realigner
+  logic        slot_space;
+  logic [1:0]  slot_next;
+  logic        open_valid;
+  logic [8:0]  open_cell;
+  logic [5:0]  open_first;
+  logic        open_live;
+  logic        open_job;
+  logic        open_spec;
+  logic        close_valid;
+  logic [1:0]  close_slot;
+  logic [6:0]  close_end;
+  logic        fill_valid;
+  logic [1:0]  fill_slot;
+  logic [7:0]  fill_mask;
+  logic        job_push;
+  logic [7:0]  job_push_flow;
+  position_t   job_push_head;
+  logic        job_push_live;
+  position_t   job_push_ready;
+  logic [1:0]  job_push_partial;
+  logic        job_push_spec;
+  logic        job_space;
+  logic        bytes_valid;
+  logic [15:0] bytes_total;
+  logic        job_over;
+  logic [7:0]  job_over_flow;
+  logic        job_over_live;
+  logic        held;
+  logic [7:0]  held_flow;
+  logic        live_frame;
+  logic        fe_stop;
+  logic        commit_request;
+  logic [7:0]  commit_flow;
+  flow_state_t commit_state;
+  logic        commit_requeue;
+  logic        commit_grant;
+  logic        re_free_request;
+  logic [8:0]  re_free_head;
+  logic [8:0]  re_free_tail;
+  logic [9:0]  re_free_count;
+  logic        re_free_ready;
+  logic        re_busy;
+  logic        re_owner_valid [3];
+  logic [7:0]  re_owner_flow [3];
+  logic        re_live_active;
+
+  // ---------------------------------------------------------------------------
+  // State memory port
+  // One access a cycle: the back end's write ends a job and comes first, then
+  // the front end's write, its read, and the scheduler's read.
+
+  logic        state_req;
+  logic        state_write;
+  logic [7:0]  state_addr;
+  logic [63:0] state_wdata;
+  logic [63:0] state_wmask;
+  logic [63:0] state_rdata;
+  logic        scheduler_read;
+  logic [7:0]  scheduler_flow;
+  logic        scheduler_grant;
+  logic        back_write;
+  logic        front_write;
+  logic        front_read;
+
+  assign back_write = commit_request && !clear;
+  assign front_write = fe_state_write && !back_write && !clear;
+  assign front_read = fe_state_read && !back_write && !front_write && !clear;
+  assign pre_state_grant = pre_state_read && !back_write && !front_write && !fe_state_read && !clear;
+  assign scheduler_grant = scheduler_read && !back_write && !front_write && !fe_state_read && !pre_state_read
+                           && !clear;
+  assign commit_grant = back_write;
+  assign fe_state_grant = fe_state_write ? front_write : front_read;
+
+  always_comb begin
+    state_req = 1'b0;
+    state_write = 1'b0;
+    state_addr = fe_flow;
+    state_wdata = '0;
+    state_wmask = '1;
+    if (init_active) begin
+      state_req = !init_addr[8];
+      state_write = 1'b1;
+      state_addr = init_addr[7:0];
+    end else if (back_write) begin
+      state_req = 1'b1;
+      state_write = 1'b1;
+      state_addr = commit_flow;
+      state_wdata = commit_state;
+      state_wmask = BACK_FIELDS;
+    end else if (front_write) begin
+      state_req = 1'b1;
+      state_write = 1'b1;
+      state_wdata = fe_wdata;
+    end else if (front_read) begin
+      state_req = 1'b1;
+    end else if (pre_state_grant) begin
+      state_req = 1'b1;
+      state_addr = rel_flow;
+    end else if (scheduler_grant) begin
+      state_req = 1'b1;
+      state_addr = scheduler_flow;
+    end
+  end
+
+  usr_sram #(
+    .WORDS(256),
+    .WIDTH(64),
+    .ADDR_BITS(8)
+  ) u_state_ram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(state_req && !bist_active),
+    .write(state_write),
+    .addr(state_addr),
+    .wdata(state_wdata),
+    .wmask(state_wmask),
+    .rdata(state_rdata),
+    .bist(bist),
+    .bist_select(bist_select[0]),
+    .bist_fail(bist_fail[0])
+  );
+
+  // Read data arrives two cycles after the read. Writes made in between are
+  // merged into it, so that a reader sees every write before its data and
+  // snoops every write after.
+  logic [1:0]  read_owner [2];
+  logic [7:0]  read_flow [2];
+  logic        last_write;
+  logic [7:0]  last_write_flow;
+  logic [63:0] last_write_data;
+  logic [63:0] last_write_mask;
+  logic [63:0] merged;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_owner[0] <= '0;
+      read_owner[1] <= '0;
+      read_flow[0] <= '0;
+      read_flow[1] <= '0;
+      last_write <= 1'b0;
+      last_write_flow <= '0;
+      last_write_data <= '0;
+      last_write_mask <= '0;
+    end else begin
+      read_owner[0] <= front_read ? 2'd1 : pre_state_grant ? 2'd3 : scheduler_grant ? 2'd2 : 2'd0;
+      read_owner[1] <= read_owner[0];
+      read_flow[0] <= state_addr;
+      read_flow[1] <= read_flow[0];
+      last_write <= (back_write || front_write) && !init_active;
+      last_write_flow <= state_addr;
+      last_write_data <= state_wdata;
+      last_write_mask <= state_wmask;
+    end
+  end
+
+  always_comb begin
+    merged = state_rdata;
+    if (last_write && last_write_flow == read_flow[1]) begin
+      merged = (merged & ~last_write_mask) | (last_write_data & last_write_mask);
+    end
+    if ((back_write || front_write) && state_addr == read_flow[1]) begin
+      merged = (merged & ~state_wmask) | (state_wdata & state_wmask);
+    end
+  end
+
+  assign fe_state_arrived = read_owner[1] == 2'd1;
+  assign pre_state_arrived = read_owner[1] == 2'd3;
+
+  // Writes as the other half sees them
+  flow_state_t back_view;
+  assign back_view = commit_state;
+
+  // ---------------------------------------------------------------------------
+  // Flows held by the back end
+
+  logic        next_holds;
+  logic [7:0]  next_flow;
+
+  function automatic logic held_by_back(input logic [7:0] flow_number);
+    return (next_holds && next_flow == flow_number)
+           || (fetch_owner_valid && !fetch_owner_spec && fetch_owner_flow == flow_number)
+           || (re_owner_valid[0] && re_owner_flow[0] == flow_number)
+           || (re_owner_valid[1] && re_owner_flow[1] == flow_number)
+           || (re_owner_valid[2] && re_owner_flow[2] == flow_number);
+  endfunction
+
+  assign fe_back_owns = held_by_back(fe_flow);
+
+  // ---------------------------------------------------------------------------
+  // Ready set and scheduler
+  // A flow is in the ready set when it has complete frames and the back end
+  // does not hold it. We take them round robin, reading the state of the
+  // next one while the current job runs.
+
+  logic [255:0] ready_set;
+  logic [7:0]   turn;
+  logic         candidate_valid;
+  logic [7:0]   candidate;
+  logic         live_pick;
+  logic         pick;
+
+  typedef enum logic [1:0] {
+    NEXT_EMPTY,
+    NEXT_READ,
+    NEXT_WAIT,
+    NEXT_FULL
+  } next_state_t;
+
+  next_state_t next_state;
+  logic        next_live;
+  flow_state_t next_data;
+
+  always_comb begin
+    logic [255:0] rotated;
+    rotated = (ready_set >> turn) | (ready_set << (9'd256 - {1'b0, turn}));
+    candidate_valid = 1'b0;
+    candidate = '0;
+    for (int i = 255; i >= 0; i--) begin
+      if (rotated[i]) begin
+        candidate_valid = 1'b1;
+        candidate = 8'(i) + turn;
+      end
+    end
+  end
+
+  // The live flow goes first, unless its job is already running.
+  logic live_running;
+  assign live_running = (fetch_owner_valid && fetch_live && fetch_owner_flow == live_flow)
+                        || (next_holds && next_live && next_flow == live_flow);
+  assign live_taken = live_request && (live_running || live_pick);
+  assign live_pick = live_request && !live_running && next_state == NEXT_EMPTY && !held_by_back(live_flow)
+                     && !(fe_holding && fe_flow == live_flow && !streaming);
+  assign pick = next_state == NEXT_EMPTY && !clear && (live_pick || (candidate_valid && !live_request));
+
+  assign next_holds = next_state != NEXT_EMPTY;
+  assign scheduler_read = next_state == NEXT_READ;
+  assign scheduler_flow = next_flow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_set <= '0;
+      turn <= '0;
+      next_state <= NEXT_EMPTY;
+      next_flow <= '0;
+      next_live <= 1'b0;
+      next_data <= '0;
+    end else if (clear) begin
+      ready_set <= '0;
+      turn <= '0;
+      next_state <= NEXT_EMPTY;
+    end else begin
+      logic [255:0] set_next;
+      set_next = ready_set;
+      if (fe_make_ready) begin
+        set_next[fe_flow] = 1'b1;
+      end
+      if (commit_grant && commit_requeue) begin
+        set_next[commit_flow] = 1'b1;
+      end
+      case (next_state)
+        NEXT_EMPTY: begin
+          if (pick) begin
+            next_flow <= live_pick ? live_flow : candidate;
+            next_live <= live_pick;
+            set_next[live_pick ? live_flow : candidate] = 1'b0;
+            if (!live_pick) begin
+              turn <= candidate + 8'd1;
+            end
+            next_state <= NEXT_READ;
+          end
+        end
+        NEXT_READ: begin
+          if (scheduler_grant) begin
+            next_state <= NEXT_WAIT;
+          end
+        end
+        NEXT_WAIT: begin
+          if (read_owner[1] == 2'd2) begin
+            next_data <= merged;
+            next_state <= NEXT_FULL;
+          end
+        end
+        default: begin
+          // Keep the copy current until the fetcher takes it.
+          if (back_write && commit_flow == next_flow) begin
+            next_data.open <= commit_state.open;
+            next_data.head <= commit_state.head;
+            next_data.head_at_end <= commit_state.head_at_end;
+          end
+          if (front_write && fe_flow == next_flow) begin
+            next_data <= fe_wdata;
+          end
+          if (job_take) begin
+            next_state <= NEXT_EMPTY;
+          end
+        end
+      endcase
+      if (next_state == NEXT_WAIT && read_owner[1] != 2'd2) begin
+        // Writes landing between the read and its data are merged on arrival.
+        next_data <= next_data;
+      end
+      ready_set <= set_next;
+    end
+  end
+
+  assign job_valid = next_state == NEXT_FULL;
+  assign job_flow = next_flow;
+  assign job_state = next_data;
+  assign job_live = next_live;
+
+  // ---------------------------------------------------------------------------
+  // Word store read port: the fetcher first, then the front end
+
+  logic       read_fetch;
+  logic       read_front;
+  logic [1:0] read_tag_owner [2];
+  logic [8:0] read_tag_cell [2];
+  logic [7:0] read_tag_banks [2];
+  logic [1:0] read_tag_slot [2];
+
+  logic read_ahead;
+  logic [7:0] ct_bank;
+
+  // The bank the ingress writes this cycle for a cut-through beat is busy.
+  assign ct_bank = ct_beat_valid ? 8'h01 << ct_beat_word : 8'h00;
+
+  // The front end goes first while it parses a cut-through segment, which
+  // the fetcher reads word by word; a word it misses comes with the next.
+  assign read_fetch = fetch_read_request && !(fe_read_request && fe_read_live) && !clear;
+  assign read_front = fe_read_request && !read_fetch && !clear;
+  assign read_ahead = pre_read_request && !read_fetch && !read_front && !clear;
+  assign ex_read_req = read_fetch || read_front || read_ahead;
+  assign ex_read_cell = read_fetch ? fetch_read_cell : read_front ? fe_read_cell : rel_head;
+  assign ex_read_banks = read_fetch ? fetch_read_banks : read_front ? fe_read_banks : ~ct_bank;
+  assign fetch_read_grant = read_fetch && ex_read_grant;
+  assign fe_read_grant = read_front && ex_read_grant;
+  assign pre_read_grant = read_ahead && ex_read_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tag_owner[0] <= '0;
+      read_tag_owner[1] <= '0;
+    end else if (clear) begin
+      read_tag_owner[0] <= '0;
+      read_tag_owner[1] <= '0;
+    end else begin
+      read_tag_owner[0] <= !ex_read_grant ? 2'd0 : read_fetch ? 2'd1 : read_front ? 2'd2 : 2'd3;
+      read_tag_owner[1] <= read_tag_owner[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_tag_cell[0] <= ex_read_cell;
+    read_tag_banks[0] <= ex_read_banks;
+    read_tag_slot[0] <= fetch_read_slot;
+    read_tag_cell[1] <= read_tag_cell[0];
+    read_tag_banks[1] <= read_tag_banks[0];
+    read_tag_slot[1] <= read_tag_slot[0];
+  end
+
+  assign fill_valid = read_tag_owner[1] == 2'd1;
+  assign fill_slot = read_tag_slot[1];
+  assign fill_mask = read_tag_banks[1];
+  assign fetch_reads_pending = read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1;
+
+  // ---------------------------------------------------------------------------
+  // Link port: the fetcher first, then the front end
+
+  logic       link_fetch;
+  logic       link_front;
+  logic [1:0] link_tag [2];
+
+  assign link_fetch = fetch_link_request && !clear;
+  assign link_front = fe_link_request && !link_fetch && !clear;
+  assign ex_link_req = link_fetch || link_front;
+  assign ex_link_cell = link_fetch ? fetch_link_cell : fe_link_cell;
+  assign fetch_link_grant = link_fetch && ex_link_grant;
+  assign fe_link_grant = link_front && ex_link_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_tag[0] <= '0;
+      link_tag[1] <= '0;
+    end else if (clear) begin
+      link_tag[0] <= '0;
+      link_tag[1] <= '0;
+    end else begin
+      link_tag[0] <= fetch_link_grant ? 2'd1 : fe_link_grant ? 2'd2 : 2'd0;
+      link_tag[1] <= link_tag[0];
+    end
+  end
+
+  assign fetch_link_arrived = link_tag[1] == 2'd1;
+  assign fe_link_arrived = link_tag[1] == 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Header word of the newest cut-through segment
+  // Any read of its head cell's word 0 is kept for the front end, which
+  // usually comes to the segment after the back end has read it.
+
+  logic       header_tag [2];
+  logic [1:0] header_tag_id [2];
+  logic       header_valid;
+  logic [1:0] header_id;
+  logic [63:0] header_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_tag[0] <= 1'b0;
+      header_tag[1] <= 1'b0;
+      header_valid <= 1'b0;
+    end else if (clear) begin
+      header_tag[0] <= 1'b0;
+      header_tag[1] <= 1'b0;
+      header_valid <= 1'b0;
+    end else begin
+      header_tag[0] <= ex_read_grant && ex_read_banks[0] && segment_valid && ex_read_cell == segment_head;
+      header_tag[1] <= header_tag[0];
+      if (header_tag[1]) begin
+        header_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_tag_id[0] <= segment_id;
+    header_tag_id[1] <= header_tag_id[0];
+    if (header_tag[1]) begin
+      header_id <= header_tag_id[1];
+      header_word <= ex_read_data[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chain returns: the realigner's first
+
+  logic free_from_realign;
+
+  assign free_from_realign = re_free_request;
+  assign free_req = (re_free_request || fe_free_request) && !clear;
+  assign free_head = free_from_realign ? re_free_head : fe_free_head;
+  assign free_tail = free_from_realign ? re_free_tail : fe_free_tail;
+  assign free_cells = free_from_realign ? re_free_count : fe_free_count;
+  assign re_free_ready = free_from_realign && free_ready;
+  assign fe_free_ready = !free_from_realign && free_ready;
+
+  // ---------------------------------------------------------------------------
+  // Parts
+
+  usr_extract_monitor u_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .ct_beat_valid(ct_beat_valid && !clear),
+    .ct_beat_cell(ct_beat_cell),
+    .ct_beat_word(ct_beat_word),
+    .ct_beat_bytes(ct_beat_bytes),
+    .ct_beat_last(ct_beat_last),
+    .fail(segment_fail),
+    .segment_valid(segment_valid),
+    .segment_id(segment_id),
+    .segment_head(segment_head),
+    .segment_cell(segment_cell),
+    .segment_index(segment_index),
+    .segment_beats(segment_beats),
+    .segment_ended(segment_ended),
+    .segment_failed(segment_failed),
+    .segment_last_bytes(segment_last_bytes),
+    .starting_now(starting_now),
+    .starting_id(starting_id),
+    .starting_cell(starting_cell),
+    .advancing_now(advancing_now),
+    .before_valid(before_valid),
+    .before_id(before_id),
+    .before_head(before_head),
+    .before_cell(before_cell),
+    .before_index(before_index),
+    .before_beats(before_beats),
+    .before_last_bytes(before_last_bytes)
+  );
+
+  logic other_ready;
+
+  // Another flow's frame is ready while a cut-through frame is held.
+  assign other_ready = (ready_set & ~(256'd1 << held_flow)) != '0 || (next_holds && next_flow != held_flow);
+
+  usr_extract_parse u_parse (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .rel_valid(rel_valid && !clear),
+    .rel_ready(rel_ready),
+    .rel_flow(rel_flow),
+    .rel_segment(rel_segment),
+    .rel_head(rel_head),
+    .rel_gap(rel_gap),
+    .rel_ct(rel_ct),
+    .state_read(fe_state_read),
+    .state_write(fe_state_write),
+    .state_flow(fe_flow),
+    .state_wdata(fe_wdata),
+    .state_grant(fe_state_grant),
+    .state_arrived(fe_state_arrived),
+    .state_data(merged),
+    .pre_state_read(pre_state_read),
+    .pre_state_grant(pre_state_grant),
+    .pre_state_arrived(pre_state_arrived),
+    .pre_read_request(pre_read_request),
+    .pre_read_grant(pre_read_grant),
+    .back_write(back_write),
+    .back_flow(commit_flow),
+    .back_state(back_view),
+    .back_owns(fe_back_owns),
+    .make_ready(fe_make_ready),
+    .read_request(fe_read_request),
+    .read_cell(fe_read_cell),
+    .read_banks(fe_read_banks),
+    .read_live(fe_read_live),
+    .read_grant(fe_read_grant),
+    .ct_bank(ct_bank),
+    .data_valid(read_tag_owner[1] != 2'd0),
+    .data_cell(read_tag_cell[1]),
+    .data_mask(read_tag_banks[1]),
+    .data_words(ex_read_data),
+    .link_request(fe_link_request),
+    .link_cell(fe_link_cell),
+    .link_grant(fe_link_grant),
+    .link_arrived(fe_link_arrived),
+    .link_data(ex_link_data),
+    .chain_request(ex_chain_req),
+    .chain_tail(ex_chain_tail),
+    .chain_next(ex_chain_next),
+    .chain_grant(ex_chain_grant),
+    .free_request(fe_free_request),
+    .free_head(fe_free_head),
+    .free_tail(fe_free_tail),
+    .free_count(fe_free_count),
+    .free_ready(fe_free_ready),
+    .segment_valid(segment_valid),
+    .segment_id(segment_id),
+    .segment_head(segment_head),
+    .segment_cell(segment_cell),
+    .segment_index(segment_index),
+    .segment_beats(segment_beats),
+    .segment_ended(segment_ended),
+    .segment_last_bytes(segment_last_bytes),
+    .before_valid(before_valid),
+    .before_id(before_id),
+    .before_head(before_head),
+    .before_cell(before_cell),
+    .before_index(before_index),
+    .before_beats(before_beats),
+    .before_last_bytes(before_last_bytes),
+    .segment_fail(segment_fail),
+    .header_valid(header_valid || header_tag[1]),
+    .header_id(header_tag[1] ? header_tag_id[1] : header_id),
+    .header_word(header_tag[1] ? ex_read_data[0] : header_word),
+    .spec_valid(spec_valid),
+    .spec_flow(spec_flow),
+    .spec_id(spec_id),
+    .spec_confirm(spec_confirm),
+    .spec_cancel(spec_cancel),
+    .live_request(live_request),
+    .live_flow(live_flow),
+    .live_taken(live_taken),
+    .streaming(streaming),
+    .live_id(live_id),
+    .live_after_valid(live_after_valid),
+    .live_after(live_after),
+    .live_head_index(live_head_index),
+    .held(held),
+    .held_flow(held_flow),
+    .live_frame(live_frame),
+    .stop(fe_stop),
+    .other_ready(other_ready),
+    .tick(tick),
+    .cfg_ct_wait(cfg_ct_wait),
+    .abort_request(abort_request),
+    .abort_done(abort_done),
+    .holding(fe_holding),
+    .holding_cut(fe_holding_cut),
+    .idle(fe_idle),
+    .ex_partial_valid(ex_partial_valid),
+    .ex_partial_flow(ex_partial_flow),
+    .count_frame_drop(count_frame_drop),
+    .count_frame_error(count_frame_error)
+  );
+
+  usr_extract_fetch u_fetch (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .job_valid(job_valid),
+    .job_flow(job_flow),
+    .job_state(job_state),
+    .job_live(job_live),
+    .job_take(job_take),
+    .front_write(front_write),
+    .front_flow(fe_flow),
+    .front_state(fe_wdata),
+    .streaming(streaming),
+    .live_id(live_id),
+    .live_after_valid(live_after_valid),
+    .live_after(live_after),
+    .live_head_index(live_head_index),
+    .spec_take(spec_take),
+    .spec_take_flow(rel_flow),
+    .spec_valid(spec_valid),
+    .spec_flow(spec_flow),
+    .spec_id(spec_id),
+    .spec_confirm(spec_confirm),
+    .spec_cancel(spec_cancel),
+    .segment_valid(segment_valid),
+    .segment_id(segment_id),
+    .segment_head(segment_head),
+    .segment_cell(segment_cell),
+    .segment_index(segment_index),
+    .segment_beats(segment_beats),
+    .segment_ended(segment_ended),
+    .segment_last_bytes(segment_last_bytes),
+    .starting_now(starting_now),
+    .starting_id(starting_id),
+    .starting_cell(starting_cell),
+    .advancing_now(advancing_now),
+    .slot_space(slot_space),
+    .slot_next(slot_next),
+    .open_valid(open_valid),
+    .open_cell(open_cell),
+    .open_first(open_first),
+    .open_live(open_live),
+    .open_job(open_job),
+    .open_spec(open_spec),
+    .close_valid(close_valid),
+    .close_slot(close_slot),
+    .close_end(close_end),
+    .job_push(job_push),
+    .job_push_flow(job_push_flow),
+    .job_push_head(job_push_head),
+    .job_push_live(job_push_live),
+    .job_push_ready(job_push_ready),
+    .job_push_partial(job_push_partial),
+    .job_push_spec(job_push_spec),
+    .job_space(job_space),
+    .bytes_valid(bytes_valid),
+    .bytes_total(bytes_total),
+    .job_over(job_over),
+    .job_over_flow(job_over_flow),
+    .job_over_live(job_over_live),
+    .read_request(fetch_read_request),
+    .read_cell(fetch_read_cell),
+    .read_banks(fetch_read_banks),
+    .read_slot(fetch_read_slot),
+    .read_grant(fetch_read_grant),
+    .link_request(fetch_link_request),
+    .link_cell(fetch_link_cell),
+    .link_grant(fetch_link_grant),
+    .link_arrived(fetch_link_arrived),
+    .link_data(ex_link_data),
+    .reads_pending(fetch_reads_pending),
+    .ct_bank(ct_bank),
+    .owner_valid(fetch_owner_valid),
+    .owner_flow(fetch_owner_flow),
+    .owner_live(fetch_live),
+    .owner_spec(fetch_owner_spec),
+    .following(fetch_following),
+    .quiet(fetch_quiet)
+  );
+
+  usr_realign u_realign (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .scan_en(scan_en),
+    .slot_space(slot_space),
+    .slot_next(slot_next),
+    .open_valid(open_valid),
+    .open_cell(open_cell),
+    .open_first(open_first),
+    .open_live(open_live),
+    .open_job(open_job),
+    .open_spec(open_spec),
+    .close_valid(close_valid),
+    .close_slot(close_slot),
+    .close_end(close_end),
+    .fill_valid(fill_valid),
+    .fill_slot(fill_slot),
+    .fill_mask(fill_mask),
+    .fill_data(ex_read_data),
+    .job_push(job_push),
+    .job_flow(job_push_flow),
+    .job_head(job_push_head),
+    .job_live(job_push_live),
+    .job_ready(job_push_ready),
+    .job_partial(job_push_partial),
+    .job_spec(job_push_spec),
+    .job_space(job_space),
+    .bytes_valid(bytes_valid),
+    .bytes_total(bytes_total),
+    .job_over(job_over),
+    .job_over_flow(job_over_flow),
+    .job_over_live(job_over_live),
+    .front_write(front_write),
+    .front_flow(fe_flow),
+    .front_state(fe_wdata),
+    .front_holds(fe_holding),
+    .front_holds_flow(fe_flow),
+    .streaming(streaming),
+    .segment_failed(segment_fail),
+    .fetch_quiet(fetch_quiet),
+    .following(fetch_following),
+    .spec_confirm(spec_confirm),
+    .spec_cancel(spec_cancel),
+    .abort_request(abort_request),
+    .abort_done(abort_done),
+    .held(held),
+    .held_flow(held_flow),
+    .live_frame(live_frame),
+    .stop(fe_stop),
+    .stop_flow(fe_flow),
+    .commit_request(commit_request),
+    .commit_flow(commit_flow),
+    .commit_state(commit_state),
+    .commit_requeue(commit_requeue),
+    .commit_grant(commit_grant),
+    .free_request(re_free_request),
+    .free_head(re_free_head),
+    .free_tail(re_free_tail),
+    .free_count(re_free_count),
+    .free_ready(re_free_ready),
+    .busy(re_busy),
+    .owner_valid(re_owner_valid),
+    .owner_flow(re_owner_flow),
+    .live_active(re_live_active),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .count_frames_out(count_frames_out),
+    .count_frame_abort(count_frame_abort)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Cut-through status for the window manager
+  // Ready when idle, or when all the work in hand is for one flow and the
+  // front end has nothing but that flow's cut-through segment. Busy names the
+  // flow.
+
+  logic back_idle;
+  logic one_flow;
+  logic [7:0] only_flow;
+
+  assign back_idle = !re_busy && !fetch_owner_valid && !next_holds && ready_set == '0 && !live_request;
+
+  always_comb begin
+    if (re_owner_valid[0]) begin
+      only_flow = re_owner_flow[0];
+    end else if (fetch_owner_valid) begin
+      only_flow = fetch_owner_flow;
+    end else if (next_holds) begin
+      only_flow = next_flow;
+    end else begin
+      only_flow = live_flow;
+    end
+    one_flow = (ready_set & ~(256'd1 << only_flow)) == '0;
+    for (int i = 0; i < 3; i++) begin
+      if (re_owner_valid[i] && re_owner_flow[i] != only_flow) begin
+        one_flow = 1'b0;
+      end
+    end
+    if ((fetch_owner_valid && fetch_owner_flow != only_flow) || (next_holds && next_flow != only_flow)
+        || (live_request && live_flow != only_flow)) begin
+      one_flow = 1'b0;
+    end
+    if (!(fe_idle || (fe_holding_cut && fe_flow == only_flow))) begin
+      one_flow = 1'b0;
+    end
+  end
+
+  // With the back end idle, a cut-through release starts a job of its own at
+  // once, which reads the segment as it arrives.
+  assign spec_take = rel_valid && rel_ready && rel_ct && rel_segment && !rel_gap && back_idle && !clear;
+
+  assign ex_ct_busy = !clear && !back_idle && one_flow;
+  assign ex_ct_ready = !clear && ((back_idle && fe_idle) || ex_ct_busy);
+  assign ex_ct_flow = only_flow;
+
+endmodule

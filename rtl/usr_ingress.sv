@@ -1,0 +1,722 @@
+// Ingress parser, one context per upstream channel
+//
+// The first stage registers each beat, checks the header CRC and the keep
+// pattern, and finds where each channel's segments start, so the window
+// manager hears of a segment one cycle later. Three cycles after that, when
+// the window's cut-through answer is due, the beat reaches its channel
+// context, which takes and links cells, counts the length and tells the word
+// store what to keep and what to write. Every segment end then passes a small
+// queue that writes its header update or returns its cells before the window
+// manager is told.
+module usr_ingress #(
+  parameter int CHANNELS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        init_active,
+  input  logic        ready,
+  // segment input
+  input  logic [63:0] s_axis_tdata,
+  input  logic [7:0]  s_axis_tkeep,
+  input  logic        s_axis_tlast,
+  input  logic [12:0] s_axis_tuser,
+  input  logic        s_axis_tvalid,
+  // word store
+  output logic [63:0] ws_beat_data,
+  output logic [4:0]  ws_beat_channel,
+  output logic [2:0]  ws_beat_word,
+  output logic        ws_beat_load,
+  output logic [7:0]  ws_cell_write,
+  output logic [8:0]  ws_cell_addr,
+  output logic        ws_header_merge,
+  output logic        ws_header_write,
+  output logic [8:0]  ws_header_addr,
+  output logic [8:0]  ws_header_tail,
+  output logic [11:0] ws_header_length,
+  // buffer manager
+  input  logic        alloc_valid,
+  input  logic [8:0]  alloc_cell,
+  output logic        alloc_take,
+  output logic        link_write_req,
+  output logic [8:0]  link_write_cell,
+  output logic [8:0]  link_write_next,
+  output logic        link_write_end,
+  output logic [5:0]  link_write_count,
+  output logic        free_req,
+  output logic [8:0]  free_head,
+  output logic [8:0]  free_tail,
+  output logic [9:0]  free_cells,
+  input  logic        free_ready,
+  // window manager
+  output logic        seg_open_valid,
+  output logic [4:0]  seg_open_channel,
+  output logic [7:0]  seg_open_flow,
+  output logic [12:0] seg_open_seq,
+  output logic        seg_done_valid,
+  input  logic        seg_done_ready,
+  output logic [4:0]  seg_done_channel,
+  output logic [7:0]  seg_done_flow,
+  output logic [12:0] seg_done_seq,
+  output logic [8:0]  seg_done_head,
+  output logic [1:0]  seg_done_status,
+  output logic [8:0]  seg_done_tail,
+  output logic [5:0]  seg_done_cells,
+  output logic        seg_done_ct,
+  input  logic        ct_grant_valid,
+  input  logic        ct_grant,
+  // cut-through beats
+  output logic        ct_beat_valid,
+  output logic [8:0]  ct_beat_cell,
+  output logic [2:0]  ct_beat_word,
+  output logic [3:0]  ct_beat_bytes,
+  output logic        ct_beat_last,
+  // counter pulses
+  output logic        count_segments_in,
+  output logic        count_crc_drop,
+  output logic        count_length_drop,
+  output logic        count_nocell_drop,
+  output logic        count_channel_drop
+);
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_NOCELL = 2'd1;
+  localparam logic [1:0] STATUS_LENGTH = 2'd2;
+  localparam int DONE_DEPTH = CHANNELS;
+  localparam int DONE_INDEX_BITS = $clog2(DONE_DEPTH);
+  localparam int DONE_COUNT_BITS = $clog2(DONE_DEPTH + 1);
+
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic [4:0]  channel;
+    logic [7:0]  flow;
+    logic [63:0] data;
+    logic [3:0]  bytes;
+    logic        keep_ok;
+  } beat_t;
+
+  // process: the beat belongs to an opened segment
+  typedef struct packed {
+    logic process;
+    logic crc_drop;
+    logic short_drop;
+    logic channel_drop;
+  } tag_t;
+
+  typedef struct packed {
+    logic [8:0]  beats;
+    logic [8:0]  head;
+    logic [8:0]  current;
+    logic [5:0]  cells;
+    logic        nocell;
+    logic        length_error;
+    logic        cut_through;
+    logic [7:0]  flow;
+    logic [12:0] seq;
+    logic        pfv;
+    logic [13:0] pointer;
+  } context_t;
+
+  typedef struct packed {
+    logic [4:0]  channel;
+    logic [7:0]  flow;
+    logic [12:0] seq;
+    logic [1:0]  status;
+    logic [8:0]  head;
+    logic [8:0]  tail;
+    logic [5:0]  cells;
+    logic [11:0] length;
+    logic        patch;
+    logic        returns;
+    logic        cut_through;
+  } done_t;
+
+  // Input register
+  logic        a_valid;
+  logic [63:0] a_data;
+  logic [7:0]  a_keep;
+  logic        a_last;
+  logic [12:0] a_user;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= s_axis_tvalid && ready && !init_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_data <= s_axis_tdata;
+    a_keep <= s_axis_tkeep;
+    a_last <= s_axis_tlast;
+    a_user <= s_axis_tuser;
+  end
+
+  // Beat checks
+  logic [4:0]          a_channel;
+  logic                a_channel_ok;
+  logic [CHANNELS-1:0] in_segment;
+  logic [CHANNELS-1:0] opened;
+  logic                a_in_segment;
+  logic                a_opened;
+  logic [15:0]         a_crc;
+  logic                a_crc_ok;
+  logic [3:0]          a_bytes;
+  logic                a_keep_ok;
+  logic                a_open;
+  beat_t               a_beat;
+  tag_t                a_tag;
+
+  assign a_channel = a_user[4:0];
+  assign a_channel_ok = int'(a_channel) < CHANNELS;
+
+  always_comb begin
+    a_in_segment = 1'b0;
+    a_opened = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (a_channel == 5'(c)) begin
+        a_in_segment = in_segment[c];
+        a_opened = opened[c];
+      end
+    end
+  end
+
+  usr_crc16 #(
+    .BYTES(6)
+  ) u_crc (
+    .data(a_data[47:0]),
+    .crc(a_crc)
+  );
+
+  // The check sequence is sent high byte first, in bytes 6 and 7.
+  assign a_crc_ok = a_crc == {a_data[55:48], a_data[63:56]};
+
+  always_comb begin
+    a_bytes = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      a_bytes = a_bytes + 4'(a_keep[i]);
+    end
+  end
+
+  assign a_keep_ok = a_last ? a_keep != 8'h00 && (a_keep & (a_keep + 8'h01)) == 8'h00 : a_keep == 8'hFF;
+
+  // A one-beat segment is too short whatever its header says, so it is
+  // counted here and never opened.
+  assign a_open = a_valid && a_channel_ok && !a_in_segment && a_crc_ok && !a_last;
+
+  always_comb begin
+    a_beat.first = !a_in_segment;
+    a_beat.last = a_last;
+    a_beat.channel = a_channel;
+    a_beat.flow = a_user[12:5];
+    a_beat.data = a_data;
+    a_beat.bytes = a_bytes;
+    a_beat.keep_ok = a_keep_ok;
+    a_tag.process = a_valid && a_channel_ok && (a_in_segment ? a_opened : a_open);
+    a_tag.crc_drop = a_valid && a_channel_ok && !a_in_segment && !a_crc_ok;
+    a_tag.short_drop = a_valid && a_channel_ok && !a_in_segment && a_crc_ok && a_last;
+    a_tag.channel_drop = a_valid && !a_channel_ok && a_last;
+  end
+
+  // Segment boundaries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_segment <= '0;
+      opened <= '0;
+    end else if (init_active) begin
+      in_segment <= '0;
+      opened <= '0;
+    end else if (a_valid && a_channel_ok) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (a_channel == 5'(c)) begin
+          in_segment[c] <= !a_last;
+          if (!a_in_segment) begin
+            opened[c] <= a_open;
+          end
+        end
+      end
+    end
+  end
+
+  // Segment open
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_open_valid <= 1'b0;
+    end else begin
+      seg_open_valid <= a_open && !init_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seg_open_channel <= a_channel;
+    seg_open_flow <= a_user[12:5];
+    seg_open_seq <= {a_data[23:16], a_data[31:27]};
+  end
+
+  // Delay stages
+  // The beats wait here for the window manager's cut-through answer, which
+  // comes three cycles after the open and must be known when the header
+  // reaches its context.
+  beat_t       b_beat;
+  beat_t       c_beat;
+  beat_t       d_beat;
+  tag_t        b_tag;
+  tag_t        c_tag;
+  tag_t        d_tag;
+  tag_t        e_tag;
+  logic        e_first;
+  logic        e_last;
+  logic [4:0]  e_channel;
+  logic [63:0] e_data;
+  logic [3:0]  e_bytes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_tag <= '0;
+      c_tag <= '0;
+      d_tag <= '0;
+      e_tag <= '0;
+    end else if (init_active) begin
+      b_tag <= '0;
+      c_tag <= '0;
+      d_tag <= '0;
+      e_tag <= '0;
+    end else begin
+      b_tag <= a_tag;
+      c_tag <= b_tag;
+      d_tag <= c_tag;
+      e_tag <= d_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_beat <= a_beat;
+    c_beat <= b_beat;
+    d_beat <= c_beat;
+  end
+
+  // Context select, decoded one stage early
+  logic [CHANNELS-1:0] d_select;
+  logic                d_bypass;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      d_select[c] <= c_beat.channel == 5'(c);
+    end
+    d_bypass <= d_tag.process && d_beat.channel == c_beat.channel;
+  end
+
+  // Context read
+  // The beat ahead in the last stage may be of the same channel, and its
+  // update is taken over directly.
+  context_t contexts [CHANNELS];
+  context_t d_stored;
+  context_t d_fresh;
+  context_t d_base;
+  context_t e_next;
+
+  always_comb begin
+    d_stored = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      d_stored = context_t'(d_stored | ({$bits(context_t){d_select[c]}} & contexts[c]));
+    end
+  end
+
+  always_comb begin
+    d_fresh = '0;
+    d_fresh.flow = d_beat.flow;
+    d_fresh.seq = {d_beat.data[23:16], d_beat.data[31:27]};
+    d_fresh.pfv = d_beat.data[7];
+    d_fresh.pointer = {d_beat.data[5:0], d_beat.data[15:8]};
+  end
+
+  always_comb begin
+    if (d_beat.first) begin
+      d_base = d_fresh;
+    end else if (d_bypass) begin
+      d_base = e_next;
+    end else begin
+      d_base = d_stored;
+    end
+  end
+
+  // Length and keep checks
+  // The pointer is checked one stage later, since it matters only on the
+  // last beat, where no cell is taken and no later beat reads the context.
+  logic [2:0]  d_word;
+  logic [11:0] d_length;
+  logic        d_beat_error;
+  logic        d_ok_before;
+  logic        d_needs_cell;
+  logic        d_complete;
+
+  assign d_word = d_base.beats[2:0];
+  assign d_length = {d_base.beats, 3'b000} + 12'(d_beat.bytes);
+
+  // With 256 beats already counted, any further beat passes 2048 bytes.
+  assign d_beat_error = !d_beat.keep_ok || d_base.beats[8];
+  assign d_ok_before = !d_base.nocell && !d_base.length_error && !d_beat_error;
+
+  // The next cell is taken with word 7, not with the word after it, so that
+  // no beat has to write two link words.
+  assign d_needs_cell = d_ok_before && (d_beat.first || (d_word == 3'd7 && !d_beat.last));
+  assign d_complete = d_word == 3'd7 || d_beat.last;
+
+  // Context stage registers
+  context_t    e_base;
+  logic [2:0]  e_word;
+  logic [11:0] e_length;
+  logic        e_beat_error;
+  logic        e_ok_before;
+  logic        e_needs_cell;
+  logic        e_complete;
+
+  always_ff @(posedge clk) begin
+    e_first <= d_beat.first;
+    e_last <= d_beat.last;
+    e_channel <= d_beat.channel;
+    e_data <= d_beat.data;
+    e_bytes <= d_beat.bytes;
+    e_base <= d_base;
+    e_word <= d_word;
+    e_length <= d_length;
+    e_beat_error <= d_beat_error;
+    e_ok_before <= d_ok_before;
+    e_needs_cell <= d_needs_cell;
+    e_complete <= d_complete;
+  end
+
+  // Pointer check
+  logic e_pointer_bad;
+  logic e_length_error;
+  logic e_ok_final;
+
+  assign e_pointer_bad = e_last && e_base.pfv && 15'(e_base.pointer) + 15'd8 >= 15'(e_length);
+  assign e_length_error = e_base.length_error || e_beat_error || e_pointer_bad;
+  assign e_ok_final = e_ok_before && !e_pointer_bad;
+
+  // Cell allocation
+  logic       e_take;
+  logic       e_nocell;
+  logic       e_ok;
+  logic       e_cut_through;
+  logic [8:0] e_landing;
+  logic       e_ending;
+  logic [1:0] e_status;
+  logic       e_store_ct;
+  logic       e_store_cell;
+  logic       e_store_load;
+  logic       e_merge;
+  logic [7:0] e_write_banks;
+  logic       e_bank0_busy;
+  done_t      e_done;
+
+  assign e_take = e_tag.process && e_needs_cell && alloc_valid;
+  assign e_nocell = e_tag.process && e_needs_cell && !alloc_valid;
+  assign e_ok = e_tag.process && e_ok_final && !e_nocell;
+  assign e_cut_through = e_first ? ct_grant_valid && ct_grant : e_base.cut_through;
+  assign e_landing = e_first ? alloc_cell : e_base.current;
+  assign alloc_take = e_take;
+
+  always_comb begin
+    e_next = e_base;
+    e_next.beats = e_base.beats + 9'd1;
+    e_next.cells = e_base.cells + 6'(e_take);
+    e_next.nocell = e_base.nocell || e_nocell;
+    e_next.length_error = e_base.length_error || e_beat_error;
+    e_next.cut_through = e_cut_through;
+    if (e_first) begin
+      e_next.head = alloc_cell;
+    end
+    if (e_take) begin
+      e_next.current = alloc_cell;
+    end
+  end
+
+  // Segment end
+  assign e_ending = e_tag.process && e_last;
+
+  always_comb begin
+    if (e_length_error) begin
+      e_status = STATUS_LENGTH;
+    end else if (e_base.nocell) begin
+      e_status = STATUS_NOCELL;
+    end else begin
+      e_status = STATUS_OK;
+    end
+  end
+
+  always_comb begin
+    e_done.channel = e_channel;
+    e_done.flow = e_base.flow;
+    e_done.seq = e_base.seq;
+    e_done.status = e_status;
+    e_done.head = e_base.head;
+    e_done.tail = e_base.current;
+    e_done.cells = e_base.cells;
+    e_done.length = e_length;
+    e_done.patch = e_status == STATUS_OK && (e_base.cells != 6'd1 || e_base.cut_through);
+    e_done.returns = e_status != STATUS_OK && e_base.cells != 6'd0;
+    e_done.cut_through = e_cut_through;
+  end
+
+  // Word store commands
+  assign e_store_ct = e_ok && e_cut_through;
+  assign e_store_cell = e_ok && !e_cut_through && e_complete;
+  assign e_store_load = e_ok && !e_cut_through && !e_complete;
+  assign e_merge = e_store_cell && e_last && e_base.cells == 6'd1;
+
+  always_comb begin
+    if (e_store_ct) begin
+      e_write_banks = 8'h01 << e_word;
+    end else if (e_store_cell) begin
+      e_write_banks = 8'hFF >> (3'd7 - e_word);
+    end else begin
+      e_write_banks = 8'h00;
+    end
+  end
+
+  // Worked out before the allocation and the pointer check, which keeps
+  // both out of the header update's path. At worst the update waits a cycle.
+  assign e_bank0_busy = e_tag.process && e_ok_before && (e_complete || e_word == 3'd0);
+
+  // Segment end queue
+  done_t                      done_fifo [DONE_DEPTH];
+  logic [DONE_INDEX_BITS-1:0] done_write_index;
+  logic [DONE_INDEX_BITS-1:0] done_read_index;
+  logic [DONE_COUNT_BITS-1:0] done_count;
+  logic                       done_push;
+  logic                       done_pop;
+
+  assign done_push = e_ending;
+
+  for (genvar i = 0; i < DONE_DEPTH; i++) begin : g_done_entry
+    logic entry_clk;
+
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(done_push && done_write_index == DONE_INDEX_BITS'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    done_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= e_done;
+    end
+
+    assign done_fifo[i] = entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_write_index <= '0;
+      done_read_index <= '0;
+      done_count <= '0;
+    end else if (init_active) begin
+      done_write_index <= '0;
+      done_read_index <= '0;
+      done_count <= '0;
+    end else begin
+      if (done_push) begin
+        done_write_index <= done_write_index == DONE_INDEX_BITS'(DONE_DEPTH - 1) ? '0 : done_write_index + 1'b1;
+      end
+      if (done_pop) begin
+        done_read_index <= done_read_index == DONE_INDEX_BITS'(DONE_DEPTH - 1) ? '0 : done_read_index + 1'b1;
+      end
+      done_count <= done_count + DONE_COUNT_BITS'(done_push) - DONE_COUNT_BITS'(done_pop);
+    end
+  end
+
+  // Header update or cell return
+  // The return is finished a cycle after the buffer manager takes it, which
+  // keeps the window's ready and the buffer's ready out of one path.
+  done_t action;
+  logic  action_valid;
+  logic  action_returned;
+  logic  action_finish;
+  logic  action_clk;
+  logic  patch_issue;
+  logic  report_full;
+  logic  report_hold;
+  logic  report_space;
+  logic  report_clk;
+
+  assign report_space = !report_full || (seg_done_valid && seg_done_ready);
+  assign patch_issue = action_valid && action.patch && !e_bank0_busy && report_space;
+  assign free_req = action_valid && action.returns && !action_returned;
+  assign free_head = action.head;
+  assign free_tail = action.tail;
+  assign free_cells = 10'(action.cells);
+
+  always_comb begin
+    action_finish = 1'b0;
+    if (action_valid && report_space) begin
+      if (action.patch) begin
+        action_finish = !e_bank0_busy;
+      end else if (action.returns) begin
+        action_finish = action_returned;
+      end else begin
+        action_finish = 1'b1;
+      end
+    end
+  end
+
+  assign done_pop = done_count != '0 && (!action_valid || action_finish);
+
+  usr_clock_gate u_action_gate (
+    .clk(clk),
+    .enable(done_pop),
+    .test_enable(scan_en),
+    .gated_clk(action_clk)
+  );
+
+  always_ff @(posedge action_clk) begin
+    action <= done_fifo[done_read_index];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      action_valid <= 1'b0;
+      action_returned <= 1'b0;
+    end else if (init_active) begin
+      action_valid <= 1'b0;
+      action_returned <= 1'b0;
+    end else begin
+      if (done_pop) begin
+        action_valid <= 1'b1;
+      end else if (action_finish) begin
+        action_valid <= 1'b0;
+      end
+      if (done_pop) begin
+        action_returned <= 1'b0;
+      end else if (free_req && free_ready) begin
+        action_returned <= 1'b1;
+      end
+    end
+  end
+
+  // Segment done
+  // After a header update the report waits one more cycle, so that it
+  // cannot reach the window manager before the bank write has happened.
+  usr_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(action_finish),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    seg_done_channel <= action.channel;
+    seg_done_flow <= action.flow;
+    seg_done_seq <= action.seq;
+    seg_done_head <= action.head;
+    seg_done_status <= action.status;
+    seg_done_tail <= action.tail;
+    seg_done_cells <= action.cells;
+    seg_done_ct <= action.cut_through;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_full <= 1'b0;
+      report_hold <= 1'b0;
+    end else if (init_active) begin
+      report_full <= 1'b0;
+      report_hold <= 1'b0;
+    end else if (action_finish) begin
+      report_full <= 1'b1;
+      report_hold <= action.patch;
+    end else begin
+      report_hold <= 1'b0;
+      if (seg_done_valid && seg_done_ready) begin
+        report_full <= 1'b0;
+      end
+    end
+  end
+
+  assign seg_done_valid = report_full && !report_hold;
+
+  // Context write
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_context
+    logic context_clk;
+
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(e_tag.process && e_channel == 5'(c)),
+      .test_enable(scan_en),
+      .gated_clk(context_clk)
+    );
+
+    context_t stored;
+
+    always_ff @(posedge context_clk) begin
+      stored <= e_next;
+    end
+
+    assign contexts[c] = stored;
+  end
+
+  // Word store, link and counter outputs
+  logic       l_ct_valid;
+  logic [8:0] l_ct_cell;
+  logic [2:0] l_ct_word;
+  logic [3:0] l_ct_bytes;
+  logic       l_ct_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ws_beat_load <= 1'b0;
+      ws_cell_write <= 8'h00;
+      ws_header_merge <= 1'b0;
+      ws_header_write <= 1'b0;
+      link_write_req <= 1'b0;
+      l_ct_valid <= 1'b0;
+      ct_beat_valid <= 1'b0;
+      count_segments_in <= 1'b0;
+      count_crc_drop <= 1'b0;
+      count_length_drop <= 1'b0;
+      count_nocell_drop <= 1'b0;
+      count_channel_drop <= 1'b0;
+    end else begin
+      ws_beat_load <= e_store_load;
+      ws_cell_write <= e_write_banks;
+      ws_header_merge <= e_merge;
+      ws_header_write <= patch_issue;
+      link_write_req <= (e_take && !e_first) || (e_ok && e_last);
+      l_ct_valid <= e_store_ct;
+      ct_beat_valid <= l_ct_valid;
+      count_segments_in <= e_ending && e_status == STATUS_OK;
+      count_crc_drop <= e_tag.crc_drop;
+      count_length_drop <= (e_ending && e_status == STATUS_LENGTH) || e_tag.short_drop;
+      count_nocell_drop <= e_ending && e_status == STATUS_NOCELL;
+      count_channel_drop <= e_tag.channel_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ws_beat_data <= e_data;
+    ws_beat_channel <= e_channel;
+    ws_beat_word <= e_word;
+    ws_cell_addr <= e_landing;
+    ws_header_addr <= action.head;
+    ws_header_tail <= e_merge ? e_base.current : action.tail;
+    ws_header_length <= e_merge ? e_length : action.length;
+    link_write_cell <= e_base.current;
+    link_write_next <= e_last ? 9'd0 : alloc_cell;
+    link_write_end <= e_last;
+    link_write_count <= 6'({e_word, 3'b000}) + 6'(e_bytes);
+    l_ct_cell <= e_landing;
+    l_ct_word <= e_word;
+    l_ct_bytes <= e_bytes;
+    l_ct_last <= e_last;
+    ct_beat_cell <= l_ct_cell;
+    ct_beat_word <= l_ct_word;
+    ct_beat_bytes <= l_ct_bytes;
+    ct_beat_last <= l_ct_last;
+  end
+
+endmodule

@@ -1,0 +1,1154 @@
+// Window manager
+//
+// Each segment passes the window pipeline twice: at its header (seg_open), to
+// fetch and pin its flow state and answer the cut-through question, and when
+// it is stored (seg_done), to be released, held in its reorder slot or
+// dropped. The pipeline reads the cached flow state in one cycle and writes
+// the update back in the next, forwarding it to a following transaction of
+// the same flow. Runs of held segments are read from the slot memories four
+// slots a word while the pipeline waits, and idle cycles go to the loss
+// timer's sweep.
+module usr_window #(
+  parameter int CHANNELS = 16
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               scan_en,
+  input  logic               bist_active,
+  input  logic               init_active,
+  input  logic [8:0]         init_addr,
+  input  usr_pkg::bist_bus_t bist,
+  input  logic [2:0]         bist_select,
+  output logic [2:0]         bist_fail,
+  // configuration
+  input  logic               tick,
+  input  logic               cfg_cut_through,
+  input  logic [15:0]        cfg_loss_timeout,
+  input  logic [15:0]        cfg_idle_timeout,
+  // segment open
+  input  logic               seg_open_valid,
+  input  logic [4:0]         seg_open_channel,
+  input  logic [7:0]         seg_open_flow,
+  input  logic [12:0]        seg_open_seq,
+  // segment done
+  input  logic               seg_done_valid,
+  output logic               seg_done_ready,
+  input  logic [4:0]         seg_done_channel,
+  input  logic [7:0]         seg_done_flow,
+  input  logic [12:0]        seg_done_seq,
+  input  logic [8:0]         seg_done_head,
+  input  logic [8:0]         seg_done_tail,
+  input  logic [5:0]         seg_done_cells,
+  input  logic [1:0]         seg_done_status,
+  input  logic               seg_done_ct,
+  // cut-through
+  input  logic               alloc_valid,
+  output logic               ct_grant_valid,
+  output logic               ct_grant,
+  // releases
+  output logic               rel_valid,
+  input  logic               rel_ready,
+  output logic [7:0]         rel_flow,
+  output logic               rel_segment,
+  output logic [8:0]         rel_head,
+  output logic               rel_gap,
+  output logic               rel_ct,
+  // extractor
+  input  logic               ex_partial_valid,
+  input  logic [7:0]         ex_partial_flow,
+  input  logic               ex_ct_ready,
+  input  logic               ex_ct_busy,
+  input  logic [7:0]         ex_ct_flow,
+  // returns of dropped segments
+  output logic               free_req,
+  output logic [8:0]         free_head,
+  output logic [8:0]         free_tail,
+  output logic [9:0]         free_cells,
+  input  logic               free_ready,
+  // counter pulses
+  output logic               count_late_drop,
+  output logic               count_window_drop,
+  output logic               count_gap_skip,
+  output logic [12:0]        count_gap_skip_amount,
+  output logic               count_resync,
+  output logic               count_idle_flush
+);
+
+  localparam int ENTRIES = 2 * CHANNELS;
+  localparam int STATE_BITS = 51;
+  localparam int OPEN_BITS = 6;
+  localparam int RELEASE_DEPTH = 4;
+  localparam int FREE_DEPTH = 4;
+
+  localparam logic [1:0] KIND_OPEN = 2'd0;
+  localparam logic [1:0] KIND_DONE = 2'd1;
+  localparam logic [1:0] KIND_SCAN = 2'd2;
+  localparam logic [1:0] KIND_EXPIRE = 2'd3;
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_NOCELL = 2'd1;
+
+  localparam logic [1:0] CAUSE_GAP = 2'd0;
+  localparam logic [1:0] CAUSE_DROP = 2'd1;
+  localparam logic [1:0] CAUSE_IDLE = 2'd2;
+
+  // Window state word, bits [50:0] of the memory word
+  typedef struct packed {
+    logic        drop_seen;
+    logic [1:0]  cause;
+    logic        armed;
+    logic        synced;
+    logic [16:0] stamp;
+    logic [15:0] occupancy;
+    logic [12:0] expected;
+  } flow_state_t;
+
+  typedef struct packed {
+    logic [7:0] flow;
+    logic       segment;
+    logic [8:0] head;
+    logic       gap;
+    logic       ct;
+  } release_t;
+
+  typedef struct packed {
+    logic [8:0] head;
+    logic [8:0] tail;
+    logic [5:0] cells;
+  } chain_t;
+
+  typedef struct packed {
+    logic [7:0]  flow;
+    logic [12:0] seq;
+    logic [8:0]  head;
+    logic [8:0]  tail;
+    logic [5:0]  cells;
+    logic [1:0]  status;
+    logic        cut_through;
+  } done_t;
+
+  function automatic flow_state_t arm_for_loss(input flow_state_t state, input logic [1:0] cause, input logic [16:0] stamp);
+    flow_state_t armed;
+    armed = state;
+    if (!state.armed || state.cause == CAUSE_IDLE) begin
+      armed.armed = 1'b1;
+      armed.cause = cause;
+      armed.stamp = stamp;
+    end
+    return armed;
+  endfunction
+
+  logic sweep;
+
+  assign sweep = init_active || bist_active;
+
+  // Shared state
+
+  logic                  run_active;
+  logic [2:0]            release_count;
+  logic [2:0]            chain_count;
+  logic [1:0]            replay_count;
+  done_t                 replay_queue [2];
+  logic [1:0]            done_count;
+  done_t                 done_queue [2];
+  logic [OPEN_BITS-1:0]  open_segments [CHANNELS];
+  logic [16:0]           now;
+
+  logic                  read_valid;
+  logic [1:0]            read_kind;
+  logic [7:0]            read_flow;
+  logic [12:0]           read_seq;
+  logic [4:0]            read_channel;
+  done_t                 read_done;
+  logic [ENTRIES-1:0]    read_entry;
+  logic                  read_filled;
+
+  logic                  update_valid;
+  logic [1:0]            update_kind;
+  logic [7:0]            update_flow;
+  logic [12:0]           update_seq;
+  logic [12:0]           update_next_seq;
+  logic [15:0]           update_slot_bit;
+  logic [15:0]           update_next_bit;
+  logic [4:0]            update_channel;
+  done_t                 update_done;
+  logic [ENTRIES-1:0]    update_entry;
+  logic                  update_filled;
+  logic                  update_pending;
+  logic                  update_others_open;
+  logic                  update_expire_ok;
+  flow_state_t           update_cached;
+  logic                  commit;
+  logic                  modified;
+  logic                  clear_pending;
+  logic                  report_waiting;
+  logic [7:0]            report_flow;
+  logic                  handed_over;
+  logic [7:0]            handed_flow;
+
+  // Issue
+
+  logic               match_a_hit;
+  logic [ENTRIES-1:0] match_a_entry;
+  logic [7:0]         match_b_flow;
+  logic               match_b_hit;
+  logic [ENTRIES-1:0] match_b_entry;
+  logic               victim_valid;
+  logic [ENTRIES-1:0] victim_entry;
+  logic               offer_valid;
+  logic               offer_expire;
+  logic [7:0]         offer_flow;
+
+  logic               open_issue;
+  logic               replay_waiting;
+  logic [1:0]         others_in_flight;
+  logic               room;
+  logic               pipe_free;
+  logic               lookup_ok;
+  logic               done_take;
+  logic               issue_replay;
+  logic               issue_done;
+  logic               issue_pass;
+  logic               issue;
+  logic               issue_hit;
+  logic [ENTRIES-1:0] issue_hit_entry;
+  logic               allocate;
+  logic [ENTRIES-1:0] issue_entry;
+  logic [7:0]         issue_flow;
+  done_t              incoming_done;
+
+  assign open_issue = seg_open_valid && !sweep;
+  assign replay_waiting = replay_count != 2'd0;
+
+  assign others_in_flight = 2'(read_valid && read_kind != KIND_OPEN) + 2'(update_valid && update_kind != KIND_OPEN);
+
+  // Every transaction in flight may still push one release and one chain, and
+  // one release entry is kept for a cut-through grant.
+  assign room = 3'(release_count) + 3'(others_in_flight) <= 3'(RELEASE_DEPTH - 2) && 3'(chain_count) + 3'(others_in_flight) <= 3'(FREE_DEPTH - 1);
+
+  assign pipe_free = !sweep && !open_issue && !run_active && room;
+
+  assign match_b_flow = replay_waiting ? replay_queue[0].flow : done_count != 2'd0 ? done_queue[0].flow : offer_flow;
+  assign lookup_ok = match_b_hit || victim_valid;
+
+  // A cut-through segment was released at its header, so its done only
+  // unpins the cache entry and takes no pipeline slot.
+  assign done_take = pipe_free && !replay_waiting && done_count != 2'd0 && (done_queue[0].cut_through || lookup_ok);
+  assign issue_done = done_take && !done_queue[0].cut_through;
+
+  // A replayed done goes alone through the pipeline, so a run that it starts
+  // cannot cancel an older transaction behind it.
+  assign issue_replay = pipe_free && replay_waiting && lookup_ok && others_in_flight == 2'd0;
+  assign issue_pass = pipe_free && !replay_waiting && done_count == 2'd0 && offer_valid && lookup_ok;
+
+  assign issue = open_issue || issue_replay || issue_done || issue_pass;
+  assign issue_hit = open_issue ? match_a_hit : match_b_hit;
+  assign issue_hit_entry = open_issue ? match_a_entry : match_b_entry;
+  assign allocate = issue && !issue_hit && victim_valid;
+  assign issue_flow = open_issue ? seg_open_flow : match_b_flow;
+
+  always_comb begin
+    if (issue_hit) begin
+      issue_entry = issue_hit_entry;
+    end else if (allocate) begin
+      issue_entry = victim_entry;
+    end else begin
+      issue_entry = '0;
+    end
+  end
+
+  assign incoming_done.flow = seg_done_flow;
+  assign incoming_done.seq = seg_done_seq;
+  assign incoming_done.head = seg_done_head;
+  assign incoming_done.tail = seg_done_tail;
+  assign incoming_done.cells = seg_done_cells;
+  assign incoming_done.status = seg_done_status;
+  assign incoming_done.cut_through = seg_done_ct;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  // These load every cycle, so the issue decision stays out of their enables,
+  // and read_valid marks a transaction.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_kind <= KIND_OPEN;
+      read_flow <= '0;
+      read_seq <= '0;
+      read_channel <= '0;
+      read_done <= '0;
+      read_entry <= '0;
+      read_filled <= 1'b0;
+    end else begin
+      read_flow <= issue_flow;
+      read_entry <= issue_entry;
+      read_filled <= allocate;
+      read_channel <= seg_open_channel;
+      if (open_issue) begin
+        read_kind <= KIND_OPEN;
+        read_seq <= seg_open_seq;
+      end else if (replay_waiting) begin
+        read_kind <= KIND_DONE;
+        read_seq <= replay_queue[0].seq;
+        read_done <= replay_queue[0];
+      end else if (done_count != 2'd0) begin
+        read_kind <= KIND_DONE;
+        read_seq <= done_queue[0].seq;
+        read_done <= done_queue[0];
+      end else begin
+        read_kind <= offer_expire ? KIND_EXPIRE : KIND_SCAN;
+      end
+    end
+  end
+
+  // Done buffer
+  // The dones come from across the die, so they land in two registers and
+  // seg_done_ready is a register too.
+  logic done_accept;
+
+  assign seg_done_ready = done_count != 2'd2 && !sweep;
+  assign done_accept = seg_done_valid && seg_done_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_count <= '0;
+      done_queue[0] <= '0;
+      done_queue[1] <= '0;
+    end else if (sweep) begin
+      done_count <= '0;
+    end else begin
+      if (done_take) begin
+        done_queue[0] <= done_queue[1];
+      end
+      if (done_accept) begin
+        done_queue[1'(done_count - 2'(done_take))] <= incoming_done;
+      end
+      done_count <= done_count + 2'(done_accept) - 2'(done_take);
+    end
+  end
+
+  // Open segments per channel
+  // A segment counts from its open until its done is taken. Cut-through needs
+  // every other channel to be quiet, and the own channel is left out because
+  // its earlier segment has ended even when its done still waits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        open_segments[c] <= '0;
+      end
+    end else if (sweep) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        open_segments[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (open_issue && seg_open_channel == 5'(c) && !(done_accept && seg_done_channel == 5'(c))) begin
+          open_segments[c] <= open_segments[c] + 1'b1;
+        end else if (done_accept && seg_done_channel == 5'(c) && !(open_issue && seg_open_channel == 5'(c))) begin
+          open_segments[c] <= open_segments[c] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Flow cache and loss timer
+
+  logic [STATE_BITS-1:0] cache_read_state;
+  logic                  cache_write;
+  flow_state_t           cache_write_state;
+  logic                  cache_write_dirty;
+  logic                  writeback_valid;
+  logic [7:0]            writeback_flow;
+  logic [STATE_BITS-1:0] writeback_state;
+  logic                  writeback_taken;
+
+  usr_flow_cache #(
+    .ENTRIES(ENTRIES),
+    .STATE_BITS(STATE_BITS)
+  ) u_cache (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(sweep),
+    .match_a_flow(seg_open_flow),
+    .match_a_hit(match_a_hit),
+    .match_a_entry(match_a_entry),
+    .match_b_flow(match_b_flow),
+    .match_b_hit(match_b_hit),
+    .match_b_entry(match_b_entry),
+    .victim_valid(victim_valid),
+    .victim_entry(victim_entry),
+    .allocate(allocate),
+    .allocate_flow(issue_flow),
+    .busy_entries(match_a_entry | match_b_entry | read_entry | update_entry),
+    .pin(open_issue && (match_a_hit || victim_valid)),
+    .pin_entry(match_a_hit ? match_a_entry : victim_entry),
+    .unpin(done_take && match_b_hit),
+    .unpin_entry(match_b_entry),
+    .read_entry(read_entry),
+    .read_state(cache_read_state),
+    .write(cache_write),
+    .write_entry(update_entry),
+    .write_state(cache_write_state),
+    .write_dirty(cache_write_dirty),
+    .writeback_valid(writeback_valid),
+    .writeback_flow(writeback_flow),
+    .writeback_state(writeback_state),
+    .writeback_taken(writeback_taken)
+  );
+
+  logic        timer_pending;
+  logic        timer_update;
+  logic        timer_clear_pending;
+  logic        timer_modified;
+  logic        expire_finished;
+  logic        capture;
+  logic        report;
+  flow_state_t current;
+  logic        expire_ok;
+  logic        expire_held;
+  logic [12:0] expire_expected;
+  logic [15:0] expire_occupancy;
+  logic [3:0]  expire_skip;
+  logic [3:0]  expire_first_slot;
+  logic [3:0]  expire_run_length;
+
+  usr_loss_timer u_timer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(sweep),
+    .tick(tick),
+    .cfg_loss_timeout(cfg_loss_timeout),
+    .cfg_idle_timeout(cfg_idle_timeout),
+    .now(now),
+    .partial_valid(report),
+    .partial_flow(report_flow),
+    .pending_flow(read_flow),
+    .pending(timer_pending),
+    .update(timer_update),
+    .update_flow(update_flow),
+    .update_armed(cache_write_state.armed),
+    .update_clear_pending(timer_clear_pending),
+    .update_modified(timer_modified),
+    .offer_valid(offer_valid),
+    .offer_expire(offer_expire),
+    .offer_flow(offer_flow),
+    .offer_take(issue_pass),
+    .capture(capture),
+    .capture_flow(update_flow),
+    .capture_expected(current.expected),
+    .capture_occupancy(current.occupancy),
+    .capture_stamp(current.stamp),
+    .capture_idle(current.cause == CAUSE_IDLE),
+    .expire_finished(expire_finished),
+    .expire_ok(expire_ok),
+    .expire_held(expire_held),
+    .expire_expected(expire_expected),
+    .expire_occupancy(expire_occupancy),
+    .expire_skip(expire_skip),
+    .expire_first_slot(expire_first_slot),
+    .expire_run_length(expire_run_length)
+  );
+
+  // Read
+
+  logic                read_forward;
+  logic [CHANNELS-1:0] busy_channels;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      busy_channels[c] = open_segments[c] != '0 && read_channel != 5'(c);
+    end
+  end
+
+  // The update now in its second cycle writes the same entry at the end of
+  // this cycle, so the copy read here is stale and its result is taken
+  // instead, straight into the state register of the next stage. The report
+  // bit and the expire check are corrected for that update in the same way.
+  assign read_forward = update_valid && |(update_entry & read_entry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= read_valid && !sweep;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_kind <= KIND_OPEN;
+      update_flow <= '0;
+      update_seq <= '0;
+      update_next_seq <= '0;
+      update_slot_bit <= '0;
+      update_next_bit <= '0;
+      update_channel <= '0;
+      update_done <= '0;
+      update_entry <= '0;
+      update_filled <= 1'b0;
+      update_pending <= 1'b0;
+      update_others_open <= 1'b0;
+      update_expire_ok <= 1'b0;
+      update_cached <= '0;
+    end else begin
+      update_kind <= read_kind;
+      update_flow <= read_flow;
+      update_seq <= read_seq;
+      update_next_seq <= read_seq + 13'd1;
+      update_slot_bit <= 16'd1 << read_seq[3:0];
+      update_next_bit <= 16'd1 << (read_seq[3:0] + 4'd1);
+      update_channel <= read_channel;
+      update_done <= read_done;
+      update_entry <= read_valid ? read_entry : '0;
+      update_filled <= read_filled;
+      update_pending <= timer_pending && !(read_forward && commit && clear_pending);
+      update_others_open <= |busy_channels;
+      update_expire_ok <= expire_ok && !(read_forward && commit && modified);
+      update_cached <= read_forward ? cache_write_state : flow_state_t'(cache_read_state);
+    end
+  end
+
+  // Update
+
+  logic [63:0] state_rdata;
+
+  always_comb begin
+    if (update_filled) begin
+      current = flow_state_t'(state_rdata[STATE_BITS-1:0]);
+    end else begin
+      current = update_cached;
+    end
+  end
+
+  // Distance to the expected sequence number
+  logic [12:0] distance;
+  logic        in_order;
+  logic        in_window;
+  logic        not_behind;
+  logic        slot_taken;
+
+  assign distance = update_seq - current.expected;
+  assign in_order = update_seq == current.expected;
+  assign in_window = distance < 13'd16;
+  assign not_behind = distance < 13'd4096;
+  assign slot_taken = |(current.occupancy & update_slot_bit);
+
+  // Run behind an in-order segment
+  // Adding the slot after the segment to two copies of the occupancy carries
+  // through the held run and stops at its end, so the carry gives the new
+  // expected number and the sum the occupancy left, without a rotation.
+  logic [31:0] doubled;
+  logic [31:0] carried;
+  logic [31:0] run_end_bit;
+  logic [4:0]  run_end;
+  logic [15:0] occupancy_after_run;
+  logic [12:0] expected_after_run;
+  logic [3:0]  run_behind;
+
+  assign doubled = {current.occupancy, current.occupancy};
+  assign carried = doubled + {16'd0, update_next_bit};
+  assign run_end_bit = carried & ~doubled;
+  assign occupancy_after_run = carried[15:0] & carried[31:16];
+
+  always_comb begin
+    run_end = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (run_end_bit[i]) begin
+        run_end = run_end | 5'(i);
+      end
+    end
+  end
+
+  assign expected_after_run = {update_next_seq[12:4], 4'd0} + 13'(run_end);
+  assign run_behind = 4'(run_end - {1'b0, update_next_seq[3:0]});
+
+  // Cut-through decision
+  // Segments opened on other channels are counted a cycle early, and an open
+  // in the read stage is added here. An open arriving in this very cycle is
+  // left out to keep the input off the state write path.
+  logic others_open;
+  logic extractor_free;
+  logic release_taken_last;
+  logic cut_through_ok;
+
+  assign others_open = update_others_open || (read_valid && read_kind == KIND_OPEN && read_channel != update_channel);
+
+  // A release taken last cycle may not yet show in ex_ct_ready.
+  assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && !release_taken_last && release_count == 3'd0 && !run_active;
+
+  assign cut_through_ok = cfg_cut_through && current.synced && in_order && current.occupancy == 16'd0 && !others_open && extractor_free && alloc_valid;
+
+  // Decision
+  flow_state_t next_state;
+  logic        grant;
+  logic        release_push;
+  release_t    release_entry;
+  logic        chain_push;
+  logic        hold;
+  logic        run_start;
+  logic [3:0]  run_first_slot;
+  logic [3:0]  run_length;
+  logic        run_first_gap;
+  logic        late_drop;
+  logic        window_drop;
+  logic        gap_skip;
+  logic        resync;
+  logic        idle_flush;
+  logic        applied;
+
+  // Transactions behind a run are cancelled, and a cancelled done is
+  // replayed once the run has been read, so that its slot write and release
+  // come after the run's.
+  assign commit = update_valid && |update_entry && !(run_active && update_kind != KIND_OPEN);
+
+  always_comb begin
+    next_state = current;
+    modified = 1'b0;
+    grant = 1'b0;
+    release_push = 1'b0;
+    release_entry.flow = update_flow;
+    release_entry.segment = 1'b1;
+    release_entry.head = update_done.head;
+    release_entry.gap = 1'b0;
+    release_entry.ct = 1'b0;
+    chain_push = 1'b0;
+    hold = 1'b0;
+    run_start = 1'b0;
+    run_first_slot = update_next_seq[3:0];
+    run_length = run_behind;
+    run_first_gap = 1'b0;
+    clear_pending = 1'b0;
+    late_drop = 1'b0;
+    window_drop = 1'b0;
+    gap_skip = 1'b0;
+    resync = 1'b0;
+    idle_flush = 1'b0;
+    applied = 1'b0;
+
+    case (update_kind)
+      KIND_OPEN: begin
+        if (cut_through_ok) begin
+          grant = 1'b1;
+          modified = 1'b1;
+          next_state.expected = update_next_seq;
+          next_state.armed = 1'b0;
+          next_state.drop_seen = 1'b0;
+          release_push = 1'b1;
+          release_entry.head = '0;
+          release_entry.ct = 1'b1;
+          clear_pending = 1'b1;
+        end
+      end
+
+      KIND_DONE: begin
+        modified = 1'b1;
+        if (update_done.status == STATUS_NOCELL) begin
+          next_state = arm_for_loss(current, CAUSE_DROP, now);
+          next_state.drop_seen = 1'b1;
+        end else if (update_done.status != STATUS_OK) begin
+          modified = 1'b0;
+        end else if (!current.synced) begin
+          resync = 1'b1;
+          next_state.synced = 1'b1;
+          next_state.expected = update_next_seq;
+          next_state.occupancy = '0;
+          next_state.armed = 1'b0;
+          next_state.drop_seen = 1'b0;
+          release_push = 1'b1;
+          release_entry.gap = 1'b1;
+          clear_pending = 1'b1;
+        end else if (in_order) begin
+          release_push = 1'b1;
+          next_state.expected = expected_after_run;
+          next_state.occupancy = occupancy_after_run;
+          next_state.drop_seen = 1'b0;
+          if (occupancy_after_run != 16'd0) begin
+            next_state.armed = 1'b1;
+            next_state.cause = CAUSE_GAP;
+            next_state.stamp = now;
+          end else begin
+            next_state.armed = 1'b0;
+          end
+          run_start = run_behind != 4'd0;
+          clear_pending = 1'b1;
+        end else if (in_window && !slot_taken) begin
+          hold = 1'b1;
+          next_state = arm_for_loss(current, CAUSE_GAP, now);
+          next_state.occupancy = current.occupancy | update_slot_bit;
+        end else if (in_window) begin
+          chain_push = 1'b1;
+          late_drop = 1'b1;
+          modified = 1'b0;
+        end else if (not_behind) begin
+          chain_push = 1'b1;
+          window_drop = 1'b1;
+          next_state = arm_for_loss(current, CAUSE_DROP, now);
+          next_state.drop_seen = 1'b1;
+        end else begin
+          chain_push = 1'b1;
+          late_drop = 1'b1;
+          next_state = arm_for_loss(current, CAUSE_DROP, now);
+          next_state.drop_seen = 1'b1;
+        end
+      end
+
+      KIND_SCAN: begin
+        clear_pending = update_pending;
+        applied = update_pending && current.synced && (!current.armed || current.cause == CAUSE_IDLE);
+        if (applied) begin
+          modified = 1'b1;
+          next_state.armed = 1'b1;
+          next_state.cause = CAUSE_IDLE;
+          next_state.stamp = now;
+        end
+      end
+
+      default: begin
+        if (update_expire_ok) begin
+          modified = 1'b1;
+          if (expire_held) begin
+            gap_skip = 1'b1;
+            next_state.expected = expire_expected;
+            next_state.occupancy = expire_occupancy;
+            run_start = 1'b1;
+            run_first_slot = expire_first_slot;
+            run_length = expire_run_length;
+            run_first_gap = 1'b1;
+            if (expire_occupancy != 16'd0) begin
+              next_state.stamp = now;
+              next_state.cause = CAUSE_GAP;
+            end else begin
+              next_state.armed = 1'b0;
+            end
+          end else begin
+            // A quiet flow keeps its place unless it has lost segments.
+            idle_flush = current.cause == CAUSE_IDLE;
+            next_state.armed = 1'b0;
+            next_state.synced = current.synced && !current.drop_seen;
+            next_state.drop_seen = 1'b0;
+            release_push = 1'b1;
+            release_entry.segment = 1'b0;
+            release_entry.head = '0;
+            release_entry.gap = 1'b1;
+          end
+        end
+      end
+    endcase
+  end
+
+  assign cache_write = update_valid && |update_entry;
+  assign cache_write_state = commit ? next_state : current;
+  assign cache_write_dirty = commit && modified;
+  assign timer_update = commit && (update_kind != KIND_OPEN || grant);
+  assign timer_clear_pending = clear_pending;
+  assign timer_modified = commit && modified;
+  assign expire_finished = update_valid && update_kind == KIND_EXPIRE;
+  assign capture = update_valid && update_kind == KIND_SCAN && commit && !applied && current.armed;
+
+  // Cut-through answer and counter pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ct_grant_valid <= 1'b0;
+      ct_grant <= 1'b0;
+      count_late_drop <= 1'b0;
+      count_window_drop <= 1'b0;
+      count_gap_skip <= 1'b0;
+      count_gap_skip_amount <= '0;
+      count_resync <= 1'b0;
+      count_idle_flush <= 1'b0;
+    end else begin
+      ct_grant_valid <= update_valid && update_kind == KIND_OPEN;
+      ct_grant <= commit && grant;
+      count_late_drop <= commit && late_drop;
+      count_window_drop <= commit && window_drop;
+      count_gap_skip <= commit && gap_skip;
+      count_gap_skip_amount <= 13'(expire_skip);
+      count_resync <= commit && resync;
+      count_idle_flush <= commit && idle_flush;
+    end
+  end
+
+  // Replay of cancelled dones
+  logic replay_push;
+
+  assign replay_push = update_valid && update_kind == KIND_DONE && run_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_count <= '0;
+      replay_queue[0] <= '0;
+      replay_queue[1] <= '0;
+    end else if (sweep) begin
+      replay_count <= '0;
+    end else if (replay_push) begin
+      replay_queue[replay_count[0]] <= update_done;
+      replay_count <= replay_count + 1'b1;
+    end else if (issue_replay) begin
+      replay_queue[0] <= replay_queue[1];
+      replay_count <= replay_count - 1'b1;
+    end
+  end
+
+  // Runs of held segments
+  // Slot s of flow f is bits [16*s[1:0] +: 16] of word {f, s[3]} in slot
+  // memory s[2], so consecutive groups of four slots alternate between the
+  // two memories and a run reads both in the same cycle.
+
+  logic       run_starting;
+  logic [7:0] run_flow;
+  logic [3:0] run_slot;
+  logic [3:0] run_left;
+  logic       run_first;
+  logic       run_gap;
+  logic [1:0] slot_loaded;
+  logic [1:0] slot_arriving;
+  logic [1:0] slot_loaded_high;
+  logic [1:0] run_read;
+  logic [1:0] run_read_high;
+  logic       run_macro;
+  logic       run_emit;
+  logic [8:0] run_head;
+  logic       release_full;
+  logic [63:0] slot_rdata [2];
+
+  assign run_macro = run_slot[2];
+  assign release_full = release_count == 3'(RELEASE_DEPTH);
+  assign run_emit = run_active && !run_starting && slot_loaded[run_macro] && slot_loaded_high[run_macro] == run_slot[3] && !release_full;
+  assign run_head = slot_rdata[run_macro][16 * run_slot[1:0] +: 9];
+
+  always_comb begin
+    run_read = 2'b00;
+    run_read_high = 2'b00;
+    if (run_starting) begin
+      run_read = 2'b11;
+      run_read_high[run_macro] = run_slot[3];
+      run_read_high[!run_macro] = run_slot[3] ^ run_slot[2];
+    end else if (run_emit && run_slot[1:0] == 2'd3 && run_left > 4'd5) begin
+      run_read[run_macro] = 1'b1;
+      run_read_high[run_macro] = !run_slot[3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_active <= 1'b0;
+      run_starting <= 1'b0;
+      run_flow <= '0;
+      run_slot <= '0;
+      run_left <= '0;
+      run_first <= 1'b0;
+      run_gap <= 1'b0;
+    end else if (sweep) begin
+      run_active <= 1'b0;
+      run_starting <= 1'b0;
+    end else if (commit && run_start) begin
+      run_active <= 1'b1;
+      run_starting <= 1'b1;
+      run_flow <= update_flow;
+      run_slot <= run_first_slot;
+      run_left <= run_length;
+      run_first <= 1'b1;
+      run_gap <= run_first_gap;
+    end else begin
+      run_starting <= 1'b0;
+      if (run_emit) begin
+        run_slot <= run_slot + 1'b1;
+        run_left <= run_left - 1'b1;
+        run_first <= 1'b0;
+        if (run_left == 4'd1) begin
+          run_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_loaded <= '0;
+      slot_arriving <= '0;
+      slot_loaded_high <= '0;
+    end else begin
+      slot_arriving <= run_read;
+      for (int m = 0; m < 2; m++) begin
+        if (run_read[m]) begin
+          slot_loaded[m] <= 1'b0;
+          slot_loaded_high[m] <= run_read_high[m];
+        end else if (slot_arriving[m]) begin
+          slot_loaded[m] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Slot writes of held segments, one cycle after the decision
+  logic       slot_write;
+  logic [7:0] slot_write_flow;
+  logic [3:0] slot_write_slot;
+  logic [8:0] slot_write_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_write <= 1'b0;
+      slot_write_flow <= '0;
+      slot_write_slot <= '0;
+      slot_write_head <= '0;
+    end else begin
+      slot_write <= commit && hold;
+      slot_write_flow <= update_flow;
+      slot_write_slot <= update_seq[3:0];
+      slot_write_head <= update_done.head;
+    end
+  end
+
+  // Release queue
+
+  release_t   release_queue [RELEASE_DEPTH];
+  logic [1:0] release_read_index;
+  logic [1:0] release_write_index;
+  logic       release_in;
+  release_t   release_in_entry;
+  logic       release_out;
+
+  assign release_in = (commit && release_push) || run_emit;
+
+  always_comb begin
+    if (run_emit) begin
+      release_in_entry.flow = run_flow;
+      release_in_entry.segment = 1'b1;
+      release_in_entry.head = run_head;
+      release_in_entry.gap = run_first && run_gap;
+      release_in_entry.ct = 1'b0;
+    end else begin
+      release_in_entry = release_entry;
+    end
+  end
+
+  // Unfinished-frame reports
+  // A report is dropped while a release of its flow is still on its way to
+  // the extractor, or was handed over in the cycle of the report, since the
+  // frame may yet end in that segment. The extractor in turn reports only when
+  // no released segment of the flow waits in its own list.
+  logic [RELEASE_DEPTH-1:0] release_of_reported;
+
+  always_comb begin
+    for (int i = 0; i < RELEASE_DEPTH; i++) begin
+      release_of_reported[i] = 3'(i) < release_count && release_queue[2'(release_read_index + 2'(i))].flow == report_flow;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_waiting <= 1'b0;
+      report_flow <= '0;
+      handed_over <= 1'b0;
+      handed_flow <= '0;
+    end else begin
+      report_waiting <= ex_partial_valid && !sweep;
+      report_flow <= ex_partial_flow;
+      handed_over <= release_out;
+      handed_flow <= rel_flow;
+    end
+  end
+
+  assign report = report_waiting && !(|release_of_reported) && !(handed_over && handed_flow == report_flow) && !(run_active && run_flow == report_flow);
+
+  assign rel_valid = release_count != 3'd0;
+  assign rel_flow = release_queue[release_read_index].flow;
+  assign rel_segment = release_queue[release_read_index].segment;
+  assign rel_head = release_queue[release_read_index].head;
+  assign rel_gap = release_queue[release_read_index].gap;
+  assign rel_ct = release_queue[release_read_index].ct;
+  assign release_out = rel_valid && rel_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= '0;
+      release_read_index <= '0;
+      release_write_index <= '0;
+      release_taken_last <= 1'b0;
+      for (int i = 0; i < RELEASE_DEPTH; i++) begin
+        release_queue[i] <= '0;
+      end
+    end else if (sweep) begin
+      release_count <= '0;
+      release_read_index <= '0;
+      release_write_index <= '0;
+      release_taken_last <= 1'b0;
+    end else begin
+      release_taken_last <= release_out;
+      if (!release_full) begin
+        release_queue[release_write_index] <= release_in_entry;
+      end
+      if (release_in) begin
+        release_write_index <= release_write_index + 1'b1;
+      end
+      if (release_out) begin
+        release_read_index <= release_read_index + 1'b1;
+      end
+      release_count <= release_count + 3'(release_in) - 3'(release_out);
+    end
+  end
+
+  // Chain returns of dropped segments
+
+  chain_t     chain_queue [FREE_DEPTH];
+  logic [1:0] chain_read_index;
+  logic [1:0] chain_write_index;
+  logic       chain_in;
+  logic       chain_out;
+
+  assign chain_in = commit && chain_push;
+  assign free_req = chain_count != 3'd0;
+  assign free_head = chain_queue[chain_read_index].head;
+  assign free_tail = chain_queue[chain_read_index].tail;
+  assign free_cells = 10'(chain_queue[chain_read_index].cells);
+  assign chain_out = free_req && free_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_count <= '0;
+      chain_read_index <= '0;
+      chain_write_index <= '0;
+      for (int i = 0; i < FREE_DEPTH; i++) begin
+        chain_queue[i] <= '0;
+      end
+    end else if (sweep) begin
+      chain_count <= '0;
+      chain_read_index <= '0;
+      chain_write_index <= '0;
+    end else begin
+      if (chain_count != 3'(FREE_DEPTH)) begin
+        chain_queue[chain_write_index].head <= update_done.head;
+        chain_queue[chain_write_index].tail <= update_done.tail;
+        chain_queue[chain_write_index].cells <= update_done.cells;
+      end
+      if (chain_in) begin
+        chain_write_index <= chain_write_index + 1'b1;
+      end
+      if (chain_out) begin
+        chain_read_index <= chain_read_index + 1'b1;
+      end
+      chain_count <= chain_count + 3'(chain_in) - 3'(chain_out);
+    end
+  end
+
+  // Memories
+
+  logic        state_req;
+  logic        state_write;
+  logic [7:0]  state_addr;
+  logic [63:0] state_wdata;
+
+  // The sweep clears every flow to unsynchronised and unarmed. Every open
+  // reads its flow's word, whether it hits or not, so that the port does not
+  // wait for the open's cache lookup. A fill has the port before a
+  // write-back, which simply waits for a free cycle.
+  logic state_fill;
+
+  assign state_fill = open_issue || (issue && !issue_hit && victim_valid);
+  assign writeback_taken = !sweep && !state_fill && writeback_valid;
+  assign state_req = (sweep && !init_addr[8]) || state_fill || writeback_taken;
+  assign state_write = sweep || !state_fill;
+
+  always_comb begin
+    if (sweep) begin
+      state_addr = init_addr[7:0];
+      state_wdata = '0;
+    end else if (open_issue) begin
+      state_addr = seg_open_flow;
+      state_wdata = '0;
+    end else if (state_fill) begin
+      state_addr = match_b_flow;
+      state_wdata = '0;
+    end else begin
+      state_addr = writeback_flow;
+      state_wdata = {{(64 - STATE_BITS){1'b0}}, writeback_state};
+    end
+  end
+
+  usr_sram #(
+    .WORDS(256),
+    .WIDTH(64),
+    .ADDR_BITS(8)
+  ) u_state_ram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(state_req),
+    .write(state_write),
+    .addr(state_addr),
+    .wdata(state_wdata),
+    .wmask('1),
+    .rdata(state_rdata),
+    .bist(bist),
+    .bist_select(bist_select[2]),
+    .bist_fail(bist_fail[2])
+  );
+
+  logic [1:0]  slot_req;
+  logic [1:0]  slot_write_here;
+  logic [8:0]  slot_addr [2];
+  logic [63:0] slot_wdata;
+  logic [63:0] slot_wmask;
+
+  assign slot_wdata = {4{7'd0, slot_write_head}};
+  assign slot_wmask = 64'hFFFF << {slot_write_slot[1:0], 4'd0};
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      slot_write_here[m] = slot_write && slot_write_slot[2] == 1'(m);
+      slot_req[m] = slot_write_here[m] || run_read[m];
+      if (slot_write_here[m]) begin
+        slot_addr[m] = {slot_write_flow, slot_write_slot[3]};
+      end else begin
+        slot_addr[m] = {run_flow, run_read_high[m]};
+      end
+    end
+  end
+
+  usr_sram #(
+    .WORDS(512),
+    .WIDTH(64),
+    .ADDR_BITS(9)
+  ) u_slot_ram0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(slot_req[0]),
+    .write(slot_write_here[0]),
+    .addr(slot_addr[0]),
+    .wdata(slot_wdata),
+    .wmask(slot_wmask),
+    .rdata(slot_rdata[0]),
+    .bist(bist),
+    .bist_select(bist_select[0]),
+    .bist_fail(bist_fail[0])
+  );
+
+  usr_sram #(
+    .WORDS(512),
+    .WIDTH(64),
+    .ADDR_BITS(9)
+  ) u_slot_ram1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(slot_req[1]),
+    .write(slot_write_here[1]),
+    .addr(slot_addr[1]),
+    .wdata(slot_wdata),
+    .wmask(slot_wmask),
+    .rdata(slot_rdata[1]),
+    .bist(bist),
+    .bist_select(bist_select[1]),
+    .bist_fail(bist_fail[1])
+  );
+
+endmodule

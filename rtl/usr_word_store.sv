@@ -1,0 +1,87 @@
+// Payload store: eight banks, bank k holds word k of every cell
+//
+// Each slice sits beside its bank and keeps its word of every channel's
+// assembly cell, so only the beat and a few control bits run along the
+// streets. A cell is written to its banks in one cycle from the assembly
+// words and the beat, and bank 0 also takes the masked header update that
+// records a segment's tail cell and length. Extractor reads get whatever
+// banks the ingress leaves free in that cycle.
+module usr_word_store #(
+  parameter int CHANNELS = 16
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               scan_en,
+  input  logic               bist_active,
+  input  logic               init_active,
+  input  logic [8:0]         init_addr,
+  input  usr_pkg::bist_bus_t bist,
+  input  logic [7:0]         bist_select,
+  output logic [7:0]         bist_fail,
+  // from the ingress
+  input  logic [63:0]        ws_beat_data,
+  input  logic [4:0]         ws_beat_channel,
+  input  logic [2:0]         ws_beat_word,
+  input  logic               ws_beat_load,
+  input  logic [7:0]         ws_cell_write,
+  input  logic [8:0]         ws_cell_addr,
+  input  logic               ws_header_merge,
+  input  logic               ws_header_write,
+  input  logic [8:0]         ws_header_addr,
+  input  logic [8:0]         ws_header_tail,
+  input  logic [11:0]        ws_header_length,
+  // extractor read port
+  input  logic               ex_read_req,
+  input  logic [8:0]         ex_read_cell,
+  input  logic [7:0]         ex_read_banks,
+  output logic               ex_read_grant,
+  output logic [63:0]        ex_read_data [8]
+);
+
+  logic [7:0]  busy;
+  logic [7:0]  read;
+  logic [31:0] header_upper;
+
+  // Header word bits 63:32
+  assign header_upper = {4'b0000, ws_header_length, 7'b0000000, ws_header_tail};
+
+  // Read grant
+  // A read is issued only when every bank it asks for is free of writes.
+  assign ex_read_grant = ex_read_req && !bist_active && !init_active && (ex_read_banks & busy) == 8'h00;
+  assign read = ex_read_grant ? ex_read_banks : 8'h00;
+
+  // Slices
+  for (genvar k = 0; k < 8; k++) begin : g_slice
+    usr_word_slice #(
+      .CHANNELS(CHANNELS),
+      .SLICE(k)
+    ) u_slice (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .scan_en(scan_en),
+      .bist_active(bist_active),
+      .init_active(init_active),
+      .init_addr(init_addr),
+      .bist(bist),
+      .bist_select(bist_select[k]),
+      .bist_fail(bist_fail[k]),
+      .beat_data(ws_beat_data),
+      .beat_channel(ws_beat_channel),
+      .beat_word(ws_beat_word),
+      .beat_load(ws_beat_load),
+      .cell_write(ws_cell_write[k]),
+      .cell_addr(ws_cell_addr),
+      .header_merge(k == 0 ? ws_header_merge : 1'b0),
+      .header_write(k == 0 ? ws_header_write : 1'b0),
+      .header_addr(ws_header_addr),
+      .header_upper(header_upper),
+      .read(read[k]),
+      .read_cell(ex_read_cell),
+      .busy(busy[k]),
+      .read_data(ex_read_data[k])
+    );
+  end
+
+endmodule
