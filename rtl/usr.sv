@@ -139,6 +139,9 @@ module usr #(
   logic [4:0]  seg_open_channel;
   logic [7:0]  seg_open_flow;
   logic [12:0] seg_open_seq;
+  logic        seg_open_alone;
+  logic        seg_refuse_valid;
+  logic [7:0]  seg_refuse_flow;
   logic        seg_done_valid;
   logic        seg_done_ready;
   logic [4:0]  seg_done_channel;
@@ -330,6 +333,9 @@ module usr #(
     .seg_open_channel(seg_open_channel),
     .seg_open_flow(seg_open_flow),
     .seg_open_seq(seg_open_seq),
+    .seg_open_alone(seg_open_alone),
+    .seg_refuse_valid(seg_refuse_valid),
+    .seg_refuse_flow(seg_refuse_flow),
     .seg_done_valid(seg_done_valid),
     .seg_done_ready(seg_done_ready),
     .seg_done_channel(seg_done_channel),
@@ -443,6 +449,9 @@ module usr #(
     .seg_open_channel(seg_open_channel),
     .seg_open_flow(seg_open_flow),
     .seg_open_seq(seg_open_seq),
+    .seg_open_alone(seg_open_alone),
+    .seg_refuse_valid(seg_refuse_valid),
+    .seg_refuse_flow(seg_refuse_flow),
     .seg_done_valid(seg_done_valid),
     .seg_done_ready(seg_done_ready),
     .seg_done_channel(seg_done_channel),

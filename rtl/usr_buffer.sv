@@ -4,9 +4,10 @@
 // with its own head and count, so that one list can be popped while the read
 // of the other is still on its way. A returned chain is pushed on a list with
 // one write of its tail's next pointer, after it has waited in a return
-// register. The ingress takes cells from a small prefetch queue and cannot
-// wait, so its link writes and the queue refills come first on the single
-// port, then the returns, then the extractor.
+// register. The ingress takes cells from a prefetch queue and cannot wait,
+// so its link writes come first on the single port. Refills come next while
+// the queue is below its reserve, then the returns and the extractor, and
+// refills above the reserve take what is left.
 module usr_buffer #(
   parameter int CHANNELS = 16
 ) (
@@ -50,8 +51,11 @@ module usr_buffer #(
 );
 
   // A burst in which every channel reaches word 7 of a cell at once takes
-  // CHANNELS cells while the link writes hold the port, hence the depth.
-  localparam int PREFETCH = CHANNELS + 2;
+  // CHANNELS cells while the link writes hold the port, hence the reserve.
+  // The cells above it let the extractor's link accesses go ahead of the
+  // refills after such a burst.
+  localparam int RESERVE = CHANNELS + 2;
+  localparam int PREFETCH = 2 * CHANNELS + 2;
   localparam int QUEUE_BITS = $clog2(PREFETCH + 1);
 
   logic                  active;
@@ -68,6 +72,8 @@ module usr_buffer #(
   logic [15:0]           ingress_word;
   logic [8:0]            ingress_cell;
   logic                  refill;
+  logic                  refill_urgent;
+  logic                  others_waiting;
   logic                  refill_list;
   logic                  open_slot;
   logic                  return_write;
@@ -125,7 +131,9 @@ module usr_buffer #(
 
   // Port arbitration
   assign ingress_write = active && ingress_pending;
-  assign refill = active && !ingress_write && queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00;
+  assign refill_urgent = queue_count < QUEUE_BITS'(RESERVE);
+  assign others_waiting = return_valid || ex_chain_req || ex_link_req;
+  assign refill = active && !ingress_write && queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00 && (refill_urgent || !others_waiting);
   assign refill_list = can_pop == 2'b11 ? list_count[1] > list_count[0] : can_pop[1];
   assign open_slot = active && !ingress_write && !refill;
   assign return_write = open_slot && return_valid;

@@ -13,13 +13,19 @@ module usr_extract_fetch (
   // next job from the scheduler
   input  logic                         job_valid,
   input  logic [7:0]                   job_flow,
-  input  usr_extract_pkg::flow_state_t job_state,
+  input  usr_extract_pkg::position_t   job_head,
+  input  logic                         job_head_at_end,
+  input  usr_extract_pkg::position_t   job_ready,
+  input  logic [8:0]                   job_tail,
+  input  logic [1:0]                   job_partial,
   input  logic                         job_live,
   output logic                         job_take,
   // front-end state writes
   input  logic                         front_write,
   input  logic [7:0]                   front_flow,
-  input  usr_extract_pkg::flow_state_t front_state,
+  input  usr_extract_pkg::position_t   front_ready,
+  input  logic [8:0]                   front_tail,
+  input  logic [1:0]                   front_partial,
   // cut-through segment of the live flow
   input  logic                         streaming,
   input  logic [1:0]                   live_id,
@@ -127,7 +133,7 @@ module usr_extract_fetch (
   logic         link_asked;
   logic         link_waiting;
   logic         link_known;
-  logic [6:0]   cell_end;
+  logic [5:0]   cell_end;
   logic [8:0]   next_cell;
   logic         next_head;
 
@@ -136,6 +142,7 @@ module usr_extract_fetch (
   logic         ahead;
   logic         ahead_job;
   logic         walked;
+  logic         ahead_of_tail;
 
   // Cut-through segment being walked, and the monitor's view of it, kept
   // after the monitor has moved on to the next segment
@@ -180,9 +187,9 @@ module usr_extract_fetch (
   logic       front_here;
 
   assign front_here = front_write && front_flow == flow;
-  assign ready_now = front_here ? front_state.ready : ready;
-  assign tail_now = front_here ? front_state.tail : tail;
-  assign partial_now = front_here ? front_state.partial : partial;
+  assign ready_now = front_here ? front_ready : ready;
+  assign tail_now = front_here ? front_tail : tail;
+  assign partial_now = front_here ? front_partial : partial;
 
   // Words of the current segment cell that the ingress has written
   logic [3:0] words_written;
@@ -344,9 +351,9 @@ module usr_extract_fetch (
   logic       take_in_segment;
 
   assign take_here = front_write && front_flow == job_flow;
-  assign take_ready = take_here ? front_state.ready : job_state.ready;
-  assign take_tail = take_here ? front_state.tail : job_state.tail;
-  assign take_partial = take_here ? front_state.partial : job_state.partial;
+  assign take_ready = take_here ? front_ready : job_ready;
+  assign take_tail = take_here ? front_tail : job_tail;
+  assign take_partial = take_here ? front_partial : job_partial;
   assign take_in_segment = job_live && !live_after_valid && segment_valid && segment_id == live_id;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -379,6 +386,7 @@ module usr_extract_fetch (
       ahead <= 1'b0;
       ahead_job <= 1'b0;
       walked <= 1'b0;
+      ahead_of_tail <= 1'b0;
     end else if (clear) begin
       state <= FETCH_IDLE;
       opened <= 1'b0;
@@ -392,16 +400,21 @@ module usr_extract_fetch (
         ahead <= 1'b0;
         ahead_job <= 1'b0;
       end
+      // A segment walked as it streams is past the flow's tail until the
+      // front end has finished with it.
       if (in_segment) begin
         walked <= 1'b1;
+        ahead_of_tail <= 1'b1;
+      end else if (tail_now == walk_cell || state == FETCH_IDLE) begin
+        ahead_of_tail <= 1'b0;
       end
       if (state == FETCH_IDLE) begin
         walked <= 1'b0;
       end
       if (front_here) begin
-        ready <= front_state.ready;
-        tail <= front_state.tail;
-        partial <= front_state.partial;
+        ready <= front_ready;
+        tail <= front_tail;
+        partial <= front_partial;
       end
       if (link_request && link_grant) begin
         link_asked <= 1'b1;
@@ -442,7 +455,7 @@ module usr_extract_fetch (
           end else if (job_valid) begin
             flow <= job_flow;
             live <= job_live;
-            head <= job_state.head;
+            head <= job_head;
             ready <= take_ready;
             tail <= take_tail;
             partial <= take_partial;
@@ -453,19 +466,19 @@ module usr_extract_fetch (
             got <= '0;
             link_asked <= 1'b0;
             in_segment <= 1'b0;
-            walk_cell <= job_state.head.cell_id;
-            first <= job_state.head.end_byte;
-            next_word <= job_state.head.end_byte[5:3];
-            if (!job_live && job_state.head == take_ready) begin
+            walk_cell <= job_head.cell_id;
+            first <= job_head.end_byte;
+            next_word <= job_head.end_byte[5:3];
+            if (!job_live && job_head == take_ready) begin
               state <= FETCH_IDLE;
             end else if (take_in_segment) begin
               // A queue that starts inside the live segment
               in_segment <= 1'b1;
               seen_id <= live_id;
               index <= live_head_index;
-              state <= job_state.head.end_byte == 6'd0 ? FETCH_STEP : FETCH_LIVE;
-            end else if ((!job_live && job_state.head.cell_id == take_ready.cell_id)
-                         || (!job_state.head_at_end && job_state.head.end_byte != 6'd0)) begin
+              state <= job_head.end_byte == 6'd0 ? FETCH_STEP : FETCH_LIVE;
+            end else if ((!job_live && job_head.cell_id == take_ready.cell_id)
+                         || (!job_head_at_end && job_head.end_byte != 6'd0)) begin
               // The head cell has bytes left.
               state <= FETCH_CELL;
             end else begin
@@ -508,7 +521,7 @@ module usr_extract_fetch (
           if (link_arrived) begin
             logic [6:0] end_byte;
             end_byte = link_end ? link_count : 7'd64;
-            cell_end <= end_byte;
+            cell_end <= 6'(end_byte);
             bytes <= bytes + 16'(end_byte - 7'(first));
             next_cell <= link_data[8:0];
             next_head <= link_end;
@@ -557,7 +570,7 @@ module usr_extract_fetch (
             got <= '0;
             next_word <= '0;
             if (last_here) begin
-              cell_end <= live_end;
+              cell_end <= 6'(live_end);
               in_segment <= 1'b0;
               state <= FETCH_WAIT;
             end else if (view_index == index + 6'd1 || (advancing_now && segment_here && view_index == index)) begin
@@ -620,9 +633,9 @@ module usr_extract_fetch (
             in_segment <= 1'b1;
             seen_id <= live_id;
             state <= FETCH_LIVE;
-          end else if (!streaming && tail_now != walk_cell) begin
+          end else if (!streaming && !ahead_of_tail && tail_now != walk_cell) begin
             head.cell_id <= walk_cell;
-            head.end_byte <= cell_end[5:0];
+            head.end_byte <= cell_end;
             state <= FETCH_HEAD;
           end
         end

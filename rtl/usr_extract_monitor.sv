@@ -19,7 +19,6 @@ module usr_extract_monitor (
   output logic [5:0] segment_index,
   output logic [8:0] segment_beats,
   output logic       segment_ended,
-  output logic       segment_failed,
   output logic [3:0] segment_last_bytes,
   // a segment's header beat written this cycle
   output logic       starting_now,
@@ -38,6 +37,7 @@ module usr_extract_monitor (
 );
 
   logic starting;
+  logic segment_failed;
 
   // A beat after an ended segment starts the next one, whose first beat is
   // its header.

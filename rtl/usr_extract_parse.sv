@@ -36,7 +36,9 @@ module usr_extract_parse (
   // back-end state writes, and whether the back end holds the flow
   input  logic                         back_write,
   input  logic [7:0]                   back_flow,
-  input  usr_extract_pkg::flow_state_t back_state,
+  input  logic                         back_open,
+  input  usr_extract_pkg::position_t   back_head,
+  input  logic                         back_head_at_end,
   input  logic                         back_owns,
   output logic                         make_ready,
   // payload reads, and the data of every extractor read
@@ -46,6 +48,7 @@ module usr_extract_parse (
   output logic                         read_live,
   input  logic                         read_grant,
   input  logic [7:0]                   ct_bank,
+  input  logic                         back_reading,
   input  logic                         data_valid,
   input  logic [8:0]                   data_cell,
   input  logic [7:0]                   data_mask,
@@ -55,7 +58,7 @@ module usr_extract_parse (
   output logic [8:0]                   link_cell,
   input  logic                         link_grant,
   input  logic                         link_arrived,
-  input  logic [15:0]                  link_data,
+  input  logic [8:0]                   link_data,
   output logic                         chain_request,
   output logic [8:0]                   chain_tail,
   output logic [8:0]                   chain_next,
@@ -215,7 +218,6 @@ module usr_extract_parse (
   logic        chain_done;
   logic [8:0]  chain_from;
   logic        queue_new;
-  logic        discard;
   logic        started_live;
   logic        lead_valid;
   logic [8:0]  lead_tail;
@@ -240,6 +242,8 @@ module usr_extract_parse (
   logic [8:0]  walk_cell;
   logic [9:0]  walk_count;
   logic        walk_asked;
+  logic [8:0]  seen_head;
+  logic take;
 
   // ---------------------------------------------------------------------------
   // Cell register view
@@ -264,12 +268,12 @@ module usr_extract_parse (
     view_have = (cell_stale ? 8'h00 : cell_have) | (landing ? data_mask : 8'h00);
   end
 
-  function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [11:0] place);
+  function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [5:0] place);
     return words[place[5:3]][8 * place[2:0] +: 8];
   endfunction
 
   // End of the byte at a segment position
-  function automatic position_t position_of(input logic [8:0] cell_number, input logic [11:0] place);
+  function automatic position_t position_of(input logic [8:0] cell_number, input logic [5:0] place);
     position_t result;
     result.cell_id = cell_number;
     result.end_byte = 6'(place[5:0] + 6'd1);
@@ -282,7 +286,6 @@ module usr_extract_parse (
   logic        segment_mine;
   logic        segment_seen;
   logic        segment_over;
-  logic [8:0]  seen_head;
   logic [8:0]  seen_cell;
   logic [5:0]  seen_index;
   logic [8:0]  seen_beats;
@@ -303,17 +306,18 @@ module usr_extract_parse (
   assign seen_length = 12'({seen_beats - 9'd1, 3'b000}) + 12'(seen_last_bytes);
 
   // Payload bytes we may parse: all of a stored or finished segment, else
-  // the whole beats written so far
-  always_comb begin
-    final_known = seg_known || (segment_seen && segment_over);
-    if (seg_known) begin
-      limit = seg_length;
-    end else if (final_known) begin
-      limit = seen_length - 12'd8;
-    end else begin
-      limit = 12'({seen_beats - 9'd1, 3'b000});
-    end
+  // the whole beats written so far. The monitor's count is registered here
+  // and so lags by a cycle.
+  logic [11:0] live_limit;
+  logic        live_final;
+
+  always_ff @(posedge clk) begin
+    live_final <= segment_seen && segment_over;
+    live_limit <= segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000});
   end
+
+  assign final_known = seg_known || live_final;
+  assign limit = seg_known ? seg_length : live_limit;
 
   assign written = cut && segment_mine && !segment_ended ? segment_beats : 9'd511;
   assign early_head = cut && !seg_started && segment_seen && state != PARSE_IDLE;
@@ -367,8 +371,10 @@ module usr_extract_parse (
   end
 
   assign walking = state == PARSE_WALK;
+  // A cut-through header is left to the back end's read while it reads ahead.
   assign read_request = want_valid && want_data && want_index == cell_index && !view_have[want[5:3]]
-                        && present[want[5:3]] && !ct_bank[want[5:3]] && !cell_read_pending;
+                        && present[want[5:3]] && !ct_bank[want[5:3]] && !cell_read_pending
+                        && !(state == PARSE_CT_START && back_reading);
   assign read_cell = cell_id;
   // While a cut-through segment streams in, one bank is written every cycle,
   // so only the wanted word and the one after it are asked for.
@@ -411,7 +417,7 @@ module usr_extract_parse (
   // PARSE_LOAD. Later ones belong to the next release.
   assign pre_arrival = pre_state_arrived && pre_flight[1];
 
-  assign pre_wanted = rel_valid && state != PARSE_IDLE && rel_flow != flow && !clear;
+  assign pre_wanted = rel_valid && !(current && rel_flow == flow) && !clear;
   assign pre_same = pre_valid && pre_flow == rel_flow && pre_head == rel_head;
   assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
   assign pre_read_request = pre_wanted && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
@@ -458,9 +464,9 @@ module usr_extract_parse (
         pre_st <= state_data;
         pre_state_have <= 1'b1;
       end else if (back_write && back_flow == pre_flow && pre_state_have) begin
-        pre_st.open <= back_state.open;
-        pre_st.head <= back_state.head;
-        pre_st.head_at_end <= back_state.head_at_end;
+        pre_st.open <= back_open;
+        pre_st.head <= back_head;
+        pre_st.head_at_end <= back_head_at_end;
       end
       if (pre_landing) begin
         pre_cell_have <= pre_cell_have | data_mask;
@@ -505,7 +511,6 @@ module usr_extract_parse (
 
   logic close_empty;
   logic commit_done;
-  logic take;
   logic lost_now;
 
   // A queue left open and empty by the back end is closed here, since the
@@ -533,11 +538,6 @@ module usr_extract_parse (
 
   assign abort_request = state == PARSE_ABORT;
 
-  // While the flow's partial frame is being dropped, the back end must not
-  // start it.
-  assign stop = state == PARSE_SAVE || state == PARSE_LOST || (state == PARSE_GAP && gap)
-                || (state == PARSE_DECIDE && check != CHECK_WAIT && check != CHECK_CHAIN && check != CHECK_NEW
-                    && check != CHECK_SHORT && check != CHECK_BODY);
   assign holding = state != PARSE_IDLE;
   assign holding_cut = state != PARSE_IDLE && cut;
   assign idle = state == PARSE_IDLE && !rel_valid;
@@ -561,16 +561,16 @@ module usr_extract_parse (
     logic [7:0] low;
     case (seen)
       2'd1: begin
-        high = byte_at(view_words, 12'd9);
-        low = byte_at(view_words, 12'd10);
+        high = byte_at(view_words, 6'd9);
+        low = byte_at(view_words, 6'd10);
       end
       2'd2: begin
-        high = byte_at(view_words, 12'd8);
-        low = byte_at(view_words, 12'd9);
+        high = byte_at(view_words, 6'd8);
+        low = byte_at(view_words, 6'd9);
       end
       default: begin
         high = st.left[7:0];
-        low = byte_at(view_words, 12'd8);
+        low = byte_at(view_words, 6'd8);
       end
     endcase
     completed = {high, low};
@@ -631,6 +631,10 @@ module usr_extract_parse (
   // outcome is kept from the cycle the header came in.
   assign check = lost_now ? CHECK_LOST : early ? check_early : check_now;
 
+  // While the flow's partial frame may be dropped, the back end must not
+  // start it.
+  assign stop = state == PARSE_SAVE || state == PARSE_LOST || state == PARSE_DECIDE || (state == PARSE_GAP && gap);
+
   // A new queue needs no drain when the flow has none and the back end has
   // nothing of it.
   assign new_start = !st.open && !back_owns;
@@ -679,10 +683,10 @@ module usr_extract_parse (
     if (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
         && 6'((x + 12'd11) >> 6) == cell_index && view_have[3'((x + 12'd11) >> 3)]) begin
       len_ready = 1'b1;
-      len_use = {byte_at(view_words, x + 12'd10), byte_at(view_words, x + 12'd11)};
+      len_use = {byte_at(view_words, 6'(x + 12'd10)), byte_at(view_words, 6'(x + 12'd11))};
     end else if (state == PARSE_LSB && have_want) begin
       len_ready = 1'b1;
-      len_use = {len_high, byte_at(view_words, x + 12'd11)};
+      len_use = {len_high, byte_at(view_words, 6'(x + 12'd11))};
     end
     frame_end = 13'(x) + 13'(len_use) + 13'd6;
     if (len_use > 16'd2042) begin
@@ -733,7 +737,6 @@ module usr_extract_parse (
       chain_done <= 1'b0;
       chain_from <= '0;
       queue_new <= 1'b0;
-      discard <= 1'b0;
       started_live <= 1'b0;
       lead_valid <= 1'b0;
       lead_tail <= '0;
@@ -797,9 +800,9 @@ module usr_extract_parse (
 
       // Back-end writes keep our copy of the flow current.
       if (back_write && back_flow == flow) begin
-        st.open <= back_state.open;
-        st.head <= back_state.head;
-        st.head_at_end <= back_state.head_at_end;
+        st.open <= back_open;
+        st.head <= back_head;
+        st.head_at_end <= back_head_at_end;
       end
 
       // Cell register
@@ -827,7 +830,7 @@ module usr_extract_parse (
         end
       end
       if (link_arrived && !walking) begin
-        cell_next <= link_data[8:0];
+        cell_next <= link_data;
         cell_next_known <= 1'b1;
       end
       if (step_needed && next_ready) begin
@@ -884,7 +887,13 @@ module usr_extract_parse (
           if (load_ahead ? pre_state_arrived : state_arrived) begin
             st <= state_data;
             current <= 1'b1;
-            state <= PARSE_GAP;
+            if (gap || !segment) begin
+              state <= PARSE_GAP;
+            end else if (cut) begin
+              state <= PARSE_CT_START;
+            end else begin
+              state <= PARSE_HEADER;
+            end
           end
         end
 
@@ -993,7 +1002,6 @@ module usr_extract_parse (
               end
             end
             CHECK_DISCARD: begin
-              discard <= 1'b1;
               state <= PARSE_DISCARD;
             end
             CHECK_MOVED: begin
@@ -1041,7 +1049,6 @@ module usr_extract_parse (
               count_frame_error <= 1'b1;
               st.sync <= 1'b0;
               st.partial <= PARTIAL_NONE;
-              discard <= 1'b1;
               then_go <= THEN_DISCARD;
               state <= PARSE_SAVE;
             end
@@ -1103,10 +1110,10 @@ module usr_extract_parse (
 
         PARSE_WALK: begin
           if (link_arrived) begin
-            walk_cell <= link_data[8:0];
+            walk_cell <= link_data;
             walk_count <= walk_count + 10'd1;
             walk_asked <= 1'b0;
-            if (link_data[8:0] == st.tail) begin
+            if (link_data == st.tail) begin
               state <= PARSE_RETURN;
             end
           end
@@ -1141,9 +1148,9 @@ module usr_extract_parse (
             logic [5:0] leading;
             leading = 6'((x + 12'd7) >> 6);
             st.open <= 1'b1;
-            st.head <= position_of(cell_id, x + 12'd7);
+            st.head <= position_of(cell_id, 6'(x + 12'd7));
             st.head_at_end <= 1'b0;
-            st.ready <= position_of(cell_id, x + 12'd7);
+            st.ready <= position_of(cell_id, 6'(x + 12'd7));
             st.partial <= PARTIAL_NONE;
             queue_new <= 1'b1;
             want_valid <= 1'b0;
@@ -1191,7 +1198,6 @@ module usr_extract_parse (
           st.sync <= 1'b0;
           st.partial <= PARTIAL_NONE;
           cut <= 1'b0;
-          discard <= 1'b0;
           chained <= 1'b0;
           then_go <= THEN_COMMIT;
           lead_valid <= 1'b0;
@@ -1211,7 +1217,7 @@ module usr_extract_parse (
           if (seg_known && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || have_want)) begin
             st.left[9:8] <= seen + 2'(seg_length);
             if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
-              st.left[7:0] <= byte_at(view_words, 12'd10 - 12'(seen));
+              st.left[7:0] <= byte_at(view_words, 6'd10 - 6'(seen));
             end
             st.tail <= seg_tail;
             state <= PARSE_COMMIT;
@@ -1231,7 +1237,7 @@ module usr_extract_parse (
           end else if (final_known && x == limit) begin
             if (seg_known) begin
               if (ready_due) begin
-                st.ready <= position_of(seg_tail, x + 12'd7);
+                st.ready <= position_of(seg_tail, 6'(x + 12'd7));
               end
               st.partial <= PARTIAL_NONE;
               st.tail <= seg_tail;
@@ -1242,9 +1248,9 @@ module usr_extract_parse (
             want_valid <= 1'b1;
             want_data <= limit - x >= 12'd3;
             state <= PARSE_MSB;
-          end else if (x <= limit) begin
-            want <= limit + 12'd7;
-            want_valid <= 1'b1;
+          end else begin
+            want <= x + 12'd10 > limit + 12'd7 ? limit + 12'd7 : x + 12'd10;
+            want_valid <= !seg_known;
             want_data <= 1'b0;
           end
         end
@@ -1252,14 +1258,14 @@ module usr_extract_parse (
         PARSE_MSB: begin
           if (have_want && (seg_known || limit - x >= 12'd4)) begin
             if (ready_due) begin
-              st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, x + 12'd7);
+              st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
             end
-            len_high <= byte_at(view_words, x + 12'd10);
+            len_high <= byte_at(view_words, 6'(x + 12'd10));
             if (limit - x < 12'd4) begin
               // The segment ends inside the frame's header.
               st.partial <= PARTIAL_HEADER;
-              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(view_words, x + 12'd10) : 8'h00};
+              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(view_words, 6'(x + 12'd10)) : 8'h00};
               st.tail <= seg_tail;
               want_valid <= 1'b0;
               state <= PARSE_COMMIT;
@@ -1394,7 +1400,6 @@ module usr_extract_parse (
         chained <= 1'b0;
         chain_done <= 1'b0;
         queue_new <= 1'b0;
-        discard <= 1'b0;
         started_live <= 1'b0;
         ready_due <= 1'b0;
         first_kind <= FIRST_NONE;
@@ -1418,9 +1423,9 @@ module usr_extract_parse (
           if (!(current && rel_flow == flow)) begin
             st <= pre_state_have ? pre_st : state_data;
             if (back_write && back_flow == rel_flow) begin
-              st.open <= back_state.open;
-              st.head <= back_state.head;
-              st.head_at_end <= back_state.head_at_end;
+              st.open <= back_open;
+              st.head <= back_head;
+              st.head_at_end <= back_head_at_end;
             end
           end
           current <= 1'b1;
@@ -1432,9 +1437,10 @@ module usr_extract_parse (
             state <= PARSE_HEADER;
           end
         end else begin
+          // The state read of this release may go out in this very cycle.
           current <= 1'b0;
-          load_ahead <= pre_same && pre_state_asked;
-          state <= pre_same && pre_state_asked ? PARSE_LOAD : PARSE_READ;
+          load_ahead <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant);
+          state <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant) ? PARSE_LOAD : PARSE_READ;
         end
         if (pre_same && rel_segment && !rel_ct) begin
           for (int w = 0; w < 8; w++) begin

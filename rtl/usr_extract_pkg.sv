@@ -30,8 +30,7 @@ package usr_extract_pkg;
     position_t   ready;
   } flow_state_t;
 
-  // Write masks of the two halves
-  localparam logic [63:0] FRONT_FIELDS = 64'h0000_003F_FFFF_FFFF;
+  // Fields the back end writes
   localparam logic [63:0] BACK_FIELDS = 64'h007F_FFC0_0000_0000;
 
 endpackage

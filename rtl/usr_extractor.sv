@@ -76,6 +76,15 @@ module usr_extractor (
 
   import usr_extract_pkg::*;
 
+  // The fields of a state word that a job starts from
+  typedef struct packed {
+    position_t  head;
+    logic       head_at_end;
+    position_t  ready;
+    logic [8:0] tail;
+    logic [1:0] partial;
+  } job_fields_t;
+
   logic clear;
 
   // Both sweeps and BIST leave every part of the extractor idle and empty.
@@ -141,7 +150,6 @@ module usr_extractor (
   logic [5:0]  segment_index;
   logic [8:0]  segment_beats;
   logic        segment_ended;
-  logic        segment_failed;
   logic [3:0]  segment_last_bytes;
   logic        starting_now;
   logic [1:0]  starting_id;
@@ -158,7 +166,7 @@ module usr_extractor (
   // scheduler and fetcher
   logic        job_valid;
   logic [7:0]  job_flow;
-  flow_state_t job_state;
+  job_fields_t job_state;
   logic        job_live;
   logic        job_take;
   logic        fetch_read_request;
@@ -223,7 +231,6 @@ module usr_extractor (
   logic        re_busy;
   logic        re_owner_valid [3];
   logic [7:0]  re_owner_flow [3];
-  logic        re_live_active;
 
   // ---------------------------------------------------------------------------
   // State memory port
@@ -311,7 +318,7 @@ module usr_extractor (
   logic [7:0]  last_write_flow;
   logic [63:0] last_write_data;
   logic [63:0] last_write_mask;
-  logic [63:0] merged;
+  flow_state_t merged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,10 +354,6 @@ module usr_extractor (
 
   assign fe_state_arrived = read_owner[1] == 2'd1;
   assign pre_state_arrived = read_owner[1] == 2'd3;
-
-  // Writes as the other half sees them
-  flow_state_t back_view;
-  assign back_view = commit_state;
 
   // ---------------------------------------------------------------------------
   // Flows held by the back end
@@ -390,19 +393,41 @@ module usr_extractor (
 
   next_state_t next_state;
   logic        next_live;
-  flow_state_t next_data;
+  job_fields_t next_data;
 
-  always_comb begin
-    logic [255:0] rotated;
-    rotated = (ready_set >> turn) | (ready_set << (9'd256 - {1'b0, turn}));
-    candidate_valid = 1'b0;
-    candidate = '0;
-    for (int i = 255; i >= 0; i--) begin
-      if (rotated[i]) begin
-        candidate_valid = 1'b1;
-        candidate = 8'(i) + turn;
+  // Lowest set bit, found group by group so that the search is a tree
+  function automatic logic [8:0] lowest(input logic [255:0] set);
+    logic [15:0] any;
+    logic [3:0]  group;
+    logic [3:0]  member;
+    logic [15:0] bits;
+    for (int g = 0; g < 16; g++) begin
+      any[g] = set[16 * g +: 16] != 16'h0000;
+    end
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (any[g]) begin
+        group = 4'(g);
       end
     end
+    bits = set[16 * group +: 16];
+    member = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (bits[b]) begin
+        member = 4'(b);
+      end
+    end
+    return {any != 16'h0000, group, member};
+  endfunction
+
+  // The next flow at or after the turn, else the first one
+  always_comb begin
+    logic [8:0] after_turn;
+    logic [8:0] first;
+    after_turn = lowest(ready_set & ({256{1'b1}} << turn));
+    first = lowest(ready_set);
+    candidate_valid = first[8];
+    candidate = after_turn[8] ? after_turn[7:0] : first[7:0];
   end
 
   // The live flow goes first, unless its job is already running.
@@ -458,29 +483,24 @@ module usr_extractor (
         end
         NEXT_WAIT: begin
           if (read_owner[1] == 2'd2) begin
-            next_data <= merged;
+            next_data <= '{merged.head, merged.head_at_end, merged.ready, merged.tail, merged.partial};
             next_state <= NEXT_FULL;
           end
         end
         default: begin
           // Keep the copy current until the fetcher takes it.
           if (back_write && commit_flow == next_flow) begin
-            next_data.open <= commit_state.open;
             next_data.head <= commit_state.head;
             next_data.head_at_end <= commit_state.head_at_end;
           end
           if (front_write && fe_flow == next_flow) begin
-            next_data <= fe_wdata;
+            next_data <= '{fe_wdata.head, fe_wdata.head_at_end, fe_wdata.ready, fe_wdata.tail, fe_wdata.partial};
           end
           if (job_take) begin
             next_state <= NEXT_EMPTY;
           end
         end
       endcase
-      if (next_state == NEXT_WAIT && read_owner[1] != 2'd2) begin
-        // Writes landing between the read and its data are merged on arrival.
-        next_data <= next_data;
-      end
       ready_set <= set_next;
     end
   end
@@ -646,7 +666,6 @@ module usr_extractor (
     .segment_index(segment_index),
     .segment_beats(segment_beats),
     .segment_ended(segment_ended),
-    .segment_failed(segment_failed),
     .segment_last_bytes(segment_last_bytes),
     .starting_now(starting_now),
     .starting_id(starting_id),
@@ -691,7 +710,9 @@ module usr_extractor (
     .pre_read_grant(pre_read_grant),
     .back_write(back_write),
     .back_flow(commit_flow),
-    .back_state(back_view),
+    .back_open(commit_state.open),
+    .back_head(commit_state.head),
+    .back_head_at_end(commit_state.head_at_end),
     .back_owns(fe_back_owns),
     .make_ready(fe_make_ready),
     .read_request(fe_read_request),
@@ -700,6 +721,7 @@ module usr_extractor (
     .read_live(fe_read_live),
     .read_grant(fe_read_grant),
     .ct_bank(ct_bank),
+    .back_reading(fetch_following),
     .data_valid(read_tag_owner[1] != 2'd0),
     .data_cell(read_tag_cell[1]),
     .data_mask(read_tag_banks[1]),
@@ -708,7 +730,7 @@ module usr_extractor (
     .link_cell(fe_link_cell),
     .link_grant(fe_link_grant),
     .link_arrived(fe_link_arrived),
-    .link_data(ex_link_data),
+    .link_data(ex_link_data[8:0]),
     .chain_request(ex_chain_req),
     .chain_tail(ex_chain_tail),
     .chain_next(ex_chain_next),
@@ -774,12 +796,18 @@ module usr_extractor (
     .clear(clear),
     .job_valid(job_valid),
     .job_flow(job_flow),
-    .job_state(job_state),
+    .job_head(job_state.head),
+    .job_head_at_end(job_state.head_at_end),
+    .job_ready(job_state.ready),
+    .job_tail(job_state.tail),
+    .job_partial(job_state.partial),
     .job_live(job_live),
     .job_take(job_take),
     .front_write(front_write),
     .front_flow(fe_flow),
-    .front_state(fe_wdata),
+    .front_ready(fe_wdata.ready),
+    .front_tail(fe_wdata.tail),
+    .front_partial(fe_wdata.partial),
     .streaming(streaming),
     .live_id(live_id),
     .live_after_valid(live_after_valid),
@@ -883,7 +911,8 @@ module usr_extractor (
     .job_over_live(job_over_live),
     .front_write(front_write),
     .front_flow(fe_flow),
-    .front_state(fe_wdata),
+    .front_ready(fe_wdata.ready),
+    .front_partial(fe_wdata.partial),
     .front_holds(fe_holding),
     .front_holds_flow(fe_flow),
     .streaming(streaming),
@@ -912,7 +941,6 @@ module usr_extractor (
     .busy(re_busy),
     .owner_valid(re_owner_valid),
     .owner_flow(re_owner_flow),
-    .live_active(re_live_active),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tkeep(m_axis_tkeep),
     .m_axis_tlast(m_axis_tlast),

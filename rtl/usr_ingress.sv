@@ -53,6 +53,9 @@ module usr_ingress #(
   output logic [4:0]  seg_open_channel,
   output logic [7:0]  seg_open_flow,
   output logic [12:0] seg_open_seq,
+  output logic        seg_open_alone,
+  output logic        seg_refuse_valid,
+  output logic [7:0]  seg_refuse_flow,
   output logic        seg_done_valid,
   input  logic        seg_done_ready,
   output logic [4:0]  seg_done_channel,
@@ -82,7 +85,9 @@ module usr_ingress #(
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_NOCELL = 2'd1;
   localparam logic [1:0] STATUS_LENGTH = 2'd2;
-  localparam int DONE_DEPTH = CHANNELS;
+  // Every channel may have a segment in progress while CHANNELS more ends
+  // wait for the window manager.
+  localparam int DONE_DEPTH = 2 * CHANNELS;
   localparam int DONE_INDEX_BITS = $clog2(DONE_DEPTH);
   localparam int DONE_COUNT_BITS = $clog2(DONE_DEPTH + 1);
 
@@ -102,6 +107,8 @@ module usr_ingress #(
     logic crc_drop;
     logic short_drop;
     logic channel_drop;
+    logic refuse_drop;
+    logic refuse_keep_drop;
   } tag_t;
 
   typedef struct packed {
@@ -166,6 +173,8 @@ module usr_ingress #(
   logic [3:0]          a_bytes;
   logic                a_keep_ok;
   logic                a_open;
+  logic                a_refuse;
+  logic                done_room;
   beat_t               a_beat;
   tag_t                a_tag;
 
@@ -204,7 +213,11 @@ module usr_ingress #(
 
   // A one-beat segment is too short whatever its header says, so it is
   // counted here and never opened.
-  assign a_open = a_valid && a_channel_ok && !a_in_segment && a_crc_ok && !a_last;
+  assign a_open = a_valid && a_channel_ok && !a_in_segment && a_crc_ok && !a_last && done_room;
+
+  // A segment is opened only with a place for its end in the done queue.
+  // Without one it is dropped whole, because the input is never held back.
+  assign a_refuse = a_valid && a_channel_ok && !a_in_segment && a_crc_ok && !a_last && !done_room;
 
   always_comb begin
     a_beat.first = !a_in_segment;
@@ -218,6 +231,8 @@ module usr_ingress #(
     a_tag.crc_drop = a_valid && a_channel_ok && !a_in_segment && !a_crc_ok;
     a_tag.short_drop = a_valid && a_channel_ok && !a_in_segment && a_crc_ok && a_last;
     a_tag.channel_drop = a_valid && !a_channel_ok && a_last;
+    a_tag.refuse_drop = a_refuse && a_keep_ok;
+    a_tag.refuse_keep_drop = a_refuse && !a_keep_ok;
   end
 
   // Segment boundaries
@@ -253,6 +268,20 @@ module usr_ingress #(
     seg_open_channel <= a_channel;
     seg_open_flow <= a_user[12:5];
     seg_open_seq <= {a_data[23:16], a_data[31:27]};
+    seg_open_alone <= in_segment == '0;
+  end
+
+  // A refused segment still arms its flow's timer, as any NOCELL drop does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_refuse_valid <= 1'b0;
+    end else begin
+      seg_refuse_valid <= a_refuse && !init_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seg_refuse_flow <= a_user[12:5];
   end
 
   // Delay stages
@@ -531,6 +560,26 @@ module usr_ingress #(
     end
   end
 
+  // Done queue reservations
+  // A reservation is taken at the open and given back when the end leaves
+  // the queue. The open is counted a cycle late, from seg_open_valid, and
+  // done_room assumes one more open and no pop, so that it needs nothing
+  // but registers.
+  logic [DONE_COUNT_BITS-1:0] done_reserved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_reserved <= '0;
+      done_room <= 1'b0;
+    end else if (init_active) begin
+      done_reserved <= '0;
+      done_room <= 1'b0;
+    end else begin
+      done_reserved <= done_reserved + DONE_COUNT_BITS'(seg_open_valid) - DONE_COUNT_BITS'(done_pop);
+      done_room <= 32'(done_reserved) + 32'(seg_open_valid) <= DONE_DEPTH - 2;
+    end
+  end
+
   // Header update or cell return
   // The return is finished a cycle after the buffer manager takes it, which
   // keeps the window's ready and the buffer's ready out of one path.
@@ -691,8 +740,8 @@ module usr_ingress #(
       ct_beat_valid <= l_ct_valid;
       count_segments_in <= e_ending && e_status == STATUS_OK;
       count_crc_drop <= e_tag.crc_drop;
-      count_length_drop <= (e_ending && e_status == STATUS_LENGTH) || e_tag.short_drop;
-      count_nocell_drop <= e_ending && e_status == STATUS_NOCELL;
+      count_length_drop <= (e_ending && e_status == STATUS_LENGTH) || e_tag.short_drop || e_tag.refuse_keep_drop;
+      count_nocell_drop <= (e_ending && e_status == STATUS_NOCELL) || e_tag.refuse_drop;
       count_channel_drop <= e_tag.channel_drop;
     end
   end

@@ -1,12 +1,13 @@
 // Loss and idle timers of the flows
 //
 // A free-running tick count gives the time stamp that each flow keeps in its
-// window state, and two bitmaps mark the flows with an armed timer and those
-// with an unfinished-frame report still to be applied. After every tick a
-// sweep offers each marked flow to the window pipeline as a scan pass, which
-// applies the report and hands back a copy of the flow's state. Expiry and
-// the gap skip are worked out here from that copy, and an expire pass then
-// applies the result unless the flow has changed since its copy was taken.
+// window state. Three bitmaps mark the flows with an armed timer, those with
+// an unfinished-frame report still to be applied and those with a segment
+// refused at the ingress. After every tick a sweep offers each marked flow to
+// the window pipeline as a scan pass, which applies the reports and hands
+// back a copy of the flow's state. Expiry and the gap skip are worked out
+// here from that copy, and an expire pass then applies the result unless the
+// flow has changed since its copy was taken.
 module usr_loss_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,16 +16,20 @@ module usr_loss_timer (
   input  logic [15:0] cfg_loss_timeout,
   input  logic [15:0] cfg_idle_timeout,
   output logic [16:0] now,
-  // unfinished-frame reports
+  // unfinished-frame reports and refused segments
   input  logic        partial_valid,
   input  logic [7:0]  partial_flow,
+  input  logic        drop_valid,
+  input  logic [7:0]  drop_flow,
   input  logic [7:0]  pending_flow,
   output logic        pending,
+  output logic        pending_drop,
   // results of the window pipeline
   input  logic        update,
   input  logic [7:0]  update_flow,
   input  logic        update_armed,
   input  logic        update_clear_pending,
+  input  logic        update_clear_drop,
   input  logic        update_modified,
   // passes offered to the pipeline
   output logic        offer_valid,
@@ -51,6 +56,7 @@ module usr_loss_timer (
 
   logic [255:0] armed;
   logic [255:0] reported;
+  logic [255:0] dropped;
   logic [255:0] marked;
   logic [15:0]  group_marked;
   logic         sweep_active;
@@ -78,6 +84,7 @@ module usr_loss_timer (
   logic [7:0] late_flow;
   logic       late_armed;
   logic       late_clear_pending;
+  logic       late_clear_drop;
   logic       late_modified;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,12 +93,14 @@ module usr_loss_timer (
       late_flow <= '0;
       late_armed <= 1'b0;
       late_clear_pending <= 1'b0;
+      late_clear_drop <= 1'b0;
       late_modified <= 1'b0;
     end else begin
       late_update <= update && !clear;
       late_flow <= update_flow;
       late_armed <= update_armed;
       late_clear_pending <= update_clear_pending;
+      late_clear_drop <= update_clear_drop;
       late_modified <= update_modified;
     end
   end
@@ -101,9 +110,11 @@ module usr_loss_timer (
     if (!rst_n) begin
       armed <= '0;
       reported <= '0;
+      dropped <= '0;
     end else if (clear) begin
       armed <= '0;
       reported <= '0;
+      dropped <= '0;
     end else begin
       for (int i = 0; i < 256; i++) begin
         if (late_update && late_flow == 8'(i)) begin
@@ -116,14 +127,21 @@ module usr_loss_timer (
         end else if (late_update && late_clear_pending && late_flow == 8'(i)) begin
           reported[i] <= 1'b0;
         end
+
+        if (drop_valid && drop_flow == 8'(i)) begin
+          dropped[i] <= 1'b1;
+        end else if (late_update && late_clear_drop && late_flow == 8'(i)) begin
+          dropped[i] <= 1'b0;
+        end
       end
     end
   end
 
   assign pending = reported[pending_flow] && !(late_update && late_clear_pending && late_flow == pending_flow);
+  assign pending_drop = dropped[pending_flow] && !(late_update && late_clear_drop && late_flow == pending_flow);
 
   // Sweep over the marked flows
-  assign marked = armed | reported;
+  assign marked = armed | reported | dropped;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin

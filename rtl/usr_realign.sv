@@ -47,7 +47,8 @@ module usr_realign (
   // release the front end is working on
   input  logic                         front_write,
   input  logic [7:0]                   front_flow,
-  input  usr_extract_pkg::flow_state_t front_state,
+  input  usr_extract_pkg::position_t   front_ready,
+  input  logic [1:0]                   front_partial,
   input  logic                         front_holds,
   input  logic [7:0]                   front_holds_flow,
   // cut-through control
@@ -80,7 +81,6 @@ module usr_realign (
   output logic                         busy,
   output logic                         owner_valid [3],
   output logic [7:0]                   owner_flow [3],
-  output logic                         live_active,
   // packet output
   output logic [63:0]                  m_axis_tdata,
   output logic [7:0]                   m_axis_tkeep,
@@ -146,6 +146,11 @@ module usr_realign (
   logic [3:0]  slot_job;
   logic [3:0]  slot_spec;
   logic [1:0]  fill_index;
+  logic        first_job;
+  logic        first_found;
+  logic [11:0] first_found_length;
+  logic        peek_ok;
+  logic [8:0] anchor_close;
   logic [3:0]  release_mask;
 
   assign slot_space = !slot_open[fill_index];
@@ -342,8 +347,8 @@ module usr_realign (
       updated = job;
       for (int j = 0; j < 2; j++) begin
         if (front_write && job[j].flow == front_flow) begin
-          updated[j].ready = front_state.ready;
-          updated[j].partial = front_state.partial;
+          updated[j].ready = front_ready;
+          updated[j].partial = front_partial;
         end
       end
       if (first_found) begin
@@ -393,12 +398,10 @@ module usr_realign (
 
   // First frame of the job that starts next
   // Its LEN is read out of the job's first slot as soon as the bytes are
-  // there, so that the job can start in the cycle after the one before it
-  // ends. A header that crosses into the following slot is read from there,
-  // once that slot holds the next cell rather than an older one.
-  logic        first_job;
-  logic        first_found;
-  logic [11:0] first_found_length;
+  // there, even as they are filled, so that the job can start in the cycle
+  // after the one before it ends. A header that crosses into the following
+  // slot is read from there, once that slot holds the next cell rather than
+  // an older one.
 
   assign first_job = job_active || job[0].first_valid ? 1'b1 : 1'b0;
 
@@ -410,7 +413,9 @@ module usr_realign (
     logic [6:0]  position;
     logic [7:0]  field [2];
     logic [1:0]  found;
+    logic        filling;
     slot = job[first_job].first_slot;
+    filling = 1'b0;
     after = ring_next(slot);
     first = slot_first[slot];
     limit = slot_closed[slot] ? slot_end[slot] : 7'd64;
@@ -420,8 +425,10 @@ module usr_realign (
     for (int b = 0; b < 2; b++) begin
       position = 7'(first) + 7'd2 + 7'(b);
       if (position < limit) begin
-        found[b] = slot_have[slot][position[5:3]] && (slot_live[slot] || slot_closed[slot]);
-        field[b] = slot_word[slot][position[5:3]][8 * position[2:0] +: 8];
+        filling = fill_valid && fill_slot == slot && fill_mask[position[5:3]];
+        found[b] = (slot_have[slot][position[5:3]] || filling) && (slot_live[slot] || slot_closed[slot]);
+        field[b] = filling ? fill_data[position[5:3]][8 * position[2:0] +: 8]
+                           : slot_word[slot][position[5:3]][8 * position[2:0] +: 8];
       end else if (slot_closed[slot]) begin
         position = position - limit + 7'(slot_first[after]);
         found[b] = slot_open[after] && after != read_slot && !slot_job[after] && slot_have[after][position[5:3]]
@@ -445,7 +452,6 @@ module usr_realign (
   logic [15:0] job_sent;
   position_t   anchor;
   logic        anchor_last;
-  logic        anchor_live;
   logic [8:0]  history [10];
   logic [9:0]  history_live;
   logic [9:0]  cells_since;
@@ -481,8 +487,13 @@ module usr_realign (
                                               || job[0].partial != PARTIAL_NONE));
 
   assign load_next = job_active && !frame_active && next_valid && job_goes_on && start_allowed;
-  assign active_now = frame_active || load_next || (job_starting && job[0].first_valid && start_allowed);
-  assign left_now = frame_active ? frame_left : job_starting ? job[0].first_length : next_length;
+  logic first_now;
+
+  assign first_now = job[0].first_valid || (first_found && !first_job);
+  assign active_now = frame_active || load_next || (job_starting && first_now && start_allowed);
+  assign left_now = frame_active ? frame_left
+                    : job_starting ? (job[0].first_valid ? job[0].first_length : first_found_length)
+                    : next_length;
 
   // A live frame keeps one byte back when no more of it is on the way, so
   // that it can still end on a beat with data if it has to be cut short.
@@ -496,9 +507,11 @@ module usr_realign (
   // A frame that ends a job waits for the last job's state write, and any
   // frame end waits for the last job's returns to move on. Both clear within
   // a cycle or two.
-  assign stored_job_ends = job[0].bytes_valid && (job_starting ? 16'd0 : job_sent) + 16'(left_now) == job[0].bytes_total;
+  logic [15:0] job_rest;
+  assign job_rest = job[0].bytes_total - (job_starting ? 16'd0 : job_sent);
+  assign stored_job_ends = job[0].bytes_valid && job_rest == 16'(left_now);
   assign job_end_allowed = !commit_valid && !(pending_valid && pending_closed);
-  assign end_allowed = !(commit_valid && (job[0].live || stored_job_ends)) && !(pending_valid && pending_closed);
+  assign end_allowed = !(commit_valid && frame_ends_job) && !(pending_valid && pending_closed);
 
   // Emission, or a merge of a short word into the leftover bytes
   logic       send_last;
@@ -551,8 +564,21 @@ module usr_realign (
   // read, and no frame can be started from what is left.
   logic live_done;
   assign live_done = !streaming && !following && fetch_quiet;
-  assign idle_end = job_active && job[0].live && live_done && !frame_active && !next_valid && !peek_ok
-                    && anchor == job[0].ready && job_end_allowed;
+  // It is idle when it has been so for a cycle, so that a frame that could
+  // start has had the chance to.
+  logic idle_now;
+  logic idle_before;
+
+  assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid && anchor == job[0].ready;
+  assign idle_end = idle_now && idle_before && job_end_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_before <= 1'b0;
+    end else begin
+      idle_before <= idle_now && !clear;
+    end
+  end
 
   // Cells taken this cycle
   logic [8:0] cell1;
@@ -655,21 +681,15 @@ module usr_realign (
     cells_behind = cells_since_next - 10'd1 - 10'(end_back);
   end
 
-  // Job end, at the end of its last frame or by itself
+  // Job end, at the end of its last frame or by itself. A live job ends by
+  // itself after its last frame.
   logic job_ends;
-  always_comb begin
-    if (job[0].live) begin
-      frame_ends_job = live_done && end_here == job[0].ready && !(next_valid && !load_next) && !peek_ok;
-    end else begin
-      frame_ends_job = stored_job_ends;
-    end
-    job_ends = send_last ? frame_ends_job : abort_go || idle_end;
-  end
+  assign frame_ends_job = !job[0].live && stored_job_ends;
+  assign job_ends = send_last ? frame_ends_job : abort_go || idle_end;
 
   // LEN of a following frame, from bytes 2 and 3 behind the current frame's
   // end, or behind the window start when no frame is going.
   logic [4:0]  peek;
-  logic        peek_ok;
   logic [11:0] peek_length;
 
   always_comb begin
@@ -896,7 +916,6 @@ module usr_realign (
   position_t  saved_ready;
   logic [1:0] saved_partial;
   logic       saved_close;
-  logic [8:0] anchor_close;
 
   logic count_free_ok;
   assign count_free_ok = queue_count == 2'd0 || (queue_count == 2'd1 && !move_pending);
@@ -1004,7 +1023,6 @@ module usr_realign (
   assign owner_flow[0] = job[0].flow;
   assign owner_flow[1] = job[1].flow;
   assign owner_flow[2] = saved_flow;
-  assign live_active = job[0].valid && job[0].live;
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -1033,7 +1051,6 @@ module usr_realign (
         history[i] <= '0;
       end
       history_live <= '0;
-      anchor_live <= 1'b0;
       cells_since <= '0;
       skipping <= 1'b0;
       commit_valid <= 1'b0;
@@ -1094,13 +1111,11 @@ module usr_realign (
       history_live <= history_live_next;
       cells_since <= cells_since_next;
       if (job_starting) begin
-        anchor_live <= 1'b0;
-      end
+        end
       if (send_last) begin
         // The cell of the frame's last byte, and the newer cells behind it
         anchor <= end_here;
         anchor_last <= end_last;
-        anchor_live <= history_live_next[end_back];
         cells_since <= 10'd1 + 10'(end_back);
       end
 
@@ -1113,8 +1128,8 @@ module usr_realign (
         saved_head <= send_last ? end_here : anchor_now;
         saved_head_last <= send_last ? end_last : job_starting || anchor_last;
         if (front_write && front_flow == job[0].flow) begin
-          saved_ready <= front_state.ready;
-          saved_partial <= front_state.partial;
+          saved_ready <= front_ready;
+          saved_partial <= front_partial;
         end else begin
           saved_ready <= job[0].ready;
           saved_partial <= job[0].partial;
@@ -1125,8 +1140,8 @@ module usr_realign (
         skipping <= 1'b0;
       end
       if (commit_valid && front_write && front_flow == saved_flow) begin
-        saved_ready <= front_state.ready;
-        saved_partial <= front_state.partial;
+        saved_ready <= front_ready;
+        saved_partial <= front_partial;
       end
       if (commit_request && commit_grant) begin
         commit_valid <= 1'b0;

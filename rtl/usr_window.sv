@@ -31,6 +31,10 @@ module usr_window #(
   input  logic [4:0]         seg_open_channel,
   input  logic [7:0]         seg_open_flow,
   input  logic [12:0]        seg_open_seq,
+  input  logic               seg_open_alone,
+  // segment refused at the ingress for want of a done entry
+  input  logic               seg_refuse_valid,
+  input  logic [7:0]         seg_refuse_flow,
   // segment done
   input  logic               seg_done_valid,
   output logic               seg_done_ready,
@@ -77,8 +81,11 @@ module usr_window #(
 
   localparam int ENTRIES = 2 * CHANNELS;
   localparam int STATE_BITS = 51;
-  localparam int OPEN_BITS = 6;
-  localparam int RELEASE_DEPTH = 4;
+  // Releases wait here while the extractor works through a slow stretch, so
+  // that dones and holds keep flowing and the ingress end queue stays short.
+  localparam int RELEASE_DEPTH = 32;
+  localparam int RELEASE_INDEX_BITS = $clog2(RELEASE_DEPTH);
+  localparam int RELEASE_COUNT_BITS = $clog2(RELEASE_DEPTH + 1);
   localparam int FREE_DEPTH = 4;
 
   localparam logic [1:0] KIND_OPEN = 2'd0;
@@ -146,20 +153,19 @@ module usr_window #(
   // Shared state
 
   logic                  run_active;
-  logic [2:0]            release_count;
+  logic [RELEASE_COUNT_BITS-1:0] release_count;
   logic [2:0]            chain_count;
   logic [1:0]            replay_count;
   done_t                 replay_queue [2];
   logic [1:0]            done_count;
   done_t                 done_queue [2];
-  logic [OPEN_BITS-1:0]  open_segments [CHANNELS];
   logic [16:0]           now;
 
   logic                  read_valid;
   logic [1:0]            read_kind;
   logic [7:0]            read_flow;
   logic [12:0]           read_seq;
-  logic [4:0]            read_channel;
+  logic                  read_alone;
   done_t                 read_done;
   logic [ENTRIES-1:0]    read_entry;
   logic                  read_filled;
@@ -171,21 +177,24 @@ module usr_window #(
   logic [12:0]           update_next_seq;
   logic [15:0]           update_slot_bit;
   logic [15:0]           update_next_bit;
-  logic [4:0]            update_channel;
+  logic                  update_alone;
   done_t                 update_done;
   logic [ENTRIES-1:0]    update_entry;
   logic                  update_filled;
   logic                  update_pending;
-  logic                  update_others_open;
+  logic                  update_pending_drop;
   logic                  update_expire_ok;
   flow_state_t           update_cached;
   logic                  commit;
   logic                  modified;
   logic                  clear_pending;
+  logic                  clear_drop;
   logic                  report_waiting;
   logic [7:0]            report_flow;
   logic                  handed_over;
   logic [7:0]            handed_flow;
+  logic                  handed_before;
+  logic [7:0]            handed_before_flow;
 
   // Issue
 
@@ -204,7 +213,10 @@ module usr_window #(
   logic               replay_waiting;
   logic [1:0]         others_in_flight;
   logic               room;
+  logic               pipe_open;
   logic               pipe_free;
+  logic               done_passes;
+  logic               done_quiet;
   logic               lookup_ok;
   logic               done_take;
   logic               issue_replay;
@@ -225,22 +237,29 @@ module usr_window #(
 
   // Every transaction in flight may still push one release and one chain, and
   // one release entry is kept for a cut-through grant.
-  assign room = 3'(release_count) + 3'(others_in_flight) <= 3'(RELEASE_DEPTH - 2) && 3'(chain_count) + 3'(others_in_flight) <= 3'(FREE_DEPTH - 1);
+  assign room = 32'(release_count) + 32'(others_in_flight) <= RELEASE_DEPTH - 2 && 3'(chain_count) + 3'(others_in_flight) <= 3'(FREE_DEPTH - 1);
 
-  assign pipe_free = !sweep && !open_issue && !run_active && room;
+  assign pipe_open = !sweep && !open_issue && !run_active;
+  assign pipe_free = pipe_open && room;
 
   assign match_b_flow = replay_waiting ? replay_queue[0].flow : done_count != 2'd0 ? done_queue[0].flow : offer_flow;
   assign lookup_ok = match_b_hit || victim_valid;
 
-  // A cut-through segment was released at its header, so its done only
-  // unpins the cache entry and takes no pipeline slot.
-  assign done_take = pipe_free && !replay_waiting && done_count != 2'd0 && (done_queue[0].cut_through || lookup_ok);
-  assign issue_done = done_take && !done_queue[0].cut_through;
+  // A cut-through segment was released at its header, so once stored its
+  // done only unpins the cache entry and takes no pipeline slot. One that
+  // failed on the way goes through, to tell the extractor that the rest of
+  // its frame is lost. A dropped segment pushes neither a release nor a
+  // chain, so it need not wait for room, which keeps NOCELL drops flowing
+  // while the extractor is slow.
+  assign done_passes = done_queue[0].cut_through && done_queue[0].status == STATUS_OK;
+  assign done_quiet = done_passes || (!done_queue[0].cut_through && done_queue[0].status != STATUS_OK);
+  assign done_take = (done_quiet ? pipe_open : pipe_free) && !replay_waiting && done_count != 2'd0 && (done_passes || lookup_ok);
+  assign issue_done = done_take && !done_passes;
 
   // A replayed done goes alone through the pipeline, so a run that it starts
   // cannot cancel an older transaction behind it.
   assign issue_replay = pipe_free && replay_waiting && lookup_ok && others_in_flight == 2'd0;
-  assign issue_pass = pipe_free && !replay_waiting && done_count == 2'd0 && offer_valid && lookup_ok;
+  assign issue_pass = (offer_expire ? pipe_free : pipe_open) && !replay_waiting && done_count == 2'd0 && offer_valid && lookup_ok;
 
   assign issue = open_issue || issue_replay || issue_done || issue_pass;
   assign issue_hit = open_issue ? match_a_hit : match_b_hit;
@@ -281,7 +300,7 @@ module usr_window #(
       read_kind <= KIND_OPEN;
       read_flow <= '0;
       read_seq <= '0;
-      read_channel <= '0;
+      read_alone <= 1'b0;
       read_done <= '0;
       read_entry <= '0;
       read_filled <= 1'b0;
@@ -289,7 +308,7 @@ module usr_window #(
       read_flow <= issue_flow;
       read_entry <= issue_entry;
       read_filled <= allocate;
-      read_channel <= seg_open_channel;
+      read_alone <= seg_open_alone;
       if (open_issue) begin
         read_kind <= KIND_OPEN;
         read_seq <= seg_open_seq;
@@ -330,30 +349,6 @@ module usr_window #(
         done_queue[1'(done_count - 2'(done_take))] <= incoming_done;
       end
       done_count <= done_count + 2'(done_accept) - 2'(done_take);
-    end
-  end
-
-  // Open segments per channel
-  // A segment counts from its open until its done is taken. Cut-through needs
-  // every other channel to be quiet, and the own channel is left out because
-  // its earlier segment has ended even when its done still waits.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        open_segments[c] <= '0;
-      end
-    end else if (sweep) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        open_segments[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (open_issue && seg_open_channel == 5'(c) && !(done_accept && seg_done_channel == 5'(c))) begin
-          open_segments[c] <= open_segments[c] + 1'b1;
-        end else if (done_accept && seg_done_channel == 5'(c) && !(open_issue && seg_open_channel == 5'(c))) begin
-          open_segments[c] <= open_segments[c] - 1'b1;
-        end
-      end
     end
   end
 
@@ -404,8 +399,10 @@ module usr_window #(
   );
 
   logic        timer_pending;
+  logic        timer_pending_drop;
   logic        timer_update;
   logic        timer_clear_pending;
+  logic        timer_clear_drop;
   logic        timer_modified;
   logic        expire_finished;
   logic        capture;
@@ -429,12 +426,16 @@ module usr_window #(
     .now(now),
     .partial_valid(report),
     .partial_flow(report_flow),
+    .drop_valid(seg_refuse_valid && !sweep),
+    .drop_flow(seg_refuse_flow),
     .pending_flow(read_flow),
     .pending(timer_pending),
+    .pending_drop(timer_pending_drop),
     .update(timer_update),
     .update_flow(update_flow),
     .update_armed(cache_write_state.armed),
     .update_clear_pending(timer_clear_pending),
+    .update_clear_drop(timer_clear_drop),
     .update_modified(timer_modified),
     .offer_valid(offer_valid),
     .offer_expire(offer_expire),
@@ -459,13 +460,6 @@ module usr_window #(
   // Read
 
   logic                read_forward;
-  logic [CHANNELS-1:0] busy_channels;
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      busy_channels[c] = open_segments[c] != '0 && read_channel != 5'(c);
-    end
-  end
 
   // The update now in its second cycle writes the same entry at the end of
   // this cycle, so the copy read here is stale and its result is taken
@@ -489,12 +483,12 @@ module usr_window #(
       update_next_seq <= '0;
       update_slot_bit <= '0;
       update_next_bit <= '0;
-      update_channel <= '0;
+      update_alone <= 1'b0;
       update_done <= '0;
       update_entry <= '0;
       update_filled <= 1'b0;
       update_pending <= 1'b0;
-      update_others_open <= 1'b0;
+      update_pending_drop <= 1'b0;
       update_expire_ok <= 1'b0;
       update_cached <= '0;
     end else begin
@@ -504,12 +498,12 @@ module usr_window #(
       update_next_seq <= read_seq + 13'd1;
       update_slot_bit <= 16'd1 << read_seq[3:0];
       update_next_bit <= 16'd1 << (read_seq[3:0] + 4'd1);
-      update_channel <= read_channel;
+      update_alone <= read_alone;
       update_done <= read_done;
       update_entry <= read_valid ? read_entry : '0;
       update_filled <= read_filled;
       update_pending <= timer_pending && !(read_forward && commit && clear_pending);
-      update_others_open <= |busy_channels;
+      update_pending_drop <= timer_pending_drop && !(read_forward && commit && clear_drop);
       update_expire_ok <= expire_ok && !(read_forward && commit && modified);
       update_cached <= read_forward ? cache_write_state : flow_state_t'(cache_read_state);
     end
@@ -570,20 +564,17 @@ module usr_window #(
   assign run_behind = 4'(run_end - {1'b0, update_next_seq[3:0]});
 
   // Cut-through decision
-  // Segments opened on other channels are counted a cycle early, and an open
-  // in the read stage is added here. An open arriving in this very cycle is
-  // left out to keep the input off the state write path.
-  logic others_open;
+  // The ingress tells whether any other channel was inside a segment when the
+  // header came. A segment that ended before it, even one whose done has not
+  // come yet, cannot put its beats between those of the granted segment.
   logic extractor_free;
   logic release_taken_last;
   logic cut_through_ok;
 
-  assign others_open = update_others_open || (read_valid && read_kind == KIND_OPEN && read_channel != update_channel);
-
   // A release taken last cycle may not yet show in ex_ct_ready.
-  assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && !release_taken_last && release_count == 3'd0 && !run_active;
+  assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && !release_taken_last && release_count == '0 && !run_active;
 
-  assign cut_through_ok = cfg_cut_through && current.synced && in_order && current.occupancy == 16'd0 && !others_open && extractor_free && alloc_valid;
+  assign cut_through_ok = cfg_cut_through && current.synced && in_order && current.occupancy == 16'd0 && update_alone && extractor_free && alloc_valid;
 
   // Decision
   flow_state_t next_state;
@@ -625,6 +616,7 @@ module usr_window #(
     run_length = run_behind;
     run_first_gap = 1'b0;
     clear_pending = 1'b0;
+    clear_drop = 1'b0;
     late_drop = 1'b0;
     window_drop = 1'b0;
     gap_skip = 1'b0;
@@ -649,7 +641,16 @@ module usr_window #(
 
       KIND_DONE: begin
         modified = 1'b1;
-        if (update_done.status == STATUS_NOCELL) begin
+        if (update_done.cut_through) begin
+          // A cut-through segment dropped while it streamed. E moved on at its
+          // header, and the flush ends its frame aborted.
+          modified = 1'b0;
+          release_push = 1'b1;
+          release_entry.segment = 1'b0;
+          release_entry.head = '0;
+          release_entry.gap = 1'b1;
+          clear_pending = 1'b1;
+        end else if (update_done.status == STATUS_NOCELL) begin
           next_state = arm_for_loss(current, CAUSE_DROP, now);
           next_state.drop_seen = 1'b1;
         end else if (update_done.status != STATUS_OK) begin
@@ -699,10 +700,18 @@ module usr_window #(
         end
       end
 
+      // A segment refused at the ingress is applied here as a NOCELL drop. Its
+      // mark is not cleared when E moves, because the dones that move E may
+      // be of segments that ended before it.
       KIND_SCAN: begin
         clear_pending = update_pending;
+        clear_drop = update_pending_drop;
         applied = update_pending && current.synced && (!current.armed || current.cause == CAUSE_IDLE);
-        if (applied) begin
+        if (update_pending_drop) begin
+          modified = 1'b1;
+          next_state = arm_for_loss(current, CAUSE_DROP, now);
+          next_state.drop_seen = 1'b1;
+        end else if (applied) begin
           modified = 1'b1;
           next_state.armed = 1'b1;
           next_state.cause = CAUSE_IDLE;
@@ -748,9 +757,10 @@ module usr_window #(
   assign cache_write_dirty = commit && modified;
   assign timer_update = commit && (update_kind != KIND_OPEN || grant);
   assign timer_clear_pending = clear_pending;
+  assign timer_clear_drop = clear_drop;
   assign timer_modified = commit && modified;
   assign expire_finished = update_valid && update_kind == KIND_EXPIRE;
-  assign capture = update_valid && update_kind == KIND_SCAN && commit && !applied && current.armed;
+  assign capture = update_valid && update_kind == KIND_SCAN && commit && !applied && !update_pending_drop && current.armed;
 
   // Cut-through answer and counter pulses
   always_ff @(posedge clk or negedge rst_n) begin
@@ -819,7 +829,7 @@ module usr_window #(
   logic [63:0] slot_rdata [2];
 
   assign run_macro = run_slot[2];
-  assign release_full = release_count == 3'(RELEASE_DEPTH);
+  assign release_full = release_count == RELEASE_COUNT_BITS'(RELEASE_DEPTH);
   assign run_emit = run_active && !run_starting && slot_loaded[run_macro] && slot_loaded_high[run_macro] == run_slot[3] && !release_full;
   assign run_head = slot_rdata[run_macro][16 * run_slot[1:0] +: 9];
 
@@ -910,8 +920,8 @@ module usr_window #(
   // Release queue
 
   release_t   release_queue [RELEASE_DEPTH];
-  logic [1:0] release_read_index;
-  logic [1:0] release_write_index;
+  logic [RELEASE_INDEX_BITS-1:0] release_read_index;
+  logic [RELEASE_INDEX_BITS-1:0] release_write_index;
   logic       release_in;
   release_t   release_in_entry;
   logic       release_out;
@@ -932,14 +942,16 @@ module usr_window #(
 
   // Unfinished-frame reports
   // A report is dropped while a release of its flow is still on its way to
-  // the extractor, or was handed over in the cycle of the report, since the
-  // frame may yet end in that segment. The extractor in turn reports only when
-  // no released segment of the flow waits in its own list.
+  // the extractor, or was handed over in the cycle of the report or the one
+  // before, since the frame may yet end in that segment. The extractor in turn
+  // reports only when no released segment of the flow waits in its own list,
+  // and reports again once it has consumed the later one.
   logic [RELEASE_DEPTH-1:0] release_of_reported;
 
+  // Each entry is checked in place, which needs no rotation of the queue.
   always_comb begin
     for (int i = 0; i < RELEASE_DEPTH; i++) begin
-      release_of_reported[i] = 3'(i) < release_count && release_queue[2'(release_read_index + 2'(i))].flow == report_flow;
+      release_of_reported[i] = RELEASE_COUNT_BITS'(RELEASE_INDEX_BITS'(RELEASE_INDEX_BITS'(i) - release_read_index)) < release_count && release_queue[i].flow == report_flow;
     end
   end
 
@@ -949,17 +961,21 @@ module usr_window #(
       report_flow <= '0;
       handed_over <= 1'b0;
       handed_flow <= '0;
+      handed_before <= 1'b0;
+      handed_before_flow <= '0;
     end else begin
       report_waiting <= ex_partial_valid && !sweep;
       report_flow <= ex_partial_flow;
       handed_over <= release_out;
       handed_flow <= rel_flow;
+      handed_before <= handed_over;
+      handed_before_flow <= handed_flow;
     end
   end
 
-  assign report = report_waiting && !(|release_of_reported) && !(handed_over && handed_flow == report_flow) && !(run_active && run_flow == report_flow);
+  assign report = report_waiting && !(|release_of_reported) && !(handed_over && handed_flow == report_flow) && !(handed_before && handed_before_flow == report_flow) && !(run_active && run_flow == report_flow);
 
-  assign rel_valid = release_count != 3'd0;
+  assign rel_valid = release_count != '0;
   assign rel_flow = release_queue[release_read_index].flow;
   assign rel_segment = release_queue[release_read_index].segment;
   assign rel_head = release_queue[release_read_index].head;
@@ -992,7 +1008,7 @@ module usr_window #(
       if (release_out) begin
         release_read_index <= release_read_index + 1'b1;
       end
-      release_count <= release_count + 3'(release_in) - 3'(release_out);
+      release_count <= release_count + RELEASE_COUNT_BITS'(release_in) - RELEASE_COUNT_BITS'(release_out);
     end
   end
 
