@@ -335,8 +335,8 @@ class Case:
                 epoch.events.append((command.at, 1, command))
             elif command.op == OP_CSR and getattr(command, "snapshot", None):
                 epoch.events.append((command.at, 2, command))
-            elif command.op == OP_END:
-                epoch.end = command.at
+            elif command.op in (OP_END, OP_WAIT):
+                epoch.end = max(getattr(epoch, "end", 0), command.at)
         for number in self.uncertain_epochs:
             epochs[number].uncertain = True
             if number + 1 < len(epochs):
@@ -393,6 +393,7 @@ class Case:
         for flow in sorted(self.streams):
             for piece in self.streams[flow].pieces:
                 piece.index = len(pieces)
+                piece.flow = flow
                 pieces.append(piece)
         return pieces
 
@@ -403,12 +404,13 @@ class Case:
     def write(self):
         self.control(OP_END, self.end_at)
         self.simulate()
-        for flow, piece in getattr(self, "aborts", []):
+        for flow, piece, phase in getattr(self, "aborts", []):
             frames = self.model.frames
-            index = next(number for number, frame in enumerate(frames)
-                         if frame.flow == flow and frame.position == piece.start)
+            own = [number for number, frame in enumerate(frames) if frame.flow == flow]
+            later = [number for number in own if frames[number].position >= piece.start]
+            index = later[0] if later else (own[-1] + 1 if own else len(frames))
             abort = Frame(flow, piece.start, piece.length, None, None, aborted=True)
-            abort.phase = frames[index].phase
+            abort.phase = phase
             frames.insert(index, abort)
         pieces = self.piece_table()
         for command in self.commands:
@@ -423,7 +425,8 @@ class Case:
         for piece in pieces:
             stimulus.append(pack([
                 (OP_PIECE, 159, 152), (piece.seed, 151, 136), (piece.length, 135, 124), (int(piece.raw), 123, 123),
-                (piece.fc or 0, 122, 115), (piece.parm, 114, 107), (piece.len_field or 0, 106, 91)]))
+                (piece.fc or 0, 122, 115), (piece.parm, 114, 107), (piece.len_field or 0, 106, 91),
+                (piece.flow, 90, 83)]))
 
         expected = []
         frames = sorted(self.model.frames, key=lambda frame: frame.flow)
@@ -530,33 +533,44 @@ def assert_clean(case, *names):
 # runs
 
 def workload():
-    case = Case("workload", 11, watchdog=60_000)
+    case = Case("workload", 11, watchdog=90_000)
     flows = [3 + 7 * number for number in range(32)]
-    rounds = 125
-    slots = []
-    for _ in range(rounds):
-        slots += [case.random.choice(flows) for _ in range(CORE_CHANNELS)]
-    counts = {flow: slots.count(flow) for flow in flows}
     in_order = set(flows[:6])
-    arrival = {}
-    for flow in flows:
-        case.fill(flow, 56 * counts[flow], low=64, high=800, small=0.1)
-        segments = case.cut(flow, [64] * counts[flow])
-        order = list(range(counts[flow])) if flow in in_order else shuffled_order(case, counts[flow])
-        arrival[flow] = [segments[index] for index in order]
-    used = {flow: 0 for flow in flows}
-    for slot, flow in enumerate(slots):
-        segment = arrival[flow][used[flow]]
-        used[flow] += 1
-        case.send(segment, 0, channel=slot % CORE_CHANNELS)
 
-    # complete frames pile up while the output is held, then drain at full rate
-    total = rounds * CORE_CHANNELS * 8
+    def phase(rounds, size, high):
+        slots = []
+        for _ in range(rounds):
+            slots += [case.random.choice(flows) for _ in range(CORE_CHANNELS)]
+        counts = {flow: slots.count(flow) for flow in flows}
+        arrival = {}
+        for flow in flows:
+            case.fill(flow, (size - 8) * counts[flow], low=64, high=high, small=0.1)
+            segments = case.cut(flow, [size] * counts[flow])
+            order = list(range(counts[flow])) if flow in in_order else shuffled_order(case, counts[flow])
+            arrival[flow] = [segments[index] for index in order]
+        used = {flow: 0 for flow in flows}
+        for slot, flow in enumerate(slots):
+            segment = arrival[flow][used[flow]]
+            used[flow] += 1
+            case.send(segment, 0, channel=slot % CORE_CHANNELS)
+        return rounds * CORE_CHANNELS * ((size + 7) // 8)
+
+    # one-cell segments, then two-cell segments right behind them, every channel busy throughout
+    first = phase(125, 64, 800)
+    total = first + phase(100, 72, 250)
+
+    # complete frames pile up while the output is held, then drain at full rate, once in each phase.
+    # Shorter frames and a shorter hold in the second phase keep the cells from running out, since
+    # two-cell segments need twice the buffer for the same bytes.
     case.control(OP_MARK, 64, flags=MARK_IN_START)
     case.control(OP_TREADY, 1500, flags=TREADY_OFF)
     case.control(OP_TREADY, 3500, flags=TREADY_ON)
     case.control(OP_MARK, 3510, flags=MARK_OUT_START)
     case.control(OP_MARK, 6510, flags=MARK_OUT_END)
+    case.control(OP_TREADY, first + 8000, flags=TREADY_OFF)
+    case.control(OP_TREADY, first + 8400, flags=TREADY_ON)
+    case.control(OP_MARK, first + 8410, flags=MARK_OUT_START)
+    case.control(OP_MARK, first + 10410, flags=MARK_OUT_END)
     case.control(OP_MARK, total - 64, flags=MARK_IN_END)
     case.end_at = total
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
@@ -588,24 +602,24 @@ def latency():
     return case
 
 
-def release_race(case, flow, start, lag):
-    """Fifteen held segments, then the missing one and the next one ending lag cycles apart."""
-    missing = Segment(0, flow, make_header(0, 0, 0), 64, 0)
-    following = Segment(1, flow, make_header(0, 0, 0), 64, 0)
-    arrangement = None
+def arrange(lag):
+    """Start delay and extra length of a second segment that ends lag cycles after a first one."""
+    first = Segment(0, 0, make_header(0, 0, 0), 64, 0)
+    second = Segment(1, 0, make_header(0, 0, 0), 64, 0)
     for delay in range(0, 64):
         for extra in range(0, 64, 8):
-            missing.not_before, following.not_before = 0, delay
-            following.length = 64 + extra
-            done = schedule([missing, following])
-            if done[following] - done[missing] == lag:
-                arrangement = delay, extra
-                break
-        if arrangement:
-            break
-    assert arrangement, "no arrangement gives a lag of %d" % lag
-    delay, extra = arrangement
-    sizes = [64] * 16 + [64 + extra]
+            first.not_before, second.not_before = 0, delay
+            second.length = 64 + extra
+            done = schedule([first, second])
+            if done[second] - done[first] == lag:
+                return delay, extra
+    raise AssertionError("no arrangement gives a lag of %d" % lag)
+
+
+def release_race(case, flow, start, lag, offset=16):
+    """Fifteen held segments, then the missing one, and lag cycles later the one offset after it."""
+    delay, extra = arrange(lag)
+    sizes = [64] * offset + [64 + extra]
     case.fill(flow, sum(size - 8 for size in sizes), low=30, high=400)
     segments = case.cut(flow, sizes)
     time = start
@@ -614,8 +628,20 @@ def release_race(case, flow, start, lag):
         time += 8
     time += 40
     case.send(segments[0], time, channel=0)
-    case.send(segments[16], time + delay, channel=1)
-    return time + delay + 200
+    case.send(segments[offset], time + delay, channel=1)
+    for number, segment in enumerate(segments[16:offset]):
+        case.send(segment, time + delay + 100 + 8 * number, channel=2)
+    return time + delay + 300
+
+
+def pair_race(case, flow, start, lag):
+    """The next segment ends lag cycles before the expected one, on another channel."""
+    delay, extra = arrange(lag)
+    case.fill(flow, 56 + 56 + extra, low=30, high=200)
+    expected, following = case.cut(flow, [64 + extra, 64])
+    case.send(following, start, channel=0)
+    case.send(expected, start + delay, channel=1)
+    return start + delay + 200
 
 
 def reorder():
@@ -644,26 +670,35 @@ def reorder():
     for index in range(28):
         for segments in bonded:
             case.send(segments[index], 0)
+    case.control(OP_TREADY, 0, flags=TREADY_ON)
     case.drain()
 
     # a segment of the same flow ending while sixteen slots are released
     time = sync_flows(case, [60], 20) + 200
     for lag in (1, 2, 3, 4, 5, 7, 9, 12, 17):
         time = release_race(case, 60, time, lag)
+
+    # a held segment written into a slot that the run has just read, and segments of one flow
+    # ending on consecutive cycles with the later one first
+    for lag in (1, 2, 3, 5):
+        time = release_race(case, 60, time, lag, offset=20)
+    for lag in (1, 2, 3):
+        time = pair_race(case, 60, time, lag)
     case.control(OP_TREADY, 0, flags=TREADY_ON)
     case.drain()
 
-    # short segments, headers split over segments, tiny frames and the sequence wrap
+    # short segments, headers split over segments, tiny frames and the sequence wrap, no faster
+    # than one segment in eight cycles, the rate of 64-byte segments at full input
     for number, flow in enumerate([70, 71, 72, 73]):
         sizes = [case.random.choice([9, 10, 12, 16, 24, 40, 63]) for _ in range(40)]
         case.fill(flow, sum(size - 8 for size in sizes), low=6, high=90)
         segments = case.cut(flow, sizes, first_seq=8170 + number)
         order = shuffled_order(case, 40, 2, 5) if number % 2 else list(range(40))
-        time = 400
+        time = 400 + 8 * number
         for index in order:
             case.send(segments[index], time, channel=4 + number)
-            time += 12
-    case.control(OP_TREADY, 0, flags=TREADY_THROTTLE, data=0x80)
+            time += 32
+    case.control(OP_TREADY, 0, flags=TREADY_THROTTLE, data=0xC0)
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
     return case
 
@@ -716,8 +751,8 @@ def loss():
     stray.pfv = 0
     case.send(stray, start + 900)
 
-    # a flow that falls silent mid-frame is flushed by the idle timer,
-    # and takes its next segment as a resynchronisation, even 50 ahead of where it stopped
+    # a flow that falls silent mid-frame is flushed by the idle timer but keeps its place, so it
+    # drops segments 50 ahead until the loss timer unsynchronises it, and then takes the next one
     flow = 60
     case.frame(flow, 200)
     case.frame(flow, 1000)
@@ -726,7 +761,15 @@ def loss():
         case.send(segment, start + 60 * number)
     resume = (case.next_seq[flow] + 50) % SEQ_MODULO
     for number, segment in enumerate(case.cut(flow, [300] * 6, first_seq=resume, channels=(6,))):
-        case.send(segment, 7800 + 80 * number)
+        case.send(segment, 7800 + 80 * number if number < 2 else 11000 + 80 * number)
+
+    # a flow that falls silent mid-frame and then goes on in order after the idle flush
+    flow = 62
+    case.frame(flow, 300)
+    case.frame(flow, 1200)
+    case.fill(flow, 7 * 292 - 1500, low=64, high=400)
+    for number, segment in enumerate(case.cut(flow, [300] * 7, channels=(10,))):
+        case.send(segment, start + 60 * number if number < 2 else 7600 + 80 * number)
 
     # a flow that pauses mid-frame, each time for less than the idle timeout
     flow = 61
@@ -739,7 +782,7 @@ def loss():
     for number, segment in enumerate(lay(70, [100] * 18, 9)):
         if number not in (5, 8):
             case.send(segment, start + 50 * number if number <= 10 else 8000 + 100 * (number - 11))
-    case.end_at = 12500
+    case.end_at = 13500
     return case
 
 
@@ -844,35 +887,63 @@ def exhaustion():
     case.control(OP_CSR_POLL, 0, target=status, mask=0x03FF_0001, expect=(CELLS << 16) | 1, data=40_000)
     case.drain(quiet=0)
 
-    # fresh traffic is taken again, and flows that stop mid-frame give their cells back
-    silent = flows[:4]
-    for channel, flow in enumerate(flows):
-        position = case.cut_position[flow]
-        tail = case.stream(flow).length - position
+    # fresh traffic is taken again, and flows that stop mid-frame give their cells back. The flows
+    # of the first part are left alone, because their windows end wherever the timeouts left them.
+    fresh = [0x90 + number for number in range(16)]
+    silent = fresh[:4]
+    for channel, flow in enumerate(fresh):
         if flow in silent:
-            case.fill(flow, 20 * 56 - tail, low=64, high=600)
+            case.fill(flow, 20 * 56, low=64, high=600)
             case.frame(flow, 1000)
             sizes = [64] * 26
         else:
-            case.fill(flow, 30 * 56 - tail, low=64, high=600)
+            case.fill(flow, 30 * 56, low=64, high=600)
             sizes = [64] * 30
         for segment in case.cut(flow, sizes, channels=(channel,)):
             case.send(segment, 20)
     last = 20 + 30 * 8 * len(flows)
     check_at = last + loss_cycles + idle_cycles + 3 * 64 + 3000
     case.csr_read(status, (CELLS << 16) | 1, mask=0x03FF_0001, at=check_at)
-    case.end_at = check_at + 500
+    case.control(OP_WAIT, check_at + 500)
+    case.drain(quiet=0)
+
+    # Held segments take exactly every cell, 32 to a 2048-byte segment. A segment that finds no
+    # cell at its header is then a cell drop, even if it would fail its pointer check at the end,
+    # because the first cause found is counted. A header check failure at the header still wins.
+    held = [0xA0, 0xA1]
+    for flow in held:
+        sync_flows(case, [flow], CONTROL_SLACK, channel=held.index(flow))
+    case.fill(held[0], 16 * 2040, low=200, high=1518)
+    case.fill(held[1], 2 * 2040, low=200, high=1518)
+    late = case.cut(held[0], [2048] * 16)[1:] + case.cut(held[1], [2048] * 2)[1:]
+    start = CONTROL_SLACK + 200
+    for channel, segment in enumerate(late):
+        case.send(segment, start, channel=channel)
+    full = start + len(late) * 256 + 20
+    case.fill(0xA2, 56)
+    pointer = case.cut(0xA2, [64], channels=(0,))[0]
+    repoint(pointer, 1, 56)
+    pointer.status = "NOCELL_DROP"
+    case.send(pointer, full)
+    case.fill(0xA3, 56)
+    crc = variant(case.cut(0xA3, [64], channels=(1,))[0], corrupt=True)
+    case.send(crc, full)
+    case.fill(0xA4, 56)
+    starved = case.cut(0xA4, [64], channels=(2,))[0]
+    starved.status = "NOCELL_DROP"
+    case.send(starved, full)
+    case.end_at = full + 3 * loss_cycles + 3000
     case.config.extract_delay = 1000
     case.config.scan_margin = 1000
 
     total = sum(1 for command in case.commands if command.op == OP_SEG)
     case.counter_overrides = {
         "SEGMENTS_IN": (CELLS + total - len(first), total, COUNTER_RANGE),
-        "NOCELL_DROP": (1, len(first), COUNTER_RANGE),
+        "NOCELL_DROP": (3, len(first) + 2, COUNTER_RANGE),
         "LATE_DROP": (0, len(first), COUNTER_RANGE),
         "WINDOW_DROP": (0, len(first), COUNTER_RANGE),
         "GAP_SKIP": (0, 0xFFFF_FFFF, COUNTER_RANGE),
-        "RESYNC": (len(flows), 0xFFFF_FFFF, COUNTER_RANGE),
+        "RESYNC": (len(flows) + len(fresh), 0xFFFF_FFFF, COUNTER_RANGE),
         "FRAME_DROP": (len(silent), 0xFFFF_FFFF, COUNTER_RANGE),
         "IDLE_FLUSH": (len(silent), 0xFFFF_FFFF, COUNTER_RANGE),
     }
@@ -880,12 +951,12 @@ def exhaustion():
 
 
 def cut_through():
-    case = Case("cut_through", 17, watchdog=40_000)
-    case.configure(prescale=63, ct_wait=8)
-    flows = [33, 34, 35, 36, 37, 38]
+    case = Case("cut_through", 17, watchdog=60_000)
+    case.configure(prescale=63, ct_wait=8, idle=40)
+    flows = [33, 34, 35, 36, 37, 38, 56, 57, 58]
     sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=100)
     busy = list(range(40, 55))
-    sync_flows(case, busy, 1100, channel=1, spacing=20)
+    sync_flows(case, busy, 1100 + 500, channel=1, spacing=20)
     case.drain()
     aborts = []
 
@@ -897,7 +968,8 @@ def cut_through():
         return piece, case.cut(flow, sizes, channels=(channel,))
 
     def expect_abort(flow, piece):
-        aborts.append((flow, piece))
+        phase = sum(1 for command in case.commands if command.op == OP_DRAIN)
+        aborts.append((flow, piece, phase))
 
     # another flow's frame becomes ready while the cut-through frame waits for its tail
     piece, segments = open_frame(33, 1000, [508, 508])
@@ -932,6 +1004,17 @@ def cut_through():
     case.send(segments[3], 100 + 192 + 400)
     case.drain()
 
+    # a framing error in the next segment: its pointer skips the frame that follows the held one
+    piece = case.frame(57, 1000)
+    case.frame(57, 100)
+    case.frame(57, 100)
+    segments = case.cut(57, [508, 708], channels=(0,))
+    repoint(segments[1], 1, 600)
+    case.send(segments[0], 100)
+    case.send(segments[1], 100 + 64 + 50)
+    expect_abort(57, piece)
+    case.drain()
+
     # idle, then busy: minimum-size traffic starts while a cut-through frame is open
     piece, segments = open_frame(38, 1500, [508, 508, 508], channel=0)
     case.send(segments[0], 100)
@@ -942,7 +1025,20 @@ def cut_through():
     case.send(segments[1], 2400)
     case.send(segments[2], 2400)
     expect_abort(38, piece)
-    case.end_at = 4000
+
+    # a cut-through segment that ends on a frame boundary and then a silence past the idle
+    # timeout, which must find nothing to flush
+    case.fill(58, 500, low=100, high=300)
+    case.fill(58, 500, low=100, high=300)
+    segments = case.cut(58, [508, 508], channels=(0,))
+    case.send(segments[0], 4000)
+    case.send(segments[1], 8000)
+
+    # a held frame is aborted by the wait and then loses its tail to the idle timeout
+    piece, segments = open_frame(56, 1000, [508, 508], channel=2)
+    case.send(segments[0], 5000)
+    expect_abort(56, piece)
+    case.end_at = 17000
     case.aborts = aborts
     case.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], len(aborts) + 1, len(aborts) + 1))
     return case

@@ -271,6 +271,7 @@ class FlowState:
         self.expected = 0
         self.held = {}
         self.timer = None
+        self.drop_seen = False
         self.in_sync = False
         self.frame_start = None
         self.frame_bytes = 0
@@ -324,22 +325,18 @@ class Reassembler:
         length = self.timeout_cycles(timer.cause)
         return timer.low + length - period, timer.high + length + self.config.scan_margin
 
-    def arm_gap(self, state, time):
-        if state.timer is None:
-            state.timer = Timer("gap", time, time + self.config.arm_delay)
-        elif state.timer.cause == "idle":
-            state.timer = Timer("gap", state.timer.low, time + self.config.arm_delay)
+    def arm_loss(self, state, cause, time):
+        """A hold or a drop arms the loss timer, unless it already runs for one of them."""
+        if state.timer is None or state.timer.cause == "idle":
+            state.timer = Timer(cause, time, time + self.config.arm_delay)
 
-    def settle_timer(self, number, state, time):
-        """After a release, keep a gap timer for held segments or arm the idle timer."""
+    def moved(self, state, low, high):
+        """E has moved on: rearm for held segments, or idle for an unfinished frame, or disarm."""
+        state.drop_seen = False
         if state.held:
-            if state.timer is None or state.timer.cause != "gap":
-                low = state.timer.low if state.timer else time
-                state.timer = Timer("gap", low, time + self.config.arm_delay)
-            else:
-                state.timer.high = time + self.config.arm_delay
+            state.timer = Timer("gap", low, high)
         elif state.in_sync and state.frame_bytes > 0:
-            state.timer = Timer("idle", time, time + self.config.extract_delay)
+            state.timer = Timer("idle", low, high + self.config.extract_delay)
         else:
             state.timer = None
 
@@ -360,30 +357,31 @@ class Reassembler:
 
     def expire(self, number, state, low, high):
         self.expiries.append((number, low, high, state.timer.cause))
-        if state.timer.cause == "idle":
-            assert not state.held
-            self.count("IDLE_FLUSH")
-            self.flush(number, state)
-            return
         if state.held:
+            if state.drop_seen:
+                # Whether the drop flag survives a skip is not settled, so no case may depend on it.
+                raise ModelTimingError("flow %d: gap skipped with a late or ahead drop pending" % number)
             first = min(state.held, key=lambda seq: (seq - state.expected) % SEQ_MODULO)
             skipped = (first - state.expected) % SEQ_MODULO
             self.count("GAP_SKIP", skipped)
             state.expected = first
             self.release_run(number, state, gap=True, ready=None, time=high)
-            if state.held:
-                state.timer = Timer("gap", low, high)
-            elif state.in_sync and state.frame_bytes > 0:
-                state.timer = Timer("idle", low, high + self.config.extract_delay)
-            else:
-                state.timer = None
-        else:
-            self.flush(number, state)
+            self.moved(state, low, high)
+            return
+        partial = state.in_sync and state.frame_bytes > 0
+        if state.timer.cause == "idle" and not partial:
+            state.timer = None
+            return
+        if state.timer.cause == "idle":
+            self.count("IDLE_FLUSH")
+        self.flush(number, state)
 
     def flush(self, number, state):
         self.drop_partial(state, "FRAME_DROP")
         state.in_sync = False
-        state.synced = False
+        if state.drop_seen:
+            state.synced = False
+        state.drop_seen = False
         state.timer = None
 
     # window
@@ -401,15 +399,19 @@ class Reassembler:
         number = segment.flow
         self.expire_until(time, number)
         state = self.flow(number)
-        if status == "LENGTH_DROP":
-            if segment.cut_through:
-                self.cut_through_failed(number, state, segment, time)
-            return
-        if status == "NOCELL_DROP":
-            self.arm_gap(state, time)
-            return
         if segment.cut_through:
+            # The window took a cut-through segment at its header, so its end changes no window state.
             assert state.synced and segment.seq == state.expected, "cut-through segment out of order"
+            if status != "OK":
+                self.cut_through_failed(number, state, segment, time)
+                return
+        elif status == "LENGTH_DROP":
+            return
+        elif status == "NOCELL_DROP":
+            state.drop_seen = True
+            self.arm_loss(state, "drop", time)
+            return
+        high = time + self.config.arm_delay
         if not state.synced:
             state.synced = True
             state.expected = segment.seq
@@ -417,30 +419,30 @@ class Reassembler:
             self.count("RESYNC")
             state.held[segment.seq] = segment
             self.release_run(number, state, gap=True, ready=segment, time=time)
-            self.settle_timer(number, state, time)
+            self.moved(state, time, high)
             return
         distance = (segment.seq - state.expected) % SEQ_MODULO
         if distance == 0:
             state.held[segment.seq] = segment
             self.release_run(number, state, gap=False, ready=segment, time=time)
-            self.settle_timer(number, state, time)
+            self.moved(state, time, high)
         elif distance < SLOTS:
             if segment.seq in state.held:
                 self.count("LATE_DROP")
             else:
                 state.held[segment.seq] = segment
-                self.arm_gap(state, time)
+                self.arm_loss(state, "gap", time)
         elif distance < SEQ_MODULO // 2:
             self.count("WINDOW_DROP")
-            self.arm_gap(state, time)
+            state.drop_seen = True
+            self.arm_loss(state, "drop", time)
         else:
             self.count("LATE_DROP")
-            self.arm_gap(state, time)
+            state.drop_seen = True
+            self.arm_loss(state, "drop", time)
 
     def cut_through_failed(self, number, state, segment, time):
-        # The sequence number was consumed at the header, so the window moves on and
-        # only the extractor sees a gap.
-        assert state.synced and segment.seq == state.expected
+        """A cut-through segment dropped after its header: its frame ends aborted and frame sync is lost."""
         state.expected = (state.expected + 1) % SEQ_MODULO
         if state.in_sync and state.frame_bytes > 0:
             length = state.frame_need or MAX_FRAME_BYTES
@@ -448,8 +450,7 @@ class Reassembler:
             self.count("FRAME_ABORT")
         state.in_sync = False
         self.reset_frame(state)
-        self.release_run(number, state, gap=True, ready=segment, time=time)
-        self.settle_timer(number, state, time)
+        self.moved(state, time, time + self.config.arm_delay)
 
     def release_run(self, number, state, gap, ready, time):
         while state.expected in state.held:

@@ -467,11 +467,13 @@ module usr_ingress #(
   // Segment end
   assign e_ending = e_tag.process && e_last;
 
+  // A segment counts under the first cause found. A no-cell drop always
+  // comes from an earlier beat than any length error that follows it.
   always_comb begin
-    if (e_length_error) begin
-      e_status = STATUS_LENGTH;
-    end else if (e_base.nocell) begin
+    if (e_base.nocell) begin
       e_status = STATUS_NOCELL;
+    end else if (e_length_error) begin
+      e_status = STATUS_LENGTH;
     end else begin
       e_status = STATUS_OK;
     end

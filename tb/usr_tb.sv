@@ -149,6 +149,8 @@ module usr_tb;
   logic [7:0] piece_fc [PIECES];
   logic [7:0] piece_parm [PIECES];
   logic [15:0] piece_len_field [PIECES];
+  int piece_flow [PIECES];
+  int piece_position [PIECES];
 
   int flow_end [FLOWS];
   int flow_next [FLOWS];
@@ -162,6 +164,7 @@ module usr_tb;
   int fifo_tail [BUS_CHANNELS];
   int fifo_head [BUS_CHANNELS];
   longint done_cycle [STIMULUS_WORDS];
+  realtime done_time [STIMULUS_WORDS];
 
   int epoch_request = 0;
   int epoch_served = 0;
@@ -177,14 +180,20 @@ module usr_tb;
   bit in_window = 1'b0;
   bit out_window = 1'b0;
   longint in_beats = 0;
+  int in_segment_beats = 0;
   longint in_cycles = 0;
   bit in_idle_seen = 1'b0;
   longint out_beats = 0;
   longint out_cycles = 0;
 
+  bit cut_through_enabled = 1'b1;
   int frames_seen = 0;
   int aborts_seen = 0;
   longint latency_worst = -1;
+  int latency_record = 0;
+  int latency_count = 0;
+  int latency_over = 0;
+  string latency_streamed = "";
   longint last_frame_cycle = 0;
 
   realtime probe_time [PROBES];
@@ -232,6 +241,11 @@ module usr_tb;
     end
     return pattern_byte(piece_seed[piece], offset);
   endfunction
+
+  // Cycle count
+  // We count on the rising edge. The driver and the monitors act on the
+  // falling edge and then read the same number for one transfer.
+  always @(posedge core_clk) cycle <= cycle + 1;
 
   // Segment driver
   bit channel_busy [BUS_CHANNELS];
@@ -301,7 +315,6 @@ module usr_tb;
     int channel;
     int picked;
     logic [RECORD_BITS-1:0] record;
-    cycle = cycle + 1;
     if (cycle > watchdog_cycles) fail("watchdog expired");
 
     if (!core_rst_n) core_blocked = 1'b1;
@@ -367,14 +380,20 @@ module usr_tb;
           channel_offset[picked] = int'(record[46:35]);
         end
         drive_beat(picked);
-        if (channel_beat[picked] == channel_beats[picked] - 1) done_cycle[channel_command[picked]] = cycle;
+        if (channel_beat[picked] == channel_beats[picked] - 1) begin
+          done_cycle[channel_command[picked]] = cycle;
+          done_time[channel_command[picked]] = $realtime + core_period_ns / 2.0;
+        end
         beat_pending = 1'b1;
         pending_channel = picked;
         round_robin = (picked + 1) % BUS_CHANNELS;
       end
       if (in_window) begin
         in_cycles++;
-        if (picked >= 0) in_beats++;
+        if (picked >= 0) begin
+          in_beats++;
+          if (channel_beats[picked] > in_segment_beats) in_segment_beats = channel_beats[picked];
+        end
         else in_idle_seen = 1'b1;
       end
     end
@@ -382,6 +401,8 @@ module usr_tb;
 
   // Output monitor
   logic [7:0] frame_data [FRAME_LIMIT + 8];
+  longint frame_beat_cycle [FRAME_LIMIT / 8 + 2];
+  longint frame_first_cycle = 0;
   int frame_bytes = 0;
   logic [7:0] frame_flow = '0;
   logic [15:0] throttle_state = 16'hACE1;
@@ -413,6 +434,143 @@ module usr_tb;
     return 1'b1;
   endfunction
 
+  // Diagnosis
+  // A failure names the input segments behind a wrong or missing frame by
+  // channel, flow, sequence number and cycle, to find them in the waves.
+  function automatic int header_seq(input logic [RECORD_BITS-1:0] record);
+    return int'({record[98:91], record[106:102]});
+  endfunction
+
+  function automatic int record_position(input int index);
+    return piece_position[int'(expected[index][143:128])] + int'(expected[index][127:116]);
+  endfunction
+
+  function automatic string segments_at(input int flow, input int position);
+    logic [RECORD_BITS-1:0] record;
+    string text;
+    int start;
+    int payload;
+    text = "";
+    for (int index = 1; index <= command_count; index++) begin
+      record = stimulus[index];
+      if (int'(record[159:152]) != OP_SEG || int'(record[146:139]) != flow) continue;
+      payload = int'(record[74:63]) - 8;
+      if (payload <= 0) continue;
+      start = piece_position[int'(record[62:47])] + int'(record[46:35]);
+      if (position < start || position >= start + payload) continue;
+      text = {text, $sformatf(" [seq %0d, channel %0d, %0d bytes, payload byte %0d, command %0d, ", header_seq(record),
+                              record[151:147], record[74:63], position - start, index)};
+      if (done_cycle[index] >= 0)
+        text = {text, $sformatf("last beat in cycle %0d at %.1f ns]", done_cycle[index], done_time[index])};
+      else
+        text = {text, "not sent]"};
+    end
+    if (text == "") text = " [no segment]";
+    return text;
+  endfunction
+
+  function automatic string locate_bytes(input int first, input int count);
+    int piece;
+    int offset;
+    int matched;
+    for (int start_piece = 0; start_piece < piece_count; start_piece++) begin
+      for (int start_offset = 0; start_offset < piece_length[start_piece]; start_offset++) begin
+        piece = start_piece;
+        offset = start_offset;
+        matched = 0;
+        while (matched < count && frame_data[first + matched] == stream_byte(piece, offset)) begin
+          matched++;
+          offset++;
+          if (offset >= piece_length[piece]) begin
+            piece++;
+            offset = 0;
+            if (piece >= piece_count || piece_flow[piece] != piece_flow[start_piece]) break;
+          end
+        end
+        if (matched == count)
+          return $sformatf("flow %0d stream byte %0d,%s", piece_flow[start_piece],
+                           piece_position[start_piece] + start_offset,
+                           segments_at(piece_flow[start_piece], piece_position[start_piece] + start_offset));
+      end
+    end
+    return "no stream of this case";
+  endfunction
+
+  function automatic string mismatch(input int index, input int count);
+    logic [RECORD_BITS-1:0] record;
+    int piece;
+    int offset;
+    int wrong;
+    int position;
+    int length;
+    record = expected[index];
+    piece = int'(record[143:128]);
+    offset = int'(record[127:116]);
+    length = int'(record[115:104]);
+    position = record_position(index);
+    wrong = -1;
+    for (int byte_index = 0; byte_index < count && byte_index < length && wrong < 0; byte_index++) begin
+      if (frame_data[byte_index] != stream_byte(piece, offset)) wrong = byte_index;
+      offset++;
+      if (offset >= piece_length[piece]) begin
+        piece++;
+        offset = 0;
+      end
+    end
+    if (wrong < 0)
+      return $sformatf(" The bytes agree, but %0d came for %0d; the frame starts at stream byte %0d,%s", count,
+                       length, position, segments_at(int'(record[151:144]), position));
+    return $sformatf(" Byte %0d (stream byte %0d, beat taken in cycle %0d) is wrong. It belongs to%s. The bytes received from there come from %s",
+                     wrong, position + wrong, frame_beat_cycle[wrong / 8],
+                     segments_at(int'(record[151:144]), position + wrong),
+                     locate_bytes(wrong, (count - wrong < 8) ? count - wrong : 8));
+  endfunction
+
+  // Latency
+  // A cut-through frame can end before the segment that holds its last byte
+  // does. Only frames that leave after that segment's last beat are counted.
+  localparam int LATENCY_LIMIT = 14;
+
+  task automatic latency_measured(input int index);
+    longint latency;
+    int segment;
+    segment = int'(expected[index][76:61]);
+    if (done_cycle[segment] < 0) return;
+    latency = cycle - done_cycle[segment];
+    latency_count++;
+    if (latency > LATENCY_LIMIT) begin
+      latency_over++;
+      $display("latency: %0d cycles, flow %0d seq %0d (segment of %0d bytes), frame of %0d bytes, %s", latency,
+               expected[index][151:144], header_seq(stimulus[segment]), stimulus[segment][74:63],
+               expected[index][115:104], streamed(segment));
+    end
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+      latency_record = index;
+      latency_streamed = streamed(segment);
+    end
+  endtask
+
+  // A stored frame starts only after its last byte is in. A frame whose first
+  // beat left before that segment's last beat was therefore cut through.
+  function automatic string streamed(input int segment);
+    if (frame_first_cycle < done_cycle[segment])
+      return $sformatf("first beat out %0d cycles before the last beat in, cut through", done_cycle[segment] - frame_first_cycle);
+    return $sformatf("first beat out %0d cycles after the last beat in, not cut through", frame_first_cycle - done_cycle[segment]);
+  endfunction
+
+  task automatic latency_report();
+    logic [RECORD_BITS-1:0] record;
+    logic [RECORD_BITS-1:0] segment;
+    record = expected[latency_record];
+    segment = stimulus[int'(record[76:61])];
+    $display("latency: %0d frames measured, %0d over %0d cycles", latency_count, latency_over, LATENCY_LIMIT);
+    $display("latency: worst %0d cycles, flow %0d seq %0d (segment of %0d bytes on channel %0d, last beat in cycle %0d at %.1f ns), frame of %0d bytes",
+             latency_worst, record[151:144], header_seq(segment), segment[74:63], segment[151:147],
+             done_cycle[int'(record[76:61])], done_time[int'(record[76:61])], record[115:104]);
+    $display("latency: the worst frame's %s", latency_streamed);
+  endtask
+
   task automatic frame_received(input logic [7:0] flow, input bit aborted, input int count);
     int index;
     logic [RECORD_BITS-1:0] record;
@@ -429,21 +587,22 @@ module usr_tb;
         end
       end else if (!record[102] && record_matches(index, count, 1'b1)) begin
         flow_next[flow] = index + 1;
-        // a cut-through frame can end before the segment that holds its last byte does
-        if (record[101] && done_cycle[int'(record[76:61])] >= 0 &&
-            cycle - done_cycle[int'(record[76:61])] > latency_worst)
-          latency_worst = cycle - done_cycle[int'(record[76:61])];
+        if (!cut_through_enabled && record[76:61] != 16'hFFFF &&
+            !(done_cycle[int'(record[76:61])] >= 0 && done_cycle[int'(record[76:61])] < frame_first_cycle))
+          fail($sformatf("flow %0d: stored frame of %0d bytes started before its last segment was in", flow, count));
+        if (record[101]) latency_measured(index);
         return;
       end
       if (!record[103]) begin
         if (aborted)
-          fail($sformatf("aborted frame of flow %0d (%0d bytes) is no prefix of its expected frame %0d", flow, count,
-                         index));
+          fail($sformatf("aborted frame of flow %0d (%0d bytes) is no prefix of its expected frame %0d.%s", flow, count,
+                         index, mismatch(index, count)));
         else if (record[102])
-          fail($sformatf("flow %0d: frame of %0d bytes came where an aborted cut-through frame was due", flow, count));
+          fail($sformatf("flow %0d: frame of %0d bytes came where an aborted cut-through frame was due.%s", flow,
+                         count, mismatch(index, count)));
         else
-          fail($sformatf("flow %0d: frame of %0d bytes does not match expected frame %0d (%0d bytes)", flow, count,
-                         index, int'(record[115:104])));
+          fail($sformatf("flow %0d: frame of %0d bytes does not match expected frame %0d (%0d bytes).%s", flow, count,
+                         index, int'(record[115:104]), mismatch(index, count)));
       end
       index++;
     end
@@ -470,6 +629,7 @@ module usr_tb;
       if (reset_held && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during core reset");
       if (reset_held && s_axis_tready !== 1'b0) fail("s_axis_tready high during core reset");
       reset_held = 1'b1;
+      cut_through_enabled = 1'b1;
       frame_bytes = 0;
       out_stalled = 1'b0;
       frames_seen = 0;
@@ -496,8 +656,14 @@ module usr_tb;
         while (valid < 8 && m_axis_tkeep[valid]) valid++;
         if (m_axis_tkeep != 8'((1 << valid) - 1) && m_axis_tkeep != 8'hFF) fail("m_axis_tkeep not contiguous");
         if (!m_axis_tlast && m_axis_tkeep != 8'hFF) fail("partial m_axis_tkeep before the last beat");
-        if (m_axis_tlast && valid == 0 && !m_axis_tuser[8]) fail("empty last beat on a complete frame");
-        if (frame_bytes == 0) frame_flow = m_axis_tuser[7:0];
+        if (m_axis_tlast && valid == 0) fail("empty last beat");
+        if (!m_axis_tlast && m_axis_tuser[8]) fail("m_axis_tuser[8] set before the last beat");
+        if (m_axis_tlast && m_axis_tuser[8] && !cut_through_enabled) fail("aborted frame with cut-through disabled");
+        if (frame_bytes < FRAME_LIMIT + 8) frame_beat_cycle[frame_bytes / 8] = cycle;
+        if (frame_bytes == 0) begin
+          frame_flow = m_axis_tuser[7:0];
+          frame_first_cycle = cycle;
+        end
         else if (m_axis_tuser[7:0] != frame_flow) fail("m_axis_tuser flow changed inside a frame");
         for (int lane = 0; lane < valid; lane++) begin
           if (frame_bytes < FRAME_LIMIT + 8) frame_data[frame_bytes] = m_axis_tdata[8 * lane +: 8];
@@ -514,11 +680,16 @@ module usr_tb;
   end
 
   // Register port master
+  // A request that meets a core reset, BIST or a sweep waits for its end.
+  // Only the other requests are held to the acknowledge limit.
+  localparam int CSR_LIMIT = 16;
   int csr_state = 0;
   int csr_wait_cycles = 0;
+  bit csr_blocked = 1'b0;
 
   always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
+      if (csr_ack !== 1'b0) fail("csr_ack during register reset");
       if (csr_state != 0) begin
         csr_abandoned = 1'b1;
         csr_served = csr_post_count;
@@ -530,10 +701,15 @@ module usr_tb;
       if (csr_ack === 1'b1 && core_blocked) fail("csr_ack while the core is in reset or sweeping");
       case (csr_state)
         1: begin
+          if (s_axis_tready !== 1'b1) csr_blocked = 1'b1;
           if (csr_ack === 1'b1) begin
             csr_result = csr_rdata;
             csr_ack_time = $realtime;
             csr_state = 2;
+            if (csr_write && csr_rdata !== 32'h0) fail($sformatf("csr_rdata 0x%08h on the acknowledge of a write", csr_rdata));
+            if (!csr_blocked && csr_wait_cycles + 1 > CSR_LIMIT)
+              fail($sformatf("csr_ack %0d reg_clk cycles after csr_req", csr_wait_cycles + 1));
+            if (csr_write && csr_addr[15:2] == 14'h0001) cut_through_enabled = csr_wdata[0];
           end else begin
             csr_wait_cycles++;
             if (csr_wait_cycles > 20000) fail($sformatf("no csr_ack for address 0x%04h", csr_addr));
@@ -552,6 +728,7 @@ module usr_tb;
             csr_req = 1'b1;
             csr_abandoned = 1'b0;
             csr_wait_cycles = 0;
+            csr_blocked = s_axis_tready !== 1'b1;
             csr_request_time = $realtime;
             csr_state = 1;
           end
@@ -598,33 +775,39 @@ module usr_tb;
   endtask
 
   // Test access port
-  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+  task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
     @(negedge reg_clk);
     tdo = tap_tdo;
     tap_tms = tms;
     tap_tdi = tdi;
   endtask
 
+  // tap_tdo is 0 in every state but Shift-IR and Shift-DR
+  task automatic tap_pass(input bit tms);
+    logic tdo;
+    tap_step(tms, 1'b0, tdo);
+    if (tdo !== 1'b0) fail("tap_tdo not 0 outside Shift-IR and Shift-DR");
+  endtask
+
   task automatic tap_reset();
-    bit tdo;
-    for (int step = 0; step < 5; step++) tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    for (int step = 0; step < 5; step++) tap_pass(1'b1);
+    tap_pass(1'b0);
   endtask
 
   task automatic tap_shift(input bit instruction, input int length, input logic [31:0] data_in,
                            output logic [31:0] data_out);
-    bit tdo;
+    logic tdo;
     data_out = '0;
-    tap_step(1'b1, 1'b0, tdo);
-    if (instruction) tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_pass(1'b1);
+    if (instruction) tap_pass(1'b1);
+    tap_pass(1'b0);
+    tap_pass(1'b0);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       tap_step(bit_index == length - 1, data_in[bit_index], tdo);
       data_out[bit_index] = tdo;
     end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_pass(1'b1);
+    tap_pass(1'b0);
   endtask
 
   // Dispatcher tasks
@@ -694,12 +877,55 @@ module usr_tb;
     return waiting;
   endfunction
 
+  function automatic string counter_name(input logic [15:0] address);
+    case (address)
+      16'h0100: return "SEGMENTS_IN";
+      16'h0104: return "CRC_DROP";
+      16'h0108: return "LENGTH_DROP";
+      16'h010C: return "NOCELL_DROP";
+      16'h0110: return "LATE_DROP";
+      16'h0114: return "WINDOW_DROP";
+      16'h0118: return "CHANNEL_DROP";
+      16'h011C: return "GAP_SKIP";
+      16'h0120: return "RESYNC";
+      16'h0124: return "FRAMES_OUT";
+      16'h0128: return "FRAME_DROP";
+      16'h012C: return "FRAME_ERROR";
+      16'h0130: return "FRAME_ABORT";
+      16'h0134: return "IDLE_FLUSH";
+      default: return "register";
+    endcase
+  endfunction
+
+  task automatic show_counters();
+    logic [31:0] value;
+    string text;
+    csr_read(STATUS_ADDRESS, value);
+    text = $sformatf("STATUS 0x%08h", value);
+    for (int address = 'h100; address <= 'h134; address += 4) begin
+      csr_read(16'(address), value);
+      text = {text, $sformatf(", %s %0d", counter_name(16'(address)), value)};
+    end
+    $display("counters: %s", text);
+  endtask
+
   task automatic first_missing(input int phase);
+    string kind;
+    int flow;
+    int position;
+    int length;
     for (int index = 1; index <= expected_count; index++) begin
+      flow = int'(expected[index][151:144]);
       if (int'(expected[index][159:152]) == EXP_FRAME && !expected[index][103] &&
-          int'(expected[index][100:93]) <= phase && index >= flow_next[int'(expected[index][151:144])]) begin
-        fail($sformatf("frame %0d of flow %0d (%0d bytes) never arrived", index, expected[index][151:144],
-                       expected[index][115:104]));
+          int'(expected[index][100:93]) <= phase && index >= flow_next[flow]) begin
+        show_counters();
+        kind = "Frame";
+        if (expected[index][102]) kind = "Aborted frame";
+        position = record_position(index);
+        length = int'(expected[index][115:104]);
+        fail($sformatf("%s %0d of flow %0d (%0d bytes) never arrived. It starts at stream byte %0d,%s and ends in%s",
+                       kind, index, flow, length, position, segments_at(flow, position),
+                       segments_at(flow, position + length - 1)));
       end
     end
   endtask
@@ -735,7 +961,8 @@ module usr_tb;
           high = aborts_seen;
         end
         if (longint'(value) < low || longint'(value) > high)
-          fail($sformatf("counter 0x%04h reads %0d, expected %0d to %0d", record[151:136], value, low, high));
+          fail($sformatf("counter %s (0x%04h) reads %0d, expected %0d to %0d", counter_name(record[151:136]),
+                         record[151:136], value, low, high));
       end else if (int'(record[159:152]) == EXP_FREE) begin
         csr_read(STATUS_ADDRESS, value);
         if (value[0] !== 1'b1 || int'(value[25:16]) != int'(record[151:136]))
@@ -755,10 +982,13 @@ module usr_tb;
       csr_read(SEGMENTS_IN_ADDRESS, stored);
       dropped = longint'(segments_done) - longint'(stored);
       if (dropped < 0) dropped = 0;
-      $display("FIGURE in_words_per_cycle %.3f", real'(in_beats - 8 * dropped) / real'(in_cycles));
+      $display("FIGURE in_words_per_cycle %.3f", real'(in_beats - in_segment_beats * dropped) / real'(in_cycles));
     end
     if (out_cycles > 0) $display("FIGURE out_words_per_cycle %.3f", real'(out_beats) / real'(out_cycles));
-    if (latency_worst >= 0) $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst >= 0) begin
+      latency_report();
+      $display("FIGURE latency_cycles %0d", latency_worst);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
     $finish;
@@ -795,6 +1025,8 @@ module usr_tb;
       piece_fc[index] = 8'h00;
       piece_parm[index] = 8'h00;
       piece_len_field[index] = 16'h0000;
+      piece_flow[index] = 0;
+      piece_position[index] = 0;
     end
     for (int index = 0; index < FLOWS; index++) begin
       flow_end[index] = 0;
@@ -827,6 +1059,11 @@ module usr_tb;
       piece_fc[index] = record[122:115];
       piece_parm[index] = record[114:107];
       piece_len_field[index] = record[106:91];
+      piece_flow[index] = int'(record[90:83]);
+      if (index > 0 && piece_flow[index] == piece_flow[index - 1])
+        piece_position[index] = piece_position[index - 1] + piece_length[index - 1];
+      else
+        piece_position[index] = 0;
     end
     for (int index = 1; index <= expected_count; index++) begin
       if (int'(expected[index][159:152]) == EXP_FRAME) begin
