@@ -68,7 +68,8 @@ TAP_BIST_STATUS = 0x9
 TAP_BYPASS = 0xF
 IDCODE = 0x10A5_1001
 
-CORE_CHANNELS = 16
+# Must equal the CHANNELS default of the top, usr
+CORE_CHANNELS = 12
 BUS_CHANNELS = 32
 EPOCH_SPACING = 10_000_000
 # time a blocking control command may take before the next segment is due
@@ -342,7 +343,7 @@ class Case:
             if number + 1 < len(epochs):
                 epochs[number + 1].forget = True
 
-        model = Reassembler(self.streams, self.config)
+        model = Reassembler(self.streams, self.config, CORE_CHANNELS)
         self.model = model
         for number, epoch in enumerate(epochs):
             if epoch.kind == "core_reset":
@@ -420,7 +421,8 @@ class Case:
                     segment.piece, segment.offset = self.locate(segment.flow, segment.position)
                 else:
                     segment.piece, segment.offset = 0, 0
-        stimulus = [pack([(len(self.commands), 31, 0), (len(pieces), 63, 32), (self.watchdog, 95, 64)])]
+        stimulus = [pack([(len(self.commands), 31, 0), (len(pieces), 63, 32), (self.watchdog, 95, 64),
+                          (CORE_CHANNELS, 103, 96)])]
         stimulus += [command.encode() for command in self.commands]
         for piece in pieces:
             stimulus.append(pack([
@@ -537,7 +539,8 @@ def workload():
     flows = [3 + 7 * number for number in range(32)]
     in_order = set(flows[:6])
 
-    def phase(rounds, size, high):
+    def phase(count, size, high):
+        rounds = count // CORE_CHANNELS
         slots = []
         for _ in range(rounds):
             slots += [case.random.choice(flows) for _ in range(CORE_CHANNELS)]
@@ -556,8 +559,8 @@ def workload():
         return rounds * CORE_CHANNELS * ((size + 7) // 8)
 
     # one-cell segments, then two-cell segments right behind them, every channel busy throughout
-    first = phase(125, 64, 800)
-    total = first + phase(100, 72, 250)
+    first = phase(2000, 64, 800)
+    total = first + phase(1600, 72, 250)
 
     # complete frames pile up while the output is held, then drain at full rate, once in each phase.
     # Shorter frames and a shorter hold in the second phase keep the cells from running out, since
@@ -591,7 +594,7 @@ def latency():
             burst_sizes = [64] * 4
         total = sum(size - 8 for size in burst_sizes)
         case.fill(flow, total, low=40, high=900, small=0.1)
-        first = 2 * (burst % 8)
+        first = 2 * (burst % (CORE_CHANNELS // 2))
         channels = (first,) if burst % 3 == 0 else (first, first + 1)
         for segment in case.cut(flow, burst_sizes, channels=channels):
             segment.measure = True
@@ -664,7 +667,7 @@ def reorder():
 
     # two-cell segments at full rate, each flow bonded over two channels
     bonded = []
-    for number, flow in enumerate(range(16, 32)):
+    for number, flow in enumerate(range(16, 16 + CORE_CHANNELS)):
         case.fill(flow, 64 * 28, low=50, high=700, small=0.1)
         bonded.append(case.cut(flow, [72] * 28, channels=(number, (number + 1) % CORE_CHANNELS)))
     for index in range(28):
@@ -791,7 +794,7 @@ def errors():
     case.configure(cut_through=False)
     steady_traffic(case, [1, 2, 3, 4], [0, 1, 2, 3], count=30, start=500, size=200, high=900)
     time = 600
-    channel = 8
+    channel = 4
 
     def flow_with_error(flow, make_copies, size=300, count=5, low=64, high=700):
         nonlocal time, channel
@@ -803,7 +806,7 @@ def errors():
         for segment in segments[1:]:
             case.send(segment, time + 1)
         time += 400
-        channel = 8 + (channel - 7) % 8
+        channel = 4 + (channel - 3) % (CORE_CHANNELS - 4)
 
     # header check, lengths, tkeep and pointer errors, each followed by the good copy
     flow_with_error(100, lambda s: [variant(s[1], corrupt=True)])
@@ -814,8 +817,10 @@ def errors():
     flow_with_error(105, lambda s: [variant(s[1], keep=KEEP_EMPTY_LAST)])
     flow_with_error(106, lambda s: [variant(s[1], pfv=1, pointer=s[1].payload),
                                     variant(s[1], pfv=1, pointer=0x3FFF)])
-    flow_with_error(107, lambda s: [variant(s[1], channel=16), variant(s[1], channel=23),
-                                    variant(s[1], channel=31), variant(s[1], channel=20, corrupt=True)])
+    # the first channel past the contexts, and two that alias channels 0 and 11 in four bits
+    flow_with_error(107, lambda s: [variant(s[1], channel=CORE_CHANNELS), variant(s[1], channel=16),
+                                    variant(s[1], channel=27), variant(s[1], channel=31),
+                                    variant(s[1], channel=20, corrupt=True)])
     flow_with_error(108, lambda s: [variant(s[1], length=2049, position=0)], count=8)
 
     # framing: an oversize LEN, a pointer that skips a frame, and a pointer inside a frame
@@ -830,7 +835,7 @@ def errors():
 
     flow = 111
     case.fill(flow, 10 * 192, low=20, high=60)
-    segments = case.cut(flow, [200] * 10, channels=(12,))
+    segments = case.cut(flow, [200] * 10, channels=(6,))
     target = segments[4]
     starts = case.stream(flow).frame_starts(target.position, target.payload)
     assert len(starts) >= 2
@@ -843,7 +848,7 @@ def errors():
     flow = 113
     case.filler(flow, 300)
     case.fill(flow, 8 * 192 - 300, low=64, high=400)
-    for segment in case.cut(flow, [200] * 8, channels=(14,)):
+    for segment in case.cut(flow, [200] * 8, channels=(7,)):
         case.send(segment, time)
     time += 400
 
@@ -851,7 +856,7 @@ def errors():
     case.fill(flow, 400, low=64, high=200)
     case.frame(flow, 1500)
     case.fill(flow, 12 * 192 - 1900, low=64, high=300)
-    segments = case.cut(flow, [200] * 12, channels=(13,))
+    segments = case.cut(flow, [200] * 12, channels=(8,))
     inside = [segment for segment in segments if not segment.pfv]
     repoint(inside[1], 1, 10)
     for segment in segments:
@@ -862,22 +867,26 @@ def errors():
 
 def exhaustion():
     case = Case("exhaustion", 16, watchdog=140_000)
-    case.configure(loss=16, prescale=63, idle=32)
-    loss_cycles = 16 * 64
+    # The last part's held segments share the channels and end up to 1,024 cycles apart, so the
+    # loss timeout is set above that.
+    case.configure(loss=32, prescale=63, idle=32)
+    loss_cycles = 32 * 64
     idle_cycles = 32 * 64
 
-    # full-size frames on every channel in lock step, so every frame is still open when cells run out
-    flows = [0x80 + number for number in range(16)]
-    count = 72
+    # Full-size frames on every channel in lock step, so every frame is still open when cells run out.
+    # The segments take two cells each for 64 payload bytes, because one-cell segments would let
+    # each flow finish its first frame before the cells run out.
+    flows = [0x80 + number for number in range(CORE_CHANNELS)]
+    count = 63
     first = []
     for channel, flow in enumerate(flows):
         case.frame(flow, 2048)
         case.frame(flow, 2048)
-        segments = case.cut(flow, [64] * count, channels=(channel,))
+        segments = case.cut(flow, [72] * count, channels=(channel,))
         for segment in segments:
             case.send(segment, CONTROL_SLACK)
         first += segments
-    span = count * 8 * len(flows)
+    span = count * 9 * len(flows)
     case.control(OP_PROGRESS, CONTROL_SLACK, target=COUNTER_ADDRESS["SEGMENTS_IN"], data=span, mask=200, expect=loss_cycles + 1500)
     case.uncertain_epochs.add(0)
     case.drain(quiet=0)
@@ -889,7 +898,7 @@ def exhaustion():
 
     # fresh traffic is taken again, and flows that stop mid-frame give their cells back. The flows
     # of the first part are left alone, because their windows end wherever the timeouts left them.
-    fresh = [0x90 + number for number in range(16)]
+    fresh = [0x90 + number for number in range(CORE_CHANNELS)]
     silent = fresh[:4]
     for channel, flow in enumerate(fresh):
         if flow in silent:
@@ -917,8 +926,8 @@ def exhaustion():
     case.fill(held[1], 2 * 2040, low=200, high=1518)
     late = case.cut(held[0], [2048] * 16)[1:] + case.cut(held[1], [2048] * 2)[1:]
     start = CONTROL_SLACK + 200
-    for channel, segment in enumerate(late):
-        case.send(segment, start, channel=channel)
+    for number, segment in enumerate(late):
+        case.send(segment, start, channel=number % CORE_CHANNELS)
     full = start + len(late) * 256 + 20
     case.fill(0xA2, 56)
     pointer = case.cut(0xA2, [64], channels=(0,))[0]
@@ -938,7 +947,7 @@ def exhaustion():
 
     total = sum(1 for command in case.commands if command.op == OP_SEG)
     case.counter_overrides = {
-        "SEGMENTS_IN": (CELLS + total - len(first), total, COUNTER_RANGE),
+        "SEGMENTS_IN": (CELLS // 2 + total - len(first), total, COUNTER_RANGE),
         "NOCELL_DROP": (3, len(first) + 2, COUNTER_RANGE),
         "LATE_DROP": (0, len(first), COUNTER_RANGE),
         "WINDOW_DROP": (0, len(first), COUNTER_RANGE),
@@ -953,9 +962,9 @@ def exhaustion():
 def cut_through():
     case = Case("cut_through", 17, watchdog=60_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
-    flows = [33, 34, 35, 36, 37, 38, 56, 57, 58]
+    flows = [33, 34, 35, 36, 37, 38, 39, 55, 56, 57, 58, 59]
     sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=100)
-    busy = list(range(40, 55))
+    busy = list(range(40, 40 + CORE_CHANNELS - 1))
     sync_flows(case, busy, 1100 + 500, channel=1, spacing=20)
     case.drain()
     aborts = []
@@ -1038,7 +1047,29 @@ def cut_through():
     piece, segments = open_frame(56, 1000, [508, 508], channel=2)
     case.send(segments[0], 5000)
     expect_abort(56, piece)
-    case.end_at = 17000
+    case.control(OP_WAIT, 17000)
+    case.drain()
+
+    # a cut-through segment runs out of cells. Two flows hold all but 16 cells in reorder slots, so
+    # the segment is granted with cells ready and is dropped at its 17th cell, in mid-frame.
+    case.fill(39, 56 + 15 * 2040, low=200, high=1518)
+    holding = case.cut(39, [64] + [2048] * 15)
+    case.fill(59, 56 + 1016, low=200, high=900)
+    holding += case.cut(59, [64, 1024])
+    for number, segment in enumerate(holding[1:16] + holding[17:]):
+        case.send(segment, 100, channel=number % CORE_CHANNELS)
+    case.csr_read(REGISTERS["STATUS"][0], (16 << 16) | 1, mask=0x03FF_0001, at=4200)
+    piece = case.frame(55, 2048)
+    case.frame(55, 200)
+    starved, following = case.cut(55, [2048, 216], channels=(0,))
+    starved.cut_through = True
+    starved.status = "NOCELL_DROP"
+    case.send(starved, 4300)
+    case.send(following, 4300 + 256 + 100)
+    expect_abort(55, piece)
+    case.send(holding[0], 4800, channel=1)
+    case.send(holding[16], 4800, channel=2)
+    case.end_at = 6000
     case.aborts = aborts
     case.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], len(aborts) + 1, len(aborts) + 1))
     return case
@@ -1057,14 +1088,16 @@ def core_reset():
     case.csr_write(REGISTERS["LOSS_TIMEOUT"][0], 0x123)
 
     # core reset in mid-traffic with a read in flight
-    steady_traffic(case, list(range(20, 36)), list(range(16)), count=14, start=CONTROL_SLACK, high=300)
+    steady_traffic(case, list(range(20, 20 + CORE_CHANNELS)), list(range(CORE_CHANNELS)), count=14,
+                   start=CONTROL_SLACK, high=300)
     case.csr_read(COUNTER_ADDRESS["CRC_DROP"], 0, at=CONTROL_SLACK + 1000, background=True)
     case.control(OP_REG_WAIT, 0, data=1)
     case.control(OP_CORE_RST, CONTROL_SLACK + 1000, flags=0)
     case.control(OP_CORE_WAIT, 0, data=30)
     case.control(OP_CORE_RST, 0, flags=1)
     case.control(OP_EPOCH, 0, data=600)
-    steady_traffic(case, list(range(40, 56)), list(range(16)), count=18, start=0, high=300)
+    steady_traffic(case, list(range(40, 40 + CORE_CHANNELS)), list(range(CORE_CHANNELS)), count=18, start=0,
+                   high=300)
     case.control(OP_CSR_WAIT, 0)
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], REGISTERS["LOSS_TIMEOUT"][1])
     case.csr_read(REGISTERS["CONTROL"][0], REGISTERS["CONTROL"][1])
@@ -1075,10 +1108,10 @@ def core_reset():
     case.control(OP_CORE_RST, 0, flags=1)
     case.csr_write(REGISTERS["LOSS_TIMEOUT"][0], 0x777, background=True)
     case.control(OP_EPOCH, 0, data=600)
-    steady_traffic(case, list(range(60, 76)), list(range(16)), count=30, start=0)
+    steady_traffic(case, list(range(60, 60 + CORE_CHANNELS)), list(range(CORE_CHANNELS)), count=30, start=0)
     case.control(OP_CSR_WAIT, 0)
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], 0x777)
-    case.end_at = 30 * 8 * 16 + 200
+    case.end_at = 30 * 8 * CORE_CHANNELS + 200
     return case
 
 
@@ -1140,7 +1173,7 @@ def registers():
     case.read_counter("CRC_DROP")
 
     # a clear lands in a burst of increments
-    for name, channel, corrupt in (("CHANNEL_DROP", 21, False), ("CRC_DROP", 12, True)):
+    for name, channel, corrupt in (("CHANNEL_DROP", 21, False), ("CRC_DROP", CORE_CHANNELS - 1, True)):
         probe_flow = 91 if corrupt else 92
         case.fill(probe_flow, 8 * 200)
         start = 1000
@@ -1157,7 +1190,8 @@ def registers():
     # register reset in mid-traffic with a read in flight, then a read in the first cycle after
     case.control(OP_TAP_RESET, 0)
     case.control(OP_TAP_IR, 0, target=TAP_BYPASS)
-    steady_traffic(case, list(range(140, 156)), list(range(16)), count=30, start=CONTROL_SLACK)
+    steady_traffic(case, list(range(140, 140 + CORE_CHANNELS)), list(range(CORE_CHANNELS)), count=30,
+                   start=CONTROL_SLACK)
     case.csr_read(REGISTERS["ID"][0], REGISTERS["ID"][1], at=CONTROL_SLACK + 800, background=True)
     case.control(OP_REG_WAIT, 0, data=1)
     case.control(OP_REG_RST, CONTROL_SLACK + 800, flags=0)
@@ -1166,7 +1200,7 @@ def registers():
     case.csr_read(REGISTERS["CONTROL"][0], 1)
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], REGISTERS["LOSS_TIMEOUT"][1])
     case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE)
-    case.end_at = CONTROL_SLACK + 30 * 8 * 16 + 200
+    case.end_at = CONTROL_SLACK + 30 * 8 * CORE_CHANNELS + 200
     return case
 
 

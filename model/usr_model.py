@@ -2,7 +2,8 @@
 
 SEQ_MODULO = 8192
 SLOTS = 16
-CHANNELS = 16
+# Must equal the CHANNELS default of the top, usr
+CHANNELS = 12
 CELLS = 512
 MIN_SEGMENT_BYTES = 9
 MAX_SEGMENT_BYTES = 2048
@@ -403,7 +404,7 @@ class Reassembler:
             # The window took a cut-through segment at its header, so its end changes no window state.
             assert state.synced and segment.seq == state.expected, "cut-through segment out of order"
             if status != "OK":
-                self.cut_through_failed(number, state, segment, time)
+                self.cut_through_failed(number, state, segment, time, status)
                 return
         elif status == "LENGTH_DROP":
             return
@@ -441,7 +442,7 @@ class Reassembler:
             state.drop_seen = True
             self.arm_loss(state, "drop", time)
 
-    def cut_through_failed(self, number, state, segment, time):
+    def cut_through_failed(self, number, state, segment, time, status):
         """A cut-through segment dropped after its header: its frame ends aborted and frame sync is lost."""
         state.expected = (state.expected + 1) % SEQ_MODULO
         if state.in_sync and state.frame_bytes > 0:
@@ -451,6 +452,11 @@ class Reassembler:
         state.in_sync = False
         self.reset_frame(state)
         self.moved(state, time, time + self.config.arm_delay)
+
+        # E has already moved past the segment at its header, so a cell drop arms the timer after the move
+        if status == "NOCELL_DROP":
+            state.drop_seen = True
+            self.arm_loss(state, "drop", time)
 
     def release_run(self, number, state, gap, ready, time):
         while state.expected in state.held:

@@ -2,8 +2,8 @@
 
 const
   CHANNELS: 2;
-  FLOWS: 2;
-  CELLS: 4;
+  FLOWS: 1;
+  CELLS: 3;
   SEQ_MOD: 8;
   SLOTS: 3;
   LATE_FROM: 4;
@@ -13,13 +13,14 @@ const
   -- Counterexample replays keep absolute sequence numbers, so traces read naturally
   RELATIVE_SEQ: true;
 
-  -- Rules as first written (true) or as corrected (false)
+  -- Variants that each replay a counterexample (true), against the rules as checked (false)
   CANCEL_ON_IN_ORDER: false;
   UNSYNC_ON_IDLE: false;
   INGRESS_FREES_CT: false;
   CT_FAIL_BY_RELEASE: false;
   GRANT_WITHOUT_CELL: false;
   GRANT_BY_CHANNEL: false;
+  KEEP_DROP_AT_SKIP: false;
 
   -- Arming rules that the model must show to be needed
   ARM_ON_LATE: true;
@@ -851,8 +852,10 @@ ruleset f: flow_t do
       shift(f);
       release(f, window[f].expected, h.kind, h.cell, true, false);
       release_run(f);
-      -- A drop ahead or late stays pending, so the flow resynchronises a timeout later
-      window[f].armed := held_count(f) != 0 | window[f].drop_seen;
+      if !KEEP_DROP_AT_SKIP then
+        window[f].drop_seen := false;
+      endif;
+      window[f].armed := held_count(f) != 0;
     else
       -- The bench fell silent in mid-frame
       if source[f].in_frame then

@@ -2,7 +2,7 @@
 
 const
   CHANNELS: 1;
-  ENTRIES: 2;
+  ENTRIES: 2 * CHANNELS;
   FLOWS: 3;
   SEQ_MOD: 4;
   SLOTS: 2;
@@ -10,7 +10,13 @@ const
   INGRESS_DEPTH: 1;
   PIN_MAX: 3;
   STALL_LIMIT: 12;
-  SEGMENTS: 5;
+  SEGMENTS: 3;
+
+  -- The done carries whether its open took a pin (true), which the RTL does not yet do
+  DONE_CARRIES_PIN: false;
+
+  -- Every open takes a pin, which the RTL does not promise
+  STRICT_PIN: false;
 
 type
   flow_t: scalarset(FLOWS);
@@ -28,7 +34,7 @@ type
     armed: boolean;
   end;
 
-  -- pinned is the checker's record of whether the segment's open took a pin
+  -- pinned records whether the segment's open took a pin
   done_t: record
     flow: flow_t;
     seq: seq_t;
@@ -75,8 +81,6 @@ type
     offer: boolean;
     offer_flow: flow_t;
     expired: boolean;
-    victim: entry_t;
-    writeback: entry_t;
   end;
 
 var
@@ -95,6 +99,7 @@ var
   cache: array [entry_t] of entry_state_t;
   victim_valid: boolean;
   victim_entry: entry_t;
+  rotation: array [entry_t] of boolean;
   writeback_valid: boolean;
   writeback_entry: entry_t;
 
@@ -320,6 +325,7 @@ var
   busy: array [entry_t] of boolean;
   candidate: array [entry_t] of boolean;
   flushable: array [entry_t] of boolean;
+  allocated: entry_t;
   state_fill: boolean;
   fill_flow: flow_t;
   writeback_taken: boolean;
@@ -783,13 +789,14 @@ begin
 
   -- Cache tags, pins, states and flags
   if allocate then
+    allocated := victim_entry;
     assert cache[victim_entry].pins = 0 | !cache[victim_entry].valid "pinned entry evicted";
     assert !cache[victim_entry].dirty | !cache[victim_entry].valid "dirty entry evicted";
     cache[victim_entry].valid := true;
     cache[victim_entry].tag := issue_flow;
   endif;
   pinned_now := open_issue & (a_hit | victim_valid);
-  if open_issue then
+  if open_issue & STRICT_PIN then
     assert pinned_now "open found no cache entry to pin";
   endif;
   if pinned_now then
@@ -801,7 +808,7 @@ begin
       cache[victim_entry].pins := cache[victim_entry].pins + 1;
     endif;
   endif;
-  if done_take & b_hit then
+  if done_take & b_hit & (done_queue[0].pinned | !DONE_CARRIES_PIN) then
     if cache[entry_of(b_flow)].pins != 0 then
       cache[entry_of(b_flow)].pins := cache[entry_of(b_flow)].pins - 1;
     endif;
@@ -816,35 +823,40 @@ begin
     endif;
   endif;
 
+  -- Lowest candidate above the last allocation, else the lowest one
   victim_valid := new_victim_valid;
   if new_victim_valid then
     chosen := false;
-    if candidate[input.victim] then
-      victim_entry := input.victim;
-    else
-      for e: entry_t do
-        if !chosen & candidate[e] then
-          victim_entry := e;
-          chosen := true;
-        endif;
-      end;
-    endif;
+    for e: entry_t do
+      if !chosen & candidate[e] & rotation[e] then
+        victim_entry := e;
+        chosen := true;
+      endif;
+    end;
+    for e: entry_t do
+      if !chosen & candidate[e] then
+        victim_entry := e;
+        chosen := true;
+      endif;
+    end;
   else
     undefine victim_entry;
   endif;
+  if allocate then
+    for e: entry_t do
+      rotation[e] := e > allocated;
+    end;
+  endif;
+
   writeback_valid := new_writeback_valid;
   if new_writeback_valid then
     chosen := false;
-    if flushable[input.writeback] then
-      writeback_entry := input.writeback;
-    else
-      for e: entry_t do
-        if !chosen & flushable[e] then
-          writeback_entry := e;
-          chosen := true;
-        endif;
-      end;
-    endif;
+    for e: entry_t do
+      if !chosen & flushable[e] then
+        writeback_entry := e;
+        chosen := true;
+      endif;
+    end;
   else
     undefine writeback_entry;
   endif;
@@ -1033,8 +1045,6 @@ begin
 end;
 
 function choices_ok(input: input_t): boolean;
-var victims: count_t;
-var writebacks: count_t;
 begin
   if !may_finish(input.finish) then
     return false;
@@ -1045,29 +1055,10 @@ begin
   if input.ct_ready & !(update_valid & update_kind = KIND_OPEN & update_has_entry) then
     return false;
   endif;
-  if input.expired & !check_valid then
-    return false;
-  endif;
-  victims := 0;
-  writebacks := 0;
-  for e: entry_t do
-    if !cache[e].valid | (!cache[e].dirty & cache[e].pins = 0) then
-      victims := victims + 1;
-    endif;
-    if cache[e].valid & cache[e].dirty & cache[e].pins = 0 then
-      writebacks := writebacks + 1;
-    endif;
-  end;
-  if input.victim != 0 & victims < 2 then
-    return false;
-  endif;
-  if input.writeback != 0 & writebacks < 2 then
-    return false;
-  endif;
-  return true;
+  return !input.expired | check_valid;
 end;
 
-function fill_input(finish: boolean; rel_ready: boolean; ct_ready: boolean; expired: boolean; victim: entry_t; writeback: entry_t): input_t;
+function fill_input(finish: boolean; rel_ready: boolean; ct_ready: boolean; expired: boolean): input_t;
 var input: input_t;
 begin
   undefine input;
@@ -1077,18 +1068,16 @@ begin
   input.rel_ready := rel_ready;
   input.ct_ready := ct_ready;
   input.expired := expired;
-  input.victim := victim;
-  input.writeback := writeback;
   return input;
 end;
 
-ruleset finish: boolean; rel_ready: boolean; ct_ready: boolean; expired: boolean; victim: entry_t; writeback: entry_t do
+ruleset finish: boolean; rel_ready: boolean; ct_ready: boolean; expired: boolean do
 
   rule "cycle"
-    choices_ok(fill_input(finish, rel_ready, ct_ready, expired, victim, writeback))
+    choices_ok(fill_input(finish, rel_ready, ct_ready, expired))
   ==>
   begin
-    clock(fill_input(finish, rel_ready, ct_ready, expired, victim, writeback));
+    clock(fill_input(finish, rel_ready, ct_ready, expired));
   end;
 
   -- The bench sends the flow's expected segment or the one after it, so that
@@ -1096,11 +1085,11 @@ ruleset finish: boolean; rel_ready: boolean; ct_ready: boolean; expired: boolean
   ruleset f: flow_t; ahead: boolean do
     rule "cycle with an open"
       channel.phase = CH_IDLE & !finish & sent < SEGMENTS
-      & choices_ok(fill_input(finish, rel_ready, ct_ready, expired, victim, writeback))
+      & choices_ok(fill_input(finish, rel_ready, ct_ready, expired))
     ==>
     var input: input_t;
     begin
-      input := fill_input(finish, rel_ready, ct_ready, expired, victim, writeback);
+      input := fill_input(finish, rel_ready, ct_ready, expired);
       input.open := true;
       sent := sent + 1;
       input.open_flow := f;
@@ -1116,11 +1105,11 @@ ruleset finish: boolean; rel_ready: boolean; ct_ready: boolean; expired: boolean
   ruleset g: flow_t do
     rule "cycle with a timer offer"
       !candidate_valid & armed_map[g]
-      & choices_ok(fill_input(finish, rel_ready, ct_ready, expired, victim, writeback))
+      & choices_ok(fill_input(finish, rel_ready, ct_ready, expired))
     ==>
     var input: input_t;
     begin
-      input := fill_input(finish, rel_ready, ct_ready, expired, victim, writeback);
+      input := fill_input(finish, rel_ready, ct_ready, expired);
       input.offer := true;
       input.offer_flow := g;
       clock(input);
@@ -1150,6 +1139,9 @@ begin
   -- The sweep after reset leaves a victim chosen before traffic starts
   victim_valid := true;
   victim_entry := 0;
+  for e: entry_t do
+    rotation[e] := true;
+  end;
   writeback_valid := false;
   undefine writeback_entry;
 

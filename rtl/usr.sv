@@ -1,6 +1,6 @@
 // Upstream bonded-segment reassembler, top level
 module usr #(
-  parameter int CHANNELS = 16
+  parameter int CHANNELS = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

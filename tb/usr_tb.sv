@@ -8,6 +8,8 @@ module usr_tb;
   localparam int EXPECTED_WORDS = 4096;
   localparam int PIECES = 4096;
   localparam int BUS_CHANNELS = 32;
+  // Must equal the CHANNELS default of the top, usr
+  localparam int CORE_CHANNELS = 12;
   localparam int FIFO_DEPTH = 1024;
   localparam int FLOWS = 256;
   localparam int FRAME_LIMIT = 2048;
@@ -1049,6 +1051,9 @@ module usr_tb;
     watchdog_cycles = longint'(stimulus[0][95:64]);
     expected_count = int'(expected[0][31:0]);
     if (command_count == 0 || expected_count == 0) fail("case files missing or empty");
+    if (int'(stimulus[0][103:96]) != CORE_CHANNELS)
+      fail($sformatf("case files were made for %0d channels, the bench expects %0d", stimulus[0][103:96],
+                     CORE_CHANNELS));
     if (piece_count > PIECES) fail("too many pieces for the bench");
     for (int index = 0; index < piece_count; index++) begin
       record = stimulus[1 + command_count + index];
