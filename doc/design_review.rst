@@ -7,33 +7,41 @@ working concrete cases through it and recomputing its budgets. Only faults
 that could be shown with a failing case were kept. Rows P1 to P18 come from
 that review, and rows S1 to S6 from a second review of the revised plan. The
 fixes are in the plan and the interface specification, and no requirement was
-eased. The design is still being written, so none of the covering runs has
-been made yet.
+eased.
+
+The last column names the bench runs and checks that cover each row, with
+their state where one is known. Bench results are from ``signoff run --only
+lock,design,bench`` at commit 83dfe0c, which passed 12 of its 14 bench items.
+In that run, test=workload and test=cut_through fail on RTL faults. The move
+to twelve channels and the refusal of a segment at a full segment-end queue
+came later, and no review of them is recorded here yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 31 22
+   :widths: 5 30 9 30 26
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, and state
    * - P1
      - One-cell 24-byte segments every three cycles give the link memory four
        accesses in three cycles, 1.67 a cycle while the output drains.
      - serious
      - The block is sized for segments of 64 bytes and up, and every link
        access is budgeted (0.66 a cycle).
-     - test=workload, test=short_segments
+     - test=workload, test=reorder (short segments). test=workload fails in
+       its 72-byte phase.
    * - P2
      - Sixteen flows of 1,518-byte frames in 24-byte segments fill all 512
        cells with unfinished frames. Later segments are dropped, no timer is
        armed, and the block stops for good.
      - serious
      - At 64 bytes a frame takes 28 cells (448 for 16 frames), and a segment
-       dropped for lack of cells arms its flow's loss timer.
-     - test=exhaustion
+       dropped for lack of cells, or refused at its header, arms its flow's
+       loss timer.
+     - test=exhaustion, which passes
    * - P3
      - A 100-byte frame over segments 20 to 26 cannot be followed, because the
        extractor kept one resume cell and nothing linked one segment to the
@@ -47,9 +55,10 @@ been made yet.
        dropped as ahead. After the skip to E+16 every later segment is still
        ahead, until the sequence wraps.
      - serious
-     - A segment ahead of the window arms the timer, a timeout with nothing
-       held unsynchronises the flow, and flows start unsynchronised.
-     - test=loss, test=core_reset
+     - A segment ahead of the window arms the timer and sets the drop flag, a
+       timeout with nothing held and the flag set unsynchronises the flow, and
+       flows start unsynchronised.
+     - test=loss, which passes, and test=core_reset
    * - P5
      - After a reset the first segment reads flow state left from before (X in
        four-state simulation), and after BIST every allocation returns cell 0.
@@ -63,7 +72,8 @@ been made yet.
      - serious
      - In test_mode each domain's reset comes from its pin through a mux, and
        the lockup latch's ``RESET_B`` is tied high.
-     - scan shift simulation with patterns containing zeros
+     - scan shift simulation with patterns containing zeros, not written
+       yet
    * - P7
      - Flow 3 sends two full-length segments back to back on an idle block.
        The second is not cut through, because the extractor is busy, and its
@@ -71,7 +81,8 @@ been made yet.
      - serious
      - Cut-through is also granted when the extractor is busy only with the
        same flow's previous cut-through segment.
-     - test=latency
+     - test=latency, which measured 16 cycles against the limit of 14 at
+       commit 83dfe0c (open)
    * - P8
      - A cut-through frame whose tail comes with the next grant a millisecond
        later blocks the output, and minimum-size traffic fills the buffer in
@@ -79,7 +90,7 @@ been made yet.
      - serious
      - A held cut-through frame ends aborted when another frame is ready or
        the wait runs out (completed by S1).
-     - test=cut_through
+     - test=cut_through, which fails (see S1)
    * - P9
      - With the register file on core_clk, the port carried its 9 ns external
        delay into crossings bounded at 8.5 ns.
@@ -93,7 +104,7 @@ been made yet.
      - moderate
      - A synchronised copy of the core's ready state, cleared at once by the
        core reset, holds ``csr_ack`` low.
-     - test=core_reset, test=reg_reset, test=registers
+     - test=core_reset, test=registers (register reset cases)
    * - P11
      - A release of slots 1 to 15 takes two slot reads, and a segment of the
        same flow ending a cycle later writes a slot that the second read has
@@ -107,7 +118,7 @@ been made yet.
      - moderate
      - The input figure counts only beats of stored segments, and the run
        fails on any loss it did not cause.
-     - test=workload
+     - test=workload, which fails in its 72-byte phase (see S3)
    * - P13
      - Clocking the SRAMs 0.3 ns early, plus 0.27 to 0.33 ns between gated
        and free branches, breaks the 0.6 ns skew limit, and hold cells are
@@ -121,8 +132,11 @@ been made yet.
        after synthesis, and a channel costs about 1,300, so sizing
        ``CHANNELS`` on the synthesised count overshoots.
      - moderate
-     - ``CHANNELS`` is set from the placed count.
-     - trial placement run record
+     - ``CHANNELS`` is set from the placed count. Trial runs at 16 channels
+       placed 82,113 instances on partial RTL and 194,412 on the full RTL, so
+       ``CHANNELS`` is 12, the lowest value allowed.
+     - Trial synthesis and placement. The placed count at 12 channels is
+       still far over 31,000, so this is open.
    * - P15
      - A falling-edge ``tap_tdo`` leaves about 0.1 ns of the 9 ns output
        budget.
@@ -160,7 +174,9 @@ been made yet.
      - serious
      - A frame aborted for another frame or for the wait keeps its cells and
        is sent again whole once complete. Only a lost tail ends it for good.
-     - test=cut_through
+     - test=cut_through. Built, but the run fails on another fault. After a
+       cut-through segment runs out of cells, the extractor walks a chain
+       that the ingress has already returned.
    * - S2
      - A modem falls silent after a segment that ends inside a frame. Nothing
        arms a timer, the frame holds 16 cells, and 32 such flows hold all 512
@@ -169,7 +185,7 @@ been made yet.
      - An idle timer runs while a flow holds an unfinished released frame and
        restarts at each accepted segment. At expiry the partial frame is
        dropped and its cells return.
-     - test=loss, test=exhaustion
+     - test=loss, test=exhaustion. Built and covered, and both runs pass.
    * - S3
      - 72-byte segments at full rate need two cells each, the 16-bit slot has
        no room for the tail cell, and walking the chain costs 10 link
@@ -178,14 +194,16 @@ been made yet.
      - The tail cell and length go into the header word by a masked write of
        bank 0, so there is no walk. The load is 0.89 a cycle, 0.93 while a
        backlog drains.
-     - test=workload, 72-byte phase
+     - test=workload, 72-byte phase. Built, but that phase fails on the
+       extractor's throughput, so the case is still open.
    * - S4
      - Flow 7 expects 3000 and its modem restarts at 0. Every segment up to
        2999 is late, nothing arms a timer, and 3,000 segments are lost.
      - serious
-     - A late segment arms the timer, progress of the flow cancels it, and
-       expiry with nothing held unsynchronises the flow.
-     - test=loss
+     - A late segment arms the timer and sets the drop flag, progress of the
+       flow cancels both, and an expiry with nothing held and the flag set
+       unsynchronises the flow.
+     - test=loss. Built and covered, and the run passes.
    * - S5
      - A functional ``A_BM`` bit of a reorder macro stuck at 0 escapes scan,
        whose bypass saw only address and data, and BIST, which uses the BIST
@@ -193,13 +211,15 @@ been made yet.
      - moderate
      - The bypass also folds ``A_BM``, the write enable and the memory enable
        taken before its test_mode gate into the read register.
-     - scan shift simulation, capture through each SRAM bypass
+     - Scan shift simulation, with a capture through each SRAM bypass. Built,
+       but not covered until that simulation is written.
    * - S6
      - In a capture cycle with both clocks pulsed, a reg_clk flop with 1 ns
        insertion launches into a core_clk flop clocked at 3 ns, which takes
        the new value. No timing mode checks capture.
      - moderate
      - Only one clock domain is pulsed in each capture cycle, and capture is
-       timed in its own mode at both corners. The mode is not built yet,
-       because the specification's limits have no capture mode.
-     - sign-off timing in a capture mode, planned
+       timed in its own mode at both corners.
+     - Sign-off timing in a capture mode. Not built. The rule is in the plan,
+       but the specification's limits list only the func, shift and mbist
+       modes, so the case is open.

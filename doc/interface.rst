@@ -8,7 +8,7 @@ configured and read through a request/acknowledge register port on
 ``reg_clk``, and tested through scan ports and a test access port. This
 document gives everything that can be seen at those ports and in the
 registers. How the block works inside is in the *Upstream segment
-reassembler* plan, whose window rules and timer rules are part of this
+reassembler* plan, whose window, timer and cut-through rules are part of this
 specification.
 
 Byte *i* of a 64-bit data bus is on bits [8*i*+7:8*i*], and byte 0 is first in
@@ -44,7 +44,7 @@ Segment input (core_clk, west edge)
    * - s_axis_tuser
      - in
      - 13
-     - [12:5] flow, [4:0] channel
+     - [12:5] flow, [4:0] channel (0 to 11 valid)
    * - s_axis_tvalid
      - in
      - 1
@@ -211,8 +211,9 @@ with ``s_axis_tlast``, is the header beat of a new segment. The flow field is
 taken from the header beat and ignored on the other beats.
 
 ``s_axis_tready`` is never used for back-pressure. It is low while the core
-domain is in reset, during a BIST run and during the 512-cycle memory sweep
-that follows a core reset or a BIST run, and high at all other times. After
+domain is in reset, and from the start of a BIST run until the end of the
+512-cycle memory sweep that follows it. It is also low during the sweep that
+follows a core reset, and high at all other times. After
 ``core_rst_n`` rises, ``s_axis_tready`` rises within 600 core cycles. A
 segment that cannot be stored is dropped whole and counted. The source must
 hold its beat (or drop it itself) while ``s_axis_tready`` is low.
@@ -271,11 +272,15 @@ beat's ``s_axis_tkeep``. The payload is the L - 8 bytes after the header.
 Legal segments have L from 9 to 2048. The block sustains the full input rate
 for segments of 64 bytes and up. Shorter segments are reassembled correctly,
 but a stream of them at one beat per cycle will lose some for lack of cells.
+At one segment per 8 cycles or slower, with ``m_axis_tready`` held high, no
+short segment is lost.
 
 A segment is dropped whole, its cells are returned, and exactly one counter
 is incremented when it breaks one of the rules below. Each rule is checked at
 the earliest beat that can show it, and the first cause found is the one
-counted. Causes found at the same beat count in the order of the table.
+counted. Causes found at the same beat count in the order of the table. For
+example, a segment that found no free cell at its third beat counts
+NOCELL_DROP even if its last beat then breaks a length rule.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +289,7 @@ counted. Causes found at the same beat count in the order of the table.
    * - Cause
      - Counter
      - Known at
-   * - Channel field >= ``CHANNELS`` (16). All beats of such a channel are
+   * - Channel field >= ``CHANNELS`` (12). All beats of such a channel are
        discarded, and one segment is counted per beat with ``s_axis_tlast``.
      - CHANNEL_DROP
      - the last beat
@@ -301,6 +306,10 @@ counted. Causes found at the same beat count in the order of the table.
    * - L < 9, or pfv is 1 and pointer >= L - 8
      - LENGTH_DROP
      - the last beat
+   * - No place to queue the segment's end when its header arrives (the
+       segment is refused)
+     - NOCELL_DROP
+     - the header beat
    * - No free cell when the segment needs one
      - NOCELL_DROP
      - that beat
@@ -308,12 +317,18 @@ counted. Causes found at the same beat count in the order of the table.
 The header check is computed on bytes b0 to b7 as they appear on the bus,
 whatever ``s_axis_tkeep`` says, so a one-beat segment with a good header check
 is a length drop. After a CRC failure the block discards the channel's beats
-up to and including the next beat with ``s_axis_tlast``. A NOCELL drop also
-arms the flow's loss timer. Each segment on a valid channel that is not
-dropped here is stored and counted in SEGMENTS_IN, so that SEGMENTS_IN +
-CRC_DROP + LENGTH_DROP + NOCELL_DROP equals the number of segments offered on
-valid channels. A stored segment can still be dropped by the window rules as
-late, duplicate or ahead of the window (LATE_DROP, WINDOW_DROP).
+up to and including the next beat with ``s_axis_tlast``. The block queues
+the ends of up to 2 x ``CHANNELS`` = 24 segments, counting one place for each
+segment still open, and a header is refused when no place is left for its
+end. This can happen only while ended segments wait for the window manager,
+for example behind a long release run. A NOCELL drop, refused or not, also
+arms the flow's loss timer and counts as a drop for the window rules.
+
+Each segment on a valid channel that is not dropped here is stored and
+counted in SEGMENTS_IN, so that SEGMENTS_IN + CRC_DROP + LENGTH_DROP +
+NOCELL_DROP equals the number of segments offered on valid channels. A
+stored segment can still be dropped by the window rules as late, duplicate or
+ahead of the window (LATE_DROP, WINDOW_DROP).
 
 
 Reassembly and framing
@@ -372,11 +387,11 @@ Cut-through frames
 ------------------
 
 With ``CONTROL.cut_through`` set, an in-sequence segment can be sent while it
-arrives (the conditions are in the plan). If its segment ends before the
-frame does, the frame is held open on the output (``m_axis_tvalid`` low) for
-the flow's next segment, and the last beat already available is kept back so
-that the frame can still end on a beat with data. A held frame ends in one of
-these ways:
+arrives (the grant conditions are in *Upstream segment reassembler*, section
+Cut-through). If its segment ends before the frame does, the frame is held
+open on the output (``m_axis_tvalid`` low) for the flow's next segment, and
+the last beat already available is kept back so that the frame can still end
+on a beat with data. A held frame ends in one of these ways:
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +413,12 @@ these ways:
    * - A framing error in the next segment
      - The frame ends with aborted set (FRAMES_OUT, FRAME_ABORT and
        FRAME_ERROR)
+
+A segment that was granted cut-through can still be dropped while it
+streams, for lack of a cell or for a length error, and is then counted under
+that cause. A frame it was sending ends at once with aborted set (FRAMES_OUT
+and FRAME_ABORT), and the flow goes out of frame sync. The flow's expected
+sequence number stays past the dropped segment, so its bytes are lost.
 
 An aborted frame is always a prefix of the frame that was expected.
 
@@ -429,7 +450,7 @@ The counters are 32 bits wide, starts at 0 after a core reset and saturates at
    * - LENGTH_DROP
      - segment dropped by a length or pointer rule
    * - NOCELL_DROP
-     - segment dropped for lack of a free cell
+     - segment dropped for lack of a free cell, or refused at its header
    * - LATE_DROP
      - stored segment that was late or a duplicate
    * - WINDOW_DROP
@@ -458,19 +479,24 @@ The counters are 32 bits wide, starts at 0 after a core reset and saturates at
 Performance
 ===========
 
-With segments of 64 bytes on all channels, most flows out of order and a
-beat offered every cycle, the block stores one beat per cycle and sends one
-beat per cycle while complete frames are waiting. The same holds for 72-byte
-segments. The testbench reports these as ``FIGURE in_words_per_cycle`` (beats
-of segments that were stored and not dropped, over the cycles of its steady
-window) and ``FIGURE out_words_per_cycle`` (beats sent over a window in which
-complete frames are always waiting). Both must be at least 1.0.
+The throughput is stated for this workload. Every channel offers a beat
+every cycle and most flows are out of order. In a first phase all segments
+are 64 bytes long and carry frames of 64 to 800 bytes, and in a second phase
+they are 72 bytes long and carry frames of 64 to 250 bytes. In both phases the
+block stores one beat per cycle and sends one beat per cycle while complete
+frames are waiting. The testbench reports these as
+``FIGURE in_words_per_cycle`` (beats of segments that were stored and not
+dropped, over the cycles of its steady window) and
+``FIGURE out_words_per_cycle`` (beats sent over a window in which complete
+frames are always waiting). Both must be at least 1.0.
 
 The latency is counted from the cycle in which the last beat of an
 in-sequence segment is accepted to the cycle in which the last byte of the
 frame that ends in it is accepted, with no other traffic, ``m_axis_tready``
 high and ``CONTROL.cut_through`` set. It must be 14 cycles or less, also for
-back-to-back segments of one flow and for frames that span two segments. The
+back-to-back segments of one flow and for frames that span two segments.
+Only frames whose last byte leaves after the segment's last beat was accepted
+are counted, so a frame that ends early in a cut-through segment is not. The
 testbench reports it as ``FIGURE latency_cycles``.
 
 
@@ -622,10 +648,11 @@ one cycle before the next request. ``csr_rdata`` is valid in the acknowledge
 cycle and is held until the next acknowledge. After a write it is 0.
 
 Each input is sampled on the rising edge of reg_clk, and each output changes
-after it. The external budget is 9 ns each way. Outside core reset, BIST and
-the sweeps an access takes about seven reg_clk cycles from ``csr_req`` to
-``csr_ack``, and at most 16. A request made while the core is in
-reset, in BIST or sweeping waits and is served when the sweep ends.
+after it. The external budget is 9 ns each way. When the core is ready
+(outside core reset, BIST and the memory sweeps), ``csr_ack`` comes within 16
+reg_clk cycles of the cycle in which ``csr_req`` is raised. A request made
+while the core is in reset, in BIST or sweeping waits and is served when the
+sweep ends.
 
 
 Test access port
@@ -659,7 +686,8 @@ toward ``tap_tdo``, and ``tap_tdi`` enters at the most significant bit.
    * - 0x8
      - BIST_CONTROL
      - 4
-     - [0] start, [3:1] reserved and written 0. Captures 0.
+     - [0] start level, [3:1] reserved and written 0. Captures the start
+       level in [0] and 0 in [3:1].
    * - 0x9
      - BIST_STATUS
      - 16
@@ -703,8 +731,9 @@ BIST must be started only with the input idle and the output drained, that is
 with no segment in progress on any channel and no frame waiting or being sent.
 The procedure is:
 
-#. Select BIST_CONTROL and pass Update-DR with bit 0 set. The run starts a few
-   core cycles later, and ``s_axis_tready`` falls.
+#. Select BIST_CONTROL and pass Update-DR with bit 0 set, while the start
+   level is 0. The run starts a few core cycles later, and
+   ``s_axis_tready`` falls.
 #. Select BIST_STATUS and poll it until done is 1. A run takes about 18,000
    core cycles (about 150 us).
 #. Read fail and the per-macro bits. A macro that failed is faulty.
@@ -716,9 +745,13 @@ that the registers and counters keep their values. All flows are
 unsynchronised and each channel expects a header beat. Register requests made
 during the run and the sweep wait and are then served.
 
-An Update-DR with bit 0 set while a run is in progress is ignored. A reset of
-either domain alone never starts a run, and a core reset during a run aborts
-it and clears the result.
+The start is a level. It stays at the value of the last Update-DR of
+BIST_CONTROL and is cleared by ``reg_rst_n``. A run starts only when the level
+changes from 0 to 1, so a second run needs an Update-DR with bit 0 clear
+before the next one with bit 0 set. A change from 0 to 1 during a run is
+ignored, and no run follows it. A reset of either domain alone never starts a
+run. After a core reset with the level still at 1, a new run again needs a 0
+written first. A core reset during a run aborts it and clears the result.
 
 If BIST is started while segments or frames are in the block, all of them are
 lost and none of the losses are counted. Segments in progress are cut off, a

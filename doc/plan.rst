@@ -28,10 +28,11 @@ describes how the block works inside, how it is tested, and how it is laid out.
 
 The block is one flat sign-off level, ``usr``, in IHP SG13G2. It runs on
 ``core_clk`` at 117.5 MHz with a 50 MHz ``reg_clk`` for the register port and
-the test access port, and it contains 13 SRAM macros and about 31,000 placed
-instances. No trial synthesis or placement has been run yet, so all area,
-power and delay figure below that is not read from the kit is an estimate.
-The first synthesis and the trial placement will replace them.
+the test access port. It contains 13 SRAM macros and twelve channel contexts,
+and the plan allows about 31,000 placed instances. Trial runs came out far
+above that count, which is still open (see Size). Every area, power and delay
+figure below that is not read from the kit or from a named run is an
+estimate.
 
 
 Units and data flow
@@ -44,7 +45,7 @@ Units and data flow
    * - Unit
      - What it does
    * - Ingress parser
-     - One context per channel (``CHANNELS``, planned 16). It registers each
+     - One context per channel (``CHANNELS`` = 12). It registers each
        beat, checks the header CRC, and keeps the open segment's flow,
        sequence number, pointer, byte count, head cell and current cell. It
        allocates cells from the buffer manager and sends the window manager one
@@ -60,14 +61,18 @@ Units and data flow
        payload bank *k*. The link memory holds each cell's next cell, an
        end-of-segment flag and the byte count of a segment's last cell. The
        free list is threaded through the link memory, a whole chain goes back
-       with one write, and a small prefetch queue keeps free cells ready for
-       the parser.
+       with one write, and a prefetch queue of 2 x ``CHANNELS`` + 2 = 26
+       cells keeps free cells ready for the parser. The queue is refilled
+       ahead of other link accesses while it holds fewer than ``CHANNELS`` + 2
+       = 14 cells, because a burst in which every channel fills a cell at once
+       takes ``CHANNELS`` cells while the link writes hold the port.
    * - Window manager
      - One transaction per segment after its last beat is stored. It reads the
-       flow's window state through a write-back cache of 2 x ``CHANNELS``
+       flow's window state through a write-back cache of 2 x ``CHANNELS`` = 24
        fully associative entries, places the segment in its reorder slot or
-       drops it, and releases in-order runs to the extractor. It also decides
-       cut-through at each segment header.
+       drops it, and releases in-order runs to the extractor through a
+       32-entry release queue. It also decides cut-through at each segment
+       header.
    * - Loss timer
      - Visits the flows with an armed timer in the window manager's idle
        cycles, so that it sees cached state. At the timeout it skips the gap or
@@ -109,12 +114,13 @@ Ingress
 A beat is registered at the west pins. In the next stage the parser checks
 the keep pattern and, on a header beat, the CRC over the six header bytes, and
 finds where each channel's segments start. A good header sends ``seg_open`` to
-the window manager one cycle later, and the window manager fetches and pins
-the flow's cache entry. It answers each open with a cut-through decision
-exactly three cycles later. The beats wait in three delay stages, so the
-answer is there when the header reaches its channel context. The context
-stage takes and links cells, counts the length and tells the word store what
-to keep and what to write.
+the window manager one cycle later, together with ``seg_open_alone``, which
+says that no other channel is in the middle of a segment. The window manager
+fetches and pins the flow's cache entry, and answers each open with a
+cut-through decision exactly three cycles later. The beats wait in three
+delay stages, so the answer is there when the header reaches its channel
+context. The context stage takes and links cells, counts the length and tells
+the word store what to keep and what to write.
 
 In the word store a beat lands in the channel's assembly cell, in slice *k* for
 word *k*. When the cell is full, or the segment ends, the cell is written to
@@ -143,12 +149,26 @@ For a one-cell segment this is part of the cell write. For a longer one it is
 an extra masked write of bank 0 at the head cell (``A_BM`` set on bits 63:32
 only) when the segment ends. The extractor then learns a segment's tail and
 length from one bank read without walking the links. Each segment end
-passes a small queue that sends the header update, or returns the cells of a
-dropped segment, and then reports ``seg_done`` (OK, dropped for lack of cells,
-or dropped for length) to the window manager. After a header update the report
-waits one more cycle, so that the window manager cannot act on a segment
-before its bank write has happened. The queue keeps the order in which the
-segments ended.
+passes the segment-end queue, which sends the header update, or returns the
+cells of a dropped segment, and then reports ``seg_done`` (OK, dropped for lack
+of cells, or dropped for length) to the window manager. After a header update
+the report waits one more cycle, so that the window manager cannot act on a
+segment before its bank write has happened. The queue keeps the order in which
+the segments ended.
+
+The segment-end queue is 2 x ``CHANNELS`` = 24 deep, so that every channel
+can have a segment open while ``CHANNELS`` more ends wait for the window
+manager. A segment is opened only with a place in the queue reserved for its
+end. If there is no place when its header arrives, the segment is refused. It
+is dropped whole at its header and counted NOCELL_DROP (or LENGTH_DROP if the
+header beat's keep is bad as well), and ``seg_refuse_valid`` with
+``seg_refuse_flow`` marks the flow in a 256-bit refusal bitmap of the loss
+timer. The next timer sweep applies the mark like a NOCELL drop, so it arms
+the timer with cause drop and sets the drop flag. The mark is not cleared
+when E moves, because the dones that move E may belong to segments that ended
+before the refused one. Refusal can only happen while the window manager is
+backed up, for example behind a long release run, since we never hold the
+input back.
 
 Window manager
 --------------
@@ -161,7 +181,8 @@ and in the second it computes the distance, decides, and writes the new state
 back into the entry. A following transaction of the same flow gets the new
 state by forwarding, so back-to-back segments of one flow cost no stall. A
 missing entry is filled from the window-state macro, and a dirty victim is
-written back in a free cycle.
+written back in a free cycle. A done that misses waits until a victim entry
+is free.
 
 A hold is a masked write of one 16-bit slot, one cycle after the decision.
 Slot *s* of flow *f* lives in reorder macro ``s[2]``, at word ``{f, s[3]}``,
@@ -171,6 +192,11 @@ slots. A run behind an in-order segment, or behind a skip, is read out while
 the pipeline waits, and one release message per segment goes to the extractor
 in sequence order. A done that arrives during a run is set aside and replayed
 after it, so a run's slot reads finish before any later slot write.
+
+Release messages wait for the extractor in a queue of 32 entries. A done is
+issued only while the queue has room for a release from every transaction
+already in the pipeline, and one entry is always kept free for a cut-through
+grant, so an open never has to wait for room.
 
 The window state word holds these fields (bits 63:51 are 0):
 
@@ -193,7 +219,8 @@ The window state word holds these fields (bits 63:51 are 0):
    * - [49:48]
      - Timer cause (gap, drop, idle)
    * - [50]
-     - A late, ahead or NOCELL drop seen since the flow last moved on
+     - Drop flag. Set by a late, ahead or NOCELL drop or by a refusal, and
+       cleared when E moves.
 
 Frame extractor
 ---------------
@@ -212,12 +239,38 @@ Cut-through path
 ----------------
 
 In cut-through the parser writes each beat straight into its bank as it
-arrives, and the extractor reads it back the next cycle. The last beat of a
-segment therefore passes the input register (1 cycle), the context and
-decision stages (3), the word-store slice (1), the bank write (1), the bank
-read (1), the read register (1) and the extractor's realign and output
-registers (2). That is about 10 cycles from the last beat in to the last byte
-out, which leaves 4 cycles of margin against the latency limit.
+arrives, and the extractor reads it back as soon as it is written. The last
+beat of a segment takes 10 cycles from the west pins to the extractor's read
+data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Cycles
+   * - Input register
+     - 1
+   * - Delay stages for the cut-through decision
+     - 3
+   * - Channel context
+     - 1
+   * - Cell allocation
+     - 1
+   * - Word-store command
+     - 1
+   * - Bank write
+     - 1
+   * - Read grant
+     - 1
+   * - Read register
+     - 1
+   * - Total to the extractor's read data
+     - 10
+
+The extractor's parse, realign and output stages come after that. The bench
+run test=latency at commit 83dfe0c measured ``latency_cycles`` = 16 against
+the limit of 14, so the path is two cycles too long. This miss is open.
 
 
 Memories
@@ -318,8 +371,9 @@ while a backlog drains, and from 41 to 63 bytes the margin is thin (0.98 at
 Shorter segments, down to 9 bytes, are still reassembled correctly, but not at
 full input rate.
 
-These link figures count accesses only. The workload run will confirm them
-with 64-byte and 72-byte segments.
+These link figures count accesses only, and no run has confirmed them yet.
+The bench run test=workload at commit 83dfe0c fails in its 72-byte phase on a
+fault of the extractor RTL (see Verification).
 
 
 Window rules
@@ -345,27 +399,33 @@ last moved. For a segment with sequence number
        held segment that follows without a gap, each released in turn.
    * - 1 <= d <= 15
      - Held in slot *s* mod 16. If that slot is already occupied the segment
-       is a duplicate and is dropped (LATE_DROP).
+       is a duplicate and is dropped (LATE_DROP). A duplicate neither arms
+       the timer nor sets the drop flag.
    * - 16 <= d <= 4095
      - Ahead of the window, dropped (WINDOW_DROP).
    * - 4096 <= d <= 8191
      - Late or duplicate, dropped (LATE_DROP).
 
 A segment that the parser drops for lack of cells (NOCELL_DROP) still reaches
-the window manager, which arms the flow's timer for it. A length drop reaches
-it only to unpin the cache entry and changes no window state. CRC and channel
-drops do not reach it.
+the window manager, which arms the flow's timer for it and sets the drop flag.
+A segment refused at its header for want of a segment-end place has the same
+effect one sweep later, through the loss timer's refusal bitmap. A length drop
+reaches the window manager only to unpin the cache entry and changes no
+window state. CRC and channel drops do not reach it.
 
 Loss and idle timers
 --------------------
 
 A flow has one timer. A held segment arms it with cause *gap*, and a segment
-ahead of the window, a late segment or a NOCELL drop arm it with cause *drop*,
-unless it is already armed with one of these two causes. It is armed with
-cause *idle* when the extractor reports that it holds an unfinished frame of
-the flow and nothing else is armed. The stamp is the tick count at arming. The
-timer expires when the tick count minus the stamp reaches ``LOSS_TIMEOUT``
-(causes gap and drop) or ``IDLE_TIMEOUT`` (cause idle).
+ahead of the window, a late segment (not a duplicate inside the window), a
+NOCELL drop or a refusal arm it with cause *drop*, unless it is already armed
+with one of these two causes. It is armed with cause *idle* when the extractor
+reports that it holds an unfinished frame of the flow and nothing else is
+armed. A report that reaches the window manager after a release of the same
+flow is ignored, since it may describe the frame as it was before that
+release. The stamp is the tick count at arming. The timer expires when the
+tick count minus the stamp reaches ``LOSS_TIMEOUT`` (causes gap and drop) or
+``IDLE_TIMEOUT`` (cause idle).
 
 Whenever E moves forward, the timer is rearmed with cause gap and a new stamp
 if any segment is still held. Otherwise it becomes idle with a new stamp if the
@@ -383,19 +443,22 @@ At expiry:
   frame (FRAME_DROP) and losing frame sync. A flush with cause idle also
   counts IDLE_FLUSH. An idle expiry that finds the frame already finished does
   nothing.
-* The flow becomes unsynchronised at a flush only if a late, ahead or NOCELL
-  drop was seen since E last moved. A flow that was merely quiet keeps E,
-  because a bonded flow's next segments can end out of order, and
+* The flow becomes unsynchronised at a flush only if the drop flag (bit 50
+  of the window state word) is set, that is if a late, ahead or NOCELL drop
+  or a refusal was seen since E last moved. A flow that was merely quiet
+  keeps E, because a bonded flow's next segments can end out of order, and
   resynchronising on whichever ended first would drop the others as late.
+  This rule came out of the message model (see Model checking).
 
 The timers tick at ``TICK_PRESCALE`` + 1 core cycles, which is about 1 us at
-reset (118 cycles). The loss timer keeps a bitmap of the armed flows and one of
-the flows with an unfinished-frame report still to apply. After each tick it
-sweeps both and offers every marked flow to the window pipeline, in cycles the
-pipeline has no segment for. With segments of 64 bytes and up at least six
-cycles in eight are free, so a sweep of all 256 flows takes under 350 cycles,
-and a timeout is acted on within 1,024 core cycles of being reached. A long
-flood of shorter segments can delay the sweep further. The tick counter and
+reset (118 cycles). The loss timer keeps three bitmaps of 256 flows: the flows
+with an armed timer, those with an unfinished-frame report still to apply, and
+those with a refused segment. After each tick it sweeps them and offers every
+marked flow to the window pipeline, in cycles the pipeline has no segment
+for. With segments of 64 bytes and up at least six cycles in eight are free,
+so a sweep of all 256 flows takes under 350 cycles, and a timeout is acted on
+within 1,024 core cycles of being reached. A long flood of shorter segments
+can delay the sweep further. The tick counter and
 the stamps are 17 bits wide, so a timeout of 65,536 ticks (a register value
 of 0) compares correctly.
 
@@ -415,15 +478,23 @@ header when all of these hold:
 * ``CONTROL.cut_through`` is set,
 * the flow is synchronised, holds no segments, and the segment's sequence
   number equals E,
-* no segment is open on any other channel,
+* no other channel is in the middle of a segment (``seg_open_alone``),
 * the extractor is idle, or busy only with this flow's previous cut-through
-  segment, and no release is waiting for it,
-* a free cell is ready in the prefetch queue.
+  segment (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``), and no
+  release is waiting for it,
+* a free cell is ready in the prefetch queue (``alloc_valid``).
 
 A granted segment counts as released at its header, so E moves on at once and
 the release message is marked cut-through. Its cells are stored as usual while
 it streams. If its segment ends before the frame does, the frame is held open
 on the output for the flow's next segment.
+
+A cut-through segment can still fail after its grant, when it finds no cell
+or breaks a length rule. Its done then makes the window manager send a flush
+(a gap release) for the flow, and the extractor ends the frame with the
+aborted flag. E already moved past the segment at its header, so a LENGTH
+failure changes no window state beyond the flush. A NOCELL failure also arms
+the drop timer and sets the drop flag, as any NOCELL drop does.
 
 A held cut-through frame is ended with the aborted flag when another frame
 becomes ready, when ``CT_WAIT`` ticks pass without the next segment, or when
@@ -435,17 +506,18 @@ The interface specification gives the exact outcomes and counts.
 Model checking
 --------------
 
-The sequencing rules are model-checked in Murphi. One model covers the
-messages between parser, window manager, loss timer and extractor, and treats
-a message that a state does not expect as an error. The other runs the window
-pipeline cycle by cycle with its cache, pinning, forwarding and slot reads,
-and only the stalls and bypasses that this document states. Both check cell
-ownership, data, order and deadlock, at the smallest size at which requests
-collide (two channels, two flows, four cells). The message model is written
-and being run, and the pipeline model is planned. No result is recorded yet.
-Their findings, the choices their writer had to make, and what each model
-leaves out belong in this section, and each counterexample becomes a
-testbench case.
+The sequencing rules are model-checked in Murphi, with two models that
+``make model`` runs outside CI. The message model covers the messages between
+parser, window manager, buffer manager and extractor, and treats a message
+that a state does not expect as an error. The pipeline model runs the window
+manager, its cache and the loss timer cycle by cycle, with only the stalls
+that this document states (the run stall and replay, the release-queue room
+and the wait for a victim entry). Both check cell ownership, data, order and
+deadlock. Their sizes and results, what each leaves out, the rules their
+writer had to decide and the counterexamples are kept in *Sequencing models
+and findings*, and each counterexample becomes a testbench case. That
+document also lists where the RTL at commit 83dfe0c still differs from the
+rules stated here.
 
 
 Clocks and resets
@@ -461,7 +533,7 @@ Clocks and resets
    * - core_clk
      - 117.5 MHz
      - 8.51 ns in the constraints, set by the 512-word SRAM read (6.48 ns from
-       clock to output at 1.08 V, 125 C). About 16,000 sinks.
+       clock to output at 1.08 V, 125 C). About 14,000 sinks (estimate).
    * - reg_clk
      - 50 MHz
      - Asynchronous to core_clk. Register port, test access port (as TCK) and
@@ -498,7 +570,7 @@ synchronised qualifier samples it.
        stays low while the core is in reset, in BIST or sweeping
    * - BIST start
      - reg to core
-     - Handshake from the test access port
+     - Level from the test access port through two flops
    * - BIST result
      - core to reg
      - Done through two flops, fail flags as held words qualified by it
@@ -506,11 +578,18 @@ synchronised qualifier samples it.
      - pin to domain
      - Asynchronous assertion, synchronised release
 
-The register handshake is four-phase: the request level rises, the core
-answers with a level, the request falls, and the answer falls. It therefore
-recovers from a reset of either side alone without repeating or inventing an
-access. The BIST start crossing must have the same property, so that a reset of
-either domain alone never starts a BIST run.
+The register handshake is four-phase, with levels rather than toggles. The
+request level rises, the core answers with a level, the request falls, and
+the answer falls. A new request is taken only after the core has dropped its
+answer to the previous one. The handshake therefore recovers from a reset of
+either side alone without repeating or inventing an access.
+
+The BIST start is a level for the same reason (``BIST_CONTROL`` bit 0). The
+sequencer starts a run on a rising edge of the synchronised level, and takes
+no edge until its synchroniser has settled after a core reset, because the
+level can already be high when the core domain leaves reset. A reset of
+either domain alone therefore never starts a run, and a second run needs a 0
+written before the next 1.
 
 
 Test
@@ -520,7 +599,7 @@ Scan
 ----
 
 Full scan replaces all flops with ``sg13g2_sdfrbp_1``, and the flow stitches
-eight chains of about 2,000 flops, ordered by placement and grouped by clock
+eight chains of about 1,750 flops, ordered by placement and grouped by clock
 gate. Scan in and out are ``scan_in[7:0]`` and ``scan_out[7:0]``. The RTL leaves
 them unconnected, and the flow connects them after stitching. Clock gates are
 ``sg13g2_slgcp_1`` behind the project's wrapper, with ``scan_en`` on their test
@@ -647,26 +726,33 @@ utilisation figure counts the whole core, so it reads lower.
      - 10 x 784.48 x 191.34 + 2 x 784.48 x 118.78 + 236.8 x 191.34 um2,
        from the kit's LEF
    * - Standard-cell area
-     - 1.30 mm2, estimate
-     - 16,000 scan flops at 68.9 um2 (1.10 mm2) and about 15,000 other cells
-       at about 13 um2
+     - 1.12 mm2, estimate
+     - 14,000 scan flops at 68.9 um2 (0.96 mm2) and about 12,000 other cells
+       at about 13 um2, at 12 channels
    * - Core less keep-out
-     - 5.83 mm2
-     - (1.733 + 1.30) / 0.52
+     - 5.48 mm2, estimate
+     - (1.733 + 1.12) / 0.52
    * - Core
-     - 6.63 mm2
+     - 6.23 mm2, estimate
      - The keep-out takes 12%
    * - Outline
-     - 3.26 mm x 2.04 mm, estimate
+     - 3.16 mm x 1.97 mm, estimate
      - 1.6:1, with core margins of a few microns ignored
    * - Keep-out
-     - 0.98 mm x 0.81 mm
+     - 0.95 mm x 0.79 mm, estimate
      - 30% of the width by 40% of the height
 
-Note that the scan flops alone (1.10 mm2) are larger than the 0.84 mm2 of the
-same flops before scan, so an estimate taken before scan replacement would
-give an outline that is too small. The first synthesis replaces the estimate,
-and the outline is fixed at RTL freeze.
+The flop count is the planned 16,000 less the 512 word-store flops of each of
+the four channels dropped. The instance count is the planned 31,000 less
+about 1,300 for each of those channels (see Size), which leaves about 12,000
+cells besides the flops. Note that the scan flops alone (0.96 mm2) are
+larger than the 0.74 mm2 of the same flops before scan, so an estimate taken
+before scan replacement would give an outline that is too small.
+
+The trial runs put the instance count far above this estimate, so the table
+shows how the outline is derived rather than what it will be. The flow
+computes the outline from the cell area of the netlist by the same rule, and
+the outline is fixed at RTL freeze.
 
 Keep-out
 --------
@@ -685,13 +771,13 @@ Regions
    * - Region
      - Contents
    * - West strip
-     - Ingress parser and the segment input pins, up to about 450 um wide
+     - Ingress parser and the segment input pins, up to about 380 um wide
    * - Payload array
      - Two columns of four payload banks, with a 60 um gap between the
        columns for the clock trunk. The array lies wholly west of the
        keep-out.
    * - Streets
-     - Two horizontal streets of at least 450 um inside the array. They hold
+     - Two horizontal streets of at least 330 um inside the array. They hold
        the word-store slices, read registers, bypasses and BIST collars.
    * - East strip
      - At least 200 um between the array and the keep-out, for the upper
@@ -703,13 +789,13 @@ Regions
        the register file, register port, test access port and BIST
        sequencer.
 
-The array needs at least 4 x 191.34 + 2 x 450 = 1,665 um of height, but the
-region under the keep-out is only 0.6 x 2,040 = 1,220 um tall, so the array
+The array needs at least 4 x 191.34 + 2 x 330 = 1,425 um of height, but the
+region under the keep-out is only 0.6 x 1,973 = 1,184 um tall, so the array
 cannot sit below it and lies west of it instead. Its bottom and top rows are
 placed flush with the south and north core edges, and the two streets share
-the height that is left, about 620 um each at the estimated outline. The array
+the height that is left, about 600 um each at the estimated outline. The array
 is 2 x 784.48 + 60 = 1,630 um wide and the keep-out starts at
-0.7 x 3,260 = 2,280 um, which leaves 650 um beside the array. That is split
+0.7 x 3,157 = 2,210 um, which leaves 580 um beside the array. That is split
 between the west strip and the east strip, and the east strip gets at least
 200 um. The core margin is small, so that the lowest macro row and the clock
 pin sit close to the south edge.
@@ -719,16 +805,16 @@ Streets
 
 From south to north the array holds a row of banks, the lower street, two rows
 back to back, the upper street and the top row. Each street serves four banks,
-two on each side, and carries four word-store slices. One slice at 16 channels
-is 1,024 word-store flops plus 64 read-register flops (about 75,000 um2 with
-scan) and a 16-to-1 select mux on 64 bits (about 12,000 um2), about
-90,000 um2 in all (estimate). Four slices are 0.36 mm2, which at about 50%
-local density need 0.72 mm2 of street. Over a street 1,630 um long that is
-about 440 um, so a street must be at least 450 um wide. The need grows by
-about 25 um for each channel added, and the 620 um that the outline gives
-covers up to about 23 channels. Banks 0 to 3 face the lower street, because
-bank 0 holds the header words that the extractor reads first. Banks 4 to 7
-face the upper street.
+two on each side, and carries four word-store slices. One slice at 12 channels
+is 768 word-store flops plus 64 read-register flops (about 57,000 um2 with
+scan) and a 12-to-1 select mux on 64 bits (about 9,000 um2), about
+66,000 um2 in all (estimate). Four slices are 0.26 mm2, which at about 50%
+local density need 0.53 mm2 of street. Over a street 1,630 um long that is
+about 325 um, so a street must be at least 330 um wide. The need grows by
+about 25 um for each channel added, and the 600 um that the estimated
+outline gives would cover up to about 22 channels. Banks 0 to 3 face the
+lower street, because bank 0 holds the header words that the extractor reads
+first. Banks 4 to 7 face the upper street.
 
 The input beat runs east along each street from the west strip, and read data
 leaves at the east end. The upper street is level with the keep-out, so its
@@ -805,23 +891,23 @@ only supply pins. Each tap is a VDD pin and a VSS pin on neighbouring straps.
    * - South 1
      - South
      - 1/6
-     - 543 um
+     - 526 um
    * - South 2
      - South
      - 1/2
-     - 1,630 um
+     - 1,579 um
    * - South 3
      - South
      - 5/6
-     - 2,717 um
+     - 2,631 um
    * - North 1
      - North
      - 0.175 (a quarter of the edge west of the keep-out)
-     - 571 um
+     - 552 um
    * - North 2
      - North
      - 0.525 (three quarters of that edge)
-     - 1,712 um
+     - 1,657 um
 
 The keep-out starts at 0.7 of the width, so both north taps lie west of it.
 
@@ -879,8 +965,8 @@ both streets, west to the parser strip, and east through the lower part of
 the array to the east region. Trunk and branch nets above the leaf buffers
 use a rule of double width and double spacing on Metal3 to Metal5, for the
 same wearout reason as the supply limits. Leaves drive at most eight sinks
-(the Liberty fanout limit), so about 2,000 leaf buffers serve the 16,000
-sinks.
+(the Liberty fanout limit), so about 1,750 leaf buffers serve the 14,000
+sinks (estimate).
 
 Skew must stay under 0.6 ns and insertion delay under 3.0 ns over all
 core_clk sinks, SRAM clock pins included. The SRAM clock pins are balanced
@@ -932,12 +1018,34 @@ modes, and sign-off adds 5% OCV.
 Size
 ====
 
-About 31,000 placed instances. The word store dominates: each channel adds 512
-word-store flops, its share of the select muxes, a parser context and two
-cache entries, about 1,300 instances. The clock tree, port buffers and SRAM
-hold cells add about 3,500 instances after synthesis, so ``CHANNELS`` is set
-within 12 to 24 from the placed count, not the synthesised one. All of these
-are estimates until the trial placement.
+The plan allows about 31,000 placed instances, and ``CHANNELS`` is the
+parameter that moves the count most. Each channel adds 512 word-store flops,
+its share of the select muxes, a parser context and two cache entries, which
+we estimated at about 1,300 instances, as well as two places in the
+segment-end queue. The clock tree, port buffers and SRAM hold cells come on
+top after synthesis, so the channel count is chosen from the placed count,
+within the allowed 12 to 24.
+
+The trial runs were made at 16 channels and came out far above the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial run at 16 channels
+     - Synthesised cells
+     - Placed instances
+   * - Partial RTL
+     - 115,932, buffers included
+     - 82,113
+   * - Full RTL
+     - 267,468, of which 137,513 are ``sg13g2_buf_1``
+     - 194,412
+
+We therefore set ``CHANNELS`` to 12, the smallest value allowed. The placed
+count at 12 channels is still far over 31,000, so the size is an open item,
+and the estimates in this document are far too low. Channels 12 to 31 in
+``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
 Verification
@@ -963,7 +1071,8 @@ against a reference model.
        back-to-back segments of one flow and frames over two segments
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
-       same-flow segment ending during a 16-slot release
+       same-flow segment ending during a 16-slot release, and segments of 9
+       to 63 bytes at one segment per 8 cycles
    * - test=loss
      - Single gaps, 20 consecutive lost segments, a flow whose numbering
        restarts, a flow that falls silent in mid-frame
@@ -974,22 +1083,46 @@ against a reference model.
        within the loss timeout
    * - test=cut_through
      - Held cut-through frames aborted by another flow's frame, by the wait
-       and by a lost tail, and the whole frame sent again
+       and by a lost tail, the whole frame sent again, and a cut-through
+       segment that runs out of cells
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it
-   * - test=reg_reset
-     - Register reset alone in mid-traffic and in mid-access, and an access in
-       the first cycle after it
    * - test=registers
-     - All registers, counter clears against increments
+     - All registers, counter clears against increments, and the register
+       reset alone in mid-traffic and in mid-access, with an access in the
+       first cycle after it
    * - test=bist
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
-   * - test=short_segments
-     - Segments from 9 to 63 bytes, reassembled correctly at reduced rate
 
 The project's own checks add the scan shift simulation through every chain
 (with patterns that contain zeros, and a capture through each SRAM bypass), a
 four-state reset simulation, the clock skew and insertion measurement, and the
-floorplan check in CI.
+floorplan check in CI. The scan shift simulation is not written yet.
+
+At commit 83dfe0c, ``signoff run --only lock,design,bench`` gave these
+results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - lock
+     - PASS
+   * - design
+     - PASS
+   * - bench
+     - 12 of 14 items. test=workload and test=cut_through fail.
+   * - test=workload
+     - Fails in the 72-byte phase. The output is idle for 66 to 113 cycles in
+       500 while frames wait, since the extractor's fetch waits on cell reads,
+       and the cells then run out. RTL fault, open.
+   * - test=cut_through
+     - Fails. After a cut-through segment ran out of cells, the extractor is
+       stuck walking a chain that the ingress has already returned. RTL
+       fault, open.
+   * - test=latency
+     - ``latency_cycles`` = 16 against the limit of 14, a miss that is open

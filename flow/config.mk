@@ -33,6 +33,9 @@ export CORNERS = slow fast
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+# A repeatable netlist carries no source paths, so that a checkout in
+# another folder does not look like a change to the later stages.
+export SYNTH_REPEATABLE_BUILD = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
@@ -54,7 +57,6 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
-export SUPPLY_TAP_WIDTH = 6.0
 
 # Routing layers, signals only
 export MIN_ROUTING_LAYER = Metal2
@@ -63,4 +65,4 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl

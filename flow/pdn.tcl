@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 lassign [keepout_box] keepout_x1 keepout_y1
 

@@ -60,6 +60,22 @@ proc serpentine_compare {a b} {
   return 0
 }
 
+# Cell that drives a net, through any buffers and inverters
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 # A chain must not end on a synchroniser's first stage, whose output would
 # then reach a port as well as the second stage, nor on a flop that already
 # drives a port. A first stage samples a flop of the other clock, or is the
@@ -69,24 +85,17 @@ proc poor_chain_end {flop domain_of} {
   if {$q ne "NULL" && [llength [$q getBTerms]]} {
     return 1
   }
-  set d [[$flop findITerm D] getNet]
-  set reset [[$flop findITerm RESET_B] getNet]
-  if {$d eq "NULL"} {
+  set source [net_source [[$flop findITerm D] getNet]]
+  if {$source eq "NULL"} {
     return 0
   }
-  set driver [$d getFirstOutput]
-  if {$driver ne "NULL"} {
-    set source [$driver getInst]
-    if {[dict exists $domain_of [$source getName]]
-        && [dict get $domain_of [$source getName]] ne [dict get $domain_of [$flop getName]]} {
-      return 1
-    }
-    if {[string match sg13g2_tie* [[$source getMaster] getName]]
-        && $reset ne "NULL" && [llength [$reset getBTerms]]} {
-      return 1
-    }
+  if {[dict exists $domain_of [$source getName]]
+      && [dict get $domain_of [$source getName]] ne [dict get $domain_of [$flop getName]]} {
+    return 1
   }
-  return 0
+  set reset [[$flop findITerm RESET_B] getNet]
+  return [expr {[string match sg13g2_tie* [[$source getMaster] getName]]
+    && $reset ne "NULL" && [llength [$reset getBTerms]]}]
 }
 
 proc chain_net {name} {
@@ -116,8 +125,9 @@ proc port_input_net {bterm} {
 # now has no load
 proc remove_dead_driver {net} {
   while {$net ne "NULL" && ![$net getBTermCount] && [llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![is_buffer $inst]} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![is_buffer $inst]} {
       return
     }
     set upstream NULL
@@ -239,10 +249,8 @@ for {set i 0} {$i < $chains} {incr i} {
       # launching flop's own clock net.
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup]
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie]
-      lassign [$from getLocation] x1 y1
-      lassign [$to getLocation] x2 y2
       foreach cell [list $latch $tie] {
-        $cell setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+        $cell setLocation {*}[$to getLocation]
         $cell setPlacementStatus PLACED
       }
       [$latch findITerm D] connect $net

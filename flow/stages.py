@@ -33,13 +33,14 @@ STEPS = [
      ["flow/pdn.tcl", "flow/supply_pins.tcl"] + FLOOR,
      ["2_3_floorplan_tapcell.odb", "2_1_floorplan.sdc"], ["2_floorplan.odb", "2_floorplan.sdc"]),
     ("global_place", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
-     ["flow/scan_stitch.tcl"], ["2_floorplan.odb", "2_floorplan.sdc"], ["3_3_place_gp.odb"]),
+     ["flow/after_global_place.tcl", "flow/scan_stitch.tcl"] + FLOOR, ["2_floorplan.odb", "2_floorplan.sdc"],
+     ["3_3_place_gp.odb"]),
 ]
 CHECK_MODES = ["func", "shift", "mbist"]
 
 
-def digest(path, hasher):
-    hasher.update(path.encode() + b"\0")
+def digest(path, hasher, label):
+    hasher.update(label.encode() + b"\0")
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             hasher.update(block)
@@ -55,9 +56,9 @@ def step_key(name, sources, results_in, settings, results_dir):
     hasher = hashlib.sha256()
     hasher.update(json.dumps([name, settings], sort_keys=True).encode())
     for path in sources:
-        digest(path, hasher)
+        digest(path, hasher, os.path.relpath(path, PROJECT_DIR))
     for result in results_in:
-        digest(os.path.join(results_dir, result), hasher)
+        digest(os.path.join(results_dir, result), hasher, result)
     return hasher.hexdigest()
 
 
@@ -97,7 +98,7 @@ def main():
     keys_dir = os.path.join(work, "objects", "ihp-sg13g2", "usr", arguments.variant, "keys")
     os.makedirs(keys_dir, exist_ok=True)
     settings = {"flow_home": os.environ["FLOW_HOME"], "pdk_root": os.environ["PDK_ROOT"],
-                "design": design, "variant": arguments.variant}
+                "design": os.path.relpath(design, PROJECT_DIR), "variant": arguments.variant}
     common = [os.path.join(FLOW_DIR, "config.mk")]
 
     for name, targets, sources, results_in, results_out in STEPS:

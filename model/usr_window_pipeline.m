@@ -9,7 +9,11 @@ const
   RELEASE_DEPTH: 4;
   INGRESS_DEPTH: 1;
   PIN_MAX: 3;
+
+  -- Quiet cycles a done may wait before it counts as stuck
   STALL_LIMIT: 12;
+
+  -- Segments the bench sends in a run. Timer passes go on after the last one.
   SEGMENTS: 3;
 
   -- The done carries whether its open took a pin (true), which the RTL does not yet do
@@ -422,7 +426,13 @@ begin
     issue_done := false;
   endif;
   issue_replay := pipe_free & replay_waiting & lookup_ok & others_in_flight = 0;
-  issue_pass := pipe_free & !replay_waiting & done_count = 0 & offer_valid & lookup_ok;
+  -- A scan pass pushes no release, so only an expire pass needs room
+  if offer_expire then
+    issue_pass := pipe_free;
+  else
+    issue_pass := pipe_open;
+  endif;
+  issue_pass := issue_pass & !replay_waiting & done_count = 0 & offer_valid & lookup_ok;
   issue := open_issue | issue_replay | issue_done | issue_pass;
 
   if open_issue then

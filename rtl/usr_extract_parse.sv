@@ -211,6 +211,8 @@ module usr_extract_parse (
 
   // Parse
   logic [11:0] x;
+  logic [5:0]  x_ten;
+  logic [11:0] x_eleven;
   logic        ready_due;
   logic [7:0]  len_high;
   logic [15:0] len_field;
@@ -256,10 +258,23 @@ module usr_extract_parse (
   // Before its header is checked, a cut-through segment's head cell is
   // caught as the back end reads it.
   logic early_head;
+  logic segment_mine;
   logic cell_stale;
 
-  assign landing = data_valid && (data_cell == cell_id || (early_head && data_cell == seen_head));
-  assign cell_stale = early_head && cell_id != seen_head;
+  // The head cell compares are made against both records at once, which
+  // keeps the record choice off the path into the LEN field.
+  logic data_head_now;
+  logic data_head_before;
+  logic cell_head_now;
+  logic cell_head_before;
+
+  assign data_head_now = data_cell == segment_head;
+  assign data_head_before = data_cell == before_head;
+  assign cell_head_now = cell_id == segment_head;
+  assign cell_head_before = cell_id == before_head;
+  assign landing = data_valid && (data_cell == cell_id
+                                  || (early_head && (segment_mine ? data_head_now : data_head_before)));
+  assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -270,6 +285,13 @@ module usr_extract_parse (
 
   function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [5:0] place);
     return words[place[5:3]][8 * place[2:0] +: 8];
+  endfunction
+
+  // Byte of the cell register or of the data landing, picked after the byte
+  // select so that the landing check runs beside it
+  function automatic logic [7:0] view_byte(input logic [63:0] kept [8], input logic [63:0] arriving [8],
+                                           input logic [7:0] mask, input logic arrive, input logic [5:0] place);
+    return arrive && mask[place[5:3]] ? byte_at(arriving, place) : byte_at(kept, place);
   endfunction
 
   // End of the byte at a segment position
@@ -283,7 +305,6 @@ module usr_extract_parse (
   // ---------------------------------------------------------------------------
   // Our cut-through segment, as the monitor sees it now or just saw it
 
-  logic        segment_mine;
   logic        segment_seen;
   logic        segment_over;
   logic [8:0]  seen_cell;
@@ -675,20 +696,29 @@ module usr_extract_parse (
   logic        len_ready;
   logic [15:0] len_use;
   logic [12:0] frame_end;
+  logic [11:0] end_plus_seven;
+  logic [12:0] end_plus_ten;
+  logic [11:0] end_plus_eleven;
   eval_t       eval_kind;
 
   always_comb begin
-    len_ready = 1'b0;
-    len_use = len_field;
-    if (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
-        && 6'((x + 12'd11) >> 6) == cell_index && view_have[3'((x + 12'd11) >> 3)]) begin
-      len_ready = 1'b1;
-      len_use = {byte_at(view_words, 6'(x + 12'd10)), byte_at(view_words, 6'(x + 12'd11))};
-    end else if (state == PARSE_LSB && have_want) begin
-      len_ready = 1'b1;
-      len_use = {len_high, byte_at(view_words, 6'(x + 12'd11))};
+    // The field is picked by state alone, and whether it is in only enables
+    // the registers, so that the landing check stays off the adder path.
+    if (state == PARSE_MSB) begin
+      len_use = {view_byte(cell_words, data_words, data_mask, landing, x_ten),
+                 view_byte(cell_words, data_words, data_mask, landing, x_eleven[5:0])};
+    end else if (state == PARSE_LSB) begin
+      len_use = {len_high, view_byte(cell_words, data_words, data_mask, landing, x_eleven[5:0])};
+    end else begin
+      len_use = len_field;
     end
+    len_ready = (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
+                 && x_eleven[11:6] == cell_index && view_have[x_eleven[5:3]])
+                || (state == PARSE_LSB && have_want);
     frame_end = 13'(x) + 13'(len_use) + 13'd6;
+    end_plus_seven = 12'(x) + 12'(len_use) + 12'd13;
+    end_plus_ten = 13'(x) + 13'(len_use) + 13'd16;
+    end_plus_eleven = 12'(x) + 12'(len_use) + 12'd17;
     if (len_use > 16'd2042) begin
       eval_kind = seg_known ? EVAL_OVERSIZE : EVAL_WAIT;
     end else if (frame_end < 13'(limit) && (final_known || 13'(limit) - frame_end >= 13'd4)) begin
@@ -730,6 +760,8 @@ module usr_extract_parse (
       seg_id <= '0;
       next_id <= 2'd1;
       x <= '0;
+      x_ten <= 6'd10;
+      x_eleven <= 12'd11;
       ready_due <= 1'b0;
       len_high <= '0;
       len_field <= '0;
@@ -991,6 +1023,8 @@ module usr_extract_parse (
             CHECK_SYNC: begin
               st.sync <= 1'b1;
               x <= 12'(seg_pointer);
+              x_ten <= 6'(12'(seg_pointer) + 12'd10);
+              x_eleven <= 12'(seg_pointer) + 12'd11;
               if (new_start) begin
                 want <= 12'(seg_pointer) + 12'd7;
                 want_valid <= 1'b1;
@@ -1007,6 +1041,8 @@ module usr_extract_parse (
             CHECK_MOVED: begin
               count_frame_error <= 1'b1;
               x <= 12'(seg_pointer);
+              x_ten <= 6'(12'(seg_pointer) + 12'd10);
+              x_eleven <= 12'(seg_pointer) + 12'd11;
               if (new_start) begin
                 want <= 12'(seg_pointer) + 12'd7;
                 want_valid <= 1'b1;
@@ -1021,10 +1057,14 @@ module usr_extract_parse (
               chained <= 1'b1;
               chain_from <= st.tail;
               x <= '0;
+              x_ten <= 6'd10;
+              x_eleven <= 12'd11;
               state <= cut ? PARSE_LIVE : PARSE_START;
             end
             CHECK_NEW: begin
               x <= '0;
+              x_ten <= 6'd10;
+              x_eleven <= 12'd11;
               want <= 12'd7;
               want_valid <= 1'b1;
               want_data <= 1'b0;
@@ -1035,6 +1075,8 @@ module usr_extract_parse (
               count_frame_error <= 1'b1;
               st.partial <= PARTIAL_NONE;
               x <= 12'(seg_pointer);
+              x_ten <= 6'(12'(seg_pointer) + 12'd10);
+              x_eleven <= 12'(seg_pointer) + 12'd11;
               then_go <= THEN_RESYNC;
               state <= PARSE_SAVE;
             end
@@ -1056,6 +1098,8 @@ module usr_extract_parse (
               count_frame_error <= 1'b1;
               st.partial <= PARTIAL_NONE;
               x <= 12'(seg_pointer);
+              x_ten <= 6'(12'(seg_pointer) + 12'd10);
+              x_eleven <= 12'(seg_pointer) + 12'd11;
               then_go <= THEN_RESYNC;
               if (held_mine) begin
                 tail_lost <= 1'b1;
@@ -1073,6 +1117,8 @@ module usr_extract_parse (
               st.partial <= PARTIAL_BODY;
               st.left <= 11'(remaining);
               x <= remaining;
+              x_ten <= 6'(remaining + 12'd10);
+              x_eleven <= remaining + 12'd11;
               ready_due <= 1'b1;
               state <= cut ? PARSE_LIVE : PARSE_START;
             end
@@ -1339,7 +1385,7 @@ module usr_extract_parse (
           // While the segment streams in, the cell register follows it, so
           // that it is at hand when the next LEN field is written.
           EVAL_WAIT: begin
-            want <= 13'(frame_end) + 13'd10 > 13'(limit) + 13'd7 ? limit + 12'd7 : 12'(frame_end) + 12'd10;
+            want <= end_plus_ten > 13'(limit) + 13'd7 ? limit + 12'd7 : 12'(end_plus_ten);
             want_valid <= !seg_known;
             want_data <= 1'b0;
             state <= PARSE_EVAL;
@@ -1356,14 +1402,18 @@ module usr_extract_parse (
           end
           EVAL_NEXT: begin
             x <= 12'(frame_end);
+            x_ten <= 6'(end_plus_ten);
+            x_eleven <= end_plus_eleven;
             ready_due <= 1'b1;
-            want <= 12'(frame_end) + (13'(limit) - frame_end >= 13'd3 ? 12'd10 : 12'd7);
+            want <= 13'(limit) - frame_end >= 13'd3 ? 12'(end_plus_ten) : end_plus_seven;
             want_valid <= 1'b1;
             want_data <= 13'(limit) - frame_end >= 13'd3;
             state <= PARSE_MSB;
           end
           EVAL_START: begin
             x <= 12'(frame_end);
+            x_ten <= 6'(end_plus_ten);
+            x_eleven <= end_plus_eleven;
             ready_due <= 1'b1;
             want_valid <= 1'b0;
             state <= PARSE_START;

@@ -27,3 +27,64 @@ sdc = ["constraints/usr.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/usr.sdc"]
+
+# Port budgets that the specification leaves to the implementation
+# Clock and reset pins come from the same kind of driver as the data ports.
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg_rst_n"
+driver = "sg13g2_buf_2"
+
+# The scan outputs show functional flops outside shift, and keep the shift
+# budget of a quarter of the core_clk period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.127]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# In shift the tester holds the functional inputs and ignores the functional
+# outputs, and the functional budgets stand unchanged at 40 ns.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
