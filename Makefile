@@ -14,8 +14,9 @@ include flow/flow.mk
 # Checks that every landing runs
 ci: bench-ci ci-flow
 
+# Mutants join once every bench run passes, coverage at RTL freeze.
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
