@@ -38,3 +38,9 @@ cases:
 # Every level from a clean checkout to GDS, then the sign-off command
 signoff: flow-place
 	$(SIGNOFF)
+
+# Layout picture of the placed database, for runs/
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+PICTURE_PNG ?= runs/layout.png
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) xvfb-run -a openroad -no_init flow/layout_picture.tcl

@@ -611,6 +611,16 @@ module usr_extract_fetch (
         FETCH_WAIT: begin
           if (over) begin
             state <= FETCH_IDLE;
+          end else if (live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
+            // The front end has already handed this segment over, so it is
+            // not read ahead. Its check is past and would never confirm it.
+            walk_cell <= segment_head;
+            first <= 6'd8;
+            next_word <= 3'd1;
+            index <= '0;
+            in_segment <= 1'b1;
+            seen_id <= live_id;
+            state <= FETCH_LIVE;
           end else if (live && (!spec_valid || spec_flow == flow) && walked
                        && ((segment_valid && segment_id == seen_id + 2'd1)
                            || (starting_now && starting_id == seen_id + 2'd1))) begin
@@ -624,14 +634,6 @@ module usr_extract_fetch (
             in_segment <= 1'b1;
             seen_id <= seen_id + 2'd1;
             ahead <= 1'b1;
-            state <= FETCH_LIVE;
-          end else if (live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
-            walk_cell <= segment_head;
-            first <= 6'd8;
-            next_word <= 3'd1;
-            index <= '0;
-            in_segment <= 1'b1;
-            seen_id <= live_id;
             state <= FETCH_LIVE;
           end else if (!streaming && !ahead_of_tail && tail_now != walk_cell) begin
             head.cell_id <= walk_cell;

@@ -220,6 +220,7 @@ module usr_extract_parse (
   logic        chain_done;
   logic [8:0]  chain_from;
   logic        queue_new;
+  logic        queue_lost;
   logic        started_live;
   logic        lead_valid;
   logic [8:0]  lead_tail;
@@ -769,6 +770,7 @@ module usr_extract_parse (
       chain_done <= 1'b0;
       chain_from <= '0;
       queue_new <= 1'b0;
+      queue_lost <= 1'b0;
       started_live <= 1'b0;
       lead_valid <= 1'b0;
       lead_tail <= '0;
@@ -1144,7 +1146,13 @@ module usr_extract_parse (
             walk_cell <= st.head.cell_id;
             walk_count <= 10'd1;
             walk_asked <= 1'b0;
-            if (!st.open) begin
+            // A queue opened inside a lost cut-through segment holds only
+            // cells that the ingress has already returned, so it is closed
+            // without a walk or a return.
+            if (queue_lost) begin
+              st.open <= 1'b0;
+              state <= PARSE_RETURN;
+            end else if (!st.open) begin
               state <= PARSE_RETURN;
             end else if (st.head.cell_id == st.tail) begin
               state <= PARSE_RETURN;
@@ -1245,6 +1253,7 @@ module usr_extract_parse (
           st.partial <= PARTIAL_NONE;
           cut <= 1'b0;
           chained <= 1'b0;
+          queue_lost <= queue_new;
           then_go <= THEN_COMMIT;
           lead_valid <= 1'b0;
           if (held_mine) begin
@@ -1450,6 +1459,7 @@ module usr_extract_parse (
         chained <= 1'b0;
         chain_done <= 1'b0;
         queue_new <= 1'b0;
+        queue_lost <= 1'b0;
         started_live <= 1'b0;
         ready_due <= 1'b0;
         first_kind <= FIRST_NONE;

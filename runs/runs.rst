@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+Each row is one flow run of ``usr`` that decided something. Timing is the
+slow corner (1.08 V, 125 C) in ``func`` after global placement, with ideal
+clocks, placement parasitics, 5% OCV and 0.26 ns setup uncertainty
+(``flow/placed_report.tcl``). No run has reached the clock tree or routing
+yet, so hold, overflow and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Placed instances
+     - Die (um)
+     - Record
+   * - trial-16-partial
+     - 16 channels, extractor incomplete
+     - global placement
+     - -2.838
+     - -377.5
+     - not run
+     - not routed
+     - not routed
+     - 82,113
+     - 3465.12 x 2165.94
+     - `Trial placement at 16 channels <trial-16.rst>`_
+   * - base-16
+     - 16 channels, first full RTL
+     - global placement
+     - -37.061
+     - -75,722.9
+     - not run
+     - not routed
+     - not routed
+     - 194,412
+     - 3964.32 x 2475.90
+     - `Trial placement at 16 channels <trial-16.rst>`_
+   * - base-12
+     - 12 channels, realigner mid-rework
+     - global placement
+     - -7.149
+     - -19,782.2
+     - not run
+     - not routed
+     - not routed
+     - 155,039
+     - 3823.68 x 2388.96
+     - `Twelve channels <trial-12.rst>`_
