@@ -11,8 +11,8 @@ eased.
 
 The last column names the bench runs and checks that cover each row, with
 their state where one is known. Bench results are from ``signoff run --only
-lock,design,bench`` at commit 83dfe0c, which passed 12 of its 14 bench items.
-In that run, test=workload and test=cut_through fail on RTL faults. The move
+lock,design,bench`` at commit 64d94a7, which passed 13 of its 14 bench items.
+In that run only test=workload fails, on the extractor's throughput. The move
 to twelve channels and the refusal of a segment at a full segment-end queue
 came later, and no review of them is recorded here yet.
 
@@ -90,7 +90,7 @@ came later, and no review of them is recorded here yet.
      - serious
      - A held cut-through frame ends aborted when another frame is ready or
        the wait runs out (completed by S1).
-     - test=cut_through, which fails (see S1)
+     - test=cut_through
    * - P9
      - With the register file on core_clk, the port carried its 9 ns external
        delay into crossings bounded at 8.5 ns.
@@ -174,9 +174,8 @@ came later, and no review of them is recorded here yet.
      - serious
      - A frame aborted for another frame or for the wait keeps its cells and
        is sent again whole once complete. Only a lost tail ends it for good.
-     - test=cut_through. Built, but the run fails on another fault. After a
-       cut-through segment runs out of cells, the extractor walks a chain
-       that the ingress has already returned.
+     - test=cut_through. Built and covered, and the run passes. It also
+       holds a cut-through segment that runs out of cells.
    * - S2
      - A modem falls silent after a segment that ends inside a frame. Nothing
        arms a timer, the frame holds 16 cells, and 32 such flows hold all 512

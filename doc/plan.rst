@@ -1101,7 +1101,7 @@ The project's own checks add the scan shift simulation through every chain
 four-state reset simulation, the clock skew and insertion measurement, and the
 floorplan check in CI. The scan shift simulation is not written yet.
 
-At commit 83dfe0c, ``signoff run --only lock,design,bench`` gave these
+At commit 64d94a7, ``signoff run --only lock,design,bench`` gave these
 results:
 
 .. list-table::
@@ -1115,14 +1115,15 @@ results:
    * - design
      - PASS
    * - bench
-     - 12 of 14 items. test=workload and test=cut_through fail.
+     - 13 of 14 items. test=workload fails.
    * - test=workload
      - Fails in the 72-byte phase. The output is idle for 66 to 113 cycles in
        500 while frames wait, since the extractor's fetch waits on cell reads,
        and the cells then run out. RTL fault, open.
    * - test=cut_through
-     - Fails. After a cut-through segment ran out of cells, the extractor is
-       stuck walking a chain that the ingress has already returned. RTL
-       fault, open.
+     - Passes. At commit 83dfe0c it failed because, after a cut-through
+       segment ran out of cells, the extractor walked a chain that the
+       ingress had already returned. The extractor now closes such a queue
+       without walking it.
    * - test=latency
      - ``latency_cycles`` = 16 against the limit of 14, a miss that is open

@@ -55,3 +55,14 @@ yet, so hold, overflow and DRC columns are empty.
      - 155,039
      - 3823.68 x 2388.96
      - `Twelve channels <trial-12.rst>`_
+   * - ci-12
+     - 12 channels, two-step realigner (commit f6462a9)
+     - global placement, scan stitched
+     - -4.442
+     - -14,403.0
+     - not run
+     - not routed
+     - not routed
+     - 161,804
+     - 3836.16 x 2396.52
+     - `CI flow at twelve channels <ci-12.rst>`_
