@@ -1042,9 +1042,13 @@ The trial runs were made at 16 channels and came out far above the plan:
      - 267,468, of which 137,513 are ``sg13g2_buf_1``
      - 194,412
 
-We therefore set ``CHANNELS`` to 12, the smallest value allowed. The placed
-count at 12 channels is still far over 31,000, so the size is an open item,
-and the estimates in this document are far too low. Channels 12 to 31 in
+We therefore set ``CHANNELS`` to 12, the smallest value allowed. The CI flow
+run at 12 channels (run ci-12 in the run records, commit f6462a9) gave
+232,205 synthesised cells, of which 120,484 are ``sg13g2_buf_1``, 21,900
+flops and 161,804 placed instances. That is still about five times the plan,
+so the size is an open item and the estimates in this document are far too
+low. The flops are close to the plan. The logic between them is not, and
+closing that needs a review of the architecture rather than a parameter. Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
