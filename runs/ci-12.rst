@@ -49,10 +49,36 @@ The placed count is 161,804 instances against the plan's 31,000, with
 cells besides buffers, over the specification's ceiling of 1.5 x 62,000.
 The flops (21,900) are close to the plan's 16,000 plus the queues added
 since. The logic between them is several times what the plan assumed, so
-the size target needs a review of the architecture, not a parameter.
+the size target needs a review of the architecture, not a parameter. Part of
+the count is not logic at all: every flop without a reset gets a tie cell of
+its own after scan replacement (about 14,900 ``sg13g2_tiehi`` cells in the
+flow's last full run), which a shared tie per group of flops would cut to a
+tenth.
 
 Not checked
 ===========
 
 The clock tree, routing, hold, GDS and every whole-run sign-off check. The
 workload power and the IR and EM checks need a routed grid.
+
+Second run, commit 9889d98
+==========================
+
+The same CI flow on a clean clone of commit 9889d98, whose RTL differs from
+f6462a9 only in the extractor's cut-through fixes, also passed. Its worst
+path is a different one:
+
+.. code-block:: text
+
+   synth_stat.txt    230536 cells, 119674 of them sg13g2_buf_1, 21901 flops
+   check_floorplan   utilisation at the floorplan: 51.99% of the core less the keep-out
+   3_placed_func     wns_ns -9.070  tns_ns -16842.296  instances 160516
+   worst path        u_extractor.u_monitor.segment_id[1] -> u_word_store.g_slice[5] payload macro, -9.070
+   next              u_extractor.u_realign.read_slot[1] -> u_realign.stream[11], -5.383
+
+The path from the extractor's cut-through monitor through the word store's
+read arbitration into a payload macro's pins crosses the die from the east
+region to the payload array with no register on the way. In run ci-12 the
+same path was placed shorter and hid behind the realigner. It needs a
+register stage at the word store's read port, which costs one cycle of
+cut-through latency that the 14-cycle budget does not have today.

@@ -66,3 +66,14 @@ yet, so hold, overflow and DRC columns are empty.
      - 161,804
      - 3836.16 x 2396.52
      - `CI flow at twelve channels <ci-12.rst>`_
+   * - ci-12b
+     - 12 channels, cut-through fixes in the extractor (commit 9889d98)
+     - global placement, scan stitched
+     - -9.070
+     - -16,842.3
+     - not run
+     - not routed
+     - not routed
+     - 160,516
+     - 3833.28 x 2396.52
+     - `CI flow at twelve channels <ci-12.rst>`_

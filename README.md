@@ -18,22 +18,23 @@ figure in `signoff/pending` and `tb/pending`.
 
 ![Placed layout](runs/layout.png)
 
-*Global placement at commit f6462a9 (run ci-12 in `runs/runs.rst`): two
-columns of four payload banks west, the window, state and link memories
-south of the keep-out (dark, northeast), cells in grey.*
+*Global placement at commit 9889d98 (run ci-12b in `runs/runs.rst`): two
+columns of four payload banks west, the reorder and state memories stacked
+south of the keep-out (dark, northeast), the link memory beside the lower
+payload row, cells in grey.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C | placed setup WNS -4.442 ns, TNS -14,403 ns (ideal clocks) | ci-12, `runs/runs.rst` |
-| Size | about 31,000 placed instances | 161,804 placed instances at 12 channels | ci-12 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C | placed setup WNS -9.070 ns, TNS -16,842 ns (ideal clocks) | ci-12b, `runs/runs.rst` |
+| Size | about 31,000 placed instances | 160,516 placed instances at 12 channels | ci-12b |
 | Channel contexts | 12 to 24, set from the placed count | 12 | trial runs, `runs/trial-16.rst` |
 | Throughput in and out | 1.0 beat per cycle | not measured: test=workload fails in its 72-byte phase | bench on RTL |
 | Latency | 14 cycles at most | 16 cycles | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3836.16 x 2396.52 um, 52.04% at the floorplan | ci-12 |
-| Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | ci-12 |
-| Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | constraints pass the early sign-off check | ci-12, `signoff run --early` |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3833.28 x 2396.52 um, 51.99% at the floorplan | ci-12b |
+| Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | ci-12b |
+| Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | constraints pass the early sign-off check | ci-12b, `signoff run --early` |
 | Skew, insertion | 0.6 ns, 3.0 ns | no clock tree yet | |
 | Static IR drop | 1.6% at peak power | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | no routed grid yet | |
