@@ -1,0 +1,16 @@
+// Clock gate with test enable, for simulation outside the kit's cell models
+module sg13g2_slgcp_1 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
