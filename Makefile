@@ -8,8 +8,9 @@ NUM_CORES ?= 4
 SIGNOFF = signoff run signoff/usr.toml -j $(NUM_CORES)
 
 include flow/flow.mk
+include flow/checks.mk
 
-.PHONY: ci bench mutants coverage model cases signoff clean-signoff
+.PHONY: ci bench mutants coverage model cases signoff clean-signoff views
 
 # Checks that every landing runs
 ci: bench-ci ci-flow
@@ -36,8 +37,32 @@ cases:
 	python3 model/gen_cases.py
 
 # Every level from a clean checkout to GDS, then the sign-off command
-signoff: flow-place
-	$(SIGNOFF)
+# The project's own checks run whatever the command's verdict, and the target
+# fails if any of them fails.
+FINAL = $(FLOW_RESULTS)/6_final
+signoff: flow-gds
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift bist-netlist SCAN_ODB=$(FINAL).odb BIST_ODB=$(FINAL).odb || status=1; \
+	$(MAKE) clock-check CLOCK_CHECK_ODB=$(FINAL).odb CLOCK_CHECK_SPEF=$(FINAL).spef || status=1; \
+	exit $$status
+
+# Hand-off views of the routed database. Each timing model is written in a
+# session that loads only its own corner.
+VIEWS = build/views
+views: flow-gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/usr.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/usr.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/usr.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/usr.sdc
+	for corner in slow fast; do \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+	    FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_JSON=$(CURDIR)/design.json CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(FLOW_RESULTS)/usr_$$corner.lib $(VIEWS)/usr_$$corner.lib; \
+	done
+	cp $(FLOW_RESULTS)/usr.lef $(VIEWS)/usr.lef
 
 # Layout picture of the placed database, for runs/
 PICTURE_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -1,4 +1,4 @@
-# usr timing constraints for the func, shift and mbist modes
+# usr timing constraints for the func, shift, capture and mbist modes
 
 # Mode
 # Sign-off names the mode in SIGNOFF_MODE, and the implementation flow times func.
@@ -6,10 +6,11 @@ set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
-if {$sdc_mode ni {func shift mbist}} {
+if {$sdc_mode ni {func shift capture mbist}} {
   error "usr.sdc: no constraints for mode $sdc_mode"
 }
 set sdc_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set sdc_tester [expr {$sdc_mode in {shift capture}}]
 
 # Ports by interface
 set segment_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}]
@@ -23,10 +24,12 @@ set tap_outputs [get_ports tap_tdo]
 set functional_inputs [concat $segment_inputs $packet_inputs $register_inputs $tap_inputs]
 
 # Clocks
-if {$sdc_mode eq "shift"} {
+if {$sdc_tester} {
   # Both clock pins carry the same 40 ns tester clock, so paths between the
   # domains are timed like any other. The lockup latch at the head of chain 0
-  # gives the reg_clk to core_clk step half a cycle of hold margin.
+  # gives the reg_clk to core_clk step half a cycle of hold margin. In
+  # capture the tester pulses one domain per capture cycle, so no path
+  # between the domains ever captures there, but timing them costs nothing.
   create_clock -name core_clk -period 40.0 [get_ports core_clk]
   create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 } else {
@@ -48,6 +51,13 @@ if {$sdc_mode eq "shift"} {
   # reset pins reach every flop through the synchroniser bypass, so we hold
   # them here rather than time them as unclocked inputs to every flop.
   set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
+} elseif {$sdc_mode eq "capture"} {
+  # Capture keeps test_mode, so the SRAM bypasses and the reset bypass are
+  # on, and drops scan_en for one functional clock edge.
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
+  set_case_analysis 0 [get_ports scan_in*]
 } else {
   # test_mode and scan_en are static at 0 outside scan, which turns off the
   # reset bypass, the SRAM test bypass and the clock-gate test enables.
@@ -60,11 +70,13 @@ if {$sdc_mode eq "shift"} {
 
 # Drivers and loads
 set_max_fanout 8 [current_design]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {core_clk reg_clk}]
+# The chip drives each clock pin from a clock buffer of its own, taken here
+# as the strongest driver that the port limits allow.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk reg_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $functional_inputs
 if {$sdc_mode eq "shift"} {
   set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports scan_in*]
-} else {
+} elseif {!$sdc_tester} {
   set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {core_rst_n reg_rst_n}]
 }
 set_load 0.010 [all_outputs]
@@ -124,7 +136,7 @@ set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
 # Resets
-if {$sdc_mode ne "shift"} {
+if {!$sdc_tester} {
   # Both resets are asserted asynchronously and only reach the first two
   # flops of their synchroniser, so they get the crossing bound and no hold.
   set_max_delay 8.5 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
@@ -132,12 +144,14 @@ if {$sdc_mode ne "shift"} {
 }
 
 # Crossings between core_clk and reg_clk
-# The clocks are asynchronous outside shift. Every path between them ends in
+# The clocks are asynchronous outside the tester modes. Every path between them ends in
 # a synchroniser's first stage or in a held word that a synchronised
 # handshake qualifies: the register-port request and acknowledge with their
 # held address, data and read data, the core ready state (the ready copy is
 # also reset by the core domain), and the TAP to BIST start and status. Each
-# gets a bound of one core_clk period and no hold check.
+# gets a bound of one core_clk period and no hold check. Capture keeps
+# these too, because the tester pulses only one domain in a capture cycle,
+# so a path between them never launches and captures on one tester edge.
 if {$sdc_mode ne "shift"} {
   set core_crossings [get_cells {*u_request_sync.first_stage* *u_start_sync.first_stage*
     *.access_write* *.access_addr* *.access_wdata*}]

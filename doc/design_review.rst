@@ -219,6 +219,7 @@ came later, and no review of them is recorded here yet.
      - moderate
      - Only one clock domain is pulsed in each capture cycle, and capture is
        timed in its own mode at both corners.
-     - Sign-off timing in a capture mode. Not built. The rule is in the plan,
-       but the specification's limits list only the func, shift and mbist
-       modes, so the case is open.
+     - The capture mode in the constraints and the sign-off configuration,
+       with paths between the domains bounded as crossings. The flow's
+       placed checks read it, and sign-off times it once a routed database
+       exists, so the case is open until then.

@@ -686,19 +686,20 @@ Modes
      - Both clock pins at 40 ns from one tester clock, timed together, scan
        ports at 10 ns each way
    * - capture
-     - test_mode 1, scan_en 0
-     - Planned, see below
+     - test_mode 1, scan_en 0, resets held released
+     - Both clock pins at 40 ns, crossings bounded as in func
 
 In a capture cycle the scan flops load what the logic presents, and the two
-clock trees differ by up to a couple of nanoseconds of insertion delay. If both
+clock trees differ by a nanosecond or more of insertion delay. If both
 domains were pulsed on the same tester edge, a reg_clk flop could launch new
 data into a core_clk flop before that flop's own edge. The rule is therefore
-that only one clock domain is pulsed in each capture cycle. The pattern
-generator must group the clocks accordingly, and the integration notes will
-say so. Capture timing, including the SRAM bypass paths, is to be checked in
-its own mode (test_mode high, scan_en low) for setup and hold at both corners.
-This mode is not built yet, because the specification's limits list only func,
-mbist and shift.
+that only one clock domain is pulsed in each capture cycle, and the pattern
+generator must group the clocks that way (see the integration notes). The
+capture mode times every path inside a domain at the 40 ns tester period
+with test_mode high and scan_en low, so the SRAM bypasses and the reset
+bypass are in the paths. Paths between the domains keep the 8.5 ns bound and
+have no hold check, as in func, because they never launch and capture on one
+edge.
 
 
 Floorplan

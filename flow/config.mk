@@ -48,8 +48,8 @@ export OUTLINE_MARGIN = 11.3
 export KEEPOUT_WIDTH_FRACTION = 0.30
 export KEEPOUT_HEIGHT_FRACTION = 0.40
 export ARRAY_STRIP_WIDTH = 200
-export PAYLOAD_COLUMN_GAP = 60
-export MACRO_HALO = 10
+export PAYLOAD_COLUMN_GAP = 100
+export MACRO_HALO = 15
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -61,8 +61,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 # Routing layers, signals only
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Tracks on the cells' grid, and adjustments that keep Metal2 for pin access
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+include $(FLOW_DIR)/backend.mk

@@ -5,7 +5,8 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usr/$(FLOW_VARIANT)
 FLOW_STAGES = python3 flow/stages.py --work $(FLOW_WORK) --variant $(FLOW_VARIANT)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-checks floorplan-check early-signoff ci-flow
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-gds \
+	flow-checks floorplan-check early-signoff ci-flow clock-check
 
 flow-synth:
 	$(FLOW_STAGES) constraints
@@ -15,6 +16,28 @@ flow-floorplan:
 
 flow-place:
 	$(FLOW_STAGES) global_place
+
+flow-cts:
+	$(FLOW_STAGES) cts
+
+flow-grt:
+	$(FLOW_STAGES) global_route
+
+flow-route:
+	$(FLOW_STAGES) detail_route
+
+flow-gds:
+	$(FLOW_STAGES) gds
+
+# Skew and insertion delay at both corners, on the database with its tree
+CLOCK_CHECK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_CHECK_SPEF ?=
+clock-check:
+	for corner in slow fast; do \
+	  CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -exit scripts/clock_tree_check.tcl || exit 1; \
+	done
 
 # Placed timing in func, and in every mode the constraints, unconstrained
 # endpoints, supplies and macros

@@ -19,11 +19,13 @@ PROJECT_DIR = os.path.dirname(FLOW_DIR)
 # these inputs differs in content from its last successful run, because the
 # build folder outlives checkouts and file dates say nothing.
 FLOOR = ["flow/geometry.tcl"]
+BACK = ["flow/backend.mk"]
 STEPS = [
     ("synth", ["do-yosys-canonicalize", "do-yosys"], [], [], ["1_2_yosys.v"]),
     ("constraints", ["do-1_synth"], ["constraints/usr.sdc"], ["1_2_yosys.v"], ["1_synth.odb", "1_synth.sdc"]),
     ("floorplan", ["do-2_1_floorplan"],
-     ["flow/outline.tcl", "flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/pins.tcl"] + FLOOR,
+     ["flow/outline.tcl", "flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/pins.tcl",
+      "flow/tracks.tcl", "flow/fastroute.tcl"] + FLOOR,
      ["1_synth.odb", "1_synth.sdc"], ["2_1_floorplan.odb", "2_1_floorplan.sdc"]),
     ("macro_place", ["do-2_2_floorplan_macro"], ["flow/macros.tcl"] + FLOOR,
      ["2_1_floorplan.odb", "2_1_floorplan.sdc"], ["2_2_floorplan_macro.odb"]),
@@ -33,10 +35,22 @@ STEPS = [
      ["flow/pdn.tcl", "flow/supply_pins.tcl"] + FLOOR,
      ["2_3_floorplan_tapcell.odb", "2_1_floorplan.sdc"], ["2_floorplan.odb", "2_floorplan.sdc"]),
     ("global_place", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
-     ["flow/after_global_place.tcl", "flow/scan_stitch.tcl"] + FLOOR, ["2_floorplan.odb", "2_floorplan.sdc"],
+     ["flow/after_global_place.tcl", "flow/share_ties.tcl", "flow/test_nets.tcl",
+      "flow/scan_stitch.tcl"] + FLOOR, ["2_floorplan.odb", "2_floorplan.sdc"],
      ["3_3_place_gp.odb"]),
+    ("detail_place", ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
+     BACK, ["3_3_place_gp.odb", "2_floorplan.sdc"], ["3_place.odb", "3_place.sdc"]),
+    ("cts", ["do-4_1_cts", "do-4_cts"], ["flow/after_cts.tcl", "constraints/usr.sdc"] + BACK,
+     ["3_place.odb", "3_place.sdc"], ["4_cts.odb", "4_cts.sdc"]),
+    ("global_route", ["do-5_1_grt"], ["flow/fastroute.tcl"] + BACK,
+     ["4_cts.odb", "4_cts.sdc"], ["5_1_grt.odb", "5_1_grt.sdc"]),
+    ("detail_route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], BACK,
+     ["5_1_grt.odb", "5_1_grt.sdc"], ["5_route.odb", "5_route.sdc"]),
+    ("final", ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report"], BACK,
+     ["5_route.odb", "5_route.sdc"], ["6_final.odb", "6_final.sdc"]),
+    ("gds", ["do-gds"], BACK, ["6_final.odb"], ["6_final.gds"]),
 ]
-CHECK_MODES = ["func", "shift", "mbist"]
+CHECK_MODES = ["func", "shift", "capture", "mbist"]
 
 
 def digest(path, hasher, label):

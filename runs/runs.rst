@@ -5,8 +5,9 @@ Runs
 Each row is one flow run of ``usr`` that decided something. Timing is the
 slow corner (1.08 V, 125 C) in ``func`` after global placement, with ideal
 clocks, placement parasitics, 5% OCV and 0.26 ns setup uncertainty
-(``flow/placed_report.tcl``). No run has reached the clock tree or routing
-yet, so hold, overflow and DRC columns are empty.
+(``flow/placed_report.tcl``), except where a row says that it was read
+after the clock tree, with propagated clocks. No run has reached detailed
+routing yet, so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +78,14 @@ yet, so hold, overflow and DRC columns are empty.
      - 160,516
      - 3833.28 x 2396.52
      - `CI flow at twelve channels <ci-12.rst>`_
+   * - tree-12
+     - the RTL of ci-12b, placed database of a local run of 8e3bb44
+     - clock tree, global route stopped after 22 iterations
+     - -10.60 after the tree
+     - -18,901
+     - no violation at repair
+     - 78 tiles at iteration 20
+     - not routed
+     - 170,871
+     - 3833.28 x 2396.52
+     - `First clock tree and global route <trial-tree.rst>`_

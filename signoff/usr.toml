@@ -24,19 +24,33 @@ sdc = ["constraints/usr.sdc"]
 name = "shift"
 sdc = ["constraints/usr.sdc"]
 
+# One functional edge with test_mode held, in which the tester pulses one
+# clock domain at a time
+[[mode]]
+name = "capture"
+sdc = ["constraints/usr.sdc"]
+
 [[mode]]
 name = "mbist"
 sdc = ["constraints/usr.sdc"]
 
+# Capture runs on the 40 ns tester clock of shift
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
 # Port budgets that the specification leaves to the implementation
-# Clock and reset pins come from the same kind of driver as the data ports.
+# Reset pins come from the same kind of driver as the data ports, and the
+# clock pins from a stronger clock driver.
 [[timing.port]]
 name = "core_clk"
-driver = "sg13g2_buf_2"
+driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "reg_clk"
-driver = "sg13g2_buf_2"
+driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "core_rst_n"
@@ -55,11 +69,18 @@ output_ns = [0.0, 2.127]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# In shift the tester holds the functional inputs and ignores the functional
-# outputs, and the functional budgets stand unchanged at 40 ns.
+# In shift and capture the tester holds the functional inputs and ignores
+# the functional outputs, and the functional budgets stand unchanged at 40 ns.
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[timing.port]]
 name = "s_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_2"
@@ -67,7 +88,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "m_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.25]
 output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_2"
@@ -75,7 +96,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "csr_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
@@ -83,8 +104,19 @@ load_ff = 10
 
 [[timing.port]]
 name = "tap_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# Scan is stitched by the flow: the netlist drives scan_out from the chains
+# where the RTL ties it low, and scan_in reaches the first flop of each chain.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "negative-level lockup latch between the reg_clk head of chain 0 and its core_clk flops"

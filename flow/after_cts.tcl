@@ -1,0 +1,60 @@
+# After the clock tree: propagated clocks, the trunk rule, timing repair
+
+# The flow has dropped SDC_FILE by now, so the constraints come by our own
+# name. With the tree built they switch to propagated clocks.
+set ::clock_tree_built 1
+source $::env(USR_SDC)
+
+# Trunk rule
+# Every clock net that drives only tree buffers, that is every net above the
+# leaf buffers, gets double width and spacing on Metal3 to Metal5 because
+# these nets carry the tree's current for the part's whole life.
+set block [ord::get_db_block]
+create_ndr -name clock_trunk \
+  -width {Metal3 *2 Metal4 *2 Metal5 *2} \
+  -spacing {Metal3 *2 Metal4 *2 Metal5 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+set leaf_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    if {[string match {sg13g2_inv_*} [[[$iterm getInst] getMaster] getName]]
+        || [string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+      incr tree_loads
+    }
+  }
+  if {$loads > 0 && $loads == $tree_loads} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  } else {
+    incr leaf_nets
+  }
+}
+puts "Clock trunk rule: $trunk_nets trunk nets, $leaf_nets leaf nets"
+
+# Timing repair
+# USR_CTS_REPAIR=hold repairs hold alone, for trial trees on a netlist whose
+# setup is still far from closed.
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+if {$::env(USR_CTS_REPAIR) eq "hold"} {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
