@@ -62,10 +62,15 @@ Units and data flow
        end-of-segment flag and the byte count of a segment's last cell. The
        free list is threaded through the link memory, a whole chain goes back
        with one write, and a prefetch queue of 2 x ``CHANNELS`` + 2 = 26
-       cells keeps free cells ready for the parser. The queue is refilled
-       ahead of other link accesses while it holds fewer than ``CHANNELS`` + 2
-       = 14 cells, because a burst in which every channel fills a cell at once
-       takes ``CHANNELS`` cells while the link writes hold the port.
+       cells keeps free cells ready for the parser. The parser's link writes
+       wait in an eight-entry write queue, so that the extractor's link reads
+       and segment links can pass them, and any access to a cell whose write is
+       still queued waits for it. With two-cell segments on every channel the
+       parser writes 2 x ``CHANNELS`` links in a row, and without the queue
+       the extractor could not walk a link for that long. The prefetch queue
+       is refilled ahead of the queued writes while it holds fewer than
+       ``CHANNELS`` + 2 = 14 cells, because a burst in which every channel
+       fills a cell at once takes ``CHANNELS`` cells.
    * - Window manager
      - One transaction per segment after its last beat is stored. It reads the
        flow's window state through a write-back cache of 2 x ``CHANNELS`` = 24
@@ -117,7 +122,11 @@ finds where each channel's segments start. A good header sends ``seg_open`` to
 the window manager one cycle later, together with ``seg_open_alone``, which
 says that no other channel is in the middle of a segment. The window manager
 fetches and pins the flow's cache entry, and answers each open with a
-cut-through decision exactly three cycles later. The beats wait in three
+cut-through decision exactly three cycles later. The answer also says
+whether the open pinned an entry, which it cannot when every entry is
+pinned, dirty or busy. The channel context keeps that bit and the segment's
+done carries it back, so that a done unpins only an entry that its own open
+pinned. The beats wait in three
 delay stages, so the answer is there when the header reaches its channel
 context. The context stage takes and links cells, counts the length and tells
 the word store what to keep and what to write.
@@ -156,16 +165,26 @@ the report waits one more cycle, so that the window manager cannot act on a
 segment before its bank write has happened. The queue keeps the order in which
 the segments ended.
 
+Every bank access, a write from the parser or a read from the extractor, is
+registered in the slice beside its bank and reaches the macro one cycle after
+it is decided, so every macro pin is driven from a nearby flop. A read is
+granted only if none of its banks is written in that cycle, and its data
+reaches the extractor three cycles after the grant. A cut-through beat is
+announced to the extractor with its word-store command, a cycle before its
+bank write, so that a read of it asked for in the next cycle reaches the bank
+right after the write.
+
 The segment-end queue is 2 x ``CHANNELS`` = 24 deep, so that every channel
 can have a segment open while ``CHANNELS`` more ends wait for the window
 manager. A segment is opened only with a place in the queue reserved for its
 end. If there is no place when its header arrives, the segment is refused. It
 is dropped whole at its header and counted NOCELL_DROP (or LENGTH_DROP if the
 header beat's keep is bad as well), and ``seg_refuse_valid`` with
-``seg_refuse_flow`` marks the flow in a 256-bit refusal bitmap of the loss
-timer. The next timer sweep applies the mark like a NOCELL drop, so it arms
-the timer with cause drop and sets the drop flag. The mark is not cleared
-when E moves, because the dones that move E may belong to segments that ended
+``seg_refuse_flow`` sets the refusal mark in the flow's window state word
+by a masked write, and marks the flow in the loss timer's bitmap. The next
+timer sweep applies the mark like a NOCELL drop, so it arms the timer with
+cause drop and sets the drop flag, and then clears it. The mark is not
+cleared when E moves, because the dones that move E may belong to segments that ended
 before the refused one. Refusal can only happen while the window manager is
 backed up, for example behind a long release run, since we never hold the
 input back.
@@ -177,11 +196,14 @@ Each segment passes the window pipeline twice, at its header (to fetch and
 pin the flow's state and answer the cut-through question) and when its done
 arrives. The window update takes two cycles from flow-state register to
 flow-state register. In the first cycle the transaction reads its cache entry,
-and in the second it computes the distance, decides, and writes the new state
-back into the entry. A following transaction of the same flow gets the new
-state by forwarding, so back-to-back segments of one flow cost no stall. A
-missing entry is filled from the window-state macro, and a dirty victim is
-written back in a free cycle. A done that misses waits until a victim entry
+and in the second it computes the distance, decides, and registers the new
+state, which is written into the entry in the cycle after. A following
+transaction of the same flow gets the new state by forwarding from either
+register, so back-to-back segments of one flow cost no stall. A missing
+entry is filled from the window-state macro. A dirty entry that no segment
+pins is read out through the cache's read port in a cycle without a
+transaction and written back in the next cycle, in which only an open may
+issue beside it. A done that misses waits until a victim entry
 is free.
 
 A hold is a masked write of one 16-bit slot, one cycle after the decision.
@@ -198,7 +220,7 @@ issued only while the queue has room for a release from every transaction
 already in the pipeline, and one entry is always kept free for a cut-through
 grant, so an open never has to wait for room.
 
-The window state word holds these fields (bits 63:51 are 0):
+The window state word holds these fields (bits 63:52 are 0):
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +243,10 @@ The window state word holds these fields (bits 63:51 are 0):
    * - [50]
      - Drop flag. Set by a late, ahead or NOCELL drop or by a refusal, and
        cleared when E moves.
+   * - [51]
+     - Refusal mark. Set by a masked write when a segment of the flow is
+       refused, and cleared by the scan pass that applies it. The cache does
+       not hold it, and write-backs leave it alone.
 
 Frame extractor
 ---------------
@@ -238,10 +264,15 @@ cut-through, so a stored frame leaves at one beat per cycle while
 Cut-through path
 ----------------
 
-In cut-through the parser writes each beat straight into its bank as it
-arrives, and the extractor reads it back as soon as it is written. The last
-beat of a segment takes 10 cycles from the west pins to the extractor's read
-data:
+In cut-through the parser writes each beat into its bank as usual, and the
+extractor takes the same beat off the word-store bus instead of reading it
+back. It keeps each beat in a register for two cycles and hands it to the
+realigner as soon as the beat's cell has a slot open. A beat that misses both
+cycles, for example one read ahead behind a held frame, is read from its bank
+as before. A segment's last beat waits one cycle for its cell to be closed,
+because the realigner must know where the cell ends when it takes that word.
+The last beat of a segment takes 8 cycles from the west pins to the
+realigner:
 
 .. list-table::
    :header-rows: 1
@@ -257,20 +288,21 @@ data:
      - 1
    * - Cell allocation
      - 1
-   * - Word-store command
+   * - Word-store command, beat on the bus
      - 1
-   * - Bank write
+   * - Extractor's beat register
      - 1
-   * - Read grant
+   * - Close of the last cell
      - 1
-   * - Read register
-     - 1
-   * - Total to the extractor's read data
-     - 10
+   * - Total to the realigner
+     - 8
 
-The extractor's parse, realign and output stages come after that. The bench
-run test=latency at commit 83dfe0c measured ``latency_cycles`` = 16 against
-the limit of 14, so the path is two cycles too long. This miss is open.
+The realign and output stages come after that. With this path the bench run
+test=latency gives ``latency_cycles`` = 14, which is the limit. The worst
+frames end a long burst of back-to-back segments of one flow, in which the
+output runs at one beat per cycle and every frame end costs a partial beat,
+so their latency is set by the beats queued ahead of them more than by this
+path.
 
 
 Memories
@@ -451,9 +483,13 @@ At expiry:
   This rule came out of the message model (see Model checking).
 
 The timers tick at ``TICK_PRESCALE`` + 1 core cycles, which is about 1 us at
-reset (118 cycles). The loss timer keeps three bitmaps of 256 flows: the flows
-with an armed timer, those with an unfinished-frame report still to apply, and
-those with a refused segment. After each tick it sweeps them and offers every
+reset (118 cycles). The loss timer keeps one bitmap of 256 flows. A report or a
+refusal sets the flow's bit, and every change of the flow's state and every
+scan pass rewrites it from the armed flag and the refusal mark, keeping a
+report or refusal that came while the flow was in the pipeline. A scan pass
+that finds a marked flow unarmed and without a refusal mark applies a
+report. After each tick the timer sweeps the bitmap
+and offers every
 marked flow to the window pipeline, in cycles the pipeline has no segment
 for. With segments of 64 bytes and up at least six cycles in eight are free,
 so a sweep of all 256 flows takes under 350 cycles, and a timeout is acted on
@@ -490,11 +526,15 @@ it streams. If its segment ends before the frame does, the frame is held open
 on the output for the flow's next segment.
 
 A cut-through segment can still fail after its grant, when it finds no cell
-or breaks a length rule. Its done then makes the window manager send a flush
-(a gap release) for the flow, and the extractor ends the frame with the
-aborted flag. E already moved past the segment at its header, so a LENGTH
-failure changes no window state beyond the flush. A NOCELL failure also arms
-the drop timer and sets the drop flag, as any NOCELL drop does.
+or breaks a length rule. The parser reports the first failing beat to the
+extractor at once, which ends the frame with the aborted flag and drops the
+flow out of frame sync. The parser still returns the segment's cells, and its
+done makes the window manager send a flush (a gap release) for the flow. The
+extractor must not wait for that flush, because releases of segments that
+ended meanwhile can queue ahead of it. E already moved past the segment at
+its header, so a LENGTH failure changes no window state beyond the flush. A
+NOCELL failure also arms the drop timer and sets the drop flag, as any NOCELL
+drop does.
 
 A held cut-through frame is ended with the aborted flag when another frame
 becomes ready, when ``CT_WAIT`` ticks pass without the next segment, or when
@@ -631,8 +671,11 @@ controls the logic behind the read register, as "Raising ASIC fault coverage
 with DFT rules" recommends in its discussion of DFT rule 1 (test points around
 embedded RAMs). Its section on the second step of fault simulation explains
 why the logic that drives a RAM directly is otherwise left untested. The BIST
-port pins are driven straight from sequencer flops, so only their wires lie
-outside scan, and the March run itself covers them.
+port pins of the reorder, state and link macros are driven straight from
+sequencer flops, so only their wires lie outside scan, and the March run
+itself covers them. A payload bank takes its BIST operations a cycle late
+through the same slice registers that drive its functional port, and its BIST
+data from bit 0 of the write data register.
 
 Memory BIST
 -----------
@@ -1076,11 +1119,14 @@ against a reference model.
        back-to-back segments of one flow and frames over two segments
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
-       same-flow segment ending during a 16-slot release, and segments of 9
-       to 63 bytes at one segment per 8 cycles
+       same-flow segment ending during a 16-slot release, segments of 9
+       to 63 bytes at one segment per 8 cycles, and cache pressure from 256
+       flows opening at full rate (model case T7)
    * - test=loss
      - Single gaps, 20 consecutive lost segments, a flow whose numbering
-       restarts, a flow that falls silent in mid-frame
+       restarts, a flow that falls silent in mid-frame, the review's own
+       case of a gap followed by held and ahead segments, and the model
+       cases T1, T2 and T6
    * - test=errors
      - CRC, length, channel, pointer and framing errors
    * - test=exhaustion
@@ -1088,8 +1134,10 @@ against a reference model.
        within the loss timeout
    * - test=cut_through
      - Held cut-through frames aborted by another flow's frame, by the wait
-       and by a lost tail, the whole frame sent again, and a cut-through
-       segment that runs out of cells
+       and by a lost tail, the whole frame sent again, a cut-through
+       segment that runs out of cells, and the model cases T3 to T5 (a
+       cut-through segment that fails its length rule while other releases
+       queue, the last free cell, a segment granted right behind another)
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it
@@ -1101,10 +1149,34 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-The project's own checks add the scan shift simulation through every chain
-(with patterns that contain zeros, and a capture through each SRAM bypass), a
-four-state reset simulation, the clock skew and insertion measurement, and the
-floorplan check in CI. The scan shift simulation is not written yet.
+The project's own checks cover what sign-off does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Check
+   * - ``make scan-shift``
+     - Traces every chain in the netlist of a placed or final database and
+       shifts a pattern of 0011 with a marker through all eight in Verilator,
+       with both clocks on one 40 ns tester clock. Each chain must return the
+       pattern after exactly its traced length. A capture through the SRAM
+       bypasses is not part of it yet.
+   * - ``make four-state``
+     - Icarus on the RTL (elaborated by Yosys first), from an unknown start
+       through both resets together and each alone. No control output may be
+       X or Z once its domain is out of reset.
+   * - ``make bist-netlist``
+     - The TAP-driven BIST run of test=bist on the synthesised netlist and on
+       the netlist of a placed or final database, once with good macros and
+       once with each of the 13 macros broken in turn, which must be reported
+       alone.
+   * - ``make clock-check``
+     - Skew and insertion delay over every register and SRAM clock pin of
+       each clock, at the slow and fast corners, against 0.6 ns and 3.0 ns.
+   * - ``scripts/check_floorplan.py``
+     - The floorplan and scan targets, in CI.
 
 At commit 64d94a7, ``signoff run --only lock,design,bench`` gave these
 results:

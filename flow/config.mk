@@ -66,7 +66,11 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Placement
+# Nesterov steps are capped below the default 1.05: in run merge1 the
+# placement diverged (wire length up tenfold) right after its second
+# timing-driven resize, at an overflow of 0.2.
 export PLACE_DENSITY = 0.60
+export MAX_PLACE_STEP_COEF = 1.03
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 include $(FLOW_DIR)/backend.mk

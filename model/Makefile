@@ -7,9 +7,9 @@ REPLAY := BUILD=$(BUILD) LIMIT=300 THREADS=1 bash run.sh
 SEQUENCING := usr_sequencing.m
 PIPELINE := usr_window_pipeline.m
 
-.PHONY: all sequencing replays checks pipeline-proposed pipeline
+.PHONY: all sequencing replays checks pipeline
 
-all: sequencing replays checks pipeline-proposed pipeline
+all: sequencing replays checks pipeline
 
 sequencing:
 	$(RUN) sequencing $(SEQUENCING) stuck pass
@@ -23,25 +23,25 @@ replays:
 	$(REPLAY) grant_without_cell $(SEQUENCING) stuck "without a head cell" GRANT_WITHOUT_CELL=true RELATIVE_SEQ=false
 	$(REPLAY) grant_by_channel $(SEQUENCING) stuck "every cell has exactly one owner" GRANT_BY_CHANNEL=true RELATIVE_SEQ=false
 	$(REPLAY) keep_drop_at_skip $(SEQUENCING) stuck "held segments and dropped ones keep the timer armed" KEEP_DROP_AT_SKIP=true RELATIVE_SEQ=false
-	$(REPLAY) strict_pin $(PIPELINE) off "open found no cache entry to pin" STRICT_PIN=true DONE_CARRIES_PIN=true
+	$(REPLAY) victim_skip $(PIPELINE) off "although an entry was free" VICTIM_SKIP=true
+	$(REPLAY) unpin_on_hit $(PIPELINE) off "keeps its flow's entry" UNPIN_ON_HIT=true VICTIM_SKIP=true CHECK_FREE_VICTIM=false
 
 # Each check of the models is seen to fail once on a rule or a pipeline
 # that is known to be wrong
 checks:
 	$(REPLAY) no_late_arm $(SEQUENCING) stuck "keep the timer armed" ARM_ON_LATE=false
 	$(REPLAY) no_partial_arm $(SEQUENCING) stuck "deadlock" ARM_ON_PARTIAL=false
-	$(REPLAY) no_forwarding $(PIPELINE) off "stale flow state" DONE_CARRIES_PIN=true \
+	$(REPLAY) no_forwarding $(PIPELINE) off "stale flow state" \
 	  's/^    read_forward := update_entry = read_entry;/    read_forward := false;/'
-	$(REPLAY) no_watch $(PIPELINE) off "expiry applied to a changed flow state" DONE_CARRIES_PIN=true \
+	$(REPLAY) no_write_forwarding $(PIPELINE) off "stale flow state" \
+	  's/^    read_forward_write := write_entry = read_entry;/    read_forward_write := false;/'
+	$(REPLAY) no_watch $(PIPELINE) off "expiry applied to a changed flow state" \
 	  's/^  expire_ok := (expire_pending | expire_taken) & expire_watch & !touched(expire_flow);/  expire_ok := expire_pending | expire_taken;/'
-	$(REPLAY) no_cancel $(PIPELINE) off "run started during a run" DONE_CARRIES_PIN=true \
+	$(REPLAY) no_cancel $(PIPELINE) off "run started during a run" \
 	  's/^  commit := writes_cache & !(run_active & update_kind != KIND_OPEN);/  commit := writes_cache;/'
-	$(REPLAY) no_writeback $(PIPELINE) off "a done waits forever" DONE_CARRIES_PIN=true \
-	  's/^  writeback_taken := !state_fill & writeback_valid;/  writeback_taken := false;/'
-
-pipeline-proposed:
-	$(RUN) pipeline_proposed $(PIPELINE) off pass DONE_CARRIES_PIN=true
+	$(REPLAY) no_writeback $(PIPELINE) off "a done waits forever" \
+	  's/^  writeback_start := writeback_valid & !issue & !writeback_stage;/  writeback_start := false;/'
 
 # The window manager as its RTL stands
 pipeline:
-	$(REPLAY) pipeline $(PIPELINE) off pass
+	$(RUN) pipeline $(PIPELINE) off pass

@@ -182,6 +182,8 @@ class Case:
         self.free_check = True
         self.uncertain_epochs = set()
         self.counter_overrides = {}
+        self.orderings = []
+        self.adjacent = []
         self.end_at = 0
 
     # streams
@@ -355,6 +357,7 @@ class Case:
             for segment in epoch.segments:
                 segment.done = done.get(segment)
             events = [(cycle, 0, segment.command.index, segment) for segment, cycle in done.items()]
+            events += [(segment.start, 3, segment.command.index, segment) for segment in done if segment.cut_through]
             events += [(at, kind, command.index, command) for at, kind, command in epoch.events]
             events.sort(key=lambda item: (item[0], item[2]))
             first_frame = len(model.frames)
@@ -366,6 +369,9 @@ class Case:
                     model.expire_until(epoch.base + cycle)
                     value = model.counters[item.snapshot]
                     item.fields["expect"] = value
+                elif kind == 3:
+                    status = getattr(item, "status", None) or item.ingress_status(CORE_CHANNELS)
+                    model.grant(item, epoch.base + cycle, status)
                 else:
                     model.segment_done(item, epoch.base + cycle, getattr(item, "status", None))
             frames = model.frames[first_frame:]
@@ -402,9 +408,24 @@ class Case:
         piece, offset = self.streams[flow].locate(position)
         return piece.index, offset
 
+    def ends_before(self, first, second):
+        """The case relies on first ending before second on the bus."""
+        self.orderings.append((first, second))
+
+    def header_follows(self, first, second, gap=1):
+        """The case relies on second's header beat coming gap cycles after first's."""
+        self.adjacent.append((first, second, gap))
+
     def write(self):
         self.control(OP_END, self.end_at)
         self.simulate()
+        for first, second, gap in self.adjacent:
+            assert second.start == first.start + gap, "%s: flow %d's header at %d, flow %d's at %d" % (
+                self.name, first.flow, first.start, second.flow, second.start)
+        for first, second in self.orderings:
+            assert first.done is not None and second.done is not None and first.done < second.done, \
+                "%s: flow %d seq %d must end before flow %d seq %d" % (self.name, first.flow, first.seq, second.flow,
+                                                                      second.seq)
         for flow, piece, phase in getattr(self, "aborts", []):
             frames = self.model.frames
             own = [number for number, frame in enumerate(frames) if frame.flow == flow]
@@ -452,6 +473,9 @@ class Case:
             expected.append(pack([
                 (EXP_COUNTER, 159, 152), (COUNTER_ADDRESS[name], 151, 136), (low, 135, 104), (high, 103, 72),
                 (mode, 71, 64)]))
+        if hasattr(self, "aborts"):
+            total = len(self.aborts) + self.model.counters["FRAME_ABORT"]
+            self.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], total, total))
         for address, low, high in self.counter_checks:
             expected.append(pack([
                 (EXP_COUNTER, 159, 152), (address, 151, 136), (low, 135, 104), (high, 103, 72),
@@ -494,6 +518,20 @@ def repoint(segment, pfv, pointer):
     segment.header = make_header(pfv, pointer, segment.seq, segment.flow & 7, (segment.seq * 37) & 0xFFFF)
     segment.pfv = pfv
     segment.pointer = pointer
+
+
+def renumber(segment, seq, channel=None):
+    """A copy of a segment under another sequence number, with a good header check."""
+    header = make_header(segment.pfv, segment.pointer, seq, segment.flow & 7, (seq * 37) & 0xFFFF)
+    return Segment(segment.channel if channel is None else channel, segment.flow, header, segment.length,
+                   segment.position)
+
+
+def open_window(case, flow, expected, time, channel=0):
+    """One whole-frame segment numbered just below expected, so that the flow then expects that number."""
+    case.frame(flow, 56)
+    segment = case.cut(flow, [64], first_seq=(expected - 1) % SEQ_MODULO, channels=(channel,))[0]
+    return case.send(segment, time)
 
 
 def shuffled_order(case, count, block_low=2, block_high=8):
@@ -648,7 +686,7 @@ def pair_race(case, flow, start, lag):
 
 
 def reorder():
-    case = Case("reorder", 13, watchdog=90_000)
+    case = Case("reorder", 13, watchdog=120_000)
 
     # multi-cell segments out of order, frames over two, three and many segments
     flows = [5, 6, 50, 51, 90, 140, 141, 230]
@@ -702,8 +740,94 @@ def reorder():
             case.send(segments[index], time, channel=4 + number)
             time += 32
     case.control(OP_TREADY, 0, flags=TREADY_THROTTLE, data=0xC0)
+    case.drain()
+
+    case.control(OP_TREADY, 0, flags=TREADY_ON)
+    cache_pressure(case)
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
     return case
+
+
+def cache_pressure(case):
+    """Many more flows than cache entries, at full rate and with the output held."""
+
+    # Segments of one whole frame each leave the extractor a little slower than they arrive at full
+    # rate, so these parts are paced or kept short to stay clear of the segment-end places.
+    def rotate(flows, rounds, start, spacing):
+        """Flows taken in turn, two consecutive segments of a flow on neighbouring channels."""
+        picks = []
+        order = []
+        for round_number in range(rounds):
+            offset = round_number % 2
+            for pair in range(CORE_CHANNELS // 2):
+                if not order:
+                    order = list(flows)
+                    case.random.shuffle(order)
+                channels = ((offset + 2 * pair) % CORE_CHANNELS, (offset + 2 * pair + 1) % CORE_CHANNELS)
+                picks.append((order.pop(), channels, case.random.random() < 0.33, start + spacing * round_number))
+        queued = {}
+        for flow in flows:
+            count = 2 * sum(1 for pick in picks if pick[0] == flow)
+            for _ in range(count):
+                case.frame(flow, 56)
+            queued[flow] = case.cut(flow, [64] * count)
+        for flow, channels, swap, time in picks:
+            first, second = queued[flow][:2]
+            queued[flow] = queued[flow][2:]
+            if swap:
+                first, second = second, first
+            case.send(first, time, channel=channels[0])
+            case.send(second, time, channel=channels[1])
+
+    def open_all(flows):
+        for number, flow in enumerate(flows):
+            case.frame(flow, 56)
+            case.send(case.cut(flow, [64], channels=(number % CORE_CHANNELS,))[0], 20)
+
+    # Half of the flows open, most for the first time, at full rate on every channel
+    first_half = list(range(128))
+    open_all(first_half)
+    case.drain()
+
+    # With the output held, released segments fill the release queue, the dones behind them wait
+    # with their entries pinned, and new flows open on every channel. The output is let go in mid
+    # burst, so that a flood of dones dirties entries while opens still need victims. At most 36
+    # segments come while the output is held, which the release queue and the segment-end places
+    # hold without refusing a header. Every third flow sends two segments in a row.
+    time = 100
+    rotation = 0
+    for burst in range(8):
+        count = 48
+        case.control(OP_TREADY, time, flags=TREADY_OFF)
+        members = []
+        while len(members) < count:
+            flow = first_half[rotation % len(first_half)]
+            rotation += 1
+            members += [flow] * min(1 + (rotation % 3 == 0), count - len(members))
+        pending = {}
+        for flow in set(members):
+            number = members.count(flow)
+            case.fill(flow, 56 * number, low=56, high=112)
+            pending[flow] = case.cut(flow, [64] * number)
+        for slot, flow in enumerate(members):
+            case.send(pending[flow].pop(0), time + 10, channel=slot % CORE_CHANNELS)
+        case.control(OP_TREADY, time + 150 + 20 * burst, flags=TREADY_ON)
+        time += 1000
+    case.drain()
+
+    # Far more flows than cache entries, so that nearly every open misses. The second of two
+    # consecutive segments of a flow opens while the first one's done is queued, and every third
+    # pair is swapped so that the later one is held. A round of twelve segments comes every 120
+    # cycles. Each segment carries one whole frame, because unfinished frames of this many flows
+    # would not fit in the buffer.
+    rotate(first_half, 60, 0, 120)
+    case.drain()
+
+    # The other half opens, most for the first time, and then all flows go on
+    second_half = list(range(128, 256))
+    open_all(second_half)
+    rotate(first_half + second_half, 60, 1300, 120)
+    case.end_at = 1300 + 60 * 120 + 200
 
 
 def loss():
@@ -785,7 +909,72 @@ def loss():
     for number, segment in enumerate(lay(70, [100] * 18, 9)):
         if number not in (5, 8):
             case.send(segment, start + 50 * number if number <= 10 else 8000 + 100 * (number - 11))
-    case.end_at = 13500
+    case.drain()
+
+    # Flows 5, 7, 8, 6 and 4 start the second part synchronised, expecting 20, 30, 30, 20 and 100
+    for number, (flow, expected) in enumerate(((5, 20), (7, 30), (8, 30), (6, 20), (4, 100))):
+        open_window(case, flow, expected, 100 + 40 * number)
+
+    # The held 22 ends before 20 is taken in order, and the loss timer must still skip the bad 21
+    flow = 5
+    for payload in (392, 56, 56):
+        case.fill(flow, payload, low=40, high=150)
+    on_time, bad, held = case.cut(flow, [400, 64, 64])
+    case.send(on_time, 400, channel=0)
+    case.send(variant(bad, channel=1, corrupt=True), 400)
+    case.send(held, 400, channel=1)
+    case.ends_before(held, on_time)
+
+    # Frame A fills 30 and 31, sent back to back on one channel for flow 7 and ending a cycle apart on
+    # two channels for flow 8. A quiet spell past the idle timeout must not unsynchronise either flow,
+    # so that frame B comes out although 33 ends before 32.
+    for flow, channels, lag in ((7, (3, 3), 0), (8, (10, 11), 1)):
+        case.frame(flow, 384)
+        first, second = case.cut(flow, [200, 200], channels=channels)
+        case.send(first, 600)
+        case.send(second, 600 + lag)
+        case.ends_before(first, second)
+        case.frame(flow, 448)
+        long_one, short_one = case.cut(flow, [400, 64], channels=(channels[1] - 1, channels[1]))
+        case.send(long_one, 7000)
+        case.send(short_one, 7000)
+        case.ends_before(short_one, long_one)
+
+    # 21 is lost, 22 is held and 40 is dropped as ahead. The skip to 22 moves E, which clears the drop
+    # flag, so the idle flush of the frame that 22 starts must leave the flow synchronised. An in-order
+    # segment would clear the flag as well, so none comes between the skip and the flush.
+    flow = 6
+    for _ in range(2):
+        case.fill(flow, 192, low=40, high=150)
+    case.frame(flow, 584)
+    case.fill(flow, 392, low=40, high=150)
+    case.fill(flow, 56)
+    segments = case.cut(flow, [200, 200, 300, 300, 400, 64])
+    case.send(segments[0], 800, channel=6)
+    case.send(segments[2], 1000, channel=7)
+    case.send(renumber(segments[0], 40), 1200, channel=8)
+    case.send(segments[3], 10000, channel=6)
+    case.send(segments[4], 10000, channel=7)
+    case.send(segments[5], 10000, channel=8)
+    case.ends_before(segments[5], segments[3])
+    case.ends_before(segments[3], segments[4])
+
+    # 100 fails its header check, 101 to 115 are held and 116 to 139 are dropped as ahead. The skip
+    # moves E to 116, but the modem has gone on to 140, so the flow must drop those as ahead as well,
+    # unsynchronise at the next timeout and take 146. A frame ends with 115, so that no idle timer
+    # can stand in for the one that the ahead drops arm.
+    flow = 4
+    case.fill(flow, 16 * 92, low=40, high=300)
+    case.fill(flow, 36 * 92, low=40, high=300)
+    segments = case.cut(flow, [100] * 52)
+    case.send(variant(segments[0], channel=9, corrupt=True), 1400)
+    for segment in segments[1:40]:
+        case.send(segment, 1400, channel=9)
+    for segment in segments[40:46]:
+        case.send(segment, 5000, channel=9)
+    for segment in segments[46:]:
+        case.send(segment, 8000, channel=9)
+    case.end_at = 12000
     return case
 
 
@@ -960,7 +1149,7 @@ def exhaustion():
 
 
 def cut_through():
-    case = Case("cut_through", 17, watchdog=60_000)
+    case = Case("cut_through", 17, watchdog=100_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = [33, 34, 35, 36, 37, 38, 39, 55, 56, 57, 58, 59]
     sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=100)
@@ -1069,9 +1258,135 @@ def cut_through():
     expect_abort(55, piece)
     case.send(holding[0], 4800, channel=1)
     case.send(holding[16], 4800, channel=2)
-    case.end_at = 6000
+    case.drain()
+
+    # Flows 3, 4 and 5 expect 40, and flows 1, 2, 9, 10 and 11 get their windows for the parts below
+    for number, (flow, expected) in enumerate(((3, 40), (4, 40), (5, 40), (1, 10), (2, 50), (9, 100), (10, 200),
+                                                (11, 300))):
+        open_window(case, flow, expected, 100 + 60 * number)
+    case.drain()
+
+    def side_traffic(time, flows=(4, 5), count=10):
+        for channel, flow in enumerate(flows, 1):
+            sizes = [case.random.choice([64, 120, 200]) for _ in range(count)]
+            for size in sizes:
+                case.fill(flow, size - 8, low=40, high=150)
+            for segment in case.cut(flow, sizes, channels=(channel,)):
+                case.send(segment, time)
+
+    def failing_at_end(time, company):
+        """Flow 3's cut-through segment holds one frame and fails at its last beat (keep 0x05)."""
+        piece = case.frame(3, 594)
+        if company:
+            case.frame(3, 56)
+            broken, following = case.cut(3, [602, 64])
+        else:
+            broken = case.cut(3, [602])[0]
+        broken.keep_mode = KEEP_LAST_SPLIT
+        broken.cut_through = True
+        case.send(broken, time, channel=0)
+        expect_abort(3, piece)
+        if company:
+            case.send(following, time + 20, channel=1)
+            case.frame(4, 56)
+            other = case.send(case.cut(4, [64], channels=(2,))[0], time + 20)
+            case.ends_before(following, broken)
+            case.ends_before(other, broken)
+        side_traffic(time + 200)
+
+    # A segment of flow 3 and one of flow 4 end on other channels while the cut-through segment
+    # streams, so their releases wait ahead of its failure, which the extractor must still act on
+    failing_at_end(100, company=True)
+    case.drain()
+
+    # The same with the failure on the second beat of the flow's second cut-through segment, while the
+    # frame that the first one started is on the output
+    case.frame(3, 1000)
+    case.frame(3, 56)
+    opening, broken, following = case.cut(3, [508, 508, 64])
+    opening.cut_through = True
+    broken.keep_mode = KEEP_MIDDLE_HOLE
+    broken.cut_through = True
+    case.send(opening, 100, channel=0)
+    case.send(broken, 100, channel=0)
+    case.send(following, 100 + 64 + 8, channel=1)
+    case.frame(4, 56)
+    other = case.send(case.cut(4, [64], channels=(2,))[0], 100 + 64 + 8)
+    case.ends_before(following, broken)
+    case.ends_before(other, broken)
+    side_traffic(400)
+    case.drain()
+
+    # the failing cut-through segment alone
+    failing_at_end(100, company=False)
+    case.drain()
+
+    # A segment of flow 1 ends and flow 2's in-sequence segment opens on the same channel in the next
+    # cycle, so the window may answer flow 2's open before it takes flow 1's done. The grant must be
+    # kept with the done, not with the channel. Flow 1's segment is held first (the extractor idle,
+    # so flow 2 is granted), then taken in order behind another channel's segment, then during a
+    # sixteen-slot release of flow 9.
+    time = 100
+    for size in (64, 72, 128):
+        case.fill(1, 56)
+        case.fill(1, size - 8, low=40, high=150)
+        missing, held = case.cut(1, [64, size])
+        case.fill(2, 192, low=40, high=150)
+        granted = case.cut(2, [200])[0]
+        case.send(held, time, channel=0)
+        case.send(granted, time, channel=0)
+        case.send(missing, time + 200, channel=3)
+        time += 400
+    for delay in (1, 2, 3):
+        case.fill(9, 56)
+        case.send(case.cut(9, [64], channels=(1,))[0], time)
+        case.fill(1, 56)
+        case.send(case.cut(1, [64], channels=(0,))[0], time + delay)
+        case.fill(2, 192, low=40, high=150)
+        case.send(case.cut(2, [200], channels=(0,))[0], time + delay)
+        time += 300
+    for delay in (1, 2, 3, 4, 6, 9):
+        case.fill(9, 16 * 56, low=40, high=300)
+        run = case.cut(9, [64] * 16)
+        for number, segment in enumerate(run[1:]):
+            case.send(segment, time + 8 * number, channel=2 + number % 2)
+        time += 8 * 15 + 40
+        case.send(run[0], time, channel=1)
+        case.fill(1, 56)
+        case.send(case.cut(1, [64], channels=(0,))[0], time + delay)
+        case.fill(2, 192, low=40, high=150)
+        case.send(case.cut(2, [200], channels=(0,))[0], time + delay)
+        time += 400
+    case.drain()
+
+    # Held segments of flows 10 and 11 take all but one cell. Flow 2's in-sequence header takes the last
+    # one and is granted, and flow 3's header one to six cycles later finds none and is dropped. Once
+    # flow 2's frame has left, its cell is the only free one again for the next round. Flow 3 finally
+    # sends the same sequence number with other bytes, which must be the only ones of it to come out.
+    case.fill(10, 56 + 15 * 2040, low=200, high=1518)
+    holding = case.cut(10, [64] + [2048] * 15)
+    case.fill(11, 56 + 1976, low=200, high=900)
+    holding += case.cut(11, [64, 1984])
+    for number, segment in enumerate(holding[1:16] + holding[17:]):
+        case.send(segment, 100, channel=number % CORE_CHANNELS)
+    case.fill(3, 56)
+    case.fill(3, 56)
+    starved, replacement = case.cut(3, [64, 64], channels=(1,))
+    time = 4300
+    for gap in (1, 2, 3, 4, 6):
+        case.csr_read(REGISTERS["STATUS"][0], (1 << 16) | 1, mask=0x03FF_0001, at=time - 100)
+        case.fill(2, 56)
+        granted = case.send(case.cut(2, [64], channels=(0,))[0], time)
+        copy = variant(starved)
+        copy.status = "NOCELL_DROP"
+        case.send(copy, time + gap)
+        case.header_follows(granted, copy, gap)
+        time += 400
+    case.send(holding[0], time, channel=2)
+    case.send(holding[16], time + 300, channel=3)
+    case.send(renumber(replacement, starved.seq), time + 600, channel=1)
+    case.end_at = time + 2000
     case.aborts = aborts
-    case.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], len(aborts) + 1, len(aborts) + 1))
     return case
 
 

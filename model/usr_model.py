@@ -359,9 +359,6 @@ class Reassembler:
     def expire(self, number, state, low, high):
         self.expiries.append((number, low, high, state.timer.cause))
         if state.held:
-            if state.drop_seen:
-                # Whether the drop flag survives a skip is not settled, so no case may depend on it.
-                raise ModelTimingError("flow %d: gap skipped with a late or ahead drop pending" % number)
             first = min(state.held, key=lambda seq: (seq - state.expected) % SEQ_MODULO)
             skipped = (first - state.expected) % SEQ_MODULO
             self.count("GAP_SKIP", skipped)
@@ -401,12 +398,12 @@ class Reassembler:
         self.expire_until(time, number)
         state = self.flow(number)
         if segment.cut_through:
-            # The window took a cut-through segment at its header, so its end changes no window state.
-            assert state.synced and segment.seq == state.expected, "cut-through segment out of order"
-            if status != "OK":
-                self.cut_through_failed(number, state, segment, time, status)
-                return
-        elif status == "LENGTH_DROP":
+            # The window took a cut-through segment at its header, so at its end only a cell drop arms the timer
+            if status == "NOCELL_DROP":
+                state.drop_seen = True
+                self.arm_loss(state, "drop", time)
+            return
+        if status == "LENGTH_DROP":
             return
         elif status == "NOCELL_DROP":
             state.drop_seen = True
@@ -442,8 +439,23 @@ class Reassembler:
             state.drop_seen = True
             self.arm_loss(state, "drop", time)
 
-    def cut_through_failed(self, number, state, segment, time, status):
-        """A cut-through segment dropped after its header: its frame ends aborted and frame sync is lost."""
+    def grant(self, segment, time, status):
+        """A cut-through grant at the header counts as the segment's release, so E moves on at once."""
+        self.time = time
+        number = segment.flow
+        self.expire_until(time, number)
+        state = self.flow(number)
+        assert state.synced and segment.seq == state.expected and not state.held, \
+            "flow %d: cut-through grant to segment %d out of order" % (number, segment.seq)
+        if status == "OK":
+            state.held[segment.seq] = segment
+            self.release_run(number, state, gap=False, ready=segment, time=time)
+            self.moved(state, time, time + self.config.arm_delay)
+            return
+        self.cut_through_failed(number, state, segment, time)
+
+    def cut_through_failed(self, number, state, segment, time):
+        """A cut-through segment dropped while it streams: its frame ends aborted and frame sync is lost."""
         state.expected = (state.expected + 1) % SEQ_MODULO
         if state.in_sync and state.frame_bytes > 0:
             length = state.frame_need or MAX_FRAME_BYTES
@@ -452,11 +464,6 @@ class Reassembler:
         state.in_sync = False
         self.reset_frame(state)
         self.moved(state, time, time + self.config.arm_delay)
-
-        # E has already moved past the segment at its header, so a cell drop arms the timer after the move
-        if status == "NOCELL_DROP":
-            state.drop_seen = True
-            self.arm_loss(state, "drop", time)
 
     def release_run(self, number, state, gap, ready, time):
         while state.expected in state.held:

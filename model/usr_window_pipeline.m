@@ -16,11 +16,15 @@ const
   -- Segments the bench sends in a run. Timer passes go on after the last one.
   SEGMENTS: 3;
 
-  -- The done carries whether its open took a pin (true), which the RTL does not yet do
-  DONE_CARRIES_PIN: false;
+  -- Faults of the RTL before P1 and P2 were fixed, kept to show that the
+  -- checks catch them: the current victim is left out of the next victim
+  -- search (P1), and a done unpins its flow's entry whenever it hits (P2)
+  VICTIM_SKIP: false;
+  UNPIN_ON_HIT: false;
 
-  -- Every open takes a pin, which the RTL does not promise
-  STRICT_PIN: false;
+  -- An open that misses gets the victim whenever some entry was free for it
+  -- (off for the run of the RTL as it was, so that P2 shows)
+  CHECK_FREE_VICTIM: true;
 
 type
   flow_t: scalarset(FLOWS);
@@ -106,6 +110,11 @@ var
   rotation: array [entry_t] of boolean;
   writeback_valid: boolean;
   writeback_entry: entry_t;
+  writeback_stage: boolean;
+  writeback_stage_entry: entry_t;
+  unpin_valid: boolean;
+  unpin_entry: entry_t;
+  unpin_pinned: boolean;
 
   -- Window state memory and its read register
   state_mem: array [flow_t] of flow_state_t;
@@ -135,9 +144,16 @@ var
   update_cached: flow_state_t;
   update_expire_ok: boolean;
 
-  -- Cut-through answer
+  -- Write stage, from which the entry is written a cycle after the update
+  write_valid: boolean;
+  write_entry: entry_t;
+  write_state: flow_state_t;
+  write_dirty: boolean;
+
+  -- Cut-through answer, with the pin that the open took
   ct_grant_valid: boolean;
   ct_grant: boolean;
+  ct_pinned: boolean;
 
   -- Release queue
   release_queue: array [0..RELEASE_DEPTH-1] of release_t;
@@ -191,6 +207,7 @@ var
   run_next: seq_t;
   stall: 0..STALL_LIMIT;
   sent: 0..SEGMENTS;
+  free_entry: boolean;
 
 -- Helpers
 
@@ -256,12 +273,18 @@ begin
       endif;
     endif;
   end;
+  -- A taken done's unpin reaches the cache a cycle later
+  if unpin_valid & unpin_pinned then
+    if cache[unpin_entry].tag = f then
+      n := n + 1;
+    endif;
+  endif;
   return n;
 end;
 
 function candidates_of(e: entry_t; busy: array [entry_t] of boolean): boolean;
 begin
-  if busy[e] | (victim_valid & victim_entry = e) then
+  if busy[e] then
     return false;
   endif;
   return !cache[e].valid | (!cache[e].dirty & cache[e].pins = 0);
@@ -332,11 +355,15 @@ var
   allocated: entry_t;
   state_fill: boolean;
   fill_flow: flow_t;
-  writeback_taken: boolean;
+  writeback_start: boolean;
+  writeback_write: boolean;
+  writeback_keep: boolean;
+  victim_keep: boolean;
+  others: array [entry_t] of boolean;
 
   current: flow_state_t;
   next_state: flow_state_t;
-  write_state: flow_state_t;
+  updated_state: flow_state_t;
   writes_cache: boolean;
   commit: boolean;
   modified: boolean;
@@ -356,6 +383,7 @@ var
   rest: array [slot_t] of boolean;
 
   read_forward: boolean;
+  read_forward_write: boolean;
   new_cached: flow_state_t;
   new_expire_ok: boolean;
 
@@ -367,6 +395,7 @@ var
   done_accept: boolean;
   incoming: done_t;
   pinned_now: boolean;
+  unpin_now: boolean;
   new_victim_valid: boolean;
   new_writeback_valid: boolean;
   chosen: boolean;
@@ -384,7 +413,9 @@ begin
     others_in_flight := others_in_flight + 1;
   endif;
   room := release_count + others_in_flight <= RELEASE_DEPTH - 2;
-  pipe_open := !open_issue & !run_active;
+  -- A write-back read out last cycle has the memory port, so only an open
+  -- issues beside it
+  pipe_open := !open_issue & !run_active & !writeback_stage;
   pipe_free := pipe_open & room;
 
   offer_expire := expire_pending;
@@ -411,6 +442,9 @@ begin
   b_hit := b_valid & hit(b_flow);
   a_hit := open_issue & hit(input.open_flow);
   lookup_ok := b_hit | victim_valid;
+  if CHECK_FREE_VICTIM & open_issue & !a_hit then
+    assert victim_valid | !free_entry "open found no victim although an entry was free";
+  endif;
 
   done_quiet := done_count != 0 & done_queue[0].cut_through;
   if done_quiet then
@@ -501,6 +535,16 @@ begin
         busy[e] := true;
       endif;
     endif;
+    if write_valid then
+      if write_entry = e then
+        busy[e] := true;
+      endif;
+    endif;
+    if writeback_stage then
+      if writeback_stage_entry = e then
+        busy[e] := true;
+      endif;
+    endif;
   end;
 
   for e: entry_t do
@@ -515,7 +559,11 @@ begin
   else
     undefine fill_flow;
   endif;
-  writeback_taken := !state_fill & writeback_valid;
+  -- A dirty entry is read out through the read port in a cycle without a
+  -- transaction, and written to the memory in the next cycle unless an open
+  -- takes the port. Then it stays dirty and is offered again.
+  writeback_start := writeback_valid & !issue & !writeback_stage;
+  writeback_write := writeback_stage & !open_issue;
 
   ---------------------------------------------------------------- update
   writes_cache := update_valid & update_has_entry;
@@ -634,21 +682,29 @@ begin
     endswitch;
 
     if commit then
-      write_state := next_state;
+      updated_state := next_state;
     else
-      write_state := current;
+      updated_state := current;
     endif;
   endif;
 
   expire_ok := (expire_pending | expire_taken) & expire_watch & !touched(expire_flow);
 
   ---------------------------------------------------------------- read
+  -- The entry is stale while an earlier transaction of its flow is in the
+  -- update or the write stage, and the newer of the two is taken
   read_forward := false;
+  read_forward_write := false;
   if update_valid & update_has_entry & read_valid & read_has_entry then
     read_forward := update_entry = read_entry;
   endif;
+  if write_valid & read_valid & read_has_entry then
+    read_forward_write := write_entry = read_entry;
+  endif;
   if read_valid & read_has_entry then
     if read_forward then
+      new_cached := updated_state;
+    elsif read_forward_write then
       new_cached := write_state;
     else
       new_cached := cache[read_entry].state;
@@ -776,8 +832,8 @@ begin
   else
     undefine state_stage;
   endif;
-  if writeback_taken then
-    state_mem[cache[writeback_entry].tag] := cache[writeback_entry].state;
+  if writeback_write then
+    state_mem[cache[writeback_stage_entry].tag] := cache[writeback_stage_entry].state;
   endif;
 
   -- Checker copy of the sequential state
@@ -785,17 +841,49 @@ begin
     ghost[update_flow] := next_state;
   endif;
 
-  -- Cache victim and write-back choice, from this cycle's flags
-  new_victim_valid := exists e: entry_t do candidate[e] end;
+  -- Cache victim and write-back choice, from this cycle's flags. Each is
+  -- kept while it stays a candidate and is not taken, and otherwise the
+  -- next one is chosen among the others.
   for e: entry_t do
-    flushable[e] := cache[e].valid & cache[e].dirty & cache[e].pins = 0;
-    if writeback_taken then
-      if writeback_entry = e then
-        flushable[e] := false;
+    others[e] := candidate[e];
+    if allocate then
+      if victim_entry = e then
+        others[e] := false;
       endif;
     endif;
   end;
-  new_writeback_valid := exists e: entry_t do flushable[e] end;
+  free_entry := exists e: entry_t do others[e] end;
+  victim_keep := false;
+  if victim_valid then
+    victim_keep := candidate[victim_entry];
+  endif;
+  for e: entry_t do
+    others[e] := candidate[e];
+    if victim_valid then
+      if victim_entry = e then
+        others[e] := false;
+      endif;
+    endif;
+  end;
+  if VICTIM_SKIP | allocate | !victim_keep then
+    new_victim_valid := exists e: entry_t do others[e] end;
+  else
+    new_victim_valid := true;
+  endif;
+
+  for e: entry_t do
+    flushable[e] := cache[e].valid & cache[e].dirty & cache[e].pins = 0;
+  end;
+  writeback_keep := false;
+  if writeback_valid then
+    writeback_keep := flushable[writeback_entry];
+    flushable[writeback_entry] := false;
+  endif;
+  if writeback_start | !writeback_keep then
+    new_writeback_valid := exists e: entry_t do flushable[e] end;
+  else
+    new_writeback_valid := true;
+  endif;
 
   -- Cache tags, pins, states and flags
   if allocate then
@@ -806,9 +894,6 @@ begin
     cache[victim_entry].tag := issue_flow;
   endif;
   pinned_now := open_issue & (a_hit | victim_valid);
-  if open_issue & STRICT_PIN then
-    assert pinned_now "open found no cache entry to pin";
-  endif;
   if pinned_now then
     if a_hit then
       assert cache[entry_of(input.open_flow)].pins < PIN_MAX "pin count overflow";
@@ -818,39 +903,54 @@ begin
       cache[victim_entry].pins := cache[victim_entry].pins + 1;
     endif;
   endif;
-  if done_take & b_hit & (done_queue[0].pinned | !DONE_CARRIES_PIN) then
-    if cache[entry_of(b_flow)].pins != 0 then
-      cache[entry_of(b_flow)].pins := cache[entry_of(b_flow)].pins - 1;
+  -- A taken done unpins its entry a cycle later, and only if its open
+  -- took a pin
+  if unpin_valid then
+    if cache[unpin_entry].pins != 0 then
+      cache[unpin_entry].pins := cache[unpin_entry].pins - 1;
     endif;
   endif;
-  if writeback_taken then
-    cache[writeback_entry].dirty := false;
+  if UNPIN_ON_HIT then
+    unpin_now := done_take & b_hit;
+  else
+    unpin_now := done_take & done_queue[0].pinned;
   endif;
-  if writes_cache then
-    cache[update_entry].state := write_state;
-    if commit & modified then
-      cache[update_entry].dirty := true;
+  unpin_valid := unpin_now;
+  if unpin_now then
+    unpin_entry := entry_of(b_flow);
+    unpin_pinned := done_queue[0].pinned;
+  else
+    undefine unpin_entry;
+    unpin_pinned := false;
+  endif;
+  if writeback_write then
+    cache[writeback_stage_entry].dirty := false;
+  endif;
+  if write_valid then
+    cache[write_entry].state := write_state;
+    if write_dirty then
+      cache[write_entry].dirty := true;
     endif;
   endif;
 
-  -- Lowest candidate above the last allocation, else the lowest one
+  -- Lowest other candidate above the last allocation, else the lowest one
   victim_valid := new_victim_valid;
-  if new_victim_valid then
+  if !new_victim_valid then
+    undefine victim_entry;
+  elsif VICTIM_SKIP | allocate | !victim_keep then
     chosen := false;
     for e: entry_t do
-      if !chosen & candidate[e] & rotation[e] then
+      if !chosen & others[e] & rotation[e] then
         victim_entry := e;
         chosen := true;
       endif;
     end;
     for e: entry_t do
-      if !chosen & candidate[e] then
+      if !chosen & others[e] then
         victim_entry := e;
         chosen := true;
       endif;
     end;
-  else
-    undefine victim_entry;
   endif;
   if allocate then
     for e: entry_t do
@@ -858,8 +958,16 @@ begin
     end;
   endif;
 
+  writeback_stage := writeback_start;
+  if writeback_start then
+    writeback_stage_entry := writeback_entry;
+  else
+    undefine writeback_stage_entry;
+  endif;
   writeback_valid := new_writeback_valid;
-  if new_writeback_valid then
+  if !new_writeback_valid then
+    undefine writeback_entry;
+  elsif writeback_start | !writeback_keep then
     chosen := false;
     for e: entry_t do
       if !chosen & flushable[e] then
@@ -867,13 +975,12 @@ begin
         chosen := true;
       endif;
     end;
-  else
-    undefine writeback_entry;
   endif;
 
   -- Cut-through answer to the ingress, three cycles after the open
   ct_grant_valid := update_valid & update_kind = KIND_OPEN;
   ct_grant := commit & grant;
+  ct_pinned := update_valid & update_kind = KIND_OPEN & update_has_entry;
 
   ---------------------------------------------------------------- timer
   if late_update then
@@ -934,10 +1041,11 @@ begin
     candidate_flow := input.offer_flow;
   endif;
 
-  late_update := commit & (update_kind != KIND_OPEN | grant);
+  -- The bitmap takes the armed flag from every change and every scan pass
+  late_update := commit & (modified | update_kind = KIND_SCAN);
   if late_update then
     late_flow := update_flow;
-    late_armed := write_state.armed;
+    late_armed := updated_state.armed;
     late_modified := commit & modified;
   else
     undefine late_flow;
@@ -969,7 +1077,10 @@ begin
   endif;
 
   ---------------------------------------------------------------- ingress
+  -- The ingress learns from the answer whether the open took a pin, and
+  -- sends that back with the done
   if channel.phase = CH_WAIT_GRANT & ct_grant_valid then
+    assert ct_pinned = channel.pinned "the answer to an open carries the wrong pin";
     channel.phase := CH_RECEIVE;
     channel.granted := ct_grant;
   endif;
@@ -991,6 +1102,15 @@ begin
   endif;
 
   -- Pipeline stages
+  write_valid := writes_cache;
+  write_dirty := commit & modified;
+  if writes_cache then
+    write_entry := update_entry;
+    write_state := updated_state;
+  else
+    undefine write_entry;
+    undefine write_state;
+  endif;
   update_valid := read_valid;
   if read_valid then
     update_kind := read_kind;
@@ -1154,6 +1274,11 @@ begin
   end;
   writeback_valid := false;
   undefine writeback_entry;
+  writeback_stage := false;
+  undefine writeback_stage_entry;
+  unpin_valid := false;
+  undefine unpin_entry;
+  unpin_pinned := false;
 
   for f: flow_t do
     state_mem[f].expected := 0;
@@ -1190,8 +1315,14 @@ begin
   undefine update_cached;
   update_expire_ok := false;
 
+  write_valid := false;
+  undefine write_entry;
+  undefine write_state;
+  write_dirty := false;
+
   ct_grant_valid := false;
   ct_grant := false;
+  ct_pinned := false;
 
   undefine release_queue;
   release_count := 0;
@@ -1237,6 +1368,7 @@ begin
   undefine run_next;
   stall := 0;
   sent := 0;
+  free_entry := true;
 end;
 
 invariant "every open segment that took a pin keeps its flow's entry"
@@ -1254,6 +1386,7 @@ invariant "a clean entry matches the state memory"
   forall e: entry_t do
     (cache[e].valid & !cache[e].dirty
      & !(update_valid & update_has_entry & update_entry = e)
-     & !(read_valid & read_has_entry & read_entry = e))
+     & !(read_valid & read_has_entry & read_entry = e)
+     & !(write_valid & write_entry = e))
     -> cache[e].state = state_mem[cache[e].tag]
   end;

@@ -152,15 +152,18 @@ module usr #(
   logic [8:0]  seg_done_tail;
   logic [5:0]  seg_done_cells;
   logic        seg_done_ct;
+  logic        seg_done_pinned;
 
   // Cut-through
   logic        ct_grant_valid;
   logic        ct_grant;
+  logic        ct_pinned;
   logic        ct_beat_valid;
   logic [8:0]  ct_beat_cell;
   logic [2:0]  ct_beat_word;
   logic [3:0]  ct_beat_bytes;
   logic        ct_beat_last;
+  logic        ct_beat_fail;
 
   // Window to extractor
   logic        rel_valid;
@@ -346,13 +349,16 @@ module usr #(
     .seg_done_tail(seg_done_tail),
     .seg_done_cells(seg_done_cells),
     .seg_done_ct(seg_done_ct),
+    .seg_done_pinned(seg_done_pinned),
     .ct_grant_valid(ct_grant_valid),
     .ct_grant(ct_grant),
+    .ct_pinned(ct_pinned),
     .ct_beat_valid(ct_beat_valid),
     .ct_beat_cell(ct_beat_cell),
     .ct_beat_word(ct_beat_word),
     .ct_beat_bytes(ct_beat_bytes),
     .ct_beat_last(ct_beat_last),
+    .ct_beat_fail(ct_beat_fail),
     .count_segments_in(count_segments_in),
     .count_crc_drop(count_crc_drop),
     .count_length_drop(count_length_drop),
@@ -462,9 +468,11 @@ module usr #(
     .seg_done_tail(seg_done_tail),
     .seg_done_cells(seg_done_cells),
     .seg_done_ct(seg_done_ct),
+    .seg_done_pinned(seg_done_pinned),
     .alloc_valid(alloc_valid),
     .ct_grant_valid(ct_grant_valid),
     .ct_grant(ct_grant),
+    .ct_pinned(ct_pinned),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_flow(rel_flow),
@@ -521,6 +529,8 @@ module usr #(
     .ct_beat_word(ct_beat_word),
     .ct_beat_bytes(ct_beat_bytes),
     .ct_beat_last(ct_beat_last),
+    .ct_beat_fail(ct_beat_fail),
+    .ct_beat_data(ws_beat_data),
     .ex_read_req(ex_read_req),
     .ex_read_cell(ex_read_cell),
     .ex_read_banks(ex_read_banks),

@@ -4,10 +4,9 @@
 // with its own head and count, so that one list can be popped while the read
 // of the other is still on its way. A returned chain is pushed on a list with
 // one write of its tail's next pointer, after it has waited in a return
-// register. The ingress takes cells from a prefetch queue and cannot wait,
-// so its link writes come first on the single port. Refills come next while
-// the queue is below its reserve, then the returns and the extractor, and
-// refills above the reserve take what is left.
+// register. The ingress link writes wait in a short write queue, so that the
+// extractor's link reads and segment links can pass them. Any access to a
+// cell with a queued write waits until that write is done.
 module usr_buffer #(
   parameter int CHANNELS = 16
 ) (
@@ -51,12 +50,13 @@ module usr_buffer #(
 );
 
   // A burst in which every channel reaches word 7 of a cell at once takes
-  // CHANNELS cells while the link writes hold the port, hence the reserve.
-  // The cells above it let the extractor's link accesses go ahead of the
-  // refills after such a burst.
+  // CHANNELS cells in a row, hence the reserve. The cells above it let the
+  // extractor's link accesses go ahead of the refills after such a burst.
   localparam int RESERVE = CHANNELS + 2;
   localparam int PREFETCH = 2 * CHANNELS + 2;
   localparam int QUEUE_BITS = $clog2(PREFETCH + 1);
+  localparam int WRITES = 8;
+  localparam int WRITE_BITS = $clog2(WRITES);
 
   logic                  active;
   logic [8:0]            list_head [2];
@@ -67,15 +67,26 @@ module usr_buffer #(
   logic [1:0]            read_arriving;
   logic [8:0]            head_now [2];
   logic [1:0]            can_pop;
-  logic                  ingress_write;
   logic                  ingress_pending;
   logic [15:0]           ingress_word;
   logic [8:0]            ingress_cell;
+  logic [8:0]            write_cell [WRITES];
+  logic [15:0]           write_word [WRITES];
+  logic [WRITES-1:0]     write_valid;
+  logic [WRITE_BITS-1:0] write_head;
+  logic [WRITE_BITS-1:0] write_tail;
+  logic                  write_full;
+  logic                  write_any;
+  logic                  write_now;
+  logic                  write_clk;
   logic                  refill;
   logic                  refill_urgent;
-  logic                  others_waiting;
+  logic                  can_refill;
+  logic                  link_free;
+  logic                  chain_free;
+  logic                  return_free;
+  logic                  refill_free;
   logic                  refill_list;
-  logic                  open_slot;
   logic                  return_write;
   logic                  return_take;
   logic                  return_valid;
@@ -114,8 +125,7 @@ module usr_buffer #(
 
   // Ingress link writes
   // They are registered here once more, which keeps the port decision and
-  // the list counts clear of the long wires from the ingress. A link written
-  // a cycle later is still in place long before anyone reads it.
+  // the list counts clear of the long wires from the ingress.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ingress_pending <= 1'b0;
@@ -129,16 +139,94 @@ module usr_buffer #(
     ingress_word <= {link_write_count, link_write_end, link_write_next};
   end
 
+  // Write queue
+  // A cell whose write is still queued, or on its way in, is busy.
+  function automatic logic queued(input logic [8:0] address);
+    logic hit;
+    hit = ingress_pending && ingress_cell == address;
+    for (int i = 0; i < WRITES; i++) begin
+      hit = hit || (write_valid[i] && write_cell[i] == address);
+    end
+    return hit;
+  endfunction
+
+  assign write_any = write_valid != '0;
+  assign write_full = write_valid == '1;
+
+  usr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(ingress_pending),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_cell[write_tail] <= ingress_cell;
+    write_word[write_tail] <= ingress_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+      write_head <= '0;
+      write_tail <= '0;
+    end else if (init_active) begin
+      write_valid <= '0;
+      write_head <= '0;
+      write_tail <= '0;
+    end else begin
+      logic [WRITES-1:0] valid_next;
+      valid_next = write_valid;
+      if (write_now) begin
+        valid_next[write_head] = 1'b0;
+        write_head <= write_head + WRITE_BITS'(1);
+      end
+      if (ingress_pending) begin
+        valid_next[write_tail] = 1'b1;
+        write_tail <= write_tail + WRITE_BITS'(1);
+      end
+      write_valid <= valid_next;
+    end
+  end
+
   // Port arbitration
-  assign ingress_write = active && ingress_pending;
+  // A full write queue goes first, so that the ingress never waits. Then
+  // come the extractor's link reads and segment links, which hold up the
+  // output, refills below their reserve, the queued writes, returns, and the
+  // refills above the reserve.
   assign refill_urgent = queue_count < QUEUE_BITS'(RESERVE);
-  assign others_waiting = return_valid || ex_chain_req || ex_link_req;
-  assign refill = active && !ingress_write && queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00 && (refill_urgent || !others_waiting);
+  assign can_refill = queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00;
+  assign link_free = ex_link_req && !queued(ex_link_cell);
+  assign chain_free = ex_chain_req && !queued(ex_chain_tail);
+  assign return_free = return_valid && !queued(return_tail);
+  assign refill_free = can_refill && !queued(head_now[refill_list]);
+
+  always_comb begin
+    write_now = 1'b0;
+    ex_link_grant = 1'b0;
+    ex_chain_grant = 1'b0;
+    refill = 1'b0;
+    return_write = 1'b0;
+    if (active) begin
+      if (write_full) begin
+        write_now = 1'b1;
+      end else if (link_free) begin
+        ex_link_grant = 1'b1;
+      end else if (chain_free) begin
+        ex_chain_grant = 1'b1;
+      end else if (refill_free && refill_urgent) begin
+        refill = 1'b1;
+      end else if (write_any) begin
+        write_now = 1'b1;
+      end else if (return_free) begin
+        return_write = 1'b1;
+      end else if (refill_free) begin
+        refill = 1'b1;
+      end
+    end
+  end
+
   assign refill_list = can_pop == 2'b11 ? list_count[1] > list_count[0] : can_pop[1];
-  assign open_slot = active && !ingress_write && !refill;
-  assign return_write = open_slot && return_valid;
-  assign ex_chain_grant = open_slot && !return_valid && ex_chain_req;
-  assign ex_link_grant = open_slot && !return_valid && !ex_chain_req && ex_link_req;
 
   // Chain returns, round robin
   // A return is taken into the return register whenever that is free, so
@@ -212,10 +300,19 @@ module usr_buffer #(
     link_wmask = 16'hFFFF;
     if (init_active) begin
       link_req = 1'b1;
-    end else if (ingress_write) begin
+    end else if (write_now) begin
       link_req = 1'b1;
-      link_addr = ingress_cell;
-      link_wdata = ingress_word;
+      link_addr = write_cell[write_head];
+      link_wdata = write_word[write_head];
+    end else if (ex_link_grant) begin
+      link_req = 1'b1;
+      link_write = 1'b0;
+      link_addr = ex_link_cell;
+    end else if (ex_chain_grant) begin
+      link_req = 1'b1;
+      link_addr = ex_chain_tail;
+      link_wdata = {7'b0000000, ex_chain_next};
+      link_wmask = 16'h01FF;
     end else if (refill) begin
       link_req = 1'b1;
       link_write = 1'b0;
@@ -225,15 +322,6 @@ module usr_buffer #(
       link_addr = return_tail;
       link_wdata = {7'b0000000, head_now[return_list]};
       link_wmask = 16'h01FF;
-    end else if (ex_chain_grant) begin
-      link_req = 1'b1;
-      link_addr = ex_chain_tail;
-      link_wdata = {7'b0000000, ex_chain_next};
-      link_wmask = 16'h01FF;
-    end else if (ex_link_grant) begin
-      link_req = 1'b1;
-      link_write = 1'b0;
-      link_addr = ex_link_cell;
     end
   end
 

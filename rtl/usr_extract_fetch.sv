@@ -49,6 +49,7 @@ module usr_extract_fetch (
   input  logic [5:0]                   segment_index,
   input  logic [8:0]                   segment_beats,
   input  logic                         segment_ended,
+  input  logic                         segment_dropped,
   input  logic [3:0]                   segment_last_bytes,
   input  logic                         starting_now,
   input  logic [1:0]                   starting_id,
@@ -92,6 +93,16 @@ module usr_extract_fetch (
   input  logic [15:0]                  link_data,
   input  logic                         reads_pending,
   input  logic [7:0]                   ct_bank,
+  // cut-through beats on the word store bus, one and two cycles old, and
+  // read data reaching the realigner this cycle
+  input  logic                         beat_valid [2],
+  input  logic [8:0]                   beat_cell [2],
+  input  logic [2:0]                   beat_word [2],
+  input  logic                         beat_last [2],
+  input  logic                         read_fill,
+  input  logic [1:0]                   read_fill_slot,
+  output logic [7:0]                   snoop_mask [2],
+  output logic [1:0]                   snoop_slot,
   // status
   output logic                         owner_valid,
   output logic [7:0]                   owner_flow,
@@ -154,12 +165,14 @@ module usr_extract_fetch (
   logic [5:0]   seen_index;
   logic [8:0]   seen_beats;
   logic         seen_ended;
+  logic         seen_dropped;
   logic [3:0]   seen_last_bytes;
   logic         segment_here;
   logic [8:0]   view_cell;
   logic [5:0]   view_index;
   logic [8:0]   view_beats;
   logic         view_ended;
+  logic         view_dropped;
   logic [3:0]   view_last_bytes;
 
   assign segment_here = segment_valid && segment_id == seen_id;
@@ -167,6 +180,7 @@ module usr_extract_fetch (
   assign view_index = segment_here ? segment_index : seen_index;
   assign view_beats = segment_here ? segment_beats : seen_beats;
   assign view_ended = segment_here ? segment_ended : seen_ended;
+  assign view_dropped = segment_here ? segment_dropped : seen_dropped;
   assign view_last_bytes = segment_here ? segment_last_bytes : seen_last_bytes;
 
   always_ff @(posedge clk) begin
@@ -175,6 +189,7 @@ module usr_extract_fetch (
       seen_index <= segment_index;
       seen_beats <= segment_beats;
       seen_ended <= segment_ended;
+      seen_dropped <= segment_dropped;
       seen_last_bytes <= segment_last_bytes;
     end
   end
@@ -207,10 +222,23 @@ module usr_extract_fetch (
     end else begin
       words_written = 4'd0;
     end
-    last_here = view_ended && 6'((view_beats - 9'd1) >> 3) == index;
+    last_here = view_ended && !view_dropped && 6'((view_beats - 9'd1) >> 3) == index;
     live_end = {1'b0, 3'((view_beats - 9'd1) & 9'd7), 3'b000} + 7'(view_last_bytes);
     cell_complete = words_written == 4'd8 || last_here;
   end
+
+  // The next segment of a live job: one the front end has handed over
+  // behind this cell, or the flow's next cut-through segment, read ahead of
+  // the front end's check. While we hold a live job, the window manager
+  // gives cut-through only to this flow. Nothing follows a dropped segment
+  // in the same frame.
+  logic enter_handed;
+  logic enter_ahead;
+
+  assign enter_handed = live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id;
+  assign enter_ahead = live && (!spec_valid || spec_flow == flow) && walked && !view_dropped
+                       && ((segment_valid && segment_id == seen_id + 2'd1)
+                           || (starting_now && starting_id == seen_id + 2'd1));
 
   // A live job is ended by the realigner.
   logic over;
@@ -234,6 +262,8 @@ module usr_extract_fetch (
   logic [7:0] wanted;
   logic       read_done;
   logic       done_now;
+  logic [7:0] snoop_now;
+  logic [7:0] snoop_next;
 
   always_comb begin
     logic [2:0] high;
@@ -241,16 +271,42 @@ module usr_extract_fetch (
       high = words_written == 4'd0 ? 3'd0 : 3'(words_written - 4'd1);
       wanted = words_written > 4'(next_word) ? (8'hFF << next_word) & ~(8'hFE << high) : 8'h00;
     end else begin
-      high = stop_here ? 3'((ready_end - 7'd1) >> 3) : 3'd7;
+      if (stop_here) begin
+        high = 3'((ready_end - 7'd1) >> 3);
+      end else if (link_known) begin
+        high = cell_end == 6'd0 ? 3'd7 : 3'((cell_end - 6'd1) >> 3);
+      end else begin
+        high = 3'd7;
+      end
       wanted = (8'hFF << first[5:3]) & ~(8'hFE << high);
     end
-    banks = wanted & ~got & ~ct_bank;
+    banks = wanted & ~got & ~ct_bank & ~snoop_now & ~snoop_next;
     need_read = banks != 8'h00;
   end
 
-  assign read_done = (wanted & ~got) == 8'h00 && (!in_segment || cell_complete);
-  assign done_now = (wanted & ~got & ~(read_request && read_grant ? banks : 8'h00)) == 8'h00
-                    && (!in_segment || cell_complete);
+  // Live beats go from the bus straight into the open slot, sharing the fill
+  // with read data for that slot, and are not read while they may still go a
+  // cycle later. Two cases go through the banks: beats read ahead behind a
+  // held frame, which may be aborted meanwhile, and a segment's last beat
+  // before its cell is closed, which the realigner would take as a middle word.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [7:0] bit_mask;
+      bit_mask = 8'h01 << beat_word[b];
+      snoop_mask[b] = 8'h00;
+      if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened && (!ahead || ahead_job)
+          && beat_cell[b] == walk_cell && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
+          && (!read_fill || read_fill_slot == slot)
+          && (closed || !beat_last[b])) begin
+        snoop_mask[b] = bit_mask;
+      end
+    end
+    snoop_now = snoop_mask[0] | snoop_mask[1];
+    snoop_next = beat_valid[0] && in_segment && (!ahead || ahead_job) && beat_cell[0] == walk_cell
+                 && snoop_mask[0] == 8'h00 ? 8'h01 << beat_word[0] : 8'h00;
+  end
+
+  assign snoop_slot = slot;
 
   // A cell of the live segment is read in the cycle its slot opens.
   logic read_want;
@@ -259,24 +315,50 @@ module usr_extract_fetch (
 
   assign read_want = (opened || open_want) && need_read
                      && (state == FETCH_CELL || state == FETCH_LINK || state == FETCH_LIVE);
-  assign read_request = read_want && !over;
-  assign read_cell = walk_cell;
-  assign read_banks = banks;
-  assign read_slot = opened ? slot : slot_next;
+
+  // Bank 0 is written for many cycles in a row when every channel ends a
+  // cell at once. A stored cell whose only word left is in bank 0 is then
+  // left behind with its slot open and closed, and its read is made later,
+  // ahead of any read of the cells after it that also needs bank 0.
+  logic       lag_valid;
+  logic [8:0] lag_cell;
+  logic [1:0] lag_slot;
+  logic       lag_read;
+  logic       lag_now;
+  logic       cell_read;
+
+  assign lag_read = lag_valid && (!read_want || (banks & 8'hFE) == 8'h00);
+  assign cell_read = read_want && !over && !lag_read;
+  assign read_request = lag_read || cell_read;
+  assign read_cell = lag_read ? lag_cell : walk_cell;
+  assign read_banks = lag_read ? 8'h01 : banks;
+  assign read_slot = lag_read ? lag_slot : opened ? slot : slot_next;
+
+  assign read_done = (wanted & ~got) == 8'h00 && (!in_segment || cell_complete);
+  assign lag_now = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || link_arrived)
+                   && (wanted & ~got) == 8'h01 && !(cell_read && read_grant);
+  assign done_now = (wanted & ~got & ~(cell_read && read_grant ? banks : 8'h00) & ~(lag_now ? 8'h01 : 8'h00) & ~snoop_now)
+                    == 8'h00
+                    && (!in_segment || cell_complete);
 
   logic link_needed;
   always_comb begin
     case (state)
       FETCH_HEAD: link_needed = 1'b1;
-      FETCH_CELL: link_needed = (opened || open_want) && !stop_here;
+      FETCH_CELL: link_needed = (opened || open_want) && !stop_here && !link_known;
       FETCH_STEP: link_needed = view_index > index + 6'd1;
       default: link_needed = 1'b0;
     endcase
   end
 
+  // The next cell's link is asked for as soon as this one's arrives, so that
+  // a stored job walks a cell every two cycles.
+  logic link_ahead;
+  assign link_ahead = state == FETCH_LINK && link_arrived && done_now && !live && link_data[8:0] != ready.cell_id;
+
   assign link_want = link_needed && !link_asked;
-  assign link_request = link_want && !over;
-  assign link_cell = walk_cell;
+  assign link_request = (link_want || link_ahead) && !over;
+  assign link_cell = link_ahead ? link_data[8:0] : walk_cell;
 
   // ---------------------------------------------------------------------------
   // Slots
@@ -319,8 +401,13 @@ module usr_extract_fetch (
     end else if (state == FETCH_LINK && link_arrived) begin
       close_valid = 1'b1;
       close_end = link_end ? link_count : 7'd64;
-    end else if (state == FETCH_LIVE && opened && !closed && cell_complete) begin
+    end else if (state == FETCH_LINK && link_known && !closed) begin
       close_valid = 1'b1;
+      close_end = {cell_end == 6'd0, cell_end};
+    end else if (state == FETCH_LIVE && (opened || open_now) && !closed && cell_complete) begin
+      // A cell written in full before its slot opens is closed as it opens.
+      close_valid = 1'b1;
+      close_slot = opened ? slot : slot_next;
       close_end = last_here ? live_end : 7'd64;
     end
   end
@@ -335,7 +422,8 @@ module usr_extract_fetch (
   // Nothing more will come from here for the current frame until the ingress
   // or the front end moves. What we read ahead does not count.
   assign quiet = ahead || state == FETCH_PARK
-                 || (!reads_pending && !link_waiting && !read_want && !link_want && !open_want
+                 || (!reads_pending && snoop_now == 8'h00 && snoop_next == 8'h00 && !lag_valid && !link_waiting
+                     && !read_want && !link_want && !open_want
                      && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC
                          || (state == FETCH_LIVE && !(opened && cell_complete && read_done))
                          || (state == FETCH_STEP && view_index <= index + 6'd1 && view_index != index + 6'd1)));
@@ -379,6 +467,9 @@ module usr_extract_fetch (
       cell_end <= '0;
       next_cell <= '0;
       next_head <= 1'b0;
+      lag_valid <= 1'b0;
+      lag_cell <= '0;
+      lag_slot <= '0;
       in_segment <= 1'b0;
       index <= '0;
       next_word <= '0;
@@ -389,6 +480,7 @@ module usr_extract_fetch (
       ahead_of_tail <= 1'b0;
     end else if (clear) begin
       state <= FETCH_IDLE;
+      lag_valid <= 1'b0;
       opened <= 1'b0;
       link_asked <= 1'b0;
       link_waiting <= 1'b0;
@@ -416,12 +508,12 @@ module usr_extract_fetch (
         tail <= front_tail;
         partial <= front_partial;
       end
+      if (link_arrived) begin
+        link_waiting <= 1'b0;
+      end
       if (link_request && link_grant) begin
         link_asked <= 1'b1;
         link_waiting <= 1'b1;
-      end
-      if (link_arrived) begin
-        link_waiting <= 1'b0;
       end
       if (open_now) begin
         opened <= 1'b1;
@@ -431,8 +523,27 @@ module usr_extract_fetch (
       if (close_valid) begin
         closed <= 1'b1;
       end
-      if (read_request && read_grant) begin
-        got <= got | banks;
+      if ((cell_read && read_grant) || snoop_now != 8'h00) begin
+        got <= got | (cell_read && read_grant ? banks : 8'h00) | snoop_now;
+      end
+      if (lag_read && read_grant) begin
+        lag_valid <= 1'b0;
+      end
+      if (lag_now) begin
+        lag_valid <= 1'b1;
+        lag_cell <= walk_cell;
+        lag_slot <= slot;
+      end
+
+      // A link asked for ahead can arrive before the cell's slot is open.
+      if (link_arrived && (state == FETCH_CELL || state == FETCH_LINK)) begin
+        logic [6:0] end_byte;
+        end_byte = link_end ? link_count : 7'd64;
+        cell_end <= 6'(end_byte);
+        bytes <= bytes + 16'(end_byte - 7'(first));
+        next_cell <= link_data[8:0];
+        next_head <= link_end;
+        link_known <= 1'b1;
       end
 
       case (state)
@@ -512,21 +623,13 @@ module usr_extract_fetch (
           end else if ((opened || open_now) && stop_here && done_now) begin
             opened <= 1'b0;
             state <= FETCH_IDLE;
-          end else if ((opened || open_now) && !stop_here && (link_asked || (link_request && link_grant))) begin
+          end else if ((opened || open_now) && !stop_here
+                       && (link_asked || link_known || (link_request && link_grant))) begin
             state <= FETCH_LINK;
           end
         end
 
         FETCH_LINK: begin
-          if (link_arrived) begin
-            logic [6:0] end_byte;
-            end_byte = link_end ? link_count : 7'd64;
-            cell_end <= 6'(end_byte);
-            bytes <= bytes + 16'(end_byte - 7'(first));
-            next_cell <= link_data[8:0];
-            next_head <= link_end;
-            link_known <= 1'b1;
-          end
           if (over) begin
             state <= FETCH_IDLE;
           end else if ((link_known || link_arrived) && done_now) begin
@@ -537,7 +640,7 @@ module usr_extract_fetch (
             opened <= 1'b0;
             closed <= 1'b0;
             got <= '0;
-            link_asked <= 1'b0;
+            link_asked <= link_ahead && link_grant;
             link_known <= 1'b0;
             if (live && live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
               // Into the cut-through segment chained behind this cell
@@ -570,9 +673,24 @@ module usr_extract_fetch (
             got <= '0;
             next_word <= '0;
             if (last_here) begin
+              // Straight on into the next segment when it has started.
               cell_end <= 6'(live_end);
-              in_segment <= 1'b0;
-              state <= FETCH_WAIT;
+              if (enter_handed) begin
+                walk_cell <= segment_head;
+                first <= 6'd8;
+                next_word <= 3'd1;
+                index <= '0;
+                seen_id <= live_id;
+              end else if (enter_ahead) begin
+                walk_cell <= starting_now ? starting_cell : segment_head;
+                first <= 6'd8;
+                index <= '0;
+                seen_id <= seen_id + 2'd1;
+                ahead <= 1'b1;
+              end else begin
+                in_segment <= 1'b0;
+                state <= FETCH_WAIT;
+              end
             end else if (view_index == index + 6'd1 || (advancing_now && segment_here && view_index == index)) begin
               walk_cell <= view_index == index + 6'd1 ? view_cell : starting_cell;
               index <= index + 6'd1;
@@ -611,7 +729,7 @@ module usr_extract_fetch (
         FETCH_WAIT: begin
           if (over) begin
             state <= FETCH_IDLE;
-          end else if (live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
+          end else if (enter_handed) begin
             // The front end has already handed this segment over, so it is
             // not read ahead. Its check is past and would never confirm it.
             walk_cell <= segment_head;
@@ -621,12 +739,7 @@ module usr_extract_fetch (
             in_segment <= 1'b1;
             seen_id <= live_id;
             state <= FETCH_LIVE;
-          end else if (live && (!spec_valid || spec_flow == flow) && walked
-                       && ((segment_valid && segment_id == seen_id + 2'd1)
-                           || (starting_now && starting_id == seen_id + 2'd1))) begin
-            // The segment after the one just read, read ahead of the front
-            // end's check. While we hold a live job, the window manager gives
-            // cut-through only to this flow.
+          end else if (enter_ahead) begin
             walk_cell <= starting_now ? starting_cell : segment_head;
             first <= 6'd8;
             next_word <= '0;

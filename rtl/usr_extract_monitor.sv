@@ -9,8 +9,13 @@ module usr_extract_monitor (
   input  logic [2:0] ct_beat_word,
   input  logic [3:0] ct_beat_bytes,
   input  logic       ct_beat_last,
+  input  logic       ct_beat_fail,
   // the front end gives up on the segment
   input  logic       fail,
+  // the ingress dropped the segment, and the front end has yet to give up
+  output logic       segment_broken,
+  // the segment was dropped, by the ingress or by the front end
+  output logic       segment_dropped,
   // segment seen so far
   output logic       segment_valid,
   output logic [1:0] segment_id,
@@ -41,7 +46,8 @@ module usr_extract_monitor (
 
   // A beat after an ended segment starts the next one, whose first beat is
   // its header.
-  assign starting = !segment_valid || segment_ended;
+  assign starting = !segment_valid || segment_ended || segment_broken;
+  assign segment_dropped = segment_failed || segment_broken;
   assign starting_now = ct_beat_valid && starting && !clear;
   assign starting_id = segment_id + 2'd1;
   assign starting_cell = ct_beat_cell;
@@ -57,6 +63,7 @@ module usr_extract_monitor (
       segment_beats <= '0;
       segment_ended <= 1'b0;
       segment_failed <= 1'b0;
+      segment_broken <= 1'b0;
       segment_last_bytes <= '0;
       before_valid <= 1'b0;
       before_id <= '0;
@@ -69,7 +76,27 @@ module usr_extract_monitor (
       segment_valid <= 1'b0;
       segment_ended <= 1'b0;
       segment_failed <= 1'b0;
+      segment_broken <= 1'b0;
       before_valid <= 1'b0;
+    end else if (ct_beat_fail) begin
+      // A segment dropped at its header beat is counted as one that started,
+      // so that the front end's numbering stays in step.
+      if (starting) begin
+        segment_valid <= 1'b1;
+        segment_id <= segment_id + 2'd1;
+        segment_head <= ct_beat_cell;
+        segment_index <= '0;
+        segment_beats <= '0;
+        segment_failed <= 1'b0;
+        before_valid <= segment_valid && !segment_failed && !segment_broken;
+        before_id <= segment_id;
+        before_head <= segment_head;
+        before_cell <= segment_cell;
+        before_index <= segment_index;
+        before_beats <= segment_beats;
+        before_last_bytes <= segment_last_bytes;
+      end
+      segment_broken <= 1'b1;
     end else if (ct_beat_valid) begin
       segment_ended <= ct_beat_last;
       segment_last_bytes <= ct_beat_bytes;
@@ -81,7 +108,8 @@ module usr_extract_monitor (
         segment_index <= '0;
         segment_beats <= 9'(ct_beat_word) + 9'd1;
         segment_failed <= 1'b0;
-        before_valid <= segment_valid && !segment_failed;
+        segment_broken <= 1'b0;
+        before_valid <= segment_valid && !segment_failed && !segment_broken;
         before_id <= segment_id;
         before_head <= segment_head;
         before_cell <= segment_cell;
@@ -97,6 +125,7 @@ module usr_extract_monitor (
     end else if (fail) begin
       segment_ended <= 1'b1;
       segment_failed <= 1'b1;
+      segment_broken <= 1'b0;
     end
   end
 

@@ -77,6 +77,7 @@ module usr_extract_parse (
   input  logic [8:0]                   segment_beats,
   input  logic                         segment_ended,
   input  logic [3:0]                   segment_last_bytes,
+  input  logic                         segment_broken,
   input  logic                         before_valid,
   input  logic [1:0]                   before_id,
   input  logic [8:0]                   before_head,
@@ -564,8 +565,12 @@ module usr_extract_parse (
   assign holding_cut = state != PARSE_IDLE && cut;
   assign idle = state == PARSE_IDLE && !rel_valid;
 
-  // The window reports a cut-through segment lost while it streams.
-  assign lost_now = cut && seg_started && !seg_known && rel_valid && rel_flow == flow && rel_gap && !segment_over;
+  // A cut-through segment is lost while it streams when the ingress drops
+  // it, or when the window reports it lost.
+  logic broken_mine;
+  assign broken_mine = cut && segment_mine && segment_broken;
+  assign lost_now = cut && seg_started && !seg_known
+                    && (broken_mine || (rel_valid && rel_flow == flow && rel_gap && !segment_over));
 
   // ---------------------------------------------------------------------------
   // Partial header completed from the segment's first bytes
@@ -654,8 +659,13 @@ module usr_extract_parse (
   assign check = lost_now ? CHECK_LOST : early ? check_early : check_now;
 
   // While the flow's partial frame may be dropped, the back end must not
-  // start it.
-  assign stop = state == PARSE_SAVE || state == PARSE_LOST || state == PARSE_DECIDE || (state == PARSE_GAP && gap);
+  // start it. A check made at the header that keeps the frame does not stop
+  // it, so that a held frame goes on as soon as its next segment is read.
+  logic keeps_frame;
+  assign keeps_frame = early && !lost_now
+                       && (check_early == CHECK_CHAIN || check_early == CHECK_NEW || check_early == CHECK_BODY);
+  assign stop = state == PARSE_SAVE || state == PARSE_LOST || (state == PARSE_DECIDE && !keeps_frame)
+                || (state == PARSE_GAP && gap);
 
   // A new queue needs no drain when the flow has none and the back end has
   // nothing of it.
@@ -979,6 +989,10 @@ module usr_extract_parse (
           if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin
             cut <= 1'b0;
             state <= PARSE_COMMIT;
+          end else if (broken_mine && !(header_valid && header_id == seg_id)) begin
+            // Dropped before its header word could be read
+            next_id <= next_id + 2'd1;
+            state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
               early <= st.partial != PARTIAL_HEADER;
@@ -1439,7 +1453,7 @@ module usr_extract_parse (
 
       // A cut-through segment lost while we parse it
       if (lost_now && (state == PARSE_RESOLVE || state == PARSE_START || state == PARSE_MSB
-                       || state == PARSE_LSB || state == PARSE_EVAL)) begin
+                       || state == PARSE_LSB || state == PARSE_EVAL || state == PARSE_RESYNC)) begin
         want_valid <= 1'b0;
         state <= PARSE_LOST;
       end

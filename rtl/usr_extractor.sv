@@ -36,6 +36,8 @@ module usr_extractor (
   input  logic [2:0]         ct_beat_word,
   input  logic [3:0]         ct_beat_bytes,
   input  logic               ct_beat_last,
+  input  logic               ct_beat_fail,
+  input  logic [63:0]        ct_beat_data,
   // word store read port
   output logic               ex_read_req,
   output logic [8:0]         ex_read_cell,
@@ -150,6 +152,8 @@ module usr_extractor (
   logic [5:0]  segment_index;
   logic [8:0]  segment_beats;
   logic        segment_ended;
+  logic        segment_broken;
+  logic        segment_dropped;
   logic [3:0]  segment_last_bytes;
   logic        starting_now;
   logic [1:0]  starting_id;
@@ -198,6 +202,7 @@ module usr_extractor (
   logic        close_valid;
   logic [1:0]  close_slot;
   logic [6:0]  close_end;
+  logic [1:0]  fetch_slot;
   logic        fill_valid;
   logic [1:0]  fill_slot;
   logic [7:0]  fill_mask;
@@ -515,15 +520,16 @@ module usr_extractor (
 
   logic       read_fetch;
   logic       read_front;
-  logic [1:0] read_tag_owner [2];
-  logic [8:0] read_tag_cell [2];
-  logic [7:0] read_tag_banks [2];
-  logic [1:0] read_tag_slot [2];
+  logic [1:0] read_tag_owner [3];
+  logic [8:0] read_tag_cell [3];
+  logic [7:0] read_tag_banks [3];
+  logic [1:0] read_tag_slot [3];
 
   logic read_ahead;
   logic [7:0] ct_bank;
 
-  // The bank the ingress writes this cycle for a cut-through beat is busy.
+  // The bank of a cut-through beat announced this cycle is written in the
+  // next, when a read granted now reaches the banks.
   assign ct_bank = ct_beat_valid ? 8'h01 << ct_beat_word : 8'h00;
 
   // The front end goes first while it parses a cut-through segment, which
@@ -538,16 +544,20 @@ module usr_extractor (
   assign fe_read_grant = read_front && ex_read_grant;
   assign pre_read_grant = read_ahead && ex_read_grant;
 
+  // Read data comes three cycles after the grant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag_owner[0] <= '0;
       read_tag_owner[1] <= '0;
+      read_tag_owner[2] <= '0;
     end else if (clear) begin
       read_tag_owner[0] <= '0;
       read_tag_owner[1] <= '0;
+      read_tag_owner[2] <= '0;
     end else begin
       read_tag_owner[0] <= !ex_read_grant ? 2'd0 : read_fetch ? 2'd1 : read_front ? 2'd2 : 2'd3;
       read_tag_owner[1] <= read_tag_owner[0];
+      read_tag_owner[2] <= read_tag_owner[1];
     end
   end
 
@@ -558,12 +568,106 @@ module usr_extractor (
     read_tag_cell[1] <= read_tag_cell[0];
     read_tag_banks[1] <= read_tag_banks[0];
     read_tag_slot[1] <= read_tag_slot[0];
+    read_tag_cell[2] <= read_tag_cell[1];
+    read_tag_banks[2] <= read_tag_banks[1];
+    read_tag_slot[2] <= read_tag_slot[1];
   end
 
-  assign fill_valid = read_tag_owner[1] == 2'd1;
-  assign fill_slot = read_tag_slot[1];
-  assign fill_mask = read_tag_banks[1];
-  assign fetch_reads_pending = read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1;
+  // ---------------------------------------------------------------------------
+  // Cut-through beats taken off the word store bus
+  // The ingress puts each cut-through beat on the bus in the cycle it reports
+  // it. We keep it for two cycles, so that the fetcher can hand it to the
+  // realigner without reading it back, three cycles sooner than a read.
+
+  logic        beat_valid [2];
+  logic [8:0]  beat_cell [2];
+  logic [2:0]  beat_word [2];
+  logic        beat_last [2];
+  logic [63:0] beat_data [2];
+  logic        beat_start;
+  logic [1:0]  beat_id;
+  logic [7:0]  snoop_mask [2];
+  logic        read_fill;
+  logic [63:0] fill_words [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid[0] <= 1'b0;
+      beat_valid[1] <= 1'b0;
+      beat_start <= 1'b0;
+    end else if (clear) begin
+      beat_valid[0] <= 1'b0;
+      beat_valid[1] <= 1'b0;
+      beat_start <= 1'b0;
+    end else begin
+      beat_valid[0] <= ct_beat_valid;
+      beat_valid[1] <= beat_valid[0];
+      beat_start <= starting_now;
+    end
+  end
+
+  logic        recent_clk;
+  logic [8:0]  recent_cell;
+  logic [2:0]  recent_word;
+  logic        recent_last;
+  logic [63:0] recent_data;
+  logic        older_clk;
+  logic [8:0]  older_cell;
+  logic [2:0]  older_word;
+  logic        older_last;
+  logic [63:0] older_data;
+
+  usr_clock_gate u_recent_gate (
+    .clk(clk),
+    .enable(ct_beat_valid),
+    .test_enable(scan_en),
+    .gated_clk(recent_clk)
+  );
+
+  usr_clock_gate u_older_gate (
+    .clk(clk),
+    .enable(beat_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(older_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
+    recent_cell <= ct_beat_cell;
+    recent_word <= ct_beat_word;
+    recent_last <= ct_beat_last;
+    recent_data <= ct_beat_data;
+    beat_id <= starting_id;
+  end
+
+  always_ff @(posedge older_clk) begin
+    older_cell <= recent_cell;
+    older_word <= recent_word;
+    older_last <= recent_last;
+    older_data <= recent_data;
+  end
+
+  assign beat_cell[0] = recent_cell;
+  assign beat_cell[1] = older_cell;
+  assign beat_word[0] = recent_word;
+  assign beat_word[1] = older_word;
+  assign beat_last[0] = recent_last;
+  assign beat_last[1] = older_last;
+  assign beat_data[0] = recent_data;
+  assign beat_data[1] = older_data;
+
+  assign read_fill = read_tag_owner[2] == 2'd1;
+  assign fill_valid = read_fill || snoop_mask[0] != 8'h00 || snoop_mask[1] != 8'h00;
+  assign fill_slot = read_fill ? read_tag_slot[2] : fetch_slot;
+  assign fill_mask = (read_fill ? read_tag_banks[2] : 8'h00) | snoop_mask[0] | snoop_mask[1];
+
+  // The front end sees read data first and a new beat when no read lands.
+  logic [63:0] data_words [8];
+
+  for (genvar w = 0; w < 8; w++) begin : g_fill
+    assign fill_words[w] = snoop_mask[0][w] ? beat_data[0] : snoop_mask[1][w] ? beat_data[1] : ex_read_data[w];
+    assign data_words[w] = read_tag_owner[2] != 2'd0 ? ex_read_data[w] : beat_data[0];
+  end
+  assign fetch_reads_pending = read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1 || read_tag_owner[2] == 2'd1;
 
   // ---------------------------------------------------------------------------
   // Link port: the fetcher first, then the front end
@@ -597,28 +701,39 @@ module usr_extractor (
 
   // ---------------------------------------------------------------------------
   // Header word of the newest cut-through segment
-  // Any read of its head cell's word 0 is kept for the front end, which
-  // usually comes to the segment after the back end has read it.
+  // It is taken from the segment's first beat on the bus, or from any read
+  // of its head cell's word 0, and kept for the front end, which usually
+  // comes to the segment after that.
 
-  logic       header_tag [2];
-  logic [1:0] header_tag_id [2];
+  logic       header_tag [3];
+  logic [1:0] header_tag_id [3];
   logic       header_valid;
   logic [1:0] header_id;
   logic [63:0] header_word;
+  logic       header_now;
+  logic [1:0] header_now_id;
+  logic [63:0] header_now_word;
+
+  assign header_now = header_tag[2] || beat_start;
+  assign header_now_id = header_tag[2] ? header_tag_id[2] : beat_id;
+  assign header_now_word = header_tag[2] ? ex_read_data[0] : beat_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_tag[0] <= 1'b0;
       header_tag[1] <= 1'b0;
+      header_tag[2] <= 1'b0;
       header_valid <= 1'b0;
     end else if (clear) begin
       header_tag[0] <= 1'b0;
       header_tag[1] <= 1'b0;
+      header_tag[2] <= 1'b0;
       header_valid <= 1'b0;
     end else begin
       header_tag[0] <= ex_read_grant && ex_read_banks[0] && segment_valid && ex_read_cell == segment_head;
       header_tag[1] <= header_tag[0];
-      if (header_tag[1]) begin
+      header_tag[2] <= header_tag[1];
+      if (header_now) begin
         header_valid <= 1'b1;
       end
     end
@@ -627,9 +742,10 @@ module usr_extractor (
   always_ff @(posedge clk) begin
     header_tag_id[0] <= segment_id;
     header_tag_id[1] <= header_tag_id[0];
-    if (header_tag[1]) begin
-      header_id <= header_tag_id[1];
-      header_word <= ex_read_data[0];
+    header_tag_id[2] <= header_tag_id[1];
+    if (header_now) begin
+      header_id <= header_now_id;
+      header_word <= header_now_word;
     end
   end
 
@@ -658,7 +774,9 @@ module usr_extractor (
     .ct_beat_word(ct_beat_word),
     .ct_beat_bytes(ct_beat_bytes),
     .ct_beat_last(ct_beat_last),
+    .ct_beat_fail(ct_beat_fail && !clear),
     .fail(segment_fail),
+    .segment_broken(segment_broken),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
     .segment_head(segment_head),
@@ -666,6 +784,7 @@ module usr_extractor (
     .segment_index(segment_index),
     .segment_beats(segment_beats),
     .segment_ended(segment_ended),
+    .segment_dropped(segment_dropped),
     .segment_last_bytes(segment_last_bytes),
     .starting_now(starting_now),
     .starting_id(starting_id),
@@ -722,10 +841,10 @@ module usr_extractor (
     .read_grant(fe_read_grant),
     .ct_bank(ct_bank),
     .back_reading(fetch_following),
-    .data_valid(read_tag_owner[1] != 2'd0),
-    .data_cell(read_tag_cell[1]),
-    .data_mask(read_tag_banks[1]),
-    .data_words(ex_read_data),
+    .data_valid(read_tag_owner[2] != 2'd0 || beat_valid[0]),
+    .data_cell(read_tag_owner[2] != 2'd0 ? read_tag_cell[2] : beat_cell[0]),
+    .data_mask(read_tag_owner[2] != 2'd0 ? read_tag_banks[2] : 8'h01 << beat_word[0]),
+    .data_words(data_words),
     .link_request(fe_link_request),
     .link_cell(fe_link_cell),
     .link_grant(fe_link_grant),
@@ -748,6 +867,7 @@ module usr_extractor (
     .segment_beats(segment_beats),
     .segment_ended(segment_ended),
     .segment_last_bytes(segment_last_bytes),
+    .segment_broken(segment_broken),
     .before_valid(before_valid),
     .before_id(before_id),
     .before_head(before_head),
@@ -756,9 +876,9 @@ module usr_extractor (
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
-    .header_valid(header_valid || header_tag[1]),
-    .header_id(header_tag[1] ? header_tag_id[1] : header_id),
-    .header_word(header_tag[1] ? ex_read_data[0] : header_word),
+    .header_valid(header_valid || header_now),
+    .header_id(header_now ? header_now_id : header_id),
+    .header_word(header_now ? header_now_word : header_word),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
@@ -827,6 +947,7 @@ module usr_extractor (
     .segment_index(segment_index),
     .segment_beats(segment_beats),
     .segment_ended(segment_ended),
+    .segment_dropped(segment_dropped),
     .segment_last_bytes(segment_last_bytes),
     .starting_now(starting_now),
     .starting_id(starting_id),
@@ -868,6 +989,14 @@ module usr_extractor (
     .link_data(ex_link_data),
     .reads_pending(fetch_reads_pending),
     .ct_bank(ct_bank),
+    .beat_valid(beat_valid),
+    .beat_cell(beat_cell),
+    .beat_word(beat_word),
+    .beat_last(beat_last),
+    .read_fill(read_fill),
+    .read_fill_slot(read_tag_slot[2]),
+    .snoop_mask(snoop_mask),
+    .snoop_slot(fetch_slot),
     .owner_valid(fetch_owner_valid),
     .owner_flow(fetch_owner_flow),
     .owner_live(fetch_live),
@@ -895,7 +1024,7 @@ module usr_extractor (
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
     .fill_mask(fill_mask),
-    .fill_data(ex_read_data),
+    .fill_data(fill_words),
     .job_push(job_push),
     .job_flow(job_push_flow),
     .job_head(job_push_head),

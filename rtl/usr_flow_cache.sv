@@ -1,25 +1,23 @@
 // Flow-state cache of the window manager
 //
 // Flow states are kept in a small fully associative set of registers, looked
-// up by flow through two match ports. A miss takes a registered victim that is
-// clean, unpinned and outside the window pipeline, so a fill never waits for a
-// write-back. Dirty entries that nobody pins are written back to the window
-// state memory whenever the memory port has a free cycle.
+// up by flow through several match ports. A miss takes a registered victim
+// that is clean, unpinned and outside the window pipeline, so a fill never
+// waits for a write-back. Dirty entries that nobody pins are offered for
+// write-back, and the window manager reads them out through the read port in
+// cycles without a transaction.
 module usr_flow_cache #(
-  parameter int ENTRIES = 32,
-  parameter int STATE_BITS = 51
+  parameter int ENTRIES = 24,
+  parameter int STATE_BITS = 51,
+  parameter int PORTS = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  clear,
   // match ports
-  input  logic [7:0]            match_a_flow,
-  output logic                  match_a_hit,
-  output logic [ENTRIES-1:0]    match_a_entry,
-  input  logic [7:0]            match_b_flow,
-  output logic                  match_b_hit,
-  output logic [ENTRIES-1:0]    match_b_entry,
+  input  logic [7:0]            match_flow [PORTS],
+  output logic [ENTRIES-1:0]    match_entry [PORTS],
   // allocation
   output logic                  victim_valid,
   output logic [ENTRIES-1:0]    victim_entry,
@@ -40,12 +38,18 @@ module usr_flow_cache #(
   input  logic                  write_dirty,
   // write-back
   output logic                  writeback_valid,
+  output logic [ENTRIES-1:0]    writeback_entry,
   output logic [7:0]            writeback_flow,
-  output logic [STATE_BITS-1:0] writeback_state,
-  input  logic                  writeback_taken
+  input  logic                  writeback_start,
+  input  logic                  writeback_written,
+  input  logic [ENTRIES-1:0]    writeback_written_entry
 );
 
-  localparam int PIN_BITS = 6;
+  // A pin stands for a segment that is open or whose done has not yet been
+  // taken. The ingress holds at most 2 x CHANNELS of those and the registers
+  // between it and the cache at most six more, so five bits cover up to 12
+  // channels. The count saturates rather than wraps.
+  localparam int PIN_BITS = ENTRIES > 24 ? 6 : 5;
 
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    dirty;
@@ -53,27 +57,27 @@ module usr_flow_cache #(
   logic [7:0]            tags [ENTRIES];
   logic [PIN_BITS-1:0]   pins [ENTRIES];
   logic [STATE_BITS-1:0] states [ENTRIES];
-  logic [ENTRIES-1:0]    writeback_entry;
 
   // Match
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      match_a_entry[i] = valid[i] && tags[i] == match_a_flow;
-      match_b_entry[i] = valid[i] && tags[i] == match_b_flow;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        match_entry[p][i] = valid[i] && tags[i] == match_flow[p];
+      end
     end
   end
 
-  assign match_a_hit = |match_a_entry;
-  assign match_b_hit = |match_b_entry;
-
   // Victim for the next cycle
-  // Entries in the pipeline and entries that either port matches this cycle
-  // are left out, because their flags do not yet show the pin or the dirty
-  // write on its way. The current victim is left out as well, since it may be
-  // taken this cycle, so the arbitration stays off this path.
+  // Entries in the pipeline and entries that a port matches this cycle are
+  // left out, because their flags do not yet show the pin or the dirty
+  // write on its way. The next choice is made among the other entries, and
+  // the current victim is kept while it stays a candidate and is not taken,
+  // so that a lone free entry is offered in every cycle.
   logic [ENTRIES-1:0] victim_candidates;
+  logic [ENTRIES-1:0] victim_others;
   logic [ENTRIES-1:0] victim_upper;
   logic [ENTRIES-1:0] victim_next;
+  logic               victim_keep;
   logic [ENTRIES-1:0] rotation_mask;
 
   always_comb begin
@@ -82,9 +86,11 @@ module usr_flow_cache #(
     end
   end
 
-  assign victim_candidates = (~valid | (~dirty & unpinned)) & ~busy_entries & ~victim_entry;
-  assign victim_upper = victim_candidates & rotation_mask;
-  assign victim_next = |victim_upper ? victim_upper & (~victim_upper + 1'b1) : victim_candidates & (~victim_candidates + 1'b1);
+  assign victim_candidates = (~valid | (~dirty & unpinned)) & ~busy_entries;
+  assign victim_others = victim_candidates & ~victim_entry;
+  assign victim_keep = victim_valid && |(victim_entry & victim_candidates);
+  assign victim_upper = victim_others & rotation_mask;
+  assign victim_next = |victim_upper ? victim_upper & (~victim_upper + 1'b1) : victim_others & (~victim_others + 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,8 +102,10 @@ module usr_flow_cache #(
       victim_entry <= '0;
       rotation_mask <= '1;
     end else begin
-      victim_valid <= |victim_candidates;
-      victim_entry <= victim_next;
+      if (allocate || !victim_keep) begin
+        victim_valid <= |victim_others;
+        victim_entry <= victim_next;
+      end
       if (allocate) begin
         rotation_mask <= ~(victim_entry | (victim_entry - 1'b1));
       end
@@ -128,7 +136,7 @@ module usr_flow_cache #(
 
         if (write && write_entry[i] && write_dirty) begin
           dirty[i] <= 1'b1;
-        end else if (writeback_taken && writeback_entry[i]) begin
+        end else if (writeback_written && writeback_written_entry[i]) begin
           dirty[i] <= 1'b0;
         end
 
@@ -174,9 +182,17 @@ module usr_flow_cache #(
   end
 
   // Write-back selection
+  // As with the victim, the choice is kept until its read starts, and the
+  // alternative is worked out beside it, so that writeback_start only
+  // drives the last select. A write-back that then finds the memory port
+  // busy leaves its entry dirty, to be chosen again.
   logic [ENTRIES-1:0] writeback_candidates;
+  logic [ENTRIES-1:0] writeback_others;
+  logic               writeback_keep;
 
-  assign writeback_candidates = valid & dirty & unpinned & ~(writeback_taken ? writeback_entry : '0);
+  assign writeback_candidates = valid & dirty & unpinned;
+  assign writeback_others = writeback_candidates & ~writeback_entry;
+  assign writeback_keep = writeback_valid && |(writeback_entry & writeback_candidates);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,18 +201,16 @@ module usr_flow_cache #(
     end else if (clear) begin
       writeback_valid <= 1'b0;
       writeback_entry <= '0;
-    end else begin
-      writeback_valid <= |writeback_candidates;
-      writeback_entry <= writeback_candidates & (~writeback_candidates + 1'b1);
+    end else if (writeback_start || !writeback_keep) begin
+      writeback_valid <= |writeback_others;
+      writeback_entry <= writeback_others & (~writeback_others + 1'b1);
     end
   end
 
   always_comb begin
     writeback_flow = '0;
-    writeback_state = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       writeback_flow = writeback_flow | (tags[i] & {8{writeback_entry[i]}});
-      writeback_state = writeback_state | (states[i] & {STATE_BITS{writeback_entry[i]}});
     end
   end
 

@@ -9,7 +9,7 @@
 // queue that writes its header update or returns its cells before the window
 // manager is told.
 module usr_ingress #(
-  parameter int CHANNELS = 16
+  parameter int CHANNELS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -66,14 +66,17 @@ module usr_ingress #(
   output logic [8:0]  seg_done_tail,
   output logic [5:0]  seg_done_cells,
   output logic        seg_done_ct,
+  output logic        seg_done_pinned,
   input  logic        ct_grant_valid,
   input  logic        ct_grant,
+  input  logic        ct_pinned,
   // cut-through beats
   output logic        ct_beat_valid,
   output logic [8:0]  ct_beat_cell,
   output logic [2:0]  ct_beat_word,
   output logic [3:0]  ct_beat_bytes,
   output logic        ct_beat_last,
+  output logic        ct_beat_fail,
   // counter pulses
   output logic        count_segments_in,
   output logic        count_crc_drop,
@@ -111,20 +114,24 @@ module usr_ingress #(
     logic refuse_keep_drop;
   } tag_t;
 
+  // The beat count stops at the first error, so that the cells taken can be
+  // worked out from it.
   typedef struct packed {
     logic [8:0]  beats;
     logic [8:0]  head;
     logic [8:0]  current;
-    logic [5:0]  cells;
     logic        nocell;
     logic        length_error;
     logic        cut_through;
+    logic        pinned;
     logic [7:0]  flow;
     logic [12:0] seq;
     logic        pfv;
     logic [13:0] pointer;
   } context_t;
 
+  // size is the length of a stored segment and the cells taken by a
+  // dropped one.
   typedef struct packed {
     logic [4:0]  channel;
     logic [7:0]  flow;
@@ -132,11 +139,9 @@ module usr_ingress #(
     logic [1:0]  status;
     logic [8:0]  head;
     logic [8:0]  tail;
-    logic [5:0]  cells;
-    logic [11:0] length;
-    logic        patch;
-    logic        returns;
+    logic [11:0] size;
     logic        cut_through;
+    logic        pinned;
   } done_t;
 
   // Input register
@@ -431,6 +436,7 @@ module usr_ingress #(
   logic       e_nocell;
   logic       e_ok;
   logic       e_cut_through;
+  logic       e_pinned;
   logic [8:0] e_landing;
   logic       e_ending;
   logic [1:0] e_status;
@@ -440,22 +446,33 @@ module usr_ingress #(
   logic       e_merge;
   logic [7:0] e_write_banks;
   logic       e_bank0_busy;
+  logic       e_counting;
+  logic       e_one_cell;
+  logic [5:0] e_cells;
   done_t      e_done;
 
   assign e_take = e_tag.process && e_needs_cell && alloc_valid;
   assign e_nocell = e_tag.process && e_needs_cell && !alloc_valid;
   assign e_ok = e_tag.process && e_ok_final && !e_nocell;
   assign e_cut_through = e_first ? ct_grant_valid && ct_grant : e_base.cut_through;
+  assign e_pinned = e_first ? ct_grant_valid && ct_pinned : e_base.pinned;
   assign e_landing = e_first ? alloc_cell : e_base.current;
   assign alloc_take = e_take;
 
+  // Cells are taken at beat 0 and at every word 7 but the last, until the
+  // first error. The count stops at a length error and one beat after a
+  // missing cell, which is then counted once too often.
+  assign e_counting = !e_base.nocell && !e_base.length_error && !e_beat_error;
+  assign e_one_cell = e_base.beats[8:3] == 6'd0;
+  assign e_cells = 6'(e_base.beats != 9'd0) + e_base.beats[8:3] - 6'(e_base.nocell);
+
   always_comb begin
     e_next = e_base;
-    e_next.beats = e_base.beats + 9'd1;
-    e_next.cells = e_base.cells + 6'(e_take);
+    e_next.beats = e_base.beats + 9'(e_counting);
     e_next.nocell = e_base.nocell || e_nocell;
     e_next.length_error = e_base.length_error || e_beat_error;
     e_next.cut_through = e_cut_through;
+    e_next.pinned = e_pinned;
     if (e_first) begin
       e_next.head = alloc_cell;
     end
@@ -486,18 +503,22 @@ module usr_ingress #(
     e_done.status = e_status;
     e_done.head = e_base.head;
     e_done.tail = e_base.current;
-    e_done.cells = e_base.cells;
-    e_done.length = e_length;
-    e_done.patch = e_status == STATUS_OK && (e_base.cells != 6'd1 || e_base.cut_through);
-    e_done.returns = e_status != STATUS_OK && e_base.cells != 6'd0;
+    e_done.size = e_status == STATUS_OK ? e_length : 12'(e_cells);
     e_done.cut_through = e_cut_through;
+    e_done.pinned = e_pinned;
   end
 
   // Word store commands
   assign e_store_ct = e_ok && e_cut_through;
   assign e_store_cell = e_ok && !e_cut_through && e_complete;
   assign e_store_load = e_ok && !e_cut_through && !e_complete;
-  assign e_merge = e_store_cell && e_last && e_base.cells == 6'd1;
+  assign e_merge = e_store_cell && e_last && e_one_cell;
+
+  // First beat of a cut-through segment that breaks a rule or finds no cell.
+  // The extractor hears of it at once, because the window's flush for it can
+  // queue behind other releases.
+  logic e_ct_fail;
+  assign e_ct_fail = e_tag.process && e_cut_through && !e_ok && !e_base.nocell && !e_base.length_error;
 
   always_comb begin
     if (e_store_ct) begin
@@ -514,9 +535,12 @@ module usr_ingress #(
   assign e_bank0_busy = e_tag.process && e_ok_before && (e_complete || e_word == 3'd0);
 
   // Segment end queue
+  // The read pointer is one-hot, so that the entry select is a flat AND-OR
+  // with a small load on each select bit.
   done_t                      done_fifo [DONE_DEPTH];
+  done_t                      done_head;
   logic [DONE_INDEX_BITS-1:0] done_write_index;
-  logic [DONE_INDEX_BITS-1:0] done_read_index;
+  logic [DONE_DEPTH-1:0]      done_read_select;
   logic [DONE_COUNT_BITS-1:0] done_count;
   logic                       done_push;
   logic                       done_pop;
@@ -542,21 +566,28 @@ module usr_ingress #(
     assign done_fifo[i] = entry;
   end
 
+  always_comb begin
+    done_head = '0;
+    for (int i = 0; i < DONE_DEPTH; i++) begin
+      done_head = done_t'(done_head | ({$bits(done_t){done_read_select[i]}} & done_fifo[i]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_write_index <= '0;
-      done_read_index <= '0;
+      done_read_select <= DONE_DEPTH'(1);
       done_count <= '0;
     end else if (init_active) begin
       done_write_index <= '0;
-      done_read_index <= '0;
+      done_read_select <= DONE_DEPTH'(1);
       done_count <= '0;
     end else begin
       if (done_push) begin
         done_write_index <= done_write_index == DONE_INDEX_BITS'(DONE_DEPTH - 1) ? '0 : done_write_index + 1'b1;
       end
       if (done_pop) begin
-        done_read_index <= done_read_index == DONE_INDEX_BITS'(DONE_DEPTH - 1) ? '0 : done_read_index + 1'b1;
+        done_read_select <= {done_read_select[DONE_DEPTH-2:0], done_read_select[DONE_DEPTH-1]};
       end
       done_count <= done_count + DONE_COUNT_BITS'(done_push) - DONE_COUNT_BITS'(done_pop);
     end
@@ -586,6 +617,8 @@ module usr_ingress #(
   // The return is finished a cycle after the buffer manager takes it, which
   // keeps the window's ready and the buffer's ready out of one path.
   done_t action;
+  logic  action_patch;
+  logic  action_returns;
   logic  action_valid;
   logic  action_returned;
   logic  action_finish;
@@ -597,18 +630,18 @@ module usr_ingress #(
   logic  report_clk;
 
   assign report_space = !report_full || (seg_done_valid && seg_done_ready);
-  assign patch_issue = action_valid && action.patch && !e_bank0_busy && report_space;
-  assign free_req = action_valid && action.returns && !action_returned;
+  assign patch_issue = action_valid && action_patch && !e_bank0_busy && report_space;
+  assign free_req = action_valid && action_returns && !action_returned;
   assign free_head = action.head;
   assign free_tail = action.tail;
-  assign free_cells = 10'(action.cells);
+  assign free_cells = 10'(action.size[5:0]);
 
   always_comb begin
     action_finish = 1'b0;
     if (action_valid && report_space) begin
-      if (action.patch) begin
+      if (action_patch) begin
         action_finish = !e_bank0_busy;
-      end else if (action.returns) begin
+      end else if (action_returns) begin
         action_finish = action_returned;
       end else begin
         action_finish = 1'b1;
@@ -625,8 +658,12 @@ module usr_ingress #(
     .gated_clk(action_clk)
   );
 
+  // A stored segment needs its header word updated if it spans more than one
+  // cell or was sent cut-through, and a dropped one returns what it took.
   always_ff @(posedge action_clk) begin
-    action <= done_fifo[done_read_index];
+    action <= done_head;
+    action_patch <= done_head.status == STATUS_OK && (done_head.size > 12'd64 || done_head.cut_through);
+    action_returns <= done_head.status != STATUS_OK && done_head.size != 12'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -667,8 +704,9 @@ module usr_ingress #(
     seg_done_head <= action.head;
     seg_done_status <= action.status;
     seg_done_tail <= action.tail;
-    seg_done_cells <= action.cells;
+    seg_done_cells <= action.status == STATUS_OK ? 6'((action.size + 12'd63) >> 6) : action.size[5:0];
     seg_done_ct <= action.cut_through;
+    seg_done_pinned <= action.pinned;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -680,7 +718,7 @@ module usr_ingress #(
       report_hold <= 1'b0;
     end else if (action_finish) begin
       report_full <= 1'b1;
-      report_hold <= action.patch;
+      report_hold <= action_patch;
     end else begin
       report_hold <= 1'b0;
       if (seg_done_valid && seg_done_ready) begin
@@ -712,12 +750,9 @@ module usr_ingress #(
   end
 
   // Word store, link and counter outputs
-  logic       l_ct_valid;
-  logic [8:0] l_ct_cell;
-  logic [2:0] l_ct_word;
-  logic [3:0] l_ct_bytes;
-  logic       l_ct_last;
-
+  // A cut-through beat is announced together with its word store command, a
+  // cycle before its bank write. An extractor read asked for in the next
+  // cycle reaches the bank right after the write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ws_beat_load <= 1'b0;
@@ -725,8 +760,8 @@ module usr_ingress #(
       ws_header_merge <= 1'b0;
       ws_header_write <= 1'b0;
       link_write_req <= 1'b0;
-      l_ct_valid <= 1'b0;
       ct_beat_valid <= 1'b0;
+      ct_beat_fail <= 1'b0;
       count_segments_in <= 1'b0;
       count_crc_drop <= 1'b0;
       count_length_drop <= 1'b0;
@@ -738,8 +773,8 @@ module usr_ingress #(
       ws_header_merge <= e_merge;
       ws_header_write <= patch_issue;
       link_write_req <= (e_take && !e_first) || (e_ok && e_last);
-      l_ct_valid <= e_store_ct;
-      ct_beat_valid <= l_ct_valid;
+      ct_beat_valid <= e_store_ct;
+      ct_beat_fail <= e_ct_fail;
       count_segments_in <= e_ending && e_status == STATUS_OK;
       count_crc_drop <= e_tag.crc_drop;
       count_length_drop <= (e_ending && e_status == STATUS_LENGTH) || e_tag.short_drop || e_tag.refuse_keep_drop;
@@ -755,19 +790,15 @@ module usr_ingress #(
     ws_cell_addr <= e_landing;
     ws_header_addr <= action.head;
     ws_header_tail <= e_merge ? e_base.current : action.tail;
-    ws_header_length <= e_merge ? e_length : action.length;
+    ws_header_length <= e_merge ? e_length : action.size;
     link_write_cell <= e_base.current;
     link_write_next <= e_last ? 9'd0 : alloc_cell;
     link_write_end <= e_last;
     link_write_count <= 6'({e_word, 3'b000}) + 6'(e_bytes);
-    l_ct_cell <= e_landing;
-    l_ct_word <= e_word;
-    l_ct_bytes <= e_bytes;
-    l_ct_last <= e_last;
-    ct_beat_cell <= l_ct_cell;
-    ct_beat_word <= l_ct_word;
-    ct_beat_bytes <= l_ct_bytes;
-    ct_beat_last <= l_ct_last;
+    ct_beat_cell <= e_landing;
+    ct_beat_word <= e_word;
+    ct_beat_bytes <= e_bytes;
+    ct_beat_last <= e_last;
   end
 
 endmodule

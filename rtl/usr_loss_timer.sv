@@ -1,13 +1,13 @@
 // Loss and idle timers of the flows
 //
 // A free-running tick count gives the time stamp that each flow keeps in its
-// window state. Three bitmaps mark the flows with an armed timer, those with
-// an unfinished-frame report still to be applied and those with a segment
-// refused at the ingress. After every tick a sweep offers each marked flow to
-// the window pipeline as a scan pass, which applies the reports and hands
-// back a copy of the flow's state. Expiry and the gap skip are worked out
-// here from that copy, and an expire pass then applies the result unless the
-// flow has changed since its copy was taken.
+// window state. One bitmap marks the flows to visit: those whose timer is
+// armed, and those with an unfinished-frame report or a refused segment still
+// to be applied. After every tick a sweep offers each marked flow to the
+// window pipeline as a scan pass, which applies what is pending, rewrites the
+// flow's bit from its state and hands back a copy of that state. Expiry and
+// the gap skip are worked out here from the copy, and an expire pass then
+// applies the result unless the flow has changed since the copy was taken.
 module usr_loss_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,13 +23,11 @@ module usr_loss_timer (
   input  logic [7:0]  drop_flow,
   input  logic [7:0]  pending_flow,
   output logic        pending,
-  output logic        pending_drop,
   // results of the window pipeline
   input  logic        update,
   input  logic [7:0]  update_flow,
   input  logic        update_armed,
-  input  logic        update_clear_pending,
-  input  logic        update_clear_drop,
+  input  logic        update_clear,
   input  logic        update_modified,
   // passes offered to the pipeline
   output logic        offer_valid,
@@ -54,9 +52,6 @@ module usr_loss_timer (
   output logic [3:0]  expire_run_length
 );
 
-  logic [255:0] armed;
-  logic [255:0] reported;
-  logic [255:0] dropped;
   logic [255:0] marked;
   logic [15:0]  group_marked;
   logic         sweep_active;
@@ -77,72 +72,87 @@ module usr_loss_timer (
     end
   end
 
+  // Marks arriving in flight
+  // A report or refusal that arrives while a transaction of its flow is in
+  // the read or update stage was not seen by it, so the bit that the
+  // transaction writes back must keep it. A report is dropped when the
+  // transaction moved E, since it described the frame before that release.
+  function automatic logic report_for(input logic [7:0] flow);
+    return partial_valid && partial_flow == flow;
+  endfunction
+
+  function automatic logic refusal_for(input logic [7:0] flow);
+    return drop_valid && drop_flow == flow;
+  endfunction
+
+  logic read_report;
+  logic read_refusal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_report <= 1'b0;
+      read_refusal <= 1'b0;
+    end else begin
+      read_report <= report_for(pending_flow);
+      read_refusal <= refusal_for(pending_flow);
+    end
+  end
+
   // Pipeline results, one cycle late
-  // They reach the bitmaps a cycle after the window update, which keeps the
+  // They reach the bitmap a cycle after the window update, which keeps the
   // 256-way decode off the update path.
   logic       late_update;
   logic [7:0] late_flow;
   logic       late_armed;
-  logic       late_clear_pending;
-  logic       late_clear_drop;
+  logic       late_clear;
+  logic       late_report;
+  logic       late_refusal;
   logic       late_modified;
+  logic       late_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_update <= 1'b0;
       late_flow <= '0;
       late_armed <= 1'b0;
-      late_clear_pending <= 1'b0;
-      late_clear_drop <= 1'b0;
+      late_clear <= 1'b0;
+      late_report <= 1'b0;
+      late_refusal <= 1'b0;
       late_modified <= 1'b0;
     end else begin
       late_update <= update && !clear;
       late_flow <= update_flow;
       late_armed <= update_armed;
-      late_clear_pending <= update_clear_pending;
-      late_clear_drop <= update_clear_drop;
+      late_clear <= update_clear;
+      late_report <= read_report || report_for(update_flow);
+      late_refusal <= read_refusal || refusal_for(update_flow);
       late_modified <= update_modified;
     end
   end
 
-  // Bitmaps
+  assign late_value = late_armed || (late_report && !late_clear) || late_refusal;
+
+  // Bitmap
+  // A mark in the same cycle as the rewrite is newer, so it stays.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= '0;
-      reported <= '0;
-      dropped <= '0;
+      marked <= '0;
     end else if (clear) begin
-      armed <= '0;
-      reported <= '0;
-      dropped <= '0;
+      marked <= '0;
     end else begin
       for (int i = 0; i < 256; i++) begin
-        if (late_update && late_flow == 8'(i)) begin
-          armed[i] <= late_armed;
-        end
-
-        // A report in the same cycle as the clear is newer, so it stays.
-        if (partial_valid && partial_flow == 8'(i)) begin
-          reported[i] <= 1'b1;
-        end else if (late_update && late_clear_pending && late_flow == 8'(i)) begin
-          reported[i] <= 1'b0;
-        end
-
-        if (drop_valid && drop_flow == 8'(i)) begin
-          dropped[i] <= 1'b1;
-        end else if (late_update && late_clear_drop && late_flow == 8'(i)) begin
-          dropped[i] <= 1'b0;
+        if (report_for(8'(i)) || refusal_for(8'(i))) begin
+          marked[i] <= 1'b1;
+        end else if (late_update && late_flow == 8'(i)) begin
+          marked[i] <= late_value;
         end
       end
     end
   end
 
-  assign pending = reported[pending_flow] && !(late_update && late_clear_pending && late_flow == pending_flow);
-  assign pending_drop = dropped[pending_flow] && !(late_update && late_clear_drop && late_flow == pending_flow);
+  assign pending = late_update && late_flow == pending_flow ? late_value : marked[pending_flow];
 
   // Sweep over the marked flows
-  assign marked = armed | reported | dropped;
-
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_marked[g] = |marked[16 * g +: 16];
@@ -192,7 +202,6 @@ module usr_loss_timer (
   // only a scan pass already in flight can find another expired flow, which
   // is then left for the next sweep.
   logic        check_valid;
-  logic        check_watch;
   logic [7:0]  check_flow;
   logic [12:0] check_expected;
   logic [15:0] check_occupancy;
@@ -253,7 +262,6 @@ module usr_loss_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
-      check_watch <= 1'b0;
       check_flow <= '0;
       check_expected <= '0;
       check_occupancy <= '0;
@@ -282,7 +290,6 @@ module usr_loss_timer (
     end else begin
       // Check
       check_valid <= capture;
-      check_watch <= 1'b1;
       check_flow <= capture_flow;
       check_expected <= capture_expected;
       check_occupancy <= capture_occupancy;
@@ -292,7 +299,7 @@ module usr_loss_timer (
       // Skip
       if (check_valid && expired && !busy) begin
         skip_valid <= 1'b1;
-        skip_watch <= check_watch && !touched(check_flow);
+        skip_watch <= !touched(check_flow);
         skip_flow <= check_flow;
         skip_expected <= check_expected;
         waiting <= (check_occupancy >> check_expected[3:0]) | (check_occupancy << (5'd16 - {1'b0, check_expected[3:0]}));

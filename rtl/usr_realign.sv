@@ -1,12 +1,11 @@
 // Byte realigner and packet output
 //
-// This runs in two steps. The gather step takes up to two words a cycle from
-// four cell slots in stream order and packs them into whole eight-byte words
-// for a three-entry stream queue, each byte tagged with its cell. The framer
-// puts the queue head behind the bytes left from the last beat and sends the
-// first eight bytes, or the frame's last bytes, reading the next LEN field
-// from that window and the queue entry behind it so that frames leave back to
-// back. Cell returns at frame ends follow a cycle later.
+// We move slot words in stream order, up to two a cycle, into a five-word
+// queue, each word shifted down to its first byte and tagged with its cell.
+// The framer joins the bytes left from the last beat with the first two queue
+// words, sends a full beat or the frame's last bytes, and reads the next LEN
+// field from the same window, so that frames leave back to back. Cell returns
+// at frame ends follow a cycle later.
 module usr_realign (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -94,26 +93,37 @@ module usr_realign (
 
   import usr_extract_pkg::*;
 
-  // Where a byte came from. Cells are numbered in the order the gather step
-  // enters them, and the low bits of that number index the cell history.
+  localparam int QUEUE_DEPTH = 7;
+
+  // A queue word is one slot word shifted down to its first byte. Cells are
+  // numbered in the order we enter them, and the low bits of the number index
+  // the cell history. A word's bytes are all of one cell.
   typedef struct packed {
-    logic [9:0] order;
-    logic [5:0] end_byte;
-    logic       last;
-    logic       live;
-  } tag_t;
+    logic [3:0] count;
+    logic [4:0] order;
+    logic [5:0] place;
+    logic       open;
+    logic       ends;
+  } word_place_t;
 
   typedef struct packed {
-    logic [63:0] data;
-    tag_t [7:0]  tag;
-    logic [3:0]  count;
+    word_place_t where;
     logic        start;
-    logic [1:0]  job_number;
-    logic [9:0]  head_order;
+    logic        lead;
     logic        head_live;
+    logic [1:0]  job_number;
     logic        length_valid;
+    logic        length_small;
     logic [11:0] length;
-  } word_t;
+  } word_tag_t;
+
+  // Leftover byte: its cell, its place in the cell plus one, and whether it
+  // can be the cell's last byte
+  typedef struct packed {
+    logic [4:0] order;
+    logic [5:0] end_byte;
+    logic       last;
+  } tag_t;
 
   typedef struct packed {
     logic        valid;
@@ -127,26 +137,76 @@ module usr_realign (
     logic [15:0] bytes_total;
   } job_t;
 
+  typedef job_t [1:0] job_pair_t;
+
   typedef struct packed {
     logic [8:0] head;
     logic [8:0] tail;
     logic [9:0] count;
   } chain_t;
 
+  // Read-ahead given up, then a new job, on the two entries as they stand
+  function automatic job_pair_t settle(input job_pair_t jobs, input job_t entry, input logic cancel, input logic push);
+    job_pair_t result;
+    result = jobs;
+    if (cancel && result[1].spec) begin
+      result[1] = '0;
+    end
+    if (cancel && result[0].spec) begin
+      result[0] = result[1];
+      result[1] = '0;
+    end
+    if (push) begin
+      if (!result[0].valid) begin
+        result[0] = entry;
+      end else begin
+        result[1] = entry;
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [1:0] ring_next(input logic [1:0] index);
     return index + 2'd1;
   endfunction
 
-  function automatic logic [2:0] last_word(input logic [6:0] end_byte);
-    return 3'((end_byte - 7'd1) >> 3);
+  // A byte of a cell that was still open when we read it counts as a
+  // possible last byte.
+  function automatic tag_t byte_tag(input word_place_t word, input logic [3:0] index);
+    tag_t tag;
+    tag.order = word.order;
+    tag.end_byte = word.place + 6'(index) + 6'd1;
+    tag.last = word.open || (word.ends && index == word.count - 4'd1);
+    return tag;
   endfunction
 
-  // Bytes of a word below its end, eight unless the cell ends inside it
-  function automatic logic [3:0] word_high(input logic closed, input logic [6:0] end_byte, input logic [2:0] word);
-    if (closed && word == last_word(end_byte)) begin
-      return 4'(((end_byte - 7'd1) & 7'd7) + 7'd1);
+  // Byte of the framer window: leftover bytes, then the first and second
+  // queue words
+  function automatic tag_t window_tag(input logic [4:0] index, input logic [2:0] left_count, input tag_t [6:0] left,
+                                      input logic [3:0] first_end, input word_place_t first, input word_place_t second);
+    if (index < 5'(left_count)) begin
+      return left[index[2:0]];
     end
-    return 4'd8;
+    if (index < 5'(first_end)) begin
+      return byte_tag(first, 4'(index - 5'(left_count)));
+    end
+    return byte_tag(second, 4'(index - 5'(first_end)));
+  endfunction
+
+  // Slot and word numbers of one-hot read points
+  function automatic logic [1:0] slot_number(input logic [3:1] hot);
+    return {hot[3] | hot[2], hot[3] | hot[1]};
+  endfunction
+
+  function automatic logic [2:0] word_number(input logic [7:1] hot);
+    return {hot[7] | hot[6] | hot[5] | hot[4], hot[7] | hot[6] | hot[3] | hot[2], hot[7] | hot[5] | hot[3] | hot[1]};
+  endfunction
+
+  // Whole cell number of a history index. At most seven leftover bytes,
+  // five queue words and a few head numbers are in flight, so every cell
+  // still referred to is well under 32 numbers behind the newest.
+  function automatic logic [9:0] full_order(input logic [9:0] newest, input logic [4:0] order);
+    return newest - 10'(5'(newest[4:0] - order));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -157,7 +217,8 @@ module usr_realign (
   logic [3:0]  slot_open;
   logic [8:0]  slot_cell [4];
   logic [5:0]  slot_first [4];
-  logic [6:0]  slot_end [4];
+  logic [7:0]  slot_end [4];
+  logic [3:0]  slot_end_count [4];
   logic [3:0]  slot_closed;
   logic [3:0]  slot_live;
   logic [3:0]  slot_job;
@@ -165,6 +226,12 @@ module usr_realign (
   logic [3:0]  slot_lead;
   logic [1:0]  fill_index;
   logic [3:0]  release_mask;
+  logic [7:0]  close_word;
+  logic [3:0]  close_count;
+
+  // Last word of a closing cell, one-hot, and its bytes
+  assign close_word = 8'b0000_0001 << ((close_end - 7'd1) >> 3);
+  assign close_count = 4'((close_end - 7'd1) & 7'd7) + 4'd1;
 
   assign slot_space = !slot_open[fill_index];
   assign slot_next = fill_index;
@@ -186,6 +253,7 @@ module usr_realign (
         slot_cell[s] <= '0;
         slot_first[s] <= '0;
         slot_end[s] <= '0;
+        slot_end_count[s] <= '0;
       end else if (clear) begin
         slot_open[s] <= 1'b0;
         slot_have[s] <= '0;
@@ -196,7 +264,8 @@ module usr_realign (
         slot_open[s] <= 1'b1;
         slot_have[s] <= '0;
         slot_closed[s] <= close_valid && close_slot == 2'(s);
-        slot_end[s] <= close_end;
+        slot_end[s] <= close_valid && close_slot == 2'(s) ? close_word : 8'd0;
+        slot_end_count[s] <= close_count;
         slot_live[s] <= open_live;
         slot_job[s] <= open_job;
         slot_spec[s] <= open_spec;
@@ -220,7 +289,8 @@ module usr_realign (
         end
         if (close_valid && close_slot == 2'(s)) begin
           slot_closed[s] <= 1'b1;
-          slot_end[s] <= close_end;
+          slot_end[s] <= close_word;
+          slot_end_count[s] <= close_count;
         end
       end
     end
@@ -257,370 +327,357 @@ module usr_realign (
 
   // ---------------------------------------------------------------------------
   // The two words at the read point
+  // The read point is kept one-hot, which turns its flag lookups into plain
+  // AND-OR terms. Its word and first byte are loaded when it moves, and
+  // again if its slot opens while it waits there. The second word is the
+  // next one of the same cell, so that nothing waits on the first word's
+  // cell end.
 
-  logic [1:0]  read_slot;
-  logic [2:0]  read_word;
+  logic [3:0]  read_slot;
+  logic [7:0]  read_word;
+  logic [2:0]  read_low;
   logic        fresh;
   logic [1:0]  slot1;
+  logic [3:0]  slot_after;
   logic [2:0]  word1;
+  logic [7:0]  word_after;
   logic [2:0]  low1;
-  logic [3:0]  count1;
+  logic        open1;
+  logic        closed1;
+  logic        usable1;
+  logic [7:0]  have1;
+  logic [7:0]  end1;
   logic        last1;
-  logic        valid1;
-  logic [63:0] data1;
-  logic        next_slot2;
-  logic [1:0]  slot2;
-  logic [2:0]  word2;
-  logic [3:0]  count2;
-  logic        last2;
-  logic        valid2;
-  logic [63:0] data2;
+  logic [3:0]  count1;
   logic        fill_hit1;
-  logic        fill_hit2;
+  logic        valid1;
+  logic        last2;
+  logic [3:0]  count2;
+  logic        valid2;
+  logic [63:0] row [8];
+  logic [63:0] data1;
+  logic [63:0] data2;
 
-  assign slot1 = read_slot;
-  assign word1 = fresh ? slot_first[slot1][5:3] : read_word;
-  assign low1 = fresh ? slot_first[slot1][2:0] : 3'd0;
-  assign count1 = word_high(slot_closed[slot1], slot_end[slot1], word1) - 4'(low1);
-  assign last1 = word1 == 3'd7 || (slot_closed[slot1] && word1 == last_word(slot_end[slot1]));
+  assign slot1 = slot_number(read_slot[3:1]);
+  assign slot_after = {read_slot[2:0], read_slot[3]};
+  assign word1 = word_number(read_word[7:1]);
+  assign word_after = {read_word[6:0], 1'b0};
+  assign low1 = fresh ? read_low : 3'd0;
+
+  always_comb begin
+    open1 = 1'b0;
+    closed1 = 1'b0;
+    usable1 = 1'b0;
+    have1 = '0;
+    end1 = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (read_slot[s]) begin
+        open1 = slot_open[s];
+        closed1 = slot_closed[s];
+        usable1 = slot_open[s] && (slot_live[s] || slot_closed[s]) && !slot_spec[s];
+        have1 = slot_have[s];
+        end1 = slot_end[s];
+      end
+    end
+  end
 
   // A word being filled this cycle is used straight from the read data,
   // which saves a cycle on the cut-through path.
-  assign fill_hit1 = fill_valid && fill_slot == slot1 && fill_mask[word1];
-  assign valid1 = slot_open[slot1] && (slot_have[slot1][word1] || fill_hit1) && (slot_live[slot1] || slot_closed[slot1])
-                  && !slot_spec[slot1];
-  assign data1 = fill_hit1 ? fill_data[word1] : slot_word[slot1][word1];
+  assign fill_hit1 = fill_valid && read_slot[fill_slot] && (fill_mask & read_word) != 8'd0;
+  assign last1 = (read_word & (end1 | 8'h80)) != 8'd0;
+  assign count1 = ((read_word & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8) - 4'(low1);
+  assign valid1 = usable1 && ((have1 & read_word) != 8'd0 || fill_hit1);
 
-  // The second word continues the stream, inside the slot or at the start of
-  // the next one, but never into another job.
-  assign next_slot2 = last1;
-  assign slot2 = next_slot2 ? ring_next(slot1) : slot1;
-  assign word2 = next_slot2 ? slot_first[slot2][5:3] : word1 + 3'd1;
-  assign count2 = word_high(slot_closed[slot2], slot_end[slot2], word2);
-  assign last2 = word2 == 3'd7 || (slot_closed[slot2] && word2 == last_word(slot_end[slot2]));
-  assign fill_hit2 = fill_valid && fill_slot == slot2 && fill_mask[word2];
-  assign valid2 = valid1 && slot_open[slot2] && (slot_have[slot2][word2] || fill_hit2)
-                  && (slot_live[slot2] || slot_closed[slot2])
-                  && !slot_spec[slot2] && !(next_slot2 && (slot_job[slot2] || slot_first[slot2][2:0] != 3'd0));
-  assign data2 = fill_hit2 ? fill_data[word2] : slot_word[slot2][word2];
+  assign last2 = (word_after & (end1 | 8'h80)) != 8'd0;
+  assign count2 = (word_after & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8;
+  assign valid2 = valid1 && !last1 && (have1 & word_after) != 8'd0;
+
+  // Both words come from one row of the read point's slot.
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      row[w] = slot_word[slot1][w];
+    end
+  end
+
+  assign data1 = fill_hit1 ? fill_data[word1] : row[word1];
+  assign data2 = row[word1 + 3'd1];
 
   // ---------------------------------------------------------------------------
   // Gather step
 
-  logic [55:0] gather_bytes;
-  logic [2:0]  gather_count;
-  tag_t        gather_tag [7];
-  logic [9:0]  gather_order;
-  logic        gather_entered;
-  logic        gather_start;
-  logic [1:0]  gather_job;
-  logic [9:0]  gather_head_order;
-  logic        gather_head_live;
-  logic        gather_skipping;
-  logic [1:0]  stream_count;
-  logic        skip_request;
+  logic [9:0] gather_order;
+  logic       gather_entered;
+  logic [1:0] gather_job;
+  logic       gather_skipping;
+  logic       skip_request;
+  logic [2:0] word_count;
+  logic [2:0] word_valid;
 
-  // Cell numbers of the two words. A job that starts past its head cell
-  // keeps a number for the head in front of its first slot.
+  // Cell number of the words at the read point. A job that starts past its
+  // head cell keeps a number for the head in front of its first slot.
   logic [9:0] order1;
-  logic [9:0] order2;
   logic       new_job;
-  logic       flush;
-  logic       gather_take1;
-  logic       gather_take2;
-  logic [4:0] gather_total;
-  logic       push_full;
-  logic       push_two;
-  logic       push_part;
-  logic       push;
+  logic       take1;
+  logic       take2;
+  logic       push_empty;
   logic       enter;
+  logic [1:0] push_count;
 
   assign new_job = slot_open[slot1] && fresh && slot_job[slot1] && !slot_spec[slot1] && !gather_entered;
   assign order1 = fresh && !gather_entered ? gather_order + 10'd1 + 10'(slot_lead[slot1] && slot_job[slot1])
                                            : gather_order;
-  assign order2 = next_slot2 ? order1 + 10'd1 : order1;
 
-  // The last bytes of a job go out before the next job is entered, and a
-  // short word goes out at once when the framer is short of bytes. A live
-  // job is started with an empty word if it has no bytes yet, so that the
+  // A live job with no bytes yet starts with an empty word, so that the
   // framer can end it should its segment be lost.
-  always_comb begin
-    logic room;
-    logic eager;
-    room = stream_count != 2'd3;
-    eager = stream_count[1] == 1'b0;
-    flush = new_job && (gather_count != 3'd0 || gather_start);
-    gather_take1 = room && valid1 && !flush && (!gather_skipping || new_job);
-    gather_take2 = gather_take1 && valid2 && (4'(gather_count) + count1 < 4'd8 || eager);
-    gather_total = 5'(gather_count) + (gather_take1 ? 5'(count1) : 5'd0) + (gather_take2 ? 5'(count2) : 5'd0);
-    push_full = gather_take1 && gather_total >= 5'd8;
-    push_two = gather_take1 && gather_total >= 5'd16;
-    push_part = room && !push_full
-                && (flush || (eager && (gather_total != 5'd0 || gather_start || (new_job && slot_live[slot1]))));
-    push = push_full || push_part;
-    enter = new_job && !flush && (gather_take1 || push);
-  end
+  assign take1 = word_count != 3'(QUEUE_DEPTH) && valid1 && (!gather_skipping || new_job);
+  assign take2 = take1 && word_count <= 3'(QUEUE_DEPTH - 2) && valid2;
+  assign push_empty = new_job && slot_live[slot1] && !take1 && word_count <= 3'(QUEUE_DEPTH - 2);
+  assign enter = new_job && (take1 || push_empty);
+  assign push_count = take2 ? 2'd2 : 2'(take1 || push_empty);
 
-  // Packed bytes and their tags
-  logic [7:0] gather_window [24];
-  tag_t       gather_window_tag [24];
+  // First bytes of the next slot, for a first LEN that runs into the next
+  // cell. Such a cell carries on its segment from word 0, or starts the next
+  // segment at word 1, and only a full stored word will do.
+  logic [1:0]  slot_next_read;
+  logic        word_next_read;
+  logic        next_ready;
+  logic [23:0] next_head;
 
-  always_comb begin
-    logic [191:0] joined;
-    logic [63:0]  part1;
-    logic [63:0]  part2;
-    logic [6:0]   start1;
-    logic [6:0]   start2;
-    part1 = (data1 >> {low1, 3'b000}) & ~(64'hFFFF_FFFF_FFFF_FFFF << {count1, 3'b000});
-    part2 = data2 & ~(64'hFFFF_FFFF_FFFF_FFFF << {count2, 3'b000});
-    joined = {136'd0, gather_bytes};
-    if (gather_take1) begin
-      joined = joined | ({128'd0, part1} << {gather_count, 3'b000});
-      if (gather_take2) begin
-        joined = joined | ({128'd0, part2} << {5'(gather_count) + 5'(count1), 3'b000});
-      end
-    end
-    start1 = {1'b0, word1, 3'b000} + 7'(low1);
-    start2 = {1'b0, word2, 3'b000};
-    for (int i = 0; i < 24; i++) begin
-      logic [6:0] place;
-      gather_window[i] = joined[8 * i +: 8];
-      if (5'(i) < 5'(gather_count)) begin
-        gather_window_tag[i] = gather_tag[i < 7 ? i : 0];
-      end else if (5'(i) < 5'(gather_count) + 5'(count1)) begin
-        place = start1 + 7'(i) - 7'(gather_count) + 7'd1;
-        gather_window_tag[i].order = order1;
-        gather_window_tag[i].end_byte = 6'(place);
-        gather_window_tag[i].last = place == 7'd64 || !slot_closed[slot1] || place == slot_end[slot1];
-        gather_window_tag[i].live = slot_live[slot1];
-      end else begin
-        place = start2 + 7'(i) - 7'(gather_count) - 7'(count1) + 7'd1;
-        gather_window_tag[i].order = order2;
-        gather_window_tag[i].end_byte = 6'(place);
-        gather_window_tag[i].last = place == 7'd64 || !slot_closed[slot2] || place == slot_end[slot2];
-        gather_window_tag[i].live = slot_live[slot2];
-      end
-    end
-  end
+  assign slot_next_read = slot_number(slot_after[3:1]);
+  assign word_next_read = slot_first[slot_next_read][3];
+  assign next_ready = slot_open[slot_next_read] && (slot_live[slot_next_read] || slot_closed[slot_next_read])
+                      && !slot_spec[slot_next_read] && !slot_job[slot_next_read]
+                      && slot_first[slot_next_read][5:4] == 2'd0 && slot_first[slot_next_read][2:0] == 3'd0
+                      && slot_have[slot_next_read][{2'd0, word_next_read}] && !slot_end[slot_next_read][{2'd0, word_next_read}];
+  assign next_head = slot_word[slot_next_read][{2'd0, word_next_read}][23:0];
 
-  // Pushed words, two when the queue is short. The first word of a job
-  // brings its first LEN.
-  word_t pushed;
-  word_t pushed_second;
+  // Pushed words. The first word of a job brings its first LEN when the
+  // words at the read point hold it, even if the second waits for room.
+  word_tag_t   first_tag;
+  word_tag_t   second_tag;
+  logic [63:0] first_data;
+  logic [63:0] second_data;
 
   always_comb begin
+    logic [31:0] after_first;
+    logic [7:0]  field_high;
+    logic [7:0]  field_low;
     logic [15:0] field;
-    field = {gather_window[2], gather_window[3]};
-    pushed = '0;
-    for (int i = 0; i < 8; i++) begin
-      pushed.data[8 * i +: 8] = gather_window[i];
-      pushed.tag[i] = gather_window_tag[i];
+    logic [4:0]  total;
+    first_data = (data1 >> {low1, 3'b000}) & ~(64'hFFFF_FFFF_FFFF_FFFF << {count1, 3'b000});
+    if (!take1) begin
+      first_data = '0;
     end
-    pushed.count = push_full ? 4'd8 : 4'(gather_total);
-    pushed.start = gather_start || enter;
-    pushed.job_number = enter ? gather_job + 2'd1 : gather_job;
-    pushed.head_order = enter ? gather_order + 10'd1 : gather_head_order;
-    pushed.head_live = enter ? !slot_lead[slot1] && slot_live[slot1] : gather_head_live;
-    pushed.length_valid = pushed.start && pushed.count >= 4'd4 && field <= 16'd2042;
-    pushed.length = 12'(field + 16'd6);
-    pushed_second = '0;
-    for (int i = 0; i < 8; i++) begin
-      pushed_second.data[8 * i +: 8] = gather_window[i + 8];
-      pushed_second.tag[i] = gather_window_tag[i + 8];
-    end
-    pushed_second.count = 4'd8;
-    pushed_second.job_number = pushed.job_number;
+    second_data = data2 & ~(64'hFFFF_FFFF_FFFF_FFFF << {count2, 3'b000});
+
+    // Bytes 2 and 3 of the job are picked straight from the read words
+    after_first = last1 ? {8'd0, next_head} : data2[31:0];
+    total = 5'(count1) + (last1 ? (next_ready ? 5'd8 : 5'd0) : (valid2 ? 5'(count2) : 5'd0));
+    field_high = count1 > 4'd2 ? 8'(data1 >> {low1 + 3'd2, 3'b000}) : 8'(after_first >> {2'd2 - count1[1:0], 3'b000});
+    field_low = count1 > 4'd3 ? 8'(data1 >> {low1 + 3'd3, 3'b000}) : 8'(after_first >> {2'd3 - count1[1:0], 3'b000});
+    field = {field_high, field_low};
+
+    first_tag.where.count = take1 ? count1 : 4'd0;
+    first_tag.where.order = order1[4:0];
+    first_tag.where.place = {word1, low1};
+    first_tag.where.open = !closed1;
+    first_tag.where.ends = last1;
+    first_tag.start = enter;
+    first_tag.lead = slot_lead[slot1] && slot_job[slot1];
+    first_tag.head_live = !slot_lead[slot1] && slot_live[slot1];
+    first_tag.job_number = enter ? gather_job + 2'd1 : gather_job;
+    first_tag.length_valid = enter && take1 && total >= 5'd4 && field <= 16'd2042;
+    first_tag.length = 12'(field + 16'd6);
+    first_tag.length_small = field <= 16'd2;
+
+    second_tag = '0;
+    second_tag.where.count = count2;
+    second_tag.where.order = order1[4:0];
+    second_tag.where.place = {word1 + 3'd1, 3'b000};
+    second_tag.where.open = !closed1;
+    second_tag.where.ends = last2;
+    second_tag.job_number = first_tag.job_number;
   end
 
   // Cell history
-  logic [8:0] history [64];
-  logic       history_live [64];
+  logic [8:0] history [32];
+  logic       history_live [32];
+  logic       write1;
 
-  always_ff @(posedge clk) begin
-    if (gather_take1 || enter) begin
-      history[order1[5:0]] <= slot_cell[slot1];
-      history_live[order1[5:0]] <= slot_live[slot1];
+  assign write1 = take1 || enter;
+
+  for (genvar i = 0; i < 32; i++) begin : g_history
+    logic       entry_clk;
+    logic [8:0] entry_cell;
+    logic       entry_live;
+
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(write1 && order1[4:0] == 5'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_cell <= slot_cell[slot1];
+      entry_live <= slot_live[slot1];
     end
-    if (gather_take2 && next_slot2) begin
-      history[order2[5:0]] <= slot_cell[slot2];
-      history_live[order2[5:0]] <= slot_live[slot2];
-    end
+
+    assign history[i] = entry_cell;
+    assign history_live[i] = entry_live;
   end
 
-  // Read point
-  logic [1:0] next_read_slot;
-  logic [2:0] next_read_word;
-  logic       next_fresh;
+  // Read point. A new slot is always the one after the read point's.
+  logic       move;
+  logic       opening_after;
+  logic [5:0] first_after;
 
   always_comb begin
     release_mask = '0;
-    next_read_slot = read_slot;
-    next_read_word = read_word;
-    next_fresh = fresh;
-    if (gather_take2) begin
-      if (next_slot2) begin
-        release_mask[slot1] = 1'b1;
-      end
-      if (last2) begin
-        release_mask[slot2] = 1'b1;
-        next_read_slot = ring_next(slot2);
-        next_fresh = 1'b1;
-      end else begin
-        next_read_slot = slot2;
-        next_read_word = word2 + 3'd1;
-        next_fresh = 1'b0;
-      end
-    end else if (gather_take1) begin
-      if (last1) begin
-        release_mask[slot1] = 1'b1;
-        next_read_slot = ring_next(slot1);
-        next_fresh = 1'b1;
-      end else begin
-        next_read_word = word1 + 3'd1;
-        next_fresh = 1'b0;
-      end
-    end else if (gather_skipping && !new_job && slot_open[read_slot]
-                 && !(fresh && slot_job[read_slot] && !gather_entered)) begin
+    move = 1'b0;
+    if (take2) begin
+      move = last2;
+    end else if (take1) begin
+      move = last1;
+    end else if (gather_skipping && !new_job && open1 && !(fresh && slot_job[slot1] && !gather_entered)) begin
       // Rest of an ended job
-      release_mask[read_slot] = 1'b1;
-      next_read_slot = ring_next(read_slot);
-      next_fresh = 1'b1;
+      move = 1'b1;
+    end
+    if (move) begin
+      release_mask = read_slot;
     end
   end
 
+  assign opening_after = open_valid && slot_after[fill_index];
+  assign first_after = opening_after ? open_first : slot_first[slot_number(slot_after[3:1])];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_slot <= '0;
-      read_word <= '0;
+      read_slot <= 4'b0001;
+      read_word <= 8'b0000_0001;
+      read_low <= '0;
       fresh <= 1'b1;
-      gather_bytes <= '0;
-      gather_count <= '0;
-      for (int i = 0; i < 7; i++) begin
-        gather_tag[i] <= '0;
-      end
       gather_order <= '0;
       gather_entered <= 1'b0;
-      gather_start <= 1'b0;
       gather_job <= '0;
-      gather_head_order <= '0;
-      gather_head_live <= 1'b0;
       gather_skipping <= 1'b1;
     end else if (clear) begin
-      read_slot <= '0;
-      read_word <= '0;
+      read_slot <= 4'b0001;
+      read_word <= 8'b0000_0001;
+      read_low <= '0;
       fresh <= 1'b1;
-      gather_bytes <= '0;
-      gather_count <= '0;
       gather_entered <= 1'b0;
-      gather_start <= 1'b0;
       gather_skipping <= 1'b1;
     end else begin
-      logic [55:0] low_bytes;
-      logic [55:0] middle_bytes;
-      logic [55:0] high_bytes;
-      for (int i = 0; i < 7; i++) begin
-        low_bytes[8 * i +: 8] = gather_window[i];
-        middle_bytes[8 * i +: 8] = gather_window[i + 8];
-        high_bytes[8 * i +: 8] = gather_window[i + 16];
-      end
-      read_slot <= next_read_slot;
-      read_word <= next_read_word;
-      fresh <= next_fresh;
-
-      // Leftover bytes
-      if (push_two) begin
-        gather_count <= 3'(gather_total - 5'd16);
-        gather_bytes <= high_bytes;
-        for (int i = 0; i < 7; i++) begin
-          gather_tag[i] <= gather_window_tag[i + 16];
-        end
-      end else if (push_full) begin
-        gather_count <= 3'(gather_total - 5'd8);
-        gather_bytes <= middle_bytes;
-        for (int i = 0; i < 7; i++) begin
-          gather_tag[i] <= gather_window_tag[i + 8];
-        end
-      end else if (push_part) begin
-        gather_count <= '0;
-        gather_bytes <= '0;
-      end else if (gather_take1) begin
-        gather_count <= 3'(gather_total);
-        gather_bytes <= low_bytes;
-        for (int i = 0; i < 7; i++) begin
-          gather_tag[i] <= gather_window_tag[i];
-        end
+      if (move) begin
+        read_slot <= slot_after;
+        read_word <= 8'b0000_0001 << first_after[5:3];
+        read_low <= first_after[2:0];
+        fresh <= 1'b1;
+      end else if (take2) begin
+        read_word <= {word_after[6:0], 1'b0};
+        fresh <= 1'b0;
+      end else if (take1) begin
+        read_word <= word_after;
+        fresh <= 1'b0;
+      end else if (fresh && open_valid && read_slot[fill_index]) begin
+        read_word <= 8'b0000_0001 << open_first[5:3];
+        read_low <= open_first[2:0];
       end
 
-      // Cell numbers and the job being packed
-      if (gather_take2) begin
-        gather_order <= order2;
-      end else if (gather_take1 || enter) begin
+      // Cell numbers and the job being gathered
+      if (write1) begin
         gather_order <= order1;
       end
-      if (gather_take1 || release_mask != 4'd0) begin
+      if (take1 || release_mask != 4'd0) begin
         gather_entered <= 1'b0;
       end else if (enter) begin
         gather_entered <= 1'b1;
       end
       if (enter) begin
         gather_job <= gather_job + 2'd1;
-        gather_head_order <= gather_order + 10'd1;
-        gather_head_live <= !slot_lead[slot1] && slot_live[slot1];
         gather_skipping <= 1'b0;
-      end
-      if (push) begin
-        gather_start <= 1'b0;
-      end else if (enter) begin
-        gather_start <= 1'b1;
       end
 
       // Job ended by the framer
       if (skip_request && !enter) begin
         gather_skipping <= 1'b1;
-        gather_count <= '0;
-        gather_bytes <= '0;
-        gather_start <= 1'b0;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stream queue
+  // Word queue
+  // Five words, the head first, so that the framer starts from flops. The
+  // whole queue loads through one clock gate whenever a word comes or goes.
+  // Only the first two reach the framer. The other three let the gather
+  // empty slots early, so that the fetch can refill them before the ingress
+  // holds off its bank reads, which with 72-byte segments happens for about
+  // 24 cycles in every 108.
 
-  word_t stream [3];
-  logic  stream_pop;
+  logic [63:0] word_data [QUEUE_DEPTH];
+  word_tag_t   word_tag [QUEUE_DEPTH];
+  logic [1:0]  pop_count;
+  logic        queue_clk;
+  word_tag_t   tag_a;
+  word_place_t place_b;
+  logic [1:0]  job_b;
+  logic [1:0]  job_c;
+  logic [63:0] data_a;
+  logic [63:0] data_b;
+
+  usr_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(push_count != 2'd0 || pop_count != 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  // Queue with this cycle's words behind it, then moved up by the pops
+  always_ff @(posedge queue_clk) begin
+    logic [63:0] joined_data [QUEUE_DEPTH + 2];
+    word_tag_t   joined_tag [QUEUE_DEPTH + 2];
+    for (int j = 0; j < QUEUE_DEPTH + 2; j++) begin
+      joined_data[j] = 3'(j) == word_count ? first_data : second_data;
+      joined_tag[j] = 3'(j) == word_count ? first_tag : second_tag;
+    end
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      if (3'(j) < word_count) begin
+        joined_data[j] = word_data[j];
+        joined_tag[j] = word_tag[j];
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      word_data[i] <= joined_data[i + int'(pop_count)];
+      word_tag[i] <= joined_tag[i + int'(pop_count)];
+    end
+  end
+
+  assign tag_a = word_tag[0];
+  assign place_b = word_tag[1].where;
+  assign job_b = word_tag[1].job_number;
+  assign job_c = word_tag[2].job_number;
+  assign data_a = word_data[0];
+  assign data_b = word_data[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_count <= '0;
-      for (int i = 0; i < 3; i++) begin
-        stream[i] <= '0;
-      end
+      word_count <= '0;
+      word_valid <= '0;
     end else if (clear) begin
-      stream_count <= '0;
+      word_count <= '0;
+      word_valid <= '0;
     end else begin
-      // The pop comes late in the cycle, so it only picks between the two
-      // versions of each entry.
-      for (int i = 0; i < 3; i++) begin
-        word_t stay;
-        word_t shift;
-        stay = stream[i];
-        if (push && 2'(i) == stream_count) begin
-          stay = pushed;
-        end
-        if (push_two && 2'(i) == stream_count + 2'd1) begin
-          stay = pushed_second;
-        end
-        shift = stream[i < 2 ? i + 1 : i];
-        if (push && 2'(i) + 2'd1 == stream_count) begin
-          shift = pushed;
-        end
-        if (push_two && 2'(i) == stream_count) begin
-          shift = pushed_second;
-        end
-        stream[i] <= stream_pop ? shift : stay;
-      end
-      stream_count <= stream_count - 2'(stream_pop) + 2'(push) + 2'(push_two);
+      logic [2:0] count_pushed;
+      logic [2:0] count_next;
+      count_pushed = word_count + 3'(push_count);
+      case (pop_count)
+        2'd1: count_next = count_pushed - 3'd1;
+        2'd2: count_next = count_pushed - 3'd2;
+        default: count_next = count_pushed;
+      endcase
+      word_count <= count_next;
+      word_valid <= {count_next >= 3'd3, count_next >= 3'd2, count_next != 3'd0};
     end
   end
 
@@ -644,8 +701,11 @@ module usr_realign (
       job[0] <= '0;
       job[1] <= '0;
     end else begin
-      job_t updated [2];
-      job_t entry;
+      job_t      updated [2];
+      job_pair_t kept;
+      job_pair_t popped;
+      job_pair_t chosen;
+      job_t      entry;
       updated = job;
       for (int j = 0; j < 2; j++) begin
         if (front_write && job[j].flow == front_flow) begin
@@ -661,17 +721,6 @@ module usr_realign (
         updated[0].spec = 1'b0;
         updated[1].spec = 1'b0;
       end
-      if (job_pop) begin
-        updated[0] = updated[1];
-        updated[1] = '0;
-      end
-      if (spec_cancel && updated[1].spec) begin
-        updated[1] = '0;
-      end
-      if (spec_cancel && updated[0].spec) begin
-        updated[0] = updated[1];
-        updated[1] = '0;
-      end
       entry = '0;
       entry.valid = 1'b1;
       entry.flow = job_flow;
@@ -682,14 +731,14 @@ module usr_realign (
       entry.spec = job_spec;
       entry.bytes_valid = bytes_valid;
       entry.bytes_total = bytes_total;
-      if (job_push) begin
-        if (!updated[0].valid) begin
-          updated[0] = entry;
-        end else begin
-          updated[1] = entry;
-        end
-      end
-      job <= updated;
+
+      // With and without the framer's pop, which is picked last because it
+      // comes late in the cycle
+      kept = settle({updated[1], updated[0]}, entry, spec_cancel, job_push);
+      popped = settle({job_t'('0), updated[1]}, entry, spec_cancel, job_push);
+      chosen = job_pop ? popped : kept;
+      job[0] <= chosen[0];
+      job[1] <= chosen[1];
     end
   end
 
@@ -697,45 +746,47 @@ module usr_realign (
   // Framer window
   // Words left over from an ended job are dropped.
 
-  logic        job_starting;
-  logic        discard;
-  logic        own_a;
-  logic        own_b;
-  logic [3:0]  count_a;
-  logic [55:0] left_bytes;
-  logic [2:0]  left_count;
-  tag_t        left_tag [7];
-  logic [7:0]  window [24];
-  tag_t        window_tag [15];
-  logic [3:0]  avail;
-  logic [4:0]  avail_ahead;
+  logic         job_starting;
+  logic         discard;
+  logic         own_a;
+  logic         own_b;
+  logic         own_c;
+  logic [3:0]   count_a;
+  logic [3:0]   count_b;
+  logic [55:0]  left_bytes;
+  logic [2:0]   left_count;
+  logic [7:0]   left_shift;
+  tag_t [6:0]   left_tag;
+  tag_t [6:0]   left_tag_now;
+  logic [7:0]   window [15];
+  logic [3:0]   avail_a;
+  logic [4:0]   avail;
 
-  assign job_starting = !job_active && job[0].valid && !job[0].spec && stream_count != 2'd0 && stream[0].start;
-  assign discard = !job_active && stream_count != 2'd0 && !stream[0].start;
-  assign own_a = stream_count != 2'd0 && (job_active ? stream[0].job_number == job_number : job_starting);
-  assign own_b = own_a && stream_count[1] && stream[1].job_number == stream[0].job_number;
-  assign count_a = own_a ? stream[0].count : 4'd0;
-  assign avail = 4'(left_count) + count_a;
-  assign avail_ahead = 5'(avail) + (own_b ? 5'(stream[1].count) : 5'd0);
+  // word_valid mirrors word_count for the first three entries, for the
+  // framer alone, so that neither register drives both queue and framer.
+  assign job_starting = !job_active && job[0].valid && !job[0].spec && word_valid[0] && tag_a.start;
+  assign discard = !job_active && word_valid[0] && !tag_a.start;
+  assign own_a = word_valid[0] && (job_active ? tag_a.job_number == job_number : job_starting);
+  assign own_b = own_a && word_valid[1] && job_b == tag_a.job_number;
+  assign own_c = own_b && word_valid[2] && job_c == tag_a.job_number;
+  assign count_a = own_a ? tag_a.where.count : 4'd0;
+  assign count_b = own_b ? place_b.count : 4'd0;
+  assign avail_a = 4'(left_count) + count_a;
+  assign avail = 5'(avail_a) + 5'(count_b);
 
   always_comb begin
-    logic [191:0] joined;
-    joined = {136'd0, left_bytes};
-    if (own_a) begin
-      joined = joined | ({128'd0, stream[0].data} << {left_count, 3'b000});
+    logic [119:0] joined;
+    joined = {64'd0, left_bytes};
+    for (int i = 0; i < 8; i++) begin
+      if (own_a && left_shift[i]) begin
+        joined = joined | 120'({56'd0, data_a} << (8 * i));
+      end
     end
     if (own_b) begin
-      joined = joined | ({128'd0, stream[1].data} << {avail, 3'b000});
-    end
-    for (int i = 0; i < 24; i++) begin
-      window[i] = joined[8 * i +: 8];
+      joined = joined | 120'({56'd0, data_b} << {avail_a, 3'b000});
     end
     for (int i = 0; i < 15; i++) begin
-      if (4'(i) < 4'(left_count)) begin
-        window_tag[i] = left_tag[i < 7 ? i : 0];
-      end else begin
-        window_tag[i] = stream[0].tag[3'(4'(i) - 4'(left_count))];
-      end
+      window[i] = joined[8 * i +: 8];
     end
   end
 
@@ -744,8 +795,10 @@ module usr_realign (
 
   logic        frame_active;
   logic [11:0] frame_left;
+  logic        frame_small;
   logic        next_valid;
   logic [11:0] next_length;
+  logic        next_small;
   logic [15:0] job_sent;
   position_t   anchor;
   logic [9:0]  anchor_order;
@@ -765,9 +818,9 @@ module usr_realign (
   logic [1:0] job_number_now;
 
   assign anchor_now = job_starting ? job[0].head : anchor;
-  assign anchor_order_now = job_starting ? stream[0].head_order : anchor_order;
-  assign anchor_live_now = job_starting ? stream[0].head_live : anchor_live;
-  assign job_number_now = job_starting ? stream[0].job_number : job_number;
+  assign anchor_order_now = job_starting ? full_order(gather_order, tag_a.where.order - 5'(tag_a.lead)) : anchor_order;
+  assign anchor_live_now = job_starting ? tag_a.head_live : anchor_live;
+  assign job_number_now = job_starting ? tag_a.job_number : job_number;
 
   // A live job starts every frame whose LEN it sees, the unfinished one at
   // the end included. Any other job goes on until it has sent the bytes the
@@ -777,13 +830,12 @@ module usr_realign (
 
   // Nothing more on the way
   logic nothing_behind;
-  assign nothing_behind = fetch_quiet && !own_b
-                          && (gather_job != job_number_now
-                              || (gather_count == 3'd0 && !gather_start && !(valid1 && !new_job)));
+  assign nothing_behind = fetch_quiet && !own_c && (gather_job != job_number_now || !(valid1 && !new_job));
 
   logic        load_next;
   logic        active_now;
   logic [11:0] left_now;
+  logic        left_small;
   logic        hold_back;
   logic        first_now;
 
@@ -796,9 +848,10 @@ module usr_realign (
                                               || job[0].partial != PARTIAL_NONE));
 
   assign load_next = job_active && !frame_active && next_valid && job_goes_on && start_allowed;
-  assign first_now = job_starting && stream[0].length_valid && start_allowed;
+  assign first_now = job_starting && tag_a.length_valid && start_allowed;
   assign active_now = frame_active || load_next || first_now;
-  assign left_now = frame_active ? frame_left : job_starting ? stream[0].length : next_length;
+  assign left_now = frame_active ? frame_left : job_starting ? tag_a.length : next_length;
+  assign left_small = frame_active ? frame_small : job_starting ? tag_a.length_small : next_small;
 
   // A live frame keeps one byte back when no more of it is on the way, so
   // that it can still end on a beat with data if it has to be cut short.
@@ -813,42 +866,56 @@ module usr_realign (
   // frame end waits for the last job's returns to move on. Both clear within
   // a cycle or two.
   logic [15:0] job_rest;
-  assign job_rest = job[0].bytes_total - (job_starting ? 16'd0 : job_sent);
-  assign stored_job_ends = job[0].bytes_valid && job_rest == 16'(left_now);
+  logic        rest_match;
+  assign job_rest = job[0].bytes_total - job_sent;
+  assign rest_match = frame_active ? job_rest == 16'(frame_left)
+                    : job_starting ? job[0].bytes_total == 16'(tag_a.length) : job_rest == 16'(next_length);
+  assign stored_job_ends = job[0].bytes_valid && rest_match;
   assign job_end_allowed = !commit_valid && !(pending_valid && pending_closed) && !(event_valid && event_ends);
   assign end_allowed = !(commit_valid && frame_ends_job) && !(pending_valid && pending_closed)
                        && !(event_valid && event_ends);
 
-  // Emission, or a merge of a short word into the leftover bytes
+  // Emission, or a merge of a short word into the leftover bytes. What each
+  // choice takes from the queue is worked out beside the choice itself.
   logic       send_last;
   logic       send_full;
   logic       merge;
   logic       take_a;
+  logic       take_b;
   logic [3:0] sent;
+  logic [3:0] last_bytes;
+  logic       last_fits;
+  logic       last_a;
+  logic       last_b;
+  logic       full_b;
+  logic       merge_b;
+
+  assign last_bytes = left_now[3:0];
+  assign last_fits = left_small && 5'(last_bytes) <= avail;
+  assign last_a = last_bytes > 4'(left_count);
+  assign last_b = last_bytes > avail_a;
+  assign full_b = avail_a < 4'd8;
+  assign merge_b = own_b && avail <= 5'd7;
 
   always_comb begin
     send_last = 1'b0;
     send_full = 1'b0;
     merge = 1'b0;
-    take_a = 1'b0;
-    sent = 4'd0;
     if (out_ready && (job_active || job_starting)) begin
-      if (active_now && left_now <= 12'd8 && 4'(left_now) <= avail && end_allowed) begin
+      if (active_now && last_fits && end_allowed) begin
         send_last = 1'b1;
-        sent = 4'(left_now);
-        take_a = 4'(left_now) > 4'(left_count);
-      end else if (active_now && left_now > 12'd8 && avail >= (hold_back ? 4'd9 : 4'd8)) begin
+      end else if (active_now && !left_small && avail >= (hold_back ? 5'd9 : 5'd8)) begin
         send_full = 1'b1;
-        sent = 4'd8;
-        take_a = 1'b1;
-      end else if (own_a && avail <= 4'd7 && !(active_now && left_now <= 12'd8 && 4'(left_now) <= avail)) begin
+      end else if (own_a && avail_a <= 4'd7 && !(active_now && last_fits)) begin
         merge = 1'b1;
-        take_a = 1'b1;
       end
     end
+    sent = send_last ? last_bytes : send_full ? 4'd8 : 4'd0;
+    take_a = send_last ? last_a : send_full || merge;
+    take_b = send_last ? last_b : send_full ? full_b : merge && merge_b;
   end
 
-  assign stream_pop = take_a || discard;
+  assign pop_count = discard ? 2'd1 : 2'(take_a) + 2'(take_b);
 
   // Abort of a held live frame
   logic stalled;
@@ -860,7 +927,7 @@ module usr_realign (
   assign held = job_active && job[0].live && !streaming && frame_active && stalled && nothing_behind;
   assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && nothing_behind && out_ready
                     && job_end_allowed;
-  assign abort_send = abort_go && frame_active && avail != 4'd0;
+  assign abort_send = abort_go && frame_active && avail != 5'd0;
   assign abort_done = abort_go;
 
   // A live job ends by itself once its segment is in and no frame can start
@@ -884,13 +951,26 @@ module usr_realign (
 
   // The frame's last byte, and the cells in front of its cell that can go
   tag_t       end_tag;
+  logic [9:0] end_order;
   position_t  end_here;
-  logic [9:0] cells_behind;
+  logic       end_live;
 
-  assign end_tag = window_tag[4'(left_now) - 4'd1];
-  assign end_here.cell_id = history[end_tag.order[5:0]];
+  assign end_tag = window_tag(5'(left_now[3:0]) - 5'd1, left_count, left_tag_now, avail_a, tag_a.where, place_b);
+
+  // Both ends are counted back from the newest cell number, so that the end
+  // tag only meets compares here. The number of cells in between is taken
+  // from the event registers a cycle later.
+  logic [9:0] anchor_distance;
+  logic [9:0] anchor_before;
+  logic [4:0] end_distance;
+
+  assign anchor_distance = gather_order - anchor_order_now;
+  assign anchor_before = anchor_distance - 10'd1;
+  assign end_distance = gather_order[4:0] - end_tag.order;
+  assign end_order = gather_order - 10'(end_distance);
+  assign end_here.cell_id = history[end_tag.order];
   assign end_here.end_byte = end_tag.end_byte;
-  assign cells_behind = end_tag.order - anchor_order_now;
+  assign end_live = history_live[end_tag.order];
 
   // Job end
   logic job_ends;
@@ -899,30 +979,42 @@ module usr_realign (
   assign skip_request = job_ends && job_number_now == gather_job;
 
   // LEN of a following frame, from bytes 2 and 3 behind the current frame's
-  // end, or behind the window start when no frame is going.
-  logic [4:0]  peek;
+  // end, or behind the window start when no frame is going. We look only at
+  // frames that end within 11 bytes, which still finds the LEN in the
+  // cycle of the last beat whenever two full words are queued.
+  logic        peek_near;
+  logic [3:0]  peek;
   logic        peek_ok;
   logic [11:0] peek_length;
+  logic        peek_small;
 
   always_comb begin
     logic [15:0] field;
-    peek = active_now ? 5'(left_now) : 5'd0;
-    field = {window[peek + 5'd2], window[peek + 5'd3]};
-    peek_ok = (job_active || job_starting) && (!active_now || left_now <= 12'd19) && peek + 5'd4 <= avail_ahead
-              && field <= 16'd2042;
+    peek_near = !active_now || left_now <= 12'd11;
+    peek = active_now && peek_near ? 4'(left_now) : 4'd0;
+    field = {window[peek + 4'd2], window[peek + 4'd3]};
+    peek_ok = (job_active || job_starting) && peek_near && 5'(peek) + 5'd4 <= avail && field <= 16'd2042;
     peek_length = 12'(field + 16'd6);
+    peek_small = field <= 16'd2;
   end
 
   logic        frame_active_next;
   logic [11:0] frame_left_next;
+  logic        frame_small_next;
   logic        next_valid_next;
   logic [11:0] next_length_next;
+  logic        next_small_next;
+  logic        after_full_small;
+
+  assign after_full_small = left_now <= 12'd16;
 
   always_comb begin
     frame_active_next = frame_active;
     frame_left_next = frame_left;
+    frame_small_next = frame_small;
     next_valid_next = next_valid;
     next_length_next = next_length;
+    next_small_next = next_small;
     if (job_ends) begin
       frame_active_next = 1'b0;
       next_valid_next = 1'b0;
@@ -931,9 +1023,11 @@ module usr_realign (
       if (next_valid && !load_next) begin
         frame_active_next = 1'b1;
         frame_left_next = next_length;
+        frame_small_next = next_small;
       end else if (peek_ok) begin
         frame_active_next = 1'b1;
         frame_left_next = peek_length;
+        frame_small_next = peek_small;
       end else begin
         frame_active_next = 1'b0;
       end
@@ -941,6 +1035,7 @@ module usr_realign (
       if (active_now) begin
         frame_active_next = 1'b1;
         frame_left_next = send_full ? left_now - 12'd8 : left_now;
+        frame_small_next = send_full ? after_full_small : left_small;
       end
       if (load_next) begin
         next_valid_next = 1'b0;
@@ -948,6 +1043,7 @@ module usr_realign (
       if (peek_ok && (!next_valid || load_next)) begin
         next_valid_next = 1'b1;
         next_length_next = peek_length;
+        next_small_next = peek_small;
       end
     end
   end
@@ -956,19 +1052,65 @@ module usr_realign (
   // can be built by OR
   logic [2:0]  left_count_next;
   logic [55:0] left_bytes_next;
-  tag_t        left_tag_next [7];
 
   always_comb begin
     logic [119:0] joined;
-    logic [3:0]   taken;
+    logic [2:0]   count_last;
+    logic [2:0]   count_full;
+    logic [2:0]   count_merge;
+    logic [55:0]  bytes_last;
+    logic [55:0]  bytes_full;
+    logic [55:0]  bytes_merge;
     for (int i = 0; i < 15; i++) begin
       joined[8 * i +: 8] = window[i];
     end
-    taken = 4'(left_count) + (take_a ? count_a : 4'd0);
-    left_count_next = 3'(taken - sent);
-    left_bytes_next = 56'(joined >> {sent, 3'b000}) & ~(56'hFF_FFFF_FFFF_FFFF << {left_count_next, 3'b000});
+    count_last = 3'((last_b ? avail : last_a ? 5'(avail_a) : 5'(left_count)) - 5'(last_bytes));
+    count_full = 3'((full_b ? avail : 5'(avail_a)) - 5'd8);
+    count_merge = 3'(merge_b ? avail : 5'(avail_a));
+    bytes_last = 56'(joined >> {last_bytes, 3'b000}) & ~(56'hFF_FFFF_FFFF_FFFF << {count_last, 3'b000});
+    bytes_full = joined[119:64] & ~(56'hFF_FFFF_FFFF_FFFF << {count_full, 3'b000});
+    bytes_merge = joined[55:0] & ~(56'hFF_FFFF_FFFF_FFFF << {count_merge, 3'b000});
+    left_count_next = send_last ? count_last : send_full ? count_full : count_merge;
+    left_bytes_next = send_last ? bytes_last : send_full ? bytes_full : bytes_merge;
+  end
+
+  // The tags of the leftover bytes are worked out a cycle late, from what
+  // the window held, so that the send decision does not reach them. Until
+  // then left_tag_now gives them. A cycle without a move is recorded as
+  // nothing sent from seven leftover bytes, which leaves the tags as they
+  // are.
+  logic [3:0]  moved_sent;
+  logic [2:0]  moved_count;
+  logic [3:0]  moved_avail;
+  word_place_t moved_a;
+  word_place_t moved_b;
+
+  always_comb begin
     for (int i = 0; i < 7; i++) begin
-      left_tag_next[i] = window_tag[4'(sent) + 4'(i) < 4'd15 ? 4'(sent) + 4'(i) : 4'd0];
+      left_tag_now[i] = window_tag(5'(moved_sent) + 5'(i), moved_count, left_tag, moved_avail, moved_a, moved_b);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moved_sent <= '0;
+      moved_count <= 3'd7;
+      moved_avail <= '0;
+      moved_a <= '0;
+      moved_b <= '0;
+      left_tag <= '0;
+    end else begin
+      if ((take_a || sent != 4'd0) && !job_ends && !clear) begin
+        moved_sent <= sent;
+        moved_count <= left_count;
+      end else begin
+        moved_sent <= '0;
+        moved_count <= 3'd7;
+      end
+      moved_avail <= avail_a;
+      moved_a <= tag_a.where;
+      moved_b <= place_b;
+      left_tag <= left_tag_now;
     end
   end
 
@@ -979,15 +1121,17 @@ module usr_realign (
   // which moves to a two-entry queue. The chain waits while a live segment
   // streams, because its cells are not ours until its last beat is in.
 
-  logic       event_extend;
-  logic       event_single;
-  logic       event_head_live;
-  logic [8:0] event_head;
-  logic [5:0] event_tail_order;
-  logic [9:0] event_count;
-  logic [8:0] event_tail;
-  logic       event_live;
-  logic       failed_before;
+  logic        event_extend;
+  logic        event_single;
+  logic        event_head_live;
+  logic [8:0]  event_head;
+  logic [31:0] event_tail_entry;
+  logic [9:0]  event_anchor;
+  logic [4:0]  event_end;
+  logic [9:0]  event_count;
+  logic [8:0]  event_tail;
+  logic        event_live;
+  logic        failed_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -997,24 +1141,39 @@ module usr_realign (
       event_single <= 1'b0;
       event_head_live <= 1'b0;
       event_head <= '0;
-      event_tail_order <= '0;
-      event_count <= '0;
+      event_tail_entry <= '0;
+      event_anchor <= '0;
+      event_end <= '0;
       failed_before <= 1'b0;
     end else begin
       event_valid <= (send_last || job_ends) && !clear;
-      event_extend <= send_last && cells_behind != 10'd0;
+      event_extend <= send_last && anchor_distance != 10'(end_distance);
       event_ends <= job_ends;
-      event_single <= cells_behind == 10'd1;
+      event_single <= anchor_before == 10'(end_distance);
       event_head_live <= anchor_live_now;
       event_head <= anchor_now.cell_id;
-      event_tail_order <= 6'(end_tag.order - 10'd1);
-      event_count <= cells_behind;
+      event_tail_entry <= 32'd1 << (end_tag.order - 5'd1);
+      event_anchor <= anchor_distance;
+      event_end <= end_distance;
       failed_before <= segment_failed;
     end
   end
 
-  assign event_tail = event_single ? event_head : history[event_tail_order];
-  assign event_live = event_single ? event_head_live : history_live[event_tail_order];
+  assign event_count = event_anchor - 10'(event_end);
+  // The history entry of the cell in front of the end cell is kept one-hot,
+  // so that no single flop selects all 320 history bits.
+  always_comb begin
+    event_tail = event_head;
+    event_live = event_head_live;
+    if (!event_single) begin
+      event_tail = '0;
+      event_live = 1'b0;
+      for (int i = 0; i < 32; i++) begin
+        event_tail = event_tail | (event_tail_entry[i] ? history[i] : 9'd0);
+        event_live = event_live | (event_tail_entry[i] && history_live[i]);
+      end
+    end
+  end
 
   chain_t     pending;
   logic       pending_live;
@@ -1152,53 +1311,70 @@ module usr_realign (
   logic        skid_last;
   logic [8:0]  skid_user;
 
-  assign out_ready = !skid_valid;
-
   always_comb begin
-    logic [3:0] count;
-    count = abort_go ? avail : sent;
+    logic [4:0] count;
+    count = abort_go ? avail : 5'(sent);
     for (int i = 0; i < 8; i++) begin
       beat_data[8 * i +: 8] = window[i];
-      beat_keep[i] = 4'(i) < count;
+      beat_keep[i] = 5'(i) < count;
     end
     beat_valid = send_last || send_full || abort_send;
     beat_last = send_last || abort_send;
     beat_user = {abort_send, job[0].flow};
   end
 
+  // Data registers load whatever the framer makes while they may change.
+  // Only the valid flags follow beat_valid, which keeps the late send
+  // decision off 160 enables.
+  logic out_load;
+  logic from_skid;
+
+  assign out_load = !m_axis_tvalid || m_axis_tready;
+  assign from_skid = out_load && skid_valid;
+
+  // The last flag is a control output, so unlike the data bits it is reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (from_skid) begin
+      m_axis_tlast <= skid_last;
+    end else if (out_load) begin
+      m_axis_tlast <= beat_last;
+    end
+  end
+
+  // out_ready is the inverse of skid_valid, kept in its own flop because
+  // skid_valid also selects the 82 output bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
+      out_ready <= 1'b1;
     end else if (clear) begin
       m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!m_axis_tvalid || m_axis_tready) begin
-      if (skid_valid) begin
-        m_axis_tvalid <= 1'b1;
-        skid_valid <= 1'b0;
-      end else begin
-        m_axis_tvalid <= beat_valid;
-      end
+      out_ready <= 1'b1;
+    end else if (out_load) begin
+      m_axis_tvalid <= skid_valid || beat_valid;
+      skid_valid <= 1'b0;
+      out_ready <= 1'b1;
     end else if (beat_valid) begin
       skid_valid <= 1'b1;
+      out_ready <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!m_axis_tvalid || m_axis_tready) begin
-      if (skid_valid) begin
-        m_axis_tdata <= skid_data;
-        m_axis_tkeep <= skid_keep;
-        m_axis_tlast <= skid_last;
-        m_axis_tuser <= skid_user;
-      end else if (beat_valid) begin
-        m_axis_tdata <= beat_data;
-        m_axis_tkeep <= beat_keep;
-        m_axis_tlast <= beat_last;
-        m_axis_tuser <= beat_user;
-      end
-    end else if (beat_valid) begin
+    if (from_skid) begin
+      m_axis_tdata <= skid_data;
+      m_axis_tkeep <= skid_keep;
+      m_axis_tuser <= skid_user;
+    end else if (out_load) begin
+      m_axis_tdata <= beat_data;
+      m_axis_tkeep <= beat_keep;
+      m_axis_tuser <= beat_user;
+    end
+    if (!out_load && !skid_valid) begin
       skid_data <= beat_data;
       skid_keep <= beat_keep;
       skid_last <= beat_last;
@@ -1216,7 +1392,7 @@ module usr_realign (
   assign held_flow = job[0].flow;
   assign live_frame = job_active && job[0].live && frame_active;
   assign busy = job_active || job[0].valid || slot_open != 4'b0000 || commit_valid || pending_valid
-                || queue_count != 2'd0 || stream_count != 2'd0 || gather_count != 3'd0 || gather_start || event_valid;
+                || queue_count != 2'd0 || word_count != 3'd0 || event_valid;
   assign owner_valid[0] = job[0].valid && !job[0].spec;
   assign owner_valid[1] = job[1].valid && !job[1].spec;
   assign owner_valid[2] = commit_valid;
@@ -1231,13 +1407,13 @@ module usr_realign (
     if (!rst_n) begin
       left_bytes <= '0;
       left_count <= '0;
-      for (int i = 0; i < 7; i++) begin
-        left_tag[i] <= '0;
-      end
+      left_shift <= 8'b0000_0001;
       frame_active <= 1'b0;
       frame_left <= '0;
+      frame_small <= 1'b0;
       next_valid <= 1'b0;
       next_length <= '0;
+      next_small <= 1'b0;
       job_active <= 1'b0;
       job_sent <= '0;
       job_number <= '0;
@@ -1254,7 +1430,9 @@ module usr_realign (
       count_frames_out <= 1'b0;
       count_frame_abort <= 1'b0;
     end else if (clear) begin
+      left_bytes <= '0;
       left_count <= '0;
+      left_shift <= 8'b0000_0001;
       frame_active <= 1'b0;
       next_valid <= 1'b0;
       job_active <= 1'b0;
@@ -1266,26 +1444,29 @@ module usr_realign (
       count_frame_abort <= abort_send;
       frame_active <= frame_active_next;
       frame_left <= frame_left_next;
+      frame_small <= frame_small_next;
       next_valid <= next_valid_next;
       next_length <= next_length_next;
+      next_small <= next_small_next;
 
       // Leftover bytes and where they came from
       if (job_ends) begin
         left_count <= '0;
+        left_shift <= 8'b0000_0001;
         left_bytes <= '0;
       end else if (take_a || sent != 4'd0) begin
         left_count <= left_count_next;
+        left_shift <= 8'b0000_0001 << left_count_next;
         left_bytes <= left_bytes_next;
-        left_tag <= left_tag_next;
       end
 
       // Job progress, and the end of the last frame sent
       if (job_starting) begin
         job_active <= 1'b1;
         job_sent <= 16'(sent);
-        job_number <= stream[0].job_number;
+        job_number <= tag_a.job_number;
       end else begin
-        job_sent <= job_sent + 16'(sent);
+        job_sent <= send_full ? job_sent + 16'd8 : send_last ? job_sent + 16'(last_bytes) : job_sent;
       end
       anchor <= anchor_now;
       anchor_order <= anchor_order_now;
@@ -1295,9 +1476,9 @@ module usr_realign (
       end
       if (send_last) begin
         anchor <= end_here;
-        anchor_order <= end_tag.order;
+        anchor_order <= end_order;
         anchor_last <= end_tag.last;
-        anchor_live <= end_tag.live;
+        anchor_live <= end_live;
       end
 
       // End of a job

@@ -2,9 +2,10 @@
 //
 // Requests arrive from the reg_clk side as a level with held words. Once the
 // synchronised request is seen and the core is ready, we copy the held words
-// into core registers, do the access in the next cycle and raise the answer,
-// which falls again after the request does. A write to a counter clears it,
-// and an increment in the same cycle is kept.
+// into core registers, decode the address in the next cycle, do the access in
+// the cycle after and raise the answer, which falls again after the request
+// does. A write to a counter clears it, and an increment in the same cycle is
+// kept.
 module usr_regfile (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,35 +46,39 @@ module usr_regfile (
 );
 
   localparam int COUNTERS = 14;
+  localparam int REGISTERS = 7;
   localparam logic [31:0] ID_VALUE = 32'h5553_5201;
 
   // Word addresses (byte address / 4)
-  localparam logic [13:0] ADDR_ID = 14'h0000;
-  localparam logic [13:0] ADDR_CONTROL = 14'h0001;
-  localparam logic [13:0] ADDR_STATUS = 14'h0002;
-  localparam logic [13:0] ADDR_LOSS_TIMEOUT = 14'h0003;
-  localparam logic [13:0] ADDR_TICK_PRESCALE = 14'h0004;
-  localparam logic [13:0] ADDR_CT_WAIT = 14'h0005;
-  localparam logic [13:0] ADDR_IDLE_TIMEOUT = 14'h0006;
   localparam logic [13:0] ADDR_COUNTER_BASE = 14'h0040;
 
-  logic                request_sync;
-  logic                capture;
-  logic                access;
-  logic                access_write;
-  logic [13:0]         access_addr;
-  logic [15:0]         access_wdata;
-  logic                capture_clk;
-  logic                rdata_clk;
-  logic                counter_space;
-  logic [3:0]          counter_index;
-  logic [15:0]         tick_prescale;
-  logic [15:0]         prescale_count;
-  logic [COUNTERS-1:0] counter_increment;
-  logic [3:0]          config_load;
-  logic [3:0]          config_clk;
-  logic [31:0]         counter [COUNTERS];
-  logic [31:0]         read_value;
+  // Registers below the counters, in address order
+  localparam int REG_ID = 0;
+  localparam int REG_CONTROL = 1;
+  localparam int REG_STATUS = 2;
+  localparam int REG_LOSS_TIMEOUT = 3;
+  localparam int REG_TICK_PRESCALE = 4;
+  localparam int REG_CT_WAIT = 5;
+  localparam int REG_IDLE_TIMEOUT = 6;
+
+  logic                 request_sync;
+  logic                 capture;
+  logic                 decode;
+  logic                 access;
+  logic                 access_write;
+  logic [13:0]          access_addr;
+  logic [15:0]          access_wdata;
+  logic                 capture_clk;
+  logic                 rdata_clk;
+  logic [REGISTERS-1:0] register_hit;
+  logic [COUNTERS-1:0]  counter_hit;
+  logic [15:0]          tick_prescale;
+  logic [15:0]          prescale_count;
+  logic [COUNTERS-1:0]  counter_increment;
+  logic [3:0]           config_load;
+  logic [3:0]           config_clk;
+  logic [31:0]          counter [COUNTERS];
+  logic [31:0]          read_value;
 
   // Ready state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,6 +90,8 @@ module usr_regfile (
   end
 
   // Request handshake
+  // A request is captured, decoded in the next cycle and done in the one
+  // after, so the access sees only registered selects.
   usr_sync u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -92,14 +99,16 @@ module usr_regfile (
     .q(request_sync)
   );
 
-  assign capture = core_ready && request_sync && !response && !access;
+  assign capture = core_ready && request_sync && !response && !decode && !access;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      decode <= 1'b0;
       access <= 1'b0;
       response <= 1'b0;
     end else begin
-      access <= capture;
+      decode <= capture;
+      access <= decode;
       if (access) begin
         response <= 1'b1;
       end else if (!request_sync) begin
@@ -122,20 +131,37 @@ module usr_regfile (
     access_wdata <= request_wdata;
   end
 
+  // Address decode
+  // The address changes only at a capture, so these registers toggle once
+  // per access and need no gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_hit <= '0;
+      counter_hit <= '0;
+    end else begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        register_hit[i] <= access_addr == 14'(i);
+      end
+      for (int k = 0; k < COUNTERS; k++) begin
+        counter_hit[k] <= access_addr == ADDR_COUNTER_BASE + 14'(k);
+      end
+    end
+  end
+
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_cut_through <= 1'b1;
-    end else if (access && access_write && (access_addr == ADDR_CONTROL)) begin
+    end else if (access && access_write && register_hit[REG_CONTROL]) begin
       cfg_cut_through <= access_wdata[0];
     end
   end
 
   // Timeouts and prescaler
-  assign config_load[0] = access && access_write && (access_addr == ADDR_LOSS_TIMEOUT);
-  assign config_load[1] = access && access_write && (access_addr == ADDR_TICK_PRESCALE);
-  assign config_load[2] = access && access_write && (access_addr == ADDR_CT_WAIT);
-  assign config_load[3] = access && access_write && (access_addr == ADDR_IDLE_TIMEOUT);
+  assign config_load[0] = access && access_write && register_hit[REG_LOSS_TIMEOUT];
+  assign config_load[1] = access && access_write && register_hit[REG_TICK_PRESCALE];
+  assign config_load[2] = access && access_write && register_hit[REG_CT_WAIT];
+  assign config_load[3] = access && access_write && register_hit[REG_IDLE_TIMEOUT];
 
   for (genvar k = 0; k < 4; k++) begin : g_config
     usr_clock_gate u_gate (
@@ -210,29 +236,29 @@ module usr_regfile (
     count_segments_in
   };
 
-  assign counter_space = (access_addr[13:4] == ADDR_COUNTER_BASE[13:4]);
-  assign counter_index = access_addr[3:0];
-
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        clear;
     logic        enable;
-    logic [12:0] amount;
-    logic [31:0] base;
-    logic [32:0] sum;
+    logic [31:0] next;
     logic        counter_clk;
     logic [31:0] value;
 
-    assign clear = access && access_write && counter_space && (counter_index == 4'(k));
-    assign enable = clear || counter_increment[k];
+    assign clear = access && access_write && counter_hit[k];
 
+    // GAP_SKIP grows by the size of the gap and saturates through the
+    // carry. The others count by one and simply stop at all ones.
     if (k == 7) begin : g_amount
-      assign amount = counter_increment[k] ? count_gap_skip_amount : 13'd0;
-    end else begin : g_amount
-      assign amount = {12'd0, counter_increment[k]};
-    end
+      logic [12:0] amount;
+      logic [32:0] sum;
 
-    assign base = clear ? 32'd0 : value;
-    assign sum = {1'b0, base} + {20'd0, amount};
+      assign amount = counter_increment[k] ? count_gap_skip_amount : 13'd0;
+      assign sum = {1'b0, clear ? 32'd0 : value} + 33'(amount);
+      assign enable = clear || counter_increment[k];
+      assign next = sum[32] ? '1 : sum[31:0];
+    end else begin : g_step
+      assign enable = clear || (counter_increment[k] && !(&value));
+      assign next = clear ? 32'(counter_increment[k]) : value + 32'd1;
+    end
 
     usr_clock_gate u_gate (
       .clk(clk),
@@ -244,10 +270,8 @@ module usr_regfile (
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (sum[32]) begin
-        value <= '1;
       end else begin
-        value <= sum[31:0];
+        value <= next;
       end
     end
 
@@ -257,21 +281,15 @@ module usr_regfile (
   // Read data
   always_comb begin
     read_value = '0;
-    if (counter_space) begin
-      if (counter_index < 4'(COUNTERS)) begin
-        read_value = counter[counter_index];
-      end
-    end else begin
-      case (access_addr)
-        ADDR_ID: read_value = ID_VALUE;
-        ADDR_CONTROL: read_value = {31'd0, cfg_cut_through};
-        ADDR_STATUS: read_value = {6'd0, free_count, 15'd0, core_ready};
-        ADDR_LOSS_TIMEOUT: read_value = {16'd0, cfg_loss_timeout};
-        ADDR_TICK_PRESCALE: read_value = {16'd0, tick_prescale};
-        ADDR_CT_WAIT: read_value = {16'd0, cfg_ct_wait};
-        ADDR_IDLE_TIMEOUT: read_value = {16'd0, cfg_idle_timeout};
-        default: read_value = '0;
-      endcase
+    read_value = read_value | ({32{register_hit[REG_ID]}} & ID_VALUE);
+    read_value = read_value | ({32{register_hit[REG_CONTROL]}} & {31'd0, cfg_cut_through});
+    read_value = read_value | ({32{register_hit[REG_STATUS]}} & {6'd0, free_count, 15'd0, core_ready});
+    read_value = read_value | ({32{register_hit[REG_LOSS_TIMEOUT]}} & {16'd0, cfg_loss_timeout});
+    read_value = read_value | ({32{register_hit[REG_TICK_PRESCALE]}} & {16'd0, tick_prescale});
+    read_value = read_value | ({32{register_hit[REG_CT_WAIT]}} & {16'd0, cfg_ct_wait});
+    read_value = read_value | ({32{register_hit[REG_IDLE_TIMEOUT]}} & {16'd0, cfg_idle_timeout});
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_value = read_value | ({32{counter_hit[k]}} & counter[k]);
     end
   end
 

@@ -1,15 +1,14 @@
 // Window manager
 //
-// Each segment passes the window pipeline twice: at its header (seg_open), to
-// fetch and pin its flow state and answer the cut-through question, and when
-// it is stored (seg_done), to be released, held in its reorder slot or
-// dropped. The pipeline reads the cached flow state in one cycle and writes
-// the update back in the next, forwarding it to a following transaction of
-// the same flow. Runs of held segments are read from the slot memories four
-// slots a word while the pipeline waits, and idle cycles go to the loss
-// timer's sweep.
+// Each segment passes the window pipeline twice, at its header (seg_open) to
+// fetch and pin its flow state and answer the cut-through question, and once
+// stored (seg_done) to be released, held in its reorder slot or dropped. The
+// pipeline reads the cached flow state in one cycle and works out the update
+// in the next, forwarding it to later transactions of the same flow until
+// the entry has been written. Runs of held segments are read from the slot
+// memories while the pipeline waits, and idle cycles go to the loss timer.
 module usr_window #(
-  parameter int CHANNELS = 16
+  parameter int CHANNELS = 12
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -46,10 +45,12 @@ module usr_window #(
   input  logic [5:0]         seg_done_cells,
   input  logic [1:0]         seg_done_status,
   input  logic               seg_done_ct,
+  input  logic               seg_done_pinned,
   // cut-through
   input  logic               alloc_valid,
   output logic               ct_grant_valid,
   output logic               ct_grant,
+  output logic               ct_pinned,
   // releases
   output logic               rel_valid,
   input  logic               rel_ready,
@@ -133,6 +134,7 @@ module usr_window #(
     logic [5:0]  cells;
     logic [1:0]  status;
     logic        cut_through;
+    logic        pinned;
   } done_t;
 
   function automatic flow_state_t arm_for_loss(input flow_state_t state, input logic [1:0] cause, input logic [16:0] stamp);
@@ -147,17 +149,19 @@ module usr_window #(
   endfunction
 
   logic sweep;
+  logic refuse_write;
 
   assign sweep = init_active || bist_active;
+  assign refuse_write = seg_refuse_valid && !sweep;
 
   // Shared state
 
   logic                  run_active;
   logic [RELEASE_COUNT_BITS-1:0] release_count;
   logic [2:0]            chain_count;
-  logic [1:0]            replay_count;
+  logic [1:0]            replay_held;
   done_t                 replay_queue [2];
-  logic [1:0]            done_count;
+  logic [1:0]            done_held;
   done_t                 done_queue [2];
   logic [16:0]           now;
 
@@ -168,7 +172,18 @@ module usr_window #(
   logic                  read_alone;
   done_t                 read_done;
   logic [ENTRIES-1:0]    read_entry;
+  logic                  read_has_entry;
   logic                  read_filled;
+  logic                  read_after_update;
+  logic                  read_after_write;
+  logic                  writeback_valid;
+  logic [ENTRIES-1:0]    writeback_entry;
+  logic [7:0]            writeback_flow;
+  logic                  writeback_start;
+  logic                  writeback_stage;
+  logic [ENTRIES-1:0]    writeback_stage_entry;
+  logic [7:0]            writeback_stage_flow;
+  logic                  writeback_write;
 
   logic                  update_valid;
   logic [1:0]            update_kind;
@@ -176,19 +191,21 @@ module usr_window #(
   logic [12:0]           update_seq;
   logic [12:0]           update_next_seq;
   logic [15:0]           update_slot_bit;
-  logic [15:0]           update_next_bit;
   logic                  update_alone;
   done_t                 update_done;
   logic [ENTRIES-1:0]    update_entry;
+  logic                  update_has_entry;
   logic                  update_filled;
+  logic [8:0]            update_next_high;
+  logic [8:0]            update_next_high_plus;
   logic                  update_pending;
-  logic                  update_pending_drop;
+  logic                  update_refused;
+  logic                  update_cleared;
   logic                  update_expire_ok;
   flow_state_t           update_cached;
   logic                  commit;
   logic                  modified;
   logic                  clear_pending;
-  logic                  clear_drop;
   logic                  report_waiting;
   logic [7:0]            report_flow;
   logic                  handed_over;
@@ -198,8 +215,18 @@ module usr_window #(
 
   // Issue
 
-  logic               match_a_hit;
+  // The b side of the lookup serves a replay, a done or a timer pass. Each
+  // source has its own match port, so the source select comes after the
+  // compare.
+  localparam int LOOKUP_OPEN = 0;
+  localparam int LOOKUP_REPLAY = 1;
+  localparam int LOOKUP_DONE = 2;
+  localparam int LOOKUP_OFFER = 3;
+
+  logic [7:0]         lookup_flow [4];
+  logic [ENTRIES-1:0] lookup_entry [4];
   logic [ENTRIES-1:0] match_a_entry;
+  logic               match_a_hit;
   logic [7:0]         match_b_flow;
   logic               match_b_hit;
   logic [ENTRIES-1:0] match_b_entry;
@@ -210,6 +237,9 @@ module usr_window #(
   logic [7:0]         offer_flow;
 
   logic               open_issue;
+  logic               mark_clear_write;
+  logic               mark_clear_pending;
+  logic [7:0]         mark_clear_flow;
   logic               replay_waiting;
   logic [1:0]         others_in_flight;
   logic               room;
@@ -231,7 +261,7 @@ module usr_window #(
   done_t              incoming_done;
 
   assign open_issue = seg_open_valid && !sweep;
-  assign replay_waiting = replay_count != 2'd0;
+  assign replay_waiting = replay_held[0];
 
   assign others_in_flight = 2'(read_valid && read_kind != KIND_OPEN) + 2'(update_valid && update_kind != KIND_OPEN);
 
@@ -239,10 +269,30 @@ module usr_window #(
   // one release entry is kept for a cut-through grant.
   assign room = 32'(release_count) + 32'(others_in_flight) <= RELEASE_DEPTH - 2 && 3'(chain_count) + 3'(others_in_flight) <= 3'(FREE_DEPTH - 1);
 
-  assign pipe_open = !sweep && !open_issue && !run_active;
+  // A refusal mark, its clear or a write-back takes the state memory port
+  // for the cycle, so only an open can issue alongside it. Refusals come at
+  // most every other cycle, because a segment has at least two beats.
+  assign pipe_open = !sweep && !open_issue && !run_active && !refuse_write && !mark_clear_write && !writeback_stage;
   assign pipe_free = pipe_open && room;
 
-  assign match_b_flow = replay_waiting ? replay_queue[0].flow : done_count != 2'd0 ? done_queue[0].flow : offer_flow;
+  assign lookup_flow[LOOKUP_OPEN] = seg_open_flow;
+  assign lookup_flow[LOOKUP_REPLAY] = replay_queue[0].flow;
+  assign lookup_flow[LOOKUP_DONE] = done_queue[0].flow;
+  assign lookup_flow[LOOKUP_OFFER] = offer_flow;
+
+  assign match_a_entry = lookup_entry[LOOKUP_OPEN];
+  assign match_a_hit = |match_a_entry;
+  assign match_b_flow = replay_waiting ? replay_queue[0].flow : done_held[0] ? done_queue[0].flow : offer_flow;
+  assign match_b_entry = replay_waiting ? lookup_entry[LOOKUP_REPLAY] : done_held[0] ? lookup_entry[LOOKUP_DONE] : lookup_entry[LOOKUP_OFFER];
+  assign match_b_hit = replay_waiting ? |lookup_entry[LOOKUP_REPLAY] : done_held[0] ? |lookup_entry[LOOKUP_DONE] : |lookup_entry[LOOKUP_OFFER];
+
+  // Only the lookups that stand for a waiting transaction keep their entry
+  // from becoming the victim. A stale flow in an empty queue place, or on
+  // the open port between headers, could otherwise hold the last free entry
+  // for good.
+  logic [ENTRIES-1:0] lookup_busy;
+
+  assign lookup_busy = (open_issue ? match_a_entry : '0) | (replay_waiting || done_held[0] || offer_valid ? match_b_entry : '0);
   assign lookup_ok = match_b_hit || victim_valid;
 
   // A cut-through segment was released at its header, so once stored its
@@ -253,13 +303,13 @@ module usr_window #(
   // while the extractor is slow.
   assign done_passes = done_queue[0].cut_through && done_queue[0].status == STATUS_OK;
   assign done_quiet = done_passes || (!done_queue[0].cut_through && done_queue[0].status != STATUS_OK);
-  assign done_take = (done_quiet ? pipe_open : pipe_free) && !replay_waiting && done_count != 2'd0 && (done_passes || lookup_ok);
+  assign done_take = (done_quiet ? pipe_open : pipe_free) && !replay_waiting && done_held[0] && (done_passes || lookup_ok);
   assign issue_done = done_take && !done_passes;
 
   // A replayed done goes alone through the pipeline, so a run that it starts
   // cannot cancel an older transaction behind it.
   assign issue_replay = pipe_free && replay_waiting && lookup_ok && others_in_flight == 2'd0;
-  assign issue_pass = (offer_expire ? pipe_free : pipe_open) && !replay_waiting && done_count == 2'd0 && offer_valid && lookup_ok;
+  assign issue_pass = (offer_expire ? pipe_free : pipe_open) && !replay_waiting && !done_held[0] && offer_valid && lookup_ok;
 
   assign issue = open_issue || issue_replay || issue_done || issue_pass;
   assign issue_hit = open_issue ? match_a_hit : match_b_hit;
@@ -284,6 +334,7 @@ module usr_window #(
   assign incoming_done.cells = seg_done_cells;
   assign incoming_done.status = seg_done_status;
   assign incoming_done.cut_through = seg_done_ct;
+  assign incoming_done.pinned = seg_done_pinned;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,11 +354,17 @@ module usr_window #(
       read_alone <= 1'b0;
       read_done <= '0;
       read_entry <= '0;
+      read_has_entry <= 1'b0;
       read_filled <= 1'b0;
+      read_after_update <= 1'b0;
+      read_after_write <= 1'b0;
     end else begin
       read_flow <= issue_flow;
-      read_entry <= issue_entry;
+      read_entry <= writeback_start ? writeback_entry : issue ? issue_entry : '0;
+      read_has_entry <= issue && (issue_hit || allocate);
       read_filled <= allocate;
+      read_after_update <= read_valid && read_flow == issue_flow;
+      read_after_write <= update_valid && update_flow == issue_flow;
       read_alone <= seg_open_alone;
       if (open_issue) begin
         read_kind <= KIND_OPEN;
@@ -316,7 +373,7 @@ module usr_window #(
         read_kind <= KIND_DONE;
         read_seq <= replay_queue[0].seq;
         read_done <= replay_queue[0];
-      end else if (done_count != 2'd0) begin
+      end else if (done_held[0]) begin
         read_kind <= KIND_DONE;
         read_seq <= done_queue[0].seq;
         read_done <= done_queue[0];
@@ -331,78 +388,113 @@ module usr_window #(
   // seg_done_ready is a register too.
   logic done_accept;
 
-  assign seg_done_ready = done_count != 2'd2 && !sweep;
+  // done_held[k] says that place k is taken, so the issue logic reads
+  // flops rather than a decoded count.
+  assign seg_done_ready = !done_held[1] && !sweep;
   assign done_accept = seg_done_valid && seg_done_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_count <= '0;
+      done_held <= '0;
       done_queue[0] <= '0;
       done_queue[1] <= '0;
     end else if (sweep) begin
-      done_count <= '0;
+      done_held <= '0;
     end else begin
       if (done_take) begin
         done_queue[0] <= done_queue[1];
       end
       if (done_accept) begin
-        done_queue[1'(done_count - 2'(done_take))] <= incoming_done;
+        done_queue[done_take ? done_held[1] : done_held[0]] <= incoming_done;
       end
-      done_count <= done_count + 2'(done_accept) - 2'(done_take);
+      if (done_accept && !done_take) begin
+        done_held <= {done_held[0], 1'b1};
+      end else if (done_take && !done_accept) begin
+        done_held <= {1'b0, done_held[1]};
+      end
     end
   end
 
   // Flow cache and loss timer
+  // A done's unpin reaches the cache a cycle after the done is taken, which
+  // keeps the issue decision off the pin counters. The entry simply stays
+  // pinned for one more cycle.
+  logic               unpin_valid;
+  logic [ENTRIES-1:0] unpin_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unpin_valid <= 1'b0;
+      unpin_entry <= '0;
+    end else begin
+      unpin_valid <= done_take && done_queue[0].pinned && !sweep;
+      unpin_entry <= match_b_entry;
+    end
+  end
 
   logic [STATE_BITS-1:0] cache_read_state;
-  logic                  cache_write;
-  flow_state_t           cache_write_state;
-  logic                  cache_write_dirty;
-  logic                  writeback_valid;
-  logic [7:0]            writeback_flow;
-  logic [STATE_BITS-1:0] writeback_state;
-  logic                  writeback_taken;
+  flow_state_t           updated_state;
+  logic                  write_valid;
+  logic [ENTRIES-1:0]    write_entry;
+  flow_state_t           write_state;
+  logic                  write_dirty;
 
   usr_flow_cache #(
     .ENTRIES(ENTRIES),
-    .STATE_BITS(STATE_BITS)
+    .STATE_BITS(STATE_BITS),
+    .PORTS(4)
   ) u_cache (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .clear(sweep),
-    .match_a_flow(seg_open_flow),
-    .match_a_hit(match_a_hit),
-    .match_a_entry(match_a_entry),
-    .match_b_flow(match_b_flow),
-    .match_b_hit(match_b_hit),
-    .match_b_entry(match_b_entry),
+    .match_flow(lookup_flow),
+    .match_entry(lookup_entry),
     .victim_valid(victim_valid),
     .victim_entry(victim_entry),
     .allocate(allocate),
     .allocate_flow(issue_flow),
-    .busy_entries(match_a_entry | match_b_entry | read_entry | update_entry),
+    .busy_entries(lookup_busy | read_entry | update_entry | write_entry),
     .pin(open_issue && (match_a_hit || victim_valid)),
     .pin_entry(match_a_hit ? match_a_entry : victim_entry),
-    .unpin(done_take && match_b_hit),
-    .unpin_entry(match_b_entry),
+    .unpin(unpin_valid),
+    .unpin_entry(unpin_entry),
     .read_entry(read_entry),
     .read_state(cache_read_state),
-    .write(cache_write),
-    .write_entry(update_entry),
-    .write_state(cache_write_state),
-    .write_dirty(cache_write_dirty),
+    .write(write_valid),
+    .write_entry(write_entry),
+    .write_state(write_state),
+    .write_dirty(write_dirty),
     .writeback_valid(writeback_valid),
+    .writeback_entry(writeback_entry),
     .writeback_flow(writeback_flow),
-    .writeback_state(writeback_state),
-    .writeback_taken(writeback_taken)
+    .writeback_start(writeback_start),
+    .writeback_written(writeback_write),
+    .writeback_written_entry(writeback_stage_entry)
   );
 
+  // Write-back
+  // A dirty entry is written back in two steps. In a cycle without a
+  // transaction its state is read through the read port, and in the next
+  // cycle it goes to the state memory if the port is free. Otherwise the
+  // entry stays dirty and is offered again.
+  assign writeback_start = writeback_valid && !issue && !sweep && !writeback_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_stage <= 1'b0;
+      writeback_stage_entry <= '0;
+      writeback_stage_flow <= '0;
+    end else begin
+      writeback_stage <= writeback_start;
+      writeback_stage_entry <= writeback_entry;
+      writeback_stage_flow <= writeback_flow;
+    end
+  end
+
   logic        timer_pending;
-  logic        timer_pending_drop;
+  logic        timer_mark;
   logic        timer_update;
-  logic        timer_clear_pending;
-  logic        timer_clear_drop;
   logic        timer_modified;
   logic        expire_finished;
   logic        capture;
@@ -426,16 +518,14 @@ module usr_window #(
     .now(now),
     .partial_valid(report),
     .partial_flow(report_flow),
-    .drop_valid(seg_refuse_valid && !sweep),
+    .drop_valid(refuse_write),
     .drop_flow(seg_refuse_flow),
     .pending_flow(read_flow),
     .pending(timer_pending),
-    .pending_drop(timer_pending_drop),
     .update(timer_update),
     .update_flow(update_flow),
-    .update_armed(cache_write_state.armed),
-    .update_clear_pending(timer_clear_pending),
-    .update_clear_drop(timer_clear_drop),
+    .update_armed(timer_mark),
+    .update_clear(clear_pending),
     .update_modified(timer_modified),
     .offer_valid(offer_valid),
     .offer_expire(offer_expire),
@@ -460,12 +550,15 @@ module usr_window #(
   // Read
 
   logic                read_forward;
+  logic                read_forward_write;
 
-  // The update now in its second cycle writes the same entry at the end of
-  // this cycle, so the copy read here is stale and its result is taken
-  // instead, straight into the state register of the next stage. The report
-  // bit and the expire check are corrected for that update in the same way.
-  assign read_forward = update_valid && |(update_entry & read_entry);
+  // The entry copy is stale while an earlier transaction of the flow is in
+  // the update or write stage, so their state is taken instead, the newer
+  // one first. Both selects come from flow compares made at issue. The
+  // report bit and the expire check are corrected for the update in the
+  // same way, while the timer itself covers the write stage.
+  assign read_forward = read_after_update && update_has_entry;
+  assign read_forward_write = read_after_write && write_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,13 +575,16 @@ module usr_window #(
       update_seq <= '0;
       update_next_seq <= '0;
       update_slot_bit <= '0;
-      update_next_bit <= '0;
       update_alone <= 1'b0;
       update_done <= '0;
       update_entry <= '0;
+      update_has_entry <= 1'b0;
       update_filled <= 1'b0;
+      update_next_high <= '0;
+      update_next_high_plus <= '0;
       update_pending <= 1'b0;
-      update_pending_drop <= 1'b0;
+      update_refused <= 1'b0;
+      update_cleared <= 1'b0;
       update_expire_ok <= 1'b0;
       update_cached <= '0;
     end else begin
@@ -497,21 +593,41 @@ module usr_window #(
       update_seq <= read_seq;
       update_next_seq <= read_seq + 13'd1;
       update_slot_bit <= 16'd1 << read_seq[3:0];
-      update_next_bit <= 16'd1 << (read_seq[3:0] + 4'd1);
       update_alone <= read_alone;
       update_done <= read_done;
       update_entry <= read_valid ? read_entry : '0;
+      update_has_entry <= read_valid && read_has_entry;
       update_filled <= read_filled;
-      update_pending <= timer_pending && !(read_forward && commit && clear_pending);
-      update_pending_drop <= timer_pending_drop && !(read_forward && commit && clear_drop);
+      update_next_high <= 9'((read_seq + 13'd1) >> 4);
+      update_next_high_plus <= 9'((read_seq + 13'd1) >> 4) + 9'd1;
+      update_pending <= read_forward && timer_update ? timer_mark : timer_pending;
+      update_refused <= refuse_write && seg_refuse_flow == read_flow;
+      update_cleared <= mark_clear_write && mark_clear_flow == read_flow;
       update_expire_ok <= expire_ok && !(read_forward && commit && modified);
-      update_cached <= read_forward ? cache_write_state : flow_state_t'(cache_read_state);
+      if (read_forward) begin
+        update_cached <= updated_state;
+      end else if (read_forward_write) begin
+        update_cached <= write_state;
+      end else begin
+        update_cached <= flow_state_t'(cache_read_state);
+      end
     end
   end
 
   // Update
 
   logic [63:0] state_rdata;
+  logic        refusal_seen;
+
+  // Every transaction reads its flow's word at issue, so its read data
+  // carries the refusal mark. Only a scan pass applies it, and until then
+  // the flow's bit in the timer stays set, even when E moves. A mark whose
+  // clear is on its way, or was written after the read, is already applied.
+  logic mark_current;
+
+  assign mark_current = state_rdata[STATE_BITS] && !update_cleared && !(mark_clear_pending && mark_clear_flow == update_flow);
+  assign refusal_seen = update_kind == KIND_SCAN && mark_current;
+  assign timer_mark = updated_state.armed || mark_current;
 
   always_comb begin
     if (update_filled) begin
@@ -521,47 +637,75 @@ module usr_window #(
     end
   end
 
-  // Distance to the expected sequence number
-  logic [12:0] distance;
-  logic        in_order;
-  logic        in_window;
-  logic        not_behind;
-  logic        slot_taken;
+  // Position of the segment against the window
+  // The position is worked out twice, on the filled and on the cached copy,
+  // and the fill select comes after it. This keeps the select's fanout off
+  // the front of the run arithmetic, the longest path of the update.
+  //
+  // For the run behind an in-order segment, adding the slot after the
+  // segment to two copies of the occupancy carries through the held run and
+  // stops at its end, so the carry gives the new expected number and the sum
+  // the occupancy left, without a rotation.
+  typedef struct packed {
+    logic        in_order;
+    logic        in_window;
+    logic        not_behind;
+    logic        slot_taken;
+    logic        run_follows;
+    logic        held_after_run;
+    logic [3:0]  run_behind;
+    logic [15:0] occupancy_after_run;
+    logic [12:0] expected_after_run;
+  } position_t;
 
-  assign distance = update_seq - current.expected;
-  assign in_order = update_seq == current.expected;
-  assign in_window = distance < 13'd16;
-  assign not_behind = distance < 13'd4096;
-  assign slot_taken = |(current.occupancy & update_slot_bit);
+  function automatic position_t locate(input flow_state_t state, input logic [12:0] seq, input logic [15:0] slot_bit, input logic [3:0] next_low, input logic [8:0] high, input logic [8:0] high_plus);
+    position_t   result;
+    logic [12:0] distance;
+    logic [15:0] next_bit;
+    logic [31:0] doubled;
+    logic [31:0] carried;
+    logic [31:0] end_bit;
+    logic [4:0]  run_end;
 
-  // Run behind an in-order segment
-  // Adding the slot after the segment to two copies of the occupancy carries
-  // through the held run and stops at its end, so the carry gives the new
-  // expected number and the sum the occupancy left, without a rotation.
-  logic [31:0] doubled;
-  logic [31:0] carried;
-  logic [31:0] run_end_bit;
-  logic [4:0]  run_end;
-  logic [15:0] occupancy_after_run;
-  logic [12:0] expected_after_run;
-  logic [3:0]  run_behind;
+    distance = seq - state.expected;
+    result.in_order = seq == state.expected;
+    result.in_window = distance < 13'd16;
+    result.not_behind = distance < 13'd4096;
+    result.slot_taken = |(state.occupancy & slot_bit);
 
-  assign doubled = {current.occupancy, current.occupancy};
-  assign carried = doubled + {16'd0, update_next_bit};
-  assign run_end_bit = carried & ~doubled;
-  assign occupancy_after_run = carried[15:0] & carried[31:16];
-
-  always_comb begin
+    next_bit = slot_bit << 1 | slot_bit >> 15;
+    doubled = {state.occupancy, state.occupancy};
+    carried = doubled + {16'd0, next_bit};
+    end_bit = carried & ~doubled;
     run_end = '0;
     for (int i = 0; i < 32; i++) begin
-      if (run_end_bit[i]) begin
+      if (end_bit[i]) begin
         run_end = run_end | 5'(i);
       end
     end
-  end
+    result.run_follows = |(state.occupancy & next_bit);
+    result.occupancy_after_run = carried[15:0] & carried[31:16];
+    result.held_after_run = result.occupancy_after_run != 16'd0;
+    result.expected_after_run = {run_end[4] ? high_plus : high, run_end[3:0]};
+    result.run_behind = 4'(run_end - {1'b0, next_low});
+    return result;
+  endfunction
 
-  assign expected_after_run = {update_next_seq[12:4], 4'd0} + 13'(run_end);
-  assign run_behind = 4'(run_end - {1'b0, update_next_seq[3:0]});
+  position_t position;
+  position_t position_filled;
+  position_t position_cached;
+  logic      in_order;
+  logic      in_window;
+  logic      not_behind;
+  logic      slot_taken;
+
+  assign position_filled = locate(flow_state_t'(state_rdata[STATE_BITS-1:0]), update_seq, update_slot_bit, update_next_seq[3:0], update_next_high, update_next_high_plus);
+  assign position_cached = locate(update_cached, update_seq, update_slot_bit, update_next_seq[3:0], update_next_high, update_next_high_plus);
+  assign position = update_filled ? position_filled : position_cached;
+  assign in_order = position.in_order;
+  assign in_window = position.in_window;
+  assign not_behind = position.not_behind;
+  assign slot_taken = position.slot_taken;
 
   // Cut-through decision
   // The ingress tells whether any other channel was inside a segment when the
@@ -597,7 +741,7 @@ module usr_window #(
   // Transactions behind a run are cancelled, and a cancelled done is
   // replayed once the run has been read, so that its slot write and release
   // come after the run's.
-  assign commit = update_valid && |update_entry && !(run_active && update_kind != KIND_OPEN);
+  assign commit = update_valid && update_has_entry && !(run_active && update_kind != KIND_OPEN);
 
   always_comb begin
     next_state = current;
@@ -613,10 +757,9 @@ module usr_window #(
     hold = 1'b0;
     run_start = 1'b0;
     run_first_slot = update_next_seq[3:0];
-    run_length = run_behind;
+    run_length = position.run_behind;
     run_first_gap = 1'b0;
     clear_pending = 1'b0;
-    clear_drop = 1'b0;
     late_drop = 1'b0;
     window_drop = 1'b0;
     gap_skip = 1'b0;
@@ -667,17 +810,17 @@ module usr_window #(
           clear_pending = 1'b1;
         end else if (in_order) begin
           release_push = 1'b1;
-          next_state.expected = expected_after_run;
-          next_state.occupancy = occupancy_after_run;
+          next_state.expected = position.expected_after_run;
+          next_state.occupancy = position.occupancy_after_run;
           next_state.drop_seen = 1'b0;
-          if (occupancy_after_run != 16'd0) begin
+          if (position.held_after_run) begin
             next_state.armed = 1'b1;
             next_state.cause = CAUSE_GAP;
             next_state.stamp = now;
           end else begin
             next_state.armed = 1'b0;
           end
-          run_start = run_behind != 4'd0;
+          run_start = position.run_follows;
           clear_pending = 1'b1;
         end else if (in_window && !slot_taken) begin
           hold = 1'b1;
@@ -702,12 +845,11 @@ module usr_window #(
 
       // A segment refused at the ingress is applied here as a NOCELL drop. Its
       // mark is not cleared when E moves, because the dones that move E may
-      // be of segments that ended before it.
+      // be of segments that ended before it. A marked flow that is not armed
+      // has an unfinished-frame report waiting.
       KIND_SCAN: begin
-        clear_pending = update_pending;
-        clear_drop = update_pending_drop;
-        applied = update_pending && current.synced && (!current.armed || current.cause == CAUSE_IDLE);
-        if (update_pending_drop) begin
+        applied = update_pending && !current.armed && current.synced;
+        if (refusal_seen) begin
           modified = 1'b1;
           next_state = arm_for_loss(current, CAUSE_DROP, now);
           next_state.drop_seen = 1'b1;
@@ -730,6 +872,7 @@ module usr_window #(
             run_first_slot = expire_first_slot;
             run_length = expire_run_length;
             run_first_gap = 1'b1;
+            next_state.drop_seen = 1'b0;
             if (expire_occupancy != 16'd0) begin
               next_state.stamp = now;
               next_state.cause = CAUSE_GAP;
@@ -752,21 +895,47 @@ module usr_window #(
     endcase
   end
 
-  assign cache_write = update_valid && |update_entry;
-  assign cache_write_state = commit ? next_state : current;
-  assign cache_write_dirty = commit && modified;
-  assign timer_update = commit && (update_kind != KIND_OPEN || grant);
-  assign timer_clear_pending = clear_pending;
-  assign timer_clear_drop = clear_drop;
+  assign updated_state = commit ? next_state : current;
+
+  // Write stage
+  // The entry is written a cycle after the update from these registers, which
+  // keeps the decision logic off the entries' inputs. A fill is written even
+  // when its transaction changes nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_entry <= '0;
+      write_dirty <= 1'b0;
+    end else begin
+      write_valid <= update_valid && update_has_entry && !sweep;
+      write_entry <= update_valid && update_has_entry ? update_entry : '0;
+      write_dirty <= commit && modified;
+    end
+  end
+
+  logic write_clk;
+
+  usr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(update_valid && update_has_entry),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_state <= updated_state;
+  end
+  assign timer_update = commit && (modified || clear_pending || update_kind == KIND_SCAN);
   assign timer_modified = commit && modified;
   assign expire_finished = update_valid && update_kind == KIND_EXPIRE;
-  assign capture = update_valid && update_kind == KIND_SCAN && commit && !applied && !update_pending_drop && current.armed;
+  assign capture = update_valid && update_kind == KIND_SCAN && commit && !applied && !refusal_seen && current.armed;
 
   // Cut-through answer and counter pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ct_grant_valid <= 1'b0;
       ct_grant <= 1'b0;
+      ct_pinned <= 1'b0;
       count_late_drop <= 1'b0;
       count_window_drop <= 1'b0;
       count_gap_skip <= 1'b0;
@@ -776,6 +945,7 @@ module usr_window #(
     end else begin
       ct_grant_valid <= update_valid && update_kind == KIND_OPEN;
       ct_grant <= commit && grant;
+      ct_pinned <= update_has_entry;
       count_late_drop <= commit && late_drop;
       count_window_drop <= commit && window_drop;
       count_gap_skip <= commit && gap_skip;
@@ -792,17 +962,17 @@ module usr_window #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      replay_count <= '0;
+      replay_held <= '0;
       replay_queue[0] <= '0;
       replay_queue[1] <= '0;
     end else if (sweep) begin
-      replay_count <= '0;
+      replay_held <= '0;
     end else if (replay_push) begin
-      replay_queue[replay_count[0]] <= update_done;
-      replay_count <= replay_count + 1'b1;
+      replay_queue[replay_held[0]] <= update_done;
+      replay_held <= {replay_held[0], 1'b1};
     end else if (issue_replay) begin
       replay_queue[0] <= replay_queue[1];
-      replay_count <= replay_count - 1'b1;
+      replay_held <= {1'b0, replay_held[1]};
     end
   end
 
@@ -920,6 +1090,7 @@ module usr_window #(
   // Release queue
 
   release_t   release_queue [RELEASE_DEPTH];
+  logic [RELEASE_DEPTH-1:0] release_held;
   logic [RELEASE_INDEX_BITS-1:0] release_read_index;
   logic [RELEASE_INDEX_BITS-1:0] release_write_index;
   logic       release_in;
@@ -948,10 +1119,11 @@ module usr_window #(
   // and reports again once it has consumed the later one.
   logic [RELEASE_DEPTH-1:0] release_of_reported;
 
-  // Each entry is checked in place, which needs no rotation of the queue.
+  // Each entry is checked in place against its own held flag, which needs
+  // no rotation of the queue.
   always_comb begin
     for (int i = 0; i < RELEASE_DEPTH; i++) begin
-      release_of_reported[i] = RELEASE_COUNT_BITS'(RELEASE_INDEX_BITS'(RELEASE_INDEX_BITS'(i) - release_read_index)) < release_count && release_queue[i].flow == report_flow;
+      release_of_reported[i] = release_held[i] && release_queue[i].flow == report_flow;
     end
   end
 
@@ -975,17 +1147,50 @@ module usr_window #(
 
   assign report = report_waiting && !(|release_of_reported) && !(handed_over && handed_flow == report_flow) && !(handed_before && handed_before_flow == report_flow) && !(run_active && run_flow == report_flow);
 
+  // The extractor sees the head of the queue from a register of its own, so
+  // the 32-way select stays inside the window. On a pop the register loads
+  // the next entry, or the entry pushed in the same cycle when the queue
+  // held only one. The next entry is picked by a one-hot pointer, which
+  // keeps the select's fanout off a binary decode.
+  release_t                 release_front;
+  release_t                 release_second;
+  logic [RELEASE_DEPTH-1:0] release_next_select;
+
+  always_comb begin
+    release_second = '0;
+    for (int i = 0; i < RELEASE_DEPTH; i++) begin
+      release_second = release_second | (release_queue[i] & {$bits(release_t){release_next_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_front <= '0;
+      release_next_select <= RELEASE_DEPTH'(2);
+    end else if (sweep) begin
+      release_next_select <= RELEASE_DEPTH'(2);
+    end else begin
+      if (release_out) begin
+        release_front <= release_count == RELEASE_COUNT_BITS'(1) ? release_in_entry : release_second;
+        release_next_select <= {release_next_select[RELEASE_DEPTH-2:0], release_next_select[RELEASE_DEPTH-1]};
+      end else if (release_count == '0) begin
+        release_front <= release_in_entry;
+      end
+    end
+  end
+
   assign rel_valid = release_count != '0;
-  assign rel_flow = release_queue[release_read_index].flow;
-  assign rel_segment = release_queue[release_read_index].segment;
-  assign rel_head = release_queue[release_read_index].head;
-  assign rel_gap = release_queue[release_read_index].gap;
-  assign rel_ct = release_queue[release_read_index].ct;
+  assign rel_flow = release_front.flow;
+  assign rel_segment = release_front.segment;
+  assign rel_head = release_front.head;
+  assign rel_gap = release_front.gap;
+  assign rel_ct = release_front.ct;
   assign release_out = rel_valid && rel_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_count <= '0;
+      release_held <= '0;
       release_read_index <= '0;
       release_write_index <= '0;
       release_taken_last <= 1'b0;
@@ -994,10 +1199,18 @@ module usr_window #(
       end
     end else if (sweep) begin
       release_count <= '0;
+      release_held <= '0;
       release_read_index <= '0;
       release_write_index <= '0;
       release_taken_last <= 1'b0;
     end else begin
+      for (int i = 0; i < RELEASE_DEPTH; i++) begin
+        if (release_in && release_write_index == RELEASE_INDEX_BITS'(i)) begin
+          release_held[i] <= 1'b1;
+        end else if (release_out && release_read_index == RELEASE_INDEX_BITS'(i)) begin
+          release_held[i] <= 1'b0;
+        end
+      end
       release_taken_last <= release_out;
       if (!release_full) begin
         release_queue[release_write_index] <= release_in_entry;
@@ -1061,31 +1274,67 @@ module usr_window #(
   logic        state_write;
   logic [7:0]  state_addr;
   logic [63:0] state_wdata;
+  logic [63:0] state_wmask;
 
-  // The sweep clears every flow to unsynchronised and unarmed. Every open
-  // reads its flow's word, whether it hits or not, so that the port does not
-  // wait for the open's cache lookup. A fill has the port before a
-  // write-back, which simply waits for a free cycle.
-  logic state_fill;
+  // Refusal marks
+  // A refused segment sets bit 51 of its flow's word with a masked write, and
+  // the scan pass that applies it clears the bit again. The clear is dropped
+  // when a refusal of the same flow came after the scan read the word, since
+  // that refusal set the bit anew and the next sweep applies it. Write-backs
+  // leave the bit alone.
+  logic       mark_clear_request;
 
-  assign state_fill = open_issue || (issue && !issue_hit && victim_valid);
-  assign writeback_taken = !sweep && !state_fill && writeback_valid;
-  assign state_req = (sweep && !init_addr[8]) || state_fill || writeback_taken;
-  assign state_write = sweep || !state_fill;
+  assign mark_clear_request = commit && refusal_seen && !update_refused && !(refuse_write && seg_refuse_flow == update_flow);
+  assign mark_clear_write = mark_clear_pending && !sweep && !open_issue && !refuse_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_clear_pending <= 1'b0;
+      mark_clear_flow <= '0;
+    end else if (sweep) begin
+      mark_clear_pending <= 1'b0;
+    end else if (mark_clear_request && (!mark_clear_pending || mark_clear_write)) begin
+      mark_clear_pending <= 1'b1;
+      mark_clear_flow <= update_flow;
+    end else if (mark_clear_write || (refuse_write && seg_refuse_flow == mark_clear_flow)) begin
+      mark_clear_pending <= 1'b0;
+    end
+  end
+
+  // The sweep clears every flow to unsynchronised and unarmed. The port is
+  // given out from registered state alone, so it waits for no cache lookup.
+  // Every open reads its flow's word, whether it hits or not, and so does
+  // the transaction on the other side of the lookup whenever it could issue
+  // but for the lookup. A write-back, once read out, has the port before
+  // that read, and the issue logic holds back everything but an open
+  // meanwhile.
+  logic other_read;
+
+  assign writeback_write = writeback_stage && !sweep && !open_issue && !refuse_write && !mark_clear_write;
+  assign other_read = replay_waiting ? pipe_free && others_in_flight == 2'd0 : done_held[0] ? (done_quiet ? pipe_open : pipe_free) : offer_valid && (offer_expire ? pipe_free : pipe_open);
+  assign state_req = (sweep && !init_addr[8]) || open_issue || refuse_write || mark_clear_write || writeback_write || other_read;
+  assign state_write = sweep || refuse_write || mark_clear_write || writeback_write;
 
   always_comb begin
+    state_wdata = '0;
+    state_wmask = '1;
     if (sweep) begin
       state_addr = init_addr[7:0];
-      state_wdata = '0;
     end else if (open_issue) begin
       state_addr = seg_open_flow;
-      state_wdata = '0;
-    end else if (state_fill) begin
-      state_addr = match_b_flow;
-      state_wdata = '0;
+    end else if (refuse_write) begin
+      state_addr = seg_refuse_flow;
+      state_wdata[STATE_BITS] = 1'b1;
+      state_wmask = 64'(1) << STATE_BITS;
+    end else if (mark_clear_write) begin
+      state_addr = mark_clear_flow;
+      state_wmask = 64'(1) << STATE_BITS;
+    end else if (writeback_stage) begin
+      state_addr = writeback_stage_flow;
+      state_wdata[STATE_BITS-1:0] = cache_read_state;
+      state_wmask = {{(64 - STATE_BITS){1'b0}}, {STATE_BITS{1'b1}}};
     end else begin
-      state_addr = writeback_flow;
-      state_wdata = {{(64 - STATE_BITS){1'b0}}, writeback_state};
+      state_addr = match_b_flow;
     end
   end
 
@@ -1101,7 +1350,7 @@ module usr_window #(
     .write(state_write),
     .addr(state_addr),
     .wdata(state_wdata),
-    .wmask('1),
+    .wmask(state_wmask),
     .rdata(state_rdata),
     .bist(bist),
     .bist_select(bist_select[2]),

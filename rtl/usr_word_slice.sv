@@ -1,6 +1,12 @@
 // One payload bank with word SLICE of every channel's assembly cell
+//
+// The slice keeps its word of each channel's cell and registers every access
+// to its bank, so that each macro pin is driven from a flop beside it. A
+// write is taken from the assembly word of the beat's channel, or from the
+// beat itself, through one balanced select into the write data register. The
+// same registers carry the BIST operations into the macro's BIST port.
 module usr_word_slice #(
-  parameter int CHANNELS = 16,
+  parameter int CHANNELS = 12,
   parameter int SLICE = 0
 ) (
   input  logic               clk,
@@ -18,30 +24,34 @@ module usr_word_slice #(
   input  logic [4:0]         beat_channel,
   input  logic [2:0]         beat_word,
   input  logic               beat_load,
-  // writes to this bank
+  // writes to this bank, one cycle ahead of the bank
   input  logic               cell_write,
   input  logic [8:0]         cell_addr,
   input  logic               header_merge,
   input  logic               header_write,
   input  logic [8:0]         header_addr,
   input  logic [31:0]        header_upper,
-  // extractor read
+  // granted extractor read, one cycle ahead of the bank
   input  logic               read,
   input  logic [8:0]         read_cell,
-  output logic               busy,
   output logic [63:0]        read_data
 );
 
   logic        direct;
+  logic        header_leg;
   logic [63:0] assembled;
   logic [63:0] store_data;
   logic        store;
-  logic        store_clk;
-  logic        write_valid;
+  logic        access;
   logic [8:0]  write_addr;
-  logic [63:0] write_data;
-  logic        write_upper_only;
-  logic [63:0] write_mask;
+  logic        store_clk;
+  logic        access_clk;
+  logic        ram_req;
+  logic        ram_write;
+  logic [8:0]  ram_addr;
+  logic [63:0] ram_data;
+  logic        ram_lower;
+  logic [63:0] ram_mask;
 
   // The beat itself goes to the bank whose word it is, both for the last
   // word of a cell and for cut-through beats.
@@ -51,7 +61,7 @@ module usr_word_slice #(
   // Word 7 always completes its cell and is written straight from the beat,
   // so the last slice keeps no assembly words at all.
   if (SLICE < 7) begin : g_assembly
-    logic [63:0] word [CHANNELS];
+    logic [63:0]         word [CHANNELS];
     logic [CHANNELS-1:0] select;
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -60,7 +70,7 @@ module usr_word_slice #(
 
       usr_clock_gate u_gate (
         .clk(clk),
-        .enable(beat_load && beat_word == 3'(SLICE) && beat_channel == 5'(c)),
+        .enable(beat_load && direct && beat_channel == 5'(c)),
         .test_enable(scan_en),
         .gated_clk(load_clk)
       );
@@ -70,7 +80,6 @@ module usr_word_slice #(
       end
 
       assign word[c] = stored;
-
       assign select[c] = beat_channel == 5'(c);
     end
 
@@ -85,52 +94,120 @@ module usr_word_slice #(
     assign assembled = '0;
   end
 
-  // The sweep clears the banks.
+  // Write data
+  // The sweep clears the banks, and the header update replaces the upper half
+  // of a segment's first word. BIST takes its background from bit 0 alone.
+  assign header_leg = header_merge || (header_write && !cell_write);
+
   always_comb begin
     if (init_active) begin
-      store_data = '0;
+      store_data = {63'd0, bist_active && bist.data};
     end else if (direct) begin
       store_data = beat_data;
     end else begin
       store_data = assembled;
     end
-    if (header_merge || (header_write && !cell_write)) begin
+    if (header_leg) begin
       store_data[63:32] = header_upper;
     end
   end
 
-  // Write register
+  // Bank access
+  // A read and a store never come together, because the grant leaves out
+  // every bank that the ingress writes in the same cycle.
   assign store = !bist_active && (init_active || cell_write || header_write);
+  assign access = store || read;
+
+  always_comb begin
+    if (init_active) begin
+      write_addr = init_addr;
+    end else if (cell_write) begin
+      write_addr = cell_addr;
+    end else begin
+      write_addr = header_addr;
+    end
+  end
+
+  // Bank registers
+  // While BIST runs they carry the sequencer's operations, a cycle late, and
+  // drive the macro's BIST port as well as its functional port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_req <= 1'b0;
+      ram_write <= 1'b0;
+    end else if (bist_active) begin
+      ram_req <= bist.men && bist_select;
+      ram_write <= bist.wen;
+    end else begin
+      ram_req <= access;
+      ram_write <= store;
+    end
+  end
+
+  usr_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(access || bist_active),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (bist_active) begin
+      ram_addr <= bist.addr;
+    end else if (store) begin
+      ram_addr <= write_addr;
+    end else begin
+      ram_addr <= read_cell;
+    end
+  end
 
   usr_clock_gate u_store_gate (
     .clk(clk),
-    .enable(store),
+    .enable(store || bist_active),
     .test_enable(scan_en),
     .gated_clk(store_clk)
   );
 
+  always_ff @(posedge store_clk) begin
+    ram_data <= store_data;
+    ram_lower <= !header_write || cell_write || init_active;
+  end
+
+  assign ram_mask = {{32{1'b1}}, {32{ram_lower}}};
+
+  // BIST controls
+  // The select, compare and expected value move a cycle late with the
+  // operations. The macro takes its BIST port while the group is selected,
+  // which covers its first and last operation with a quiet cycle each side.
+  usr_pkg::bist_bus_t bist_port;
+  logic               bist_selected;
+  logic               bist_compare;
+  logic               bist_expect;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
+      bist_selected <= 1'b0;
+      bist_compare <= 1'b0;
+      bist_expect <= 1'b0;
     end else begin
-      write_valid <= store;
+      bist_selected <= bist_select;
+      bist_compare <= bist.compare;
+      bist_expect <= bist.expect_bit;
     end
   end
 
-  always_ff @(posedge store_clk) begin
-    write_data <= store_data;
-    write_upper_only <= header_write && !cell_write && !init_active;
-    if (init_active) begin
-      write_addr <= init_addr;
-    end else if (cell_write) begin
-      write_addr <= cell_addr;
-    end else begin
-      write_addr <= header_addr;
-    end
+  always_comb begin
+    bist_port.active = bist_selected;
+    bist_port.clear = bist.clear;
+    bist_port.en = bist_selected;
+    bist_port.men = ram_req;
+    bist_port.wen = ram_write;
+    bist_port.ren = !ram_write;
+    bist_port.addr = ram_addr;
+    bist_port.data = ram_data[0];
+    bist_port.compare = bist_compare;
+    bist_port.expect_bit = bist_expect;
   end
-
-  assign write_mask = write_upper_only ? {{32{1'b1}}, {32{1'b0}}} : {64{1'b1}};
-  assign busy = write_valid;
 
   // Bank
   usr_sram #(
@@ -141,14 +218,14 @@ module usr_word_slice #(
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .req(!bist_active && (write_valid || read)),
-    .write(write_valid),
-    .addr(write_valid ? write_addr : read_cell),
-    .wdata(write_data),
-    .wmask(write_mask),
+    .req(ram_req),
+    .write(ram_write),
+    .addr(ram_addr),
+    .wdata(ram_data),
+    .wmask(ram_mask),
     .rdata(read_data),
-    .bist(bist),
-    .bist_select(bist_select),
+    .bist(bist_port),
+    .bist_select(bist_selected),
     .bist_fail(bist_fail)
   );
 

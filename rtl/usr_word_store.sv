@@ -2,12 +2,12 @@
 //
 // Each slice sits beside its bank and keeps its word of every channel's
 // assembly cell, so only the beat and a few control bits run along the
-// streets. A cell is written to its banks in one cycle from the assembly
-// words and the beat, and bank 0 also takes the masked header update that
-// records a segment's tail cell and length. Extractor reads get whatever
-// banks the ingress leaves free in that cycle.
+// streets. Every bank access, write or read, is registered in its slice and
+// reaches the macro one cycle after it is decided. A read is therefore granted
+// against the writes of the next cycle, which the ingress has already
+// registered, and its data comes three cycles after the grant.
 module usr_word_store #(
-  parameter int CHANNELS = 16
+  parameter int CHANNELS = 12
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -39,7 +39,7 @@ module usr_word_store #(
   output logic [63:0]        ex_read_data [8]
 );
 
-  logic [7:0]  busy;
+  logic [7:0]  write_next;
   logic [7:0]  read;
   logic [31:0] header_upper;
 
@@ -47,8 +47,10 @@ module usr_word_store #(
   assign header_upper = {4'b0000, ws_header_length, 7'b0000000, ws_header_tail};
 
   // Read grant
-  // A read is issued only when every bank it asks for is free of writes.
-  assign ex_read_grant = ex_read_req && !bist_active && !init_active && (ex_read_banks & busy) == 8'h00;
+  // The ingress commands are registers, so this is a few gates from the
+  // request to the grant. A read must find all of its banks free of writes.
+  assign write_next = ws_cell_write | {7'b0000000, ws_header_write};
+  assign ex_read_grant = ex_read_req && !bist_active && !init_active && (ex_read_banks & write_next) == 8'h00;
   assign read = ex_read_grant ? ex_read_banks : 8'h00;
 
   // Slices
@@ -79,7 +81,6 @@ module usr_word_store #(
       .header_upper(header_upper),
       .read(read[k]),
       .read_cell(ex_read_cell),
-      .busy(busy[k]),
       .read_data(ex_read_data[k])
     );
   end
