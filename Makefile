@@ -13,11 +13,20 @@ include flow/checks.mk
 .PHONY: ci bench mutants coverage model cases signoff clean-signoff views
 
 # Checks that every landing runs
-ci: bench-ci ci-flow
+# The sign-off checks of the sources and the flow share no files, so they
+# run side by side, and the target fails if either fails.
+ci:
+	mkdir -p build
+	status=0; \
+	$(MAKE) bench-ci > build/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) ci-flow || status=1; \
+	wait $$bench || status=1; \
+	cat build/ci-bench.log; \
+	exit $$status
 
-# Mutants join once every bench run passes, coverage at RTL freeze.
+# Coverage joins at RTL freeze.
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
