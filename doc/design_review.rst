@@ -11,10 +11,10 @@ eased.
 
 The last column names the bench runs and checks that cover each row, with
 their state where one is known. Bench results are from ``signoff run --only
-lock,design,bench`` at commit 64d94a7, which passed 13 of its 14 bench items.
-In that run only test=workload fails, on the extractor's throughput. The move
-to twelve channels and the refusal of a segment at a full segment-end queue
-came later, and no review of them is recorded here yet.
+lock,design,bench`` at commit 375703f, in which every run passes. The move
+to twelve channels, the refusal of a segment at a full segment-end queue and
+the rework of the word store, buffer manager and extractor for timing and
+throughput came later, and no review of them is recorded here yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,7 @@ came later, and no review of them is recorded here yet.
      - serious
      - The block is sized for segments of 64 bytes and up, and every link
        access is budgeted (0.66 a cycle).
-     - test=workload, test=reorder (short segments). test=workload fails in
-       its 72-byte phase.
+     - test=workload, test=reorder (short segments). Both pass.
    * - P2
      - Sixteen flows of 1,518-byte frames in 24-byte segments fill all 512
        cells with unfinished frames. Later segments are dropped, no timer is
@@ -72,8 +71,9 @@ came later, and no review of them is recorded here yet.
      - serious
      - In test_mode each domain's reset comes from its pin through a mux, and
        the lockup latch's ``RESET_B`` is tied high.
-     - scan shift simulation with patterns containing zeros, not written
-       yet
+     - ``make scan-shift``, which shifts a pattern of 0011 through all
+       eight chains of the placed database with the resets held released,
+       and passes
    * - P7
      - Flow 3 sends two full-length segments back to back on an idle block.
        The second is not cut through, because the extractor is busy, and its
@@ -81,8 +81,7 @@ came later, and no review of them is recorded here yet.
      - serious
      - Cut-through is also granted when the extractor is busy only with the
        same flow's previous cut-through segment.
-     - test=latency, which measured 16 cycles against the limit of 14 at
-       commit 83dfe0c (open)
+     - test=latency, which measures 14 cycles, the limit, at commit 375703f
    * - P8
      - A cut-through frame whose tail comes with the next grant a millisecond
        later blocks the output, and minimum-size traffic fills the buffer in
@@ -118,7 +117,8 @@ came later, and no review of them is recorded here yet.
      - moderate
      - The input figure counts only beats of stored segments, and the run
        fails on any loss it did not cause.
-     - test=workload, which fails in its 72-byte phase (see S3)
+     - test=workload. It passes, with 1.000 beats a cycle in and 0.978 out,
+       so the output figure misses 1.0 (see S3).
    * - P13
      - Clocking the SRAMs 0.3 ns early, plus 0.27 to 0.33 ns between gated
        and free branches, breaks the 0.6 ns skew limit, and hold cells are
@@ -191,10 +191,12 @@ came later, and no review of them is recorded here yet.
        accesses in nine cycles.
      - serious
      - The tail cell and length go into the header word by a masked write of
-       bank 0, so there is no walk. The load is 0.89 a cycle, 0.93 while a
-       backlog drains.
-     - test=workload, 72-byte phase. Built, but that phase fails on the
-       extractor's throughput, so the case is still open.
+       bank 0. The parser's link writes wait in a write queue that the
+       extractor's link reads may pass, and the realigner's queue holds seven
+       words, so the extractor walks the two links of a 72-byte segment
+       without running dry.
+     - test=workload, 72-byte phase. It passes with no drop, at 0.978 beats
+       a cycle out against 1.0, so the case is still open on its figure.
    * - S4
      - Flow 7 expects 3000 and its modem restarts at 0. Every segment up to
        2999 is late, nothing arms a timer, and 3,000 segments are lost.
@@ -210,8 +212,8 @@ came later, and no review of them is recorded here yet.
      - moderate
      - The bypass also folds ``A_BM``, the write enable and the memory enable
        taken before its test_mode gate into the read register.
-     - Scan shift simulation, with a capture through each SRAM bypass. Built,
-       but not covered until that simulation is written.
+     - Scan shift simulation, with a capture through each SRAM bypass. The
+       shift is built and passes, the capture is not, so the case is open.
    * - S6
      - In a capture cycle with both clocks pulsed, a reg_clk flop with 1 ns
        insertion launches into a core_clk flop clocked at 3 ns, which takes

@@ -1,5 +1,5 @@
-# After global placement: cells off the keep-out, shared ties, trees for the
-# test controls, then the scan chains
+# After global placement: cells off the keep-out, shared ties, then the scan
+# chains
 
 source $::env(FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
@@ -30,7 +30,5 @@ foreach inst [$block getInsts] {
 puts "Keep-out: $moved cells moved out"
 
 source $::env(FLOW_DIR)/share_ties.tcl
-
-source $::env(FLOW_DIR)/test_nets.tcl
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

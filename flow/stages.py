@@ -35,7 +35,7 @@ STEPS = [
      ["flow/pdn.tcl", "flow/supply_pins.tcl"] + FLOOR,
      ["2_3_floorplan_tapcell.odb", "2_1_floorplan.sdc"], ["2_floorplan.odb", "2_floorplan.sdc"]),
     ("global_place", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
-     ["flow/after_global_place.tcl", "flow/share_ties.tcl", "flow/test_nets.tcl",
+     ["flow/after_global_place.tcl", "flow/share_ties.tcl",
       "flow/scan_stitch.tcl"] + FLOOR, ["2_floorplan.odb", "2_floorplan.sdc"],
      ["3_3_place_gp.odb"]),
     ("detail_place", ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],

@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from usr_model import (  # noqa: E402
-    CELLS, COUNTER_ADDRESS, COUNTERS, KEEP_EMPTY_LAST, KEEP_LAST_SPLIT, KEEP_MIDDLE_HOLE, KEEP_NORMAL,
-    MAX_FRAME_BYTES, REGISTERS, SEQ_MODULO, Config, Frame, ModelTimingError, Piece, Reassembler, Segment,
+    CELLS, COUNTER_ADDRESS, COUNTERS, KEEP_EMPTY_LAST, KEEP_HEADER_HOLE, KEEP_LAST_SPLIT, KEEP_MIDDLE_HOLE,
+    KEEP_NORMAL, MAX_FRAME_BYTES, REGISTERS, SEQ_MODULO, Config, Frame, ModelTimingError, Piece, Reassembler, Segment,
     Stream, make_header, segment_stream)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -38,6 +38,7 @@ OP_PROGRESS = 18
 OP_PROBE_CHECK = 19
 OP_END = 20
 OP_HALT = 21
+OP_COUNTER_RANGE = 22
 OP_PIECE = 0xA0
 
 # Expected-file records
@@ -184,6 +185,7 @@ class Case:
         self.counter_overrides = {}
         self.orderings = []
         self.adjacent = []
+        self.optional_segments = set()
         self.end_at = 0
 
     # streams
@@ -289,11 +291,15 @@ class Case:
         command.snapshot = name
         return command
 
+    def counter_range(self, name, low, high, at=0):
+        return self.control(OP_COUNTER_RANGE, at, target=COUNTER_ADDRESS[name], data=low, mask=high)
+
     # model
 
     def check_queueing(self):
         """Every segment must be queued before it is due, which the dispatcher only does between commands."""
-        cost = {OP_CSR: 60, OP_TAP_IR: 60, OP_TAP_DR: 120, OP_TAP_RESET: 40, OP_PROBE_CHECK: 60, OP_CSR_WAIT: 60}
+        cost = {OP_CSR: 60, OP_TAP_IR: 60, OP_TAP_DR: 120, OP_TAP_RESET: 40, OP_PROBE_CHECK: 60, OP_CSR_WAIT: 60,
+                OP_COUNTER_RANGE: 60}
         ready = 0
         ahead = True
         for command in self.commands:
@@ -434,6 +440,9 @@ class Case:
             abort = Frame(flow, piece.start, piece.length, None, None, aborted=True)
             abort.phase = phase
             frames.insert(index, abort)
+        for frame in self.model.frames:
+            if frame.end in self.optional_segments:
+                frame.optional = True
         pieces = self.piece_table()
         for command in self.commands:
             if command.op == OP_SEG:
@@ -500,6 +509,11 @@ class Case:
 
 
 # building blocks of the runs
+
+def tap_pause(after, cycles):
+    """Flags of a data register scan that rests in Pause-DR after the given bit."""
+    return (cycles << 8) | (after + 1)
+
 
 def variant(segment, channel=None, length=None, keep=KEEP_NORMAL, pfv=None, pointer=None, corrupt=False,
             position=None):
@@ -1130,14 +1144,35 @@ def exhaustion():
     starved = case.cut(0xA4, [64], channels=(2,))[0]
     starved.status = "NOCELL_DROP"
     case.send(starved, full)
-    case.end_at = full + 3 * loss_cycles + 3000
+    case.control(OP_WAIT, full + 3 * loss_cycles + 3000)
+    case.drain(quiet=0)
     case.config.extract_delay = 1000
     case.config.scan_margin = 1000
-
     total = sum(1 for command in case.commands if command.op == OP_SEG)
+
+    # The parts above are checked for their cell drops here, so that the count below holds refusals alone
+    case.counter_range("NOCELL_DROP", 3, len(first) + 2)
+    case.clear_counter("NOCELL_DROP")
+    case.control(OP_CSR_POLL, 0, target=status, mask=0x03FF_0001, expect=(CELLS << 16) | 1, data=40_000)
+    case.drain(quiet=0)
+
+    # Two-beat segments of 100 new flows at full rate, with the output held. The window manager and
+    # the extractor take longer over each segment than it takes to arrive, so ended segments pile up
+    # and later headers find no segment-end place. At most 100 cells are in use, so every NOCELL drop
+    # here is a refusal. The first segment on each channel always finds a place.
+    flood = list(range(100))
+    case.control(OP_TREADY, 0, flags=TREADY_OFF)
+    for number, flow in enumerate(flood):
+        case.frame(flow, 8)
+        segment = case.cut(flow, [16], channels=(number % CORE_CHANNELS,))[0]
+        case.send(segment, CONTROL_SLACK)
+        case.optional_segments.add(segment)
+    case.control(OP_TREADY, CONTROL_SLACK + 400, flags=TREADY_ON)
+    case.end_at = CONTROL_SLACK + 400 + loss_cycles + 3000
+
     case.counter_overrides = {
-        "SEGMENTS_IN": (CELLS // 2 + total - len(first), total, COUNTER_RANGE),
-        "NOCELL_DROP": (3, len(first) + 2, COUNTER_RANGE),
+        "SEGMENTS_IN": (CELLS // 2 + total - len(first) + CORE_CHANNELS, total + len(flood) - 1, COUNTER_RANGE),
+        "NOCELL_DROP": (1, len(flood) - CORE_CHANNELS, COUNTER_RANGE),
         "LATE_DROP": (0, len(first), COUNTER_RANGE),
         "WINDOW_DROP": (0, len(first), COUNTER_RANGE),
         "GAP_SKIP": (0, 0xFFFF_FFFF, COUNTER_RANGE),
@@ -1385,7 +1420,23 @@ def cut_through():
     case.send(holding[0], time, channel=2)
     case.send(holding[16], time + 300, channel=3)
     case.send(renumber(replacement, starved.seq), time + 600, channel=1)
-    case.end_at = time + 2000
+    case.control(OP_WAIT, time + 2000)
+    case.drain()
+
+    # A short cut-through segment starts a frame, and the next segment of the flow, right behind it
+    # on the same channel, is granted and then fails at its header beat (keep 0x7F). The frame ends
+    # aborted, and the flow takes up frame sync again at the pointer of the segment after.
+    open_window(case, 60, 500, 100)
+    case.drain()
+    case.frame(60, 24 + 192 + 30)
+    case.fill(60, 192 - 30, low=40, high=150)
+    opening, broken, following = case.cut(60, [32, 200, 200], channels=(0,))
+    broken.keep_mode = KEEP_HEADER_HOLE
+    broken.cut_through = True
+    case.send(opening, 100)
+    case.send(broken, 100)
+    case.send(following, 900, channel=2)
+    case.end_at = 1700
     case.aborts = aborts
     return case
 
@@ -1515,7 +1566,24 @@ def registers():
     case.csr_read(REGISTERS["CONTROL"][0], 1)
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], REGISTERS["LOSS_TIMEOUT"][1])
     case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE)
-    case.end_at = CONTROL_SLACK + 30 * 8 * CORE_CHANNELS + 200
+    case.control(OP_WAIT, CONTROL_SLACK + 30 * 8 * CORE_CHANNELS + 200)
+    case.drain()
+
+    # Tick period. With TICK_PRESCALE at 1 a tick is 2 cycles, so 1,500 ticks of loss timeout are
+    # 3,000 cycles. The gap must not be skipped before then, and must be skipped once the timer
+    # scan has had its time.
+    case.configure(prescale=1, loss=1500)
+    flow = 93
+    for _ in range(3):
+        case.frame(flow, 56)
+    first, _, held = case.cut(flow, [64] * 3, channels=(4,))
+    case.send(first, CONTROL_SLACK)
+    case.send(held, CONTROL_SLACK + 100)
+    armed = CONTROL_SLACK + 100 + held.beats
+    timeout = case.config.ticks_to_cycles(1500)
+    case.read_counter("GAP_SKIP", at=armed + timeout - 500)
+    case.read_counter("GAP_SKIP", at=armed + timeout + case.config.arm_delay + case.config.scan_margin + 200)
+    case.end_at = armed + timeout + 3000
     return case
 
 
@@ -1527,7 +1595,9 @@ def bist():
     case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE)
     case.control(OP_TAP_IR, 0, target=TAP_IDCODE)
     case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE)
+    case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE, flags=tap_pause(11, 3))
     case.control(OP_TAP_IR, 0, target=TAP_BYPASS)
+    case.control(OP_TAP_DR, 0, target=8, data=0xA5, mask=0xFF, expect=0x4A, flags=tap_pause(3, 1))
     case.control(OP_TAP_DR, 0, target=8, data=0xA5, mask=0xFF, expect=0x4A)
     case.control(OP_TAP_IR, 0, target=0x3)
     case.control(OP_TAP_DR, 0, target=8, data=0x3C, mask=0xFF, expect=0x78)
@@ -1552,7 +1622,18 @@ def bist():
         case.fill(flow, 20 * 128, low=64, high=900)
         for segment in case.cut(flow, [136] * 20, channels=(number,)):
             case.send(segment, 0)
-    case.end_at = 20 * 17 * 8 + 200
+    case.control(OP_WAIT, 20 * 17 * 8 + 200)
+    case.drain()
+
+    # A core reset with the start level still at 1 must not start a run, so the input comes back
+    # after the sweep alone and the status reads 0.
+    case.control(OP_CORE_RST, 0, flags=0)
+    case.control(OP_CORE_WAIT, 0, data=30)
+    case.control(OP_CORE_RST, 0, flags=1)
+    case.control(OP_EPOCH, 0, data=600)
+    case.control(OP_TAP_DR, 0, target=16, mask=0xFFFF, expect=0)
+    steady_traffic(case, list(range(210, 214)), list(range(4)), count=5, start=CONTROL_SLACK, size=136)
+    case.end_at = CONTROL_SLACK + 5 * 17 * 4 + 200
     return case
 
 

@@ -37,6 +37,7 @@ module usr_tb;
   localparam int OP_PROBE_CHECK = 19;
   localparam int OP_END = 20;
   localparam int OP_HALT = 21;
+  localparam int OP_COUNTER_RANGE = 22;
   localparam int OP_PIECE = 'hA0;
 
   localparam int EXP_FRAME = 1;
@@ -55,6 +56,7 @@ module usr_tb;
   localparam int KEEP_MIDDLE_HOLE = 1;
   localparam int KEEP_LAST_SPLIT = 2;
   localparam int KEEP_EMPTY_LAST = 3;
+  localparam int KEEP_HEADER_HOLE = 4;
 
   localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
   localparam logic [15:0] SEGMENTS_IN_ADDRESS = 16'h0100;
@@ -300,6 +302,7 @@ module usr_tb;
 
     // deliberate tkeep errors
     if (keep_mode == KEEP_MIDDLE_HOLE && beat == 1) keep = 8'h7F;
+    if (keep_mode == KEEP_HEADER_HOLE && beat == 0) keep = 8'h7F;
     if (keep_mode == KEEP_LAST_SPLIT && last) keep = 8'(((1 << (valid - 1)) - 1) | (1 << valid));
     if (keep_mode == KEEP_EMPTY_LAST && last) begin
       keep = 8'h00;
@@ -797,7 +800,7 @@ module usr_tb;
   endtask
 
   task automatic tap_shift(input bit instruction, input int length, input logic [31:0] data_in,
-                           output logic [31:0] data_out);
+                           input int pause_after, input int pause_cycles, output logic [31:0] data_out);
     logic tdo;
     data_out = '0;
     tap_pass(1'b1);
@@ -805,8 +808,16 @@ module usr_tb;
     tap_pass(1'b0);
     tap_pass(1'b0);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
-      tap_step(bit_index == length - 1, data_in[bit_index], tdo);
+      tap_step(bit_index == length - 1 || bit_index == pause_after, data_in[bit_index], tdo);
       data_out[bit_index] = tdo;
+
+      // through Exit1, Pause and Exit2 back to Shift
+      if (bit_index == pause_after && bit_index != length - 1) begin
+        tap_pass(1'b0);
+        repeat (pause_cycles) tap_pass(1'b0);
+        tap_pass(1'b1);
+        tap_pass(1'b0);
+      end
     end
     tap_pass(1'b1);
     tap_pass(1'b0);
@@ -1154,21 +1165,22 @@ module usr_tb;
         end
         OP_TAP_RESET: tap_reset();
         OP_TAP_IR: begin
-          tap_shift(1'b1, 4, 32'(record[139:136]), value);
+          tap_shift(1'b1, 4, 32'(record[139:136]), -1, 0, value);
           if (value[1:0] != 2'b01) fail($sformatf("instruction register captured %04b", value[3:0]));
         end
         OP_TAP_DR: begin
-          tap_shift(1'b0, int'(record[151:136]), record[135:104], value);
+          tap_shift(1'b0, int'(record[151:136]), record[135:104], int'(record[31:24]) - 1, int'(record[39:32]),
+                    value);
           if ((value & record[103:72]) != record[71:40])
             fail($sformatf("TAP data register read 0x%08h, expected 0x%08h under 0x%08h", value, record[71:40],
                            record[103:72]));
         end
         OP_TAP_POLL: begin
           start = cycle;
-          tap_shift(1'b0, int'(record[151:136]), '0, value);
+          tap_shift(1'b0, int'(record[151:136]), '0, -1, 0, value);
           while ((value & record[103:72]) != record[71:40]) begin
             if (cycle - start > longint'(record[135:104])) fail("BIST did not finish");
-            tap_shift(1'b0, int'(record[151:136]), '0, value);
+            tap_shift(1'b0, int'(record[151:136]), '0, -1, 0, value);
           end
         end
         OP_CSR_POLL: begin
@@ -1207,6 +1219,12 @@ module usr_tb;
           if (int'(value) < probe_low || int'(value) > probe_high)
             fail($sformatf("counter 0x%04h cleared during increments reads %0d, expected %0d to %0d",
                            record[151:136], value, probe_low, probe_high));
+        end
+        OP_COUNTER_RANGE: begin
+          csr_read(record[151:136], value);
+          if (longint'(value) < longint'(record[135:104]) || longint'(value) > longint'(record[103:72]))
+            fail($sformatf("counter %s (0x%04h) reads %0d, expected %0d to %0d", counter_name(record[151:136]),
+                           record[151:136], value, record[135:104], record[103:72]));
         end
         OP_END: finish_run();
         default: fail($sformatf("unknown command %0d", record[159:152]));
