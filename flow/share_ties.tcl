@@ -1,8 +1,8 @@
 # Shared tie cells
 # Scan replacement gives every flop a reset pin, and the flow ties each one
 # without a reset to its own tie cell, about 15,000 of them. Once global
-# placement has placed them, ties of one kind in each 40 um square are merged
-# so that each remaining tie drives at most eight pins.
+# placement has placed them, the reset ties of one kind in each 40 um square
+# are merged so that each remaining tie drives at most eight pins.
 
 set block [ord::get_db_block]
 set tie_square [ord::microns_to_dbu 40]
@@ -32,10 +32,20 @@ dict for {key insts} $groups {
     }
     set net [$output getNet]
     set loads {}
+    set resets_only [expr {[$net getBTermCount] == 0}]
     foreach iterm [$net getITerms] {
       if {$iterm ne $output} {
         lappend loads $iterm
+        if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+          set resets_only 0
+        }
       }
+    }
+    # Only ties of flop resets are shared. The others, such as the ties of
+    # the scan outputs that stitching replaces, stay as they are.
+    if {!$resets_only} {
+      incr ties_after
+      continue
     }
     if {$keeper_net eq "" || $keeper_loads + [llength $loads] > $tie_fanout} {
       set keeper_net $net
