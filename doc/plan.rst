@@ -574,6 +574,16 @@ Clocks and resets
      - 117.5 MHz
      - 8.51 ns in the constraints, set by the 512-word SRAM read (6.48 ns from
        clock to output at 1.08 V, 125 C). About 14,000 sinks (estimate).
+
+A trial tree on the ci-12b database (run tree-12) missed both targets, with
+3.47 ns of insertion delay and 0.87 ns of skew at the slow corner. The tree
+builder puts the SRAMs and the 234 clock gates on one tree and the free
+registers on another, and then balances them with chains of delay buffers,
+so every branch ends up as late as the gated ones (clock gate and two or
+three levels below it). Buffers 300 um apart halved the levels of the first
+tree, built at 100 um, and the flow now uses that distance and assumes a
+``sg13g2_buf_8`` driver at the clock pins. Balancing the gated branches
+without delay chains is still open.
    * - reg_clk
      - 50 MHz
      - Asynchronous to core_clk. Register port, test access port (as TCK) and
@@ -1089,10 +1099,16 @@ The trial runs were made at 16 channels and came out far above the plan:
 We therefore set ``CHANNELS`` to 12, the smallest value allowed. The CI flow
 run at 12 channels (run ci-12 in the run records, commit f6462a9) gave
 232,205 synthesised cells, of which 120,484 are ``sg13g2_buf_1``, 21,900
-flops and 161,804 placed instances. That is still about five times the plan,
-so the size is an open item and the estimates in this document are far too
-low. The flops are close to the plan. The logic between them is not, and
-closing that needs a review of the architecture rather than a parameter. Channels 12 to 31 in
+flops and 161,804 placed instances. After the realigner was rewritten with
+one tag per word instead of one per byte (run base-12c, commit 375703f),
+synthesis gave 104,257 logic cells besides buffers and ties and 21,369 flops.
+That is still above the specification's ceiling of 93,000 logic cells and
+about three times the plan's instance count, so the size is an open item and
+the estimates in this document are too low. The flops are close to the plan.
+The logic between them is not: in unit synthesis the realigner takes about
+24,000 cells, the window manager with its cache and timer about 19,000 and
+the eight word-store slices about 14,600, and closing the gap needs a review
+of the architecture rather than a parameter. Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 

@@ -89,3 +89,25 @@ routing yet, so the DRC column is empty.
      - 170,871
      - 3833.28 x 2396.52
      - `First clock tree and global route <trial-tree.rst>`_
+   * - merge1
+     - reworked RTL before the realigner rewrite
+     - global placement, stopped when it diverged
+     - not read
+     - not read
+     - not run
+     - not routed
+     - not routed
+     - not read
+     - 3838.56 x 2400.30
+     - `Placement of the reworked RTL <base-12c.rst>`_
+   * - base-12c
+     - 12 channels, reworked RTL (commit 375703f, flow c656f93)
+     - global placement, scan stitched
+     - -11.265
+     - -20,484.2
+     - not run
+     - not routed
+     - not routed
+     - 139,758
+     - 3790.08 x 2370.06
+     - `Placement of the reworked RTL <base-12c.rst>`_

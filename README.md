@@ -28,14 +28,14 @@ memory beside the lower payload row, cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C | PLACED_TIMING | base-12c, `runs/runs.rst` |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 104,257 logic cells (buffers and ties aside), PLACED_INSTANCES placed instances | base-12c |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C | placed setup WNS -11.265 ns, TNS -20,484 ns (ideal clocks) | base-12c, `runs/runs.rst` |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 104,257 logic cells (buffers and ties aside), 139,758 placed instances | base-12c |
 | Channel contexts | 12 to 24, set from the placed count | 12 | trial runs, `runs/trial-16.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.978 | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3790.08 x 2370.06 um, UTILISATION at the floorplan | base-12c |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3790.08 x 2370.06 um, outline from the synthesised area at 52% | base-12c |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | base-12c |
-| Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | EARLY_RESULT | base-12c, `signoff run --early` |
+| Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | the early sign-off run passes sdc, constrained and exceptions in all four modes | base-12c, `signoff run --early` |
 | Skew, insertion | 0.6 ns, 3.0 ns | 0.865 ns, 3.465 ns on a trial tree (placement parasitics) | tree-12, `runs/trial-tree.rst` |
 | Static IR drop | 1.6% at peak power | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | no routed grid yet, and the check is not written | |
