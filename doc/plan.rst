@@ -1165,6 +1165,15 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
+One fault is known and not yet in the bench. When a cut-through segment
+that starts a frame is followed at once on the same channel by the same
+flow's next segment, and that one is granted cut-through and fails its
+length rule at its second beat, the held frame is not ended aborted, and
+the flow's next segment is appended to it (a 226-byte frame for a LEN field
+that asks for 246, without the aborted flag). A probe of the bench showed it
+at 32 to 136 and at 508 bytes. The fix belongs in the extractor, and the case
+joins test=cut_through with it.
+
 The project's own checks cover what sign-off does not measure:
 
 .. list-table::
