@@ -3,8 +3,10 @@
 # Mode
 # Sign-off names the mode in SIGNOFF_MODE, and the implementation flow times func.
 set sdc_mode func
+set sdc_flow 1
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
+  set sdc_flow 0
 }
 if {$sdc_mode ni {func shift capture mbist}} {
   error "usr.sdc: no constraints for mode $sdc_mode"
@@ -58,6 +60,14 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
   set_case_analysis 0 [get_ports scan_in*]
+} elseif {$sdc_flow} {
+  # The implementation flow leaves both test controls free. Timing repair
+  # gives a net held by case analysis no buffers, and scan_en and test_mode
+  # reach 22,000 and 1,400 pins, so only a free net gets its tree. Free
+  # scan_en also puts the shift paths under the flow's hold repair. Paths
+  # from the two ports are not timed, because each sign-off mode holds them
+  # at a constant.
+  set_false_path -from [get_ports {scan_en test_mode}]
 } else {
   # test_mode and scan_en are static at 0 outside scan, which turns off the
   # reset bypass, the SRAM test bypass and the clock-gate test enables.
@@ -125,7 +135,7 @@ set_output_delay {*}$reg_edge -min 0.0 $tap_outputs
 # A quarter of the core_clk period each way, 10 ns in shift. Chain 0 starts
 # on reg_clk flops and every chain ends on core_clk flops.
 set scan_budget [expr {0.25 * [get_property [get_clocks core_clk] period]}]
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode eq "shift" || $sdc_flow} {
   set_input_delay {*}$reg_edge -max $scan_budget [get_ports {scan_in[0]}]
   set_input_delay {*}$reg_edge -min 0.0 [get_ports {scan_in[0]}]
   set core_chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -2,10 +2,14 @@ include = "signoff/usr.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/usr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/usr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/usr/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/usr/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/usr/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/usr/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -120,3 +124,37 @@ ports = ["scan_in*", "scan_out*"]
 what = "latch"
 names = ["scan_lockup"]
 reason = "negative-level lockup latch between the reg_clk head of chain 0 and its core_clk flops"
+
+# Clock-domain crossings between core_clk and reg_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request", "u_regfile.response", "u_regfile.core_ready", "u_tap.bist_start", "u_mbist.done"]
+reason = "four-phase handshakes of the register port and the BIST start and done levels, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.request_write", "u_csr_port.request_addr", "u_csr_port.request_wdata"]
+reason = "held by the register port from before its request level rises until the acknowledge, and taken by the core domain on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.response_rdata"]
+reason = "held by the core domain from before its response level rises, and taken by the register port on the synchronised response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.fail_vector"]
+reason = "the BIST result holds once done rises, and the TAP captures it only after the synchronised done"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset pins of the block, each into its domain's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func", "mbist"]
+reason = "a core reset clears the register port's copy of the core ready state at once, and the copy's synchroniser releases it on reg_clk"
