@@ -5,10 +5,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 NUM_CORES ?= 4
-SIGNOFF = signoff run signoff/usr.toml -j $(NUM_CORES)
+SIGNOFF = signoff run signoff/usr.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/em.mk
 
 .PHONY: ci bench mutants coverage model cases signoff clean-signoff views
 
@@ -51,7 +52,8 @@ cases:
 FINAL = $(FLOW_RESULTS)/6_final
 signoff: flow-gds
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) --out build/signoff/usr || status=1; \
+	$(MAKE) supply-em || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift bist-netlist SCAN_ODB=$(FINAL).odb BIST_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) clock-check CLOCK_CHECK_ODB=$(FINAL).odb CLOCK_CHECK_SPEF=$(FINAL).spef || status=1; \

@@ -50,4 +50,4 @@ floorplan-check: flow-place
 early-signoff: flow-place
 	signoff run signoff/usr.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-ci-flow: flow-checks floorplan-check early-signoff
+ci-flow: flow-checks floorplan-check early-signoff supply-em-fixtures
