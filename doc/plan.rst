@@ -754,6 +754,14 @@ bypass are in the paths. Paths between the domains keep the 8.5 ns bound and
 have no hold check, as in func, because they never launch and capture on one
 edge.
 
+The implementation flow reads the same constraints without a mode and times
+func, except that ``test_mode`` and ``scan_en`` are left free, with paths
+from them not timed. Timing repair never buffers a net that case analysis
+holds at a constant, and these two nets reach about 22,000 and 1,400 pins,
+so only a free net gets its buffer tree. With ``scan_en`` free the shift
+paths are also timed at 8.51 ns in the flow and get hold repair there. Every
+sign-off mode holds both pins at their constants as in the table above.
+
 
 Floorplan
 =========
