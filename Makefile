@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/em.mk
 
-.PHONY: ci bench mutants coverage model cases signoff clean-signoff views
+.PHONY: ci bench mutants coverage model cases signoff clean-signoff views fault-runs
 
 # Checks that every landing runs
 # The sign-off checks of the sources and the flow share no files, so they
@@ -25,9 +25,8 @@ ci:
 	cat build/ci-bench.log; \
 	exit $$status
 
-# Coverage joins at RTL freeze.
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
@@ -37,6 +36,13 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
+# Cut-through cases that fail on the present RTL, kept out of the bench's
+# run list until the extractor passes them (see the plan's Verification
+# section). The target fails while any of them fails.
+FAULT_RUNS = cut_through_behind cut_through_pointer cut_through_pressure cut_through_split
+fault-runs:
+	scripts/bench_runs.sh build/fault-runs $(FAULT_RUNS)
 
 # Murphi models of the sequencing rules, outside CI
 model:

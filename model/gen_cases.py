@@ -39,6 +39,7 @@ OP_PROBE_CHECK = 19
 OP_END = 20
 OP_HALT = 21
 OP_COUNTER_RANGE = 22
+OP_TAP_TMS = 23
 OP_PIECE = 0xA0
 
 # Expected-file records
@@ -183,6 +184,7 @@ class Case:
         self.free_check = True
         self.uncertain_epochs = set()
         self.counter_overrides = {}
+        self.counter_corrections = {}
         self.orderings = []
         self.adjacent = []
         self.optional_segments = set()
@@ -473,7 +475,7 @@ class Case:
         for name, _ in COUNTERS:
             low, high, mode = self.counter_overrides.get(name, (None, None, None))
             if mode is None:
-                value = self.model.counters[name]
+                value = self.model.counters[name] + self.counter_corrections.get(name, 0)
                 low, high, mode = value, value, COUNTER_RANGE
                 if name == "FRAMES_OUT":
                     mode = COUNTER_FRAMES_SEEN
@@ -511,8 +513,14 @@ class Case:
 # building blocks of the runs
 
 def tap_pause(after, cycles):
-    """Flags of a data register scan that rests in Pause-DR after the given bit."""
+    """Flags of a register scan that rests in Pause-DR or Pause-IR after the given bit."""
     return (cycles << 8) | (after + 1)
+
+
+def tap_walk(case, states):
+    """Steps the test access port from Run-Test/Idle with the given TMS values, one a cycle."""
+    bits = sum(value << number for number, value in enumerate(states))
+    return case.control(OP_TAP_TMS, 0, target=len(states), data=bits)
 
 
 def variant(segment, channel=None, length=None, keep=KEEP_NORMAL, pfv=None, pointer=None, corrupt=False,
@@ -845,7 +853,8 @@ def cache_pressure(case):
 
 
 def loss():
-    case = Case("loss", 14, watchdog=60_000)
+    case = Case("loss", 14, watchdog=90_000)
+    case.aborts = []
     case.config.arm_delay = 100
     case.config.scan_margin = 600
     case.config.extract_delay = 1000
@@ -988,7 +997,39 @@ def loss():
         case.send(segment, 5000, channel=9)
     for segment in segments[46:]:
         case.send(segment, 8000, channel=9)
-    case.end_at = 12000
+
+    # A second copy of a held segment is a duplicate and is dropped (LATE_DROP). The first copy is
+    # released in order once the gap closes.
+    flow = 3
+    open_window(case, flow, 60, 300, channel=2)
+    for _ in range(2):
+        case.fill(flow, 92, low=40, high=150)
+    on_time, held = case.cut(flow, [100, 100])
+    case.send(held, 500, channel=2)
+    case.send(renumber(held, held.seq, channel=11), 600)
+    case.send(on_time, 900, channel=2)
+    case.control(OP_WAIT, 12000)
+    case.drain()
+
+    # A cut-through frame held open for its tail, which is lost. The loss timer skips to the held
+    # segments, and the frame ends aborted without counting FRAME_DROP. The model counts the partial
+    # frame as a drop, so the count is corrected here.
+    case.configure(cut_through=True)
+    flow = 31
+    open_window(case, flow, 500, CONTROL_SLACK)
+    case.drain()
+    time = 100
+    for opening_length in (508, 200, 72):
+        piece = case.frame(flow, opening_length - 8 + 100)
+        case.fill(flow, 3 * 92 - 100, low=40, high=150)
+        segments = case.cut(flow, [opening_length] + [100] * 3)
+        case.send(segments[0], time, channel=0)
+        for number, segment in enumerate(segments[2:]):
+            case.send(segment, time + 200 + 50 * number, channel=1)
+        case.aborts.append((flow, piece, 3))
+        case.counter_corrections["FRAME_DROP"] = -len(case.aborts)
+        time += 6000
+    case.end_at = time
     return case
 
 
@@ -1064,8 +1105,50 @@ def errors():
     repoint(inside[1], 1, 10)
     for segment in segments:
         case.send(segment, time)
+    time += 400
+
+    # A segment that starts on a frame boundary but points past its first byte. The bytes in front
+    # of the pointer are discarded and FRAME_ERROR is counted.
+    for number, filler in enumerate((1, 7, 40, 150)):
+        flow = 114 + number
+        case.fill(flow, 192, low=40, high=150)
+        case.filler(flow, filler)
+        case.fill(flow, 2 * 192 - filler, low=40, high=300)
+        for segment in case.cut(flow, [200] * 3, channels=(4 + number,)):
+            case.send(segment, time)
+    time += 400
+
+    # An oversized LEN in a MAC header split over two segments. Without a pointer in the second
+    # segment the flow loses frame sync, and with one the frame ends at the pointer.
+    for number, (split, pointed) in enumerate(((1, False), (2, False), (3, False), (2, True))):
+        flow = 118 + number
+        case.fill(flow, 192 - split, low=40, high=150)
+        length = 30 if pointed else 300
+        case.frame(flow, length, len_field=MAX_FRAME_BYTES - 5)
+        case.fill(flow, 2 * 192 - length + split, low=40, high=300)
+        for segment in case.cut(flow, [200] * 3, channels=(8 + number,)):
+            case.send(segment, time)
+    time += 400
+    split_headers(case, 122, time, 0)
     case.end_at = time + 2000
     return case
+
+
+def split_headers(case, first_flow, time, spacing):
+    """MAC headers split over three segments, the middle one holding one or two of their bytes. In
+    the last two the middle segment also points at a frame in its first byte, which the header in
+    progress contradicts."""
+    for number, (middle, pointed) in enumerate(((9, False), (10, False), (9, True), (10, True))):
+        flow = first_flow + number
+        case.fill(flow, 191, low=40, high=150)
+        case.frame(flow, 100)
+        case.fill(flow, 192 + middle - 8 - 100 + 1, low=40, high=150)
+        segments = case.cut(flow, [200, middle, 200], channels=(4 + number,))
+        if pointed:
+            repoint(segments[1], 1, 0)
+        for delay, segment in enumerate(segments):
+            channel = (4 + number + delay) % CORE_CHANNELS if spacing else 4 + number
+            case.send(segment, time + spacing * delay, channel=channel)
 
 
 def exhaustion():
@@ -1168,11 +1251,40 @@ def exhaustion():
         case.send(segment, CONTROL_SLACK)
         case.optional_segments.add(segment)
     case.control(OP_TREADY, CONTROL_SLACK + 400, flags=TREADY_ON)
-    case.end_at = CONTROL_SLACK + 400 + loss_cycles + 3000
+    case.control(OP_WAIT, CONTROL_SLACK + 400 + loss_cycles + 3000)
+    case.drain(quiet=0)
 
+    # Two-beat segments of synchronised flows at full rate use up the cache entries, so some dones
+    # wait for a victim and some headers are refused. After the loss timeout each flow's next
+    # segment is taken in order, or resynchronises a flow whose segment was refused. None may be
+    # held as ahead of the window, which a lost window update would cause.
+    synchronised_flows = list(range(176, 256))
+    for number, flow in enumerate(synchronised_flows):
+        case.frame(flow, 56)
+        case.send(case.cut(flow, [64], channels=(number % CORE_CHANNELS,))[0], CONTROL_SLACK + 8 * number)
+    case.drain(quiet=0)
+    case.clear_counter("GAP_SKIP")
+    time = CONTROL_SLACK
+    for first_flow in range(0, len(synchronised_flows), 40):
+        for slot, flow in enumerate(synchronised_flows[first_flow:first_flow + 40]):
+            case.frame(flow, 8)
+            segment = case.cut(flow, [16], channels=(slot % CORE_CHANNELS,))[0]
+            case.send(segment, time)
+            case.optional_segments.add(segment)
+        time += 400
+    time += loss_cycles + 2000
+    for number, flow in enumerate(synchronised_flows):
+        case.frame(flow, 56)
+        case.send(case.cut(flow, [64], channels=(number % CORE_CHANNELS,))[0], time + 16 * number)
+    time += 16 * len(synchronised_flows) + loss_cycles + 2000
+    case.counter_range("GAP_SKIP", 0, 0, at=time)
+    case.end_at = time + 200
+
+    stored = 2 * len(synchronised_flows)
     case.counter_overrides = {
-        "SEGMENTS_IN": (CELLS // 2 + total - len(first) + CORE_CHANNELS, total + len(flood) - 1, COUNTER_RANGE),
-        "NOCELL_DROP": (1, len(flood) - CORE_CHANNELS, COUNTER_RANGE),
+        "SEGMENTS_IN": (CELLS // 2 + total - len(first) + CORE_CHANNELS + stored,
+                        total + len(flood) - 1 + stored + len(synchronised_flows), COUNTER_RANGE),
+        "NOCELL_DROP": (1, len(flood) - CORE_CHANNELS + len(synchronised_flows), COUNTER_RANGE),
         "LATE_DROP": (0, len(first), COUNTER_RANGE),
         "WINDOW_DROP": (0, len(first), COUNTER_RANGE),
         "GAP_SKIP": (0, 0xFFFF_FFFF, COUNTER_RANGE),
@@ -1184,7 +1296,7 @@ def exhaustion():
 
 
 def cut_through():
-    case = Case("cut_through", 17, watchdog=100_000)
+    case = Case("cut_through", 17, watchdog=160_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = [33, 34, 35, 36, 37, 38, 39, 55, 56, 57, 58, 59]
     sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=100)
@@ -1423,6 +1535,62 @@ def cut_through():
     case.control(OP_WAIT, time + 2000)
     case.drain()
 
+    # Cut-through segments of two to 31 cells that fail their length rule at the last beat (a split
+    # keep), each in the middle of a frame that the flow's next segment would have ended
+    lengths = [66 + 58 * number for number in range(34)]
+    flows = [100 + number for number in range(len(lengths))]
+    for first in range(0, len(flows), 12):
+        sync_flows(case, flows[first:first + 12], CONTROL_SLACK, channel=0, spacing=60)
+        case.drain()
+    time = 100
+    for flow, length in zip(flows, lengths):
+        if length % 8 in (0, 1):
+            length += 2
+        piece = case.frame(flow, length - 8 + 30)
+        case.fill(flow, 192 - 30, low=40, high=150)
+        broken, following = case.cut(flow, [length, 200], channels=(0,))
+        broken.keep_mode = KEEP_LAST_SPLIT
+        broken.cut_through = True
+        case.send(broken, time)
+        case.send(following, time + broken.beats + 300, channel=2)
+        expect_abort(flow, piece)
+        time += broken.beats + 600
+    case.drain()
+
+    # A segment that starts on a frame boundary but points past its first byte, granted cut-through
+    # while the extractor is idle. FRAME_ERROR is counted and the frames from the pointer on leave.
+    flows = [140 + number for number in range(6)]
+    sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=60)
+    case.drain()
+    time = 100
+    for number, flow in enumerate(flows):
+        size = (100, 200, 508)[number % 3]
+        filler = 5 + 7 * number
+        case.fill(flow, size - 8, low=40, high=300)
+        case.filler(flow, filler)
+        case.fill(flow, 2 * (size - 8) - filler, low=40, high=300)
+        segments = case.cut(flow, [size] * 3)
+        for delay, (channel, segment) in enumerate(zip((0, 1, 2), segments)):
+            case.send(segment, time + 300 * delay, channel=channel)
+        time += 1200
+    case.drain()
+
+    # MAC headers split over two cut-through segments after their first, second and third byte, with
+    # the second segment right behind the first or on its own
+    flows = [146 + number for number in range(6)]
+    sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=60)
+    case.drain()
+    time = 100
+    splits = [(split, spacing) for split in (1, 2, 3) for spacing in (0, 300)]
+    for flow, (split, spacing) in zip(flows, splits):
+        case.fill(flow, 192 - split, low=40, high=150)
+        case.frame(flow, 100)
+        case.fill(flow, 192 - 100 + split, low=40, high=150)
+        for delay, segment in enumerate(case.cut(flow, [200, 200])):
+            case.send(segment, time + spacing * delay, channel=delay if spacing else 0)
+        time += 800
+    case.drain()
+
     # A short cut-through segment starts a frame, and the next segment of the flow, right behind it
     # on the same channel, is granted and then fails at its header beat (keep 0x7F). The frame ends
     # aborted, and the flow takes up frame sync again at the pointer of the segment after.
@@ -1438,6 +1606,191 @@ def cut_through():
     case.send(following, 900, channel=2)
     case.end_at = 1700
     case.aborts = aborts
+    return case
+
+
+def failing_behind(case, flows, time, opening_lengths, keeps):
+    """A cut-through segment starts a frame, and the flow's next segment, right behind it on the same
+    channel, is granted too and breaks a length rule. The frame ends aborted at once, and the segment
+    after resumes frame sync at its pointer instead of joining the frame."""
+    variants = [(opening, plan, keep, later) for opening in opening_lengths for plan in ("span", "two")
+                for keep, later in keeps]
+    for flow, (opening_length, plan, keep, later) in zip(flows, variants):
+        # a last beat of three bytes, so that the split keep is not contiguous
+        broken_length = 203 if keep == KEEP_LAST_SPLIT else 200
+        opening_payload = opening_length - 8
+        if plan == "span":
+            case.frame(flow, opening_payload + broken_length - 8 + 30)
+        else:
+            case.frame(flow, opening_payload // 2)
+            case.frame(flow, opening_payload - opening_payload // 2 + broken_length - 8 + 30)
+        case.fill(flow, 192 - 30, low=40, high=150)
+        opening, broken, following = case.cut(flow, [opening_length, broken_length, 200], channels=(0,))
+        broken.keep_mode = keep
+        broken.cut_through = True
+        case.send(opening, time)
+        case.send(broken, time)
+        case.send(following, time + opening.beats + broken.beats + later, channel=2)
+        time += 1600
+    return time
+
+
+def header_failing_behind(case, flows, time, opening_lengths, tails):
+    """As above, with the failure at the header beat (keep 0x7F) and the opening segment's last
+    frame ending a few bytes before its end, or exactly at it."""
+    variants = [(opening, tail) for opening in opening_lengths for tail in tails if opening - 8 - tail >= 6]
+    for flow, (opening_length, tail) in zip(flows, variants):
+        opening_payload = opening_length - 8
+        if tail:
+            case.fill(flow, opening_payload - tail, low=40, high=150)
+            case.frame(flow, tail + 192 + 30)
+        else:
+            case.fill(flow, opening_payload, low=40, high=150)
+            case.filler(flow, 192)
+            case.frame(flow, 30)
+        case.fill(flow, 192 - 30, low=40, high=150)
+        opening, broken, following = case.cut(flow, [opening_length, 200, 200], channels=(0,))
+        broken.keep_mode = KEEP_HEADER_HOLE
+        broken.cut_through = True
+        case.send(opening, time)
+        case.send(broken, time)
+        case.send(following, time + 400, channel=2)
+        time += 900
+    return time
+
+
+def header_failing_in_chain(case, flows, time, first_lengths, opening_lengths, holds):
+    """Three cut-through segments of a flow back to back on one channel, the third failing at its
+    header, while the output is held for a while from the end of the first."""
+    variants = [(first, opening, hold) for first in first_lengths for opening in opening_lengths
+                for hold in holds]
+    for flow, (first_length, opening_length, hold) in zip(flows, variants):
+        case.fill(flow, first_length - 8 - 40, low=40, high=300)
+        case.frame(flow, 40 + opening_length - 8 - 20)
+        case.frame(flow, 20)
+        case.filler(flow, 192)
+        case.frame(flow, 30)
+        case.fill(flow, 192 - 30, low=40, high=150)
+        first, opening, broken, following = case.cut(flow, [first_length, opening_length, 200, 200],
+                                                     channels=(0,))
+        broken.keep_mode = KEEP_HEADER_HOLE
+        broken.cut_through = True
+        case.send(first, time)
+        case.send(opening, time)
+        case.send(broken, time)
+        case.send(following, time + 700, channel=2)
+        if hold:
+            case.control(OP_TREADY, time + first.beats - 20, flags=TREADY_OFF)
+            case.control(OP_TREADY, time + first.beats - 20 + hold, flags=TREADY_ON)
+        time += 1400
+    return time
+
+
+def synchronised(case, first_flow, count):
+    """Consecutive flows, each synchronised by one whole-frame segment, twelve to a drain."""
+    flows = list(range(first_flow, first_flow + count))
+    for first in range(0, count, 12):
+        sync_flows(case, flows[first:first + 12], CONTROL_SLACK, channel=0, spacing=60)
+        case.drain()
+    return flows
+
+
+def cut_through_behind():
+    """Left out of the bench's run list until the extractor passes it."""
+    case = Case("cut_through_behind", 21, watchdog=200_000)
+    case.configure(prescale=63, ct_wait=8, idle=40)
+    keeps = ((KEEP_MIDDLE_HOLE, 800), (KEEP_MIDDLE_HOLE, 100), (KEEP_LAST_SPLIT, 800))
+    flows = synchronised(case, 150, 30)
+    failing_behind(case, flows, 400, (32, 40, 72, 136, 508), keeps)
+    case.drain()
+    flows = synchronised(case, 150, 35)
+    header_failing_behind(case, flows, 400, (24, 32, 40, 48, 64, 72, 80, 100, 128, 136, 200, 264), (0, 8, 13))
+    case.drain()
+    flows = synchronised(case, 190, 30)
+    case.end_at = header_failing_in_chain(case, flows, 400, (508, 136), (32, 64, 72, 100, 136), (0, 80, 200))
+    return case
+
+
+def pointer_behind(case, flows, time, sizes, channels):
+    """A cut-through segment that ends on a frame boundary, and right behind it the flow's next
+    segment, granted too, whose pointer skips filler bytes. FRAME_ERROR is counted and the frames
+    from the pointer on leave."""
+    for number, flow in enumerate(flows):
+        size = sizes[number % len(sizes)]
+        filler = 5 + 7 * number
+        case.fill(flow, size - 8, low=40, high=300)
+        case.filler(flow, filler)
+        case.fill(flow, 2 * (size - 8) - filler, low=40, high=300)
+        first, second, third = case.cut(flow, [size] * 3, channels=(0,))
+        case.send(first, time)
+        case.send(second, time + first.beats, channel=channels[number % len(channels)])
+        case.send(third, time + 600, channel=2)
+        time += 1200
+    return time
+
+
+def cut_through_pointer():
+    """Left out of the bench's run list until the extractor passes it."""
+    case = Case("cut_through_pointer", 22, watchdog=100_000)
+    case.configure(prescale=63, ct_wait=8, idle=40)
+    flows = synchronised(case, 150, 12)
+    case.end_at = pointer_behind(case, flows, 400, (100, 200, 508), (0, 1))
+    return case
+
+
+def cut_through_split():
+    """Left out of the bench's run list until the extractor passes it."""
+    case = Case("cut_through_split", 24, watchdog=60_000)
+    case.configure(prescale=63, ct_wait=8, idle=40)
+    flows = synchronised(case, 146, 4)
+    split_headers(case, flows[0], 100, 300)
+    case.end_at = 100 + 3 * 300 + 500
+    return case
+
+
+def back_pressure(case, flows, time, sizes, levels):
+    """In-order segments of one flow back to back on one channel, granted cut-through one after the
+    other, while m_axis_tready is low at times."""
+    for flow, (size, level) in zip(flows, [(size, level) for size in sizes for level in levels]):
+        case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=level)
+        case.fill(flow, 24 * (size - 8), low=64, high=400)
+        for segment in case.cut(flow, [size] * 24, channels=(0,)):
+            case.send(segment, time)
+        time += 24 * ((size + 7) // 8) + 600
+    case.control(OP_TREADY, time - 5, flags=TREADY_ON)
+    return time
+
+
+def failing_under_pressure(case, flows, time, sizes, levels):
+    """As above, with every fourth segment failing at its header beat, right behind a segment whose
+    frames end with it, so that the extractor may not yet have started that one."""
+    for flow, (size, level) in zip(flows, [(size, level) for size in sizes for level in levels]):
+        case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=level)
+        for number in range(24):
+            if number % 4 == 3:
+                case.filler(flow, size - 8)
+            else:
+                case.fill(flow, size - 8, low=20, high=200)
+        segments = case.cut(flow, [size] * 24, channels=(0,))
+        for number, segment in enumerate(segments):
+            if number % 4 == 3:
+                segment.keep_mode = KEEP_HEADER_HOLE
+                segment.cut_through = True
+            case.send(segment, time)
+        time += 24 * ((size + 7) // 8) + 600
+    case.control(OP_TREADY, time - 5, flags=TREADY_ON)
+    return time
+
+
+def cut_through_pressure():
+    """Left out of the bench's run list until the extractor passes it."""
+    case = Case("cut_through_pressure", 23, watchdog=100_000)
+    case.configure(prescale=63, ct_wait=8, idle=40)
+    flows = synchronised(case, 150, 10)
+    back_pressure(case, flows, 400, (64, 72, 136, 200, 508), (0xC0, 0x80))
+    case.drain()
+    flows = synchronised(case, 170, 6)
+    case.end_at = failing_under_pressure(case, flows, 400, (64, 72, 136), (0xC0, 0x80))
     return case
 
 
@@ -1602,6 +1955,22 @@ def bist():
     case.control(OP_TAP_IR, 0, target=0x3)
     case.control(OP_TAP_DR, 0, target=8, data=0x3C, mask=0xFF, expect=0x78)
 
+    # An instruction scan that rests in Pause-IR, then instruction scans that go from Capture-IR
+    # straight to Exit1-IR, once through Pause-IR. The register then updates with the 0001 it
+    # captured, which selects IDCODE.
+    case.control(OP_TAP_IR, 0, target=TAP_BYPASS, flags=tap_pause(1, 2))
+    case.control(OP_TAP_DR, 0, target=8, data=0xA5, mask=0xFF, expect=0x4A)
+    tap_walk(case, [1, 1, 0, 1, 1, 0])
+    case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE)
+    case.control(OP_TAP_IR, 0, target=TAP_BYPASS)
+    tap_walk(case, [1, 1, 0, 1, 0, 0, 1, 1, 0])
+    case.control(OP_TAP_DR, 0, target=32, mask=0xFFFF_FFFF, expect=IDCODE)
+
+    # A data scan from Capture-DR straight to Exit1-DR leaves the instruction alone
+    case.control(OP_TAP_IR, 0, target=TAP_BYPASS)
+    tap_walk(case, [1, 0, 1, 1, 0])
+    case.control(OP_TAP_DR, 0, target=8, data=0xA5, mask=0xFF, expect=0x4A)
+
     # traffic before the test leaves state behind in every memory
     case.drain(quiet=0)
     steady_traffic(case, list(range(200, 208)), list(range(8)), count=20, start=CONTROL_SLACK, size=136)
@@ -1612,6 +1981,10 @@ def bist():
     case.control(OP_TAP_IR, 0, target=TAP_BIST_CONTROL)
     start = case.control(OP_TAP_DR, 0, target=4, data=1, mask=0, expect=0)
     start.bist_start = True
+
+    # A 0 and then a 1 written during the run start no second run. Each scan captures the level.
+    case.control(OP_TAP_DR, 0, target=4, data=0, mask=0xF, expect=0x1)
+    case.control(OP_TAP_DR, 0, target=4, data=1, mask=0xF, expect=0x0)
     case.control(OP_TAP_IR, 0, target=TAP_BIST_STATUS)
     case.control(OP_TAP_POLL, 0, target=16, mask=0x1, expect=0x1, data=150_000)
     case.control(OP_TAP_DR, 0, target=16, mask=0x7FFF, expect=0x1)
@@ -1624,6 +1997,7 @@ def bist():
             case.send(segment, 0)
     case.control(OP_WAIT, 20 * 17 * 8 + 200)
     case.drain()
+    case.control(OP_TAP_DR, 0, target=16, mask=0x7FFF, expect=0x1)
 
     # A core reset with the start level still at 1 must not start a run, so the input comes back
     # after the sweep alone and the status reads 0.
@@ -1637,7 +2011,8 @@ def bist():
     return case
 
 
-BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist]
+BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
+            cut_through_behind, cut_through_pointer, cut_through_pressure, cut_through_split]
 
 
 def main():

@@ -509,13 +509,15 @@ class Reassembler:
             if state.in_sync:
                 if state.frame_bytes == 0:
                     next_start = 0
+                elif state.frame_need is None and 4 - state.frame_bytes > payload:
+                    # the header in progress needs more bytes than the segment holds, so no pointer fits
+                    next_start = None
                 else:
                     if state.frame_need is None:
                         missing = 4 - state.frame_bytes
-                        assert missing <= payload, "header split over three segments"
                         header = state.header_bytes + data[:missing]
+                        # an oversized LEN here never equals the pointer, so it counts as a mismatch
                         need = 6 + ((header[2] << 8) | header[3])
-                        assert need <= MAX_FRAME_BYTES, "oversized header split at a pointer check"
                         next_start = need - state.frame_bytes
                     else:
                         next_start = state.frame_need - state.frame_bytes

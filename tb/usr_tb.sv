@@ -38,6 +38,7 @@ module usr_tb;
   localparam int OP_END = 20;
   localparam int OP_HALT = 21;
   localparam int OP_COUNTER_RANGE = 22;
+  localparam int OP_TAP_TMS = 23;
   localparam int OP_PIECE = 'hA0;
 
   localparam int EXP_FRAME = 1;
@@ -1165,7 +1166,7 @@ module usr_tb;
         end
         OP_TAP_RESET: tap_reset();
         OP_TAP_IR: begin
-          tap_shift(1'b1, 4, 32'(record[139:136]), -1, 0, value);
+          tap_shift(1'b1, 4, 32'(record[139:136]), int'(record[31:24]) - 1, int'(record[39:32]), value);
           if (value[1:0] != 2'b01) fail($sformatf("instruction register captured %04b", value[3:0]));
         end
         OP_TAP_DR: begin
@@ -1174,6 +1175,9 @@ module usr_tb;
           if ((value & record[103:72]) != record[71:40])
             fail($sformatf("TAP data register read 0x%08h, expected 0x%08h under 0x%08h", value, record[71:40],
                            record[103:72]));
+        end
+        OP_TAP_TMS: begin
+          for (int step = 0; step < int'(record[151:136]); step++) tap_pass(record[104 + step]);
         end
         OP_TAP_POLL: begin
           start = cycle;
