@@ -1,7 +1,7 @@
 // Flow-state cache of the window manager
 //
 // Flow states are kept in a small fully associative set of registers, looked
-// up by flow through several match ports. A miss takes a registered victim
+// up by flow through two match ports. A miss takes a registered victim
 // that is clean, unpinned and outside the window pipeline, so a fill never
 // waits for a write-back. Dirty entries that nobody pins are offered for
 // write-back, and the window manager reads them out through the read port in
@@ -9,7 +9,7 @@
 module usr_flow_cache #(
   parameter int ENTRIES = 24,
   parameter int STATE_BITS = 51,
-  parameter int PORTS = 4
+  parameter int PORTS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -48,7 +48,7 @@ module usr_flow_cache #(
   // A pin stands for a segment that is open or whose done has not yet been
   // taken. The ingress holds at most 2 x CHANNELS of those and the registers
   // between it and the cache at most six more, so five bits cover up to 12
-  // channels. The count saturates rather than wraps.
+  // channels, and an unpin only follows its own pin.
   localparam int PIN_BITS = ENTRIES > 24 ? 6 : 5;
 
   logic [ENTRIES-1:0]    valid;
@@ -58,14 +58,56 @@ module usr_flow_cache #(
   logic [PIN_BITS-1:0]   pins [ENTRIES];
   logic [STATE_BITS-1:0] states [ENTRIES];
 
+  // Fill register
+  // An allocation reaches the tag and valid flags a cycle late, which keeps
+  // the issue decision off their enables. Meanwhile the filled entry matches
+  // by the fill register alone, so that its old flow no longer hits.
+  logic               fill_valid;
+  logic [ENTRIES-1:0] fill_entry;
+  logic [7:0]         fill_flow;
+  logic [ENTRIES-1:0] filling;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_entry <= '0;
+      fill_flow <= '0;
+    end else begin
+      fill_valid <= allocate && !clear;
+      fill_entry <= victim_entry;
+      fill_flow <= allocate_flow;
+    end
+  end
+
+  assign filling = fill_valid ? fill_entry : '0;
+
   // Match
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match_entry[p][i] = valid[i] && tags[i] == match_flow[p];
+        if (filling[i]) begin
+          match_entry[p][i] = fill_flow == match_flow[p];
+        end else begin
+          match_entry[p][i] = valid[i] && tags[i] == match_flow[p];
+        end
       end
     end
   end
+
+  // Lowest set bit, through a prefix OR of log depth, because the flow maps
+  // for area and would turn x & -x into a ripple chain.
+  function automatic logic [ENTRIES-1:0] above_lowest(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] seen;
+    seen = bits << 1;
+    for (int distance = 1; distance < ENTRIES; distance = 2 * distance) begin
+      seen = seen | (seen << distance);
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    return bits & ~above_lowest(bits);
+  endfunction
 
   // Victim for the next cycle
   // Entries in the pipeline and entries that a port matches this cycle are
@@ -86,11 +128,11 @@ module usr_flow_cache #(
     end
   end
 
-  assign victim_candidates = (~valid | (~dirty & unpinned)) & ~busy_entries;
+  assign victim_candidates = (~valid | (~dirty & unpinned)) & ~busy_entries & ~filling;
   assign victim_others = victim_candidates & ~victim_entry;
   assign victim_keep = victim_valid && |(victim_entry & victim_candidates);
   assign victim_upper = victim_others & rotation_mask;
-  assign victim_next = |victim_upper ? victim_upper & (~victim_upper + 1'b1) : victim_others & (~victim_others + 1'b1);
+  assign victim_next = |victim_upper ? lowest(victim_upper) : lowest(victim_others);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,18 +149,17 @@ module usr_flow_cache #(
         victim_entry <= victim_next;
       end
       if (allocate) begin
-        rotation_mask <= ~(victim_entry | (victim_entry - 1'b1));
+        rotation_mask <= above_lowest(victim_entry);
       end
     end
   end
 
-  // Tags, flags and pins
+  // Flags and pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       dirty <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        tags[i] <= '0;
         pins[i] <= '0;
       end
     end else if (clear) begin
@@ -129,9 +170,8 @@ module usr_flow_cache #(
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (allocate && victim_entry[i]) begin
+        if (filling[i]) begin
           valid[i] <= 1'b1;
-          tags[i] <= allocate_flow;
         end
 
         if (write && write_entry[i] && write_dirty) begin
@@ -140,13 +180,34 @@ module usr_flow_cache #(
           dirty[i] <= 1'b0;
         end
 
-        if (pin && pin_entry[i] && !(unpin && unpin_entry[i]) && pins[i] != '1) begin
+        if (pin && pin_entry[i] && !(unpin && unpin_entry[i])) begin
           pins[i] <= pins[i] + 1'b1;
-        end else if (unpin && unpin_entry[i] && !(pin && pin_entry[i]) && pins[i] != '0) begin
+        end else if (unpin && unpin_entry[i] && !(pin && pin_entry[i])) begin
           pins[i] <= pins[i] - 1'b1;
         end
       end
     end
+  end
+
+  // Tags
+  // A tag is read only while its entry is valid, so it needs no reset.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_tag
+    logic tag_clk;
+
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(filling[i]),
+      .test_enable(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    logic [7:0] tag;
+
+    always_ff @(posedge tag_clk) begin
+      tag <= fill_flow;
+    end
+
+    assign tags[i] = tag;
   end
 
   // States
@@ -203,7 +264,7 @@ module usr_flow_cache #(
       writeback_entry <= '0;
     end else if (writeback_start || !writeback_keep) begin
       writeback_valid <= |writeback_others;
-      writeback_entry <= writeback_others & (~writeback_others + 1'b1);
+      writeback_entry <= lowest(writeback_others);
     end
   end
 

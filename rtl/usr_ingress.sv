@@ -115,7 +115,10 @@ module usr_ingress #(
   } tag_t;
 
   // The beat count stops at the first error, so that the cells taken can be
-  // worked out from it.
+  // worked out from it. The pointer is kept only as far as the check at the
+  // last beat needs it. A segment that was opened has at least nine bytes,
+  // so a pointer of 0 always passes and stands for pfv clear, and any pointer
+  // of 2047 or more always fails.
   typedef struct packed {
     logic [8:0]  beats;
     logic [8:0]  head;
@@ -126,8 +129,7 @@ module usr_ingress #(
     logic        pinned;
     logic [7:0]  flow;
     logic [12:0] seq;
-    logic        pfv;
-    logic [13:0] pointer;
+    logic [10:0] pointer;
   } context_t;
 
   // size is the length of a stored segment and the cells taken by a
@@ -260,33 +262,26 @@ module usr_ingress #(
     end
   end
 
-  // Segment open
+  // Segment open and refusal
+  // The window manager registers both at its end of the wire, so they leave
+  // here straight from the checks on the input register. A refused segment
+  // still arms its flow's timer, as any NOCELL drop does.
+  logic opened_last;
+
+  assign seg_open_valid = a_open && !init_active;
+  assign seg_open_channel = a_channel;
+  assign seg_open_flow = a_user[12:5];
+  assign seg_open_seq = {a_data[23:16], a_data[31:27]};
+  assign seg_open_alone = in_segment == '0;
+  assign seg_refuse_valid = a_refuse && !init_active;
+  assign seg_refuse_flow = a_user[12:5];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_open_valid <= 1'b0;
+      opened_last <= 1'b0;
     end else begin
-      seg_open_valid <= a_open && !init_active;
+      opened_last <= seg_open_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    seg_open_channel <= a_channel;
-    seg_open_flow <= a_user[12:5];
-    seg_open_seq <= {a_data[23:16], a_data[31:27]};
-    seg_open_alone <= in_segment == '0;
-  end
-
-  // A refused segment still arms its flow's timer, as any NOCELL drop does.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seg_refuse_valid <= 1'b0;
-    end else begin
-      seg_refuse_valid <= a_refuse && !init_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    seg_refuse_flow <= a_user[12:5];
   end
 
   // Delay stages
@@ -362,8 +357,13 @@ module usr_ingress #(
     d_fresh = '0;
     d_fresh.flow = d_beat.flow;
     d_fresh.seq = {d_beat.data[23:16], d_beat.data[31:27]};
-    d_fresh.pfv = d_beat.data[7];
-    d_fresh.pointer = {d_beat.data[5:0], d_beat.data[15:8]};
+    if (!d_beat.data[7]) begin
+      d_fresh.pointer = '0;
+    end else if (d_beat.data[5:3] != 3'd0) begin
+      d_fresh.pointer = '1;
+    end else begin
+      d_fresh.pointer = {d_beat.data[2:0], d_beat.data[15:8]};
+    end
   end
 
   always_comb begin
@@ -427,7 +427,7 @@ module usr_ingress #(
   logic e_length_error;
   logic e_ok_final;
 
-  assign e_pointer_bad = e_last && e_base.pfv && 15'(e_base.pointer) + 15'd8 >= 15'(e_length);
+  assign e_pointer_bad = e_last && 12'(e_base.pointer) + 12'd8 >= e_length;
   assign e_length_error = e_base.length_error || e_beat_error || e_pointer_bad;
   assign e_ok_final = e_ok_before && !e_pointer_bad;
 
@@ -595,7 +595,7 @@ module usr_ingress #(
 
   // Done queue reservations
   // A reservation is taken at the open and given back when the end leaves
-  // the queue. The open is counted a cycle late, from seg_open_valid, and
+  // the queue. The open is counted a cycle late, from opened_last, and
   // done_room assumes one more open and no pop, so that it needs nothing
   // but registers.
   logic [DONE_COUNT_BITS-1:0] done_reserved;
@@ -608,8 +608,8 @@ module usr_ingress #(
       done_reserved <= '0;
       done_room <= 1'b0;
     end else begin
-      done_reserved <= done_reserved + DONE_COUNT_BITS'(seg_open_valid) - DONE_COUNT_BITS'(done_pop);
-      done_room <= 32'(done_reserved) + 32'(seg_open_valid) <= DONE_DEPTH - 2;
+      done_reserved <= done_reserved + DONE_COUNT_BITS'(opened_last) - DONE_COUNT_BITS'(done_pop);
+      done_room <= 32'(done_reserved) + 32'(opened_last) <= DONE_DEPTH - 2;
     end
   end
 

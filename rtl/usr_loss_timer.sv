@@ -11,7 +11,9 @@
 module usr_loss_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
+  input  logic [7:0]  clear_flow,
   input  logic        tick,
   input  logic [15:0] cfg_loss_timeout,
   input  logic [15:0] cfg_idle_timeout,
@@ -32,7 +34,7 @@ module usr_loss_timer (
   // passes offered to the pipeline
   output logic        offer_valid,
   output logic        offer_expire,
-  output logic [7:0]  offer_flow,
+  output logic [7:0]  offer_next_flow,
   input  logic        offer_take,
   // state copy from a scan pass, and the end of an expire pass
   input  logic        capture,
@@ -60,6 +62,7 @@ module usr_loss_timer (
   logic [8:0]   pointer_next;
   logic         candidate_valid;
   logic [7:0]   candidate_flow;
+  logic         candidate_load;
 
   // Tick count
   // The count and the stamps have 17 bits so that a timeout of 65536 ticks
@@ -133,24 +136,77 @@ module usr_loss_timer (
   assign late_value = late_armed || (late_report && !late_clear) || late_refusal;
 
   // Bitmap
-  // A mark in the same cycle as the rewrite is newer, so it stays.
+  // A mark in the same cycle as the rewrite is newer, so it stays. Each
+  // port's flow is decoded in two halves and a bit is picked by one gate of
+  // each pair. During the memory sweep the rewrite port clears the flow
+  // under the sweep address instead, so the bits need no clear of their own.
+  logic [15:0] report_high;
+  logic [15:0] report_low;
+  logic [15:0] refusal_high;
+  logic [15:0] refusal_low;
+  logic [15:0] rewrite_high;
+  logic [15:0] rewrite_low;
+  logic [7:0]  rewrite_flow;
+  logic        rewrite_value;
+
+  assign rewrite_flow = clear ? clear_flow : late_flow;
+  assign rewrite_value = !clear && late_value;
+
+  always_comb begin
+    report_high = partial_valid && !clear ? 16'd1 << partial_flow[7:4] : '0;
+    report_low = 16'd1 << partial_flow[3:0];
+    refusal_high = drop_valid && !clear ? 16'd1 << drop_flow[7:4] : '0;
+    refusal_low = 16'd1 << drop_flow[3:0];
+    rewrite_high = late_update || clear ? 16'd1 << rewrite_flow[7:4] : '0;
+    rewrite_low = 16'd1 << rewrite_flow[3:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marked <= '0;
-    end else if (clear) begin
-      marked <= '0;
     end else begin
-      for (int i = 0; i < 256; i++) begin
-        if (report_for(8'(i)) || refusal_for(8'(i))) begin
-          marked[i] <= 1'b1;
-        end else if (late_update && late_flow == 8'(i)) begin
-          marked[i] <= late_value;
+      for (int g = 0; g < 16; g++) begin
+        for (int b = 0; b < 16; b++) begin
+          if ((report_high[g] && report_low[b]) || (refusal_high[g] && refusal_low[b])) begin
+            marked[16 * g + b] <= 1'b1;
+          end else if (rewrite_high[g] && rewrite_low[b]) begin
+            marked[16 * g + b] <= rewrite_value;
+          end
         end
       end
     end
   end
 
-  assign pending = late_update && late_flow == pending_flow ? late_value : marked[pending_flow];
+  // Only a scan pass asks for its flow's bit, and a scan pass is always the
+  // candidate's. So the candidate's bit is followed in a register of its own
+  // by the bitmap's own rule, and handed on to the read stage, instead of a
+  // 256-way select on the read stage's flow.
+  function automatic logic mark_next(input logic [7:0] flow, input logic value);
+    if (report_for(flow) || refusal_for(flow)) begin
+      return 1'b1;
+    end else if (late_update && late_flow == flow) begin
+      return late_value;
+    end
+    return value;
+  endfunction
+
+  logic candidate_marked;
+  logic read_marked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_marked <= 1'b0;
+      read_marked <= 1'b0;
+    end else if (clear) begin
+      candidate_marked <= 1'b0;
+      read_marked <= 1'b0;
+    end else begin
+      candidate_marked <= candidate_load ? mark_next(pointer, marked[pointer]) : mark_next(candidate_flow, candidate_marked);
+      read_marked <= mark_next(candidate_flow, candidate_marked);
+    end
+  end
+
+  assign pending = late_update && late_flow == pending_flow ? late_value : read_marked;
 
   // Sweep over the marked flows
   always_comb begin
@@ -159,6 +215,7 @@ module usr_loss_timer (
     end
   end
 
+  assign candidate_load = sweep_active && (!candidate_valid || (offer_take && !offer_expire));
   assign pointer_next = group_marked[pointer[7:4]] ? {1'b0, pointer} + 9'd1 : {1'b0, pointer[7:4], 4'h0} + 9'd16;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -182,7 +239,7 @@ module usr_loss_timer (
         tick_seen <= 1'b1;
       end
 
-      if (sweep_active && (!candidate_valid || (offer_take && !offer_expire))) begin
+      if (candidate_load) begin
         candidate_valid <= marked[pointer];
         candidate_flow <= pointer;
         pointer <= pointer_next[7:0];
@@ -213,9 +270,12 @@ module usr_loss_timer (
   logic        skip_watch;
   logic [7:0]  skip_flow;
   logic [12:0] skip_expected;
+  logic [8:0]  skip_high_plus;
+  logic [4:0]  skip_low_end;
   logic [15:0] waiting;
-  logic [15:0] waiting_lowest;
-  logic [16:0] waiting_carried;
+  logic [16:0] age;
+  logic [16:0] held_seen;
+  logic [16:0] first_run;
   logic [4:0]  skip;
   logic [4:0]  skip_end;
   logic [15:0] rest;
@@ -233,24 +293,62 @@ module usr_loss_timer (
     end
   end
 
-  assign expired = 17'(now - check_stamp) >= limit;
+  // The flow maps for area, which makes a ripple chain of every adder, so
+  // the age and its compare use a carry tree of log depth.
+  function automatic logic [17:0] add(input logic [16:0] a, input logic [16:0] b, input logic carry_in);
+    logic [16:0] generate_bits;
+    logic [16:0] propagate_bits;
+    logic [16:0] half_sum;
+
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    generate_bits[0] = generate_bits[0] || (half_sum[0] && carry_in);
+    propagate_bits = half_sum;
+    for (int distance = 1; distance < 17; distance = 2 * distance) begin
+      generate_bits = generate_bits | (propagate_bits & (generate_bits << distance));
+      propagate_bits = propagate_bits & (propagate_bits << distance);
+    end
+    return {generate_bits[16], half_sum ^ {generate_bits[15:0], carry_in}};
+  endfunction
+
+  logic [17:0] margin;
+
+  assign age = 17'(add(now, ~check_stamp, 1'b1));
+  assign margin = add(age, ~limit, 1'b1);
+  assign expired = margin[17];
   assign busy = skip_valid || expire_pending || expire_taken;
 
-  // Adding the lowest held bit clears the first run of held segments and sets
-  // the bit just past it, where the window will start after the skip.
-  assign waiting_lowest = waiting & (~waiting + 16'd1);
-  assign waiting_carried = {1'b0, waiting} + {1'b0, waiting_lowest};
-  assign rest = waiting & waiting_carried[15:0];
+  // First run of held segments
+  // Bits below the first held one pass, so a prefix AND from bit 0 marks the
+  // first run. The window starts again just past it, and the rest stays held.
+  always_comb begin
+    logic [16:0] passing;
+
+    held_seen = {1'b0, waiting};
+    for (int distance = 1; distance < 17; distance = 2 * distance) begin
+      held_seen = held_seen | (held_seen << distance);
+    end
+    passing = {1'b0, waiting} | ~held_seen;
+    for (int distance = 1; distance < 17; distance = 2 * distance) begin
+      passing = passing & ((passing << distance) | 17'((1 << distance) - 1));
+    end
+    first_run = held_seen & passing;
+  end
+
+  assign rest = waiting & ~first_run[15:0];
+  assign skip_low_end = {1'b0, skip_expected[3:0]} + skip_end;
 
   always_comb begin
     skip = '0;
     skip_end = '0;
-    for (int i = 16; i >= 0; i--) begin
-      if (i < 16 && waiting[i]) begin
-        skip = 5'(i);
+    for (int i = 0; i < 16; i++) begin
+      if (waiting[i] && (i == 0 || !held_seen[i - 1])) begin
+        skip = skip | 5'(i);
       end
-      if (waiting_carried[i] && (i == 16 || !waiting[i])) begin
-        skip_end = 5'(i);
+    end
+    for (int i = 1; i < 17; i++) begin
+      if (first_run[i - 1] && !first_run[i]) begin
+        skip_end = skip_end | 5'(i);
       end
     end
   end
@@ -269,19 +367,9 @@ module usr_loss_timer (
       check_idle <= 1'b0;
       skip_valid <= 1'b0;
       skip_watch <= 1'b0;
-      skip_flow <= '0;
-      skip_expected <= '0;
-      waiting <= '0;
       expire_pending <= 1'b0;
       expire_taken <= 1'b0;
       expire_watch <= 1'b0;
-      expire_flow <= '0;
-      expire_held <= 1'b0;
-      expire_expected <= '0;
-      expire_occupancy <= '0;
-      expire_skip <= '0;
-      expire_first_slot <= '0;
-      expire_run_length <= '0;
     end else if (clear) begin
       check_valid <= 1'b0;
       skip_valid <= 1'b0;
@@ -297,27 +385,13 @@ module usr_loss_timer (
       check_idle <= capture_idle;
 
       // Skip
-      if (check_valid && expired && !busy) begin
-        skip_valid <= 1'b1;
-        skip_watch <= !touched(check_flow);
-        skip_flow <= check_flow;
-        skip_expected <= check_expected;
-        waiting <= (check_occupancy >> check_expected[3:0]) | (check_occupancy << (5'd16 - {1'b0, check_expected[3:0]}));
-      end else begin
-        skip_valid <= 1'b0;
-      end
+      skip_valid <= check_valid && expired && !busy;
+      skip_watch <= !touched(check_flow);
 
       // Expire pass
       if (skip_valid) begin
         expire_pending <= 1'b1;
         expire_watch <= skip_watch && !touched(skip_flow);
-        expire_flow <= skip_flow;
-        expire_held <= waiting != 16'd0;
-        expire_expected <= skip_expected + 13'(skip_end);
-        expire_occupancy <= (rest << skip_expected[3:0]) | (rest >> (5'd16 - {1'b0, skip_expected[3:0]}));
-        expire_skip <= skip[3:0];
-        expire_first_slot <= skip_expected[3:0] + skip[3:0];
-        expire_run_length <= 4'(skip_end - skip);
       end else begin
         if (touched(expire_flow)) begin
           expire_watch <= 1'b0;
@@ -333,11 +407,70 @@ module usr_loss_timer (
     end
   end
 
+  // The skip stage follows the check stage in every cycle and is read only
+  // in the cycle after an expired check.
+  always_ff @(posedge clk) begin
+    skip_flow <= check_flow;
+    skip_expected <= check_expected;
+    skip_high_plus <= check_expected[12:4] + 9'd1;
+    waiting <= (check_occupancy >> check_expected[3:0]) | (check_occupancy << (5'd16 - {1'b0, check_expected[3:0]}));
+  end
+
+  // The expire pass's result is held until the pass is taken.
+  logic expire_clk;
+
+  usr_clock_gate u_expire_gate (
+    .clk(clk),
+    .enable(skip_valid),
+    .test_enable(scan_en),
+    .gated_clk(expire_clk)
+  );
+
+  always_ff @(posedge expire_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expire_flow <= '0;
+      expire_held <= 1'b0;
+      expire_expected <= '0;
+      expire_occupancy <= '0;
+      expire_skip <= '0;
+      expire_first_slot <= '0;
+      expire_run_length <= '0;
+    end else begin
+      expire_flow <= skip_flow;
+      expire_held <= waiting != 16'd0;
+      expire_expected <= {skip_low_end[4] ? skip_high_plus : skip_expected[12:4], skip_low_end[3:0]};
+      expire_occupancy <= (rest << skip_expected[3:0]) | (rest >> (5'd16 - {1'b0, skip_expected[3:0]}));
+      expire_skip <= skip[3:0];
+      expire_first_slot <= skip_expected[3:0] + skip[3:0];
+      expire_run_length <= 4'(skip_end - skip);
+    end
+  end
+
   assign expire_ok = expire_watch && !touched(expire_flow);
 
   // Offers
+  // The flow of the next cycle's offer is handed out a cycle ahead, so that
+  // the window manager can register it for its cache compare.
+  logic       expire_next;
+  logic [7:0] offer_next;
+
+  assign expire_next = skip_valid || (expire_pending && !(offer_take && offer_expire));
+
+  always_comb begin
+    if (skip_valid) begin
+      offer_next = skip_flow;
+    end else if (expire_next) begin
+      offer_next = expire_flow;
+    end else if (candidate_load) begin
+      offer_next = pointer;
+    end else begin
+      offer_next = candidate_flow;
+    end
+  end
+
+  assign offer_next_flow = clear ? '0 : offer_next;
+
   assign offer_valid = expire_pending || (candidate_valid && !busy);
   assign offer_expire = expire_pending;
-  assign offer_flow = expire_pending ? expire_flow : candidate_flow;
 
 endmodule

@@ -252,9 +252,18 @@ module usr_regfile (
       logic [32:0] sum;
 
       assign amount = counter_increment[k] ? count_gap_skip_amount : 13'd0;
-      assign sum = {1'b0, clear ? 32'd0 : value} + 33'(amount);
+      assign sum = {1'b0, value} + 33'(amount);
       assign enable = clear || counter_increment[k];
-      assign next = sum[32] ? '1 : sum[31:0];
+
+      always_comb begin
+        if (clear) begin
+          next = 32'(amount);
+        end else if (sum[32]) begin
+          next = '1;
+        end else begin
+          next = sum[31:0];
+        end
+      end
     end else begin : g_step
       assign enable = clear || (counter_increment[k] && !(&value));
       assign next = clear ? 32'(counter_increment[k]) : value + 32'd1;

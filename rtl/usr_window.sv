@@ -152,9 +152,36 @@ module usr_window #(
   logic refuse_write;
 
   assign sweep = init_active || bist_active;
-  assign refuse_write = seg_refuse_valid && !sweep;
 
-  // Shared state
+  // Opens and refusals come straight from the ingress checks and are
+  // registered here, so that the wire across the die ends at a flop.
+  logic        open_valid;
+  logic [7:0]  open_flow;
+  logic [12:0] open_seq;
+  logic        open_alone;
+  logic        refuse_valid;
+  logic [7:0]  refuse_flow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      refuse_valid <= 1'b0;
+    end else begin
+      open_valid <= seg_open_valid;
+      refuse_valid <= seg_refuse_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_flow <= seg_open_flow;
+    open_seq <= seg_open_seq;
+    open_alone <= seg_open_alone;
+    refuse_flow <= seg_refuse_flow;
+  end
+
+  assign refuse_write = refuse_valid && !sweep;
+
+  // Pipeline state
 
   logic                  run_active;
   logic [RELEASE_COUNT_BITS-1:0] release_count;
@@ -196,8 +223,10 @@ module usr_window #(
   logic [ENTRIES-1:0]    update_entry;
   logic                  update_has_entry;
   logic                  update_filled;
+  logic                  update_locate_filled;
   logic [8:0]            update_next_high;
   logic [8:0]            update_next_high_plus;
+  logic [8:0]            update_high_minus;
   logic                  update_pending;
   logic                  update_refused;
   logic                  update_cleared;
@@ -215,16 +244,17 @@ module usr_window #(
 
   // Issue
 
-  // The b side of the lookup serves a replay, a done or a timer pass. Each
-  // source has its own match port, so the source select comes after the
-  // compare.
+  // The b side of the lookup serves a replay, a done or a timer pass. Its
+  // flow is a register of its own, loaded with what the replay queue, the
+  // done buffer and the timer will offer in the next cycle, so that the
+  // compare starts from a flop.
   localparam int LOOKUP_OPEN = 0;
-  localparam int LOOKUP_REPLAY = 1;
-  localparam int LOOKUP_DONE = 2;
-  localparam int LOOKUP_OFFER = 3;
+  localparam int LOOKUP_OTHER = 1;
 
-  logic [7:0]         lookup_flow [4];
-  logic [ENTRIES-1:0] lookup_entry [4];
+  logic [7:0] other_flow;
+
+  logic [7:0]         lookup_flow [2];
+  logic [ENTRIES-1:0] lookup_entry [2];
   logic [ENTRIES-1:0] match_a_entry;
   logic               match_a_hit;
   logic [7:0]         match_b_flow;
@@ -233,8 +263,8 @@ module usr_window #(
   logic               victim_valid;
   logic [ENTRIES-1:0] victim_entry;
   logic               offer_valid;
+  logic [7:0]         offer_next_flow;
   logic               offer_expire;
-  logic [7:0]         offer_flow;
 
   logic               open_issue;
   logic               mark_clear_write;
@@ -260,14 +290,25 @@ module usr_window #(
   logic [7:0]         issue_flow;
   done_t              incoming_done;
 
-  assign open_issue = seg_open_valid && !sweep;
+  assign open_issue = open_valid && !sweep;
   assign replay_waiting = replay_held[0];
 
   assign others_in_flight = 2'(read_valid && read_kind != KIND_OPEN) + 2'(update_valid && update_kind != KIND_OPEN);
 
   // Every transaction in flight may still push one release and one chain, and
-  // one release entry is kept for a cut-through grant.
-  assign room = 32'(release_count) + 32'(others_in_flight) <= RELEASE_DEPTH - 2 && 3'(chain_count) + 3'(others_in_flight) <= 3'(FREE_DEPTH - 1);
+  // one release entry is kept for a cut-through grant. The counts are held
+  // against each possible number in flight, which keeps adders off the issue.
+  logic [3:0] release_room;
+  logic [3:0] chain_room;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      release_room[k] = 32'(release_count) <= RELEASE_DEPTH - 2 - k;
+      chain_room[k] = 32'(chain_count) <= FREE_DEPTH - 1 - k;
+    end
+  end
+
+  assign room = release_room[others_in_flight] && chain_room[others_in_flight];
 
   // A refusal mark, its clear or a write-back takes the state memory port
   // for the cycle, so only an open can issue alongside it. Refusals come at
@@ -275,16 +316,14 @@ module usr_window #(
   assign pipe_open = !sweep && !open_issue && !run_active && !refuse_write && !mark_clear_write && !writeback_stage;
   assign pipe_free = pipe_open && room;
 
-  assign lookup_flow[LOOKUP_OPEN] = seg_open_flow;
-  assign lookup_flow[LOOKUP_REPLAY] = replay_queue[0].flow;
-  assign lookup_flow[LOOKUP_DONE] = done_queue[0].flow;
-  assign lookup_flow[LOOKUP_OFFER] = offer_flow;
+  assign match_b_flow = other_flow;
+  assign lookup_flow[LOOKUP_OPEN] = open_flow;
+  assign lookup_flow[LOOKUP_OTHER] = match_b_flow;
 
   assign match_a_entry = lookup_entry[LOOKUP_OPEN];
   assign match_a_hit = |match_a_entry;
-  assign match_b_flow = replay_waiting ? replay_queue[0].flow : done_held[0] ? done_queue[0].flow : offer_flow;
-  assign match_b_entry = replay_waiting ? lookup_entry[LOOKUP_REPLAY] : done_held[0] ? lookup_entry[LOOKUP_DONE] : lookup_entry[LOOKUP_OFFER];
-  assign match_b_hit = replay_waiting ? |lookup_entry[LOOKUP_REPLAY] : done_held[0] ? |lookup_entry[LOOKUP_DONE] : |lookup_entry[LOOKUP_OFFER];
+  assign match_b_entry = lookup_entry[LOOKUP_OTHER];
+  assign match_b_hit = |match_b_entry;
 
   // Only the lookups that stand for a waiting transaction keep their entry
   // from becoming the victim. A stale flow in an empty queue place, or on
@@ -315,7 +354,7 @@ module usr_window #(
   assign issue_hit = open_issue ? match_a_hit : match_b_hit;
   assign issue_hit_entry = open_issue ? match_a_entry : match_b_entry;
   assign allocate = issue && !issue_hit && victim_valid;
-  assign issue_flow = open_issue ? seg_open_flow : match_b_flow;
+  assign issue_flow = open_issue ? open_flow : match_b_flow;
 
   always_comb begin
     if (issue_hit) begin
@@ -352,7 +391,6 @@ module usr_window #(
       read_flow <= '0;
       read_seq <= '0;
       read_alone <= 1'b0;
-      read_done <= '0;
       read_entry <= '0;
       read_has_entry <= 1'b0;
       read_filled <= 1'b0;
@@ -365,21 +403,38 @@ module usr_window #(
       read_filled <= allocate;
       read_after_update <= read_valid && read_flow == issue_flow;
       read_after_write <= update_valid && update_flow == issue_flow;
-      read_alone <= seg_open_alone;
+      read_alone <= open_alone;
       if (open_issue) begin
         read_kind <= KIND_OPEN;
-        read_seq <= seg_open_seq;
+        read_seq <= open_seq;
       end else if (replay_waiting) begin
         read_kind <= KIND_DONE;
         read_seq <= replay_queue[0].seq;
-        read_done <= replay_queue[0];
       end else if (done_held[0]) begin
         read_kind <= KIND_DONE;
         read_seq <= done_queue[0].seq;
-        read_done <= done_queue[0];
       end else begin
         read_kind <= offer_expire ? KIND_EXPIRE : KIND_SCAN;
       end
+    end
+  end
+
+  // The done's own fields load only when a done could issue, and its flow
+  // and sequence number travel in read_flow and read_seq.
+  logic read_done_clk;
+
+  usr_clock_gate u_read_done_gate (
+    .clk(clk),
+    .enable(!open_issue && (replay_waiting || done_held[0])),
+    .test_enable(scan_en),
+    .gated_clk(read_done_clk)
+  );
+
+  always_ff @(posedge read_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= '0;
+    end else begin
+      read_done <= replay_waiting ? replay_queue[0] : done_queue[0];
     end
   end
 
@@ -442,7 +497,7 @@ module usr_window #(
   usr_flow_cache #(
     .ENTRIES(ENTRIES),
     .STATE_BITS(STATE_BITS),
-    .PORTS(4)
+    .PORTS(2)
   ) u_cache (
     .clk(clk),
     .rst_n(rst_n),
@@ -511,7 +566,9 @@ module usr_window #(
   usr_loss_timer u_timer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(sweep),
+    .clear_flow(init_addr[7:0]),
     .tick(tick),
     .cfg_loss_timeout(cfg_loss_timeout),
     .cfg_idle_timeout(cfg_idle_timeout),
@@ -519,7 +576,7 @@ module usr_window #(
     .partial_valid(report),
     .partial_flow(report_flow),
     .drop_valid(refuse_write),
-    .drop_flow(seg_refuse_flow),
+    .drop_flow(refuse_flow),
     .pending_flow(read_flow),
     .pending(timer_pending),
     .update(timer_update),
@@ -529,7 +586,7 @@ module usr_window #(
     .update_modified(timer_modified),
     .offer_valid(offer_valid),
     .offer_expire(offer_expire),
-    .offer_flow(offer_flow),
+    .offer_next_flow(offer_next_flow),
     .offer_take(issue_pass),
     .capture(capture),
     .capture_flow(update_flow),
@@ -580,8 +637,10 @@ module usr_window #(
       update_entry <= '0;
       update_has_entry <= 1'b0;
       update_filled <= 1'b0;
+      update_locate_filled <= 1'b0;
       update_next_high <= '0;
       update_next_high_plus <= '0;
+      update_high_minus <= '0;
       update_pending <= 1'b0;
       update_refused <= 1'b0;
       update_cleared <= 1'b0;
@@ -598,10 +657,12 @@ module usr_window #(
       update_entry <= read_valid ? read_entry : '0;
       update_has_entry <= read_valid && read_has_entry;
       update_filled <= read_filled;
+      update_locate_filled <= read_filled && (read_kind == KIND_OPEN || read_kind == KIND_DONE);
       update_next_high <= 9'((read_seq + 13'd1) >> 4);
       update_next_high_plus <= 9'((read_seq + 13'd1) >> 4) + 9'd1;
+      update_high_minus <= read_seq[12:4] - 9'd1;
       update_pending <= read_forward && timer_update ? timer_mark : timer_pending;
-      update_refused <= refuse_write && seg_refuse_flow == read_flow;
+      update_refused <= refuse_write && refuse_flow == read_flow;
       update_cleared <= mark_clear_write && mark_clear_flow == read_flow;
       update_expire_ok <= expire_ok && !(read_forward && commit && modified);
       if (read_forward) begin
@@ -638,14 +699,15 @@ module usr_window #(
   end
 
   // Position of the segment against the window
-  // The position is worked out twice, on the filled and on the cached copy,
-  // and the fill select comes after it. This keeps the select's fanout off
-  // the front of the run arithmetic, the longest path of the update.
+  // Every step below is of log depth, because the flow maps for area and
+  // would turn a subtraction or a carry across the occupancy into a ripple
+  // chain. The distance checks compare the sequence number against E in
+  // parts, with the upper part of the sequence number less one worked out a
+  // stage early.
   //
-  // For the run behind an in-order segment, adding the slot after the
-  // segment to two copies of the occupancy carries through the held run and
-  // stops at its end, so the carry gives the new expected number and the sum
-  // the occupancy left, without a rotation.
+  // For the run behind an in-order segment, the occupancy is rotated so that
+  // the slot after the segment comes first. The run is then a prefix of ones,
+  // its length moves E on, and the run's bits rotated back are cleared.
   typedef struct packed {
     logic        in_order;
     logic        in_window;
@@ -653,55 +715,73 @@ module usr_window #(
     logic        slot_taken;
     logic        run_follows;
     logic        held_after_run;
-    logic [3:0]  run_behind;
+    logic [3:0]  run_length;
     logic [15:0] occupancy_after_run;
     logic [12:0] expected_after_run;
   } position_t;
 
-  function automatic position_t locate(input flow_state_t state, input logic [12:0] seq, input logic [15:0] slot_bit, input logic [3:0] next_low, input logic [8:0] high, input logic [8:0] high_plus);
-    position_t   result;
-    logic [12:0] distance;
-    logic [15:0] next_bit;
-    logic [31:0] doubled;
-    logic [31:0] carried;
-    logic [31:0] end_bit;
-    logic [4:0]  run_end;
-
-    distance = seq - state.expected;
-    result.in_order = seq == state.expected;
-    result.in_window = distance < 13'd16;
-    result.not_behind = distance < 13'd4096;
-    result.slot_taken = |(state.occupancy & slot_bit);
-
-    next_bit = slot_bit << 1 | slot_bit >> 15;
-    doubled = {state.occupancy, state.occupancy};
-    carried = doubled + {16'd0, next_bit};
-    end_bit = carried & ~doubled;
-    run_end = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (end_bit[i]) begin
-        run_end = run_end | 5'(i);
+  function automatic logic lower(input logic [11:0] a, input logic [11:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = {4'd0, ~a & b};
+    equal = {4'hF, ~(a ^ b)};
+    for (int width = 1; width < 16; width = 2 * width) begin
+      for (int i = 0; i < 16; i += 2 * width) begin
+        less[i] = less[i + width] || (equal[i + width] && less[i]);
+        equal[i] = equal[i + width] && equal[i];
       end
     end
-    result.run_follows = |(state.occupancy & next_bit);
-    result.occupancy_after_run = carried[15:0] & carried[31:16];
-    result.held_after_run = result.occupancy_after_run != 16'd0;
+    return less[0];
+  endfunction
+
+  function automatic position_t locate(input flow_state_t state, input logic [12:0] seq, input logic [15:0] slot_bit, input logic [3:0] next_low, input logic [8:0] high, input logic [8:0] high_plus, input logic [8:0] seq_high_minus);
+    position_t   result;
+    logic [15:0] rotated;
+    logic [15:0] run;
+    logic [15:0] run_back;
+    logic [4:0]  run_end;
+
+    result.in_order = seq == state.expected;
+    if (seq[3:0] >= state.expected[3:0]) begin
+      result.in_window = seq[12:4] == state.expected[12:4];
+    end else begin
+      result.in_window = seq_high_minus == state.expected[12:4];
+    end
+    result.not_behind = !(seq[12] ^ state.expected[12] ^ lower(seq[11:0], state.expected[11:0]));
+    result.slot_taken = |(state.occupancy & slot_bit);
+
+    rotated = 16'({state.occupancy, state.occupancy} >> next_low);
+    run = rotated;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      run = run & ((run << distance) | 16'((1 << distance) - 1));
+    end
+    result.run_length = '0;
+    for (int i = 0; i < 15; i++) begin
+      if (run[i] && !run[i + 1]) begin
+        result.run_length = result.run_length | 4'(i + 1);
+      end
+    end
+    run_back = 16'(({run, run} << next_low) >> 16);
+    run_end = {1'b0, next_low} + {1'b0, result.run_length};
+
+    result.run_follows = rotated[0];
+    result.occupancy_after_run = state.occupancy & ~run_back;
+    result.held_after_run = |(rotated & ~run);
     result.expected_after_run = {run_end[4] ? high_plus : high, run_end[3:0]};
-    result.run_behind = 4'(run_end - {1'b0, next_low});
     return result;
   endfunction
 
-  position_t position;
-  position_t position_filled;
-  position_t position_cached;
-  logic      in_order;
-  logic      in_window;
-  logic      not_behind;
-  logic      slot_taken;
+  // Only opens and dones use the position, so its fill select is a register
+  // of its own, which halves the load on each select.
+  flow_state_t located;
+  position_t   position;
+  logic        in_order;
+  logic        in_window;
+  logic        not_behind;
+  logic        slot_taken;
 
-  assign position_filled = locate(flow_state_t'(state_rdata[STATE_BITS-1:0]), update_seq, update_slot_bit, update_next_seq[3:0], update_next_high, update_next_high_plus);
-  assign position_cached = locate(update_cached, update_seq, update_slot_bit, update_next_seq[3:0], update_next_high, update_next_high_plus);
-  assign position = update_filled ? position_filled : position_cached;
+  assign located = update_locate_filled ? flow_state_t'(state_rdata[STATE_BITS-1:0]) : update_cached;
+  assign position = locate(located, update_seq, update_slot_bit, update_next_seq[3:0], update_next_high, update_next_high_plus, update_high_minus);
   assign in_order = position.in_order;
   assign in_window = position.in_window;
   assign not_behind = position.not_behind;
@@ -713,7 +793,6 @@ module usr_window #(
   // come yet, cannot put its beats between those of the granted segment.
   logic extractor_free;
   logic release_taken_last;
-  logic cut_through_ok;
 
   // A release taken last cycle may not yet show in ex_ct_ready.
   assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && !release_taken_last && release_count == '0 && !run_active;
@@ -748,16 +827,11 @@ module usr_window #(
     modified = 1'b0;
     grant = 1'b0;
     release_push = 1'b0;
-    release_entry.flow = update_flow;
-    release_entry.segment = 1'b1;
-    release_entry.head = update_done.head;
-    release_entry.gap = 1'b0;
-    release_entry.ct = 1'b0;
     chain_push = 1'b0;
     hold = 1'b0;
     run_start = 1'b0;
     run_first_slot = update_next_seq[3:0];
-    run_length = position.run_behind;
+    run_length = position.run_length;
     run_first_gap = 1'b0;
     clear_pending = 1'b0;
     late_drop = 1'b0;
@@ -776,8 +850,6 @@ module usr_window #(
           next_state.armed = 1'b0;
           next_state.drop_seen = 1'b0;
           release_push = 1'b1;
-          release_entry.head = '0;
-          release_entry.ct = 1'b1;
           clear_pending = 1'b1;
         end
       end
@@ -789,9 +861,6 @@ module usr_window #(
           // header, and the flush ends its frame aborted.
           modified = 1'b0;
           release_push = 1'b1;
-          release_entry.segment = 1'b0;
-          release_entry.head = '0;
-          release_entry.gap = 1'b1;
           clear_pending = 1'b1;
         end else if (update_done.status == STATUS_NOCELL) begin
           next_state = arm_for_loss(current, CAUSE_DROP, now);
@@ -806,7 +875,6 @@ module usr_window #(
           next_state.armed = 1'b0;
           next_state.drop_seen = 1'b0;
           release_push = 1'b1;
-          release_entry.gap = 1'b1;
           clear_pending = 1'b1;
         end else if (in_order) begin
           release_push = 1'b1;
@@ -886,13 +954,20 @@ module usr_window #(
             next_state.synced = current.synced && !current.drop_seen;
             next_state.drop_seen = 1'b0;
             release_push = 1'b1;
-            release_entry.segment = 1'b0;
-            release_entry.head = '0;
-            release_entry.gap = 1'b1;
           end
         end
       end
     endcase
+  end
+
+  // The release's content follows from the transaction alone, and only its
+  // push waits for the decision.
+  always_comb begin
+    release_entry.flow = update_flow;
+    release_entry.segment = !(update_kind == KIND_EXPIRE || (update_kind == KIND_DONE && update_done.cut_through));
+    release_entry.head = update_kind == KIND_DONE && !update_done.cut_through ? update_done.head : '0;
+    release_entry.gap = update_kind == KIND_EXPIRE || (update_kind == KIND_DONE && (update_done.cut_through || !current.synced));
+    release_entry.ct = update_kind == KIND_OPEN;
   end
 
   assign updated_state = commit ? next_state : current;
@@ -956,7 +1031,14 @@ module usr_window #(
   end
 
   // Replay of cancelled dones
-  logic replay_push;
+  logic  replay_push;
+  done_t replay_entry;
+
+  always_comb begin
+    replay_entry = update_done;
+    replay_entry.flow = update_flow;
+    replay_entry.seq = update_seq;
+  end
 
   assign replay_push = update_valid && update_kind == KIND_DONE && run_active;
 
@@ -968,11 +1050,50 @@ module usr_window #(
     end else if (sweep) begin
       replay_held <= '0;
     end else if (replay_push) begin
-      replay_queue[replay_held[0]] <= update_done;
+      replay_queue[replay_held[0]] <= replay_entry;
       replay_held <= {replay_held[0], 1'b1};
     end else if (issue_replay) begin
       replay_queue[0] <= replay_queue[1];
       replay_held <= {1'b0, replay_held[1]};
+    end
+  end
+
+  // Next b-side flow, following the updates of the replay queue and the
+  // done buffer below
+  logic       replay_next;
+  logic [7:0] replay_next_flow;
+  logic       done_next;
+  logic [7:0] done_next_flow;
+
+  assign replay_next = !sweep && (replay_push || (issue_replay ? replay_held[1] : replay_held[0]));
+  assign done_next = !sweep && (done_accept && !done_take ? 1'b1 : done_take && !done_accept ? done_held[1] : done_held[0]);
+
+  always_comb begin
+    if (replay_push && !replay_held[0]) begin
+      replay_next_flow = update_flow;
+    end else if (!replay_push && issue_replay) begin
+      replay_next_flow = replay_queue[1].flow;
+    end else begin
+      replay_next_flow = replay_queue[0].flow;
+    end
+    if (done_accept && (done_take ? !done_held[1] : !done_held[0])) begin
+      done_next_flow = seg_done_flow;
+    end else if (done_take) begin
+      done_next_flow = done_queue[1].flow;
+    end else begin
+      done_next_flow = done_queue[0].flow;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      other_flow <= '0;
+    end else if (replay_next) begin
+      other_flow <= replay_next_flow;
+    end else if (done_next) begin
+      other_flow <= done_next_flow;
+    end else begin
+      other_flow <= offer_next_flow;
     end
   end
 
@@ -1091,7 +1212,6 @@ module usr_window #(
 
   release_t   release_queue [RELEASE_DEPTH];
   logic [RELEASE_DEPTH-1:0] release_held;
-  logic [RELEASE_INDEX_BITS-1:0] release_read_index;
   logic [RELEASE_INDEX_BITS-1:0] release_write_index;
   logic       release_in;
   release_t   release_in_entry;
@@ -1179,6 +1299,11 @@ module usr_window #(
     end
   end
 
+  logic [RELEASE_COUNT_BITS-1:0] release_count_up;
+  logic [RELEASE_COUNT_BITS-1:0] release_count_down;
+
+  assign release_count_up = release_count + 1'b1;
+  assign release_count_down = release_count - 1'b1;
   assign rel_valid = release_count != '0;
   assign rel_flow = release_front.flow;
   assign rel_segment = release_front.segment;
@@ -1191,42 +1316,63 @@ module usr_window #(
     if (!rst_n) begin
       release_count <= '0;
       release_held <= '0;
-      release_read_index <= '0;
       release_write_index <= '0;
       release_taken_last <= 1'b0;
-      for (int i = 0; i < RELEASE_DEPTH; i++) begin
-        release_queue[i] <= '0;
-      end
     end else if (sweep) begin
       release_count <= '0;
       release_held <= '0;
-      release_read_index <= '0;
       release_write_index <= '0;
       release_taken_last <= 1'b0;
     end else begin
+      // The entry that leaves sits just before the one-hot next select.
       for (int i = 0; i < RELEASE_DEPTH; i++) begin
         if (release_in && release_write_index == RELEASE_INDEX_BITS'(i)) begin
           release_held[i] <= 1'b1;
-        end else if (release_out && release_read_index == RELEASE_INDEX_BITS'(i)) begin
+        end else if (release_out && release_next_select[(i + 1) % RELEASE_DEPTH]) begin
           release_held[i] <= 1'b0;
         end
       end
       release_taken_last <= release_out;
-      if (!release_full) begin
-        release_queue[release_write_index] <= release_in_entry;
-      end
       if (release_in) begin
         release_write_index <= release_write_index + 1'b1;
       end
-      if (release_out) begin
-        release_read_index <= release_read_index + 1'b1;
+      // rel_ready only picks among counts worked out from registers
+      if (release_in && !release_out) begin
+        release_count <= release_count_up;
+      end else if (release_out && !release_in) begin
+        release_count <= release_count_down;
       end
-      release_count <= release_count + RELEASE_COUNT_BITS'(release_in) - RELEASE_COUNT_BITS'(release_out);
     end
+  end
+
+  // Each entry has its own clock gate and holds no reset, since
+  // release_held says which entries are live. The entry under the write
+  // index loads in every cycle whether or not a release comes, which keeps
+  // the decision off the gate's enable.
+  for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_release_entry
+    logic entry_clk;
+
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(!release_full && release_write_index == RELEASE_INDEX_BITS'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    release_t stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= release_in_entry;
+    end
+
+    assign release_queue[i] = stored;
   end
 
   // Chain returns of dropped segments
 
+  // A return leaves the queue a cycle after the buffer manager takes it, so
+  // that free_ready, which comes from across the buffer's arbitration, ends
+  // at a single flop.
   chain_t     chain_queue [FREE_DEPTH];
   logic [1:0] chain_read_index;
   logic [1:0] chain_write_index;
@@ -1234,30 +1380,29 @@ module usr_window #(
   logic       chain_out;
 
   assign chain_in = commit && chain_push;
-  assign free_req = chain_count != 3'd0;
+  assign free_req = chain_count != 3'd0 && !chain_out;
   assign free_head = chain_queue[chain_read_index].head;
   assign free_tail = chain_queue[chain_read_index].tail;
   assign free_cells = 10'(chain_queue[chain_read_index].cells);
-  assign chain_out = free_req && free_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_out <= 1'b0;
+    end else begin
+      chain_out <= free_req && free_ready && !sweep;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_count <= '0;
       chain_read_index <= '0;
       chain_write_index <= '0;
-      for (int i = 0; i < FREE_DEPTH; i++) begin
-        chain_queue[i] <= '0;
-      end
     end else if (sweep) begin
       chain_count <= '0;
       chain_read_index <= '0;
       chain_write_index <= '0;
     end else begin
-      if (chain_count != 3'(FREE_DEPTH)) begin
-        chain_queue[chain_write_index].head <= update_done.head;
-        chain_queue[chain_write_index].tail <= update_done.tail;
-        chain_queue[chain_write_index].cells <= update_done.cells;
-      end
       if (chain_in) begin
         chain_write_index <= chain_write_index + 1'b1;
       end
@@ -1266,6 +1411,29 @@ module usr_window #(
       end
       chain_count <= chain_count + 3'(chain_in) - 3'(chain_out);
     end
+  end
+
+  // As in the release queue, the entry under the write index loads in every
+  // cycle while there is room.
+  for (genvar i = 0; i < FREE_DEPTH; i++) begin : g_chain_entry
+    logic entry_clk;
+
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(!sweep && chain_count != 3'(FREE_DEPTH) && chain_write_index == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    chain_t stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored.head <= update_done.head;
+      stored.tail <= update_done.tail;
+      stored.cells <= update_done.cells;
+    end
+
+    assign chain_queue[i] = stored;
   end
 
   // Memories
@@ -1284,7 +1452,7 @@ module usr_window #(
   // leave the bit alone.
   logic       mark_clear_request;
 
-  assign mark_clear_request = commit && refusal_seen && !update_refused && !(refuse_write && seg_refuse_flow == update_flow);
+  assign mark_clear_request = commit && refusal_seen && !update_refused && !(refuse_write && refuse_flow == update_flow);
   assign mark_clear_write = mark_clear_pending && !sweep && !open_issue && !refuse_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1296,7 +1464,7 @@ module usr_window #(
     end else if (mark_clear_request && (!mark_clear_pending || mark_clear_write)) begin
       mark_clear_pending <= 1'b1;
       mark_clear_flow <= update_flow;
-    end else if (mark_clear_write || (refuse_write && seg_refuse_flow == mark_clear_flow)) begin
+    end else if (mark_clear_write || (refuse_write && refuse_flow == mark_clear_flow)) begin
       mark_clear_pending <= 1'b0;
     end
   end
@@ -1321,9 +1489,9 @@ module usr_window #(
     if (sweep) begin
       state_addr = init_addr[7:0];
     end else if (open_issue) begin
-      state_addr = seg_open_flow;
+      state_addr = open_flow;
     end else if (refuse_write) begin
-      state_addr = seg_refuse_flow;
+      state_addr = refuse_flow;
       state_wdata[STATE_BITS] = 1'b1;
       state_wmask = 64'(1) << STATE_BITS;
     end else if (mark_clear_write) begin
