@@ -165,20 +165,19 @@ if {!$sdc_tester} {
 if {$sdc_mode ne "shift"} {
   set core_crossings [get_cells {*u_request_sync.first_stage* *u_start_sync.first_stage*
     *.access_write* *.access_addr* *.access_wdata*}]
+  # The lockup latch exists once the chains are stitched. Its step from
+  # reg_clk into the first core_clk flop of chain 0 only carries scan data,
+  # which no flop loads while scan_en is 0, so that flop is bounded with
+  # the crossings.
+  set lockup_output [get_pins -quiet scan_lockup/Q]
+  if {[llength $lockup_output]} {
+    set lockup_loads [get_pins -of_objects [get_nets -of_objects $lockup_output] -filter "direction == input"]
+    set core_crossings [concat $core_crossings [get_cells -of_objects $lockup_loads]]
+  }
   set reg_crossings [get_cells {*u_response_sync.first_stage* *u_ready_sync.* *u_done_sync.first_stage*
     *.csr_rdata* *.dr_shift*}]
   set_max_delay 8.5 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_crossings
   set_false_path -hold -from [get_clocks reg_clk] -to $core_crossings
   set_max_delay 8.5 -ignore_clock_latency -from [get_clocks core_clk] -to $reg_crossings
   set_false_path -hold -from [get_clocks core_clk] -to $reg_crossings
-
-  # The lockup latch exists once the chains are stitched. Its step from
-  # reg_clk into the first core_clk flop of chain 0 only carries scan data,
-  # which no flop loads while scan_en is 0, and it is bounded like the
-  # crossings above.
-  set lockup_output [get_pins -quiet scan_lockup/Q]
-  if {[llength $lockup_output]} {
-    set_max_delay 8.5 -ignore_clock_latency -through $lockup_output
-    set_false_path -hold -through $lockup_output
-  }
 }

@@ -45,6 +45,12 @@ puts "Clock trunk rule: $trunk_nets trunk nets, $leaf_nets leaf nets"
 # USR_CTS_REPAIR=hold repairs hold alone, for trial trees on a netlist whose
 # setup is still far from closed.
 estimate_parasitics -placement
+# With both corners loaded, OpenSTA once reported no hold path at all (the
+# lockup latch's exceptions through a pin, beside the reset ports' own), and
+# hold repair then found nothing to do. An unbounded hold slack stops here.
+if {[sta::worst_slack_cmd min] > 1e20} {
+  error "after_cts.tcl: no hold check is timed, so hold repair would be blind"
+}
 report_clock_skew -setup
 report_clock_skew -hold
 if {$::env(USR_CTS_REPAIR) eq "hold"} {
