@@ -33,11 +33,13 @@ flow-gds:
 CLOCK_CHECK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_CHECK_SPEF ?=
 clock-check:
+	status=0; \
 	for corner in slow fast; do \
 	  CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  openroad -no_init -exit scripts/clock_tree_check.tcl || exit 1; \
-	done
+	  openroad -no_init -exit scripts/clock_tree_check.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Placed timing in func, and in every mode the constraints, unconstrained
 # endpoints, supplies and macros
