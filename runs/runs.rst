@@ -111,3 +111,14 @@ routing yet, so the DRC column is empty.
      - 139,758
      - 3790.08 x 2370.06
      - `Placement of the reworked RTL <base-12c.rst>`_
+   * - full1
+     - the RTL of base-12c, flow 9e459e2 (test controls free in the flow)
+     - clock tree; global route stopped at iteration 21
+     - -10.48 after the tree
+     - -19,228
+     - untimed (see the record)
+     - 10,617 tiles, 100,807 at iteration 20
+     - not routed
+     - 150,179 after the tree
+     - 3790.08 x 2370.06
+     - `First pass past placement <full1.rst>`_
