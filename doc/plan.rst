@@ -1173,14 +1173,38 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-One fault is known and not yet in the bench. When a cut-through segment
-that starts a frame is followed at once on the same channel by the same
-flow's next segment, and that one is granted cut-through and fails its
-length rule at its second beat, the held frame is not ended aborted, and
-the flow's next segment is appended to it (a 226-byte frame for a LEN field
-that asks for 246, without the aborted flag). A probe of the bench showed it
-at 32 to 136 and at 508 bytes. The fix belongs in the extractor, and the case
-joins test=cut_through with it.
+Four runs written from the interface specification fail on the present
+RTL, and all four concern cut-through. They stay out of the bench's run list,
+because a failing run stops the mutant and coverage checks, and
+``make fault-runs`` runs them. Each is a listed miss until the extractor
+passes it, and then it joins the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Case and failure
+   * - test=cut_through_behind
+     - A segment that fails right behind a cut-through segment of the same
+       flow. At its second beat the held frame is not ended aborted and the
+       flow's next segment is appended to it (openings of 32 to 136 bytes);
+       at its header beat one cell stays allocated; with three segments back
+       to back and the third failing, the next frame is lost
+   * - test=cut_through_pointer
+     - A segment whose pointer skips filler bytes, right behind one that
+       ended on a frame boundary. The frames never leave and their cells stay
+       held
+   * - test=cut_through_pressure
+     - In-order segments back to back on one channel with ``m_axis_tready``
+       low a quarter or half of the time. Frames of 72 to 508-byte segments
+       carry bytes of a later segment, and header failures under the same
+       back-pressure lose frames
+   * - test=cut_through_split
+     - A MAC header split over three cut-through segments is lost and the
+       next frame comes in its place
+
+Each passes with cut-through off or with the segments spaced apart.
 
 The project's own checks cover what sign-off does not measure:
 
@@ -1210,6 +1234,14 @@ The project's own checks cover what sign-off does not measure:
        each clock, at the slow and fast corners, against 0.6 ns and 3.0 ns.
    * - ``scripts/check_floorplan.py``
      - The floorplan and scan targets, in CI.
+   * - ``make supply-em``
+     - Reads sign-off's supply currents of each wire and via segment, the
+       routed DEF and the LEFs, scales the currents by 1.25 and holds every
+       power wire (by its width) and via (by its cuts) under 60% of the
+       technology LEF's DC limit. The kit's via limits (0.4 mA on Via1 to
+       Via4, 1.4 mA on TopVia1) are taken per cut, as the kit's layout rules
+       give them. ``make supply-em-fixtures`` shows it passing a good input
+       and failing one over the limit and one with a damaged line.
 
 At commit 64d94a7, ``signoff run --only lock,design,bench`` gave these
 results:
