@@ -1238,9 +1238,12 @@ The project's own checks cover what sign-off does not measure:
      - Reads sign-off's supply currents of each wire and via segment, the
        routed DEF and the LEFs, scales the currents by 1.25 and holds every
        power wire (by its width) and via (by its cuts) under 60% of the
-       technology LEF's DC limit. The kit's via limits (0.4 mA on Via1 to
-       Via4, 1.4 mA on TopVia1) are taken per cut, as the kit's layout rules
-       give them. ``make supply-em-fixtures`` shows it passing a good input
+       technology LEF's DC limit. The kit's via limits (0.4 on Via1 to Via4,
+       1.4 on TopVia1) are read as milliamps per cut. This is an assumption
+       that was not checked against the kit's layout rules; read as milliamps
+       per square micron of cut, as the LEF format defines a cut layer's
+       density, they would be about 28 times stricter for a Via1 cut.
+       ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
 At commit 64d94a7, ``signoff run --only lock,design,bench`` gave these
