@@ -44,9 +44,19 @@ module usr #(
   logic rst_n;
   logic reg_domain_rst_n;
 
-  // Memory sweep
-  logic       init_active;
-  logic [8:0] init_addr;
+  // Memory sweep and BIST state, one copy beside each unit
+  logic       regfile_init_active;
+  logic       ingress_init_active;
+  logic       word_store_bist_active;
+  logic       buffer_init_active;
+  logic [8:0] buffer_init_addr;
+  logic       buffer_bist_active;
+  logic       window_init_active;
+  logic [8:0] window_init_addr;
+  logic       window_bist_active;
+  logic       extractor_init_active;
+  logic [8:0] extractor_init_addr;
+  logic       extractor_bist_active;
 
   // Configuration and counts
   logic        cfg_cut_through;
@@ -83,7 +93,8 @@ module usr #(
   bist_bus_t         bist;
   logic [MACROS-1:0] bist_select;
   logic [MACROS-1:0] bist_fail;
-  logic              bist_active;
+  logic              bist_active_set;
+  logic              bist_active_clear;
   logic              bist_busy;
   logic              bist_done;
   logic              bist_any_fail;
@@ -240,7 +251,7 @@ module usr #(
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .init_active(init_active),
+    .init_active(regfile_init_active),
     .request(request),
     .request_write(request_write),
     .request_addr(request_addr),
@@ -279,19 +290,81 @@ module usr #(
     .macro_fail(bist_fail),
     .bist(bist),
     .bist_select(bist_select),
-    .bist_active(bist_active),
+    .active_set(bist_active_set),
+    .active_clear(bist_active_clear),
     .busy(bist_busy),
     .done(bist_done),
     .fail(bist_any_fail),
     .fail_vector(bist_fail_vector)
   );
 
-  usr_init u_init (
+  // The sweep and BIST state reach deep logic in every unit, so each unit
+  // has its own copy of them. The copies stay apart in synthesis because
+  // each counts and holds from its own flops.
+  usr_init u_regfile_init (
     .clk(core_clk),
     .rst_n(rst_n),
     .bist_busy(bist_busy),
-    .init_active(init_active),
-    .init_addr(init_addr)
+    .bist_active_set(bist_active_set),
+    .bist_active_clear(bist_active_clear),
+    .init_active(regfile_init_active),
+    .init_addr(),
+    .bist_active()
+  );
+
+  usr_init u_ingress_init (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .bist_busy(bist_busy),
+    .bist_active_set(bist_active_set),
+    .bist_active_clear(bist_active_clear),
+    .init_active(ingress_init_active),
+    .init_addr(),
+    .bist_active()
+  );
+
+  usr_init u_word_store_init (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .bist_busy(bist_busy),
+    .bist_active_set(bist_active_set),
+    .bist_active_clear(bist_active_clear),
+    .init_active(),
+    .init_addr(),
+    .bist_active(word_store_bist_active)
+  );
+
+  usr_init u_buffer_init (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .bist_busy(bist_busy),
+    .bist_active_set(bist_active_set),
+    .bist_active_clear(bist_active_clear),
+    .init_active(buffer_init_active),
+    .init_addr(buffer_init_addr),
+    .bist_active(buffer_bist_active)
+  );
+
+  usr_init u_window_init (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .bist_busy(bist_busy),
+    .bist_active_set(bist_active_set),
+    .bist_active_clear(bist_active_clear),
+    .init_active(window_init_active),
+    .init_addr(window_init_addr),
+    .bist_active(window_bist_active)
+  );
+
+  usr_init u_extractor_init (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .bist_busy(bist_busy),
+    .bist_active_set(bist_active_set),
+    .bist_active_clear(bist_active_clear),
+    .init_active(extractor_init_active),
+    .init_addr(extractor_init_addr),
+    .bist_active(extractor_bist_active)
   );
 
   // Ingress parser
@@ -301,7 +374,7 @@ module usr #(
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .init_active(init_active),
+    .init_active(ingress_init_active),
     .ready(core_ready),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
@@ -374,9 +447,7 @@ module usr #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .bist_active(bist_active),
-    .init_active(init_active),
-    .init_addr(init_addr),
+    .bist_active(word_store_bist_active),
     .bist(bist),
     .bist_select(bist_select[7:0]),
     .bist_fail(bist_fail[7:0]),
@@ -406,9 +477,9 @@ module usr #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .bist_active(bist_active),
-    .init_active(init_active),
-    .init_addr(init_addr),
+    .bist_active(buffer_bist_active),
+    .init_active(buffer_init_active),
+    .init_addr(buffer_init_addr),
     .bist(bist),
     .bist_select(bist_select[12]),
     .bist_fail(bist_fail[12]),
@@ -444,9 +515,9 @@ module usr #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .bist_active(bist_active),
-    .init_active(init_active),
-    .init_addr(init_addr),
+    .bist_active(window_bist_active),
+    .init_active(window_init_active),
+    .init_addr(window_init_addr),
     .tick(tick),
     .cfg_cut_through(cfg_cut_through),
     .cfg_loss_timeout(cfg_loss_timeout),
@@ -507,9 +578,9 @@ module usr #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .bist_active(bist_active),
-    .init_active(init_active),
-    .init_addr(init_addr),
+    .bist_active(extractor_bist_active),
+    .init_active(extractor_init_active),
+    .init_addr(extractor_init_addr),
     .tick(tick),
     .cfg_ct_wait(cfg_ct_wait),
     .rel_valid(rel_valid),

@@ -14,7 +14,8 @@ module usr_mbist (
   input  logic [usr_pkg::MACROS-1:0] macro_fail,
   output usr_pkg::bist_bus_t         bist,
   output logic [usr_pkg::MACROS-1:0] bist_select,
-  output logic                       bist_active,
+  output logic                       active_set,
+  output logic                       active_clear,
   output logic                       busy,
   output logic                       done,
   output logic                       fail,
@@ -112,6 +113,8 @@ module usr_mbist (
   end
 
   // Sequencer
+  // Busy is a flop of its own, equal to a state other than IDLE, because it
+  // reaches the sweep counter of every unit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -119,6 +122,7 @@ module usr_mbist (
       element <= '0;
       phase <= 1'b0;
       address <= '0;
+      busy <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
       fail_vector <= '0;
@@ -127,6 +131,7 @@ module usr_mbist (
         IDLE: begin
           if (start) begin
             state <= QUIET;
+            busy <= 1'b1;
             done <= 1'b0;
           end
         end
@@ -190,16 +195,16 @@ module usr_mbist (
           fail <= |macro_fail;
           fail_vector <= macro_fail;
           state <= IDLE;
+          busy <= 1'b0;
         end
 
         default: begin
           state <= IDLE;
+          busy <= 1'b0;
         end
       endcase
     end
   end
-
-  assign busy = (state != IDLE);
 
   // Bus register
   // The bus runs one cycle behind the sequencer state, so every pin of the
@@ -211,6 +216,8 @@ module usr_mbist (
       read_expect <= 1'b0;
       read_stage <= 1'b0;
       expect_stage <= 1'b0;
+      active_set <= 1'b0;
+      active_clear <= 1'b0;
     end else begin
       bist.active <= (state != IDLE) && (state != QUIET) && (state != DRAIN) && (state != FINISH);
       bist.clear <= (state == CLEAR);
@@ -230,9 +237,10 @@ module usr_mbist (
       end else begin
         bist_select <= '0;
       end
+      // A cycle ahead of each change of bist.active, for its copies
+      active_set <= (state == QUIET);
+      active_clear <= (state == EXIT) && (group == 2'd3);
     end
   end
-
-  assign bist_active = bist.active;
 
 endmodule

@@ -13,7 +13,9 @@ module usr_mbist_collar #(
 
   logic mismatch;
 
-  assign mismatch = |(rdata ^ {WIDTH{expect_bit}});
+  // The background is solid, so a word matches when all its bits are equal
+  // to the expected bit.
+  assign mismatch = expect_bit ? !(&rdata) : |rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -11,7 +11,8 @@
 module usr_sram #(
   parameter int WORDS = 512,
   parameter int WIDTH = 64,
-  parameter int ADDR_BITS = 9
+  parameter int ADDR_BITS = 9,
+  parameter int MASK_GROUPS = WIDTH
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -27,20 +28,22 @@ module usr_sram #(
   output logic                 bist_fail
 );
 
-  localparam int FOLD_BITS = ADDR_BITS + 2 * WIDTH + 2;
+  localparam int FOLD_BITS = ADDR_BITS + WIDTH + MASK_GROUPS + 2;
+  localparam int GROUP_BITS = WIDTH / MASK_GROUPS;
 
-  logic                 memory_enable;
-  logic                 read_enable;
-  logic                 bist_enable;
-  logic                 bist_memory_enable;
-  logic [ADDR_BITS-1:0] bist_addr;
-  logic [WIDTH-1:0]     bist_wdata;
-  logic [WIDTH-1:0]     bist_wmask;
-  logic                 read_pending;
-  logic [WIDTH-1:0]     macro_rdata;
-  logic [FOLD_BITS-1:0] fold_inputs;
-  logic [WIDTH-1:0]     bypass;
-  logic                 rdata_clk;
+  logic                   memory_enable;
+  logic                   read_enable;
+  logic                   bist_enable;
+  logic                   bist_memory_enable;
+  logic [ADDR_BITS-1:0]   bist_addr;
+  logic [WIDTH-1:0]       bist_wdata;
+  logic [WIDTH-1:0]       bist_wmask;
+  logic                   read_pending;
+  logic [WIDTH-1:0]       macro_rdata;
+  logic [MASK_GROUPS-1:0] mask_groups;
+  logic [FOLD_BITS-1:0]   fold_inputs;
+  logic [WIDTH-1:0]       bypass;
+  logic                   rdata_clk;
 
   // Macro controls
   assign memory_enable = req & ~test_mode & ~bist.active;
@@ -126,7 +129,13 @@ module usr_sram #(
   end
 
   // Scan bypass
-  assign fold_inputs = {addr, wdata, wmask, write, req};
+  // A mask that comes in groups of equal bits is folded in once per group,
+  // since more copies of one signal would add gates and observe nothing new.
+  for (genvar g = 0; g < MASK_GROUPS; g++) begin : g_mask_group
+    assign mask_groups[g] = wmask[g * GROUP_BITS];
+  end
+
+  assign fold_inputs = {addr, wdata, mask_groups, write, req};
 
   always_comb begin
     bypass = '0;

@@ -3,7 +3,7 @@
 // The slice keeps its word of each channel's cell and registers every access
 // to its bank, so that each macro pin is driven from a flop beside it. A
 // write is taken from the assembly word of the beat's channel, or from the
-// beat itself, through one balanced select into the write data register. The
+// beat itself, through one binary select into the write data register. The
 // same registers carry the BIST operations into the macro's BIST port.
 module usr_word_slice #(
   parameter int CHANNELS = 12,
@@ -14,8 +14,6 @@ module usr_word_slice #(
   input  logic               test_mode,
   input  logic               scan_en,
   input  logic               bist_active,
-  input  logic               init_active,
-  input  logic [8:0]         init_addr,
   input  usr_pkg::bist_bus_t bist,
   input  logic               bist_select,
   output logic               bist_fail,
@@ -43,7 +41,6 @@ module usr_word_slice #(
   logic [63:0] store_data;
   logic        store;
   logic        access;
-  logic [8:0]  write_addr;
   logic        store_clk;
   logic        access_clk;
   logic        ram_req;
@@ -52,6 +49,9 @@ module usr_word_slice #(
   logic [63:0] ram_data;
   logic        ram_lower;
   logic [63:0] ram_mask;
+  logic        bist_selected;
+  logic        bist_compare;
+  logic        bist_expect;
 
   // The beat itself goes to the bank whose word it is, both for the last
   // word of a cell and for cut-through beats.
@@ -61,8 +61,7 @@ module usr_word_slice #(
   // Word 7 always completes its cell and is written straight from the beat,
   // so the last slice keeps no assembly words at all.
   if (SLICE < 7) begin : g_assembly
-    logic [63:0]         word [CHANNELS];
-    logic [CHANNELS-1:0] select;
+    logic [63:0] word [CHANNELS];
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
       logic        load_clk;
@@ -80,53 +79,37 @@ module usr_word_slice #(
       end
 
       assign word[c] = stored;
-      assign select[c] = beat_channel == 5'(c);
     end
 
     // Channel select
-    always_comb begin
-      assembled = '0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        assembled = assembled | ({64{select[c]}} & word[c]);
-      end
-    end
+    // A binary select on the channel number maps to fewer gates than a
+    // one-hot AND-OR over decoded channels. Channels from CHANNELS up never
+    // write a cell, so their codes are left free.
+    assign assembled = direct ? beat_data : word[beat_channel];
   end else begin : g_no_assembly
-    assign assembled = '0;
+    assign assembled = beat_data;
   end
 
   // Write data
-  // The sweep clears the banks, and the header update replaces the upper half
-  // of a segment's first word. BIST takes its background from bit 0 alone.
+  // The header update replaces the upper half of a segment's first word.
+  // BIST takes its background from bit 0 alone.
   assign header_leg = header_merge || (header_write && !cell_write);
 
   always_comb begin
-    if (init_active) begin
-      store_data = {63'd0, bist_active && bist.data};
-    end else if (direct) begin
-      store_data = beat_data;
-    end else begin
-      store_data = assembled;
-    end
+    store_data = assembled;
     if (header_leg) begin
       store_data[63:32] = header_upper;
+    end
+    if (bist_active) begin
+      store_data[0] = bist.data;
     end
   end
 
   // Bank access
   // A read and a store never come together, because the grant leaves out
   // every bank that the ingress writes in the same cycle.
-  assign store = !bist_active && (init_active || cell_write || header_write);
+  assign store = cell_write || header_write;
   assign access = store || read;
-
-  always_comb begin
-    if (init_active) begin
-      write_addr = init_addr;
-    end else if (cell_write) begin
-      write_addr = cell_addr;
-    end else begin
-      write_addr = header_addr;
-    end
-  end
 
   // Bank registers
   // While BIST runs they carry the sequencer's operations, a cycle late, and
@@ -144,9 +127,12 @@ module usr_word_slice #(
     end
   end
 
+  // The BIST controls below share this gate. Their select holds it open one
+  // cycle longer, so that they return to 0 even when their group is the
+  // last of a run and bist_active has already fallen.
   usr_clock_gate u_access_gate (
     .clk(clk),
-    .enable(access || bist_active),
+    .enable(access || bist_active || bist_selected),
     .test_enable(scan_en),
     .gated_clk(access_clk)
   );
@@ -154,8 +140,10 @@ module usr_word_slice #(
   always_ff @(posedge access_clk) begin
     if (bist_active) begin
       ram_addr <= bist.addr;
-    end else if (store) begin
-      ram_addr <= write_addr;
+    end else if (cell_write) begin
+      ram_addr <= cell_addr;
+    end else if (header_write) begin
+      ram_addr <= header_addr;
     end else begin
       ram_addr <= read_cell;
     end
@@ -170,7 +158,7 @@ module usr_word_slice #(
 
   always_ff @(posedge store_clk) begin
     ram_data <= store_data;
-    ram_lower <= !header_write || cell_write || init_active;
+    ram_lower <= !header_write || cell_write;
   end
 
   assign ram_mask = {{32{1'b1}}, {32{ram_lower}}};
@@ -179,19 +167,19 @@ module usr_word_slice #(
   // The select, compare and expected value move a cycle late with the
   // operations. The macro takes its BIST port while the group is selected,
   // which covers its first and last operation with a quiet cycle each side.
+  // Every slice of a group loads the same values, and only the slice's own
+  // gated clock keeps synthesis from merging them into one flop that would
+  // drive four macros across the array.
   usr_pkg::bist_bus_t bist_port;
-  logic               bist_selected;
-  logic               bist_compare;
-  logic               bist_expect;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_selected <= 1'b0;
       bist_compare <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
       bist_selected <= bist_select;
-      bist_compare <= bist.compare;
+      bist_compare <= bist.compare && bist_select;
       bist_expect <= bist.expect_bit;
     end
   end
@@ -213,7 +201,8 @@ module usr_word_slice #(
   usr_sram #(
     .WORDS(512),
     .WIDTH(64),
-    .ADDR_BITS(9)
+    .ADDR_BITS(9),
+    .MASK_GROUPS(2)
   ) u_ram (
     .clk(clk),
     .rst_n(rst_n),

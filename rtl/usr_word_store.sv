@@ -14,8 +14,6 @@ module usr_word_store #(
   input  logic               test_mode,
   input  logic               scan_en,
   input  logic               bist_active,
-  input  logic               init_active,
-  input  logic [8:0]         init_addr,
   input  usr_pkg::bist_bus_t bist,
   input  logic [7:0]         bist_select,
   output logic [7:0]         bist_fail,
@@ -50,7 +48,7 @@ module usr_word_store #(
   // The ingress commands are registers, so this is a few gates from the
   // request to the grant. A read must find all of its banks free of writes.
   assign write_next = ws_cell_write | {7'b0000000, ws_header_write};
-  assign ex_read_grant = ex_read_req && !bist_active && !init_active && (ex_read_banks & write_next) == 8'h00;
+  assign ex_read_grant = ex_read_req && !bist_active && (ex_read_banks & write_next) == 8'h00;
   assign read = ex_read_grant ? ex_read_banks : 8'h00;
 
   // Slices
@@ -64,8 +62,6 @@ module usr_word_store #(
       .test_mode(test_mode),
       .scan_en(scan_en),
       .bist_active(bist_active),
-      .init_active(init_active),
-      .init_addr(init_addr),
       .bist(bist),
       .bist_select(bist_select[k]),
       .bist_fail(bist_fail[k]),
