@@ -40,7 +40,7 @@ coverage:
 # Cut-through cases that fail on the present RTL, kept out of the bench's
 # run list until the extractor passes them (see the plan's Verification
 # section). The target fails while any of them fails.
-FAULT_RUNS = cut_through_behind cut_through_pointer cut_through_pressure cut_through_split
+FAULT_RUNS = cut_through_pointer cut_through_pressure cut_through_split
 fault-runs:
 	scripts/bench_runs.sh build/fault-runs $(FAULT_RUNS)
 

@@ -71,6 +71,7 @@
       "+test=errors",
       "+test=exhaustion",
       "+test=cut_through",
+      "+test=cut_through_behind",
       "+test=core_reset",
       "+test=registers",
       "+test=bist"

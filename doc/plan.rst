@@ -70,7 +70,12 @@ Units and data flow
        the extractor could not walk a link for that long. The prefetch queue
        is refilled ahead of the queued writes while it holds fewer than
        ``CHANNELS`` + 2 = 14 cells, because a burst in which every channel
-       fills a cell at once takes ``CHANNELS`` cells.
+       fills a cell at once takes ``CHANNELS`` cells. The extractor's link
+       reads and segment links come from a two-entry request queue of its
+       own, so the port is arbitrated between registers. While the extractor
+       walks a stored job, it can ask for a follow read, which takes the next
+       cell straight from the link word in the read register and stops at a
+       cell it names, so that the walk costs two cycles a cell.
    * - Window manager
      - One transaction per segment after its last beat is stored. It reads the
        flow's window state through a write-back cache of 2 x ``CHANNELS`` = 24
@@ -261,15 +266,25 @@ chain. A frame is started only when its last byte has been released, except in
 cut-through, so a stored frame leaves at one beat per cycle while
 ``m_axis_tready`` is high.
 
+Every request that leaves the extractor starts at a register. Releases wait
+in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
+(``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``) is registered. It counts
+releases waiting in that queue as work of the front end, and cut-through
+segments of one flow keep it ready for that flow. The fetcher's payload reads
+wait in a four-entry queue, and the front end's reads and its read ahead of
+the next release's head cell in one register each, so a read reaches the
+banks a cycle after it is decided. A live frame always keeps one byte back,
+so that it can end on a beat with data if its next segment fails.
+
 Cut-through path
 ----------------
 
 In cut-through the parser writes each beat into its bank as usual, and the
 extractor takes the same beat off the word-store bus instead of reading it
 back. It keeps each beat in a register for two cycles and hands it to the
-realigner as soon as the beat's cell has a slot open. A beat that misses both
-cycles, for example one read ahead behind a held frame, is read from its bank
-as before. A segment's last beat waits one cycle for its cell to be closed,
+realigner as soon as the beat's cell has a slot open, also while it reads
+ahead of the front end's check. A beat that misses both cycles is read from
+its bank as before. A segment's last beat waits one cycle for its cell to be closed,
 because the realigner must know where the cell ends when it takes that word.
 The last beat of a segment takes 8 cycles from the west pins to the
 realigner:
@@ -1162,6 +1177,11 @@ against a reference model.
        segment that runs out of cells, and the model cases T3 to T5 (a
        cut-through segment that fails its length rule while other releases
        queue, the last free cell, a segment granted right behind another)
+   * - test=cut_through_behind
+     - A segment that fails right behind a cut-through segment of the same
+       flow, at its header beat or its second beat, and three segments back
+       to back with the third failing: the held frame must end aborted, no
+       cell may stay allocated and no later frame may be lost
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it
@@ -1173,8 +1193,8 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-Four runs written from the interface specification fail on the present
-RTL, and all four concern cut-through. They stay out of the bench's run list,
+Three runs written from the interface specification fail on the present
+RTL, and all three concern cut-through. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1185,12 +1205,6 @@ passes it, and then it joins the bench.
 
    * - Run
      - Case and failure
-   * - test=cut_through_behind
-     - A segment that fails right behind a cut-through segment of the same
-       flow. At its second beat the held frame is not ended aborted and the
-       flow's next segment is appended to it (openings of 32 to 136 bytes);
-       at its header beat one cell stays allocated; with three segments back
-       to back and the third failing, the next frame is lost
    * - test=cut_through_pointer
      - A segment whose pointer skips filler bytes, right behind one that
        ended on a frame boundary. The frames never leave and their cells stay

@@ -133,6 +133,8 @@ module usr #(
   logic [5:0]  link_write_count;
   logic        ex_link_req;
   logic [8:0]  ex_link_cell;
+  logic        ex_link_follow;
+  logic [8:0]  ex_link_stop;
   logic        ex_link_grant;
   logic [15:0] ex_link_data;
   logic        ex_chain_req;
@@ -494,6 +496,8 @@ module usr #(
     .link_write_count(link_write_count),
     .ex_link_req(ex_link_req),
     .ex_link_cell(ex_link_cell),
+    .ex_link_follow(ex_link_follow),
+    .ex_link_stop(ex_link_stop),
     .ex_link_grant(ex_link_grant),
     .ex_link_data(ex_link_data),
     .ex_chain_req(ex_chain_req),
@@ -609,6 +613,8 @@ module usr #(
     .ex_read_data(ex_read_data),
     .ex_link_req(ex_link_req),
     .ex_link_cell(ex_link_cell),
+    .ex_link_follow(ex_link_follow),
+    .ex_link_stop(ex_link_stop),
     .ex_link_grant(ex_link_grant),
     .ex_link_data(ex_link_data),
     .ex_chain_req(ex_chain_req),

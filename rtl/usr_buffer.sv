@@ -34,6 +34,8 @@ module usr_buffer #(
   // extractor link read
   input  logic               ex_link_req,
   input  logic [8:0]         ex_link_cell,
+  input  logic               ex_link_follow,
+  input  logic [8:0]         ex_link_stop,
   output logic               ex_link_grant,
   output logic [15:0]        ex_link_data,
   // extractor segment linking
@@ -110,6 +112,8 @@ module usr_buffer #(
   logic                  pop;
   logic [8:0]            push_cell;
   logic                  queue_clk;
+  logic                  follow_go;
+  logic [8:0]            link_cell;
 
   assign active = !init_active && !bist_active;
 
@@ -196,7 +200,12 @@ module usr_buffer #(
   // refills above the reserve.
   assign refill_urgent = queue_count < QUEUE_BITS'(RESERVE);
   assign can_refill = queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00;
-  assign link_free = ex_link_req && !queued(ex_link_cell);
+  // A follow read takes its cell from the link word in the read register,
+  // so that a walk of the extractor goes on without a round trip through
+  // it. It stops at the cell the extractor names.
+  assign follow_go = ex_link_follow && link_rdata[8:0] != ex_link_stop;
+  assign link_cell = follow_go ? link_rdata[8:0] : ex_link_cell;
+  assign link_free = (follow_go || ex_link_req) && !queued(link_cell);
   assign chain_free = ex_chain_req && !queued(ex_chain_tail);
   assign return_free = return_valid && !queued(return_tail);
   assign refill_free = can_refill && !queued(head_now[refill_list]);
@@ -307,7 +316,7 @@ module usr_buffer #(
     end else if (ex_link_grant) begin
       link_req = 1'b1;
       link_write = 1'b0;
-      link_addr = ex_link_cell;
+      link_addr = link_cell;
     end else if (ex_chain_grant) begin
       link_req = 1'b1;
       link_addr = ex_chain_tail;

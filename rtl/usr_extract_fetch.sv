@@ -90,6 +90,9 @@ module usr_extract_fetch (
   output logic [8:0]                   link_cell,
   input  logic                         link_grant,
   input  logic                         link_arrived,
+  input  logic                         link_coming,
+  output logic                         follow,
+  output logic [8:0]                   follow_stop,
   input  logic [15:0]                  link_data,
   input  logic                         reads_pending,
   input  logic [7:0]                   ct_bank,
@@ -144,6 +147,10 @@ module usr_extract_fetch (
   logic         link_asked;
   logic         link_waiting;
   logic         link_known;
+  logic         primary;
+  logic         ahead_flight;
+  logic         ahead_known;
+  logic [15:0]  ahead_word;
   logic [5:0]   cell_end;
   logic [8:0]   next_cell;
   logic         next_head;
@@ -286,15 +293,16 @@ module usr_extract_fetch (
 
   // Live beats go from the bus straight into the open slot, sharing the fill
   // with read data for that slot, and are not read while they may still go a
-  // cycle later. Two cases go through the banks: beats read ahead behind a
-  // held frame, which may be aborted meanwhile, and a segment's last beat
-  // before its cell is closed, which the realigner would take as a middle word.
+  // cycle later. Beats read ahead of the front end's check go the same way,
+  // since a slot of a read ahead that is given up is only skipped. A
+  // segment's last beat before its cell is closed goes through the banks,
+  // because the realigner would take it as a middle word.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [7:0] bit_mask;
       bit_mask = 8'h01 << beat_word[b];
       snoop_mask[b] = 8'h00;
-      if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened && (!ahead || ahead_job)
+      if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened
           && beat_cell[b] == walk_cell && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
           && (!read_fill || read_fill_slot == slot)
           && (closed || !beat_last[b])) begin
@@ -302,7 +310,7 @@ module usr_extract_fetch (
       end
     end
     snoop_now = snoop_mask[0] | snoop_mask[1];
-    snoop_next = beat_valid[0] && in_segment && (!ahead || ahead_job) && beat_cell[0] == walk_cell
+    snoop_next = beat_valid[0] && in_segment && beat_cell[0] == walk_cell
                  && snoop_mask[0] == 8'h00 ? 8'h01 << beat_word[0] : 8'h00;
   end
 
@@ -312,6 +320,10 @@ module usr_extract_fetch (
   logic read_want;
   logic link_want;
   logic open_want;
+  logic dropping;
+
+  // A read ahead given up this cycle opens no slot.
+  assign dropping = spec_cancel && ahead;
 
   assign read_want = (opened || open_want) && need_read
                      && (state == FETCH_CELL || state == FETCH_LINK || state == FETCH_LIVE);
@@ -328,14 +340,18 @@ module usr_extract_fetch (
   logic       cell_read;
 
   assign lag_read = lag_valid && (!read_want || (banks & 8'hFE) == 8'h00);
-  assign cell_read = read_want && !over && !lag_read;
+  // A slot opened or read as a live job ends is skipped by the realigner,
+  // which releases the rest of an ended job, so the end gates neither. A
+  // read ahead that is given up opens nothing, and reads only a slot that is
+  // already open.
+  assign cell_read = read_want && !lag_read && (opened || !dropping);
   assign read_request = lag_read || cell_read;
   assign read_cell = lag_read ? lag_cell : walk_cell;
   assign read_banks = lag_read ? 8'h01 : banks;
   assign read_slot = lag_read ? lag_slot : opened ? slot : slot_next;
 
   assign read_done = (wanted & ~got) == 8'h00 && (!in_segment || cell_complete);
-  assign lag_now = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || link_arrived)
+  assign lag_now = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || primary)
                    && (wanted & ~got) == 8'h01 && !(cell_read && read_grant);
   assign done_now = (wanted & ~got & ~(cell_read && read_grant ? banks : 8'h00) & ~(lag_now ? 8'h01 : 8'h00) & ~snoop_now)
                     == 8'h00
@@ -345,27 +361,42 @@ module usr_extract_fetch (
   always_comb begin
     case (state)
       FETCH_HEAD: link_needed = 1'b1;
-      FETCH_CELL: link_needed = (opened || open_want) && !stop_here && !link_known;
+      FETCH_CELL: link_needed = (opened || open_want || !live) && !stop_here && !link_known;
       FETCH_STEP: link_needed = view_index > index + 6'd1;
       default: link_needed = 1'b0;
     endcase
   end
 
-  // The next cell's link is asked for as soon as this one's arrives, so that
-  // a stored job walks a cell every two cycles.
+  // The next cell's link is asked for as soon as this one's arrives, even
+  // while this cell is still being read, so that the walk of a stored job
+  // does not wait on its reads. One link is asked for ahead at a time, and
+  // an arrival for the cell after the walk's is kept until the walk moves.
   logic link_ahead;
-  assign link_ahead = state == FETCH_LINK && link_arrived && done_now && !live && link_data[8:0] != ready.cell_id;
+  logic link_chase;
+  logic moving;
+  assign primary = link_arrived && !ahead_flight;
+  assign link_ahead = (state == FETCH_CELL || state == FETCH_LINK) && primary && !live && !stop_here && !ahead_known
+                      && link_data[8:0] != ready.cell_id;
+
+  // A walk that takes up a link read ahead asks at once for the one after.
+  assign moving = state == FETCH_LINK && (link_known || primary) && done_now && !over;
+  assign link_chase = moving && ahead_known && !live && next_cell != ready.cell_id && ahead_word[8:0] != ready.cell_id;
 
   assign link_want = link_needed && !link_asked;
-  assign link_request = (link_want || link_ahead) && !over;
-  assign link_cell = link_ahead ? link_data[8:0] : walk_cell;
+  assign link_request = (link_want || link_ahead || link_chase) && !over;
+  assign link_cell = link_ahead ? link_data[8:0] : link_chase ? ahead_word[8:0] : walk_cell;
+
+  // The read ahead that a primary arrival will ask for is known a cycle
+  // early, so that the link port can ask it straight from the arriving link
+  // word, two cycles after the last read instead of three.
+  assign follow_stop = ready.cell_id;
 
   // ---------------------------------------------------------------------------
   // Slots
 
   logic open_now;
   assign open_want = !opened && slot_space && (pushed || job_space) && (state == FETCH_CELL || state == FETCH_LIVE);
-  assign open_now = open_want && !over;
+  assign open_now = open_want && !dropping;
 
   assign open_valid = open_now;
   assign open_cell = walk_cell;
@@ -398,7 +429,7 @@ module usr_extract_fetch (
       close_valid = 1'b1;
       close_slot = slot_next;
       close_end = ready_end;
-    end else if (state == FETCH_LINK && link_arrived) begin
+    end else if (state == FETCH_LINK && primary) begin
       close_valid = 1'b1;
       close_end = link_end ? link_count : 7'd64;
     end else if (state == FETCH_LINK && link_known && !closed) begin
@@ -464,6 +495,10 @@ module usr_extract_fetch (
       link_asked <= 1'b0;
       link_waiting <= 1'b0;
       link_known <= 1'b0;
+      ahead_flight <= 1'b0;
+      ahead_known <= 1'b0;
+      ahead_word <= '0;
+      follow <= 1'b0;
       cell_end <= '0;
       next_cell <= '0;
       next_head <= 1'b0;
@@ -480,6 +515,9 @@ module usr_extract_fetch (
       ahead_of_tail <= 1'b0;
     end else if (clear) begin
       state <= FETCH_IDLE;
+      ahead_flight <= 1'b0;
+      ahead_known <= 1'b0;
+      follow <= 1'b0;
       lag_valid <= 1'b0;
       opened <= 1'b0;
       link_asked <= 1'b0;
@@ -515,6 +553,16 @@ module usr_extract_fetch (
         link_asked <= 1'b1;
         link_waiting <= 1'b1;
       end
+      follow <= (state == FETCH_CELL || state == FETCH_LINK) && !live && !stop_here && link_coming && !link_arrived
+                && !ahead_flight && !ahead_known && !(link_request && link_grant);
+      if (link_ahead && link_grant && !(state == FETCH_LINK && done_now)) begin
+        ahead_flight <= 1'b1;
+      end
+      if (link_arrived && ahead_flight) begin
+        ahead_flight <= 1'b0;
+        ahead_known <= 1'b1;
+        ahead_word <= link_data;
+      end
       if (open_now) begin
         opened <= 1'b1;
         slot <= slot_next;
@@ -536,7 +584,7 @@ module usr_extract_fetch (
       end
 
       // A link asked for ahead can arrive before the cell's slot is open.
-      if (link_arrived && (state == FETCH_CELL || state == FETCH_LINK)) begin
+      if (primary && (state == FETCH_CELL || state == FETCH_LINK)) begin
         logic [6:0] end_byte;
         end_byte = link_end ? link_count : 7'd64;
         cell_end <= 6'(end_byte);
@@ -603,7 +651,7 @@ module usr_extract_fetch (
         FETCH_HEAD: begin
           if (over) begin
             state <= FETCH_IDLE;
-          end else if (link_arrived) begin
+          end else if (primary) begin
             logic [6:0] head_end;
             head_end = head.end_byte == 6'd0 ? 7'd64 : 7'(head.end_byte);
             link_asked <= 1'b0;
@@ -632,11 +680,19 @@ module usr_extract_fetch (
         FETCH_LINK: begin
           if (over) begin
             state <= FETCH_IDLE;
-          end else if ((link_known || link_arrived) && done_now) begin
-            logic [8:0] following_cell;
-            logic       following_head;
-            following_cell = link_arrived ? link_data[8:0] : next_cell;
-            following_head = link_arrived ? link_end : next_head;
+          end else if ((link_known || primary) && done_now) begin
+            logic [8:0]  following_cell;
+            logic        following_head;
+            logic [15:0] word;
+            logic [6:0]  end_byte;
+            logic [5:0]  first_byte;
+            following_cell = primary ? link_data[8:0] : next_cell;
+            following_head = primary ? link_end : next_head;
+            word = ahead_known ? ahead_word : link_data;
+            end_byte = !word[9] ? 7'd64 : word[15:10] == 6'd0 ? 7'd64 : 7'(word[15:10]);
+            first_byte = following_head ? 6'd8 : 6'd0;
+            ahead_flight <= 1'b0;
+            ahead_known <= 1'b0;
             opened <= 1'b0;
             closed <= 1'b0;
             got <= '0;
@@ -655,8 +711,20 @@ module usr_extract_fetch (
               state <= FETCH_WAIT;
             end else begin
               walk_cell <= following_cell;
-              first <= following_head ? 6'd8 : 6'd0;
+              first <= first_byte;
               state <= FETCH_CELL;
+              // The link asked for ahead is this cell's.
+              if (ahead_known || link_arrived && ahead_flight) begin
+                cell_end <= 6'(end_byte);
+                bytes <= bytes + 16'(end_byte - 7'(first_byte));
+                next_cell <= word[8:0];
+                next_head <= word[9];
+                link_known <= 1'b1;
+                link_asked <= 1'b1;
+                ahead_flight <= link_chase && link_grant;
+              end else if (ahead_flight) begin
+                link_asked <= 1'b1;
+              end
             end
           end
         end

@@ -101,6 +101,7 @@ module usr_extract_parse (
   output logic [7:0]                   live_flow,
   input  logic                         live_taken,
   output logic                         streaming,
+  output logic                         live_over,
   output logic [1:0]                   live_id,
   output logic                         live_after_valid,
   output logic [8:0]                   live_after,
@@ -118,7 +119,6 @@ module usr_extract_parse (
   // status
   output logic                         holding,
   output logic                         holding_cut,
-  output logic                         idle,
   output logic                         ex_partial_valid,
   output logic [7:0]                   ex_partial_flow,
   output logic                         count_frame_drop,
@@ -418,7 +418,8 @@ module usr_extract_parse (
   // Read ahead for the next release
   // The release at the head of the queue stays there until we take it, so
   // its flow's state word and its head cell are read while we are busy with
-  // the one before. A release of the same flow needs neither.
+  // the one before. A release of the same flow needs no state read, but its
+  // head cell is read all the same, since runs of one flow are common.
 
   logic        pre_valid;
   logic [7:0]  pre_flow;
@@ -443,7 +444,7 @@ module usr_extract_parse (
   assign pre_wanted = rel_valid && !(current && rel_flow == flow) && !clear;
   assign pre_same = pre_valid && pre_flow == rel_flow && pre_head == rel_head;
   assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
-  assign pre_read_request = pre_wanted && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
+  assign pre_read_request = rel_valid && !clear && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
   assign pre_landing = pre_valid && pre_cell_asked && data_valid && data_cell == pre_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -483,9 +484,14 @@ module usr_extract_parse (
           pre_cell_asked <= 1'b1;
         end
       end
+      // Our own state writes count too, because the next release may be of
+      // the flow we are finishing, and we may have moved to another flow
+      // before we take it.
       if (pre_arrival) begin
         pre_st <= state_data;
         pre_state_have <= 1'b1;
+      end else if (state_write && state_grant && flow == pre_flow && pre_state_have) begin
+        pre_st <= st;
       end else if (back_write && back_flow == pre_flow && pre_state_have) begin
         pre_st.open <= back_open;
         pre_st.head <= back_head;
@@ -516,13 +522,29 @@ module usr_extract_parse (
   logic        held_mine;
 
   assign wait_over = wait_ticks >= (cfg_ct_wait == 16'd0 ? 17'h10000 : 17'(cfg_ct_wait));
-  assign abort_now = held && (other_ready || wait_over);
+  // The hold and the other flow's frame are registered here, so an abort
+  // starts a cycle after the frame is held. The realigner checks again that
+  // the frame is held before it ends it.
+  logic held_seen;
+  logic other_seen;
+
+  assign abort_now = held_seen && (other_seen || wait_over);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_seen <= 1'b0;
+      other_seen <= 1'b0;
+    end else begin
+      held_seen <= held && !clear;
+      other_seen <= other_ready;
+    end
+  end
   assign held_mine = live_frame && held_flow == flow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_ticks <= '0;
-    end else if (!held || clear) begin
+    end else if (!held_seen || clear) begin
       wait_ticks <= '0;
     end else if (tick && !wait_over) begin
       wait_ticks <= wait_ticks + 17'd1;
@@ -563,7 +585,6 @@ module usr_extract_parse (
 
   assign holding = state != PARSE_IDLE;
   assign holding_cut = state != PARSE_IDLE && cut;
-  assign idle = state == PARSE_IDLE && !rel_valid;
 
   // A cut-through segment is lost while it streams when the ingress drops
   // it, or when the window reports it lost.
@@ -676,7 +697,9 @@ module usr_extract_parse (
   always_comb begin
     spec_confirm = 1'b0;
     spec_cancel = 1'b0;
-    if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER
+    // A segment that the ingress has already dropped is never confirmed,
+    // because a frame held open for it must keep its last bytes to end on.
+    if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER && !broken_mine
         && (check_now == CHECK_NEW || ((check_now == CHECK_CHAIN || check_now == CHECK_BODY) && back_owns))) begin
       spec_confirm = 1'b1;
     end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
@@ -802,6 +825,7 @@ module usr_extract_parse (
       live_request <= 1'b0;
       live_flow <= '0;
       streaming <= 1'b0;
+      live_over <= 1'b0;
       live_id <= '0;
       live_after_valid <= 1'b0;
       live_after <= '0;
@@ -825,6 +849,7 @@ module usr_extract_parse (
       want_valid <= 1'b0;
       live_request <= 1'b0;
       streaming <= 1'b0;
+      live_over <= 1'b0;
       live_after_valid <= 1'b0;
       spec_valid <= 1'b0;
       free_request <= 1'b0;
@@ -841,6 +866,7 @@ module usr_extract_parse (
       count_frame_drop <= 1'b0;
       count_frame_error <= 1'b0;
       segment_fail <= 1'b0;
+      live_over <= 1'b0;
 
       // Back-end writes keep our copy of the flow current.
       if (back_write && back_flow == flow) begin
@@ -1385,6 +1411,7 @@ module usr_extract_parse (
             ex_partial_flow <= flow;
             if (started_live) begin
               streaming <= 1'b0;
+              live_over <= 1'b1;
             end
             want_valid <= 1'b0;
             state <= PARSE_IDLE;

@@ -47,6 +47,8 @@ module usr_extractor (
   // buffer manager
   output logic               ex_link_req,
   output logic [8:0]         ex_link_cell,
+  output logic               ex_link_follow,
+  output logic [8:0]         ex_link_stop,
   input  logic               ex_link_grant,
   input  logic [15:0]        ex_link_data,
   output logic               ex_chain_req,
@@ -117,6 +119,10 @@ module usr_extractor (
   logic [8:0]  fe_link_cell;
   logic        fe_link_grant;
   logic        fe_link_arrived;
+  logic        fe_chain_request;
+  logic [8:0]  fe_chain_tail;
+  logic [8:0]  fe_chain_next;
+  logic        fe_chain_grant;
   logic        fe_free_request;
   logic [8:0]  fe_free_head;
   logic [8:0]  fe_free_tail;
@@ -124,12 +130,12 @@ module usr_extractor (
   logic        fe_free_ready;
   logic        fe_holding;
   logic        fe_holding_cut;
-  logic        fe_idle;
   logic        fe_back_owns;
   logic        live_request;
   logic [7:0]  live_flow;
   logic        live_taken;
   logic        streaming;
+  logic        live_over;
   logic [1:0]  live_id;
   logic        live_after_valid;
   logic [8:0]  live_after;
@@ -182,6 +188,8 @@ module usr_extractor (
   logic [8:0]  fetch_link_cell;
   logic        fetch_link_grant;
   logic        fetch_link_arrived;
+  logic        fetch_follow;
+  logic [8:0]  fetch_follow_stop;
   logic        fetch_reads_pending;
   logic        fetch_owner_valid;
   logic [7:0]  fetch_owner_flow;
@@ -238,6 +246,66 @@ module usr_extractor (
   logic [7:0]  re_owner_flow [3];
 
   // ---------------------------------------------------------------------------
+  // Release queue
+  // Releases wait in two registers, so that rel_ready is a flop and the front
+  // end takes its next release from here.
+
+  logic        take_valid;
+  logic        take_ready;
+  logic [7:0]  take_flow;
+  logic        take_segment;
+  logic [8:0]  take_head;
+  logic        take_gap;
+  logic        take_ct;
+  logic        release_push;
+  logic        release_pop;
+  logic [1:0]  release_count;
+  logic [19:0] release_entry [2];
+  logic        taken;
+  logic [7:0]  taken_flow;
+  logic        partial_valid;
+  logic        partial_later;
+
+  assign rel_ready = release_count != 2'd2 && !clear;
+  assign release_push = rel_valid && rel_ready;
+  assign release_pop = take_valid && take_ready;
+  assign take_valid = release_count != 2'd0 && !clear;
+  assign {take_flow, take_segment, take_head, take_gap, take_ct} = release_entry[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= '0;
+      taken <= 1'b0;
+    end else if (clear) begin
+      release_count <= '0;
+      taken <= 1'b0;
+    end else begin
+      release_count <= release_count + 2'(release_push) - 2'(release_pop);
+      taken <= release_pop;
+    end
+  end
+
+  // An unfinished-frame report is dropped while a later release of its flow
+  // waits here or has just been taken, because the frame may yet end in it.
+  // The window manager drops it for releases it handed over since.
+  assign partial_later = (release_count != 2'd0 && release_entry[0][19:12] == ex_partial_flow)
+                         || (release_count == 2'd2 && release_entry[1][19:12] == ex_partial_flow)
+                         || (taken && taken_flow == ex_partial_flow);
+  assign ex_partial_valid = partial_valid && !partial_later;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] kept;
+    kept = release_pop ? release_count - 2'd1 : release_count;
+    taken_flow <= take_flow;
+    if (release_pop) begin
+      release_entry[0] <= release_entry[1];
+    end
+    if (release_push) begin
+      release_entry[kept[0]] <= {rel_flow, rel_segment, rel_head, rel_gap, rel_ct};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // State memory port
   // One access a cycle: the back end's write ends a job and comes first, then
   // the front end's write, its read, and the scheduler's read.
@@ -288,7 +356,7 @@ module usr_extractor (
       state_req = 1'b1;
     end else if (pre_state_grant) begin
       state_req = 1'b1;
-      state_addr = rel_flow;
+      state_addr = take_flow;
     end else if (scheduler_grant) begin
       state_req = 1'b1;
       state_addr = scheduler_flow;
@@ -388,6 +456,7 @@ module usr_extractor (
   logic [7:0]   candidate;
   logic         live_pick;
   logic         pick;
+  logic [7:0]   picked;
 
   typedef enum logic [1:0] {
     NEXT_EMPTY,
@@ -399,6 +468,9 @@ module usr_extractor (
   next_state_t next_state;
   logic        next_live;
   job_fields_t next_data;
+  logic        front_last_valid;
+  logic [7:0]  front_last_flow;
+  job_fields_t front_last;
 
   // Lowest set bit, found group by group so that the search is a tree
   function automatic logic [8:0] lowest(input logic [255:0] set);
@@ -425,14 +497,22 @@ module usr_extractor (
     return {any != 16'h0000, group, member};
   endfunction
 
-  // The next flow at or after the turn, else the first one
-  always_comb begin
-    logic [8:0] after_turn;
-    logic [8:0] first;
-    after_turn = lowest(ready_set & ({256{1'b1}} << turn));
-    first = lowest(ready_set);
-    candidate_valid = first[8];
-    candidate = after_turn[8] ? after_turn[7:0] : first[7:0];
+  // The next flow at or after the turn, else the first one. The search is
+  // registered, so a pick uses the set as it was a cycle before. A flow is
+  // taken out of the set only by a pick, after which the scheduler is busy
+  // for several cycles, so the registered candidate is always still ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+    end else begin
+      logic [8:0] after_turn;
+      logic [8:0] first;
+      after_turn = lowest(ready_set & ({256{1'b1}} << turn));
+      first = lowest(ready_set);
+      candidate_valid <= first[8] && !clear && !pick;
+      candidate <= after_turn[8] ? after_turn[7:0] : first[7:0];
+    end
   end
 
   // The live flow goes first, unless its job is already running.
@@ -443,6 +523,7 @@ module usr_extractor (
   assign live_pick = live_request && !live_running && next_state == NEXT_EMPTY && !held_by_back(live_flow)
                      && !(fe_holding && fe_flow == live_flow && !streaming);
   assign pick = next_state == NEXT_EMPTY && !clear && (live_pick || (candidate_valid && !live_request));
+  assign picked = live_pick ? live_flow : candidate;
 
   assign next_holds = next_state != NEXT_EMPTY;
   assign scheduler_read = next_state == NEXT_READ;
@@ -472,13 +553,20 @@ module usr_extractor (
       case (next_state)
         NEXT_EMPTY: begin
           if (pick) begin
-            next_flow <= live_pick ? live_flow : candidate;
+            next_flow <= picked;
             next_live <= live_pick;
-            set_next[live_pick ? live_flow : candidate] = 1'b0;
+            set_next[picked] = 1'b0;
             if (!live_pick) begin
               turn <= candidate + 8'd1;
             end
-            next_state <= NEXT_READ;
+            if (front_last_valid && front_last_flow == picked) begin
+              next_data <= front_write && fe_flow == picked
+                           ? '{fe_wdata.head, fe_wdata.head_at_end, fe_wdata.ready, fe_wdata.tail, fe_wdata.partial}
+                           : front_last;
+              next_state <= NEXT_FULL;
+            end else begin
+              next_state <= NEXT_READ;
+            end
           end
         end
         NEXT_READ: begin
@@ -516,55 +604,159 @@ module usr_extractor (
   assign job_live = next_live;
 
   // ---------------------------------------------------------------------------
-  // Word store read port: the fetcher first, then the front end
+  // Last state word written by the front end
+  // A flow is usually picked right after the front end wrote its state, and
+  // the back end cannot hold a flow that is picked, so the scheduler takes
+  // the job from this copy instead of reading it back, three cycles sooner.
+  // Back-end writes of the same flow keep the copy current.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_last_valid <= 1'b0;
+      front_last_flow <= '0;
+      front_last <= '0;
+    end else if (clear) begin
+      front_last_valid <= 1'b0;
+    end else if (front_write) begin
+      front_last_valid <= 1'b1;
+      front_last_flow <= fe_flow;
+      front_last <= '{fe_wdata.head, fe_wdata.head_at_end, fe_wdata.ready, fe_wdata.tail, fe_wdata.partial};
+    end else if (back_write && commit_flow == front_last_flow) begin
+      front_last.head <= commit_state.head;
+      front_last.head_at_end <= commit_state.head_at_end;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word store read port
+  // Every reader's request waits in registers of its own, so the word store
+  // sees only flops and no reader waits on another's request or on the
+  // grant. The fetcher has a four-entry queue, which takes a request while it
+  // has room, and the front end and its read ahead have one register each,
+  // which takes a request while it is empty. The fetcher goes first, except
+  // while the front end parses a cut-through segment, which the fetcher reads
+  // word by word. A request stays until it is granted.
 
   logic       read_fetch;
   logic       read_front;
+  logic       read_ahead;
   logic [1:0] read_tag_owner [3];
   logic [8:0] read_tag_cell [3];
   logic [7:0] read_tag_banks [3];
   logic [1:0] read_tag_slot [3];
-
-  logic read_ahead;
   logic [7:0] ct_bank;
+  logic       front_held;
+  logic       front_held_live;
+  logic [8:0] front_held_cell;
+  logic [7:0] front_held_banks;
+  logic       ahead_held;
+  logic [8:0] ahead_held_cell;
+  logic [7:0] ahead_held_banks;
+  logic [2:0] fetch_count;
+  logic [8:0] fetch_held_cell [4];
+  logic [7:0] fetch_held_banks [4];
+  logic [1:0] fetch_held_slot [4];
+  logic       fetch_held;
+  logic       fetch_pop;
 
   // The bank of a cut-through beat announced this cycle is written in the
   // next, when a read granted now reaches the banks.
   assign ct_bank = ct_beat_valid ? 8'h01 << ct_beat_word : 8'h00;
 
-  // The front end goes first while it parses a cut-through segment, which
-  // the fetcher reads word by word; a word it misses comes with the next.
-  assign read_fetch = fetch_read_request && !(fe_read_request && fe_read_live) && !clear;
-  assign read_front = fe_read_request && !read_fetch && !clear;
-  assign read_ahead = pre_read_request && !read_fetch && !read_front && !clear;
-  assign ex_read_req = read_fetch || read_front || read_ahead;
-  assign ex_read_cell = read_fetch ? fetch_read_cell : read_front ? fe_read_cell : rel_head;
-  assign ex_read_banks = read_fetch ? fetch_read_banks : read_front ? fe_read_banks : ~ct_bank;
-  assign fetch_read_grant = read_fetch && ex_read_grant;
-  assign fe_read_grant = read_front && ex_read_grant;
-  assign pre_read_grant = read_ahead && ex_read_grant;
+  assign fe_read_grant = fe_read_request && !front_held && !clear;
+  assign pre_read_grant = pre_read_request && !ahead_held && !clear;
 
-  // Read data comes three cycles after the grant.
+  assign fetch_read_grant = fetch_read_request && fetch_count != 3'd4 && !clear;
+  assign fetch_held = fetch_count != 3'd0;
+
+  assign read_fetch = fetch_held && !(front_held && front_held_live) && !clear;
+  assign read_front = front_held && !read_fetch && !clear;
+  assign read_ahead = ahead_held && !fetch_held && !front_held && !clear;
+  assign ex_read_req = read_fetch || read_front || read_ahead;
+  assign ex_read_cell = read_fetch ? fetch_held_cell[0] : read_front ? front_held_cell : ahead_held_cell;
+  assign ex_read_banks = read_fetch ? fetch_held_banks[0] : read_front ? front_held_banks : ahead_held_banks;
+  assign fetch_pop = read_fetch && ex_read_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_count <= '0;
+    end else if (clear) begin
+      fetch_count <= '0;
+    end else begin
+      fetch_count <= fetch_count + 3'(fetch_read_grant) - 3'(fetch_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] kept;
+    kept = fetch_pop ? fetch_count - 3'd1 : fetch_count;
+    if (fetch_pop) begin
+      for (int i = 0; i < 3; i++) begin
+        fetch_held_cell[i] <= fetch_held_cell[i + 1];
+        fetch_held_banks[i] <= fetch_held_banks[i + 1];
+        fetch_held_slot[i] <= fetch_held_slot[i + 1];
+      end
+    end
+    if (fetch_read_grant) begin
+      fetch_held_cell[kept[1:0]] <= fetch_read_cell;
+      fetch_held_banks[kept[1:0]] <= fetch_read_banks;
+      fetch_held_slot[kept[1:0]] <= fetch_read_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_held <= 1'b0;
+      ahead_held <= 1'b0;
+    end else if (clear) begin
+      front_held <= 1'b0;
+      ahead_held <= 1'b0;
+    end else begin
+      front_held <= (front_held && !(read_front && ex_read_grant)) || fe_read_grant;
+      ahead_held <= (ahead_held && !(read_ahead && ex_read_grant)) || pre_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fe_read_grant) begin
+      front_held_live <= fe_read_live;
+      front_held_cell <= fe_read_cell;
+      front_held_banks <= fe_read_banks;
+    end
+    if (pre_read_grant) begin
+      ahead_held_cell <= take_head;
+      ahead_held_banks <= ~ct_bank;
+    end
+  end
+
+  // Read data comes three cycles after the grant. Whether any lands is kept
+  // in a flop of its own, because it selects all 512 bits of the front end's
+  // data.
+  logic read_landing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag_owner[0] <= '0;
       read_tag_owner[1] <= '0;
       read_tag_owner[2] <= '0;
+      read_landing <= 1'b0;
     end else if (clear) begin
       read_tag_owner[0] <= '0;
       read_tag_owner[1] <= '0;
       read_tag_owner[2] <= '0;
+      read_landing <= 1'b0;
     end else begin
       read_tag_owner[0] <= !ex_read_grant ? 2'd0 : read_fetch ? 2'd1 : read_front ? 2'd2 : 2'd3;
       read_tag_owner[1] <= read_tag_owner[0];
       read_tag_owner[2] <= read_tag_owner[1];
+      read_landing <= read_tag_owner[1] != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     read_tag_cell[0] <= ex_read_cell;
     read_tag_banks[0] <= ex_read_banks;
-    read_tag_slot[0] <= fetch_read_slot;
+    read_tag_slot[0] <= fetch_held_slot[0];
     read_tag_cell[1] <= read_tag_cell[0];
     read_tag_banks[1] <= read_tag_banks[0];
     read_tag_slot[1] <= read_tag_slot[0];
@@ -665,23 +857,113 @@ module usr_extractor (
 
   for (genvar w = 0; w < 8; w++) begin : g_fill
     assign fill_words[w] = snoop_mask[0][w] ? beat_data[0] : snoop_mask[1][w] ? beat_data[1] : ex_read_data[w];
-    assign data_words[w] = read_tag_owner[2] != 2'd0 ? ex_read_data[w] : beat_data[0];
+    assign data_words[w] = read_landing ? ex_read_data[w] : beat_data[0];
   end
-  assign fetch_reads_pending = read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1 || read_tag_owner[2] == 2'd1;
+  assign fetch_reads_pending = fetch_held || read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1
+                               || read_tag_owner[2] == 2'd1;
 
   // ---------------------------------------------------------------------------
-  // Link port: the fetcher first, then the front end
+  // Link port: the fetcher first, then the front end's reads, then its
+  // segment links
+  // Requests wait in a two-entry queue, so that the buffer manager arbitrates
+  // from our flops and its grant only pops the queue. A request is taken
+  // while the queue has room at the start of the cycle. Reads and links
+  // leave in the order they were taken, so a read of a cell always sees a
+  // segment link asked for before it.
 
   logic       link_fetch;
   logic       link_front;
+  logic       link_chain;
+  logic       follow_go;
+  logic       follow_grant;
+  logic       port_space;
+  logic       port_push;
+  logic       port_pop;
+  logic [1:0] port_count;
+  logic       port_write [2];
+  logic       port_front [2];
+  logic [8:0] port_cell [2];
+  logic [8:0] port_next [2];
+  logic       push_write;
+  logic       push_front;
+  logic [8:0] push_cell;
   logic [1:0] link_tag [2];
 
-  assign link_fetch = fetch_link_request && !clear;
-  assign link_front = fe_link_request && !link_fetch && !clear;
-  assign ex_link_req = link_fetch || link_front;
-  assign ex_link_cell = link_fetch ? fetch_link_cell : fe_link_cell;
-  assign fetch_link_grant = link_fetch && ex_link_grant;
-  assign fe_link_grant = link_front && ex_link_grant;
+  // The fetcher's read ahead goes straight from the arriving link word when
+  // it asked for it a cycle early, and through the queue if not granted. The
+  // buffer manager makes the same compare and takes the cell from its own
+  // read register, so both see the follow read without a round trip.
+  assign ex_link_follow = fetch_follow;
+  assign ex_link_stop = fetch_follow_stop;
+  assign follow_go = fetch_follow && ex_link_data[8:0] != fetch_follow_stop;
+  assign follow_grant = follow_go && ex_link_grant;
+
+  assign port_space = port_count != 2'd2;
+  assign link_fetch = fetch_link_request && port_space && !follow_grant && !clear;
+  assign link_front = fe_link_request && !fetch_link_request && port_space && !clear;
+  assign link_chain = fe_chain_request && !fetch_link_request && !fe_link_request && port_space && !clear;
+  assign fetch_link_grant = follow_grant || link_fetch;
+  assign fe_link_grant = link_front;
+  assign fe_chain_grant = link_chain;
+
+  assign port_push = link_fetch || link_front || link_chain;
+  assign push_write = link_chain;
+  assign push_front = !link_fetch;
+  assign push_cell = link_fetch ? fetch_link_cell : link_front ? fe_link_cell : fe_chain_tail;
+
+  assign ex_link_req = port_count != 2'd0 && !port_write[0] && !clear;
+  assign ex_chain_req = port_count != 2'd0 && port_write[0] && !clear;
+  assign ex_link_cell = port_cell[0];
+  assign ex_chain_tail = port_cell[0];
+  assign ex_chain_next = port_next[0];
+  assign port_pop = ex_chain_grant || (ex_link_grant && !follow_go);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_count <= '0;
+      port_write[0] <= 1'b0;
+      port_write[1] <= 1'b0;
+      port_front[0] <= 1'b0;
+      port_front[1] <= 1'b0;
+    end else if (clear) begin
+      port_count <= '0;
+    end else begin
+      logic [1:0] kept;
+      kept = port_pop ? port_count - 2'd1 : port_count;
+      if (port_pop) begin
+        port_write[0] <= port_write[1];
+        port_front[0] <= port_front[1];
+      end
+      if (port_push) begin
+        if (kept == 2'd0) begin
+          port_write[0] <= push_write;
+          port_front[0] <= push_front;
+        end else begin
+          port_write[1] <= push_write;
+          port_front[1] <= push_front;
+        end
+      end
+      port_count <= kept + 2'(port_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] kept;
+    kept = port_pop ? port_count - 2'd1 : port_count;
+    if (port_pop) begin
+      port_cell[0] <= port_cell[1];
+      port_next[0] <= port_next[1];
+    end
+    if (port_push) begin
+      if (kept == 2'd0) begin
+        port_cell[0] <= push_cell;
+        port_next[0] <= fe_chain_next;
+      end else begin
+        port_cell[1] <= push_cell;
+        port_next[1] <= fe_chain_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -691,7 +973,7 @@ module usr_extractor (
       link_tag[0] <= '0;
       link_tag[1] <= '0;
     end else begin
-      link_tag[0] <= fetch_link_grant ? 2'd1 : fe_link_grant ? 2'd2 : 2'd0;
+      link_tag[0] <= !ex_link_grant ? 2'd0 : port_front[0] && !follow_go ? 2'd2 : 2'd1;
       link_tag[1] <= link_tag[0];
     end
   end
@@ -703,7 +985,10 @@ module usr_extractor (
   // Header word of the newest cut-through segment
   // It is taken from the segment's first beat on the bus, or from any read
   // of its head cell's word 0, and kept for the front end, which usually
-  // comes to the segment after that.
+  // comes to the segment after that. Only the beat from the bus reaches the
+  // front end in the cycle it is taken. A word read back goes through the
+  // register, so that read data from the banks does not run into the
+  // front end's check.
 
   logic       header_tag [3];
   logic [1:0] header_tag_id [3];
@@ -808,13 +1093,13 @@ module usr_extractor (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .rel_valid(rel_valid && !clear),
-    .rel_ready(rel_ready),
-    .rel_flow(rel_flow),
-    .rel_segment(rel_segment),
-    .rel_head(rel_head),
-    .rel_gap(rel_gap),
-    .rel_ct(rel_ct),
+    .rel_valid(take_valid),
+    .rel_ready(take_ready),
+    .rel_flow(take_flow),
+    .rel_segment(take_segment),
+    .rel_head(take_head),
+    .rel_gap(take_gap),
+    .rel_ct(take_ct),
     .state_read(fe_state_read),
     .state_write(fe_state_write),
     .state_flow(fe_flow),
@@ -841,19 +1126,19 @@ module usr_extractor (
     .read_grant(fe_read_grant),
     .ct_bank(ct_bank),
     .back_reading(fetch_following),
-    .data_valid(read_tag_owner[2] != 2'd0 || beat_valid[0]),
-    .data_cell(read_tag_owner[2] != 2'd0 ? read_tag_cell[2] : beat_cell[0]),
-    .data_mask(read_tag_owner[2] != 2'd0 ? read_tag_banks[2] : 8'h01 << beat_word[0]),
+    .data_valid(read_landing || beat_valid[0]),
+    .data_cell(read_landing ? read_tag_cell[2] : beat_cell[0]),
+    .data_mask(read_landing ? read_tag_banks[2] : 8'h01 << beat_word[0]),
     .data_words(data_words),
     .link_request(fe_link_request),
     .link_cell(fe_link_cell),
     .link_grant(fe_link_grant),
     .link_arrived(fe_link_arrived),
     .link_data(ex_link_data[8:0]),
-    .chain_request(ex_chain_req),
-    .chain_tail(ex_chain_tail),
-    .chain_next(ex_chain_next),
-    .chain_grant(ex_chain_grant),
+    .chain_request(fe_chain_request),
+    .chain_tail(fe_chain_tail),
+    .chain_next(fe_chain_next),
+    .chain_grant(fe_chain_grant),
     .free_request(fe_free_request),
     .free_head(fe_free_head),
     .free_tail(fe_free_tail),
@@ -876,9 +1161,9 @@ module usr_extractor (
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
-    .header_valid(header_valid || header_now),
-    .header_id(header_now ? header_now_id : header_id),
-    .header_word(header_now ? header_now_word : header_word),
+    .header_valid(header_valid || beat_start),
+    .header_id(beat_start ? beat_id : header_id),
+    .header_word(beat_start ? beat_data[0] : header_word),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
@@ -888,6 +1173,7 @@ module usr_extractor (
     .live_flow(live_flow),
     .live_taken(live_taken),
     .streaming(streaming),
+    .live_over(live_over),
     .live_id(live_id),
     .live_after_valid(live_after_valid),
     .live_after(live_after),
@@ -903,8 +1189,7 @@ module usr_extractor (
     .abort_done(abort_done),
     .holding(fe_holding),
     .holding_cut(fe_holding_cut),
-    .idle(fe_idle),
-    .ex_partial_valid(ex_partial_valid),
+    .ex_partial_valid(partial_valid),
     .ex_partial_flow(ex_partial_flow),
     .count_frame_drop(count_frame_drop),
     .count_frame_error(count_frame_error)
@@ -934,7 +1219,7 @@ module usr_extractor (
     .live_after(live_after),
     .live_head_index(live_head_index),
     .spec_take(spec_take),
-    .spec_take_flow(rel_flow),
+    .spec_take_flow(take_flow),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
@@ -986,6 +1271,9 @@ module usr_extractor (
     .link_cell(fetch_link_cell),
     .link_grant(fetch_link_grant),
     .link_arrived(fetch_link_arrived),
+    .link_coming(link_tag[0] == 2'd1),
+    .follow(fetch_follow),
+    .follow_stop(fetch_follow_stop),
     .link_data(ex_link_data),
     .reads_pending(fetch_reads_pending),
     .ct_bank(ct_bank),
@@ -1045,6 +1333,7 @@ module usr_extractor (
     .front_holds(fe_holding),
     .front_holds_flow(fe_flow),
     .streaming(streaming),
+    .live_over(live_over),
     .segment_failed(segment_fail),
     .fetch_quiet(fetch_quiet),
     .following(fetch_following),
@@ -1083,14 +1372,43 @@ module usr_extractor (
   // ---------------------------------------------------------------------------
   // Cut-through status for the window manager
   // Ready when idle, or when all the work in hand is for one flow and the
-  // front end has nothing but that flow's cut-through segment. Busy names the
-  // flow.
+  // front end has nothing but that flow's cut-through segments. Busy names
+  // the flow. Releases in the release queue, and one handed over in this
+  // cycle, count as front-end work. The status is registered, so it shows
+  // the cycle before, and a release handed over in that cycle is already in
+  // it.
 
-  logic back_idle;
-  logic one_flow;
+  logic       back_idle;
+  logic       one_flow;
   logic [7:0] only_flow;
+  logic       queue_work;
+  logic       queue_cut;
+  logic [7:0] queue_flow;
+  logic       front_cut;
+  logic       queue_only;
 
   assign back_idle = !re_busy && !fetch_owner_valid && !next_holds && ready_set == '0 && !live_request;
+
+  // Queued releases that are all cut-through segments of one flow
+  always_comb begin
+    logic [19:0] entry;
+    queue_work = release_count != 2'd0 || release_push;
+    queue_flow = release_count != 2'd0 ? take_flow : rel_flow;
+    queue_cut = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      entry = release_entry[i];
+      if (release_count > 2'(i) && !(entry[0] && entry[11] && !entry[1] && entry[19:12] == queue_flow)) begin
+        queue_cut = 1'b0;
+      end
+    end
+    if (release_push && !(rel_ct && rel_segment && !rel_gap && rel_flow == queue_flow)) begin
+      queue_cut = 1'b0;
+    end
+  end
+
+  // With the back end idle and the front end free, queued cut-through
+  // segments of one flow are all the work there is.
+  assign queue_only = back_idle && !fe_holding && queue_work && queue_cut && !clear;
 
   always_comb begin
     if (re_owner_valid[0]) begin
@@ -1112,17 +1430,31 @@ module usr_extractor (
         || (live_request && live_flow != only_flow)) begin
       one_flow = 1'b0;
     end
-    if (!(fe_idle || (fe_holding_cut && fe_flow == only_flow))) begin
+    front_cut = (!fe_holding || (fe_holding_cut && fe_flow == only_flow))
+                && (!queue_work || (queue_cut && queue_flow == only_flow));
+    if (!front_cut) begin
       one_flow = 1'b0;
     end
   end
 
   // With the back end idle, a cut-through release starts a job of its own at
   // once, which reads the segment as it arrives.
-  assign spec_take = rel_valid && rel_ready && rel_ct && rel_segment && !rel_gap && back_idle && !clear;
+  assign spec_take = take_valid && take_ready && take_ct && take_segment && !take_gap && back_idle && !clear;
 
-  assign ex_ct_busy = !clear && !back_idle && one_flow;
-  assign ex_ct_ready = !clear && ((back_idle && fe_idle) || ex_ct_busy);
-  assign ex_ct_flow = only_flow;
+  logic busy_only;
+
+  assign busy_only = !back_idle && one_flow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ex_ct_ready <= 1'b0;
+      ex_ct_busy <= 1'b0;
+      ex_ct_flow <= '0;
+    end else begin
+      ex_ct_ready <= !clear && ((back_idle && !fe_holding && !queue_work) || queue_only || busy_only);
+      ex_ct_busy <= !clear && (queue_only || busy_only);
+      ex_ct_flow <= queue_only ? queue_flow : only_flow;
+    end
+  end
 
 endmodule

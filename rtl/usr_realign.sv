@@ -51,6 +51,7 @@ module usr_realign (
   input  logic [7:0]                   front_holds_flow,
   // cut-through control
   input  logic                         streaming,
+  input  logic                         live_over,
   input  logic                         segment_failed,
   input  logic                         fetch_quiet,
   input  logic                         following,
@@ -520,7 +521,16 @@ module usr_realign (
 
     always_ff @(posedge entry_clk) begin
       entry_cell <= slot_cell[slot1];
-      entry_live <= slot_live[slot1];
+    end
+
+    // A cell stops being live once its segment is complete, whatever the
+    // entry's clock gate does, so the live bit has a clock of its own.
+    always_ff @(posedge clk) begin
+      if (write1 && order1[4:0] == 5'(i)) begin
+        entry_live <= slot_live[slot1];
+      end else if (live_over) begin
+        entry_live <= 1'b0;
+      end
     end
 
     assign history[i] = entry_cell;
@@ -853,9 +863,11 @@ module usr_realign (
   assign left_now = frame_active ? frame_left : job_starting ? tag_a.length : next_length;
   assign left_small = frame_active ? frame_small : job_starting ? tag_a.length_small : next_small;
 
-  // A live frame keeps one byte back when no more of it is on the way, so
-  // that it can still end on a beat with data if it has to be cut short.
-  assign hold_back = job[0].live && nothing_behind;
+  // A live frame always keeps one byte back, so that it can still end on a
+  // beat with data if it has to be cut short. Waiting until nothing more is
+  // on the way is too late when the next segment fails at its first beats
+  // while the last one's bytes are still going out.
+  assign hold_back = job[0].live;
 
   logic end_allowed;
   logic frame_ends_job;
@@ -1150,7 +1162,7 @@ module usr_realign (
       event_extend <= send_last && anchor_distance != 10'(end_distance);
       event_ends <= job_ends;
       event_single <= anchor_before == 10'(end_distance);
-      event_head_live <= anchor_live_now;
+      event_head_live <= anchor_live_now && !live_over;
       event_head <= anchor_now.cell_id;
       event_tail_entry <= 32'd1 << (end_tag.order - 5'd1);
       event_anchor <= anchor_distance;
@@ -1177,7 +1189,7 @@ module usr_realign (
 
   chain_t     pending;
   logic       pending_live;
-  chain_t     queue [2];
+  chain_t     queue [3];
   logic [1:0] queue_count;
   logic       extend;
   logic       drop_event;
@@ -1192,7 +1204,7 @@ module usr_realign (
   assign drop_event = event_valid && event_extend && event_live && (segment_failed || failed_before);
   assign extend = event_valid && event_extend && !drop_event;
   assign hold_returns = job_active && job[0].live && streaming;
-  assign queue_full = queue_count == 2'd2;
+  assign queue_full = queue_count == 2'd3;
   assign move_pending = pending_valid && !extend && (!hold_returns || pending_closed) && !queue_full && !segment_failed;
   assign queue_pop = queue_count != 2'd0 && free_ready;
 
@@ -1210,33 +1222,39 @@ module usr_realign (
       queue_count <= '0;
       queue[0] <= '0;
       queue[1] <= '0;
+      queue[2] <= '0;
     end else if (clear) begin
       pending_valid <= 1'b0;
       pending_closed <= 1'b0;
       pending_live <= 1'b0;
       queue_count <= '0;
     end else begin
-      chain_t queue_next [2];
+      chain_t queue_next [3];
       logic [1:0] count_next;
       queue_next = queue;
       count_next = queue_count;
       if (queue_pop) begin
         queue_next[0] = queue_next[1];
+        queue_next[1] = queue_next[2];
         count_next = count_next - 2'd1;
       end
       if (move_pending) begin
-        queue_next[count_next[0]] = pending;
+        queue_next[count_next] = pending;
         count_next = count_next + 2'd1;
       end
       if (close_anchor) begin
-        queue_next[count_next[0]].head = anchor_close;
-        queue_next[count_next[0]].tail = anchor_close;
-        queue_next[count_next[0]].count = 10'd1;
+        queue_next[count_next].head = anchor_close;
+        queue_next[count_next].tail = anchor_close;
+        queue_next[count_next].count = 10'd1;
         count_next = count_next + 2'd1;
       end
       queue <= queue_next;
       queue_count <= count_next;
 
+      // Cells of a segment that has completed are ours to return.
+      if (live_over) begin
+        pending_live <= 1'b0;
+      end
       if (segment_failed && pending_live) begin
         pending_valid <= 1'b0;
         pending_closed <= 1'b0;
@@ -1245,7 +1263,7 @@ module usr_realign (
         if (pending_valid) begin
           pending.tail <= event_tail;
           pending.count <= pending.count + event_count;
-          pending_live <= pending_live || event_live;
+          pending_live <= (pending_live && !live_over) || event_live;
         end else begin
           pending_valid <= 1'b1;
           pending.head <= event_head;
@@ -1277,7 +1295,10 @@ module usr_realign (
   logic       saved_close;
   logic       count_free_ok;
 
-  assign count_free_ok = queue_count == 2'd0 || (queue_count == 2'd1 && !move_pending);
+  // The write waits for room in the return queue for both the pending chain
+  // and the closed anchor, counted from the queue register alone, so that
+  // the request is a function of flops.
+  assign count_free_ok = queue_count <= 2'd1;
 
   // The front end closes the queue itself if it is working on the flow.
   assign saved_close = saved_partial == PARTIAL_NONE && saved_head == saved_ready
@@ -1470,7 +1491,7 @@ module usr_realign (
       end
       anchor <= anchor_now;
       anchor_order <= anchor_order_now;
-      anchor_live <= anchor_live_now;
+      anchor_live <= anchor_live_now && !live_over;
       if (job_starting) begin
         anchor_last <= 1'b1;
       end
@@ -1478,7 +1499,7 @@ module usr_realign (
         anchor <= end_here;
         anchor_order <= end_order;
         anchor_last <= end_tag.last;
-        anchor_live <= end_live;
+        anchor_live <= end_live && !live_over;
       end
 
       // End of a job
