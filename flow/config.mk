@@ -48,7 +48,10 @@ export OUTLINE_MARGIN = 11.3
 export KEEPOUT_WIDTH_FRACTION = 0.30
 export KEEPOUT_HEIGHT_FRACTION = 0.40
 export ARRAY_STRIP_WIDTH = 200
-export PAYLOAD_COLUMN_GAP = 100
+# The gap between the payload columns is the only vertical path across the
+# array's two middle rows, since the SRAMs block Metal1 to Metal4. At 100 um
+# it overflowed in global routing (run full1).
+export PAYLOAD_COLUMN_GAP = 300
 export MACRO_HALO = 15
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

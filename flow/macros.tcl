@@ -93,6 +93,14 @@ if {$link_x + $link_width + 2 * $halo > $keepout_x1} {
 }
 place_at [find_macro $links "*u_link_ram*"] $link_x [$core yMin] MX
 
+# Array channel
+# Between the two middle rows, the gap between the columns is the only way
+# across the middle of the array, so it is kept for wires. With cells in it,
+# global routing overflowed there in run full1.
+set channel_x1 [expr {$west_column + $bank_width + $halo}]
+set channel_x2 [expr {$east_column - $halo}]
+odb::dbBlockage_create $block $channel_x1 [lindex $row_y 1] $channel_x2 [expr {[lindex $row_y 2] + $bank_height}]
+
 # Halos
 # Rows are cut MACRO_HALO around each macro. That keeps the pin edges clear
 # for routing and still leaves the hold cells of the SRAM inputs close by.
