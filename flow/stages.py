@@ -25,7 +25,7 @@ STEPS = [
     ("constraints", ["do-1_synth"], ["constraints/usr.sdc"], ["1_2_yosys.v"], ["1_synth.odb", "1_synth.sdc"]),
     ("floorplan", ["do-2_1_floorplan"],
      ["flow/outline.tcl", "flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/pins.tcl",
-      "flow/tracks.tcl", "flow/fastroute.tcl"] + FLOOR,
+      "flow/tracks.tcl", "flow/fastroute.tcl", "flow/constraints_again.tcl"] + FLOOR,
      ["1_synth.odb", "1_synth.sdc"], ["2_1_floorplan.odb", "2_1_floorplan.sdc"]),
     ("macro_place", ["do-2_2_floorplan_macro"], ["flow/macros.tcl"] + FLOOR,
      ["2_1_floorplan.odb", "2_1_floorplan.sdc"], ["2_2_floorplan_macro.odb"]),
@@ -89,6 +89,22 @@ def peak_memory(log):
     return seconds, megabytes
 
 
+def constraints_again(make, work, results_dir, logs_dir):
+    """Read the constraints onto the floorplan after scan replacement and write them over its own."""
+    stem = "2_1_floorplan_constraints"
+    environment = dict(os.environ, CONSTRAINTS_ODB=os.path.join(results_dir, "2_1_floorplan.odb"),
+                       CONSTRAINTS_SDC=os.path.join(results_dir, "2_1_floorplan.sdc"))
+    subprocess.run(make + ["run", "RUN_SCRIPT=" + os.path.join(FLOW_DIR, "constraints_again.tcl"),
+                           "RUN_LOG_NAME_STEM=" + stem], cwd=work, env=environment,
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    log = os.path.join(logs_dir, stem + ".log")
+    if not os.path.exists(log):
+        return False
+    with open(log, errors="replace") as stream:
+        text = stream.read()
+    return "Constraints written again" in text and "FAIL" not in text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("through", choices=[step[0] for step in STEPS] + ["checks"],
@@ -138,6 +154,9 @@ def main():
             result = subprocess.run(make + targets, cwd=work)
             if result.returncode:
                 print(f"{name}: FAILED, see {logs_dir}", file=sys.stderr)
+                return 1
+            if name == "floorplan" and not constraints_again(make, work, results_dir, logs_dir):
+                print(f"{name}: FAILED to write the constraints again, see {logs_dir}", file=sys.stderr)
                 return 1
             with open(key_file, "w") as stream:
                 stream.write(key + "\n")
