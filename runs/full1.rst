@@ -53,15 +53,26 @@ Hold that the flow could not see
 ================================
 
 The tree step reported no hold violation, and ``report_worst_slack -min``
-printed INF. With the fast corner loaded alone, the same database showed
--0.47 ns at an SRAM address pin and -0.81 ns at payload data pins. Cutting
-the constraints apart in sessions with both corners loaded showed that the
-hold analysis came back only when one of three exception groups was left
-out: the reset ports' bound, the reset ports' hold false path, or the
-exceptions through the lockup latch's output. The lockup latch's load flop
-now joins the crossing list instead (the same constraint), which restores
-hold analysis with both corners (-0.81 ns), and ``after_cts.tcl`` stops if
-the worst hold slack is unbounded.
+printed INF. With the fast corner loaded alone and the constraints read
+afresh, the same database showed -0.47 ns at an SRAM address pin and
+-0.81 ns at payload data pins. Two causes were found.
+
+The flow's own SDC had lost its crossing lists. The floorplan hook creates
+every scan flop as a new instance, and the exceptions held in that session
+lost the cells that they named, so ``2_1_floorplan.sdc`` and every later SDC
+of the flow held ``set_false_path -hold -from [get_clocks core_clk]`` (and
+the same for reg_clk) with no ``-to``, and the matching 8.5 ns bounds, on
+every path. The flow now reads the constraints again onto the floorplan's
+database after scan replacement (``flow/constraints_again.tcl``, which
+fails if the bound names no register).
+
+Separately, with both corners loaded and the committed constraints read
+afresh, the hold analysis was also empty while the exceptions through the
+lockup latch's output stood beside the reset ports' bound and hold false
+path; leaving out any one of the three brought it back. The lockup latch's
+load flop now joins the crossing list instead (the same constraint).
+``after_cts.tcl`` stops if the worst hold slack is unbounded, and it stopped
+the next trial (gap300) on the first cause before that was fixed.
 
 Global routing
 ==============
