@@ -6,9 +6,10 @@ set ::clock_tree_built 1
 source $::env(USR_SDC)
 
 # Trunk rule
-# Every clock net that drives only tree buffers, that is every net above the
-# leaf buffers, gets double width and spacing on Metal3 to Metal5 because
-# these nets carry the tree's current for the part's whole life.
+# Every clock net that drives only tree buffers and clock gates, that is every
+# net above the leaf buffers, gets double width and spacing on Metal3 to
+# Metal5 because these nets carry the tree's current for the part's whole
+# life.
 set block [ord::get_db_block]
 create_ndr -name clock_trunk \
   -width {Metal3 *2 Metal4 *2 Metal5 *2} \
@@ -27,8 +28,9 @@ foreach net [$block getNets] {
       continue
     }
     incr loads
-    if {[string match {sg13g2_inv_*} [[[$iterm getInst] getMaster] getName]]
-        || [string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match {sg13g2_inv_*} $master] || [string match {sg13g2_buf_*} $master]
+        || $master eq $::env(CLOCK_GATE_CELL)} {
       incr tree_loads
     }
   }

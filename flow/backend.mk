@@ -14,13 +14,30 @@ export HOLD_SLACK_MARGIN = 0.05
 export USR_SDC = $(PROJECT_DIR)/constraints/usr.sdc
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree, so leaves take at most eight
-# sinks. Buffers 300 um apart halved the levels of a tree built at 100 um,
-# and 600 um gained nothing more. The trunk rule is applied by after_cts.tcl,
-# not by the tree builder.
+# Both clocks get trees of our own from before_cts.tcl, with fanout 8 at
+# every level (Liberty's limit) and branches balanced by delay, because the
+# tree builder's binary levels and the delay chains that it adds between the
+# clock gates and the free registers put the insertion delay past 3 ns. The
+# tree builder is then handed the core_clk pin's net, which has a single
+# load left, so it builds nothing. The trunk rule is applied by
+# after_cts.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)/before_cts.tcl
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_LEAF_BUFFER = sg13g2_buf_8
+export CLOCK_TREE_BUFFER = sg13g2_buf_16
+# Repeaters 600 um apart gave the least insertion delay, but their long
+# branches are mostly wire delay and the padded short ones mostly buffer
+# delay, so the skew rose from 0.41 to 0.61 ns when the clock wires were
+# estimated at Metal4's resistance instead of the platform's clock value.
+# At 300 um the two estimates give 0.31 and 0.45 ns.
+export CLOCK_BRANCH_LENGTH = 300
+# Leaves keep their registers within 300 um and under 0.12 ns of estimated
+# slew at the slow corner, which holds every clock pin under sign-off's
+# 150 ps at the typical corner.
+export CLOCK_SLEW_LIMIT = 0.12
+export CLOCK_LEAF_REACH = 300
+export CTS_ARGS = -clk_nets core_clk
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 300 -apply_ndr none
 export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
 USR_CTS_REPAIR ?= setup_hold
 export USR_CTS_REPAIR

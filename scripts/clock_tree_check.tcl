@@ -30,6 +30,17 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 set failed 0
+
+# Registers that no clock reaches
+# A clock pin that the tree step left unconnected is on no clock's list
+# below, so it would otherwise pass unseen.
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    puts "FAIL no clock reaches [get_full_name $pin]"
+    set failed 1
+  }
+}
+
 foreach clock {core_clk reg_clk} {
   set sinks [dict create]
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
