@@ -5,7 +5,7 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usr/$(FLOW_VARIANT)
 FLOW_STAGES = python3 flow/stages.py --work $(FLOW_WORK) --variant $(FLOW_VARIANT)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-gds \
+.PHONY: flow-synth flow-floorplan flow-place flow-detail flow-cts flow-grt flow-route flow-gds \
 	flow-checks floorplan-check early-signoff ci-flow clock-check
 
 flow-synth:
@@ -16,6 +16,9 @@ flow-floorplan:
 
 flow-place:
 	$(FLOW_STAGES) global_place
+
+flow-detail:
+	$(FLOW_STAGES) detail_place
 
 flow-cts:
 	$(FLOW_STAGES) cts
@@ -49,7 +52,7 @@ flow-checks:
 floorplan-check: flow-place
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --stage placed
 
-early-signoff: flow-place
-	signoff run signoff/usr.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+early-signoff: flow-detail
+	signoff run signoff/usr.toml --early $(FLOW_RESULTS)/3_place.odb
 
 ci-flow: flow-checks floorplan-check early-signoff supply-em-fixtures

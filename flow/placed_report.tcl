@@ -1,4 +1,6 @@
 # Placed timing at the slow corner, and the flow's checks in one mode
+# The database is the one after the resize step and detailed placement,
+# because timing before the resize step counts long nets without buffers.
 
 set mode $::env(CHECK_MODE)
 set reports $::env(REPORTS_DIR)
@@ -8,7 +10,7 @@ set failures {}
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -64,9 +66,8 @@ if {$mode eq "func"} {
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [expr {$cells + $macros}]]
 
   # Supplies
-  # The grid must be one piece from the taps. Cells are not legalised yet,
-  # so their rails are judged by net only, and each SRAM supply pin must
-  # have vias from the Metal5 straps.
+  # The grid must be one piece from the taps. Cell rails are judged by net
+  # only, and each SRAM supply pin must have vias from the Metal5 straps.
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -floorplanning -error_file $reports/3_placed_${net}_grid.rpt} message]} {
       lappend failures "supply $net: $message"

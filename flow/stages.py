@@ -108,7 +108,7 @@ def constraints_again(make, work, results_dir, logs_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("through", choices=[step[0] for step in STEPS] + ["checks"],
-                        help="last step to bring up to date; checks means global_place and the placed report")
+                        help="last step to bring up to date; checks means detail_place and the placed report")
     parser.add_argument("--work", default=os.path.join(PROJECT_DIR, "build", "flow"),
                         help="ORFS WORK_HOME")
     parser.add_argument("--variant", default="base", help="ORFS FLOW_VARIANT")
@@ -163,7 +163,7 @@ def main():
             print(f"{name}: done in {time.time() - started:.0f} s", flush=True)
         if name == arguments.through:
             return 0
-        if name == "global_place" and arguments.through == "checks":
+        if name == "detail_place" and arguments.through == "checks":
             break
 
     # Placed report and checks, every mode
