@@ -6,6 +6,11 @@
 # project's own reports cover the same ground.
 export SKIP_REPORT_METRICS = 1
 
+# Detailed placement
+# ORFS connects supply pins only at the final report, so the buffers of the
+# resize step are connected here, before the placed checks read them.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/after_detail_place.tcl
+
 # Timing repair
 # Both corners are repaired, and hold gets a little margin for the
 # extraction that follows.

@@ -39,7 +39,7 @@ STEPS = [
       "flow/scan_stitch.tcl"] + FLOOR, ["2_floorplan.odb", "2_floorplan.sdc"],
      ["3_3_place_gp.odb"]),
     ("detail_place", ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
-     BACK, ["3_3_place_gp.odb", "2_floorplan.sdc"], ["3_place.odb", "3_place.sdc"]),
+     ["flow/after_detail_place.tcl"] + BACK, ["3_3_place_gp.odb", "2_floorplan.sdc"], ["3_place.odb", "3_place.sdc"]),
     ("cts", ["do-4_1_cts", "do-4_cts"], ["flow/before_cts.tcl", "flow/after_cts.tcl", "constraints/usr.sdc"] + BACK,
      ["3_place.odb", "3_place.sdc"], ["4_cts.odb", "4_cts.sdc"]),
     ("global_route", ["do-5_1_grt"], ["flow/fastroute.tcl"] + BACK,

@@ -1,0 +1,2 @@
+# Supply pins of the cells that the resize step added
+global_connect
