@@ -36,7 +36,10 @@ export SYNTH_HDL_FRONTEND = slang
 # A repeatable netlist carries no source paths, so that a checkout in
 # another folder does not look like a change to the later stages.
 export SYNTH_REPEATABLE_BUILD = 1
-export ABC_AREA = 1
+# ABC's speed script (ABC_AREA = 0) mapped the RTL of commit 25c8852 to
+# 82,176 logic cells against 99,378 with the area script, and the placed
+# design came out at -4.15 ns against -11.24 ns (runs speed and base-12d).
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
 # Floorplan
