@@ -122,3 +122,25 @@ routing yet, so the DRC column is empty.
      - 150,179 after the tree
      - 3790.08 x 2370.06
      - `First pass past placement <full1.rst>`_
+   * - base-12d
+     - 12 channels, reworked window, word store and extractor (commit 25c8852), ABC area script
+     - detailed placement, scan stitched
+     - -11.240
+     - -9,019.3
+     - not run
+     - not routed
+     - not routed
+     - 138,230
+     - 3789.60 x 2370.06
+     - `The reworked units and ABC's speed script <speed-12.rst>`_
+   * - speed
+     - the RTL of base-12d, ABC speed script
+     - detailed placement, scan stitched
+     - -4.146
+     - -4,419.4
+     - not run
+     - not routed
+     - not routed
+     - 115,489
+     - 3792.48 x 2370.06
+     - `The reworked units and ABC's speed script <speed-12.rst>`_
