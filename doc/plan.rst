@@ -595,10 +595,8 @@ A trial tree on the ci-12b database (run tree-12) missed both targets, with
 builder puts the SRAMs and the 234 clock gates on one tree and the free
 registers on another, and then balances them with chains of delay buffers,
 so every branch ends up as late as the gated ones (clock gate and two or
-three levels below it). Buffers 300 um apart halved the levels of the first
-tree, built at 100 um, and the flow now uses that distance and assumes a
-``sg13g2_buf_8`` driver at the clock pins. Balancing the gated branches
-without delay chains is still open.
+three levels below it). The flow now builds both trees with a script of its
+own instead (see Clock tree below).
    * - reg_clk
      - 50 MHz
      - Asynchronous to core_clk. Register port, test access port (as TCK) and
@@ -850,9 +848,10 @@ Regions
    * - West strip
      - Ingress parser and the segment input pins, up to about 380 um wide
    * - Payload array
-     - Two columns of four payload banks, with a 60 um gap between the
-       columns for the clock trunk. The array lies wholly west of the
-       keep-out.
+     - Two columns of four payload banks, with a 300 um gap between the
+       columns for the clock trunk and for every vertical wire across the
+       two middle rows. The gap between the middle rows takes no cells. The
+       array lies wholly west of the keep-out.
    * - Streets
      - Two horizontal streets of at least 330 um inside the array. They hold
        the word-store slices, read registers, bypasses and BIST collars.
@@ -1044,6 +1043,26 @@ use a rule of double width and double spacing on Metal3 to Metal5, for the
 same wearout reason as the supply limits. Leaves drive at most eight sinks
 (the Liberty fanout limit), so about 1,750 leaf buffers serve the 14,000
 sinks (estimate).
+
+The trees are built by the project's own script (``flow/before_cts.tcl``)
+before OpenROAD's tree builder runs, and the builder is then handed only the
+pin's net, so it builds nothing. Every level drives at most eight loads.
+Registers and SRAM clock pins are grouped into leaves of up to eight by
+position, within 300 um and under 0.12 ns of estimated slew at the slow
+corner. Each clock gate drives one buffer that heads a subtree of its own,
+the gate moves beside that buffer among its registers, and it hangs at the
+level of the main tree that matches the depth below it, so gated and free
+registers see the same number of stages. Branches are balanced with a delay
+and slew model fitted at the slow corner to a trial tree of this block, with
+a repeater every 300 um, and the repeaters keep clear of the macros and the
+placement blockages. On run full1's placement, with placement parasitics,
+this tree had 2.640 ns of insertion delay and 0.308 ns of skew at the slow
+corner (1.941 and 0.294 ns at the fast one), against 2.800 and 0.649 ns for
+OpenROAD's own tree on the same database. Repeaters 600 um apart gave less
+insertion delay, but their balance then depended on the estimated clock wire
+resistance (0.41 against 0.61 ns of skew), so the flow keeps 300 um. The
+delay model would need fitting again for other cells or layers, and its
+fitting is not scripted.
 
 Skew must stay under 0.6 ns and insertion delay under 3.0 ns over all
 core_clk sinks, SRAM clock pins included. The SRAM clock pins are balanced
