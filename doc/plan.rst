@@ -1144,13 +1144,17 @@ run at 12 channels (run ci-12 in the run records, commit f6462a9) gave
 flops and 161,804 placed instances. After the realigner was rewritten with
 one tag per word instead of one per byte (run base-12c, commit 375703f),
 synthesis gave 104,257 logic cells besides buffers and ties and 21,369 flops.
-That is still above the specification's ceiling of 93,000 logic cells and
-about three times the plan's instance count, so the size is an open item and
-the estimates in this document are too low. The flops are close to the plan.
-The logic between them is not: in unit synthesis the realigner takes about
-24,000 cells, the window manager with its cache and timer about 19,000 and
-the eight word-store slices about 14,600, and closing the gap needs a review
-of the architecture rather than a parameter. Channels 12 to 31 in
+The window side, the word store and the extractor were then reworked for
+timing, which took about 6,300 cells out of the window side and the word
+store and added about 5,400 to the extractor (99,378 logic cells at commit
+25c8852, run base-12d). ABC's speed script maps the same RTL to 82,176 logic
+cells with 21,721 flops (run speed), against 99,378 with its area script, at
+the same cell area and with far better placed timing, so the flow uses it.
+That is under the specification's ceiling of 93,000 logic cells, but still
+about 3.7 times the plan's 31,000 placed instances (115,489 placed). The
+flops are close to the plan, but the logic between them is not, and that is a
+matter for a review of the architecture rather than of a parameter, so
+``CHANNELS`` stays at the smallest value allowed. Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
