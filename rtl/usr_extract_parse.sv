@@ -212,8 +212,9 @@ module usr_extract_parse (
 
   // Parse
   logic [11:0] x;
-  logic [5:0]  x_ten;
   logic [11:0] x_eleven;
+  logic [7:0]  eleven_word;
+  logic [63:0] eleven_byte;
   logic        ready_due;
   logic [7:0]  len_high;
   logic [15:0] len_field;
@@ -289,11 +290,29 @@ module usr_extract_parse (
     return words[place[5:3]][8 * place[2:0] +: 8];
   endfunction
 
-  // Byte of the cell register or of the data landing, picked after the byte
-  // select so that the landing check runs beside it
-  function automatic logic [7:0] view_byte(input logic [63:0] kept [8], input logic [63:0] arriving [8],
-                                           input logic [7:0] mask, input logic arrive, input logic [5:0] place);
-    return arrive && mask[place[5:3]] ? byte_at(arriving, place) : byte_at(kept, place);
+  // Byte of the cell register or of the data landing at a one-hot place,
+  // picked after the byte select so that the landing check runs beside it.
+  // The place is kept one-hot so that no flop drives every byte mux.
+  function automatic logic [7:0] view_byte_hot(input logic [63:0] kept [8], input logic [63:0] arriving [8],
+                                               input logic [7:0] mask, input logic arrive, input logic [7:0] word,
+                                               input logic [63:0] place);
+    logic [7:0] from_kept;
+    logic [7:0] from_arriving;
+    from_kept = '0;
+    from_arriving = '0;
+    for (int b = 0; b < 64; b++) begin
+      from_kept = from_kept | (place[b] ? kept[b / 8][8 * (b % 8) +: 8] : 8'h00);
+      from_arriving = from_arriving | (place[b] ? arriving[b / 8][8 * (b % 8) +: 8] : 8'h00);
+    end
+    return arrive && (mask & word) != 8'h00 ? from_arriving : from_kept;
+  endfunction
+
+  function automatic logic [7:0] word_hot(input logic [11:0] place);
+    return 8'b0000_0001 << place[5:3];
+  endfunction
+
+  function automatic logic [63:0] byte_hot(input logic [11:0] place);
+    return 64'd1 << place[5:0];
   endfunction
 
   // End of the byte at a segment position
@@ -727,6 +746,18 @@ module usr_extract_parse (
     EVAL_PARTIAL
   } eval_t;
 
+  // The high byte of a LEN field is always the one before the low byte.
+  logic [63:0] ten_byte;
+  logic [7:0]  ten_word;
+
+  assign ten_byte = {eleven_byte[0], eleven_byte[63:1]};
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      ten_word[w] = ten_byte[8 * w +: 8] != 8'h00;
+    end
+  end
+
   logic        len_ready;
   logic [15:0] len_use;
   logic [12:0] frame_end;
@@ -739,15 +770,15 @@ module usr_extract_parse (
     // The field is picked by state alone, and whether it is in only enables
     // the registers, so that the landing check stays off the adder path.
     if (state == PARSE_MSB) begin
-      len_use = {view_byte(cell_words, data_words, data_mask, landing, x_ten),
-                 view_byte(cell_words, data_words, data_mask, landing, x_eleven[5:0])};
+      len_use = {view_byte_hot(cell_words, data_words, data_mask, landing, ten_word, ten_byte),
+                 view_byte_hot(cell_words, data_words, data_mask, landing, eleven_word, eleven_byte)};
     end else if (state == PARSE_LSB) begin
-      len_use = {len_high, view_byte(cell_words, data_words, data_mask, landing, x_eleven[5:0])};
+      len_use = {len_high, view_byte_hot(cell_words, data_words, data_mask, landing, eleven_word, eleven_byte)};
     end else begin
       len_use = len_field;
     end
     len_ready = (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
-                 && x_eleven[11:6] == cell_index && view_have[x_eleven[5:3]])
+                 && x_eleven[11:6] == cell_index && (view_have & eleven_word) != 8'h00)
                 || (state == PARSE_LSB && have_want);
     frame_end = 13'(x) + 13'(len_use) + 13'd6;
     end_plus_seven = 12'(x) + 12'(len_use) + 12'd13;
@@ -794,8 +825,9 @@ module usr_extract_parse (
       seg_id <= '0;
       next_id <= 2'd1;
       x <= '0;
-      x_ten <= 6'd10;
       x_eleven <= 12'd11;
+      eleven_word <= 8'b0000_0010;
+      eleven_byte <= 64'd1 << 11;
       ready_due <= 1'b0;
       len_high <= '0;
       len_field <= '0;
@@ -1065,8 +1097,9 @@ module usr_extract_parse (
             CHECK_SYNC: begin
               st.sync <= 1'b1;
               x <= 12'(seg_pointer);
-              x_ten <= 6'(12'(seg_pointer) + 12'd10);
               x_eleven <= 12'(seg_pointer) + 12'd11;
+              eleven_word <= word_hot(12'(seg_pointer) + 12'd11);
+              eleven_byte <= byte_hot(12'(seg_pointer) + 12'd11);
               if (new_start) begin
                 want <= 12'(seg_pointer) + 12'd7;
                 want_valid <= 1'b1;
@@ -1083,8 +1116,9 @@ module usr_extract_parse (
             CHECK_MOVED: begin
               count_frame_error <= 1'b1;
               x <= 12'(seg_pointer);
-              x_ten <= 6'(12'(seg_pointer) + 12'd10);
               x_eleven <= 12'(seg_pointer) + 12'd11;
+              eleven_word <= word_hot(12'(seg_pointer) + 12'd11);
+              eleven_byte <= byte_hot(12'(seg_pointer) + 12'd11);
               if (new_start) begin
                 want <= 12'(seg_pointer) + 12'd7;
                 want_valid <= 1'b1;
@@ -1099,14 +1133,16 @@ module usr_extract_parse (
               chained <= 1'b1;
               chain_from <= st.tail;
               x <= '0;
-              x_ten <= 6'd10;
               x_eleven <= 12'd11;
+              eleven_word <= 8'b0000_0010;
+              eleven_byte <= 64'd1 << 11;
               state <= cut ? PARSE_LIVE : PARSE_START;
             end
             CHECK_NEW: begin
               x <= '0;
-              x_ten <= 6'd10;
               x_eleven <= 12'd11;
+              eleven_word <= 8'b0000_0010;
+              eleven_byte <= 64'd1 << 11;
               want <= 12'd7;
               want_valid <= 1'b1;
               want_data <= 1'b0;
@@ -1117,8 +1153,9 @@ module usr_extract_parse (
               count_frame_error <= 1'b1;
               st.partial <= PARTIAL_NONE;
               x <= 12'(seg_pointer);
-              x_ten <= 6'(12'(seg_pointer) + 12'd10);
               x_eleven <= 12'(seg_pointer) + 12'd11;
+              eleven_word <= word_hot(12'(seg_pointer) + 12'd11);
+              eleven_byte <= byte_hot(12'(seg_pointer) + 12'd11);
               then_go <= THEN_RESYNC;
               state <= PARSE_SAVE;
             end
@@ -1140,8 +1177,9 @@ module usr_extract_parse (
               count_frame_error <= 1'b1;
               st.partial <= PARTIAL_NONE;
               x <= 12'(seg_pointer);
-              x_ten <= 6'(12'(seg_pointer) + 12'd10);
               x_eleven <= 12'(seg_pointer) + 12'd11;
+              eleven_word <= word_hot(12'(seg_pointer) + 12'd11);
+              eleven_byte <= byte_hot(12'(seg_pointer) + 12'd11);
               then_go <= THEN_RESYNC;
               if (held_mine) begin
                 tail_lost <= 1'b1;
@@ -1159,8 +1197,9 @@ module usr_extract_parse (
               st.partial <= PARTIAL_BODY;
               st.left <= 11'(remaining);
               x <= remaining;
-              x_ten <= 6'(remaining + 12'd10);
               x_eleven <= remaining + 12'd11;
+              eleven_word <= word_hot(remaining + 12'd11);
+              eleven_byte <= byte_hot(remaining + 12'd11);
               ready_due <= 1'b1;
               state <= cut ? PARSE_LIVE : PARSE_START;
             end
@@ -1452,8 +1491,9 @@ module usr_extract_parse (
           end
           EVAL_NEXT: begin
             x <= 12'(frame_end);
-            x_ten <= 6'(end_plus_ten);
             x_eleven <= end_plus_eleven;
+            eleven_word <= word_hot(end_plus_eleven);
+            eleven_byte <= byte_hot(end_plus_eleven);
             ready_due <= 1'b1;
             want <= 13'(limit) - frame_end >= 13'd3 ? 12'(end_plus_ten) : end_plus_seven;
             want_valid <= 1'b1;
@@ -1462,8 +1502,9 @@ module usr_extract_parse (
           end
           EVAL_START: begin
             x <= 12'(frame_end);
-            x_ten <= 6'(end_plus_ten);
             x_eleven <= end_plus_eleven;
+            eleven_word <= word_hot(end_plus_eleven);
+            eleven_byte <= byte_hot(end_plus_eleven);
             ready_due <= 1'b1;
             want_valid <= 1'b0;
             state <= PARSE_START;

@@ -730,9 +730,23 @@ module usr_extractor (
   end
 
   // Read data comes three cycles after the grant. Whether any lands is kept
-  // in a flop of its own, because it selects all 512 bits of the front end's
-  // data.
+  // in a flop of its own.
   logic read_landing;
+  logic [7:0] read_landing_word;
+
+  // Each data word mux has its own copy of read_landing, set only when the
+  // read brings that word, so that the front end's landing check does not
+  // wait on a buffer tree for 512 loads. The front end takes a word only
+  // when its bit of data_mask is set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_landing_word <= '0;
+    end else if (clear) begin
+      read_landing_word <= '0;
+    end else begin
+      read_landing_word <= read_tag_owner[1] != 2'd0 ? read_tag_banks[1] : 8'h00;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -801,6 +815,7 @@ module usr_extractor (
   logic        recent_clk;
   logic [8:0]  recent_cell;
   logic [2:0]  recent_word;
+  logic [7:0]  recent_bank;
   logic        recent_last;
   logic [63:0] recent_data;
   logic        older_clk;
@@ -826,6 +841,7 @@ module usr_extractor (
   always_ff @(posedge recent_clk) begin
     recent_cell <= ct_beat_cell;
     recent_word <= ct_beat_word;
+    recent_bank <= 8'h01 << ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
     beat_id <= starting_id;
@@ -857,7 +873,7 @@ module usr_extractor (
 
   for (genvar w = 0; w < 8; w++) begin : g_fill
     assign fill_words[w] = snoop_mask[0][w] ? beat_data[0] : snoop_mask[1][w] ? beat_data[1] : ex_read_data[w];
-    assign data_words[w] = read_landing ? ex_read_data[w] : beat_data[0];
+    assign data_words[w] = read_landing_word[w] ? ex_read_data[w] : beat_data[0];
   end
   assign fetch_reads_pending = fetch_held || read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1
                                || read_tag_owner[2] == 2'd1;
@@ -909,7 +925,7 @@ module usr_extractor (
   assign port_push = link_fetch || link_front || link_chain;
   assign push_write = link_chain;
   assign push_front = !link_fetch;
-  assign push_cell = link_fetch ? fetch_link_cell : link_front ? fe_link_cell : fe_chain_tail;
+  assign push_cell = fetch_link_request ? fetch_link_cell : fe_link_request ? fe_link_cell : fe_chain_tail;
 
   assign ex_link_req = port_count != 2'd0 && !port_write[0] && !clear;
   assign ex_chain_req = port_count != 2'd0 && port_write[0] && !clear;
@@ -947,6 +963,9 @@ module usr_extractor (
     end
   end
 
+  // The first free entry is written every cycle, so that the request
+  // decode stays off the entry enables. The count says which entries hold
+  // a request.
   always_ff @(posedge clk) begin
     logic [1:0] kept;
     kept = port_pop ? port_count - 2'd1 : port_count;
@@ -954,14 +973,12 @@ module usr_extractor (
       port_cell[0] <= port_cell[1];
       port_next[0] <= port_next[1];
     end
-    if (port_push) begin
-      if (kept == 2'd0) begin
-        port_cell[0] <= push_cell;
-        port_next[0] <= fe_chain_next;
-      end else begin
-        port_cell[1] <= push_cell;
-        port_next[1] <= fe_chain_next;
-      end
+    if (kept == 2'd0) begin
+      port_cell[0] <= push_cell;
+      port_next[0] <= fe_chain_next;
+    end else if (kept == 2'd1) begin
+      port_cell[1] <= push_cell;
+      port_next[1] <= fe_chain_next;
     end
   end
 
@@ -1128,7 +1145,7 @@ module usr_extractor (
     .back_reading(fetch_following),
     .data_valid(read_landing || beat_valid[0]),
     .data_cell(read_landing ? read_tag_cell[2] : beat_cell[0]),
-    .data_mask(read_landing ? read_tag_banks[2] : 8'h01 << beat_word[0]),
+    .data_mask(read_landing ? read_tag_banks[2] : recent_bank),
     .data_words(data_words),
     .link_request(fe_link_request),
     .link_cell(fe_link_cell),

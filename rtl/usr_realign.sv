@@ -393,10 +393,17 @@ module usr_realign (
   assign count2 = (word_after & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8;
   assign valid2 = valid1 && !last1 && (have1 & word_after) != 8'd0;
 
-  // Both words come from one row of the read point's slot.
+  // Both words come from one row of the read point's slot. Each word of the
+  // row has its own copy of the read point, so that no flop drives all 512
+  // row bits.
+  logic [3:0] row_slot [8];
+
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      row[w] = slot_word[slot1][w];
+      row[w] = '0;
+      for (int s = 0; s < 4; s++) begin
+        row[w] = row[w] | (row_slot[w][s] ? slot_word[s][w] : 64'd0);
+      end
     end
   end
 
@@ -612,6 +619,20 @@ module usr_realign (
       // Job ended by the framer
       if (skip_request && !enter) begin
         gather_skipping <= 1'b1;
+      end
+    end
+  end
+
+  // Each copy turns on its own bits, which keeps synthesis from merging
+  // the copies.
+  for (genvar w = 0; w < 8; w++) begin : g_row_slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_slot[w] <= 4'b0001;
+      end else if (clear) begin
+        row_slot[w] <= 4'b0001;
+      end else if (move) begin
+        row_slot[w] <= {row_slot[w][2:0], row_slot[w][3]};
       end
     end
   end
