@@ -1216,8 +1216,8 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-Three runs written from the interface specification fail on the present
-RTL, and all three concern cut-through. They stay out of the bench's run list,
+Five runs written from the interface specification fail on the present
+RTL. Four concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1240,8 +1240,22 @@ passes it, and then it joins the bench.
    * - test=cut_through_split
      - A MAC header split over three cut-through segments is lost and the
        next frame comes in its place
+   * - test=cut_through_chain
+     - Three cut-through segments back to back, the third failing. A frame
+       that ends exactly with the middle segment is lost (a first segment of
+       136 bytes, the third failing at its second beat), and so is the frame
+       at the resume pointer after a first segment of 1,000 or 2,048 bytes
+       with the third failing at its header
+   * - test=stored_pace
+     - Steady stored traffic, with the check that a stored frame leaves at
+       one beat per cycle while ``m_axis_tready`` is high. Stored frames
+       pause for 1 to 15 cycles. The bench takes a frame as stored when its
+       first beat leaves 16 or more cycles after its last segment's last
+       beat; that margin is the bench's own, since the specification gives
+       none
 
-Each passes with cut-through off or with the segments spaced apart.
+The first three pass with cut-through off or with the segments spaced
+apart.
 
 The project's own checks cover what sign-off does not measure:
 

@@ -72,6 +72,7 @@ IDCODE = 0x10A5_1001
 
 # Must equal the CHANNELS default of the top, usr
 CORE_CHANNELS = 12
+FLOWS = 256
 BUS_CHANNELS = 32
 EPOCH_SPACING = 10_000_000
 # time a blocking control command may take before the next segment is due
@@ -182,6 +183,7 @@ class Case:
         self.config = Config()
         self.counter_checks = []
         self.free_check = True
+        self.stored_pace = False
         self.uncertain_epochs = set()
         self.counter_overrides = {}
         self.counter_corrections = {}
@@ -454,7 +456,7 @@ class Case:
                 else:
                     segment.piece, segment.offset = 0, 0
         stimulus = [pack([(len(self.commands), 31, 0), (len(pieces), 63, 32), (self.watchdog, 95, 64),
-                          (CORE_CHANNELS, 103, 96)])]
+                          (CORE_CHANNELS, 103, 96), (int(self.stored_pace), 104, 104)])]
         stimulus += [command.encode() for command in self.commands]
         for piece in pieces:
             stimulus.append(pack([
@@ -1029,7 +1031,22 @@ def loss():
         case.aborts.append((flow, piece, 3))
         case.counter_corrections["FRAME_DROP"] = -len(case.aborts)
         time += 6000
-    case.end_at = time
+    case.control(OP_WAIT, time)
+    case.drain()
+
+    # Every flow loses a segment and holds the one after it, so that each of the 256 timers must
+    # expire by itself and skip its own gap
+    case.configure(cut_through=False)
+    held = []
+    for flow in range(FLOWS):
+        for _ in range(3):
+            case.frame(flow, 56)
+        first, _, later = case.cut(flow, [64] * 3, channels=(flow % CORE_CHANNELS,))
+        case.send(first, CONTROL_SLACK + 8 * flow)
+        held.append(later)
+    for flow, segment in enumerate(held):
+        case.send(segment, CONTROL_SLACK + 8 * (FLOWS + flow))
+    case.end_at = CONTROL_SLACK + 16 * FLOWS + 2 * case.config.loss_ticks * (case.config.prescale + 1)
     return case
 
 
@@ -1659,9 +1676,10 @@ def header_failing_behind(case, flows, time, opening_lengths, tails):
     return time
 
 
-def header_failing_in_chain(case, flows, time, first_lengths, opening_lengths, holds):
+def failing_in_chain(case, flows, time, first_lengths, opening_lengths, holds, keep):
     """Three cut-through segments of a flow back to back on one channel, the third failing at its
-    header, while the output is held for a while from the end of the first."""
+    header beat (keep 0x7F there) or at its second beat, while the output is held for a while from
+    the end of the first."""
     variants = [(first, opening, hold) for first in first_lengths for opening in opening_lengths
                 for hold in holds]
     for flow, (first_length, opening_length, hold) in zip(flows, variants):
@@ -1673,7 +1691,7 @@ def header_failing_in_chain(case, flows, time, first_lengths, opening_lengths, h
         case.fill(flow, 192 - 30, low=40, high=150)
         first, opening, broken, following = case.cut(flow, [first_length, opening_length, 200, 200],
                                                      channels=(0,))
-        broken.keep_mode = KEEP_HEADER_HOLE
+        broken.keep_mode = keep
         broken.cut_through = True
         case.send(first, time)
         case.send(opening, time)
@@ -1707,7 +1725,13 @@ def cut_through_behind():
     header_failing_behind(case, flows, 400, (24, 32, 40, 48, 64, 72, 80, 100, 128, 136, 200, 264), (0, 8, 13))
     case.drain()
     flows = synchronised(case, 190, 30)
-    case.end_at = header_failing_in_chain(case, flows, 400, (508, 136), (32, 64, 72, 100, 136), (0, 80, 200))
+    failing_in_chain(case, flows, 400, (508, 136), (32, 64, 72, 100, 136), (0, 80, 200), KEEP_HEADER_HOLE)
+    case.drain()
+    flows = synchronised(case, 230, 12)
+    failing_in_chain(case, flows, 400, (508,), (24, 32, 40, 64, 72, 136), (0, 80), KEEP_MIDDLE_HOLE)
+    case.drain()
+    flows = synchronised(case, 244, 4)
+    case.end_at = failing_in_chain(case, flows, 400, (1000, 2048), (32, 40), (0,), KEEP_HEADER_HOLE)
     return case
 
 
@@ -1727,6 +1751,18 @@ def pointer_behind(case, flows, time, sizes, channels):
         case.send(third, time + 600, channel=2)
         time += 1200
     return time
+
+
+def cut_through_chain():
+    """Left out of the bench's run list until the extractor passes it."""
+    case = Case("cut_through_chain", 26, watchdog=100_000)
+    case.configure(prescale=63, ct_wait=8, idle=40)
+    flows = synchronised(case, 230, 12)
+    failing_in_chain(case, flows, 400, (136,), (24, 32, 40, 64, 72, 136), (0, 80), KEEP_MIDDLE_HOLE)
+    case.drain()
+    flows = synchronised(case, 20, 12)
+    case.end_at = failing_in_chain(case, flows, 400, (1000, 2048), (32, 40, 64), (0, 40), KEEP_HEADER_HOLE)
+    return case
 
 
 def cut_through_pointer():
@@ -1791,6 +1827,17 @@ def cut_through_pressure():
     case.drain()
     flows = synchronised(case, 170, 6)
     case.end_at = failing_under_pressure(case, flows, 400, (64, 72, 136), (0xC0, 0x80))
+    return case
+
+
+def stored_pace():
+    """Left out of the bench's run list until the extractor passes it."""
+    case = Case("stored_pace", 25, watchdog=60_000)
+    case.stored_pace = True
+    case.configure(cut_through=False)
+    flows = [5 + 11 * number for number in range(CORE_CHANNELS)]
+    steady_traffic(case, flows, list(range(CORE_CHANNELS)), count=20, start=CONTROL_SLACK, size=128, high=1000)
+    case.end_at = CONTROL_SLACK + 20 * 16 * CORE_CHANNELS + 500
     return case
 
 
@@ -2012,7 +2059,8 @@ def bist():
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_pointer, cut_through_pressure, cut_through_split]
+            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_pressure, cut_through_split,
+            stored_pace]
 
 
 def main():

@@ -147,6 +147,7 @@ module usr_tb;
   int piece_count = 0;
   int expected_count = 0;
   longint watchdog_cycles = 100000;
+  bit stored_pace_checked = 1'b0;
 
   int piece_seed [PIECES];
   int piece_length [PIECES];
@@ -410,6 +411,7 @@ module usr_tb;
   longint frame_beat_cycle [FRAME_LIMIT / 8 + 2];
   longint frame_first_cycle = 0;
   int frame_bytes = 0;
+  int frame_pauses = 0;
   logic [7:0] frame_flow = '0;
   logic [15:0] throttle_state = 16'hACE1;
   bit out_stalled = 1'b0;
@@ -577,6 +579,19 @@ module usr_tb;
     $display("latency: the worst frame's %s", latency_streamed);
   endtask
 
+  // A frame that starts well after its last segment is in comes from stored
+  // cells, so it leaves at one beat per cycle while m_axis_tready is high. The
+  // margin covers a cut-through segment's last beat, which reaches the
+  // realigner 8 cycles after the west pins.
+  localparam int STORED_MARGIN = 16;
+
+  function automatic bit stored_frame(input int index);
+    int segment;
+    segment = int'(expected[index][76:61]);
+    if (segment == 16'hFFFF || done_cycle[segment] < 0) return 1'b0;
+    return frame_first_cycle >= done_cycle[segment] + STORED_MARGIN;
+  endfunction
+
   task automatic frame_received(input logic [7:0] flow, input bit aborted, input int count);
     int index;
     logic [RECORD_BITS-1:0] record;
@@ -596,6 +611,9 @@ module usr_tb;
         if (!cut_through_enabled && record[76:61] != 16'hFFFF &&
             !(done_cycle[int'(record[76:61])] >= 0 && done_cycle[int'(record[76:61])] < frame_first_cycle))
           fail($sformatf("flow %0d: stored frame of %0d bytes started before its last segment was in", flow, count));
+        if (stored_pace_checked && frame_pauses != 0 && stored_frame(index))
+          fail($sformatf("flow %0d: stored frame of %0d bytes paused %0d cycles with m_axis_tready high", flow,
+                         count, frame_pauses));
         if (record[101]) latency_measured(index);
         return;
       end
@@ -637,6 +655,7 @@ module usr_tb;
       reset_held = 1'b1;
       cut_through_enabled = 1'b1;
       frame_bytes = 0;
+      frame_pauses = 0;
       out_stalled = 1'b0;
       frames_seen = 0;
       aborts_seen = 0;
@@ -657,6 +676,7 @@ module usr_tb;
         out_cycles++;
         if (m_axis_tvalid && ready) out_beats++;
       end
+      if (frame_bytes > 0 && ready && m_axis_tvalid !== 1'b1) frame_pauses++;
       if (m_axis_tvalid && ready) begin
         valid = 0;
         while (valid < 8 && m_axis_tkeep[valid]) valid++;
@@ -669,6 +689,7 @@ module usr_tb;
         if (frame_bytes == 0) begin
           frame_flow = m_axis_tuser[7:0];
           frame_first_cycle = cycle;
+          frame_pauses = 0;
         end
         else if (m_axis_tuser[7:0] != frame_flow) fail("m_axis_tuser flow changed inside a frame");
         for (int lane = 0; lane < valid; lane++) begin
@@ -1061,6 +1082,7 @@ module usr_tb;
     command_count = int'(stimulus[0][31:0]);
     piece_count = int'(stimulus[0][63:32]);
     watchdog_cycles = longint'(stimulus[0][95:64]);
+    stored_pace_checked = stimulus[0][104];
     expected_count = int'(expected[0][31:0]);
     if (command_count == 0 || expected_count == 0) fail("case files missing or empty");
     if (int'(stimulus[0][103:96]) != CORE_CHANNELS)
