@@ -144,3 +144,14 @@ routing yet, so the DRC column is empty.
      - 115,489
      - 3792.48 x 2370.06
      - `The reworked units and ABC's speed script <speed-12.rst>`_
+   * - gap300
+     - commit b6db517 (window side reworked), ABC area script, 300 um column gap
+     - global route, three rounds, stopped
+     - -10.56 after the tree
+     - -16,434
+     - 972 hold buffers at the tree step
+     - 656 tiles, 681 at iteration 25
+     - not routed
+     - not read
+     - 3773.28 x 2358.72
+     - `A wider column gap for global routing <gap300.rst>`_
