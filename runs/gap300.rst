@@ -31,8 +31,8 @@ not shown.
      - 1,306
      - 2,742
    * - congestion-15
-     - not kept
-     - not kept
+     - 10,648
+     - 94,997
      - 686
      - 1,837
    * - congestion-20
@@ -41,8 +41,8 @@ not shown.
      - 558
      - 1,666
    * - congestion-25
-     - stopped
-     - stopped
+     - stopped at 21
+     - 
      - 656
      - 681
 
