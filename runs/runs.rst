@@ -155,3 +155,14 @@ routing yet, so the DRC column is empty.
      - not read
      - 3773.28 x 2358.72
      - `A wider column gap for global routing <gap300.rst>`_
+   * - base-13
+     - commit 25c8852, flow 9f37f91 (speed script, 300 um gap, own trees)
+     - clock tree; global routing running at the record's writing
+     - -4.653 placed, -4.95 after the tree
+     - -5,557.3 placed, -6,472.7 after the tree
+     - 994 hold buffers at the tree step
+     - see the record
+     - not routed
+     - 116,620 placed
+     - 3792.48 x 2370.06
+     - `The speed script, the own tree and the new gap <base-13.rst>`_

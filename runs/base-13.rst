@@ -1,0 +1,49 @@
+===============================================
+The speed script, the own tree and the new gap
+===============================================
+
+Run base-13 is the flow of commit 9f37f91 (ABC's speed script, the 300 um
+column gap with its blocked channel, constraints read again after scan
+replacement, the project's own clock trees) on the RTL of commit 25c8852,
+six threads, hold-only repair after the tree and no repair at global
+routing. It is the first run in which the flow's hold repair saw every hold
+check and the tree step ran the project's own trees on the present RTL.
+
+.. code-block:: text
+
+   synth_stat.txt   173837 cells, 91646 of them buffers; 82176 logic cells, 21721 flops
+   3_place          Placed, slow corner, func: WNS -4.653 ns, TNS -5557.262 ns, 116620 instances
+   4_1_cts          core_clk tree: 6 levels, 328 clock gates, 2951 repeaters, 2.39 ns estimated
+                    reg_clk tree: 4 levels, 3 clock gates, 50 repeaters, 1.09 ns estimated
+                    Clock trunk rule: 3855 trunk nets, 2847 leaf nets
+                    [INFO RSZ-0046] Found 1049 endpoints with hold violations.
+                    [INFO RSZ-0032] Inserted 994 hold buffers.
+                    tns max -6472.73
+                    wns max -4.95
+
+``make clock-check`` on the tree step's database (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion (ns)
+     - core_clk skew (ns)
+     - reg_clk insertion / skew (ns)
+   * - slow
+     - 2.616
+     - 0.353
+     - 1.160 / 0.090
+   * - fast
+     - 1.949
+     - 0.384
+     - 0.835 / 0.068
+
+Both meet the 3.0 ns and 0.6 ns limits. The latest sink is a realigner word
+register and the earliest an ingress register, 0.35 ns apart.
+
+The placed timing of this RTL is 0.5 ns worse than run speed's (-4.146 ns),
+which had the same RTL and synthesis but the flow's earlier constraints, in
+which the crossing bounds covered every path from their clocks; the
+difference is the timing-driven placement's weighting, and both are inside
+the extractor.
