@@ -42,8 +42,8 @@ check and the tree step ran the project's own trees on the present RTL.
 Both meet the 3.0 ns and 0.6 ns limits. The latest sink is a realigner word
 register and the earliest an ingress register, 0.35 ns apart.
 
-The placed timing of this RTL is 0.5 ns worse than run speed's (-4.146 ns),
-which had the same RTL and synthesis but the flow's earlier constraints, in
-which the crossing bounds covered every path from their clocks; the
-difference is the timing-driven placement's weighting, and both are inside
-the extractor.
+The placed timing is 0.5 ns worse than run speed's (-4.146 ns), which had
+the same RTL and synthesis but placed against the flow's earlier SDC, in
+which the crossing bounds covered every path from their clocks. The
+difference was not traced further. Both worst paths are inside the
+extractor.
