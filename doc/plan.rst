@@ -1297,8 +1297,8 @@ The project's own checks cover what sign-off does not measure:
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
-At commit 64d94a7, ``signoff run --only lock,design,bench`` gave these
-results:
+At commit 1617ee1, ``signoff run --only lock,design,bench,coverage,mutants``
+gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -1306,20 +1306,25 @@ results:
 
    * - Check
      - Result
-   * - lock
-     - PASS
-   * - design
+   * - lock, design
      - PASS
    * - bench
-     - 13 of 14 items. test=workload fails.
-   * - test=workload
-     - Fails in the 72-byte phase. The output is idle for 66 to 113 cycles in
-       500 while frames wait, since the extractor's fetch waits on cell reads,
-       and the cells then run out. RTL fault, open.
-   * - test=cut_through
-     - Passes. At commit 83dfe0c it failed because, after a cut-through
-       segment ran out of cells, the extractor walked a chain that the
-       ingress had already returned. The extractor now closes such a queue
-       without walking it.
-   * - test=latency
-     - ``latency_cycles`` = 16 against the limit of 14, a miss that is open
+     - PASS, all eleven runs. ``in_words_per_cycle`` 1.000,
+       ``out_words_per_cycle`` 0.978 against the goal of 1.0 (an open item),
+       ``latency_cycles`` 14 at the limit of 14
+   * - coverage
+     - PASS
+   * - mutants
+     - PASS. 26 of 30 over all modules, 18 of 20 in control logic. Of the
+       four survivors over all modules, a BIST collar's fail flag stuck at 0
+       cannot show with fault-free macros, one bit of the parser's state word
+       is unused, a reset of the parser's one-cycle copy of another frame's
+       readiness is never observed because that copy is only used with a
+       flag that is reset, and the guard of the extractor's live pick
+       changed no output in any probe
+
+The output rate falls short in the workload's 72-byte phase, where the parser
+blocks all eight banks for about 12 cycles and bank 0 for 12 more every 108
+cycles, and the realigner's four cell slots and seven-word queue do not
+cover it. The latency has no margin, and every change to the cut-through
+path is judged against it.
