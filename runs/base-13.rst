@@ -47,3 +47,51 @@ the same RTL and synthesis but placed against the flow's earlier SDC, in
 which the crossing bounds covered every path from their clocks. The
 difference was not traced further. Both worst paths are inside the
 extractor.
+
+Global routing
+==============
+
+With the flow's own global routing (pin access first, 667 s), the overflow
+came down slowly and lay mostly over the middle payload rows and the east
+stack, where only Metal5 is free:
+
+.. code-block:: text
+
+   congestion-5.rpt    11,175 tiles  overflow 101,410
+   congestion-10.rpt    4,818 tiles  overflow  71,260
+   congestion-15.rpt    3,421 tiles  overflow  46,949
+   congestion-20.rpt    2,945 tiles  overflow  32,559
+
+That is far worse than run gap300 at the same iterations (1,306 tiles at
+iteration 10). The own tree gives 3,855 nets the double-width,
+double-spacing trunk rule, against 1,744 for the stock tree of run full1,
+and about 2,900 of the overflowing tiles' net entries at iteration 10 were
+clock nets. Two trials on the tree step's database, in a session of their
+own without the pin-access step, with the same layer adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - trunk rule kept: tiles / overflow
+     - trunk rule removed: tiles / overflow
+   * - 5
+     - 552 / 19,871
+     - 954 / 1,173
+   * - 10
+     - 47 / 474
+     - 195 / 295
+   * - 20
+     - 183 / 278
+     - 51 / 63
+   * - 25
+     - 63 / 64
+     - 37 / 38
+   * - 30
+     - not reached in the first round
+     - 11 / 13
+
+Without the pin-access step the router converges far better in both cases,
+so the gap to the flow's own run lies in that step or in what it blocks,
+and it was not traced in this session. The trunk rule costs some routing
+but is not the main cause.
