@@ -88,8 +88,8 @@ own without the pin-access step, with the same layer adjustments:
      - 63 / 64
      - 37 / 38
    * - 30
-     - not reached in the first round
-     - 11 / 13
+     - a second round began, with the rule taken off one net
+     - 11 / 13, finished with congestion
 
 Without the pin-access step the router converges far better in both cases,
 so the gap to the flow's own run lies in that step or in what it blocks,
