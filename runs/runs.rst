@@ -3,11 +3,13 @@ Runs
 ====
 
 Each row is one flow run of ``usr`` that decided something. Timing is the
-slow corner (1.08 V, 125 C) in ``func`` after global placement, with ideal
-clocks, placement parasitics, 5% OCV and 0.26 ns setup uncertainty
-(``flow/placed_report.tcl``), except where a row says that it was read
-after the clock tree, with propagated clocks. No run has reached detailed
-routing yet, so the DRC column is empty.
+slow corner (1.08 V, 125 C) in ``func`` with ideal clocks, placement
+parasitics, 5% OCV and 0.26 ns setup uncertainty (``flow/placed_report.tcl``).
+Up to run base-12c it was read after global placement, before the resize step
+buffers long nets, which reads several nanoseconds worse; from run base-12d
+on it is read after detailed placement. A row that says so was read after
+the clock tree, with propagated clocks. No run has reached detailed routing
+yet, so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
