@@ -57,10 +57,11 @@ payload row, cells in grey.*
 | `tb/` | self-checking testbench `usr_tb` |
 | `tests/cases/` | stimulus and expected results written by `model/gen_cases.py` |
 | `tests/netlist/` | benches of the project's own checks (four-state, scan shift, BIST on a netlist) |
+| `tests/em/` | good and broken inputs of the supply EM check, written by `tests/em/make_fixtures.py` |
 | `model/` | reference model (`usr_model.py`), case generator, Murphi models and their findings |
 | `constraints/` | `usr.sdc`, one file for the modes `func`, `shift`, `capture` and `mbist` |
-| `flow/` | OpenROAD-flow-scripts configuration (`config.mk`, and `backend.mk` after placement) and the hooks: outline, pins, macros, power grid, scan, ties, test-control trees, clock tree, routing layers |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, scan shift, four-state reset, BIST on a netlist |
+| `flow/` | OpenROAD-flow-scripts configuration (`config.mk`, and `backend.mk` after placement) and the hooks: outline, pins, macros, power grid, scan, constraints read again after scan replacement, ties, clock trees, routing layers |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, scan shift, four-state reset, BIST on a netlist, supply EM; and the runner of the failing bench cases |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`) and the review table (`design_review.rst`) |
 | `runs/` | run table, run records and the layout picture |
