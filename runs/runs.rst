@@ -168,3 +168,14 @@ yet, so the DRC column is empty.
      - 116,620 placed
      - 3792.48 x 2370.06
      - `The speed script, the own tree and the new gap <base-13.rst>`_
+   * - ci-13
+     - commit 095df4d (cycle-exact extractor copies), the CI flow of a clean checkout
+     - detailed placement, scan stitched
+     - -4.725
+     - -5,489.9
+     - not run
+     - not routed
+     - not routed
+     - 112,713
+     - 3779.52 x 2362.50
+     - this table: 79,848 logic cells, 21,829 flops, chains of 2,728 and 2,729 flops

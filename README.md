@@ -32,13 +32,13 @@ payload row, cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -4.653 ns, TNS -5,557 ns (ideal clocks, after detailed placement); -4.95 ns after the tree with propagated clocks | base-13, `runs/runs.rst` |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 82,176 logic cells (buffers and ties aside), 116,620 placed instances | base-13 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -4.725 ns, TNS -5,490 ns (ideal clocks, after detailed placement); on the previous RTL -4.95 ns after the tree with propagated clocks | ci-13; base-13 (`runs/runs.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 79,848 logic cells (buffers and ties aside), 21,829 flops, 112,713 placed instances | ci-13 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.978 | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3792.48 x 2370.06 um, from the synthesised area at 52% | base-13 |
-| Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | base-13 |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3779.52 x 2362.50 um, from the synthesised area at 52% | ci-13 |
+| Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | ci-13 |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | 0.353 ns, 2.616 ns at the slow corner (placement parasitics) | base-13, `make clock-check` |
 | Global routing | no overflow | 656 tiles, overflow 681 at iteration 25 (100,807 before the column gap was widened) | gap300, `runs/gap300.rst` |
