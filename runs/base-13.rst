@@ -52,8 +52,8 @@ Global routing
 ==============
 
 With the flow's own global routing (pin access first, 667 s), the overflow
-came down slowly and lay mostly over the middle payload rows and the east
-stack, where only Metal5 is free:
+came down until iteration 20 and then rose again, and it lay mostly over the
+middle payload rows and the east stack, where only Metal5 is free:
 
 .. code-block:: text
 
@@ -61,6 +61,7 @@ stack, where only Metal5 is free:
    congestion-10.rpt    4,818 tiles  overflow  71,260
    congestion-15.rpt    3,421 tiles  overflow  46,949
    congestion-20.rpt    2,945 tiles  overflow  32,559
+   congestion-25.rpt   11,297 tiles  overflow 120,461
 
 That is far worse than run gap300 at the same iterations (1,306 tiles at
 iteration 10). The own tree gives 3,855 nets the double-width,
