@@ -589,6 +589,7 @@ Clocks and resets
      - 117.5 MHz
      - 8.51 ns in the constraints, set by the 512-word SRAM read (6.48 ns from
        clock to output at 1.08 V, 125 C). About 14,000 sinks (estimate).
+
    * - reg_clk
      - 50 MHz
      - Asynchronous to core_clk. Register port, test access port (as TCK) and
@@ -942,18 +943,24 @@ Pins
    * - Supply taps
      - North and south
      - TopMetal1, see the power grid
+
 Signal pins use the horizontal layers on the west and east edges and the
 vertical layers on the south edge, between Metal2 and Metal5.
+
+
 Power grid
 ==========
+
 The block's grid has Metal1 rails along the cell rows, horizontal Metal5
 straps, which also cross the macros' Metal4 supply pins, and vertical
 TopMetal1 straps. TopMetal2 belongs to the chip and is not used. Supply comes
 in only at ten taps, which are TopMetal1 pins on the straps and the block's
 only supply pins. Each tap is a VDD pin and a VSS pin on neighbouring straps.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 15 30 35
+
    * - Tap
      - Edge
      - Position, fraction of width
@@ -978,7 +985,9 @@ only supply pins. Each tap is a VDD pin and a VSS pin on neighbouring straps.
      - North
      - 0.525 (three quarters of that edge)
      - 1,657 um
+
 The keep-out starts at 0.7 of the width, so both north taps lie west of it.
+
 The peak power is estimated at 105 to 120 mW, so at 1.25 times the peak a net
 carries up to 150 mW / 1.2 V = 125 mA, and a tap 25 mA if the five share it
 evenly. The technology LEF allows 15 mA/um on TopMetal1, and 60% of that is
@@ -987,9 +996,11 @@ because the keep-out shortens the north edge and the macros beside it draw
 their current past its corner. The tap pins and the straps under them are
 therefore at least 5 um wide, good for 45 mA each. Straps near the keep-out are
 widened for the same reason.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
+
    * - Layer
      - LEF DC limit
      - 60% of it
@@ -1008,18 +1019,23 @@ widened for the same reason.
    * - TopVia1
      - 1.4 mA per cut
      - 0.84 mA per cut
+
 A 0.44 um rail may carry 0.26 mA, and because it is fed at each TopMetal1
 strap it carries only the current of the cells between two straps. The
 project's own script scales the sign-off currents by 1.25 and keeps all
 power wires and vias under 60% of the LEF's limit. The 60% covers a 125 C
 junction and a 15-year field life.
+
 The static drop limit is 2% at 1.25 times the peak power, which is 1.6% at
 the peak power itself, and the sign-off limit is set at 1.6%. The 2% is the
 block's share, since the chip grid's drop comes on top. The drop is estimated
 at 0.35% to 0.9% at peak. The peak workload is the testbench's sustained run
 with minimum-size segments on every channel and most flows out of order.
+
+
 Clock tree
 ==========
+
 The core_clk pin is on the south edge below the gap between the two payload
 columns. The trunk runs north in that gap, with branches east and west along
 both streets, west to the parser strip, and east through the lower part of
@@ -1028,6 +1044,7 @@ use a rule of double width and double spacing on Metal3 to Metal5, for the
 same wearout reason as the supply limits. Leaves drive at most eight sinks
 (the Liberty fanout limit), so about 1,750 leaf buffers serve the 14,000
 sinks (estimate).
+
 The trees are built by the project's own script (``flow/before_cts.tcl``)
 before OpenROAD's tree builder runs, and the builder is then handed only the
 pin's net, so it builds nothing. Every level drives at most eight loads.
@@ -1047,6 +1064,7 @@ insertion delay, but their balance then depended on the estimated clock wire
 resistance (0.41 against 0.61 ns of skew), so the flow keeps 300 um. The
 delay model would need fitting again for other cells or layers, and its
 fitting is not scripted.
+
 Skew must stay under 0.6 ns and insertion delay under 3.0 ns over all
 core_clk sinks, SRAM clock pins included. The SRAM clock pins are balanced
 with the registers rather than clocked early, because an early SRAM clock plus
@@ -1055,15 +1073,21 @@ SRAM input hold (1.05 ns on ``A_DIN`` and ``A_BM`` at the slow corner,
 0.41 ns at the fast one) is met with delay cells at the macro pins. We
 estimate 2.0 to 2.3 ns of insertion delay, from five to six buffer levels over
 about 2 mm of trunk.
+
 reg_clk enters on the south edge beside the register port and serves the
 register port, the test access port and the lockup latch in the east region.
+
+
 Timing budgets
 ==============
+
 Uncertainty is 0.26 ns for setup and 0.05 ns for hold on all clocks in all
 modes, and sign-off adds 5% OCV.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
+
    * - Path
      - Budget
    * - SRAM read
@@ -1087,8 +1111,10 @@ modes, and sign-off adds 5% OCV.
      - 8.5 ns from flop to flop
    * - Scan ports
      - 10 ns each way in the 40 ns shift cycle
+
 Size
 ====
+
 The plan allows about 31,000 placed instances, and ``CHANNELS`` is the
 parameter that moves the count most. Each channel adds 512 word-store flops,
 its share of the select muxes, a parser context and two cache entries, which
@@ -1096,10 +1122,13 @@ we estimated at about 1,300 instances, as well as two places in the
 segment-end queue. The clock tree, port buffers and SRAM hold cells come on
 top after synthesis, so the channel count is chosen from the placed count,
 within the allowed 12 to 24.
+
 The trial runs were made at 16 channels and came out far above the plan:
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
+
    * - Trial run at 16 channels
      - Synthesised cells
      - Placed instances
@@ -1109,6 +1138,7 @@ The trial runs were made at 16 channels and came out far above the plan:
    * - Full RTL
      - 267,468, of which 137,513 are ``sg13g2_buf_1``
      - 194,412
+
 We therefore set ``CHANNELS`` to 12, the smallest value allowed. The CI flow
 run at 12 channels (run ci-12 in the run records, commit f6462a9) gave
 232,205 synthesised cells, of which 120,484 are ``sg13g2_buf_1``, 21,900
@@ -1127,14 +1157,19 @@ flops are close to the plan, but the logic between them is not, and that is a
 matter for a review of the architecture rather than of a parameter, so
 ``CHANNELS`` stays at the smallest value allowed. Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
+
+
 Verification
 ============
+
 The self-checking testbench is written from this document and the interface
 specification by someone other than the RTL's author, and checks each frame
 against a reference model.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
+
    * - Run
      - What it shows
    * - test=workload
@@ -1181,14 +1216,17 @@ against a reference model.
    * - test=bist
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
+
 Five runs written from the interface specification fail on the present
 RTL. Four concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
+
    * - Run
      - Case and failure
    * - test=cut_through_pointer
@@ -1216,12 +1254,16 @@ passes it, and then it joins the bench.
        first beat leaves 16 or more cycles after its last segment's last
        beat; that margin is the bench's own, since the specification gives
        none
+
 The first three pass with cut-through off or with the segments spaced
 apart.
+
 The project's own checks cover what sign-off does not measure:
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
+
    * - Target
      - Check
    * - ``make scan-shift``
@@ -1255,11 +1297,14 @@ The project's own checks cover what sign-off does not measure:
        density, they would be about 28 times stricter for a Via1 cut.
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
+
 At commit 1617ee1, ``signoff run --only lock,design,bench,coverage,mutants``
 gave these results:
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
+
    * - Check
      - Result
    * - lock, design
@@ -1278,6 +1323,7 @@ gave these results:
        readiness is never observed because that copy is only used with a
        flag that is reset, and the guard of the extractor's live pick
        changed no output in any probe
+
 The output rate falls short in the workload's 72-byte phase, where the parser
 blocks all eight banks for about 12 cycles and bank 0 for 12 more every 108
 cycles, and the realigner's four cell slots and seven-word queue do not
