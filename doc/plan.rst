@@ -1050,10 +1050,14 @@ before OpenROAD's tree builder runs, and the builder is then handed only the
 pin's net, so it builds nothing. Every level drives at most eight loads.
 Registers and SRAM clock pins are grouped into leaves of up to eight by
 position, within 300 um and under 0.12 ns of estimated slew at the slow
-corner. Each clock gate drives one buffer that heads a subtree of its own,
-the gate moves beside that buffer among its registers, and it hangs at the
-level of the main tree that matches the depth below it, so gated and free
-registers see the same number of stages. Branches are balanced with a delay
+corner. A clock gate's registers are split into leaves of their own, and
+each leaf gets a copy of the gate beside its leaf buffer, sharing the gate's
+enable and test inputs. The copies hang at the same level as the free leaf
+buffers, so the trunk reaches each part of the die once. In run base-13 each
+of the 331 gates had headed a subtree of its own, and these spread over up
+to 1.7 mm (the realigner's word registers) gave 533 mm of wire under the
+trunk rule. Global routing could not fit it (run clone). With copies the
+same placement needs 1,730 copies and 222 mm of trunk wire. Branches are balanced with a delay
 and slew model fitted at the slow corner to a trial tree of this block, with
 a repeater every 300 um, and the repeaters keep clear of the macros and the
 placement blockages. On run full1's placement, with placement parasitics,

@@ -44,8 +44,11 @@ foreach net [$block getNets] {
 puts "Clock trunk rule: $trunk_nets trunk nets, $leaf_nets leaf nets"
 
 # Timing repair
-# USR_CTS_REPAIR=hold repairs hold alone, for trial trees on a netlist whose
-# setup is still far from closed.
+# The copies of the clock gates share their enable and test nets, which
+# repair_design buffers first. USR_CTS_REPAIR=hold then repairs hold alone,
+# for trial trees on a netlist whose setup is still far from closed.
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 # With both corners loaded, OpenSTA once reported no hold path at all (the
 # lockup latch's exceptions through a pin, beside the reset ports' own), and

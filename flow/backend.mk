@@ -48,9 +48,10 @@ USR_CTS_REPAIR ?= setup_hold
 export USR_CTS_REPAIR
 
 # Global route
-# The layer adjustments live only in the session that sets them, so the
-# floorplan's FASTROUTE_TCL is read again before global routing.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Global routing has its own layer adjustments, with more vertical room than
+# the placer's (FASTROUTE_TCL), which stay as they were so that placement
+# does not inflate cells for them.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 SKIP_INCREMENTAL_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR
 

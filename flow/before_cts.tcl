@@ -3,7 +3,7 @@
 # ORFS sources this file inside a procedure, so the procedures below share
 # their settings as globals.
 global block blocked leaf_master tree_master branch_length slew_limit leaf_reach fanout
-global gate_delay gate_slew slew_factor gate_count repeater_count
+global gate_delay gate_slew slew_factor gate_count copy_count repeater_count
 source $::env(FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -299,49 +299,82 @@ proc build_levels {loads prefix root_point} {
   }
 }
 
-# One load of a clock net, with the tree behind it if it is a clock gate
-# Each clock gate drives one buffer, so that its weak output sees a single
-# load, and that buffer heads a tree of its own. The gate moves beside that
-# buffer, into the middle of its registers, because the placer puts it by its
-# enable logic, which can be millimetres away. The gate's depth decides the
-# level of the tree that drives it.
-proc clock_load {iterm prefix} {
-  global gate_delay gate_slew gate_count slew_factor
+# Loads of a clock net, with a clock gate cloned for each leaf
+# A gate's registers are split into leaf groups, and each group gets its own
+# copy of the gate beside its leaf buffer. The gated branches then join the
+# free ones in one tree, so the trunk reaches every part of the die once
+# instead of once for each gate (331 gates spread over up to 1.7 mm gave
+# 3,855 trunk nets and 533 mm of trunk wire in run base-13, which global
+# routing could not fit with the double-width rule). A copy shares the
+# gate's enable and test inputs, whose nets repair_design buffers later.
+proc clock_loads {iterm prefix} {
+  global block leaf_master gate_delay gate_slew gate_count copy_count slew_factor
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
-    return [concat [pin_point $iterm] $iterm 1 0 0]
+    return [list [concat [pin_point $iterm] $iterm 1 0 0]]
   }
   set gated_net [[$inst findITerm GCLK] getNet]
-  set gated_loads {}
+  set registers {}
   foreach load [$gated_net getITerms] {
-    if {![$load isOutputSignal]} {
-      lappend gated_loads [clock_load $load $prefix]
+    if {[$load isOutputSignal]} {
+      continue
     }
+    if {[[[$load getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      error "before_cts.tcl: clock gate [$inst getName] drives another clock gate"
+    }
+    lappend registers [concat [pin_point $load] $load 0 0]
   }
-  if {[llength $gated_loads] == 0} {
-    return [concat [pin_point $iterm] $iterm 1 0 0]
+  if {[llength $registers] == 0} {
+    return [list [concat [pin_point $iterm] $iterm 1 0 0]]
   }
-  lassign [build_levels $gated_loads ${prefix}_gate[incr gate_count] {}] head depth
-  lassign $head head_x head_y head_input delay factor
-  lassign [free_point [expr {$head_x - [[$inst getMaster] getWidth]}] $head_y] gate_x gate_y
-  $inst setLocation $gate_x [expr {$gate_y - [[$inst getMaster] getHeight] / 2}]
-  attach $head_input $gated_net
-  set delay [expr {$gate_delay + $factor * $gate_slew + $delay}]
-  return [concat [pin_point $iterm] $iterm [expr {$depth + 2}] $delay [dict get $slew_factor $::env(CLOCK_GATE_CELL)]]
+  set name ${prefix}_gate[incr gate_count]
+  set master [$inst getMaster]
+  set items {}
+  set index 0
+  foreach group [split_groups $registers 1] {
+    incr index
+    lassign [drive_group $group $leaf_master ${name}_leaf$index] head_x head_y head_input delay factor
+    if {$index == 1} {
+      set copy $inst
+      set copy_net $gated_net
+    } else {
+      set copy [odb::dbInst_create $block $master ${name}_copy$index]
+      incr copy_count
+      foreach pin [$inst getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {$pin_name in {CLK GCLK} || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        [$copy findITerm $pin_name] connect [$pin getNet]
+      }
+      set copy_net [odb::dbNet_create $block ${name}_copy$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+    }
+    lassign [free_point [expr {$head_x - [$master getWidth]}] $head_y] gate_x gate_y
+    $copy setLocation $gate_x [expr {$gate_y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    attach $head_input $copy_net
+    set delay [expr {$gate_delay + $factor * $gate_slew + $delay}]
+    lappend items [concat [pin_point [$copy findITerm CLK]] [$copy findITerm CLK] 2 $delay \
+      [dict get $slew_factor $::env(CLOCK_GATE_CELL)]]
+  }
+  return $items
 }
 
 # Tree of one clock, from its pin
 # The tree's head stands at the given point, or in the middle of the loads,
 # and the trunk reaches it from the pin in steps of a branch length.
 proc build_clock {clock head_point} {
-  global block tree_master gate_count repeater_count
+  global block tree_master gate_count copy_count repeater_count
   set clock_net [$block findNet $clock]
   set gate_count 0
+  set copy_count 0
   set repeater_count 0
   set loads {}
   foreach iterm [$clock_net getITerms] {
     if {![$iterm isOutputSignal]} {
-      lappend loads [clock_load $iterm $clock]
+      lappend loads {*}[clock_loads $iterm $clock]
     }
   }
   lassign [build_levels $loads ${clock}_tree $head_point] head depth
@@ -349,8 +382,8 @@ proc build_clock {clock head_point} {
   set trunk [drive_group [list $head] $tree_master ${clock}_trunk \
     [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]]
   attach [lindex $trunk 2] $clock_net
-  puts [format "%s tree: %d levels, %d clock gates, %d repeaters, %.2f ns estimated" \
-    $clock $depth $gate_count $repeater_count [lindex $trunk 3]]
+  puts [format "%s tree: %d levels, %d clock gates with %d copies, %d repeaters, %.2f ns estimated" \
+    $clock $depth $gate_count $copy_count $repeater_count [lindex $trunk 3]]
 }
 
 # core_clk, with its head in the gap between the payload columns

@@ -42,7 +42,7 @@ STEPS = [
      ["flow/after_detail_place.tcl"] + BACK, ["3_3_place_gp.odb", "2_floorplan.sdc"], ["3_place.odb", "3_place.sdc"]),
     ("cts", ["do-4_1_cts", "do-4_cts"], ["flow/before_cts.tcl", "flow/after_cts.tcl", "constraints/usr.sdc"] + BACK,
      ["3_place.odb", "3_place.sdc"], ["4_cts.odb", "4_cts.sdc"]),
-    ("global_route", ["do-5_1_grt"], ["flow/fastroute.tcl"] + BACK,
+    ("global_route", ["do-5_1_grt"], ["flow/global_route.tcl"] + BACK,
      ["4_cts.odb", "4_cts.sdc"], ["5_1_grt.odb", "5_1_grt.sdc"]),
     ("detail_route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], BACK,
      ["5_1_grt.odb", "5_1_grt.sdc"], ["5_route.odb", "5_route.sdc"]),
