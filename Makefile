@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 NUM_CORES ?= 4
+export NUM_CORES
 SIGNOFF = signoff run signoff/usr.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
 
 include flow/flow.mk

@@ -44,7 +44,11 @@ export CLOCK_LEAF_REACH = 300
 export CTS_ARGS = -clk_nets core_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
-USR_CTS_REPAIR ?= setup_hold
+# Setup is repaired in the RTL, not by the tree step: on the present RTL the
+# worst placed paths are 30 to 40 cells deep at -5 ns, and setup repair on
+# them only adds buffers and area. The tree step repairs hold alone, and
+# setup_hold restores both.
+USR_CTS_REPAIR ?= hold
 export USR_CTS_REPAIR
 
 # Global route
@@ -52,8 +56,13 @@ export USR_CTS_REPAIR
 # the placer's (FASTROUTE_TCL), which stay as they were so that placement
 # does not inflate cells for them.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-SKIP_INCREMENTAL_REPAIR ?= 0
+# The repair after global routing is skipped for the same reason.
+SKIP_INCREMENTAL_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR
+# The trial of the vertical adjustments below was still lowering its
+# overflow at iteration 25 (2 tiles, 11 overflow), so the router gets 60
+# iterations instead of ORFS's 30; a converged run stops early.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Fill
 # Decap cells placed as fill break Metal1 rules at the SRAM edges.

@@ -129,6 +129,10 @@ def main():
     os.makedirs(keys_dir, exist_ok=True)
     settings = {"flow_home": os.environ["FLOW_HOME"], "pdk_root": os.environ["PDK_ROOT"],
                 "design": os.path.relpath(design, PROJECT_DIR), "variant": arguments.variant}
+    # Settings that the environment can change, and the thread count, which
+    # changes the placer's and router's results.
+    for name in ("NUM_CORES", "USR_CTS_REPAIR", "SKIP_INCREMENTAL_REPAIR"):
+        settings[name] = os.environ.get(name, "")
     common = [os.path.join(FLOW_DIR, "config.mk")]
 
     for name, targets, sources, results_in, results_out in STEPS:
