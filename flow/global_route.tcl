@@ -3,14 +3,17 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The vertical layers get more room than in placement. The two middle rows of
+# Every layer gets more room than in placement. The two middle rows of
 # payload banks block Metal2 to Metal4 over 392 um, so every vertical wire
 # must cross them in the column gap or at the array's sides, and the clock
 # trunks take two tracks there under their double-width rule. With the
 # placement's adjustments (0.5 and 0.15 on Metal2 and Metal4) the tree
 # database of run clone overflowed on 4,645 tiles over those banks, nearly
-# all vertical, and with 0.3 and 0.05 it fell to 81 tiles by iteration 15.
+# all vertical. With 0.3 and 0.05 on the vertical layers alone, run s15 still
+# had 8 tiles over at iteration 40, some of them horizontal at the corners of
+# the east payload column; the trial on run clone's tree that also lowered
+# Metal3 and Metal5 to 0.2 and 0.05 was down to 2 tiles by iteration 25.
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05

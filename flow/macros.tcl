@@ -101,6 +101,19 @@ set channel_x1 [expr {$west_column + $bank_width + $halo}]
 set channel_x2 [expr {$east_column - $halo}]
 odb::dbBlockage_create $block $channel_x1 [lindex $row_y 1] $channel_x2 [expr {[lindex $row_y 2] + $bank_height}]
 
+# Keep-out edges
+# A global-routing tile that the keep-out cuts has no room left, and the
+# router could not move wires off the pins of cells placed in such tiles at
+# the keep-out's southwest corner (run s15). A strip one tile wide (7.2 um)
+# along its west and south edges holds no cells, and neither does the pocket
+# between the extractor's state memory and the keep-out.
+set tile [expr {round(7.2 * $dbu)}]
+set die [$block getDieArea]
+odb::dbBlockage_create $block [expr {$keepout_x1 - $tile}] [expr {$keepout_y1 - $tile}] [$die xMax] $keepout_y1
+odb::dbBlockage_create $block [expr {$keepout_x1 - $tile}] $keepout_y1 $keepout_x1 [$die yMax]
+set pocket [[find_macro $state "*u_extractor*u_state_ram*"] getBBox]
+odb::dbBlockage_create $block [expr {[$pocket xMin] - $halo}] [$pocket yMax] [expr {[$pocket xMax] + $halo}] $keepout_y1
+
 # Halos
 # Rows are cut MACRO_HALO around each macro. That keeps the pin edges clear
 # for routing and still leaves the hold cells of the SRAM inputs close by.
