@@ -61,8 +61,10 @@ SKIP_INCREMENTAL_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR
 # The trial of the vertical adjustments below was still lowering its
 # overflow at iteration 25 (2 tiles, 11 overflow), so the router gets 60
-# iterations instead of ORFS's 30; a converged run stops early.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# iterations instead of ORFS's 30; a converged run stops early. A few tiles
+# left over after that go on to detailed routing instead of stopping the
+# run, and the global-routing item stays open with their count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Fill
 # Decap cells placed as fill break Metal1 rules at the SRAM edges.
