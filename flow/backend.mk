@@ -65,6 +65,11 @@ export SKIP_INCREMENTAL_REPAIR
 # left over after that go on to detailed routing instead of stopping the
 # run, and the global-routing item stays open with their count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Antennas are repaired after detailed routing only. In run s15 the repair
+# after global routing inserted 817 diodes, and the incremental routing that
+# followed stopped on a trunk net with the double-width rule (GRT-0183, heap
+# underflow in 3D maze routing).
+export SKIP_ANTENNA_REPAIR = 1
 
 # Fill
 # Decap cells placed as fill break Metal1 rules at the SRAM edges.
