@@ -179,3 +179,36 @@ yet, so the DRC column is empty.
      - 112,713
      - 3779.52 x 2362.50
      - this table: 79,848 logic cells, 21,829 flops, chains of 2,728 and 2,729 flops
+   * - clone
+     - commit 25c8852, base-13's placement, gate copies of commit 61327be
+     - clock tree, global routing trials
+     - see the record
+     - see the record
+     - hold-only repair
+     - 2 tiles, 11 at iteration 25 in the best trial
+     - not routed
+     - as base-13
+     - 3792.48 x 2370.06
+     - `Clock gate copies and routing room <clone.rst>`_
+   * - s14
+     - commit 095df4d, flow of commit 61327be, eight threads
+     - global routing, cut off at iteration 17 by a machine restart
+     - -4.96 after the tree
+     - -6,834.9 after the tree
+     - 1,260 hold buffers, worst +0.05
+     - 148 tiles, 656 at iteration 15
+     - not routed
+     - not read
+     - 3779.52 x 2362.50
+     - `The gate copies on the present RTL <s14.rst>`_
+   * - s15
+     - commit 095df4d, flow of commit d996049, eight threads
+     - global routing converged at iteration 67; antenna repair stopped (GRT-0183)
+     - -4.73 placed, -4.96 after the tree
+     - -5,511.4 placed, -6,834.9 after the tree
+     - 1,260 hold buffers, worst +0.05
+     - 0 at iteration 67, after the router took the trunk rule off one net
+     - not routed
+     - 121,608 after the tree
+     - 3779.52 x 2362.50
+     - `Global routing converges, antenna repair stops <s15.rst>`_
