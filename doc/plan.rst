@@ -62,7 +62,11 @@ Units and data flow
        end-of-segment flag and the byte count of a segment's last cell. The
        free list is threaded through the link memory, a whole chain goes back
        with one write, and a prefetch queue of 2 x ``CHANNELS`` + 2 = 26
-       cells keeps free cells ready for the parser. The parser's link writes
+       cells keeps free cells ready for the parser. The parser, the window
+       manager and the extractor each hand a returned chain to a slot of
+       their own, so each of them sees a ready that comes straight from a
+       flop. The slots take turns into a return register in front of the link
+       port, which adds a cycle to every return. The parser's link writes
        wait in an eight-entry write queue, so that the extractor's link reads
        and segment links can pass them, and any access to a cell whose write is
        still queued waits for it. With two-cell segments on every channel the

@@ -4,9 +4,10 @@
 // with its own head and count, so that one list can be popped while the read
 // of the other is still on its way. A returned chain is pushed on a list with
 // one write of its tail's next pointer, after it has waited in a return
-// register. The ingress link writes wait in a short write queue, so that the
-// extractor's link reads and segment links can pass them. Any access to a
-// cell with a queued write waits until that write is done.
+// register. Each requester hands its chain to a slot of its own first, so
+// that its ready is a flop. The ingress link writes wait in a short write
+// queue, so that the extractor's link reads and segment links can pass them.
+// Any access to a cell with a queued write waits until that write is done.
 module usr_buffer #(
   parameter int CHANNELS = 16
 ) (
@@ -96,6 +97,13 @@ module usr_buffer #(
   logic [8:0]            return_tail;
   logic [9:0]            return_cells;
   logic                  return_clk;
+  logic [2:0]            slot_valid;
+  logic [8:0]            slot_head [3];
+  logic [8:0]            slot_tail [3];
+  logic [9:0]            slot_cells [3];
+  logic [9:0]            slot_free [3];
+  logic                  rdata_queued;
+  logic [1:0]            head_queued;
   logic                  free_any;
   logic [1:0]            free_pick;
   logic [1:0]            free_turn;
@@ -205,10 +213,19 @@ module usr_buffer #(
   // it. It stops at the cell the extractor names.
   assign follow_go = ex_link_follow && link_rdata[8:0] != ex_link_stop;
   assign link_cell = follow_go ? link_rdata[8:0] : ex_link_cell;
-  assign link_free = (follow_go || ex_link_req) && !queued(link_cell);
+
+  // Every candidate cell is checked against the write queue at once, and
+  // the result is picked afterwards. The compares stay off the select paths.
+  assign rdata_queued = queued(link_rdata[8:0]);
+
+  for (genvar j = 0; j < 2; j++) begin : g_head_queued
+    assign head_queued[j] = read_arriving[j] ? rdata_queued : queued(list_head[j]);
+  end
+
+  assign link_free = follow_go ? !rdata_queued : ex_link_req && !queued(ex_link_cell);
   assign chain_free = ex_chain_req && !queued(ex_chain_tail);
   assign return_free = return_valid && !queued(return_tail);
-  assign refill_free = can_refill && !queued(head_now[refill_list]);
+  assign refill_free = can_refill && !head_queued[refill_list];
 
   always_comb begin
     write_now = 1'b0;
@@ -237,10 +254,49 @@ module usr_buffer #(
 
   assign refill_list = can_pop == 2'b11 ? list_count[1] > list_count[0] : can_pop[1];
 
-  // Chain returns, round robin
-  // A return is taken into the return register whenever that is free, so
-  // the requesters far across the die see a ready that does not depend on
-  // the port.
+  // Chain return slots
+  // A slot loads in every cycle while it is empty, so that its clock enable
+  // is a flop as well.
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    logic       slot_clk;
+    logic [8:0] head;
+    logic [8:0] tail;
+    logic [9:0] cells;
+
+    assign free_ready[i] = active && !slot_valid[i];
+
+    usr_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(free_ready[i]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      head <= free_head[i];
+      tail <= free_tail[i];
+      cells <= free_cells[i];
+    end
+
+    assign slot_head[i] = head;
+    assign slot_tail[i] = tail;
+    assign slot_cells[i] = cells;
+    assign slot_free[i] = slot_valid[i] ? cells : 10'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[i] <= 1'b0;
+      end else if (init_active) begin
+        slot_valid[i] <= 1'b0;
+      end else if (free_ready[i]) begin
+        slot_valid[i] <= free_req[i];
+      end else if (return_take && free_pick == 2'(i)) begin
+        slot_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Slots to the return register, round robin
   always_comb begin
     logic [1:0] index;
 
@@ -248,7 +304,7 @@ module usr_buffer #(
     free_pick = 2'd0;
     for (int step = 2; step >= 0; step--) begin
       index = 2'((int'(free_turn) + step) % 3);
-      if (free_req[index]) begin
+      if (slot_valid[index]) begin
         free_any = 1'b1;
         free_pick = index;
       end
@@ -256,10 +312,6 @@ module usr_buffer #(
   end
 
   assign return_take = active && free_any && (!return_valid || return_write);
-
-  for (genvar i = 0; i < 3; i++) begin : g_free_ready
-    assign free_ready[i] = return_take && free_pick == 2'(i);
-  end
 
   usr_clock_gate u_return_gate (
     .clk(clk),
@@ -269,9 +321,9 @@ module usr_buffer #(
   );
 
   always_ff @(posedge return_clk) begin
-    return_head <= free_head[free_pick];
-    return_tail <= free_tail[free_pick];
-    return_cells <= free_cells[free_pick];
+    return_head <= slot_head[free_pick];
+    return_tail <= slot_tail[free_pick];
+    return_cells <= slot_cells[free_pick];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -430,12 +482,13 @@ module usr_buffer #(
     end
   end
 
-  // Free cells, lists, queue and return register together
+  // Free cells, lists, queue, return register and slots together
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_count <= 10'd0;
     end else begin
-      free_count <= list_count[0] + list_count[1] + 10'(queue_count) + (return_valid ? return_cells : 10'd0);
+      free_count <= list_count[0] + list_count[1] + 10'(queue_count) + (return_valid ? return_cells : 10'd0)
+                    + slot_free[0] + slot_free[1] + slot_free[2];
     end
   end
 
