@@ -137,7 +137,11 @@ pinned, dirty or busy. The channel context keeps that bit and the segment's
 done carries it back, so that a done unpins only an entry that its own open
 pinned. The beats wait in three
 delay stages, so the answer is there when the header reaches its channel
-context. The context stage takes and links cells, counts the length and tells
+context. The first delay stage loads only with a beat. It holds the same
+flow and sequence bits that the window manager registers at its end of the
+wire, and as plain copies synthesis merged the two into one flop beside the
+ingress (run s15), which put the wire back in front of the cache compare.
+The context stage takes and links cells, counts the length and tells
 the word store what to keep and what to write.
 
 In the word store a beat lands in the channel's assembly cell, in slice *k* for

@@ -320,8 +320,23 @@ module usr_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The first stage loads only with a beat. The window manager registers the
+  // same flow and sequence bits at its end of the wire, and an ungated copy
+  // here would let synthesis merge the two into one flop beside the ingress.
+  logic beat_clk;
+
+  usr_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(a_valid),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     b_beat <= a_beat;
+  end
+
+  always_ff @(posedge clk) begin
     c_beat <= b_beat;
     d_beat <= c_beat;
   end
