@@ -74,7 +74,11 @@ Units and data flow
        the extractor could not walk a link for that long. The prefetch queue
        is refilled ahead of the queued writes while it holds fewer than
        ``CHANNELS`` + 2 = 14 cells, because a burst in which every channel
-       fills a cell at once takes ``CHANNELS`` cells. The extractor's link
+       fills a cell at once takes ``CHANNELS`` cells. A refill counts against
+       the queue when its link read is issued, and the cell enters the queue
+       from a register a cycle later. The port decision reads only flops of
+       the free lists (which list has cells, and which was the longer a cycle
+       before), so no count compare comes ahead of it. The extractor's link
        reads and segment links come from a two-entry request queue of its
        own, so the port is arbitrated between registers. While the extractor
        walks a stored job, it can ask for a follow read, which takes the next

@@ -66,6 +66,9 @@ module usr_buffer #(
   logic [9:0]            list_count [2];
   logic [9:0]            count_less [2];
   logic [9:0]            count_more [2];
+  logic [1:0]            list_filled;
+  logic                  list_longer;
+  logic                  list_shorter;
   logic [1:0]            read_pending;
   logic [1:0]            read_arriving;
   logic [8:0]            head_now [2];
@@ -116,6 +119,7 @@ module usr_buffer #(
   logic [15:0]           link_rdata;
   logic [8:0]            queue [PREFETCH];
   logic [QUEUE_BITS-1:0] queue_count;
+  logic [QUEUE_BITS-1:0] queue_held;
   logic                  push;
   logic                  pop;
   logic [8:0]            push_cell;
@@ -130,7 +134,7 @@ module usr_buffer #(
   // register two cycles later. It is used from there in that cycle.
   for (genvar j = 0; j < 2; j++) begin : g_list
     assign head_now[j] = read_arriving[j] ? link_rdata[8:0] : list_head[j];
-    assign can_pop[j] = list_count[j] != 10'd0 && !read_pending[j];
+    assign can_pop[j] = list_filled[j] && !read_pending[j];
     assign count_less[j] = list_count[j] - 10'd1;
     assign count_more[j] = list_count[j] + return_cells;
   end
@@ -252,7 +256,19 @@ module usr_buffer #(
     end
   end
 
-  assign refill_list = can_pop == 2'b11 ? list_count[1] > list_count[0] : can_pop[1];
+  assign refill_list = can_pop == 2'b11 ? list_longer : can_pop[1];
+
+  // The lengths are compared a cycle late, which keeps the compare off the
+  // port decision. Either list will do, so a stale choice costs nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_longer <= 1'b0;
+      list_shorter <= 1'b0;
+    end else begin
+      list_longer <= list_count[1] > list_count[0];
+      list_shorter <= list_count[1] < list_count[0];
+    end
+  end
 
   // Chain return slots
   // A slot loads in every cycle while it is empty, so that its clock enable
@@ -348,7 +364,7 @@ module usr_buffer #(
     end else if (read_pending[1]) begin
       return_list = 1'b0;
     end else begin
-      return_list = list_count[1] < list_count[0];
+      return_list = list_shorter;
     end
   end
 
@@ -409,13 +425,16 @@ module usr_buffer #(
 
   // Free lists
   // The sweep writes link[i].next = i + 1, so cells 0 to 255 and 256 to 511
-  // form the two lists, each ended by its count.
+  // form the two lists, each ended by its count. list_filled tells from a
+  // flop whether a list has a cell, so that no count compare comes before
+  // the port decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_head[0] <= 9'd0;
       list_head[1] <= 9'd256;
       list_count[0] <= 10'd256;
       list_count[1] <= 10'd256;
+      list_filled <= 2'b11;
       read_pending <= 2'b00;
       read_arriving <= 2'b00;
     end else if (init_active) begin
@@ -423,6 +442,7 @@ module usr_buffer #(
       list_head[1] <= 9'd256;
       list_count[0] <= 10'd256;
       list_count[1] <= 10'd256;
+      list_filled <= 2'b11;
       read_pending <= 2'b00;
       read_arriving <= 2'b00;
     end else begin
@@ -432,10 +452,12 @@ module usr_buffer #(
         if (return_write && return_list == 1'(j)) begin
           list_head[j] <= return_head;
           list_count[j] <= count_more[j];
+          list_filled[j] <= count_more[j] != 10'd0;
         end else begin
           list_head[j] <= head_now[j];
           if (refill && refill_list == 1'(j)) begin
             list_count[j] <= count_less[j];
+            list_filled[j] <= list_count[j] != 10'd1;
           end
         end
       end
@@ -443,22 +465,32 @@ module usr_buffer #(
   end
 
   // Prefetch queue
-  // A popped cell enters the queue when its link read is issued, because
-  // the cell itself is already known then.
-  assign push = refill;
-  assign push_cell = head_now[refill_list];
+  // A popped cell is counted in queue_count as soon as its link read is
+  // issued, because the cell itself is already known then. It enters the
+  // queue a cycle later from the push register, so that the port decision
+  // stays off the queue entries, and queue_held counts the entries.
   assign pop = alloc_take && alloc_valid;
-  assign alloc_valid = active && queue_count != '0;
+  assign alloc_valid = active && queue_held != '0;
   assign alloc_cell = queue[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      push <= 1'b0;
       queue_count <= '0;
+      queue_held <= '0;
     end else if (init_active) begin
+      push <= 1'b0;
       queue_count <= '0;
+      queue_held <= '0;
     end else begin
-      queue_count <= queue_count + QUEUE_BITS'(push) - QUEUE_BITS'(pop);
+      push <= refill;
+      queue_count <= queue_count + QUEUE_BITS'(refill) - QUEUE_BITS'(pop);
+      queue_held <= queue_held + QUEUE_BITS'(push) - QUEUE_BITS'(pop);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    push_cell <= head_now[refill_list];
   end
 
   usr_clock_gate u_queue_gate (
@@ -471,12 +503,12 @@ module usr_buffer #(
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < PREFETCH; i++) begin
       if (pop) begin
-        if (push && QUEUE_BITS'(i + 1) == queue_count) begin
+        if (push && QUEUE_BITS'(i + 1) == queue_held) begin
           queue[i] <= push_cell;
         end else if (i < PREFETCH - 1) begin
           queue[i] <= queue[i + 1];
         end
-      end else if (push && QUEUE_BITS'(i) == queue_count) begin
+      end else if (push && QUEUE_BITS'(i) == queue_held) begin
         queue[i] <= push_cell;
       end
     end
