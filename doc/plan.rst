@@ -62,7 +62,11 @@ Units and data flow
        end-of-segment flag and the byte count of a segment's last cell. The
        free list is threaded through the link memory, a whole chain goes back
        with one write, and a prefetch queue of 2 x ``CHANNELS`` + 2 = 26
-       cells keeps free cells ready for the parser. The parser's link writes
+       cells keeps free cells ready for the parser. The parser, the window
+       manager and the extractor each hand a returned chain to a slot of
+       their own, so each of them sees a ready that comes straight from a
+       flop. The slots take turns into a return register in front of the link
+       port, which adds a cycle to every return. The parser's link writes
        wait in an eight-entry write queue, so that the extractor's link reads
        and segment links can pass them, and any access to a cell whose write is
        still queued waits for it. With two-cell segments on every channel the
@@ -70,7 +74,11 @@ Units and data flow
        the extractor could not walk a link for that long. The prefetch queue
        is refilled ahead of the queued writes while it holds fewer than
        ``CHANNELS`` + 2 = 14 cells, because a burst in which every channel
-       fills a cell at once takes ``CHANNELS`` cells. The extractor's link
+       fills a cell at once takes ``CHANNELS`` cells. A refill counts against
+       the queue when its link read is issued, and the cell enters the queue
+       from a register a cycle later. The port decision reads only flops of
+       the free lists (which list has cells, and which was the longer a cycle
+       before), so no count compare comes ahead of it. The extractor's link
        reads and segment links come from a two-entry request queue of its
        own, so the port is arbitrated between registers. While the extractor
        walks a stored job, it can ask for a follow read, which takes the next
@@ -133,7 +141,11 @@ pinned, dirty or busy. The channel context keeps that bit and the segment's
 done carries it back, so that a done unpins only an entry that its own open
 pinned. The beats wait in three
 delay stages, so the answer is there when the header reaches its channel
-context. The context stage takes and links cells, counts the length and tells
+context. The first delay stage loads only with a beat. It holds the same
+flow and sequence bits that the window manager registers at its end of the
+wire, and as plain copies synthesis merged the two into one flop beside the
+ingress (run s15), which put the wire back in front of the cache compare.
+The context stage takes and links cells, counts the length and tells
 the word store what to keep and what to write.
 
 In the word store a beat lands in the channel's assembly cell, in slice *k* for

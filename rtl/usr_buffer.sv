@@ -4,9 +4,10 @@
 // with its own head and count, so that one list can be popped while the read
 // of the other is still on its way. A returned chain is pushed on a list with
 // one write of its tail's next pointer, after it has waited in a return
-// register. The ingress link writes wait in a short write queue, so that the
-// extractor's link reads and segment links can pass them. Any access to a
-// cell with a queued write waits until that write is done.
+// register. Each requester hands its chain to a slot of its own first, so
+// that its ready is a flop. The ingress link writes wait in a short write
+// queue, so that the extractor's link reads and segment links can pass them.
+// Any access to a cell with a queued write waits until that write is done.
 module usr_buffer #(
   parameter int CHANNELS = 16
 ) (
@@ -65,6 +66,9 @@ module usr_buffer #(
   logic [9:0]            list_count [2];
   logic [9:0]            count_less [2];
   logic [9:0]            count_more [2];
+  logic [1:0]            list_filled;
+  logic                  list_longer;
+  logic                  list_shorter;
   logic [1:0]            read_pending;
   logic [1:0]            read_arriving;
   logic [8:0]            head_now [2];
@@ -96,6 +100,13 @@ module usr_buffer #(
   logic [8:0]            return_tail;
   logic [9:0]            return_cells;
   logic                  return_clk;
+  logic [2:0]            slot_valid;
+  logic [8:0]            slot_head [3];
+  logic [8:0]            slot_tail [3];
+  logic [9:0]            slot_cells [3];
+  logic [9:0]            slot_free [3];
+  logic                  rdata_queued;
+  logic [1:0]            head_queued;
   logic                  free_any;
   logic [1:0]            free_pick;
   logic [1:0]            free_turn;
@@ -108,6 +119,7 @@ module usr_buffer #(
   logic [15:0]           link_rdata;
   logic [8:0]            queue [PREFETCH];
   logic [QUEUE_BITS-1:0] queue_count;
+  logic [QUEUE_BITS-1:0] queue_held;
   logic                  push;
   logic                  pop;
   logic [8:0]            push_cell;
@@ -122,7 +134,7 @@ module usr_buffer #(
   // register two cycles later. It is used from there in that cycle.
   for (genvar j = 0; j < 2; j++) begin : g_list
     assign head_now[j] = read_arriving[j] ? link_rdata[8:0] : list_head[j];
-    assign can_pop[j] = list_count[j] != 10'd0 && !read_pending[j];
+    assign can_pop[j] = list_filled[j] && !read_pending[j];
     assign count_less[j] = list_count[j] - 10'd1;
     assign count_more[j] = list_count[j] + return_cells;
   end
@@ -205,10 +217,19 @@ module usr_buffer #(
   // it. It stops at the cell the extractor names.
   assign follow_go = ex_link_follow && link_rdata[8:0] != ex_link_stop;
   assign link_cell = follow_go ? link_rdata[8:0] : ex_link_cell;
-  assign link_free = (follow_go || ex_link_req) && !queued(link_cell);
+
+  // Every candidate cell is checked against the write queue at once, and
+  // the result is picked afterwards. The compares stay off the select paths.
+  assign rdata_queued = queued(link_rdata[8:0]);
+
+  for (genvar j = 0; j < 2; j++) begin : g_head_queued
+    assign head_queued[j] = read_arriving[j] ? rdata_queued : queued(list_head[j]);
+  end
+
+  assign link_free = follow_go ? !rdata_queued : ex_link_req && !queued(ex_link_cell);
   assign chain_free = ex_chain_req && !queued(ex_chain_tail);
   assign return_free = return_valid && !queued(return_tail);
-  assign refill_free = can_refill && !queued(head_now[refill_list]);
+  assign refill_free = can_refill && !head_queued[refill_list];
 
   always_comb begin
     write_now = 1'b0;
@@ -235,12 +256,63 @@ module usr_buffer #(
     end
   end
 
-  assign refill_list = can_pop == 2'b11 ? list_count[1] > list_count[0] : can_pop[1];
+  assign refill_list = can_pop == 2'b11 ? list_longer : can_pop[1];
 
-  // Chain returns, round robin
-  // A return is taken into the return register whenever that is free, so
-  // the requesters far across the die see a ready that does not depend on
-  // the port.
+  // The lengths are compared a cycle late, which keeps the compare off the
+  // port decision. Either list will do, so a stale choice costs nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_longer <= 1'b0;
+      list_shorter <= 1'b0;
+    end else begin
+      list_longer <= list_count[1] > list_count[0];
+      list_shorter <= list_count[1] < list_count[0];
+    end
+  end
+
+  // Chain return slots
+  // A slot loads in every cycle while it is empty, so that its clock enable
+  // is a flop as well.
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    logic       slot_clk;
+    logic [8:0] head;
+    logic [8:0] tail;
+    logic [9:0] cells;
+
+    assign free_ready[i] = active && !slot_valid[i];
+
+    usr_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(free_ready[i]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      head <= free_head[i];
+      tail <= free_tail[i];
+      cells <= free_cells[i];
+    end
+
+    assign slot_head[i] = head;
+    assign slot_tail[i] = tail;
+    assign slot_cells[i] = cells;
+    assign slot_free[i] = slot_valid[i] ? cells : 10'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[i] <= 1'b0;
+      end else if (init_active) begin
+        slot_valid[i] <= 1'b0;
+      end else if (free_ready[i]) begin
+        slot_valid[i] <= free_req[i];
+      end else if (return_take && free_pick == 2'(i)) begin
+        slot_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Slots to the return register, round robin
   always_comb begin
     logic [1:0] index;
 
@@ -248,7 +320,7 @@ module usr_buffer #(
     free_pick = 2'd0;
     for (int step = 2; step >= 0; step--) begin
       index = 2'((int'(free_turn) + step) % 3);
-      if (free_req[index]) begin
+      if (slot_valid[index]) begin
         free_any = 1'b1;
         free_pick = index;
       end
@@ -256,10 +328,6 @@ module usr_buffer #(
   end
 
   assign return_take = active && free_any && (!return_valid || return_write);
-
-  for (genvar i = 0; i < 3; i++) begin : g_free_ready
-    assign free_ready[i] = return_take && free_pick == 2'(i);
-  end
 
   usr_clock_gate u_return_gate (
     .clk(clk),
@@ -269,9 +337,9 @@ module usr_buffer #(
   );
 
   always_ff @(posedge return_clk) begin
-    return_head <= free_head[free_pick];
-    return_tail <= free_tail[free_pick];
-    return_cells <= free_cells[free_pick];
+    return_head <= slot_head[free_pick];
+    return_tail <= slot_tail[free_pick];
+    return_cells <= slot_cells[free_pick];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -296,7 +364,7 @@ module usr_buffer #(
     end else if (read_pending[1]) begin
       return_list = 1'b0;
     end else begin
-      return_list = list_count[1] < list_count[0];
+      return_list = list_shorter;
     end
   end
 
@@ -357,13 +425,16 @@ module usr_buffer #(
 
   // Free lists
   // The sweep writes link[i].next = i + 1, so cells 0 to 255 and 256 to 511
-  // form the two lists, each ended by its count.
+  // form the two lists, each ended by its count. list_filled tells from a
+  // flop whether a list has a cell, so that no count compare comes before
+  // the port decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_head[0] <= 9'd0;
       list_head[1] <= 9'd256;
       list_count[0] <= 10'd256;
       list_count[1] <= 10'd256;
+      list_filled <= 2'b11;
       read_pending <= 2'b00;
       read_arriving <= 2'b00;
     end else if (init_active) begin
@@ -371,6 +442,7 @@ module usr_buffer #(
       list_head[1] <= 9'd256;
       list_count[0] <= 10'd256;
       list_count[1] <= 10'd256;
+      list_filled <= 2'b11;
       read_pending <= 2'b00;
       read_arriving <= 2'b00;
     end else begin
@@ -380,10 +452,12 @@ module usr_buffer #(
         if (return_write && return_list == 1'(j)) begin
           list_head[j] <= return_head;
           list_count[j] <= count_more[j];
+          list_filled[j] <= count_more[j] != 10'd0;
         end else begin
           list_head[j] <= head_now[j];
           if (refill && refill_list == 1'(j)) begin
             list_count[j] <= count_less[j];
+            list_filled[j] <= list_count[j] != 10'd1;
           end
         end
       end
@@ -391,22 +465,32 @@ module usr_buffer #(
   end
 
   // Prefetch queue
-  // A popped cell enters the queue when its link read is issued, because
-  // the cell itself is already known then.
-  assign push = refill;
-  assign push_cell = head_now[refill_list];
+  // A popped cell is counted in queue_count as soon as its link read is
+  // issued, because the cell itself is already known then. It enters the
+  // queue a cycle later from the push register, so that the port decision
+  // stays off the queue entries, and queue_held counts the entries.
   assign pop = alloc_take && alloc_valid;
-  assign alloc_valid = active && queue_count != '0;
+  assign alloc_valid = active && queue_held != '0;
   assign alloc_cell = queue[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      push <= 1'b0;
       queue_count <= '0;
+      queue_held <= '0;
     end else if (init_active) begin
+      push <= 1'b0;
       queue_count <= '0;
+      queue_held <= '0;
     end else begin
-      queue_count <= queue_count + QUEUE_BITS'(push) - QUEUE_BITS'(pop);
+      push <= refill;
+      queue_count <= queue_count + QUEUE_BITS'(refill) - QUEUE_BITS'(pop);
+      queue_held <= queue_held + QUEUE_BITS'(push) - QUEUE_BITS'(pop);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    push_cell <= head_now[refill_list];
   end
 
   usr_clock_gate u_queue_gate (
@@ -419,23 +503,24 @@ module usr_buffer #(
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < PREFETCH; i++) begin
       if (pop) begin
-        if (push && QUEUE_BITS'(i + 1) == queue_count) begin
+        if (push && QUEUE_BITS'(i + 1) == queue_held) begin
           queue[i] <= push_cell;
         end else if (i < PREFETCH - 1) begin
           queue[i] <= queue[i + 1];
         end
-      end else if (push && QUEUE_BITS'(i) == queue_count) begin
+      end else if (push && QUEUE_BITS'(i) == queue_held) begin
         queue[i] <= push_cell;
       end
     end
   end
 
-  // Free cells, lists, queue and return register together
+  // Free cells, lists, queue, return register and slots together
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_count <= 10'd0;
     end else begin
-      free_count <= list_count[0] + list_count[1] + 10'(queue_count) + (return_valid ? return_cells : 10'd0);
+      free_count <= list_count[0] + list_count[1] + 10'(queue_count) + (return_valid ? return_cells : 10'd0)
+                    + slot_free[0] + slot_free[1] + slot_free[2];
     end
   end
 
