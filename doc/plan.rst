@@ -266,6 +266,14 @@ chain. A frame is started only when its last byte has been released, except in
 cut-through, so a stored frame leaves at one beat per cycle while
 ``m_axis_tready`` is high.
 
+The parse stage works from its own cell register. Read data is written
+into it as it lands, and the parser decides on it in the next cycle, because
+the bank data arrives too late for the LEN-field adders behind it. A
+segment's header word for the cut-through check is loaded from the bus into
+a register of its own, and the check made there covers only flows without a
+partial header. With a partial header the check waits for the completed
+LEN field in the cell register.
+
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
 (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``) is registered. It counts

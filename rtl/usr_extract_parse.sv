@@ -252,10 +252,13 @@ module usr_extract_parse (
 
   // ---------------------------------------------------------------------------
   // Cell register view
-  // Read data landing this cycle counts as already in the register.
+  // Read data is written into the cell register as it lands, and every
+  // decision on it is made from the register in the cycle after. The bank
+  // data arrives too late in the cycle for the LEN adders behind it. Words
+  // landing this cycle count as present only for the read requests.
 
-  logic [63:0] view_words [8];
   logic [7:0]  view_have;
+  logic [7:0]  kept_have;
   logic        landing;
 
   // Before its header is checked, a cut-through segment's head cell is
@@ -279,32 +282,22 @@ module usr_extract_parse (
                                   || (early_head && (segment_mine ? data_head_now : data_head_before)));
   assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      view_words[w] = landing && data_mask[w] ? data_words[w] : cell_words[w];
-    end
-    view_have = (cell_stale ? 8'h00 : cell_have) | (landing ? data_mask : 8'h00);
-  end
+  assign kept_have = cell_stale ? 8'h00 : cell_have;
+  assign view_have = kept_have | (landing ? data_mask : 8'h00);
 
   function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [5:0] place);
     return words[place[5:3]][8 * place[2:0] +: 8];
   endfunction
 
-  // Byte of the cell register or of the data landing at a one-hot place,
-  // picked after the byte select so that the landing check runs beside it.
-  // The place is kept one-hot so that no flop drives every byte mux.
-  function automatic logic [7:0] view_byte_hot(input logic [63:0] kept [8], input logic [63:0] arriving [8],
-                                               input logic [7:0] mask, input logic arrive, input logic [7:0] word,
-                                               input logic [63:0] place);
-    logic [7:0] from_kept;
-    logic [7:0] from_arriving;
-    from_kept = '0;
-    from_arriving = '0;
+  // Byte of the cell register at a one-hot place, kept one-hot so that no
+  // flop drives every byte mux
+  function automatic logic [7:0] byte_hot_at(input logic [63:0] words [8], input logic [63:0] place);
+    logic [7:0] picked;
+    picked = '0;
     for (int b = 0; b < 64; b++) begin
-      from_kept = from_kept | (place[b] ? kept[b / 8][8 * (b % 8) +: 8] : 8'h00);
-      from_arriving = from_arriving | (place[b] ? arriving[b / 8][8 * (b % 8) +: 8] : 8'h00);
+      picked = picked | (place[b] ? words[b / 8][8 * (b % 8) +: 8] : 8'h00);
     end
-    return arrive && (mask & word) != 8'h00 ? from_arriving : from_kept;
+    return picked;
   endfunction
 
   function automatic logic [7:0] word_hot(input logic [11:0] place);
@@ -369,7 +362,7 @@ module usr_extract_parse (
   logic       step_needed;
 
   assign want_index = 6'(want >> 6);
-  assign have_want = want_valid && want_index == cell_index && (!want_data || view_have[want[5:3]]);
+  assign have_want = want_valid && want_index == cell_index && (!want_data || kept_have[want[5:3]]);
   assign step_needed = want_valid && want_index != cell_index;
 
   // Next cell: the tail when it is one step away, the monitor's newest cell
@@ -619,6 +612,7 @@ module usr_extract_parse (
   logic [2:0]  need;
   logic [15:0] completed;
   logic [11:0] completed_left;
+  logic [11:0] completed_eleven;
 
   assign seen = st.left[9:8];
   assign need = 3'd4 - 3'(seen);
@@ -628,53 +622,81 @@ module usr_extract_parse (
     logic [7:0] low;
     case (seen)
       2'd1: begin
-        high = byte_at(view_words, 6'd9);
-        low = byte_at(view_words, 6'd10);
+        high = byte_at(cell_words, 6'd9);
+        low = byte_at(cell_words, 6'd10);
       end
       2'd2: begin
-        high = byte_at(view_words, 6'd8);
-        low = byte_at(view_words, 6'd9);
+        high = byte_at(cell_words, 6'd8);
+        low = byte_at(cell_words, 6'd9);
       end
       default: begin
         high = st.left[7:0];
-        low = byte_at(view_words, 6'd8);
+        low = byte_at(cell_words, 6'd8);
       end
     endcase
     completed = {high, low};
-    completed_left = 12'(completed) + 12'd6 - 12'(seen);
+    completed_left = 12'(completed) + (12'd6 - 12'(seen));
+    completed_eleven = 12'(completed) + (12'd17 - 12'(seen));
   end
 
   // ---------------------------------------------------------------------------
   // Pointer check
 
   check_t      check_now;
+  check_t      check_header;
   check_t      check;
   check_t      check_early;
   logic        early;
   logic [11:0] remaining;
+  logic [11:0] remaining_eleven;
   logic        new_start;
 
   // The check runs as soon as the header is in, from the header word itself.
+  // Only a flow without a partial header is checked there, so this copy of
+  // the check leaves out the completed LEN field and keeps the header word
+  // off the check made from the registers.
   logic        header_here;
-  logic        pfv_now;
-  logic [10:0] pointer_now;
+  logic        header_pfv;
+  logic [10:0] header_pointer;
 
   assign header_here = state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id;
-  assign pfv_now = header_here ? header_word[7] : seg_pfv;
-  assign pointer_now = header_here ? 11'({header_word[5:0], header_word[15:8]}) : seg_pointer;
+  assign header_pfv = header_word[7];
+  assign header_pointer = 11'({header_word[5:0], header_word[15:8]});
+
+  always_comb begin
+    if (lost_now) begin
+      check_header = CHECK_LOST;
+    end else if (!st.sync) begin
+      check_header = header_pfv ? CHECK_SYNC : CHECK_DISCARD;
+    end else if (st.partial == PARTIAL_NONE) begin
+      if (header_pfv && header_pointer != 11'd0) begin
+        check_header = CHECK_MOVED;
+      end else if (st.open || back_owns) begin
+        check_header = CHECK_CHAIN;
+      end else begin
+        check_header = CHECK_NEW;
+      end
+    end else if (header_pfv && header_pointer != st.left) begin
+      check_header = CHECK_MISMATCH;
+    end else begin
+      check_header = CHECK_BODY;
+    end
+  end
+
+  assign remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
+  assign remaining_eleven = st.partial == PARTIAL_HEADER ? completed_eleven : 12'(st.left) + 12'd11;
 
   always_comb begin
     logic short;
     short = final_known && limit < 12'(need);
-    remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
     check_now = CHECK_WAIT;
     if (lost_now) begin
       check_now = CHECK_LOST;
     end else if (!st.sync || st.partial != PARTIAL_HEADER || have_want || short) begin
       if (!st.sync) begin
-        check_now = pfv_now ? CHECK_SYNC : CHECK_DISCARD;
+        check_now = seg_pfv ? CHECK_SYNC : CHECK_DISCARD;
       end else if (st.partial == PARTIAL_NONE) begin
-        if (pfv_now && pointer_now != 11'd0) begin
+        if (seg_pfv && seg_pointer != 11'd0) begin
           check_now = CHECK_MOVED;
         end else if (st.open || back_owns) begin
           check_now = CHECK_CHAIN;
@@ -682,11 +704,11 @@ module usr_extract_parse (
           check_now = CHECK_NEW;
         end
       end else if (st.partial == PARTIAL_HEADER && short) begin
-        check_now = pfv_now ? CHECK_SHORT_MOVED : CHECK_SHORT;
+        check_now = seg_pfv ? CHECK_SHORT_MOVED : CHECK_SHORT;
       end else if (st.partial == PARTIAL_HEADER && completed > 16'd2042) begin
         // An oversized frame at a pointer is left for the frame there.
-        check_now = pfv_now ? CHECK_MISMATCH : CHECK_OVERSIZE;
-      end else if (pfv_now && 12'(pointer_now) != remaining) begin
+        check_now = seg_pfv ? CHECK_MISMATCH : CHECK_OVERSIZE;
+      end else if (seg_pfv && 12'(seg_pointer) != remaining) begin
         check_now = CHECK_MISMATCH;
       end else begin
         check_now = CHECK_BODY;
@@ -719,7 +741,7 @@ module usr_extract_parse (
     // A segment that the ingress has already dropped is never confirmed,
     // because a frame held open for it must keep its last bytes to end on.
     if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER && !broken_mine
-        && (check_now == CHECK_NEW || ((check_now == CHECK_CHAIN || check_now == CHECK_BODY) && back_owns))) begin
+        && (check_header == CHECK_NEW || ((check_header == CHECK_CHAIN || check_header == CHECK_BODY) && back_owns))) begin
       spec_confirm = 1'b1;
     end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
       case (check)
@@ -770,15 +792,14 @@ module usr_extract_parse (
     // The field is picked by state alone, and whether it is in only enables
     // the registers, so that the landing check stays off the adder path.
     if (state == PARSE_MSB) begin
-      len_use = {view_byte_hot(cell_words, data_words, data_mask, landing, ten_word, ten_byte),
-                 view_byte_hot(cell_words, data_words, data_mask, landing, eleven_word, eleven_byte)};
+      len_use = {byte_hot_at(cell_words, ten_byte), byte_hot_at(cell_words, eleven_byte)};
     end else if (state == PARSE_LSB) begin
-      len_use = {len_high, view_byte_hot(cell_words, data_words, data_mask, landing, eleven_word, eleven_byte)};
+      len_use = {len_high, byte_hot_at(cell_words, eleven_byte)};
     end else begin
       len_use = len_field;
     end
     len_ready = (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
-                 && x_eleven[11:6] == cell_index && (view_have & eleven_word) != 8'h00)
+                 && x_eleven[11:6] == cell_index && (kept_have & eleven_word) != 8'h00)
                 || (state == PARSE_LSB && have_want);
     frame_end = 13'(x) + 13'(len_use) + 13'd6;
     end_plus_seven = 12'(x) + 12'(len_use) + 12'd13;
@@ -1027,12 +1048,12 @@ module usr_extract_parse (
 
         // A stored segment's header word holds its tail cell and length.
         PARSE_HEADER: begin
-          if (view_have[0] && cell_index == 6'd0) begin
-            seg_pfv <= view_words[0][7];
-            seg_pointer <= 11'({view_words[0][5:0], view_words[0][15:8]});
-            seg_tail <= view_words[0][40:32];
-            seg_length <= view_words[0][59:48] - 12'd8;
-            seg_cells <= 6'((13'(view_words[0][59:48]) + 13'd63) >> 6);
+          if (kept_have[0] && cell_index == 6'd0) begin
+            seg_pfv <= cell_words[0][7];
+            seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
+            seg_tail <= cell_words[0][40:32];
+            seg_length <= cell_words[0][59:48] - 12'd8;
+            seg_cells <= 6'((13'(cell_words[0][59:48]) + 13'd63) >> 6);
             seg_known <= 1'b1;
             want <= 12'd8 + 12'(need) - 12'd1;
             want_valid <= st.sync && st.partial == PARTIAL_HEADER;
@@ -1054,7 +1075,7 @@ module usr_extract_parse (
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
               early <= st.partial != PARTIAL_HEADER;
-              check_early <= check_now;
+              check_early <= check_header;
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
@@ -1075,8 +1096,8 @@ module usr_extract_parse (
               want_valid <= 1'b1;
               want_data <= 1'b1;
             end else if (have_want) begin
-              seg_pfv <= view_words[0][7];
-              seg_pointer <= 11'({view_words[0][5:0], view_words[0][15:8]});
+              seg_pfv <= cell_words[0][7];
+              seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
               seg_started <= 1'b1;
               next_id <= next_id + 2'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
@@ -1197,9 +1218,9 @@ module usr_extract_parse (
               st.partial <= PARTIAL_BODY;
               st.left <= 11'(remaining);
               x <= remaining;
-              x_eleven <= remaining + 12'd11;
-              eleven_word <= word_hot(remaining + 12'd11);
-              eleven_byte <= byte_hot(remaining + 12'd11);
+              x_eleven <= remaining_eleven;
+              eleven_word <= word_hot(remaining_eleven);
+              eleven_byte <= byte_hot(remaining_eleven);
               ready_due <= 1'b1;
               state <= cut ? PARSE_LIVE : PARSE_START;
             end
@@ -1351,7 +1372,7 @@ module usr_extract_parse (
           if (seg_known && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || have_want)) begin
             st.left[9:8] <= seen + 2'(seg_length);
             if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
-              st.left[7:0] <= byte_at(view_words, 6'd10 - 6'(seen));
+              st.left[7:0] <= byte_at(cell_words, 6'd10 - 6'(seen));
             end
             st.tail <= seg_tail;
             state <= PARSE_COMMIT;
@@ -1395,11 +1416,11 @@ module usr_extract_parse (
               st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
             end
-            len_high <= byte_at(view_words, 6'(x + 12'd10));
+            len_high <= byte_at(cell_words, 6'(x + 12'd10));
             if (limit - x < 12'd4) begin
               // The segment ends inside the frame's header.
               st.partial <= PARTIAL_HEADER;
-              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(view_words, 6'(x + 12'd10)) : 8'h00};
+              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(cell_words, 6'(x + 12'd10)) : 8'h00};
               st.tail <= seg_tail;
               want_valid <= 1'b0;
               state <= PARSE_COMMIT;

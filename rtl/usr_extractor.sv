@@ -451,7 +451,9 @@ module usr_extractor (
   // next one while the current job runs.
 
   logic [255:0] ready_set;
-  logic [7:0]   turn;
+  logic [15:0]  turn_groups_after;
+  logic [15:0]  turn_group;
+  logic [15:0]  turn_members;
   logic         candidate_valid;
   logic [7:0]   candidate;
   logic         live_pick;
@@ -501,6 +503,14 @@ module usr_extractor (
   // registered, so a pick uses the set as it was a cycle before. A flow is
   // taken out of the set only by a pick, after which the scheduler is busy
   // for several cycles, so the registered candidate is always still ready.
+  // The turn is kept decoded by groups of 16 flows, so that the search does
+  // not wait on a 256-bit shift.
+  logic [255:0] turn_mask;
+
+  for (genvar g = 0; g < 16; g++) begin : g_turn
+    assign turn_mask[16 * g +: 16] = turn_groups_after[g] ? 16'hFFFF : turn_group[g] ? turn_members : 16'h0000;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -508,7 +518,7 @@ module usr_extractor (
     end else begin
       logic [8:0] after_turn;
       logic [8:0] first;
-      after_turn = lowest(ready_set & ({256{1'b1}} << turn));
+      after_turn = lowest(ready_set & turn_mask);
       first = lowest(ready_set);
       candidate_valid <= first[8] && !clear && !pick;
       candidate <= after_turn[8] ? after_turn[7:0] : first[7:0];
@@ -532,14 +542,18 @@ module usr_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_set <= '0;
-      turn <= '0;
+      turn_groups_after <= 16'hFFFE;
+      turn_group <= 16'h0001;
+      turn_members <= 16'hFFFF;
       next_state <= NEXT_EMPTY;
       next_flow <= '0;
       next_live <= 1'b0;
       next_data <= '0;
     end else if (clear) begin
       ready_set <= '0;
-      turn <= '0;
+      turn_groups_after <= 16'hFFFE;
+      turn_group <= 16'h0001;
+      turn_members <= 16'hFFFF;
       next_state <= NEXT_EMPTY;
     end else begin
       logic [255:0] set_next;
@@ -557,7 +571,11 @@ module usr_extractor (
             next_live <= live_pick;
             set_next[picked] = 1'b0;
             if (!live_pick) begin
-              turn <= candidate + 8'd1;
+              logic [7:0] turn;
+              turn = candidate + 8'd1;
+              turn_groups_after <= 16'hFFFE << turn[7:4];
+              turn_group <= 16'h0001 << turn[7:4];
+              turn_members <= 16'hFFFF << turn[3:0];
             end
             if (front_last_valid && front_last_flow == picked) begin
               next_data <= front_write && fe_flow == picked
@@ -790,8 +808,6 @@ module usr_extractor (
   logic [2:0]  beat_word [2];
   logic        beat_last [2];
   logic [63:0] beat_data [2];
-  logic        beat_start;
-  logic [1:0]  beat_id;
   logic [7:0]  snoop_mask [2];
   logic        read_fill;
   logic [63:0] fill_words [8];
@@ -800,15 +816,12 @@ module usr_extractor (
     if (!rst_n) begin
       beat_valid[0] <= 1'b0;
       beat_valid[1] <= 1'b0;
-      beat_start <= 1'b0;
     end else if (clear) begin
       beat_valid[0] <= 1'b0;
       beat_valid[1] <= 1'b0;
-      beat_start <= 1'b0;
     end else begin
       beat_valid[0] <= ct_beat_valid;
       beat_valid[1] <= beat_valid[0];
-      beat_start <= starting_now;
     end
   end
 
@@ -844,7 +857,6 @@ module usr_extractor (
     recent_bank <= 8'h01 << ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
-    beat_id <= starting_id;
   end
 
   always_ff @(posedge older_clk) begin
@@ -1002,23 +1014,17 @@ module usr_extractor (
   // Header word of the newest cut-through segment
   // It is taken from the segment's first beat on the bus, or from any read
   // of its head cell's word 0, and kept for the front end, which usually
-  // comes to the segment after that. Only the beat from the bus reaches the
-  // front end in the cycle it is taken. A word read back goes through the
-  // register, so that read data from the banks does not run into the
-  // front end's check.
+  // comes to the segment after that. The registers hold what the front end
+  // sees, so a new segment's first beat is loaded straight from the bus, a
+  // cycle before it would reach the beat register. A word read back goes
+  // through the register, so that read data from the banks does not run into
+  // the front end's check.
 
-  logic       header_tag [3];
-  logic [1:0] header_tag_id [3];
-  logic       header_valid;
-  logic [1:0] header_id;
+  logic        header_tag [3];
+  logic [1:0]  header_tag_id [3];
+  logic        header_valid;
+  logic [1:0]  header_id;
   logic [63:0] header_word;
-  logic       header_now;
-  logic [1:0] header_now_id;
-  logic [63:0] header_now_word;
-
-  assign header_now = header_tag[2] || beat_start;
-  assign header_now_id = header_tag[2] ? header_tag_id[2] : beat_id;
-  assign header_now_word = header_tag[2] ? ex_read_data[0] : beat_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1035,7 +1041,7 @@ module usr_extractor (
       header_tag[0] <= ex_read_grant && ex_read_banks[0] && segment_valid && ex_read_cell == segment_head;
       header_tag[1] <= header_tag[0];
       header_tag[2] <= header_tag[1];
-      if (header_now) begin
+      if (header_tag[2] || starting_now) begin
         header_valid <= 1'b1;
       end
     end
@@ -1045,9 +1051,12 @@ module usr_extractor (
     header_tag_id[0] <= segment_id;
     header_tag_id[1] <= header_tag_id[0];
     header_tag_id[2] <= header_tag_id[1];
-    if (header_now) begin
-      header_id <= header_now_id;
-      header_word <= header_now_word;
+    if (starting_now) begin
+      header_id <= starting_id;
+      header_word <= ct_beat_data;
+    end else if (header_tag[2]) begin
+      header_id <= header_tag_id[2];
+      header_word <= ex_read_data[0];
     end
   end
 
@@ -1178,9 +1187,9 @@ module usr_extractor (
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
-    .header_valid(header_valid || beat_start),
-    .header_id(beat_start ? beat_id : header_id),
-    .header_word(beat_start ? beat_data[0] : header_word),
+    .header_valid(header_valid),
+    .header_id(header_id),
+    .header_word(header_word),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
