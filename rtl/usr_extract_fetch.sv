@@ -86,6 +86,7 @@ module usr_extract_fetch (
   output logic [7:0]                   read_banks,
   output logic [1:0]                   read_slot,
   input  logic                         read_grant,
+  input  logic                         read_space,
   output logic                         link_request,
   output logic [8:0]                   link_cell,
   input  logic                         link_grant,
@@ -351,10 +352,22 @@ module usr_extract_fetch (
   assign read_slot = lag_read ? lag_slot : opened ? slot : slot_next;
 
   assign read_done = (wanted & ~got) == 8'h00 && (!in_segment || cell_complete);
-  assign lag_now = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || primary)
-                   && (wanted & ~got) == 8'h01 && !(cell_read && read_grant);
-  assign done_now = (wanted & ~got & ~(cell_read && read_grant ? banks : 8'h00) & ~(lag_now ? 8'h01 : 8'h00) & ~snoop_now)
-                    == 8'h00
+
+  // Whether the cell is done is needed only for a slot that is open or opens
+  // now, for which a read ahead given up this cycle does not matter. So the
+  // read taken here leaves out the front end's cancel, and the two outcomes
+  // of the read are worked out side by side.
+  logic       open_granted;
+  logic       lag_ready;
+  logic [7:0] missing;
+
+  assign open_granted = read_want && !lag_read && read_space;
+  assign missing = wanted & ~got & ~snoop_now;
+  assign lag_ready = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || primary)
+                     && (wanted & ~got) == 8'h01;
+  assign lag_now = lag_ready && !open_granted;
+  assign done_now = (open_granted ? (missing & (ct_bank | snoop_next)) == 8'h00
+                                  : (missing & ~(lag_ready ? 8'h01 : 8'h00)) == 8'h00)
                     && (!in_segment || cell_complete);
 
   logic link_needed;

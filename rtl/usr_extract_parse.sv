@@ -717,8 +717,23 @@ module usr_extract_parse (
   end
 
   // Without a partial header the check needs only the header word, and its
-  // outcome is kept from the cycle the header came in.
-  assign check = lost_now ? CHECK_LOST : early ? check_early : check_now;
+  // outcome is kept from the cycle the header came in. With one, the check
+  // waits on the completed LEN field and takes most of the cycle, so its
+  // outcome is registered and acted on in the next cycle.
+  check_t check_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_late <= CHECK_WAIT;
+    end else begin
+      check_late <= state == PARSE_DECIDE && check == CHECK_WAIT && !clear ? check_now : CHECK_WAIT;
+    end
+  end
+
+  assign check = lost_now ? CHECK_LOST
+               : early ? check_early
+               : st.partial == PARTIAL_HEADER ? check_late
+               : check_now;
 
   // While the flow's partial frame may be dropped, the back end must not
   // start it. A check made at the header that keeps the frame does not stop
@@ -786,11 +801,26 @@ module usr_extract_parse (
   logic [11:0] end_plus_seven;
   logic [12:0] end_plus_ten;
   logic [11:0] end_plus_eleven;
+  logic [12:0] left_base;
+  logic [10:0] left_after;
   eval_t       eval_kind;
+
+  // The LEN field is compared with the room behind x (limit - x - 6), which
+  // comes from registers while the field is picked, so that no compare waits
+  // for the frame end's adder.
+  logic signed [13:0] room;
+  logic signed [17:0] length;
+  logic               fits;
+  logic               reaches;
+  logic               three_left;
+  logic               four_left;
+
+  assign room = 14'(limit) - 14'(x) - 14'd6;
+  assign left_base = 13'(x) + 13'd6 - 13'(seg_length);
 
   always_comb begin
     // The field is picked by state alone, and whether it is in only enables
-    // the registers, so that the landing check stays off the adder path.
+    // the registers.
     if (state == PARSE_MSB) begin
       len_use = {byte_hot_at(cell_words, ten_byte), byte_hot_at(cell_words, eleven_byte)};
     end else if (state == PARSE_LSB) begin
@@ -805,11 +835,19 @@ module usr_extract_parse (
     end_plus_seven = 12'(x) + 12'(len_use) + 12'd13;
     end_plus_ten = 13'(x) + 13'(len_use) + 13'd16;
     end_plus_eleven = 12'(x) + 12'(len_use) + 12'd17;
+    left_after = 11'(13'(len_use) + left_base);
+    // frame_end < limit, frame_end <= limit, and at least three or four
+    // bytes between them
+    length = $signed(18'(len_use));
+    fits = length < 18'(room);
+    reaches = length <= 18'(room);
+    three_left = length <= 18'(room) - 18'sd3;
+    four_left = length <= 18'(room) - 18'sd4;
     if (len_use > 16'd2042) begin
       eval_kind = seg_known ? EVAL_OVERSIZE : EVAL_WAIT;
-    end else if (frame_end < 13'(limit) && (final_known || 13'(limit) - frame_end >= 13'd4)) begin
+    end else if (fits && (final_known || four_left)) begin
       eval_kind = EVAL_NEXT;
-    end else if (frame_end <= 13'(limit)) begin
+    end else if (reaches) begin
       eval_kind = EVAL_START;
     end else begin
       eval_kind = seg_known ? EVAL_PARTIAL : EVAL_WAIT;
@@ -1416,11 +1454,11 @@ module usr_extract_parse (
               st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
             end
-            len_high <= byte_at(cell_words, 6'(x + 12'd10));
+            len_high <= byte_hot_at(cell_words, ten_byte);
             if (limit - x < 12'd4) begin
               // The segment ends inside the frame's header.
               st.partial <= PARTIAL_HEADER;
-              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(cell_words, 6'(x + 12'd10)) : 8'h00};
+              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
               st.tail <= seg_tail;
               want_valid <= 1'b0;
               state <= PARSE_COMMIT;
@@ -1495,7 +1533,7 @@ module usr_extract_parse (
           // While the segment streams in, the cell register follows it, so
           // that it is at hand when the next LEN field is written.
           EVAL_WAIT: begin
-            want <= end_plus_ten > 13'(limit) + 13'd7 ? limit + 12'd7 : 12'(end_plus_ten);
+            want <= three_left ? 12'(end_plus_ten) : limit + 12'd7;
             want_valid <= !seg_known;
             want_data <= 1'b0;
             state <= PARSE_EVAL;
@@ -1516,9 +1554,9 @@ module usr_extract_parse (
             eleven_word <= word_hot(end_plus_eleven);
             eleven_byte <= byte_hot(end_plus_eleven);
             ready_due <= 1'b1;
-            want <= 13'(limit) - frame_end >= 13'd3 ? 12'(end_plus_ten) : end_plus_seven;
+            want <= three_left ? 12'(end_plus_ten) : end_plus_seven;
             want_valid <= 1'b1;
-            want_data <= 13'(limit) - frame_end >= 13'd3;
+            want_data <= three_left;
             state <= PARSE_MSB;
           end
           EVAL_START: begin
@@ -1532,7 +1570,7 @@ module usr_extract_parse (
           end
           default: begin
             st.partial <= PARTIAL_BODY;
-            st.left <= 11'(frame_end - 13'(seg_length));
+            st.left <= left_after;
             st.tail <= seg_tail;
             want_valid <= 1'b0;
             state <= PARSE_COMMIT;

@@ -1293,6 +1293,7 @@ module usr_extractor (
     .read_banks(fetch_read_banks),
     .read_slot(fetch_read_slot),
     .read_grant(fetch_read_grant),
+    .read_space(fetch_count != 3'd4 && !clear),
     .link_request(fetch_link_request),
     .link_cell(fetch_link_cell),
     .link_grant(fetch_link_grant),
