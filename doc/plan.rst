@@ -268,11 +268,15 @@ cut-through, so a stored frame leaves at one beat per cycle while
 
 The parse stage works from its own cell register. Read data is written
 into it as it lands, and the parser decides on it in the next cycle, because
-the bank data arrives too late for the LEN-field adders behind it. A
-segment's header word for the cut-through check is loaded from the bus into
-a register of its own, and the check made there covers only flows without a
-partial header. With a partial header the check waits for the completed
-LEN field in the cell register.
+the bank data arrives too late for the LEN-field logic behind it. A LEN
+field is compared with the room left behind its frame start (the limit less
+x and the 6 header bytes), which comes from registers, so the compares do
+not wait for the frame end's adder and the parser still moves one frame a
+cycle through the cell register. A segment's header word for the
+cut-through check is loaded from the bus into a register of its own, and
+the check made there covers only flows without a partial header. With a
+partial header the check waits for the completed LEN field and is acted on
+a cycle after it is made.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status

@@ -101,11 +101,12 @@ module usr_extract_fetch (
   // read data reaching the realigner this cycle
   input  logic                         beat_valid [2],
   input  logic [8:0]                   beat_cell [2],
-  input  logic [2:0]                   beat_word [2],
+  input  logic [7:0]                   beat_bank [2],
   input  logic                         beat_last [2],
   input  logic                         read_fill,
   input  logic [1:0]                   read_fill_slot,
   output logic [7:0]                   snoop_mask [2],
+  output logic                         beat_in_cell,
   output logic [1:0]                   snoop_slot,
   // status
   output logic                         owner_valid,
@@ -167,6 +168,7 @@ module usr_extract_fetch (
   // after the monitor has moved on to the next segment
   logic         in_segment;
   logic [5:0]   index;
+  logic [5:0]   index_next;
   logic [2:0]   next_word;
   logic [1:0]   seen_id;
   logic [8:0]   seen_cell;
@@ -177,19 +179,19 @@ module usr_extract_fetch (
   logic [3:0]   seen_last_bytes;
   logic         segment_here;
   logic [8:0]   view_cell;
-  logic [5:0]   view_index;
-  logic [8:0]   view_beats;
-  logic         view_ended;
   logic         view_dropped;
-  logic [3:0]   view_last_bytes;
 
   assign segment_here = segment_valid && segment_id == seen_id;
   assign view_cell = segment_here ? segment_cell : seen_cell;
-  assign view_index = segment_here ? segment_index : seen_index;
-  assign view_beats = segment_here ? segment_beats : seen_beats;
-  assign view_ended = segment_here ? segment_ended : seen_ended;
   assign view_dropped = segment_here ? segment_dropped : seen_dropped;
-  assign view_last_bytes = segment_here ? segment_last_bytes : seen_last_bytes;
+
+  // Where the segment is against our cell, compared on both records. The
+  // index after ours is kept in a register of its own.
+  logic       view_at_next;
+  logic       view_past_next;
+
+  assign view_at_next = segment_here ? segment_index == index_next : seen_index == index_next;
+  assign view_past_next = segment_here ? segment_index > index_next : seen_index > index_next;
 
   always_ff @(posedge clk) begin
     if (segment_here) begin
@@ -214,26 +216,46 @@ module usr_extract_fetch (
   assign tail_now = front_here ? front_tail : tail;
   assign partial_now = front_here ? front_partial : partial;
 
-  // Words of the current segment cell that the ingress has written
+  // Words of the current segment cell that the ingress has written. They are
+  // worked out from the monitor's record and from our copy side by side, and
+  // the record is picked last, so that the segment compare does not hold up
+  // the arithmetic.
+  typedef struct packed {
+    logic [3:0] words_written;
+    logic       last_here;
+    logic [6:0] live_end;
+    logic       cell_complete;
+  } written_t;
+
+  // The beat count is compared with the cell index by its whole cells, so
+  // that no 9-bit subtraction sits in front of the compares. The last index
+  // counts as full, as it did with the 9-bit sum.
+  function automatic written_t written_in_cell(input logic [8:0] beats, input logic ended, input logic dropped,
+                                               input logic [3:0] last_bytes, input logic [5:0] cell_index,
+                                               input logic [5:0] cell_after);
+    written_t result;
+    logic     full;
+    logic     in_cell;
+    full = beats[8:3] > cell_index || cell_index == 6'd63;
+    in_cell = beats[8:3] == cell_index;
+    result.words_written = full ? 4'd8 : in_cell ? {1'b0, beats[2:0]} : 4'd0;
+    result.last_here = ended && !dropped && (beats[2:0] != 3'd0 ? in_cell : beats[8:3] == cell_after);
+    result.live_end = {1'b0, beats[2:0] - 3'd1, 3'b000} + 7'(last_bytes);
+    result.cell_complete = full || result.last_here;
+    return result;
+  endfunction
+
+  written_t   written_now;
+  written_t   written_seen;
   logic [3:0] words_written;
   logic       last_here;
   logic [6:0] live_end;
   logic       cell_complete;
 
-  always_comb begin
-    logic [8:0] below;
-    below = {index, 3'b000};
-    if (view_beats >= below + 9'd8) begin
-      words_written = 4'd8;
-    end else if (view_beats > below) begin
-      words_written = 4'(view_beats - below);
-    end else begin
-      words_written = 4'd0;
-    end
-    last_here = view_ended && !view_dropped && 6'((view_beats - 9'd1) >> 3) == index;
-    live_end = {1'b0, 3'((view_beats - 9'd1) & 9'd7), 3'b000} + 7'(view_last_bytes);
-    cell_complete = words_written == 4'd8 || last_here;
-  end
+  assign written_now = written_in_cell(segment_beats, segment_ended, segment_dropped, segment_last_bytes, index,
+                                       index_next);
+  assign written_seen = written_in_cell(seen_beats, seen_ended, seen_dropped, seen_last_bytes, index, index_next);
+  assign {words_written, last_here, live_end, cell_complete} = segment_here ? written_now : written_seen;
 
   // The next segment of a live job: one the front end has handed over
   // behind this cell, or the flow's next cut-through segment, read ahead of
@@ -268,6 +290,7 @@ module usr_extract_fetch (
   // Words of the cell wanted so far, and those still to read. The bank the
   // ingress writes this cycle is left for the next read.
   logic [7:0] wanted;
+  logic [7:0] wanted_stored;
   logic       read_done;
   logic       done_now;
   logic [7:0] snoop_now;
@@ -275,18 +298,23 @@ module usr_extract_fetch (
 
   always_comb begin
     logic [2:0] high;
+    if (stop_here) begin
+      high = 3'((ready_end - 7'd1) >> 3);
+    end else if (link_known) begin
+      high = cell_end == 6'd0 ? 3'd7 : 3'((cell_end - 6'd1) >> 3);
+    end else begin
+      high = 3'd7;
+    end
+    wanted_stored = (8'hFF << first[5:3]) & ~(8'hFE << high);
+  end
+
+  always_comb begin
+    logic [2:0] high;
+    high = words_written == 4'd0 ? 3'd0 : 3'(words_written - 4'd1);
     if (in_segment) begin
-      high = words_written == 4'd0 ? 3'd0 : 3'(words_written - 4'd1);
       wanted = words_written > 4'(next_word) ? (8'hFF << next_word) & ~(8'hFE << high) : 8'h00;
     end else begin
-      if (stop_here) begin
-        high = 3'((ready_end - 7'd1) >> 3);
-      end else if (link_known) begin
-        high = cell_end == 6'd0 ? 3'd7 : 3'((cell_end - 6'd1) >> 3);
-      end else begin
-        high = 3'd7;
-      end
-      wanted = (8'hFF << first[5:3]) & ~(8'hFE << high);
+      wanted = wanted_stored;
     end
     banks = wanted & ~got & ~ct_bank & ~snoop_now & ~snoop_next;
     need_read = banks != 8'h00;
@@ -301,7 +329,7 @@ module usr_extract_fetch (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [7:0] bit_mask;
-      bit_mask = 8'h01 << beat_word[b];
+      bit_mask = beat_bank[b];
       snoop_mask[b] = 8'h00;
       if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened
           && beat_cell[b] == walk_cell && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
@@ -312,10 +340,11 @@ module usr_extract_fetch (
     end
     snoop_now = snoop_mask[0] | snoop_mask[1];
     snoop_next = beat_valid[0] && in_segment && beat_cell[0] == walk_cell
-                 && snoop_mask[0] == 8'h00 ? 8'h01 << beat_word[0] : 8'h00;
+                 && snoop_mask[0] == 8'h00 ? beat_bank[0] : 8'h00;
   end
 
   assign snoop_slot = slot;
+  assign beat_in_cell = beat_cell[0] == walk_cell;
 
   // A cell of the live segment is read in the cycle its slot opens.
   logic read_want;
@@ -358,24 +387,41 @@ module usr_extract_fetch (
   // read taken here leaves out the front end's cancel, and the two outcomes
   // of the read are worked out side by side.
   logic       open_granted;
-  logic       lag_ready;
   logic [7:0] missing;
 
   assign open_granted = read_want && !lag_read && read_space;
   assign missing = wanted & ~got & ~snoop_now;
-  assign lag_ready = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || primary)
-                     && (wanted & ~got) == 8'h01;
-  assign lag_now = lag_ready && !open_granted;
-  assign done_now = (open_granted ? (missing & (ct_bank | snoop_next)) == 8'h00
-                                  : (missing & ~(lag_ready ? 8'h01 : 8'h00)) == 8'h00)
+  assign done_now = (open_granted ? (missing & (ct_bank | snoop_next)) == 8'h00 : missing == 8'h00)
                     && (!in_segment || cell_complete);
+
+  // A stored cell (FETCH_CELL and FETCH_LINK, never in a segment being
+  // written) has the same test without the monitor and the snoops, so that
+  // the walk of a stored job does not wait on the ingress's progress.
+  logic [7:0] stored_banks;
+  logic [7:0] stored_missing;
+  logic       stored_read_want;
+  logic       stored_lag_read;
+  logic       stored_granted;
+  logic       stored_lag_ready;
+  logic       done_stored;
+
+  assign stored_banks = wanted_stored & ~got & ~ct_bank;
+  assign stored_missing = wanted_stored & ~got;
+  assign stored_read_want = (opened || open_want) && stored_banks != 8'h00;
+  assign stored_lag_read = lag_valid && (!stored_read_want || (stored_banks & 8'hFE) == 8'h00);
+  assign stored_granted = stored_read_want && !stored_lag_read && read_space;
+  assign stored_lag_ready = state == FETCH_LINK && !live && !lag_valid && opened && (link_known || primary)
+                            && stored_missing == 8'h01;
+  assign lag_now = stored_lag_ready && !stored_granted;
+  assign done_stored = stored_granted ? (stored_missing & ct_bank) == 8'h00
+                                      : (stored_missing & ~(stored_lag_ready ? 8'h01 : 8'h00)) == 8'h00;
 
   logic link_needed;
   always_comb begin
     case (state)
       FETCH_HEAD: link_needed = 1'b1;
       FETCH_CELL: link_needed = (opened || open_want || !live) && !stop_here && !link_known;
-      FETCH_STEP: link_needed = view_index > index + 6'd1;
+      FETCH_STEP: link_needed = view_past_next;
       default: link_needed = 1'b0;
     endcase
   end
@@ -392,7 +438,7 @@ module usr_extract_fetch (
                       && link_data[8:0] != ready.cell_id;
 
   // A walk that takes up a link read ahead asks at once for the one after.
-  assign moving = state == FETCH_LINK && (link_known || primary) && done_now && !over;
+  assign moving = state == FETCH_LINK && (link_known || primary) && done_stored && !over;
   assign link_chase = moving && ahead_known && !live && next_cell != ready.cell_id && ahead_word[8:0] != ready.cell_id;
 
   assign link_want = link_needed && !link_asked;
@@ -470,7 +516,7 @@ module usr_extract_fetch (
                      && !read_want && !link_want && !open_want
                      && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC
                          || (state == FETCH_LIVE && !(opened && cell_complete && read_done))
-                         || (state == FETCH_STEP && view_index <= index + 6'd1 && view_index != index + 6'd1)));
+                         || (state == FETCH_STEP && !view_past_next && !view_at_next)));
 
   // ---------------------------------------------------------------------------
   // Walk
@@ -520,6 +566,7 @@ module usr_extract_fetch (
       lag_slot <= '0;
       in_segment <= 1'b0;
       index <= '0;
+      index_next <= 6'd1;
       next_word <= '0;
       seen_id <= '0;
       ahead <= 1'b0;
@@ -568,7 +615,7 @@ module usr_extract_fetch (
       end
       follow <= (state == FETCH_CELL || state == FETCH_LINK) && !live && !stop_here && link_coming && !link_arrived
                 && !ahead_flight && !ahead_known && !(link_request && link_grant);
-      if (link_ahead && link_grant && !(state == FETCH_LINK && done_now)) begin
+      if (link_ahead && link_grant && !(state == FETCH_LINK && done_stored)) begin
         ahead_flight <= 1'b1;
       end
       if (link_arrived && ahead_flight) begin
@@ -648,6 +695,7 @@ module usr_extract_fetch (
               in_segment <= 1'b1;
               seen_id <= live_id;
               index <= live_head_index;
+              index_next <= live_head_index + 6'd1;
               state <= job_head.end_byte == 6'd0 ? FETCH_STEP : FETCH_LIVE;
             end else if ((!job_live && job_head.cell_id == take_ready.cell_id)
                          || (!job_head_at_end && job_head.end_byte != 6'd0)) begin
@@ -681,7 +729,7 @@ module usr_extract_fetch (
         FETCH_CELL: begin
           if (over) begin
             state <= FETCH_IDLE;
-          end else if ((opened || open_now) && stop_here && done_now) begin
+          end else if ((opened || open_now) && stop_here && done_stored) begin
             opened <= 1'b0;
             state <= FETCH_IDLE;
           end else if ((opened || open_now) && !stop_here
@@ -693,7 +741,7 @@ module usr_extract_fetch (
         FETCH_LINK: begin
           if (over) begin
             state <= FETCH_IDLE;
-          end else if ((link_known || primary) && done_now) begin
+          end else if ((link_known || primary) && done_stored) begin
             logic [8:0]  following_cell;
             logic        following_head;
             logic [15:0] word;
@@ -717,6 +765,7 @@ module usr_extract_fetch (
               first <= 6'd8;
               next_word <= 3'd1;
               index <= '0;
+              index_next <= 6'd1;
               in_segment <= 1'b1;
               seen_id <= live_id;
               state <= FETCH_LIVE;
@@ -761,20 +810,23 @@ module usr_extract_fetch (
                 first <= 6'd8;
                 next_word <= 3'd1;
                 index <= '0;
+                index_next <= 6'd1;
                 seen_id <= live_id;
               end else if (enter_ahead) begin
                 walk_cell <= starting_now ? starting_cell : segment_head;
                 first <= 6'd8;
                 index <= '0;
+                index_next <= 6'd1;
                 seen_id <= seen_id + 2'd1;
                 ahead <= 1'b1;
               end else begin
                 in_segment <= 1'b0;
                 state <= FETCH_WAIT;
               end
-            end else if (view_index == index + 6'd1 || (advancing_now && segment_here && view_index == index)) begin
-              walk_cell <= view_index == index + 6'd1 ? view_cell : starting_cell;
-              index <= index + 6'd1;
+            end else if (view_at_next || (advancing_now && segment_here && segment_index == index)) begin
+              walk_cell <= view_at_next ? view_cell : starting_cell;
+              index <= index_next;
+              index_next <= index_next + 6'd1;
               first <= '0;
               link_asked <= 1'b0;
             end else begin
@@ -789,16 +841,18 @@ module usr_extract_fetch (
           if (over) begin
             in_segment <= 1'b0;
             state <= FETCH_IDLE;
-          end else if (view_index == index + 6'd1) begin
+          end else if (view_at_next) begin
             walk_cell <= view_cell;
-            index <= index + 6'd1;
+            index <= index_next;
+            index_next <= index_next + 6'd1;
             first <= '0;
             next_word <= '0;
             link_asked <= 1'b0;
             state <= FETCH_LIVE;
           end else if (link_arrived) begin
             walk_cell <= link_data[8:0];
-            index <= index + 6'd1;
+            index <= index_next;
+            index_next <= index_next + 6'd1;
             first <= '0;
             next_word <= '0;
             link_asked <= 1'b0;
@@ -817,6 +871,7 @@ module usr_extract_fetch (
             first <= 6'd8;
             next_word <= 3'd1;
             index <= '0;
+            index_next <= 6'd1;
             in_segment <= 1'b1;
             seen_id <= live_id;
             state <= FETCH_LIVE;
@@ -825,6 +880,7 @@ module usr_extract_fetch (
             first <= 6'd8;
             next_word <= '0;
             index <= '0;
+            index_next <= 6'd1;
             in_segment <= 1'b1;
             seen_id <= seen_id + 2'd1;
             ahead <= 1'b1;
@@ -847,6 +903,7 @@ module usr_extract_fetch (
             first <= 6'd8;
             next_word <= '0;
             index <= '0;
+            index_next <= 6'd1;
             in_segment <= 1'b1;
             seen_id <= spec_id;
             state <= FETCH_LIVE;

@@ -23,6 +23,7 @@ module usr_extract_parse (
   output logic                         state_read,
   output logic                         state_write,
   output logic [7:0]                   state_flow,
+  output logic [7:0]                   front_flow,
   output usr_extract_pkg::flow_state_t state_wdata,
   input  logic                         state_grant,
   input  logic                         state_arrived,
@@ -191,6 +192,7 @@ module usr_extract_parse (
 
   // Release and flow state
   logic [7:0]  flow;
+  logic [7:0]  flow_copy;
   logic        segment;
   logic        gap;
   logic        cut;
@@ -344,11 +346,15 @@ module usr_extract_parse (
   // the whole beats written so far. The monitor's count is registered here
   // and so lags by a cycle.
   logic [11:0] live_limit;
+  logic signed [13:0] live_room_base;
+  logic signed [13:0] seg_room_base;
   logic        live_final;
 
   always_ff @(posedge clk) begin
     live_final <= segment_seen && segment_over;
     live_limit <= segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000});
+    live_room_base <= 14'(segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000}))
+                      - 14'd6;
   end
 
   assign final_known = seg_known || live_final;
@@ -578,7 +584,10 @@ module usr_extract_parse (
   assign state_read = state == PARSE_READ;
   assign state_write = (state == PARSE_COMMIT && !free_request && !lead_valid || state == PARSE_SAVE
                         || state == PARSE_LIVE) && (!chained || chain_done);
+  // The back end compares the flow number in many places far from the state
+  // memory port, so it gets a copy of its own.
   assign state_flow = flow;
+  assign front_flow = flow_copy;
   assign state_wdata = st;
 
   // The next release is taken as the last one's state write goes in.
@@ -644,6 +653,7 @@ module usr_extract_parse (
 
   check_t      check_now;
   check_t      check_header;
+  check_t      check_plain;
   check_t      check;
   check_t      check_early;
   logic        early;
@@ -651,64 +661,51 @@ module usr_extract_parse (
   logic [11:0] remaining_eleven;
   logic        new_start;
 
+  // Check of a flow without a partial header, which needs only the header's
+  // pointer field
+  function automatic check_t check_pointer(input logic pfv, input logic [10:0] pointer, input flow_state_t flow_state,
+                                           input logic owned);
+    if (!flow_state.sync) begin
+      return pfv ? CHECK_SYNC : CHECK_DISCARD;
+    end else if (flow_state.partial == PARTIAL_NONE) begin
+      if (pfv && pointer != 11'd0) begin
+        return CHECK_MOVED;
+      end else if (flow_state.open || owned) begin
+        return CHECK_CHAIN;
+      end else begin
+        return CHECK_NEW;
+      end
+    end else if (pfv && pointer != flow_state.left) begin
+      return CHECK_MISMATCH;
+    end else begin
+      return CHECK_BODY;
+    end
+  endfunction
+
   // The check runs as soon as the header is in, from the header word itself.
-  // Only a flow without a partial header is checked there, so this copy of
-  // the check leaves out the completed LEN field and keeps the header word
-  // off the check made from the registers.
+  // Only a flow without a partial header is checked there.
   logic        header_here;
-  logic        header_pfv;
-  logic [10:0] header_pointer;
 
   assign header_here = state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id;
-  assign header_pfv = header_word[7];
-  assign header_pointer = 11'({header_word[5:0], header_word[15:8]});
-
-  always_comb begin
-    if (lost_now) begin
-      check_header = CHECK_LOST;
-    end else if (!st.sync) begin
-      check_header = header_pfv ? CHECK_SYNC : CHECK_DISCARD;
-    end else if (st.partial == PARTIAL_NONE) begin
-      if (header_pfv && header_pointer != 11'd0) begin
-        check_header = CHECK_MOVED;
-      end else if (st.open || back_owns) begin
-        check_header = CHECK_CHAIN;
-      end else begin
-        check_header = CHECK_NEW;
-      end
-    end else if (header_pfv && header_pointer != st.left) begin
-      check_header = CHECK_MISMATCH;
-    end else begin
-      check_header = CHECK_BODY;
-    end
-  end
+  assign check_header = lost_now ? CHECK_LOST
+                      : check_pointer(header_word[7], 11'({header_word[5:0], header_word[15:8]}), st, back_owns);
+  assign check_plain = check_pointer(seg_pfv, seg_pointer, st, back_owns);
 
   assign remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
   assign remaining_eleven = st.partial == PARTIAL_HEADER ? completed_eleven : 12'(st.left) + 12'd11;
 
+  // A partial header is checked once the LEN field it starts is complete
   always_comb begin
     logic short;
     short = final_known && limit < 12'(need);
     check_now = CHECK_WAIT;
-    if (lost_now) begin
-      check_now = CHECK_LOST;
-    end else if (!st.sync || st.partial != PARTIAL_HEADER || have_want || short) begin
-      if (!st.sync) begin
-        check_now = seg_pfv ? CHECK_SYNC : CHECK_DISCARD;
-      end else if (st.partial == PARTIAL_NONE) begin
-        if (seg_pfv && seg_pointer != 11'd0) begin
-          check_now = CHECK_MOVED;
-        end else if (st.open || back_owns) begin
-          check_now = CHECK_CHAIN;
-        end else begin
-          check_now = CHECK_NEW;
-        end
-      end else if (st.partial == PARTIAL_HEADER && short) begin
+    if (have_want || short) begin
+      if (short) begin
         check_now = seg_pfv ? CHECK_SHORT_MOVED : CHECK_SHORT;
-      end else if (st.partial == PARTIAL_HEADER && completed > 16'd2042) begin
+      end else if (completed > 16'd2042) begin
         // An oversized frame at a pointer is left for the frame there.
         check_now = seg_pfv ? CHECK_MISMATCH : CHECK_OVERSIZE;
-      end else if (seg_pfv && 12'(seg_pointer) != remaining) begin
+      end else if (seg_pfv && 12'(seg_pointer) != completed_left) begin
         check_now = CHECK_MISMATCH;
       end else begin
         check_now = CHECK_BODY;
@@ -732,8 +729,8 @@ module usr_extract_parse (
 
   assign check = lost_now ? CHECK_LOST
                : early ? check_early
-               : st.partial == PARTIAL_HEADER ? check_late
-               : check_now;
+               : st.sync && st.partial == PARTIAL_HEADER ? check_late
+               : check_plain;
 
   // While the flow's partial frame may be dropped, the back end must not
   // start it. A check made at the header that keeps the frame does not stop
@@ -799,7 +796,7 @@ module usr_extract_parse (
   logic [15:0] len_use;
   logic [12:0] frame_end;
   logic [11:0] end_plus_seven;
-  logic [12:0] end_plus_ten;
+  logic [11:0] end_plus_ten;
   logic [11:0] end_plus_eleven;
   logic [12:0] left_base;
   logic [10:0] left_after;
@@ -807,7 +804,8 @@ module usr_extract_parse (
 
   // The LEN field is compared with the room behind x (limit - x - 6), which
   // comes from registers while the field is picked, so that no compare waits
-  // for the frame end's adder.
+  // for the frame end's adder. Both limits are kept less 6 beside their own
+  // registers, and x is taken off each before the choice.
   logic signed [13:0] room;
   logic signed [17:0] length;
   logic               fits;
@@ -815,7 +813,11 @@ module usr_extract_parse (
   logic               three_left;
   logic               four_left;
 
-  assign room = 14'(limit) - 14'(x) - 14'd6;
+  assign room = seg_known ? seg_room_base - 14'(x) : live_room_base - 14'(x);
+
+  // Bytes from x to the limit, with x taken off each limit before the choice
+  logic [11:0] limit_gap;
+  assign limit_gap = seg_known ? seg_length - x : live_limit - x;
   assign left_base = 13'(x) + 13'd6 - 13'(seg_length);
 
   always_comb begin
@@ -828,13 +830,15 @@ module usr_extract_parse (
     end else begin
       len_use = len_field;
     end
-    len_ready = (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
+    len_ready = (state == PARSE_MSB && have_want && (seg_known || limit_gap >= 12'd4) && limit_gap >= 12'd4
                  && x_eleven[11:6] == cell_index && (kept_have & eleven_word) != 8'h00)
                 || (state == PARSE_LSB && have_want);
     frame_end = 13'(x) + 13'(len_use) + 13'd6;
-    end_plus_seven = 12'(x) + 12'(len_use) + 12'd13;
-    end_plus_ten = 13'(x) + 13'(len_use) + 13'd16;
-    end_plus_eleven = 12'(x) + 12'(len_use) + 12'd17;
+    // The sums kept to 12 bits start from x_eleven, which shares out the
+    // load on x.
+    end_plus_seven = x_eleven + 12'(len_use) + 12'd2;
+    end_plus_ten = x_eleven + 12'(len_use) + 12'd5;
+    end_plus_eleven = x_eleven + 12'(len_use) + 12'd6;
     left_after = 11'(13'(len_use) + left_base);
     // frame_end < limit, frame_end <= limit, and at least three or four
     // bytes between them
@@ -864,6 +868,7 @@ module usr_extract_parse (
       then_go <= THEN_COMMIT;
       first_kind <= FIRST_NONE;
       flow <= '0;
+      flow_copy <= '0;
       segment <= 1'b0;
       gap <= 1'b0;
       cut <= 1'b0;
@@ -873,6 +878,7 @@ module usr_extract_parse (
       seg_head <= '0;
       seg_tail <= '0;
       seg_length <= '0;
+      seg_room_base <= -14'sd6;
       seg_cells <= '0;
       seg_known <= 1'b0;
       seg_started <= 1'b0;
@@ -1024,6 +1030,7 @@ module usr_extract_parse (
       if (cut && seg_started && !seg_known && segment_seen && segment_over) begin
         seg_tail <= seen_cell;
         seg_length <= seen_length - 12'd8;
+        seg_room_base <= 14'(12'(seen_length - 12'd8)) - 14'd6;
         seg_cells <= seen_index + 6'd1;
         seg_known <= 1'b1;
       end
@@ -1032,6 +1039,7 @@ module usr_extract_parse (
         PARSE_IDLE: begin
           if (abort_now) begin
             flow <= held_flow;
+            flow_copy <= held_flow;
             current <= current && held_flow == flow;
             resume <= PARSE_IDLE;
             state <= PARSE_ABORT;
@@ -1091,6 +1099,7 @@ module usr_extract_parse (
             seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
             seg_tail <= cell_words[0][40:32];
             seg_length <= cell_words[0][59:48] - 12'd8;
+            seg_room_base <= 14'(12'(cell_words[0][59:48] - 12'd8)) - 14'd6;
             seg_cells <= 6'((13'(cell_words[0][59:48]) + 13'd63) >> 6);
             seg_known <= 1'b1;
             want <= 12'd8 + 12'(need) - 12'd1;
@@ -1437,9 +1446,9 @@ module usr_extract_parse (
               state <= PARSE_COMMIT;
             end
           end else if (final_known || limit >= x + 12'd4) begin
-            want <= limit - x >= 12'd3 ? x + 12'd10 : x + 12'd7;
+            want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
             want_valid <= 1'b1;
-            want_data <= limit - x >= 12'd3;
+            want_data <= limit_gap >= 12'd3;
             state <= PARSE_MSB;
           end else begin
             want <= x + 12'd10 > limit + 12'd7 ? limit + 12'd7 : x + 12'd10;
@@ -1449,16 +1458,16 @@ module usr_extract_parse (
         end
 
         PARSE_MSB: begin
-          if (have_want && (seg_known || limit - x >= 12'd4)) begin
+          if (have_want && (seg_known || limit_gap >= 12'd4)) begin
             if (ready_due) begin
               st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
             end
             len_high <= byte_hot_at(cell_words, ten_byte);
-            if (limit - x < 12'd4) begin
+            if (limit_gap < 12'd4) begin
               // The segment ends inside the frame's header.
               st.partial <= PARTIAL_HEADER;
-              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
+              st.left <= {1'b0, 2'(limit_gap), limit_gap == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
               st.tail <= seg_tail;
               want_valid <= 1'b0;
               state <= PARSE_COMMIT;
@@ -1589,6 +1598,7 @@ module usr_extract_parse (
       // the same flow
       if (take) begin
         flow <= rel_flow;
+        flow_copy <= rel_flow;
         segment <= rel_segment;
         gap <= rel_gap;
         cut <= rel_ct && rel_segment;

@@ -101,6 +101,7 @@ module usr_extractor (
   logic        fe_state_read;
   logic        fe_state_write;
   logic [7:0]  fe_flow;
+  logic [7:0]  fe_front_flow;
   flow_state_t fe_wdata;
   logic        fe_state_grant;
   logic        fe_state_arrived;
@@ -506,6 +507,9 @@ module usr_extractor (
   // The turn is kept decoded by groups of 16 flows, so that the search does
   // not wait on a 256-bit shift.
   logic [255:0] turn_mask;
+  logic [7:0]   turn_next;
+
+  assign turn_next = candidate + 8'd1;
 
   for (genvar g = 0; g < 16; g++) begin : g_turn
     assign turn_mask[16 * g +: 16] = turn_groups_after[g] ? 16'hFFFF : turn_group[g] ? turn_members : 16'h0000;
@@ -571,11 +575,9 @@ module usr_extractor (
             next_live <= live_pick;
             set_next[picked] = 1'b0;
             if (!live_pick) begin
-              logic [7:0] turn;
-              turn = candidate + 8'd1;
-              turn_groups_after <= 16'hFFFE << turn[7:4];
-              turn_group <= 16'h0001 << turn[7:4];
-              turn_members <= 16'hFFFF << turn[3:0];
+              turn_groups_after <= 16'hFFFE << turn_next[7:4];
+              turn_group <= 16'h0001 << turn_next[7:4];
+              turn_members <= 16'hFFFF << turn_next[3:0];
             end
             if (front_last_valid && front_last_flow == picked) begin
               next_data <= front_write && fe_flow == picked
@@ -805,10 +807,11 @@ module usr_extractor (
 
   logic        beat_valid [2];
   logic [8:0]  beat_cell [2];
-  logic [2:0]  beat_word [2];
+  logic [7:0]  beat_bank [2];
   logic        beat_last [2];
   logic [63:0] beat_data [2];
   logic [7:0]  snoop_mask [2];
+  logic        beat_in_cell;
   logic        read_fill;
   logic [63:0] fill_words [8];
 
@@ -827,15 +830,14 @@ module usr_extractor (
 
   logic        recent_clk;
   logic [8:0]  recent_cell;
-  logic [2:0]  recent_word;
   logic [7:0]  recent_bank;
   logic        recent_last;
   logic [63:0] recent_data;
   logic        older_clk;
   logic [8:0]  older_cell;
-  logic [2:0]  older_word;
   logic        older_last;
   logic [63:0] older_data;
+  logic [7:0]  older_bank;
 
   usr_clock_gate u_recent_gate (
     .clk(clk),
@@ -853,7 +855,6 @@ module usr_extractor (
 
   always_ff @(posedge recent_clk) begin
     recent_cell <= ct_beat_cell;
-    recent_word <= ct_beat_word;
     recent_bank <= 8'h01 << ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
@@ -861,15 +862,15 @@ module usr_extractor (
 
   always_ff @(posedge older_clk) begin
     older_cell <= recent_cell;
-    older_word <= recent_word;
     older_last <= recent_last;
     older_data <= recent_data;
+    older_bank <= recent_bank;
   end
 
   assign beat_cell[0] = recent_cell;
   assign beat_cell[1] = older_cell;
-  assign beat_word[0] = recent_word;
-  assign beat_word[1] = older_word;
+  assign beat_bank[0] = recent_bank;
+  assign beat_bank[1] = older_bank;
   assign beat_last[0] = recent_last;
   assign beat_last[1] = older_last;
   assign beat_data[0] = recent_data;
@@ -880,11 +881,22 @@ module usr_extractor (
   assign fill_slot = read_fill ? read_tag_slot[2] : fetch_slot;
   assign fill_mask = (read_fill ? read_tag_banks[2] : 8'h00) | snoop_mask[0] | snoop_mask[1];
 
+  // A fill never takes one word from both a read and a beat, and two beats
+  // of one word are never of the same cell, so each word's data is picked
+  // from the registered banks and the cell compare alone. The snoop decision
+  // then reaches the realigner only on fill_mask, which is all that says
+  // which words it takes.
+  logic [7:0] fill_from_read;
+  logic [7:0] fill_from_newer;
+
+  assign fill_from_read = read_fill ? read_tag_banks[2] : 8'h00;
+  assign fill_from_newer = beat_valid[0] && beat_in_cell ? recent_bank : recent_bank & ~older_bank;
+
   // The front end sees read data first and a new beat when no read lands.
   logic [63:0] data_words [8];
 
   for (genvar w = 0; w < 8; w++) begin : g_fill
-    assign fill_words[w] = snoop_mask[0][w] ? beat_data[0] : snoop_mask[1][w] ? beat_data[1] : ex_read_data[w];
+    assign fill_words[w] = fill_from_read[w] ? ex_read_data[w] : fill_from_newer[w] ? beat_data[0] : beat_data[1];
     assign data_words[w] = read_landing_word[w] ? ex_read_data[w] : beat_data[0];
   end
   assign fetch_reads_pending = fetch_held || read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1
@@ -1129,6 +1141,7 @@ module usr_extractor (
     .state_read(fe_state_read),
     .state_write(fe_state_write),
     .state_flow(fe_flow),
+    .front_flow(fe_front_flow),
     .state_wdata(fe_wdata),
     .state_grant(fe_state_grant),
     .state_arrived(fe_state_arrived),
@@ -1235,7 +1248,7 @@ module usr_extractor (
     .job_live(job_live),
     .job_take(job_take),
     .front_write(front_write),
-    .front_flow(fe_flow),
+    .front_flow(fe_front_flow),
     .front_ready(fe_wdata.ready),
     .front_tail(fe_wdata.tail),
     .front_partial(fe_wdata.partial),
@@ -1306,11 +1319,12 @@ module usr_extractor (
     .ct_bank(ct_bank),
     .beat_valid(beat_valid),
     .beat_cell(beat_cell),
-    .beat_word(beat_word),
+    .beat_bank(beat_bank),
     .beat_last(beat_last),
     .read_fill(read_fill),
     .read_fill_slot(read_tag_slot[2]),
     .snoop_mask(snoop_mask),
+    .beat_in_cell(beat_in_cell),
     .snoop_slot(fetch_slot),
     .owner_valid(fetch_owner_valid),
     .owner_flow(fetch_owner_flow),
@@ -1354,11 +1368,11 @@ module usr_extractor (
     .job_over_flow(job_over_flow),
     .job_over_live(job_over_live),
     .front_write(front_write),
-    .front_flow(fe_flow),
+    .front_flow(fe_front_flow),
     .front_ready(fe_wdata.ready),
     .front_partial(fe_wdata.partial),
     .front_holds(fe_holding),
-    .front_holds_flow(fe_flow),
+    .front_holds_flow(fe_front_flow),
     .streaming(streaming),
     .live_over(live_over),
     .segment_failed(segment_fail),
@@ -1372,7 +1386,7 @@ module usr_extractor (
     .held_flow(held_flow),
     .live_frame(live_frame),
     .stop(fe_stop),
-    .stop_flow(fe_flow),
+    .stop_flow(fe_front_flow),
     .commit_request(commit_request),
     .commit_flow(commit_flow),
     .commit_state(commit_state),
