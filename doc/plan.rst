@@ -298,6 +298,10 @@ realigner as soon as the beat's cell has a slot open, also while it reads
 ahead of the front end's check. A beat that misses both cycles is read from
 its bank as before. A segment's last beat waits one cycle for its cell to be closed,
 because the realigner must know where the cell ends when it takes that word.
+When the two beats held are of the same word (a segment that ends in the
+first word of a cell, followed by the next segment's header), the newer one
+waits a cycle as well, so that the data handed over for each word is picked
+from the registered word numbers alone.
 The last beat of a segment takes 8 cycles from the west pins to the
 realigner:
 

@@ -106,7 +106,6 @@ module usr_extract_fetch (
   input  logic                         read_fill,
   input  logic [1:0]                   read_fill_slot,
   output logic [7:0]                   snoop_mask [2],
-  output logic                         beat_in_cell,
   output logic [1:0]                   snoop_slot,
   // status
   output logic                         owner_valid,
@@ -325,7 +324,10 @@ module usr_extract_fetch (
   // cycle later. Beats read ahead of the front end's check go the same way,
   // since a slot of a read ahead that is given up is only skipped. A
   // segment's last beat before its cell is closed goes through the banks,
-  // because the realigner would take it as a middle word.
+  // because the realigner would take it as a middle word. When both beats
+  // are of one word (a segment that ends in the first word of a cell, and the
+  // next one's header), the newer beat waits a cycle, so that the fill data
+  // of each word can be picked from the banks alone.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [7:0] bit_mask;
@@ -334,7 +336,8 @@ module usr_extract_fetch (
       if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened
           && beat_cell[b] == walk_cell && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
           && (!read_fill || read_fill_slot == slot)
-          && (closed || !beat_last[b])) begin
+          && (closed || !beat_last[b])
+          && !(b == 0 && beat_valid[1] && (beat_bank[0] & beat_bank[1]) != 8'h00)) begin
         snoop_mask[b] = bit_mask;
       end
     end
@@ -344,7 +347,6 @@ module usr_extract_fetch (
   end
 
   assign snoop_slot = slot;
-  assign beat_in_cell = beat_cell[0] == walk_cell;
 
   // A cell of the live segment is read in the cycle its slot opens.
   logic read_want;

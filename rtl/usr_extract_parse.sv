@@ -206,6 +206,7 @@ module usr_extract_parse (
   logic [11:0] seg_length;
   logic [5:0]  seg_cells;
   logic        seg_known;
+  logic        seg_known_len;
   logic        seg_started;
   logic        seg_pfv;
   logic [10:0] seg_pointer;
@@ -805,19 +806,21 @@ module usr_extract_parse (
   // The LEN field is compared with the room behind x (limit - x - 6), which
   // comes from registers while the field is picked, so that no compare waits
   // for the frame end's adder. Both limits are kept less 6 beside their own
-  // registers, and x is taken off each before the choice.
+  // registers, and x is taken off each before the choice, which is made by a
+  // copy of seg_known that serves only here.
   logic signed [13:0] room;
-  logic signed [17:0] length;
+  logic signed [13:0] length;
+  logic               length_big;
   logic               fits;
   logic               reaches;
   logic               three_left;
   logic               four_left;
 
-  assign room = seg_known ? seg_room_base - 14'(x) : live_room_base - 14'(x);
+  assign room = seg_known_len ? seg_room_base - 14'(x) : live_room_base - 14'(x);
 
   // Bytes from x to the limit, with x taken off each limit before the choice
   logic [11:0] limit_gap;
-  assign limit_gap = seg_known ? seg_length - x : live_limit - x;
+  assign limit_gap = seg_known_len ? seg_length - x : live_limit - x;
   assign left_base = 13'(x) + 13'd6 - 13'(seg_length);
 
   always_comb begin
@@ -841,12 +844,14 @@ module usr_extract_parse (
     end_plus_eleven = x_eleven + 12'(len_use) + 12'd6;
     left_after = 11'(13'(len_use) + left_base);
     // frame_end < limit, frame_end <= limit, and at least three or four
-    // bytes between them
-    length = $signed(18'(len_use));
-    fits = length < 18'(room);
-    reaches = length <= 18'(room);
-    three_left = length <= 18'(room) - 18'sd3;
-    four_left = length <= 18'(room) - 18'sd4;
+    // bytes between them. The room is never 4096 or more, so a field of
+    // that size fails every compare, and the rest are 14 bits wide.
+    length = $signed(14'(len_use[11:0]));
+    length_big = len_use[15:12] != 4'd0;
+    fits = !length_big && length < room;
+    reaches = !length_big && length <= room;
+    three_left = !length_big && length <= room - 14'sd3;
+    four_left = !length_big && length <= room - 14'sd4;
     if (len_use > 16'd2042) begin
       eval_kind = seg_known ? EVAL_OVERSIZE : EVAL_WAIT;
     end else if (fits && (final_known || four_left)) begin
@@ -881,6 +886,7 @@ module usr_extract_parse (
       seg_room_base <= -14'sd6;
       seg_cells <= '0;
       seg_known <= 1'b0;
+      seg_known_len <= 1'b0;
       seg_started <= 1'b0;
       early <= 1'b0;
       load_ahead <= 1'b0;
@@ -1033,6 +1039,7 @@ module usr_extract_parse (
         seg_room_base <= 14'(12'(seen_length - 12'd8)) - 14'd6;
         seg_cells <= seen_index + 6'd1;
         seg_known <= 1'b1;
+        seg_known_len <= 1'b1;
       end
 
       case (state)
@@ -1102,6 +1109,7 @@ module usr_extract_parse (
             seg_room_base <= 14'(12'(cell_words[0][59:48] - 12'd8)) - 14'd6;
             seg_cells <= 6'((13'(cell_words[0][59:48]) + 13'd63) >> 6);
             seg_known <= 1'b1;
+            seg_known_len <= 1'b1;
             want <= 12'd8 + 12'(need) - 12'd1;
             want_valid <= st.sync && st.partial == PARTIAL_HEADER;
             state <= PARSE_DECIDE;
@@ -1605,6 +1613,7 @@ module usr_extract_parse (
         tail_lost <= 1'b0;
         seg_head <= rel_head;
         seg_known <= 1'b0;
+        seg_known_len <= 1'b0;
         seg_started <= 1'b0;
         early <= 1'b0;
         chained <= 1'b0;

@@ -811,7 +811,6 @@ module usr_extractor (
   logic        beat_last [2];
   logic [63:0] beat_data [2];
   logic [7:0]  snoop_mask [2];
-  logic        beat_in_cell;
   logic        read_fill;
   logic [63:0] fill_words [8];
 
@@ -881,16 +880,16 @@ module usr_extractor (
   assign fill_slot = read_fill ? read_tag_slot[2] : fetch_slot;
   assign fill_mask = (read_fill ? read_tag_banks[2] : 8'h00) | snoop_mask[0] | snoop_mask[1];
 
-  // A fill never takes one word from both a read and a beat, and two beats
-  // of one word are never of the same cell, so each word's data is picked
-  // from the registered banks and the cell compare alone. The snoop decision
-  // then reaches the realigner only on fill_mask, which is all that says
-  // which words it takes.
+  // A fill never takes one word from both a read and a beat, and a newer
+  // beat gives way to an older one of the same word, so each word's data is
+  // picked from the registered banks alone. The snoop decision then reaches
+  // the realigner only on fill_mask, which is all that says which words it
+  // takes.
   logic [7:0] fill_from_read;
   logic [7:0] fill_from_newer;
 
   assign fill_from_read = read_fill ? read_tag_banks[2] : 8'h00;
-  assign fill_from_newer = beat_valid[0] && beat_in_cell ? recent_bank : recent_bank & ~older_bank;
+  assign fill_from_newer = beat_valid[1] ? recent_bank & ~older_bank : recent_bank;
 
   // The front end sees read data first and a new beat when no read lands.
   logic [63:0] data_words [8];
@@ -1324,7 +1323,6 @@ module usr_extractor (
     .read_fill(read_fill),
     .read_fill_slot(read_tag_slot[2]),
     .snoop_mask(snoop_mask),
-    .beat_in_cell(beat_in_cell),
     .snoop_slot(fetch_slot),
     .owner_valid(fetch_owner_valid),
     .owner_flow(fetch_owner_flow),
