@@ -278,6 +278,18 @@ chain. A frame is started only when its last byte has been released, except in
 cut-through, so a stored frame leaves at one beat per cycle while
 ``m_axis_tready`` is high.
 
+The parse stage works from its own cell register. Read data is written
+into it as it lands, and the parser decides on it in the next cycle, because
+the bank data arrives too late for the LEN-field logic behind it. A LEN
+field is compared with the room left behind its frame start (the limit less
+x and the 6 header bytes), which comes from registers, so the compares do
+not wait for the frame end's adder and the parser still moves one frame a
+cycle through the cell register. A segment's header word for the
+cut-through check is loaded from the bus into a register of its own, and
+the check made there covers only flows without a partial header. With a
+partial header the check waits for the completed LEN field and is acted on
+a cycle after it is made.
+
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
 (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``) is registered. It counts
@@ -298,6 +310,10 @@ realigner as soon as the beat's cell has a slot open, also while it reads
 ahead of the front end's check. A beat that misses both cycles is read from
 its bank as before. A segment's last beat waits one cycle for its cell to be closed,
 because the realigner must know where the cell ends when it takes that word.
+When the two beats held are of the same word (a segment that ends in the
+first word of a cell, followed by the next segment's header), the newer one
+waits a cycle as well, so that the data handed over for each word is picked
+from the registered word numbers alone.
 The last beat of a segment takes 8 cycles from the west pins to the
 realigner:
 

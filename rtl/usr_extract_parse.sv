@@ -23,6 +23,7 @@ module usr_extract_parse (
   output logic                         state_read,
   output logic                         state_write,
   output logic [7:0]                   state_flow,
+  output logic [7:0]                   front_flow,
   output usr_extract_pkg::flow_state_t state_wdata,
   input  logic                         state_grant,
   input  logic                         state_arrived,
@@ -191,6 +192,7 @@ module usr_extract_parse (
 
   // Release and flow state
   logic [7:0]  flow;
+  logic [7:0]  flow_copy;
   logic        segment;
   logic        gap;
   logic        cut;
@@ -204,6 +206,7 @@ module usr_extract_parse (
   logic [11:0] seg_length;
   logic [5:0]  seg_cells;
   logic        seg_known;
+  logic        seg_known_len;
   logic        seg_started;
   logic        seg_pfv;
   logic [10:0] seg_pointer;
@@ -252,10 +255,13 @@ module usr_extract_parse (
 
   // ---------------------------------------------------------------------------
   // Cell register view
-  // Read data landing this cycle counts as already in the register.
+  // Read data is written into the cell register as it lands, and every
+  // decision on it is made from the register in the cycle after. The bank
+  // data arrives too late in the cycle for the LEN adders behind it. Words
+  // landing this cycle count as present only for the read requests.
 
-  logic [63:0] view_words [8];
   logic [7:0]  view_have;
+  logic [7:0]  kept_have;
   logic        landing;
 
   // Before its header is checked, a cut-through segment's head cell is
@@ -279,32 +285,22 @@ module usr_extract_parse (
                                   || (early_head && (segment_mine ? data_head_now : data_head_before)));
   assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      view_words[w] = landing && data_mask[w] ? data_words[w] : cell_words[w];
-    end
-    view_have = (cell_stale ? 8'h00 : cell_have) | (landing ? data_mask : 8'h00);
-  end
+  assign kept_have = cell_stale ? 8'h00 : cell_have;
+  assign view_have = kept_have | (landing ? data_mask : 8'h00);
 
   function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [5:0] place);
     return words[place[5:3]][8 * place[2:0] +: 8];
   endfunction
 
-  // Byte of the cell register or of the data landing at a one-hot place,
-  // picked after the byte select so that the landing check runs beside it.
-  // The place is kept one-hot so that no flop drives every byte mux.
-  function automatic logic [7:0] view_byte_hot(input logic [63:0] kept [8], input logic [63:0] arriving [8],
-                                               input logic [7:0] mask, input logic arrive, input logic [7:0] word,
-                                               input logic [63:0] place);
-    logic [7:0] from_kept;
-    logic [7:0] from_arriving;
-    from_kept = '0;
-    from_arriving = '0;
+  // Byte of the cell register at a one-hot place, kept one-hot so that no
+  // flop drives every byte mux
+  function automatic logic [7:0] byte_hot_at(input logic [63:0] words [8], input logic [63:0] place);
+    logic [7:0] picked;
+    picked = '0;
     for (int b = 0; b < 64; b++) begin
-      from_kept = from_kept | (place[b] ? kept[b / 8][8 * (b % 8) +: 8] : 8'h00);
-      from_arriving = from_arriving | (place[b] ? arriving[b / 8][8 * (b % 8) +: 8] : 8'h00);
+      picked = picked | (place[b] ? words[b / 8][8 * (b % 8) +: 8] : 8'h00);
     end
-    return arrive && (mask & word) != 8'h00 ? from_arriving : from_kept;
+    return picked;
   endfunction
 
   function automatic logic [7:0] word_hot(input logic [11:0] place);
@@ -351,11 +347,15 @@ module usr_extract_parse (
   // the whole beats written so far. The monitor's count is registered here
   // and so lags by a cycle.
   logic [11:0] live_limit;
+  logic signed [13:0] live_room_base;
+  logic signed [13:0] seg_room_base;
   logic        live_final;
 
   always_ff @(posedge clk) begin
     live_final <= segment_seen && segment_over;
     live_limit <= segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000});
+    live_room_base <= 14'(segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000}))
+                      - 14'd6;
   end
 
   assign final_known = seg_known || live_final;
@@ -369,7 +369,7 @@ module usr_extract_parse (
   logic       step_needed;
 
   assign want_index = 6'(want >> 6);
-  assign have_want = want_valid && want_index == cell_index && (!want_data || view_have[want[5:3]]);
+  assign have_want = want_valid && want_index == cell_index && (!want_data || kept_have[want[5:3]]);
   assign step_needed = want_valid && want_index != cell_index;
 
   // Next cell: the tail when it is one step away, the monitor's newest cell
@@ -585,7 +585,10 @@ module usr_extract_parse (
   assign state_read = state == PARSE_READ;
   assign state_write = (state == PARSE_COMMIT && !free_request && !lead_valid || state == PARSE_SAVE
                         || state == PARSE_LIVE) && (!chained || chain_done);
+  // The back end compares the flow number in many places far from the state
+  // memory port, so it gets a copy of its own.
   assign state_flow = flow;
+  assign front_flow = flow_copy;
   assign state_wdata = st;
 
   // The next release is taken as the last one's state write goes in.
@@ -619,6 +622,7 @@ module usr_extract_parse (
   logic [2:0]  need;
   logic [15:0] completed;
   logic [11:0] completed_left;
+  logic [11:0] completed_eleven;
 
   assign seen = st.left[9:8];
   assign need = 3'd4 - 3'(seen);
@@ -628,65 +632,81 @@ module usr_extract_parse (
     logic [7:0] low;
     case (seen)
       2'd1: begin
-        high = byte_at(view_words, 6'd9);
-        low = byte_at(view_words, 6'd10);
+        high = byte_at(cell_words, 6'd9);
+        low = byte_at(cell_words, 6'd10);
       end
       2'd2: begin
-        high = byte_at(view_words, 6'd8);
-        low = byte_at(view_words, 6'd9);
+        high = byte_at(cell_words, 6'd8);
+        low = byte_at(cell_words, 6'd9);
       end
       default: begin
         high = st.left[7:0];
-        low = byte_at(view_words, 6'd8);
+        low = byte_at(cell_words, 6'd8);
       end
     endcase
     completed = {high, low};
-    completed_left = 12'(completed) + 12'd6 - 12'(seen);
+    completed_left = 12'(completed) + (12'd6 - 12'(seen));
+    completed_eleven = 12'(completed) + (12'd17 - 12'(seen));
   end
 
   // ---------------------------------------------------------------------------
   // Pointer check
 
   check_t      check_now;
+  check_t      check_header;
+  check_t      check_plain;
   check_t      check;
   check_t      check_early;
   logic        early;
   logic [11:0] remaining;
+  logic [11:0] remaining_eleven;
   logic        new_start;
 
+  // Check of a flow without a partial header, which needs only the header's
+  // pointer field
+  function automatic check_t check_pointer(input logic pfv, input logic [10:0] pointer, input flow_state_t flow_state,
+                                           input logic owned);
+    if (!flow_state.sync) begin
+      return pfv ? CHECK_SYNC : CHECK_DISCARD;
+    end else if (flow_state.partial == PARTIAL_NONE) begin
+      if (pfv && pointer != 11'd0) begin
+        return CHECK_MOVED;
+      end else if (flow_state.open || owned) begin
+        return CHECK_CHAIN;
+      end else begin
+        return CHECK_NEW;
+      end
+    end else if (pfv && pointer != flow_state.left) begin
+      return CHECK_MISMATCH;
+    end else begin
+      return CHECK_BODY;
+    end
+  endfunction
+
   // The check runs as soon as the header is in, from the header word itself.
+  // Only a flow without a partial header is checked there.
   logic        header_here;
-  logic        pfv_now;
-  logic [10:0] pointer_now;
 
   assign header_here = state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id;
-  assign pfv_now = header_here ? header_word[7] : seg_pfv;
-  assign pointer_now = header_here ? 11'({header_word[5:0], header_word[15:8]}) : seg_pointer;
+  assign check_header = lost_now ? CHECK_LOST
+                      : check_pointer(header_word[7], 11'({header_word[5:0], header_word[15:8]}), st, back_owns);
+  assign check_plain = check_pointer(seg_pfv, seg_pointer, st, back_owns);
 
+  assign remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
+  assign remaining_eleven = st.partial == PARTIAL_HEADER ? completed_eleven : 12'(st.left) + 12'd11;
+
+  // A partial header is checked once the LEN field it starts is complete
   always_comb begin
     logic short;
     short = final_known && limit < 12'(need);
-    remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
     check_now = CHECK_WAIT;
-    if (lost_now) begin
-      check_now = CHECK_LOST;
-    end else if (!st.sync || st.partial != PARTIAL_HEADER || have_want || short) begin
-      if (!st.sync) begin
-        check_now = pfv_now ? CHECK_SYNC : CHECK_DISCARD;
-      end else if (st.partial == PARTIAL_NONE) begin
-        if (pfv_now && pointer_now != 11'd0) begin
-          check_now = CHECK_MOVED;
-        end else if (st.open || back_owns) begin
-          check_now = CHECK_CHAIN;
-        end else begin
-          check_now = CHECK_NEW;
-        end
-      end else if (st.partial == PARTIAL_HEADER && short) begin
-        check_now = pfv_now ? CHECK_SHORT_MOVED : CHECK_SHORT;
-      end else if (st.partial == PARTIAL_HEADER && completed > 16'd2042) begin
+    if (have_want || short) begin
+      if (short) begin
+        check_now = seg_pfv ? CHECK_SHORT_MOVED : CHECK_SHORT;
+      end else if (completed > 16'd2042) begin
         // An oversized frame at a pointer is left for the frame there.
-        check_now = pfv_now ? CHECK_MISMATCH : CHECK_OVERSIZE;
-      end else if (pfv_now && 12'(pointer_now) != remaining) begin
+        check_now = seg_pfv ? CHECK_MISMATCH : CHECK_OVERSIZE;
+      end else if (seg_pfv && 12'(seg_pointer) != completed_left) begin
         check_now = CHECK_MISMATCH;
       end else begin
         check_now = CHECK_BODY;
@@ -695,8 +715,23 @@ module usr_extract_parse (
   end
 
   // Without a partial header the check needs only the header word, and its
-  // outcome is kept from the cycle the header came in.
-  assign check = lost_now ? CHECK_LOST : early ? check_early : check_now;
+  // outcome is kept from the cycle the header came in. With one, the check
+  // waits on the completed LEN field and takes most of the cycle, so its
+  // outcome is registered and acted on in the next cycle.
+  check_t check_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_late <= CHECK_WAIT;
+    end else begin
+      check_late <= state == PARSE_DECIDE && check == CHECK_WAIT && !clear ? check_now : CHECK_WAIT;
+    end
+  end
+
+  assign check = lost_now ? CHECK_LOST
+               : early ? check_early
+               : st.sync && st.partial == PARTIAL_HEADER ? check_late
+               : check_plain;
 
   // While the flow's partial frame may be dropped, the back end must not
   // start it. A check made at the header that keeps the frame does not stop
@@ -719,7 +754,7 @@ module usr_extract_parse (
     // A segment that the ingress has already dropped is never confirmed,
     // because a frame held open for it must keep its last bytes to end on.
     if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER && !broken_mine
-        && (check_now == CHECK_NEW || ((check_now == CHECK_CHAIN || check_now == CHECK_BODY) && back_owns))) begin
+        && (check_header == CHECK_NEW || ((check_header == CHECK_CHAIN || check_header == CHECK_BODY) && back_owns))) begin
       spec_confirm = 1'b1;
     end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
       case (check)
@@ -762,33 +797,66 @@ module usr_extract_parse (
   logic [15:0] len_use;
   logic [12:0] frame_end;
   logic [11:0] end_plus_seven;
-  logic [12:0] end_plus_ten;
+  logic [11:0] end_plus_ten;
   logic [11:0] end_plus_eleven;
+  logic [12:0] left_base;
+  logic [10:0] left_after;
   eval_t       eval_kind;
+
+  // The LEN field is compared with the room behind x (limit - x - 6), which
+  // comes from registers while the field is picked, so that no compare waits
+  // for the frame end's adder. Both limits are kept less 6 beside their own
+  // registers, and x is taken off each before the choice, which is made by a
+  // copy of seg_known that serves only here.
+  logic signed [13:0] room;
+  logic signed [13:0] length;
+  logic               length_big;
+  logic               fits;
+  logic               reaches;
+  logic               three_left;
+  logic               four_left;
+
+  assign room = seg_known_len ? seg_room_base - 14'(x) : live_room_base - 14'(x);
+
+  // Bytes from x to the limit, with x taken off each limit before the choice
+  logic [11:0] limit_gap;
+  assign limit_gap = seg_known_len ? seg_length - x : live_limit - x;
+  assign left_base = 13'(x) + 13'd6 - 13'(seg_length);
 
   always_comb begin
     // The field is picked by state alone, and whether it is in only enables
-    // the registers, so that the landing check stays off the adder path.
+    // the registers.
     if (state == PARSE_MSB) begin
-      len_use = {view_byte_hot(cell_words, data_words, data_mask, landing, ten_word, ten_byte),
-                 view_byte_hot(cell_words, data_words, data_mask, landing, eleven_word, eleven_byte)};
+      len_use = {byte_hot_at(cell_words, ten_byte), byte_hot_at(cell_words, eleven_byte)};
     end else if (state == PARSE_LSB) begin
-      len_use = {len_high, view_byte_hot(cell_words, data_words, data_mask, landing, eleven_word, eleven_byte)};
+      len_use = {len_high, byte_hot_at(cell_words, eleven_byte)};
     end else begin
       len_use = len_field;
     end
-    len_ready = (state == PARSE_MSB && have_want && (seg_known || limit - x >= 12'd4) && limit - x >= 12'd4
-                 && x_eleven[11:6] == cell_index && (view_have & eleven_word) != 8'h00)
+    len_ready = (state == PARSE_MSB && have_want && (seg_known || limit_gap >= 12'd4) && limit_gap >= 12'd4
+                 && x_eleven[11:6] == cell_index && (kept_have & eleven_word) != 8'h00)
                 || (state == PARSE_LSB && have_want);
     frame_end = 13'(x) + 13'(len_use) + 13'd6;
-    end_plus_seven = 12'(x) + 12'(len_use) + 12'd13;
-    end_plus_ten = 13'(x) + 13'(len_use) + 13'd16;
-    end_plus_eleven = 12'(x) + 12'(len_use) + 12'd17;
+    // The sums kept to 12 bits start from x_eleven, which shares out the
+    // load on x.
+    end_plus_seven = x_eleven + 12'(len_use) + 12'd2;
+    end_plus_ten = x_eleven + 12'(len_use) + 12'd5;
+    end_plus_eleven = x_eleven + 12'(len_use) + 12'd6;
+    left_after = 11'(13'(len_use) + left_base);
+    // frame_end < limit, frame_end <= limit, and at least three or four
+    // bytes between them. The room is never 4096 or more, so a field of
+    // that size fails every compare, and the rest are 14 bits wide.
+    length = $signed(14'(len_use[11:0]));
+    length_big = len_use[15:12] != 4'd0;
+    fits = !length_big && length < room;
+    reaches = !length_big && length <= room;
+    three_left = !length_big && length <= room - 14'sd3;
+    four_left = !length_big && length <= room - 14'sd4;
     if (len_use > 16'd2042) begin
       eval_kind = seg_known ? EVAL_OVERSIZE : EVAL_WAIT;
-    end else if (frame_end < 13'(limit) && (final_known || 13'(limit) - frame_end >= 13'd4)) begin
+    end else if (fits && (final_known || four_left)) begin
       eval_kind = EVAL_NEXT;
-    end else if (frame_end <= 13'(limit)) begin
+    end else if (reaches) begin
       eval_kind = EVAL_START;
     end else begin
       eval_kind = seg_known ? EVAL_PARTIAL : EVAL_WAIT;
@@ -805,6 +873,7 @@ module usr_extract_parse (
       then_go <= THEN_COMMIT;
       first_kind <= FIRST_NONE;
       flow <= '0;
+      flow_copy <= '0;
       segment <= 1'b0;
       gap <= 1'b0;
       cut <= 1'b0;
@@ -814,8 +883,10 @@ module usr_extract_parse (
       seg_head <= '0;
       seg_tail <= '0;
       seg_length <= '0;
+      seg_room_base <= -14'sd6;
       seg_cells <= '0;
       seg_known <= 1'b0;
+      seg_known_len <= 1'b0;
       seg_started <= 1'b0;
       early <= 1'b0;
       load_ahead <= 1'b0;
@@ -965,14 +1036,17 @@ module usr_extract_parse (
       if (cut && seg_started && !seg_known && segment_seen && segment_over) begin
         seg_tail <= seen_cell;
         seg_length <= seen_length - 12'd8;
+        seg_room_base <= 14'(12'(seen_length - 12'd8)) - 14'd6;
         seg_cells <= seen_index + 6'd1;
         seg_known <= 1'b1;
+        seg_known_len <= 1'b1;
       end
 
       case (state)
         PARSE_IDLE: begin
           if (abort_now) begin
             flow <= held_flow;
+            flow_copy <= held_flow;
             current <= current && held_flow == flow;
             resume <= PARSE_IDLE;
             state <= PARSE_ABORT;
@@ -1027,13 +1101,15 @@ module usr_extract_parse (
 
         // A stored segment's header word holds its tail cell and length.
         PARSE_HEADER: begin
-          if (view_have[0] && cell_index == 6'd0) begin
-            seg_pfv <= view_words[0][7];
-            seg_pointer <= 11'({view_words[0][5:0], view_words[0][15:8]});
-            seg_tail <= view_words[0][40:32];
-            seg_length <= view_words[0][59:48] - 12'd8;
-            seg_cells <= 6'((13'(view_words[0][59:48]) + 13'd63) >> 6);
+          if (kept_have[0] && cell_index == 6'd0) begin
+            seg_pfv <= cell_words[0][7];
+            seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
+            seg_tail <= cell_words[0][40:32];
+            seg_length <= cell_words[0][59:48] - 12'd8;
+            seg_room_base <= 14'(12'(cell_words[0][59:48] - 12'd8)) - 14'd6;
+            seg_cells <= 6'((13'(cell_words[0][59:48]) + 13'd63) >> 6);
             seg_known <= 1'b1;
+            seg_known_len <= 1'b1;
             want <= 12'd8 + 12'(need) - 12'd1;
             want_valid <= st.sync && st.partial == PARTIAL_HEADER;
             state <= PARSE_DECIDE;
@@ -1054,7 +1130,7 @@ module usr_extract_parse (
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
               early <= st.partial != PARTIAL_HEADER;
-              check_early <= check_now;
+              check_early <= check_header;
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
@@ -1075,8 +1151,8 @@ module usr_extract_parse (
               want_valid <= 1'b1;
               want_data <= 1'b1;
             end else if (have_want) begin
-              seg_pfv <= view_words[0][7];
-              seg_pointer <= 11'({view_words[0][5:0], view_words[0][15:8]});
+              seg_pfv <= cell_words[0][7];
+              seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
               seg_started <= 1'b1;
               next_id <= next_id + 2'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
@@ -1197,9 +1273,9 @@ module usr_extract_parse (
               st.partial <= PARTIAL_BODY;
               st.left <= 11'(remaining);
               x <= remaining;
-              x_eleven <= remaining + 12'd11;
-              eleven_word <= word_hot(remaining + 12'd11);
-              eleven_byte <= byte_hot(remaining + 12'd11);
+              x_eleven <= remaining_eleven;
+              eleven_word <= word_hot(remaining_eleven);
+              eleven_byte <= byte_hot(remaining_eleven);
               ready_due <= 1'b1;
               state <= cut ? PARSE_LIVE : PARSE_START;
             end
@@ -1351,7 +1427,7 @@ module usr_extract_parse (
           if (seg_known && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || have_want)) begin
             st.left[9:8] <= seen + 2'(seg_length);
             if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
-              st.left[7:0] <= byte_at(view_words, 6'd10 - 6'(seen));
+              st.left[7:0] <= byte_at(cell_words, 6'd10 - 6'(seen));
             end
             st.tail <= seg_tail;
             state <= PARSE_COMMIT;
@@ -1378,9 +1454,9 @@ module usr_extract_parse (
               state <= PARSE_COMMIT;
             end
           end else if (final_known || limit >= x + 12'd4) begin
-            want <= limit - x >= 12'd3 ? x + 12'd10 : x + 12'd7;
+            want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
             want_valid <= 1'b1;
-            want_data <= limit - x >= 12'd3;
+            want_data <= limit_gap >= 12'd3;
             state <= PARSE_MSB;
           end else begin
             want <= x + 12'd10 > limit + 12'd7 ? limit + 12'd7 : x + 12'd10;
@@ -1390,16 +1466,16 @@ module usr_extract_parse (
         end
 
         PARSE_MSB: begin
-          if (have_want && (seg_known || limit - x >= 12'd4)) begin
+          if (have_want && (seg_known || limit_gap >= 12'd4)) begin
             if (ready_due) begin
               st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
             end
-            len_high <= byte_at(view_words, 6'(x + 12'd10));
-            if (limit - x < 12'd4) begin
+            len_high <= byte_hot_at(cell_words, ten_byte);
+            if (limit_gap < 12'd4) begin
               // The segment ends inside the frame's header.
               st.partial <= PARTIAL_HEADER;
-              st.left <= {1'b0, 2'(limit - x), limit - x == 12'd3 ? byte_at(view_words, 6'(x + 12'd10)) : 8'h00};
+              st.left <= {1'b0, 2'(limit_gap), limit_gap == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
               st.tail <= seg_tail;
               want_valid <= 1'b0;
               state <= PARSE_COMMIT;
@@ -1474,7 +1550,7 @@ module usr_extract_parse (
           // While the segment streams in, the cell register follows it, so
           // that it is at hand when the next LEN field is written.
           EVAL_WAIT: begin
-            want <= end_plus_ten > 13'(limit) + 13'd7 ? limit + 12'd7 : 12'(end_plus_ten);
+            want <= three_left ? 12'(end_plus_ten) : limit + 12'd7;
             want_valid <= !seg_known;
             want_data <= 1'b0;
             state <= PARSE_EVAL;
@@ -1495,9 +1571,9 @@ module usr_extract_parse (
             eleven_word <= word_hot(end_plus_eleven);
             eleven_byte <= byte_hot(end_plus_eleven);
             ready_due <= 1'b1;
-            want <= 13'(limit) - frame_end >= 13'd3 ? 12'(end_plus_ten) : end_plus_seven;
+            want <= three_left ? 12'(end_plus_ten) : end_plus_seven;
             want_valid <= 1'b1;
-            want_data <= 13'(limit) - frame_end >= 13'd3;
+            want_data <= three_left;
             state <= PARSE_MSB;
           end
           EVAL_START: begin
@@ -1511,7 +1587,7 @@ module usr_extract_parse (
           end
           default: begin
             st.partial <= PARTIAL_BODY;
-            st.left <= 11'(frame_end - 13'(seg_length));
+            st.left <= left_after;
             st.tail <= seg_tail;
             want_valid <= 1'b0;
             state <= PARSE_COMMIT;
@@ -1530,12 +1606,14 @@ module usr_extract_parse (
       // the same flow
       if (take) begin
         flow <= rel_flow;
+        flow_copy <= rel_flow;
         segment <= rel_segment;
         gap <= rel_gap;
         cut <= rel_ct && rel_segment;
         tail_lost <= 1'b0;
         seg_head <= rel_head;
         seg_known <= 1'b0;
+        seg_known_len <= 1'b0;
         seg_started <= 1'b0;
         early <= 1'b0;
         chained <= 1'b0;

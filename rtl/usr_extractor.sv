@@ -101,6 +101,7 @@ module usr_extractor (
   logic        fe_state_read;
   logic        fe_state_write;
   logic [7:0]  fe_flow;
+  logic [7:0]  fe_front_flow;
   flow_state_t fe_wdata;
   logic        fe_state_grant;
   logic        fe_state_arrived;
@@ -451,7 +452,9 @@ module usr_extractor (
   // next one while the current job runs.
 
   logic [255:0] ready_set;
-  logic [7:0]   turn;
+  logic [15:0]  turn_groups_after;
+  logic [15:0]  turn_group;
+  logic [15:0]  turn_members;
   logic         candidate_valid;
   logic [7:0]   candidate;
   logic         live_pick;
@@ -501,6 +504,17 @@ module usr_extractor (
   // registered, so a pick uses the set as it was a cycle before. A flow is
   // taken out of the set only by a pick, after which the scheduler is busy
   // for several cycles, so the registered candidate is always still ready.
+  // The turn is kept decoded by groups of 16 flows, so that the search does
+  // not wait on a 256-bit shift.
+  logic [255:0] turn_mask;
+  logic [7:0]   turn_next;
+
+  assign turn_next = candidate + 8'd1;
+
+  for (genvar g = 0; g < 16; g++) begin : g_turn
+    assign turn_mask[16 * g +: 16] = turn_groups_after[g] ? 16'hFFFF : turn_group[g] ? turn_members : 16'h0000;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -508,7 +522,7 @@ module usr_extractor (
     end else begin
       logic [8:0] after_turn;
       logic [8:0] first;
-      after_turn = lowest(ready_set & ({256{1'b1}} << turn));
+      after_turn = lowest(ready_set & turn_mask);
       first = lowest(ready_set);
       candidate_valid <= first[8] && !clear && !pick;
       candidate <= after_turn[8] ? after_turn[7:0] : first[7:0];
@@ -532,14 +546,18 @@ module usr_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_set <= '0;
-      turn <= '0;
+      turn_groups_after <= 16'hFFFE;
+      turn_group <= 16'h0001;
+      turn_members <= 16'hFFFF;
       next_state <= NEXT_EMPTY;
       next_flow <= '0;
       next_live <= 1'b0;
       next_data <= '0;
     end else if (clear) begin
       ready_set <= '0;
-      turn <= '0;
+      turn_groups_after <= 16'hFFFE;
+      turn_group <= 16'h0001;
+      turn_members <= 16'hFFFF;
       next_state <= NEXT_EMPTY;
     end else begin
       logic [255:0] set_next;
@@ -557,7 +575,9 @@ module usr_extractor (
             next_live <= live_pick;
             set_next[picked] = 1'b0;
             if (!live_pick) begin
-              turn <= candidate + 8'd1;
+              turn_groups_after <= 16'hFFFE << turn_next[7:4];
+              turn_group <= 16'h0001 << turn_next[7:4];
+              turn_members <= 16'hFFFF << turn_next[3:0];
             end
             if (front_last_valid && front_last_flow == picked) begin
               next_data <= front_write && fe_flow == picked
@@ -787,11 +807,9 @@ module usr_extractor (
 
   logic        beat_valid [2];
   logic [8:0]  beat_cell [2];
-  logic [2:0]  beat_word [2];
+  logic [7:0]  beat_bank [2];
   logic        beat_last [2];
   logic [63:0] beat_data [2];
-  logic        beat_start;
-  logic [1:0]  beat_id;
   logic [7:0]  snoop_mask [2];
   logic        read_fill;
   logic [63:0] fill_words [8];
@@ -800,29 +818,25 @@ module usr_extractor (
     if (!rst_n) begin
       beat_valid[0] <= 1'b0;
       beat_valid[1] <= 1'b0;
-      beat_start <= 1'b0;
     end else if (clear) begin
       beat_valid[0] <= 1'b0;
       beat_valid[1] <= 1'b0;
-      beat_start <= 1'b0;
     end else begin
       beat_valid[0] <= ct_beat_valid;
       beat_valid[1] <= beat_valid[0];
-      beat_start <= starting_now;
     end
   end
 
   logic        recent_clk;
   logic [8:0]  recent_cell;
-  logic [2:0]  recent_word;
   logic [7:0]  recent_bank;
   logic        recent_last;
   logic [63:0] recent_data;
   logic        older_clk;
   logic [8:0]  older_cell;
-  logic [2:0]  older_word;
   logic        older_last;
   logic [63:0] older_data;
+  logic [7:0]  older_bank;
 
   usr_clock_gate u_recent_gate (
     .clk(clk),
@@ -840,24 +854,22 @@ module usr_extractor (
 
   always_ff @(posedge recent_clk) begin
     recent_cell <= ct_beat_cell;
-    recent_word <= ct_beat_word;
     recent_bank <= 8'h01 << ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
-    beat_id <= starting_id;
   end
 
   always_ff @(posedge older_clk) begin
     older_cell <= recent_cell;
-    older_word <= recent_word;
     older_last <= recent_last;
     older_data <= recent_data;
+    older_bank <= recent_bank;
   end
 
   assign beat_cell[0] = recent_cell;
   assign beat_cell[1] = older_cell;
-  assign beat_word[0] = recent_word;
-  assign beat_word[1] = older_word;
+  assign beat_bank[0] = recent_bank;
+  assign beat_bank[1] = older_bank;
   assign beat_last[0] = recent_last;
   assign beat_last[1] = older_last;
   assign beat_data[0] = recent_data;
@@ -868,11 +880,22 @@ module usr_extractor (
   assign fill_slot = read_fill ? read_tag_slot[2] : fetch_slot;
   assign fill_mask = (read_fill ? read_tag_banks[2] : 8'h00) | snoop_mask[0] | snoop_mask[1];
 
+  // A fill never takes one word from both a read and a beat, and a newer
+  // beat gives way to an older one of the same word, so each word's data is
+  // picked from the registered banks alone. The snoop decision then reaches
+  // the realigner only on fill_mask, which is all that says which words it
+  // takes.
+  logic [7:0] fill_from_read;
+  logic [7:0] fill_from_newer;
+
+  assign fill_from_read = read_fill ? read_tag_banks[2] : 8'h00;
+  assign fill_from_newer = beat_valid[1] ? recent_bank & ~older_bank : recent_bank;
+
   // The front end sees read data first and a new beat when no read lands.
   logic [63:0] data_words [8];
 
   for (genvar w = 0; w < 8; w++) begin : g_fill
-    assign fill_words[w] = snoop_mask[0][w] ? beat_data[0] : snoop_mask[1][w] ? beat_data[1] : ex_read_data[w];
+    assign fill_words[w] = fill_from_read[w] ? ex_read_data[w] : fill_from_newer[w] ? beat_data[0] : beat_data[1];
     assign data_words[w] = read_landing_word[w] ? ex_read_data[w] : beat_data[0];
   end
   assign fetch_reads_pending = fetch_held || read_tag_owner[0] == 2'd1 || read_tag_owner[1] == 2'd1
@@ -1002,23 +1025,17 @@ module usr_extractor (
   // Header word of the newest cut-through segment
   // It is taken from the segment's first beat on the bus, or from any read
   // of its head cell's word 0, and kept for the front end, which usually
-  // comes to the segment after that. Only the beat from the bus reaches the
-  // front end in the cycle it is taken. A word read back goes through the
-  // register, so that read data from the banks does not run into the
-  // front end's check.
+  // comes to the segment after that. The registers hold what the front end
+  // sees, so a new segment's first beat is loaded straight from the bus, a
+  // cycle before it would reach the beat register. A word read back goes
+  // through the register, so that read data from the banks does not run into
+  // the front end's check.
 
-  logic       header_tag [3];
-  logic [1:0] header_tag_id [3];
-  logic       header_valid;
-  logic [1:0] header_id;
+  logic        header_tag [3];
+  logic [1:0]  header_tag_id [3];
+  logic        header_valid;
+  logic [1:0]  header_id;
   logic [63:0] header_word;
-  logic       header_now;
-  logic [1:0] header_now_id;
-  logic [63:0] header_now_word;
-
-  assign header_now = header_tag[2] || beat_start;
-  assign header_now_id = header_tag[2] ? header_tag_id[2] : beat_id;
-  assign header_now_word = header_tag[2] ? ex_read_data[0] : beat_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1035,7 +1052,7 @@ module usr_extractor (
       header_tag[0] <= ex_read_grant && ex_read_banks[0] && segment_valid && ex_read_cell == segment_head;
       header_tag[1] <= header_tag[0];
       header_tag[2] <= header_tag[1];
-      if (header_now) begin
+      if (header_tag[2] || starting_now) begin
         header_valid <= 1'b1;
       end
     end
@@ -1045,9 +1062,12 @@ module usr_extractor (
     header_tag_id[0] <= segment_id;
     header_tag_id[1] <= header_tag_id[0];
     header_tag_id[2] <= header_tag_id[1];
-    if (header_now) begin
-      header_id <= header_now_id;
-      header_word <= header_now_word;
+    if (starting_now) begin
+      header_id <= starting_id;
+      header_word <= ct_beat_data;
+    end else if (header_tag[2]) begin
+      header_id <= header_tag_id[2];
+      header_word <= ex_read_data[0];
     end
   end
 
@@ -1120,6 +1140,7 @@ module usr_extractor (
     .state_read(fe_state_read),
     .state_write(fe_state_write),
     .state_flow(fe_flow),
+    .front_flow(fe_front_flow),
     .state_wdata(fe_wdata),
     .state_grant(fe_state_grant),
     .state_arrived(fe_state_arrived),
@@ -1178,9 +1199,9 @@ module usr_extractor (
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
-    .header_valid(header_valid || beat_start),
-    .header_id(beat_start ? beat_id : header_id),
-    .header_word(beat_start ? beat_data[0] : header_word),
+    .header_valid(header_valid),
+    .header_id(header_id),
+    .header_word(header_word),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
@@ -1226,7 +1247,7 @@ module usr_extractor (
     .job_live(job_live),
     .job_take(job_take),
     .front_write(front_write),
-    .front_flow(fe_flow),
+    .front_flow(fe_front_flow),
     .front_ready(fe_wdata.ready),
     .front_tail(fe_wdata.tail),
     .front_partial(fe_wdata.partial),
@@ -1284,6 +1305,7 @@ module usr_extractor (
     .read_banks(fetch_read_banks),
     .read_slot(fetch_read_slot),
     .read_grant(fetch_read_grant),
+    .read_space(fetch_count != 3'd4 && !clear),
     .link_request(fetch_link_request),
     .link_cell(fetch_link_cell),
     .link_grant(fetch_link_grant),
@@ -1296,7 +1318,7 @@ module usr_extractor (
     .ct_bank(ct_bank),
     .beat_valid(beat_valid),
     .beat_cell(beat_cell),
-    .beat_word(beat_word),
+    .beat_bank(beat_bank),
     .beat_last(beat_last),
     .read_fill(read_fill),
     .read_fill_slot(read_tag_slot[2]),
@@ -1344,11 +1366,11 @@ module usr_extractor (
     .job_over_flow(job_over_flow),
     .job_over_live(job_over_live),
     .front_write(front_write),
-    .front_flow(fe_flow),
+    .front_flow(fe_front_flow),
     .front_ready(fe_wdata.ready),
     .front_partial(fe_wdata.partial),
     .front_holds(fe_holding),
-    .front_holds_flow(fe_flow),
+    .front_holds_flow(fe_front_flow),
     .streaming(streaming),
     .live_over(live_over),
     .segment_failed(segment_fail),
@@ -1362,7 +1384,7 @@ module usr_extractor (
     .held_flow(held_flow),
     .live_frame(live_frame),
     .stop(fe_stop),
-    .stop_flow(fe_flow),
+    .stop_flow(fe_front_flow),
     .commit_request(commit_request),
     .commit_flow(commit_flow),
     .commit_state(commit_state),
