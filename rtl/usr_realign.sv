@@ -98,8 +98,10 @@ module usr_realign (
 
   // A queue word is one slot word shifted down to its first byte. Cells are
   // numbered in the order we enter them, and the low bits of the number index
-  // the cell history. A word's bytes are all of one cell.
+  // the cell history. A word's bytes are all of one cell. The tag carries
+  // the cell's address as well, so that a frame end needs no history read.
   typedef struct packed {
+    logic [8:0] cell_id;
     logic [3:0] count;
     logic [4:0] order;
     logic [5:0] place;
@@ -121,6 +123,7 @@ module usr_realign (
   // Leftover byte: its cell, its place in the cell plus one, and whether it
   // can be the cell's last byte
   typedef struct packed {
+    logic [8:0] cell_id;
     logic [4:0] order;
     logic [5:0] end_byte;
     logic       last;
@@ -175,6 +178,7 @@ module usr_realign (
   // possible last byte.
   function automatic tag_t byte_tag(input word_place_t word, input logic [3:0] index);
     tag_t tag;
+    tag.cell_id = word.cell_id;
     tag.order = word.order;
     tag.end_byte = word.place + 6'(index) + 6'd1;
     tag.last = word.open || (word.ends && index == word.count - 4'd1);
@@ -485,6 +489,7 @@ module usr_realign (
     field_low = count1 > 4'd3 ? 8'(data1 >> {low1 + 3'd3, 3'b000}) : 8'(after_first >> {2'd3 - count1[1:0], 3'b000});
     field = {field_high, field_low};
 
+    first_tag.where.cell_id = slot_cell[slot1];
     first_tag.where.count = take1 ? count1 : 4'd0;
     first_tag.where.order = order1[4:0];
     first_tag.where.place = {word1, low1};
@@ -499,6 +504,7 @@ module usr_realign (
     first_tag.length_small = field <= 16'd2;
 
     second_tag = '0;
+    second_tag.where.cell_id = slot_cell[slot1];
     second_tag.where.count = count2;
     second_tag.where.order = order1[4:0];
     second_tag.where.place = {word1 + 3'd1, 3'b000};
@@ -788,7 +794,6 @@ module usr_realign (
   logic [2:0]   left_count;
   logic [7:0]   left_shift;
   tag_t [6:0]   left_tag;
-  tag_t [6:0]   left_tag_now;
   logic [7:0]   window [15];
   logic [3:0]   avail_a;
   logic [4:0]   avail;
@@ -988,7 +993,7 @@ module usr_realign (
   position_t  end_here;
   logic       end_live;
 
-  assign end_tag = window_tag(5'(left_now[3:0]) - 5'd1, left_count, left_tag_now, avail_a, tag_a.where, place_b);
+  assign end_tag = window_tag(5'(left_now[3:0]) - 5'd1, left_count, left_tag, avail_a, tag_a.where, place_b);
 
   // Both ends are counted back from the newest cell number, so that the end
   // tag only meets compares here. The number of cells in between is taken
@@ -1001,7 +1006,7 @@ module usr_realign (
   assign anchor_before = anchor_distance - 10'd1;
   assign end_distance = gather_order[4:0] - end_tag.order;
   assign end_order = gather_order - 10'(end_distance);
-  assign end_here.cell_id = history[end_tag.order];
+  assign end_here.cell_id = end_tag.cell_id;
   assign end_here.end_byte = end_tag.end_byte;
   assign end_live = history_live[end_tag.order];
 
@@ -1107,43 +1112,24 @@ module usr_realign (
     left_bytes_next = send_last ? bytes_last : send_full ? bytes_full : bytes_merge;
   end
 
-  // The tags of the leftover bytes are worked out a cycle late, from what
-  // the window held, so that the send decision does not reach them. Until
-  // then left_tag_now gives them. A cycle without a move is recorded as
-  // nothing sent from seven leftover bytes, which leaves the tags as they
-  // are.
-  logic [3:0]  moved_sent;
-  logic [2:0]  moved_count;
-  logic [3:0]  moved_avail;
-  word_place_t moved_a;
-  word_place_t moved_b;
+  // Tags of the leftover bytes, picked the same three ways as the bytes
+  tag_t [6:0] tags_last;
+  tag_t [6:0] tags_full;
+  tag_t [6:0] tags_merge;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      left_tag_now[i] = window_tag(5'(moved_sent) + 5'(i), moved_count, left_tag, moved_avail, moved_a, moved_b);
+      tags_last[i] = window_tag(5'(last_bytes) + 5'(i), left_count, left_tag, avail_a, tag_a.where, place_b);
+      tags_full[i] = window_tag(5'd8 + 5'(i), left_count, left_tag, avail_a, tag_a.where, place_b);
+      tags_merge[i] = window_tag(5'(i), left_count, left_tag, avail_a, tag_a.where, place_b);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      moved_sent <= '0;
-      moved_count <= 3'd7;
-      moved_avail <= '0;
-      moved_a <= '0;
-      moved_b <= '0;
       left_tag <= '0;
-    end else begin
-      if ((take_a || sent != 4'd0) && !job_ends && !clear) begin
-        moved_sent <= sent;
-        moved_count <= left_count;
-      end else begin
-        moved_sent <= '0;
-        moved_count <= 3'd7;
-      end
-      moved_avail <= avail_a;
-      moved_a <= tag_a.where;
-      moved_b <= place_b;
-      left_tag <= left_tag_now;
+    end else if ((take_a || sent != 4'd0) && !job_ends && !clear) begin
+      left_tag <= send_last ? tags_last : send_full ? tags_full : tags_merge;
     end
   end
 
