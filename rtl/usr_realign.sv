@@ -198,6 +198,40 @@ module usr_realign (
     return byte_tag(second, 4'(index - 5'(first_end)));
   endfunction
 
+  // LEN plus the six header bytes, and a frame length less one beat. Both
+  // are spelt out bit by bit, because the adders that synthesis builds for
+  // them ripple through the framer's decision.
+  function automatic logic [11:0] plus_six(input logic [11:0] value);
+    logic       carry;
+    logic [8:0] high;
+    carry = value[2:1] != 2'd0;
+    for (int k = 0; k < 9; k++) begin
+      high[k] = value[3 + k] ^ (carry && (value[3 +: 9] | ~(9'h1FF >> (9 - k))) == 9'h1FF);
+    end
+    return {high, 3'(value[2:0] + 3'd6)};
+  endfunction
+
+  function automatic logic [11:0] minus_eight(input logic [11:0] value);
+    logic [8:0] high;
+    for (int k = 0; k < 9; k++) begin
+      high[k] = value[3 + k] ^ ((value[3 +: 9] & ~(9'h1FF << k)) == 9'd0);
+    end
+    return {high, value[2:0]};
+  endfunction
+
+  // Whether first plus second equals total, without a carry chain. With
+  // w = ~total, first + second + w is all ones exactly when the sum matches,
+  // and that holds when the carry-save sum and carry bits are complements.
+  function automatic logic sum_equals(input logic [15:0] first, input logic [15:0] second, input logic [15:0] total);
+    logic [15:0] inverse;
+    logic [15:0] half_sum;
+    logic [15:0] carry;
+    inverse = ~total;
+    half_sum = first ^ second ^ inverse;
+    carry = (first & second) | (first & inverse) | (second & inverse);
+    return (half_sum ^ {carry[14:0], 1'b0}) == 16'hFFFF;
+  endfunction
+
   // Slot and word numbers of one-hot read points
   function automatic logic [1:0] slot_number(input logic [3:1] hot);
     return {hot[3] | hot[2], hot[3] | hot[1]};
@@ -500,7 +534,7 @@ module usr_realign (
     first_tag.head_live = !slot_lead[slot1] && slot_live[slot1];
     first_tag.job_number = enter ? gather_job + 2'd1 : gather_job;
     first_tag.length_valid = enter && take1 && total >= 5'd4 && field <= 16'd2042;
-    first_tag.length = 12'(field + 16'd6);
+    first_tag.length = plus_six(field[11:0]);
     first_tag.length_small = field <= 16'd2;
 
     second_tag = '0;
@@ -870,22 +904,26 @@ module usr_realign (
 
   logic        load_next;
   logic        active_now;
+  logic        start_base;
   logic [11:0] left_now;
   logic        left_small;
   logic        hold_back;
-  logic        first_now;
 
   // A live job starts no frame while the front end drops the flow's partial
   // frame, nor one past the last complete frame once the segment is in and
   // the flow has no partial frame.
   logic start_allowed;
-  assign start_allowed = !job[0].live || (!(stop && stop_flow == job[0].flow)
-                                          && (streaming || anchor_now != job[0].ready
-                                              || job[0].partial != PARTIAL_NONE));
+  logic anchor_moved;
 
-  assign load_next = job_active && !frame_active && next_valid && job_goes_on && start_allowed;
-  assign first_now = job_starting && tag_a.length_valid && start_allowed;
-  assign active_now = frame_active || load_next || first_now;
+  assign anchor_moved = job_starting ? job[0].head != job[0].ready : anchor != job[0].ready;
+  assign start_allowed = !job[0].live || (!(stop && stop_flow == job[0].flow)
+                                          && (streaming || anchor_moved || job[0].partial != PARTIAL_NONE));
+
+  // The start permission comes late, so every choice below is made both
+  // with and without a frame going, and active_now picks one at the end.
+  assign start_base = job_active ? !frame_active && next_valid && job_goes_on : job_starting && tag_a.length_valid;
+  assign load_next = job_active && start_base && start_allowed;
+  assign active_now = frame_active || (start_base && start_allowed);
   assign left_now = frame_active ? frame_left : job_starting ? tag_a.length : next_length;
   assign left_small = frame_active ? frame_small : job_starting ? tag_a.length_small : next_small;
 
@@ -903,11 +941,10 @@ module usr_realign (
   // A frame that ends a job waits for the last job's state write, and any
   // frame end waits for the last job's returns to move on. Both clear within
   // a cycle or two.
-  logic [15:0] job_rest;
-  logic        rest_match;
-  assign job_rest = job[0].bytes_total - job_sent;
-  assign rest_match = frame_active ? job_rest == 16'(frame_left)
-                    : job_starting ? job[0].bytes_total == 16'(tag_a.length) : job_rest == 16'(next_length);
+  logic rest_match;
+  assign rest_match = frame_active ? sum_equals(job_sent, 16'(frame_left), job[0].bytes_total)
+                    : job_starting ? job[0].bytes_total == 16'(tag_a.length)
+                    : sum_equals(job_sent, 16'(next_length), job[0].bytes_total);
   assign stored_job_ends = job[0].bytes_valid && rest_match;
   assign job_end_allowed = !commit_valid && !(pending_valid && pending_closed) && !(event_valid && event_ends);
   assign end_allowed = !(commit_valid && frame_ends_job) && !(pending_valid && pending_closed)
@@ -935,25 +972,32 @@ module usr_realign (
   assign full_b = avail_a < 4'd8;
   assign merge_b = own_b && avail <= 5'd7;
 
-  always_comb begin
-    send_last = 1'b0;
-    send_full = 1'b0;
-    merge = 1'b0;
-    if (out_ready && (job_active || job_starting)) begin
-      if (active_now && last_fits && end_allowed) begin
-        send_last = 1'b1;
-      end else if (active_now && !left_small && avail >= (hold_back ? 5'd9 : 5'd8)) begin
-        send_full = 1'b1;
-      end else if (own_a && avail_a <= 4'd7 && !(active_now && last_fits)) begin
-        merge = 1'b1;
-      end
-    end
-    sent = send_last ? last_bytes : send_full ? 4'd8 : 4'd0;
-    take_a = send_last ? last_a : send_full || merge;
-    take_b = send_last ? last_b : send_full ? full_b : merge && merge_b;
-  end
+  // With a frame going
+  logic       framer_on;
+  logic       going_last;
+  logic       going_full;
+  logic       going_merge;
+  logic [1:0] going_pop;
 
-  assign pop_count = discard ? 2'd1 : 2'(take_a) + 2'(take_b);
+  // Without one
+  logic       idle_merge;
+  logic [1:0] idle_pop;
+
+  assign framer_on = out_ready && (job_active || job_starting);
+  assign going_last = framer_on && last_fits && end_allowed;
+  assign going_full = framer_on && !(last_fits && end_allowed) && !left_small && avail >= (hold_back ? 5'd9 : 5'd8);
+  assign going_merge = framer_on && !going_full && !last_fits && own_a && avail_a <= 4'd7;
+  assign going_pop = going_last ? 2'(last_a) + 2'(last_b) : going_full ? 2'd1 + 2'(full_b) : 2'(going_merge) + 2'(going_merge && merge_b);
+  assign idle_merge = framer_on && own_a && avail_a <= 4'd7;
+  assign idle_pop = 2'(idle_merge) + 2'(idle_merge && merge_b);
+
+  assign send_last = active_now && going_last;
+  assign send_full = active_now && going_full;
+  assign merge = active_now ? going_merge : idle_merge;
+  assign sent = send_last ? last_bytes : send_full ? 4'd8 : 4'd0;
+  assign take_a = send_last ? last_a : send_full || merge;
+  assign take_b = send_last ? last_b : send_full ? full_b : merge && merge_b;
+  assign pop_count = discard ? 2'd1 : active_now ? going_pop : idle_pop;
 
   // Abort of a held live frame
   logic stalled;
@@ -1020,70 +1064,70 @@ module usr_realign (
   // end, or behind the window start when no frame is going. We look only at
   // frames that end within 11 bytes, which still finds the LEN in the
   // cycle of the last beat whenever two full words are queued.
-  logic        peek_near;
-  logic [3:0]  peek;
   logic        peek_ok;
-  logic [11:0] peek_length;
-  logic        peek_small;
+  logic        going_peek_ok;
+  logic [11:0] going_peek_length;
+  logic        going_peek_small;
+  logic        idle_peek_ok;
+  logic [11:0] idle_peek_length;
+  logic        idle_peek_small;
 
   always_comb begin
-    logic [15:0] field;
-    peek_near = !active_now || left_now <= 12'd11;
-    peek = active_now && peek_near ? 4'(left_now) : 4'd0;
-    field = {window[peek + 4'd2], window[peek + 4'd3]};
-    peek_ok = (job_active || job_starting) && peek_near && 5'(peek) + 5'd4 <= avail && field <= 16'd2042;
-    peek_length = 12'(field + 16'd6);
-    peek_small = field <= 16'd2;
+    logic [3:0]  peek;
+    logic [15:0] going_field;
+    logic [15:0] idle_field;
+    peek = 4'(left_now);
+    going_field = {window[peek + 4'd2], window[peek + 4'd3]};
+    going_peek_ok = (job_active || job_starting) && left_now <= 12'd11 && 5'(peek) + 5'd4 <= avail
+                    && going_field <= 16'd2042;
+    going_peek_length = plus_six(going_field[11:0]);
+    going_peek_small = going_field <= 16'd2;
+    idle_field = {window[2], window[3]};
+    idle_peek_ok = (job_active || job_starting) && avail >= 5'd4 && idle_field <= 16'd2042;
+    idle_peek_length = plus_six(idle_field[11:0]);
+    idle_peek_small = idle_field <= 16'd2;
   end
 
+  assign peek_ok = active_now ? going_peek_ok : idle_peek_ok;
+
+  // Frame length and LEN registers are read only while their valid flag is
+  // set, so they load without waiting for the job end or the send decision
+  // whenever the flag will be clear.
   logic        frame_active_next;
   logic [11:0] frame_left_next;
   logic        frame_small_next;
   logic        next_valid_next;
   logic [11:0] next_length_next;
   logic        next_small_next;
+  logic        next_kept;
   logic        after_full_small;
 
   assign after_full_small = left_now <= 12'd16;
+  assign next_kept = next_valid && !load_next;
 
   always_comb begin
-    frame_active_next = frame_active;
-    frame_left_next = frame_left;
-    frame_small_next = frame_small;
-    next_valid_next = next_valid;
-    next_length_next = next_length;
-    next_small_next = next_small;
-    if (job_ends) begin
-      frame_active_next = 1'b0;
-      next_valid_next = 1'b0;
-    end else if (send_last) begin
-      next_valid_next = 1'b0;
-      if (next_valid && !load_next) begin
-        frame_active_next = 1'b1;
-        frame_left_next = next_length;
-        frame_small_next = next_small;
-      end else if (peek_ok) begin
-        frame_active_next = 1'b1;
-        frame_left_next = peek_length;
-        frame_small_next = peek_small;
-      end else begin
-        frame_active_next = 1'b0;
-      end
+    if (send_last) begin
+      frame_left_next = next_kept ? next_length : going_peek_length;
+      frame_small_next = next_kept ? next_small : going_peek_small;
+    end else if (send_full) begin
+      frame_left_next = minus_eight(left_now);
+      frame_small_next = after_full_small;
     end else begin
-      if (active_now) begin
-        frame_active_next = 1'b1;
-        frame_left_next = send_full ? left_now - 12'd8 : left_now;
-        frame_small_next = send_full ? after_full_small : left_small;
-      end
-      if (load_next) begin
-        next_valid_next = 1'b0;
-      end
-      if (peek_ok && (!next_valid || load_next)) begin
-        next_valid_next = 1'b1;
-        next_length_next = peek_length;
-        next_small_next = peek_small;
-      end
+      frame_left_next = left_now;
+      frame_small_next = left_small;
     end
+    if (next_kept) begin
+      next_length_next = next_length;
+      next_small_next = next_small;
+    end else if (active_now) begin
+      next_length_next = going_peek_length;
+      next_small_next = going_peek_small;
+    end else begin
+      next_length_next = idle_peek_length;
+      next_small_next = idle_peek_small;
+    end
+    frame_active_next = !job_ends && (send_last ? next_kept || going_peek_ok : active_now);
+    next_valid_next = !job_ends && !send_last && (next_kept || peek_ok);
   end
 
   // Leftover after this cycle, cleared above its count so that the window
