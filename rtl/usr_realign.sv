@@ -245,7 +245,7 @@ module usr_realign (
   // five queue words and a few head numbers are in flight, so every cell
   // still referred to is well under 32 numbers behind the newest.
   function automatic logic [9:0] full_order(input logic [9:0] newest, input logic [4:0] order);
-    return newest - 10'(5'(newest[4:0] - order));
+    return {newest[9:5] - 5'(order > newest[4:0]), order};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -277,40 +277,33 @@ module usr_realign (
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic opening;
+    logic waiting;
+    logic closing;
 
     assign opening = open_valid && fill_index == 2'(s);
+    assign waiting = fill_index == 2'(s) && !slot_open[s];
+    assign closing = close_valid && close_slot == 2'(s);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_open[s] <= 1'b0;
         slot_have[s] <= '0;
         slot_closed[s] <= 1'b0;
-        slot_live[s] <= 1'b0;
         slot_job[s] <= 1'b0;
         slot_spec[s] <= 1'b0;
-        slot_lead[s] <= 1'b0;
-        slot_cell[s] <= '0;
-        slot_first[s] <= '0;
         slot_end[s] <= '0;
-        slot_end_count[s] <= '0;
       end else if (clear) begin
         slot_open[s] <= 1'b0;
         slot_have[s] <= '0;
         slot_spec[s] <= 1'b0;
       end else if (opening) begin
-        // A cell that ends the job is closed as it opens. A job whose head
-        // cell has nothing left starts in the cell after it.
+        // A cell that ends the job is closed as it opens.
         slot_open[s] <= 1'b1;
         slot_have[s] <= '0;
-        slot_closed[s] <= close_valid && close_slot == 2'(s);
-        slot_end[s] <= close_valid && close_slot == 2'(s) ? close_word : 8'd0;
-        slot_end_count[s] <= close_count;
-        slot_live[s] <= open_live;
+        slot_closed[s] <= closing;
+        slot_end[s] <= closing ? close_word : 8'd0;
         slot_job[s] <= open_job;
         slot_spec[s] <= open_spec;
-        slot_lead[s] <= open_job && job_head.cell_id != open_cell;
-        slot_cell[s] <= open_cell;
-        slot_first[s] <= open_first;
       end else begin
         // Read-ahead confirmed or cancelled
         if (spec_confirm) begin
@@ -326,9 +319,33 @@ module usr_realign (
         if (fill_valid && fill_slot == 2'(s)) begin
           slot_have[s] <= slot_have[s] | fill_mask;
         end
-        if (close_valid && close_slot == 2'(s)) begin
+        if (closing) begin
           slot_closed[s] <= 1'b1;
           slot_end[s] <= close_word;
+        end
+      end
+    end
+
+    // Nothing reads these fields while the slot is closed, so the slot next
+    // in line takes them from the open request every cycle until it opens,
+    // and the late open_valid reaches only the flags above. The end count
+    // is read only behind a bit of slot_end, which loads with it. A job
+    // whose head cell has nothing left starts in the cell after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_live[s] <= 1'b0;
+        slot_lead[s] <= 1'b0;
+        slot_cell[s] <= '0;
+        slot_first[s] <= '0;
+        slot_end_count[s] <= '0;
+      end else begin
+        if (waiting) begin
+          slot_live[s] <= open_live;
+          slot_lead[s] <= open_job && job_head.cell_id != open_cell;
+          slot_cell[s] <= open_cell;
+          slot_first[s] <= open_first;
+        end
+        if (closing) begin
           slot_end_count[s] <= close_count;
         end
       end
@@ -704,23 +721,37 @@ module usr_realign (
     .gated_clk(queue_clk)
   );
 
-  // Queue with this cycle's words behind it, then moved up by the pops
-  always_ff @(posedge queue_clk) begin
-    logic [63:0] joined_data [QUEUE_DEPTH + 2];
-    word_tag_t   joined_tag [QUEUE_DEPTH + 2];
-    for (int j = 0; j < QUEUE_DEPTH + 2; j++) begin
-      joined_data[j] = 3'(j) == word_count ? first_data : second_data;
-      joined_tag[j] = 3'(j) == word_count ? first_tag : second_tag;
-    end
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      if (3'(j) < word_count) begin
-        joined_data[j] = word_data[j];
-        joined_tag[j] = word_tag[j];
+  // Queue with this cycle's words behind it, then moved up by the pops.
+  // Each entry picks its source by its own one-hot select, so that the late
+  // pop count and the late pushed words meet only an AND-OR at the flops.
+  logic [QUEUE_DEPTH - 1:0] from_first;
+  logic [QUEUE_DEPTH - 1:0] from_second;
+  logic [QUEUE_DEPTH - 1:0] from_word [3];
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      from_first[i] = 4'(i) + 4'(pop_count) == 4'(word_count);
+      from_second[i] = 4'(i) + 4'(pop_count) > 4'(word_count);
+      for (int d = 0; d < 3; d++) begin
+        from_word[d][i] = pop_count == 2'(d) && i + d < QUEUE_DEPTH && 4'(i + d) < 4'(word_count);
       end
     end
+  end
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      word_data[i] <= joined_data[i + int'(pop_count)];
-      word_tag[i] <= joined_tag[i + int'(pop_count)];
+      logic [63:0] data_next;
+      word_tag_t   tag_next;
+      data_next = (from_first[i] ? first_data : 64'd0) | (from_second[i] ? second_data : 64'd0);
+      tag_next = (from_first[i] ? first_tag : word_tag_t'('0)) | (from_second[i] ? second_tag : word_tag_t'('0));
+      for (int d = 0; d < 3; d++) begin
+        if (i + d < QUEUE_DEPTH) begin
+          data_next = data_next | (from_word[d][i] ? word_data[i + d] : 64'd0);
+          tag_next = tag_next | (from_word[d][i] ? word_tag[i + d] : word_tag_t'('0));
+        end
+      end
+      word_data[i] <= data_next;
+      word_tag[i] <= tag_next;
     end
   end
 
@@ -844,16 +875,20 @@ module usr_realign (
   assign avail_a = 4'(left_count) + count_a;
   assign avail = 5'(avail_a) + 5'(count_b);
 
+  // Word B is shifted past word A's bytes and then past the leftover bytes,
+  // so that both shifts are selected by flops rather than by avail_a.
   always_comb begin
     logic [119:0] joined;
+    logic [119:0] after_a;
     joined = {64'd0, left_bytes};
+    after_a = 120'({56'd0, data_b} << {tag_a.where.count, 3'b000});
     for (int i = 0; i < 8; i++) begin
       if (own_a && left_shift[i]) begin
         joined = joined | 120'({56'd0, data_a} << (8 * i));
       end
-    end
-    if (own_b) begin
-      joined = joined | 120'({56'd0, data_b} << {avail_a, 3'b000});
+      if (own_b && left_shift[i]) begin
+        joined = joined | (after_a << (8 * i));
+      end
     end
     for (int i = 0; i < 15; i++) begin
       window[i] = joined[8 * i +: 8];
@@ -1049,7 +1084,7 @@ module usr_realign (
   assign anchor_distance = gather_order - anchor_order_now;
   assign anchor_before = anchor_distance - 10'd1;
   assign end_distance = gather_order[4:0] - end_tag.order;
-  assign end_order = gather_order - 10'(end_distance);
+  assign end_order = full_order(gather_order, end_tag.order);
   assign end_here.cell_id = end_tag.cell_id;
   assign end_here.end_byte = end_tag.end_byte;
   assign end_live = history_live[end_tag.order];
@@ -1057,7 +1092,12 @@ module usr_realign (
   // Job end
   logic job_ends;
   assign frame_ends_job = !job[0].live && stored_job_ends;
-  assign job_ends = send_last ? frame_ends_job : abort_go || idle_end;
+  // An abort or an idle end never comes with a send, so the three ends are
+  // ORed, and the frame end is spelt out from the terms of send_last.
+  logic job_ends_frame;
+  assign job_ends_frame = active_now && framer_on && last_fits && !commit_valid && !(pending_valid && pending_closed)
+                          && !(event_valid && event_ends) && frame_ends_job;
+  assign job_ends = job_ends_frame || abort_go || idle_end;
   assign skip_request = job_ends && job_number_now == gather_job;
 
   // LEN of a following frame, from bytes 2 and 3 behind the current frame's
@@ -1156,7 +1196,9 @@ module usr_realign (
     left_bytes_next = send_last ? bytes_last : send_full ? bytes_full : bytes_merge;
   end
 
-  // Tags of the leftover bytes, picked the same three ways as the bytes
+  // Tags of the leftover bytes, picked the same three ways as the bytes.
+  // Tags above left_count are never read, so they load without waiting for
+  // the job end.
   tag_t [6:0] tags_last;
   tag_t [6:0] tags_full;
   tag_t [6:0] tags_merge;
@@ -1172,7 +1214,7 @@ module usr_realign (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       left_tag <= '0;
-    end else if ((take_a || sent != 4'd0) && !job_ends && !clear) begin
+    end else if (take_a || sent != 4'd0) begin
       left_tag <= send_last ? tags_last : send_full ? tags_full : tags_merge;
     end
   end
