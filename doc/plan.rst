@@ -276,6 +276,30 @@ the next release's head cell in one register each, so a read reaches the
 banks a cycle after it is decided. A live frame always keeps one byte back,
 so that it can end on a beat with data if its next segment fails.
 
+The realigner holds four cell slots that the fetcher fills. It moves up to two
+slot words a cycle into a seven-word queue, each shifted down to its first byte
+and tagged with its cell number and buffer address. The framer joins the bytes
+left over from the last beat with the first two queue words in a 15-byte
+window. Each cycle it sends a full beat or a frame's last bytes, or merges a
+short word into the leftover bytes, and it reads the next LEN field from the
+same window so that frames leave back to back.
+
+The framer's send decision is the deepest logic in the realigner, and several
+of its inputs arrive late from the front end and the fetcher, so we keep it
+short.
+A live job's start permission depends on the front end's stop and streaming
+signals, so the decision is worked out both with and without a frame going, and
+the permission picks one at the end. The job-end compare is a carry-save
+equality, and LEN + 6 is written bit by bit rather than left to a ripple adder.
+The leftover bytes' tags are picked together with the bytes, and every window
+byte's tag is worked out once against shared compares. Registers that are read
+only behind a valid flag (the frame length, the next LEN, the fields of a
+closed slot and the tags above the leftover count) load without waiting for
+the late terms, because their value does not matter while the flag is clear.
+Each queue entry picks its next word through one-hot selects, and the
+cell-return queue is updated both with and without a pop, so that the late
+pop decisions meet only the last gates before the flops.
+
 Cut-through path
 ----------------
 

@@ -1,6 +1,6 @@
 // Byte realigner and packet output
 //
-// We move slot words in stream order, up to two a cycle, into a five-word
+// We move slot words in stream order, up to two a cycle, into a seven-word
 // queue, each word shifted down to its first byte and tagged with its cell.
 // The framer joins the bytes left from the last beat with the first two queue
 // words, sends a full beat or the frame's last bytes, and reads the next LEN
@@ -174,30 +174,6 @@ module usr_realign (
     return index + 2'd1;
   endfunction
 
-  // A byte of a cell that was still open when we read it counts as a
-  // possible last byte.
-  function automatic tag_t byte_tag(input word_place_t word, input logic [3:0] index);
-    tag_t tag;
-    tag.cell_id = word.cell_id;
-    tag.order = word.order;
-    tag.end_byte = word.place + 6'(index) + 6'd1;
-    tag.last = word.open || (word.ends && index == word.count - 4'd1);
-    return tag;
-  endfunction
-
-  // Byte of the framer window: leftover bytes, then the first and second
-  // queue words
-  function automatic tag_t window_tag(input logic [4:0] index, input logic [2:0] left_count, input tag_t [6:0] left,
-                                      input logic [3:0] first_end, input word_place_t first, input word_place_t second);
-    if (index < 5'(left_count)) begin
-      return left[index[2:0]];
-    end
-    if (index < 5'(first_end)) begin
-      return byte_tag(first, 4'(index - 5'(left_count)));
-    end
-    return byte_tag(second, 4'(index - 5'(first_end)));
-  endfunction
-
   // LEN plus the six header bytes, and a frame length less one beat. Both
   // are spelt out bit by bit, because the adders that synthesis builds for
   // them ripple through the framer's decision.
@@ -242,7 +218,7 @@ module usr_realign (
   endfunction
 
   // Whole cell number of a history index. At most seven leftover bytes,
-  // five queue words and a few head numbers are in flight, so every cell
+  // seven queue words and a few head numbers are in flight, so every cell
   // still referred to is well under 32 numbers behind the newest.
   function automatic logic [9:0] full_order(input logic [9:0] newest, input logic [4:0] order);
     return {newest[9:5] - 5'(order > newest[4:0]), order};
@@ -696,9 +672,9 @@ module usr_realign (
 
   // ---------------------------------------------------------------------------
   // Word queue
-  // Five words, the head first, so that the framer starts from flops. The
+  // Seven words, the head first, so that the framer starts from flops. The
   // whole queue loads through one clock gate whenever a word comes or goes.
-  // Only the first two reach the framer. The other three let the gather
+  // Only the first two reach the framer. The other five let the gather
   // empty slots early, so that the fetch can refill them before the ingress
   // holds off its bank reads, which with 72-byte segments happens for about
   // 24 cycles in every 108.
@@ -876,22 +852,64 @@ module usr_realign (
   assign avail = 5'(avail_a) + 5'(count_b);
 
   // Word B is shifted past word A's bytes and then past the leftover bytes,
-  // so that both shifts are selected by flops rather than by avail_a.
+  // so that both shifts are selected by flops rather than by avail_a. Only
+  // the shifted words meet own_a and own_b, which keeps those two off the
+  // shifters.
   always_comb begin
     logic [119:0] joined;
     logic [119:0] after_a;
-    joined = {64'd0, left_bytes};
-    after_a = 120'({56'd0, data_b} << {tag_a.where.count, 3'b000});
-    for (int i = 0; i < 8; i++) begin
-      if (own_a && left_shift[i]) begin
-        joined = joined | 120'({56'd0, data_a} << (8 * i));
-      end
-      if (own_b && left_shift[i]) begin
-        joined = joined | (after_a << (8 * i));
+    logic [119:0] placed_a;
+    logic [119:0] placed_b;
+    after_a = '0;
+    for (int k = 0; k <= 8; k++) begin
+      if (tag_a.where.count == 4'(k)) begin
+        after_a = after_a | 120'({56'd0, data_b} << (8 * k));
       end
     end
+    placed_a = '0;
+    placed_b = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (left_shift[i]) begin
+        placed_a = placed_a | 120'({56'd0, data_a} << (8 * i));
+        placed_b = placed_b | (after_a << (8 * i));
+      end
+    end
+    joined = {64'd0, left_bytes} | (own_a ? placed_a : 120'd0) | (own_b ? placed_b : 120'd0);
     for (int i = 0; i < 15; i++) begin
       window[i] = joined[8 * i +: 8];
+    end
+  end
+
+  // Tag of each window byte: its cell, its place in the cell plus one, and
+  // whether it can be the cell's last byte (a byte of a cell that was still
+  // open when we read it can). Every byte is worked out once against shared
+  // compares, so that left_count and avail_a, which are sums, do not fan out
+  // to each user of a tag.
+  tag_t [14:0] window_tags;
+
+  always_comb begin
+    logic [5:0] base_a;
+    logic [5:0] base_b;
+    logic [4:0] last_in_a;
+    logic [4:0] last_in_b;
+    base_a = tag_a.where.place + 6'd1 - 6'(left_count);
+    base_b = place_b.place + 6'd1 - 6'(avail_a);
+    last_in_a = 5'(avail_a) - 5'd1;
+    last_in_b = 5'(avail_a) + 5'(place_b.count) - 5'd1;
+    for (int k = 0; k < 15; k++) begin
+      if (k < 7 && 3'(k) < left_count) begin
+        window_tags[k] = left_tag[k < 7 ? k : 0];
+      end else if (4'(k) < avail_a) begin
+        window_tags[k].cell_id = tag_a.where.cell_id;
+        window_tags[k].order = tag_a.where.order;
+        window_tags[k].end_byte = base_a + 6'(k);
+        window_tags[k].last = tag_a.where.open || (tag_a.where.ends && 5'(k) == last_in_a);
+      end else begin
+        window_tags[k].cell_id = place_b.cell_id;
+        window_tags[k].order = place_b.order;
+        window_tags[k].end_byte = base_b + 6'(k);
+        window_tags[k].last = place_b.open || (place_b.ends && 5'(k) == last_in_b);
+      end
     end
   end
 
@@ -959,8 +977,10 @@ module usr_realign (
   assign start_base = job_active ? !frame_active && next_valid && job_goes_on : job_starting && tag_a.length_valid;
   assign load_next = job_active && start_base && start_allowed;
   assign active_now = frame_active || (start_base && start_allowed);
-  assign left_now = frame_active ? frame_left : job_starting ? tag_a.length : next_length;
-  assign left_small = frame_active ? frame_small : job_starting ? tag_a.length_small : next_small;
+  // Outside a job nothing is sent unless one starts, so the first LEN is
+  // picked by job_active alone, which is a flop, rather than by job_starting.
+  assign left_now = frame_active ? frame_left : job_active ? next_length : tag_a.length;
+  assign left_small = frame_active ? frame_small : job_active ? next_small : tag_a.length_small;
 
   // A live frame always keeps one byte back, so that it can still end on a
   // beat with data if it has to be cut short. Waiting until nothing more is
@@ -978,8 +998,8 @@ module usr_realign (
   // a cycle or two.
   logic rest_match;
   assign rest_match = frame_active ? sum_equals(job_sent, 16'(frame_left), job[0].bytes_total)
-                    : job_starting ? job[0].bytes_total == 16'(tag_a.length)
-                    : sum_equals(job_sent, 16'(next_length), job[0].bytes_total);
+                    : job_active ? sum_equals(job_sent, 16'(next_length), job[0].bytes_total)
+                    : job[0].bytes_total == 16'(tag_a.length);
   assign stored_job_ends = job[0].bytes_valid && rest_match;
   assign job_end_allowed = !commit_valid && !(pending_valid && pending_closed) && !(event_valid && event_ends);
   assign end_allowed = !(commit_valid && frame_ends_job) && !(pending_valid && pending_closed)
@@ -1035,13 +1055,19 @@ module usr_realign (
   assign pop_count = discard ? 2'd1 : active_now ? going_pop : idle_pop;
 
   // Abort of a held live frame
+  // Both need a live job with streaming low, for which the start permission
+  // reduces to quiet_start, so the stall is worked out from that and not
+  // from the late active_now.
+  logic quiet_start;
   logic stalled;
   logic abort_go;
   logic abort_send;
   logic idle_end;
 
-  assign stalled = !send_last && !send_full && !merge;
-  assign held = job_active && job[0].live && !streaming && frame_active && stalled && nothing_behind;
+  assign quiet_start = !(stop && stop_flow == job[0].flow) && (anchor_moved || job[0].partial != PARTIAL_NONE);
+  assign stalled = frame_active || (start_base && quiet_start) ? !(going_last || going_full || going_merge) : !idle_merge;
+  assign held = job_active && job[0].live && !streaming && frame_active && !(going_last || going_full || going_merge)
+                && nothing_behind;
   assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && nothing_behind && out_ready
                     && job_end_allowed;
   assign abort_send = abort_go && frame_active && avail != 5'd0;
@@ -1072,7 +1098,8 @@ module usr_realign (
   position_t  end_here;
   logic       end_live;
 
-  assign end_tag = window_tag(5'(left_now[3:0]) - 5'd1, left_count, left_tag, avail_a, tag_a.where, place_b);
+  // A last beat has at most eight bytes, so its end is among the first eight
+  assign end_tag = window_tags[3'(left_now[2:0] - 3'd1)];
 
   // Both ends are counted back from the newest cell number, so that the end
   // tag only meets compares here. The number of cells in between is taken
@@ -1093,9 +1120,11 @@ module usr_realign (
   logic job_ends;
   assign frame_ends_job = !job[0].live && stored_job_ends;
   // An abort or an idle end never comes with a send, so the three ends are
-  // ORed, and the frame end is spelt out from the terms of send_last.
+  // ORed, and the frame end is spelt out from the terms of send_last. Only a
+  // job that is not live ends at a frame end, and such a job may always
+  // start a frame, so the late start permission drops out.
   logic job_ends_frame;
-  assign job_ends_frame = active_now && framer_on && last_fits && !commit_valid && !(pending_valid && pending_closed)
+  assign job_ends_frame = (frame_active || start_base) && framer_on && last_fits && !commit_valid && !(pending_valid && pending_closed)
                           && !(event_valid && event_ends) && frame_ends_job;
   assign job_ends = job_ends_frame || abort_go || idle_end;
   assign skip_request = job_ends && job_number_now == gather_job;
@@ -1205,9 +1234,14 @@ module usr_realign (
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      tags_last[i] = window_tag(5'(last_bytes) + 5'(i), left_count, left_tag, avail_a, tag_a.where, place_b);
-      tags_full[i] = window_tag(5'd8 + 5'(i), left_count, left_tag, avail_a, tag_a.where, place_b);
-      tags_merge[i] = window_tag(5'(i), left_count, left_tag, avail_a, tag_a.where, place_b);
+      tags_last[i] = window_tags[14];
+      for (int k = 0; k < 15; k++) begin
+        if (k >= i && 4'(k - i) == last_bytes) begin
+          tags_last[i] = window_tags[k];
+        end
+      end
+      tags_full[i] = window_tags[8 + i];
+      tags_merge[i] = window_tags[i];
     end
   end
 
@@ -1322,27 +1356,31 @@ module usr_realign (
       pending_live <= 1'b0;
       queue_count <= '0;
     end else begin
-      chain_t queue_next [3];
-      logic [1:0] count_next;
-      queue_next = queue;
-      count_next = queue_count;
-      if (queue_pop) begin
-        queue_next[0] = queue_next[1];
-        queue_next[1] = queue_next[2];
-        count_next = count_next - 2'd1;
-      end
+      // With and without the pop, which free_ready decides late
+      chain_t     kept [3];
+      chain_t     popped [3];
+      logic [1:0] kept_count;
+      logic [1:0] popped_count;
+      kept = queue;
+      kept_count = queue_count;
+      popped[0] = queue[1];
+      popped[1] = queue[2];
+      popped[2] = queue[2];
+      popped_count = queue_count - 2'd1;
       if (move_pending) begin
-        queue_next[count_next] = pending;
-        count_next = count_next + 2'd1;
+        kept[kept_count] = pending;
+        kept_count = kept_count + 2'd1;
+        popped[popped_count] = pending;
+        popped_count = popped_count + 2'd1;
       end
       if (close_anchor) begin
-        queue_next[count_next].head = anchor_close;
-        queue_next[count_next].tail = anchor_close;
-        queue_next[count_next].count = 10'd1;
-        count_next = count_next + 2'd1;
+        kept[kept_count] = '{head: anchor_close, tail: anchor_close, count: 10'd1};
+        kept_count = kept_count + 2'd1;
+        popped[popped_count] = '{head: anchor_close, tail: anchor_close, count: 10'd1};
+        popped_count = popped_count + 2'd1;
       end
-      queue <= queue_next;
-      queue_count <= count_next;
+      queue <= queue_pop ? popped : kept;
+      queue_count <= queue_pop ? popped_count : kept_count;
 
       // Cells of a segment that has completed are ours to return.
       if (live_over) begin
