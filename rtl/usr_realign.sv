@@ -361,7 +361,7 @@ module usr_realign (
   // The two words at the read point
   // The read point is kept one-hot, which turns its flag lookups into plain
   // AND-OR terms. Its word and first byte are loaded when it moves, and
-  // again if its slot opens while it waits there. The second word is the
+  // again each cycle while its slot waits to open. The second word is the
   // next one of the same cell, so that nothing waits on the first word's
   // cell end.
 
@@ -577,9 +577,11 @@ module usr_realign (
     assign history_live[i] = entry_live;
   end
 
-  // Read point. A new slot is always the one after the read point's.
+  // Read point. A new slot is always the one after the read point's. While
+  // the read point's slot is closed its word and first byte are not used, so
+  // they follow the open request, which is the slot's own when it opens.
+  // That keeps the late open_valid out of the read point.
   logic       move;
-  logic       opening_after;
   logic [5:0] first_after;
 
   always_comb begin
@@ -598,8 +600,7 @@ module usr_realign (
     end
   end
 
-  assign opening_after = open_valid && slot_after[fill_index];
-  assign first_after = opening_after ? open_first : slot_first[slot_number(slot_after[3:1])];
+  assign first_after = slot_open[slot_number(slot_after[3:1])] ? slot_first[slot_number(slot_after[3:1])] : open_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -630,7 +631,7 @@ module usr_realign (
       end else if (take1) begin
         read_word <= word_after;
         fresh <= 1'b0;
-      end else if (fresh && open_valid && read_slot[fill_index]) begin
+      end else if (!open1) begin
         read_word <= 8'b0000_0001 << open_first[5:3];
         read_low <= open_first[2:0];
       end
