@@ -263,18 +263,30 @@ module usr_realign (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_open[s] <= 1'b0;
+      end else if (clear) begin
+        slot_open[s] <= 1'b0;
+      end else if (opening) begin
+        slot_open[s] <= 1'b1;
+      end else if (release_mask[s]) begin
+        slot_open[s] <= 1'b0;
+      end
+    end
+
+    // Nothing reads a slot's other fields while it is closed, so the slot
+    // next in line takes them from the open request every cycle until it
+    // opens, and the late open_valid reaches only slot_open. A cell that
+    // ends the job is closed as it opens.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         slot_have[s] <= '0;
         slot_closed[s] <= 1'b0;
         slot_job[s] <= 1'b0;
         slot_spec[s] <= 1'b0;
         slot_end[s] <= '0;
       end else if (clear) begin
-        slot_open[s] <= 1'b0;
         slot_have[s] <= '0;
         slot_spec[s] <= 1'b0;
-      end else if (opening) begin
-        // A cell that ends the job is closed as it opens.
-        slot_open[s] <= 1'b1;
+      end else if (waiting) begin
         slot_have[s] <= '0;
         slot_closed[s] <= closing;
         slot_end[s] <= closing ? close_word : 8'd0;
@@ -289,9 +301,6 @@ module usr_realign (
           slot_spec[s] <= 1'b0;
           slot_job[s] <= 1'b0;
         end
-        if (release_mask[s]) begin
-          slot_open[s] <= 1'b0;
-        end
         if (fill_valid && fill_slot == 2'(s)) begin
           slot_have[s] <= slot_have[s] | fill_mask;
         end
@@ -302,11 +311,8 @@ module usr_realign (
       end
     end
 
-    // Nothing reads these fields while the slot is closed, so the slot next
-    // in line takes them from the open request every cycle until it opens,
-    // and the late open_valid reaches only the flags above. The end count
-    // is read only behind a bit of slot_end, which loads with it. A job
-    // whose head cell has nothing left starts in the cell after it.
+    // The end count is read only behind a bit of slot_end, which loads with
+    // it. A job whose head cell has nothing left starts in the cell after it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_live[s] <= 1'b0;
