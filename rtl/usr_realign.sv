@@ -713,9 +713,11 @@ module usr_realign (
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      from_first[i] = 4'(i) + 4'(pop_count) == 4'(word_count);
-      from_second[i] = 4'(i) + 4'(pop_count) > 4'(word_count);
+      from_first[i] = 1'b0;
+      from_second[i] = 1'b0;
       for (int d = 0; d < 3; d++) begin
+        from_first[i] = from_first[i] || (pop_count == 2'(d) && 4'(i + d) == 4'(word_count));
+        from_second[i] = from_second[i] || (pop_count == 2'(d) && 4'(i + d) > 4'(word_count));
         from_word[d][i] = pop_count == 2'(d) && i + d < QUEUE_DEPTH && 4'(i + d) < 4'(word_count);
       end
     end
@@ -888,10 +890,10 @@ module usr_realign (
   end
 
   // Tag of each window byte: its cell, its place in the cell plus one, and
-  // whether it can be the cell's last byte (a byte of a cell that was still
-  // open when we read it can). Every byte is worked out once against shared
-  // compares, so that left_count and avail_a, which are sums, do not fan out
-  // to each user of a tag.
+  // whether it can be the cell's last byte, as every byte of a cell that was
+  // still open when we read it can. Each byte is worked out once against
+  // shared compares, so that left_count and avail_a do not fan out to every
+  // user of a tag.
   tag_t [14:0] window_tags;
 
   always_comb begin
