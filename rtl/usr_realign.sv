@@ -1,6 +1,6 @@
 // Byte realigner and packet output
 //
-// We move slot words in stream order, up to two a cycle, into a five-word
+// We move slot words in stream order, up to two a cycle, into a seven-word
 // queue, each word shifted down to its first byte and tagged with its cell.
 // The framer joins the bytes left from the last beat with the first two queue
 // words, sends a full beat or the frame's last bytes, and reads the next LEN
@@ -98,8 +98,10 @@ module usr_realign (
 
   // A queue word is one slot word shifted down to its first byte. Cells are
   // numbered in the order we enter them, and the low bits of the number index
-  // the cell history. A word's bytes are all of one cell.
+  // the cell history. A word's bytes are all of one cell. The tag carries
+  // the cell's address as well, so that a frame end needs no history read.
   typedef struct packed {
+    logic [8:0] cell_id;
     logic [3:0] count;
     logic [4:0] order;
     logic [5:0] place;
@@ -121,6 +123,7 @@ module usr_realign (
   // Leftover byte: its cell, its place in the cell plus one, and whether it
   // can be the cell's last byte
   typedef struct packed {
+    logic [8:0] cell_id;
     logic [4:0] order;
     logic [5:0] end_byte;
     logic       last;
@@ -171,27 +174,38 @@ module usr_realign (
     return index + 2'd1;
   endfunction
 
-  // A byte of a cell that was still open when we read it counts as a
-  // possible last byte.
-  function automatic tag_t byte_tag(input word_place_t word, input logic [3:0] index);
-    tag_t tag;
-    tag.order = word.order;
-    tag.end_byte = word.place + 6'(index) + 6'd1;
-    tag.last = word.open || (word.ends && index == word.count - 4'd1);
-    return tag;
+  // LEN plus the six header bytes, and a frame length less one beat. Both
+  // are spelt out bit by bit, because the adders that synthesis builds for
+  // them ripple through the framer's decision.
+  function automatic logic [11:0] plus_six(input logic [11:0] value);
+    logic       carry;
+    logic [8:0] high;
+    carry = value[2:1] != 2'd0;
+    for (int k = 0; k < 9; k++) begin
+      high[k] = value[3 + k] ^ (carry && (value[3 +: 9] | ~(9'h1FF >> (9 - k))) == 9'h1FF);
+    end
+    return {high, 3'(value[2:0] + 3'd6)};
   endfunction
 
-  // Byte of the framer window: leftover bytes, then the first and second
-  // queue words
-  function automatic tag_t window_tag(input logic [4:0] index, input logic [2:0] left_count, input tag_t [6:0] left,
-                                      input logic [3:0] first_end, input word_place_t first, input word_place_t second);
-    if (index < 5'(left_count)) begin
-      return left[index[2:0]];
+  function automatic logic [11:0] minus_eight(input logic [11:0] value);
+    logic [8:0] high;
+    for (int k = 0; k < 9; k++) begin
+      high[k] = value[3 + k] ^ ((value[3 +: 9] & ~(9'h1FF << k)) == 9'd0);
     end
-    if (index < 5'(first_end)) begin
-      return byte_tag(first, 4'(index - 5'(left_count)));
-    end
-    return byte_tag(second, 4'(index - 5'(first_end)));
+    return {high, value[2:0]};
+  endfunction
+
+  // Whether first plus second equals total, without a carry chain. With
+  // w = ~total, first + second + w is all ones exactly when the sum matches,
+  // and that holds when the carry-save sum and carry bits are complements.
+  function automatic logic sum_equals(input logic [15:0] first, input logic [15:0] second, input logic [15:0] total);
+    logic [15:0] inverse;
+    logic [15:0] half_sum;
+    logic [15:0] carry;
+    inverse = ~total;
+    half_sum = first ^ second ^ inverse;
+    carry = (first & second) | (first & inverse) | (second & inverse);
+    return (half_sum ^ {carry[14:0], 1'b0}) == 16'hFFFF;
   endfunction
 
   // Slot and word numbers of one-hot read points
@@ -204,10 +218,10 @@ module usr_realign (
   endfunction
 
   // Whole cell number of a history index. At most seven leftover bytes,
-  // five queue words and a few head numbers are in flight, so every cell
+  // seven queue words and a few head numbers are in flight, so every cell
   // still referred to is well under 32 numbers behind the newest.
   function automatic logic [9:0] full_order(input logic [9:0] newest, input logic [4:0] order);
-    return newest - 10'(5'(newest[4:0] - order));
+    return {newest[9:5] - 5'(order > newest[4:0]), order};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -239,40 +253,45 @@ module usr_realign (
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic opening;
+    logic waiting;
+    logic closing;
 
     assign opening = open_valid && fill_index == 2'(s);
+    assign waiting = fill_index == 2'(s) && !slot_open[s];
+    assign closing = close_valid && close_slot == 2'(s);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_open[s] <= 1'b0;
-        slot_have[s] <= '0;
-        slot_closed[s] <= 1'b0;
-        slot_live[s] <= 1'b0;
-        slot_job[s] <= 1'b0;
-        slot_spec[s] <= 1'b0;
-        slot_lead[s] <= 1'b0;
-        slot_cell[s] <= '0;
-        slot_first[s] <= '0;
-        slot_end[s] <= '0;
-        slot_end_count[s] <= '0;
       end else if (clear) begin
         slot_open[s] <= 1'b0;
+      end else if (opening) begin
+        slot_open[s] <= 1'b1;
+      end else if (release_mask[s]) begin
+        slot_open[s] <= 1'b0;
+      end
+    end
+
+    // Nothing reads a slot's other fields while it is closed, so the slot
+    // next in line takes them from the open request every cycle until it
+    // opens, and the late open_valid reaches only slot_open. A cell that
+    // ends the job is closed as it opens.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_have[s] <= '0;
+        slot_closed[s] <= 1'b0;
+        slot_job[s] <= 1'b0;
+        slot_spec[s] <= 1'b0;
+        slot_end[s] <= '0;
+      end else if (clear) begin
         slot_have[s] <= '0;
         slot_spec[s] <= 1'b0;
-      end else if (opening) begin
-        // A cell that ends the job is closed as it opens. A job whose head
-        // cell has nothing left starts in the cell after it.
-        slot_open[s] <= 1'b1;
+      end else if (waiting) begin
         slot_have[s] <= '0;
-        slot_closed[s] <= close_valid && close_slot == 2'(s);
-        slot_end[s] <= close_valid && close_slot == 2'(s) ? close_word : 8'd0;
-        slot_end_count[s] <= close_count;
-        slot_live[s] <= open_live;
+        slot_closed[s] <= closing;
+        slot_end[s] <= closing ? close_word : 8'd0;
         slot_job[s] <= open_job;
         slot_spec[s] <= open_spec;
-        slot_lead[s] <= open_job && job_head.cell_id != open_cell;
-        slot_cell[s] <= open_cell;
-        slot_first[s] <= open_first;
       end else begin
         // Read-ahead confirmed or cancelled
         if (spec_confirm) begin
@@ -282,15 +301,33 @@ module usr_realign (
           slot_spec[s] <= 1'b0;
           slot_job[s] <= 1'b0;
         end
-        if (release_mask[s]) begin
-          slot_open[s] <= 1'b0;
-        end
         if (fill_valid && fill_slot == 2'(s)) begin
           slot_have[s] <= slot_have[s] | fill_mask;
         end
-        if (close_valid && close_slot == 2'(s)) begin
+        if (closing) begin
           slot_closed[s] <= 1'b1;
           slot_end[s] <= close_word;
+        end
+      end
+    end
+
+    // The end count is read only behind a bit of slot_end, which loads with
+    // it. A job whose head cell has nothing left starts in the cell after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_live[s] <= 1'b0;
+        slot_lead[s] <= 1'b0;
+        slot_cell[s] <= '0;
+        slot_first[s] <= '0;
+        slot_end_count[s] <= '0;
+      end else begin
+        if (waiting) begin
+          slot_live[s] <= open_live;
+          slot_lead[s] <= open_job && job_head.cell_id != open_cell;
+          slot_cell[s] <= open_cell;
+          slot_first[s] <= open_first;
+        end
+        if (closing) begin
           slot_end_count[s] <= close_count;
         end
       end
@@ -330,7 +367,7 @@ module usr_realign (
   // The two words at the read point
   // The read point is kept one-hot, which turns its flag lookups into plain
   // AND-OR terms. Its word and first byte are loaded when it moves, and
-  // again if its slot opens while it waits there. The second word is the
+  // again each cycle while its slot waits to open. The second word is the
   // next one of the same cell, so that nothing waits on the first word's
   // cell end.
 
@@ -485,6 +522,7 @@ module usr_realign (
     field_low = count1 > 4'd3 ? 8'(data1 >> {low1 + 3'd3, 3'b000}) : 8'(after_first >> {2'd3 - count1[1:0], 3'b000});
     field = {field_high, field_low};
 
+    first_tag.where.cell_id = slot_cell[slot1];
     first_tag.where.count = take1 ? count1 : 4'd0;
     first_tag.where.order = order1[4:0];
     first_tag.where.place = {word1, low1};
@@ -495,10 +533,11 @@ module usr_realign (
     first_tag.head_live = !slot_lead[slot1] && slot_live[slot1];
     first_tag.job_number = enter ? gather_job + 2'd1 : gather_job;
     first_tag.length_valid = enter && take1 && total >= 5'd4 && field <= 16'd2042;
-    first_tag.length = 12'(field + 16'd6);
+    first_tag.length = plus_six(field[11:0]);
     first_tag.length_small = field <= 16'd2;
 
     second_tag = '0;
+    second_tag.where.cell_id = slot_cell[slot1];
     second_tag.where.count = count2;
     second_tag.where.order = order1[4:0];
     second_tag.where.place = {word1 + 3'd1, 3'b000};
@@ -544,9 +583,11 @@ module usr_realign (
     assign history_live[i] = entry_live;
   end
 
-  // Read point. A new slot is always the one after the read point's.
+  // Read point. A new slot is always the one after the read point's. While
+  // the read point's slot is closed its word and first byte are not used, so
+  // they follow the open request, which is the slot's own when it opens.
+  // That keeps the late open_valid out of the read point.
   logic       move;
-  logic       opening_after;
   logic [5:0] first_after;
 
   always_comb begin
@@ -565,8 +606,7 @@ module usr_realign (
     end
   end
 
-  assign opening_after = open_valid && slot_after[fill_index];
-  assign first_after = opening_after ? open_first : slot_first[slot_number(slot_after[3:1])];
+  assign first_after = slot_open[slot_number(slot_after[3:1])] ? slot_first[slot_number(slot_after[3:1])] : open_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -597,7 +637,7 @@ module usr_realign (
       end else if (take1) begin
         read_word <= word_after;
         fresh <= 1'b0;
-      end else if (fresh && open_valid && read_slot[fill_index]) begin
+      end else if (!open1) begin
         read_word <= 8'b0000_0001 << open_first[5:3];
         read_low <= open_first[2:0];
       end
@@ -639,9 +679,9 @@ module usr_realign (
 
   // ---------------------------------------------------------------------------
   // Word queue
-  // Five words, the head first, so that the framer starts from flops. The
+  // Seven words, the head first, so that the framer starts from flops. The
   // whole queue loads through one clock gate whenever a word comes or goes.
-  // Only the first two reach the framer. The other three let the gather
+  // Only the first two reach the framer. The other five let the gather
   // empty slots early, so that the fetch can refill them before the ingress
   // holds off its bank reads, which with 72-byte segments happens for about
   // 24 cycles in every 108.
@@ -664,23 +704,39 @@ module usr_realign (
     .gated_clk(queue_clk)
   );
 
-  // Queue with this cycle's words behind it, then moved up by the pops
-  always_ff @(posedge queue_clk) begin
-    logic [63:0] joined_data [QUEUE_DEPTH + 2];
-    word_tag_t   joined_tag [QUEUE_DEPTH + 2];
-    for (int j = 0; j < QUEUE_DEPTH + 2; j++) begin
-      joined_data[j] = 3'(j) == word_count ? first_data : second_data;
-      joined_tag[j] = 3'(j) == word_count ? first_tag : second_tag;
-    end
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      if (3'(j) < word_count) begin
-        joined_data[j] = word_data[j];
-        joined_tag[j] = word_tag[j];
+  // Queue with this cycle's words behind it, then moved up by the pops.
+  // Each entry picks its source by its own one-hot select, so that the late
+  // pop count and the late pushed words meet only an AND-OR at the flops.
+  logic [QUEUE_DEPTH - 1:0] from_first;
+  logic [QUEUE_DEPTH - 1:0] from_second;
+  logic [QUEUE_DEPTH - 1:0] from_word [3];
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      from_first[i] = 1'b0;
+      from_second[i] = 1'b0;
+      for (int d = 0; d < 3; d++) begin
+        from_first[i] = from_first[i] || (pop_count == 2'(d) && 4'(i + d) == 4'(word_count));
+        from_second[i] = from_second[i] || (pop_count == 2'(d) && 4'(i + d) > 4'(word_count));
+        from_word[d][i] = pop_count == 2'(d) && i + d < QUEUE_DEPTH && 4'(i + d) < 4'(word_count);
       end
     end
+  end
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      word_data[i] <= joined_data[i + int'(pop_count)];
-      word_tag[i] <= joined_tag[i + int'(pop_count)];
+      logic [63:0] data_next;
+      word_tag_t   tag_next;
+      data_next = (from_first[i] ? first_data : 64'd0) | (from_second[i] ? second_data : 64'd0);
+      tag_next = (from_first[i] ? first_tag : word_tag_t'('0)) | (from_second[i] ? second_tag : word_tag_t'('0));
+      for (int d = 0; d < 3; d++) begin
+        if (i + d < QUEUE_DEPTH) begin
+          data_next = data_next | (from_word[d][i] ? word_data[i + d] : 64'd0);
+          tag_next = tag_next | (from_word[d][i] ? word_tag[i + d] : word_tag_t'('0));
+        end
+      end
+      word_data[i] <= data_next;
+      word_tag[i] <= tag_next;
     end
   end
 
@@ -788,7 +844,6 @@ module usr_realign (
   logic [2:0]   left_count;
   logic [7:0]   left_shift;
   tag_t [6:0]   left_tag;
-  tag_t [6:0]   left_tag_now;
   logic [7:0]   window [15];
   logic [3:0]   avail_a;
   logic [4:0]   avail;
@@ -805,19 +860,65 @@ module usr_realign (
   assign avail_a = 4'(left_count) + count_a;
   assign avail = 5'(avail_a) + 5'(count_b);
 
+  // Word B is shifted past word A's bytes and then past the leftover bytes,
+  // so that both shifts are selected by flops rather than by avail_a. Only
+  // the shifted words meet own_a and own_b, which keeps those two off the
+  // shifters.
   always_comb begin
     logic [119:0] joined;
-    joined = {64'd0, left_bytes};
-    for (int i = 0; i < 8; i++) begin
-      if (own_a && left_shift[i]) begin
-        joined = joined | 120'({56'd0, data_a} << (8 * i));
+    logic [119:0] after_a;
+    logic [119:0] placed_a;
+    logic [119:0] placed_b;
+    after_a = '0;
+    for (int k = 0; k <= 8; k++) begin
+      if (tag_a.where.count == 4'(k)) begin
+        after_a = after_a | 120'({56'd0, data_b} << (8 * k));
       end
     end
-    if (own_b) begin
-      joined = joined | 120'({56'd0, data_b} << {avail_a, 3'b000});
+    placed_a = '0;
+    placed_b = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (left_shift[i]) begin
+        placed_a = placed_a | 120'({56'd0, data_a} << (8 * i));
+        placed_b = placed_b | (after_a << (8 * i));
+      end
     end
+    joined = {64'd0, left_bytes} | (own_a ? placed_a : 120'd0) | (own_b ? placed_b : 120'd0);
     for (int i = 0; i < 15; i++) begin
       window[i] = joined[8 * i +: 8];
+    end
+  end
+
+  // Tag of each window byte: its cell, its place in the cell plus one, and
+  // whether it can be the cell's last byte, as every byte of a cell that was
+  // still open when we read it can. Each byte is worked out once against
+  // shared compares, so that left_count and avail_a do not fan out to every
+  // user of a tag.
+  tag_t [14:0] window_tags;
+
+  always_comb begin
+    logic [5:0] base_a;
+    logic [5:0] base_b;
+    logic [4:0] last_in_a;
+    logic [4:0] last_in_b;
+    base_a = tag_a.where.place + 6'd1 - 6'(left_count);
+    base_b = place_b.place + 6'd1 - 6'(avail_a);
+    last_in_a = 5'(avail_a) - 5'd1;
+    last_in_b = 5'(avail_a) + 5'(place_b.count) - 5'd1;
+    for (int k = 0; k < 15; k++) begin
+      if (k < 7 && 3'(k) < left_count) begin
+        window_tags[k] = left_tag[k < 7 ? k : 0];
+      end else if (4'(k) < avail_a) begin
+        window_tags[k].cell_id = tag_a.where.cell_id;
+        window_tags[k].order = tag_a.where.order;
+        window_tags[k].end_byte = base_a + 6'(k);
+        window_tags[k].last = tag_a.where.open || (tag_a.where.ends && 5'(k) == last_in_a);
+      end else begin
+        window_tags[k].cell_id = place_b.cell_id;
+        window_tags[k].order = place_b.order;
+        window_tags[k].end_byte = base_b + 6'(k);
+        window_tags[k].last = place_b.open || (place_b.ends && 5'(k) == last_in_b);
+      end
     end
   end
 
@@ -865,24 +966,30 @@ module usr_realign (
 
   logic        load_next;
   logic        active_now;
+  logic        start_base;
   logic [11:0] left_now;
   logic        left_small;
   logic        hold_back;
-  logic        first_now;
 
   // A live job starts no frame while the front end drops the flow's partial
   // frame, nor one past the last complete frame once the segment is in and
   // the flow has no partial frame.
   logic start_allowed;
-  assign start_allowed = !job[0].live || (!(stop && stop_flow == job[0].flow)
-                                          && (streaming || anchor_now != job[0].ready
-                                              || job[0].partial != PARTIAL_NONE));
+  logic anchor_moved;
 
-  assign load_next = job_active && !frame_active && next_valid && job_goes_on && start_allowed;
-  assign first_now = job_starting && tag_a.length_valid && start_allowed;
-  assign active_now = frame_active || load_next || first_now;
-  assign left_now = frame_active ? frame_left : job_starting ? tag_a.length : next_length;
-  assign left_small = frame_active ? frame_small : job_starting ? tag_a.length_small : next_small;
+  assign anchor_moved = job_starting ? job[0].head != job[0].ready : anchor != job[0].ready;
+  assign start_allowed = !job[0].live || (!(stop && stop_flow == job[0].flow)
+                                          && (streaming || anchor_moved || job[0].partial != PARTIAL_NONE));
+
+  // The start permission comes late, so every choice below is made both
+  // with and without a frame going, and active_now picks one at the end.
+  assign start_base = job_active ? !frame_active && next_valid && job_goes_on : job_starting && tag_a.length_valid;
+  assign load_next = job_active && start_base && start_allowed;
+  assign active_now = frame_active || (start_base && start_allowed);
+  // Outside a job nothing is sent unless one starts, so the first LEN is
+  // picked by job_active alone, which is a flop, rather than by job_starting.
+  assign left_now = frame_active ? frame_left : job_active ? next_length : tag_a.length;
+  assign left_small = frame_active ? frame_small : job_active ? next_small : tag_a.length_small;
 
   // A live frame always keeps one byte back, so that it can still end on a
   // beat with data if it has to be cut short. Waiting until nothing more is
@@ -898,11 +1005,10 @@ module usr_realign (
   // A frame that ends a job waits for the last job's state write, and any
   // frame end waits for the last job's returns to move on. Both clear within
   // a cycle or two.
-  logic [15:0] job_rest;
-  logic        rest_match;
-  assign job_rest = job[0].bytes_total - job_sent;
-  assign rest_match = frame_active ? job_rest == 16'(frame_left)
-                    : job_starting ? job[0].bytes_total == 16'(tag_a.length) : job_rest == 16'(next_length);
+  logic rest_match;
+  assign rest_match = frame_active ? sum_equals(job_sent, 16'(frame_left), job[0].bytes_total)
+                    : job_active ? sum_equals(job_sent, 16'(next_length), job[0].bytes_total)
+                    : job[0].bytes_total == 16'(tag_a.length);
   assign stored_job_ends = job[0].bytes_valid && rest_match;
   assign job_end_allowed = !commit_valid && !(pending_valid && pending_closed) && !(event_valid && event_ends);
   assign end_allowed = !(commit_valid && frame_ends_job) && !(pending_valid && pending_closed)
@@ -930,34 +1036,47 @@ module usr_realign (
   assign full_b = avail_a < 4'd8;
   assign merge_b = own_b && avail <= 5'd7;
 
-  always_comb begin
-    send_last = 1'b0;
-    send_full = 1'b0;
-    merge = 1'b0;
-    if (out_ready && (job_active || job_starting)) begin
-      if (active_now && last_fits && end_allowed) begin
-        send_last = 1'b1;
-      end else if (active_now && !left_small && avail >= (hold_back ? 5'd9 : 5'd8)) begin
-        send_full = 1'b1;
-      end else if (own_a && avail_a <= 4'd7 && !(active_now && last_fits)) begin
-        merge = 1'b1;
-      end
-    end
-    sent = send_last ? last_bytes : send_full ? 4'd8 : 4'd0;
-    take_a = send_last ? last_a : send_full || merge;
-    take_b = send_last ? last_b : send_full ? full_b : merge && merge_b;
-  end
+  // With a frame going
+  logic       framer_on;
+  logic       going_last;
+  logic       going_full;
+  logic       going_merge;
+  logic [1:0] going_pop;
 
-  assign pop_count = discard ? 2'd1 : 2'(take_a) + 2'(take_b);
+  // Without one
+  logic       idle_merge;
+  logic [1:0] idle_pop;
+
+  assign framer_on = out_ready && (job_active || job_starting);
+  assign going_last = framer_on && last_fits && end_allowed;
+  assign going_full = framer_on && !(last_fits && end_allowed) && !left_small && avail >= (hold_back ? 5'd9 : 5'd8);
+  assign going_merge = framer_on && !going_full && !last_fits && own_a && avail_a <= 4'd7;
+  assign going_pop = going_last ? 2'(last_a) + 2'(last_b) : going_full ? 2'd1 + 2'(full_b) : 2'(going_merge) + 2'(going_merge && merge_b);
+  assign idle_merge = framer_on && own_a && avail_a <= 4'd7;
+  assign idle_pop = 2'(idle_merge) + 2'(idle_merge && merge_b);
+
+  assign send_last = active_now && going_last;
+  assign send_full = active_now && going_full;
+  assign merge = active_now ? going_merge : idle_merge;
+  assign sent = send_last ? last_bytes : send_full ? 4'd8 : 4'd0;
+  assign take_a = send_last ? last_a : send_full || merge;
+  assign take_b = send_last ? last_b : send_full ? full_b : merge && merge_b;
+  assign pop_count = discard ? 2'd1 : active_now ? going_pop : idle_pop;
 
   // Abort of a held live frame
+  // Both need a live job with streaming low, for which the start permission
+  // reduces to quiet_start, so the stall is worked out from that and not
+  // from the late active_now.
+  logic quiet_start;
   logic stalled;
   logic abort_go;
   logic abort_send;
   logic idle_end;
 
-  assign stalled = !send_last && !send_full && !merge;
-  assign held = job_active && job[0].live && !streaming && frame_active && stalled && nothing_behind;
+  assign quiet_start = !(stop && stop_flow == job[0].flow) && (anchor_moved || job[0].partial != PARTIAL_NONE);
+  assign stalled = frame_active || (start_base && quiet_start) ? !(going_last || going_full || going_merge) : !idle_merge;
+  assign held = job_active && job[0].live && !streaming && frame_active && !(going_last || going_full || going_merge)
+                && nothing_behind;
   assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && nothing_behind && out_ready
                     && job_end_allowed;
   assign abort_send = abort_go && frame_active && avail != 5'd0;
@@ -988,7 +1107,8 @@ module usr_realign (
   position_t  end_here;
   logic       end_live;
 
-  assign end_tag = window_tag(5'(left_now[3:0]) - 5'd1, left_count, left_tag_now, avail_a, tag_a.where, place_b);
+  // A last beat has at most eight bytes, so its end is among the first eight
+  assign end_tag = window_tags[3'(left_now[2:0] - 3'd1)];
 
   // Both ends are counted back from the newest cell number, so that the end
   // tag only meets compares here. The number of cells in between is taken
@@ -1000,85 +1120,92 @@ module usr_realign (
   assign anchor_distance = gather_order - anchor_order_now;
   assign anchor_before = anchor_distance - 10'd1;
   assign end_distance = gather_order[4:0] - end_tag.order;
-  assign end_order = gather_order - 10'(end_distance);
-  assign end_here.cell_id = history[end_tag.order];
+  assign end_order = full_order(gather_order, end_tag.order);
+  assign end_here.cell_id = end_tag.cell_id;
   assign end_here.end_byte = end_tag.end_byte;
   assign end_live = history_live[end_tag.order];
 
   // Job end
   logic job_ends;
   assign frame_ends_job = !job[0].live && stored_job_ends;
-  assign job_ends = send_last ? frame_ends_job : abort_go || idle_end;
+  // An abort or an idle end never comes with a send, so the three ends are
+  // ORed, and the frame end is spelt out from the terms of send_last. Only a
+  // job that is not live ends at a frame end, and such a job may always
+  // start a frame, so the late start permission drops out.
+  logic job_ends_frame;
+  assign job_ends_frame = (frame_active || start_base) && framer_on && last_fits && !commit_valid && !(pending_valid && pending_closed)
+                          && !(event_valid && event_ends) && frame_ends_job;
+  assign job_ends = job_ends_frame || abort_go || idle_end;
   assign skip_request = job_ends && job_number_now == gather_job;
 
   // LEN of a following frame, from bytes 2 and 3 behind the current frame's
   // end, or behind the window start when no frame is going. We look only at
   // frames that end within 11 bytes, which still finds the LEN in the
   // cycle of the last beat whenever two full words are queued.
-  logic        peek_near;
-  logic [3:0]  peek;
   logic        peek_ok;
-  logic [11:0] peek_length;
-  logic        peek_small;
+  logic        going_peek_ok;
+  logic [11:0] going_peek_length;
+  logic        going_peek_small;
+  logic        idle_peek_ok;
+  logic [11:0] idle_peek_length;
+  logic        idle_peek_small;
 
   always_comb begin
-    logic [15:0] field;
-    peek_near = !active_now || left_now <= 12'd11;
-    peek = active_now && peek_near ? 4'(left_now) : 4'd0;
-    field = {window[peek + 4'd2], window[peek + 4'd3]};
-    peek_ok = (job_active || job_starting) && peek_near && 5'(peek) + 5'd4 <= avail && field <= 16'd2042;
-    peek_length = 12'(field + 16'd6);
-    peek_small = field <= 16'd2;
+    logic [3:0]  peek;
+    logic [15:0] going_field;
+    logic [15:0] idle_field;
+    peek = 4'(left_now);
+    going_field = {window[peek + 4'd2], window[peek + 4'd3]};
+    going_peek_ok = (job_active || job_starting) && left_now <= 12'd11 && 5'(peek) + 5'd4 <= avail
+                    && going_field <= 16'd2042;
+    going_peek_length = plus_six(going_field[11:0]);
+    going_peek_small = going_field <= 16'd2;
+    idle_field = {window[2], window[3]};
+    idle_peek_ok = (job_active || job_starting) && avail >= 5'd4 && idle_field <= 16'd2042;
+    idle_peek_length = plus_six(idle_field[11:0]);
+    idle_peek_small = idle_field <= 16'd2;
   end
 
+  assign peek_ok = active_now ? going_peek_ok : idle_peek_ok;
+
+  // Frame length and LEN registers are read only while their valid flag is
+  // set, so they load without waiting for the job end or the send decision
+  // whenever the flag will be clear.
   logic        frame_active_next;
   logic [11:0] frame_left_next;
   logic        frame_small_next;
   logic        next_valid_next;
   logic [11:0] next_length_next;
   logic        next_small_next;
+  logic        next_kept;
   logic        after_full_small;
 
   assign after_full_small = left_now <= 12'd16;
+  assign next_kept = next_valid && !load_next;
 
   always_comb begin
-    frame_active_next = frame_active;
-    frame_left_next = frame_left;
-    frame_small_next = frame_small;
-    next_valid_next = next_valid;
-    next_length_next = next_length;
-    next_small_next = next_small;
-    if (job_ends) begin
-      frame_active_next = 1'b0;
-      next_valid_next = 1'b0;
-    end else if (send_last) begin
-      next_valid_next = 1'b0;
-      if (next_valid && !load_next) begin
-        frame_active_next = 1'b1;
-        frame_left_next = next_length;
-        frame_small_next = next_small;
-      end else if (peek_ok) begin
-        frame_active_next = 1'b1;
-        frame_left_next = peek_length;
-        frame_small_next = peek_small;
-      end else begin
-        frame_active_next = 1'b0;
-      end
+    if (send_last) begin
+      frame_left_next = next_kept ? next_length : going_peek_length;
+      frame_small_next = next_kept ? next_small : going_peek_small;
+    end else if (send_full) begin
+      frame_left_next = minus_eight(left_now);
+      frame_small_next = after_full_small;
     end else begin
-      if (active_now) begin
-        frame_active_next = 1'b1;
-        frame_left_next = send_full ? left_now - 12'd8 : left_now;
-        frame_small_next = send_full ? after_full_small : left_small;
-      end
-      if (load_next) begin
-        next_valid_next = 1'b0;
-      end
-      if (peek_ok && (!next_valid || load_next)) begin
-        next_valid_next = 1'b1;
-        next_length_next = peek_length;
-        next_small_next = peek_small;
-      end
+      frame_left_next = left_now;
+      frame_small_next = left_small;
     end
+    if (next_kept) begin
+      next_length_next = next_length;
+      next_small_next = next_small;
+    end else if (active_now) begin
+      next_length_next = going_peek_length;
+      next_small_next = going_peek_small;
+    end else begin
+      next_length_next = idle_peek_length;
+      next_small_next = idle_peek_small;
+    end
+    frame_active_next = !job_ends && (send_last ? next_kept || going_peek_ok : active_now);
+    next_valid_next = !job_ends && !send_last && (next_kept || peek_ok);
   end
 
   // Leftover after this cycle, cleared above its count so that the window
@@ -1107,43 +1234,31 @@ module usr_realign (
     left_bytes_next = send_last ? bytes_last : send_full ? bytes_full : bytes_merge;
   end
 
-  // The tags of the leftover bytes are worked out a cycle late, from what
-  // the window held, so that the send decision does not reach them. Until
-  // then left_tag_now gives them. A cycle without a move is recorded as
-  // nothing sent from seven leftover bytes, which leaves the tags as they
-  // are.
-  logic [3:0]  moved_sent;
-  logic [2:0]  moved_count;
-  logic [3:0]  moved_avail;
-  word_place_t moved_a;
-  word_place_t moved_b;
+  // Tags of the leftover bytes, picked the same three ways as the bytes.
+  // Tags above left_count are never read, so they load without waiting for
+  // the job end.
+  tag_t [6:0] tags_last;
+  tag_t [6:0] tags_full;
+  tag_t [6:0] tags_merge;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      left_tag_now[i] = window_tag(5'(moved_sent) + 5'(i), moved_count, left_tag, moved_avail, moved_a, moved_b);
+      tags_last[i] = window_tags[14];
+      for (int k = 0; k < 15; k++) begin
+        if (k >= i && 4'(k - i) == last_bytes) begin
+          tags_last[i] = window_tags[k];
+        end
+      end
+      tags_full[i] = window_tags[8 + i];
+      tags_merge[i] = window_tags[i];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      moved_sent <= '0;
-      moved_count <= 3'd7;
-      moved_avail <= '0;
-      moved_a <= '0;
-      moved_b <= '0;
       left_tag <= '0;
-    end else begin
-      if ((take_a || sent != 4'd0) && !job_ends && !clear) begin
-        moved_sent <= sent;
-        moved_count <= left_count;
-      end else begin
-        moved_sent <= '0;
-        moved_count <= 3'd7;
-      end
-      moved_avail <= avail_a;
-      moved_a <= tag_a.where;
-      moved_b <= place_b;
-      left_tag <= left_tag_now;
+    end else if (take_a || sent != 4'd0) begin
+      left_tag <= send_last ? tags_last : send_full ? tags_full : tags_merge;
     end
   end
 
@@ -1250,27 +1365,31 @@ module usr_realign (
       pending_live <= 1'b0;
       queue_count <= '0;
     end else begin
-      chain_t queue_next [3];
-      logic [1:0] count_next;
-      queue_next = queue;
-      count_next = queue_count;
-      if (queue_pop) begin
-        queue_next[0] = queue_next[1];
-        queue_next[1] = queue_next[2];
-        count_next = count_next - 2'd1;
-      end
+      // With and without the pop, which free_ready decides late
+      chain_t     kept [3];
+      chain_t     popped [3];
+      logic [1:0] kept_count;
+      logic [1:0] popped_count;
+      kept = queue;
+      kept_count = queue_count;
+      popped[0] = queue[1];
+      popped[1] = queue[2];
+      popped[2] = queue[2];
+      popped_count = queue_count - 2'd1;
       if (move_pending) begin
-        queue_next[count_next] = pending;
-        count_next = count_next + 2'd1;
+        kept[kept_count] = pending;
+        kept_count = kept_count + 2'd1;
+        popped[popped_count] = pending;
+        popped_count = popped_count + 2'd1;
       end
       if (close_anchor) begin
-        queue_next[count_next].head = anchor_close;
-        queue_next[count_next].tail = anchor_close;
-        queue_next[count_next].count = 10'd1;
-        count_next = count_next + 2'd1;
+        kept[kept_count] = '{head: anchor_close, tail: anchor_close, count: 10'd1};
+        kept_count = kept_count + 2'd1;
+        popped[popped_count] = '{head: anchor_close, tail: anchor_close, count: 10'd1};
+        popped_count = popped_count + 2'd1;
       end
-      queue <= queue_next;
-      queue_count <= count_next;
+      queue <= queue_pop ? popped : kept;
+      queue_count <= queue_pop ? popped_count : kept_count;
 
       // Cells of a segment that has completed are ours to return.
       if (live_over) begin
