@@ -72,6 +72,7 @@
       "+test=exhaustion",
       "+test=cut_through",
       "+test=cut_through_behind",
+      "+test=cut_through_split",
       "+test=core_reset",
       "+test=registers",
       "+test=bist"

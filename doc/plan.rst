@@ -1262,6 +1262,9 @@ against a reference model.
        flow, at its header beat or its second beat, and three segments back
        to back with the third failing: the held frame must end aborted, no
        cell may stay allocated and no later frame may be lost
+   * - test=cut_through_split
+     - A MAC header split over three cut-through segments must leave whole,
+       ahead of the next frame
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it
@@ -1273,8 +1276,8 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-Five runs written from the interface specification fail on the present
-RTL. Four concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
+Four runs written from the interface specification fail on the present
+RTL. Three concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1294,9 +1297,6 @@ passes it, and then it joins the bench.
        low a quarter or half of the time. Frames of 72 to 508-byte segments
        carry bytes of a later segment, and header failures under the same
        back-pressure lose frames
-   * - test=cut_through_split
-     - A MAC header split over three cut-through segments is lost and the
-       next frame comes in its place
    * - test=cut_through_chain
      - Three cut-through segments back to back, the third failing. A frame
        that ends exactly with the middle segment is lost (a first segment of
@@ -1311,8 +1311,10 @@ passes it, and then it joins the bench.
        beat; that margin is the bench's own, since the specification gives
        none
 
-The first three pass with cut-through off or with the segments spaced
-apart.
+The first two pass with cut-through off or with the segments spaced
+apart. A fifth, test=cut_through_split, failed in the same way until the
+parser took its decisions on landed read data a cycle later, and has joined
+the bench.
 
 The project's own checks cover what sign-off does not measure:
 

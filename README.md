@@ -17,7 +17,7 @@ insertion targets, and into global routing, where a few hundred tiles still
 overflow. Placed timing misses its target by about 4 ns, all of it inside
 the frame extractor, and the output rate is just short of one beat per
 cycle. No run has reached detailed routing, GDS or a whole sign-off run.
-Every open item is listed with its figure in `signoff/pending`, and five
+Every open item is listed with its figure in `signoff/pending`, and four
 failing testbench runs are listed misses (`make fault-runs`).
 
 ![Placed layout](runs/layout.png)
@@ -81,7 +81,7 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, beside the flow through detailed placement with its checks in every mode, the floorplan and scan check, `signoff run --early` on the placed database, and the supply EM check's fixtures |
 | `make bench` | the testbench on RTL through `signoff` |
-| `make fault-runs` | the three cut-through runs that fail on the present RTL, outside the bench's run list |
+| `make fault-runs` | the four bench runs that fail on the present RTL, outside the bench's run list |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
 | `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `supply-em` | the project's own checks (see the plan's Verification section) |
 | `make model` | the two Murphi models (outside CI) |
