@@ -8,8 +8,8 @@ parasitics, 5% OCV and 0.26 ns setup uncertainty (``flow/placed_report.tcl``).
 Up to run base-12c it was read after global placement, before the resize step
 buffers long nets, which reads several nanoseconds worse; from run base-12d
 on it is read after detailed placement. A row that says so was read after
-the clock tree, with propagated clocks. No run has reached detailed routing
-yet, so the DRC column is empty.
+the clock tree, with propagated clocks. The DRC column gives the detailed
+router's own count where a run has reached it.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,25 @@ yet, so the DRC column is empty.
      - 121,608 after the tree
      - 3779.52 x 2362.50
      - `Global routing converges, antenna repair stops <s15.rst>`_
+   * - s16
+     - commit 095df4d, flow of commit a42cfb1, eight threads
+     - detailed routing, running at this writing
+     - -4.48 placed, -4.65 after the tree
+     - -3,990.3 placed, -5,649.4 after the tree
+     - 1,139 hold buffers
+     - 0 at iteration 15, trunk rule on every trunk net
+     - 98,242 after the first pass of the detailed router
+     - 121,777 after the tree
+     - 3779.52 x 2362.50
+     - `Clean global routing, detailed routing <s16.rst>`_
+   * - int2
+     - commit a106311 (extractor, realigner and buffer manager reworked), four threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.441
+     - -883.8
+     - not run
+     - not routed
+     - not routed
+     - 113,824
+     - 3800.64 x 2373.84
+     - `Placement of the reworked extractor and buffers <int2.rst>`_

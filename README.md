@@ -10,44 +10,46 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size, every
-run of the bench passes on it, and the mutant and coverage checks run in CI.
-The flow goes through synthesis, the scripted floorplan, scan stitching,
-placement and the project's own clock tree, which meets its skew and
-insertion targets, and into global routing, where a few hundred tiles still
-overflow. Placed timing misses its target by about 4 ns, all of it inside
-the frame extractor, and the output rate is just short of one beat per
-cycle. No run has reached detailed routing, GDS or a whole sign-off run.
-Every open item is listed with its figure in `signoff/pending`, and four
-failing testbench runs are listed misses (`make fault-runs`).
+run of the bench passes on it, and the coverage check runs in CI. The
+mutant check misses its bar on the present RTL and is listed open. The flow
+goes through synthesis, the scripted floorplan, scan stitching, placement,
+the project's own clock tree, which meets its skew and insertion targets,
+and global routing, which now ends without overflow with the trunk rule on
+every trunk net (run s16). Detailed routing of run s16 had not finished when
+this was written, so there is no GDS and no whole sign-off run yet. Placed
+timing on the present RTL misses its target by about 1 ns, and the output
+rate is just short of one beat per cycle. Every open item is listed with its
+figure in `signoff/pending`, and four failing testbench runs are listed
+misses (`make fault-runs`).
 
-![Placed layout](runs/layout.png)
+![Layout after global routing](runs/layout.png)
 
-*Detailed placement of run base-13 (`runs/runs.rst`): two columns of four
+*Global-routing database of run s16 (`runs/s16.rst`): two columns of four
 payload banks west with the 300 um gap between them, kept free of cells
-between the middle rows (black), the reorder and state memories stacked
-south of the keep-out (dark, northeast), the link memory beside the lower
-payload row, cells in grey.*
+between the middle rows, the reorder and state memories stacked south of
+the keep-out (northeast), the link memory beside the lower payload row,
+cells in grey.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -4.725 ns, TNS -5,490 ns (ideal clocks, after detailed placement); on the previous RTL -4.95 ns after the tree with propagated clocks | ci-13; base-13 (`runs/runs.rst`) |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 79,848 logic cells (buffers and ties aside), 21,829 flops, 112,713 placed instances | ci-13 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -1.441 ns, TNS -884 ns (ideal clocks, after detailed placement); on the RTL before the extractor rework -4.65 ns after the tree with propagated clocks | int2; s16 (`runs/runs.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 61,297 logic cells besides buffers and ties, 22,108 flops (synthesis report), 113,824 placed instances | int2 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
-| Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.978 | test=workload on RTL |
+| Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.985 | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3779.52 x 2362.50 um, from the synthesised area at 52% | ci-13 |
-| Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | ci-13 |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3800.64 x 2373.84 um, from the synthesised area at 52% | int2 |
+| Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
-| Skew, insertion | 0.6 ns, 3.0 ns | 0.353 ns, 2.616 ns at the slow corner (placement parasitics) | base-13, `make clock-check` |
-| Global routing | no overflow | 656 tiles, overflow 681 at iteration 25 (100,807 before the column gap was widened) | gap300, `runs/gap300.rst` |
+| Skew, insertion | 0.6 ns, 3.0 ns | 0.339 ns, 2.469 ns at the slow corner, 0.350 ns, 1.833 ns at the fast one (placement parasitics) | s16, `make clock-check` |
+| Global routing | no overflow | no overflow at iteration 15, with the trunk rule on every trunk net | s16, `runs/s16.rst` |
 | Static IR drop | 1.6% at peak power | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 18 of 20 | `signoff run --only mutants` at 1617ee1 |
-| Coverage | 90% of lines and branches | 97.8% of lines, 96.8% of branches | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | 97.9% of lines, 96.9% of branches | `signoff run --only coverage` at a106311 |
 
 ## Layout of the repository
 
