@@ -889,6 +889,13 @@ The keep-out is the northeast corner of the outline, 30% of the width by 40% of
 the height, which is 12% of the outline. It is reserved for the chip's eFuse
 bank. It holds no cells, straps, routing or pins.
 
+A strip one global-routing tile wide (7.2 um) along its west and south edges
+holds no cells either, and neither does the pocket between the extractor's
+state memory and its south edge. A tile that the keep-out cuts has no
+routing room left, and in run s15 cells placed in such tiles at its
+southwest corner left global routing with overflow that the router could
+not clear.
+
 Regions
 -------
 
