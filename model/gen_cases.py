@@ -1147,8 +1147,39 @@ def errors():
             case.send(segment, time)
     time += 400
     split_headers(case, 122, time, 0)
+    time += 400
+    time = length_edges(case, 130, time, 9)
     case.end_at = time + 2000
     return case
+
+
+def carry_lengths():
+    """LEN values whose LEN + 6 carries through a run of ones, with and without bit 4 and bit 10."""
+    lengths = []
+    for run in range(9):
+        ones = ((1 << run) - 1) << 3
+        for low in (2, 7):
+            for value in (ones | low, (ones & ~0x10) | low, ones | 0x400 | low):
+                if value <= MAX_FRAME_BYTES - 6 and value not in lengths:
+                    lengths.append(value)
+    return lengths
+
+
+def length_edges(case, first_flow, time, channel):
+    """Frames alone in a new flow's first segment, each behind 5 to 7 filler bytes, so that the MAC
+    header starts in the last bytes of a word and its LEN field is only found in the next one."""
+    for number, len_field in enumerate(carry_lengths()):
+        flow = first_flow + number
+        filler = 5 + number % 3
+        case.filler(flow, filler)
+        case.frame(flow, len_field + 6)
+        total = filler + len_field + 6
+        sizes = [total + 8] if total <= MAX_FRAME_BYTES - 8 else [MAX_FRAME_BYTES, total - MAX_FRAME_BYTES + 16]
+        for segment in case.cut(flow, sizes, channels=(channel,)):
+            case.send(segment, time)
+            time += segment.beats
+        time += 40
+    return time
 
 
 def split_headers(case, first_flow, time, spacing):
