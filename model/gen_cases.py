@@ -544,6 +544,13 @@ def repoint(segment, pfv, pointer):
     segment.pointer = pointer
 
 
+def unused_fields(segment):
+    """Set the header bits that the block must ignore: the reserved bit, and the pointer when pfv is 0."""
+    pointer = segment.pointer if segment.pfv else 0x3FFF
+    segment.header = make_header(segment.pfv, pointer, segment.seq, 7, 0xFFFF, reserved=1)
+    segment.pointer = pointer
+
+
 def renumber(segment, seq, channel=None):
     """A copy of a segment under another sequence number, with a good header check."""
     header = make_header(segment.pfv, segment.pointer, seq, segment.flow & 7, (seq * 37) & 0xFFFF)
@@ -1811,8 +1818,23 @@ def cut_through_split():
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = synchronised(case, 146, 4)
     split_headers(case, flows[0], 100, 300)
-    case.end_at = 100 + 3 * 300 + 500
+    time = ignored_fields(case, 150, 100 + 3 * 300 + 200)
+    case.end_at = time + 500
     return case
+
+
+def ignored_fields(case, first_flow, time):
+    """Cut-through segments back to back in each flow, with every header bit that the block ignores set.
+    The middle segments of a long frame carry no pointer."""
+    flows = synchronised(case, first_flow, 3)
+    for number, flow in enumerate(flows):
+        case.frame(flow, 700 + 8 * number)
+        case.fill(flow, 5 * 192 - 700 - 8 * number, low=40, high=200)
+        for segment in case.cut(flow, [200] * 5, channels=(4 + number,)):
+            unused_fields(segment)
+            case.send(segment, time)
+        time += 300
+    return time
 
 
 def back_pressure(case, flows, time, sizes, levels):

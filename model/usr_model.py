@@ -66,9 +66,9 @@ def piece_byte(seed, index):
     return mixed & 0xFF
 
 
-def make_header(pfv, pointer, seq, sid_cluster=0, request=0, corrupt_hcs=False):
+def make_header(pfv, pointer, seq, sid_cluster=0, request=0, corrupt_hcs=False, reserved=0):
     first = [
-        (0x80 if pfv else 0) | ((pointer >> 8) & 0x3F),
+        (0x80 if pfv else 0) | (0x40 if reserved else 0) | ((pointer >> 8) & 0x3F),
         pointer & 0xFF,
         (seq >> 5) & 0xFF,
         ((seq & 0x1F) << 3) | (sid_cluster & 7),
