@@ -544,6 +544,13 @@ def repoint(segment, pfv, pointer):
     segment.pointer = pointer
 
 
+def unused_fields(segment):
+    """Set the header bits that the block must ignore: the reserved bit, and the pointer when pfv is 0."""
+    pointer = segment.pointer if segment.pfv else 0x3FFF
+    segment.header = make_header(segment.pfv, pointer, segment.seq, 7, 0xFFFF, reserved=1)
+    segment.pointer = pointer
+
+
 def renumber(segment, seq, channel=None):
     """A copy of a segment under another sequence number, with a good header check."""
     header = make_header(segment.pfv, segment.pointer, seq, segment.flow & 7, (seq * 37) & 0xFFFF)
@@ -1147,8 +1154,39 @@ def errors():
             case.send(segment, time)
     time += 400
     split_headers(case, 122, time, 0)
+    time += 400
+    time = length_edges(case, 130, time, 9)
     case.end_at = time + 2000
     return case
+
+
+def carry_lengths():
+    """LEN values whose LEN + 6 carries through a run of ones, with and without bit 4 and bit 10."""
+    lengths = []
+    for run in range(9):
+        ones = ((1 << run) - 1) << 3
+        for low in (2, 7):
+            for value in (ones | low, (ones & ~0x10) | low, ones | 0x400 | low):
+                if value <= MAX_FRAME_BYTES - 6 and value not in lengths:
+                    lengths.append(value)
+    return lengths
+
+
+def length_edges(case, first_flow, time, channel):
+    """Frames alone in a new flow's first segment, each behind 5 to 7 filler bytes, so that the MAC
+    header starts in the last bytes of a word and its LEN field is only found in the next one."""
+    for number, len_field in enumerate(carry_lengths()):
+        flow = first_flow + number
+        filler = 5 + number % 3
+        case.filler(flow, filler)
+        case.frame(flow, len_field + 6)
+        total = filler + len_field + 6
+        sizes = [total + 8] if total <= MAX_FRAME_BYTES - 8 else [MAX_FRAME_BYTES, total - MAX_FRAME_BYTES + 16]
+        for segment in case.cut(flow, sizes, channels=(channel,)):
+            case.send(segment, time)
+            time += segment.beats
+        time += 40
+    return time
 
 
 def split_headers(case, first_flow, time, spacing):
@@ -1780,8 +1818,23 @@ def cut_through_split():
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = synchronised(case, 146, 4)
     split_headers(case, flows[0], 100, 300)
-    case.end_at = 100 + 3 * 300 + 500
+    time = ignored_fields(case, 150, 100 + 3 * 300 + 200)
+    case.end_at = time + 500
     return case
+
+
+def ignored_fields(case, first_flow, time):
+    """Cut-through segments back to back in each flow, with every header bit that the block ignores set.
+    The middle segments of a long frame carry no pointer."""
+    flows = synchronised(case, first_flow, 3)
+    for number, flow in enumerate(flows):
+        case.frame(flow, 700 + 8 * number)
+        case.fill(flow, 5 * 192 - 700 - 8 * number, low=40, high=200)
+        for segment in case.cut(flow, [200] * 5, channels=(4 + number,)):
+            unused_fields(segment)
+            case.send(segment, time)
+        time += 300
+    return time
 
 
 def back_pressure(case, flows, time, sizes, levels):
