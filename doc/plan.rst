@@ -1254,7 +1254,10 @@ against a reference model.
        case of a gap followed by held and ahead segments, and the model
        cases T1, T2 and T6
    * - test=errors
-     - CRC, length, channel, pointer and framing errors
+     - CRC, length, channel, pointer and framing errors, and frames of
+       every LEN from 2 to 2,042 whose LEN + 6 carries through a run of
+       ones, each alone in a new flow's first segment behind filler bytes,
+       so that the realigner works out the length after the job starts
    * - test=exhaustion
      - Full-size frames on every channel until cells run out, then recovery
        within the loss timeout
@@ -1271,7 +1274,9 @@ against a reference model.
        cell may stay allocated and no later frame may be lost
    * - test=cut_through_split
      - A MAC header split over three cut-through segments must leave whole,
-       ahead of the next frame
+       ahead of the next frame. Also cut-through segments back to back with
+       every header field that the block ignores set (the reserved bit,
+       sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0)
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it
@@ -1363,8 +1368,10 @@ The project's own checks cover what sign-off does not measure:
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
-At commit 1617ee1, ``signoff run --only lock,design,bench,coverage,mutants``
-gave these results:
+At commit 83ee958, with the reworked extractor, realigner and buffer
+manager, ``signoff run --only lock,design,bench,coverage,mutants`` gave
+these results, and the two cases added after it (commits 98f2303 and
+80bdd29) raised the mutant figure as shown:
 
 .. list-table::
    :header-rows: 1
@@ -1375,19 +1382,24 @@ gave these results:
    * - lock, design
      - PASS
    * - bench
-     - PASS, all eleven runs. ``in_words_per_cycle`` 1.000,
-       ``out_words_per_cycle`` 0.978 against the goal of 1.0 (an open item),
+     - PASS, all twelve runs. ``in_words_per_cycle`` 1.000,
+       ``out_words_per_cycle`` 0.985 against the goal of 1.0 (an open item),
        ``latency_cycles`` 14 at the limit of 14
    * - coverage
-     - PASS
+     - PASS, 97.9% of lines and 96.9% of branches
    * - mutants
-     - PASS. 26 of 30 over all modules, 18 of 20 in control logic. Of the
-       four survivors over all modules, a BIST collar's fail flag stuck at 0
-       cannot show with fault-free macros, one bit of the parser's state word
-       is unused, a reset of the parser's one-cycle copy of another frame's
-       readiness is never observed because that copy is only used with a
-       flag that is reset, and the guard of the extractor's live pick
-       changed no output in any probe
+     - FAIL over all modules, an open item: 24 of 30 at 83ee958 and 25 of 30
+       with the new cases, against 26. Control logic passes with 18 of 20.
+       The LEN carry group of test=errors catches the realigner's broken
+       LEN + 6. Of the five survivors, a BIST collar's fail flag stuck at 0
+       cannot show with fault-free macros, and the bench may not reach inside
+       the design to break one. Read in the RTL, three more change no
+       output: the parser's copy of another frame's readiness is only used
+       with a flag that is reset with it, a bit of its prefetched state word
+       is only read once the word has been loaded again, and bit 3 of the
+       held header word is pointer bit 11, which the parser never reads
+       (an accepted pointer is below 2,040). The guard of the extractor's
+       live pick changed no output in any probe
 
 The output rate falls short in the workload's 72-byte phase, where the parser
 blocks all eight banks for about 12 cycles and bank 0 for 12 more every 108

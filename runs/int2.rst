@@ -94,7 +94,7 @@ worst path at +1.0 ns and the buffer manager's at +3.6 ns; placement reads
 about 2.4 ns worse than that for the extractor.
 
 The mutant check on this RTL caught 24 of the 30 mutants over all modules,
-below its bar of 85%. Read in the RTL, two of the survivors (``other_seen``
+below its bar of 85% (25 with the cases added after it, an open item). Read in the RTL, two of the survivors (``other_seen``
 never reset, and a bit of ``pre_st`` stuck at 0 on a clear) change no
 output, because the flags that gate those registers (``held_seen`` and
 ``pre_state_have``) are cleared at the same time.

@@ -214,12 +214,12 @@ router's own count where a run has reached it.
      - `Global routing converges, antenna repair stops <s15.rst>`_
    * - s16
      - commit 095df4d, flow of commit a42cfb1, eight threads
-     - detailed routing, running at this writing
+     - detailed routing, stopped in its fourth pass
      - -4.48 placed, -4.65 after the tree
      - -3,990.3 placed, -5,649.4 after the tree
      - 1,139 hold buffers
      - 0 at iteration 15, trunk rule on every trunk net
-     - 98,242 after the first pass of the detailed router
+     - 40,863 after the third pass of the detailed router (98,242 after the first), 86% on Metal2
      - 121,777 after the tree
      - 3779.52 x 2362.50
      - `Clean global routing, detailed routing <s16.rst>`_

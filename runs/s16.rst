@@ -124,4 +124,39 @@ routing had used 51% and 56% of the room:
    Metal Spacing        0      0  14898      0   2195      0    359      0    208
    Short                0    180  33951    227  17046     12    756     19   1606
 
-The second pass runs at about the same pace.
+The next passes took 45 and 42 minutes and fell only slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Metal2 shorts and spacing
+     - Metal3 shorts and spacing
+   * - 0
+     - 98,242
+     - 48,849
+     - 19,241
+   * - 1
+     - 43,180
+     - 37,485
+     - 4,668
+   * - 2
+     - 40,863
+     - 35,352
+     - 4,584
+
+Metal2 holds 86% of what is left, while global routing had used only 22%
+of Metal4, the other vertical layer. The adjustment of 0.30 on Metal2 let
+global routing fill it to 51%, and with every cell pin reached from Metal2
+the router cannot clear it. The sign-off command's notes on closing
+(``signoff help closing``, section "ihp-sg13g2, at size") report that
+adjustments of 0.65 on Metal2 and 0.5 on Metal3 took under half the routing
+time of a flat 0.2 on a large block. The next run should reserve more
+of Metal2 for pin access and push the vertical wires up to Metal4, judged at
+global routing by the overflow over the middle payload rows, where Metal2
+and Metal4 are both blocked and only the column gap and the array's sides
+carry vertical wires.
+
+The run was stopped in its fourth pass, so it has no routed database, GDS
+or sign-off run.

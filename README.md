@@ -15,10 +15,11 @@ mutant check misses its bar on the present RTL and is listed open. The flow
 goes through synthesis, the scripted floorplan, scan stitching, placement,
 the project's own clock tree, which meets its skew and insertion targets,
 and global routing, which now ends without overflow with the trunk rule on
-every trunk net (run s16). Detailed routing of run s16 had not finished when
-this was written, so there is no GDS and no whole sign-off run yet. Placed
-timing on the present RTL misses its target by about 1 ns, and the output
-rate is just short of one beat per cycle. Every open item is listed with its
+every trunk net (run s16, on the RTL before the last timing rework).
+Detailed routing of run s16 was stopped in its fourth pass with about
+41,000 violations left, most of them on Metal2, so there is no GDS and no
+whole sign-off run yet. Placed timing on the present RTL misses its target
+by about 1 ns, and the output rate is just short of one beat per cycle. Every open item is listed with its
 figure in `signoff/pending`, and four failing testbench runs are listed
 misses (`make fault-runs`).
 
@@ -48,7 +49,7 @@ cells in grey.*
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 18 of 20 | `signoff run --only mutants` at 1617ee1 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 18 of 20 | `signoff run --only mutants` at 3e20d94 |
 | Coverage | 90% of lines and branches | 97.9% of lines, 96.9% of branches | `signoff run --only coverage` at a106311 |
 
 ## Layout of the repository
