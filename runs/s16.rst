@@ -158,5 +158,32 @@ global routing by the overflow over the middle payload rows, where Metal2
 and Metal4 are both blocked and only the column gap and the array's sides
 carry vertical wires.
 
-The run was stopped in its fourth pass, so it has no routed database, GDS
-or sign-off run.
+A trial of global routing on the tree database of run s16, with 0.60 on
+Metal2 and 0.40 on Metal3 (0.05 on Metal4 and Metal5), showed that the
+reserve cannot simply be raised everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run s16 (tiles / overflow)
+     - Trial (tiles / overflow)
+   * - 5
+     - 10,054 / 59,287
+     - 10,256 / 59,504
+   * - 10
+     - 43 / 478
+     - 4,663 / 17,163
+   * - 15
+     - 10 / 21
+     - 2,064 / 13,393
+
+Of the trial's 2,064 tiles at iteration 15, 1,866 were vertical, and 1,766
+lay between y = 1,000 and 1,400 um, over the two middle payload rows, where
+only the column gap and the array's sides carry vertical wires. The trial
+was stopped there. A next run would keep the present Metal2 room in the
+column gap and at the array's sides and reserve more of it in the streets
+only, by a regional adjustment.
+
+Run s16 was stopped in its fourth pass of detailed routing, so it has no
+routed database, GDS or sign-off run.
