@@ -6,13 +6,17 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 NUM_CORES ?= 4
 export NUM_CORES
+# Trial runs (hold-only repair after the tree, none after global routing)
+# are named by USR_TRIAL=1 and a FLOW_VARIANT of their own
+USR_TRIAL ?= 0
+export USR_TRIAL
 SIGNOFF = signoff run signoff/usr.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
 
 include flow/flow.mk
 include flow/checks.mk
 include flow/em.mk
 
-.PHONY: ci bench mutants coverage model cases signoff clean-signoff views fault-runs
+.PHONY: ci bench mutants coverage model cases signoff clean-signoff views fault-runs release-settings
 
 # Checks that every landing runs
 # The sign-off checks of the sources and the flow share no files, so they
@@ -57,19 +61,23 @@ cases:
 # The project's own checks run whatever the command's verdict, and the target
 # fails if any of them fails.
 FINAL = $(FLOW_RESULTS)/6_final
-signoff: flow-gds
+release-settings:
+	@if [ "$(USR_TRIAL)" != 0 ]; then echo "A trial build (USR_TRIAL=$(USR_TRIAL)) is not signed off or handed over"; exit 1; fi
+
+signoff: release-settings flow-gds
 	status=0; \
 	$(SIGNOFF) --out build/signoff/usr || status=1; \
 	$(MAKE) supply-em || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift bist-netlist SCAN_ODB=$(FINAL).odb BIST_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) clock-check CLOCK_CHECK_ODB=$(FINAL).odb CLOCK_CHECK_SPEF=$(FINAL).spef || status=1; \
+	$(MAKE) trunk-width TRUNK_ODB=$(FINAL).odb || status=1; \
 	exit $$status
 
 # Hand-off views of the routed database. Each timing model is written in a
 # session that loads only its own corner.
 VIEWS = build/views
-views: flow-gds
+views: release-settings flow-gds
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/usr.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/usr.v

@@ -7,13 +7,14 @@ source $::env(USR_SDC)
 
 # Trunk rule
 # Every clock net that drives only tree buffers and clock gates, that is every
-# net above the leaf buffers, gets double width and spacing on Metal3 to
-# Metal5 because these nets carry the tree's current for the part's whole
-# life.
+# net above the leaf buffers, gets double width and spacing on Metal2 to
+# Metal5, every layer that the routers may give a clock net, because these
+# nets carry the tree's current for the part's whole life.
+# scripts/trunk_width_check.py checks the routed widths.
 set block [ord::get_db_block]
 create_ndr -name clock_trunk \
-  -width {Metal3 *2 Metal4 *2 Metal5 *2} \
-  -spacing {Metal3 *2 Metal4 *2 Metal5 *2}
+  -width {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2} \
+  -spacing {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 set leaf_nets 0
@@ -45,8 +46,8 @@ puts "Clock trunk rule: $trunk_nets trunk nets, $leaf_nets leaf nets"
 
 # Timing repair
 # The copies of the clock gates share their enable and test nets, which
-# repair_design buffers first. USR_CTS_REPAIR=hold then repairs hold alone,
-# for trial trees on a netlist whose setup is still far from closed.
+# repair_design buffers first. A trial run (USR_CTS_REPAIR=hold) then
+# repairs hold alone, a release run setup and hold.
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement

@@ -44,21 +44,29 @@ export CLOCK_LEAF_REACH = 300
 export CTS_ARGS = -clk_nets core_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
-# Setup is repaired in the RTL, not by the tree step: on the present RTL the
-# worst placed paths are 30 to 40 cells deep at -5 ns, and setup repair on
-# them only adds buffers and area. The tree step repairs hold alone, and
-# setup_hold restores both.
-USR_CTS_REPAIR ?= hold
-export USR_CTS_REPAIR
+
+# Repair settings
+# Release runs repair setup, hold, slew and capacitance after the tree and
+# again after global routing. A trial run (USR_TRIAL=1, under a FLOW_VARIANT
+# of its own) repairs hold alone after the tree and nothing after global
+# routing, to judge a tree or a route on a netlist whose setup is still far
+# from closed, where setup repair only adds buffers and hours. The sign-off
+# and hand-off targets refuse a trial build.
+USR_TRIAL ?= 0
+ifeq ($(USR_TRIAL),1)
+export USR_CTS_REPAIR = hold
+export SKIP_INCREMENTAL_REPAIR = 1
+else
+export USR_CTS_REPAIR = setup_hold
+export SKIP_INCREMENTAL_REPAIR = 0
+endif
+export USR_TRIAL
 
 # Global route
 # Global routing has its own layer adjustments, with more vertical room than
 # the placer's (FASTROUTE_TCL), which stay as they were so that placement
 # does not inflate cells for them.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# The repair after global routing is skipped for the same reason.
-SKIP_INCREMENTAL_REPAIR ?= 1
-export SKIP_INCREMENTAL_REPAIR
 # The trial of the vertical adjustments below was still lowering its
 # overflow at iteration 25 (2 tiles, 11 overflow), so the router gets 60
 # iterations instead of ORFS's 30; a converged run stops early. A few tiles

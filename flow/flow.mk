@@ -32,14 +32,19 @@ flow-route:
 flow-gds:
 	$(FLOW_STAGES) gds
 
-# Skew and insertion delay at both corners, on the database with its tree
+# Skew and insertion delay at both corners, on the database with its tree,
+# with exactly the library files that the flow reads at each corner
 CLOCK_CHECK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_CHECK_SPEF ?=
+FLOW_PRINT = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_JSON=$(CURDIR)/design.json
 clock-check:
 	status=0; \
 	for corner in slow fast; do \
-	  CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  libs=$$($(FLOW_PRINT) print-$$variable | sed -n "s/^$$variable: //p"); \
+	  CHECK_LIBS="$$libs" CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_CORNER=$$corner \
+	  PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  openroad -no_init -exit scripts/clock_tree_check.tcl || status=1; \
 	done; \
 	exit $$status
@@ -55,4 +60,4 @@ floorplan-check: flow-place
 early-signoff: flow-detail
 	signoff run signoff/usr.toml --early $(FLOW_RESULTS)/3_place.odb
 
-ci-flow: flow-checks floorplan-check early-signoff supply-em-fixtures
+ci-flow: flow-checks floorplan-check early-signoff supply-em-fixtures trunk-width-fixtures

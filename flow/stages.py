@@ -131,7 +131,7 @@ def main():
                 "design": os.path.relpath(design, PROJECT_DIR), "variant": arguments.variant}
     # Settings that the environment can change, and the thread count, which
     # changes the placer's and router's results.
-    for name in ("NUM_CORES", "USR_CTS_REPAIR", "SKIP_INCREMENTAL_REPAIR"):
+    for name in ("NUM_CORES", "USR_TRIAL"):
         settings[name] = os.environ.get(name, "")
     common = [os.path.join(FLOW_DIR, "config.mk")]
 

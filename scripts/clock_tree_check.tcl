@@ -1,7 +1,8 @@
 # Clock skew and insertion delay at every sink, against the clock targets
 #
 # Run with openroad -no_init -exit, and set CHECK_ODB (a database with its
-# tree built), CHECK_CORNER (slow or fast) and optionally CHECK_SPEF. Each
+# tree built), CHECK_CORNER (slow or fast), CHECK_LIBS (the flow's library
+# files of that corner) and optionally CHECK_SPEF. Each
 # register and SRAM clock pin of each clock is a sink. Insertion delay is the
 # latest rising arrival at a sink, skew is the spread of arrivals. The run
 # exits with 1 if a target is missed or nothing can be measured.
@@ -9,10 +10,36 @@
 set skew_limit 0.6
 set insertion_limit 3.0
 set corner $::env(CHECK_CORNER)
-set libs [glob $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${corner}_*.lib]
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
-  lappend libs {*}[glob $sram_dir/${macro}_${corner}_*.lib]
+
+# Libraries
+# CHECK_LIBS is the flow's own list for the corner (SLOW_LIB_FILES or
+# FAST_LIB_FILES). OpenSTA binds a cell to the first library that defines
+# it, so a second voltage of the same cells would silently win or lose by
+# the order of the list. Every library read must give one nominal voltage.
+set libs [split [string trim $::env(CHECK_LIBS)]]
+if {[llength $libs] == 0} {
+  puts "FAIL no libraries given for the $corner corner"
+  exit 1
+}
+set voltages [dict create]
+foreach lib $libs {
+  if {![file readable $lib]} {
+    puts "FAIL library $lib is missing"
+    exit 1
+  }
+  set stream [open $lib]
+  set text [read $stream 200000]
+  close $stream
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
+    puts "FAIL library $lib gives no nom_voltage"
+    exit 1
+  }
+  dict lappend voltages $voltage [file tail $lib]
+  puts "library $corner $voltage V [file tail $lib]"
+}
+if {[dict size $voltages] != 1} {
+  puts "FAIL the $corner corner's libraries give [dict size $voltages] nominal voltages: $voltages"
+  exit 1
 }
 foreach lib $libs {
   read_liberty $lib
