@@ -1089,7 +1089,12 @@ The static drop limit is 2% at 1.25 times the peak power, which is 1.6% at
 the peak power itself, and the sign-off limit is set at 1.6%. The 2% is the
 block's share, since the chip grid's drop comes on top. The drop is estimated
 at 0.35% to 0.9% at peak. The peak workload is the testbench's sustained run
-with minimum-size segments on every channel and most flows out of order.
+with minimum-size segments on every channel and most flows out of order. We
+take it from test=workload's phase of 64-byte segments, the smallest that the
+block sustains at the full input rate, starting where the output is released
+after its first hold and ending with the last 64-byte segments. The run prints
+both ends (peak_from_ns and peak_to_ns), and sign-off's power, IR drop and
+the supply EM script take the activity of that window alone.
 
 
 Clock tree

@@ -51,6 +51,8 @@ MARK_IN_START = 1
 MARK_IN_END = 2
 MARK_OUT_START = 3
 MARK_OUT_END = 4
+MARK_PEAK_START = 5
+MARK_PEAK_END = 6
 
 TREADY_ON = 0
 TREADY_OFF = 1
@@ -639,6 +641,9 @@ def workload():
     case.control(OP_TREADY, 3500, flags=TREADY_ON)
     case.control(OP_MARK, 3510, flags=MARK_OUT_START)
     case.control(OP_MARK, 6510, flags=MARK_OUT_END)
+    # peak power: 64-byte segments on every channel, most flows out of order, output running
+    case.control(OP_MARK, 3510, flags=MARK_PEAK_START)
+    case.control(OP_MARK, first - 64, flags=MARK_PEAK_END)
     case.control(OP_TREADY, first + 8000, flags=TREADY_OFF)
     case.control(OP_TREADY, first + 8400, flags=TREADY_ON)
     case.control(OP_MARK, first + 8410, flags=MARK_OUT_START)

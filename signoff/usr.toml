@@ -11,6 +11,15 @@ synth = "build/flow/results/ihp-sg13g2/usr/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/usr/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/usr/$variant/6_final.gds"
 
+# Peak workload for power, IR drop and supply EM: the stretch of test=workload
+# with 64-byte segments, the smallest that the block sustains at the full
+# input rate, on every channel with most flows out of order, from the start
+# of its output window to the end of that phase. The run prints both times.
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

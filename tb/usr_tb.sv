@@ -49,6 +49,8 @@ module usr_tb;
   localparam int MARK_IN_END = 2;
   localparam int MARK_OUT_START = 3;
   localparam int MARK_OUT_END = 4;
+  localparam int MARK_PEAK_START = 5;
+  localparam int MARK_PEAK_END = 6;
 
   localparam int TREADY_ON = 0;
   localparam int TREADY_OFF = 1;
@@ -185,6 +187,8 @@ module usr_tb;
   logic [7:0] throttle_level = 8'hFF;
   bit in_window = 1'b0;
   bit out_window = 1'b0;
+  realtime peak_from = -1.0;
+  realtime peak_to = -1.0;
   longint in_beats = 0;
   int in_segment_beats = 0;
   longint in_cycles = 0;
@@ -1024,6 +1028,10 @@ module usr_tb;
       latency_report();
       $display("FIGURE latency_cycles %0d", latency_worst);
     end
+    if (peak_from >= 0.0 && peak_to > peak_from) begin
+      $display("FIGURE peak_from_ns %.0f", peak_from);
+      $display("FIGURE peak_to_ns %.0f", peak_to);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
     $finish;
@@ -1159,6 +1167,8 @@ module usr_tb;
               if (frames_waiting() < 4) fail("too few complete frames waiting at the start of the output window");
               out_window = 1'b1;
             end
+            MARK_PEAK_START: peak_from = $realtime;
+            MARK_PEAK_END: peak_to = $realtime;
             default: begin
               out_window = 1'b0;
               if (frames_waiting() < 1) fail("output window ran out of complete frames");

@@ -45,7 +45,7 @@ cells in grey.*
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | 0.339 ns, 2.469 ns at the slow corner, 0.350 ns, 1.833 ns at the fast one (placement parasitics) | s16, `make clock-check` |
 | Global routing | no overflow | no overflow at iteration 15, with the trunk rule on every trunk net | s16, `runs/s16.rst` |
-| Static IR drop | 1.6% at peak power | no routed grid yet | |
+| Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
