@@ -322,7 +322,9 @@ the ends of up to 2 x ``CHANNELS`` = 24 segments, counting one place for each
 segment still open, and a header is refused when no place is left for its
 end. This can happen only while ended segments wait for the window manager,
 for example behind a long release run. A NOCELL drop, refused or not, also
-arms the flow's loss timer and counts as a drop for the window rules.
+arms the flow's loss timer and counts as a drop for the window rules. The
+"Known at" column gives the beat at which a cause is known, and the counter is
+incremented no later than 6 cycles after the segment's last beat is taken.
 
 Each segment on a valid channel that is not dropped here is stored and
 counted in SEGMENTS_IN, so that SEGMENTS_IN + CRC_DROP + LENGTH_DROP +
@@ -363,7 +365,8 @@ is 1. A segment with pfv 0 is parsed by LEN alone.
        of frame sync
    * - In frame sync, pfv is 1 and the pointer differs from the number of
        bytes left in the current frame at the segment's start (0 when no frame
-       is in progress)
+       is in progress). If the current frame's LEN field is not complete at the
+       segment's start, it is completed from the segment's first bytes.
      - The partial frame is discarded, FRAME_ERROR is counted, and parsing
        resumes at the pointer
 
@@ -391,7 +394,8 @@ arrives (the grant conditions are in *Upstream segment reassembler*, section
 Cut-through). If its segment ends before the frame does, the frame is held
 open on the output (``m_axis_tvalid`` low) for the flow's next segment, and
 the last beat already available is kept back so that the frame can still end
-on a beat with data. A held frame ends in one of these ways:
+on a beat with data. A frame that began in an earlier segment is sent as a
+cut-through frame while the granted segment arrives. A held frame ends in one of these ways:
 
 .. list-table::
    :header-rows: 1
@@ -419,6 +423,8 @@ streams, for lack of a cell or for a length error, and is then counted under
 that cause. A frame it was sending ends at once with aborted set (FRAMES_OUT
 and FRAME_ABORT), and the flow goes out of frame sync. The flow's expected
 sequence number stays past the dropped segment, so its bytes are lost.
+FRAME_DROP may or may not be counted for the frame it ended, and a framing
+error found in the segment before the drop may or may not be counted.
 
 An aborted frame is always a prefix of the frame that was expected.
 
@@ -482,13 +488,19 @@ Performance
 The throughput is stated for this workload. Every channel offers a beat
 every cycle and most flows are out of order. In a first phase all segments
 are 64 bytes long and carry frames of 64 to 800 bytes, and in a second phase
-they are 72 bytes long and carry frames of 64 to 250 bytes. In both phases the
-block stores one beat per cycle and sends one beat per cycle while complete
-frames are waiting. The testbench reports these as
-``FIGURE in_words_per_cycle`` (beats of segments that were stored and not
+they are 72 bytes long and carry frames of 64 to 250 bytes. There are 32
+flows, each segment goes to a flow picked at random and may use any of the 12
+channels, and 26 of the flows send their segments shuffled in blocks of 2 to
+8 consecutive sequence numbers, while 6 send them in order. ``CONTROL`` keeps
+its reset value (cut-through on), although with every channel busy no segment
+is granted. In both phases the block stores one beat per cycle and sends one
+beat per cycle while complete frames are waiting. The testbench reports these
+as ``FIGURE in_words_per_cycle`` (beats of segments that were stored and not
 dropped, over the cycles of its steady window) and
 ``FIGURE out_words_per_cycle`` (beats sent over a window in which complete
-frames are always waiting). Both must be at least 1.0.
+frames are always waiting). A frame counts as waiting from 300 cycles after
+the last beat of the segment that completes it is accepted. Both must be at
+least 1.0.
 
 The latency is counted from the cycle in which the last beat of an
 in-sequence segment is accepted to the cycle in which the last byte of the
@@ -496,8 +508,9 @@ frame that ends in it is accepted, with no other traffic, ``m_axis_tready``
 high and ``CONTROL.cut_through`` set. It must be 14 cycles or less, also for
 back-to-back segments of one flow and for frames that span two segments.
 Only frames whose last byte leaves after the segment's last beat was accepted
-are counted, so a frame that ends early in a cut-through segment is not. The
-testbench reports it as ``FIGURE latency_cycles``.
+are counted, so a frame that ends early in a cut-through segment is not. A
+frame is not counted either if an earlier frame of its flow is being sent when
+its first byte arrives. The testbench reports it as ``FIGURE latency_cycles``.
 
 
 Registers
@@ -790,6 +803,9 @@ during either reset, and the test access port stays in Test-Logic-Reset while
    * - Both
      - Both of the above
 
+``reg_clk`` may be stopped while ``reg_rst_n`` is held low. The core then
+works with the reset values of the registers.
+
 After ``core_rst_n`` rises the core runs its 512-cycle sweep, and
 ``s_axis_tready`` rises within 600 core cycles. A segment may be offered in the
 first cycle in which ``s_axis_tready`` is high. Every flow starts
@@ -840,8 +856,10 @@ follows.
      - The segment is not granted cut-through and is stored
    * - A segment and a timeout of the same flow
      - The order is free while the timeout has not yet been acted on (up to
-       1,024 core cycles after it is reached). The segment is handled against
-       the window either before or after the skip or flush.
+       17 x (``TICK_PRESCALE`` + 1) + 5,500 core cycles after it is reached,
+       see *Upstream segment reassembler*, section Loss and idle timers). The
+       segment is handled against the window either before or after the skip
+       or flush.
    * - A segment needs a cell in the cycle in which cells are returned
      - The order is free, so a segment may be dropped for lack of cells even
        though a cell is freed in that cycle

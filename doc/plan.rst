@@ -555,13 +555,23 @@ refusal sets the flow's bit, and every change of the flow's state and every
 scan pass rewrites it from the armed flag and the refusal mark, keeping a
 report or refusal that came while the flow was in the pipeline. A scan pass
 that finds a marked flow unarmed and without a refusal mark applies a
-report. After each tick the timer sweeps the bitmap
-and offers every
-marked flow to the window pipeline, in cycles the pipeline has no segment
-for. With segments of 64 bytes and up at least six cycles in eight are free,
-so a sweep of all 256 flows takes under 350 cycles, and a timeout is acted on
-within 1,024 core cycles of being reached. A long flood of shorter segments
-can delay the sweep further. The tick counter and
+report. After each tick the timer sweeps the bitmap and offers every marked
+flow to the window pipeline, in cycles the pipeline has no segment for. With
+segments of 64 bytes and up at least six cycles in eight are free.
+
+The timer works on one expiry at a time. A scan pass that finds its flow due
+is followed by the check, the skip and the expire pass, about 12 cycles when
+nothing else runs and up to 16 at the full rate of 64-byte segments, and the
+sweep waits meanwhile. Up to three scan passes are already in the pipeline
+behind the one that found the expiry, and a due flow among them is left for
+the next sweep, which starts at the first tick after the current sweep ends.
+So each sweep acts on at least a quarter of the flows still due, and with all
+256 flows due at once 17 sweeps are needed. The last flow is then acted on at
+most 17 x (``TICK_PRESCALE`` + 1) + 5,500 core cycles after its timeout was
+reached, about 7,500 cycles at the reset prescale. The 5,500 cycles are 256
+expiries at 16 cycles and the scan passes of the 17 sweeps. This bound is
+worked out from the RTL and is not measured by the testbench. A long flood of
+segments shorter than 64 bytes can delay the sweep further. The tick counter and
 the stamps are 17 bits wide, so a timeout of 65,536 ticks (a register value
 of 0) compares correctly.
 

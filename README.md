@@ -38,7 +38,7 @@ cells in grey.*
 | Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -1.441 ns, TNS -884 ns (ideal clocks, after detailed placement); on the RTL before the extractor rework -4.65 ns after the tree with propagated clocks | int2; s16 (`runs/runs.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 61,297 logic cells besides buffers and ties, 22,108 flops (synthesis report), 113,824 placed instances | int2 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
-| Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.985 | test=workload on RTL |
+| Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.985 over the run's two output windows (a frame counts as waiting 300 cycles after its last segment is accepted; at least four wait at the start of each window and one at its end) | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3800.64 x 2373.84 um, from the synthesised area at 52% | int2 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
