@@ -587,6 +587,14 @@ header when all of these hold:
   release is waiting for it,
 * a free cell is ready in the prefetch queue (``alloc_valid``).
 
+A segment of the flow that has ended is held in this sense from its last beat,
+although its done may still wait in the segment-end queue or the window
+pipeline, so the occupancy alone cannot show it. The window manager therefore
+counts the flow's stored segments on its pinned cache entry, from the cut-through
+answer to their open until their done is taken, and grants nothing while the
+count is not zero. Opens that found no entry to pin are counted together, and
+stop every grant while any of them waits.
+
 A granted segment counts as released at its header, so E moves on at once and
 the release message is marked cut-through. Its cells are stored as usual while
 it streams. If its segment ends before the frame does, the frame is held open

@@ -218,7 +218,7 @@ module usr_window #(
   logic [12:0]           update_seq;
   logic [12:0]           update_next_seq;
   logic [15:0]           update_slot_bit;
-  logic                  update_alone;
+  logic                  update_single;
   done_t                 update_done;
   logic [ENTRIES-1:0]    update_entry;
   logic                  update_has_entry;
@@ -241,6 +241,7 @@ module usr_window #(
   logic [7:0]            handed_flow;
   logic                  handed_before;
   logic [7:0]            handed_before_flow;
+  logic                  read_pending;
 
   // Issue
 
@@ -632,7 +633,7 @@ module usr_window #(
       update_seq <= '0;
       update_next_seq <= '0;
       update_slot_bit <= '0;
-      update_alone <= 1'b0;
+      update_single <= 1'b0;
       update_done <= '0;
       update_entry <= '0;
       update_has_entry <= 1'b0;
@@ -652,7 +653,7 @@ module usr_window #(
       update_seq <= read_seq;
       update_next_seq <= read_seq + 13'd1;
       update_slot_bit <= 16'd1 << read_seq[3:0];
-      update_alone <= read_alone;
+      update_single <= read_alone && !read_pending;
       update_done <= read_done;
       update_entry <= read_valid ? read_entry : '0;
       update_has_entry <= read_valid && read_has_entry;
@@ -790,14 +791,16 @@ module usr_window #(
   // Cut-through decision
   // The ingress tells whether any other channel was inside a segment when the
   // header came. A segment that ended before it, even one whose done has not
-  // come yet, cannot put its beats between those of the granted segment.
+  // come yet, cannot put its beats between those of the granted segment, but
+  // if it is of the same flow it is not yet in the occupancy, so
+  // update_single also says that no such segment was counted at the read.
   logic extractor_free;
   logic release_taken_last;
 
   // A release taken last cycle may not yet show in ex_ct_ready.
   assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && !release_taken_last && release_count == '0 && !run_active;
 
-  assign cut_through_ok = cfg_cut_through && current.synced && in_order && current.occupancy == 16'd0 && update_alone && extractor_free && alloc_valid;
+  assign cut_through_ok = cfg_cut_through && current.synced && in_order && current.occupancy == 16'd0 && update_single && extractor_free && alloc_valid;
 
   // Decision
   flow_state_t next_state;
@@ -1057,6 +1060,69 @@ module usr_window #(
       replay_held <= {1'b0, replay_held[1]};
     end
   end
+
+  // Stored segments in flight
+  // A stored segment is counted on its flow's cache entry, which its pin
+  // holds, from the answer to its open until its done is taken. An open
+  // samples the count in the read stage. An open two transactions ahead has
+  // not reached the count by then, and a done cancelled behind a run has
+  // already left it, so both are added there. An open one transaction ahead
+  // came a beat before this header and fails the channel check anyway.
+  // Opens that found no entry are counted together and stop every grant.
+  // up to 2 x CHANNELS + 6 segments, as for the pins
+  localparam int PENDING_BITS = $clog2(2 * CHANNELS + 7);
+
+  logic                    stored_open;
+  logic                    settle_valid;
+  logic                    settle_pinned;
+  logic [PENDING_BITS-1:0] stored_count [ENTRIES];
+  logic [ENTRIES-1:0]      stored_any;
+  logic [PENDING_BITS-1:0] unpinned_count;
+  logic                    replay_pending;
+
+  assign stored_open = ct_grant_valid && !ct_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_valid <= 1'b0;
+      settle_pinned <= 1'b0;
+    end else begin
+      settle_valid <= done_take && !done_queue[0].cut_through && !sweep;
+      settle_pinned <= done_queue[0].pinned;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unpinned_count <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        stored_count[i] <= '0;
+      end
+    end else if (sweep) begin
+      unpinned_count <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        stored_count[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (stored_open && ct_pinned && write_entry[i] && !(settle_valid && settle_pinned && unpin_entry[i])) begin
+          stored_count[i] <= stored_count[i] + 1'b1;
+        end else if (settle_valid && settle_pinned && unpin_entry[i] && !(stored_open && ct_pinned && write_entry[i])) begin
+          stored_count[i] <= stored_count[i] - 1'b1;
+        end
+      end
+      unpinned_count <= unpinned_count + PENDING_BITS'(stored_open && !ct_pinned) - PENDING_BITS'(settle_valid && !settle_pinned);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      stored_any[i] = stored_count[i] != '0;
+    end
+  end
+
+  assign replay_pending = (replay_push && read_after_update) || (replay_held[0] && replay_queue[0].flow == read_flow) || (replay_held[1] && replay_queue[1].flow == read_flow);
+  assign read_pending = |(read_entry & stored_any) || unpinned_count != '0 || (read_after_write && stored_open) || replay_pending;
 
   // Next b-side flow, following the updates of the replay queue and the
   // done buffer below
