@@ -1260,7 +1260,9 @@ against a reference model.
      - Single gaps, 20 consecutive lost segments, a flow whose numbering
        restarts, a flow that falls silent in mid-frame, the review's own
        case of a gap followed by held and ahead segments, and the model
-       cases T1, T2 and T6
+       cases T1, T2 and T6. Also a segment that comes 0 to 7 idle cycles
+       after the same flow's next segment has ended, with cut-through on,
+       which must be stored, so its frames start only once it is in
    * - test=errors
      - CRC, length, channel, pointer and framing errors, and frames of
        every LEN from 2 to 2,042 whose LEN + 6 carries through a run of

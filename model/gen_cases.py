@@ -190,6 +190,7 @@ class Case:
         self.orderings = []
         self.adjacent = []
         self.optional_segments = set()
+        self.stored_segments = set()
         self.end_at = 0
 
     # streams
@@ -426,6 +427,10 @@ class Case:
         """The case relies on second's header beat coming gap cycles after first's."""
         self.adjacent.append((first, second, gap))
 
+    def stored(self, segment):
+        """The segment must not be granted cut-through, so the frames it makes ready start after it is in."""
+        self.stored_segments.add(segment)
+
     def write(self):
         self.control(OP_END, self.end_at)
         self.simulate()
@@ -473,7 +478,8 @@ class Case:
             expected.append(pack([
                 (EXP_FRAME, 159, 152), (frame.flow, 151, 144), (piece, 143, 128), (offset, 127, 116),
                 (frame.length, 115, 104), (int(frame.optional), 103, 103), (int(frame.aborted), 102, 102),
-                (int(frame.measure), 101, 101), (frame.phase, 100, 93), (ready, 92, 77), (end, 76, 61)]))
+                (int(frame.measure), 101, 101), (frame.phase, 100, 93), (ready, 92, 77), (end, 76, 61),
+                (int(frame.ready in self.stored_segments), 60, 60)]))
         for name, _ in COUNTERS:
             low, high, mode = self.counter_overrides.get(name, (None, None, None))
             if mode is None:
@@ -1039,6 +1045,25 @@ def loss():
         case.counter_corrections["FRAME_DROP"] = -len(case.aborts)
         time += 6000
     case.control(OP_WAIT, time)
+    case.drain()
+
+    # E + 1 holds the tail of a frame that E - 1 opened, and ends before E starts on the same channel, 0 to 7
+    # idle cycles later. E must be stored although the window has not yet taken E + 1's done at E's header,
+    # so both frames start only once E is in, and the first leaves whole, without waiting for CT_WAIT. A
+    # two-beat E + 1 of the frame's last 8 bytes also brings E's header two beats after E + 1's.
+    time = 100
+    for first_flow, lengths in ((52, (526, 51)), (80, (502,))):
+        for idle in range(8):
+            flow = first_flow + idle
+            for length in lengths:
+                case.frame(flow, length)
+            opening, middle, tail = case.cut(flow, [258, 252, sum(lengths) - 494 + 8])
+            case.send(opening, time, channel=0)
+            case.send(tail, time + 300, channel=1)
+            case.send(middle, time + 300 + tail.beats + idle, channel=1)
+            case.header_follows(tail, middle, tail.beats + idle)
+            case.stored(middle)
+            time += 1000
     case.drain()
 
     # Every flow loses a segment and holds the one after it, so that each of the 256 timers must

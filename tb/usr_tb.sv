@@ -585,6 +585,10 @@ module usr_tb;
   // realigner 8 cycles after the west pins.
   localparam int STORED_MARGIN = 16;
 
+  function automatic bit segment_in(input logic [15:0] segment);
+    return segment == 16'hFFFF || (done_cycle[int'(segment)] >= 0 && done_cycle[int'(segment)] < frame_first_cycle);
+  endfunction
+
   function automatic bit stored_frame(input int index);
     int segment;
     segment = int'(expected[index][76:61]);
@@ -608,9 +612,12 @@ module usr_tb;
         end
       end else if (!record[102] && record_matches(index, count, 1'b1)) begin
         flow_next[flow] = index + 1;
-        if (!cut_through_enabled && record[76:61] != 16'hFFFF &&
-            !(done_cycle[int'(record[76:61])] >= 0 && done_cycle[int'(record[76:61])] < frame_first_cycle))
+        if (!cut_through_enabled && !segment_in(record[76:61]))
           fail($sformatf("flow %0d: stored frame of %0d bytes started before its last segment was in", flow, count));
+        // bit 60 marks a frame made ready by a segment that must be stored
+        if (record[60] && !(segment_in(record[76:61]) && segment_in(record[92:77])))
+          fail($sformatf("flow %0d: frame of %0d bytes started before the stored segment that completes it was in",
+                         flow, count));
         if (stored_pace_checked && frame_pauses != 0 && stored_frame(index))
           fail($sformatf("flow %0d: stored frame of %0d bytes paused %0d cycles with m_axis_tready high", flow,
                          count, frame_pauses));
