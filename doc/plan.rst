@@ -286,9 +286,12 @@ x and the 6 header bytes), which comes from registers, so the compares do
 not wait for the frame end's adder and the parser still moves one frame a
 cycle through the cell register. A segment's header word for the
 cut-through check is loaded from the bus into a register of its own, and
-the check made there covers only flows without a partial header. With a
-partial header the check waits for the completed LEN field and is acted on
-a cycle after it is made.
+the check made there covers only flows without a partial header. The
+register holds the newest segment's header only, so a read of an older
+head cell that lands after a newer segment has started is dropped, and the
+front end reads the word from the head cell itself when it comes to a
+segment whose header has gone. With a partial header the check waits for
+the completed LEN field and is acted on a cycle after it is made.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -1276,7 +1279,10 @@ against a reference model.
      - A MAC header split over three cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
        every header field that the block ignores set (the reserved bit,
-       sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0)
+       sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0),
+       and a cut-through segment that ends 1 to 12 bytes into a frame with
+       the flow's next segment one or two idle cycles behind it, followed by
+       a new flow's frame on another channel
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it

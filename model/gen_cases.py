@@ -1818,7 +1818,8 @@ def cut_through_split():
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = synchronised(case, 146, 4)
     split_headers(case, flows[0], 100, 300)
-    time = ignored_fields(case, 150, 100 + 3 * 300 + 200)
+    ignored_fields(case, 150, 100 + 3 * 300 + 200)
+    time = split_after_pause(case, 20, 60, CONTROL_SLACK)
     case.end_at = time + 500
     return case
 
@@ -1833,6 +1834,34 @@ def ignored_fields(case, first_flow, time):
         for segment in case.cut(flow, [200] * 5, channels=(4 + number,)):
             unused_fields(segment)
             case.send(segment, time)
+        time += 300
+    return time
+
+
+def split_after_pause(case, first_flow, first_other, time):
+    """A cut-through segment that ends a few bytes into a frame, and one or two idle cycles later the
+    flow's next segment with the rest of it, with or without a frame after it. A new flow's frame
+    follows on another channel. The first shape is a 12-byte frame, 5 bytes of a 9-byte frame, one
+    idle cycle, and its last 4 bytes with a 30-byte frame."""
+    shapes = [(12, 9, 5, 1, 30), (12, 9, 5, 2, 0)]
+    while len(shapes) < 24:
+        split = case.random.randint(6, 40)
+        rest = case.random.choice((0, case.random.randint(6, 40)))
+        shapes.append((case.random.randint(6, 40), split, case.random.randint(1, min(12, split - 1)),
+                       1 + len(shapes) % 2, rest))
+    flows = synchronised(case, first_flow, len(shapes))
+    for number, (flow, (first, split, part, pause, rest)) in enumerate(zip(flows, shapes)):
+        case.frame(flow, first)
+        case.frame(flow, split)
+        if rest:
+            case.frame(flow, rest)
+        earlier, later = case.cut(flow, [8 + first + part, 8 + split - part + rest], channels=(0,))
+        case.send(earlier, time)
+        case.send(later, time + earlier.beats + pause)
+        case.header_follows(earlier, later, earlier.beats + pause)
+        other = first_other + number
+        case.frame(other, 40)
+        case.send(case.cut(other, [48], channels=(3,))[0], time + earlier.beats + later.beats + 10)
         time += 300
     return time
 

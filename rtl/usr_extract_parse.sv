@@ -49,7 +49,6 @@ module usr_extract_parse (
   output logic                         read_live,
   input  logic                         read_grant,
   input  logic [7:0]                   ct_bank,
-  input  logic                         back_reading,
   input  logic                         data_valid,
   input  logic [8:0]                   data_cell,
   input  logic [7:0]                   data_mask,
@@ -413,10 +412,8 @@ module usr_extract_parse (
   end
 
   assign walking = state == PARSE_WALK;
-  // A cut-through header is left to the back end's read while it reads ahead.
   assign read_request = want_valid && want_data && want_index == cell_index && !view_have[want[5:3]]
-                        && present[want[5:3]] && !ct_bank[want[5:3]] && !cell_read_pending
-                        && !(state == PARSE_CT_START && back_reading);
+                        && present[want[5:3]] && !ct_bank[want[5:3]] && !cell_read_pending;
   assign read_cell = cell_id;
   // While a cut-through segment streams in, one bank is written every cycle,
   // so only the wanted word and the one after it are asked for.
@@ -1117,7 +1114,8 @@ module usr_extract_parse (
         end
 
         // A cut-through segment: its header word is normally caught from the
-        // back end's first read. If the window reports the segment lost
+        // bus or from the back end's first read, and read from the head cell
+        // when both were missed. If the window reports the segment lost
         // before any beat was written, there is nothing to do.
         PARSE_CT_START: begin
           if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin

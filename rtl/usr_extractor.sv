@@ -1029,7 +1029,8 @@ module usr_extractor (
   // sees, so a new segment's first beat is loaded straight from the bus, a
   // cycle before it would reach the beat register. A word read back goes
   // through the register, so that read data from the banks does not run into
-  // the front end's check.
+  // the front end's check. A read that lands after a newer segment has
+  // started is dropped, so that it cannot put back the older header.
 
   logic        header_tag [3];
   logic [1:0]  header_tag_id [3];
@@ -1065,7 +1066,7 @@ module usr_extractor (
     if (starting_now) begin
       header_id <= starting_id;
       header_word <= ct_beat_data;
-    end else if (header_tag[2]) begin
+    end else if (header_tag[2] && header_tag_id[2] == segment_id) begin
       header_id <= header_tag_id[2];
       header_word <= ex_read_data[0];
     end
@@ -1163,7 +1164,6 @@ module usr_extractor (
     .read_live(fe_read_live),
     .read_grant(fe_read_grant),
     .ct_bank(ct_bank),
-    .back_reading(fetch_following),
     .data_valid(read_landing || beat_valid[0]),
     .data_cell(read_landing ? read_tag_cell[2] : beat_cell[0]),
     .data_mask(read_landing ? read_tag_banks[2] : recent_bank),
