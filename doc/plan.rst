@@ -1292,7 +1292,11 @@ against a reference model.
        first cycle after it
    * - test=bist
      - BIST through the test access port, then traffic right after the sweep.
-       Also run on the final netlist.
+       Also run on the final netlist. Two more runs follow: one after a
+       single cut-through segment since a core reset, with a flow granted
+       cut-through after the sweep, and one started while stored frames
+       wait or are being sent, after which a new flow's frame must leave
+       whole
 
 Four runs written from the interface specification fail on the present
 RTL. Three concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,

@@ -40,6 +40,7 @@ OP_END = 20
 OP_HALT = 21
 OP_COUNTER_RANGE = 22
 OP_TAP_TMS = 23
+OP_BIST_CUT = 24
 OP_PIECE = 0xA0
 
 # Expected-file records
@@ -322,7 +323,7 @@ class Case:
                 step = 0
             if command.op in (OP_REG_WAIT, OP_CORE_WAIT):
                 step = 3 * command.fields.get("data", 0)
-            if command.op in (OP_PROGRESS, OP_CSR_POLL, OP_TAP_POLL, OP_HALT, OP_CORE_RST, OP_REG_RST):
+            if command.op in (OP_PROGRESS, OP_CSR_POLL, OP_TAP_POLL, OP_HALT, OP_CORE_RST, OP_REG_RST, OP_BIST_CUT):
                 step = 1 << 24
             ready = max(ready, command.at) + step
 
@@ -2070,7 +2071,7 @@ def registers():
 
 
 def bist():
-    case = Case("bist", 20, watchdog=200_000)
+    case = Case("bist", 20, watchdog=300_000)
 
     # identification and bypass through the test access port
     case.control(OP_TAP_RESET, 0)
@@ -2135,9 +2136,68 @@ def bist():
     case.control(OP_CORE_RST, 0, flags=1)
     case.control(OP_EPOCH, 0, data=600)
     case.control(OP_TAP_DR, 0, target=16, mask=0xFFFF, expect=0)
-    steady_traffic(case, list(range(210, 214)), list(range(4)), count=5, start=CONTROL_SLACK, size=136)
-    case.end_at = CONTROL_SLACK + 5 * 17 * 4 + 200
+
+    # One cut-through segment since the core reset, then a run. After the sweep a flow's second
+    # segment is granted cut-through and its third one follows it, as after a core reset.
+    case.frame(166, 40)
+    case.frame(166, 51)
+    opening, granted = case.cut(166, [48, 59], channels=(2,))
+    case.send(opening, CONTROL_SLACK)
+    case.send(granted, CONTROL_SLACK + 300)
+    case.drain()
+    bist_run(case)
+    case.control(OP_EPOCH, 0, data=3000)
+    case.frame(176, 20)
+    case.frame(176, 199)
+    case.frame(176, 30)
+    opening, head, rest = case.cut(176, [28, 111, 134], channels=(10,))
+    case.send(opening, 100)
+    case.send(head, 400)
+    case.send(rest, 400 + head.beats)
+    steady_traffic(case, list(range(210, 214)), list(range(4)), count=5, start=1000, size=136)
+    case.drain()
+
+    # A run started as soon as the segments are in, while stored frames wait or are being sent.
+    # They are lost without being counted, and a new flow's frame after the sweep leaves whole.
+    case.configure(cut_through=False)
+    beats = 0
+    for channel, flow in enumerate(range(180, 190)):
+        case.fill(flow, 3 * 592, low=100, high=1000)
+        for segment in case.cut(flow, [600] * 3, channels=(channel,)):
+            case.send(segment, CONTROL_SLACK)
+            beats += segment.beats
+    case.uncertain_epochs.add(epoch_count(case) - 1)
+    bist_run(case, halt_at=CONTROL_SLACK + beats + 50, cut=True)
+    case.control(OP_EPOCH, 0, data=3000)
+    case.frame(190, 192)
+    case.send(case.cut(190, [200], channels=(0,))[0], 100)
+    case.end_at = 400
     return case
+
+
+def epoch_count(case):
+    """Timelines of the model so far, as Case.simulate will split them."""
+    count = 1
+    for command in case.commands:
+        if command.op == OP_DRAIN or (command.op == OP_CORE_RST and command.fields.get("flags", 0) == 0) \
+                or getattr(command, "bist_start", False):
+            count += 1
+    return count
+
+
+def bist_run(case, halt_at=0, cut=False):
+    """A run through the test access port after the last one, started as the input stops at cycle
+    halt_at and polled until done. With cut, the frame being sent may stop without its last beat."""
+    case.control(OP_TAP_IR, 0, target=TAP_BIST_CONTROL)
+    case.control(OP_TAP_DR, 0, target=4, data=0, mask=0xF, expect=0x1)
+    case.control(OP_HALT, halt_at)
+    start = case.control(OP_TAP_DR, 0, target=4, data=1, mask=0xF, expect=0x0)
+    start.bist_start = True
+    if cut:
+        case.control(OP_BIST_CUT, 0)
+    case.control(OP_TAP_IR, 0, target=TAP_BIST_STATUS)
+    case.control(OP_TAP_POLL, 0, target=16, mask=0x1, expect=0x1, data=150_000)
+    case.control(OP_TAP_DR, 0, target=16, mask=0x7FFF, expect=0x1)
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,

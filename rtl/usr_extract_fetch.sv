@@ -584,6 +584,9 @@ module usr_extract_fetch (
       opened <= 1'b0;
       link_asked <= 1'b0;
       link_waiting <= 1'b0;
+      link_known <= 1'b0;
+      next_cell <= '0;
+      next_head <= 1'b0;
       in_segment <= 1'b0;
       ahead <= 1'b0;
       ahead_job <= 1'b0;

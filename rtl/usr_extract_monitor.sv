@@ -74,6 +74,7 @@ module usr_extract_monitor (
       before_last_bytes <= '0;
     end else if (clear) begin
       segment_valid <= 1'b0;
+      segment_id <= '0;
       segment_ended <= 1'b0;
       segment_failed <= 1'b0;
       segment_broken <= 1'b0;

@@ -946,6 +946,8 @@ module usr_extract_parse (
       state <= PARSE_IDLE;
       current <= 1'b0;
       next_id <= 2'd1;
+      chained <= 1'b0;
+      chain_done <= 1'b0;
       want_valid <= 1'b0;
       live_request <= 1'b0;
       streaming <= 1'b0;

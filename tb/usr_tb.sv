@@ -39,6 +39,7 @@ module usr_tb;
   localparam int OP_HALT = 21;
   localparam int OP_COUNTER_RANGE = 22;
   localparam int OP_TAP_TMS = 23;
+  localparam int OP_BIST_CUT = 24;
   localparam int OP_PIECE = 'hA0;
 
   localparam int EXP_FRAME = 1;
@@ -421,6 +422,8 @@ module usr_tb;
   logic [8:0] stalled_user = '0;
   bit monitor_armed = 1'b0;
   bit reset_held = 1'b0;
+  int cut_request = 0;
+  int cut_served = 0;
 
   function automatic bit record_matches(input int index, input int count, input bit whole);
     logic [RECORD_BITS-1:0] record;
@@ -662,6 +665,13 @@ module usr_tb;
     end else if (monitor_armed) begin
       reset_held = 1'b0;
       if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid unknown after reset");
+      // A BIST run started with traffic in the block stops the frame being
+      // sent without its last beat.
+      if (cut_request != cut_served) begin
+        frame_bytes = 0;
+        frame_pauses = 0;
+        cut_served = cut_request;
+      end
       if (out_stalled) begin
         if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stalled_data || m_axis_tkeep !== stalled_keep ||
             m_axis_tlast !== stalled_last || m_axis_tuser !== stalled_user)
@@ -1200,6 +1210,13 @@ module usr_tb;
         end
         OP_TAP_TMS: begin
           for (int step = 0; step < int'(record[151:136]); step++) tap_pass(record[104 + step]);
+        end
+        OP_BIST_CUT: begin
+          while (s_axis_tready !== 1'b0) @(posedge core_clk);
+          repeat (8) @(posedge core_clk);
+          if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during BIST");
+          cut_request++;
+          while (cut_served != cut_request) @(posedge core_clk);
         end
         OP_TAP_POLL: begin
           start = cycle;
