@@ -1282,7 +1282,10 @@ against a reference model.
        sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0),
        and a cut-through segment that ends 1 to 12 bytes into a frame with
        the flow's next segment one or two idle cycles behind it, followed by
-       a new flow's frame on another channel
+       a new flow's frame on another channel. Last, a segment whose pointer
+       skips filler bytes, right behind a cut-through segment of the flow
+       that ended on a frame boundary, which counts FRAME_ERROR, and the
+       frames from the pointer must leave
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it
@@ -1298,8 +1301,8 @@ against a reference model.
        wait or are being sent, after which a new flow's frame must leave
        whole
 
-Four runs written from the interface specification fail on the present
-RTL. Three concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
+Three runs written from the interface specification fail on the present
+RTL. Two concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1310,10 +1313,6 @@ passes it, and then it joins the bench.
 
    * - Run
      - Case and failure
-   * - test=cut_through_pointer
-     - A segment whose pointer skips filler bytes, right behind one that
-       ended on a frame boundary. The frames never leave and their cells stay
-       held
    * - test=cut_through_pressure
      - In-order segments back to back on one channel with ``m_axis_tready``
        low a quarter or half of the time. Frames of 72 to 508-byte segments
@@ -1333,10 +1332,14 @@ passes it, and then it joins the bench.
        beat; that margin is the bench's own, since the specification gives
        none
 
-The first two pass with cut-through off or with the segments spaced
-apart. A fifth, test=cut_through_split, failed in the same way until the
-parser took its decisions on landed read data a cycle later, and has joined
-the bench.
+The first passes with cut-through off or with the segments spaced apart.
+test=cut_through_split failed in the same way until the parser took its
+decisions on landed read data a cycle later, and has joined the bench. It
+now ends with the pointer cases, on which it fails on the present RTL, so
+the bench does too. Their frames never leave and their cells stay held,
+because the front end waits in its drain after the pointer check has
+given up the fetcher's read ahead, and the realigner never ends the live
+job that read ahead.
 
 The project's own checks cover what sign-off does not measure:
 

@@ -1804,24 +1804,16 @@ def cut_through_chain():
     return case
 
 
-def cut_through_pointer():
-    """Left out of the bench's run list until the extractor passes it."""
-    case = Case("cut_through_pointer", 22, watchdog=100_000)
-    case.configure(prescale=63, ct_wait=8, idle=40)
-    flows = synchronised(case, 150, 12)
-    case.end_at = pointer_behind(case, flows, 400, (100, 200, 508), (0, 1))
-    return case
-
-
 def cut_through_split():
-    """Left out of the bench's run list until the extractor passes it."""
-    case = Case("cut_through_split", 24, watchdog=60_000)
+    case = Case("cut_through_split", 24, watchdog=100_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = synchronised(case, 146, 4)
     split_headers(case, flows[0], 100, 300)
     ignored_fields(case, 150, 100 + 3 * 300 + 200)
-    time = split_after_pause(case, 20, 60, CONTROL_SLACK)
-    case.end_at = time + 500
+    split_after_pause(case, 20, 60, CONTROL_SLACK)
+    case.drain()
+    flows = synchronised(case, 100, 12)
+    case.end_at = pointer_behind(case, flows, 400, (100, 200, 508), (0, 1))
     return case
 
 
@@ -2201,7 +2193,7 @@ def bist_run(case, halt_at=0, cut=False):
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_pressure, cut_through_split,
+            cut_through_behind, cut_through_chain, cut_through_pressure, cut_through_split,
             stored_pace]
 
 
