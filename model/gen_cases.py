@@ -1973,6 +1973,19 @@ def registers():
     case.csr_write(0x013C, 0xFFFF_FFFF)
     case.csr_read(0x013C, 0)
 
+    # A stored one-beat frame offered with m_axis_tready low is counted only once its beat is taken
+    case.drain(quiet=0)
+    case.configure(cut_through=False)
+    case.control(OP_TREADY, 0, flags=TREADY_OFF)
+    flow = 89
+    case.frame(flow, 7)
+    for segment in case.cut(flow, [15], channels=(2,)):
+        case.send(segment, CONTROL_SLACK)
+    case.csr_read(COUNTER_ADDRESS["FRAMES_OUT"], 0, at=CONTROL_SLACK + 200)
+    case.control(OP_TREADY, CONTROL_SLACK + 300, flags=TREADY_ON)
+    case.csr_read(COUNTER_ADDRESS["FRAMES_OUT"], 1, at=CONTROL_SLACK + 400)
+    case.configure(cut_through=True)
+
     # counters count, and any write clears them
     case.drain(quiet=0)
     flow = 90

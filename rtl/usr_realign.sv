@@ -1525,6 +1525,18 @@ module usr_realign (
     end
   end
 
+  // Frames are counted when the sink takes their last beat, so a frame that
+  // a reset or BIST cuts off in the output registers is never counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_frames_out <= 1'b0;
+      count_frame_abort <= 1'b0;
+    end else begin
+      count_frames_out <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      count_frame_abort <= m_axis_tvalid && m_axis_tready && m_axis_tlast && m_axis_tuser[8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_skid) begin
       m_axis_tdata <= skid_data;
@@ -1588,8 +1600,6 @@ module usr_realign (
       saved_head_last <= 1'b1;
       saved_ready <= '0;
       saved_partial <= '0;
-      count_frames_out <= 1'b0;
-      count_frame_abort <= 1'b0;
     end else if (clear) begin
       left_bytes <= '0;
       left_count <= '0;
@@ -1598,11 +1608,7 @@ module usr_realign (
       next_valid <= 1'b0;
       job_active <= 1'b0;
       commit_valid <= 1'b0;
-      count_frames_out <= 1'b0;
-      count_frame_abort <= 1'b0;
     end else begin
-      count_frames_out <= send_last || abort_send;
-      count_frame_abort <= abort_send;
       frame_active <= frame_active_next;
       frame_left <= frame_left_next;
       frame_small <= frame_small_next;
