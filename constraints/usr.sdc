@@ -157,8 +157,8 @@ if {!$sdc_tester} {
 # The clocks are asynchronous outside the tester modes. Every path between them ends in
 # a synchroniser's first stage or in a held word that a synchronised
 # handshake qualifies: the register-port request and acknowledge with their
-# held address, data and read data, the core ready state (the ready copy is
-# also reset by the core domain), and the TAP to BIST start and status. Each
+# held address, data and read data, the core ready state, the TAP to BIST
+# start and status, and the core reset into its reg_clk synchroniser. Each
 # gets a bound of one core_clk period and no hold check. Capture keeps
 # these too, because the tester pulses only one domain in a capture cycle,
 # so a path between them never launches and captures on one tester edge.
@@ -174,8 +174,8 @@ if {$sdc_mode ne "shift"} {
     set lockup_loads [get_pins -of_objects [get_nets -of_objects $lockup_output] -filter "direction == input"]
     set core_crossings [concat $core_crossings [get_cells -of_objects $lockup_loads]]
   }
-  set reg_crossings [get_cells {*u_response_sync.first_stage* *u_ready_sync.* *u_done_sync.first_stage*
-    *.csr_rdata* *.dr_shift*}]
+  set reg_crossings [get_cells {*u_response_sync.first_stage* *u_ready_sync.first_stage* *u_done_sync.first_stage*
+    *u_reg_core_reset.first_stage* *u_reg_core_reset.second_stage* *.csr_rdata* *.dr_shift*}]
   set_max_delay 8.5 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_crossings
   set_false_path -hold -from [get_clocks reg_clk] -to $core_crossings
   set_max_delay 8.5 -ignore_clock_latency -from [get_clocks core_clk] -to $reg_crossings

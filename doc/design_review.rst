@@ -101,8 +101,9 @@ throughput came later, and no review of them is recorded here yet.
      - An acknowledge already in the reg_clk synchroniser reaches ``csr_ack``
        after the core reset, with read data 0.
      - moderate
-     - A synchronised copy of the core's ready state, cleared at once by the
-       core reset, holds ``csr_ack`` low.
+     - The core reset, through a reg_clk synchroniser of its own, clears the
+       register port's whole handshake at once, so ``csr_ack`` stays low and
+       the request is answered again after the sweep.
      - test=core_reset, test=registers (register reset cases)
    * - P11
      - A release of slots 1 to 15 takes two slot reads, and a segment of the

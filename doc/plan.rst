@@ -661,6 +661,13 @@ In ``test_mode`` each domain takes its reset straight from the pin, through a
 mux after the synchroniser, because the synchroniser flops sit in a scan chain
 and a shifted 0 would otherwise clear the domain in the middle of a shift.
 
+The core domain's reset also passes through a second synchroniser on reg_clk,
+which clears the register port's handshake and the TAP's copy of BIST done
+at once and releases them on a reg_clk edge. No other path takes the core
+reset into reg_clk flops. A core reset that reached the handshake's logic
+directly could, near a reg_clk edge, set ``csr_ack`` while the state machine
+stayed waiting, which gives a second acknowledge after the sweep.
+
 The two domains meet only at the crossings below. Each crossing path has a
 ``set_max_delay`` of 8.5 ns from flop to flop, the specification's limit,
 which is under one core_clk period so that a held word has settled before its
@@ -682,8 +689,8 @@ synchronised qualifier samples it.
      - Level through two flops, read data as a held word
    * - Core ready state
      - core to reg
-     - Two flops, cleared at once by the core reset, so that ``csr_ack``
-       stays low while the core is in reset, in BIST or sweeping
+     - Two flops, so that ``csr_ack`` stays low while the core is in BIST or
+       sweeping
    * - BIST start
      - reg to core
      - Level from the test access port through two flops
@@ -693,6 +700,10 @@ synchronised qualifier samples it.
    * - Resets
      - pin to domain
      - Asynchronous assertion, synchronised release
+   * - Core reset
+     - core to reg
+     - Asynchronous assertion, release through two reg_clk flops, into the
+       register port's handshake and the synchronised BIST done
 
 The register handshake is four-phase, with levels rather than toggles. The
 request level rises, the core answers with a level, the request falls, and

@@ -40,6 +40,7 @@ OP_END = 20
 OP_HALT = 21
 OP_COUNTER_RANGE = 22
 OP_TAP_TMS = 23
+OP_TAP_DR_CORE_RST = 24
 OP_PIECE = 0xA0
 
 # Expected-file records
@@ -322,7 +323,8 @@ class Case:
                 step = 0
             if command.op in (OP_REG_WAIT, OP_CORE_WAIT):
                 step = 3 * command.fields.get("data", 0)
-            if command.op in (OP_PROGRESS, OP_CSR_POLL, OP_TAP_POLL, OP_HALT, OP_CORE_RST, OP_REG_RST):
+            if command.op in (OP_PROGRESS, OP_CSR_POLL, OP_TAP_POLL, OP_HALT, OP_CORE_RST, OP_REG_RST,
+                              OP_TAP_DR_CORE_RST):
                 step = 1 << 24
             ready = max(ready, command.at) + step
 
@@ -339,7 +341,8 @@ class Case:
             elif command.op == OP_DRAIN:
                 command.fields["target"] = len(epochs) - 1
                 epochs.append(Epoch("drain", len(epochs) * EPOCH_SPACING))
-            elif command.op == OP_CORE_RST and command.fields.get("flags", 0) == 0:
+            elif command.op == OP_TAP_DR_CORE_RST or \
+                    (command.op == OP_CORE_RST and command.fields.get("flags", 0) == 0):
                 epoch.truncate = command.at
                 epochs.append(Epoch("core_reset", len(epochs) * EPOCH_SPACING))
             elif command.op == OP_TAP_DR and getattr(command, "bist_start", False):
@@ -1930,7 +1933,38 @@ def core_reset():
     steady_traffic(case, list(range(60, 60 + CORE_CHANNELS)), list(range(CORE_CHANNELS)), count=30, start=0)
     case.control(OP_CSR_WAIT, 0)
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], 0x777)
-    case.end_at = 30 * 8 * CORE_CHANNELS + 200
+    case.control(OP_WAIT, 30 * 8 * CORE_CHANNELS + 200)
+    case.drain()
+
+    # A read of ID across a core reset gets one acknowledge with the ID. The reset falls 1 to 11
+    # reg_clk cycles after the read is posted, from before the request is taken to after its
+    # acknowledge. The write before it leaves csr_rdata at 0.
+    for delay in range(1, 12):
+        case.csr_write(REGISTERS["LOSS_TIMEOUT"][0], 0x555)
+        case.csr_read(REGISTERS["ID"][0], REGISTERS["ID"][1], background=True)
+        case.control(OP_REG_WAIT, 0, data=delay)
+        case.control(OP_CORE_RST, 0, flags=0)
+        case.control(OP_CORE_WAIT, 0, data=30)
+        case.control(OP_CORE_RST, 0, flags=1)
+        case.control(OP_EPOCH, 0, data=600)
+        case.control(OP_CSR_WAIT, 0)
+
+    # After a passing BIST run, a core reset that falls just before Capture-DR of BIST_STATUS
+    # makes it capture 0.
+    case.control(OP_HALT, 0)
+    case.control(OP_TAP_RESET, 0)
+    case.control(OP_TAP_IR, 0, target=TAP_BIST_CONTROL)
+    start = case.control(OP_TAP_DR, 0, target=4, data=1, mask=0, expect=0)
+    start.bist_start = True
+    case.control(OP_TAP_IR, 0, target=TAP_BIST_STATUS)
+    case.control(OP_TAP_POLL, 0, target=16, mask=0x1, expect=0x1, data=150_000)
+    case.control(OP_TAP_DR, 0, target=16, mask=0x7FFF, expect=0x1)
+    case.control(OP_TAP_DR_CORE_RST, 0, target=16, mask=0xFFFF, expect=0)
+    case.control(OP_CORE_WAIT, 0, data=30)
+    case.control(OP_CORE_RST, 0, flags=1)
+    case.control(OP_EPOCH, 0, data=600)
+    steady_traffic(case, list(range(80, 84)), list(range(4)), count=5, start=CONTROL_SLACK, size=136)
+    case.end_at = CONTROL_SLACK + 5 * 17 * 4 + 200
     return case
 
 

@@ -43,6 +43,7 @@ module usr #(
   // Resets
   logic rst_n;
   logic reg_domain_rst_n;
+  logic reg_core_rst_n;
 
   // Memory sweep and BIST state, one copy beside each unit
   logic       regfile_init_active;
@@ -213,11 +214,22 @@ module usr #(
     .sync_rst_n(reg_domain_rst_n)
   );
 
+  // Core reset on reg_clk
+  // It clears the register port's handshake and the BIST status as a whole
+  // and releases them on a reg_clk edge. A core reset that reached their
+  // logic directly could catch only part of a step.
+  usr_reset_sync u_reg_core_reset (
+    .clk(reg_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(reg_core_rst_n)
+  );
+
   // Register port, reg_clk side
   usr_csr_port u_csr_port (
     .clk(reg_clk),
     .rst_n(reg_domain_rst_n),
-    .core_domain_rst_n(rst_n),
+    .core_rst_n(reg_core_rst_n),
     .scan_en(scan_en),
     .csr_req(csr_req),
     .csr_write(csr_write),
@@ -238,6 +250,7 @@ module usr #(
   usr_tap u_tap (
     .clk(reg_clk),
     .rst_n(reg_domain_rst_n),
+    .core_rst_n(reg_core_rst_n),
     .scan_en(scan_en),
     .tap_tms(tap_tms),
     .tap_tdi(tap_tdi),

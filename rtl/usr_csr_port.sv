@@ -3,14 +3,15 @@
 // A request is captured into held registers and passed to the core domain
 // as a level, and the core answers with a level once it has done the access
 // (a four-phase handshake). We give the acknowledge only while the
-// synchronised core ready state is high, and the core reset clears that copy
-// at once, so a request made during a core reset or memory sweep waits and is
-// served afterwards. A new request is taken only after the core has dropped
-// its answer to the previous one.
+// synchronised core ready state is high, so a request made during a memory
+// sweep or BIST waits and is served afterwards. The core reset, already
+// synchronised to clk, clears the whole handshake at once, and a request
+// still held by the master is then taken again. A new request is taken only
+// after the core has dropped its answer to the previous one.
 module usr_csr_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_domain_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        csr_req,
   input  logic        csr_write,
@@ -34,12 +35,15 @@ module usr_csr_port (
   } state_t;
 
   state_t state;
+  logic   handshake_rst_n;
   logic   response_sync;
   logic   ready_sync;
   logic   accept;
   logic   answer;
   logic   request_clk;
   logic   rdata_clk;
+
+  assign handshake_rst_n = rst_n && core_rst_n;
 
   // Crossings from the core domain
   usr_sync u_response_sync (
@@ -49,11 +53,9 @@ module usr_csr_port (
     .q(response_sync)
   );
 
-  // Reset by the core domain, so that the copy falls as soon as that domain
-  // enters reset. The core ready state is low whenever this reset is released.
   usr_sync u_ready_sync (
     .clk(clk),
-    .rst_n(core_domain_rst_n),
+    .rst_n(handshake_rst_n),
     .d(core_ready),
     .q(ready_sync)
   );
@@ -62,8 +64,8 @@ module usr_csr_port (
   assign accept = (state == IDLE) && csr_req && !response_sync;
   assign answer = (state == WAIT) && response_sync && ready_sync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       state <= IDLE;
       request <= 1'b0;
       csr_ack <= 1'b0;
@@ -115,6 +117,10 @@ module usr_csr_port (
   end
 
   // Read data
+  // Kept out of the core reset, so that csr_rdata holds until the next
+  // acknowledge. A core reset that falls in an answer cycle can upset this
+  // register, but it also withholds the acknowledge, and the request is
+  // answered again after the sweep.
   usr_clock_gate u_rdata_gate (
     .clk(clk),
     .enable(answer),

@@ -10,6 +10,7 @@
 module usr_tap (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       core_rst_n,
   input  logic                       scan_en,
   input  logic                       tap_tms,
   input  logic                       tap_tdi,
@@ -56,6 +57,7 @@ module usr_tap (
   logic [4:0]  dr_msb;
   logic        dr_load;
   logic        dr_clk;
+  logic        status_rst_n;
   logic        done_sync;
   logic [15:0] bist_status;
 
@@ -115,9 +117,14 @@ module usr_tap (
   end
 
   // BIST status from the core domain
+  // The core reset clears done and the result at once, so it clears the
+  // synchronised done at once too, through its reg_clk copy. Otherwise the
+  // status would read done and no failure for two cycles.
+  assign status_rst_n = rst_n && core_rst_n;
+
   usr_sync u_done_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(status_rst_n),
     .d(bist_done),
     .q(done_sync)
   );

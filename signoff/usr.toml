@@ -157,4 +157,4 @@ reason = "asynchronous reset pins of the block, each into its domain's reset syn
 scheme = "reset"
 from = ["u_core_reset.second_stage"]
 modes = ["func", "mbist"]
-reason = "a core reset clears the register port's copy of the core ready state at once, and the copy's synchroniser releases it on reg_clk"
+reason = "the core domain's reset enters reg_clk only through its own reset synchroniser there, u_reg_core_reset, which clears the register port's handshake and the TAP's synchronised BIST done"

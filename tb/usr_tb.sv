@@ -39,6 +39,7 @@ module usr_tb;
   localparam int OP_HALT = 21;
   localparam int OP_COUNTER_RANGE = 22;
   localparam int OP_TAP_TMS = 23;
+  localparam int OP_TAP_DR_CORE_RST = 24;
   localparam int OP_PIECE = 'hA0;
 
   localparam int EXP_FRAME = 1;
@@ -821,13 +822,17 @@ module usr_tb;
     tap_pass(1'b0);
   endtask
 
+  // With core_reset set, the core reset falls a cycle and a half before the
+  // Capture-DR edge.
   task automatic tap_shift(input bit instruction, input int length, input logic [31:0] data_in,
-                           input int pause_after, input int pause_cycles, output logic [31:0] data_out);
+                           input int pause_after, input int pause_cycles, input bit core_reset,
+                           output logic [31:0] data_out);
     logic tdo;
     data_out = '0;
     tap_pass(1'b1);
     if (instruction) tap_pass(1'b1);
     tap_pass(1'b0);
+    if (core_reset) core_reset_assert();
     tap_pass(1'b0);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       tap_step(bit_index == length - 1 || bit_index == pause_after, data_in[bit_index], tdo);
@@ -846,6 +851,11 @@ module usr_tb;
   endtask
 
   // Dispatcher tasks
+  task automatic core_reset_assert();
+    halt_request++;
+    core_rst_n = 1'b0;
+  endtask
+
   task automatic push_segment(input int index, input bit ahead);
     logic [RECORD_BITS-1:0] record;
     int channel;
@@ -1172,8 +1182,7 @@ module usr_tb;
         end
         OP_CORE_RST: begin
           if (!record[24]) begin
-            halt_request++;
-            core_rst_n = 1'b0;
+            core_reset_assert();
           end else begin
             core_rst_n = 1'b1;
           end
@@ -1188,12 +1197,12 @@ module usr_tb;
         end
         OP_TAP_RESET: tap_reset();
         OP_TAP_IR: begin
-          tap_shift(1'b1, 4, 32'(record[139:136]), int'(record[31:24]) - 1, int'(record[39:32]), value);
+          tap_shift(1'b1, 4, 32'(record[139:136]), int'(record[31:24]) - 1, int'(record[39:32]), 1'b0, value);
           if (value[1:0] != 2'b01) fail($sformatf("instruction register captured %04b", value[3:0]));
         end
-        OP_TAP_DR: begin
+        OP_TAP_DR, OP_TAP_DR_CORE_RST: begin
           tap_shift(1'b0, int'(record[151:136]), record[135:104], int'(record[31:24]) - 1, int'(record[39:32]),
-                    value);
+                    int'(record[159:152]) == OP_TAP_DR_CORE_RST, value);
           if ((value & record[103:72]) != record[71:40])
             fail($sformatf("TAP data register read 0x%08h, expected 0x%08h under 0x%08h", value, record[71:40],
                            record[103:72]));
@@ -1203,10 +1212,10 @@ module usr_tb;
         end
         OP_TAP_POLL: begin
           start = cycle;
-          tap_shift(1'b0, int'(record[151:136]), '0, -1, 0, value);
+          tap_shift(1'b0, int'(record[151:136]), '0, -1, 0, 1'b0, value);
           while ((value & record[103:72]) != record[71:40]) begin
             if (cycle - start > longint'(record[135:104])) fail("BIST did not finish");
-            tap_shift(1'b0, int'(record[151:136]), '0, -1, 0, value);
+            tap_shift(1'b0, int'(record[151:136]), '0, -1, 0, 1'b0, value);
           end
         end
         OP_CSR_POLL: begin
