@@ -1290,11 +1290,15 @@ against a reference model.
        sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0)
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
-       the first cycle after it
+       the first cycle after it. Also a read across a core reset at every
+       step of its handshake, which must get one acknowledge with its data,
+       and a Capture-DR of BIST_STATUS 30 ns after a core reset that follows
+       a finished run, which must read 0
    * - test=registers
      - All registers, counter clears against increments, and the register
        reset alone in mid-traffic and in mid-access, with an access in the
-       first cycle after it
+       first cycle after it. Also FRAMES_OUT read while a frame's last beat
+       waits on ``m_axis_tready``, which must not count it yet
    * - test=bist
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
