@@ -682,6 +682,13 @@ In ``test_mode`` each domain takes its reset straight from the pin, through a
 mux after the synchroniser, because the synchroniser flops sit in a scan chain
 and a shifted 0 would otherwise clear the domain in the middle of a shift.
 
+The core domain's reset also passes through a second synchroniser on reg_clk,
+which clears the register port's handshake and the TAP's copy of BIST done
+at once and releases them on a reg_clk edge. No other path takes the core
+reset into reg_clk flops. A core reset that reached the handshake's logic
+directly could, near a reg_clk edge, set ``csr_ack`` while the state machine
+stayed waiting, which gives a second acknowledge after the sweep.
+
 The two domains meet only at the crossings below. Each crossing path has a
 ``set_max_delay`` of 8.5 ns from flop to flop, the specification's limit,
 which is under one core_clk period so that a held word has settled before its
@@ -703,8 +710,8 @@ synchronised qualifier samples it.
      - Level through two flops, read data as a held word
    * - Core ready state
      - core to reg
-     - Two flops, cleared at once by the core reset, so that ``csr_ack``
-       stays low while the core is in reset, in BIST or sweeping
+     - Two flops, so that ``csr_ack`` stays low while the core is in BIST or
+       sweeping
    * - BIST start
      - reg to core
      - Level from the test access port through two flops
@@ -714,6 +721,10 @@ synchronised qualifier samples it.
    * - Resets
      - pin to domain
      - Asynchronous assertion, synchronised release
+   * - Core reset
+     - core to reg
+     - Asynchronous assertion, release through two reg_clk flops, into the
+       register port's handshake and the synchronised BIST done
 
 The register handshake is four-phase, with levels rather than toggles. The
 request level rises, the core answers with a level, the request falls, and
@@ -1313,11 +1324,15 @@ against a reference model.
        frames from the pointer must leave
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
-       the first cycle after it
+       the first cycle after it. Also a read across a core reset at every
+       step of its handshake, which must get one acknowledge with its data,
+       and a Capture-DR of BIST_STATUS 30 ns after a core reset that follows
+       a finished run, which must read 0
    * - test=registers
      - All registers, counter clears against increments, and the register
        reset alone in mid-traffic and in mid-access, with an access in the
-       first cycle after it
+       first cycle after it. Also FRAMES_OUT read while a frame's last beat
+       waits on ``m_axis_tready``, which must not count it yet
    * - test=bist
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist. Two more runs follow: one after a
