@@ -59,7 +59,9 @@ Units and data flow
    * - Buffer manager
      - 512 cells of 64 bytes. Cell *c* word *k* lives at address *c* of
        payload bank *k*. The link memory holds each cell's next cell, an
-       end-of-segment flag and the byte count of a segment's last cell. The
+       end-of-segment flag and the byte count of a segment's last cell. A
+       segment's last cell links to itself until the extractor links the next
+       segment behind it. The
        free list is threaded through the link memory, a whole chain goes back
        with one write, and a prefetch queue of 2 x ``CHANNELS`` + 2 = 26
        cells keeps free cells ready for the parser. The parser, the window
@@ -371,6 +373,30 @@ output runs at one beat per cycle and every frame end costs a partial beat,
 so their latency is set by the beats queued ahead of them more than by this
 path.
 
+A live job follows the flow's cells through every segment in order, however
+far the output lags the input. In the segment the ingress is writing, the
+fetcher takes each next cell from the segment monitor, and at the segment's
+end it steps into the next one either at the head that the front end has
+linked behind its last cell, while that segment is still the monitor's, or
+at the head of the monitor's next segment, read ahead while the front end's
+check of it is still to come. The monitor numbers segments with two bits, so
+the fetcher trusts a match only until the monitor has started two segments
+past its own. Every other segment has ended, and we reach it through the link
+memory. A segment's last cell links to itself until the front end links the
+next segment behind it, and the fetcher follows that link only once the
+flow's tail has moved past the cell. A link word read just before the release
+link is written therefore shows the cell itself, and the fetcher waits and
+reads it again when the tail moves.
+
+A live job sends frames beyond the flow's last complete frame only from
+segments that were granted cut-through. When it meets the last complete frame
+in a stored cell while no granted segment streams, the fetcher stops there,
+and the realigner ends the job once it has sent everything it was given. A
+granted segment that carries on a frame begun before it is streamed only by
+the live job that already runs, because that frame may be one that ended
+aborted and waits for its last byte. Otherwise the segment is parsed and its
+frames leave as stored frames.
+
 
 Memories
 ========
@@ -400,8 +426,9 @@ tied high as the datasheet recommends.
      - Resume cell and offset, tail cell, frame sync and partial-frame state
    * - Links
      - RM_IHPSG13_1P_512x16_c2_bm_bist
-     - Next cell [8:0], end of segment [9], byte count of a last cell [15:10]
-       (0 means 64), free list
+     - Next cell [8:0] (a segment's last cell itself until the next segment
+       is linked behind it), end of segment [9], byte count of a last cell
+       [15:10] (0 means 64), free list
 
 The macros are single-ported, so we budget all their accesses. At the peak input
 rate a 64-byte segment arrives every eight cycles. A backlog drains one cell

@@ -150,9 +150,11 @@ module usr_buffer #(
     end
   end
 
+  // A segment's last cell links to itself until the extractor links the
+  // next segment behind it, so that a read of it can tell the two apart.
   always_ff @(posedge clk) begin
     ingress_cell <= link_write_cell;
-    ingress_word <= {link_write_count, link_write_end, link_write_next};
+    ingress_word <= {link_write_count, link_write_end, link_write_end ? link_write_cell : link_write_next};
   end
 
   // Write queue

@@ -2,10 +2,11 @@
 //
 // A job runs from the flow's head to the end of its last complete frame. We
 // walk its cells through the link memory, read each one whole into a slot and
-// count the job's bytes for the realigner. A live job goes on past the last
-// complete frame into the cut-through segment, whose words are read as the
-// ingress writes them, and then waits at the end of the flow's bytes until
-// the realigner ends it.
+// count the job's bytes for the realigner. A live job follows the flow's cell
+// chain through every segment in order and goes on past the last complete
+// frame only in the cut-through segments, whose words are read as the ingress
+// writes them. It waits at the end of the flow's bytes until the realigner
+// ends it.
 module usr_extract_fetch (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -28,9 +29,9 @@ module usr_extract_fetch (
   input  logic [1:0]                   front_partial,
   // cut-through segment of the live flow
   input  logic                         streaming,
-  input  logic [1:0]                   live_id,
   input  logic                         live_after_valid,
   input  logic [8:0]                   live_after,
+  input  logic [8:0]                   live_head,
   input  logic [5:0]                   live_head_index,
   // cut-through segment the front end has not yet checked, and a job of
   // our own on it when the back end is idle as its release is taken
@@ -113,6 +114,7 @@ module usr_extract_fetch (
   output logic                         owner_live,
   output logic                         owner_spec,
   output logic                         following,
+  output logic                         stopped,
   output logic                         quiet
 );
 
@@ -127,7 +129,8 @@ module usr_extract_fetch (
     FETCH_STEP,
     FETCH_WAIT,
     FETCH_SPEC,
-    FETCH_PARK
+    FETCH_PARK,
+    FETCH_STOP
   } fetch_state_t;
 
   fetch_state_t state;
@@ -161,7 +164,13 @@ module usr_extract_fetch (
   logic         ahead;
   logic         ahead_job;
   logic         walked;
-  logic         ahead_of_tail;
+
+  // The front end has released the segment the walk is in, the flow's tail
+  // has moved since we last read a tail cell's link, and the front end has
+  // made its check of the segment after ours
+  logic         released;
+  logic         recheck;
+  logic         checked;
 
   // Cut-through segment being walked, and the monitor's view of it, kept
   // after the monitor has moved on to the next segment
@@ -170,6 +179,9 @@ module usr_extract_fetch (
   logic [5:0]   index_next;
   logic [2:0]   next_word;
   logic [1:0]   seen_id;
+  logic         seen_far;
+  logic         seen_tail;
+  logic         seen_load;
   logic [8:0]   seen_cell;
   logic [5:0]   seen_index;
   logic [8:0]   seen_beats;
@@ -180,9 +192,14 @@ module usr_extract_fetch (
   logic [8:0]   view_cell;
   logic         view_dropped;
 
-  assign segment_here = segment_valid && segment_id == seen_id;
+  // Segment numbers have two bits, so ours is matched only until the
+  // monitor has started two segments past it.
+  assign segment_here = segment_valid && segment_id == seen_id && !seen_far;
   assign view_cell = segment_here ? segment_cell : seen_cell;
   assign view_dropped = segment_here ? segment_dropped : seen_dropped;
+
+  logic view_ended;
+  assign view_ended = segment_here ? segment_ended : seen_ended;
 
   // Where the segment is against our cell, compared on both records. The
   // index after ours is kept in a register of its own.
@@ -193,7 +210,7 @@ module usr_extract_fetch (
   assign view_past_next = segment_here ? segment_index > index_next : seen_index > index_next;
 
   always_ff @(posedge clk) begin
-    if (segment_here) begin
+    if (segment_here || seen_load) begin
       seen_cell <= segment_cell;
       seen_index <= segment_index;
       seen_beats <= segment_beats;
@@ -256,18 +273,25 @@ module usr_extract_fetch (
   assign written_seen = written_in_cell(seen_beats, seen_ended, seen_dropped, seen_last_bytes, index, index_next);
   assign {words_written, last_here, live_end, cell_complete} = segment_here ? written_now : written_seen;
 
-  // The next segment of a live job: one the front end has handed over
-  // behind this cell, or the flow's next cut-through segment, read ahead of
-  // the front end's check. While we hold a live job, the window manager
-  // gives cut-through only to this flow. Nothing follows a dropped segment
-  // in the same frame.
-  logic enter_handed;
-  logic enter_ahead;
+  // The next segment of a live job: the one the front end is streaming,
+  // linked behind this cell and still the monitor's, or the one right after
+  // ours on the monitor, read ahead of the front end's check at the end of
+  // our segment. While we hold a live job, the window manager gives
+  // cut-through only to this flow. Nothing follows a dropped segment in the
+  // same frame. Any other segment is reached through the links.
+  logic       enter_handed;
+  logic       enter_ahead;
+  logic       ahead_current;
+  logic       ahead_starting;
+  logic [8:0] ahead_cell;
 
-  assign enter_handed = live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id;
-  assign enter_ahead = live && (!spec_valid || spec_flow == flow) && walked && !view_dropped
-                       && ((segment_valid && segment_id == seen_id + 2'd1)
-                           || (starting_now && starting_id == seen_id + 2'd1));
+  assign enter_handed = live && streaming && live_after_valid && live_after == walk_cell && segment_valid
+                        && segment_head == live_head;
+  assign ahead_current = segment_valid && segment_id == seen_id + 2'd1;
+  assign ahead_starting = starting_now && starting_id == seen_id + 2'd1;
+  assign ahead_cell = ahead_current ? segment_head : starting_cell;
+  assign enter_ahead = live && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
+                       && !checked && (in_segment || seen_tail) && (ahead_current || ahead_starting);
 
   // A live job is ended by the realigner.
   logic over;
@@ -281,10 +305,17 @@ module usr_extract_fetch (
   logic       need_read;
   logic [7:0] banks;
 
-  // The cell of the job's last complete byte ends the walk, except in a live
-  // job, which goes on to the end of the flow's bytes.
-  assign stop_here = !live && walk_cell == ready.cell_id;
+  // The cell of the job's last complete byte ends the walk. A live job goes
+  // on past it while a cut-through segment streams, and otherwise stops
+  // there if it meets it in a stored cell, since bytes after it may be
+  // sent only from a granted segment. Whether it stops is kept from the
+  // cell's opening.
+  logic stop_live;
+  logic stop_kept;
+
   assign ready_end = ready.end_byte == 6'd0 ? 7'd64 : 7'(ready.end_byte);
+  assign stop_live = !streaming && walk_cell == ready.cell_id && ready_end > 7'(first);
+  assign stop_here = !live ? walk_cell == ready.cell_id : opened ? stop_kept : stop_live;
 
   // Words of the cell wanted so far, and those still to read. The bank the
   // ingress writes this cycle is left for the next read.
@@ -510,10 +541,11 @@ module usr_extract_fetch (
   assign owner_live = live;
   assign owner_spec = ahead_job;
   assign following = ahead;
+  assign stopped = state == FETCH_STOP;
 
   // Nothing more will come from here for the current frame until the ingress
   // or the front end moves. What we read ahead does not count.
-  assign quiet = ahead || state == FETCH_PARK
+  assign quiet = ahead || state == FETCH_PARK || state == FETCH_STOP
                  || (!reads_pending && snoop_now == 8'h00 && snoop_next == 8'h00 && !lag_valid && !link_waiting
                      && !read_want && !link_want && !open_want
                      && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC
@@ -534,7 +566,29 @@ module usr_extract_fetch (
   assign take_ready = take_here ? front_ready : job_ready;
   assign take_tail = take_here ? front_tail : job_tail;
   assign take_partial = take_here ? front_partial : job_partial;
-  assign take_in_segment = job_live && !live_after_valid && segment_valid && segment_id == live_id;
+  assign take_in_segment = job_live && streaming && !live_after_valid && segment_valid && segment_head == live_head;
+
+  // Steps into the monitor's current segment, whose record becomes ours at
+  // once, in case the monitor moves on in the same cycle
+  logic segment_done;
+
+  assign segment_done = state == FETCH_LIVE && opened && cell_complete && done_now && last_here && !over;
+
+  logic entering_ahead;
+
+  assign entering_ahead = !enter_handed && enter_ahead
+                          && ((state == FETCH_LIVE && segment_done) || (state == FETCH_WAIT && !over));
+
+  always_comb begin
+    case (state)
+      FETCH_IDLE: seen_load = !spec_take && job_valid && take_in_segment;
+      FETCH_LINK: seen_load = (link_known || primary) && done_stored && enter_handed && !over;
+      FETCH_LIVE: seen_load = segment_done && (enter_handed || (enter_ahead && ahead_current));
+      FETCH_WAIT: seen_load = !over && (enter_handed || (enter_ahead && ahead_current));
+      FETCH_SPEC: seen_load = segment_valid && segment_id == spec_id;
+      default: seen_load = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -571,10 +625,15 @@ module usr_extract_fetch (
       index_next <= 6'd1;
       next_word <= '0;
       seen_id <= '0;
+      seen_far <= 1'b0;
+      seen_tail <= 1'b0;
       ahead <= 1'b0;
       ahead_job <= 1'b0;
       walked <= 1'b0;
-      ahead_of_tail <= 1'b0;
+      released <= 1'b0;
+      recheck <= 1'b0;
+      checked <= 1'b0;
+      stop_kept <= 1'b0;
     end else if (clear) begin
       state <= FETCH_IDLE;
       ahead_flight <= 1'b0;
@@ -588,20 +647,22 @@ module usr_extract_fetch (
       ahead <= 1'b0;
       ahead_job <= 1'b0;
     end else begin
-      if (spec_confirm || over) begin
-        ahead <= 1'b0;
-        ahead_job <= 1'b0;
+      // Our segment's release is done once the flow's tail is its last cell.
+      if (front_here && (front_tail == walk_cell || ((in_segment || seen_tail) && view_ended
+                                                     && front_tail == view_cell))) begin
+        released <= 1'b1;
       end
-      // A segment walked as it streams is past the flow's tail until the
-      // front end has finished with it.
+      if (front_here && front_tail != tail) begin
+        recheck <= 1'b1;
+      end
       if (in_segment) begin
         walked <= 1'b1;
-        ahead_of_tail <= 1'b1;
-      end else if (tail_now == walk_cell || state == FETCH_IDLE) begin
-        ahead_of_tail <= 1'b0;
       end
       if (state == FETCH_IDLE) begin
         walked <= 1'b0;
+      end
+      if (segment_valid && segment_id == seen_id + 2'd2) begin
+        seen_far <= 1'b1;
       end
       if (front_here) begin
         ready <= front_ready;
@@ -629,6 +690,7 @@ module usr_extract_fetch (
         opened <= 1'b1;
         slot <= slot_next;
         pushed <= 1'b1;
+        stop_kept <= stop_live;
       end
       if (close_valid) begin
         closed <= 1'b1;
@@ -687,6 +749,10 @@ module usr_extract_fetch (
             got <= '0;
             link_asked <= 1'b0;
             in_segment <= 1'b0;
+            seen_tail <= 1'b0;
+            checked <= 1'b0;
+            recheck <= 1'b0;
+            released <= !(job_live && streaming && !live_after_valid);
             walk_cell <= job_head.cell_id;
             first <= job_head.end_byte;
             next_word <= job_head.end_byte[5:3];
@@ -695,7 +761,9 @@ module usr_extract_fetch (
             end else if (take_in_segment) begin
               // A queue that starts inside the live segment
               in_segment <= 1'b1;
-              seen_id <= live_id;
+              seen_id <= segment_id;
+              seen_far <= 1'b0;
+              released <= 1'b0;
               index <= live_head_index;
               index_next <= live_head_index + 6'd1;
               state <= job_head.end_byte == 6'd0 ? FETCH_STEP : FETCH_LIVE;
@@ -718,13 +786,23 @@ module usr_extract_fetch (
             logic [6:0] head_end;
             head_end = head.end_byte == 6'd0 ? 7'd64 : 7'(head.end_byte);
             link_asked <= 1'b0;
+            state <= FETCH_CELL;
             if (head_end < (link_end ? link_count : 7'd64)) begin
               first <= head.end_byte;
+            end else if (live && link_end && (link_data[8:0] == walk_cell || walk_cell == tail_now)) begin
+              // A segment's last cell links to itself until the next
+              // segment is linked behind it, and that link is followed
+              // only once the next segment's release is done.
+              cell_end <= 6'(link_count);
+              released <= 1'b0;
+              seen_tail <= 1'b0;
+              state <= FETCH_WAIT;
             end else begin
               walk_cell <= link_data[8:0];
               first <= link_end ? 6'd8 : 6'd0;
+              seen_tail <= 1'b0;
+              released <= released || link_end;
             end
-            state <= FETCH_CELL;
           end
         end
 
@@ -733,7 +811,7 @@ module usr_extract_fetch (
             state <= FETCH_IDLE;
           end else if ((opened || open_now) && stop_here && done_stored) begin
             opened <= 1'b0;
-            state <= FETCH_IDLE;
+            state <= live ? FETCH_STOP : FETCH_IDLE;
           end else if ((opened || open_now) && !stop_here
                        && (link_asked || link_known || (link_request && link_grant))) begin
             state <= FETCH_LINK;
@@ -761,21 +839,26 @@ module usr_extract_fetch (
             got <= '0;
             link_asked <= link_ahead && link_grant;
             link_known <= 1'b0;
-            if (live && live_after_valid && live_after == walk_cell && segment_valid && segment_id == live_id) begin
+            if (enter_handed) begin
               // Into the cut-through segment chained behind this cell
-              walk_cell <= segment_head;
+              walk_cell <= live_head;
               first <= 6'd8;
               next_word <= 3'd1;
               index <= '0;
               index_next <= 6'd1;
               in_segment <= 1'b1;
-              seen_id <= live_id;
+              seen_id <= segment_id;
+              seen_far <= 1'b0;
+              released <= 1'b0;
+              checked <= 1'b0;
               state <= FETCH_LIVE;
-            end else if (live && walk_cell == tail_now) begin
+            end else if (live && ((following_head && following_cell == walk_cell) || walk_cell == tail_now)) begin
               state <= FETCH_WAIT;
             end else begin
               walk_cell <= following_cell;
               first <= first_byte;
+              seen_tail <= 1'b0;
+              released <= released || following_head;
               state <= FETCH_CELL;
               // The link asked for ahead is this cell's.
               if (ahead_known || link_arrived && ahead_flight) begin
@@ -808,21 +891,28 @@ module usr_extract_fetch (
               // Straight on into the next segment when it has started.
               cell_end <= 6'(live_end);
               if (enter_handed) begin
-                walk_cell <= segment_head;
+                walk_cell <= live_head;
                 first <= 6'd8;
                 next_word <= 3'd1;
                 index <= '0;
                 index_next <= 6'd1;
-                seen_id <= live_id;
+                seen_id <= segment_id;
+                seen_far <= 1'b0;
+                released <= 1'b0;
+                checked <= 1'b0;
               end else if (enter_ahead) begin
-                walk_cell <= starting_now ? starting_cell : segment_head;
+                walk_cell <= ahead_cell;
                 first <= 6'd8;
                 index <= '0;
                 index_next <= 6'd1;
                 seen_id <= seen_id + 2'd1;
+                seen_far <= 1'b0;
+                released <= 1'b0;
+                checked <= 1'b0;
                 ahead <= 1'b1;
               end else begin
                 in_segment <= 1'b0;
+                seen_tail <= 1'b1;
                 state <= FETCH_WAIT;
               end
             end else if (view_at_next || (advancing_now && segment_here && segment_index == index)) begin
@@ -869,27 +959,40 @@ module usr_extract_fetch (
           end else if (enter_handed) begin
             // The front end has already handed this segment over, so it is
             // not read ahead. Its check is past and would never confirm it.
-            walk_cell <= segment_head;
+            walk_cell <= live_head;
             first <= 6'd8;
             next_word <= 3'd1;
             index <= '0;
             index_next <= 6'd1;
             in_segment <= 1'b1;
-            seen_id <= live_id;
+            seen_id <= segment_id;
+            seen_far <= 1'b0;
+            seen_tail <= 1'b0;
+            released <= 1'b0;
+            checked <= 1'b0;
             state <= FETCH_LIVE;
           end else if (enter_ahead) begin
-            walk_cell <= starting_now ? starting_cell : segment_head;
+            walk_cell <= ahead_cell;
             first <= 6'd8;
             next_word <= '0;
             index <= '0;
             index_next <= 6'd1;
             in_segment <= 1'b1;
             seen_id <= seen_id + 2'd1;
+            seen_far <= 1'b0;
+            seen_tail <= 1'b0;
+            released <= 1'b0;
+            checked <= 1'b0;
             ahead <= 1'b1;
             state <= FETCH_LIVE;
-          end else if (!streaming && !ahead_of_tail && tail_now != walk_cell) begin
+          end else if (tail_now != walk_cell && (released || (recheck && !seen_tail))) begin
+            // The flow's tail has moved on past our segment, so the next
+            // one is linked behind this cell. After a stored cell we may
+            // not know whether the front end has come this far, and read
+            // the link again each time the tail moves.
             head.cell_id <= walk_cell;
             head.end_byte <= cell_end;
+            recheck <= 1'b0;
             state <= FETCH_HEAD;
           end
         end
@@ -897,10 +1000,12 @@ module usr_extract_fetch (
         // The segment's first beat is its header, read with the payload.
         FETCH_SPEC: begin
           if ((segment_valid && segment_id == spec_id) || (starting_now && starting_id == spec_id)) begin
-            walk_cell <= starting_now ? starting_cell : segment_head;
-            head.cell_id <= starting_now ? starting_cell : segment_head;
+            logic [8:0] spec_head;
+            spec_head = segment_valid && segment_id == spec_id ? segment_head : starting_cell;
+            walk_cell <= spec_head;
+            head.cell_id <= spec_head;
             head.end_byte <= 6'd8;
-            ready.cell_id <= starting_now ? starting_cell : segment_head;
+            ready.cell_id <= spec_head;
             ready.end_byte <= 6'd8;
             first <= 6'd8;
             next_word <= '0;
@@ -908,6 +1013,9 @@ module usr_extract_fetch (
             index_next <= 6'd1;
             in_segment <= 1'b1;
             seen_id <= spec_id;
+            seen_far <= 1'b0;
+            released <= 1'b0;
+            checked <= 1'b0;
             state <= FETCH_LIVE;
           end
         end
@@ -919,11 +1027,29 @@ module usr_extract_fetch (
           end
         end
 
+        // A live job stopped at the end of the last complete frame
+        FETCH_STOP: begin
+          if (over) begin
+            state <= FETCH_IDLE;
+          end
+        end
+
         default: state <= FETCH_IDLE;
       endcase
 
+      // A check made as we step into its segment counts for that segment.
+      // One made while we are not ahead is of the segment after ours, which
+      // is then taken only once the front end hands it over.
+      if (spec_confirm || over) begin
+        ahead <= 1'b0;
+        ahead_job <= 1'b0;
+      end
+      if ((spec_confirm || spec_cancel) && !ahead && !entering_ahead) begin
+        checked <= 1'b1;
+      end
+
       // Read ahead given up
-      if (spec_cancel && ahead) begin
+      if (spec_cancel && (ahead || entering_ahead)) begin
         ahead <= 1'b0;
         ahead_job <= 1'b0;
         in_segment <= 1'b0;

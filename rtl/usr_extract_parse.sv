@@ -103,9 +103,10 @@ module usr_extract_parse (
   input  logic                         live_taken,
   output logic                         streaming,
   output logic                         live_over,
-  output logic [1:0]                   live_id,
   output logic                         live_after_valid,
   output logic [8:0]                   live_after,
+  output logic [8:0]                   live_head,
+  output logic                         live_continues,
   output logic [5:0]                   live_head_index,
   // held frame
   input  logic                         held,
@@ -929,9 +930,10 @@ module usr_extract_parse (
       live_flow <= '0;
       streaming <= 1'b0;
       live_over <= 1'b0;
-      live_id <= '0;
       live_after_valid <= 1'b0;
       live_after <= '0;
+      live_head <= '0;
+      live_continues <= 1'b0;
       live_head_index <= '0;
       spec_valid <= 1'b0;
       spec_flow <= '0;
@@ -1381,9 +1383,10 @@ module usr_extract_parse (
             live_flow <= flow;
             streaming <= 1'b1;
             started_live <= 1'b1;
-            live_id <= seg_id;
             live_after_valid <= chained;
             live_after <= chain_from;
+            live_head <= seg_head;
+            live_continues <= first_kind != FIRST_NONE;
             state <= first_kind == FIRST_SHORT ? PARSE_RESOLVE : PARSE_START;
           end
         end

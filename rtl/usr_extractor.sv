@@ -137,9 +137,10 @@ module usr_extractor (
   logic        live_taken;
   logic        streaming;
   logic        live_over;
-  logic [1:0]  live_id;
   logic        live_after_valid;
   logic [8:0]  live_after;
+  logic [8:0]  live_head;
+  logic        live_continues;
   logic [5:0]  live_head_index;
   logic        segment_fail;
   logic        abort_request;
@@ -198,6 +199,7 @@ module usr_extractor (
   logic        fetch_live;
   logic        fetch_owner_spec;
   logic        fetch_following;
+  logic        fetch_stopped;
 
   // realigner
   logic        slot_space;
@@ -529,13 +531,16 @@ module usr_extractor (
     end
   end
 
-  // The live flow goes first, unless its job is already running.
+  // The live flow goes first, unless its job is already running. A segment
+  // that goes on with a frame begun before it is streamed only by a job that
+  // is still running, since that frame may be one that was aborted and waits
+  // for its last byte.
   logic live_running;
   assign live_running = (fetch_owner_valid && fetch_live && fetch_owner_flow == live_flow)
                         || (next_holds && next_live && next_flow == live_flow);
-  assign live_taken = live_request && (live_running || live_pick);
-  assign live_pick = live_request && !live_running && next_state == NEXT_EMPTY && !held_by_back(live_flow)
-                     && !(fe_holding && fe_flow == live_flow && !streaming);
+  assign live_taken = live_request && (live_running || live_continues || live_pick);
+  assign live_pick = live_request && !live_running && !live_continues && next_state == NEXT_EMPTY
+                     && !held_by_back(live_flow) && !(fe_holding && fe_flow == live_flow && !streaming);
   assign pick = next_state == NEXT_EMPTY && !clear && (live_pick || (candidate_valid && !live_request));
   assign picked = live_pick ? live_flow : candidate;
 
@@ -1212,9 +1217,10 @@ module usr_extractor (
     .live_taken(live_taken),
     .streaming(streaming),
     .live_over(live_over),
-    .live_id(live_id),
     .live_after_valid(live_after_valid),
     .live_after(live_after),
+    .live_head(live_head),
+    .live_continues(live_continues),
     .live_head_index(live_head_index),
     .held(held),
     .held_flow(held_flow),
@@ -1252,9 +1258,9 @@ module usr_extractor (
     .front_tail(fe_wdata.tail),
     .front_partial(fe_wdata.partial),
     .streaming(streaming),
-    .live_id(live_id),
     .live_after_valid(live_after_valid),
     .live_after(live_after),
+    .live_head(live_head),
     .live_head_index(live_head_index),
     .spec_take(spec_take),
     .spec_take_flow(take_flow),
@@ -1329,6 +1335,7 @@ module usr_extractor (
     .owner_live(fetch_live),
     .owner_spec(fetch_owner_spec),
     .following(fetch_following),
+    .stopped(fetch_stopped),
     .quiet(fetch_quiet)
   );
 
@@ -1375,6 +1382,7 @@ module usr_extractor (
     .live_over(live_over),
     .segment_failed(segment_fail),
     .fetch_quiet(fetch_quiet),
+    .fetch_stopped(fetch_stopped),
     .following(fetch_following),
     .spec_confirm(spec_confirm),
     .spec_cancel(spec_cancel),

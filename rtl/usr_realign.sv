@@ -54,6 +54,7 @@ module usr_realign (
   input  logic                         live_over,
   input  logic                         segment_failed,
   input  logic                         fetch_quiet,
+  input  logic                         fetch_stopped,
   input  logic                         following,
   input  logic                         spec_confirm,
   input  logic                         spec_cancel,
@@ -1083,14 +1084,15 @@ module usr_realign (
   assign abort_done = abort_go;
 
   // A live job ends by itself once its segment is in and no frame can start
-  // from what is left. It must stay so for a cycle, so that a frame that
-  // could start has had the chance to.
+  // from what is left, or once everything the fetcher stopped at has gone.
+  // It must stay so for a cycle, so that a frame that could start has had
+  // the chance to.
   logic live_done;
   logic idle_now;
   logic idle_before;
 
-  assign live_done = !streaming && !following && nothing_behind;
-  assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid && anchor == job[0].ready;
+  assign live_done = !following && nothing_behind && (fetch_stopped || (!streaming && anchor == job[0].ready));
+  assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid;
   assign idle_end = idle_now && idle_before && job_end_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
