@@ -1298,7 +1298,17 @@ against a reference model.
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
        to back with the third failing: the held frame must end aborted, no
-       cell may stay allocated and no later frame may be lost
+       cell may stay allocated and no later frame may be lost. Then the live
+       walk. A held frame aborted by another flow's frame and carried on by
+       the flow's next granted segment must wait for its last byte and leave
+       whole once, and a stored segment that completes a held frame must not
+       start the long frame it opens (FRAME_ABORT is read after these). A
+       2,018-byte segment and seven more back to back under a throttled and
+       held output, and short segments of twelve flows on random channels in
+       four fixed patterns, must keep every frame within its own bytes. Last,
+       in-order segments back to back with ``m_axis_tready`` low a quarter or
+       half of the time, with every fourth one failing at its header in a
+       second part
    * - test=cut_through_split
      - A MAC header split over three cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
@@ -1315,8 +1325,8 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-Four runs written from the interface specification fail on the present
-RTL. Three concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
+Three runs written from the interface specification fail on the present
+RTL. Two concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1331,11 +1341,6 @@ passes it, and then it joins the bench.
      - A segment whose pointer skips filler bytes, right behind one that
        ended on a frame boundary. The frames never leave and their cells stay
        held
-   * - test=cut_through_pressure
-     - In-order segments back to back on one channel with ``m_axis_tready``
-       low a quarter or half of the time. Frames of 72 to 508-byte segments
-       carry bytes of a later segment, and header failures under the same
-       back-pressure lose frames
    * - test=cut_through_chain
      - Three cut-through segments back to back, the third failing. A frame
        that ends exactly with the middle segment is lost (a first segment of
@@ -1350,10 +1355,18 @@ passes it, and then it joins the bench.
        beat; that margin is the bench's own, since the specification gives
        none
 
-The first two pass with cut-through off or with the segments spaced
-apart. A fifth, test=cut_through_split, failed in the same way until the
+The first passes with cut-through off or with the segments spaced apart.
+A fourth, test=cut_through_split, failed in the same way until the
 parser took its decisions on landed read data a cycle later, and has joined
 the bench.
+
+test=cut_through_behind itself fails on the present RTL in its back-pressure
+cases, which it runs last. With 64- and 72-byte segments back to back the front
+end falls two segments behind the segment monitor and waits for a record that
+the monitor no longer keeps ("Frame 1170 of flow 151 (389 bytes) never
+arrived"). On their own, the cases with a header failure lose the frame
+before the failing segment at every segment size tried. The cases ahead of
+them pass, the count of aborts included.
 
 The project's own checks cover what sign-off does not measure:
 

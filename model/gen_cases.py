@@ -190,6 +190,7 @@ class Case:
         self.orderings = []
         self.adjacent = []
         self.optional_segments = set()
+        self.aborts_exact = True
         self.end_at = 0
 
     # streams
@@ -444,6 +445,13 @@ class Case:
             abort = Frame(flow, piece.start, piece.length, None, None, aborted=True)
             abort.phase = phase
             frames.insert(index, abort)
+        # A count of aborts read in mid-run includes the held frames expected to end aborted before it
+        phase = 0
+        for command in self.commands:
+            if command.op == OP_DRAIN:
+                phase += 1
+            elif getattr(command, "snapshot", None) == "FRAME_ABORT":
+                command.fields["expect"] += sum(1 for _, _, before in getattr(self, "aborts", []) if before < phase)
         for frame in self.model.frames:
             if frame.end in self.optional_segments:
                 frame.optional = True
@@ -486,7 +494,7 @@ class Case:
             expected.append(pack([
                 (EXP_COUNTER, 159, 152), (COUNTER_ADDRESS[name], 151, 136), (low, 135, 104), (high, 103, 72),
                 (mode, 71, 64)]))
-        if hasattr(self, "aborts"):
+        if hasattr(self, "aborts") and self.aborts_exact:
             total = len(self.aborts) + self.model.counters["FRAME_ABORT"]
             self.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], total, total))
         for address, low, high in self.counter_checks:
@@ -1751,9 +1759,104 @@ def synchronised(case, first_flow, count):
     return flows
 
 
+def drains(case):
+    return sum(1 for command in case.commands if command.op == OP_DRAIN)
+
+
+def aborted_then_granted(case, flows, time):
+    """A held cut-through frame ends aborted when another flow's frame is ready, and the flow's next
+    segment, granted too, carries more of the frame but not its end, with another whole frame of the other
+    flow right behind it. The aborted frame must wait for its last byte and then leave whole, once."""
+    for number in range(len(flows) // 2):
+        held, other = flows[2 * number], flows[2 * number + 1]
+        opening = 20 + 5 * number
+        piece = case.frame(held, 95)
+        case.fill(held, 100, low=40, high=60)
+        first, middle, last = case.cut(held, [8 + opening, 8 + 30, 8 + 95 - opening - 30 + 100], channels=(0,))
+        case.frame(other, 40)
+        case.frame(other, 40)
+        whole, again = case.cut(other, [48, 48], channels=(1,))
+        case.send(first, time)
+        case.send(whole, time + first.beats + 2)
+        case.send(middle, time + 200)
+        case.send(again, time + 200 + middle.beats + 2 * number)
+        case.send(last, time + 600)
+        case.aborts.append((held, piece, drains(case)))
+        time += 1000
+    return time
+
+
+def stored_behind_held(case, flows, time):
+    """A cut-through segment ends inside a frame, which is held open, and the flow's next segment comes
+    while another channel is inside a segment, so it is stored. It ends the held frame and a short one and
+    starts a long frame whose end comes much later. The long frame must not start before its last byte."""
+    for number in range(len(flows) // 2):
+        flow, other = flows[2 * number], flows[2 * number + 1]
+        case.frame(flow, 500)
+        case.frame(flow, 12)
+        case.frame(flow, 1134)
+        case.fill(flow, 200, low=40, high=100)
+        first, stored, rest = case.cut(flow, [8 + 380, 8 + 195, 8 + 1134 - 63 + 200], channels=(0,))
+        case.frame(other, 600)
+        side = case.cut(other, [8 + 600], channels=(1,))[0]
+        case.send(first, time)
+        case.send(side, time + first.beats + 37 - number % 4)
+        case.send(stored, time + first.beats + 40)
+        case.send(rest, time + first.beats + 1200)
+        time += 2400
+    return time
+
+
+def lagging_walk(case, flows, time, levels, holds):
+    """A 2,018-byte cut-through segment ends 605 bytes into a 964-byte frame, and the flow's next segments
+    follow back to back on the same channel, each granted too, while the output is throttled and held, so
+    that the extractor is still in the first segment after later ones have ended. The frame must go on
+    with the second segment's bytes."""
+    variants = [(level, hold) for hold in holds for level in levels]
+    for flow, (level, hold) in zip(flows, variants):
+        case.fill(flow, 2010 - 605, low=64, high=400)
+        case.frame(flow, 964)
+        case.fill(flow, 1192 - 131 + 116 + 386 + 3 * 292, low=64, high=400)
+        case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=level)
+        for segment in case.cut(flow, [2018, 236, 1200, 124, 394, 300, 300, 300], channels=(0,)):
+            case.send(segment, time)
+        if hold:
+            case.control(OP_TREADY, time + 20, flags=TREADY_OFF)
+            case.control(OP_TREADY, time + 20 + hold, flags=TREADY_THROTTLE, data=level)
+        time += 2500
+    case.control(OP_TREADY, time - 5, flags=TREADY_ON)
+    return time
+
+
+def short_segments(case, flows, time, count, seed):
+    """Short segments of several flows, one every 8 to 11 cycles on random channels, most of them granted
+    cut-through, with frames of 6 to 100 bytes carried over several segments. A live job often reads its
+    flow's tail cell just before the flow's next segment is linked behind it. The pattern comes from a
+    generator of its own, so that it does not move with the rest of the run."""
+    pick = random.Random(seed)
+    sizes = {flow: [] for flow in flows}
+    order = []
+    for _ in range(count):
+        flow = pick.choice(flows)
+        sizes[flow].append(8 + pick.randint(1, 55))
+        order.append(flow)
+    for flow in flows:
+        total = sum(size - 8 for size in sizes[flow])
+        while total > 0:
+            length = min(total, pick.randint(6, 100))
+            if total - length < 6:
+                length = total
+            case.frame(flow, length)
+            total -= length
+    segments = {flow: case.cut(flow, sizes[flow], channels=(0,)) for flow in flows}
+    for flow in order:
+        case.send(segments[flow].pop(0), time, channel=pick.randrange(CORE_CHANNELS))
+        time += pick.randint(8, 11)
+    return time
+
+
 def cut_through_behind():
-    """Left out of the bench's run list until the extractor passes it."""
-    case = Case("cut_through_behind", 21, watchdog=200_000)
+    case = Case("cut_through_behind", 21, watchdog=400_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
     keeps = ((KEEP_MIDDLE_HOLE, 800), (KEEP_MIDDLE_HOLE, 100), (KEEP_LAST_SPLIT, 800))
     flows = synchronised(case, 150, 30)
@@ -1769,7 +1872,36 @@ def cut_through_behind():
     failing_in_chain(case, flows, 400, (508,), (24, 32, 40, 64, 72, 136), (0, 80), KEEP_MIDDLE_HOLE)
     case.drain()
     flows = synchronised(case, 244, 4)
-    case.end_at = failing_in_chain(case, flows, 400, (1000, 2048), (32, 40), (0,), KEEP_HEADER_HOLE)
+    failing_in_chain(case, flows, 400, (1000, 2048), (32, 40), (0,), KEEP_HEADER_HOLE)
+    case.drain()
+
+    # The walk of a live job: aborted and stored frames, a job left behind by later segments, and tail
+    # cells read just before the next segment is linked behind them
+    case.aborts = []
+    flows = synchronised(case, 100, 12)
+    aborted_then_granted(case, flows, 400)
+    case.drain()
+    flows = synchronised(case, 100, 12)
+    stored_behind_held(case, flows, 400)
+    case.drain()
+    case.read_counter("FRAME_ABORT")
+    flows = synchronised(case, 120, 8)
+    lagging_walk(case, flows, 400, (0xC0, 0x80, 0x60, 0xFF), (0, 200))
+    case.drain()
+    # Held frames of one flow end aborted here whenever another flow's frame is ready, which the case
+    # does not count, so the count of aborts is checked above only.
+    case.aborts_exact = False
+    for seed in (30, 49, 53, 58):
+        flows = synchronised(case, 100, 12)
+        short_segments(case, flows, 400, 400, seed)
+        case.drain()
+
+    # In-order segments back to back under back-pressure, and every fourth one failing at its header
+    flows = synchronised(case, 150, 10)
+    back_pressure(case, flows, 400, (64, 72, 136, 200, 508), (0xC0, 0x80))
+    case.drain()
+    flows = synchronised(case, 170, 6)
+    case.end_at = failing_under_pressure(case, flows, 400, (64, 72, 136), (0xC0, 0x80))
     return case
 
 
@@ -1869,18 +2001,6 @@ def failing_under_pressure(case, flows, time, sizes, levels):
         time += 24 * ((size + 7) // 8) + 600
     case.control(OP_TREADY, time - 5, flags=TREADY_ON)
     return time
-
-
-def cut_through_pressure():
-    """Left out of the bench's run list until the extractor passes it."""
-    case = Case("cut_through_pressure", 23, watchdog=100_000)
-    case.configure(prescale=63, ct_wait=8, idle=40)
-    flows = synchronised(case, 150, 10)
-    back_pressure(case, flows, 400, (64, 72, 136, 200, 508), (0xC0, 0x80))
-    case.drain()
-    flows = synchronised(case, 170, 6)
-    case.end_at = failing_under_pressure(case, flows, 400, (64, 72, 136), (0xC0, 0x80))
-    return case
 
 
 def stored_pace():
@@ -2112,7 +2232,7 @@ def bist():
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_pressure, cut_through_split,
+            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_split,
             stored_pace]
 
 
