@@ -314,7 +314,7 @@ module usr_extract_fetch (
   logic stop_kept;
 
   assign ready_end = ready.end_byte == 6'd0 ? 7'd64 : 7'(ready.end_byte);
-  assign stop_live = !streaming && walk_cell == ready.cell_id && ready_end > 7'(first);
+  assign stop_live = !streaming && walk_cell == ready.cell_id && (ready.end_byte == 6'd0 || ready.end_byte > first);
   assign stop_here = !live ? walk_cell == ready.cell_id : opened ? stop_kept : stop_live;
 
   // Words of the cell wanted so far, and those still to read. The bank the
@@ -326,9 +326,11 @@ module usr_extract_fetch (
   logic [7:0] snoop_now;
   logic [7:0] snoop_next;
 
+  // A live job that stops reads its last cell whole, and only the slot ends
+  // at the frame, so that the stop stays off the read requests.
   always_comb begin
     logic [2:0] high;
-    if (stop_here) begin
+    if (!live && stop_here) begin
       high = 3'((ready_end - 7'd1) >> 3);
     end else if (link_known) begin
       high = cell_end == 6'd0 ? 3'd7 : 3'((cell_end - 6'd1) >> 3);
@@ -1044,7 +1046,7 @@ module usr_extract_fetch (
         ahead <= 1'b0;
         ahead_job <= 1'b0;
       end
-      if ((spec_confirm || spec_cancel) && !ahead && !entering_ahead) begin
+      if ((spec_confirm || spec_cancel) && !ahead) begin
         checked <= 1'b1;
       end
 
