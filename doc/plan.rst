@@ -59,7 +59,9 @@ Units and data flow
    * - Buffer manager
      - 512 cells of 64 bytes. Cell *c* word *k* lives at address *c* of
        payload bank *k*. The link memory holds each cell's next cell, an
-       end-of-segment flag and the byte count of a segment's last cell. The
+       end-of-segment flag and the byte count of a segment's last cell. A
+       segment's last cell links to itself until the extractor links the next
+       segment behind it. The
        free list is threaded through the link memory, a whole chain goes back
        with one write, and a prefetch queue of 2 x ``CHANNELS`` + 2 = 26
        cells keeps free cells ready for the parser. The parser, the window
@@ -374,6 +376,30 @@ output runs at one beat per cycle and every frame end costs a partial beat,
 so their latency is set by the beats queued ahead of them more than by this
 path.
 
+A live job follows the flow's cells through every segment in order, however
+far the output lags the input. In the segment the ingress is writing, the
+fetcher takes each next cell from the segment monitor, and at the segment's
+end it steps into the next one either at the head that the front end has
+linked behind its last cell, while that segment is still the monitor's, or
+at the head of the monitor's next segment, read ahead while the front end's
+check of it is still to come. The monitor numbers segments with two bits, so
+the fetcher trusts a match only until the monitor has started two segments
+past its own. Every other segment has ended, and we reach it through the link
+memory. A segment's last cell links to itself until the front end links the
+next segment behind it, and the fetcher follows that link only once the
+flow's tail has moved past the cell. A link word read just before the release
+link is written therefore shows the cell itself, and the fetcher waits and
+reads it again when the tail moves.
+
+A live job sends frames beyond the flow's last complete frame only from
+segments that were granted cut-through. When it meets the last complete frame
+in a stored cell while no granted segment streams, the fetcher stops there,
+and the realigner ends the job once it has sent everything it was given. A
+granted segment that carries on a frame begun before it is streamed only by
+the live job that already runs, because that frame may be one that ended
+aborted and waits for its last byte. Otherwise the segment is parsed and its
+frames leave as stored frames.
+
 
 Memories
 ========
@@ -403,8 +429,9 @@ tied high as the datasheet recommends.
      - Resume cell and offset, tail cell, frame sync and partial-frame state
    * - Links
      - RM_IHPSG13_1P_512x16_c2_bm_bist
-     - Next cell [8:0], end of segment [9], byte count of a last cell [15:10]
-       (0 means 64), free list
+     - Next cell [8:0] (a segment's last cell itself until the next segment
+       is linked behind it), end of segment [9], byte count of a last cell
+       [15:10] (0 means 64), free list
 
 The macros are single-ported, so we budget all their accesses. At the peak input
 rate a 64-byte segment arrives every eight cycles. A backlog drains one cell
@@ -1310,7 +1337,17 @@ against a reference model.
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
        to back with the third failing: the held frame must end aborted, no
-       cell may stay allocated and no later frame may be lost
+       cell may stay allocated and no later frame may be lost. Then the live
+       walk. A held frame aborted by another flow's frame and carried on by
+       the flow's next granted segment must wait for its last byte and leave
+       whole once, and a stored segment that completes a held frame must not
+       start the long frame it opens (FRAME_ABORT is read after these). A
+       2,018-byte segment and seven more back to back under a throttled and
+       held output, and short segments of twelve flows on random channels in
+       four fixed patterns, must keep every frame within its own bytes. Last,
+       in-order segments back to back with ``m_axis_tready`` low a quarter or
+       half of the time, with every fourth one failing at its header in a
+       second part
    * - test=cut_through_split
      - A MAC header split over three cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
@@ -1353,11 +1390,6 @@ passes it, and then it joins the bench.
 
    * - Run
      - Case and failure
-   * - test=cut_through_pressure
-     - In-order segments back to back on one channel with ``m_axis_tready``
-       low a quarter or half of the time. Frames of 72 to 508-byte segments
-       carry bytes of a later segment, and header failures under the same
-       back-pressure lose frames
    * - test=cut_through_chain
      - Three cut-through segments back to back, the third failing. A frame
        that ends exactly with the middle segment is lost (a first segment of
@@ -1380,6 +1412,14 @@ the bench does too. Their frames never leave and their cells stay held,
 because the front end waits in its drain after the pointer check has
 given up the fetcher's read ahead, and the realigner never ends the live
 job that read ahead.
+
+test=cut_through_behind itself fails on the present RTL in its back-pressure
+cases, which it runs last. With 64- and 72-byte segments back to back the front
+end falls two segments behind the segment monitor and waits for a record that
+the monitor no longer keeps ("Frame 1170 of flow 151 (389 bytes) never
+arrived"). On their own, the cases with a header failure lose the frame
+before the failing segment at every segment size tried. The cases ahead of
+them pass, the count of aborts included.
 
 The project's own checks cover what sign-off does not measure:
 

@@ -10,7 +10,8 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size, every
-run of the bench but test=cut_through_split passes on it, and the coverage
+run of the bench but test=cut_through_split and test=cut_through_behind
+passes on it, and the coverage
 check runs in CI. The
 mutant check misses its bar on the present RTL and is listed open. The flow
 goes through synthesis, the scripted floorplan, scan stitching, placement,
