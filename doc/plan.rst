@@ -300,6 +300,16 @@ the next release's head cell in one register each, so a read reaches the
 banks a cycle after it is decided. A live frame always keeps one byte back,
 so that it can end on a beat with data if its next segment fails.
 
+When the front end drops the rest of a flow's bytes, for a lost segment or an
+oversized frame, the back end's live job must end without waiting for the
+drop, since the drop waits for the back end to let go of the flow. The
+fetcher stops at a dropped segment, and the live job ends once its complete
+frames have gone, whatever it still holds behind them. A frame still going
+ends aborted. After a lost segment nothing of it counts as complete, so the
+front end takes back the ready position it handed over with the segment, and
+a job that ran into the lost cells is not queued again. The queue is then
+closed without a walk, because those cells are the ingress's to return.
+
 The realigner holds four cell slots that the fetcher fills. It moves up to two
 slot words a cycle into a seven-word queue, each shifted down to its first byte
 and tagged with its cell number and buffer address. The framer joins the bytes
@@ -1266,7 +1276,11 @@ against a reference model.
        and by a lost tail, the whole frame sent again, a cut-through
        segment that runs out of cells, and the model cases T3 to T5 (a
        cut-through segment that fails its length rule while other releases
-       queue, the last free cell, a segment granted right behind another)
+       queue, the last free cell, a segment granted right behind another).
+       Also granted segments that break while they stream, by an oversized
+       LEN field behind whole frames or split over two segments, a bad keep
+       or a length past 2,048 bytes, after which the flow's next frame and
+       another flow's frame must leave
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back

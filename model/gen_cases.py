@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from usr_model import (  # noqa: E402
     CELLS, COUNTER_ADDRESS, COUNTERS, KEEP_EMPTY_LAST, KEEP_HEADER_HOLE, KEEP_LAST_SPLIT, KEEP_MIDDLE_HOLE,
-    KEEP_NORMAL, MAX_FRAME_BYTES, REGISTERS, SEQ_MODULO, Config, Frame, ModelTimingError, Piece, Reassembler, Segment,
-    Stream, make_header, segment_stream)
+    KEEP_NORMAL, MAX_FRAME_BYTES, MAX_SEGMENT_BYTES, REGISTERS, SEQ_MODULO, Config, Frame, ModelTimingError, Piece,
+    Reassembler, Segment, Stream, make_header, segment_stream)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT = os.path.join(ROOT, "tests", "cases")
@@ -190,6 +190,7 @@ class Case:
         self.orderings = []
         self.adjacent = []
         self.optional_segments = set()
+        self.streamed = []
         self.end_at = 0
 
     # streams
@@ -436,14 +437,21 @@ class Case:
             assert first.done is not None and second.done is not None and first.done < second.done, \
                 "%s: flow %d seq %d must end before flow %d seq %d" % (self.name, first.flow, first.seq, second.flow,
                                                                       second.seq)
-        for flow, piece, phase in getattr(self, "aborts", []):
+        # Frames that the model does not send: aborted cut-through frames, and whole frames sent from
+        # a cut-through segment before it broke. Either may be optional (an abort entry then carries
+        # True as a fourth field), and an optional whole frame may also leave aborted.
+        extra = [(entry[0], entry[1], entry[2], len(entry) > 3 and entry[3], True)
+                 for entry in getattr(self, "aborts", [])]
+        extra += [(flow, piece, phase, optional, False) for flow, piece, phase, optional in self.streamed]
+        for flow, piece, phase, optional, aborted in extra:
             frames = self.model.frames
             own = [number for number, frame in enumerate(frames) if frame.flow == flow]
             later = [number for number in own if frames[number].position >= piece.start]
             index = later[0] if later else (own[-1] + 1 if own else len(frames))
-            abort = Frame(flow, piece.start, piece.length, None, None, aborted=True)
-            abort.phase = phase
-            frames.insert(index, abort)
+            frame = Frame(flow, piece.start, piece.length, None, None, aborted=aborted)
+            frame.phase = phase
+            frame.optional = optional
+            frames.insert(index, frame)
         for frame in self.model.frames:
             if frame.end in self.optional_segments:
                 frame.optional = True
@@ -487,8 +495,9 @@ class Case:
                 (EXP_COUNTER, 159, 152), (COUNTER_ADDRESS[name], 151, 136), (low, 135, 104), (high, 103, 72),
                 (mode, 71, 64)]))
         if hasattr(self, "aborts"):
-            total = len(self.aborts) + self.model.counters["FRAME_ABORT"]
-            self.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], total, total))
+            total = self.model.counters["FRAME_ABORT"] + sum(1 for entry in extra if entry[4] and not entry[3])
+            doubtful = sum(1 for entry in extra if entry[3])
+            self.counter_checks.append((COUNTER_ADDRESS["FRAME_ABORT"], total, total + doubtful))
         for address, low, high in self.counter_checks:
             expected.append(pack([
                 (EXP_COUNTER, 159, 152), (address, 151, 136), (low, 135, 104), (high, 103, 72),
@@ -1659,9 +1668,109 @@ def cut_through():
     case.send(opening, 100)
     case.send(broken, 100)
     case.send(following, 900, channel=2)
-    case.end_at = 1700
+    case.drain()
+
+    # A granted segment breaks while it streams: an oversized LEN field behind whole frames, a bad keep
+    # or a length past 2,048 bytes. Later frames of the flow and of another flow must still leave.
+    flows = synchronised(case, 160, 24)
+    oversized_in_stream(case, flows[:12], 100)
+    case.drain()
+    split_oversized(case, synchronised(case, 184, 8), 100)
+    case.drain()
+    case.end_at = broken_in_stream(case, flows[12:], 100, aborts)
     case.aborts = aborts
     return case
+
+
+def oversized_in_stream(case, flows, time):
+    """A cut-through segment with zero to three whole frames, then a MAC header whose LEN makes the
+    frame longer than 2,048 bytes, then a few more bytes. The flow's next segment starts a frame at
+    pointer 0, and another flow's segment follows."""
+    variants = [(0, 2043, 0), (1, 2043, 200), (2, 2044, 5), (3, 65535, 37), (1, 4000, 120), (0, 65535, 200)]
+    for (flow, partner), (count, len_field, more) in zip(zip(flows[0::2], flows[1::2]), variants):
+        for _ in range(count):
+            case.frame(flow, case.random.randint(40, 300))
+        case.frame(flow, 6 + more, len_field=len_field)
+        payload = case.stream(flow).length - case.cut_position[flow]
+        broken = case.cut(flow, [8 + payload], channels=(0,))[0]
+        case.frame(flow, 100)
+        following = case.cut(flow, [108], channels=(0,))[0]
+        case.frame(partner, 100)
+        other = case.cut(partner, [108], channels=(1,))[0]
+        case.send(broken, time)
+        case.send(following, time + broken.beats + 100, channel=2)
+        case.send(other, time + broken.beats + 150)
+        time += broken.beats + 600
+    return time
+
+
+def split_oversized(case, flows, time):
+    """A MAC header whose LEN makes the frame longer than 2,048 bytes starts one to four bytes before
+    the end of a cut-through segment, and the flow's next segment completes it, right behind or on
+    its own. The segment after that starts a frame at pointer 0, and another flow's segment follows."""
+    variants = [(2, 0), (3, 300), (1, 300), (4, 0)]
+    for (flow, partner), (split, gap) in zip(zip(flows[0::2], flows[1::2]), variants):
+        case.fill(flow, 192 - split, low=40, high=150)
+        case.frame(flow, 56, len_field=3000)
+        opening, broken = case.cut(flow, [200, 8 + 56 - split], channels=(0,))
+        case.frame(flow, 100)
+        following = case.cut(flow, [108], channels=(0,))[0]
+        case.frame(partner, 100)
+        other = case.cut(partner, [108], channels=(1,))[0]
+        case.send(opening, time)
+        case.send(broken, time + (opening.beats + gap if gap else 0))
+        case.send(following, time + 900, channel=2)
+        case.send(other, time + 950)
+        time += 1500
+    return time
+
+
+def broken_in_stream(case, flows, time, aborts):
+    """A cut-through segment with a 40-byte frame and the start of a 400-byte frame breaks at its
+    first payload beat, at its last beat (a split keep) or at the beat that passes 2,048 bytes,
+    with the 400-byte frame holding 0 to 200 bytes at the failing beat. The flow's next segment
+    starts a 50-byte frame at pointer 0, and another flow's segment follows. The whole frames in
+    front of the failing beat have left, except that one ending less than 16 beats before it may
+    still be going, and then ends aborted. The 400-byte frame may leave aborted once its LEN field
+    is in, and must once it has 16 beats."""
+    phase = sum(1 for command in case.commands if command.op == OP_DRAIN)
+    margin = 128
+    variants = [(KEEP_MIDDLE_HOLE, 0), (KEEP_LAST_SPLIT, 0), (KEEP_LAST_SPLIT, 3), (KEEP_LAST_SPLIT, 16),
+                (KEEP_NORMAL, 0), (KEEP_NORMAL, 200)]
+    for (flow, partner), (keep, held) in zip(zip(flows[0::2], flows[1::2]), variants):
+        start = case.cut_position[flow]
+        if keep == KEEP_NORMAL:
+            case.fill(flow, MAX_SEGMENT_BYTES - 8 - 40 - held, low=100, high=900)
+        case.frame(flow, 40)
+        piece = case.frame(flow, 400)
+        if keep == KEEP_MIDDLE_HOLE:
+            failing = 0
+            payload = 40 + 100
+        elif keep == KEEP_LAST_SPLIT:
+            # three bytes in the last beat, so that the split keep is not contiguous
+            failing = 40 + held
+            payload = failing + 3
+        else:
+            failing = MAX_SEGMENT_BYTES - 8
+            payload = piece.start + piece.length - start
+        broken = case.cut(flow, [8 + payload], channels=(0,))[0]
+        broken.keep_mode = keep
+        broken.cut_through = True
+        case.cut_position[flow] = piece.start + piece.length
+        for whole in case.stream(flow).pieces:
+            if start <= whole.start and whole.start + whole.length <= start + failing:
+                case.streamed.append((flow, whole, phase, whole.start + whole.length > start + failing - margin))
+        if held >= 4:
+            aborts.append((flow, piece, phase, held < margin))
+        case.frame(flow, 50)
+        following = case.cut(flow, [58], channels=(0,))[0]
+        case.frame(partner, 50)
+        other = case.cut(partner, [58], channels=(1,))[0]
+        case.send(broken, time)
+        case.send(following, time + broken.beats + 100, channel=2)
+        case.send(other, time + broken.beats + 150)
+        time += broken.beats + 600
+    return time
 
 
 def failing_behind(case, flows, time, opening_lengths, keeps):

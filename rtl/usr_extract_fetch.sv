@@ -799,6 +799,15 @@ module usr_extract_fetch (
           if (over) begin
             in_segment <= 1'b0;
             state <= FETCH_IDLE;
+          end else if (view_dropped) begin
+            // Nothing more comes of a dropped segment. A read ahead ends
+            // with it, so that the front end reads the header it still
+            // needs, and a job of our own is cancelled there.
+            in_segment <= 1'b0;
+            opened <= 1'b0;
+            ahead <= 1'b0;
+            ahead_job <= 1'b0;
+            state <= pushed && !ahead_job ? FETCH_PARK : FETCH_IDLE;
           end else if (opened && cell_complete && done_now) begin
             opened <= 1'b0;
             closed <= 1'b0;
@@ -843,6 +852,11 @@ module usr_extract_fetch (
           if (over) begin
             in_segment <= 1'b0;
             state <= FETCH_IDLE;
+          end else if (view_dropped) begin
+            in_segment <= 1'b0;
+            ahead <= 1'b0;
+            ahead_job <= 1'b0;
+            state <= pushed && !ahead_job ? FETCH_PARK : FETCH_IDLE;
           end else if (view_at_next) begin
             walk_cell <= view_cell;
             index <= index_next;

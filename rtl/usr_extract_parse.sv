@@ -112,6 +112,7 @@ module usr_extract_parse (
   input  logic [7:0]                   held_flow,
   input  logic                         live_frame,
   output logic                         stop,
+  output logic                         drop,
   input  logic                         other_ready,
   input  logic                         tick,
   input  logic [15:0]                  cfg_ct_wait,
@@ -144,6 +145,7 @@ module usr_extract_parse (
     PARSE_LIVE,
     PARSE_STREAM,
     PARSE_LOST,
+    PARSE_END,
     PARSE_RESOLVE,
     PARSE_START,
     PARSE_MSB,
@@ -226,7 +228,9 @@ module usr_extract_parse (
   logic [8:0]  chain_from;
   logic        queue_new;
   logic        queue_lost;
+  logic        lost_live;
   logic        started_live;
+  position_t   ready_live;
   logic        lead_valid;
   logic [8:0]  lead_tail;
   logic [9:0]  lead_count;
@@ -601,9 +605,10 @@ module usr_extract_parse (
   assign chain_next = seg_head;
 
   // The back end may start on the flow once its complete frames have moved.
-  assign make_ready = state_write && state_grant && st.open && st.head != st.ready && !back_owns;
+  // After a lost segment it has sent all it could.
+  assign make_ready = state_write && state_grant && st.open && st.head != st.ready && !back_owns && !lost_live;
 
-  assign abort_request = state == PARSE_ABORT;
+  assign abort_request = state == PARSE_ABORT || (state == PARSE_END && held_flow == flow);
 
   assign holding = state != PARSE_IDLE;
   assign holding_cut = state != PARSE_IDLE && cut;
@@ -741,6 +746,10 @@ module usr_extract_parse (
                        && (check_early == CHECK_CHAIN || check_early == CHECK_NEW || check_early == CHECK_BODY);
   assign stop = state == PARSE_SAVE || state == PARSE_LOST || (state == PARSE_DECIDE && !keeps_frame)
                 || (state == PARSE_GAP && gap);
+
+  // While we drop the rest of the flow's bytes, the back end's live job ends
+  // once it has sent the complete frames, whatever it still holds behind them.
+  assign drop = state == PARSE_END || state == PARSE_SAVE || state == PARSE_DRAIN;
 
   // A new queue needs no drain when the flow has none and the back end has
   // nothing of it.
@@ -907,7 +916,9 @@ module usr_extract_parse (
       chain_from <= '0;
       queue_new <= 1'b0;
       queue_lost <= 1'b0;
+      lost_live <= 1'b0;
       started_live <= 1'b0;
+      ready_live <= '0;
       lead_valid <= 1'b0;
       lead_tail <= '0;
       lead_count <= '0;
@@ -1297,14 +1308,15 @@ module usr_extract_parse (
           if (held_mine) begin
             resume <= PARSE_DRAIN;
             state <= PARSE_ABORT;
-          end else if (!back_owns && st.head == st.ready && !free_request) begin
+          end else if (!back_owns && (st.head == st.ready || lost_live) && !free_request) begin
             walk_cell <= st.head.cell_id;
             walk_count <= 10'd1;
             walk_asked <= 1'b0;
             // A queue opened inside a lost cut-through segment holds only
             // cells that the ingress has already returned, so it is closed
-            // without a walk or a return.
-            if (queue_lost) begin
+            // without a walk or a return. So is a queue whose head the back
+            // end took into the lost segment, past the last complete frame.
+            if (queue_lost || st.head != st.ready) begin
               st.open <= 1'b0;
               state <= PARSE_RETURN;
             end else if (!st.open) begin
@@ -1381,6 +1393,7 @@ module usr_extract_parse (
             live_flow <= flow;
             streaming <= 1'b1;
             started_live <= 1'b1;
+            ready_live <= st.ready;
             live_id <= seg_id;
             live_after_valid <= chained;
             live_after <= chain_from;
@@ -1411,10 +1424,24 @@ module usr_extract_parse (
           queue_lost <= queue_new;
           then_go <= THEN_COMMIT;
           lead_valid <= 1'b0;
-          if (held_mine) begin
+          if (started_live) begin
+            // Nothing of the segment counts as complete any more.
+            st.ready <= ready_live;
+            lost_live <= 1'b1;
+            live_request <= 1'b0;
+            state <= PARSE_END;
+          end else if (held_mine) begin
             resume <= PARSE_SAVE;
             state <= PARSE_ABORT;
           end else begin
+            state <= PARSE_SAVE;
+          end
+        end
+
+        // The back end's live job of a lost segment is ended as soon as it
+        // has sent what it holds. A frame still going ends aborted.
+        PARSE_END: begin
+          if (abort_done || !back_owns) begin
             state <= PARSE_SAVE;
           end
         end
@@ -1558,6 +1585,11 @@ module usr_extract_parse (
           // Oversized frame: it and the rest of the segment are dropped.
           EVAL_OVERSIZE: begin
             count_frame_error <= 1'b1;
+            if (started_live) begin
+              streaming <= 1'b0;
+              live_over <= 1'b1;
+              started_live <= 1'b0;
+            end
             st.sync <= 1'b0;
             st.partial <= PARTIAL_NONE;
             st.tail <= seg_tail;
@@ -1620,6 +1652,7 @@ module usr_extract_parse (
         chain_done <= 1'b0;
         queue_new <= 1'b0;
         queue_lost <= 1'b0;
+        lost_live <= 1'b0;
         started_live <= 1'b0;
         ready_due <= 1'b0;
         first_kind <= FIRST_NONE;

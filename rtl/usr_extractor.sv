@@ -232,6 +232,7 @@ module usr_extractor (
   logic [7:0]  held_flow;
   logic        live_frame;
   logic        fe_stop;
+  logic        fe_drop;
   logic        commit_request;
   logic [7:0]  commit_flow;
   flow_state_t commit_state;
@@ -1220,6 +1221,7 @@ module usr_extractor (
     .held_flow(held_flow),
     .live_frame(live_frame),
     .stop(fe_stop),
+    .drop(fe_drop),
     .other_ready(other_ready),
     .tick(tick),
     .cfg_ct_wait(cfg_ct_wait),
@@ -1384,6 +1386,7 @@ module usr_extractor (
     .held_flow(held_flow),
     .live_frame(live_frame),
     .stop(fe_stop),
+    .drop(fe_drop),
     .stop_flow(fe_front_flow),
     .commit_request(commit_request),
     .commit_flow(commit_flow),

@@ -63,6 +63,7 @@ module usr_realign (
   output logic [7:0]                   held_flow,
   output logic                         live_frame,
   input  logic                         stop,
+  input  logic                         drop,
   input  logic [7:0]                   stop_flow,
   // state write at the end of a job
   output logic                         commit_request,
@@ -850,8 +851,15 @@ module usr_realign (
 
   // word_valid mirrors word_count for the first three entries, for the
   // framer alone, so that neither register drives both queue and framer.
-  assign job_starting = !job_active && job[0].valid && !job[0].spec && word_valid[0] && tag_a.start;
-  assign discard = !job_active && word_valid[0] && !tag_a.start;
+  // A live job ended by a drop can leave its first word in the queue, which
+  // must not start the next job.
+  logic [1:0] ended_job;
+  logic       ended_valid;
+  logic       stale;
+
+  assign stale = ended_valid && tag_a.job_number == ended_job;
+  assign job_starting = !job_active && job[0].valid && !job[0].spec && word_valid[0] && tag_a.start && !stale;
+  assign discard = !job_active && word_valid[0] && (!tag_a.start || stale);
   assign own_a = word_valid[0] && (job_active ? tag_a.job_number == job_number : job_starting);
   assign own_b = own_a && word_valid[1] && job_b == tag_a.job_number;
   assign own_c = own_b && word_valid[2] && job_c == tag_a.job_number;
@@ -963,6 +971,21 @@ module usr_realign (
   // Nothing more on the way
   logic nothing_behind;
   assign nothing_behind = fetch_quiet && !own_c && (gather_job != job_number_now || !(valid1 && !new_job));
+
+  // The front end drops the rest of this job's flow, so once the complete
+  // frames have gone (or frames of a lost segment past them), what is behind
+  // no longer matters. The flow compare is registered, to keep it off the
+  // job end.
+  logic dropping;
+  logic drop_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+    end else begin
+      dropping <= drop && stop_flow == job[0].flow && !clear;
+    end
+  end
 
   logic        load_next;
   logic        active_now;
@@ -1077,8 +1100,9 @@ module usr_realign (
   assign stalled = frame_active || (start_base && quiet_start) ? !(going_last || going_full || going_merge) : !idle_merge;
   assign held = job_active && job[0].live && !streaming && frame_active && !(going_last || going_full || going_merge)
                 && nothing_behind;
-  assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && nothing_behind && out_ready
-                    && job_end_allowed;
+  assign drop_done = dropping && (anchor == job[0].ready || anchor_live);
+  assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && (nothing_behind || drop_done)
+                    && out_ready && job_end_allowed;
   assign abort_send = abort_go && frame_active && avail != 5'd0;
   assign abort_done = abort_go;
 
@@ -1089,7 +1113,7 @@ module usr_realign (
   logic idle_now;
   logic idle_before;
 
-  assign live_done = !streaming && !following && nothing_behind;
+  assign live_done = !streaming && (drop_done || (!following && nothing_behind));
   assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid && anchor == job[0].ready;
   assign idle_end = idle_now && idle_before && job_end_allowed;
 
@@ -1433,6 +1457,9 @@ module usr_realign (
   position_t  saved_ready;
   logic [1:0] saved_partial;
   logic       saved_close;
+  logic       saved_lost;
+  logic       job_lost;
+  logic       lost_now;
   logic       count_free_ok;
 
   // The write waits for room in the return queue for both the pending chain
@@ -1445,7 +1472,10 @@ module usr_realign (
                        && !(front_holds && front_holds_flow == saved_flow);
   assign commit_request = commit_valid && count_free_ok;
   assign commit_flow = saved_flow;
-  assign commit_requeue = saved_head != saved_ready;
+  // A live job whose segment was lost has sent all it could, so it is not
+  // queued again, whatever the front end's copy of its end says.
+  assign commit_requeue = saved_head != saved_ready && !saved_lost;
+  assign lost_now = segment_failed && job[0].valid && job[0].live && job[0].flow == stop_flow;
   assign close_anchor = commit_request && commit_grant && saved_close;
   assign anchor_close = saved_head.cell_id;
 
@@ -1578,6 +1608,8 @@ module usr_realign (
       job_active <= 1'b0;
       job_sent <= '0;
       job_number <= '0;
+      ended_job <= '0;
+      ended_valid <= 1'b0;
       anchor <= '0;
       anchor_order <= '0;
       anchor_last <= 1'b1;
@@ -1588,6 +1620,8 @@ module usr_realign (
       saved_head_last <= 1'b1;
       saved_ready <= '0;
       saved_partial <= '0;
+      saved_lost <= 1'b0;
+      job_lost <= 1'b0;
       count_frames_out <= 1'b0;
       count_frame_abort <= 1'b0;
     end else if (clear) begin
@@ -1598,6 +1632,8 @@ module usr_realign (
       next_valid <= 1'b0;
       job_active <= 1'b0;
       commit_valid <= 1'b0;
+      job_lost <= 1'b0;
+      ended_valid <= 1'b0;
       count_frames_out <= 1'b0;
       count_frame_abort <= 1'b0;
     end else begin
@@ -1642,11 +1678,25 @@ module usr_realign (
         anchor_live <= end_live && !live_over;
       end
 
+      // A segment of the front end's flow lost while its live job runs
+      if (job_ends) begin
+        job_lost <= 1'b0;
+      end else if (lost_now) begin
+        job_lost <= 1'b1;
+      end
+
       // End of a job
+      if (job_ends) begin
+        ended_job <= job_number_now;
+        ended_valid <= 1'b1;
+      end else if (job_starting) begin
+        ended_valid <= 1'b0;
+      end
       if (job_ends) begin
         job_active <= 1'b0;
         commit_valid <= 1'b1;
         saved_flow <= job[0].flow;
+        saved_lost <= job_lost || lost_now;
         saved_head <= send_last ? end_here : anchor_now;
         saved_head_last <= send_last ? end_tag.last : job_starting || anchor_last;
         if (front_write && front_flow == job[0].flow) begin
