@@ -1280,7 +1280,9 @@ against a reference model.
        Also granted segments that break while they stream, by an oversized
        LEN field behind whole frames or split over two segments, a bad keep
        or a length past 2,048 bytes, after which the flow's next frame and
-       another flow's frame must leave
+       another flow's frame must leave, and three granted segments back to
+       back with the third failing at its header or second beat, after a
+       first segment of 136, 1,000 or 2,048 bytes
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
@@ -1302,8 +1304,8 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-Four runs written from the interface specification fail on the present
-RTL. Three concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
+Three runs written from the interface specification fail on the present
+RTL. Two concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1323,12 +1325,6 @@ passes it, and then it joins the bench.
        low a quarter or half of the time. Frames of 72 to 508-byte segments
        carry bytes of a later segment, and header failures under the same
        back-pressure lose frames
-   * - test=cut_through_chain
-     - Three cut-through segments back to back, the third failing. A frame
-       that ends exactly with the middle segment is lost (a first segment of
-       136 bytes, the third failing at its second beat), and so is the frame
-       at the resume pointer after a first segment of 1,000 or 2,048 bytes
-       with the third failing at its header
    * - test=stored_pace
      - Steady stored traffic, with the check that a stored frame leaves at
        one beat per cycle while ``m_axis_tready`` is high. Stored frames
@@ -1338,9 +1334,7 @@ passes it, and then it joins the bench.
        none
 
 The first two pass with cut-through off or with the segments spaced
-apart. A fifth, test=cut_through_split, failed in the same way until the
-parser took its decisions on landed read data a cycle later, and has joined
-the bench.
+apart.
 
 The project's own checks cover what sign-off does not measure:
 

@@ -1360,7 +1360,7 @@ def exhaustion():
 
 
 def cut_through():
-    case = Case("cut_through", 17, watchdog=160_000)
+    case = Case("cut_through", 17, watchdog=220_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = [33, 34, 35, 36, 37, 38, 39, 55, 56, 57, 58, 59]
     sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=100)
@@ -1677,7 +1677,16 @@ def cut_through():
     case.drain()
     split_oversized(case, synchronised(case, 184, 8), 100)
     case.drain()
-    case.end_at = broken_in_stream(case, flows[12:], 100, aborts)
+    broken_in_stream(case, flows[12:], 100, aborts)
+    case.drain()
+
+    # Three granted segments of a flow back to back, the third failing at its second beat or at its
+    # header, after a first segment of 136, 1,000 or 2,048 bytes
+    flows = synchronised(case, 230, 12)
+    failing_in_chain(case, flows, 400, (136,), (24, 32, 40, 64, 72, 136), (0, 80), KEEP_MIDDLE_HOLE)
+    case.drain()
+    flows = synchronised(case, 20, 12)
+    case.end_at = failing_in_chain(case, flows, 400, (1000, 2048), (32, 40, 64), (0, 40), KEEP_HEADER_HOLE)
     case.aborts = aborts
     return case
 
@@ -1898,18 +1907,6 @@ def pointer_behind(case, flows, time, sizes, channels):
         case.send(third, time + 600, channel=2)
         time += 1200
     return time
-
-
-def cut_through_chain():
-    """Left out of the bench's run list until the extractor passes it."""
-    case = Case("cut_through_chain", 26, watchdog=100_000)
-    case.configure(prescale=63, ct_wait=8, idle=40)
-    flows = synchronised(case, 230, 12)
-    failing_in_chain(case, flows, 400, (136,), (24, 32, 40, 64, 72, 136), (0, 80), KEEP_MIDDLE_HOLE)
-    case.drain()
-    flows = synchronised(case, 20, 12)
-    case.end_at = failing_in_chain(case, flows, 400, (1000, 2048), (32, 40, 64), (0, 40), KEEP_HEADER_HOLE)
-    return case
 
 
 def cut_through_pointer():
@@ -2221,7 +2218,7 @@ def bist():
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_pressure, cut_through_split,
+            cut_through_behind, cut_through_pointer, cut_through_pressure, cut_through_split,
             stored_pace]
 
 
