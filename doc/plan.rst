@@ -600,7 +600,10 @@ header when all of these hold:
 A granted segment counts as released at its header, so E moves on at once and
 the release message is marked cut-through. Its cells are stored as usual while
 it streams. If its segment ends before the frame does, the frame is held open
-on the output for the flow's next segment.
+on the output for the flow's next segment. If it ends inside a MAC header,
+before the frame's LEN field is complete, the extractor's live job waits for
+the next segment in the same way with nothing on the output, so that the
+frame streams as soon as its LEN field is in.
 
 A cut-through segment can still fail after its grant, when it finds no cell
 or breaks a length rule. The parser reports the first failing beat to the
@@ -618,7 +621,9 @@ becomes ready, when ``CT_WAIT`` ticks pass without the next segment, or when
 its tail is lost. In the first two cases its cells are kept, and once the
 frame's last byte is released the whole frame is sent again from its first
 byte. This way an intact frame is not lost because another flow had traffic.
-The interface specification gives the exact outcomes and counts.
+The interface specification gives the exact outcomes and counts. A live job
+that waits inside a MAC header ends on the same events, with nothing sent
+and nothing counted.
 
 Model checking
 --------------
@@ -1252,7 +1257,9 @@ against a reference model.
        fails on any loss it did not cause, and gives the activity for power.
    * - test=latency
      - ``FIGURE latency_cycles`` with no other traffic, including
-       back-to-back segments of one flow and frames over two segments
+       back-to-back segments of one flow and frames over two segments, and
+       segments that end one to three bytes into a MAC header, each sent
+       once the frames before it have left
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9

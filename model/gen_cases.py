@@ -679,8 +679,29 @@ def latency():
             case.send(segment, time)
             time += segment.beats
         time += 300
-    case.end_at = time
+    case.end_at = split_lengths(case, 60, time)
     return case
+
+
+def split_lengths(case, first_flow, time):
+    """A segment ends one, two or three bytes into a MAC header, so that the LEN field is split or
+    wholly in the next segment, which is granted cut-through and ends a second frame. Each segment
+    is sent once the frames before it have left."""
+    flows = list(range(first_flow, first_flow + 6))
+    time = sync_flows(case, flows, time, spacing=300)
+    for flow, split, tail in ((flow, split, tail) for flow, (split, tail) in
+                              zip(flows, ((split, tail) for split in (1, 2, 3) for tail in (0, 72)))):
+        case.fill(flow, 192 - split, low=40, high=150)
+        case.frame(flow, 64)
+        case.frame(flow, 296)
+        if tail:
+            case.frame(flow, tail)
+        opening, granted = case.cut(flow, [200, 8 + 64 - split + 296 + tail])
+        for segment in (opening, granted):
+            segment.measure = True
+            case.send(segment, time)
+            time += 300
+    return time
 
 
 def arrange(lag):

@@ -1560,8 +1560,10 @@ module usr_extract_parse (
           end
         end
 
+        // A live job waiting inside a MAC header has no frame going, so it is
+        // waited for as long as the realigner holds it.
         PARSE_ABORT: begin
-          if (abort_done || !held_mine) begin
+          if (abort_done || !(held_mine || (held_seen && held_flow == flow))) begin
             state <= resume;
           end
         end

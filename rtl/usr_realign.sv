@@ -1098,8 +1098,15 @@ module usr_realign (
 
   assign quiet_start = !(stop && stop_flow == job[0].flow) && (anchor_moved || job[0].partial != PARTIAL_NONE);
   assign stalled = frame_active || (start_base && quiet_start) ? !(going_last || going_full || going_merge) : !idle_merge;
-  assign held = job_active && job[0].live && !streaming && frame_active && !(going_last || going_full || going_merge)
-                && nothing_behind;
+  // A live job whose flow ends inside a MAC header waits for the flow's next
+  // segment as a held frame does, so that the frame streams as soon as its
+  // LEN field is complete. It ends with nothing sent when the wait is over.
+  logic waiting_header;
+
+  assign waiting_header = job_active && job[0].live && !streaming && !frame_active && !next_valid
+                          && anchor == job[0].ready && job[0].partial == PARTIAL_HEADER;
+  assign held = job_active && job[0].live && !streaming && (frame_active && !(going_last || going_full || going_merge)
+                                                            || waiting_header) && nothing_behind;
   assign drop_done = dropping && (anchor == job[0].ready || anchor_live);
   assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && (nothing_behind || drop_done)
                     && out_ready && job_end_allowed;
@@ -1114,7 +1121,8 @@ module usr_realign (
   logic idle_before;
 
   assign live_done = !streaming && (drop_done || (!following && nothing_behind));
-  assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid && anchor == job[0].ready;
+  assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid && anchor == job[0].ready
+                    && job[0].partial != PARTIAL_HEADER;
   assign idle_end = idle_now && idle_before && job_end_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
