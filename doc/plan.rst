@@ -305,6 +305,16 @@ the next release's head cell in one register each, so a read reaches the
 banks a cycle after it is decided. A live frame always keeps one byte back,
 so that it can end on a beat with data if its next segment fails.
 
+When the front end drops the rest of a flow's bytes, for a lost segment or an
+oversized frame, the back end's live job must end without waiting for the
+drop, since the drop waits for the back end to let go of the flow. The
+fetcher stops at a dropped segment, and the live job ends once its complete
+frames have gone, whatever it still holds behind them. A frame still going
+ends aborted. After a lost segment nothing of it counts as complete, so the
+front end takes back the ready position it handed over with the segment, and
+a job that ran into the lost cells is not queued again. The queue is then
+closed without a walk, because those cells are the ingress's to return.
+
 The realigner holds four cell slots that the fetcher fills. It moves up to two
 slot words a cycle into a seven-word queue, each shifted down to its first byte
 and tagged with its cell number and buffer address. The framer joins the bytes
@@ -638,7 +648,10 @@ stop every grant while any of them waits.
 A granted segment counts as released at its header, so E moves on at once and
 the release message is marked cut-through. Its cells are stored as usual while
 it streams. If its segment ends before the frame does, the frame is held open
-on the output for the flow's next segment.
+on the output for the flow's next segment. If it ends inside a MAC header,
+before the frame's LEN field is complete, the extractor's live job waits for
+the next segment in the same way with nothing on the output, so that the
+frame streams as soon as its LEN field is in.
 
 A cut-through segment can still fail after its grant, when it finds no cell
 or breaks a length rule. The parser reports the first failing beat to the
@@ -656,7 +669,9 @@ becomes ready, when ``CT_WAIT`` ticks pass without the next segment, or when
 its tail is lost. In the first two cases its cells are kept, and once the
 frame's last byte is released the whole frame is sent again from its first
 byte. This way an intact frame is not lost because another flow had traffic.
-The interface specification gives the exact outcomes and counts.
+The interface specification gives the exact outcomes and counts. A live job
+that waits inside a MAC header ends on the same events, with nothing sent
+and nothing counted.
 
 Model checking
 --------------
@@ -1306,7 +1321,9 @@ against a reference model.
        fails on any loss it did not cause, and gives the activity for power.
    * - test=latency
      - ``FIGURE latency_cycles`` with no other traffic, including
-       back-to-back segments of one flow and frames over two segments
+       back-to-back segments of one flow and frames over two segments, and
+       segments that end one to three bytes into a MAC header, each sent
+       once the frames before it have left
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9
@@ -1332,7 +1349,13 @@ against a reference model.
        and by a lost tail, the whole frame sent again, a cut-through
        segment that runs out of cells, and the model cases T3 to T5 (a
        cut-through segment that fails its length rule while other releases
-       queue, the last free cell, a segment granted right behind another)
+       queue, the last free cell, a segment granted right behind another).
+       Also granted segments that break while they stream, by an oversized
+       LEN field behind whole frames or split over two segments, a bad keep
+       or a length past 2,048 bytes, after which the flow's next frame and
+       another flow's frame must leave, and three granted segments back to
+       back with the third failing at its header or second beat, after a
+       first segment of 136, 1,000 or 2,048 bytes
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
@@ -1390,12 +1413,6 @@ passes it, and then it joins the bench.
 
    * - Run
      - Case and failure
-   * - test=cut_through_chain
-     - Three cut-through segments back to back, the third failing. A frame
-       that ends exactly with the middle segment is lost (a first segment of
-       136 bytes, the third failing at its second beat), and so is the frame
-       at the resume pointer after a first segment of 1,000 or 2,048 bytes
-       with the third failing at its header
    * - test=stored_pace
      - Steady stored traffic, with the check that a stored frame leaves at
        one beat per cycle while ``m_axis_tready`` is high. Stored frames
@@ -1404,7 +1421,6 @@ passes it, and then it joins the bench.
        beat; that margin is the bench's own, since the specification gives
        none
 
-The first passes with cut-through off or with the segments spaced apart.
 test=cut_through_split failed in the same way until the parser took its
 decisions on landed read data a cycle later, and has joined the bench. It
 now ends with the pointer cases, on which it fails on the present RTL, so
