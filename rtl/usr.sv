@@ -118,7 +118,7 @@ module usr #(
   logic        ex_read_req;
   logic [8:0]  ex_read_cell;
   logic [7:0]  ex_read_banks;
-  logic        ex_read_grant;
+  logic [7:0]  ex_read_granted;
   logic [63:0] ex_read_data [8];
 
   // Buffer manager
@@ -467,7 +467,7 @@ module usr #(
     .ex_read_req(ex_read_req),
     .ex_read_cell(ex_read_cell),
     .ex_read_banks(ex_read_banks),
-    .ex_read_grant(ex_read_grant),
+    .ex_read_granted(ex_read_granted),
     .ex_read_data(ex_read_data)
   );
 
@@ -609,7 +609,7 @@ module usr #(
     .ex_read_req(ex_read_req),
     .ex_read_cell(ex_read_cell),
     .ex_read_banks(ex_read_banks),
-    .ex_read_grant(ex_read_grant),
+    .ex_read_granted(ex_read_granted),
     .ex_read_data(ex_read_data),
     .ex_link_req(ex_link_req),
     .ex_link_cell(ex_link_cell),

@@ -42,7 +42,7 @@ module usr_extractor (
   output logic               ex_read_req,
   output logic [8:0]         ex_read_cell,
   output logic [7:0]         ex_read_banks,
-  input  logic               ex_read_grant,
+  input  logic [7:0]         ex_read_granted,
   input  logic [63:0]        ex_read_data [8],
   // buffer manager
   output logic               ex_link_req,
@@ -655,7 +655,8 @@ module usr_extractor (
   // has room, and the front end and its read ahead have one register each,
   // which takes a request while it is empty. The fetcher goes first, except
   // while the front end parses a cut-through segment, which the fetcher reads
-  // word by word. A request stays until it is granted.
+  // word by word. The word store grants each bank on its own, and a request
+  // stays with the banks it has not been granted.
 
   logic       read_fetch;
   logic       read_front;
@@ -678,6 +679,8 @@ module usr_extractor (
   logic [1:0] fetch_held_slot [4];
   logic       fetch_held;
   logic       fetch_pop;
+  logic [7:0] read_left;
+  logic       read_whole;
 
   // The bank of a cut-through beat announced this cycle is written in the
   // next, when a read granted now reaches the banks.
@@ -695,7 +698,9 @@ module usr_extractor (
   assign ex_read_req = read_fetch || read_front || read_ahead;
   assign ex_read_cell = read_fetch ? fetch_held_cell[0] : read_front ? front_held_cell : ahead_held_cell;
   assign ex_read_banks = read_fetch ? fetch_held_banks[0] : read_front ? front_held_banks : ahead_held_banks;
-  assign fetch_pop = read_fetch && ex_read_grant;
+  assign read_left = ex_read_banks & ~ex_read_granted;
+  assign read_whole = read_left == 8'h00;
+  assign fetch_pop = read_fetch && read_whole;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -716,6 +721,8 @@ module usr_extractor (
         fetch_held_banks[i] <= fetch_held_banks[i + 1];
         fetch_held_slot[i] <= fetch_held_slot[i + 1];
       end
+    end else if (read_fetch) begin
+      fetch_held_banks[0] <= read_left;
     end
     if (fetch_read_grant) begin
       fetch_held_cell[kept[1:0]] <= fetch_read_cell;
@@ -732,8 +739,8 @@ module usr_extractor (
       front_held <= 1'b0;
       ahead_held <= 1'b0;
     end else begin
-      front_held <= (front_held && !(read_front && ex_read_grant)) || fe_read_grant;
-      ahead_held <= (ahead_held && !(read_ahead && ex_read_grant)) || pre_read_grant;
+      front_held <= (front_held && !(read_front && read_whole)) || fe_read_grant;
+      ahead_held <= (ahead_held && !(read_ahead && read_whole)) || pre_read_grant;
     end
   end
 
@@ -742,10 +749,14 @@ module usr_extractor (
       front_held_live <= fe_read_live;
       front_held_cell <= fe_read_cell;
       front_held_banks <= fe_read_banks;
+    end else if (read_front) begin
+      front_held_banks <= read_left;
     end
     if (pre_read_grant) begin
       ahead_held_cell <= take_head;
       ahead_held_banks <= ~ct_bank;
+    end else if (read_ahead) begin
+      ahead_held_banks <= read_left;
     end
   end
 
@@ -780,7 +791,7 @@ module usr_extractor (
       read_tag_owner[2] <= '0;
       read_landing <= 1'b0;
     end else begin
-      read_tag_owner[0] <= !ex_read_grant ? 2'd0 : read_fetch ? 2'd1 : read_front ? 2'd2 : 2'd3;
+      read_tag_owner[0] <= ex_read_granted == 8'h00 ? 2'd0 : read_fetch ? 2'd1 : read_front ? 2'd2 : 2'd3;
       read_tag_owner[1] <= read_tag_owner[0];
       read_tag_owner[2] <= read_tag_owner[1];
       read_landing <= read_tag_owner[1] != 2'd0;
@@ -789,7 +800,7 @@ module usr_extractor (
 
   always_ff @(posedge clk) begin
     read_tag_cell[0] <= ex_read_cell;
-    read_tag_banks[0] <= ex_read_banks;
+    read_tag_banks[0] <= ex_read_granted;
     read_tag_slot[0] <= fetch_held_slot[0];
     read_tag_cell[1] <= read_tag_cell[0];
     read_tag_banks[1] <= read_tag_banks[0];
@@ -1049,7 +1060,7 @@ module usr_extractor (
       header_tag[2] <= 1'b0;
       header_valid <= 1'b0;
     end else begin
-      header_tag[0] <= ex_read_grant && ex_read_banks[0] && segment_valid && ex_read_cell == segment_head;
+      header_tag[0] <= ex_read_granted[0] && segment_valid && ex_read_cell == segment_head;
       header_tag[1] <= header_tag[0];
       header_tag[2] <= header_tag[1];
       if (header_tag[2] || starting_now) begin

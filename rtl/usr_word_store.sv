@@ -5,7 +5,8 @@
 // streets. Every bank access, write or read, is registered in its slice and
 // reaches the macro one cycle after it is decided. A read is therefore granted
 // against the writes of the next cycle, which the ingress has already
-// registered, and its data comes three cycles after the grant.
+// registered, and its data comes three cycles after the grant. Each bank is
+// granted on its own, so a write takes only its own banks away from a read.
 module usr_word_store #(
   parameter int CHANNELS = 12
 ) (
@@ -33,7 +34,7 @@ module usr_word_store #(
   input  logic               ex_read_req,
   input  logic [8:0]         ex_read_cell,
   input  logic [7:0]         ex_read_banks,
-  output logic               ex_read_grant,
+  output logic [7:0]         ex_read_granted,
   output logic [63:0]        ex_read_data [8]
 );
 
@@ -45,11 +46,11 @@ module usr_word_store #(
   assign header_upper = {4'b0000, ws_header_length, 7'b0000000, ws_header_tail};
 
   // Read grant
-  // The ingress commands are registers, so this is a few gates from the
-  // request to the grant. A read must find all of its banks free of writes.
+  // The ingress commands are registers, so this is a gate from the request
+  // to the grant. The banks that a write takes are left for a later cycle.
   assign write_next = ws_cell_write | {7'b0000000, ws_header_write};
-  assign ex_read_grant = ex_read_req && !bist_active && (ex_read_banks & write_next) == 8'h00;
-  assign read = ex_read_grant ? ex_read_banks : 8'h00;
+  assign ex_read_granted = ex_read_req && !bist_active ? ex_read_banks & ~write_next : 8'h00;
+  assign read = ex_read_granted;
 
   // Slices
   for (genvar k = 0; k < 8; k++) begin : g_slice
