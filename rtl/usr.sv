@@ -108,6 +108,9 @@ module usr #(
   logic        ws_beat_load;
   logic [7:0]  ws_cell_write;
   logic [8:0]  ws_cell_addr;
+  logic [4:0]  ws_cell_channel;
+  logic        ws_cell_direct;
+  logic [7:0]  ws_read_wait;
   logic        ws_header_merge;
   logic        ws_header_write;
   logic [8:0]  ws_header_addr;
@@ -389,11 +392,14 @@ module usr #(
     .ws_beat_load(ws_beat_load),
     .ws_cell_write(ws_cell_write),
     .ws_cell_addr(ws_cell_addr),
+    .ws_cell_channel(ws_cell_channel),
+    .ws_cell_direct(ws_cell_direct),
     .ws_header_merge(ws_header_merge),
     .ws_header_write(ws_header_write),
     .ws_header_addr(ws_header_addr),
     .ws_header_tail(ws_header_tail),
     .ws_header_length(ws_header_length),
+    .ws_read_wait(ws_read_wait),
     .alloc_valid(alloc_valid),
     .alloc_cell(alloc_cell),
     .alloc_take(alloc_take),
@@ -459,11 +465,14 @@ module usr #(
     .ws_beat_load(ws_beat_load),
     .ws_cell_write(ws_cell_write),
     .ws_cell_addr(ws_cell_addr),
+    .ws_cell_channel(ws_cell_channel),
+    .ws_cell_direct(ws_cell_direct),
     .ws_header_merge(ws_header_merge),
     .ws_header_write(ws_header_write),
     .ws_header_addr(ws_header_addr),
     .ws_header_tail(ws_header_tail),
     .ws_header_length(ws_header_length),
+    .ws_read_wait(ws_read_wait),
     .ex_read_req(ex_read_req),
     .ex_read_cell(ex_read_cell),
     .ex_read_banks(ex_read_banks),

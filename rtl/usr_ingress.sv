@@ -29,11 +29,14 @@ module usr_ingress #(
   output logic        ws_beat_load,
   output logic [7:0]  ws_cell_write,
   output logic [8:0]  ws_cell_addr,
+  output logic [4:0]  ws_cell_channel,
+  output logic        ws_cell_direct,
   output logic        ws_header_merge,
   output logic        ws_header_write,
   output logic [8:0]  ws_header_addr,
   output logic [8:0]  ws_header_tail,
   output logic [11:0] ws_header_length,
+  input  logic [7:0]  ws_read_wait,
   // buffer manager
   input  logic        alloc_valid,
   input  logic [8:0]  alloc_cell,
@@ -272,7 +275,6 @@ module usr_ingress #(
   assign seg_open_channel = a_channel;
   assign seg_open_flow = a_user[12:5];
   assign seg_open_seq = {a_data[23:16], a_data[31:27]};
-  assign seg_open_alone = in_segment == '0;
   assign seg_refuse_valid = a_refuse && !init_active;
   assign seg_refuse_flow = a_user[12:5];
 
@@ -644,8 +646,122 @@ module usr_ingress #(
   logic  report_space;
   logic  report_clk;
 
+  // Deferred last cells
+  // When every channel ends a two-cell segment at once, the cell writes take
+  // all eight banks for a cycle each and then bank 0 for as many cycles
+  // more, longer than the realigner's slots can cover. So the short last
+  // cell of a segment that spans cells is deferred while a read waits for
+  // one of its banks, and written in a later cycle in which the beat writes
+  // nothing. Its words stay in the channel's assembly cell, so it is written
+  // at the latest together with the channel's next beat, which overwrites
+  // word 0, and the segment's end is reported only after the write. No cell
+  // is deferred while a cut-through segment is open or may yet be granted,
+  // and no segment is granted cut-through while a cell is deferred, so the
+  // write never meets a cut-through beat in its cycle.
+  logic [CHANNELS-1:0] defer_valid;
+  logic [8:0]          defer_cell [CHANNELS];
+  logic [2:0]          defer_top [CHANNELS];
+  logic                ct_open;
+  logic [CHANNELS-1:0] e_channel_hot;
+  logic [CHANNELS-1:0] action_channel_hot;
+  logic                e_deadline;
+  logic                e_followed;
+  logic                e_may_defer;
+  logic                e_defer;
+  logic                e_own_may;
+  logic                action_blocked;
+  logic [CHANNELS-1:0] early_pick;
+  logic                early_go;
+  logic [4:0]          early_channel;
+  logic                defer_go;
+  logic [4:0]          defer_channel;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_hot
+    assign e_channel_hot[c] = e_channel == 5'(c);
+    assign action_channel_hot[c] = action.channel == 5'(c);
+  end
+
+  // The beat after a last cell on its channel is always a segment's first
+  // beat, which writes no bank, since that segment cannot be cut-through.
+  assign e_deadline = e_tag.process && (defer_valid & e_channel_hot) != '0;
+
+  // A beat of its channel, or the first beat of any segment, in the delay
+  // stages rules a cell out, because that beat may come too soon or may
+  // already be granted cut-through.
+  assign e_followed = (b_tag.process && (b_beat.first || b_beat.channel == e_channel))
+                      || (c_tag.process && (c_beat.first || c_beat.channel == e_channel))
+                      || (d_tag.process && (d_beat.first || d_beat.channel == e_channel));
+  assign e_may_defer = e_tag.process && e_last && e_word != 3'd7 && !e_one_cell && !ct_open;
+  assign e_defer = e_may_defer && e_store_cell && !e_followed
+                   && (ws_read_wait & (8'hFF >> (3'd7 - e_word))) != 8'h00;
+
+  // The beat may write a bank, worked out from registers alone
+  assign e_own_may = e_tag.process && (e_complete || e_cut_through);
+
+  // The segment end at the head of the queue waits for its last cell, which
+  // then goes first.
+  assign action_blocked = action_valid && (defer_valid & action_channel_hot) != '0;
+
+  always_comb begin
+    early_pick = '0;
+    if (action_blocked) begin
+      early_pick = defer_valid & action_channel_hot;
+    end else begin
+      for (int c = CHANNELS - 1; c >= 0; c--) begin
+        if (defer_valid[c] && (ws_read_wait & (8'hFF >> (3'd7 - defer_top[c]))) == 8'h00) begin
+          early_pick = CHANNELS'(1) << c;
+        end
+      end
+    end
+    early_channel = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (early_pick[c]) begin
+        early_channel = 5'(c);
+      end
+    end
+  end
+
+  assign early_go = early_pick != '0 && !e_own_may && !e_deadline && !patch_issue;
+  assign defer_go = e_deadline || early_go;
+  assign defer_channel = e_deadline ? e_channel : early_channel;
+
+  // A deferred cell, or one that may be deferred in this cycle, counts as a
+  // segment still in progress for the cut-through grant.
+  assign seg_open_alone = in_segment == '0 && defer_valid == '0 && !e_may_defer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      defer_valid <= '0;
+      ct_open <= 1'b0;
+    end else if (init_active) begin
+      defer_valid <= '0;
+      ct_open <= 1'b0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (defer_go && defer_channel == 5'(c)) begin
+          defer_valid[c] <= 1'b0;
+        end else if (e_defer && e_channel == 5'(c)) begin
+          defer_valid[c] <= 1'b1;
+        end
+      end
+      if (e_tag.process && e_cut_through) begin
+        ct_open <= !e_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (e_defer && e_channel == 5'(c)) begin
+        defer_cell[c] <= e_landing;
+        defer_top[c] <= e_word;
+      end
+    end
+  end
+
   assign report_space = !report_full || (seg_done_valid && seg_done_ready);
-  assign patch_issue = action_valid && action_patch && !e_bank0_busy && report_space;
+  assign patch_issue = action_valid && action_patch && !e_bank0_busy && report_space && !e_deadline
+                       && !action_blocked;
   assign free_req = action_valid && action_returns && !action_returned;
   assign free_head = action.head;
   assign free_tail = action.tail;
@@ -653,7 +769,7 @@ module usr_ingress #(
 
   always_comb begin
     action_finish = 1'b0;
-    if (action_valid && report_space) begin
+    if (action_valid && report_space && !action_blocked) begin
       if (action_patch) begin
         action_finish = !e_bank0_busy;
       end else if (action_returns) begin
@@ -783,8 +899,14 @@ module usr_ingress #(
       count_nocell_drop <= 1'b0;
       count_channel_drop <= 1'b0;
     end else begin
-      ws_beat_load <= e_store_load;
-      ws_cell_write <= e_write_banks;
+      ws_beat_load <= e_store_load || e_defer;
+      if (defer_go) begin
+        ws_cell_write <= 8'hFF >> (3'd7 - defer_top[defer_channel]);
+      end else if (e_defer) begin
+        ws_cell_write <= 8'h00;
+      end else begin
+        ws_cell_write <= e_write_banks;
+      end
       ws_header_merge <= e_merge;
       ws_header_write <= patch_issue;
       link_write_req <= (e_take && !e_first) || (e_ok && e_last);
@@ -802,7 +924,15 @@ module usr_ingress #(
     ws_beat_data <= e_data;
     ws_beat_channel <= e_channel;
     ws_beat_word <= e_word;
-    ws_cell_addr <= e_landing;
+    if (defer_go) begin
+      ws_cell_addr <= defer_cell[defer_channel];
+      ws_cell_channel <= defer_channel;
+      ws_cell_direct <= 1'b0;
+    end else begin
+      ws_cell_addr <= e_landing;
+      ws_cell_channel <= e_channel;
+      ws_cell_direct <= 1'b1;
+    end
     ws_header_addr <= action.head;
     ws_header_tail <= e_merge ? e_base.current : action.tail;
     ws_header_length <= e_merge ? e_length : action.size;

@@ -25,6 +25,8 @@ module usr_word_slice #(
   // writes to this bank, one cycle ahead of the bank
   input  logic               cell_write,
   input  logic [8:0]         cell_addr,
+  input  logic [4:0]         cell_channel,
+  input  logic               cell_direct,
   input  logic               header_merge,
   input  logic               header_write,
   input  logic [8:0]         header_addr,
@@ -84,8 +86,10 @@ module usr_word_slice #(
     // Channel select
     // A binary select on the channel number maps to fewer gates than a
     // one-hot AND-OR over decoded channels. Channels from CHANNELS up never
-    // write a cell, so their codes are left free.
-    assign assembled = direct ? beat_data : word[beat_channel];
+    // write a cell, so their codes are left free. A deferred write takes
+    // every word from its channel's cell, also in the slice of the beat then
+    // on the bus.
+    assign assembled = cell_direct && direct ? beat_data : word[cell_channel];
   end else begin : g_no_assembly
     assign assembled = beat_data;
   end

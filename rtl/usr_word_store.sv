@@ -25,11 +25,14 @@ module usr_word_store #(
   input  logic               ws_beat_load,
   input  logic [7:0]         ws_cell_write,
   input  logic [8:0]         ws_cell_addr,
+  input  logic [4:0]         ws_cell_channel,
+  input  logic               ws_cell_direct,
   input  logic               ws_header_merge,
   input  logic               ws_header_write,
   input  logic [8:0]         ws_header_addr,
   input  logic [8:0]         ws_header_tail,
   input  logic [11:0]        ws_header_length,
+  output logic [7:0]         ws_read_wait,
   // extractor read port
   input  logic               ex_read_req,
   input  logic [8:0]         ex_read_cell,
@@ -52,6 +55,15 @@ module usr_word_store #(
   assign ex_read_granted = ex_read_req && !bist_active ? ex_read_banks & ~write_next : 8'h00;
   assign read = ex_read_granted;
 
+  // Banks a read was kept from, for the ingress's deferred writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ws_read_wait <= 8'h00;
+    end else begin
+      ws_read_wait <= ex_read_req && !bist_active ? ex_read_banks & write_next : 8'h00;
+    end
+  end
+
   // Slices
   for (genvar k = 0; k < 8; k++) begin : g_slice
     usr_word_slice #(
@@ -72,6 +84,8 @@ module usr_word_store #(
       .beat_load(ws_beat_load),
       .cell_write(ws_cell_write[k]),
       .cell_addr(ws_cell_addr),
+      .cell_channel(ws_cell_channel),
+      .cell_direct(ws_cell_direct),
       .header_merge(k == 0 ? ws_header_merge : 1'b0),
       .header_write(k == 0 ? ws_header_write : 1'b0),
       .header_addr(ws_header_addr),
