@@ -54,6 +54,7 @@ module usr_realign (
   input  logic                         live_over,
   input  logic                         segment_failed,
   input  logic                         fetch_quiet,
+  input  logic                         reads_held,
   input  logic                         following,
   input  logic                         spec_confirm,
   input  logic                         spec_cancel,
@@ -239,6 +240,7 @@ module usr_realign (
   logic [3:0]  slot_job;
   logic [3:0]  slot_spec;
   logic [3:0]  slot_lead;
+  logic [3:0]  slot_last;
   logic [1:0]  fill_index;
   logic [3:0]  release_mask;
   logic [7:0]  close_word;
@@ -282,6 +284,7 @@ module usr_realign (
         slot_closed[s] <= 1'b0;
         slot_job[s] <= 1'b0;
         slot_spec[s] <= 1'b0;
+        slot_last[s] <= 1'b0;
         slot_end[s] <= '0;
       end else if (clear) begin
         slot_have[s] <= '0;
@@ -292,6 +295,7 @@ module usr_realign (
         slot_end[s] <= closing ? close_word : 8'd0;
         slot_job[s] <= open_job;
         slot_spec[s] <= open_spec;
+        slot_last[s] <= bytes_valid;
       end else begin
         // Read-ahead confirmed or cancelled
         if (spec_confirm) begin
@@ -457,6 +461,8 @@ module usr_realign (
   logic       skip_request;
   logic [2:0] word_count;
   logic [2:0] word_valid;
+  logic       word_full;
+  logic       gather_done;
 
   // Cell number of the words at the read point. A job that starts past its
   // head cell keeps a number for the head in front of its first slot.
@@ -618,6 +624,7 @@ module usr_realign (
       gather_entered <= 1'b0;
       gather_job <= '0;
       gather_skipping <= 1'b1;
+      gather_done <= 1'b0;
     end else if (clear) begin
       read_slot <= 4'b0001;
       read_word <= 8'b0000_0001;
@@ -625,6 +632,7 @@ module usr_realign (
       fresh <= 1'b1;
       gather_entered <= 1'b0;
       gather_skipping <= 1'b1;
+      gather_done <= 1'b0;
     end else begin
       if (move) begin
         read_slot <= slot_after;
@@ -656,6 +664,9 @@ module usr_realign (
         gather_skipping <= 1'b0;
       end
 
+      // Last cell of a stored job gathered
+      gather_done <= (gather_done && !enter) || (move && (read_slot & slot_last) != 4'd0);
+
       // Job ended by the framer
       if (skip_request && !enter) begin
         gather_skipping <= 1'b1;
@@ -683,8 +694,8 @@ module usr_realign (
   // whole queue loads through one clock gate whenever a word comes or goes.
   // Only the first two reach the framer. The other five let the gather
   // empty slots early, so that the fetch can refill them before the ingress
-  // holds off its bank reads, which with 72-byte segments happens for about
-  // 24 cycles in every 108.
+  // holds off its bank reads, for a cycle per channel when every channel
+  // fills a cell at once.
 
   logic [63:0] word_data [QUEUE_DEPTH];
   word_tag_t   word_tag [QUEUE_DEPTH];
@@ -751,9 +762,11 @@ module usr_realign (
     if (!rst_n) begin
       word_count <= '0;
       word_valid <= '0;
+      word_full <= 1'b0;
     end else if (clear) begin
       word_count <= '0;
       word_valid <= '0;
+      word_full <= 1'b0;
     end else begin
       logic [2:0] count_pushed;
       logic [2:0] count_next;
@@ -765,6 +778,7 @@ module usr_realign (
       endcase
       word_count <= count_next;
       word_valid <= {count_next >= 3'd3, count_next >= 3'd2, count_next != 3'd0};
+      word_full <= count_next == 3'(QUEUE_DEPTH);
     end
   end
 
@@ -981,9 +995,38 @@ module usr_realign (
   assign start_allowed = !job[0].live || (!(stop && stop_flow == job[0].flow)
                                           && (streaming || anchor_moved || job[0].partial != PARTIAL_NONE));
 
+  // Stored frame start
+  // A stored frame starts only when it can leave at one beat per cycle: with
+  // the queue full or the next cell's first word in, and with both the queue
+  // full and the next cell whole while the ingress keeps reads back or a
+  // cut-through segment streams. The fetch walks a cell in two cycles and a
+  // run of cell writes takes every bank for a cycle per channel, so a frame
+  // started on fewer words runs dry. Once the rest of its job is gathered, or
+  // nothing more is on the way, it starts anyway. The queue and slot terms
+  // are registered, a cycle late, to keep them out of the send decision. A
+  // live job's frame that starts at the end of its last complete frame is
+  // cut through and does not wait.
+  logic next_landed;
+  logic next_filled;
+  logic stock_held;
+  logic stocked;
+  assign next_landed = slot_open[slot_next_read] && slot_have[slot_next_read][slot_first[slot_next_read][5:3]];
+  assign next_filled = next_landed && slot_closed[slot_next_read] && (slot_have[slot_next_read] & slot_end[slot_next_read]) != 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stock_held <= 1'b0;
+    end else begin
+      stock_held <= !clear && (fetch_quiet || (reads_held || streaming ? word_full && next_filled : word_full || next_landed));
+    end
+  end
+
+  assign stocked = (job[0].live && !anchor_moved) || gather_done || gather_job != job_number_now || stock_held;
+
   // The start permission comes late, so every choice below is made both
   // with and without a frame going, and active_now picks one at the end.
-  assign start_base = job_active ? !frame_active && next_valid && job_goes_on : job_starting && tag_a.length_valid;
+  assign start_base = job_active ? !frame_active && next_valid && job_goes_on && stocked
+                                 : job_starting && tag_a.length_valid && stocked;
   assign load_next = job_active && start_base && start_allowed;
   assign active_now = frame_active || (start_base && start_allowed);
   // Outside a job nothing is sent unless one starts, so the first LEN is
