@@ -41,7 +41,7 @@ coverage:
 # Cases that fail on the present RTL, kept out of the bench's run list until
 # the extractor passes them (see the plan's Verification section). The
 # target fails while any of them fails.
-FAULT_RUNS = cut_through_pointer cut_through_pressure cut_through_chain stored_pace
+FAULT_RUNS = cut_through_pointer cut_through_pressure cut_through_chain
 fault-runs:
 	scripts/bench_runs.sh build/fault-runs $(FAULT_RUNS)
 

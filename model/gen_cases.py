@@ -183,7 +183,6 @@ class Case:
         self.config = Config()
         self.counter_checks = []
         self.free_check = True
-        self.stored_pace = False
         self.uncertain_epochs = set()
         self.counter_overrides = {}
         self.counter_corrections = {}
@@ -456,7 +455,7 @@ class Case:
                 else:
                     segment.piece, segment.offset = 0, 0
         stimulus = [pack([(len(self.commands), 31, 0), (len(pieces), 63, 32), (self.watchdog, 95, 64),
-                          (CORE_CHANNELS, 103, 96), (int(self.stored_pace), 104, 104)])]
+                          (CORE_CHANNELS, 103, 96)])]
         stimulus += [command.encode() for command in self.commands]
         for piece in pieces:
             stimulus.append(pack([
@@ -470,10 +469,12 @@ class Case:
             piece, offset = self.locate(frame.flow, frame.position)
             ready = frame.ready.command.index if frame.ready is not None else 0xFFFF
             end = frame.end.command.index if frame.end is not None else 0xFFFF
+            paced = frame.end is not None and getattr(frame.end, "paced", False)
             expected.append(pack([
                 (EXP_FRAME, 159, 152), (frame.flow, 151, 144), (piece, 143, 128), (offset, 127, 116),
                 (frame.length, 115, 104), (int(frame.optional), 103, 103), (int(frame.aborted), 102, 102),
-                (int(frame.measure), 101, 101), (frame.phase, 100, 93), (ready, 92, 77), (end, 76, 61)]))
+                (int(frame.measure), 101, 101), (frame.phase, 100, 93), (ready, 92, 77), (end, 76, 61),
+                (int(paced), 60, 60)]))
         for name, _ in COUNTERS:
             low, high, mode = self.counter_overrides.get(name, (None, None, None))
             if mode is None:
@@ -775,8 +776,68 @@ def reorder():
 
     case.control(OP_TREADY, 0, flags=TREADY_ON)
     cache_pressure(case)
+    case.drain()
+
+    # stored frames leave at one beat per cycle under steady stored traffic, and while a flow
+    # streams cut-through segments
+    case.configure(cut_through=False)
+    stored_pace(case, 25)
+    case.drain()
+    case.configure(cut_through=True)
+    case.end_at = streaming_flow(case, 80, 82, 92) + 500
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
     return case
+
+
+def streaming_flow(case, flow, other, seed):
+    """A segment of one flow that is stored because another flow's segment is in progress at its
+    header, and behind it, after a pause in which its frames start to leave, segments of the flow
+    back to back, each granted cut-through. Stored frames must still leave at one beat per cycle.
+    The other flow's segments carry one frame that ends only with the last of them, so that no
+    frame of it becomes ready while a cut-through frame is held. The part draws from its own
+    generator, so that it does not change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    rounds = 8
+    time = sync_flows(case, [flow, other], CONTROL_SLACK) + 200
+    case.frame(other, 56 * (rounds + 1))
+    blockers = case.cut(other, [64] * (rounds + 1), channels=(1,))
+    for number in range(rounds):
+        sizes = [case.random.randint(1000, 1500)] + [case.random.randint(64, 2048) for _ in range(4)]
+        case.fill(flow, sum(size - 8 for size in sizes), low=64, high=1200)
+        case.send(blockers[number], time)
+        for index, segment in enumerate(case.cut(flow, sizes, channels=(0,))):
+            segment.paced = True
+            case.send(segment, time + 3)
+            time += segment.beats
+            if index == 0:
+                time += case.random.randint(40, 120)
+        time += 400
+    case.send(blockers[rounds], time)
+    case.random = shared
+    return time
+
+
+def stored_pace(case, seed):
+    """Steady stored traffic on every channel, and then one flow alone on one channel, with the
+    check that stored frames leave at one beat per cycle. The part draws from its own generator,
+    so that it does not change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    first = len(case.commands)
+    flows = [5 + 11 * number for number in range(CORE_CHANNELS)]
+    steady_traffic(case, flows, list(range(CORE_CHANNELS)), count=20, start=CONTROL_SLACK, size=128, high=1000)
+    case.drain()
+    flow = 81
+    time = sync_flows(case, [flow], CONTROL_SLACK) + 200
+    sizes = [case.random.randint(64, 2048) for _ in range(40)]
+    case.fill(flow, sum(size - 8 for size in sizes), low=100, high=2048)
+    for segment in case.cut(flow, sizes, channels=(3,)):
+        case.send(segment, time)
+    for command in case.commands[first:]:
+        if command.op == OP_SEG:
+            command.segment.paced = True
+    case.random = shared
 
 
 def cache_pressure(case):
@@ -1883,17 +1944,6 @@ def cut_through_pressure():
     return case
 
 
-def stored_pace():
-    """Left out of the bench's run list until the extractor passes it."""
-    case = Case("stored_pace", 25, watchdog=60_000)
-    case.stored_pace = True
-    case.configure(cut_through=False)
-    flows = [5 + 11 * number for number in range(CORE_CHANNELS)]
-    steady_traffic(case, flows, list(range(CORE_CHANNELS)), count=20, start=CONTROL_SLACK, size=128, high=1000)
-    case.end_at = CONTROL_SLACK + 20 * 16 * CORE_CHANNELS + 500
-    return case
-
-
 def core_reset():
     case = Case("core_reset", 18, watchdog=60_000)
     crc_flow = 120
@@ -2112,8 +2162,7 @@ def bist():
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_pressure, cut_through_split,
-            stored_pace]
+            cut_through_behind, cut_through_chain, cut_through_pointer, cut_through_pressure, cut_through_split]
 
 
 def main():

@@ -147,7 +147,6 @@ module usr_tb;
   int piece_count = 0;
   int expected_count = 0;
   longint watchdog_cycles = 100000;
-  bit stored_pace_checked = 1'b0;
 
   int piece_seed [PIECES];
   int piece_length [PIECES];
@@ -582,7 +581,9 @@ module usr_tb;
   // A frame that starts well after its last segment is in comes from stored
   // cells, so it leaves at one beat per cycle while m_axis_tready is high. The
   // margin covers a cut-through segment's last beat, which reaches the
-  // realigner 8 cycles after the west pins.
+  // realigner 8 cycles after the west pins. Only frames marked in their record
+  // are checked, since the cells of segments much shorter than 64 bytes are
+  // walked slower than one beat a cycle.
   localparam int STORED_MARGIN = 16;
 
   function automatic bit stored_frame(input int index);
@@ -611,7 +612,7 @@ module usr_tb;
         if (!cut_through_enabled && record[76:61] != 16'hFFFF &&
             !(done_cycle[int'(record[76:61])] >= 0 && done_cycle[int'(record[76:61])] < frame_first_cycle))
           fail($sformatf("flow %0d: stored frame of %0d bytes started before its last segment was in", flow, count));
-        if (stored_pace_checked && frame_pauses != 0 && stored_frame(index))
+        if (record[60] && frame_pauses != 0 && stored_frame(index))
           fail($sformatf("flow %0d: stored frame of %0d bytes paused %0d cycles with m_axis_tready high", flow,
                          count, frame_pauses));
         if (record[101]) latency_measured(index);
@@ -1082,7 +1083,6 @@ module usr_tb;
     command_count = int'(stimulus[0][31:0]);
     piece_count = int'(stimulus[0][63:32]);
     watchdog_cycles = longint'(stimulus[0][95:64]);
-    stored_pace_checked = stimulus[0][104];
     expected_count = int'(expected[0][31:0]);
     if (command_count == 0 || expected_count == 0) fail("case files missing or empty");
     if (int'(stimulus[0][103:96]) != CORE_CHANNELS)
