@@ -55,7 +55,7 @@ Units and data flow
        every channel's 64-byte assembly cell, the channel-select mux in front
        of the bank's ``A_DIN``, the bank's read register, test bypass and BIST
        collar. A full cell, or the last partial cell of a segment, is written
-       to all eight banks in one cycle.
+       to its banks in one cycle, and a read is granted bank by bank.
    * - Buffer manager
      - 512 cells of 64 bytes. Cell *c* word *k* lives at address *c* of
        payload bank *k*. The link memory holds each cell's next cell, an
@@ -184,12 +184,30 @@ the segments ended.
 
 Every bank access, a write from the parser or a read from the extractor, is
 registered in the slice beside its bank and reaches the macro one cycle after
-it is decided, so every macro pin is driven from a nearby flop. A read is
-granted only if none of its banks is written in that cycle, and its data
-reaches the extractor three cycles after the grant. A cut-through beat is
-announced to the extractor with its word-store command, a cycle before its
+it is decided, so every macro pin is driven from a nearby flop. Each bank of
+a read is granted unless it is written in that cycle, the rest of the read
+waits for a later cycle, and the data of a granted bank reaches the extractor
+three cycles after the grant. A cut-through segment writes one bank a cycle,
+so a cell read while one streams takes two cycles at most. A cut-through beat
+is announced to the extractor with its word-store command, a cycle before its
 bank write, so that a read of it asked for in the next cycle reaches the bank
 right after the write.
+
+Cell writes of stored segments come in runs when several channels fill a
+cell in consecutive cycles. With 72-byte segments on every channel the
+twelve full cells take all eight banks for a cycle each, and the twelve
+one-word last cells then take bank 0 for twelve cycles more, which the
+realigner's slots cannot cover. So the short last cell of a segment that
+spans cells is deferred while a read waits for one of its banks (the word
+store reports the banks it kept from a read in the cycle before). Its words
+stay in the channel's assembly cell, and it is written in a later cycle in
+which the beat writes nothing, or at the latest together with the channel's
+next beat, which overwrites word 0. The segment's end waits in the
+segment-end queue until the write is made. A cell is deferred only while no
+cut-through segment is open and no beat of its channel and no first beat of
+any segment is in the delay stages, and ``seg_open_alone`` is low while a cell
+is deferred, so a deferred write never meets a cut-through beat. The bank 0
+run is then twelve cycles, the same as with one-cell segments.
 
 The segment-end queue is 2 x ``CHANNELS`` = 24 deep, so that every channel
 can have a segment open while ``CHANNELS`` more ends wait for the window
@@ -297,8 +315,10 @@ releases waiting in that queue as work of the front end, and cut-through
 segments of one flow keep it ready for that flow. The fetcher's payload reads
 wait in a four-entry queue, and the front end's reads and its read ahead of
 the next release's head cell in one register each, so a read reaches the
-banks a cycle after it is decided. A live frame always keeps one byte back,
-so that it can end on a beat with data if its next segment fails.
+banks a cycle after it is decided. A read that is granted only some of its
+banks keeps the others and goes on in the next cycle. A live frame always
+keeps one byte back, so that it can end on a beat with data if its next
+segment fails.
 
 The realigner holds four cell slots that the fetcher fills. It moves up to two
 slot words a cycle into a seven-word queue, each shifted down to its first byte
@@ -307,6 +327,18 @@ left over from the last beat with the first two queue words in a 15-byte
 window. Each cycle it sends a full beat or a frame's last bytes, or merges a
 short word into the leftover bytes, and it reads the next LEN field from the
 same window so that frames leave back to back.
+
+A stored frame is started only when it can leave at one beat per cycle. The
+fetcher walks a cell in two cycles, and a run of cell writes takes every bank
+for a cycle per channel, so a frame started on the last words of its head
+cell would run dry before the next cell lands. The framer therefore starts a
+stored frame with the word queue full or the first word of the next slot in,
+and with both the queue full and the next cell whole while the ingress keeps
+reads back or a cut-through segment streams. It starts the frame anyway once
+the rest of its job is in the queue or nothing more is on the way. These
+terms are registered, so they reach the send decision from flops. A live
+job's frame that starts where the flow's last complete frame ends is cut
+through and starts at once.
 
 The framer's send decision is the deepest logic in the realigner, and several
 of its inputs arrive late from the front end and the fetcher, so we keep it
@@ -581,7 +613,8 @@ header when all of these hold:
 * ``CONTROL.cut_through`` is set,
 * the flow is synchronised, holds no segments, and the segment's sequence
   number equals E,
-* no other channel is in the middle of a segment (``seg_open_alone``),
+* no other channel is in the middle of a segment or has a deferred last
+  cell (``seg_open_alone``),
 * the extractor is idle, or busy only with this flow's previous cut-through
   segment (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``), and no
   release is waiting for it,
@@ -1246,8 +1279,15 @@ against a reference model.
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9
-       to 63 bytes at one segment per 8 cycles, and cache pressure from 256
-       flows opening at full rate (model case T7)
+       to 63 bytes at one segment per 8 cycles, cache pressure from 256
+       flows opening at full rate (model case T7), and the pace of stored
+       frames: steady stored traffic on every channel, one flow alone on one
+       channel, and a stored segment of a flow followed by its cut-through
+       segments back to back. There a stored frame must leave at one beat
+       per cycle while ``m_axis_tready`` is high. The bench takes a frame as
+       stored when its first beat leaves 16 or more cycles after its last
+       segment's last beat, a margin of its own, since the specification
+       gives none
    * - test=loss
      - Single gaps, 20 consecutive lost segments, a flow whose numbering
        restarts, a flow that falls silent in mid-frame, the review's own
@@ -1288,8 +1328,8 @@ against a reference model.
      - BIST through the test access port, then traffic right after the sweep.
        Also run on the final netlist.
 
-Four runs written from the interface specification fail on the present
-RTL. Three concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
+Three runs written from the interface specification fail on the present
+RTL, all three on cut-through. They stay out of the bench's run list,
 because a failing run stops the mutant and coverage checks, and
 ``make fault-runs`` runs them. Each is a listed miss until the extractor
 passes it, and then it joins the bench.
@@ -1315,18 +1355,9 @@ passes it, and then it joins the bench.
        136 bytes, the third failing at its second beat), and so is the frame
        at the resume pointer after a first segment of 1,000 or 2,048 bytes
        with the third failing at its header
-   * - test=stored_pace
-     - Steady stored traffic, with the check that a stored frame leaves at
-       one beat per cycle while ``m_axis_tready`` is high. Stored frames
-       pause for 1 to 15 cycles. The bench takes a frame as stored when its
-       first beat leaves 16 or more cycles after its last segment's last
-       beat; that margin is the bench's own, since the specification gives
-       none
 
 The first two pass with cut-through off or with the segments spaced
-apart. A fifth, test=cut_through_split, failed in the same way until the
-parser took its decisions on landed read data a cycle later, and has joined
-the bench.
+apart.
 
 The project's own checks cover what sign-off does not measure:
 
@@ -1401,8 +1432,10 @@ these results, and the two cases added after it (commits 98f2303 and
        (an accepted pointer is below 2,040). The guard of the extractor's
        live pick changed no output in any probe
 
-The output rate falls short in the workload's 72-byte phase, where the parser
-blocks all eight banks for about 12 cycles and bank 0 for 12 more every 108
-cycles, and the realigner's four cell slots and seven-word queue do not
-cover it. The latency has no margin, and every change to the cut-through
-path is judged against it.
+With deferred last cells test=workload gives ``out_words_per_cycle`` 0.990,
+still short of 1.0. When every channel fills a full cell in consecutive
+cycles, the twelve writes take every bank for twelve cycles, and a stored
+frame that holds fewer words than that when the run begins pauses for one or
+two cycles after it. This happens 19 times in the 72-byte phase of the run,
+which does not check the pace of its frames. The latency has no margin, and
+every change to the cut-through path is judged against it.

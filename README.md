@@ -20,7 +20,7 @@ Detailed routing of run s16 was stopped in its fourth pass with about
 41,000 violations left, most of them on Metal2, so there is no GDS and no
 whole sign-off run yet. Placed timing on the present RTL misses its target
 by about 1 ns, and the output rate is just short of one beat per cycle. Every open item is listed with its
-figure in `signoff/pending`, and four failing testbench runs are listed
+figure in `signoff/pending`, and three failing testbench runs are listed
 misses (`make fault-runs`).
 
 ![Layout after global routing](runs/layout.png)
@@ -38,7 +38,7 @@ cells in grey.*
 | Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -1.441 ns, TNS -884 ns (ideal clocks, after detailed placement); on the RTL before the extractor rework -4.65 ns after the tree with propagated clocks | int2; s16 (`runs/runs.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 61,297 logic cells besides buffers and ties, 22,108 flops (synthesis report), 113,824 placed instances | int2 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
-| Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.985 | test=workload on RTL |
+| Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.990 | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3800.64 x 2373.84 um, from the synthesised area at 52% | int2 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
@@ -84,7 +84,7 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, beside the flow through detailed placement with its checks in every mode, the floorplan and scan check, `signoff run --early` on the placed database, and the supply EM check's fixtures |
 | `make bench` | the testbench on RTL through `signoff` |
-| `make fault-runs` | the four bench runs that fail on the present RTL, outside the bench's run list |
+| `make fault-runs` | the three bench runs that fail on the present RTL, outside the bench's run list |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
 | `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `supply-em` | the project's own checks (see the plan's Verification section) |
 | `make model` | the two Murphi models (outside CI) |
