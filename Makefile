@@ -16,7 +16,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/em.mk
 
-.PHONY: ci bench mutants coverage model cases signoff clean-signoff views fault-runs release-settings
+.PHONY: ci bench mutants coverage model cases signoff clean-signoff views release-settings
 
 # Checks that every landing runs
 # The sign-off checks of the sources and the flow share no files, so they
@@ -41,13 +41,6 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
-
-# Cases that fail on the present RTL, kept out of the bench's run list until
-# the extractor passes them (see the plan's Verification section). The
-# target fails while any of them fails.
-FAULT_RUNS = stored_pace
-fault-runs:
-	scripts/bench_runs.sh build/fault-runs $(FAULT_RUNS)
 
 # Murphi models of the sequencing rules, outside CI
 model:

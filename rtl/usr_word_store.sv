@@ -5,7 +5,8 @@
 // streets. Every bank access, write or read, is registered in its slice and
 // reaches the macro one cycle after it is decided. A read is therefore granted
 // against the writes of the next cycle, which the ingress has already
-// registered, and its data comes three cycles after the grant.
+// registered, and its data comes three cycles after the grant. Each bank is
+// granted on its own, so a write takes only its own banks away from a read.
 module usr_word_store #(
   parameter int CHANNELS = 12
 ) (
@@ -24,16 +25,19 @@ module usr_word_store #(
   input  logic               ws_beat_load,
   input  logic [7:0]         ws_cell_write,
   input  logic [8:0]         ws_cell_addr,
+  input  logic [4:0]         ws_cell_channel,
+  input  logic               ws_cell_direct,
   input  logic               ws_header_merge,
   input  logic               ws_header_write,
   input  logic [8:0]         ws_header_addr,
   input  logic [8:0]         ws_header_tail,
   input  logic [11:0]        ws_header_length,
+  output logic [7:0]         ws_read_wait,
   // extractor read port
   input  logic               ex_read_req,
   input  logic [8:0]         ex_read_cell,
   input  logic [7:0]         ex_read_banks,
-  output logic               ex_read_grant,
+  output logic [7:0]         ex_read_granted,
   output logic [63:0]        ex_read_data [8]
 );
 
@@ -45,11 +49,20 @@ module usr_word_store #(
   assign header_upper = {4'b0000, ws_header_length, 7'b0000000, ws_header_tail};
 
   // Read grant
-  // The ingress commands are registers, so this is a few gates from the
-  // request to the grant. A read must find all of its banks free of writes.
+  // The ingress commands are registers, so this is a gate from the request
+  // to the grant. The banks that a write takes are left for a later cycle.
   assign write_next = ws_cell_write | {7'b0000000, ws_header_write};
-  assign ex_read_grant = ex_read_req && !bist_active && (ex_read_banks & write_next) == 8'h00;
-  assign read = ex_read_grant ? ex_read_banks : 8'h00;
+  assign ex_read_granted = ex_read_req && !bist_active ? ex_read_banks & ~write_next : 8'h00;
+  assign read = ex_read_granted;
+
+  // Banks a read was kept from, for the ingress's deferred writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ws_read_wait <= 8'h00;
+    end else begin
+      ws_read_wait <= ex_read_req && !bist_active ? ex_read_banks & write_next : 8'h00;
+    end
+  end
 
   // Slices
   for (genvar k = 0; k < 8; k++) begin : g_slice
@@ -71,6 +84,8 @@ module usr_word_store #(
       .beat_load(ws_beat_load),
       .cell_write(ws_cell_write[k]),
       .cell_addr(ws_cell_addr),
+      .cell_channel(ws_cell_channel),
+      .cell_direct(ws_cell_direct),
       .header_merge(k == 0 ? ws_header_merge : 1'b0),
       .header_write(k == 0 ? ws_header_write : 1'b0),
       .header_addr(ws_header_addr),

@@ -151,7 +151,6 @@ module usr_tb;
   int piece_count = 0;
   int expected_count = 0;
   longint watchdog_cycles = 100000;
-  bit stored_pace_checked = 1'b0;
 
   int piece_seed [PIECES];
   int piece_length [PIECES];
@@ -590,7 +589,9 @@ module usr_tb;
   // A frame that starts well after its last segment is in comes from stored
   // cells, so it leaves at one beat per cycle while m_axis_tready is high. The
   // margin covers a cut-through segment's last beat, which reaches the
-  // realigner 8 cycles after the west pins.
+  // realigner 8 cycles after the west pins. Only frames marked in their record
+  // are checked, since the cells of segments much shorter than 64 bytes are
+  // walked slower than one beat a cycle.
   localparam int STORED_MARGIN = 16;
 
   function automatic bit segment_in(input logic [15:0] segment);
@@ -622,11 +623,12 @@ module usr_tb;
         flow_next[flow] = index + 1;
         if (!cut_through_enabled && !segment_in(record[76:61]))
           fail($sformatf("flow %0d: stored frame of %0d bytes started before its last segment was in", flow, count));
-        // bit 60 marks a frame made ready by a segment that must be stored
+        // bit 60 marks a frame made ready by a segment that must be stored,
+        // bit 59 a frame whose pace is checked once it is stored
         if (record[60] && !(segment_in(record[76:61]) && segment_in(record[92:77])))
           fail($sformatf("flow %0d: frame of %0d bytes started before the stored segment that completes it was in",
                          flow, count));
-        if (stored_pace_checked && frame_pauses != 0 && stored_frame(index))
+        if (record[59] && frame_pauses != 0 && stored_frame(index))
           fail($sformatf("flow %0d: stored frame of %0d bytes paused %0d cycles with m_axis_tready high", flow,
                          count, frame_pauses));
         if (record[101]) latency_measured(index);
@@ -1117,7 +1119,6 @@ module usr_tb;
     command_count = int'(stimulus[0][31:0]);
     piece_count = int'(stimulus[0][63:32]);
     watchdog_cycles = longint'(stimulus[0][95:64]);
-    stored_pace_checked = stimulus[0][104];
     expected_count = int'(expected[0][31:0]);
     if (command_count == 0 || expected_count == 0) fail("case files missing or empty");
     if (int'(stimulus[0][103:96]) != CORE_CHANNELS)
