@@ -39,12 +39,12 @@ module usr_extract_fetch (
   input  logic [7:0]                   spec_take_flow,
   input  logic                         spec_valid,
   input  logic [7:0]                   spec_flow,
-  input  logic [1:0]                   spec_id,
+  input  logic [2:0]                   spec_id,
   input  logic                         spec_confirm,
   input  logic                         spec_cancel,
   // segment monitor
   input  logic                         segment_valid,
-  input  logic [1:0]                   segment_id,
+  input  logic [2:0]                   segment_id,
   input  logic [8:0]                   segment_head,
   input  logic [8:0]                   segment_cell,
   input  logic [5:0]                   segment_index,
@@ -53,7 +53,7 @@ module usr_extract_fetch (
   input  logic                         segment_dropped,
   input  logic [3:0]                   segment_last_bytes,
   input  logic                         starting_now,
-  input  logic [1:0]                   starting_id,
+  input  logic [2:0]                   starting_id,
   input  logic [8:0]                   starting_cell,
   input  logic                         advancing_now,
   // realigner slots and jobs
@@ -178,7 +178,7 @@ module usr_extract_fetch (
   logic [5:0]   index;
   logic [5:0]   index_next;
   logic [2:0]   next_word;
-  logic [1:0]   seen_id;
+  logic [2:0]   seen_id;
   logic         seen_far;
   logic         seen_tail;
   logic         seen_load;
@@ -192,7 +192,7 @@ module usr_extract_fetch (
   logic [8:0]   view_cell;
   logic         view_dropped;
 
-  // Segment numbers have two bits, so ours is matched only until the
+  // Segment numbers wrap, so ours is matched only until the
   // monitor has started two segments past it.
   assign segment_here = segment_valid && segment_id == seen_id && !seen_far;
   assign view_cell = segment_here ? segment_cell : seen_cell;
@@ -287,8 +287,8 @@ module usr_extract_fetch (
 
   assign enter_handed = live && streaming && live_after_valid && live_after == walk_cell && segment_valid
                         && segment_head == live_head;
-  assign ahead_current = segment_valid && segment_id == seen_id + 2'd1;
-  assign ahead_starting = starting_now && starting_id == seen_id + 2'd1;
+  assign ahead_current = segment_valid && segment_id == seen_id + 3'd1;
+  assign ahead_starting = starting_now && starting_id == seen_id + 3'd1;
   assign ahead_cell = ahead_current ? segment_head : starting_cell;
   assign enter_ahead = live && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
                        && !checked && (in_segment || seen_tail) && (ahead_current || ahead_starting);
@@ -666,7 +666,7 @@ module usr_extract_fetch (
       if (state == FETCH_IDLE) begin
         walked <= 1'b0;
       end
-      if (segment_valid && segment_id == seen_id + 2'd2) begin
+      if (segment_valid && segment_id == seen_id + 3'd2) begin
         seen_far <= 1'b1;
       end
       if (front_here) begin
@@ -919,7 +919,7 @@ module usr_extract_fetch (
                 first <= 6'd8;
                 index <= '0;
                 index_next <= 6'd1;
-                seen_id <= seen_id + 2'd1;
+                seen_id <= seen_id + 3'd1;
                 seen_far <= 1'b0;
                 released <= 1'b0;
                 checked <= 1'b0;
@@ -997,7 +997,7 @@ module usr_extract_fetch (
             index <= '0;
             index_next <= 6'd1;
             in_segment <= 1'b1;
-            seen_id <= seen_id + 2'd1;
+            seen_id <= seen_id + 3'd1;
             seen_far <= 1'b0;
             seen_tail <= 1'b0;
             released <= 1'b0;

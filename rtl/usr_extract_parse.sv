@@ -70,7 +70,7 @@ module usr_extract_parse (
   input  logic                         free_ready,
   // segment monitor
   input  logic                         segment_valid,
-  input  logic [1:0]                   segment_id,
+  input  logic [2:0]                   segment_id,
   input  logic [8:0]                   segment_head,
   input  logic [8:0]                   segment_cell,
   input  logic [5:0]                   segment_index,
@@ -79,21 +79,22 @@ module usr_extract_parse (
   input  logic [3:0]                   segment_last_bytes,
   input  logic                         segment_broken,
   input  logic                         before_valid,
-  input  logic [1:0]                   before_id,
+  input  logic                         before_broken,
   input  logic [8:0]                   before_head,
   input  logic [8:0]                   before_cell,
   input  logic [5:0]                   before_index,
   input  logic [8:0]                   before_beats,
   input  logic [3:0]                   before_last_bytes,
   output logic                         segment_fail,
+  output logic [2:0]                   own_id,
   // header word of the newest cut-through segment, from any read of it
   input  logic                         header_valid,
-  input  logic [1:0]                   header_id,
+  input  logic [2:0]                   header_id,
   input  logic [63:0]                  header_word,
   // the back end may run ahead on a cut-through segment until we decide
   output logic                         spec_valid,
   output logic [7:0]                   spec_flow,
-  output logic [1:0]                   spec_id,
+  output logic [2:0]                   spec_id,
   output logic                         spec_confirm,
   output logic                         spec_cancel,
   // live cut-through flow
@@ -212,8 +213,8 @@ module usr_extract_parse (
   logic        seg_started;
   logic        seg_pfv;
   logic [10:0] seg_pointer;
-  logic [1:0]  seg_id;
-  logic [1:0]  next_id;
+  logic [2:0]  seg_id;
+  logic [2:0]  next_id;
 
   // Parse
   logic [11:0] x;
@@ -328,6 +329,7 @@ module usr_extract_parse (
 
   logic        segment_seen;
   logic        segment_over;
+  logic        seen_broken;
   logic [8:0]  seen_cell;
   logic [5:0]  seen_index;
   logic [8:0]  seen_beats;
@@ -338,8 +340,10 @@ module usr_extract_parse (
   logic [8:0]  written;
 
   assign segment_mine = segment_valid && segment_id == seg_id;
-  assign segment_seen = segment_mine || (before_valid && before_id == seg_id);
+  assign segment_seen = segment_mine || before_valid;
   assign segment_over = !segment_mine || segment_ended;
+  assign seen_broken = segment_mine ? segment_broken : before_broken;
+  assign own_id = seg_id;
   assign seen_head = segment_mine ? segment_head : before_head;
   assign seen_cell = segment_mine ? segment_cell : before_cell;
   assign seen_index = segment_mine ? segment_index : before_index;
@@ -356,7 +360,7 @@ module usr_extract_parse (
   logic        live_final;
 
   always_ff @(posedge clk) begin
-    live_final <= segment_seen && segment_over;
+    live_final <= segment_seen && segment_over && !seen_broken;
     live_limit <= segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000});
     live_room_base <= 14'(segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000}))
                       - 14'd6;
@@ -614,7 +618,7 @@ module usr_extract_parse (
   // A cut-through segment is lost while it streams when the ingress drops
   // it, or when the window reports it lost.
   logic broken_mine;
-  assign broken_mine = cut && segment_mine && segment_broken;
+  assign broken_mine = cut && segment_seen && seen_broken;
   assign lost_now = cut && seg_started && !seg_known
                     && (broken_mine || (rel_valid && rel_flow == flow && rel_gap && !segment_over));
 
@@ -901,7 +905,7 @@ module usr_extract_parse (
       seg_pfv <= 1'b0;
       seg_pointer <= '0;
       seg_id <= '0;
-      next_id <= 2'd1;
+      next_id <= 3'd1;
       x <= '0;
       x_eleven <= 12'd11;
       eleven_word <= 8'b0000_0010;
@@ -958,7 +962,7 @@ module usr_extract_parse (
     end else if (clear) begin
       state <= PARSE_IDLE;
       current <= 1'b0;
-      next_id <= 2'd1;
+      next_id <= 3'd1;
       chained <= 1'b0;
       chain_done <= 1'b0;
       want_valid <= 1'b0;
@@ -1045,7 +1049,7 @@ module usr_extract_parse (
       end
 
       // The end of a cut-through segment, once its last beat is in
-      if (cut && seg_started && !seg_known && segment_seen && segment_over) begin
+      if (cut && seg_started && !seg_known && segment_seen && segment_over && !seen_broken) begin
         seg_tail <= seen_cell;
         seg_length <= seen_length - 12'd8;
         seg_room_base <= 14'(12'(seen_length - 12'd8)) - 14'd6;
@@ -1128,17 +1132,17 @@ module usr_extract_parse (
           end
         end
 
-        // A cut-through segment: its header word is normally caught from the
-        // bus or from the back end's first read, and read from the head cell
-        // when both were missed. If the window reports the segment lost
-        // before any beat was written, there is nothing to do.
+        // A cut-through segment: its header word is kept from the bus, and
+        // read from the head cell when it is missing. If the window reports
+        // the segment lost before any beat was written, there is nothing to
+        // do.
         PARSE_CT_START: begin
           if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin
             cut <= 1'b0;
             state <= PARSE_COMMIT;
           end else if (broken_mine && !(header_valid && header_id == seg_id)) begin
             // Dropped before its header word could be read
-            next_id <= next_id + 2'd1;
+            next_id <= next_id + 3'd1;
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
@@ -1152,7 +1156,7 @@ module usr_extract_parse (
               seg_pfv <= header_word[7];
               seg_pointer <= 11'({header_word[5:0], header_word[15:8]});
               seg_started <= 1'b1;
-              next_id <= next_id + 2'd1;
+              next_id <= next_id + 3'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
               want_valid <= st.sync && st.partial == PARTIAL_HEADER;
               want_data <= 1'b1;
@@ -1167,7 +1171,7 @@ module usr_extract_parse (
               seg_pfv <= cell_words[0][7];
               seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
               seg_started <= 1'b1;
-              next_id <= next_id + 2'd1;
+              next_id <= next_id + 3'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
               want_valid <= st.sync && st.partial == PARTIAL_HEADER;
               state <= PARSE_DECIDE;

@@ -148,13 +148,13 @@ module usr_extractor (
   logic        spec_take;
   logic        spec_valid;
   logic [7:0]  spec_flow;
-  logic [1:0]  spec_id;
+  logic [2:0]  spec_id;
   logic        spec_confirm;
   logic        spec_cancel;
 
   // monitor
   logic        segment_valid;
-  logic [1:0]  segment_id;
+  logic [2:0]  segment_id;
   logic [8:0]  segment_head;
   logic [8:0]  segment_cell;
   logic [5:0]  segment_index;
@@ -164,11 +164,13 @@ module usr_extractor (
   logic        segment_dropped;
   logic [3:0]  segment_last_bytes;
   logic        starting_now;
-  logic [1:0]  starting_id;
+  logic [2:0]  starting_id;
   logic [8:0]  starting_cell;
+  logic        dropping_now;
   logic        advancing_now;
+  logic [2:0]  own_id;
   logic        before_valid;
-  logic [1:0]  before_id;
+  logic        before_broken;
   logic [8:0]  before_head;
   logic [8:0]  before_cell;
   logic [5:0]  before_index;
@@ -1028,55 +1030,46 @@ module usr_extractor (
   assign fe_link_arrived = link_tag[1] == 2'd2;
 
   // ---------------------------------------------------------------------------
-  // Header word of the newest cut-through segment
-  // It is taken from the segment's first beat on the bus, or from any read
-  // of its head cell's word 0, and kept for the front end, which usually
-  // comes to the segment after that. The registers hold what the front end
-  // sees, so a new segment's first beat is loaded straight from the bus, a
-  // cycle before it would reach the beat register. A word read back goes
-  // through the register, so that read data from the banks does not run into
-  // the front end's check. A read that lands after a newer segment has
-  // started is dropped, so that it cannot put back the older header.
+  // Header words of the last four cut-through segments
+  // Each segment's first beat is taken off the bus into the entry of its
+  // number, a cycle before it would reach the beat register. The front end
+  // is never more than three segments behind the monitor, so its segment's
+  // entry is always there. A segment dropped at its header beat empties its
+  // entry, or the entry would still hold the segment eight numbers before.
+  // Only the first two bytes (pointer-field-valid bit and pointer) are kept,
+  // since the front end checks nothing else.
 
-  logic        header_tag [3];
-  logic [1:0]  header_tag_id [3];
+  logic        header_entry_valid [4];
+  logic [2:0]  header_entry_id [4];
+  logic [15:0] header_entry [4];
   logic        header_valid;
-  logic [1:0]  header_id;
+  logic [2:0]  header_id;
   logic [63:0] header_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_tag[0] <= 1'b0;
-      header_tag[1] <= 1'b0;
-      header_tag[2] <= 1'b0;
-      header_valid <= 1'b0;
-    end else if (clear) begin
-      header_tag[0] <= 1'b0;
-      header_tag[1] <= 1'b0;
-      header_tag[2] <= 1'b0;
-      header_valid <= 1'b0;
-    end else begin
-      header_tag[0] <= ex_read_grant && ex_read_banks[0] && segment_valid && ex_read_cell == segment_head;
-      header_tag[1] <= header_tag[0];
-      header_tag[2] <= header_tag[1];
-      if (header_tag[2] || starting_now) begin
-        header_valid <= 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        header_entry_valid[k] <= 1'b0;
       end
+    end else if (clear) begin
+      for (int k = 0; k < 4; k++) begin
+        header_entry_valid[k] <= 1'b0;
+      end
+    end else if (starting_now || dropping_now) begin
+      header_entry_valid[starting_id[1:0]] <= starting_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    header_tag_id[0] <= segment_id;
-    header_tag_id[1] <= header_tag_id[0];
-    header_tag_id[2] <= header_tag_id[1];
     if (starting_now) begin
-      header_id <= starting_id;
-      header_word <= ct_beat_data;
-    end else if (header_tag[2] && header_tag_id[2] == segment_id) begin
-      header_id <= header_tag_id[2];
-      header_word <= ex_read_data[0];
+      header_entry_id[starting_id[1:0]] <= starting_id;
+      header_entry[starting_id[1:0]] <= ct_beat_data[15:0];
     end
   end
+
+  assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
+  assign header_id = own_id;
+  assign header_word = {48'd0, header_entry[own_id[1:0]]};
 
   // ---------------------------------------------------------------------------
   // Chain returns: the realigner's first
@@ -1105,6 +1098,7 @@ module usr_extractor (
     .ct_beat_last(ct_beat_last),
     .ct_beat_fail(ct_beat_fail && !clear),
     .fail(segment_fail),
+    .lookup_id(own_id),
     .segment_broken(segment_broken),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
@@ -1118,9 +1112,10 @@ module usr_extractor (
     .starting_now(starting_now),
     .starting_id(starting_id),
     .starting_cell(starting_cell),
+    .dropping_now(dropping_now),
     .advancing_now(advancing_now),
     .before_valid(before_valid),
-    .before_id(before_id),
+    .before_broken(before_broken),
     .before_head(before_head),
     .before_cell(before_cell),
     .before_index(before_index),
@@ -1198,13 +1193,14 @@ module usr_extractor (
     .segment_last_bytes(segment_last_bytes),
     .segment_broken(segment_broken),
     .before_valid(before_valid),
-    .before_id(before_id),
+    .before_broken(before_broken),
     .before_head(before_head),
     .before_cell(before_cell),
     .before_index(before_index),
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
+    .own_id(own_id),
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
