@@ -115,6 +115,7 @@ module usr_extract_fetch (
   output logic                         owner_spec,
   output logic                         following,
   output logic                         stopped,
+  output logic                         parked,
   output logic                         quiet
 );
 
@@ -278,7 +279,8 @@ module usr_extract_fetch (
   // ours on the monitor, read ahead of the front end's check at the end of
   // our segment. While we hold a live job, the window manager gives
   // cut-through only to this flow. Nothing follows a dropped segment in the
-  // same frame. Any other segment is reached through the links.
+  // same frame, and one dropped at its header is not entered at all. Any
+  // other segment is reached through the links.
   logic       enter_handed;
   logic       enter_ahead;
   logic       ahead_current;
@@ -291,7 +293,7 @@ module usr_extract_fetch (
   assign ahead_starting = starting_now && starting_id == seen_id + 3'd1;
   assign ahead_cell = ahead_current ? segment_head : starting_cell;
   assign enter_ahead = live && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
-                       && !checked && (in_segment || seen_tail) && (ahead_current || ahead_starting);
+                       && !checked && (in_segment || seen_tail) && ((ahead_current && !segment_dropped) || ahead_starting);
 
   // A live job is ended by the realigner.
   logic over;
@@ -544,13 +546,15 @@ module usr_extract_fetch (
   assign owner_spec = ahead_job;
   assign following = ahead;
   assign stopped = state == FETCH_STOP;
+  assign parked = state == FETCH_PARK;
 
   // Nothing more will come from here for the current frame until the ingress
-  // or the front end moves. What we read ahead does not count.
-  assign quiet = ahead || state == FETCH_PARK || state == FETCH_STOP
+  // or the front end moves. What we read ahead does not count. A stop counts
+  // once the reads of its last cell have landed.
+  assign quiet = ahead || state == FETCH_PARK
                  || (!reads_pending && snoop_now == 8'h00 && snoop_next == 8'h00 && !lag_valid && !link_waiting
                      && !read_want && !link_want && !open_want
-                     && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC
+                     && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC || state == FETCH_STOP
                          || (state == FETCH_LIVE && !(opened && cell_complete && read_done))
                          || (state == FETCH_STEP && !view_past_next && !view_at_next)));
 

@@ -41,6 +41,7 @@ module usr_extract_parse (
   input  usr_extract_pkg::position_t   back_head,
   input  logic                         back_head_at_end,
   input  logic                         back_owns,
+  input  logic                         back_parked,
   output logic                         make_ready,
   // payload reads, and the data of every extractor read
   output logic                         read_request,
@@ -229,6 +230,9 @@ module usr_extract_parse (
   logic [8:0]  chain_from;
   logic        queue_new;
   logic        queue_lost;
+  logic        cut_lost;
+  logic        header_lost;
+  logic        lost_clean;
   logic        lost_live;
   logic        started_live;
   position_t   ready_live;
@@ -613,10 +617,19 @@ module usr_extract_parse (
   assign abort_request = state == PARSE_ABORT || (state == PARSE_END && held_flow == flow);
 
   assign holding = state != PARSE_IDLE;
-  assign holding_cut = state != PARSE_IDLE && cut;
+  // The loss of a cut-through segment is still work on that flow's
+  // cut-through segments, so the flow's next segments can be granted meanwhile.
+  assign holding_cut = state != PARSE_IDLE && (cut || cut_lost);
+
+  // A segment dropped at its header beat, while the flow has no partial
+  // frame, takes nothing from the flow. The queue stays as it is, with
+  // complete frames only, and the live job goes on with the flow's next
+  // segment, so the back end is not told. A job parked on a read ahead has
+  // to end first, which the drain of the flow sees to.
+  assign lost_clean = header_lost && st.partial == PARTIAL_NONE && !back_parked;
 
   // A cut-through segment is lost while it streams when the ingress drops
-  // it, or when the window reports it lost.
+  // it, or when a flush of the flow comes.
   logic broken_mine;
   assign broken_mine = cut && segment_seen && seen_broken;
   assign lost_now = cut && seg_started && !seg_known
@@ -674,6 +687,11 @@ module usr_extract_parse (
   function automatic check_t check_pointer(input logic pfv, input logic [10:0] pointer, input flow_state_t flow_state,
                                            input logic owned);
     if (!flow_state.sync) begin
+      // A flow out of sync holds only complete frames in its queue, so a
+      // frame at the segment's first byte carries on that queue.
+      if (pfv && pointer == 11'd0 && (flow_state.open || owned)) begin
+        return CHECK_CHAIN;
+      end
       return pfv ? CHECK_SYNC : CHECK_DISCARD;
     end else if (flow_state.partial == PARTIAL_NONE) begin
       if (pfv && pointer != 11'd0) begin
@@ -918,6 +936,8 @@ module usr_extract_parse (
       chain_from <= '0;
       queue_new <= 1'b0;
       queue_lost <= 1'b0;
+      cut_lost <= 1'b0;
+      header_lost <= 1'b0;
       lost_live <= 1'b0;
       started_live <= 1'b0;
       ready_live <= '0;
@@ -1133,9 +1153,10 @@ module usr_extract_parse (
         end
 
         // A cut-through segment: its header word is kept from the bus, and
-        // read from the head cell when it is missing. If the window reports
-        // the segment lost before any beat was written, there is nothing to
-        // do.
+        // read from the head cell when it is missing. A flush of the flow
+        // that comes before any beat was written leaves nothing to do. Word
+        // 1 holds the first LEN field or the end of a partial header, so it
+        // is asked for at once.
         PARSE_CT_START: begin
           if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin
             cut <= 1'b0;
@@ -1143,6 +1164,7 @@ module usr_extract_parse (
           end else if (broken_mine && !(header_valid && header_id == seg_id)) begin
             // Dropped before its header word could be read
             next_id <= next_id + 3'd1;
+            header_lost <= 1'b1;
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
@@ -1158,7 +1180,7 @@ module usr_extract_parse (
               seg_started <= 1'b1;
               next_id <= next_id + 3'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
-              want_valid <= st.sync && st.partial == PARTIAL_HEADER;
+              want_valid <= 1'b1;
               want_data <= 1'b1;
               state <= PARSE_DECIDE;
             end else if (!want_valid) begin
@@ -1223,6 +1245,7 @@ module usr_extract_parse (
               end
             end
             CHECK_CHAIN: begin
+              st.sync <= 1'b1;
               chained <= 1'b1;
               chain_from <= st.tail;
               x <= '0;
@@ -1421,12 +1444,13 @@ module usr_extract_parse (
         // queue ends at its old tail. The frame that was streaming ends
         // aborted.
         PARSE_LOST: begin
-          segment_fail <= 1'b1;
+          segment_fail <= !lost_clean;
           streaming <= 1'b0;
           count_frame_drop <= st.sync && st.partial != PARTIAL_NONE && !held_mine;
           st.sync <= 1'b0;
           st.partial <= PARTIAL_NONE;
           cut <= 1'b0;
+          cut_lost <= 1'b1;
           chained <= 1'b0;
           queue_lost <= queue_new;
           then_go <= THEN_COMMIT;
@@ -1437,6 +1461,8 @@ module usr_extract_parse (
             lost_live <= 1'b1;
             live_request <= 1'b0;
             state <= PARSE_END;
+          end else if (lost_clean) begin
+            state <= PARSE_COMMIT;
           end else if (held_mine) begin
             resume <= PARSE_SAVE;
             state <= PARSE_ABORT;
@@ -1661,6 +1687,8 @@ module usr_extract_parse (
         chain_done <= 1'b0;
         queue_new <= 1'b0;
         queue_lost <= 1'b0;
+        cut_lost <= 1'b0;
+        header_lost <= 1'b0;
         lost_live <= 1'b0;
         started_live <= 1'b0;
         ready_due <= 1'b0;

@@ -202,6 +202,8 @@ module usr_extractor (
   logic        fetch_owner_spec;
   logic        fetch_following;
   logic        fetch_stopped;
+  logic        fetch_parked;
+  logic        fe_back_parked;
 
   // realigner
   logic        slot_space;
@@ -449,6 +451,7 @@ module usr_extractor (
   endfunction
 
   assign fe_back_owns = held_by_back(fe_flow);
+  assign fe_back_parked = fetch_parked && fetch_owner_flow == fe_flow;
 
   // ---------------------------------------------------------------------------
   // Ready set and scheduler
@@ -1158,6 +1161,7 @@ module usr_extractor (
     .back_head(commit_state.head),
     .back_head_at_end(commit_state.head_at_end),
     .back_owns(fe_back_owns),
+    .back_parked(fe_back_parked),
     .make_ready(fe_make_ready),
     .read_request(fe_read_request),
     .read_cell(fe_read_cell),
@@ -1334,6 +1338,7 @@ module usr_extractor (
     .owner_spec(fetch_owner_spec),
     .following(fetch_following),
     .stopped(fetch_stopped),
+    .parked(fetch_parked),
     .quiet(fetch_quiet)
   );
 
@@ -1452,9 +1457,12 @@ module usr_extractor (
     end
   end
 
-  // With the back end idle and the front end free, queued cut-through
-  // segments of one flow are all the work there is.
+  // With the back end idle, queued cut-through segments of one flow, and the
+  // front end's own when it holds one of that flow, are all the work there is.
+  logic front_only;
+
   assign queue_only = back_idle && !fe_holding && queue_work && queue_cut && !clear;
+  assign front_only = back_idle && fe_holding_cut && (!queue_work || (queue_cut && queue_flow == fe_flow)) && !clear;
 
   always_comb begin
     if (re_owner_valid[0]) begin
@@ -1497,9 +1505,9 @@ module usr_extractor (
       ex_ct_busy <= 1'b0;
       ex_ct_flow <= '0;
     end else begin
-      ex_ct_ready <= !clear && ((back_idle && !fe_holding && !queue_work) || queue_only || busy_only);
-      ex_ct_busy <= !clear && (queue_only || busy_only);
-      ex_ct_flow <= queue_only ? queue_flow : only_flow;
+      ex_ct_ready <= !clear && ((back_idle && !fe_holding && !queue_work) || queue_only || front_only || busy_only);
+      ex_ct_busy <= !clear && (queue_only || front_only || busy_only);
+      ex_ct_flow <= queue_only ? queue_flow : front_only ? fe_flow : only_flow;
     end
   end
 

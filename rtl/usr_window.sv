@@ -337,9 +337,9 @@ module usr_window #(
 
   // A cut-through segment was released at its header, so once stored its
   // done only unpins the cache entry and takes no pipeline slot. One that
-  // failed on the way goes through, to tell the extractor that the rest of
-  // its frame is lost. A dropped segment pushes neither a release nor a
-  // chain, so it need not wait for room, which keeps NOCELL drops flowing
+  // failed on the way goes through to clear the flow's unfinished-frame
+  // report in the loss timer. A dropped segment pushes neither a release nor
+  // a chain, so it need not wait for room, which keeps NOCELL drops flowing
   // while the extractor is slow.
   assign done_passes = done_queue[0].cut_through && done_queue[0].status == STATUS_OK;
   assign done_quiet = done_passes || (!done_queue[0].cut_through && done_queue[0].status != STATUS_OK);
@@ -861,9 +861,8 @@ module usr_window #(
         modified = 1'b1;
         if (update_done.cut_through) begin
           // A cut-through segment dropped while it streamed. E moved on at its
-          // header, and the flush ends its frame aborted.
+          // header, and the extractor heard of the drop from the ingress.
           modified = 1'b0;
-          release_push = 1'b1;
           clear_pending = 1'b1;
         end else if (update_done.status == STATUS_NOCELL) begin
           next_state = arm_for_loss(current, CAUSE_DROP, now);
@@ -967,9 +966,9 @@ module usr_window #(
   // push waits for the decision.
   always_comb begin
     release_entry.flow = update_flow;
-    release_entry.segment = !(update_kind == KIND_EXPIRE || (update_kind == KIND_DONE && update_done.cut_through));
-    release_entry.head = update_kind == KIND_DONE && !update_done.cut_through ? update_done.head : '0;
-    release_entry.gap = update_kind == KIND_EXPIRE || (update_kind == KIND_DONE && (update_done.cut_through || !current.synced));
+    release_entry.segment = update_kind != KIND_EXPIRE;
+    release_entry.head = update_kind == KIND_DONE ? update_done.head : '0;
+    release_entry.gap = update_kind == KIND_EXPIRE || (update_kind == KIND_DONE && !current.synced);
     release_entry.ct = update_kind == KIND_OPEN;
   end
 
