@@ -2070,9 +2070,13 @@ def cut_through_behind():
         short_segments(case, flows, 400, 400, seed)
         case.drain()
 
-    # In-order segments back to back under back-pressure, and every fourth one failing at its header
+    # In-order segments back to back under back-pressure, short ones too, which leave the front end up to
+    # three segments behind the input, and every fourth one failing at its header
     flows = synchronised(case, 150, 10)
     back_pressure(case, flows, 400, (64, 72, 136, 200, 508), (0xC0, 0x80))
+    case.drain()
+    flows = synchronised(case, 180, 8)
+    back_pressure(case, flows, 400, (9, 16, 24, 40), (0xC0, 0x80))
     case.drain()
     flows = synchronised(case, 170, 6)
     case.end_at = failing_under_pressure(case, flows, 400, (64, 72, 136), (0xC0, 0x80))
