@@ -286,14 +286,16 @@ the bank data arrives too late for the LEN-field logic behind it. A LEN
 field is compared with the room left behind its frame start (the limit less
 x and the 6 header bytes), which comes from registers, so the compares do
 not wait for the frame end's adder and the parser still moves one frame a
-cycle through the cell register. A segment's header word for the
-cut-through check is loaded from the bus into a register of its own, and
-the check made there covers only flows without a partial header. The
-register holds the newest segment's header only, so a read of an older
-head cell that lands after a newer segment has started is dropped, and the
-front end reads the word from the head cell itself when it comes to a
-segment whose header has gone. With a partial header the check waits for
-the completed LEN field and is acted on a cycle after it is made.
+cycle through the cell register. The first two bytes of each cut-through
+segment's header (pointer-field-valid bit and pointer) are taken off the bus
+into one of four entries, picked by the segment's number, and the check made
+there covers only flows without a partial header. The four entries cover
+every segment the front end can still be working on (see Cut-through path),
+and a segment dropped at its header beat empties its entry. Word 1 of the
+head cell, which holds the first LEN field or the end of a partial header,
+is asked for as soon as the header is checked. With a partial header the
+check waits for the completed LEN field and is acted on a cycle after it is
+made.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -314,6 +316,15 @@ ends aborted. After a lost segment nothing of it counts as complete, so the
 front end takes back the ready position it handed over with the segment, and
 a job that ran into the lost cells is not queued again. The queue is then
 closed without a walk, because those cells are the ingress's to return.
+
+A segment dropped at its header beat while the flow has no partial frame
+takes nothing from the flow, and the drop is not waited for. The queue keeps
+its complete frames, the back end is not told, and the live job goes on with
+the flow's next segment. That segment finds the flow out of frame sync, and
+if it has a frame at its first byte (pointer 0) it carries on the same
+queue, as a segment of a synchronised flow would. Only a live job that has
+read ahead into the dropped segment makes the front end drain the flow as
+above.
 
 The realigner holds four cell slots that the fetcher fills. It moves up to two
 slot words a cycle into a seven-word queue, each shifted down to its first byte
@@ -386,15 +397,24 @@ output runs at one beat per cycle and every frame end costs a partial beat,
 so their latency is set by the beats queued ahead of them more than by this
 path.
 
+The front end can fall behind the input too, for example while it reads back
+words of segments that have already passed. A grant needs an empty release
+queue in the window manager, and the extractor's own release queue holds two,
+so the front end is never more than three granted segments behind the segment
+the ingress writes. The segment monitor therefore keeps the three segments
+before that one as well, dropped ones marked, and numbers segments with three
+bits. The front end looks up its own segment by number, and the five
+segments it can meet (three behind to one ahead) keep distinct numbers.
+
 A live job follows the flow's cells through every segment in order, however
 far the output lags the input. In the segment the ingress is writing, the
 fetcher takes each next cell from the segment monitor, and at the segment's
 end it steps into the next one either at the head that the front end has
 linked behind its last cell, while that segment is still the monitor's, or
 at the head of the monitor's next segment, read ahead while the front end's
-check of it is still to come. The monitor numbers segments with two bits, so
-the fetcher trusts a match only until the monitor has started two segments
-past its own. Every other segment has ended, and we reach it through the link
+check of it is still to come. The fetcher trusts a match of segment numbers
+only until the monitor has started two segments past its own, since the
+numbers wrap. Every other segment has ended, and we reach it through the link
 memory. A segment's last cell links to itself until the front end links the
 next segment behind it, and the fetcher follows that link only once the
 flow's tail has moved past the cell. A link word read just before the release
@@ -637,6 +657,11 @@ header when all of these hold:
   release is waiting for it,
 * a free cell is ready in the prefetch queue (``alloc_valid``).
 
+The extractor's front end counts as busy only with the flow's cut-through
+segment while it works on one, also when the back end is idle, and while it
+handles the loss of one. So a failed segment does not stop the grants of the
+flow's next segments.
+
 A segment of the flow that has ended is held in this sense from its last beat,
 although its done may still wait in the segment-end queue or the window
 pipeline, so the occupancy alone cannot show it. The window manager therefore
@@ -656,11 +681,11 @@ frame streams as soon as its LEN field is in.
 A cut-through segment can still fail after its grant, when it finds no cell
 or breaks a length rule. The parser reports the first failing beat to the
 extractor at once, which ends the frame with the aborted flag and drops the
-flow out of frame sync. The parser still returns the segment's cells, and its
-done makes the window manager send a flush (a gap release) for the flow. The
-extractor must not wait for that flush, because releases of segments that
-ended meanwhile can queue ahead of it. E already moved past the segment at
-its header, so a LENGTH failure changes no window state beyond the flush. A
+flow out of frame sync. That report is the extractor's only notice. The
+parser still returns the segment's cells, and the window manager sends no
+release for its done, because a release would queue behind those of the
+flow's later segments and reach the extractor after them. E already moved
+past the segment at its header, so a LENGTH failure changes no window state. A
 NOCELL failure also arms the drop timer and sets the drop flag, as any NOCELL
 drop does.
 
@@ -1368,9 +1393,13 @@ against a reference model.
        2,018-byte segment and seven more back to back under a throttled and
        held output, and short segments of twelve flows on random channels in
        four fixed patterns, must keep every frame within its own bytes. Last,
-       in-order segments back to back with ``m_axis_tready`` low a quarter or
-       half of the time, with every fourth one failing at its header in a
-       second part
+       in-order segments of one flow back to back with ``m_axis_tready`` low
+       a quarter or half of the time: segments of 64 to 508 bytes, each
+       granted cut-through in turn, then of 9 to 40 bytes, which leave the
+       front end three granted segments behind the input, and then segments
+       of 64 to 136 bytes with every fourth one failing at its header, which
+       must still be granted and must cost no frame of the segments around
+       it
    * - test=cut_through_split
      - A MAC header split over three cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
@@ -1401,11 +1430,11 @@ against a reference model.
        wait or are being sent, after which a new flow's frame must leave
        whole
 
-Three runs written from the interface specification fail on the present
-RTL. Two concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
-because a failing run stops the mutant and coverage checks, and
-``make fault-runs`` runs them. Each is a listed miss until the extractor
-passes it, and then it joins the bench.
+One run written from the interface specification fails on the present RTL,
+on the pace of stored frames. It stays out of the bench's run list, because
+a failing run stops the mutant and coverage checks, and ``make fault-runs``
+runs it. It is a listed miss until the extractor passes it, and then it
+joins the bench.
 
 .. list-table::
    :header-rows: 1
@@ -1420,22 +1449,6 @@ passes it, and then it joins the bench.
        first beat leaves 16 or more cycles after its last segment's last
        beat; that margin is the bench's own, since the specification gives
        none
-
-test=cut_through_split failed in the same way until the parser took its
-decisions on landed read data a cycle later, and has joined the bench. It
-now ends with the pointer cases, on which it fails on the present RTL, so
-the bench does too. Their frames never leave and their cells stay held,
-because the front end waits in its drain after the pointer check has
-given up the fetcher's read ahead, and the realigner never ends the live
-job that read ahead.
-
-test=cut_through_behind itself fails on the present RTL in its back-pressure
-cases, which it runs last. With 64- and 72-byte segments back to back the front
-end falls two segments behind the segment monitor and waits for a record that
-the monitor no longer keeps ("Frame 1170 of flow 151 (389 bytes) never
-arrived"). On their own, the cases with a header failure lose the frame
-before the failing segment at every segment size tried. The cases ahead of
-them pass, the count of aborts included.
 
 The project's own checks cover what sign-off does not measure:
 

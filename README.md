@@ -10,9 +10,7 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size, every
-run of the bench but test=cut_through_split and test=cut_through_behind
-passes on it, and the coverage
-check runs in CI. The
+run of the bench passes on it, and the coverage check runs in CI. The
 mutant check misses its bar on the present RTL and is listed open. The flow
 goes through synthesis, the scripted floorplan, scan stitching, placement,
 the project's own clock tree, which meets its skew and insertion targets,
@@ -22,8 +20,8 @@ Detailed routing of run s16 was stopped in its fourth pass with about
 41,000 violations left, most of them on Metal2, so there is no GDS and no
 whole sign-off run yet. Placed timing on the present RTL misses its target
 by about 1 ns, and the output rate is just short of one beat per cycle. Every open item is listed with its
-figure in `signoff/pending`, and three failing testbench runs are listed
-misses (`make fault-runs`).
+figure in `signoff/pending`, and one failing testbench run is a listed
+miss (`make fault-runs`).
 
 ![Layout after global routing](runs/layout.png)
 
@@ -86,7 +84,7 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, beside the flow through detailed placement with its checks in every mode, the floorplan and scan check, `signoff run --early` on the placed database, and the supply EM check's fixtures |
 | `make bench` | the testbench on RTL through `signoff` |
-| `make fault-runs` | the three bench runs that fail on the present RTL, outside the bench's run list |
+| `make fault-runs` | the bench run that fails on the present RTL, outside the bench's run list |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
 | `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `supply-em` | the project's own checks (see the plan's Verification section) |
 | `make model` | the two Murphi models (outside CI) |
