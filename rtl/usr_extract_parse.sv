@@ -41,6 +41,7 @@ module usr_extract_parse (
   input  usr_extract_pkg::position_t   back_head,
   input  logic                         back_head_at_end,
   input  logic                         back_owns,
+  input  logic                         back_parked,
   output logic                         make_ready,
   // payload reads, and the data of every extractor read
   output logic                         read_request,
@@ -70,7 +71,7 @@ module usr_extract_parse (
   input  logic                         free_ready,
   // segment monitor
   input  logic                         segment_valid,
-  input  logic [1:0]                   segment_id,
+  input  logic [2:0]                   segment_id,
   input  logic [8:0]                   segment_head,
   input  logic [8:0]                   segment_cell,
   input  logic [5:0]                   segment_index,
@@ -79,21 +80,22 @@ module usr_extract_parse (
   input  logic [3:0]                   segment_last_bytes,
   input  logic                         segment_broken,
   input  logic                         before_valid,
-  input  logic [1:0]                   before_id,
+  input  logic                         before_broken,
   input  logic [8:0]                   before_head,
   input  logic [8:0]                   before_cell,
   input  logic [5:0]                   before_index,
   input  logic [8:0]                   before_beats,
   input  logic [3:0]                   before_last_bytes,
   output logic                         segment_fail,
+  output logic [2:0]                   own_id,
   // header word of the newest cut-through segment, from any read of it
   input  logic                         header_valid,
-  input  logic [1:0]                   header_id,
+  input  logic [2:0]                   header_id,
   input  logic [63:0]                  header_word,
   // the back end may run ahead on a cut-through segment until we decide
   output logic                         spec_valid,
   output logic [7:0]                   spec_flow,
-  output logic [1:0]                   spec_id,
+  output logic [2:0]                   spec_id,
   output logic                         spec_confirm,
   output logic                         spec_cancel,
   // live cut-through flow
@@ -212,8 +214,8 @@ module usr_extract_parse (
   logic        seg_started;
   logic        seg_pfv;
   logic [10:0] seg_pointer;
-  logic [1:0]  seg_id;
-  logic [1:0]  next_id;
+  logic [2:0]  seg_id;
+  logic [2:0]  next_id;
 
   // Parse
   logic [11:0] x;
@@ -228,6 +230,9 @@ module usr_extract_parse (
   logic [8:0]  chain_from;
   logic        queue_new;
   logic        queue_lost;
+  logic        cut_lost;
+  logic        header_lost;
+  logic        lost_clean;
   logic        lost_live;
   logic        started_live;
   position_t   ready_live;
@@ -328,6 +333,7 @@ module usr_extract_parse (
 
   logic        segment_seen;
   logic        segment_over;
+  logic        seen_broken;
   logic [8:0]  seen_cell;
   logic [5:0]  seen_index;
   logic [8:0]  seen_beats;
@@ -338,8 +344,10 @@ module usr_extract_parse (
   logic [8:0]  written;
 
   assign segment_mine = segment_valid && segment_id == seg_id;
-  assign segment_seen = segment_mine || (before_valid && before_id == seg_id);
+  assign segment_seen = segment_mine || before_valid;
   assign segment_over = !segment_mine || segment_ended;
+  assign seen_broken = segment_mine ? segment_broken : before_broken;
+  assign own_id = seg_id;
   assign seen_head = segment_mine ? segment_head : before_head;
   assign seen_cell = segment_mine ? segment_cell : before_cell;
   assign seen_index = segment_mine ? segment_index : before_index;
@@ -356,7 +364,7 @@ module usr_extract_parse (
   logic        live_final;
 
   always_ff @(posedge clk) begin
-    live_final <= segment_seen && segment_over;
+    live_final <= segment_seen && segment_over && !seen_broken;
     live_limit <= segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000});
     live_room_base <= 14'(segment_seen && segment_over ? seen_length - 12'd8 : 12'({seen_beats - 9'd1, 3'b000}))
                       - 14'd6;
@@ -609,12 +617,21 @@ module usr_extract_parse (
   assign abort_request = state == PARSE_ABORT || (state == PARSE_END && held_flow == flow);
 
   assign holding = state != PARSE_IDLE;
-  assign holding_cut = state != PARSE_IDLE && cut;
+  // The loss of a cut-through segment is still work on that flow's
+  // cut-through segments, so the flow's next segments can be granted meanwhile.
+  assign holding_cut = state != PARSE_IDLE && (cut || cut_lost);
+
+  // A segment dropped at its header beat, while the flow has no partial
+  // frame, takes nothing from the flow. The queue stays as it is, with
+  // complete frames only, and the live job goes on with the flow's next
+  // segment, so the back end is not told. A job parked on a read ahead has
+  // to end first, which the drain of the flow sees to.
+  assign lost_clean = header_lost && st.partial == PARTIAL_NONE && !back_parked;
 
   // A cut-through segment is lost while it streams when the ingress drops
-  // it, or when the window reports it lost.
+  // it, or when a flush of the flow comes.
   logic broken_mine;
-  assign broken_mine = cut && segment_mine && segment_broken;
+  assign broken_mine = cut && segment_seen && seen_broken;
   assign lost_now = cut && seg_started && !seg_known
                     && (broken_mine || (rel_valid && rel_flow == flow && rel_gap && !segment_over));
 
@@ -670,6 +687,11 @@ module usr_extract_parse (
   function automatic check_t check_pointer(input logic pfv, input logic [10:0] pointer, input flow_state_t flow_state,
                                            input logic owned);
     if (!flow_state.sync) begin
+      // A flow out of sync holds only complete frames in its queue, so a
+      // frame at the segment's first byte carries on that queue.
+      if (pfv && pointer == 11'd0 && (flow_state.open || owned)) begin
+        return CHECK_CHAIN;
+      end
       return pfv ? CHECK_SYNC : CHECK_DISCARD;
     end else if (flow_state.partial == PARTIAL_NONE) begin
       if (pfv && pointer != 11'd0) begin
@@ -901,7 +923,7 @@ module usr_extract_parse (
       seg_pfv <= 1'b0;
       seg_pointer <= '0;
       seg_id <= '0;
-      next_id <= 2'd1;
+      next_id <= 3'd1;
       x <= '0;
       x_eleven <= 12'd11;
       eleven_word <= 8'b0000_0010;
@@ -914,6 +936,8 @@ module usr_extract_parse (
       chain_from <= '0;
       queue_new <= 1'b0;
       queue_lost <= 1'b0;
+      cut_lost <= 1'b0;
+      header_lost <= 1'b0;
       lost_live <= 1'b0;
       started_live <= 1'b0;
       ready_live <= '0;
@@ -958,7 +982,7 @@ module usr_extract_parse (
     end else if (clear) begin
       state <= PARSE_IDLE;
       current <= 1'b0;
-      next_id <= 2'd1;
+      next_id <= 3'd1;
       chained <= 1'b0;
       chain_done <= 1'b0;
       want_valid <= 1'b0;
@@ -1045,7 +1069,7 @@ module usr_extract_parse (
       end
 
       // The end of a cut-through segment, once its last beat is in
-      if (cut && seg_started && !seg_known && segment_seen && segment_over) begin
+      if (cut && seg_started && !seg_known && segment_seen && segment_over && !seen_broken) begin
         seg_tail <= seen_cell;
         seg_length <= seen_length - 12'd8;
         seg_room_base <= 14'(12'(seen_length - 12'd8)) - 14'd6;
@@ -1128,17 +1152,19 @@ module usr_extract_parse (
           end
         end
 
-        // A cut-through segment: its header word is normally caught from the
-        // bus or from the back end's first read, and read from the head cell
-        // when both were missed. If the window reports the segment lost
-        // before any beat was written, there is nothing to do.
+        // A cut-through segment: its header word is kept from the bus, and
+        // read from the head cell when it is missing. A flush of the flow
+        // that comes before any beat was written leaves nothing to do. Word
+        // 1 holds the first LEN field or the end of a partial header, so it
+        // is asked for at once.
         PARSE_CT_START: begin
           if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin
             cut <= 1'b0;
             state <= PARSE_COMMIT;
           end else if (broken_mine && !(header_valid && header_id == seg_id)) begin
             // Dropped before its header word could be read
-            next_id <= next_id + 2'd1;
+            next_id <= next_id + 3'd1;
+            header_lost <= 1'b1;
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
@@ -1152,9 +1178,9 @@ module usr_extract_parse (
               seg_pfv <= header_word[7];
               seg_pointer <= 11'({header_word[5:0], header_word[15:8]});
               seg_started <= 1'b1;
-              next_id <= next_id + 2'd1;
+              next_id <= next_id + 3'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
-              want_valid <= st.sync && st.partial == PARTIAL_HEADER;
+              want_valid <= 1'b1;
               want_data <= 1'b1;
               state <= PARSE_DECIDE;
             end else if (!want_valid) begin
@@ -1167,7 +1193,7 @@ module usr_extract_parse (
               seg_pfv <= cell_words[0][7];
               seg_pointer <= 11'({cell_words[0][5:0], cell_words[0][15:8]});
               seg_started <= 1'b1;
-              next_id <= next_id + 2'd1;
+              next_id <= next_id + 3'd1;
               want <= 12'd8 + 12'(need) - 12'd1;
               want_valid <= st.sync && st.partial == PARTIAL_HEADER;
               state <= PARSE_DECIDE;
@@ -1219,6 +1245,7 @@ module usr_extract_parse (
               end
             end
             CHECK_CHAIN: begin
+              st.sync <= 1'b1;
               chained <= 1'b1;
               chain_from <= st.tail;
               x <= '0;
@@ -1417,12 +1444,13 @@ module usr_extract_parse (
         // queue ends at its old tail. The frame that was streaming ends
         // aborted.
         PARSE_LOST: begin
-          segment_fail <= 1'b1;
+          segment_fail <= !lost_clean;
           streaming <= 1'b0;
           count_frame_drop <= st.sync && st.partial != PARTIAL_NONE && !held_mine;
           st.sync <= 1'b0;
           st.partial <= PARTIAL_NONE;
           cut <= 1'b0;
+          cut_lost <= 1'b1;
           chained <= 1'b0;
           queue_lost <= queue_new;
           then_go <= THEN_COMMIT;
@@ -1433,6 +1461,8 @@ module usr_extract_parse (
             lost_live <= 1'b1;
             live_request <= 1'b0;
             state <= PARSE_END;
+          end else if (lost_clean) begin
+            state <= PARSE_COMMIT;
           end else if (held_mine) begin
             resume <= PARSE_SAVE;
             state <= PARSE_ABORT;
@@ -1657,6 +1687,8 @@ module usr_extract_parse (
         chain_done <= 1'b0;
         queue_new <= 1'b0;
         queue_lost <= 1'b0;
+        cut_lost <= 1'b0;
+        header_lost <= 1'b0;
         lost_live <= 1'b0;
         started_live <= 1'b0;
         ready_due <= 1'b0;

@@ -148,13 +148,13 @@ module usr_extractor (
   logic        spec_take;
   logic        spec_valid;
   logic [7:0]  spec_flow;
-  logic [1:0]  spec_id;
+  logic [2:0]  spec_id;
   logic        spec_confirm;
   logic        spec_cancel;
 
   // monitor
   logic        segment_valid;
-  logic [1:0]  segment_id;
+  logic [2:0]  segment_id;
   logic [8:0]  segment_head;
   logic [8:0]  segment_cell;
   logic [5:0]  segment_index;
@@ -164,11 +164,13 @@ module usr_extractor (
   logic        segment_dropped;
   logic [3:0]  segment_last_bytes;
   logic        starting_now;
-  logic [1:0]  starting_id;
+  logic [2:0]  starting_id;
   logic [8:0]  starting_cell;
+  logic        dropping_now;
   logic        advancing_now;
+  logic [2:0]  own_id;
   logic        before_valid;
-  logic [1:0]  before_id;
+  logic        before_broken;
   logic [8:0]  before_head;
   logic [8:0]  before_cell;
   logic [5:0]  before_index;
@@ -200,6 +202,8 @@ module usr_extractor (
   logic        fetch_owner_spec;
   logic        fetch_following;
   logic        fetch_stopped;
+  logic        fetch_parked;
+  logic        fe_back_parked;
 
   // realigner
   logic        slot_space;
@@ -447,6 +451,7 @@ module usr_extractor (
   endfunction
 
   assign fe_back_owns = held_by_back(fe_flow);
+  assign fe_back_parked = fetch_parked && fetch_owner_flow == fe_flow;
 
   // ---------------------------------------------------------------------------
   // Ready set and scheduler
@@ -1049,55 +1054,46 @@ module usr_extractor (
   assign fe_link_arrived = link_tag[1] == 2'd2;
 
   // ---------------------------------------------------------------------------
-  // Header word of the newest cut-through segment
-  // It is taken from the segment's first beat on the bus, or from any read
-  // of its head cell's word 0, and kept for the front end, which usually
-  // comes to the segment after that. The registers hold what the front end
-  // sees, so a new segment's first beat is loaded straight from the bus, a
-  // cycle before it would reach the beat register. A word read back goes
-  // through the register, so that read data from the banks does not run into
-  // the front end's check. A read that lands after a newer segment has
-  // started is dropped, so that it cannot put back the older header.
+  // Header words of the last four cut-through segments
+  // Each segment's first beat is taken off the bus into the entry of its
+  // number, a cycle before it would reach the beat register. The front end
+  // is never more than three segments behind the monitor, so its segment's
+  // entry is always there. A segment dropped at its header beat empties its
+  // entry, or the entry would still hold the segment eight numbers before.
+  // Only the first two bytes (pointer-field-valid bit and pointer) are kept,
+  // since the front end checks nothing else.
 
-  logic        header_tag [3];
-  logic [1:0]  header_tag_id [3];
+  logic        header_entry_valid [4];
+  logic [2:0]  header_entry_id [4];
+  logic [15:0] header_entry [4];
   logic        header_valid;
-  logic [1:0]  header_id;
+  logic [2:0]  header_id;
   logic [63:0] header_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_tag[0] <= 1'b0;
-      header_tag[1] <= 1'b0;
-      header_tag[2] <= 1'b0;
-      header_valid <= 1'b0;
-    end else if (clear) begin
-      header_tag[0] <= 1'b0;
-      header_tag[1] <= 1'b0;
-      header_tag[2] <= 1'b0;
-      header_valid <= 1'b0;
-    end else begin
-      header_tag[0] <= ex_read_granted[0] && segment_valid && ex_read_cell == segment_head;
-      header_tag[1] <= header_tag[0];
-      header_tag[2] <= header_tag[1];
-      if (header_tag[2] || starting_now) begin
-        header_valid <= 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        header_entry_valid[k] <= 1'b0;
       end
+    end else if (clear) begin
+      for (int k = 0; k < 4; k++) begin
+        header_entry_valid[k] <= 1'b0;
+      end
+    end else if (starting_now || dropping_now) begin
+      header_entry_valid[starting_id[1:0]] <= starting_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    header_tag_id[0] <= segment_id;
-    header_tag_id[1] <= header_tag_id[0];
-    header_tag_id[2] <= header_tag_id[1];
     if (starting_now) begin
-      header_id <= starting_id;
-      header_word <= ct_beat_data;
-    end else if (header_tag[2] && header_tag_id[2] == segment_id) begin
-      header_id <= header_tag_id[2];
-      header_word <= ex_read_data[0];
+      header_entry_id[starting_id[1:0]] <= starting_id;
+      header_entry[starting_id[1:0]] <= ct_beat_data[15:0];
     end
   end
+
+  assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
+  assign header_id = own_id;
+  assign header_word = {48'd0, header_entry[own_id[1:0]]};
 
   // ---------------------------------------------------------------------------
   // Chain returns: the realigner's first
@@ -1126,6 +1122,7 @@ module usr_extractor (
     .ct_beat_last(ct_beat_last),
     .ct_beat_fail(ct_beat_fail && !clear),
     .fail(segment_fail),
+    .lookup_id(own_id),
     .segment_broken(segment_broken),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
@@ -1139,9 +1136,10 @@ module usr_extractor (
     .starting_now(starting_now),
     .starting_id(starting_id),
     .starting_cell(starting_cell),
+    .dropping_now(dropping_now),
     .advancing_now(advancing_now),
     .before_valid(before_valid),
-    .before_id(before_id),
+    .before_broken(before_broken),
     .before_head(before_head),
     .before_cell(before_cell),
     .before_index(before_index),
@@ -1184,6 +1182,7 @@ module usr_extractor (
     .back_head(commit_state.head),
     .back_head_at_end(commit_state.head_at_end),
     .back_owns(fe_back_owns),
+    .back_parked(fe_back_parked),
     .make_ready(fe_make_ready),
     .read_request(fe_read_request),
     .read_cell(fe_read_cell),
@@ -1219,13 +1218,14 @@ module usr_extractor (
     .segment_last_bytes(segment_last_bytes),
     .segment_broken(segment_broken),
     .before_valid(before_valid),
-    .before_id(before_id),
+    .before_broken(before_broken),
     .before_head(before_head),
     .before_cell(before_cell),
     .before_index(before_index),
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
+    .own_id(own_id),
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
@@ -1359,6 +1359,7 @@ module usr_extractor (
     .owner_spec(fetch_owner_spec),
     .following(fetch_following),
     .stopped(fetch_stopped),
+    .parked(fetch_parked),
     .quiet(fetch_quiet)
   );
 
@@ -1478,9 +1479,12 @@ module usr_extractor (
     end
   end
 
-  // With the back end idle and the front end free, queued cut-through
-  // segments of one flow are all the work there is.
+  // With the back end idle, queued cut-through segments of one flow, and the
+  // front end's own when it holds one of that flow, are all the work there is.
+  logic front_only;
+
   assign queue_only = back_idle && !fe_holding && queue_work && queue_cut && !clear;
+  assign front_only = back_idle && fe_holding_cut && (!queue_work || (queue_cut && queue_flow == fe_flow)) && !clear;
 
   always_comb begin
     if (re_owner_valid[0]) begin
@@ -1523,9 +1527,9 @@ module usr_extractor (
       ex_ct_busy <= 1'b0;
       ex_ct_flow <= '0;
     end else begin
-      ex_ct_ready <= !clear && ((back_idle && !fe_holding && !queue_work) || queue_only || busy_only);
-      ex_ct_busy <= !clear && (queue_only || busy_only);
-      ex_ct_flow <= queue_only ? queue_flow : only_flow;
+      ex_ct_ready <= !clear && ((back_idle && !fe_holding && !queue_work) || queue_only || front_only || busy_only);
+      ex_ct_busy <= !clear && (queue_only || front_only || busy_only);
+      ex_ct_flow <= queue_only ? queue_flow : front_only ? fe_flow : only_flow;
     end
   end
 
