@@ -17,3 +17,19 @@ set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
+
+# The repair after global routing ends with incremental routes, which ORFS
+# calls without -allow_congestion. In run s17 the one after setup repair
+# stopped the stage on its leftover overflow (GRT-0116), although the first
+# route had none. Like the first route, the incremental ones now go on to
+# detailed routing with what is left, and the global-routing item stays open
+# with its count from the log.
+if {[info procs ::usr_global_route_stock] eq ""} {
+  rename ::global_route ::usr_global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::usr_global_route_stock {*}$args
+  }
+}
