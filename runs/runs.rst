@@ -234,3 +234,14 @@ router's own count where a run has reached it.
      - 113,824
      - 3800.64 x 2373.84
      - `Placement of the reworked extractor and buffers <int2.rst>`_
+   * - s17
+     - RTL of commit a106311, flow of commit 1bc9b6f (release repair settings), eight threads
+     - global routing, stopped after repair by the overflow of an incremental route (GRT-0116)
+     - -0.43 after the tree and its setup repair; -1.499 after repair at global routing
+     - -22.0 after the tree
+     - 1,133 hold buffers after the tree, 136 more at global routing
+     - 0 at extra iteration 41 before repair
+     - not routed
+     - 122,650 after the tree
+     - 3800.64 x 2373.84
+     - `Release repair settings, the tree re-measured <s17.rst>`_
