@@ -394,8 +394,10 @@ arrives (the grant conditions are in *Upstream segment reassembler*, section
 Cut-through). If its segment ends before the frame does, the frame is held
 open on the output (``m_axis_tvalid`` low) for the flow's next segment, and
 the last beat already available is kept back so that the frame can still end
-on a beat with data. A frame that began in an earlier segment is sent as a
-cut-through frame while the granted segment arrives. A held frame ends in one of these ways:
+on a beat with data. A frame that began in an earlier segment that was
+itself granted is sent as a cut-through frame while the granted segment
+arrives. One that began in a stored segment is sent once its last byte has
+been released. A held frame ends in one of these ways:
 
 .. list-table::
    :header-rows: 1
