@@ -2250,6 +2250,176 @@ def failing_under_pressure(case, flows, time, sizes, levels):
     return time
 
 
+
+# Reduced cases of failures found by random probes of the extractor and the window. No run calls them
+# yet. Each reproduces its failure on the RTL at commit 10c4e1f.
+
+def stored_job_then_granted(case, flows, time):
+    """Failure: the back end starts a live job on a queue that has just closed, and hangs in it.
+
+    Another flow's segment is in progress when flow A's segment of one 500-byte frame opens, so that
+    segment is stored. Its frame is still leaving when A's next segment, one 43-byte frame that ends
+    with the segment, is granted, and that frame joins the stored job. The job end closes A's queue
+    and returns its tail cell, and the back end at once takes a live job for A at that cell, which
+    waits for A's next segment and holds the back end. A frame of a third flow then never leaves
+    (first failure: "Frame ... of flow C (56 bytes) never arrived"). Once the cell is used again, the
+    link that A's next segment writes behind it breaks the chain of the cell's new segment. Needs
+    cut-through on and three synchronised flows."""
+    flow, blocking, other = flows[:3]
+    case.frame(blocking, 192)
+    blocker = case.cut(blocking, [200], channels=(1,))[0]
+    case.frame(flow, 500)
+    stored = case.cut(flow, [508], channels=(0,))[0]
+    case.frame(flow, 43)
+    granted = case.cut(flow, [51], channels=(0,))[0]
+    case.send(blocker, time)
+    case.send(stored, time + 3)
+    case.stored(stored)
+    case.send(granted, time + 3 + stored.beats + blocker.beats + 30)
+    case.frame(other, 56)
+    case.send(case.cut(other, [64], channels=(2,))[0], time + 600)
+    return time + 900
+
+
+def read_ahead_behind_stored_job(case, flows, time):
+    """Failure: a read-ahead job is confirmed because a job of the same flow waits to start, and
+    sends from the middle of a frame.
+
+    Another flow's segment is in progress when flow A's 44-byte segment opens, so it is stored. It
+    holds an 8-byte and a 17-byte frame and the first 11 bytes of a 17-byte frame. 140 cycles later
+    A's 23-byte segment is granted. It ends that frame and a 6-byte one and stops 3 bytes into a
+    MAC header. A's 27-byte segment follows on the same channel and is granted too. The back end,
+    idle, reads ahead on it, and the front end confirms the read-ahead because the job for the two
+    complete frames waits in the back end's next slot and counts as the back end holding the flow.
+    The frame then starts at the last segment's first byte (first failure: "aborted frame of flow A
+    (52 bytes) is no prefix of its expected frame", its bytes from stream byte 107). With the second
+    segment 2 bytes shorter, ending 1 byte into the header, the back end hangs instead. Needs
+    cut-through on and two synchronised flows, and time of at least 3."""
+    flow, other = flows[:2]
+    for length in (8, 17, 17, 6, 55):
+        case.frame(flow, length)
+    stored, granted, following = case.cut(flow, [44, 23, 27], channels=(0,))
+    case.frame(other, 56)
+    case.send(case.cut(other, [64], channels=(5,))[0], time - 3)
+    case.send(stored, time)
+    case.stored(stored)
+    time += stored.beats + 140
+    case.send(granted, time)
+    time += granted.beats
+    case.send(following, time)
+    rest = case.stream(flow).length - case.cut_position[flow]
+    case.send(case.cut(flow, [8 + rest], channels=(2,))[0], time + 300)
+    case.frame(other, 50)
+    case.send(case.cut(other, [58], channels=(3,))[0], time + 600)
+    return time + 900
+
+
+def granted_cell_drop_timer(case, flows, time):
+    """Failure: a granted segment dropped for lack of a cell does not arm its flow's loss timer.
+
+    Held segments of two flows take all but 8 cells, and flow A's granted segment of 1,000 bytes,
+    which opens a 1,200-byte frame, runs out of cells. The frame ends aborted and E stays past the
+    segment. A then keeps quiet past the loss timeout and comes back 50 sequence numbers ahead, as
+    after a restart. The NOCELL drop should have armed the timer and set the drop flag, so that the
+    flush at the timeout unsynchronises A and the new segment resynchronises it. The window manager
+    leaves the state alone at the done of any granted segment, so the segment is dropped as ahead of
+    the window (first failure: "Frame ... of flow A (100 bytes) never arrived"). With the segment
+    numbered E instead, RESYNC reads one short. Needs cut-through on, all 512 cells free at the start,
+    three synchronised flows and a loss timeout of more than 5,000 cycles, and waits past it."""
+    holder, partner, flow = flows[:3]
+    spare = 8
+    case.fill(holder, 56 + 15 * 2040, low=200, high=1518)
+    holding = case.cut(holder, [64] + [2048] * 15)
+    rest = CELLS - 15 * 32 - spare
+    case.fill(partner, 56 + 64 * rest - 8, low=200, high=900)
+    holding += case.cut(partner, [64, 64 * rest])
+    for number, segment in enumerate(holding[1:16] + holding[17:]):
+        case.send(segment, time, channel=number % CORE_CHANNELS)
+    time += 16 * 256 + 200
+    case.csr_read(REGISTERS["STATUS"][0], (spare << 16) | 1, mask=0x03FF_0001, at=time - 100)
+
+    # the granted segment that runs out of cells
+    piece = case.frame(flow, 1200)
+    starved = case.cut(flow, [1000], channels=(0,))[0]
+    case.cut_position[flow] = case.stream(flow).length
+    starved.cut_through = True
+    starved.status = "NOCELL_DROP"
+    if not hasattr(case, "aborts"):
+        case.aborts = []
+    case.aborts.append((flow, piece, drains(case), True))
+    case.send(starved, time)
+    case.send(holding[0], time + starved.beats + 300, channel=1)
+    case.send(holding[16], time + starved.beats + 300, channel=2)
+
+    # quiet past the timeout, then a restart 50 numbers ahead
+    config = case.config
+    time += starved.beats + config.ticks_to_cycles(config.loss_ticks) + config.arm_delay + config.scan_margin + 500
+    case.frame(flow, 100)
+    case.frame(flow, 60)
+    resumed = case.cut(flow, [168], first_seq=(case.next_seq[flow] + 50) % SEQ_MODULO, channels=(3,))[0]
+    case.send(resumed, time)
+    return time + 500
+
+
+def failing_behind_granted(case, flows, time):
+    """Failure: cells are miscounted when a granted segment is lost behind the flow's previous
+    granted segment.
+
+    Flow A's 64-byte segment of one frame is granted, and right behind it on the same channel A's
+    147-byte segment, with a 100-byte frame and 39 bytes of the next, is granted and fails its
+    length rule at its last beat (a split keep). The cell of the first segment is never returned,
+    so the run ends one cell short (first failure, at the end of the run: "STATUS reads
+    0x01ff0001, expected 512 free cells and ready"). Random probes of the same kind, with the
+    failure at the last beat or at the beat that passes 2,048 bytes, ended with up to 9 cells more
+    or fewer than the 512 there are, and runs with several such segments sent frames with bytes of
+    other cells. Needs cut-through on and one synchronised flow."""
+    flow = flows[0]
+    if not hasattr(case, "aborts"):
+        case.aborts = []
+    case.frame(flow, 56)
+    opening = case.cut(flow, [64], channels=(0,))[0]
+    start = case.cut_position[flow]
+    whole = case.frame(flow, 100)
+    cut_off = case.frame(flow, 100)
+    broken = case.cut(flow, [147], channels=(0,))[0]
+    broken.keep_mode = KEEP_LAST_SPLIT
+    broken.cut_through = True
+    case.optional_segments.add(broken)
+    case.streamed.append((flow, whole, drains(case), True))
+    case.aborts.append((flow, cut_off, drains(case), True))
+    case.cut_position[flow] = case.stream(flow).length
+    assert case.cut_position[flow] == start + 200
+    case.frame(flow, 50)
+    following = case.cut(flow, [58], channels=(0,))[0]
+    case.send(opening, time)
+    case.send(broken, time)
+    case.send(following, time + opening.beats + broken.beats + 300, channel=2)
+    return time + opening.beats + broken.beats + 600
+
+
+def held_then_waiting(case, first_flow, time):
+    """Failure: the latency of the last frame of a granted segment that first ends a held frame.
+
+    A granted segment of 249 bytes ends 7 bytes before the end of a 248-byte frame, which is held
+    open. Once that frame has waited 300 cycles, the next segment of 390 bytes is granted. It ends
+    the held frame, holds a 196-byte and a 161-byte frame and starts a 69-byte one. The 196-byte
+    frame is not sent while it arrives but starts only after its last byte, so no frame of the flow
+    is being sent when the 161-byte frame's first byte arrives, and that frame leaves 30 cycles after
+    the segment's last beat (the run reports FIGURE latency_cycles 30, against the limit of 14). Probes of 400
+    segments each, sent once the frames before them had left, found such frames at 16 to 31 cycles.
+    Needs cut-through on, and the segments are marked for the latency figure."""
+    flow = first_flow
+    time = sync_flows(case, [flow], time, spacing=300)
+    for length in (248, 196, 161, 69, 100):
+        case.frame(flow, length)
+    segments = case.cut(flow, [8 + 241, 8 + 7 + 196 + 161 + 18, 8 + 51 + 100])
+    for segment in segments:
+        segment.measure = True
+        case.send(segment, time)
+        time += segment.beats + 300
+    return time
+
+
 def core_reset():
     case = Case("core_reset", 18, watchdog=60_000)
     crc_flow = 120
