@@ -310,10 +310,25 @@ oversized frame, the back end's live job must end without waiting for the
 drop, since the drop waits for the back end to let go of the flow. The
 fetcher stops at a dropped segment, and the live job ends once its complete
 frames have gone, whatever it still holds behind them. A frame still going
-ends aborted. After a lost segment nothing of it counts as complete, so the
-front end takes back the ready position it handed over with the segment, and
-a job that ran into the lost cells is not queued again. The queue is then
-closed without a walk, because those cells are the ingress's to return.
+ends aborted. A fetcher job that has handed the realigner nothing ends by
+itself. After a lost segment nothing of it counts as complete, so the front
+end takes back the ready position it handed over with the segment, and a job
+that ran into the lost cells is not queued again. This also holds for a
+segment lost after the front end's check has confirmed the back end's read
+ahead on it, but before the segment was handed over.
+
+The ingress returns every cell of a lost segment, and the extractor returns
+the rest of the flow's queue, so each cell must come back exactly once. The
+realigner marks each cell it takes as live while its segment's last beat is
+still to come, and clears the marks when a cut-through segment's last beat
+is written, since a segment that is whole can no longer be lost. Once the
+front end has lost the flow's live segment, the job hands back no more
+cells, and its state write names the first cell of the flow that it has not
+handed back. If that cell is live, every cell from it on belongs to the lost
+segment, and the queue is closed. Otherwise the front end walks the queue
+from that cell to the flow's old tail and returns it. The realigner cannot
+cut a chain at the lost segment's head itself, because it does not know the
+cell in front of it.
 
 The realigner holds four cell slots that the fetcher fills. It moves up to two
 slot words a cycle into a seven-word queue, each shifted down to its first byte
@@ -408,7 +423,10 @@ and the realigner ends the job once it has sent everything it was given. A
 granted segment that carries on a frame begun before it is streamed only by
 the live job that already runs, because that frame may be one that ended
 aborted and waits for its last byte. Otherwise the segment is parsed and its
-frames leave as stored frames.
+frames leave as stored frames. A hand-over that the back end has not taken by
+the time the front end has parsed the whole segment is dropped, and the
+segment's frames are then sent as stored frames, because a waiting hand-over
+keeps every other flow off the back end.
 
 
 Memories
@@ -1355,7 +1373,12 @@ against a reference model.
        or a length past 2,048 bytes, after which the flow's next frame and
        another flow's frame must leave, and three granted segments back to
        back with the third failing at its header or second beat, after a
-       first segment of 136, 1,000 or 2,048 bytes
+       first segment of 136, 1,000 or 2,048 bytes. Last, twenty flows whose
+       stored frames are being sent, or have just gone, when the flow's next
+       segment is granted and breaks at its header, first payload beat, last
+       beat or 2,048th byte, some with a granted segment of whole frames
+       between and some under a throttled output. STATUS must show 512
+       free cells at the end
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back

@@ -1424,7 +1424,7 @@ def exhaustion():
 
 
 def cut_through():
-    case = Case("cut_through", 17, watchdog=220_000)
+    case = Case("cut_through", 17, watchdog=300_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
     flows = [33, 34, 35, 36, 37, 38, 39, 55, 56, 57, 58, 59]
     sync_flows(case, flows, CONTROL_SLACK, channel=0, spacing=100)
@@ -1750,9 +1750,80 @@ def cut_through():
     failing_in_chain(case, flows, 400, (136,), (24, 32, 40, 64, 72, 136), (0, 80), KEEP_MIDDLE_HOLE)
     case.drain()
     flows = synchronised(case, 20, 12)
-    case.end_at = failing_in_chain(case, flows, 400, (1000, 2048), (32, 40, 64), (0, 40), KEEP_HEADER_HOLE)
+    failing_in_chain(case, flows, 400, (1000, 2048), (32, 40, 64), (0, 40), KEEP_HEADER_HOLE)
+    case.drain()
+
+    # A flow's stored frames are being sent, or have just gone, when its next segment is granted and
+    # breaks, with or without a granted segment of whole frames in between and with the output
+    # throttled or not. Every cell must come back exactly once (the free-cell count at the end).
+    variants = [(300, 35, KEEP_LAST_SPLIT, 300, None, 0), (300, 35, KEEP_NORMAL, 0, None, 200),
+                (300, 55, KEEP_LAST_SPLIT, 60, None, 200), (300, 55, KEEP_LAST_SPLIT, 300, None, 0),
+                (300, 100, KEEP_MIDDLE_HOLE, 0, None, 0), (300, 100, KEEP_NORMAL, 0, None, 200),
+                (1200, 160, KEEP_HEADER_HOLE, 0, None, 200), (1200, 160, KEEP_NORMAL, 0, None, 0),
+                (1200, 220, KEEP_MIDDLE_HOLE, 0, None, 200), (1200, 330, KEEP_LAST_SPLIT, 2, None, 200),
+                (300, 35, KEEP_MIDDLE_HOLE, 0, 0x80, 200), (300, 35, KEEP_NORMAL, 0, 0x80, 0),
+                (300, 55, KEEP_LAST_SPLIT, 300, 0x80, 0), (300, 160, KEEP_MIDDLE_HOLE, 0, 0x80, 0),
+                (300, 160, KEEP_NORMAL, 0, 0x80, 0), (1200, 330, KEEP_LAST_SPLIT, 300, 0x80, 0),
+                (1200, 330, KEEP_NORMAL, 0, 0x80, 200), (300, 55, KEEP_LAST_SPLIT, 300, 0x40, 0),
+                (300, 100, KEEP_LAST_SPLIT, 300, 0x40, 200), (300, 160, KEEP_LAST_SPLIT, 2, 0x40, 0)]
+    flows = synchronised(case, 200, len(variants))
+    partner = synchronised(case, 199, 1)[0]
+    case.end_at = broken_behind_stored(case, flows, partner, 400, variants, aborts)
     case.aborts = aborts
     return case
+
+
+def broken_behind_stored(case, flows, partner, time, variants, aborts):
+    """A segment of each flow is stored, because the partner flow's segment on another channel opens
+    a cycle before it, and the flow's next segment follows some cycles after it has ended, granted
+    while the back end sends the stored frames or just after. That segment carries whole frames and
+    the start of a 400-byte frame, and breaks at its header, its first payload beat, its last beat
+    (a split keep, with 2 to 300 bytes of the frame in) or the beat that passes 2,048 bytes. A granted
+    segment of whole frames may come between. Frames of the broken segment may leave, whole or
+    aborted. The flow's next segment starts a frame at pointer 0, and the partner's frame follows."""
+    phase = drains(case)
+    for flow, (stored_length, wait, keep, held, level, middle) in zip(flows, variants):
+        if level is not None:
+            case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=level)
+        case.fill(partner, 56)
+        opener = case.send(case.cut(partner, [64], channels=(1,))[0], time)
+        case.fill(flow, stored_length - 8, low=200, high=400)
+        stored = case.send(case.cut(flow, [stored_length], channels=(0,))[0], time + 1)
+        case.stored(stored)
+        start_at = time + 1 + stored.beats + opener.beats + wait
+        if middle:
+            case.fill(flow, middle - 8, low=40, high=150)
+            case.send(case.cut(flow, [middle], channels=(0,))[0], start_at)
+        start = case.cut_position[flow]
+        whole = 600 if held >= 100 else 40
+        case.fill(flow, whole, low=40, high=150)
+        piece = case.frame(flow, 400)
+        if keep == KEEP_LAST_SPLIT:
+            # three bytes in the last beat, so that the split keep is not contiguous
+            payload = whole + held + 3
+        elif keep == KEEP_NORMAL:
+            payload = MAX_SEGMENT_BYTES - 8 + 50
+            case.fill(flow, payload - (piece.start + piece.length - start), low=100, high=300)
+        else:
+            payload = whole + 100
+        broken = case.cut(flow, [8 + payload], channels=(0,))[0]
+        broken.keep_mode = keep
+        broken.cut_through = True
+        pieces = case.stream(flow).pieces
+        case.cut_position[flow] = pieces[-1].start + pieces[-1].length
+        for whole_piece in pieces:
+            if start <= whole_piece.start and whole_piece.start + whole_piece.length <= start + payload:
+                case.streamed.append((flow, whole_piece, phase, True))
+        aborts.append((flow, piece, phase, True))
+        case.send(broken, start_at)
+        case.frame(flow, 50)
+        case.send(case.cut(flow, [58], channels=(0,))[0], start_at + broken.beats + 700, channel=2)
+        case.frame(partner, 50)
+        case.send(case.cut(partner, [58], channels=(1,))[0], start_at + broken.beats + 750)
+        if level is not None:
+            case.control(OP_TREADY, start_at + broken.beats + 400, flags=TREADY_ON)
+        time = start_at + broken.beats + 1200
+    return time
 
 
 def oversized_in_stream(case, flows, time):

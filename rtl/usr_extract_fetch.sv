@@ -33,6 +33,9 @@ module usr_extract_fetch (
   input  logic [8:0]                   live_after,
   input  logic [8:0]                   live_head,
   input  logic [5:0]                   live_head_index,
+  // the front end drops the rest of a flow's bytes
+  input  logic                         drop,
+  input  logic [7:0]                   drop_flow,
   // cut-through segment the front end has not yet checked, and a job of
   // our own on it when the back end is idle as its release is taken
   input  logic                         spec_take,
@@ -63,6 +66,7 @@ module usr_extract_fetch (
   output logic [8:0]                   open_cell,
   output logic [5:0]                   open_first,
   output logic                         open_live,
+  output logic                         open_writing,
   output logic                         open_job,
   output logic                         open_spec,
   output logic                         close_valid,
@@ -496,6 +500,8 @@ module usr_extract_fetch (
   assign open_cell = walk_cell;
   assign open_first = first;
   assign open_live = in_segment;
+  // The ingress returns the cell if its segment breaks before the last beat.
+  assign open_writing = in_segment && !(view_ended && !view_dropped);
   assign open_job = !pushed;
   assign open_spec = ahead && !spec_confirm;
 
@@ -971,9 +977,11 @@ module usr_extract_fetch (
           end
         end
 
-        // End of the flow's bytes in a live job
+        // End of the flow's bytes in a live job. A job that has handed the
+        // realigner nothing has nothing to send when the front end drops the
+        // flow, for example after its live segment was lost, so it ends here.
         FETCH_WAIT: begin
-          if (over) begin
+          if (over || (!pushed && drop && drop_flow == flow)) begin
             state <= FETCH_IDLE;
           end else if (enter_handed) begin
             // The front end has already handed this segment over, so it is

@@ -86,6 +86,8 @@ module usr_extract_parse (
   input  logic [8:0]                   before_beats,
   input  logic [3:0]                   before_last_bytes,
   output logic                         segment_fail,
+  // the flow's live segment was lost, while we drop the rest of its bytes
+  output logic                         flow_lost,
   // header word of the newest cut-through segment, from any read of it
   input  logic                         header_valid,
   input  logic [1:0]                   header_id,
@@ -101,7 +103,6 @@ module usr_extract_parse (
   output logic [7:0]                   live_flow,
   input  logic                         live_taken,
   output logic                         streaming,
-  output logic                         live_over,
   output logic                         live_after_valid,
   output logic [8:0]                   live_after,
   output logic [8:0]                   live_head,
@@ -748,6 +749,7 @@ module usr_extract_parse (
   // While we drop the rest of the flow's bytes, the back end's live job ends
   // once it has sent the complete frames, whatever it still holds behind them.
   assign drop = state == PARSE_END || state == PARSE_SAVE || state == PARSE_DRAIN;
+  assign flow_lost = lost_live && drop;
 
   // A new queue needs no drain when the flow has none and the back end has
   // nothing of it.
@@ -937,7 +939,6 @@ module usr_extract_parse (
       live_request <= 1'b0;
       live_flow <= '0;
       streaming <= 1'b0;
-      live_over <= 1'b0;
       live_after_valid <= 1'b0;
       live_after <= '0;
       live_head <= '0;
@@ -964,7 +965,6 @@ module usr_extract_parse (
       want_valid <= 1'b0;
       live_request <= 1'b0;
       streaming <= 1'b0;
-      live_over <= 1'b0;
       live_after_valid <= 1'b0;
       spec_valid <= 1'b0;
       free_request <= 1'b0;
@@ -981,7 +981,6 @@ module usr_extract_parse (
       count_frame_drop <= 1'b0;
       count_frame_error <= 1'b0;
       segment_fail <= 1'b0;
-      live_over <= 1'b0;
 
       // Back-end writes keep our copy of the flow current.
       if (back_write && back_flow == flow) begin
@@ -1316,9 +1315,9 @@ module usr_extract_parse (
             walk_asked <= 1'b0;
             // A queue opened inside a lost cut-through segment holds only
             // cells that the ingress has already returned, so it is closed
-            // without a walk or a return. So is a queue whose head the back
-            // end took into the lost segment, past the last complete frame.
-            if (queue_lost || st.head != st.ready) begin
+            // without a walk or a return. After a lost segment the back end
+            // leaves the queue open only from a cell in front of it.
+            if (queue_lost) begin
               st.open <= 1'b0;
               state <= PARSE_RETURN;
             end else if (!st.open) begin
@@ -1427,9 +1426,13 @@ module usr_extract_parse (
           queue_lost <= queue_new;
           then_go <= THEN_COMMIT;
           lead_valid <= 1'b0;
-          if (started_live) begin
+          // The back end may stream the segment once the check has
+          // confirmed its read ahead, before we hand it over.
+          if (started_live || streaming) begin
             // Nothing of the segment counts as complete any more.
-            st.ready <= ready_live;
+            if (started_live) begin
+              st.ready <= ready_live;
+            end
             lost_live <= 1'b1;
             live_request <= 1'b0;
             state <= PARSE_END;
@@ -1554,9 +1557,12 @@ module usr_extract_parse (
           end else if (state_write && state_grant) begin
             ex_partial_valid <= st.sync && st.partial != PARTIAL_NONE;
             ex_partial_flow <= flow;
+            // A hand-over the back end has not taken yet is dropped, since
+            // the segment's frames are now ready as stored ones. Waiting
+            // for it would keep every other flow off the back end.
             if (started_live) begin
               streaming <= 1'b0;
-              live_over <= 1'b1;
+              live_request <= 1'b0;
             end
             want_valid <= 1'b0;
             state <= PARSE_IDLE;
@@ -1592,7 +1598,7 @@ module usr_extract_parse (
             count_frame_error <= 1'b1;
             if (started_live) begin
               streaming <= 1'b0;
-              live_over <= 1'b1;
+              live_request <= 1'b0;
               started_live <= 1'b0;
             end
             st.sync <= 1'b0;

@@ -136,13 +136,14 @@ module usr_extractor (
   logic [7:0]  live_flow;
   logic        live_taken;
   logic        streaming;
-  logic        live_over;
+  logic        flow_lost;
   logic        live_after_valid;
   logic [8:0]  live_after;
   logic [8:0]  live_head;
   logic        live_continues;
   logic [5:0]  live_head_index;
   logic        segment_fail;
+  logic        segment_complete;
   logic        abort_request;
   logic        abort_done;
   logic        spec_take;
@@ -208,6 +209,7 @@ module usr_extractor (
   logic [8:0]  open_cell;
   logic [5:0]  open_first;
   logic        open_live;
+  logic        open_writing;
   logic        open_job;
   logic        open_spec;
   logic        close_valid;
@@ -1094,6 +1096,10 @@ module usr_extractor (
   // ---------------------------------------------------------------------------
   // Parts
 
+  // The ingress puts a segment's last beat on the bus only if the segment is
+  // whole, and then no longer returns its cells.
+  assign segment_complete = ct_beat_valid && ct_beat_last && !clear;
+
   usr_extract_monitor u_monitor (
     .clk(clk),
     .rst_n(rst_n),
@@ -1205,6 +1211,7 @@ module usr_extractor (
     .before_beats(before_beats),
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
+    .flow_lost(flow_lost),
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
@@ -1217,7 +1224,6 @@ module usr_extractor (
     .live_flow(live_flow),
     .live_taken(live_taken),
     .streaming(streaming),
-    .live_over(live_over),
     .live_after_valid(live_after_valid),
     .live_after(live_after),
     .live_head(live_head),
@@ -1264,6 +1270,8 @@ module usr_extractor (
     .live_after(live_after),
     .live_head(live_head),
     .live_head_index(live_head_index),
+    .drop(fe_drop),
+    .drop_flow(fe_front_flow),
     .spec_take(spec_take),
     .spec_take_flow(take_flow),
     .spec_valid(spec_valid),
@@ -1290,6 +1298,7 @@ module usr_extractor (
     .open_cell(open_cell),
     .open_first(open_first),
     .open_live(open_live),
+    .open_writing(open_writing),
     .open_job(open_job),
     .open_spec(open_spec),
     .close_valid(close_valid),
@@ -1352,6 +1361,7 @@ module usr_extractor (
     .open_cell(open_cell),
     .open_first(open_first),
     .open_live(open_live),
+    .open_writing(open_writing),
     .open_job(open_job),
     .open_spec(open_spec),
     .close_valid(close_valid),
@@ -1381,8 +1391,8 @@ module usr_extractor (
     .front_holds(fe_holding),
     .front_holds_flow(fe_front_flow),
     .streaming(streaming),
-    .live_over(live_over),
-    .segment_failed(segment_fail),
+    .segment_complete(segment_complete),
+    .flow_lost(flow_lost),
     .fetch_quiet(fetch_quiet),
     .fetch_stopped(fetch_stopped),
     .following(fetch_following),

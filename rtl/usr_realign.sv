@@ -18,6 +18,7 @@ module usr_realign (
   input  logic [8:0]                   open_cell,
   input  logic [5:0]                   open_first,
   input  logic                         open_live,
+  input  logic                         open_writing,
   input  logic                         open_job,
   input  logic                         open_spec,
   input  logic                         close_valid,
@@ -51,8 +52,8 @@ module usr_realign (
   input  logic [7:0]                   front_holds_flow,
   // cut-through control
   input  logic                         streaming,
-  input  logic                         live_over,
-  input  logic                         segment_failed,
+  input  logic                         segment_complete,
+  input  logic                         flow_lost,
   input  logic                         fetch_quiet,
   input  logic                         fetch_stopped,
   input  logic                         following,
@@ -115,7 +116,7 @@ module usr_realign (
     word_place_t where;
     logic        start;
     logic        lead;
-    logic        head_live;
+    logic        head_same;
     logic [1:0]  job_number;
     logic        length_valid;
     logic        length_small;
@@ -238,6 +239,7 @@ module usr_realign (
   logic [3:0]  slot_end_count [4];
   logic [3:0]  slot_closed;
   logic [3:0]  slot_live;
+  logic [3:0]  slot_writing;
   logic [3:0]  slot_job;
   logic [3:0]  slot_spec;
   logic [3:0]  slot_lead;
@@ -315,9 +317,12 @@ module usr_realign (
 
     // The end count is read only behind a bit of slot_end, which loads with
     // it. A job whose head cell has nothing left starts in the cell after it.
+    // A cell stays writing until its segment's last beat is in, and the
+    // ingress returns it if the segment breaks before then.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_live[s] <= 1'b0;
+        slot_writing[s] <= 1'b0;
         slot_lead[s] <= 1'b0;
         slot_cell[s] <= '0;
         slot_first[s] <= '0;
@@ -325,9 +330,12 @@ module usr_realign (
       end else begin
         if (waiting) begin
           slot_live[s] <= open_live;
+          slot_writing[s] <= open_writing && !segment_complete;
           slot_lead[s] <= open_job && job_head.cell_id != open_cell;
           slot_cell[s] <= open_cell;
           slot_first[s] <= open_first;
+        end else if (segment_complete) begin
+          slot_writing[s] <= 1'b0;
         end
         if (closing) begin
           slot_end_count[s] <= close_count;
@@ -532,7 +540,7 @@ module usr_realign (
     first_tag.where.ends = last1;
     first_tag.start = enter;
     first_tag.lead = slot_lead[slot1] && slot_job[slot1];
-    first_tag.head_live = !slot_lead[slot1] && slot_live[slot1];
+    first_tag.head_same = !(slot_lead[slot1] && slot_first[slot1][3]);
     first_tag.job_number = enter ? gather_job + 2'd1 : gather_job;
     first_tag.length_valid = enter && take1 && total >= 5'd4 && field <= 16'd2042;
     first_tag.length = plus_six(field[11:0]);
@@ -571,12 +579,12 @@ module usr_realign (
       entry_cell <= slot_cell[slot1];
     end
 
-    // A cell stops being live once its segment is complete, whatever the
-    // entry's clock gate does, so the live bit has a clock of its own.
+    // A cell stops being live once its segment's last beat is in, whatever
+    // the entry's clock gate does, so the live bit has a clock of its own.
     always_ff @(posedge clk) begin
       if (write1 && order1[4:0] == 5'(i)) begin
-        entry_live <= slot_live[slot1];
-      end else if (live_over) begin
+        entry_live <= slot_writing[slot1] && !segment_complete;
+      end else if (segment_complete) begin
         entry_live <= 1'b0;
       end
     end
@@ -951,6 +959,9 @@ module usr_realign (
   logic        pending_closed;
   logic        event_valid;
   logic        event_ends;
+  logic        job_lost;
+  logic        lost_now;
+  logic        losing;
 
   // Job start
   position_t  anchor_now;
@@ -960,7 +971,10 @@ module usr_realign (
 
   assign anchor_now = job_starting ? job[0].head : anchor;
   assign anchor_order_now = job_starting ? full_order(gather_order, tag_a.where.order - 5'(tag_a.lead)) : anchor_order;
-  assign anchor_live_now = job_starting ? tag_a.head_live : anchor_live;
+  // The head cell is live while its segment is still being written, which
+  // its first word's history entry tells, since the word may have waited in
+  // the queue while the segment ended.
+  assign anchor_live_now = job_starting ? tag_a.head_same && history_live[tag_a.where.order] : anchor_live;
   assign job_number_now = job_starting ? tag_a.job_number : job_number;
 
   // A live job starts every frame whose LEN it sees, the unfinished one at
@@ -1313,8 +1327,7 @@ module usr_realign (
   logic [4:0]  event_end;
   logic [9:0]  event_count;
   logic [8:0]  event_tail;
-  logic        event_live;
-  logic        failed_before;
+  logic        event_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1327,18 +1340,18 @@ module usr_realign (
       event_tail_entry <= '0;
       event_anchor <= '0;
       event_end <= '0;
-      failed_before <= 1'b0;
+      event_lost <= 1'b0;
     end else begin
       event_valid <= (send_last || job_ends) && !clear;
       event_extend <= send_last && anchor_distance != 10'(end_distance);
       event_ends <= job_ends;
       event_single <= anchor_before == 10'(end_distance);
-      event_head_live <= anchor_live_now && !live_over;
+      event_head_live <= anchor_live_now && !segment_complete;
       event_head <= anchor_now.cell_id;
       event_tail_entry <= 32'd1 << (end_tag.order - 5'd1);
       event_anchor <= anchor_distance;
       event_end <= end_distance;
-      failed_before <= segment_failed;
+      event_lost <= losing;
     end
   end
 
@@ -1347,19 +1360,17 @@ module usr_realign (
   // so that no single flop selects all 320 history bits.
   always_comb begin
     event_tail = event_head;
-    event_live = event_head_live;
     if (!event_single) begin
       event_tail = '0;
-      event_live = 1'b0;
       for (int i = 0; i < 32; i++) begin
         event_tail = event_tail | (event_tail_entry[i] ? history[i] : 9'd0);
-        event_live = event_live | (event_tail_entry[i] && history_live[i]);
       end
     end
   end
 
   chain_t     pending;
-  logic       pending_live;
+  logic       pending_head_live;
+  logic       pending_mine;
   chain_t     queue [3];
   logic [1:0] queue_count;
   logic       extend;
@@ -1371,12 +1382,66 @@ module usr_realign (
   logic       queue_pop;
   logic       queue_full;
 
-  // Cells of a lost cut-through segment are the ingress's to return.
-  assign drop_event = event_valid && event_extend && event_live && (segment_failed || failed_before);
+  // Lost segment
+  // Once the front end has lost the flow's live segment, the job hands back
+  // no more cells. Its first cell not yet handed back is kept for its state
+  // write, and the front end returns the flow's cells from there to its old
+  // tail, unless that cell is of the lost segment, which the ingress returns
+  // whole. A chain of cells cannot be split at the lost segment's head here,
+  // because the cell in front of it is not known.
+  logic       rewind_take;
+  logic       rewind_taken;
+  logic [8:0] rewind_cell;
+  logic       rewind_live;
+  logic [8:0] rewind_cell_now;
+  logic       rewind_live_now;
+
+  assign lost_now = flow_lost && job[0].valid && job[0].live && !job[0].spec && job[0].flow == stop_flow;
+  assign losing = job_lost || lost_now;
+  assign pending_mine = pending_valid && !pending_closed;
+  assign rewind_take = losing && job_active && !rewind_taken;
+
+  // A chain that is not closed belongs to the job that runs, since a job
+  // sends no frame end before the last job's chain has moved on.
+  always_comb begin
+    if (rewind_taken) begin
+      rewind_cell_now = rewind_cell;
+      rewind_live_now = rewind_live;
+    end else if (job_starting) begin
+      rewind_cell_now = anchor_now.cell_id;
+      rewind_live_now = anchor_live_now;
+    end else if (pending_mine) begin
+      rewind_cell_now = pending.head;
+      rewind_live_now = pending_head_live;
+    end else if (event_valid && event_extend && !event_ends) begin
+      rewind_cell_now = event_head;
+      rewind_live_now = event_head_live;
+    end else begin
+      rewind_cell_now = anchor.cell_id;
+      rewind_live_now = anchor_live;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_taken <= 1'b0;
+      rewind_cell <= '0;
+      rewind_live <= 1'b0;
+    end else if (clear || job_ends) begin
+      rewind_taken <= 1'b0;
+    end else if (rewind_take) begin
+      rewind_taken <= 1'b1;
+      rewind_cell <= rewind_cell_now;
+      rewind_live <= rewind_live_now;
+    end
+  end
+
+  assign drop_event = event_valid && event_extend && (event_lost || (lost_now && !event_ends));
   assign extend = event_valid && event_extend && !drop_event;
   assign hold_returns = job_active && job[0].live && streaming;
   assign queue_full = queue_count == 2'd3;
-  assign move_pending = pending_valid && !extend && (!hold_returns || pending_closed) && !queue_full && !segment_failed;
+  assign move_pending = pending_valid && !extend && (!hold_returns || pending_closed) && !queue_full
+                        && !(losing && pending_mine);
   assign queue_pop = queue_count != 2'd0 && free_ready;
 
   assign free_request = queue_count != 2'd0;
@@ -1388,7 +1453,7 @@ module usr_realign (
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_closed <= 1'b0;
-      pending_live <= 1'b0;
+      pending_head_live <= 1'b0;
       pending <= '0;
       queue_count <= '0;
       queue[0] <= '0;
@@ -1397,7 +1462,7 @@ module usr_realign (
     end else if (clear) begin
       pending_valid <= 1'b0;
       pending_closed <= 1'b0;
-      pending_live <= 1'b0;
+      pending_head_live <= 1'b0;
       queue_count <= '0;
     end else begin
       // With and without the pop, which free_ready decides late
@@ -1426,31 +1491,27 @@ module usr_realign (
       queue <= queue_pop ? popped : kept;
       queue_count <= queue_pop ? popped_count : kept_count;
 
-      // Cells of a segment that has completed are ours to return.
-      if (live_over) begin
-        pending_live <= 1'b0;
+      if (segment_complete) begin
+        pending_head_live <= 1'b0;
       end
-      if (segment_failed && pending_live) begin
+      if (rewind_take && pending_mine) begin
         pending_valid <= 1'b0;
         pending_closed <= 1'b0;
-        pending_live <= 1'b0;
       end else if (extend) begin
         if (pending_valid) begin
           pending.tail <= event_tail;
           pending.count <= pending.count + event_count;
-          pending_live <= (pending_live && !live_over) || event_live;
         end else begin
           pending_valid <= 1'b1;
           pending.head <= event_head;
           pending.tail <= event_tail;
           pending.count <= event_count;
-          pending_live <= event_live;
+          pending_head_live <= event_head_live && !segment_complete;
         end
         pending_closed <= event_ends;
       end else if (move_pending) begin
         pending_valid <= 1'b0;
         pending_closed <= 1'b0;
-        pending_live <= 1'b0;
       end else if (event_valid && event_ends && pending_valid) begin
         pending_closed <= 1'b1;
       end
@@ -1469,8 +1530,7 @@ module usr_realign (
   logic [1:0] saved_partial;
   logic       saved_close;
   logic       saved_lost;
-  logic       job_lost;
-  logic       lost_now;
+  logic       saved_rewind_live;
   logic       count_free_ok;
 
   // The write waits for room in the return queue for both the pending chain
@@ -1486,13 +1546,14 @@ module usr_realign (
   // A live job whose segment was lost has sent all it could, so it is not
   // queued again, whatever the front end's copy of its end says.
   assign commit_requeue = saved_head != saved_ready && !saved_lost;
-  assign lost_now = segment_failed && job[0].valid && job[0].live && job[0].flow == stop_flow;
-  assign close_anchor = commit_request && commit_grant && saved_close;
+  assign close_anchor = commit_request && commit_grant && saved_close && !saved_lost;
   assign anchor_close = saved_head.cell_id;
 
+  // After a lost segment the queue stays open only for the front end to
+  // return it from the kept cell.
   always_comb begin
     commit_state = '0;
-    commit_state.open = !saved_close;
+    commit_state.open = saved_lost ? !saved_rewind_live : !saved_close;
     commit_state.head = saved_head;
     commit_state.head_at_end = saved_head_last;
   end
@@ -1644,6 +1705,7 @@ module usr_realign (
       saved_ready <= '0;
       saved_partial <= '0;
       saved_lost <= 1'b0;
+      saved_rewind_live <= 1'b0;
       job_lost <= 1'b0;
     end else if (clear) begin
       left_bytes <= '0;
@@ -1684,7 +1746,7 @@ module usr_realign (
       end
       anchor <= anchor_now;
       anchor_order <= anchor_order_now;
-      anchor_live <= anchor_live_now && !live_over;
+      anchor_live <= anchor_live_now && !segment_complete;
       if (job_starting) begin
         anchor_last <= 1'b1;
       end
@@ -1692,7 +1754,7 @@ module usr_realign (
         anchor <= end_here;
         anchor_order <= end_order;
         anchor_last <= end_tag.last;
-        anchor_live <= end_live && !live_over;
+        anchor_live <= end_live && !segment_complete;
       end
 
       // A segment of the front end's flow lost while its live job runs
@@ -1713,8 +1775,13 @@ module usr_realign (
         job_active <= 1'b0;
         commit_valid <= 1'b1;
         saved_flow <= job[0].flow;
-        saved_lost <= job_lost || lost_now;
-        saved_head <= send_last ? end_here : anchor_now;
+        saved_lost <= losing;
+        saved_rewind_live <= rewind_live_now;
+        if (losing) begin
+          saved_head <= '{cell_id: rewind_cell_now, end_byte: 6'd0};
+        end else begin
+          saved_head <= send_last ? end_here : anchor_now;
+        end
         saved_head_last <= send_last ? end_tag.last : job_starting || anchor_last;
         if (front_write && front_flow == job[0].flow) begin
           saved_ready <= front_ready;
