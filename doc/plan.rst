@@ -293,7 +293,10 @@ register holds the newest segment's header only, so a read of an older
 head cell that lands after a newer segment has started is dropped, and the
 front end reads the word from the head cell itself when it comes to a
 segment whose header has gone. With a partial header the check waits for
-the completed LEN field and is acted on a cycle after it is made.
+the completed LEN field and is acted on a cycle after it is made. A
+cut-through release carries no head cell, so until the front end has the
+segment's head cell, its cell register takes data of that head cell only,
+never by the cell number that came with the release.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -1395,7 +1398,10 @@ against a reference model.
        half of the time, with every fourth one failing at its header in a
        second part
    * - test=cut_through_split
-     - A MAC header split over three cut-through segments must leave whole,
+     - First a pattern of short segments of eight flows on random channels,
+       in which a read lands while a granted segment's head cell is still
+       unknown. Aborted frames are not counted in this run. Then a MAC header
+       split over three cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
        every header field that the block ignores set (the reserved bit,
        sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0),

@@ -2171,6 +2171,14 @@ def pointer_behind(case, flows, time, sizes, channels):
 def cut_through_split():
     case = Case("cut_through_split", 24, watchdog=100_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
+
+    # Short segments of eight flows as the run's first traffic. A read of one flow's cell lands
+    # while the flow's next granted segment is taken, and a cut-through release names that cell
+    # number until the segment's head cell is known. Held frames end aborted whenever another
+    # flow's frame is ready, which this run does not count.
+    flows = synchronised(case, 100, 8)
+    short_segments(case, flows, 400, 400, 324)
+    case.drain()
     flows = synchronised(case, 146, 4)
     split_headers(case, flows[0], 100, 300)
     ignored_fields(case, 150, 100 + 3 * 300 + 200)

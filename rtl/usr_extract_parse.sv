@@ -270,10 +270,12 @@ module usr_extract_parse (
   logic        landing;
 
   // Before its header is checked, a cut-through segment's head cell is
-  // caught as the back end reads it.
+  // caught as the back end reads it. A cut-through release carries no head
+  // cell, so nothing lands by the cell number until we have the head's.
   logic early_head;
   logic segment_mine;
   logic cell_stale;
+  logic cell_known;
 
   // The head cell compares are made against both records at once, which
   // keeps the record choice off the path into the LEN field.
@@ -286,7 +288,7 @@ module usr_extract_parse (
   assign data_head_before = data_cell == before_head;
   assign cell_head_now = cell_id == segment_head;
   assign cell_head_before = cell_id == before_head;
-  assign landing = data_valid && (data_cell == cell_id
+  assign landing = data_valid && ((data_cell == cell_id && cell_known)
                                   || (early_head && (segment_mine ? data_head_now : data_head_before)));
   assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
@@ -924,6 +926,7 @@ module usr_extract_parse (
       lead_count <= '0;
       cell_have <= '0;
       cell_id <= '0;
+      cell_known <= 1'b0;
       cell_index <= '0;
       cell_pred <= '0;
       cell_next <= '0;
@@ -993,6 +996,9 @@ module usr_extract_parse (
       if (cell_stale) begin
         cell_id <= seen_head;
         cell_have <= view_have;
+      end
+      if (early_head) begin
+        cell_known <= 1'b1;
       end
       if (landing) begin
         for (int w = 0; w < 8; w++) begin
@@ -1668,6 +1674,7 @@ module usr_extract_parse (
         ready_due <= 1'b0;
         first_kind <= FIRST_NONE;
         cell_id <= rel_head;
+        cell_known <= !(rel_ct && rel_segment);
         cell_index <= '0;
         cell_have <= '0;
         cell_next_known <= 1'b0;
