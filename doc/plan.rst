@@ -312,13 +312,14 @@ When the front end drops the rest of a flow's bytes, for a lost segment or an
 oversized frame, the back end's live job must end without waiting for the
 drop, since the drop waits for the back end to let go of the flow. The
 fetcher stops at a dropped segment, and the live job ends once its complete
-frames have gone, whatever it still holds behind them. A frame still going
-ends aborted. A fetcher job that has handed the realigner nothing ends by
-itself. After a lost segment nothing of it counts as complete, so the front
-end takes back the ready position it handed over with the segment, and a job
-that ran into the lost cells is not queued again. This also holds for a
-segment lost after the front end's check has confirmed the back end's read
-ahead on it, but before the segment was handed over.
+frames have gone, whatever it still holds behind them, a frame whose LEN
+field it has already seen included. A frame still going ends aborted. A
+fetcher job that has handed the realigner nothing ends by itself. After a
+lost segment nothing of it counts as complete, so the front end takes back
+the ready position it handed over with the segment, and a job that ran into
+the lost cells is not queued again. This also holds for a segment lost after
+the front end's check has confirmed the back end's read ahead on it, but
+before the segment was handed over.
 
 The ingress returns every cell of a lost segment, and the extractor returns
 the rest of the flow's queue, so each cell must come back exactly once. The
@@ -1398,10 +1399,12 @@ against a reference model.
        half of the time, with every fourth one failing at its header in a
        second part
    * - test=cut_through_split
-     - First a pattern of short segments of eight flows on random channels,
-       in which a read lands while a granted segment's head cell is still
-       unknown. Aborted frames are not counted in this run. Then a MAC header
-       split over three cut-through segments must leave whole,
+     - First two patterns of short segments on random channels, of eight
+       flows and of twelve. In the first a read lands while a granted
+       segment's head cell is still unknown, and in the second a held frame
+       ends aborted with its job's first word still queued. Aborted frames
+       are not counted in this run. Then a MAC header split over three
+       cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
        every header field that the block ignores set (the reserved bit,
        sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0),

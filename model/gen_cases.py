@@ -2172,12 +2172,17 @@ def cut_through_split():
     case = Case("cut_through_split", 24, watchdog=100_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
 
-    # Short segments of eight flows as the run's first traffic. A read of one flow's cell lands
-    # while the flow's next granted segment is taken, and a cut-through release names that cell
-    # number until the segment's head cell is known. Held frames end aborted whenever another
-    # flow's frame is ready, which this run does not count.
+    # Short segments of eight flows, and then of twelve, as the run's first traffic. In the first
+    # pattern a read of one flow's cell lands while the flow's next granted segment is taken, and a
+    # cut-through release names that cell number until the segment's head cell is known. In the
+    # second a held frame ends aborted with its job's first word still queued, which must not start
+    # the next job. Held frames end aborted whenever another flow's frame is ready, which this run
+    # does not count.
     flows = synchronised(case, 100, 8)
     short_segments(case, flows, 400, 400, 324)
+    case.drain()
+    flows = synchronised(case, 200, 12)
+    short_segments(case, flows, 400, 400, 18)
     case.drain()
     flows = synchronised(case, 146, 4)
     split_headers(case, flows[0], 100, 300)

@@ -1139,7 +1139,9 @@ module usr_realign (
   assign live_done = (!following && nothing_behind && fetch_stopped)
                      || (!streaming && anchor == job[0].ready && job[0].partial != PARTIAL_HEADER
                          && (drop_done || (!following && nothing_behind)));
-  assign idle_now = job_active && job[0].live && live_done && !frame_active && !next_valid;
+  // A frame whose LEN is in but which may not start no longer counts once
+  // the front end drops the flow's bytes past the job's end.
+  assign idle_now = job_active && job[0].live && live_done && !frame_active && (!next_valid || drop_done);
   assign idle_end = idle_now && idle_before && job_end_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
