@@ -299,6 +299,7 @@ module usr_extract_fetch (
 
   // A live job is ended by the realigner.
   logic over;
+  logic dropped;
   assign over = job_over && job_over_live && live && pushed && job_over_flow == flow;
 
   // ---------------------------------------------------------------------------
@@ -642,6 +643,7 @@ module usr_extract_fetch (
       recheck <= 1'b0;
       checked <= 1'b0;
       stop_kept <= 1'b0;
+      dropped <= 1'b0;
     end else if (clear) begin
       state <= FETCH_IDLE;
       ahead_flight <= 1'b0;
@@ -657,7 +659,10 @@ module usr_extract_fetch (
       in_segment <= 1'b0;
       ahead <= 1'b0;
       ahead_job <= 1'b0;
+      dropped <= 1'b0;
     end else begin
+      dropped <= drop && drop_flow == flow;
+
       // Our segment's release is done once the flow's tail is its last cell.
       if (front_here && (front_tail == walk_cell || ((in_segment || seen_tail) && view_ended
                                                      && front_tail == view_cell))) begin
@@ -979,9 +984,10 @@ module usr_extract_fetch (
 
         // End of the flow's bytes in a live job. A job that has handed the
         // realigner nothing has nothing to send when the front end drops the
-        // flow, for example after its live segment was lost, so it ends here.
+        // flow, for example after its live segment was lost, so it ends here
+        // a cycle after the drop starts.
         FETCH_WAIT: begin
-          if (over || (!pushed && drop && drop_flow == flow)) begin
+          if (over || (!pushed && dropped)) begin
             state <= FETCH_IDLE;
           end else if (enter_handed) begin
             // The front end has already handed this segment over, so it is
