@@ -1433,11 +1433,11 @@ against a reference model.
        wait or are being sent, after which a new flow's frame must leave
        whole
 
-Three runs written from the interface specification fail on the present
-RTL. Two concern cut-through, and one the pace of stored frames. They stay out of the bench's run list,
-because a failing run stops the mutant and coverage checks, and
-``make fault-runs`` runs them. Each is a listed miss until the extractor
-passes it, and then it joins the bench.
+One run written from the interface specification fails on the present RTL,
+on the pace of stored frames. It stays out of the bench's run list, because
+a failing run stops the mutant and coverage checks, and ``make fault-runs``
+runs it. It is a listed miss until the extractor passes it, and then it joins
+the bench.
 
 .. list-table::
    :header-rows: 1
@@ -1452,14 +1452,6 @@ passes it, and then it joins the bench.
        first beat leaves 16 or more cycles after its last segment's last
        beat; that margin is the bench's own, since the specification gives
        none
-
-test=cut_through_split failed in the same way until the parser took its
-decisions on landed read data a cycle later, and has joined the bench. It
-now ends with the pointer cases, on which it fails on the present RTL, so
-the bench does too. Their frames never leave and their cells stay held,
-because the front end waits in its drain after the pointer check has
-given up the fetcher's read ahead, and the realigner never ends the live
-job that read ahead.
 
 test=cut_through_behind itself fails on the present RTL in its back-pressure
 cases, which it runs last. With 64- and 72-byte segments back to back the front

@@ -10,8 +10,7 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size, every
-run of the bench but test=cut_through_split and test=cut_through_behind
-passes on it, and the coverage
+run of the bench but test=cut_through_behind passes on it, and the coverage
 check runs in CI. The
 mutant check misses its bar on the present RTL and is listed open. The flow
 goes through synthesis, the scripted floorplan, scan stitching, placement,
@@ -22,8 +21,8 @@ Detailed routing of run s16 was stopped in its fourth pass with about
 41,000 violations left, most of them on Metal2, so there is no GDS and no
 whole sign-off run yet. Placed timing on the present RTL misses its target
 by about 1 ns, and the output rate is just short of one beat per cycle. Every open item is listed with its
-figure in `signoff/pending`, and three failing testbench runs are listed
-misses (`make fault-runs`).
+figure in `signoff/pending`, and one failing testbench run is a listed
+miss (`make fault-runs`).
 
 ![Layout after global routing](runs/layout.png)
 
