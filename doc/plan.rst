@@ -313,7 +313,10 @@ and a segment dropped at its header beat empties its entry. Word 1 of the
 head cell, which holds the first LEN field or the end of a partial header,
 is asked for as soon as the header is checked. With a partial header the
 check waits for the completed LEN field and is acted on a cycle after it is
-made.
+made. A
+cut-through release carries no head cell, so until the front end has the
+segment's head cell, its cell register takes data of that head cell only,
+never by the cell number that came with the release.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -331,11 +334,27 @@ When the front end drops the rest of a flow's bytes, for a lost segment or an
 oversized frame, the back end's live job must end without waiting for the
 drop, since the drop waits for the back end to let go of the flow. The
 fetcher stops at a dropped segment, and the live job ends once its complete
-frames have gone, whatever it still holds behind them. A frame still going
-ends aborted. After a lost segment nothing of it counts as complete, so the
-front end takes back the ready position it handed over with the segment, and
-a job that ran into the lost cells is not queued again. The queue is then
-closed without a walk, because those cells are the ingress's to return.
+frames have gone, whatever it still holds behind them, a frame whose LEN
+field it has already seen included. A frame still going ends aborted. A
+fetcher job that has handed the realigner nothing ends by itself. After a
+lost segment nothing of it counts as complete, so the front end takes back
+the ready position it handed over with the segment, and a job that ran into
+the lost cells is not queued again. This also holds for a segment lost after
+the front end's check has confirmed the back end's read ahead on it, but
+before the segment was handed over.
+
+The ingress returns every cell of a lost segment, and the extractor returns
+the rest of the flow's queue, so each cell must come back exactly once. The
+realigner marks each cell it takes as live while its segment's last beat is
+still to come, and clears the marks when a cut-through segment's last beat
+is written, since a segment that is whole can no longer be lost. Once the
+front end has lost the flow's live segment, the job hands back no more
+cells, and its state write names the first cell of the flow that it has not
+handed back. If that cell is live, every cell from it on belongs to the lost
+segment, and the queue is closed. Otherwise the front end walks the queue
+from that cell to the flow's old tail and returns it. The realigner cannot
+cut a chain at the lost segment's head itself, because it does not know the
+cell in front of it.
 
 A segment dropped at its header beat while the flow has no partial frame
 takes nothing from the flow, and the drop is not waited for. The queue keeps
@@ -460,7 +479,10 @@ and the realigner ends the job once it has sent everything it was given. A
 granted segment that carries on a frame begun before it is streamed only by
 the live job that already runs, because that frame may be one that ended
 aborted and waits for its last byte. Otherwise the segment is parsed and its
-frames leave as stored frames.
+frames leave as stored frames. A hand-over that the back end has not taken by
+the time the front end has parsed the whole segment is dropped, and the
+segment's frames are then sent as stored frames, because a waiting hand-over
+keeps every other flow off the back end.
 
 
 Memories
@@ -1420,7 +1442,12 @@ against a reference model.
        or a length past 2,048 bytes, after which the flow's next frame and
        another flow's frame must leave, and three granted segments back to
        back with the third failing at its header or second beat, after a
-       first segment of 136, 1,000 or 2,048 bytes
+       first segment of 136, 1,000 or 2,048 bytes. Last, twenty flows whose
+       stored frames are being sent, or have just gone, when the flow's next
+       segment is granted and breaks at its header, first payload beat, last
+       beat or 2,048th byte, some with a granted segment of whole frames
+       between and some under a throttled output. STATUS must show 512
+       free cells at the end
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
@@ -1441,7 +1468,12 @@ against a reference model.
        must still be granted and must cost no frame of the segments around
        it
    * - test=cut_through_split
-     - A MAC header split over three cut-through segments must leave whole,
+     - First two patterns of short segments on random channels, of eight
+       flows and of twelve. In the first a read lands while a granted
+       segment's head cell is still unknown, and in the second a held frame
+       ends aborted with its job's first word still queued. Aborted frames
+       are not counted in this run. Then a MAC header split over three
+       cut-through segments must leave whole,
        ahead of the next frame. Also cut-through segments back to back with
        every header field that the block ignores set (the reserved bit,
        sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0),

@@ -33,6 +33,9 @@ module usr_extract_fetch (
   input  logic [8:0]                   live_after,
   input  logic [8:0]                   live_head,
   input  logic [5:0]                   live_head_index,
+  // the front end drops the rest of a flow's bytes
+  input  logic                         drop,
+  input  logic [7:0]                   drop_flow,
   // cut-through segment the front end has not yet checked, and a job of
   // our own on it when the back end is idle as its release is taken
   input  logic                         spec_take,
@@ -63,6 +66,7 @@ module usr_extract_fetch (
   output logic [8:0]                   open_cell,
   output logic [5:0]                   open_first,
   output logic                         open_live,
+  output logic                         open_writing,
   output logic                         open_job,
   output logic                         open_spec,
   output logic                         close_valid,
@@ -297,6 +301,7 @@ module usr_extract_fetch (
 
   // A live job is ended by the realigner.
   logic over;
+  logic dropped;
   assign over = job_over && job_over_live && live && pushed && job_over_flow == flow;
 
   // ---------------------------------------------------------------------------
@@ -498,6 +503,8 @@ module usr_extract_fetch (
   assign open_cell = walk_cell;
   assign open_first = first;
   assign open_live = in_segment;
+  // The ingress returns the cell if its segment breaks before the last beat.
+  assign open_writing = in_segment && !(view_ended && !view_dropped);
   assign open_job = !pushed;
   assign open_spec = ahead && !spec_confirm;
 
@@ -640,6 +647,7 @@ module usr_extract_fetch (
       recheck <= 1'b0;
       checked <= 1'b0;
       stop_kept <= 1'b0;
+      dropped <= 1'b0;
     end else if (clear) begin
       state <= FETCH_IDLE;
       ahead_flight <= 1'b0;
@@ -655,7 +663,10 @@ module usr_extract_fetch (
       in_segment <= 1'b0;
       ahead <= 1'b0;
       ahead_job <= 1'b0;
+      dropped <= 1'b0;
     end else begin
+      dropped <= drop && drop_flow == flow;
+
       // Our segment's release is done once the flow's tail is its last cell.
       if (front_here && (front_tail == walk_cell || ((in_segment || seen_tail) && view_ended
                                                      && front_tail == view_cell))) begin
@@ -975,9 +986,12 @@ module usr_extract_fetch (
           end
         end
 
-        // End of the flow's bytes in a live job
+        // End of the flow's bytes in a live job. A job that has handed the
+        // realigner nothing has nothing to send when the front end drops the
+        // flow, for example after its live segment was lost, so it ends here
+        // a cycle after the drop starts.
         FETCH_WAIT: begin
-          if (over) begin
+          if (over || (!pushed && dropped)) begin
             state <= FETCH_IDLE;
           end else if (enter_handed) begin
             // The front end has already handed this segment over, so it is

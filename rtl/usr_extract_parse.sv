@@ -88,6 +88,8 @@ module usr_extract_parse (
   input  logic [3:0]                   before_last_bytes,
   output logic                         segment_fail,
   output logic [2:0]                   own_id,
+  // the flow's live segment was lost, while we drop the rest of its bytes
+  output logic                         flow_lost,
   // header word of the newest cut-through segment, from any read of it
   input  logic                         header_valid,
   input  logic [2:0]                   header_id,
@@ -103,7 +105,6 @@ module usr_extract_parse (
   output logic [7:0]                   live_flow,
   input  logic                         live_taken,
   output logic                         streaming,
-  output logic                         live_over,
   output logic                         live_after_valid,
   output logic [8:0]                   live_after,
   output logic [8:0]                   live_head,
@@ -274,10 +275,12 @@ module usr_extract_parse (
   logic        landing;
 
   // Before its header is checked, a cut-through segment's head cell is
-  // caught as the back end reads it.
+  // caught as the back end reads it. A cut-through release carries no head
+  // cell, so nothing lands by the cell number until we have the head's.
   logic early_head;
   logic segment_mine;
   logic cell_stale;
+  logic cell_known;
 
   // The head cell compares are made against both records at once, which
   // keeps the record choice off the path into the LEN field.
@@ -290,7 +293,7 @@ module usr_extract_parse (
   assign data_head_before = data_cell == before_head;
   assign cell_head_now = cell_id == segment_head;
   assign cell_head_before = cell_id == before_head;
-  assign landing = data_valid && (data_cell == cell_id
+  assign landing = data_valid && ((data_cell == cell_id && cell_known)
                                   || (early_head && (segment_mine ? data_head_now : data_head_before)));
   assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
@@ -770,6 +773,7 @@ module usr_extract_parse (
   // While we drop the rest of the flow's bytes, the back end's live job ends
   // once it has sent the complete frames, whatever it still holds behind them.
   assign drop = state == PARSE_END || state == PARSE_SAVE || state == PARSE_DRAIN;
+  assign flow_lost = lost_live && drop;
 
   // A new queue needs no drain when the flow has none and the back end has
   // nothing of it.
@@ -946,6 +950,7 @@ module usr_extract_parse (
       lead_count <= '0;
       cell_have <= '0;
       cell_id <= '0;
+      cell_known <= 1'b0;
       cell_index <= '0;
       cell_pred <= '0;
       cell_next <= '0;
@@ -961,7 +966,6 @@ module usr_extract_parse (
       live_request <= 1'b0;
       live_flow <= '0;
       streaming <= 1'b0;
-      live_over <= 1'b0;
       live_after_valid <= 1'b0;
       live_after <= '0;
       live_head <= '0;
@@ -988,7 +992,6 @@ module usr_extract_parse (
       want_valid <= 1'b0;
       live_request <= 1'b0;
       streaming <= 1'b0;
-      live_over <= 1'b0;
       live_after_valid <= 1'b0;
       spec_valid <= 1'b0;
       free_request <= 1'b0;
@@ -1005,7 +1008,6 @@ module usr_extract_parse (
       count_frame_drop <= 1'b0;
       count_frame_error <= 1'b0;
       segment_fail <= 1'b0;
-      live_over <= 1'b0;
 
       // Back-end writes keep our copy of the flow current.
       if (back_write && back_flow == flow) begin
@@ -1018,6 +1020,9 @@ module usr_extract_parse (
       if (cell_stale) begin
         cell_id <= seen_head;
         cell_have <= view_have;
+      end
+      if (early_head) begin
+        cell_known <= 1'b1;
       end
       if (landing) begin
         for (int w = 0; w < 8; w++) begin
@@ -1343,9 +1348,9 @@ module usr_extract_parse (
             walk_asked <= 1'b0;
             // A queue opened inside a lost cut-through segment holds only
             // cells that the ingress has already returned, so it is closed
-            // without a walk or a return. So is a queue whose head the back
-            // end took into the lost segment, past the last complete frame.
-            if (queue_lost || st.head != st.ready) begin
+            // without a walk or a return. After a lost segment the back end
+            // leaves the queue open only from a cell in front of it.
+            if (queue_lost) begin
               st.open <= 1'b0;
               state <= PARSE_RETURN;
             end else if (!st.open) begin
@@ -1455,9 +1460,13 @@ module usr_extract_parse (
           queue_lost <= queue_new;
           then_go <= THEN_COMMIT;
           lead_valid <= 1'b0;
-          if (started_live) begin
+          // The back end may stream the segment once the check has
+          // confirmed its read ahead, before we hand it over.
+          if (started_live || streaming) begin
             // Nothing of the segment counts as complete any more.
-            st.ready <= ready_live;
+            if (started_live) begin
+              st.ready <= ready_live;
+            end
             lost_live <= 1'b1;
             live_request <= 1'b0;
             state <= PARSE_END;
@@ -1584,9 +1593,12 @@ module usr_extract_parse (
           end else if (state_write && state_grant) begin
             ex_partial_valid <= st.sync && st.partial != PARTIAL_NONE;
             ex_partial_flow <= flow;
+            // A hand-over the back end has not taken yet is dropped, since
+            // the segment's frames are now ready as stored ones. Waiting
+            // for it would keep every other flow off the back end.
             if (started_live) begin
               streaming <= 1'b0;
-              live_over <= 1'b1;
+              live_request <= 1'b0;
             end
             want_valid <= 1'b0;
             state <= PARSE_IDLE;
@@ -1622,7 +1634,7 @@ module usr_extract_parse (
             count_frame_error <= 1'b1;
             if (started_live) begin
               streaming <= 1'b0;
-              live_over <= 1'b1;
+              live_request <= 1'b0;
               started_live <= 1'b0;
             end
             st.sync <= 1'b0;
@@ -1694,6 +1706,7 @@ module usr_extract_parse (
         ready_due <= 1'b0;
         first_kind <= FIRST_NONE;
         cell_id <= rel_head;
+        cell_known <= !(rel_ct && rel_segment);
         cell_index <= '0;
         cell_have <= '0;
         cell_next_known <= 1'b0;

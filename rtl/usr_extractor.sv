@@ -136,13 +136,14 @@ module usr_extractor (
   logic [7:0]  live_flow;
   logic        live_taken;
   logic        streaming;
-  logic        live_over;
+  logic        flow_lost;
   logic        live_after_valid;
   logic [8:0]  live_after;
   logic [8:0]  live_head;
   logic        live_continues;
   logic [5:0]  live_head_index;
   logic        segment_fail;
+  logic        segment_complete;
   logic        abort_request;
   logic        abort_done;
   logic        spec_take;
@@ -212,6 +213,7 @@ module usr_extractor (
   logic [8:0]  open_cell;
   logic [5:0]  open_first;
   logic        open_live;
+  logic        open_writing;
   logic        open_job;
   logic        open_spec;
   logic        close_valid;
@@ -1111,6 +1113,10 @@ module usr_extractor (
   // ---------------------------------------------------------------------------
   // Parts
 
+  // The ingress puts a segment's last beat on the bus only if the segment is
+  // whole, and then no longer returns its cells.
+  assign segment_complete = ct_beat_valid && ct_beat_last && !clear;
+
   usr_extract_monitor u_monitor (
     .clk(clk),
     .rst_n(rst_n),
@@ -1226,6 +1232,7 @@ module usr_extractor (
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
     .own_id(own_id),
+    .flow_lost(flow_lost),
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
@@ -1238,7 +1245,6 @@ module usr_extractor (
     .live_flow(live_flow),
     .live_taken(live_taken),
     .streaming(streaming),
-    .live_over(live_over),
     .live_after_valid(live_after_valid),
     .live_after(live_after),
     .live_head(live_head),
@@ -1285,6 +1291,8 @@ module usr_extractor (
     .live_after(live_after),
     .live_head(live_head),
     .live_head_index(live_head_index),
+    .drop(fe_drop),
+    .drop_flow(fe_front_flow),
     .spec_take(spec_take),
     .spec_take_flow(take_flow),
     .spec_valid(spec_valid),
@@ -1311,6 +1319,7 @@ module usr_extractor (
     .open_cell(open_cell),
     .open_first(open_first),
     .open_live(open_live),
+    .open_writing(open_writing),
     .open_job(open_job),
     .open_spec(open_spec),
     .close_valid(close_valid),
@@ -1374,6 +1383,7 @@ module usr_extractor (
     .open_cell(open_cell),
     .open_first(open_first),
     .open_live(open_live),
+    .open_writing(open_writing),
     .open_job(open_job),
     .open_spec(open_spec),
     .close_valid(close_valid),
@@ -1403,8 +1413,8 @@ module usr_extractor (
     .front_holds(fe_holding),
     .front_holds_flow(fe_front_flow),
     .streaming(streaming),
-    .live_over(live_over),
-    .segment_failed(segment_fail),
+    .segment_complete(segment_complete),
+    .flow_lost(flow_lost),
     .fetch_quiet(fetch_quiet),
     .fetch_stopped(fetch_stopped),
     .reads_held(reads_held),
