@@ -542,9 +542,17 @@ module usr_extractor (
   // is still running, since that frame may be one that was aborted and waits
   // for its last byte.
   logic live_running;
+  logic live_closed;
+
+  // A live request whose flow's queue is closed has nothing left to stream,
+  // and its head lies in a returned cell. This happens when a stored job of
+  // the flow was running as the segment came, took the segment's frames up
+  // to their end and closed the queue at its state write.
+  assign live_closed = (back_write && commit_flow == live_flow && !commit_state.open)
+                       || (front_write && fe_flow == live_flow && !fe_wdata.open);
   assign live_running = (fetch_owner_valid && fetch_live && fetch_owner_flow == live_flow)
                         || (next_holds && next_live && next_flow == live_flow);
-  assign live_taken = live_request && (live_running || live_continues || live_pick);
+  assign live_taken = live_request && (live_running || live_continues || live_pick || live_closed);
   assign live_pick = live_request && !live_running && !live_continues && next_state == NEXT_EMPTY
                      && !held_by_back(live_flow) && !(fe_holding && fe_flow == live_flow && !streaming);
   assign pick = next_state == NEXT_EMPTY && !clear && (live_pick || (candidate_valid && !live_request));
