@@ -42,6 +42,7 @@ module usr_extract_parse (
   input  logic                         back_head_at_end,
   input  logic                         back_owns,
   input  logic                         back_parked,
+  input  logic                         ahead_own,
   output logic                         make_ready,
   // payload reads, and the data of every extractor read
   output logic                         read_request,
@@ -777,17 +778,24 @@ module usr_extract_parse (
 
   // What the back end ran ahead on is good when the segment carries on the
   // flow's live job, or starts a new queue at its first byte.
+  // A job of the back end's own on the segment starts at its first byte, so
+  // it serves only a new queue. The flow may then be held by a job of its
+  // complete frames that waits behind it, which the segment does not carry on.
+  logic back_carries;
+  assign back_carries = back_owns && !ahead_own;
+
   always_comb begin
     spec_confirm = 1'b0;
     spec_cancel = 1'b0;
     // A segment that the ingress has already dropped is never confirmed,
     // because a frame held open for it must keep its last bytes to end on.
     if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER && !broken_mine
-        && (check_header == CHECK_NEW || ((check_header == CHECK_CHAIN || check_header == CHECK_BODY) && back_owns))) begin
+        && (check_header == CHECK_NEW
+            || ((check_header == CHECK_CHAIN || check_header == CHECK_BODY) && back_carries))) begin
       spec_confirm = 1'b1;
     end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
       case (check)
-        CHECK_CHAIN, CHECK_SHORT, CHECK_BODY: spec_confirm = back_owns;
+        CHECK_CHAIN, CHECK_SHORT, CHECK_BODY: spec_confirm = back_carries;
         CHECK_NEW: spec_confirm = 1'b1;
         default: spec_confirm = 1'b0;
       endcase

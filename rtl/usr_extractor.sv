@@ -132,6 +132,7 @@ module usr_extractor (
   logic        fe_holding;
   logic        fe_holding_cut;
   logic        fe_back_owns;
+  logic        fe_ahead_own;
   logic        live_request;
   logic [7:0]  live_flow;
   logic        live_taken;
@@ -451,6 +452,7 @@ module usr_extractor (
   endfunction
 
   assign fe_back_owns = held_by_back(fe_flow);
+  assign fe_ahead_own = fetch_owner_valid && fetch_owner_spec && fetch_owner_flow == fe_flow;
   assign fe_back_parked = fetch_parked && fetch_owner_flow == fe_flow;
 
   // ---------------------------------------------------------------------------
@@ -1191,6 +1193,7 @@ module usr_extractor (
     .back_head_at_end(commit_state.head_at_end),
     .back_owns(fe_back_owns),
     .back_parked(fe_back_parked),
+    .ahead_own(fe_ahead_own),
     .make_ready(fe_make_ready),
     .read_request(fe_read_request),
     .read_cell(fe_read_cell),
