@@ -462,6 +462,23 @@ the live job that already runs, because that frame may be one that ended
 aborted and waits for its last byte. Otherwise the segment is parsed and its
 frames leave as stored frames.
 
+When the back end is idle as a granted segment's release is taken, it starts
+a job of its own on the segment at once, from the segment's first byte, and
+reads it ahead of the front end's check. Such a job is kept only when the
+check finds that the segment starts a new queue. Any other outcome ties the
+segment to a queue or a frame before it, so the job is given up, also when
+a job for the flow's complete frames has been picked behind it in the
+meantime. Only a live job that is already running can carry on into the
+segment.
+
+A live job is asked for when the front end hands a granted segment over,
+and it starts once the back end has let go of the flow. A stored job of the
+flow that is still being fetched then takes the segment's complete frames
+along, since the fetcher follows the flow's ready position. If that job
+then ends with the queue empty, the queue is closed and its last cell goes
+back, so the request is dropped whenever the flow's queue closes. Otherwise
+the live job would start in the returned cell.
+
 
 Memories
 ========
@@ -1447,10 +1464,15 @@ against a reference model.
        sid_cluster 7, request 0xFFFF, and pointer 0x3FFF where pfv is 0),
        and a cut-through segment that ends 1 to 12 bytes into a frame with
        the flow's next segment one or two idle cycles behind it, followed by
-       a new flow's frame on another channel. Last, a segment whose pointer
+       a new flow's frame on another channel. Then a segment whose pointer
        skips filler bytes, right behind a cut-through segment of the flow
        that ended on a frame boundary, which counts FRAME_ERROR, and the
-       frames from the pointer must leave
+       frames from the pointer must leave. Last, a granted segment whose frame
+       a stored job of its flow takes along before closing the queue, after
+       which another flow's frame must leave, and a granted segment that the
+       idle back end reads ahead while a job for the flow's complete frames is
+       picked behind it, with the frame before it split 3 bytes into its MAC
+       header, which must leave whole
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every

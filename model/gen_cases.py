@@ -2170,7 +2170,13 @@ def cut_through_split():
     split_after_pause(case, 20, 60, CONTROL_SLACK)
     case.drain()
     flows = synchronised(case, 100, 12)
-    case.end_at = pointer_behind(case, flows, 400, (100, 200, 508), (0, 1))
+    pointer_behind(case, flows, 400, (100, 200, 508), (0, 1))
+    case.drain()
+    flows = synchronised(case, 60, 3)
+    stored_job_then_granted(case, flows, 400)
+    case.drain()
+    flows = synchronised(case, 60, 2)
+    case.end_at = read_ahead_behind_stored_job(case, flows, 400)
     return case
 
 
@@ -2251,19 +2257,14 @@ def failing_under_pressure(case, flows, time, sizes, levels):
 
 
 
-# Reduced cases of failures found by random probes of the extractor and the window. No run calls them
-# yet. Each reproduces its failure on the RTL at commit 10c4e1f.
+# Reduced cases of failures found by random probes of the extractor and the window, each failing on the
+# RTL at commit 10c4e1f. test=cut_through_split runs the first two, and no run calls the others yet.
 
 def stored_job_then_granted(case, flows, time):
-    """Failure: the back end starts a live job on a queue that has just closed, and hangs in it.
-
-    Another flow's segment is in progress when flow A's segment of one 500-byte frame opens, so that
-    segment is stored. Its frame is still leaving when A's next segment, one 43-byte frame that ends
-    with the segment, is granted, and that frame joins the stored job. The job end closes A's queue
-    and returns its tail cell, and the back end at once takes a live job for A at that cell, which
-    waits for A's next segment and holds the back end. A frame of a third flow then never leaves
-    (first failure: "Frame ... of flow C (56 bytes) never arrived"). Once the cell is used again, the
-    link that A's next segment writes behind it breaks the chain of the cell's new segment. Needs
+    """A granted segment of one 43-byte frame comes while flow A's stored 500-byte frame is still being
+    sent, and the stored job takes the new frame along. The job then ends with A's queue empty, closes
+    it and returns its last cell, so the live job asked for with the segment must not start there. A
+    third flow's frame must leave, and the cell must not be linked into A's queue again. Needs
     cut-through on and three synchronised flows."""
     flow, blocking, other = flows[:3]
     case.frame(blocking, 192)
@@ -2282,19 +2283,13 @@ def stored_job_then_granted(case, flows, time):
 
 
 def read_ahead_behind_stored_job(case, flows, time):
-    """Failure: a read-ahead job is confirmed because a job of the same flow waits to start, and
-    sends from the middle of a frame.
-
-    Another flow's segment is in progress when flow A's 44-byte segment opens, so it is stored. It
-    holds an 8-byte and a 17-byte frame and the first 11 bytes of a 17-byte frame. 140 cycles later
-    A's 23-byte segment is granted. It ends that frame and a 6-byte one and stops 3 bytes into a
-    MAC header. A's 27-byte segment follows on the same channel and is granted too. The back end,
-    idle, reads ahead on it, and the front end confirms the read-ahead because the job for the two
-    complete frames waits in the back end's next slot and counts as the back end holding the flow.
-    The frame then starts at the last segment's first byte (first failure: "aborted frame of flow A
-    (52 bytes) is no prefix of its expected frame", its bytes from stream byte 107). With the second
-    segment 2 bytes shorter, ending 1 byte into the header, the back end hangs instead. Needs
-    cut-through on and two synchronised flows, and time of at least 3."""
+    """Flow A's 44-byte stored segment holds an 8-byte and a 17-byte frame and 11 bytes of a 17-byte
+    frame. A's 23-byte granted segment ends that frame and a 6-byte one and stops 3 bytes into a MAC
+    header, and A's 27-byte granted segment follows at once on the same channel. Its release is taken
+    as the two complete frames become ready, so the back end starts a job of its own on it, and the
+    job for those frames is picked behind it. That read ahead starts at the segment's first byte and
+    must be given up, so that the frame begun in the header leaves whole. Needs cut-through on, two
+    synchronised flows, and time of at least 3."""
     flow, other = flows[:2]
     for length in (8, 17, 17, 6, 55):
         case.frame(flow, length)
