@@ -132,6 +132,7 @@ module usr_extractor (
   logic        fe_holding;
   logic        fe_holding_cut;
   logic        fe_back_owns;
+  logic        fe_ahead_own;
   logic        live_request;
   logic [7:0]  live_flow;
   logic        live_taken;
@@ -453,6 +454,7 @@ module usr_extractor (
   endfunction
 
   assign fe_back_owns = held_by_back(fe_flow);
+  assign fe_ahead_own = fetch_owner_valid && fetch_owner_spec && fetch_owner_flow == fe_flow;
   assign fe_back_parked = fetch_parked && fetch_owner_flow == fe_flow;
 
   // ---------------------------------------------------------------------------
@@ -544,9 +546,17 @@ module usr_extractor (
   // is still running, since that frame may be one that was aborted and waits
   // for its last byte.
   logic live_running;
+  logic live_closed;
+
+  // A live request whose flow's queue is closed has nothing left to stream,
+  // and its head lies in a returned cell. This happens when a stored job of
+  // the flow was running as the segment came, took the segment's frames up
+  // to their end and closed the queue at its state write.
+  assign live_closed = (back_write && commit_flow == live_flow && !commit_state.open)
+                       || (front_write && fe_flow == live_flow && !fe_wdata.open);
   assign live_running = (fetch_owner_valid && fetch_live && fetch_owner_flow == live_flow)
                         || (next_holds && next_live && next_flow == live_flow);
-  assign live_taken = live_request && (live_running || live_continues || live_pick);
+  assign live_taken = live_request && (live_running || live_continues || live_pick || live_closed);
   assign live_pick = live_request && !live_running && !live_continues && next_state == NEXT_EMPTY
                      && !held_by_back(live_flow) && !(fe_holding && fe_flow == live_flow && !streaming);
   assign pick = next_state == NEXT_EMPTY && !clear && (live_pick || (candidate_valid && !live_request));
@@ -1189,6 +1199,7 @@ module usr_extractor (
     .back_head_at_end(commit_state.head_at_end),
     .back_owns(fe_back_owns),
     .back_parked(fe_back_parked),
+    .ahead_own(fe_ahead_own),
     .make_ready(fe_make_ready),
     .read_request(fe_read_request),
     .read_cell(fe_read_cell),
