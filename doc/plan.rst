@@ -1379,9 +1379,10 @@ against a reference model.
        fails on any loss it did not cause, and gives the activity for power.
    * - test=latency
      - ``FIGURE latency_cycles`` with no other traffic, including
-       back-to-back segments of one flow and frames over two segments, and
-       segments that end one to three bytes into a MAC header, each sent
-       once the frames before it have left
+       back-to-back segments of one flow and frames over two segments,
+       segments that end one to three bytes into a MAC header, and a granted
+       segment that completes a held frame and then carries two whole frames,
+       each segment sent once the frames before it have left
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9

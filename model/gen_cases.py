@@ -703,7 +703,8 @@ def latency():
             case.send(segment, time)
             time += segment.beats
         time += 300
-    case.end_at = split_lengths(case, 60, time)
+    time = split_lengths(case, 60, time)
+    case.end_at = held_then_waiting(case, 66, time)
     return case
 
 
@@ -2398,16 +2399,11 @@ def failing_behind_granted(case, flows, time):
 
 
 def held_then_waiting(case, first_flow, time):
-    """Failure: the latency of the last frame of a granted segment that first ends a held frame.
-
-    A granted segment of 249 bytes ends 7 bytes before the end of a 248-byte frame, which is held
+    """A granted segment of 249 bytes ends 7 bytes before the end of a 248-byte frame, which is held
     open. Once that frame has waited 300 cycles, the next segment of 390 bytes is granted. It ends
     the held frame, holds a 196-byte and a 161-byte frame and starts a 69-byte one. The 196-byte
-    frame is not sent while it arrives but starts only after its last byte, so no frame of the flow
-    is being sent when the 161-byte frame's first byte arrives, and that frame leaves 30 cycles after
-    the segment's last beat (the run reports FIGURE latency_cycles 30, against the limit of 14). Probes of 400
-    segments each, sent once the frames before them had left, found such frames at 16 to 31 cycles.
-    Needs cut-through on, and the segments are marked for the latency figure."""
+    frame must stream while the segment arrives, so that the 161-byte frame leaves within the latency
+    limit. Needs cut-through on, and each segment is sent once the frames before it have left."""
     flow = first_flow
     time = sync_flows(case, [flow], time, spacing=300)
     for length in (248, 196, 161, 69, 100):
