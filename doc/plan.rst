@@ -363,8 +363,13 @@ and with both the queue full and the next cell whole while the ingress keeps
 reads back or a cut-through segment streams. It starts the frame anyway once
 the rest of its job is in the queue or nothing more is on the way. These
 terms are registered, so they reach the send decision from flops. A live
-job's frame that starts where the flow's last complete frame ends is cut
-through and starts at once.
+job's frame that starts at or past the end of the flow's last complete frame
+is cut through and starts at once. The front end moves that position only
+when it writes the flow's state, at a segment's hand-over and at its end.
+While a granted segment streams, the realigner therefore sets a flag once the
+end of the last frame it sent reaches the position, so every later frame of
+the segment starts at once too, for example the frame behind a held frame
+that the segment completes.
 
 The framer's send decision is the deepest logic in the realigner, and several
 of its inputs arrive late from the front end and the fetcher, so we keep it

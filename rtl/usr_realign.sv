@@ -1028,8 +1028,8 @@ module usr_realign (
   // started on fewer words runs dry. Once the rest of its job is gathered, or
   // nothing more is on the way, it starts anyway. The queue and slot terms
   // are registered, a cycle late, to keep them out of the send decision. A
-  // live job's frame that starts at the end of its last complete frame is
-  // cut through and does not wait.
+  // live job's frame that starts at or past the end of its last complete
+  // frame is cut through and does not wait.
   logic next_landed;
   logic next_filled;
   logic stock_held;
@@ -1045,7 +1045,27 @@ module usr_realign (
     end
   end
 
-  assign stocked = (job[0].live && !anchor_moved) || gather_done || gather_job != job_number_now || stock_held;
+  // Past the last complete frame
+  // The front end moves the ready position only at a segment's hand-over or
+  // end, so the anchor passes it after the first frame that ends in a
+  // streaming segment. The flag records that the anchor has reached it, and
+  // is cleared when the ready position moves, after which the compare decides.
+  logic ready_moves;
+  logic reached;
+  logic at_ready;
+
+  assign ready_moves = front_write && front_flow == job[0].flow && front_ready != job[0].ready;
+  assign at_ready = job_active ? reached || anchor == job[0].ready : job[0].head == job[0].ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reached <= 1'b0;
+    end else begin
+      reached <= at_ready && !ready_moves && !clear;
+    end
+  end
+
+  assign stocked = (job[0].live && at_ready) || gather_done || gather_job != job_number_now || stock_held;
 
   // The start permission comes late, so every choice below is made both
   // with and without a frame going, and active_now picks one at the end.
