@@ -31,10 +31,10 @@ ci:
 	exit $$status
 
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,goals,coverage,mutants --out build/signoff-ci
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,goals --out build/signoff-bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants

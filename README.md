@@ -81,8 +81,8 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, beside the flow through detailed placement with its checks in every mode, the floorplan and scan check, `signoff run --early` on the placed database, and the supply EM check's fixtures |
-| `make bench` | the testbench on RTL through `signoff` |
+| `make ci` | the test command: sign-off's lock, design, bench, goals, coverage and mutants checks, beside the flow through detailed placement with its checks in every mode, the floorplan and scan check, `signoff run --early` on the placed database, and the supply EM check's fixtures |
+| `make bench` | the testbench on RTL through `signoff`, with the goals that its figures give (throughput, latency) |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
 | `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `supply-em` | the project's own checks (see the plan's Verification section) |
 | `make model` | the two Murphi models (outside CI) |
