@@ -424,7 +424,12 @@ A segment that was granted cut-through can still be dropped while it
 streams, for lack of a cell or for a length error, and is then counted under
 that cause. A frame it was sending ends at once with aborted set (FRAMES_OUT
 and FRAME_ABORT), and the flow goes out of frame sync. The flow's expected
-sequence number stays past the dropped segment, so its bytes are lost.
+sequence number stays past the dropped segment, so its bytes are lost. A drop
+for lack of a cell arms the flow's loss timer and counts as a drop for the
+window rules, as any NOCELL drop does, unless a later segment of the flow was
+released before the dropped segment's last beat. The window rules then take
+the drop to come before that release, which rearmed or disarmed the timer and
+cleared the drop.
 FRAME_DROP may or may not be counted for the frame it ended, and a framing
 error found in the segment before the drop may or may not be counted.
 

@@ -720,7 +720,13 @@ release for its done, because a release would queue behind those of the
 flow's later segments and reach the extractor after them. E already moved
 past the segment at its header, so a LENGTH failure changes no window state. A
 NOCELL failure also arms the drop timer and sets the drop flag, as any NOCELL
-drop does.
+drop does, but only while E still stands just past the segment. A later
+segment can move E before the window manager takes the done. One that ended
+first on another channel is released in order ahead of it, and the next one on
+the same channel can be granted at its header while the done still waits in
+the segment-end queue. The drop came before that move, which already rearmed
+or disarmed the timer, so the done then leaves the window state alone and does
+not clear the unfinished-frame report either.
 
 A held cut-through frame is ended with the aborted flag when another frame
 becomes ready, when ``CT_WAIT`` ticks pass without the next segment, or when

@@ -975,8 +975,114 @@ def cache_pressure(case):
     case.end_at = 1300 + 60 * 120 + 200
 
 
+def hold_cells(case, holder, partner, spare, time):
+    """Held segments of two flows that take all but spare cells. The two missing segments that release
+    them are returned."""
+    case.fill(holder, 56 + 15 * 2040, low=200, high=1518)
+    holding = case.cut(holder, [64] + [2048] * 15)
+    rest = CELLS - 15 * 32 - spare
+    case.fill(partner, 56 + 64 * rest - 8, low=200, high=900)
+    holding += case.cut(partner, [64, 64 * rest])
+    for number, segment in enumerate(holding[1:16] + holding[17:]):
+        case.send(segment, time, channel=number % CORE_CHANNELS)
+    return holding[0], holding[16]
+
+
+def granted_cell_drop_timer(case, flows, time):
+    """A granted segment dropped for lack of a cell arms its flow's drop timer and sets the drop flag.
+
+    Held segments of two flows take all but 8 cells, and flow A's granted segment of 1,000 bytes,
+    which opens a 1,200-byte frame, runs out of cells. The frame ends aborted and E stays past the
+    segment. A then keeps quiet past the loss timeout and comes back 50 sequence numbers ahead, as
+    after a restart. The flush at the timeout must unsynchronise A, so that the new segment
+    resynchronises it. The RTL at commit d99faa7 left the window state alone at the done of every
+    granted segment, and the new segment was dropped as ahead of the window (first failure: "Frame
+    ... of flow A (100 bytes) never arrived"). Needs cut-through on, all 512 cells free at the start,
+    three synchronised flows and a loss timeout of more than 1,800 cycles, and waits past it."""
+    holder, partner, flow = flows[:3]
+    spare = 8
+    missing = hold_cells(case, holder, partner, spare, time)
+    time += 16 * 256 + 200
+    case.csr_read(REGISTERS["STATUS"][0], (spare << 16) | 1, mask=0x03FF_0001, at=time - 100)
+
+    # the granted segment that runs out of cells
+    piece = case.frame(flow, 1200)
+    starved = case.cut(flow, [1000], channels=(0,))[0]
+    case.cut_position[flow] = case.stream(flow).length
+    starved.cut_through = True
+    starved.status = "NOCELL_DROP"
+    if not hasattr(case, "aborts"):
+        case.aborts = []
+    case.aborts.append((flow, piece, drains(case), True))
+    case.send(starved, time)
+    case.send(missing[0], time + starved.beats + 300, channel=1)
+    case.send(missing[1], time + starved.beats + 300, channel=2)
+
+    # quiet past the timeout, then a restart 50 numbers ahead
+    config = case.config
+    time += starved.beats + config.ticks_to_cycles(config.loss_ticks) + config.arm_delay + config.scan_margin + 500
+    case.frame(flow, 100)
+    case.frame(flow, 60)
+    resumed = case.cut(flow, [168], first_seq=(case.next_seq[flow] + 50) % SEQ_MODULO, channels=(3,))[0]
+    case.send(resumed, time)
+    return time + 500
+
+
+def granted_behind_cell_drop(case, flows, time):
+    """Granted segments that run out of cells while a later segment of their flow moves E first.
+
+    Held segments of two flows take all but 3 cells. In each round a flow's granted segment of 304
+    bytes, which opens a 400-byte frame, runs out of cells at its fourth cell, and its three cells come
+    back after its last beat. In the first four rounds the flow's next segment, one whole 56-byte frame,
+    follows on the same channel after 7 to 10 idle cycles. After 7 it is granted before the window
+    takes the dropped segment's done, and after 8 to 10 just after it. In the fifth round the next
+    segment comes on another channel two cycles after the header and ends first, so its in-order
+    release moves E before that done. In the last round the next segment follows after 6 idle
+    cycles, is answered before any cell is back and is stored. With 5 or fewer it would find no cell.
+    In every round the drop comes before E moves past the next segment, so it leaves neither a timer
+    nor the drop flag behind. Each flow then keeps quiet past the loss timeout and goes on in order
+    without a resynchronisation. Needs cut-through on, all 512 cells free at the start, eight
+    synchronised flows and a loss timeout of more than 1,800 cycles, and waits past it."""
+    if not hasattr(case, "aborts"):
+        case.aborts = []
+    holder, partner = flows[:2]
+    spare = 3
+    missing = hold_cells(case, holder, partner, spare, time)
+    time += 16 * 256 + 100
+    case.csr_read(REGISTERS["STATUS"][0], (spare << 16) | 1, mask=0x03FF_0001, at=time - 100)
+    racers = flows[2:8]
+    for flow, delay in zip(racers, (7, 8, 9, 10, None, 6)):
+        piece = case.frame(flow, 400)
+        starved = case.cut(flow, [304], channels=(4,))[0]
+        case.cut_position[flow] = case.stream(flow).length
+        starved.cut_through = True
+        starved.status = "NOCELL_DROP"
+        case.aborts.append((flow, piece, drains(case), True))
+        case.frame(flow, 56)
+        case.send(starved, time)
+        if delay is None:
+            following = case.send(case.cut(flow, [64], channels=(5,))[0], time + 2)
+            case.header_follows(starved, following, 2)
+            case.ends_before(following, starved)
+            time += starved.beats + 60
+        else:
+            following = case.send(case.cut(flow, [64], channels=(4,))[0], time + starved.beats + delay)
+            case.header_follows(starved, following, starved.beats + delay)
+            time += starved.beats + delay + 30
+    case.send(missing[0], time, channel=1)
+    case.send(missing[1], time, channel=2)
+
+    config = case.config
+    time += config.ticks_to_cycles(config.loss_ticks) + config.arm_delay + config.scan_margin + 500
+    for flow in racers:
+        case.frame(flow, 56)
+        case.send(case.cut(flow, [64], channels=(3,))[0], time)
+        time += 20
+    return time + 500
+
+
 def loss():
-    case = Case("loss", 14, watchdog=90_000)
+    case = Case("loss", 14, watchdog=120_000)
     case.aborts = []
     case.config.arm_delay = 100
     case.config.scan_margin = 600
@@ -1172,6 +1278,18 @@ def loss():
             case.header_follows(tail, middle, tail.beats + idle)
             case.stored(middle)
             time += 1000
+    case.drain()
+
+    # A granted segment that runs out of cells arms its flow's drop timer, so the flush at the timeout
+    # unsynchronises the flow
+    flows = synchronised(case, 90, 3)
+    granted_cell_drop_timer(case, flows, 400)
+    case.drain()
+
+    # A granted segment that runs out of cells while a later segment of its flow moves E first, which
+    # must leave no timer behind
+    flows = synchronised(case, 100, 8)
+    granted_behind_cell_drop(case, flows, 400)
     case.drain()
 
     # Every flow loses a segment and holds the one after it, so that each of the 256 timers must
@@ -2312,53 +2430,6 @@ def read_ahead_behind_stored_job(case, flows, time):
     case.frame(other, 50)
     case.send(case.cut(other, [58], channels=(3,))[0], time + 600)
     return time + 900
-
-
-def granted_cell_drop_timer(case, flows, time):
-    """Failure: a granted segment dropped for lack of a cell does not arm its flow's loss timer.
-
-    Held segments of two flows take all but 8 cells, and flow A's granted segment of 1,000 bytes,
-    which opens a 1,200-byte frame, runs out of cells. The frame ends aborted and E stays past the
-    segment. A then keeps quiet past the loss timeout and comes back 50 sequence numbers ahead, as
-    after a restart. The NOCELL drop should have armed the timer and set the drop flag, so that the
-    flush at the timeout unsynchronises A and the new segment resynchronises it. The window manager
-    leaves the state alone at the done of any granted segment, so the segment is dropped as ahead of
-    the window (first failure: "Frame ... of flow A (100 bytes) never arrived"). With the segment
-    numbered E instead, RESYNC reads one short. Needs cut-through on, all 512 cells free at the start,
-    three synchronised flows and a loss timeout of more than 5,000 cycles, and waits past it."""
-    holder, partner, flow = flows[:3]
-    spare = 8
-    case.fill(holder, 56 + 15 * 2040, low=200, high=1518)
-    holding = case.cut(holder, [64] + [2048] * 15)
-    rest = CELLS - 15 * 32 - spare
-    case.fill(partner, 56 + 64 * rest - 8, low=200, high=900)
-    holding += case.cut(partner, [64, 64 * rest])
-    for number, segment in enumerate(holding[1:16] + holding[17:]):
-        case.send(segment, time, channel=number % CORE_CHANNELS)
-    time += 16 * 256 + 200
-    case.csr_read(REGISTERS["STATUS"][0], (spare << 16) | 1, mask=0x03FF_0001, at=time - 100)
-
-    # the granted segment that runs out of cells
-    piece = case.frame(flow, 1200)
-    starved = case.cut(flow, [1000], channels=(0,))[0]
-    case.cut_position[flow] = case.stream(flow).length
-    starved.cut_through = True
-    starved.status = "NOCELL_DROP"
-    if not hasattr(case, "aborts"):
-        case.aborts = []
-    case.aborts.append((flow, piece, drains(case), True))
-    case.send(starved, time)
-    case.send(holding[0], time + starved.beats + 300, channel=1)
-    case.send(holding[16], time + starved.beats + 300, channel=2)
-
-    # quiet past the timeout, then a restart 50 numbers ahead
-    config = case.config
-    time += starved.beats + config.ticks_to_cycles(config.loss_ticks) + config.arm_delay + config.scan_margin + 500
-    case.frame(flow, 100)
-    case.frame(flow, 60)
-    resumed = case.cut(flow, [168], first_seq=(case.next_seq[flow] + 50) % SEQ_MODULO, channels=(3,))[0]
-    case.send(resumed, time)
-    return time + 500
 
 
 def failing_behind_granted(case, flows, time):

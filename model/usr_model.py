@@ -399,8 +399,9 @@ class Reassembler:
         self.expire_until(time, number)
         state = self.flow(number)
         if segment.cut_through:
-            # The window took a cut-through segment at its header, so at its end only a cell drop arms the timer
-            if status == "NOCELL_DROP":
+            # The window took a cut-through segment at its header, so at its end only a cell drop arms the timer,
+            # and only while no later segment has moved E since
+            if status == "NOCELL_DROP" and state.expected == (segment.seq + 1) % SEQ_MODULO:
                 state.drop_seen = True
                 self.arm_loss(state, "drop", time)
             return

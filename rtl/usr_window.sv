@@ -338,7 +338,8 @@ module usr_window #(
   // A cut-through segment was released at its header, so once stored its
   // done only unpins the cache entry and takes no pipeline slot. One that
   // failed on the way goes through to clear the flow's unfinished-frame
-  // report in the loss timer. A dropped segment pushes neither a release nor
+  // report in the loss timer, and after a cell drop to arm the drop timer
+  // and set the drop flag. A dropped segment pushes neither a release nor
   // a chain, so it need not wait for room, which keeps NOCELL drops flowing
   // while the extractor is slow.
   assign done_passes = done_queue[0].cut_through && done_queue[0].status == STATUS_OK;
@@ -780,6 +781,7 @@ module usr_window #(
   logic        in_window;
   logic        not_behind;
   logic        slot_taken;
+  logic        granted_last;
 
   assign located = update_locate_filled ? flow_state_t'(state_rdata[STATE_BITS-1:0]) : update_cached;
   assign position = locate(located, update_seq, update_slot_bit, update_next_seq[3:0], update_next_high, update_next_high_plus, update_high_minus);
@@ -787,6 +789,9 @@ module usr_window #(
   assign in_window = position.in_window;
   assign not_behind = position.not_behind;
   assign slot_taken = position.slot_taken;
+
+  // No later segment has moved E since a granted segment's own grant
+  assign granted_last = located.expected == update_next_seq;
 
   // Cut-through decision
   // The ingress tells whether any other channel was inside a segment when the
@@ -861,9 +866,18 @@ module usr_window #(
         modified = 1'b1;
         if (update_done.cut_through) begin
           // A cut-through segment dropped while it streamed. E moved on at its
-          // header, and the extractor heard of the drop from the ingress.
+          // header, and the extractor heard of the drop from the ingress. The
+          // done acts only while E still stands just past the segment, because
+          // a later segment that moved E since has taken over the timer.
           modified = 1'b0;
-          clear_pending = 1'b1;
+          if (granted_last) begin
+            clear_pending = 1'b1;
+            if (update_done.status == STATUS_NOCELL) begin
+              modified = 1'b1;
+              next_state = arm_for_loss(current, CAUSE_DROP, now);
+              next_state.drop_seen = 1'b1;
+            end
+          end
         end else if (update_done.status == STATUS_NOCELL) begin
           next_state = arm_for_loss(current, CAUSE_DROP, now);
           next_state.drop_seen = 1'b1;
