@@ -1617,3 +1617,61 @@ frame that holds fewer words than that when the run begins pauses for one or
 two cycles after it. This happens 19 times in the 72-byte phase of the run,
 which does not check the pace of its frames. The latency has no margin, and
 every change to the cut-through path is judged against it.
+
+Weaknesses
+----------
+
+Probes of random traffic, reading of the RTL and the mutant check found
+these weaknesses. None of them breaks a bench run, and each is kept here
+until a case shows it or a change removes it.
+
+* The window manager blocks every grant while an open found no cache entry
+  to pin. Removing that counter fails no run, and neither does removing the
+  term that covers a done cancelled behind a run. A probe with a burst of 32
+  flows showed the wrong grant without the counter, with the output still
+  right. The per-entry counts assume that no segment is in flight across a
+  memory sweep.
+* test=bist finds the stale link that a BIST run used to leave at one moment
+  of the walk only, and the clear of the parser's chain flags has no case.
+  The loss timer's tick count and the tick prescaler keep their phase through
+  the sweep.
+* A Capture-DR of BIST_STATUS, or a load of ``csr_rdata``, in the very cycle
+  in which a core reset is asserted can take a mix of old and new bits, and
+  the reset can shorten a ``csr_ack`` pulse. For about 40 ns after a BIST
+  start the status still shows the last result. The read across a core reset
+  in test=core_reset passes on the RTL before its synchroniser too, since
+  zero-delay simulation shows no metastability. FRAME_ABORT under a stalled
+  output has no case of its own.
+* A granted segment that carries on a frame begun in a stored segment does
+  not stream it, and a live job that stopped at the last complete frame in a
+  stored cell does not start again when a granted segment follows. Both are
+  allowed, and such frames leave as stored frames.
+* While a flow's live job waits inside a split MAC header, other flows are
+  granted cut-through only once their frames are ready, as behind a held
+  frame. While the ingress holds back a deferred last cell, no segment is
+  granted, and the cell can wait up to one segment's length behind a granted
+  segment.
+* With 64-byte segments of one flow back to back and every fourth failing at
+  its header, the front end keeps pace only because it asks for word 1 of the
+  head cell at the header check. A granted segment that fails in mid-stream
+  still waits for the back end to drain.
+* The free-cell count at the end of each run misses a leak and a double
+  return that cancel out, which five probe variants did. The lost-segment
+  variants of test=cut_through rely on their timing to be granted, and one
+  short-segment pattern of test=cut_through_split relies on cell 0 being in
+  use at its start, so timing changes elsewhere can stop them from reaching
+  their cases.
+* No case exercises the front end's route by which a later release closing
+  a flow's queue withdraws a pending live request. A read ahead can still
+  start in the cycle in which the flow's frames are made ready, and is then
+  given up at a cost of a few cycles.
+* The bench's latency figure counts every frame that leaves after its
+  segment's last beat, also those that the interface excludes because an
+  earlier frame of the flow was being sent when their first byte arrived. It
+  is therefore stricter than the specification. In random probes such frames
+  reached 15 and 16 cycles, and none of them is in test=latency.
+* The race case of test=loss for a granted segment's cell drop hits the
+  same-channel race only at exactly 7 idle cycles with the present timing.
+  The Murphi message model still ignores a cell drop at a granted segment's
+  done, since rumur was not available to run it again.
+

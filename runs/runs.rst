@@ -245,3 +245,14 @@ router's own count where a run has reached it.
      - 122,650 after the tree
      - 3800.64 x 2373.84
      - `Release repair settings, the tree re-measured <s17.rst>`_
+   * - s18
+     - commit 01f5c22 (extractor, window, word store and counters mended), eight threads, repeaters 600 um apart
+     - global routing, hold repair after global routing still running when recorded
+     - -0.66 after the tree and its setup repair; -0.768 after setup repair at global routing
+     - -59.8 after the tree; -307 at global routing
+     - 1,323 hold buffers after the tree
+     - 0 at extra iteration 19 before repair
+     - not routed
+     - 125,805 after the tree
+     - 3832.32 x 2396.52
+     - `The reworked extractor placed, repaired and routed <s18.rst>`_
