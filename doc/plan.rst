@@ -1511,12 +1511,18 @@ against a reference model.
        a new flow's frame on another channel. Then a segment whose pointer
        skips filler bytes, right behind a cut-through segment of the flow
        that ended on a frame boundary, which counts FRAME_ERROR, and the
-       frames from the pointer must leave. Last, a granted segment whose frame
+       frames from the pointer must leave. Then a granted segment whose frame
        a stored job of its flow takes along before closing the queue, after
        which another flow's frame must leave, and a granted segment that the
        idle back end reads ahead while a job for the flow's complete frames is
        picked behind it, with the frame before it split 3 bytes into its MAC
-       header, which must leave whole
+       header, which must leave whole. Last, short segments of a flow,
+       each granted, with ``m_axis_tready`` high one cycle in 16 or 32, so
+       that the live job walks their cells far behind the input, and a
+       granted segment behind them that fails at its last beat. The output
+       then runs free, the walk of those one-cell segments cannot keep up
+       with it, and every whole frame of the short segments must still
+       leave whole and in order
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every

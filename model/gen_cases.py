@@ -2351,8 +2351,36 @@ def pointer_behind(case, flows, time, sizes, channels):
     return time
 
 
+def lost_behind_backlog(case, flows, time, variants):
+    """Short segments of a flow, one every 10 to 16 cycles and each granted cut-through, while
+    m_axis_tready is high one cycle in 16 or 32, so that the live job walks their one-cell segments
+    far behind the input and more slowly than the output can take them. The flow's next segment is
+    granted too and fails at its last beat, inside a frame that began in the short segments, and the
+    output runs free from its header. The whole frames of the short segments must still leave whole
+    and in order while the front end drops the flow behind them."""
+    for flow, (level, count, size, spacing) in zip(flows, variants):
+        case.fill(flow, count * (size - 8) - 10, low=20, high=60)
+        case.frame(flow, 10 + 195 + 20)
+        case.fill(flow, 400 - 20, low=40, high=150)
+        # a last beat of three bytes, so that the split keep is not contiguous
+        segments = case.cut(flow, [size] * count + [203, 408], channels=(0,))
+        broken, following = segments[-2:]
+        broken.keep_mode = KEEP_LAST_SPLIT
+        broken.cut_through = True
+        case.optional_segments.add(broken)
+        case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=level)
+        for segment in segments[:-2]:
+            case.send(segment, time)
+            time += spacing
+        case.send(broken, time)
+        case.send(following, time + 1200, channel=2)
+        case.control(OP_TREADY, time, flags=TREADY_ON)
+        time += 2000
+    return time
+
+
 def cut_through_split():
-    case = Case("cut_through_split", 24, watchdog=100_000)
+    case = Case("cut_through_split", 24, watchdog=150_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
 
     # Short segments of eight flows, and then of twelve, as the run's first traffic. In the first
@@ -2379,7 +2407,13 @@ def cut_through_split():
     stored_job_then_granted(case, flows, 400)
     case.drain()
     flows = synchronised(case, 60, 2)
-    case.end_at = read_ahead_behind_stored_job(case, flows, 400)
+    read_ahead_behind_stored_job(case, flows, 400)
+    case.drain()
+    variants = [(0x10, 40, 24, 12), (0x10, 80, 24, 10), (0x08, 40, 16, 16), (0x10, 80, 24, 12)]
+    flows = synchronised(case, 200, len(variants))
+    case.end_at = lost_behind_backlog(case, flows, 400, variants)
+    # The frame that a failing cut-through segment cut short may or may not count as dropped.
+    case.counter_overrides = {"FRAME_DROP": (0, len(variants), COUNTER_RANGE)}
     return case
 
 
