@@ -1444,7 +1444,10 @@ against a reference model.
        per cycle while ``m_axis_tready`` is high. The bench takes a frame as
        stored when its first beat leaves 16 or more cycles after its last
        segment's last beat, a margin of its own, since the specification
-       gives none
+       gives none. Last, a stored segment followed by cut-through segments
+       that each start a frame at their first byte, so that the first may be
+       granted while the back end takes up the stored frames, and its live
+       job must wait until they have left
    * - test=loss
      - Single gaps, 20 consecutive lost segments, a flow whose numbering
        restarts, a flow that falls silent in mid-frame, the review's own

@@ -838,7 +838,11 @@ def reorder():
     stored_pace(case, 25)
     case.drain()
     case.configure(cut_through=True)
-    case.end_at = streaming_flow(case, 80, 82, 92) + 500
+    streaming_flow(case, 80, 82, 92)
+    case.drain()
+    granted_behind_stored(case, 84, 86, 1)
+    case.drain()
+    case.end_at = granted_behind_stored(case, 88, 90, 4) + 500
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
     return case
 
@@ -862,6 +866,34 @@ def streaming_flow(case, flow, other, seed):
         case.send(blockers[number], time)
         for index, segment in enumerate(case.cut(flow, sizes, channels=(0,))):
             segment.paced = True
+            case.send(segment, time + 3)
+            time += segment.beats
+            if index == 0:
+                time += case.random.randint(40, 120)
+        time += 400
+    case.send(blockers[rounds], time)
+    case.random = shared
+    return time
+
+
+def granted_behind_stored(case, flow, other, seed, rounds=12):
+    """A segment of one flow that is stored because another flow's segment is in progress at its
+    header, and 40 to 120 cycles later the flow's next segments back to back, each granted
+    cut-through and each starting a frame at its first byte. The first of them may be granted
+    while the back end takes up the stored frames, and its live job may start only once they have
+    left. The part draws from its own generator, so that it does not change with the parts before
+    it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    time = sync_flows(case, [flow, other], CONTROL_SLACK) + 200
+    case.frame(other, 56 * (rounds + 1))
+    blockers = case.cut(other, [64] * (rounds + 1), channels=(1,))
+    for number in range(rounds):
+        sizes = [case.random.randint(200, 1500)] + [case.random.randint(64, 600) for _ in range(3)]
+        for size in sizes:
+            case.fill(flow, size - 8, low=40, high=400)
+        case.send(blockers[number], time)
+        for index, segment in enumerate(case.cut(flow, sizes, channels=(0,))):
             case.send(segment, time + 3)
             time += segment.beats
             if index == 0:
