@@ -1596,8 +1596,8 @@ The project's own checks cover what sign-off does not measure:
 
 At commit 83ee958, with the reworked extractor, realigner and buffer
 manager, ``signoff run --only lock,design,bench,coverage,mutants`` gave
-these results, and the two cases added after it (commits 98f2303 and
-80bdd29) raised the mutant figure as shown:
+these results. The mutant row is from ``signoff run --only mutants`` at
+commit 08d0fd7, on the RTL and cases of that commit:
 
 .. list-table::
    :header-rows: 1
@@ -1614,18 +1614,28 @@ these results, and the two cases added after it (commits 98f2303 and
    * - coverage
      - PASS, 97.9% of lines and 96.9% of branches
    * - mutants
-     - FAIL over all modules, an open item: 24 of 30 at 83ee958 and 25 of 30
-       with the new cases, against 26. Control logic passes with 18 of 20.
-       The LEN carry group of test=errors catches the realigner's broken
-       LEN + 6. Of the five survivors, a BIST collar's fail flag stuck at 0
-       cannot show with fault-free macros, and the bench may not reach inside
-       the design to break one. Read in the RTL, three more change no
-       output: the parser's copy of another frame's readiness is only used
-       with a flag that is reset with it, a bit of its prefetched state word
-       is only read once the word has been loaded again, and bit 3 of the
-       held header word is pointer bit 11, which the parser never reads
-       (an accepted pointer is below 2,040). The guard of the extractor's
-       live pick changed no output in any probe
+     - FAIL over all modules, an open item: 24 of 30 against 26. Control
+       logic passes with 18 of 20. Of the six survivors, a BIST collar's
+       fail flag stuck at 0 cannot show with fault-free macros, and the
+       bench may not reach inside the design to break one. Read in the RTL,
+       two change no output: the parser's copy of another frame's readiness
+       is only used with a flag that is reset with it, and a bit of its
+       prefetched state word is only read once the word has been loaded
+       again. Two more change no output that the interface specification
+       defines. The scheduler's turn group stuck at 0 serves the lowest
+       ready flow of the turn's group again before the others of that group,
+       an order across flows that the specification leaves free, and a flow
+       is passed over only while another of its group is ready at every pick.
+       The segment monitor's lookup forced to report a hit changes nothing,
+       because the front end takes a cut-through release no earlier than the
+       cycle in which the monitor starts that segment, and is never more
+       than three segments behind it. The last, the channel bit of one entry
+       of the segment-end queue stuck at 1, was not reached. It matters only
+       if the extractor reads a deferred last cell before it is written, and
+       with the interlock removed from every entry the first read came at
+       least 18 cycles after the segment end was passed on, while the
+       deferred write came within 23 cycles of it and ahead of the read in
+       every probe
 
 With deferred last cells test=workload gives ``out_words_per_cycle`` 0.990,
 still short of 1.0. When every channel fills a full cell in consecutive
