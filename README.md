@@ -9,19 +9,20 @@ reassembled MAC frames whole on a second 64-bit AXI4-Stream. It runs at
 access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
-**Status: not signed off.** The RTL is complete at full size, every
-run of the bench passes on it, and the coverage check runs in CI. The
-mutant check misses its bar on the present RTL and is listed open. The flow
-goes through synthesis, the scripted floorplan, scan stitching, placement,
-the project's own clock tree, which meets its skew and insertion targets,
-and global routing, which now ends without overflow with the trunk rule on
-every trunk net (run s16, on the RTL before the last timing rework).
-Detailed routing of run s16 was stopped in its fourth pass with about
-41,000 violations left, most of them on Metal2, so there is no GDS and no
-whole sign-off run yet. Placed timing on the present RTL misses its target
-by about 1 ns, and the output rate is just short of one beat per cycle. Every open item is listed with its
-figure in `signoff/pending`, and one failing testbench case,
-test=cut_through_reuse, is a listed miss outside the run list.
+**Status: not signed off.** The RTL is complete at full size and every run
+of the bench passes on it. The mutant check misses its bar and is listed
+open. Run s18 took the RTL of commit 01f5c22 through synthesis, the
+scripted floorplan, scan stitching, placement, the project's own clock tree
+and global routing with the release repair settings: setup reached -0.66 ns
+after the tree and -0.77 ns after repair with global-route parasitics,
+global routing ended without overflow before that repair, and the tree
+misses its insertion-delay and skew targets at the slow corner (3.232 ns and
+0.612 ns). No run has been routed in detail since run s16, whose detailed
+routing on older RTL was stopped with about 41,000 violations left, most of
+them on Metal2, so there is no GDS and no whole sign-off run. The output rate
+is 0.990 of one beat per cycle. Every open item is listed with its figure in
+`signoff/pending`, and one failing testbench case, test=cut_through_reuse,
+is a listed miss outside the run list.
 
 ![Layout after global routing](runs/layout.png)
 
@@ -35,16 +36,16 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed setup WNS -1.441 ns, TNS -884 ns (ideal clocks, after detailed placement); on the RTL before the extractor rework -4.65 ns after the tree with propagated clocks | int2; s16 (`runs/runs.rst`) |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 61,297 logic cells besides buffers and ties, 22,108 flops (synthesis report), 113,824 placed instances | int2 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns after setup repair with global-route parasitics | s18 (`runs/s18.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 85,748 logic cells besides buffers and ties, 22,682 registers (sign-off's size check passes), 125,805 instances after the tree | s18 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.990 over the run's two output windows (a frame counts as waiting 300 cycles after its last segment is accepted; at least four wait at the start of each window and one at its end) | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3800.64 x 2373.84 um, from the synthesised area at 52% | int2 |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3832.32 x 2396.52 um, from the synthesised area at 52% | s18 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
-| Skew, insertion | 0.6 ns, 3.0 ns | 0.339 ns, 2.469 ns at the slow corner, 0.350 ns, 1.833 ns at the fast one (placement parasitics) | s16, `make clock-check` |
-| Global routing | no overflow | no overflow at iteration 15, with the trunk rule on every trunk net | s16, `runs/s16.rst` |
+| Skew, insertion | 0.6 ns, 3.0 ns | missed: 0.612 ns, 3.232 ns at the slow corner, 0.504 ns, 1.809 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries) | s18, `make clock-check` |
+| Global routing | no overflow | no overflow at extra iteration 19, before the repair at global routing | s18 |
 | Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
@@ -64,7 +65,7 @@ cells in grey.*
 | `model/` | reference model (`usr_model.py`), case generator, Murphi models and their findings |
 | `constraints/` | `usr.sdc`, one file for the modes `func`, `shift`, `capture` and `mbist` |
 | `flow/` | OpenROAD-flow-scripts configuration (`config.mk`, and `backend.mk` after placement) and the hooks: outline, pins, macros, power grid, scan, constraints read again after scan replacement, ties, clock trees, routing layers |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, scan shift, four-state reset, BIST on a netlist, supply EM; and the runner of the failing bench cases |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, trunk width, scan shift, four-state reset, BIST on a netlist, supply EM; and a runner of bench runs by name outside sign-off |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`) and the review table (`design_review.rst`) |
 | `runs/` | run table, run records and the layout picture |
@@ -85,7 +86,7 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 | `make ci` | the test command: sign-off's lock, design, bench, goals, coverage and mutants checks, beside the flow through detailed placement with its checks in every mode, the floorplan and scan check, `signoff run --early` on the placed database, and the supply EM check's fixtures |
 | `make bench` | the testbench on RTL through `signoff`, with the goals that its figures give (throughput, latency) |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
-| `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `supply-em` | the project's own checks (see the plan's Verification section) |
+| `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `trunk-width`, `supply-em` | the project's own checks (see the plan's Verification section) |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make picture` | the layout picture of the placed database |
