@@ -1525,7 +1525,10 @@ against a reference model.
        granted segment behind them that fails at its last beat. The output
        then runs free, the walk of those one-cell segments cannot keep up
        with it, and every whole frame of the short segments must still
-       leave whole and in order
+       leave whole and in order. The same traffic follows for four flows in
+       turn, in which one flow's live job ends as the link of its last cell
+       arrives, and the next flow's live job must read its own cells rather
+       than the cell that link names
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every
@@ -1544,15 +1547,6 @@ against a reference model.
        cut-through after the sweep, and one started while stored frames
        wait or are being sent, after which a new flow's frame must leave
        whole
-
-One case written from the interface specification fails on the present RTL
-and stays out of the run list, because a failing run stops the mutant and
-coverage checks. test=cut_through_reuse sends the short segments of
-test=cut_through_split's last part for four flows in turn, and a frame of
-the fourth flow leaves with the first bytes of the third flow's failed
-segment, whose cell its own segment took again. ``scripts/bench_runs.sh``
-runs it by name. It is a listed miss until it passes, and then it joins
-test=cut_through_split.
 
 The project's own checks cover what sign-off does not measure:
 
@@ -1684,10 +1678,11 @@ until a case shows it or a change removes it.
   still waits for the back end to drain.
 * The free-cell count at the end of each run misses a leak and a double
   return that cancel out, which five probe variants did. The lost-segment
-  variants of test=cut_through rely on their timing to be granted, and one
+  variants of test=cut_through rely on their timing to be granted, one
   short-segment pattern of test=cut_through_split relies on cell 0 being in
-  use at its start, so timing changes elsewhere can stop them from reaching
-  their cases.
+  use at its start, and that run's last part meets a live job ending as its
+  link arrives only with the frame sizes of its own seed, so timing changes
+  elsewhere can stop them from reaching their cases.
 * No case exercises the front end's route by which a later release closing
   a flow's queue withdraws a pending live request. A read ahead can still
   start in the cycle in which the flow's frames are made ready, and is then

@@ -2411,25 +2411,21 @@ def lost_behind_backlog(case, flows, time, variants):
     return time
 
 
-def cut_through_reuse():
-    """Failure: a frame leaves with bytes of another flow's lost segment, whose cell its segment took.
-
-    Four flows in turn each send short segments (16 or 24 bytes, one every 10 to 16 cycles, each
+def link_left_known(case, first_flow, time):
+    """Four flows in turn each send short segments (16 or 24 bytes, one every 10 to 16 cycles, each
     granted) with m_axis_tready high one cycle in 32, and then a granted segment that fails at its
-    last beat (lost_behind_backlog). In the fourth flow, a 28-byte frame of the short segments ends
-    with the first bytes of the third flow's failed segment instead of its own (first failure:
-    "flow 203: frame of 28 bytes does not match expected frame 48 (28 bytes). Byte 25 (stream byte
-    232 ...) is wrong ... The bytes received from there come from flow 202 stream byte 376", the first
-    payload byte of that failed segment). The cell was returned with the failed segment and taken
-    again by the short segment, whose own bytes the live job should read. Reproduces on the RTL at
-    commits 75e851c and cb8dd9e. It is kept out of the run list until it passes."""
-    case = Case("cut_through_reuse", 26, watchdog=60_000)
-    case.configure(prescale=63, ct_wait=8, idle=40)
+    last beat (lost_behind_backlog). One flow's live job ends in the cycle the link of its last cell
+    arrives, naming the first cell of the segment that is about to fail, and the next flow's live
+    job must not follow that link when it steps from one short segment's cell into the next. The
+    frame sizes come from a generator of their own, so that this timing holds whatever traffic
+    comes before."""
+    shared = case.random
+    case.random = random.Random(12)
     variants = [(0x08, 40, 16, 10), (0x08, 40, 16, 12), (0x08, 40, 16, 16), (0x08, 40, 24, 10)]
-    flows = synchronised(case, 200, len(variants))
-    case.end_at = lost_behind_backlog(case, flows, 400, variants)
-    case.counter_overrides = {"FRAME_DROP": (0, len(variants), COUNTER_RANGE)}
-    return case
+    flows = synchronised(case, first_flow, len(variants))
+    time = lost_behind_backlog(case, flows, time, variants)
+    case.random = shared
+    return time, len(variants)
 
 
 def cut_through_split():
@@ -2464,9 +2460,11 @@ def cut_through_split():
     case.drain()
     variants = [(0x10, 40, 24, 12), (0x10, 80, 24, 10), (0x08, 40, 16, 16), (0x10, 80, 24, 12)]
     flows = synchronised(case, 200, len(variants))
-    case.end_at = lost_behind_backlog(case, flows, 400, variants)
+    lost_behind_backlog(case, flows, 400, variants)
+    case.drain()
+    case.end_at, failing = link_left_known(case, 200, 400)
     # The frame that a failing cut-through segment cut short may or may not count as dropped.
-    case.counter_overrides = {"FRAME_DROP": (0, len(variants), COUNTER_RANGE)}
+    case.counter_overrides = {"FRAME_DROP": (0, len(variants) + failing, COUNTER_RANGE)}
     return case
 
 
@@ -2974,7 +2972,7 @@ def bist_run(case, halt_at=0, cut=False):
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_split, cut_through_reuse]
+            cut_through_behind, cut_through_split]
 
 
 def main():

@@ -750,6 +750,7 @@ module usr_extract_fetch (
             closed <= 1'b0;
             got <= '0;
             link_asked <= 1'b0;
+            link_known <= 1'b0;
             in_segment <= 1'b0;
             partial <= PARTIAL_NONE;
             ahead <= 1'b1;
@@ -767,7 +768,10 @@ module usr_extract_fetch (
             opened <= 1'b0;
             closed <= 1'b0;
             got <= '0;
+            // A live job ended in the cycle its link arrived leaves that link
+            // marked known, and the next job must not follow it.
             link_asked <= 1'b0;
+            link_known <= 1'b0;
             in_segment <= 1'b0;
             seen_tail <= 1'b0;
             checked <= 1'b0;
