@@ -20,7 +20,8 @@ Detailed routing of run s16 was stopped in its fourth pass with about
 41,000 violations left, most of them on Metal2, so there is no GDS and no
 whole sign-off run yet. Placed timing on the present RTL misses its target
 by about 1 ns, and the output rate is just short of one beat per cycle. Every open item is listed with its
-figure in `signoff/pending`.
+figure in `signoff/pending`, and one failing testbench case,
+test=cut_through_head, is a listed miss outside the run list.
 
 ![Layout after global routing](runs/layout.png)
 
