@@ -2411,29 +2411,25 @@ def lost_behind_backlog(case, flows, time, variants):
     return time
 
 
-def cut_through_reuse():
-    """Failure: a frame leaves with bytes of another flow's lost segment, whose cell its segment took.
-
-    Four flows in turn each send short segments (16 or 24 bytes, one every 10 to 16 cycles, each
+def link_left_known(case, first_flow, time, seed=12):
+    """Four flows in turn each send short segments (16 or 24 bytes, one every 10 to 16 cycles, each
     granted) with m_axis_tready high one cycle in 32, and then a granted segment that fails at its
-    last beat (lost_behind_backlog). In the fourth flow, a 28-byte frame of the short segments ends
-    with the first bytes of the third flow's failed segment instead of its own (first failure:
-    "flow 203: frame of 28 bytes does not match expected frame 48 (28 bytes). Byte 25 (stream byte
-    232 ...) is wrong ... The bytes received from there come from flow 202 stream byte 376", the first
-    payload byte of that failed segment). The cell was returned with the failed segment and taken
-    again by the short segment, whose own bytes the live job should read. Reproduces on the RTL at
-    commits 75e851c and cb8dd9e. It is kept out of the run list until it passes."""
-    case = Case("cut_through_reuse", 26, watchdog=60_000)
-    case.configure(prescale=63, ct_wait=8, idle=40)
+    last beat (lost_behind_backlog). One flow's live job ends in the cycle the link of its last cell
+    arrives, naming the first cell of the segment that is about to fail, and the next flow's live
+    job must not follow that link when it steps from one short segment's cell into the next. The
+    frame sizes come from a generator of their own, so that this timing holds whatever traffic
+    comes before."""
+    shared = case.random
+    case.random = random.Random(seed)
     variants = [(0x08, 40, 16, 10), (0x08, 40, 16, 12), (0x08, 40, 16, 16), (0x08, 40, 24, 10)]
-    flows = synchronised(case, 200, len(variants))
-    case.end_at = lost_behind_backlog(case, flows, 400, variants)
-    case.counter_overrides = {"FRAME_DROP": (0, len(variants), COUNTER_RANGE)}
-    return case
+    flows = synchronised(case, first_flow, len(variants))
+    time = lost_behind_backlog(case, flows, time, variants)
+    case.random = shared
+    return time, len(variants)
 
 
-def cut_through_split():
-    case = Case("cut_through_split", 24, watchdog=150_000)
+def cut_through_split(name="cut_through_split", last_seed=12):
+    case = Case(name, 24, watchdog=150_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
 
     # Short segments of eight flows, and then of twelve, as the run's first traffic. In the first
@@ -2464,11 +2460,26 @@ def cut_through_split():
     case.drain()
     variants = [(0x10, 40, 24, 12), (0x10, 80, 24, 10), (0x08, 40, 16, 16), (0x10, 80, 24, 12)]
     flows = synchronised(case, 200, len(variants))
-    case.end_at = lost_behind_backlog(case, flows, 400, variants)
+    lost_behind_backlog(case, flows, 400, variants)
+    case.drain()
+    case.end_at, failing = link_left_known(case, 200, 400, last_seed)
     # The frame that a failing cut-through segment cut short may or may not count as dropped.
-    case.counter_overrides = {"FRAME_DROP": (0, len(variants), COUNTER_RANGE)}
+    case.counter_overrides = {"FRAME_DROP": (0, len(variants) + failing, COUNTER_RANGE)}
     return case
 
+
+
+def cut_through_head():
+    """Failure: a frame leaves from the wrong first byte after a failed segment.
+
+    The traffic of test=cut_through_split with seed 6 for the sizes of its last part. A 9-byte frame
+    of flow 201 that starts at payload byte 5 of a short segment leaves as a 125-byte frame instead
+    (first failure: "flow 201: frame of 125 bytes does not match expected frame 562 (9 bytes). Byte 0
+    (stream byte 3195 ...) is wrong"). The scheduler hands the flow's job over with its head at byte
+    28 of the first cell of the segment being written, past the frames still waiting in the short
+    segments. Fails the same way before and after the fix for a link left known by an ended job. It
+    is kept out of the run list until it passes."""
+    return cut_through_split("cut_through_head", 6)
 
 def ignored_fields(case, first_flow, time):
     """Cut-through segments back to back in each flow, with every header bit that the block ignores set.
@@ -2974,7 +2985,7 @@ def bist_run(case, halt_at=0, cut=False):
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_split, cut_through_reuse]
+            cut_through_behind, cut_through_split, cut_through_head]
 
 
 def main():
