@@ -247,11 +247,11 @@ router's own count where a run has reached it.
      - `Release repair settings, the tree re-measured <s17.rst>`_
    * - s18
      - commit 01f5c22 (extractor, window, word store and counters mended), eight threads, repeaters 600 um apart
-     - global routing, hold repair after global routing still running when recorded
-     - -0.66 after the tree and its setup repair; -0.768 after setup repair at global routing
+     - global routing with its repair, no overflow left
+     - -0.66 after the tree and its setup repair; -0.768 after repair at global routing
      - -59.8 after the tree; -307 at global routing
-     - 1,323 hold buffers after the tree
-     - 0 at extra iteration 19 before repair
+     - 1,323 hold buffers after the tree; -0.142 left after repair at global routing
+     - 0 at extra iteration 19, and none after repair
      - not routed
      - 125,805 after the tree
      - 3832.32 x 2396.52

@@ -76,9 +76,12 @@ With global-route parasitics the design read -1.863 ns. Setup repair ended at
 -0.768 ns (TNS -307 ns) on the realigner's ``skid_keep``, with RSZ-0062
 (unable to repair all setup violations). Hold repair then found 958
 endpoints, at worst -0.867 ns, on SRAM data inputs and scan data pins, where
-the 0.6 ns of skew works against hold, and was still working at -0.43 ns
-after more than 850 iterations when this record was written.
+the 0.6 ns of skew works against hold. It ended after 4,329 s of repair in
+all at -0.142 ns (TNS -0.25 ns) on a scan data pin of the ingress
+(``ws_cell_write[4]``), with RSZ-0064 (unable to repair all hold checks
+within margin). The incremental routes after the repair left no overflow,
+and the stage took 4,945 s. The layout picture (``runs/layout.png``) is of
+this database.
 
-Not done: detailed routing, the placed checks in every mode, and the layout
-picture. The figures of this run are those of its RTL; the present RTL has
+Not done: detailed routing and the placed checks in every mode. The figures of this run are those of its RTL; the present RTL has
 not been placed.

@@ -15,7 +15,7 @@ open. Run s18 took the RTL of commit 01f5c22 through synthesis, the
 scripted floorplan, scan stitching, placement, the project's own clock tree
 and global routing with the release repair settings: setup reached -0.66 ns
 after the tree and -0.77 ns after repair with global-route parasitics,
-global routing ended without overflow before that repair, and the tree
+global routing ended without overflow before and after that repair, and the tree
 misses its insertion-delay and skew targets at the slow corner (3.232 ns and
 0.612 ns). No run has been routed in detail since run s16, whose detailed
 routing on older RTL was stopped with about 41,000 violations left, most of
@@ -26,7 +26,7 @@ is a listed miss outside the run list.
 
 ![Layout after global routing](runs/layout.png)
 
-*Global-routing database of run s16 (`runs/s16.rst`): two columns of four
+*Global-routing database of run s18 after its repair (`runs/s18.rst`): two columns of four
 payload banks west with the 300 um gap between them, kept free of cells
 between the middle rows, the reorder and state memories stacked south of
 the keep-out (northeast), the link memory beside the lower payload row,
@@ -36,7 +36,7 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns after setup repair with global-route parasitics | s18 (`runs/s18.rst`) |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | s18 (`runs/s18.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 85,748 logic cells besides buffers and ties, 22,682 registers (sign-off's size check passes), 125,805 instances after the tree | s18 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.990 over the run's two output windows (a frame counts as waiting 300 cycles after its last segment is accepted; at least four wait at the start of each window and one at its end) | test=workload on RTL |
@@ -45,7 +45,7 @@ cells in grey.*
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | missed: 0.612 ns, 3.232 ns at the slow corner, 0.504 ns, 1.809 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries) | s18, `make clock-check` |
-| Global routing | no overflow | no overflow at extra iteration 19, before the repair at global routing | s18 |
+| Global routing | no overflow | no overflow at extra iteration 19, and none after the repair at global routing | s18 |
 | Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
