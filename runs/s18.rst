@@ -83,5 +83,5 @@ within margin). The incremental routes after the repair left no overflow,
 and the stage took 4,945 s. The layout picture (``runs/layout.png``) is of
 this database.
 
-Not done: detailed routing and the placed checks in every mode. The figures of this run are those of its RTL; the present RTL has
-not been placed.
+Not done: detailed routing and the placed checks in every mode. The figures
+of this run are those of its RTL, and the present RTL has not been placed.
