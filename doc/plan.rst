@@ -1601,7 +1601,7 @@ The project's own checks cover what sign-off does not measure:
 At commit 83ee958, with the reworked extractor, realigner and buffer
 manager, ``signoff run --only lock,design,bench,coverage,mutants`` gave
 these results. The mutant row is from ``signoff run --only mutants`` at
-commit 08d0fd7, on the RTL and cases of that commit:
+commit 67acfda, on the RTL and cases of that commit:
 
 .. list-table::
    :header-rows: 1
