@@ -1186,8 +1186,23 @@ module usr_realign (
   assign held = job_active && job[0].live && !streaming && (frame_active && !(going_last || going_full || going_merge)
                                                             || waiting_header) && nothing_behind;
   assign drop_done = dropping && (anchor == job[0].ready || anchor_live);
-  assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled && (nothing_behind || drop_done)
-                    && out_ready && job_end_allowed;
+
+  // The last words of a stopped fetch can land in the very cycle that it
+  // goes quiet, and their LEN is loaded only in the next. So nothing behind
+  // must hold for two cycles before an abort, or a complete frame that is
+  // about to start is cut off.
+  logic behind_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_before <= 1'b0;
+    end else begin
+      behind_before <= nothing_behind && !clear;
+    end
+  end
+
+  assign abort_go = abort_request && job_active && job[0].live && !streaming && stalled
+                    && ((nothing_behind && behind_before) || drop_done) && out_ready && job_end_allowed;
   assign abort_send = abort_go && frame_active && avail != 5'd0;
   assign abort_done = abort_go;
 
