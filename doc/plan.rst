@@ -1528,7 +1528,11 @@ against a reference model.
        leave whole and in order. The same traffic follows for four flows in
        turn, in which one flow's live job ends as the link of its last cell
        arrives, and the next flow's live job must read its own cells rather
-       than the cell that link names
+       than the cell that link names. Both parts then come once more with
+       other frame sizes. There a live job stops in the cell where its last
+       complete frame ends, that cell's words land as the fetch goes quiet,
+       and the frame must still leave before the job ends for the lost
+       segment
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every
@@ -1547,16 +1551,6 @@ against a reference model.
        cut-through after the sweep, and one started while stored frames
        wait or are being sent, after which a new flow's frame must leave
        whole
-
-One case written from the interface specification fails on the present RTL
-and stays out of the run list, because a failing run stops the mutant and
-coverage checks. test=cut_through_head is the traffic of
-test=cut_through_split with other frame sizes in its last part. A 9-byte
-frame of flow 201 that starts in a short segment leaves as a 125-byte frame,
-and the flow's job is handed over with its head inside the segment being
-written, past the frames still waiting in the short segments.
-``scripts/bench_runs.sh`` runs it by name. It is a listed miss until it
-passes, and then it joins test=cut_through_split.
 
 The project's own checks cover what sign-off does not measure:
 

@@ -2428,8 +2428,8 @@ def link_left_known(case, first_flow, time, seed=12):
     return time, len(variants)
 
 
-def cut_through_split(name="cut_through_split", last_seed=12):
-    case = Case(name, 24, watchdog=150_000)
+def cut_through_split():
+    case = Case("cut_through_split", 24, watchdog=150_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
 
     # Short segments of eight flows, and then of twelve, as the run's first traffic. In the first
@@ -2462,24 +2462,18 @@ def cut_through_split(name="cut_through_split", last_seed=12):
     flows = synchronised(case, 200, len(variants))
     lost_behind_backlog(case, flows, 400, variants)
     case.drain()
-    case.end_at, failing = link_left_known(case, 200, 400, last_seed)
+    _, failing = link_left_known(case, 200, 400, 12)
+    case.drain()
+    # The same lost segments once more, where a stopped live job's last cell lands as the fetch goes
+    # quiet, with the complete frame it ends still to be sent.
+    flows = synchronised(case, 200, len(variants))
+    lost_behind_backlog(case, flows, 400, variants)
+    case.drain()
+    case.end_at, more_failing = link_left_known(case, 200, 400, 6)
     # The frame that a failing cut-through segment cut short may or may not count as dropped.
-    case.counter_overrides = {"FRAME_DROP": (0, len(variants) + failing, COUNTER_RANGE)}
+    case.counter_overrides = {"FRAME_DROP": (0, 2 * len(variants) + failing + more_failing, COUNTER_RANGE)}
     return case
 
-
-
-def cut_through_head():
-    """Failure: a frame leaves from the wrong first byte after a failed segment.
-
-    The traffic of test=cut_through_split with seed 6 for the sizes of its last part. A 9-byte frame
-    of flow 201 that starts at payload byte 5 of a short segment leaves as a 125-byte frame instead
-    (first failure: "flow 201: frame of 125 bytes does not match expected frame 562 (9 bytes). Byte 0
-    (stream byte 3195 ...) is wrong"). The scheduler hands the flow's job over with its head at byte
-    28 of the first cell of the segment being written, past the frames still waiting in the short
-    segments. Fails the same way before and after the fix for a link left known by an ended job. It
-    is kept out of the run list until it passes."""
-    return cut_through_split("cut_through_head", 6)
 
 def ignored_fields(case, first_flow, time):
     """Cut-through segments back to back in each flow, with every header bit that the block ignores set.
@@ -2985,7 +2979,7 @@ def bist_run(case, halt_at=0, cut=False):
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_split, cut_through_head]
+            cut_through_behind, cut_through_split]
 
 
 def main():

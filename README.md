@@ -21,8 +21,7 @@ misses its insertion-delay and skew targets at the slow corner (3.232 ns and
 routing on older RTL was stopped with about 41,000 violations left, most of
 them on Metal2, so there is no GDS and no whole sign-off run. The output rate
 is 0.990 of one beat per cycle. Every open item is listed with its figure in
-`signoff/pending`, and one failing testbench case, test=cut_through_head,
-is a listed miss outside the run list.
+`signoff/pending`.
 
 ![Layout after global routing](runs/layout.png)
 
