@@ -243,6 +243,7 @@ module usr_realign (
   logic [3:0]  slot_writing;
   logic [3:0]  slot_job;
   logic [3:0]  slot_spec;
+  logic [3:0]  slot_void;
   logic [3:0]  slot_lead;
   logic [3:0]  slot_last;
   logic [1:0]  fill_index;
@@ -288,25 +289,30 @@ module usr_realign (
         slot_closed[s] <= 1'b0;
         slot_job[s] <= 1'b0;
         slot_spec[s] <= 1'b0;
+        slot_void[s] <= 1'b0;
         slot_last[s] <= 1'b0;
         slot_end[s] <= '0;
       end else if (clear) begin
         slot_have[s] <= '0;
         slot_spec[s] <= 1'b0;
+        slot_void[s] <= 1'b0;
       end else if (waiting) begin
         slot_have[s] <= '0;
         slot_closed[s] <= closing;
         slot_end[s] <= closing ? close_word : 8'd0;
         slot_job[s] <= open_job;
         slot_spec[s] <= open_spec;
+        slot_void[s] <= 1'b0;
         slot_last[s] <= bytes_valid;
       end else begin
-        // Read-ahead confirmed or cancelled
-        if (spec_confirm) begin
+        // Read ahead confirmed or given up. A slot given up keeps its spec
+        // flag, so that nothing takes its words, and is released unread,
+        // also behind a running live job that read ahead into it.
+        if (spec_confirm && !slot_void[s]) begin
           slot_spec[s] <= 1'b0;
         end
         if (spec_cancel && slot_spec[s]) begin
-          slot_spec[s] <= 1'b0;
+          slot_void[s] <= 1'b1;
           slot_job[s] <= 1'b0;
         end
         if (fill_valid && fill_slot == 2'(s)) begin
@@ -396,6 +402,7 @@ module usr_realign (
   logic [2:0]  low1;
   logic        open1;
   logic        closed1;
+  logic        void1;
   logic        usable1;
   logic [7:0]  have1;
   logic [7:0]  end1;
@@ -419,6 +426,7 @@ module usr_realign (
   always_comb begin
     open1 = 1'b0;
     closed1 = 1'b0;
+    void1 = 1'b0;
     usable1 = 1'b0;
     have1 = '0;
     end1 = '0;
@@ -426,6 +434,7 @@ module usr_realign (
       if (read_slot[s]) begin
         open1 = slot_open[s];
         closed1 = slot_closed[s];
+        void1 = slot_open[s] && slot_void[s];
         usable1 = slot_open[s] && (slot_live[s] || slot_closed[s]) && !slot_spec[s];
         have1 = slot_have[s];
         end1 = slot_end[s];
@@ -615,6 +624,9 @@ module usr_realign (
       move = last1;
     end else if (gather_skipping && !new_job && open1 && !(fresh && slot_job[slot1] && !gather_entered)) begin
       // Rest of an ended job
+      move = 1'b1;
+    end else if (void1) begin
+      // Read ahead given up
       move = 1'b1;
     end
     if (move) begin
