@@ -477,6 +477,16 @@ flow's tail has moved past the cell. A link word read just before the release
 link is written therefore shows the cell itself, and the fetcher waits and
 reads it again when the tail moves.
 
+The fetcher reads ahead into one segment at a time. It steps into the
+monitor's next segment only once the check of the segment it is in has been
+made, because a confirmation opens every read-ahead slot of the realigner to
+the framer at once. Were the next segment's slots opened by the check of the
+one before, the job would send that segment's words ahead of its own check,
+and the realigner would return its cells before the front end had linked them
+into the flow's queue. When a check gives a read ahead up, the realigner
+releases its slots unread, also while the live job that read ahead goes on,
+for example to end a held frame aborted after a mismatching pointer.
+
 A live job sends frames beyond the flow's last complete frame only from
 segments that were granted cut-through. When it meets the last complete frame
 in a stored cell while no granted segment streams, the fetcher stops there,

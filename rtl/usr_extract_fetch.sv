@@ -285,6 +285,10 @@ module usr_extract_fetch (
   // cut-through only to this flow. Nothing follows a dropped segment in the
   // same frame, and one dropped at its header is not entered at all. Any
   // other segment is reached through the links.
+  // We read ahead into one segment at a time, so we step on only once our
+  // own segment's check is in. A confirmation opens every read-ahead slot
+  // in the realigner, and would otherwise pass the next segment's words
+  // before its own check.
   logic       enter_handed;
   logic       enter_ahead;
   logic       ahead_current;
@@ -296,7 +300,7 @@ module usr_extract_fetch (
   assign ahead_current = segment_valid && segment_id == seen_id + 3'd1;
   assign ahead_starting = starting_now && starting_id == seen_id + 3'd1;
   assign ahead_cell = ahead_current ? segment_head : starting_cell;
-  assign enter_ahead = live && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
+  assign enter_ahead = live && !ahead && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
                        && !checked && (in_segment || seen_tail) && ((ahead_current && !segment_dropped) || ahead_starting);
 
   // A live job is ended by the realigner.
