@@ -303,6 +303,11 @@ module usr_extract_fetch (
   assign enter_ahead = live && !ahead && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
                        && !checked && (in_segment || seen_tail) && ((ahead_current && !segment_dropped) || ahead_starting);
 
+  // The front end's write that ends a handed segment can come in the very
+  // cycle we enter it, and counts as that segment's release.
+  logic handed_released;
+  assign handed_released = front_here && front_tail == segment_cell;
+
   // A live job is ended by the realigner.
   logic over;
   logic dropped;
@@ -791,7 +796,7 @@ module usr_extract_fetch (
               in_segment <= 1'b1;
               seen_id <= segment_id;
               seen_far <= 1'b0;
-              released <= 1'b0;
+              released <= take_here && front_tail == segment_cell;
               index <= live_head_index;
               index_next <= live_head_index + 6'd1;
               state <= job_head.end_byte == 6'd0 ? FETCH_STEP : FETCH_LIVE;
@@ -877,7 +882,7 @@ module usr_extract_fetch (
               in_segment <= 1'b1;
               seen_id <= segment_id;
               seen_far <= 1'b0;
-              released <= 1'b0;
+              released <= handed_released;
               checked <= 1'b0;
               state <= FETCH_LIVE;
             end else if (live && ((following_head && following_cell == walk_cell) || walk_cell == tail_now)) begin
@@ -935,7 +940,7 @@ module usr_extract_fetch (
                 index_next <= 6'd1;
                 seen_id <= segment_id;
                 seen_far <= 1'b0;
-                released <= 1'b0;
+                released <= handed_released;
                 checked <= 1'b0;
               end else if (enter_ahead) begin
                 walk_cell <= ahead_cell;
@@ -1013,7 +1018,7 @@ module usr_extract_fetch (
             seen_id <= segment_id;
             seen_far <= 1'b0;
             seen_tail <= 1'b0;
-            released <= 1'b0;
+            released <= handed_released;
             checked <= 1'b0;
             state <= FETCH_LIVE;
           end else if (enter_ahead) begin
