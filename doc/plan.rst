@@ -1529,7 +1529,7 @@ against a reference model.
        which another flow's frame must leave, and a granted segment that the
        idle back end reads ahead while a job for the flow's complete frames is
        picked behind it, with the frame before it split 3 bytes into its MAC
-       header, which must leave whole. Last, short segments of a flow,
+       header, which must leave whole. Then short segments of a flow,
        each granted, with ``m_axis_tready`` high one cycle in 16 or 32, so
        that the live job walks their cells far behind the input, and a
        granted segment behind them that fails at its last beat. The output
@@ -1542,7 +1542,15 @@ against a reference model.
        other frame sizes. There a live job stops in the cell where its last
        complete frame ends, that cell's words land as the fetch goes quiet,
        and the frame must still leave before the job ends for the lost
-       segment
+       segment. Then granted segments that end 3 to 20 bytes into a frame,
+       each with the flow's next granted segment 0 to 20 idle cycles behind
+       it and a pointer that contradicts the frame's LEN field. The frame
+       must end aborted with none of the next segment's bytes, or leave
+       nothing while its LEN field is incomplete. Last, short granted
+       segments with MAC headers split over them, 0 to 5 idle cycles apart,
+       and short segments back to back under a throttled output, one flow at
+       a time behind drains, and a segment handed to the back end in the
+       cycle of the state write that ends it
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every

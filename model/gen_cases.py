@@ -2429,7 +2429,7 @@ def link_left_known(case, first_flow, time, seed=12):
 
 
 def cut_through_split():
-    case = Case("cut_through_split", 24, watchdog=150_000)
+    case = Case("cut_through_split", 24, watchdog=210_000)
     case.configure(prescale=63, ct_wait=8, idle=40)
 
     # Short segments of eight flows, and then of twelve, as the run's first traffic. In the first
@@ -2469,9 +2469,27 @@ def cut_through_split():
     flows = synchronised(case, 200, len(variants))
     lost_behind_backlog(case, flows, 400, variants)
     case.drain()
-    case.end_at, more_failing = link_left_known(case, 200, 400, 6)
+    _, more_failing = link_left_known(case, 200, 400, 6)
     # The frame that a failing cut-through segment cut short may or may not count as dropped.
     case.counter_overrides = {"FRAME_DROP": (0, 2 * len(variants) + failing + more_failing, COUNTER_RANGE)}
+    case.drain()
+
+    # Read ahead of the front end's check: a pointer that contradicts a held frame right behind it,
+    # short segments with split MAC headers, and short segments under a throttled output. A cell
+    # that came back twice shows only in a later pattern, so these patterns follow each other
+    # behind drains. Last, a segment handed over in the cycle of the write that ends it.
+    case.aborts = []
+    case.aborts_exact = False
+    flows = synchronised(case, 100, 24)
+    pointer_behind_held(case, flows, 400, (3, 5, 20), (0, 1, 3, 20), (0, 48))
+    case.drain()
+    flows = synchronised(case, 120, 4)
+    others = synchronised(case, 170, 4)
+    headers_over_granted(case, flows, others, 400, 11)
+    throttled_short(case, flows, others, 400, 26)
+    flows = synchronised(case, 100, 4)
+    others = synchronised(case, 150, 1)
+    case.end_at = handed_at_release(case, flows[2], others[0], 400)
     return case
 
 
@@ -2549,6 +2567,134 @@ def failing_under_pressure(case, flows, time, sizes, levels):
         time += 24 * ((size + 7) // 8) + 600
     case.control(OP_TREADY, time - 5, flags=TREADY_ON)
     return time
+
+
+def pointer_behind_held(case, flows, time, openings, gaps, leading):
+    """A granted segment ends a few bytes into a frame whose LEN field runs 40 bytes past the pointer
+    of the flow's next segment, which is granted too and follows 0 to 20 idle cycles later. The frame
+    ends aborted with no byte of the next segment, or nothing is sent while its LEN field is
+    incomplete, FRAME_ERROR is counted, and the frames from the pointer leave. The back end reads the
+    next segment ahead of the front end's check, and with a 3-byte opening its own job on the first
+    segment may still wait for that segment's check as the walk reaches the next one. Some segments
+    carry whole frames in front of the held one. Needs case.aborts."""
+    variants = [(opening, gap, lead) for lead in leading for opening in openings for gap in gaps]
+    for flow, (opening, gap, lead) in zip(flows, variants):
+        # a frame of at least 6 bytes, whose missing bytes the next segment skips
+        skipped = max(6 - opening, 0)
+        if lead:
+            case.fill(flow, lead, low=20, high=60)
+        piece = case.frame(flow, opening + skipped, len_field=opening + skipped + 34)
+        case.fill(flow, 100, low=40, high=60)
+        first, second, third = case.cut(flow, [8 + lead + opening, 8 + skipped + 30, 8 + 70], channels=(0,))
+        assert second.pfv and second.pointer == skipped
+        case.send(first, time)
+        case.send(second, time + first.beats + gap)
+        case.send(third, time + 300, channel=2)
+        if opening >= 4:
+            case.aborts.append((flow, piece, drains(case)))
+        time += 600
+    return time
+
+
+def headers_over_granted(case, flows, others, time, seed):
+    """Short segments of one flow, 0 to 5 idle cycles apart on random channels, most of them ending one
+    to five bytes into a MAC header. Each is granted cut-through, and its check waits for the LEN field
+    that the next segment completes, so the back end often reaches the next segment before the check.
+    Each flow goes alone behind a drain, followed by a frame of another flow. The pattern comes from a
+    generator of its own. Needs synchronised flows and others."""
+    pick = random.Random(seed)
+    for flow, other in zip(flows, others):
+        sizes = [8 + pick.choice([pick.randint(1, 60), pick.randint(1, 300)]) for _ in range(pick.randint(3, 10))]
+        total = sum(size - 8 for size in sizes)
+        starts = [0]
+        end = 0
+        for size in sizes[:-1]:
+            end += size - 8
+            if pick.random() < 0.7:
+                start = end - pick.randint(1, 5)
+                if start - starts[-1] >= 6 and total - start >= 6:
+                    starts.append(start)
+        starts.append(total)
+        for first, last in zip(starts, starts[1:]):
+            if last - first > MAX_FRAME_BYTES:
+                case.fill(flow, last - first, low=64, high=1000)
+            else:
+                case.frame(flow, last - first)
+        channel = pick.randrange(CORE_CHANNELS)
+        for segment in case.cut(flow, sizes, channels=(0,)):
+            if pick.random() < 0.5:
+                channel = pick.randrange(CORE_CHANNELS)
+            case.send(segment, time, channel=channel)
+            time += segment.beats + pick.randint(0, 5)
+        length = pick.randint(6, 200)
+        case.frame(other, length)
+        case.send(case.cut(other, [8 + length], channels=(3,))[0], time + 1000)
+        case.drain()
+        time = CONTROL_SLACK
+    return time
+
+
+def throttled_short(case, flows, others, time, seed):
+    """In-order segments of 9 to 128 bytes of one flow back to back, on one channel or on random ones
+    with up to 3 idle cycles between them, while m_axis_tready is throttled and at times held low. Each
+    flow goes alone behind a drain, followed by a frame of another flow. The pattern comes from a
+    generator of its own. Needs synchronised flows and others."""
+    pick = random.Random(seed)
+    for flow, other in zip(flows, others):
+        sizes = [8 + pick.choice([pick.randint(1, 32), pick.randint(1, 56), pick.randint(33, 120)])
+                 for _ in range(pick.randint(16, 40))]
+        high = pick.choice([40, 100, 300])
+        total = sum(size - 8 for size in sizes)
+        while total > 0:
+            length = pick.randint(6, 63) if pick.random() < 0.3 else pick.randint(6, high)
+            length = min(length, total)
+            if total - length < 6:
+                length = total
+            case.frame(flow, length)
+            total -= length
+        level = pick.choice([0x20, 0x40, 0x60, 0x80, 0xC0])
+        case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=level)
+        spread = pick.random() < 0.3
+        end = time
+        for segment in case.cut(flow, sizes, channels=(0,)):
+            case.send(segment, end if spread else time, channel=pick.randrange(CORE_CHANNELS) if spread else 0)
+            end += segment.beats + (pick.randint(0, 3) if spread else 0)
+        if pick.random() < 0.3:
+            hold = pick.randint(20, 300)
+            at = time + pick.randint(0, end - time)
+            case.control(OP_TREADY, at, flags=TREADY_OFF)
+            case.control(OP_TREADY, at + hold, flags=TREADY_THROTTLE, data=level)
+        case.control(OP_TREADY, end + 600, flags=TREADY_ON)
+        length = pick.randint(6, 200)
+        case.frame(other, length)
+        case.send(case.cut(other, [8 + length], channels=(3,))[0], end + 1000)
+        case.drain()
+        time = CONTROL_SLACK
+    return time
+
+
+def handed_at_release(case, flow, other, time):
+    """Short segments of one flow on random channels under a throttled output, one of them handed to
+    the back end in the cycle in which the front end writes the state that ends it. The walk enters
+    that segment in the cycle of the write, which must count as the segment's release, or the live
+    job waits at its last cell for good and a 31-byte frame never arrives. Each segment is sent at
+    its offset from time on its channel. Needs two synchronised flows. The pattern was found with
+    four flows synchronised in front of it."""
+    for length in (53, 36, 27, 22, 16, 13, 21, 22, 44, 53, 43, 40, 8, 31, 62, 36, 30, 11, 30, 18, 54, 19, 42, 39,
+                   28, 6, 20, 22, 19, 6, 16, 6, 39, 41, 7):
+        case.frame(flow, length)
+    shape = ((0, 5, 33), (5, 1, 15), (9, 9, 38), (17, 8, 11), (20, 5, 28), (27, 9, 48), (34, 0, 113), (51, 3, 123),
+             (69, 6, 9), (72, 6, 62), (81, 9, 96), (95, 1, 46), (101, 0, 110), (115, 8, 11), (117, 3, 60),
+             (128, 3, 42), (137, 4, 24), (140, 2, 39), (147, 10, 62), (157, 11, 123), (174, 3, 21), (179, 9, 12),
+             (183, 3, 16), (186, 6, 10), (190, 0, 22), (193, 4, 14))
+    case.control(OP_TREADY, time - 5, flags=TREADY_THROTTLE, data=0x40)
+    segments = case.cut(flow, [size for _, _, size in shape], channels=(0,))
+    for segment, (offset, channel, _) in zip(segments, shape):
+        case.send(segment, time + offset, channel=channel)
+    case.control(OP_TREADY, time + 796, flags=TREADY_ON)
+    case.frame(other, 95)
+    case.send(case.cut(other, [103], channels=(3,))[0], time + 1196)
+    return time + 1500
 
 
 
