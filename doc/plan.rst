@@ -1718,4 +1718,15 @@ until a case shows it or a change removes it.
   same-channel race only at exactly 7 idle cycles with the present timing.
   The Murphi message model still ignores a cell drop at a granted segment's
   done, since rumur was not available to run it again.
-
+* A link read still in flight when a fetch job ends could be taken by the
+  next job's head or step, and the fetcher's read-ahead flags are not
+  cleared when a job is taken. No probe saw either, and this rests on
+  reading the RTL. The fetcher also marks a segment as checked on a confirm
+  or cancel of any flow, which can keep a live job of another flow from
+  reading ahead.
+* Every abort of a live job through the quiet fetch now comes one cycle
+  later, held frames included, and no run's outcome changed with it.
+* The random short-segment probes at one segment every 8 to 11 cycles
+  granted only 2 to 5 of about 410 headers a run, so the failures of that
+  kind came from variants with pauses. The probe generators and their
+  tracing copy of the testbench are not part of the repository.
