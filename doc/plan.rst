@@ -1595,7 +1595,18 @@ The project's own checks cover what sign-off does not measure:
        alone.
    * - ``make clock-check``
      - Skew and insertion delay over every register and SRAM clock pin of
-       each clock, at the slow and fast corners, against 0.6 ns and 3.0 ns.
+       each clock, at the slow and fast corners, against 0.6 ns and 3.0 ns,
+       with exactly the library files that the flow reads at each corner.
+       It fails if the libraries of a corner give more than one nominal
+       voltage, which it was seen to do with the 1.65 V and 1.32 V fast
+       libraries together.
+   * - ``make trunk-width``
+     - Every trunk net of the routed database (a clock net whose loads are
+       all tree buffers and clock gates) must carry the trunk rule and be
+       routed at twice the layer's width on Metal2 to Metal5.
+       ``make trunk-width-fixtures`` builds four small databases and shows
+       it passing the good one and failing single width, a missing rule and
+       an unrouted net.
    * - ``scripts/check_floorplan.py``
      - The floorplan and scan targets, in CI.
    * - ``make supply-em``
