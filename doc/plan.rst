@@ -1296,8 +1296,8 @@ The core_clk pin is on the south edge below the gap between the two payload
 columns. The trunk runs north in that gap, with branches east and west along
 both streets, west to the parser strip, and east through the lower part of
 the array to the east region. Trunk and branch nets above the leaf buffers
-use a rule of double width and double spacing on Metal3 to Metal5, for the
-same wearout reason as the supply limits. Leaves drive at most eight sinks
+use a rule of double width and double spacing on Metal2 to Metal5, every
+layer a clock net may take, for the same wearout reason as the supply limits. Leaves drive at most eight sinks
 (the Liberty fanout limit), so about 1,750 leaf buffers serve the 14,000
 sinks (estimate).
 
@@ -1314,25 +1314,24 @@ of the 331 gates had headed a subtree of its own, and these spread over up
 to 1.7 mm (the realigner's word registers) gave 533 mm of wire under the
 trunk rule. Global routing could not fit it (run clone). With copies the
 same placement needs 1,730 copies and 222 mm of trunk wire. Branches are balanced with a delay
-and slew model fitted at the slow corner to a trial tree of this block, with
-a repeater every 300 um, and the repeaters keep clear of the macros and the
-placement blockages. On run full1's placement, with placement parasitics,
-this tree had 2.640 ns of insertion delay and 0.308 ns of skew at the slow
-corner (1.941 and 0.294 ns at the fast one), against 2.800 and 0.649 ns for
-OpenROAD's own tree on the same database. Repeaters 600 um apart gave less
-insertion delay, but their balance then depended on the estimated clock wire
-resistance (0.41 against 0.61 ns of skew), so the flow keeps 300 um. The
-delay model would need fitting again for other cells or layers, and its
-fitting is not scripted.
+and slew model fitted to a trial tree of this block, and the repeaters keep
+clear of the macros and the placement blockages. Timed with the slow
+corner's own 1.08 V library, the model reads about 1.2 ns low, so it was
+fitted at another voltage, and the tree misses its targets at that corner.
+On run s18's placement, repeaters 600 um apart gave 3.232 ns of insertion
+delay and 0.612 ns of skew, and 300 um gave 3.663 and 0.513 ns (1.809 and
+0.504 ns, and 1.898 and 0.390 ns, at the fast corner). The flow uses 600 um.
+The model must be fitted again at 1.08 V, and its fitting is not scripted.
 
 Skew must stay under 0.6 ns and insertion delay under 3.0 ns over all
 core_clk sinks, SRAM clock pins included. The SRAM clock pins are balanced
 with the registers rather than clocked early, because an early SRAM clock plus
 the spread between gated and free branches would break the skew limit. The
 SRAM input hold (1.05 ns on ``A_DIN`` and ``A_BM`` at the slow corner,
-0.41 ns at the fast one) is met with delay cells at the macro pins. We
-estimate 2.0 to 2.3 ns of insertion delay, from five to six buffer levels over
-about 2 mm of trunk.
+0.41 ns at the fast one) is met with delay cells at the macro pins. Five
+buffer levels with repeaters along about 4 mm from the pin to the far
+corners take 2.9 to 3.7 ns at the slow corner, depending on the repeater
+spacing and the wire estimate (runs s17 and s18).
 
 reg_clk enters on the south edge beside the register port and serves the
 register port, the test access port and the lockup latch in the east region.
