@@ -1740,3 +1740,10 @@ until a case shows it or a change removes it.
   granted only 2 to 5 of about 410 headers a run, so the failures of that
   kind came from variants with pauses. The probe generators and their
   tracing copy of the testbench are not part of the repository.
+* A read still in flight for a read-ahead slot that was given up and
+  released could fill that slot after it is opened again, which needs three
+  other slots opened first. This rests on reading the RTL. A segment whose
+  check comes late now waits a cycle or more at its end, which test=latency
+  does not show and which was not measured on other shapes. The split-header
+  and throttled groups of test=cut_through_split were picked by seeds that
+  failed before their mends, and they do not check the count of aborts.
