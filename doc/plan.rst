@@ -1620,10 +1620,8 @@ The project's own checks cover what sign-off does not measure:
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
-At commit 83ee958, with the reworked extractor, realigner and buffer
-manager, ``signoff run --only lock,design,bench,coverage,mutants`` gave
-these results. The mutant row is from ``signoff run --only mutants`` at
-commit 67acfda, on the RTL and cases of that commit:
+At commit 960597b, with every mend of the extractor, window manager and
+word store, ``make ci`` on a clean clone (run int3) gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -1632,13 +1630,13 @@ commit 67acfda, on the RTL and cases of that commit:
    * - Check
      - Result
    * - lock, design
-     - PASS
+     - PASS (lock not applicable in a clone without the lock folder)
    * - bench
      - PASS, all twelve runs. ``in_words_per_cycle`` 1.000,
-       ``out_words_per_cycle`` 0.985 against the goal of 1.0 (an open item),
+       ``out_words_per_cycle`` 0.990 against the goal of 1.0 (an open item),
        ``latency_cycles`` 14 at the limit of 14
    * - coverage
-     - PASS, 97.9% of lines and 96.9% of branches
+     - PASS, 98.2% of lines and 97.4% of branches
    * - mutants
      - FAIL over all modules, an open item: 24 of 30 against 26. Control
        logic passes with 18 of 20. Of the six survivors, a BIST collar's

@@ -252,7 +252,18 @@ router's own count where a run has reached it.
      - -59.8 after the tree; -307 at global routing
      - 1,323 hold buffers after the tree; -0.142 left after repair at global routing
      - 0 at extra iteration 19, and none after repair
-     - not routed
+     - 48,414 after the second iteration of the detailed router (109,656 after the first), still running when recorded
      - 125,805 after the tree
      - 3832.32 x 2396.52
      - `The reworked extractor placed, repaired and routed <s18.rst>`_
+   * - int3
+     - commit 960597b (all the mends of that day), four threads, the CI job on a clean clone
+     - detailed placement, scan stitched, placed checks in every mode
+     - -2.411
+     - -727.6
+     - not run
+     - not routed
+     - not routed
+     - 116,679
+     - 3835.68 x 2396.52
+     - `The CI flow on the mended extractor <int3.rst>`_

@@ -83,5 +83,16 @@ within margin). The incremental routes after the repair left no overflow,
 and the stage took 4,945 s. The layout picture (``runs/layout.png``) is of
 this database.
 
-Not done: detailed routing and the placed checks in every mode. The figures
-of this run are those of its RTL, and the present RTL has not been placed.
+Detailed routing was started on this database on eight threads. Its
+iterations took 11 to 13 minutes each, against about 45 in run s16:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 109656.
+   [INFO DRT-0199]   Number of violations = 48414.
+
+It was still running when this record was written, and any later count is
+not recorded here.
+
+Not done: the placed checks in every mode. The figures of this run are those
+of its RTL; the later mends were placed by run int3 only.

@@ -20,8 +20,9 @@ misses its insertion-delay and skew targets at the slow corner (3.232 ns and
 0.612 ns). No run has been routed in detail since run s16, whose detailed
 routing on older RTL was stopped with about 41,000 violations left, most of
 them on Metal2, so there is no GDS and no whole sign-off run. The output rate
-is 0.990 of one beat per cycle. Every open item is listed with its figure in
-`signoff/pending`.
+is 0.990 of one beat per cycle. The present RTL, with the later mends, was
+placed by the CI job at -2.411 ns (run int3). Every open item is listed with
+its figure in `signoff/pending`.
 
 ![Layout after global routing](runs/layout.png)
 
@@ -35,7 +36,7 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | s18 (`runs/s18.rst`) |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed -2.411 ns (TNS -728 ns, ideal clocks) on the present RTL (int3); on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | int3, s18 (`runs/s18.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 85,748 logic cells besides buffers and ties, 22,682 registers (sign-off's size check passes), 125,805 instances after the tree | s18 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.990 over the run's two output windows (a frame counts as waiting 300 cycles after its last segment is accepted; at least four wait at the start of each window and one at its end) | test=workload on RTL |
@@ -49,8 +50,8 @@ cells in grey.*
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (open item), 18 of 20 | `signoff run --only mutants` at 67acfda |
-| Coverage | 90% of lines and branches | 97.9% of lines, 96.9% of branches | `signoff run --only coverage` at a106311 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (open item), 18 of 20 | int3 (`make ci` at 960597b) |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches | int3 (`make ci` at 960597b) |
 
 ## Layout of the repository
 
