@@ -661,22 +661,21 @@ def workload():
     first = phase(2000, 64, 800)
     total = first + phase(1600, 72, 250)
 
-    # complete frames pile up while the output is held, then drain at full rate, once in each phase.
-    # Shorter frames and a shorter hold in the second phase keep the cells from running out, since
-    # two-cell segments need twice the buffer for the same bytes.
+    # The output rate counts every stretch of waiting frames while segments come in. Complete
+    # frames also pile up while the output is held, once in each phase. Shorter frames and a
+    # shorter hold in the second phase keep the cells from running out, since two-cell segments
+    # need twice the buffer for the same bytes.
+    case.control(OP_MARK, 0, flags=MARK_OUT_START)
     case.control(OP_MARK, 64, flags=MARK_IN_START)
     case.control(OP_TREADY, 1500, flags=TREADY_OFF)
     case.control(OP_TREADY, 3500, flags=TREADY_ON)
-    case.control(OP_MARK, 3510, flags=MARK_OUT_START)
-    case.control(OP_MARK, 6510, flags=MARK_OUT_END)
     # peak power: 64-byte segments on every channel, most flows out of order, output running
-    case.control(OP_MARK, 3510, flags=MARK_PEAK_START)
+    case.control(OP_MARK, 6510, flags=MARK_PEAK_START)
     case.control(OP_MARK, first - 64, flags=MARK_PEAK_END)
     case.control(OP_TREADY, first + 8000, flags=TREADY_OFF)
     case.control(OP_TREADY, first + 8400, flags=TREADY_ON)
-    case.control(OP_MARK, first + 8410, flags=MARK_OUT_START)
-    case.control(OP_MARK, first + 10410, flags=MARK_OUT_END)
     case.control(OP_MARK, total - 64, flags=MARK_IN_END)
+    case.control(OP_MARK, total, flags=MARK_OUT_END)
     case.end_at = total
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
     return case
@@ -837,6 +836,8 @@ def reorder():
     case.configure(cut_through=False)
     stored_pace(case, 25)
     case.drain()
+    short_jobs_pace(case, 27)
+    case.drain()
     case.configure(cut_through=True)
     streaming_flow(case, 80, 82, 92)
     case.drain()
@@ -923,6 +924,28 @@ def stored_pace(case, seed):
     for command in case.commands[first:]:
         if command.op == OP_SEG:
             command.segment.paced = True
+    case.random = shared
+
+
+def short_jobs_pace(case, seed, groups=30):
+    """Segments of 9 to 63 bytes carrying frames of 6 to 100 bytes, for eight flows on eight
+    channels, sent sixteen at a time back to back, so that many short stored jobs follow each
+    other. Every frame is paced, also one that starts right after another job has ended. The part
+    draws from its own generator, so that it does not change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    flows = [100 + 3 * number for number in range(8)]
+    time = sync_flows(case, flows, CONTROL_SLACK) + 200
+    picks = [case.random.choice(flows) for _ in range(16 * groups)]
+    waiting = {}
+    for flow in flows:
+        sizes = [case.random.randint(9, 63) for _ in range(picks.count(flow))]
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=100)
+        waiting[flow] = case.cut(flow, sizes)
+    for number, flow in enumerate(picks):
+        segment = waiting[flow].pop(0)
+        segment.paced = True
+        case.send(segment, time + 300 * (number // 16), channel=number % len(flows))
     case.random = shared
 
 

@@ -197,6 +197,22 @@ module usr_tb;
   longint out_beats = 0;
   longint out_cycles = 0;
 
+  // Output rate
+  // A frame waits from 300 cycles after the last beat of the segment that
+  // completes it is accepted until its last beat leaves. The rate counts every
+  // stretch of at least 200 cycles with m_axis_tready high in which some frame
+  // waits. The waiting frames are counted as they come and go, with the
+  // frames due to start waiting kept per cycle in a ring of 512.
+  localparam int WAIT_CYCLES = 300;
+  localparam int STRETCH_CYCLES = 200;
+  int frames_pending [STIMULUS_WORDS];
+  int wait_starts [512];
+  int frames_waiting = 0;
+  longint stretch_cycles = 0;
+  longint stretch_beats = 0;
+  int stretches = 0;
+  bit out_marked = 1'b0;
+
   bit cut_through_enabled = 1'b1;
   int frames_seen = 0;
   int aborts_seen = 0;
@@ -394,6 +410,7 @@ module usr_tb;
         drive_beat(picked);
         if (channel_beat[picked] == channel_beats[picked] - 1) begin
           done_cycle[channel_command[picked]] = cycle;
+          wait_starts[int'((cycle + WAIT_CYCLES) % 512)] += frames_pending[channel_command[picked]];
           done_time[channel_command[picked]] = $realtime + core_period_ns / 2.0;
         end
         beat_pending = 1'b1;
@@ -605,6 +622,26 @@ module usr_tb;
     return frame_first_cycle >= done_cycle[segment] + STORED_MARGIN;
   endfunction
 
+  // A frame that leaves before its segment is in never waits
+  task automatic frame_left(input int index);
+    int segment;
+    if (expected[index][103] || expected[index][92:77] == 16'hFFFF) return;
+    segment = int'(expected[index][92:77]);
+    if (done_cycle[segment] < 0) frames_pending[segment]--;
+    else if (done_cycle[segment] + WAIT_CYCLES <= cycle) frames_waiting--;
+    else wait_starts[int'((done_cycle[segment] + WAIT_CYCLES) % 512)]--;
+  endtask
+
+  task automatic stretch_end();
+    if (stretch_cycles >= STRETCH_CYCLES) begin
+      out_cycles += stretch_cycles;
+      out_beats += stretch_beats;
+      stretches++;
+    end
+    stretch_cycles = 0;
+    stretch_beats = 0;
+  endtask
+
   task automatic frame_received(input logic [7:0] flow, input bit aborted, input int count);
     int index;
     logic [RECORD_BITS-1:0] record;
@@ -621,6 +658,7 @@ module usr_tb;
         end
       end else if (!record[102] && record_matches(index, count, 1'b1)) begin
         flow_next[flow] = index + 1;
+        frame_left(index);
         if (!cut_through_enabled && !segment_in(record[76:61]))
           fail($sformatf("flow %0d: stored frame of %0d bytes started before its last segment was in", flow, count));
         // bit 60 marks a frame made ready by a segment that must be stored,
@@ -654,6 +692,8 @@ module usr_tb;
     bit ready;
     int valid;
     if (!core_rst_n) monitor_armed = 1'b1;
+    frames_waiting += wait_starts[int'(cycle % 512)];
+    wait_starts[int'(cycle % 512)] = 0;
 
     case (tready_mode)
       TREADY_OFF: ready = 1'b0;
@@ -696,9 +736,11 @@ module usr_tb;
       stalled_keep = m_axis_tkeep;
       stalled_last = m_axis_tlast;
       stalled_user = m_axis_tuser;
-      if (out_window) begin
-        out_cycles++;
-        if (m_axis_tvalid && ready) out_beats++;
+      if (out_window && ready && frames_waiting > 0) begin
+        stretch_cycles++;
+        if (m_axis_tvalid) stretch_beats++;
+      end else begin
+        stretch_end();
       end
       if (frame_bytes > 0 && ready && m_axis_tvalid !== 1'b1) frame_pauses++;
       if (m_axis_tvalid && ready) begin
@@ -931,20 +973,6 @@ module usr_tb;
     return missing;
   endfunction
 
-  function automatic int frames_waiting();
-    int waiting;
-    longint ready;
-    waiting = 0;
-    for (int index = 1; index <= expected_count; index++) begin
-      if (int'(expected[index][159:152]) == EXP_FRAME && !expected[index][103] &&
-          index >= flow_next[int'(expected[index][151:144])] && expected[index][92:77] != 16'hFFFF) begin
-        ready = done_cycle[int'(expected[index][92:77])];
-        if (ready >= 0 && ready + 300 <= cycle) waiting++;
-      end
-    end
-    return waiting;
-  endfunction
-
   function automatic string counter_name(input logic [15:0] address);
     case (address)
       16'h0100: return "SEGMENTS_IN";
@@ -1052,7 +1080,12 @@ module usr_tb;
       if (dropped < 0) dropped = 0;
       $display("FIGURE in_words_per_cycle %.3f", real'(in_beats - in_segment_beats * dropped) / real'(in_cycles));
     end
-    if (out_cycles > 0) $display("FIGURE out_words_per_cycle %.3f", real'(out_beats) / real'(out_cycles));
+    stretch_end();
+    if (out_marked) begin
+      if (out_cycles == 0) fail("no stretch of waiting frames to measure the output rate on");
+      $display("output rate: %0d beats in %0d cycles over %0d stretches", out_beats, out_cycles, stretches);
+      $display("FIGURE out_words_per_cycle %.3f", real'(out_beats) / real'(out_cycles));
+    end
     if (latency_worst >= 0) begin
       latency_report();
       $display("FIGURE latency_cycles %0d", latency_worst);
@@ -1106,6 +1139,10 @@ module usr_tb;
     end
     for (int index = 0; index < STIMULUS_WORDS; index++) begin
       done_cycle[index] = -1;
+      frames_pending[index] = 0;
+    end
+    for (int index = 0; index < 512; index++) begin
+      wait_starts[index] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1145,6 +1182,8 @@ module usr_tb;
         flow = int'(expected[index][151:144]);
         if (flow_end[flow] == 0) flow_next[flow] = index;
         flow_end[flow] = index + 1;
+        if (!expected[index][103] && expected[index][92:77] != 16'hFFFF)
+          frames_pending[int'(expected[index][92:77])]++;
       end
     end
 
@@ -1192,15 +1231,12 @@ module usr_tb;
               if (in_idle_seen) fail("input window had a cycle without a beat offered");
             end
             MARK_OUT_START: begin
-              if (frames_waiting() < 4) fail("too few complete frames waiting at the start of the output window");
               out_window = 1'b1;
+              out_marked = 1'b1;
             end
             MARK_PEAK_START: peak_from = $realtime;
             MARK_PEAK_END: peak_to = $realtime;
-            default: begin
-              out_window = 1'b0;
-              if (frames_waiting() < 1) fail("output window ran out of complete frames");
-            end
+            default: out_window = 1'b0;
           endcase
         end
         OP_DRAIN: begin
