@@ -985,6 +985,8 @@ module usr_realign (
   logic        pending_closed;
   logic        event_valid;
   logic        event_ends;
+  logic        commit_waits;
+  logic        returns_wait;
   logic        job_lost;
   logic        lost_now;
   logic        losing;
@@ -1115,17 +1117,16 @@ module usr_realign (
   logic stored_job_ends;
   logic job_end_allowed;
 
-  // A frame that ends a job waits for the last job's state write, and any
-  // frame end waits for the last job's returns to move on. Both clear within
-  // a cycle or two.
+  // A frame that ends a job waits while the last job's state write is held
+  // back, and any frame end waits while the last job's chain cannot go to
+  // the return queue. Neither happens unless the return queue is backed up.
   logic rest_match;
   assign rest_match = frame_active ? sum_equals(job_sent, 16'(frame_left), job[0].bytes_total)
                     : job_active ? sum_equals(job_sent, 16'(next_length), job[0].bytes_total)
                     : job[0].bytes_total == 16'(tag_a.length);
   assign stored_job_ends = job[0].bytes_valid && rest_match;
   assign job_end_allowed = !commit_valid && !(pending_valid && pending_closed) && !(event_valid && event_ends);
-  assign end_allowed = !(commit_valid && frame_ends_job) && !(pending_valid && pending_closed)
-                       && !(event_valid && event_ends);
+  assign end_allowed = !(commit_waits && frame_ends_job) && !returns_wait;
 
   // Emission, or a merge of a short word into the leftover bytes. What each
   // choice takes from the queue is worked out beside the choice itself.
@@ -1274,8 +1275,8 @@ module usr_realign (
   // job that is not live ends at a frame end, and such a job may always
   // start a frame, so the late start permission drops out.
   logic job_ends_frame;
-  assign job_ends_frame = (frame_active || start_base) && framer_on && last_fits && !commit_valid && !(pending_valid && pending_closed)
-                          && !(event_valid && event_ends) && frame_ends_job;
+  assign job_ends_frame = (frame_active || start_base) && framer_on && last_fits && !commit_waits && !returns_wait
+                          && frame_ends_job;
   assign job_ends = job_ends_frame || abort_go || idle_end;
   assign skip_request = job_ends && job_number_now == gather_job;
 
@@ -1407,7 +1408,7 @@ module usr_realign (
   // Cell returns
   // Each frame end hands the cells in front of its last byte's cell to the
   // return step a cycle later. The step gathers them in a chain per job,
-  // which moves to a two-entry queue. The chain waits while a live segment
+  // which moves to a three-entry queue. The chain waits while a live segment
   // streams, because its cells are not ours until its last beat is in.
 
   logic        event_extend;
@@ -1532,8 +1533,25 @@ module usr_realign (
   assign extend = event_valid && event_extend && !drop_event;
   assign hold_returns = job_active && job[0].live && streaming;
   assign queue_full = queue_count == 2'd3;
+
+  // A job's chain, with the cells of its last frame end, goes to the queue in
+  // the cycle of its end event, so that the next job's first frame end finds
+  // the chain register empty. Only with the queue full does the chain wait
+  // there closed, and frame ends wait with it.
+  logic   closing;
+  logic   close_push;
+  chain_t closed_chain;
+
+  assign closing = event_valid && event_ends && !queue_full;
+  assign close_push = closing && (pending_valid || extend);
+  assign returns_wait = (pending_valid && pending_closed) || (event_valid && event_ends && queue_full);
+  assign closed_chain.head = pending_valid ? pending.head : event_head;
+  assign closed_chain.tail = extend ? event_tail : pending.tail;
+  assign closed_chain.count = (pending_valid ? pending.count : 10'd0) + (extend ? event_count : 10'd0);
+
   assign move_pending = pending_valid && !extend && (!hold_returns || pending_closed) && !queue_full
-                        && !(losing && pending_mine);
+                        && !(losing && pending_mine) && !closing;
+
   assign queue_pop = queue_count != 2'd0 && free_ready;
 
   assign free_request = queue_count != 2'd0;
@@ -1574,6 +1592,12 @@ module usr_realign (
         popped[popped_count] = pending;
         popped_count = popped_count + 2'd1;
       end
+      if (close_push) begin
+        kept[kept_count] = closed_chain;
+        kept_count = kept_count + 2'd1;
+        popped[popped_count] = closed_chain;
+        popped_count = popped_count + 2'd1;
+      end
       if (close_anchor) begin
         kept[kept_count] = '{head: anchor_close, tail: anchor_close, count: 10'd1};
         kept_count = kept_count + 2'd1;
@@ -1587,6 +1611,9 @@ module usr_realign (
         pending_head_live <= 1'b0;
       end
       if (rewind_take && pending_mine) begin
+        pending_valid <= 1'b0;
+        pending_closed <= 1'b0;
+      end else if (closing) begin
         pending_valid <= 1'b0;
         pending_closed <= 1'b0;
       end else if (extend) begin
@@ -1634,6 +1661,7 @@ module usr_realign (
   assign saved_close = saved_partial == PARTIAL_NONE && saved_head == saved_ready
                        && !(front_holds && front_holds_flow == saved_flow);
   assign commit_request = commit_valid && count_free_ok;
+  assign commit_waits = commit_valid && !(commit_request && commit_grant);
   assign commit_flow = saved_flow;
   // A live job whose segment was lost has sent all it could, so it is not
   // queued again, whatever the front end's copy of its end says.
@@ -1863,6 +1891,10 @@ module usr_realign (
       end else if (job_starting) begin
         ended_valid <= 1'b0;
       end
+      // A job can end in the cycle in which the last job's write is made
+      if (commit_request && commit_grant) begin
+        commit_valid <= 1'b0;
+      end
       if (job_ends) begin
         job_active <= 1'b0;
         commit_valid <= 1'b1;
@@ -1883,12 +1915,9 @@ module usr_realign (
           saved_partial <= job[0].partial;
         end
       end
-      if (commit_valid && front_write && front_flow == saved_flow) begin
+      if (commit_valid && front_write && front_flow == saved_flow && !job_ends) begin
         saved_ready <= front_ready;
         saved_partial <= front_partial;
-      end
-      if (commit_request && commit_grant) begin
-        commit_valid <= 1'b0;
       end
     end
   end
