@@ -1048,30 +1048,82 @@ module usr_realign (
                                           && (streaming || anchor_moved || job[0].partial != PARTIAL_NONE));
 
   // Stored frame start
-  // A stored frame starts only when it can leave at one beat per cycle: with
-  // the queue full or the next cell's first word in, and with both the queue
-  // full and the next cell whole while the ingress keeps reads back or a
-  // cut-through segment streams. The fetch walks a cell in two cycles and a
-  // run of cell writes takes every bank for a cycle per channel, so a frame
-  // started on fewer words runs dry. Once the rest of its job is gathered, or
-  // nothing more is on the way, it starts anyway. The queue and slot terms
-  // are registered, a cycle late, to keep them out of the send decision. A
-  // live job's frame that starts at or past the end of its last complete
-  // frame is cut through and does not wait.
-  logic next_landed;
-  logic next_filled;
-  logic stock_held;
-  logic stocked;
+  // A stored frame starts only when it can leave at one beat per cycle. The
+  // fetch walks a cell in two cycles and a run of cell writes takes every
+  // bank for a cycle per channel, so a frame started on a few words runs dry.
+  // We count the bytes in hand: the leftover bytes, the queue, and the slots
+  // from the read point on that are closed and landed to their end, up to
+  // the first that is not. A frame starts once all its bytes are in hand, or
+  // with seven words' worth in hand (or a full queue) or the next cell's
+  // first word in, and with both that stock and the next cell whole while
+  // the ingress keeps reads back or a cut-through segment streams. Once the
+  // rest of its job is gathered, or nothing more is on the way, it starts
+  // anyway. The terms are registered, a cycle late, to keep them out of the
+  // send decision, and the count is taken less eight, the most that can
+  // leave in that cycle. A live job's frame that starts at or past the end
+  // of its last complete frame is cut through and does not wait.
+  logic [3:0] slot_whole;
+  logic [6:0] slot_bytes [4];
+  logic [9:0] stock_total;
+  logic [9:0] stock;
+  logic       stock_deep;
+  logic       next_landed;
+  logic       next_filled;
+  logic       stock_held;
+  logic       frame_in;
+  logic       stocked;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stock
+    logic [7:0] from_word;
+    logic [7:0] to_end;
+    logic [7:0] needed;
+    logic [2:0] end_index;
+    logic [5:0] from_byte;
+
+    assign from_word = read_slot[s] ? 8'hFF << word1 : 8'hFF << slot_first[s][5:3];
+    assign to_end = {slot_end[s][6:0], 1'b0} - 8'd1 | slot_end[s];
+    assign needed = from_word & to_end;
+    assign end_index = word_number(slot_end[s][7:1]);
+    assign from_byte = read_slot[s] ? {word1, low1} : slot_first[s];
+    assign slot_whole[s] = slot_open[s] && slot_closed[s] && !slot_spec[s] && !slot_void[s]
+                           && (slot_have[s] & needed) == needed;
+    assign slot_bytes[s] = {1'b0, end_index, 3'b000} + 7'(slot_end_count[s]) - 7'(from_byte);
+  end
+
+  always_comb begin
+    logic [1:0] index;
+    logic       whole;
+    stock_total = 10'(left_count);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (3'(i) < word_count) begin
+        stock_total = stock_total + 10'(word_tag[i].where.count);
+      end
+    end
+    whole = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      index = slot1 + 2'(k);
+      whole = whole && slot_whole[index];
+      if (whole) begin
+        stock_total = stock_total + 10'(slot_bytes[index]);
+      end
+    end
+  end
+
+  assign stock_deep = stock_total >= 10'(8 * QUEUE_DEPTH) || word_full;
   assign next_landed = slot_open[slot_next_read] && slot_have[slot_next_read][slot_first[slot_next_read][5:3]];
   assign next_filled = next_landed && slot_closed[slot_next_read] && (slot_have[slot_next_read] & slot_end[slot_next_read]) != 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stock_held <= 1'b0;
+      stock <= '0;
     end else begin
-      stock_held <= !clear && (fetch_quiet || (reads_held || streaming ? word_full && next_filled : word_full || next_landed));
+      stock_held <= !clear && (fetch_quiet || (reads_held || streaming ? stock_deep && next_filled : stock_deep || next_landed));
+      stock <= clear || stock_total < 10'd8 ? 10'd0 : stock_total - 10'd8;
     end
   end
+
+  assign frame_in = !job[0].live && {2'b00, stock} >= (job_active ? next_length : tag_a.length);
 
   // Past the last complete frame
   // The front end moves the ready position only at a segment's hand-over or
@@ -1093,7 +1145,7 @@ module usr_realign (
     end
   end
 
-  assign stocked = (job[0].live && at_ready) || gather_done || gather_job != job_number_now || stock_held;
+  assign stocked = (job[0].live && at_ready) || gather_done || gather_job != job_number_now || stock_held || frame_in;
 
   // The start permission comes late, so every choice below is made both
   // with and without a frame going, and active_now picks one at the end.
