@@ -147,6 +147,7 @@ module usr_ingress #(
     logic [11:0] size;
     logic        cut_through;
     logic        pinned;
+    logic        merged;
   } done_t;
 
   // Input register
@@ -461,6 +462,7 @@ module usr_ingress #(
   logic       e_store_cell;
   logic       e_store_load;
   logic       e_merge;
+  logic       e_defer;
   logic [7:0] e_write_banks;
   logic       e_bank0_busy;
   logic       e_counting;
@@ -523,13 +525,14 @@ module usr_ingress #(
     e_done.size = e_status == STATUS_OK ? e_length : 12'(e_cells);
     e_done.cut_through = e_cut_through;
     e_done.pinned = e_pinned;
+    e_done.merged = e_merge;
   end
 
   // Word store commands
   assign e_store_ct = e_ok && e_cut_through;
   assign e_store_cell = e_ok && !e_cut_through && e_complete;
   assign e_store_load = e_ok && !e_cut_through && !e_complete;
-  assign e_merge = e_store_cell && e_last && e_one_cell;
+  assign e_merge = e_store_cell && e_last && e_one_cell && !e_defer;
 
   // First beat of a cut-through segment that breaks a rule or finds no cell.
   // The extractor hears of it at once, because the window's flush for it can
@@ -646,17 +649,18 @@ module usr_ingress #(
   logic  report_space;
   logic  report_clk;
 
-  // Deferred last cells
-  // When every channel ends a two-cell segment at once, the cell writes take
-  // all eight banks for a cycle each and then bank 0 for as many cycles
-  // more, longer than the realigner's slots can cover. So the short last
-  // cell of a segment that spans cells is deferred while a read waits for
-  // one of its banks, and written in a later cycle in which the beat writes
+  // Deferred cells
+  // When every channel fills a cell at once, the cell writes take all eight
+  // banks for a cycle per channel, longer than the realigner's slots can
+  // cover. So a full or last cell is deferred while a read waits for one of
+  // its banks, and written in a later cycle in which the beat writes
   // nothing. Its words stay in the channel's assembly cell, so it is written
   // at the latest together with the channel's next beat, which overwrites
-  // word 0, and the segment's end is reported only after the write. No cell
-  // is deferred while a cut-through segment is open or may yet be granted,
-  // and no segment is granted cut-through while a cell is deferred, so the
+  // word 0, and the segment's end is reported only after the write. A
+  // deferred one-cell segment is written without its header merge, and its
+  // header word is updated afterwards as for a longer segment. No cell is
+  // deferred while a cut-through segment is open or may yet be granted, and
+  // no segment is granted cut-through while a cell is deferred, so the
   // write never meets a cut-through beat in its cycle.
   logic [CHANNELS-1:0] defer_valid;
   logic [8:0]          defer_cell [CHANNELS];
@@ -667,7 +671,6 @@ module usr_ingress #(
   logic                e_deadline;
   logic                e_followed;
   logic                e_may_defer;
-  logic                e_defer;
   logic                e_own_may;
   logic                action_blocked;
   logic [CHANNELS-1:0] early_pick;
@@ -683,6 +686,8 @@ module usr_ingress #(
 
   // The beat after a last cell on its channel is always a segment's first
   // beat, which writes no bank, since that segment cannot be cut-through.
+  // The beat after a full cell may end the segment in word 0, and that
+  // one-word cell is then deferred in its turn.
   assign e_deadline = e_tag.process && (defer_valid & e_channel_hot) != '0;
 
   // A beat of its channel, or the first beat of any segment, in the delay
@@ -691,9 +696,9 @@ module usr_ingress #(
   assign e_followed = (b_tag.process && (b_beat.first || b_beat.channel == e_channel))
                       || (c_tag.process && (c_beat.first || c_beat.channel == e_channel))
                       || (d_tag.process && (d_beat.first || d_beat.channel == e_channel));
-  assign e_may_defer = e_tag.process && e_last && e_word != 3'd7 && !e_one_cell && !ct_open;
-  assign e_defer = e_may_defer && e_store_cell && !e_followed
-                   && (ws_read_wait & (8'hFF >> (3'd7 - e_word))) != 8'h00;
+  assign e_may_defer = e_tag.process && !ct_open && (e_last || e_word == 3'd7);
+  assign e_defer = e_store_cell && (e_deadline || e_may_defer && !e_followed
+                                    && (ws_read_wait & (8'hFF >> (3'd7 - e_word))) != 8'h00);
 
   // The beat may write a bank, worked out from registers alone
   assign e_own_may = e_tag.process && (e_complete || e_cut_through);
@@ -738,10 +743,10 @@ module usr_ingress #(
       ct_open <= 1'b0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (defer_go && defer_channel == 5'(c)) begin
-          defer_valid[c] <= 1'b0;
-        end else if (e_defer && e_channel == 5'(c)) begin
+        if (e_defer && e_channel == 5'(c)) begin
           defer_valid[c] <= 1'b1;
+        end else if (defer_go && defer_channel == 5'(c)) begin
+          defer_valid[c] <= 1'b0;
         end
       end
       if (e_tag.process && e_cut_through) begin
@@ -789,11 +794,11 @@ module usr_ingress #(
     .gated_clk(action_clk)
   );
 
-  // A stored segment needs its header word updated if it spans more than one
-  // cell or was sent cut-through, and a dropped one returns what it took.
+  // A stored segment needs its header word updated unless its one cell was
+  // written with the header merged, and a dropped one returns what it took.
   always_ff @(posedge action_clk) begin
     action <= done_head;
-    action_patch <= done_head.status == STATUS_OK && (done_head.size > 12'd64 || done_head.cut_through);
+    action_patch <= done_head.status == STATUS_OK && !done_head.merged;
     action_returns <= done_head.status != STATUS_OK && done_head.size != 12'd0;
   end
 

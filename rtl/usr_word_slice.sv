@@ -60,39 +60,35 @@ module usr_word_slice #(
   assign direct = beat_word == 3'(SLICE);
 
   // Assembly words
-  // Word 7 always completes its cell and is written straight from the beat,
-  // so the last slice keeps no assembly words at all.
-  if (SLICE < 7) begin : g_assembly
-    logic [63:0] word [CHANNELS];
+  // Word 7 completes its cell and is normally written straight from the
+  // beat, so the last slice loads its words only for a deferred cell.
+  logic [63:0] word [CHANNELS];
 
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      logic        load_clk;
-      logic [63:0] stored;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic        load_clk;
+    logic [63:0] stored;
 
-      usr_clock_gate u_gate (
-        .clk(clk),
-        .enable(beat_load && direct && beat_channel == 5'(c)),
-        .test_enable(scan_en),
-        .gated_clk(load_clk)
-      );
+    usr_clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_load && direct && beat_channel == 5'(c)),
+      .test_enable(scan_en),
+      .gated_clk(load_clk)
+    );
 
-      always_ff @(posedge load_clk) begin
-        stored <= beat_data;
-      end
-
-      assign word[c] = stored;
+    always_ff @(posedge load_clk) begin
+      stored <= beat_data;
     end
 
-    // Channel select
-    // A binary select on the channel number maps to fewer gates than a
-    // one-hot AND-OR over decoded channels. Channels from CHANNELS up never
-    // write a cell, so their codes are left free. A deferred write takes
-    // every word from its channel's cell, also in the slice of the beat then
-    // on the bus.
-    assign assembled = cell_direct && direct ? beat_data : word[cell_channel];
-  end else begin : g_no_assembly
-    assign assembled = beat_data;
+    assign word[c] = stored;
   end
+
+  // Channel select
+  // A binary select on the channel number maps to fewer gates than a
+  // one-hot AND-OR over decoded channels. Channels from CHANNELS up never
+  // write a cell, so their codes are left free. A deferred write takes
+  // every word from its channel's cell, also in the slice of the beat then
+  // on the bus.
+  assign assembled = cell_direct && direct ? beat_data : word[cell_channel];
 
   // Write data
   // The header update replaces the upper half of a segment's first word.
