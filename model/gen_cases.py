@@ -654,6 +654,7 @@ def workload():
         for slot, flow in enumerate(slots):
             segment = arrival[flow][used[flow]]
             used[flow] += 1
+            segment.paced = True
             case.send(segment, 0, channel=slot % CORE_CHANNELS)
         return rounds * CORE_CHANNELS * ((size + 7) // 8)
 

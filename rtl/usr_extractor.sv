@@ -704,7 +704,6 @@ module usr_extractor (
   logic       fetch_pop;
   logic [7:0] read_left;
   logic       read_whole;
-  logic       reads_held;
 
   // The bank of a cut-through beat announced this cycle is written in the
   // next, when a read granted now reaches the banks.
@@ -725,15 +724,6 @@ module usr_extractor (
   assign read_left = ex_read_banks & ~ex_read_granted;
   assign read_whole = read_left == 8'h00;
   assign fetch_pop = read_fetch && read_whole;
-
-  // A read kept back by the ingress's writes, for the realigner's start rule
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reads_held <= 1'b0;
-    end else begin
-      reads_held <= ex_read_req && !read_whole && !clear;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1428,7 +1418,6 @@ module usr_extractor (
     .flow_lost(flow_lost),
     .fetch_quiet(fetch_quiet),
     .fetch_stopped(fetch_stopped),
-    .reads_held(reads_held),
     .following(fetch_following),
     .spec_confirm(spec_confirm),
     .spec_cancel(spec_cancel),

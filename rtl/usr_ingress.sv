@@ -776,7 +776,7 @@ module usr_ingress #(
     action_finish = 1'b0;
     if (action_valid && report_space && !action_blocked) begin
       if (action_patch) begin
-        action_finish = !e_bank0_busy;
+        action_finish = !e_bank0_busy && !e_deadline;
       end else if (action_returns) begin
         action_finish = action_returned;
       end else begin

@@ -56,7 +56,6 @@ module usr_realign (
   input  logic                         flow_lost,
   input  logic                         fetch_quiet,
   input  logic                         fetch_stopped,
-  input  logic                         reads_held,
   input  logic                         following,
   input  logic                         spec_confirm,
   input  logic                         spec_cancel,
@@ -1048,20 +1047,20 @@ module usr_realign (
                                           && (streaming || anchor_moved || job[0].partial != PARTIAL_NONE));
 
   // Stored frame start
-  // A stored frame starts only when it can leave at one beat per cycle. The
-  // fetch walks a cell in two cycles and a run of cell writes takes every
-  // bank for a cycle per channel, so a frame started on a few words runs dry.
-  // We count the bytes in hand: the leftover bytes, the queue, and the slots
-  // from the read point on that are closed and landed to their end, up to
-  // the first that is not. A frame starts once all its bytes are in hand, or
-  // with seven words' worth in hand (or a full queue) or the next cell's
-  // first word in, and with both that stock and the next cell whole while
-  // the ingress keeps reads back or a cut-through segment streams. Once the
-  // rest of its job is gathered, or nothing more is on the way, it starts
-  // anyway. The terms are registered, a cycle late, to keep them out of the
-  // send decision, and the count is taken less eight, the most that can
-  // leave in that cycle. A live job's frame that starts at or past the end
-  // of its last complete frame is cut through and does not wait.
+  // A stored frame starts only when it can leave at one beat per cycle. A
+  // cell read takes about five cycles from its request to the queue, so a
+  // frame started on a word or two runs dry. We count the bytes in hand: the
+  // leftover bytes, the queue, and the slots from the read point on that are
+  // closed and landed to their end, up to the first that is not. A frame
+  // starts once all its bytes are in hand, or with 40 bytes in hand or the
+  // next cell's first word in. While a cut-through segment streams, its
+  // beats take a bank a cycle, so the frame then needs seven words' worth
+  // (or a full queue) and the next cell whole. Once the rest of its job is
+  // gathered, or nothing more is on the way, it starts anyway. The terms are
+  // registered, a cycle late, to keep them out of the send decision, and the
+  // count is taken less eight, the most that can leave in that cycle. A
+  // live job's frame that starts at or past the end of its last complete
+  // frame is cut through and does not wait.
   logic [3:0] slot_whole;
   logic [6:0] slot_bytes [4];
   logic [9:0] stock_total;
@@ -1118,7 +1117,7 @@ module usr_realign (
       stock_held <= 1'b0;
       stock <= '0;
     end else begin
-      stock_held <= !clear && (fetch_quiet || (reads_held || streaming ? stock_deep && next_filled : stock_deep || next_landed));
+      stock_held <= !clear && (fetch_quiet || (streaming ? stock_deep && next_filled : stock_total >= 10'd40 || next_landed));
       stock <= clear || stock_total < 10'd8 ? 10'd0 : stock_total - 10'd8;
     end
   end
