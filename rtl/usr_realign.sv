@@ -1056,9 +1056,11 @@ module usr_realign (
   // next cell's first word in. While a cut-through segment streams, its
   // beats take a bank a cycle, so the frame then needs seven words' worth
   // (or a full queue) and the next cell whole. Once the rest of its job is
-  // gathered, or nothing more is on the way, it starts anyway. The terms are
-  // registered, a cycle late, to keep them out of the send decision, and the
-  // count is taken less eight, the most that can leave in that cycle. A
+  // gathered, or nothing more is on the way, it starts anyway. A frame
+  // whose LEN is read with the last beat before it follows at once only
+  // under the same rule, and otherwise keeps its LEN and waits. The terms
+  // are registered, a cycle late, to keep them out of the send decision, and
+  // the count is taken less eight, the most that can leave in that cycle. A
   // live job's frame that starts at or past the end of its last complete
   // frame is cut through and does not wait.
   logic [3:0] slot_whole;
@@ -1397,8 +1399,8 @@ module usr_realign (
       next_length_next = idle_peek_length;
       next_small_next = idle_peek_small;
     end
-    frame_active_next = !job_ends && (send_last ? next_kept || going_peek_ok : active_now);
-    next_valid_next = !job_ends && !send_last && (next_kept || peek_ok);
+    frame_active_next = !job_ends && (send_last ? (next_kept || going_peek_ok) && stocked : active_now);
+    next_valid_next = !job_ends && (send_last ? (next_kept || going_peek_ok) && !stocked : next_kept || peek_ok);
   end
 
   // Leftover after this cycle, cleared above its count so that the window
