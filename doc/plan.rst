@@ -196,20 +196,35 @@ bank write, so that a read of it asked for in the next cycle reaches the bank
 right after the write.
 
 Cell writes of stored segments come in runs when several channels fill a
-cell in consecutive cycles. With 72-byte segments on every channel the
-twelve full cells take all eight banks for a cycle each, and the twelve
-one-word last cells then take bank 0 for twelve cycles more, which the
-realigner's slots cannot cover. So the short last cell of a segment that
-spans cells is deferred while a read waits for one of its banks (the word
-store reports the banks it kept from a read in the cycle before). Its words
-stay in the channel's assembly cell, and it is written in a later cycle in
-which the beat writes nothing, or at the latest together with the channel's
-next beat, which overwrites word 0. The segment's end waits in the
-segment-end queue until the write is made. A cell is deferred only while no
-cut-through segment is open and no beat of its channel and no first beat of
-any segment is in the delay stages, and ``seg_open_alone`` is low while a cell
-is deferred, so a deferred write never meets a cut-through beat. The bank 0
-run is then twelve cycles, the same as with one-cell segments.
+cell in consecutive cycles. With every channel busy, as in the workload, the
+twelve full cells take all eight banks for a cycle each, and with 72-byte
+segments the twelve one-word last cells then take bank 0 for twelve cycles
+more. A read that waits that long starves the realigner. So a stored cell
+that completes (a full cell, a segment's last cell or the cell of a one-cell
+segment) is deferred while a read waits for one of its banks (the word store
+reports the banks it kept from a read in the cycle before). Its words stay in
+the channel's assembly cell, and slice 7 keeps an assembly word per channel
+for this alone. The cell is written in a later cycle in which the beat writes
+nothing and no read waits for its banks, or at the latest together with the
+channel's next beat, which overwrites word 0. When that beat ends the segment
+in word 0 of its next cell, the new one-word cell is deferred in turn as the
+old one is written. The segment's end waits in the segment-end queue until
+its cells are written. A deferred one-cell segment is written without the
+header merge, so its header word is patched at the segment end like that of
+a longer segment.
+
+For example, with 72-byte segments on all twelve channels, a read that finds
+bank 3 taken by the full cell of channel 4 also waits behind channel 5's,
+whose write was already registered. The full cell of channel 6 is then
+deferred, and the read is granted in the cycle that cell would have taken.
+Channel 6's cell is written in the next free cycle, or twelve cycles later
+together with its last beat, whose one-word cell then waits in the assembly
+cell instead.
+
+A cell is deferred only while no cut-through segment is open and no beat of
+its channel and no first beat of any segment is in the delay stages, and
+``seg_open_alone`` is low while a cell is deferred, so a deferred write never
+meets a cut-through beat.
 
 The segment-end queue is 2 x ``CHANNELS`` = 24 deep, so that every channel
 can have a segment open while ``CHANNELS`` more ends wait for the window
@@ -374,25 +389,27 @@ window. Each cycle it sends a full beat or a frame's last bytes, or merges a
 short word into the leftover bytes, and it reads the next LEN field from the
 same window so that frames leave back to back.
 
-A stored frame is started only when it can leave at one beat per cycle. The
-fetcher walks a cell in two cycles, and a run of cell writes takes every bank
-for a cycle per channel, so a frame started on the last words of its head
-cell would run dry before the next cell lands. The framer therefore counts
-the bytes it has in hand: the leftover bytes, the queue, and the slots from
-the read point on that are closed and landed to their end, up to the first
-that is not. Landed slot words count as much as queued ones, because the
-gather moves two a cycle. A stored frame starts at once when all its bytes
-are in hand. Otherwise it starts with 56 bytes in hand (or a full queue) or
-the first word of the next slot in, and with both 56 bytes and the next cell
-whole while the ingress keeps reads back or a cut-through segment streams.
-It starts anyway once the rest of its job is in the queue or nothing more is
-on the way. These terms are registered, so they reach the send decision from
-flops, and the count is taken less eight bytes, the most that can leave in
-the cycle in between. For example, a 40-byte frame starts as soon as its
-bytes are counted in, whatever the ingress does, while a 200-byte frame that
-would start while reads are held back waits until the next cell is whole as
-well. A frame whose LEN field is read in the cycle of the last beat before it
-follows without a gap and is not held by this rule. A live
+A stored frame is started only when it can leave at one beat per cycle. A
+cell read takes about five cycles from its request to the word queue, so a
+frame started on the last words of its head cell would run dry before the
+next cell lands. The framer therefore counts the bytes it has in hand: the
+leftover bytes, the queue, and the slots from the read point on that are
+closed and landed to their end, up to the first that is not. Landed slot
+words count as much as queued ones, because the gather moves two a cycle. A
+stored frame starts at once when all its bytes are in hand. Otherwise it
+starts with 40 bytes in hand or the first word of the next slot in. While a
+cut-through segment streams, its beats take a bank a cycle, and the frame
+then needs 56 bytes (or a full queue) and the next cell whole. It starts
+anyway once the rest of its job is in the queue or nothing more is on the
+way. These terms are registered, so they reach the send decision from flops,
+and the count is taken less eight bytes, the most that can leave in the cycle
+in between. For example, a 30-byte frame starts as soon as its bytes are
+counted in, and a 200-byte frame starts with five words in hand. A read
+kept back by cell writes does not hold a start, because the ingress defers
+its cells while a read waits. A frame whose LEN field is read in the cycle of
+the last beat before it follows that beat without a gap only if the rule
+allows it then. Otherwise the LEN is kept and the frame starts in a later
+cycle, like any other. A live
 job's frame that starts at or past the end of the flow's last complete frame
 is cut through and starts at once. The front end moves that position only
 when it writes the flow's state, at a segment's hand-over and at its end.
@@ -580,8 +597,9 @@ in seven cycles, because a cell carries 56 payload bytes.
      - Per cycle, 64 B
      - Per cycle, 72 B
    * - Payload bank 0
-     - one write per cell, a header patch for multi-cell segments, one header
-       read at release, one read per cell
+     - one write per cell, a header patch for multi-cell segments and for
+       deferred one-cell segments, one header read at release, one read per
+       cell
      - 0.39
      - 0.69
    * - Payload banks 1 to 7
@@ -1456,7 +1474,8 @@ against a reference model.
        and ``FIGURE out_words_per_cycle`` (counted as *USR interface
        specification*, section Performance, defines it, over the input time
        of both phases), fails on any loss it did not cause, and gives the
-       activity for power.
+       activity for power. Every stored frame must leave at one beat per
+       cycle while ``m_axis_tready`` is high, judged as in test=reorder.
    * - test=latency
      - ``FIGURE latency_cycles`` with no other traffic, including
        back-to-back segments of one flow and frames over two segments,
@@ -1688,21 +1707,20 @@ word store, ``make ci`` on a clean clone (run int3) gave these results:
        deferred write came within 23 cycles of it and ahead of the read in
        every probe
 
-test=workload gives ``out_words_per_cycle`` 0.986, still short of 1.0. Of
-the 23,018 cycles in its five stretches of waiting frames, 319 send nothing.
-In 189 of them the next stored frame waits for stock under the start rule,
-in 82 a new job waits for its first words or its first LEN field, in 16 the
-framer waits for the next LEN field, and 32 are pauses inside stored frames.
-When every channel fills a full cell in consecutive cycles, the twelve writes
-take every bank for twelve cycles, and a stored frame that holds fewer words
-than that when the run begins pauses for one or two cycles after it. This
-happens to 19 frames in the 72-byte phase of the run, which does not check
-the pace of its frames, and 18 of them follow the frame before them without
-a gap, so the start rule never held them. On the traffic of the workload
-with ``m_axis_tready`` high throughout, the same count gives 0.975 to 0.984
-over six seeds with 12 channels and 0.936 to 0.948 with 24. The breakdown and
-the seeded figures come from probing copies of the bench outside the
-repository.
+test=workload gives ``out_words_per_cycle`` 0.995, still short of 1.0, and
+no stored frame pauses in it. Of the 23,011 cycles in its five stretches of
+waiting frames, 108 send nothing. A probing copy of the bench outside the
+repository sorts them: in 52 a new job waits for its first words or its first
+LEN field, in 52 the next stored frame waits for stock under the start rule,
+and in 4 the framer waits for the next LEN field. On the traffic of the
+workload with ``m_axis_tready`` high throughout (the same probing copy, six
+seeds), the rate is 0.991 to 0.994 with 12 channels, and 0 to 5 stored frames
+a run still pause, for one to four cycles each. In 10 of the 23 paused cycles
+of the four seeds with pauses, a read had been kept from bank 0 by a write in
+the cycle before. The other pauses were not traced. With 24 channels the rate
+is 0.943 to 0.959 with 31 to 40 paused frames a run, because a burst of 48
+link writes fills the eight-entry link write queue, which then goes ahead of
+every link read for about 40 cycles.
 The latency has no margin, and every change to the cut-through path is
 judged against it.
 
@@ -1736,7 +1754,7 @@ until a case shows it or a change removes it.
   allowed, and such frames leave as stored frames.
 * While a flow's live job waits inside a split MAC header, other flows are
   granted cut-through only once their frames are ready, as behind a held
-  frame. While the ingress holds back a deferred last cell, no segment is
+  frame. While the ingress holds back a deferred cell, no segment is
   granted, and the cell can wait up to one segment's length behind a granted
   segment.
 * With 64-byte segments of one flow back to back and every fourth failing at
@@ -1789,12 +1807,22 @@ until a case shows it or a change removes it.
   test=reorder, 9 of its frames paused for one cycle each in this way, so
   that part sends segments of 16 bytes and up, and the pace of frames over
   shorter segments is not checked.
-* A stored frame whose LEN field is read in the cycle of the last beat
-  before it is not held by the start rule, and 18 of the 19 frames that
-  pause in test=workload start that way. Holding such frames under the rule
-  too gave 0.969 to 0.974 on the workload's traffic and still left 11 to 16
-  paused frames a run. With 24 channels 65 to 81 stored frames a run pause,
-  against 53 to 67 before the bytes in hand were counted.
+* Stored frames still pause on the workload's traffic with other seeds
+  (see above), so the pace check of test=workload passes only for its own
+  seed. Header patches, and cells written at their deadline, take bank 0
+  without regard to a waiting read. The start rule's 40 bytes were picked
+  from probe runs, not derived. With 56 bytes the rate on those seeds was
+  0.988 to 0.992, and with 24 bytes up to eight frames a run paused.
+* With 24 channels the link memory cannot keep up with the cell bursts. In a
+  probing copy with a 64-entry link write queue, the rate rose to 0.978 to
+  0.985 over four seeds, and frame ends then waited instead for chain
+  returns, which come last at the link port. The queue of eight is sized
+  for 12 channels only.
+* The deferral of full cells and of one-cell segments adds 768 assembly
+  flops in slice 7, which no synthesis run has counted yet. A header patch
+  at the head of the segment-end queue waits while a deadline beat is in
+  the context stage, also one that writes no bank for a bad keep pattern,
+  and no case reaches that meeting.
 * The compare of the bytes in hand with the frame length feeds the send
   decision and has not been through synthesis. A chain that waits closed
   for a full return queue, and the frame ends that wait with it, are not
