@@ -211,7 +211,9 @@ module usr_buffer #(
   // A full write queue goes first, so that the ingress never waits. Then
   // come the extractor's link reads and segment links, which hold up the
   // output, refills below their reserve, the queued writes, returns, and the
-  // refills above the reserve.
+  // refills above the reserve. A return with another one waiting behind it
+  // goes ahead of the queued writes. Otherwise a run of link writes backs up
+  // the realigner's return queue, and a frame that ends a job waits for it.
   assign refill_urgent = queue_count < QUEUE_BITS'(RESERVE);
   assign can_refill = queue_count < QUEUE_BITS'(PREFETCH) && can_pop != 2'b00;
   // A follow read takes its cell from the link word in the read register,
@@ -248,6 +250,8 @@ module usr_buffer #(
         ex_chain_grant = 1'b1;
       end else if (refill_free && refill_urgent) begin
         refill = 1'b1;
+      end else if (return_free && free_any) begin
+        return_write = 1'b1;
       end else if (write_any) begin
         write_now = 1'b1;
       end else if (return_free) begin
