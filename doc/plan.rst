@@ -78,9 +78,12 @@ Units and data flow
        ``CHANNELS`` + 2 = 14 cells, because a burst in which every channel
        fills a cell at once takes ``CHANNELS`` cells. A refill counts against
        the queue when its link read is issued, and the cell enters the queue
-       from a register a cycle later. The port decision reads only flops of
-       the free lists (which list has cells, and which was the longer a cycle
-       before), so no count compare comes ahead of it. The extractor's link
+       from a register a cycle later. A return also goes ahead of the queued
+       writes when another returned chain waits in a slot behind it, because
+       a frame that ends a job waits while the realigner's return queue is
+       full. The port decision reads only flops of the free lists (which list
+       has cells, and which was the longer a cycle before), so no count
+       compare comes ahead of it. The extractor's link
        reads and segment links come from a two-entry request queue of its
        own, so the port is arbitrated between registers. While the extractor
        walks a stored job, it can ask for a follow read, which takes the next
@@ -423,7 +426,10 @@ together with the cells in front of its last frame end, so the next job's
 frame ends do not wait for it. Only when the return queue is full does the
 chain stay behind, and frame ends then wait until it has gone. A frame that
 ends a job waits while the last job's state write is held back for room in
-that queue, and it may end in the cycle in which that write is made.
+that queue, and it may end in the cycle in which that write is made. The
+queue fills when its chains wait at the link port behind a run of the
+parser's link writes, which is why the port takes a return ahead of them
+while another waits.
 
 The framer's send decision is the deepest logic in the realigner, and several
 of its inputs arrive late from the front end and the fetcher, so we keep it
@@ -1707,20 +1713,27 @@ word store, ``make ci`` on a clean clone (run int3) gave these results:
        deferred write came within 23 cycles of it and ahead of the read in
        every probe
 
-test=workload gives ``out_words_per_cycle`` 0.995, still short of 1.0, and
+test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 23,011 cycles in its five stretches of
-waiting frames, 108 send nothing. A probing copy of the bench outside the
-repository sorts them: in 52 a new job waits for its first words or its first
-LEN field, in 52 the next stored frame waits for stock under the start rule,
-and in 4 the framer waits for the next LEN field. On the traffic of the
-workload with ``m_axis_tready`` high throughout (the same probing copy, six
-seeds), the rate is 0.991 to 0.994 with 12 channels, and 0 to 5 stored frames
-a run still pause, for one to four cycles each. In 10 of the 23 paused cycles
-of the four seeds with pauses, a read had been kept from bank 0 by a write in
-the cycle before. The other pauses were not traced. With 24 channels the rate
-is 0.943 to 0.959 with 31 to 40 paused frames a run, because a burst of 48
-link writes fills the eight-entry link write queue, which then goes ahead of
-every link read for about 40 cycles.
+waiting frames, 135 send nothing. A probing copy of the bench outside the
+repository sorts them: in 53 a new job waits for its first words or its first
+LEN field, in 76 the next stored frame waits for stock under the start rule,
+in 5 the framer waits for the next LEN field, and 1 is of none of these
+kinds.
+
+On the traffic of the workload with ``m_axis_tready`` high throughout (the
+same probing copy, seeds 1 to 12, 12 channels), the rate is 0.991 to 0.995,
+and 0 to 3 stored frames a run still pause (11 frames, 20 cycles). In seeds
+13 to 24 the rate is 0.990 to 0.995 and 29 frames pause. Each of the 12
+pauses of seeds 1 to 12 starts when the realigner's queue runs dry while the
+fetcher waits, in 9 for a read of bank 0 and in the other 3 for a link or
+segment-link read kept back by a full link write queue. The pauses of seeds
+13 to 24 were not traced. No frame end waits for the return queue in seeds 1
+to 24, where it held up 3 frames for 19 cycles before returns could pass the
+queued link writes. With 24 channels (seeds 1 to 6) the rate is 0.943 to
+0.956 with 32 to 43 paused frames a run, because a burst of 48 link writes
+fills the eight-entry link write queue, which then goes ahead of every link
+read for about 40 cycles.
 The latency has no margin, and every change to the cut-through path is
 judged against it.
 
@@ -1809,22 +1822,35 @@ until a case shows it or a change removes it.
   shorter segments is not checked.
 * Stored frames still pause on the workload's traffic with other seeds
   (see above), so the pace check of test=workload passes only for its own
-  seed. Header patches, and cells written at their deadline, take bank 0
-  without regard to a waiting read. The start rule's 40 bytes were picked
-  from probe runs, not derived. With 56 bytes the rate on those seeds was
-  0.988 to 0.992, and with 24 bytes up to eight frames a run paused.
+  seed. Bank 0 is the busiest bank. A 72-byte segment writes it three times
+  (the head cell with its header word, the one-word last cell and the header
+  patch), and the extractor reads it twice (the header word and the last
+  word). With every channel in step, these writes come in a run of 24 to 36
+  cycles, since a deferred cell can wait only until its channel's next beat.
+  Letting the header patch wait for a read of bank 0 gave 34 paused frames
+  over seeds 1 to 24 against 40, but two in test=workload, and deferring
+  more cells or holding a one-word cell past the next first beat gave more.
+  A start rule that asks for 80, 96 or 128 bytes in hand while any cell is
+  deferred leaves 5, 2 and 0 paused frames in seeds 1 to 12, but the rate
+  there falls to 0.985 to 0.990, 0.980 to 0.988 and 0.962 to 0.972. The
+  start rule's 40 bytes were
+  picked from probe runs, not derived. With 56 bytes the rate on those seeds
+  was 0.988 to 0.992, and with 24 bytes up to eight frames a run paused.
 * With 24 channels the link memory cannot keep up with the cell bursts. In a
   probing copy with a 64-entry link write queue, the rate rose to 0.978 to
   0.985 over four seeds, and frame ends then waited instead for chain
-  returns, which come last at the link port. The queue of eight is sized
-  for 12 channels only.
+  returns. The queue of eight is sized for 12 channels only.
 * The deferral of full cells and of one-cell segments adds 768 assembly
-  flops in slice 7, which no synthesis run has counted yet. A header patch
+  flops in slice 7. Synthesis of the present RTL gives 88,266 logic cells
+  and 23,505 registers (sign-off's size check), but it has not been placed.
+  The count moves by a few hundred cells with small changes of the RTL, so
+  the margin to the size limit cannot be read from one run. A header patch
   at the head of the segment-end queue waits while a deadline beat is in
   the context stage, also one that writes no bank for a bad keep pattern,
   and no case reaches that meeting.
 * The compare of the bytes in hand with the frame length feeds the send
-  decision and has not been through synthesis. A chain that waits closed
-  for a full return queue, and the frame ends that wait with it, are not
-  reached by any run, and a job that ends in the cycle of the last job's
-  state write is reached five times over the twelve runs.
+  decision and has been synthesised but not placed. A chain that waits
+  closed for a full return queue, and the frame ends that wait with it, are
+  reached by none of the twelve runs. The frame end that waited for the
+  return queue came only on other seeds of the workload's traffic, and no
+  bench case shows it.

@@ -20,7 +20,7 @@ misses its insertion-delay and skew targets at the slow corner (3.232 ns and
 0.612 ns). No run has been routed in detail since run s16, whose detailed
 routing on older RTL was stopped with about 41,000 violations left, most of
 them on Metal2, so there is no GDS and no whole sign-off run. The output rate
-is 0.995 of one beat per cycle in test=workload, short of 1.0, and with other
+is 0.994 of one beat per cycle in test=workload, short of 1.0, and with other
 seeds of that traffic a few stored frames a run still pause. The RTL of
 commit 960597b was placed by the CI job at -2.411 ns (run int3), and the
 later realigner and ingress mends have not been placed. Every open item is
@@ -41,7 +41,7 @@ cells in grey.*
 | Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed -2.411 ns (TNS -728 ns, ideal clocks) on the RTL of commit 960597b (int3); on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | int3, s18 (`runs/s18.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 85,748 logic cells besides buffers and ties, 22,682 registers (sign-off's size check passes), 125,805 instances after the tree | s18 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
-| Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.995, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (23,011 cycles in five stretches), with no stored frame pausing | test=workload on RTL |
+| Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (23,011 cycles in five stretches), with no stored frame pausing | test=workload on RTL |
 | Latency | 14 cycles at most | 14 cycles | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3832.32 x 2396.52 um, from the synthesised area at 52% | s18 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
