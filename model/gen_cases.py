@@ -683,7 +683,7 @@ def workload():
 
 
 def latency():
-    case = Case("latency", 12, watchdog=40_000)
+    case = Case("latency", 12, watchdog=50_000)
     flows = [1, 9, 40, 77, 128, 200, 254, 255]
     time = sync_flows(case, flows, 20, spacing=300)
     sizes = [64, 72, 128, 256, 512, 1024, 1500, 2048]
@@ -704,7 +704,8 @@ def latency():
             time += segment.beats
         time += 300
     time = split_lengths(case, 60, time)
-    case.end_at = held_then_waiting(case, 66, time)
+    time = held_then_waiting(case, 66, time)
+    case.end_at = short_bursts(case, 68, time)
     return case
 
 
@@ -726,6 +727,30 @@ def split_lengths(case, first_flow, time):
             segment.measure = True
             case.send(segment, time)
             time += 300
+    return time
+
+
+def short_bursts(case, first_flow, time):
+    """Bursts of two to four segments of 60 to 90 bytes of one flow back to back, each granted
+    cut-through, so that frames span two granted segments. Each burst starts on a frame once the
+    output is idle. The first burst is a 64-byte frame and 13 bytes of a 65-byte frame in an 85-byte
+    segment, and the last 52 bytes in a 60-byte one."""
+    flows = list(range(first_flow, first_flow + 4))
+    time = sync_flows(case, flows, time, spacing=300) + 300
+    case.frame(flows[0], 64)
+    case.frame(flows[0], 65)
+    bursts = [(flows[0], [85, 60])]
+    for burst in range(23):
+        sizes = [case.random.randint(60, 90) for _ in range(case.random.randint(2, 4))]
+        case.fill(flows[burst % len(flows)], sum(size - 8 for size in sizes), low=40, high=140, small=0.1)
+        bursts.append((flows[burst % len(flows)], sizes))
+    for burst, (flow, sizes) in enumerate(bursts):
+        channels = (0,) if burst % 2 == 0 else (2 * (burst % 6), 2 * (burst % 6) + 1)
+        for segment in case.cut(flow, sizes, channels=channels):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
     return time
 
 
