@@ -55,6 +55,12 @@ module usr_extract_parse (
   input  logic [8:0]                   data_cell,
   input  logic [7:0]                   data_mask,
   input  logic [63:0]                  data_words [8],
+  // the cut-through beat on the bus, which read data landing in the same
+  // cycle keeps off data_cell, and whose words come through data_words
+  // wherever no read lands
+  input  logic                         beat_valid,
+  input  logic [8:0]                   beat_cell,
+  input  logic [7:0]                   beat_mask,
   // link reads, segment linking and returns
   output logic                         link_request,
   output logic [8:0]                   link_cell,
@@ -299,7 +305,29 @@ module usr_extract_parse (
   assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
   assign kept_have = cell_stale ? 8'h00 : cell_have;
-  assign view_have = kept_have | (landing ? data_mask : 8'h00);
+  // A beat beside a read is taken only for a cell that is already known.
+  logic beat_landing;
+  assign beat_landing = beat_valid && beat_cell == cell_id && cell_known && !early_head;
+
+  // Beats of the newest cell on the bus, while the cell register is on an
+  // earlier one. The cell register takes them when it moves onto that cell,
+  // so that words that passed while we were busy elsewhere, such as the low
+  // byte of a LEN field that straddles two cells or the first payload words
+  // of the next segment, need not be read back. Only a cut-through segment
+  // takes them, since every word of its cells comes over the bus after the
+  // cell is taken, and a cell's word 0 comes first.
+  logic [8:0]  ahead_cell;
+  logic [7:0]  ahead_have;
+  logic [63:0] ahead_words [8];
+
+  // Word 0 of the newest cell that does not start a segment. A LEN field
+  // can straddle a segment's last two cells, and the next segment's header
+  // may follow at once and take over the record above.
+  logic        opening_valid;
+  logic [8:0]  opening_cell;
+  logic [63:0] opening_word;
+
+  assign view_have = kept_have | (landing ? data_mask : 8'h00) | (beat_landing ? beat_mask : 8'h00);
 
   function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [5:0] place);
     return words[place[5:3]][8 * place[2:0] +: 8];
@@ -388,6 +416,11 @@ module usr_extract_parse (
   assign have_want = want_valid && want_index == cell_index && (!want_data || kept_have[want[5:3]]);
   assign step_needed = want_valid && want_index != cell_index;
 
+  // A segment that ends one or two bytes into a frame needs only the end of
+  // the frame before it, which may lie in the cell behind the cell register.
+  logic end_behind;
+  assign end_behind = want_valid && !want_data && want_index + 6'd1 == cell_index;
+
   // Next cell: the tail when it is one step away, the monitor's newest cell
   // while the segment is written, else the link written when the cell filled.
   logic       next_ready;
@@ -409,6 +442,41 @@ module usr_extract_parse (
   end
 
   assign link_valid_now = !cut || segment_over || segment_index > cell_index;
+
+  // While a cut-through segment streams, the cell register is sent on to
+  // each new cell as the monitor shows it, so that it catches the beats off
+  // the bus. A wanted byte past the segment's last cell is never reached,
+  // and that cell's link is not read.
+  logic at_last;
+  assign at_last = seg_known ? cell_index + 6'd1 == seg_cells
+                             : cut && segment_seen && segment_over && cell_index == seen_index;
+
+  // Words of the next cell that land in the cycle we step onto it are kept
+  // as well, since a beat is on the bus for one cycle only.
+  logic       stepping;
+  logic       seeding;
+  logic [7:0] step_landing;
+  logic [7:0] step_have;
+  logic [7:0] ahead_head;
+  logic [7:0] ahead_next;
+  logic       opening_next;
+  logic [7:0] from_data;
+  logic [7:0] from_ahead;
+  logic       from_opening;
+
+  assign stepping = step_needed && next_ready;
+  assign seeding = cell_stale
+                   || (state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id);
+  assign step_landing = (data_valid && data_cell == next_cell ? data_mask : 8'h00)
+                        | (beat_valid && beat_cell == next_cell ? beat_mask : 8'h00);
+  assign ahead_head = cut && ahead_cell == seen_head ? ahead_have : 8'h00;
+  assign ahead_next = cut && ahead_cell == next_cell ? ahead_have : 8'h00;
+  assign opening_next = cut && opening_valid && opening_cell == next_cell;
+  assign step_have = step_landing | ahead_next | {7'd0, opening_next};
+  assign from_data = (landing ? data_mask : 8'h00) | (beat_landing ? beat_mask : 8'h00)
+                     | (stepping ? step_landing : 8'h00);
+  assign from_ahead = ((seeding ? ahead_head : 8'h00) | (stepping ? ahead_next : 8'h00)) & ~from_data;
+  assign from_opening = stepping && opening_next && !from_data[0] && !from_ahead[0];
 
   // ---------------------------------------------------------------------------
   // Requests
@@ -442,7 +510,7 @@ module usr_extract_parse (
       link_request = !walk_asked;
       link_cell = walk_cell;
     end else begin
-      link_request = step_needed && !next_ready && link_valid_now && !cell_link_asked;
+      link_request = step_needed && !next_ready && link_valid_now && !cell_link_asked && !at_last;
       link_cell = cell_id;
     end
   end
@@ -533,6 +601,17 @@ module usr_extract_parse (
       if (pre_landing) begin
         pre_cell_have <= pre_cell_have | data_mask;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 8; w++) begin
+      if (beat_valid && beat_cell != cell_id && beat_mask[w]) begin
+        ahead_words[w] <= data_words[w];
+      end
+    end
+    if (beat_valid && beat_cell != cell_id && beat_mask[0] && !(segment_valid && beat_cell == segment_head)) begin
+      opening_word <= data_words[0];
     end
   end
 
@@ -965,6 +1044,10 @@ module usr_extract_parse (
       cell_next_known <= 1'b0;
       cell_read_pending <= 1'b0;
       cell_link_asked <= 1'b0;
+      ahead_cell <= '0;
+      ahead_have <= '0;
+      opening_valid <= 1'b0;
+      opening_cell <= '0;
       want <= '0;
       want_valid <= 1'b0;
       want_data <= 1'b0;
@@ -1006,6 +1089,8 @@ module usr_extract_parse (
       lead_valid <= 1'b0;
       cell_read_pending <= 1'b0;
       cell_link_asked <= 1'b0;
+      ahead_have <= '0;
+      opening_valid <= 1'b0;
       walk_asked <= 1'b0;
       segment_fail <= 1'b0;
       ex_partial_valid <= 1'b0;
@@ -1027,18 +1112,44 @@ module usr_extract_parse (
       // Cell register
       if (cell_stale) begin
         cell_id <= seen_head;
-        cell_have <= view_have;
+        cell_have <= view_have | ahead_head;
       end
       if (early_head) begin
         cell_known <= 1'b1;
       end
-      if (landing) begin
-        for (int w = 0; w < 8; w++) begin
-          if (data_mask[w]) begin
-            cell_words[w] <= data_words[w];
-          end
-        end
+      if (landing || beat_landing) begin
         cell_have <= view_have;
+      end
+      for (int w = 0; w < 8; w++) begin
+        if (from_data[w] || from_ahead[w] || (w == 0 && from_opening)) begin
+          cell_words[w] <= from_ahead[w] ? ahead_words[w]
+                         : w == 0 && from_opening ? opening_word
+                         : data_words[w];
+        end
+      end
+
+      // Beats ahead of the cell register. A new cell, or a cell's word 0,
+      // starts the record again, and so does a beat whose data a read keeps
+      // off the bus. Once the cell register is on a cell, the records of
+      // that cell are dropped.
+      if (ahead_cell == cell_id) begin
+        ahead_have <= '0;
+      end
+      if (opening_cell == cell_id) begin
+        opening_valid <= 1'b0;
+      end
+      if (beat_valid && beat_cell != cell_id) begin
+        ahead_cell <= beat_cell;
+        ahead_have <= (beat_cell != ahead_cell || beat_mask[0] || beat_mask == 8'h00 ? 8'h00 : ahead_have)
+                      | beat_mask;
+        if (beat_mask[0] && !(segment_valid && beat_cell == segment_head)) begin
+          opening_valid <= 1'b1;
+          opening_cell <= beat_cell;
+        end else if (beat_mask == 8'h00 && beat_cell == opening_cell) begin
+          opening_valid <= 1'b0;
+        end
+      end
+      if (landing) begin
         cell_read_pending <= 1'b0;
       end
       if (read_request && read_grant) begin
@@ -1059,7 +1170,7 @@ module usr_extract_parse (
         cell_pred <= cell_id;
         cell_id <= next_cell;
         cell_index <= cell_index + 6'd1;
-        cell_have <= '0;
+        cell_have <= step_have;
         cell_next_known <= 1'b0;
         cell_link_asked <= 1'b0;
         cell_read_pending <= 1'b0;
@@ -1186,7 +1297,7 @@ module usr_extract_parse (
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
-              cell_have <= view_have | 8'h01;
+              cell_have <= view_have | ahead_head | 8'h01;
               cell_read_pending <= 1'b0;
               seg_pfv <= header_word[7];
               seg_pointer <= 11'({header_word[5:0], header_word[15:8]});
@@ -1536,14 +1647,14 @@ module usr_extract_parse (
             want_data <= limit_gap >= 12'd3;
             state <= PARSE_MSB;
           end else begin
-            want <= x + 12'd10 > limit + 12'd7 ? limit + 12'd7 : x + 12'd10;
+            want <= x + 12'd10;
             want_valid <= !seg_known;
             want_data <= 1'b0;
           end
         end
 
         PARSE_MSB: begin
-          if (have_want && (seg_known || limit_gap >= 12'd4)) begin
+          if ((have_want || end_behind) && (seg_known || limit_gap >= 12'd4)) begin
             if (ready_due) begin
               st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
@@ -1632,7 +1743,7 @@ module usr_extract_parse (
           // While the segment streams in, the cell register follows it, so
           // that it is at hand when the next LEN field is written.
           EVAL_WAIT: begin
-            want <= three_left ? 12'(end_plus_ten) : limit + 12'd7;
+            want <= len_use > 16'd2042 ? limit + 12'd7 : 12'(end_plus_ten);
             want_valid <= !seg_known;
             want_data <= 1'b0;
             state <= PARSE_EVAL;
