@@ -318,6 +318,40 @@ cut-through release carries no head cell, so until the front end has the
 segment's head cell, its cell register takes data of that head cell only,
 never by the cell number that came with the release.
 
+The front end has to keep pace with back-to-back granted segments, because
+it checks a segment only after it has parsed the one before, and the back
+end opens the slots it has read ahead only on that check. A frame held open
+across two such segments carries on once the check is made, so the check
+must come while the second segment arrives and not after it. Take an
+85-byte segment that holds a 64-byte frame and the first 13 bytes of a
+65-byte frame, followed at once by a 60-byte segment with the rest. The LEN
+field of the 65-byte frame is in word 1 of the first segment's second cell,
+which passes on the bus two cycles before that segment's last beat. If we
+catch it, the first segment's state is written and the second one checked
+within a few cycles of the first one's end, and the held frame goes on
+while the second segment streams in (12 cycles from its last beat to the
+frame's last byte, flow 68 in test=latency). Were it read back, the parse
+and the check would end only after the second segment. So the cell register
+keeps to the stream in three ways:
+
+* The cut-through beat reaches the parse on its own port, and the parse
+  takes it also in a cycle in which read data lands, and in the cycle in
+  which the cell register steps onto the beat's cell.
+* While the parse waits for a LEN field that is not yet written, it wants
+  that field's high byte, so the cell register steps onto each new cell as
+  the monitor shows it. It is never sent past the segment's last cell. When
+  the segment then ends one or two bytes into the frame, the end of the
+  frame before it is taken from the cell behind the cell register.
+* A record follows the beats of the newest cell on the bus while the cell
+  register is on another one, together with word 0 of the newest cell that
+  does not start a segment. When the cell register moves onto a cell of a
+  cut-through segment, it takes what the record holds of that cell. This
+  covers the low byte of a LEN field that straddles two cells, and the
+  first payload words of the next segment, which pass before the front end
+  takes its release. A cell's word 0, or a beat that landing read data hides,
+  starts the record again, and it is dropped once the cell register is on
+  its cell.
+
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
 (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``) is registered. It counts
@@ -451,7 +485,8 @@ test=latency gives ``latency_cycles`` = 14, which is the limit. The worst
 frames end a long burst of back-to-back segments of one flow, in which the
 output runs at one beat per cycle and every frame end costs a partial beat,
 so their latency is set by the beats queued ahead of them more than by this
-path.
+path. Frames over two back-to-back granted segments of 60 to 90 bytes reach
+the limit as well.
 
 The front end can fall behind the input too, for example while it reads back
 words of segments that have already passed. A grant needs an empty release
@@ -1441,7 +1476,11 @@ against a reference model.
        back-to-back segments of one flow and frames over two segments,
        segments that end one to three bytes into a MAC header, and a granted
        segment that completes a held frame and then carries two whole frames,
-       each segment sent once the frames before it have left
+       each segment sent once the frames before it have left. Last, bursts
+       of two to four granted segments of 60 to 90 bytes of one flow back to
+       back, each starting on a frame once the output is idle, so that frames
+       span two granted segments, the first an 85-byte segment with a 64-byte
+       frame and 13 bytes of a 65-byte one followed by a 60-byte segment
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9
@@ -1720,8 +1759,25 @@ until a case shows it or a change removes it.
 * The bench's latency figure counts every frame that leaves after its
   segment's last beat, also those that the interface excludes because an
   earlier frame of the flow was being sent when their first byte arrived. It
-  is therefore stricter than the specification. In random probes such frames
-  reached 15 and 16 cycles, and none of them is in test=latency.
+  is therefore stricter than the specification. In random probes of
+  back-to-back granted segments such frames reached 15 to 34 cycles, and in
+  test=latency none of them is over 14.
+* In random probes of back-to-back granted segments (two to four of 60 to
+  90 bytes, and two to six of 60 to 200 bytes with frames from 6 bytes and
+  up to two idle cycles between segments, 70 runs), frames that the
+  interface counts still reached 15 to 19 cycles in 40 places, and once 40
+  cycles behind a run of small frames in a 197-byte segment. Most of them
+  have a MAC header split over the two segments, whose check waits a cycle
+  for the completed LEN field while the live job waits in the header.
+  test=latency sends its split headers only with 300 idle cycles between
+  the segments.
+* The parse's record of the bus beats ahead of its cell register is right
+  only because every word of a granted segment's cell comes over the bus
+  after word 0 of the cell's present use, and a beat hidden by landing read
+  data starts the record again. This rests on reading the RTL and on the
+  probes above, which all passed. The record adds about 600 flops to the
+  parse and a select in front of the cell register's words on the path from
+  the bank data. Neither its size nor its timing has been measured.
 * The race case of test=loss for a granted segment's cell drop hits the
   same-channel race only at exactly 7 idle cycles with the present timing.
   The Murphi message model still ignores a cell drop at a granted segment's
@@ -1740,8 +1796,13 @@ until a case shows it or a change removes it.
   tracing copy of the testbench are not part of the repository.
 * A read still in flight for a read-ahead slot that was given up and
   released could fill that slot after it is opened again, which needs three
-  other slots opened first. This rests on reading the RTL. A segment whose
-  check comes late now waits a cycle or more at its end, which test=latency
-  does not show and which was not measured on other shapes. The split-header
-  and throttled groups of test=cut_through_split were picked by seeds that
-  failed before their mends, and they do not check the count of aborts.
+  other slots opened first. This rests on reading the RTL. When the check of
+  a segment that a live job has read ahead comes after that segment's last
+  beat, the job waits at the segment's end until the check and only then
+  reads ahead into the next one. Counted in a tracing copy of the
+  testbench, this wait takes no cycle in test=latency and test=cut_through,
+  16 cycles in test=cut_through_behind and 43 in test=cut_through_split,
+  where short segments and a throttled output leave the front end behind.
+  The split-header and throttled groups of test=cut_through_split were
+  picked by seeds that failed before their mends, and they do not check the
+  count of aborts.
