@@ -705,7 +705,8 @@ def latency():
         time += 300
     time = split_lengths(case, 60, time)
     time = held_then_waiting(case, 66, time)
-    case.end_at = short_bursts(case, 68, time)
+    time = short_bursts(case, 68, time)
+    case.end_at = split_back_to_back(case, 72, time)
     return case
 
 
@@ -747,6 +748,27 @@ def short_bursts(case, first_flow, time):
     for burst, (flow, sizes) in enumerate(bursts):
         channels = (0,) if burst % 2 == 0 else (2 * (burst % 6), 2 * (burst % 6) + 1)
         for segment in case.cut(flow, sizes, channels=channels):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
+    return time
+
+
+def split_back_to_back(case, first_flow, time):
+    """A granted segment ends one to five bytes into a MAC header, alone or behind a whole frame,
+    and the flow's next segment follows with no idle cycle and is granted as well. Each pair starts
+    on a frame once the output is idle."""
+    flows = list(range(first_flow, first_flow + 4))
+    time = sync_flows(case, flows, time, spacing=300) + 300
+    shapes = [(0, 1, 26), (0, 2, 26), (0, 3, 26), (0, 5, 26), (0, 2, 400), (40, 1, 60), (40, 3, 120),
+              (64, 2, 65)]
+    for number, (whole, split, length) in enumerate(shapes):
+        flow = flows[number % len(flows)]
+        if whole:
+            case.frame(flow, whole)
+        case.frame(flow, length)
+        for segment in case.cut(flow, [8 + whole + split, 8 + length - split], channels=(number % 3,)):
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
