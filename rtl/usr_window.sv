@@ -800,10 +800,8 @@ module usr_window #(
   // if it is of the same flow it is not yet in the occupancy, so
   // update_single also says that no such segment was counted at the read.
   logic extractor_free;
-  logic release_taken_last;
 
-  // A release taken last cycle may not yet show in ex_ct_ready.
-  assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && !release_taken_last && release_count == '0 && !run_active;
+  assign extractor_free = ex_ct_ready && (!ex_ct_busy || ex_ct_flow == update_flow) && release_count == '0 && !run_active;
 
   assign cut_through_ok = cfg_cut_through && current.synced && in_order && current.occupancy == 16'd0 && update_single && extractor_free && alloc_valid;
 
@@ -1396,12 +1394,10 @@ module usr_window #(
       release_count <= '0;
       release_held <= '0;
       release_write_index <= '0;
-      release_taken_last <= 1'b0;
     end else if (sweep) begin
       release_count <= '0;
       release_held <= '0;
       release_write_index <= '0;
-      release_taken_last <= 1'b0;
     end else begin
       // The entry that leaves sits just before the one-hot next select.
       for (int i = 0; i < RELEASE_DEPTH; i++) begin
@@ -1411,7 +1407,6 @@ module usr_window #(
           release_held[i] <= 1'b0;
         end
       end
-      release_taken_last <= release_out;
       if (release_in) begin
         release_write_index <= release_write_index + 1'b1;
       end
