@@ -101,6 +101,8 @@ module usr_extract_parse (
   input  logic                         header_valid,
   input  logic [2:0]                   header_id,
   input  logic [63:0]                  header_word,
+  input  logic                         payload_start_valid,
+  input  logic [23:0]                  payload_start,
   // the back end may run ahead on a cut-through segment until we decide
   output logic                         spec_valid,
   output logic [7:0]                   spec_flow,
@@ -822,6 +824,27 @@ module usr_extract_parse (
     end
   end
 
+  // A partial header completed from the first payload bytes kept at the
+  // header. Only the outcome that keeps the frame is taken from here, and the
+  // check in PARSE_DECIDE still runs and comes to the same outcome.
+  logic [15:0] start_completed;
+  logic [11:0] start_left;
+  logic        partial_kept_now;
+  logic        partial_kept;
+
+  always_comb begin
+    case (seen)
+      2'd1: start_completed = {payload_start[15:8], payload_start[23:16]};
+      2'd2: start_completed = {payload_start[7:0], payload_start[15:8]};
+      default: start_completed = {st.left[7:0], payload_start[7:0]};
+    endcase
+    start_left = 12'(start_completed) + (12'd6 - 12'(seen));
+  end
+
+  assign partial_kept_now = payload_start_valid && st.sync && st.partial == PARTIAL_HEADER && !lost_now
+                            && start_completed <= 16'd2042
+                            && !(header_word[7] && 12'(11'({header_word[5:0], header_word[15:8]})) != start_left);
+
   // Without a partial header the check needs only the header word, and its
   // outcome is kept from the cycle the header came in. With one, the check
   // waits on the completed LEN field and takes most of the cycle, so its
@@ -845,8 +868,9 @@ module usr_extract_parse (
   // start it. A check made at the header that keeps the frame does not stop
   // it, so that a held frame goes on as soon as its next segment is read.
   logic keeps_frame;
-  assign keeps_frame = early && !lost_now
-                       && (check_early == CHECK_CHAIN || check_early == CHECK_NEW || check_early == CHECK_BODY);
+  assign keeps_frame = !lost_now
+                       && ((early && (check_early == CHECK_CHAIN || check_early == CHECK_NEW || check_early == CHECK_BODY))
+                           || partial_kept);
   assign stop = state == PARSE_SAVE || state == PARSE_LOST || (state == PARSE_DECIDE && !keeps_frame)
                 || (state == PARSE_GAP && gap);
 
@@ -875,6 +899,8 @@ module usr_extract_parse (
     if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER && !broken_mine
         && (check_header == CHECK_NEW
             || ((check_header == CHECK_CHAIN || check_header == CHECK_BODY) && back_carries))) begin
+      spec_confirm = 1'b1;
+    end else if (header_here && cut && spec_valid && !broken_mine && partial_kept_now && back_carries) begin
       spec_confirm = 1'b1;
     end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
       case (check)
@@ -1009,6 +1035,7 @@ module usr_extract_parse (
       seg_known_len <= 1'b0;
       seg_started <= 1'b0;
       early <= 1'b0;
+      partial_kept <= 1'b0;
       load_ahead <= 1'b0;
       check_early <= CHECK_WAIT;
       seg_pfv <= 1'b0;
@@ -1293,6 +1320,7 @@ module usr_extract_parse (
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
               early <= st.partial != PARTIAL_HEADER;
+              partial_kept <= partial_kept_now;
               check_early <= check_header;
               seg_head <= seen_head;
               cell_id <= seen_head;
@@ -1641,6 +1669,13 @@ module usr_extract_parse (
               st.tail <= seg_tail;
               state <= PARSE_COMMIT;
             end
+          end else if (seg_known && !ready_due && limit_gap < 12'd3) begin
+            // The segment ends before the LEN field, so no byte is wanted.
+            st.partial <= PARTIAL_HEADER;
+            st.left <= {1'b0, 2'(limit_gap), 8'h00};
+            st.tail <= seg_tail;
+            want_valid <= 1'b0;
+            state <= PARSE_COMMIT;
           end else if (final_known || limit >= x + 12'd4) begin
             want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
             want_valid <= 1'b1;
@@ -1814,6 +1849,7 @@ module usr_extract_parse (
         seg_known_len <= 1'b0;
         seg_started <= 1'b0;
         early <= 1'b0;
+        partial_kept <= 1'b0;
         chained <= 1'b0;
         chain_done <= 1'b0;
         queue_new <= 1'b0;

@@ -1074,6 +1074,10 @@ module usr_extractor (
   // entry, or the entry would still hold the segment eight numbers before.
   // Only the first two bytes (pointer-field-valid bit and pointer) are kept,
   // since the front end checks nothing else.
+  // The first three payload bytes, from word 1 of the head cell, are kept
+  // beside them, so that a flow that ended its last segment inside a MAC
+  // header can be checked at the header as well. They are kept only when
+  // that beat holds at least three bytes.
 
   logic        header_entry_valid [4];
   logic [2:0]  header_entry_id [4];
@@ -1081,6 +1085,14 @@ module usr_extractor (
   logic        header_valid;
   logic [2:0]  header_id;
   logic [63:0] header_word;
+  logic        start_entry_valid [4];
+  logic [23:0] start_entry [4];
+  logic        start_arriving;
+  logic        payload_start_valid;
+  logic [23:0] payload_start;
+
+  assign start_arriving = ct_beat_valid && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
+                          && ct_beat_word == 3'd1 && ct_beat_bytes >= 4'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1096,6 +1108,28 @@ module usr_extractor (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        start_entry_valid[k] <= 1'b0;
+      end
+    end else if (clear) begin
+      for (int k = 0; k < 4; k++) begin
+        start_entry_valid[k] <= 1'b0;
+      end
+    end else if (starting_now || dropping_now) begin
+      start_entry_valid[starting_id[1:0]] <= 1'b0;
+    end else if (start_arriving) begin
+      start_entry_valid[segment_id[1:0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_arriving) begin
+      start_entry[segment_id[1:0]] <= ct_beat_data[23:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (starting_now) begin
       header_entry_id[starting_id[1:0]] <= starting_id;
@@ -1106,6 +1140,8 @@ module usr_extractor (
   assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
   assign header_id = own_id;
   assign header_word = {48'd0, header_entry[own_id[1:0]]};
+  assign payload_start_valid = header_valid && start_entry_valid[own_id[1:0]];
+  assign payload_start = start_entry[own_id[1:0]];
 
   // ---------------------------------------------------------------------------
   // Chain returns: the realigner's first
@@ -1250,6 +1286,8 @@ module usr_extractor (
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
+    .payload_start_valid(payload_start_valid),
+    .payload_start(payload_start),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
