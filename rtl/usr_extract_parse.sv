@@ -1412,9 +1412,23 @@ module usr_extract_parse (
               eleven_word <= 8'b0000_0010;
               eleven_byte <= 64'd1 << 11;
               want <= 12'd7;
-              want_valid <= 1'b1;
               want_data <= 1'b0;
-              state <= PARSE_RESYNC;
+              // The new queue starts in the head cell, which the cell
+              // register already holds, so PARSE_RESYNC's step is done here.
+              if (cell_index == 6'd0 && !cell_stale) begin
+                st.open <= 1'b1;
+                st.head <= position_of(cell_id, 6'd7);
+                st.head_at_end <= 1'b0;
+                st.ready <= position_of(cell_id, 6'd7);
+                st.partial <= PARTIAL_NONE;
+                queue_new <= 1'b1;
+                want_valid <= 1'b0;
+                live_head_index <= '0;
+                state <= cut ? PARSE_LIVE : PARSE_START;
+              end else begin
+                want_valid <= 1'b1;
+                state <= PARSE_RESYNC;
+              end
             end
             // The partial header does not complete in this segment.
             CHECK_SHORT_MOVED: begin
