@@ -306,15 +306,23 @@ x and the 6 header bytes), which comes from registers, so the compares do
 not wait for the frame end's adder and the parser still moves one frame a
 cycle through the cell register. The first two bytes of each cut-through
 segment's header (pointer-field-valid bit and pointer) are taken off the bus
-into one of four entries, picked by the segment's number, and the check made
-there covers only flows without a partial header. The four entries cover
-every segment the front end can still be working on (see Cut-through path),
-and a segment dropped at its header beat empties its entry. Word 1 of the
-head cell, which holds the first LEN field or the end of a partial header,
-is asked for as soon as the header is checked. With a partial header the
-check waits for the completed LEN field and is acted on a cycle after it is
-made. A
-cut-through release carries no head cell, so until the front end has the
+into one of four entries, picked by the segment's number, and the check is
+made there at the header. The four entries cover every segment the front end
+can still be working on (see Cut-through path), and a segment dropped at its
+header beat empties its entry. Word 1 of the head cell, which holds the first
+LEN field or the end of a partial header, is asked for as soon as the header
+is checked.
+
+A flow whose last segment ended inside a MAC header needs up to three bytes
+of the next segment to complete the LEN field. Each entry therefore also keeps
+the first three payload bytes, taken off the bus with the segment's second
+beat when that beat holds at least three bytes. When they are there at the
+header and the completed frame would be kept (LEN at most 2,042 and no
+pointer that contradicts it), the read ahead is confirmed at the header and
+the front end does not stop the back end while it decides. The full check
+still runs on the cell register, waits for the completed LEN field and is
+acted on a cycle after it is made, and it alone handles the other outcomes.
+A cut-through release carries no head cell, so until the front end has the
 segment's head cell, its cell register takes data of that head cell only,
 never by the cell number that came with the release.
 
@@ -352,12 +360,30 @@ keeps to the stream in three ways:
   starts the record again, and it is dropped once the cell register is on
   its cell.
 
+Two steps of the parse are skipped where they have nothing to wait for. A
+segment that opens a new queue at its first byte opens it in PARSE_DECIDE,
+because the byte in front of the queue head is in the header word that the
+cell register already holds. A segment that ends before the LEN field of its
+last frame is committed from PARSE_START, since no byte of that field is
+wanted. The front end then spends five cycles on a granted segment that holds
+only the first byte or two of a frame. Take such a 9-byte segment followed at
+once by the rest of a 26-byte frame. In test=latency the frame's last byte
+leaves 15 cycles after the second segment's last beat (flow 72), and 16 or 17
+when the first segment holds two to five bytes of the frame. Two cycles of
+each are spent reading the flow's state word (see Cut-through path). In the
+random probes of the Weaknesses list, where the front end still holds that
+word, the same pairs take 13 cycles, and 15 with two to five bytes in the
+first segment.
+
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
 (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``) is registered. It counts
-releases waiting in that queue as work of the front end, and cut-through
-segments of one flow keep it ready for that flow. The fetcher's payload reads
-wait in a four-entry queue, and the front end's reads and its read ahead of
+releases waiting in that queue, and one handed over in the same cycle, as work
+of the front end, and cut-through segments of one flow keep it ready for that
+flow. So the status is already right in the cycle after a release is taken,
+and the flow's next segment can be granted in that cycle, as it must be when
+it follows its flow's granted segment with no idle cycle. The fetcher's
+payload reads wait in a four-entry queue, and the front end's reads and its read ahead of
 the next release's head cell in one register each, so a read reaches the
 banks a cycle after it is decided. A read that is granted only some of its
 banks keeps the others and goes on in the next cycle. A live frame always
@@ -481,12 +507,16 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency gives ``latency_cycles`` = 14, which is the limit. The worst
-frames end a long burst of back-to-back segments of one flow, in which the
-output runs at one beat per cycle and every frame end costs a partial beat,
-so their latency is set by the beats queued ahead of them more than by this
-path. Frames over two back-to-back granted segments of 60 to 90 bytes reach
-the limit as well.
+test=latency gives ``latency_cycles`` = 17, over the limit of 14. Of its 128
+frames, the five over 14 (15 to 17 cycles) end a pair of granted segments back
+to back whose first segment stops one to five bytes into a MAC header. The
+front end takes each pair's first segment two cycles late there, because it
+last worked on another flow and has to read the flow's state word first
+(PARSE_LOAD). Every other frame is within 14 cycles. The worst of them end a
+long burst of back-to-back segments of one flow, in which the output runs at
+one beat per cycle and every frame end costs a partial beat, so their latency
+is set by the beats queued ahead of them more than by this path. Frames over
+two back-to-back granted segments of 60 to 90 bytes reach the limit as well.
 
 The front end can fall behind the input too, for example while it reads back
 words of segments that have already passed. A grant needs an empty release
@@ -1480,7 +1510,11 @@ against a reference model.
        of two to four granted segments of 60 to 90 bytes of one flow back to
        back, each starting on a frame once the output is idle, so that frames
        span two granted segments, the first an 85-byte segment with a 64-byte
-       frame and 13 bytes of a 65-byte one followed by a 60-byte segment
+       frame and 13 bytes of a 65-byte one followed by a 60-byte segment.
+       Then eight pairs of granted segments back to back whose first segment
+       ends one to five bytes into a MAC header, alone or behind a whole
+       frame. The run prints BENCH PASS whatever the figure, which is judged
+       against the limit of 14 as a goal of sign-off
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9
@@ -1705,8 +1739,9 @@ still short of 1.0. When every channel fills a full cell in consecutive
 cycles, the twelve writes take every bank for twelve cycles, and a stored
 frame that holds fewer words than that when the run begins pauses for one or
 two cycles after it. This happens 19 times in the 72-byte phase of the run,
-which does not check the pace of its frames. The latency has no margin, and
-every change to the cut-through path is judged against it.
+which does not check the pace of its frames. The latency misses its limit
+(17 cycles in test=latency, see Cut-through path), and every change to the
+cut-through path is judged against it.
 
 Weaknesses
 ----------
@@ -1762,15 +1797,29 @@ until a case shows it or a change removes it.
   is therefore stricter than the specification. In random probes of
   back-to-back granted segments such frames reached 15 to 34 cycles, and in
   test=latency none of them is over 14.
-* In random probes of back-to-back granted segments (two to four of 60 to
-  90 bytes, and two to six of 60 to 200 bytes with frames from 6 bytes and
-  up to two idle cycles between segments, 70 runs), frames that the
-  interface counts still reached 15 to 19 cycles in 40 places, and once 40
-  cycles behind a run of small frames in a 197-byte segment. Most of them
-  have a MAC header split over the two segments, whose check waits a cycle
-  for the completed LEN field while the live job waits in the header.
-  test=latency sends its split headers only with 300 idle cycles between
-  the segments.
+* In random probes of back-to-back granted segments (77 runs with 2,905
+  measured frames: bursts of two to six segments of 9 to 2,048 bytes, some
+  with up to two idle cycles between them, and split MAC headers with 0 to 3
+  idle cycles), 49 frames that the interface counts took 15 to 34 cycles. 39
+  of them, and all 9 pauses of a frame whose bytes were all in, come from
+  three runs of segments of 9 to 60 bytes. The front end spends at least five
+  cycles on every granted segment, so a run of segments that arrive every two
+  to eight cycles leaves it further behind with each one, and the back end
+  opens what it has read ahead only on each check. Eight more are pairs whose
+  first segment holds three or five bytes of a frame, at 15 cycles. The last
+  two (15 cycles) are frames held over two 60- to 90-byte segments, where
+  the front end first reads the flow's state word in PARSE_LOAD for two
+  cycles and then waits two cycles in PARSE_LSB for the low byte of a LEN
+  field that straddles two cells. The state read starts only when the
+  release reaches the extractor's queue.
+* The early check of a partial MAC header at the header must come to the
+  same outcome as the registered check in PARSE_DECIDE, which acts on it a
+  cycle later. Both read the same bytes and the same flow state, and the
+  early one is made only when the segment holds at least three payload
+  bytes, so it cannot meet the short outcome. This rests on reading the RTL
+  and on the bench and probes above, which all passed with exact data. It
+  adds 100 flops beside the header entries and a 12-bit add and compare in
+  front of ``spec_confirm``, whose timing has not been measured.
 * The parse's record of the bus beats ahead of its cell register is right
   only because every word of a granted segment's cell comes over the bus
   after word 0 of the cell's present use, and a beat hidden by landing read
