@@ -19,6 +19,10 @@ module usr_extract_parse (
   input  logic [8:0]                   rel_head,
   input  logic                         rel_gap,
   input  logic                         rel_ct,
+  // a release entering the empty release queue this cycle
+  input  logic                         incoming_valid,
+  input  logic [7:0]                   incoming_flow,
+  input  logic [8:0]                   incoming_head,
   // state memory
   output logic                         state_read,
   output logic                         state_write,
@@ -30,6 +34,7 @@ module usr_extract_parse (
   input  usr_extract_pkg::flow_state_t state_data,
   // the next release's state and head cell, read while this one is handled
   output logic                         pre_state_read,
+  output logic [7:0]                   pre_state_flow,
   input  logic                         pre_state_grant,
   input  logic                         pre_state_arrived,
   output logic                         pre_read_request,
@@ -544,8 +549,14 @@ module usr_extract_parse (
   // PARSE_LOAD. Later ones belong to the next release.
   assign pre_arrival = pre_state_arrived && pre_flight[1];
 
-  assign pre_wanted = rel_valid && !(current && rel_flow == flow) && !clear;
-  assign pre_same = pre_valid && pre_flow == rel_flow && pre_head == rel_head;
+  // A release that enters the empty queue is read for a cycle early, so that
+  // an idle front end does not wait the whole state read after taking it.
+  logic [8:0] pre_target_head;
+
+  assign pre_state_flow = rel_valid ? rel_flow : incoming_flow;
+  assign pre_target_head = rel_valid ? rel_head : incoming_head;
+  assign pre_wanted = (rel_valid || incoming_valid) && !(current && pre_state_flow == flow) && !clear;
+  assign pre_same = pre_valid && pre_flow == pre_state_flow && pre_head == pre_target_head;
   assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
   assign pre_read_request = rel_valid && !clear && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
   assign pre_landing = pre_valid && pre_cell_asked && data_valid && data_cell == pre_head;
@@ -578,8 +589,8 @@ module usr_extract_parse (
           pre_cell_have <= '0;
         end
         pre_valid <= 1'b1;
-        pre_flow <= rel_flow;
-        pre_head <= rel_head;
+        pre_flow <= pre_state_flow;
+        pre_head <= pre_target_head;
         if (pre_state_read && pre_state_grant) begin
           pre_state_asked <= 1'b1;
         end

@@ -106,6 +106,7 @@ module usr_extractor (
   logic        fe_state_grant;
   logic        fe_state_arrived;
   logic        pre_state_read;
+  logic [7:0]  pre_state_flow;
   logic        pre_state_grant;
   logic        pre_state_arrived;
   logic        pre_read_request;
@@ -367,7 +368,7 @@ module usr_extractor (
       state_req = 1'b1;
     end else if (pre_state_grant) begin
       state_req = 1'b1;
-      state_addr = take_flow;
+      state_addr = pre_state_flow;
     end else if (scheduler_grant) begin
       state_req = 1'b1;
       state_addr = scheduler_flow;
@@ -1215,6 +1216,9 @@ module usr_extractor (
     .rel_head(take_head),
     .rel_gap(take_gap),
     .rel_ct(take_ct),
+    .incoming_valid(release_push && release_count == 2'd0),
+    .incoming_flow(rel_flow),
+    .incoming_head(rel_head),
     .state_read(fe_state_read),
     .state_write(fe_state_write),
     .state_flow(fe_flow),
@@ -1224,6 +1228,7 @@ module usr_extractor (
     .state_arrived(fe_state_arrived),
     .state_data(merged),
     .pre_state_read(pre_state_read),
+    .pre_state_flow(pre_state_flow),
     .pre_state_grant(pre_state_grant),
     .pre_state_arrived(pre_state_arrived),
     .pre_read_request(pre_read_request),
