@@ -366,14 +366,19 @@ because the byte in front of the queue head is in the header word that the
 cell register already holds. A segment that ends before the LEN field of its
 last frame is committed from PARSE_START, since no byte of that field is
 wanted. The front end then spends five cycles on a granted segment that holds
-only the first byte or two of a frame. Take such a 9-byte segment followed at
-once by the rest of a 26-byte frame. In test=latency the frame's last byte
-leaves 15 cycles after the second segment's last beat (flow 72), and 16 or 17
-when the first segment holds two to five bytes of the frame. Two cycles of
-each are spent reading the flow's state word (see Cut-through path). In the
-random probes of the Weaknesses list, where the front end still holds that
-word, the same pairs take 13 cycles, and 15 with two to five bytes in the
-first segment.
+only the first byte or two of a frame.
+
+While the front end handles one release, it reads the state word of the
+flow of the next one ahead, so that it need not wait for it. A release that
+enters the empty queue is read in the cycle it enters, and an idle front end
+that takes it in the next cycle then waits one cycle in PARSE_LOAD. Take a
+9-byte segment followed at once by the rest of a 26-byte frame, on a flow
+that the front end did not handle last. In test=latency the frame's last
+byte leaves 14 cycles or less after the second segment's last beat (flow 72),
+and 15 or 16 when the first segment holds two to five bytes of the frame
+(flows 73 to 75). In the random probes of the Weaknesses list, where the
+front end still holds the flow's state word, the same pairs take 13 cycles,
+and 15 with two to five bytes in the first segment.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -507,12 +512,13 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency gives ``latency_cycles`` = 17, over the limit of 14. Of its 128
-frames, the five over 14 (15 to 17 cycles) end a pair of granted segments back
-to back whose first segment stops one to five bytes into a MAC header. The
-front end takes each pair's first segment two cycles late there, because it
-last worked on another flow and has to read the flow's state word first
-(PARSE_LOAD). Every other frame is within 14 cycles. The worst of them end a
+test=latency gives ``latency_cycles`` = 16, over the limit of 14. Of its 128
+frames, the three over 14 (15, 16 and 15 cycles) end a pair of granted
+segments back to back whose first segment stops two to five bytes into a MAC
+header. The front end spends five cycles or more on the first segment of each
+pair, one of them waiting for the flow's state word (PARSE_LOAD), before it
+can check the second and open what the back end has read ahead of it. Every
+other frame is within 14 cycles. The worst of them end a
 long burst of back-to-back segments of one flow, in which the output runs at
 one beat per cycle and every frame end costs a partial beat, so their latency
 is set by the beats queued ahead of them more than by this path. Frames over
@@ -1740,7 +1746,7 @@ cycles, the twelve writes take every bank for twelve cycles, and a stored
 frame that holds fewer words than that when the run begins pauses for one or
 two cycles after it. This happens 19 times in the 72-byte phase of the run,
 which does not check the pace of its frames. The latency misses its limit
-(17 cycles in test=latency, see Cut-through path), and every change to the
+(16 cycles in test=latency, see Cut-through path), and every change to the
 cut-through path is judged against it.
 
 Weaknesses
@@ -1797,10 +1803,10 @@ until a case shows it or a change removes it.
   is therefore stricter than the specification. In random probes of
   back-to-back granted segments such frames reached 15 to 34 cycles, and in
   test=latency none of them is over 14.
-* In random probes of back-to-back granted segments (77 runs with 2,905
+* In random probes of back-to-back granted segments (77 runs with 2,903
   measured frames: bursts of two to six segments of 9 to 2,048 bytes, some
   with up to two idle cycles between them, and split MAC headers with 0 to 3
-  idle cycles), 49 frames that the interface counts took 15 to 34 cycles. 39
+  idle cycles), 42 frames that the interface counts took 15 to 33 cycles. 32
   of them, and all 9 pauses of a frame whose bytes were all in, come from
   three runs of segments of 9 to 60 bytes. The front end spends at least five
   cycles on every granted segment, so a run of segments that arrive every two
@@ -1808,10 +1814,9 @@ until a case shows it or a change removes it.
   opens what it has read ahead only on each check. Eight more are pairs whose
   first segment holds three or five bytes of a frame, at 15 cycles. The last
   two (15 cycles) are frames held over two 60- to 90-byte segments, where
-  the front end first reads the flow's state word in PARSE_LOAD for two
-  cycles and then waits two cycles in PARSE_LSB for the low byte of a LEN
-  field that straddles two cells. The state read starts only when the
-  release reaches the extractor's queue.
+  the front end first waits for the flow's state word in PARSE_LOAD and then
+  two cycles in PARSE_LSB for the low byte of a LEN field that straddles two
+  cells.
 * The early check of a partial MAC header at the header must come to the
   same outcome as the registered check in PARSE_DECIDE, which acts on it a
   cycle later. Both read the same bytes and the same flow state, and the
@@ -1819,7 +1824,10 @@ until a case shows it or a change removes it.
   bytes, so it cannot meet the short outcome. This rests on reading the RTL
   and on the bench and probes above, which all passed with exact data. It
   adds 100 flops beside the header entries and a 12-bit add and compare in
-  front of ``spec_confirm``, whose timing has not been measured.
+  front of ``spec_confirm``, whose timing has not been measured. Nor has that
+  of the state word read for a release that enters the empty queue, which
+  puts a select of the window manager's release register in front of the
+  state memory's address.
 * The parse's record of the bus beats ahead of its cell register is right
   only because every word of a granted segment's cell comes over the bus
   after word 0 of the cell's present use, and a beat hidden by landing read
