@@ -515,14 +515,19 @@ The realign and output stages come after that. With this path the bench run
 test=latency gives ``latency_cycles`` = 16, over the limit of 14. Of its 128
 frames, the three over 14 (15, 16 and 15 cycles) end a pair of granted
 segments back to back whose first segment stops two to five bytes into a MAC
-header. The front end spends five cycles or more on the first segment of each
+header. The front end spends six or seven cycles on the first segment of each
 pair, one of them waiting for the flow's state word (PARSE_LOAD), before it
-can check the second and open what the back end has read ahead of it. Every
-other frame is within 14 cycles. The worst of them end a
-long burst of back-to-back segments of one flow, in which the output runs at
-one beat per cycle and every frame end costs a partial beat, so their latency
-is set by the beats queued ahead of them more than by this path. Frames over
-two back-to-back granted segments of 60 to 90 bytes reach the limit as well.
+can check the second and open what the back end has read ahead of it. By then
+the second segment's last beat has been on the bus, and the cycle in which the
+extractor could hand it to the realigner from its beat registers goes to
+landing reads of word 0 of the two head cells, which take the fill port. The
+last word is therefore read back from its bank and fills its slot four cycles
+later, and the frame pauses for it or starts late. Every other frame is within
+14 cycles. The worst of them end a long burst of back-to-back segments of one
+flow, in which the output runs at one beat per cycle and every frame end costs
+a partial beat, so their latency is set by the beats queued ahead of them more
+than by this path. Frames over two back-to-back granted segments of 60 to 90
+bytes reach the limit as well.
 
 The front end can fall behind the input too, for example while it reads back
 words of segments that have already passed. A grant needs an empty release
@@ -1812,7 +1817,10 @@ until a case shows it or a change removes it.
   cycles on every granted segment, so a run of segments that arrive every two
   to eight cycles leaves it further behind with each one, and the back end
   opens what it has read ahead only on each check. Eight more are pairs whose
-  first segment holds three or five bytes of a frame, at 15 cycles. The last
+  first segment holds three or five bytes of a frame, at 15 cycles, for the
+  reason given in Cut-through path: the second segment's last word is read
+  back because landing reads of the head cells' word 0 take the fill port
+  while its beat is held. The last
   two (15 cycles) are frames held over two 60- to 90-byte segments, where
   the front end first waits for the flow's state word in PARSE_LOAD and then
   two cycles in PARSE_LSB for the low byte of a LEN field that straddles two
