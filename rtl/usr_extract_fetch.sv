@@ -945,6 +945,7 @@ module usr_extract_fetch (
               end else if (enter_ahead) begin
                 walk_cell <= ahead_cell;
                 first <= 6'd8;
+                next_word <= 3'd1;
                 index <= '0;
                 index_next <= 6'd1;
                 seen_id <= seen_id + 3'd1;
@@ -1024,7 +1025,7 @@ module usr_extract_fetch (
           end else if (enter_ahead) begin
             walk_cell <= ahead_cell;
             first <= 6'd8;
-            next_word <= '0;
+            next_word <= 3'd1;
             index <= '0;
             index_next <= 6'd1;
             in_segment <= 1'b1;
@@ -1058,7 +1059,7 @@ module usr_extract_fetch (
             ready.cell_id <= spec_head;
             ready.end_byte <= 6'd8;
             first <= 6'd8;
-            next_word <= '0;
+            next_word <= 3'd1;
             index <= '0;
             index_next <= 6'd1;
             in_segment <= 1'b1;
