@@ -377,8 +377,9 @@ that the front end did not handle last. In test=latency the frame's last
 byte leaves 14 cycles or less after the second segment's last beat (flow 72),
 and 15 or 16 when the first segment holds two to five bytes of the frame
 (flows 73 to 75). In the random probes of the Weaknesses list, where the
-front end still holds the flow's state word, the same pairs take 13 cycles,
-and 15 with two to five bytes in the first segment.
+front end still holds the flow's state word, the same pairs take 13 or 14
+cycles, and 15 with three bytes in the first segment, where the front end
+waits a cycle in PARSE_MSB for the LEN field's high byte.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -517,17 +518,13 @@ frames, the three over 14 (15, 16 and 15 cycles) end a pair of granted
 segments back to back whose first segment stops two to five bytes into a MAC
 header. The front end spends six or seven cycles on the first segment of each
 pair, one of them waiting for the flow's state word (PARSE_LOAD), before it
-can check the second and open what the back end has read ahead of it. By then
-the second segment's last beat has been on the bus, and the cycle in which the
-extractor could hand it to the realigner from its beat registers goes to
-landing reads of word 0 of the two head cells, which take the fill port. The
-last word is therefore read back from its bank and fills its slot four cycles
-later, and the frame pauses for it or starts late. Every other frame is within
-14 cycles. The worst of them end a long burst of back-to-back segments of one
-flow, in which the output runs at one beat per cycle and every frame end costs
-a partial beat, so their latency is set by the beats queued ahead of them more
-than by this path. Frames over two back-to-back granted segments of 60 to 90
-bytes reach the limit as well.
+can check the second. From that check, which opens what the back end has read
+ahead of the second segment, the frame's first beat leaves four cycles later.
+Every other frame is within 14 cycles. The worst of them end a long burst of
+back-to-back segments of one flow, in which the output runs at one beat per
+cycle and every frame end costs a partial beat, so their latency is set by the
+beats queued ahead of them more than by this path. Frames over two
+back-to-back granted segments of 60 to 90 bytes reach the limit as well.
 
 The front end can fall behind the input too, for example while it reads back
 words of segments that have already passed. A grant needs an empty release
@@ -583,6 +580,12 @@ segment to a queue or a frame before it, so the job is given up, also when
 a job for the flow's complete frames has been picked behind it in the
 meantime. Only a live job that is already running can carry on into the
 segment.
+
+Every walk into a segment, read ahead or not, opens the head cell's slot at
+word 1, because word 0 holds the segment header, which is never sent. That
+word has left the bus before the slot opens. A read of it would land just as
+the segment's later beats are handed over and take the fill port from them,
+so that they too would have to be read back.
 
 A live job is asked for when the front end hands a granted segment over,
 and it starts once the back end has let go of the flow. A stored job of the
@@ -1811,20 +1814,16 @@ until a case shows it or a change removes it.
 * In random probes of back-to-back granted segments (77 runs with 2,903
   measured frames: bursts of two to six segments of 9 to 2,048 bytes, some
   with up to two idle cycles between them, and split MAC headers with 0 to 3
-  idle cycles), 42 frames that the interface counts took 15 to 33 cycles. 32
+  idle cycles), 37 frames that the interface counts took 15 to 33 cycles. 31
   of them, and all 9 pauses of a frame whose bytes were all in, come from
   three runs of segments of 9 to 60 bytes. The front end spends at least five
   cycles on every granted segment, so a run of segments that arrive every two
   to eight cycles leaves it further behind with each one, and the back end
-  opens what it has read ahead only on each check. Eight more are pairs whose
-  first segment holds three or five bytes of a frame, at 15 cycles, for the
-  reason given in Cut-through path: the second segment's last word is read
-  back because landing reads of the head cells' word 0 take the fill port
-  while its beat is held. The last
-  two (15 cycles) are frames held over two 60- to 90-byte segments, where
-  the front end first waits for the flow's state word in PARSE_LOAD and then
-  two cycles in PARSE_LSB for the low byte of a LEN field that straddles two
-  cells.
+  opens what it has read ahead only on each check. Four more are pairs whose
+  first segment holds three bytes of a frame, at 15 cycles. The last two (15
+  cycles) are frames held over two 60- to 90-byte segments, where the front
+  end first waits for the flow's state word in PARSE_LOAD and then two cycles
+  in PARSE_LSB for the low byte of a LEN field that straddles two cells.
 * The early check of a partial MAC header at the header must come to the
   same outcome as the registered check in PARSE_DECIDE, which acts on it a
   cycle later. Both read the same bytes and the same flow state, and the
