@@ -10,6 +10,7 @@
 module usr_extract_parse (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         clear,
   // releases
   input  logic                         rel_valid,
@@ -617,26 +618,63 @@ module usr_extract_parse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 8; w++) begin
-      if (beat_valid && beat_cell != cell_id && beat_mask[w]) begin
-        ahead_words[w] <= data_words[w];
-      end
+  // Record words
+  // Every word is loaded on a clock gate of its own, to avoid a load mux on
+  // each of these 1,088 bits.
+  logic [7:0]  ahead_load;
+  logic        opening_load;
+  logic [7:0]  pre_load;
+  logic        opening_clk;
+  logic [63:0] opening_stored;
+
+  assign ahead_load = beat_valid && beat_cell != cell_id ? beat_mask : 8'h00;
+  assign opening_load = ahead_load[0] && !(segment_valid && beat_cell == segment_head);
+  assign pre_load = pre_landing ? data_mask : 8'h00;
+
+  for (genvar w = 0; w < 8; w++) begin : g_record
+    logic        ahead_clk;
+    logic        pre_clk;
+    logic [63:0] ahead_stored;
+    logic [63:0] pre_stored;
+
+    usr_clock_gate u_ahead_gate (
+      .clk(clk),
+      .enable(ahead_load[w]),
+      .test_enable(scan_en),
+      .gated_clk(ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+      ahead_stored <= data_words[w];
     end
-    if (beat_valid && beat_cell != cell_id && beat_mask[0] && !(segment_valid && beat_cell == segment_head)) begin
-      opening_word <= data_words[0];
+
+    usr_clock_gate u_pre_gate (
+      .clk(clk),
+      .enable(pre_load[w]),
+      .test_enable(scan_en),
+      .gated_clk(pre_clk)
+    );
+
+    always_ff @(posedge pre_clk) begin
+      pre_stored <= data_words[w];
     end
+
+    assign ahead_words[w] = ahead_stored;
+    assign pre_words[w] = pre_stored;
   end
 
-  always_ff @(posedge clk) begin
-    if (pre_landing) begin
-      for (int w = 0; w < 8; w++) begin
-        if (data_mask[w]) begin
-          pre_words[w] <= data_words[w];
-        end
-      end
-    end
+  usr_clock_gate u_opening_gate (
+    .clk(clk),
+    .enable(opening_load),
+    .test_enable(scan_en),
+    .gated_clk(opening_clk)
+  );
+
+  always_ff @(posedge opening_clk) begin
+    opening_stored <= data_words[0];
   end
+
+  assign opening_word = opening_stored;
 
   // ---------------------------------------------------------------------------
   // Held cut-through frame

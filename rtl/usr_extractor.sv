@@ -1208,6 +1208,7 @@ module usr_extractor (
   usr_extract_parse u_parse (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .rel_valid(take_valid),
     .rel_ready(take_ready),
