@@ -735,6 +735,13 @@ module usr_extract_parse (
   assign front_flow = flow_copy;
   assign state_wdata = st;
 
+  // A frame start is worked out in PARSE_START, and already in the cycle in
+  // which PARSE_LIVE's state write goes in.
+  logic starting;
+  assign starting = state == PARSE_START
+                    || (state == PARSE_LIVE && (!chained || chain_done) && state_grant && first_kind != FIRST_SHORT
+                        && !lost_now);
+
   // The next release is taken as the last one's state write goes in.
   assign commit_done = state == PARSE_COMMIT && !close_empty && state_write && state_grant;
   assign rel_ready = (state == PARSE_IDLE || commit_done) && !abort_now;
@@ -987,6 +994,10 @@ module usr_extract_parse (
       ten_word[w] = ten_byte[8 * w +: 8] != 8'h00;
     end
   end
+
+  // The LEN field's high byte is in the cell register.
+  logic ten_here;
+  assign ten_here = x_eleven[11:6] == cell_index && !eleven_byte[0] && (kept_have & ten_word) != 8'h00;
 
   logic        len_ready;
   logic [15:0] len_use;
@@ -1713,43 +1724,8 @@ module usr_extract_parse (
           end
         end
 
-        // A frame starts at x, or the partial frame goes on past the segment.
-        // The byte before x ends the last complete frame, and the frame's LEN
-        // field is wanted.
-        PARSE_START: begin
-          if (final_known && x > limit) begin
-            st.left <= 11'(x - limit);
-            st.tail <= seg_tail;
-            if (seg_known) begin
-              state <= PARSE_COMMIT;
-            end
-          end else if (final_known && x == limit) begin
-            if (seg_known) begin
-              if (ready_due) begin
-                st.ready <= position_of(seg_tail, 6'(x + 12'd7));
-              end
-              st.partial <= PARTIAL_NONE;
-              st.tail <= seg_tail;
-              state <= PARSE_COMMIT;
-            end
-          end else if (seg_known && !ready_due && limit_gap < 12'd3) begin
-            // The segment ends before the LEN field, so no byte is wanted.
-            st.partial <= PARTIAL_HEADER;
-            st.left <= {1'b0, 2'(limit_gap), 8'h00};
-            st.tail <= seg_tail;
-            want_valid <= 1'b0;
-            state <= PARSE_COMMIT;
-          end else if (final_known || limit >= x + 12'd4) begin
-            want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
-            want_valid <= 1'b1;
-            want_data <= limit_gap >= 12'd3;
-            state <= PARSE_MSB;
-          end else begin
-            want <= x + 12'd10;
-            want_valid <= !seg_known;
-            want_data <= 1'b0;
-          end
-        end
+        // Worked out below, with the hand-over
+        PARSE_START: ;
 
         PARSE_MSB: begin
           if ((have_want || end_behind) && (seg_known || limit_gap >= 12'd4)) begin
@@ -1832,6 +1808,47 @@ module usr_extract_parse (
 
         default: state <= PARSE_IDLE;
       endcase
+
+      // A frame starts at x, or the partial frame goes on past the segment.
+      // The byte before x ends the last complete frame, and the frame's LEN
+      // field is wanted. This is also done in the cycle in which PARSE_LIVE
+      // hands the segment over, because nothing here reads what the hand-over
+      // writes.
+      if (starting) begin
+        if (final_known && x > limit) begin
+          st.left <= 11'(x - limit);
+          st.tail <= seg_tail;
+          if (seg_known) begin
+            state <= PARSE_COMMIT;
+          end
+        end else if (final_known && x == limit) begin
+          if (seg_known) begin
+            if (ready_due) begin
+              st.ready <= position_of(seg_tail, 6'(x + 12'd7));
+            end
+            st.partial <= PARTIAL_NONE;
+            st.tail <= seg_tail;
+            state <= PARSE_COMMIT;
+          end
+        end else if (seg_known && !ready_due && (limit_gap < 12'd3 || (limit_gap == 12'd3 && ten_here))) begin
+          // The segment ends before the LEN field's low byte, and its high
+          // byte, if the segment holds it, is already at hand.
+          st.partial <= PARTIAL_HEADER;
+          st.left <= {1'b0, 2'(limit_gap), limit_gap == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
+          st.tail <= seg_tail;
+          want_valid <= 1'b0;
+          state <= PARSE_COMMIT;
+        end else if (final_known || limit >= x + 12'd4) begin
+          want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
+          want_valid <= 1'b1;
+          want_data <= limit_gap >= 12'd3;
+          state <= PARSE_MSB;
+        end else begin
+          want <= x + 12'd10;
+          want_valid <= !seg_known;
+          want_data <= 1'b0;
+        end
+      end
 
       // A frame's LEN field is in: on to the next frame, or the segment ends
       // inside this one.
