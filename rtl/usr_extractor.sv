@@ -1125,17 +1125,42 @@ module usr_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_arriving) begin
-      start_entry[segment_id[1:0]] <= ct_beat_data[23:0];
-    end
-  end
+  // Entry words
+  // Every entry is loaded on a clock gate of its own, to avoid a load mux per
+  // bit.
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic        header_clk;
+    logic        start_clk;
+    logic [2:0]  header_stored_id;
+    logic [15:0] header_stored;
+    logic [23:0] start_stored;
 
-  always_ff @(posedge clk) begin
-    if (starting_now) begin
-      header_entry_id[starting_id[1:0]] <= starting_id;
-      header_entry[starting_id[1:0]] <= ct_beat_data[15:0];
+    usr_clock_gate u_header_gate (
+      .clk(clk),
+      .enable(starting_now && starting_id[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_stored_id <= starting_id;
+      header_stored <= ct_beat_data[15:0];
     end
+
+    usr_clock_gate u_start_gate (
+      .clk(clk),
+      .enable(start_arriving && segment_id[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      start_stored <= ct_beat_data[23:0];
+    end
+
+    assign header_entry_id[k] = header_stored_id;
+    assign header_entry[k] = header_stored;
+    assign start_entry[k] = start_stored;
   end
 
   assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
