@@ -360,13 +360,19 @@ keeps to the stream in three ways:
   starts the record again, and it is dropped once the cell register is on
   its cell.
 
-Two steps of the parse are skipped where they have nothing to wait for. A
+Some steps of the parse are skipped where they have nothing to wait for. A
 segment that opens a new queue at its first byte opens it in PARSE_DECIDE,
 because the byte in front of the queue head is in the header word that the
-cell register already holds. A segment that ends before the LEN field of its
-last frame is committed from PARSE_START, since no byte of that field is
-wanted. The front end then spends five cycles on a granted segment that holds
-only the first byte or two of a frame.
+cell register already holds. Where the segment's first frame starts is
+worked out in the cycle in which PARSE_LIVE's state write goes in, because
+that decision reads nothing the hand-over writes, and PARSE_START is left
+only for a segment whose end is not yet known. A segment that ends before
+the low byte of its last frame's LEN field is committed from there when the
+high byte, if the segment holds it, is already in the cell register.
+The front end then spends four cycles on a granted segment that holds only
+the first three bytes of a frame or fewer (PARSE_CT_START, PARSE_DECIDE,
+PARSE_LIVE and PARSE_COMMIT), and one more in PARSE_MSB when it holds four
+or five.
 
 While the front end handles one release, it reads the state word of the
 flow of the next one ahead, so that it need not wait for it. A release that
@@ -374,12 +380,11 @@ enters the empty queue is read in the cycle it enters, and an idle front end
 that takes it in the next cycle then waits one cycle in PARSE_LOAD. Take a
 9-byte segment followed at once by the rest of a 26-byte frame, on a flow
 that the front end did not handle last. In test=latency the frame's last
-byte leaves 14 cycles or less after the second segment's last beat (flow 72),
-and 15 or 16 when the first segment holds two to five bytes of the frame
-(flows 73 to 75). In the random probes of the Weaknesses list, where the
-front end still holds the flow's state word, the same pairs take 13 or 14
-cycles, and 15 with three bytes in the first segment, where the front end
-waits a cycle in PARSE_MSB for the LEN field's high byte.
+byte leaves 13 cycles after the second segment's last beat when the first
+segment holds one byte of the frame (flow 72), and 14 when it holds two to
+five (flows 73 to 75). In the random probes of the Weaknesses list, where
+the front end still holds the flow's state word, the same pairs take 13
+cycles or less.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
@@ -513,18 +518,17 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency gives ``latency_cycles`` = 16, over the limit of 14. Of its 128
-frames, the three over 14 (15, 16 and 15 cycles) end a pair of granted
-segments back to back whose first segment stops two to five bytes into a MAC
-header. The front end spends six or seven cycles on the first segment of each
-pair, one of them waiting for the flow's state word (PARSE_LOAD), before it
-can check the second. From that check, which opens what the back end has read
-ahead of the second segment, the frame's first beat leaves four cycles later.
-Every other frame is within 14 cycles. The worst of them end a long burst of
+test=latency gives ``latency_cycles`` = 14, the limit, and none of its 128
+frames is over it. The closest are pairs of granted segments back to back
+whose first segment stops two to five bytes into a MAC header (14 cycles).
+The front end spends five or six cycles on the first segment of each pair,
+one of them waiting for the flow's state word (PARSE_LOAD), before it can
+check the second. From that check, which opens what the back end has read
+ahead of the second segment, the frame's first beat leaves three or four
+cycles later. The other frame at 14 cycles ends a long burst of
 back-to-back segments of one flow, in which the output runs at one beat per
-cycle and every frame end costs a partial beat, so their latency is set by the
-beats queued ahead of them more than by this path. Frames over two
-back-to-back granted segments of 60 to 90 bytes reach the limit as well.
+cycle and every frame end costs a partial beat, so its latency is set by the
+beats queued ahead of it more than by this path.
 
 The front end can fall behind the input too, for example while it reads back
 words of segments that have already passed. A grant needs an empty release
@@ -1493,7 +1497,14 @@ That is under the specification's ceiling of 93,000 logic cells, but still
 about 3.7 times the plan's 31,000 placed instances (115,489 placed). The
 flops are close to the plan, but the logic between them is not, and that is a
 matter for a review of the architecture rather than of a parameter, so
-``CHANNELS`` stays at the smallest value allowed. Channels 12 to 31 in
+``CHANNELS`` stays at the smallest value allowed. The library has no enable
+flip-flop, so a wide data register that loads only now and then (the word
+store's assembly words, the realigner's slot words, the extractor's beat
+registers and header entries, and the parse's records of the bus and its
+read-ahead cell words) loads on a clock gate per word rather than through
+a mux per bit. At commit c3597e4 synthesis gives 88,358 logic cells besides
+buffers and ties and 23,407 registers (``make flow-synth``, then
+sign-off's size check). Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
@@ -1753,9 +1764,9 @@ still short of 1.0. When every channel fills a full cell in consecutive
 cycles, the twelve writes take every bank for twelve cycles, and a stored
 frame that holds fewer words than that when the run begins pauses for one or
 two cycles after it. This happens 19 times in the 72-byte phase of the run,
-which does not check the pace of its frames. The latency misses its limit
-(16 cycles in test=latency, see Cut-through path), and every change to the
-cut-through path is judged against it.
+which does not check the pace of its frames. test=latency reaches the
+latency limit of 14 cycles with no margin (see Cut-through path), so every
+change to the cut-through path is judged against it.
 
 Weaknesses
 ----------
@@ -1814,16 +1825,15 @@ until a case shows it or a change removes it.
 * In random probes of back-to-back granted segments (77 runs with 2,903
   measured frames: bursts of two to six segments of 9 to 2,048 bytes, some
   with up to two idle cycles between them, and split MAC headers with 0 to 3
-  idle cycles), 37 frames that the interface counts took 15 to 33 cycles. 31
-  of them, and all 9 pauses of a frame whose bytes were all in, come from
-  three runs of segments of 9 to 60 bytes. The front end spends at least five
+  idle cycles), 14 frames that the interface counts took 15 to 30 cycles. 12
+  of them, and the one pause of a frame whose bytes were all in, come from
+  three runs of segments of 9 to 60 bytes. The front end spends at least four
   cycles on every granted segment, so a run of segments that arrive every two
   to eight cycles leaves it further behind with each one, and the back end
-  opens what it has read ahead only on each check. Four more are pairs whose
-  first segment holds three bytes of a frame, at 15 cycles. The last two (15
-  cycles) are frames held over two 60- to 90-byte segments, where the front
-  end first waits for the flow's state word in PARSE_LOAD and then two cycles
-  in PARSE_LSB for the low byte of a LEN field that straddles two cells.
+  opens what it has read ahead only on each check. The other two (15 cycles)
+  are frames held over two 60- to 90-byte segments, where the front end first
+  waits for the flow's state word in PARSE_LOAD and then two cycles in
+  PARSE_LSB for the low byte of a LEN field that straddles two cells.
 * The early check of a partial MAC header at the header must come to the
   same outcome as the registered check in PARSE_DECIDE, which acts on it a
   cycle later. Both read the same bytes and the same flow state, and the
@@ -1840,8 +1850,18 @@ until a case shows it or a change removes it.
   after word 0 of the cell's present use, and a beat hidden by landing read
   data starts the record again. This rests on reading the RTL and on the
   probes above, which all passed. The record adds about 600 flops to the
-  parse and a select in front of the cell register's words on the path from
-  the bank data. Neither its size nor its timing has been measured.
+  parse, each word on a clock gate of its own, and a select in front of the
+  cell register's words on the path from the bank data, whose timing has not
+  been measured.
+* The frame start that is worked out in PARSE_LIVE's last cycle puts the
+  state memory grant in front of the load enables of the parse's state
+  register, its want register and its copy of the flow state, and the commit
+  of a segment that ends one byte into a LEN field adds a select of the cell
+  register's bytes there. Neither has been timed. A segment can reach
+  PARSE_COMMIT in the cycle after its hand-over, and a hand-over that the
+  back end has not taken by then is dropped (6 times in test=cut_through and
+  3 times in test=cut_through_split, counted in a tracing copy of the
+  testbench).
 * The race case of test=loss for a granted segment's cell drop hits the
   same-channel race only at exactly 7 idle cycles with the present timing.
   The Murphi message model still ignores a cell drop at a granted segment's

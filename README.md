@@ -40,7 +40,7 @@ cells in grey.*
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 85,748 logic cells besides buffers and ties, 22,682 registers (sign-off's size check passes), 125,805 instances after the tree | s18 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000, out 0.990 over the run's two output windows (a frame counts as waiting 300 cycles after its last segment is accepted; at least four wait at the start of each window and one at its end) | test=workload on RTL |
-| Latency | 14 cycles at most | missed: 16 cycles, 3 of 128 frames over 14, all ending a pair of granted segments back to back that splits a MAC header | test=latency on RTL |
+| Latency | 14 cycles at most | 14 cycles, none of 128 frames over 14 (the closest end a pair of granted segments back to back that splits a MAC header) | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3832.32 x 2396.52 um, from the synthesised area at 52% | s18 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
