@@ -325,24 +325,95 @@ x and the 6 header bytes), which comes from registers, so the compares do
 not wait for the frame end's adder and the parser still moves one frame a
 cycle through the cell register. The first two bytes of each cut-through
 segment's header (pointer-field-valid bit and pointer) are taken off the bus
-into one of four entries, picked by the segment's number, and the check made
-there covers only flows without a partial header. The four entries cover
-every segment the front end can still be working on (see Cut-through path),
-and a segment dropped at its header beat empties its entry. Word 1 of the
-head cell, which holds the first LEN field or the end of a partial header,
-is asked for as soon as the header is checked. With a partial header the
-check waits for the completed LEN field and is acted on a cycle after it is
-made. A
-cut-through release carries no head cell, so until the front end has the
+into one of four entries, picked by the segment's number, and the check is
+made there at the header. The four entries cover every segment the front end
+can still be working on (see Cut-through path), and a segment dropped at its
+header beat empties its entry. Word 1 of the head cell, which holds the first
+LEN field or the end of a partial header, is asked for as soon as the header
+is checked.
+
+A flow whose last segment ended inside a MAC header needs up to three bytes
+of the next segment to complete the LEN field. Each entry therefore also keeps
+the first three payload bytes, taken off the bus with the segment's second
+beat when that beat holds at least three bytes. When they are there at the
+header and the completed frame would be kept (LEN at most 2,042 and no
+pointer that contradicts it), the read ahead is confirmed at the header and
+the front end does not stop the back end while it decides. The full check
+still runs on the cell register, waits for the completed LEN field and is
+acted on a cycle after it is made, and it alone handles the other outcomes.
+A cut-through release carries no head cell, so until the front end has the
 segment's head cell, its cell register takes data of that head cell only,
 never by the cell number that came with the release.
+
+The front end has to keep pace with back-to-back granted segments, because
+it checks a segment only after it has parsed the one before, and the back
+end opens the slots it has read ahead only on that check. A frame held open
+across two such segments carries on once the check is made, so the check
+must come while the second segment arrives and not after it. Take an
+85-byte segment that holds a 64-byte frame and the first 13 bytes of a
+65-byte frame, followed at once by a 60-byte segment with the rest. The LEN
+field of the 65-byte frame is in word 1 of the first segment's second cell,
+which passes on the bus two cycles before that segment's last beat. If we
+catch it, the first segment's state is written and the second one checked
+within a few cycles of the first one's end, and the held frame goes on
+while the second segment streams in (12 cycles from its last beat to the
+frame's last byte, flow 68 in test=latency). Were it read back, the parse
+and the check would end only after the second segment. So the cell register
+keeps to the stream in three ways:
+
+* The cut-through beat reaches the parse on its own port, and the parse
+  takes it also in a cycle in which read data lands, and in the cycle in
+  which the cell register steps onto the beat's cell.
+* While the parse waits for a LEN field that is not yet written, it wants
+  that field's high byte, so the cell register steps onto each new cell as
+  the monitor shows it. It is never sent past the segment's last cell. When
+  the segment then ends one or two bytes into the frame, the end of the
+  frame before it is taken from the cell behind the cell register.
+* A record follows the beats of the newest cell on the bus while the cell
+  register is on another one, together with word 0 of the newest cell that
+  does not start a segment. When the cell register moves onto a cell of a
+  cut-through segment, it takes what the record holds of that cell. This
+  covers the low byte of a LEN field that straddles two cells, and the
+  first payload words of the next segment, which pass before the front end
+  takes its release. A cell's word 0, or a beat that landing read data hides,
+  starts the record again, and it is dropped once the cell register is on
+  its cell.
+
+Some steps of the parse are skipped where they have nothing to wait for. A
+segment that opens a new queue at its first byte opens it in PARSE_DECIDE,
+because the byte in front of the queue head is in the header word that the
+cell register already holds. Where the segment's first frame starts is
+worked out in the cycle in which PARSE_LIVE's state write goes in, because
+that decision reads nothing the hand-over writes, and PARSE_START is left
+only for a segment whose end is not yet known. A segment that ends before
+the low byte of its last frame's LEN field is committed from there when the
+high byte, if the segment holds it, is already in the cell register.
+The front end then spends four cycles on a granted segment that holds only
+the first three bytes of a frame or fewer (PARSE_CT_START, PARSE_DECIDE,
+PARSE_LIVE and PARSE_COMMIT), and one more in PARSE_MSB when it holds four
+or five.
+
+While the front end handles one release, it reads the state word of the
+flow of the next one ahead, so that it need not wait for it. A release that
+enters the empty queue is read in the cycle it enters, and an idle front end
+that takes it in the next cycle then waits one cycle in PARSE_LOAD. Take a
+9-byte segment followed at once by the rest of a 26-byte frame, on a flow
+that the front end did not handle last. In test=latency the frame's last
+byte leaves 13 cycles after the second segment's last beat when the first
+segment holds one byte of the frame (flow 72), and 14 when it holds two to
+five (flows 73 to 75). In the random probes of the Weaknesses list, where
+the front end still holds the flow's state word, the same pairs take 13
+cycles or less.
 
 Every request that leaves the extractor starts at a register. Releases wait
 in a two-entry queue, so ``rel_ready`` is a flop, and the cut-through status
 (``ex_ct_ready``, ``ex_ct_busy`` and ``ex_ct_flow``) is registered. It counts
-releases waiting in that queue as work of the front end, and cut-through
-segments of one flow keep it ready for that flow. The fetcher's payload reads
-wait in a four-entry queue, and the front end's reads and its read ahead of
+releases waiting in that queue, and one handed over in the same cycle, as work
+of the front end, and cut-through segments of one flow keep it ready for that
+flow. So the status is already right in the cycle after a release is taken,
+and the flow's next segment can be granted in that cycle, as it must be when
+it follows its flow's granted segment with no idle cycle. The fetcher's
+payload reads wait in a four-entry queue, and the front end's reads and its read ahead of
 the next release's head cell in one register each, so a read reaches the
 banks a cycle after it is decided. A read that is granted only some of its
 banks keeps the others and goes on in the next cycle. A live frame always
@@ -488,11 +559,17 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency gives ``latency_cycles`` = 14, which is the limit. The worst
-frames end a long burst of back-to-back segments of one flow, in which the
-output runs at one beat per cycle and every frame end costs a partial beat,
-so their latency is set by the beats queued ahead of them more than by this
-path.
+test=latency gives ``latency_cycles`` = 14, the limit, and none of its 128
+frames is over it. The closest are pairs of granted segments back to back
+whose first segment stops two to five bytes into a MAC header (14 cycles).
+The front end spends five or six cycles on the first segment of each pair,
+one of them waiting for the flow's state word (PARSE_LOAD), before it can
+check the second. From that check, which opens what the back end has read
+ahead of the second segment, the frame's first beat leaves three or four
+cycles later. The other frame at 14 cycles ends a long burst of
+back-to-back segments of one flow, in which the output runs at one beat per
+cycle and every frame end costs a partial beat, so its latency is set by the
+beats queued ahead of it more than by this path.
 
 The front end can fall behind the input too, for example while it reads back
 words of segments that have already passed. A grant needs an empty release
@@ -548,6 +625,12 @@ segment to a queue or a frame before it, so the job is given up, also when
 a job for the flow's complete frames has been picked behind it in the
 meantime. Only a live job that is already running can carry on into the
 segment.
+
+Every walk into a segment, read ahead or not, opens the head cell's slot at
+word 1, because word 0 holds the segment header, which is never sent. That
+word has left the bus before the slot opens. A read of it would land just as
+the segment's later beats are handed over and take the fill port from them,
+so that they too would have to be read back.
 
 A live job is asked for when the front end hands a granted segment over,
 and it starts once the back end has let go of the flow. A stored job of the
@@ -1456,7 +1539,14 @@ That is under the specification's ceiling of 93,000 logic cells, but still
 about 3.7 times the plan's 31,000 placed instances (115,489 placed). The
 flops are close to the plan, but the logic between them is not, and that is a
 matter for a review of the architecture rather than of a parameter, so
-``CHANNELS`` stays at the smallest value allowed. Channels 12 to 31 in
+``CHANNELS`` stays at the smallest value allowed. The library has no enable
+flip-flop, so a wide data register that loads only now and then (the word
+store's assembly words, the realigner's slot words, the extractor's beat
+registers and header entries, and the parse's records of the bus and its
+read-ahead cell words) loads on a clock gate per word rather than through
+a mux per bit. At commit c3597e4 synthesis gives 88,358 logic cells besides
+buffers and ties and 23,407 registers (``make flow-synth``, then
+sign-off's size check). Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
@@ -1487,7 +1577,15 @@ against a reference model.
        back-to-back segments of one flow and frames over two segments,
        segments that end one to three bytes into a MAC header, and a granted
        segment that completes a held frame and then carries two whole frames,
-       each segment sent once the frames before it have left
+       each segment sent once the frames before it have left. Last, bursts
+       of two to four granted segments of 60 to 90 bytes of one flow back to
+       back, each starting on a frame once the output is idle, so that frames
+       span two granted segments, the first an 85-byte segment with a 64-byte
+       frame and 13 bytes of a 65-byte one followed by a 60-byte segment.
+       Then eight pairs of granted segments back to back whose first segment
+       ends one to five bytes into a MAC header, alone or behind a whole
+       frame. The run prints BENCH PASS whatever the figure, which is judged
+       against the limit of 14 as a goal of sign-off
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9
@@ -1788,8 +1886,49 @@ until a case shows it or a change removes it.
 * The bench's latency figure counts every frame that leaves after its
   segment's last beat, also those that the interface excludes because an
   earlier frame of the flow was being sent when their first byte arrived. It
-  is therefore stricter than the specification. In random probes such frames
-  reached 15 and 16 cycles, and none of them is in test=latency.
+  is therefore stricter than the specification. In random probes of
+  back-to-back granted segments such frames reached 15 to 34 cycles, and in
+  test=latency none of them is over 14.
+* In random probes of back-to-back granted segments (77 runs with 2,903
+  measured frames: bursts of two to six segments of 9 to 2,048 bytes, some
+  with up to two idle cycles between them, and split MAC headers with 0 to 3
+  idle cycles), 14 frames that the interface counts took 15 to 30 cycles. 12
+  of them, and the one pause of a frame whose bytes were all in, come from
+  three runs of segments of 9 to 60 bytes. The front end spends at least four
+  cycles on every granted segment, so a run of segments that arrive every two
+  to eight cycles leaves it further behind with each one, and the back end
+  opens what it has read ahead only on each check. The other two (15 cycles)
+  are frames held over two 60- to 90-byte segments, where the front end first
+  waits for the flow's state word in PARSE_LOAD and then two cycles in
+  PARSE_LSB for the low byte of a LEN field that straddles two cells.
+* The early check of a partial MAC header at the header must come to the
+  same outcome as the registered check in PARSE_DECIDE, which acts on it a
+  cycle later. Both read the same bytes and the same flow state, and the
+  early one is made only when the segment holds at least three payload
+  bytes, so it cannot meet the short outcome. This rests on reading the RTL
+  and on the bench and probes above, which all passed with exact data. It
+  adds 100 flops beside the header entries and a 12-bit add and compare in
+  front of ``spec_confirm``, whose timing has not been measured. Nor has that
+  of the state word read for a release that enters the empty queue, which
+  puts a select of the window manager's release register in front of the
+  state memory's address.
+* The parse's record of the bus beats ahead of its cell register is right
+  only because every word of a granted segment's cell comes over the bus
+  after word 0 of the cell's present use, and a beat hidden by landing read
+  data starts the record again. This rests on reading the RTL and on the
+  probes above, which all passed. The record adds about 600 flops to the
+  parse, each word on a clock gate of its own, and a select in front of the
+  cell register's words on the path from the bank data, whose timing has not
+  been measured.
+* The frame start that is worked out in PARSE_LIVE's last cycle puts the
+  state memory grant in front of the load enables of the parse's state
+  register, its want register and its copy of the flow state, and the commit
+  of a segment that ends one byte into a LEN field adds a select of the cell
+  register's bytes there. Neither has been timed. A segment can reach
+  PARSE_COMMIT in the cycle after its hand-over, and a hand-over that the
+  back end has not taken by then is dropped (6 times in test=cut_through and
+  3 times in test=cut_through_split, counted in a tracing copy of the
+  testbench).
 * The race case of test=loss for a granted segment's cell drop hits the
   same-channel race only at exactly 7 idle cycles with the present timing.
   The Murphi message model still ignores a cell drop at a granted segment's
@@ -1808,11 +1947,16 @@ until a case shows it or a change removes it.
   tracing copy of the testbench are not part of the repository.
 * A read still in flight for a read-ahead slot that was given up and
   released could fill that slot after it is opened again, which needs three
-  other slots opened first. This rests on reading the RTL. A segment whose
-  check comes late now waits a cycle or more at its end, which test=latency
-  does not show and which was not measured on other shapes. The split-header
-  and throttled groups of test=cut_through_split were picked by seeds that
-  failed before their mends, and they do not check the count of aborts.
+  other slots opened first. This rests on reading the RTL. When the check of
+  a segment that a live job has read ahead comes after that segment's last
+  beat, the job waits at the segment's end until the check and only then
+  reads ahead into the next one. Counted in a tracing copy of the
+  testbench, this wait takes no cycle in test=latency and test=cut_through,
+  16 cycles in test=cut_through_behind and 43 in test=cut_through_split,
+  where short segments and a throttled output leave the front end behind.
+  The split-header and throttled groups of test=cut_through_split were
+  picked by seeds that failed before their mends, and they do not check the
+  count of aborts.
 * Two short words in a row, a cell's partial last word followed by a
   segment with fewer than 8 payload bytes, give the framer's window less
   than a beat, and a stored frame over them pauses while the framer merges

@@ -10,6 +10,7 @@
 module usr_extract_parse (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         clear,
   // releases
   input  logic                         rel_valid,
@@ -19,6 +20,10 @@ module usr_extract_parse (
   input  logic [8:0]                   rel_head,
   input  logic                         rel_gap,
   input  logic                         rel_ct,
+  // a release entering the empty release queue this cycle
+  input  logic                         incoming_valid,
+  input  logic [7:0]                   incoming_flow,
+  input  logic [8:0]                   incoming_head,
   // state memory
   output logic                         state_read,
   output logic                         state_write,
@@ -30,6 +35,7 @@ module usr_extract_parse (
   input  usr_extract_pkg::flow_state_t state_data,
   // the next release's state and head cell, read while this one is handled
   output logic                         pre_state_read,
+  output logic [7:0]                   pre_state_flow,
   input  logic                         pre_state_grant,
   input  logic                         pre_state_arrived,
   output logic                         pre_read_request,
@@ -55,6 +61,12 @@ module usr_extract_parse (
   input  logic [8:0]                   data_cell,
   input  logic [7:0]                   data_mask,
   input  logic [63:0]                  data_words [8],
+  // the cut-through beat on the bus, which read data landing in the same
+  // cycle keeps off data_cell, and whose words come through data_words
+  // wherever no read lands
+  input  logic                         beat_valid,
+  input  logic [8:0]                   beat_cell,
+  input  logic [7:0]                   beat_mask,
   // link reads, segment linking and returns
   output logic                         link_request,
   output logic [8:0]                   link_cell,
@@ -95,6 +107,8 @@ module usr_extract_parse (
   input  logic                         header_valid,
   input  logic [2:0]                   header_id,
   input  logic [63:0]                  header_word,
+  input  logic                         payload_start_valid,
+  input  logic [23:0]                  payload_start,
   // the back end may run ahead on a cut-through segment until we decide
   output logic                         spec_valid,
   output logic [7:0]                   spec_flow,
@@ -299,7 +313,29 @@ module usr_extract_parse (
   assign cell_stale = early_head && !(segment_mine ? cell_head_now : cell_head_before);
 
   assign kept_have = cell_stale ? 8'h00 : cell_have;
-  assign view_have = kept_have | (landing ? data_mask : 8'h00);
+  // A beat beside a read is taken only for a cell that is already known.
+  logic beat_landing;
+  assign beat_landing = beat_valid && beat_cell == cell_id && cell_known && !early_head;
+
+  // Beats of the newest cell on the bus, while the cell register is on an
+  // earlier one. The cell register takes them when it moves onto that cell,
+  // so that words that passed while we were busy elsewhere, such as the low
+  // byte of a LEN field that straddles two cells or the first payload words
+  // of the next segment, need not be read back. Only a cut-through segment
+  // takes them, since every word of its cells comes over the bus after the
+  // cell is taken, and a cell's word 0 comes first.
+  logic [8:0]  ahead_cell;
+  logic [7:0]  ahead_have;
+  logic [63:0] ahead_words [8];
+
+  // Word 0 of the newest cell that does not start a segment. A LEN field
+  // can straddle a segment's last two cells, and the next segment's header
+  // may follow at once and take over the record above.
+  logic        opening_valid;
+  logic [8:0]  opening_cell;
+  logic [63:0] opening_word;
+
+  assign view_have = kept_have | (landing ? data_mask : 8'h00) | (beat_landing ? beat_mask : 8'h00);
 
   function automatic logic [7:0] byte_at(input logic [63:0] words [8], input logic [5:0] place);
     return words[place[5:3]][8 * place[2:0] +: 8];
@@ -388,6 +424,11 @@ module usr_extract_parse (
   assign have_want = want_valid && want_index == cell_index && (!want_data || kept_have[want[5:3]]);
   assign step_needed = want_valid && want_index != cell_index;
 
+  // A segment that ends one or two bytes into a frame needs only the end of
+  // the frame before it, which may lie in the cell behind the cell register.
+  logic end_behind;
+  assign end_behind = want_valid && !want_data && want_index + 6'd1 == cell_index;
+
   // Next cell: the tail when it is one step away, the monitor's newest cell
   // while the segment is written, else the link written when the cell filled.
   logic       next_ready;
@@ -409,6 +450,41 @@ module usr_extract_parse (
   end
 
   assign link_valid_now = !cut || segment_over || segment_index > cell_index;
+
+  // While a cut-through segment streams, the cell register is sent on to
+  // each new cell as the monitor shows it, so that it catches the beats off
+  // the bus. A wanted byte past the segment's last cell is never reached,
+  // and that cell's link is not read.
+  logic at_last;
+  assign at_last = seg_known ? cell_index + 6'd1 == seg_cells
+                             : cut && segment_seen && segment_over && cell_index == seen_index;
+
+  // Words of the next cell that land in the cycle we step onto it are kept
+  // as well, since a beat is on the bus for one cycle only.
+  logic       stepping;
+  logic       seeding;
+  logic [7:0] step_landing;
+  logic [7:0] step_have;
+  logic [7:0] ahead_head;
+  logic [7:0] ahead_next;
+  logic       opening_next;
+  logic [7:0] from_data;
+  logic [7:0] from_ahead;
+  logic       from_opening;
+
+  assign stepping = step_needed && next_ready;
+  assign seeding = cell_stale
+                   || (state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id);
+  assign step_landing = (data_valid && data_cell == next_cell ? data_mask : 8'h00)
+                        | (beat_valid && beat_cell == next_cell ? beat_mask : 8'h00);
+  assign ahead_head = cut && ahead_cell == seen_head ? ahead_have : 8'h00;
+  assign ahead_next = cut && ahead_cell == next_cell ? ahead_have : 8'h00;
+  assign opening_next = cut && opening_valid && opening_cell == next_cell;
+  assign step_have = step_landing | ahead_next | {7'd0, opening_next};
+  assign from_data = (landing ? data_mask : 8'h00) | (beat_landing ? beat_mask : 8'h00)
+                     | (stepping ? step_landing : 8'h00);
+  assign from_ahead = ((seeding ? ahead_head : 8'h00) | (stepping ? ahead_next : 8'h00)) & ~from_data;
+  assign from_opening = stepping && opening_next && !from_data[0] && !from_ahead[0];
 
   // ---------------------------------------------------------------------------
   // Requests
@@ -442,7 +518,7 @@ module usr_extract_parse (
       link_request = !walk_asked;
       link_cell = walk_cell;
     end else begin
-      link_request = step_needed && !next_ready && link_valid_now && !cell_link_asked;
+      link_request = step_needed && !next_ready && link_valid_now && !cell_link_asked && !at_last;
       link_cell = cell_id;
     end
   end
@@ -474,8 +550,14 @@ module usr_extract_parse (
   // PARSE_LOAD. Later ones belong to the next release.
   assign pre_arrival = pre_state_arrived && pre_flight[1];
 
-  assign pre_wanted = rel_valid && !(current && rel_flow == flow) && !clear;
-  assign pre_same = pre_valid && pre_flow == rel_flow && pre_head == rel_head;
+  // A release that enters the empty queue is read for a cycle early, so that
+  // an idle front end does not wait the whole state read after taking it.
+  logic [8:0] pre_target_head;
+
+  assign pre_state_flow = rel_valid ? rel_flow : incoming_flow;
+  assign pre_target_head = rel_valid ? rel_head : incoming_head;
+  assign pre_wanted = (rel_valid || incoming_valid) && !(current && pre_state_flow == flow) && !clear;
+  assign pre_same = pre_valid && pre_flow == pre_state_flow && pre_head == pre_target_head;
   assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
   assign pre_read_request = rel_valid && !clear && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
   assign pre_landing = pre_valid && pre_cell_asked && data_valid && data_cell == pre_head;
@@ -508,8 +590,8 @@ module usr_extract_parse (
           pre_cell_have <= '0;
         end
         pre_valid <= 1'b1;
-        pre_flow <= rel_flow;
-        pre_head <= rel_head;
+        pre_flow <= pre_state_flow;
+        pre_head <= pre_target_head;
         if (pre_state_read && pre_state_grant) begin
           pre_state_asked <= 1'b1;
         end
@@ -536,15 +618,63 @@ module usr_extract_parse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pre_landing) begin
-      for (int w = 0; w < 8; w++) begin
-        if (data_mask[w]) begin
-          pre_words[w] <= data_words[w];
-        end
-      end
+  // Record words
+  // Every word is loaded on a clock gate of its own, to avoid a load mux on
+  // each of these 1,088 bits.
+  logic [7:0]  ahead_load;
+  logic        opening_load;
+  logic [7:0]  pre_load;
+  logic        opening_clk;
+  logic [63:0] opening_stored;
+
+  assign ahead_load = beat_valid && beat_cell != cell_id ? beat_mask : 8'h00;
+  assign opening_load = ahead_load[0] && !(segment_valid && beat_cell == segment_head);
+  assign pre_load = pre_landing ? data_mask : 8'h00;
+
+  for (genvar w = 0; w < 8; w++) begin : g_record
+    logic        ahead_clk;
+    logic        pre_clk;
+    logic [63:0] ahead_stored;
+    logic [63:0] pre_stored;
+
+    usr_clock_gate u_ahead_gate (
+      .clk(clk),
+      .enable(ahead_load[w]),
+      .test_enable(scan_en),
+      .gated_clk(ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+      ahead_stored <= data_words[w];
     end
+
+    usr_clock_gate u_pre_gate (
+      .clk(clk),
+      .enable(pre_load[w]),
+      .test_enable(scan_en),
+      .gated_clk(pre_clk)
+    );
+
+    always_ff @(posedge pre_clk) begin
+      pre_stored <= data_words[w];
+    end
+
+    assign ahead_words[w] = ahead_stored;
+    assign pre_words[w] = pre_stored;
   end
+
+  usr_clock_gate u_opening_gate (
+    .clk(clk),
+    .enable(opening_load),
+    .test_enable(scan_en),
+    .gated_clk(opening_clk)
+  );
+
+  always_ff @(posedge opening_clk) begin
+    opening_stored <= data_words[0];
+  end
+
+  assign opening_word = opening_stored;
 
   // ---------------------------------------------------------------------------
   // Held cut-through frame
@@ -604,6 +734,13 @@ module usr_extract_parse (
   assign state_flow = flow;
   assign front_flow = flow_copy;
   assign state_wdata = st;
+
+  // A frame start is worked out in PARSE_START, and already in the cycle in
+  // which PARSE_LIVE's state write goes in.
+  logic starting;
+  assign starting = state == PARSE_START
+                    || (state == PARSE_LIVE && (!chained || chain_done) && state_grant && first_kind != FIRST_SHORT
+                        && !lost_now);
 
   // The next release is taken as the last one's state write goes in.
   assign commit_done = state == PARSE_COMMIT && !close_empty && state_write && state_grant;
@@ -743,6 +880,27 @@ module usr_extract_parse (
     end
   end
 
+  // A partial header completed from the first payload bytes kept at the
+  // header. Only the outcome that keeps the frame is taken from here, and the
+  // check in PARSE_DECIDE still runs and comes to the same outcome.
+  logic [15:0] start_completed;
+  logic [11:0] start_left;
+  logic        partial_kept_now;
+  logic        partial_kept;
+
+  always_comb begin
+    case (seen)
+      2'd1: start_completed = {payload_start[15:8], payload_start[23:16]};
+      2'd2: start_completed = {payload_start[7:0], payload_start[15:8]};
+      default: start_completed = {st.left[7:0], payload_start[7:0]};
+    endcase
+    start_left = 12'(start_completed) + (12'd6 - 12'(seen));
+  end
+
+  assign partial_kept_now = payload_start_valid && st.sync && st.partial == PARTIAL_HEADER && !lost_now
+                            && start_completed <= 16'd2042
+                            && !(header_word[7] && 12'(11'({header_word[5:0], header_word[15:8]})) != start_left);
+
   // Without a partial header the check needs only the header word, and its
   // outcome is kept from the cycle the header came in. With one, the check
   // waits on the completed LEN field and takes most of the cycle, so its
@@ -766,8 +924,9 @@ module usr_extract_parse (
   // start it. A check made at the header that keeps the frame does not stop
   // it, so that a held frame goes on as soon as its next segment is read.
   logic keeps_frame;
-  assign keeps_frame = early && !lost_now
-                       && (check_early == CHECK_CHAIN || check_early == CHECK_NEW || check_early == CHECK_BODY);
+  assign keeps_frame = !lost_now
+                       && ((early && (check_early == CHECK_CHAIN || check_early == CHECK_NEW || check_early == CHECK_BODY))
+                           || partial_kept);
   assign stop = state == PARSE_SAVE || state == PARSE_LOST || (state == PARSE_DECIDE && !keeps_frame)
                 || (state == PARSE_GAP && gap);
 
@@ -796,6 +955,8 @@ module usr_extract_parse (
     if (header_here && cut && spec_valid && st.partial != PARTIAL_HEADER && !broken_mine
         && (check_header == CHECK_NEW
             || ((check_header == CHECK_CHAIN || check_header == CHECK_BODY) && back_carries))) begin
+      spec_confirm = 1'b1;
+    end else if (header_here && cut && spec_valid && !broken_mine && partial_kept_now && back_carries) begin
       spec_confirm = 1'b1;
     end else if (state == PARSE_DECIDE && cut && spec_valid && check != CHECK_WAIT) begin
       case (check)
@@ -833,6 +994,10 @@ module usr_extract_parse (
       ten_word[w] = ten_byte[8 * w +: 8] != 8'h00;
     end
   end
+
+  // The LEN field's high byte is in the cell register.
+  logic ten_here;
+  assign ten_here = x_eleven[11:6] == cell_index && !eleven_byte[0] && (kept_have & ten_word) != 8'h00;
 
   logic        len_ready;
   logic [15:0] len_use;
@@ -930,6 +1095,7 @@ module usr_extract_parse (
       seg_known_len <= 1'b0;
       seg_started <= 1'b0;
       early <= 1'b0;
+      partial_kept <= 1'b0;
       load_ahead <= 1'b0;
       check_early <= CHECK_WAIT;
       seg_pfv <= 1'b0;
@@ -965,6 +1131,10 @@ module usr_extract_parse (
       cell_next_known <= 1'b0;
       cell_read_pending <= 1'b0;
       cell_link_asked <= 1'b0;
+      ahead_cell <= '0;
+      ahead_have <= '0;
+      opening_valid <= 1'b0;
+      opening_cell <= '0;
       want <= '0;
       want_valid <= 1'b0;
       want_data <= 1'b0;
@@ -1006,6 +1176,8 @@ module usr_extract_parse (
       lead_valid <= 1'b0;
       cell_read_pending <= 1'b0;
       cell_link_asked <= 1'b0;
+      ahead_have <= '0;
+      opening_valid <= 1'b0;
       walk_asked <= 1'b0;
       segment_fail <= 1'b0;
       ex_partial_valid <= 1'b0;
@@ -1027,18 +1199,44 @@ module usr_extract_parse (
       // Cell register
       if (cell_stale) begin
         cell_id <= seen_head;
-        cell_have <= view_have;
+        cell_have <= view_have | ahead_head;
       end
       if (early_head) begin
         cell_known <= 1'b1;
       end
-      if (landing) begin
-        for (int w = 0; w < 8; w++) begin
-          if (data_mask[w]) begin
-            cell_words[w] <= data_words[w];
-          end
-        end
+      if (landing || beat_landing) begin
         cell_have <= view_have;
+      end
+      for (int w = 0; w < 8; w++) begin
+        if (from_data[w] || from_ahead[w] || (w == 0 && from_opening)) begin
+          cell_words[w] <= from_ahead[w] ? ahead_words[w]
+                         : w == 0 && from_opening ? opening_word
+                         : data_words[w];
+        end
+      end
+
+      // Beats ahead of the cell register. A new cell, or a cell's word 0,
+      // starts the record again, and so does a beat whose data a read keeps
+      // off the bus. Once the cell register is on a cell, the records of
+      // that cell are dropped.
+      if (ahead_cell == cell_id) begin
+        ahead_have <= '0;
+      end
+      if (opening_cell == cell_id) begin
+        opening_valid <= 1'b0;
+      end
+      if (beat_valid && beat_cell != cell_id) begin
+        ahead_cell <= beat_cell;
+        ahead_have <= (beat_cell != ahead_cell || beat_mask[0] || beat_mask == 8'h00 ? 8'h00 : ahead_have)
+                      | beat_mask;
+        if (beat_mask[0] && !(segment_valid && beat_cell == segment_head)) begin
+          opening_valid <= 1'b1;
+          opening_cell <= beat_cell;
+        end else if (beat_mask == 8'h00 && beat_cell == opening_cell) begin
+          opening_valid <= 1'b0;
+        end
+      end
+      if (landing) begin
         cell_read_pending <= 1'b0;
       end
       if (read_request && read_grant) begin
@@ -1059,7 +1257,7 @@ module usr_extract_parse (
         cell_pred <= cell_id;
         cell_id <= next_cell;
         cell_index <= cell_index + 6'd1;
-        cell_have <= '0;
+        cell_have <= step_have;
         cell_next_known <= 1'b0;
         cell_link_asked <= 1'b0;
         cell_read_pending <= 1'b0;
@@ -1182,11 +1380,12 @@ module usr_extract_parse (
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
               early <= st.partial != PARTIAL_HEADER;
+              partial_kept <= partial_kept_now;
               check_early <= check_header;
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
-              cell_have <= view_have | 8'h01;
+              cell_have <= view_have | ahead_head | 8'h01;
               cell_read_pending <= 1'b0;
               seg_pfv <= header_word[7];
               seg_pointer <= 11'({header_word[5:0], header_word[15:8]});
@@ -1273,9 +1472,23 @@ module usr_extract_parse (
               eleven_word <= 8'b0000_0010;
               eleven_byte <= 64'd1 << 11;
               want <= 12'd7;
-              want_valid <= 1'b1;
               want_data <= 1'b0;
-              state <= PARSE_RESYNC;
+              // The new queue starts in the head cell, which the cell
+              // register already holds, so PARSE_RESYNC's step is done here.
+              if (cell_index == 6'd0 && !cell_stale) begin
+                st.open <= 1'b1;
+                st.head <= position_of(cell_id, 6'd7);
+                st.head_at_end <= 1'b0;
+                st.ready <= position_of(cell_id, 6'd7);
+                st.partial <= PARTIAL_NONE;
+                queue_new <= 1'b1;
+                want_valid <= 1'b0;
+                live_head_index <= '0;
+                state <= cut ? PARSE_LIVE : PARSE_START;
+              end else begin
+                want_valid <= 1'b1;
+                state <= PARSE_RESYNC;
+              end
             end
             // The partial header does not complete in this segment.
             CHECK_SHORT_MOVED: begin
@@ -1511,39 +1724,11 @@ module usr_extract_parse (
           end
         end
 
-        // A frame starts at x, or the partial frame goes on past the segment.
-        // The byte before x ends the last complete frame, and the frame's LEN
-        // field is wanted.
-        PARSE_START: begin
-          if (final_known && x > limit) begin
-            st.left <= 11'(x - limit);
-            st.tail <= seg_tail;
-            if (seg_known) begin
-              state <= PARSE_COMMIT;
-            end
-          end else if (final_known && x == limit) begin
-            if (seg_known) begin
-              if (ready_due) begin
-                st.ready <= position_of(seg_tail, 6'(x + 12'd7));
-              end
-              st.partial <= PARTIAL_NONE;
-              st.tail <= seg_tail;
-              state <= PARSE_COMMIT;
-            end
-          end else if (final_known || limit >= x + 12'd4) begin
-            want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
-            want_valid <= 1'b1;
-            want_data <= limit_gap >= 12'd3;
-            state <= PARSE_MSB;
-          end else begin
-            want <= x + 12'd10 > limit + 12'd7 ? limit + 12'd7 : x + 12'd10;
-            want_valid <= !seg_known;
-            want_data <= 1'b0;
-          end
-        end
+        // Worked out below, with the hand-over
+        PARSE_START: ;
 
         PARSE_MSB: begin
-          if (have_want && (seg_known || limit_gap >= 12'd4)) begin
+          if ((have_want || end_behind) && (seg_known || limit_gap >= 12'd4)) begin
             if (ready_due) begin
               st.ready <= position_of(6'((x + 12'd7) >> 6) == cell_index ? cell_id : cell_pred, 6'(x + 12'd7));
               ready_due <= 1'b0;
@@ -1624,6 +1809,47 @@ module usr_extract_parse (
         default: state <= PARSE_IDLE;
       endcase
 
+      // A frame starts at x, or the partial frame goes on past the segment.
+      // The byte before x ends the last complete frame, and the frame's LEN
+      // field is wanted. This is also done in the cycle in which PARSE_LIVE
+      // hands the segment over, because nothing here reads what the hand-over
+      // writes.
+      if (starting) begin
+        if (final_known && x > limit) begin
+          st.left <= 11'(x - limit);
+          st.tail <= seg_tail;
+          if (seg_known) begin
+            state <= PARSE_COMMIT;
+          end
+        end else if (final_known && x == limit) begin
+          if (seg_known) begin
+            if (ready_due) begin
+              st.ready <= position_of(seg_tail, 6'(x + 12'd7));
+            end
+            st.partial <= PARTIAL_NONE;
+            st.tail <= seg_tail;
+            state <= PARSE_COMMIT;
+          end
+        end else if (seg_known && !ready_due && (limit_gap < 12'd3 || (limit_gap == 12'd3 && ten_here))) begin
+          // The segment ends before the LEN field's low byte, and its high
+          // byte, if the segment holds it, is already at hand.
+          st.partial <= PARTIAL_HEADER;
+          st.left <= {1'b0, 2'(limit_gap), limit_gap == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
+          st.tail <= seg_tail;
+          want_valid <= 1'b0;
+          state <= PARSE_COMMIT;
+        end else if (final_known || limit >= x + 12'd4) begin
+          want <= limit_gap >= 12'd3 ? x + 12'd10 : x + 12'd7;
+          want_valid <= 1'b1;
+          want_data <= limit_gap >= 12'd3;
+          state <= PARSE_MSB;
+        end else begin
+          want <= x + 12'd10;
+          want_valid <= !seg_known;
+          want_data <= 1'b0;
+        end
+      end
+
       // A frame's LEN field is in: on to the next frame, or the segment ends
       // inside this one.
       if (len_ready || state == PARSE_EVAL) begin
@@ -1632,7 +1858,7 @@ module usr_extract_parse (
           // While the segment streams in, the cell register follows it, so
           // that it is at hand when the next LEN field is written.
           EVAL_WAIT: begin
-            want <= three_left ? 12'(end_plus_ten) : limit + 12'd7;
+            want <= len_use > 16'd2042 ? limit + 12'd7 : 12'(end_plus_ten);
             want_valid <= !seg_known;
             want_data <= 1'b0;
             state <= PARSE_EVAL;
@@ -1703,6 +1929,7 @@ module usr_extract_parse (
         seg_known_len <= 1'b0;
         seg_started <= 1'b0;
         early <= 1'b0;
+        partial_kept <= 1'b0;
         chained <= 1'b0;
         chain_done <= 1'b0;
         queue_new <= 1'b0;

@@ -106,6 +106,7 @@ module usr_extractor (
   logic        fe_state_grant;
   logic        fe_state_arrived;
   logic        pre_state_read;
+  logic [7:0]  pre_state_flow;
   logic        pre_state_grant;
   logic        pre_state_arrived;
   logic        pre_read_request;
@@ -367,7 +368,7 @@ module usr_extractor (
       state_req = 1'b1;
     end else if (pre_state_grant) begin
       state_req = 1'b1;
-      state_addr = take_flow;
+      state_addr = pre_state_flow;
     end else if (scheduler_grant) begin
       state_req = 1'b1;
       state_addr = scheduler_flow;
@@ -1064,6 +1065,10 @@ module usr_extractor (
   // entry, or the entry would still hold the segment eight numbers before.
   // Only the first two bytes (pointer-field-valid bit and pointer) are kept,
   // since the front end checks nothing else.
+  // The first three payload bytes, from word 1 of the head cell, are kept
+  // beside them, so that a flow that ended its last segment inside a MAC
+  // header can be checked at the header as well. They are kept only when
+  // that beat holds at least three bytes.
 
   logic        header_entry_valid [4];
   logic [2:0]  header_entry_id [4];
@@ -1071,6 +1076,14 @@ module usr_extractor (
   logic        header_valid;
   logic [2:0]  header_id;
   logic [63:0] header_word;
+  logic        start_entry_valid [4];
+  logic [23:0] start_entry [4];
+  logic        start_arriving;
+  logic        payload_start_valid;
+  logic [23:0] payload_start;
+
+  assign start_arriving = ct_beat_valid && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
+                          && ct_beat_word == 3'd1 && ct_beat_bytes >= 4'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1086,16 +1099,65 @@ module usr_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (starting_now) begin
-      header_entry_id[starting_id[1:0]] <= starting_id;
-      header_entry[starting_id[1:0]] <= ct_beat_data[15:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        start_entry_valid[k] <= 1'b0;
+      end
+    end else if (clear) begin
+      for (int k = 0; k < 4; k++) begin
+        start_entry_valid[k] <= 1'b0;
+      end
+    end else if (starting_now || dropping_now) begin
+      start_entry_valid[starting_id[1:0]] <= 1'b0;
+    end else if (start_arriving) begin
+      start_entry_valid[segment_id[1:0]] <= 1'b1;
     end
+  end
+
+  // Entry words
+  // Every entry is loaded on a clock gate of its own, to avoid a load mux per
+  // bit.
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic        header_clk;
+    logic        start_clk;
+    logic [2:0]  header_stored_id;
+    logic [15:0] header_stored;
+    logic [23:0] start_stored;
+
+    usr_clock_gate u_header_gate (
+      .clk(clk),
+      .enable(starting_now && starting_id[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_stored_id <= starting_id;
+      header_stored <= ct_beat_data[15:0];
+    end
+
+    usr_clock_gate u_start_gate (
+      .clk(clk),
+      .enable(start_arriving && segment_id[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      start_stored <= ct_beat_data[23:0];
+    end
+
+    assign header_entry_id[k] = header_stored_id;
+    assign header_entry[k] = header_stored;
+    assign start_entry[k] = start_stored;
   end
 
   assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
   assign header_id = own_id;
   assign header_word = {48'd0, header_entry[own_id[1:0]]};
+  assign payload_start_valid = header_valid && start_entry_valid[own_id[1:0]];
+  assign payload_start = start_entry[own_id[1:0]];
 
   // ---------------------------------------------------------------------------
   // Chain returns: the realigner's first
@@ -1161,6 +1223,7 @@ module usr_extractor (
   usr_extract_parse u_parse (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .rel_valid(take_valid),
     .rel_ready(take_ready),
@@ -1169,6 +1232,9 @@ module usr_extractor (
     .rel_head(take_head),
     .rel_gap(take_gap),
     .rel_ct(take_ct),
+    .incoming_valid(release_push && release_count == 2'd0),
+    .incoming_flow(rel_flow),
+    .incoming_head(rel_head),
     .state_read(fe_state_read),
     .state_write(fe_state_write),
     .state_flow(fe_flow),
@@ -1178,6 +1244,7 @@ module usr_extractor (
     .state_arrived(fe_state_arrived),
     .state_data(merged),
     .pre_state_read(pre_state_read),
+    .pre_state_flow(pre_state_flow),
     .pre_state_grant(pre_state_grant),
     .pre_state_arrived(pre_state_arrived),
     .pre_read_request(pre_read_request),
@@ -1201,6 +1268,9 @@ module usr_extractor (
     .data_cell(read_landing ? read_tag_cell[2] : beat_cell[0]),
     .data_mask(read_landing ? read_tag_banks[2] : recent_bank),
     .data_words(data_words),
+    .beat_valid(beat_valid[0]),
+    .beat_cell(beat_cell[0]),
+    .beat_mask(recent_bank & ~read_landing_word),
     .link_request(fe_link_request),
     .link_cell(fe_link_cell),
     .link_grant(fe_link_grant),
@@ -1237,6 +1307,8 @@ module usr_extractor (
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
+    .payload_start_valid(payload_start_valid),
+    .payload_start(payload_start),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
