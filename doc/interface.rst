@@ -507,9 +507,9 @@ dropped, over the cycles of its steady window) and
 ``FIGURE out_words_per_cycle``. A frame waits from 300 cycles after the last
 beat of the segment that completes it is accepted until its last beat is
 taken. The output rate is the number of beats taken over the number of
-cycles in every stretch of at least 200 consecutive cycles, while segments
-are offered, in which ``m_axis_tready`` is high and some frame waits. Both
-figures must be at least 1.0.
+cycles in every stretch of at least 200 consecutive cycles in which
+``m_axis_tready`` is high and some frame waits. Both figures must be at
+least 1.0.
 
 The latency is counted from the cycle in which the last beat of an
 in-sequence segment is accepted to the cycle in which the last byte of the

@@ -1544,9 +1544,9 @@ flip-flop, so a wide data register that loads only now and then (the word
 store's assembly words, the realigner's slot words, the extractor's beat
 registers and header entries, and the parse's records of the bus and its
 read-ahead cell words) loads on a clock gate per word rather than through
-a mux per bit. At commit c3597e4 synthesis gives 88,358 logic cells besides
-buffers and ties and 23,407 registers (``make flow-synth``, then
-sign-off's size check). Channels 12 to 31 in
+a mux per bit. Synthesis of the RTL of run int4 gives 90,831 logic cells
+besides buffers and ties and 24,208 registers (``make flow-synth``, then
+sign-off's size check), 2,169 under the specification's ceiling. Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
@@ -1568,8 +1568,7 @@ against a reference model.
        order, and a second phase with 72-byte two-cell segments, with the
        output held for a while in each. Prints ``FIGURE in_words_per_cycle``
        and ``FIGURE out_words_per_cycle`` (counted as *USR interface
-       specification*, section Performance, defines it, over the input time
-       of both phases), fails on any loss it did not cause, and gives the
+       specification*, section Performance, defines it, over the whole run), fails on any loss it did not cause, and gives the
        activity for power. Every stored frame must leave at one beat per
        cycle while ``m_axis_tready`` is high, judged as in test=reorder.
    * - test=latency
@@ -1718,6 +1717,30 @@ against a reference model.
        wait or are being sent, after which a new flow's frame must leave
        whole
 
+Two more cases fail on the present RTL and are kept out of the bench's run
+list as listed misses, so that sign-off's bench and mutant checks still run
+on passing runs. ``make fault-runs`` builds the bench outside sign-off, runs
+both, and fails while either misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it shows
+   * - test=short_pace
+     - The short stored jobs of test=reorder with segments of 9 to 63 bytes,
+       the shortest included. A frame over segments with fewer than 8
+       payload bytes pauses while the framer merges their words (see
+       Weaknesses). The run stops at the first paused frame
+   * - test=latency_runs
+     - Runs of two to six granted segments of 9 to 60 bytes of one flow back
+       to back, each run starting on a frame once the output is idle. The
+       front end spends at least four cycles on each segment, so it falls
+       behind in a run of short segments, and frames near the end of the run
+       leave up to 30 cycles after their segment's last beat. The run prints
+       ``FIGURE latency_cycles``, which the target holds to 14
+
 The project's own checks cover what sign-off does not measure:
 
 .. list-table::
@@ -1812,7 +1835,7 @@ word store, ``make ci`` on a clean clone (run int3) gave these results:
        every probe
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
-no stored frame pauses in it. Of the 23,011 cycles in its five stretches of
+no stored frame pauses in it. Of the 24,107 cycles in its five stretches of
 waiting frames, 135 send nothing. A probing copy of the bench outside the
 repository sorts them: in 53 a new job waits for its first words or its first
 LEN field, in 76 the next stored frame waits for stock under the start rule,
@@ -1962,8 +1985,10 @@ until a case shows it or a change removes it.
   than a beat, and a stored frame over them pauses while the framer merges
   them. With segments of 9 to 63 bytes in the short-job part of
   test=reorder, 9 of its frames paused for one cycle each in this way, so
-  that part sends segments of 16 bytes and up, and the pace of frames over
-  shorter segments is not checked.
+  that part sends segments of 16 bytes and up, and the same traffic with the
+  shorter segments is the listed miss test=short_pace. The framer takes at
+  most two queue words a cycle, so a frame over several segments of one to
+  seven payload bytes can need more words for one beat than it gets.
 * Stored frames still pause on the workload's traffic with other seeds
   (see above), so the pace check of test=workload passes only for its own
   seed. Bank 0 is the busiest bank. A 72-byte segment writes it three times
@@ -1985,10 +2010,9 @@ until a case shows it or a change removes it.
   0.985 over four seeds, and frame ends then waited instead for chain
   returns. The queue of eight is sized for 12 channels only.
 * The deferral of full cells and of one-cell segments adds 768 assembly
-  flops in slice 7. Synthesis of the present RTL gives 88,266 logic cells
-  and 23,505 registers (sign-off's size check), but it has not been placed.
-  The count moves by a few hundred cells with small changes of the RTL, so
-  the margin to the size limit cannot be read from one run. A header patch
+  flops in slice 7. The count of logic cells moves by a few hundred with
+  small changes of the RTL, so the margin to the size limit (2,169 cells in
+  run int4) cannot be read exactly from one run. A header patch
   at the head of the segment-end queue waits while a deadline beat is in
   the context stage, also one that writes no bank for a bad keep pattern,
   and no case reaches that meeting.

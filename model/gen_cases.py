@@ -662,8 +662,8 @@ def workload():
     first = phase(2000, 64, 800)
     total = first + phase(1600, 72, 250)
 
-    # The output rate counts every stretch of waiting frames while segments come in. Complete
-    # frames also pile up while the output is held, once in each phase. Shorter frames and a
+    # The output rate counts every stretch of waiting frames from the start to the end of the run,
+    # the drain included. Complete frames also pile up while the output is held, once in each phase. Shorter frames and a
     # shorter hold in the second phase keep the cells from running out, since two-cell segments
     # need twice the buffer for the same bytes.
     case.control(OP_MARK, 0, flags=MARK_OUT_START)
@@ -676,7 +676,6 @@ def workload():
     case.control(OP_TREADY, first + 8000, flags=TREADY_OFF)
     case.control(OP_TREADY, first + 8400, flags=TREADY_ON)
     case.control(OP_MARK, total - 64, flags=MARK_IN_END)
-    case.control(OP_MARK, total, flags=MARK_OUT_END)
     case.end_at = total
     case.checks = lambda: assert_clean(case, "LATE_DROP", "WINDOW_DROP", "FRAME_DROP", "FRAME_ERROR")
     return case
@@ -975,7 +974,7 @@ def stored_pace(case, seed):
     case.random = shared
 
 
-def short_jobs_pace(case, seed, groups=30):
+def short_jobs_pace(case, seed, groups=30, low=16):
     """Segments of 16 to 63 bytes carrying frames of 6 to 100 bytes, for eight flows on eight
     channels, sent sixteen at a time back to back, so that many short stored jobs follow each
     other. Every frame is paced, also one that starts right after another job has ended. Shorter
@@ -989,7 +988,7 @@ def short_jobs_pace(case, seed, groups=30):
     picks = [case.random.choice(flows) for _ in range(16 * groups)]
     waiting = {}
     for flow in flows:
-        sizes = [case.random.randint(16, 63) for _ in range(picks.count(flow))]
+        sizes = [case.random.randint(low, 63) for _ in range(picks.count(flow))]
         case.fill(flow, sum(size - 8 for size in sizes), low=6, high=100)
         waiting[flow] = case.cut(flow, sizes)
     for number, flow in enumerate(picks):
@@ -997,6 +996,39 @@ def short_jobs_pace(case, seed, groups=30):
         segment.paced = True
         case.send(segment, time + 300 * (number // 16), channel=number % len(flows))
     case.random = shared
+
+
+def short_pace():
+    """Test=reorder's short stored jobs with segments of 9 to 63 bytes, the shortest included. The
+    framer takes at most two queue words a cycle, so a frame over segments with fewer than 8 payload
+    bytes pauses while it merges their words. A listed miss, kept out of the bench's run list."""
+    case = Case("short_pace", 31, watchdog=40_000)
+    case.configure(cut_through=False)
+    groups = 30
+    short_jobs_pace(case, 27, groups=groups, low=9)
+    case.end_at = CONTROL_SLACK + 8 * 40 + 200 + 300 * groups + 2000
+    return case
+
+
+def latency_runs():
+    """Runs of two to six granted segments of 9 to 60 bytes of one flow back to back, each run
+    starting on a frame once the output is idle. The front end spends about five cycles on each
+    segment, so it falls behind in such a run, and frames near its end leave later than the latency
+    limit allows. A listed miss, kept out of the bench's run list."""
+    case = Case("latency_runs", 33, watchdog=40_000)
+    flows = [20, 21, 22, 23]
+    time = sync_flows(case, flows, 20, spacing=300) + 300
+    for burst in range(40):
+        flow = flows[burst % len(flows)]
+        sizes = [case.random.randint(9, 60) for _ in range(case.random.randint(2, 6))]
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=160, small=0.1)
+        for segment in case.cut(flow, sizes, channels=(2 * (burst % 6),)):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
+    case.end_at = time + 500
+    return case
 
 
 def cache_pressure(case):
@@ -3198,7 +3230,7 @@ def bist_run(case, halt_at=0, cut=False):
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_split]
+            cut_through_behind, cut_through_split, short_pace, latency_runs]
 
 
 def main():

@@ -41,8 +41,8 @@ cells in grey.*
 | Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed -2.411 ns (TNS -728 ns, ideal clocks) on the RTL of commit 960597b (int3); on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | int3, s18 (`runs/s18.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 85,748 logic cells besides buffers and ties, 22,682 registers (sign-off's size check passes), 125,805 instances after the tree | s18 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
-| Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (23,011 cycles in five stretches), with no stored frame pausing | test=workload on RTL |
-| Latency | 14 cycles at most | 14 cycles, none of 128 frames over 14 (the closest end a pair of granted segments back to back that splits a MAC header) | test=latency on RTL |
+| Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches), with no stored frame pausing; a stored frame over segments with fewer than 8 payload bytes can pause (listed miss test=short_pace) | test=workload on RTL, `make fault-runs` |
+| Latency | 14 cycles at most | 14 cycles, none of 128 frames over 14 (the closest end a pair of granted segments back to back that splits a MAC header); missed in runs of granted segments of 9 to 60 bytes back to back, 30 cycles (listed miss test=latency_runs) | test=latency on RTL, `make fault-runs` |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3832.32 x 2396.52 um, from the synthesised area at 52% | s18 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
@@ -89,6 +89,7 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 | `make bench` | the testbench on RTL through `signoff`, with the goals that its figures give (throughput, latency) |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
 | `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `trunk-width`, `supply-em` | the project's own checks (see the plan's Verification section) |
+| `make fault-runs` | the two listed-miss cases of the testbench, outside sign-off (see the plan's Verification section); fails while either misses |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make picture` | the layout picture of the placed database |
