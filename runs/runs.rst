@@ -267,3 +267,14 @@ router's own count where a run has reached it.
      - 116,679
      - 3835.68 x 2396.52
      - `The CI flow on the mended extractor <int3.rst>`_
+   * - int4
+     - merge 262399f (the output-pace and latency mends), eight threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -2.921
+     - -2989.5
+     - not run
+     - not routed
+     - not routed
+     - 124,790
+     - 3894.72 x 2434.32
+     - `The output-pace and latency mends, placed <int4.rst>`_
