@@ -1693,11 +1693,15 @@ against a reference model.
        each with the flow's next granted segment 0 to 20 idle cycles behind
        it and a pointer that contradicts the frame's LEN field. The frame
        must end aborted with none of the next segment's bytes, or leave
-       nothing while its LEN field is incomplete. Last, short granted
+       nothing while its LEN field is incomplete. Then short granted
        segments with MAC headers split over them, 0 to 5 idle cycles apart,
        and short segments back to back under a throttled output, one flow at
        a time behind drains, and a segment handed to the back end in the
-       cycle of the state write that ends it
+       cycle of the state write that ends it. Last, the read ahead behind a
+       stored job comes once more with the second granted segment starting
+       a frame, and the live job asked for at its hand-over must wait until
+       the stored job has taken the complete frames, or one of them leaves
+       twice
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every

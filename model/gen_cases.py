@@ -2594,7 +2594,10 @@ def cut_through_split():
     throttled_short(case, flows, others, 400, 26)
     flows = synchronised(case, 100, 4)
     others = synchronised(case, 150, 1)
-    case.end_at = handed_at_release(case, flows[2], others[0], 400)
+    handed_at_release(case, flows[2], others[0], 400)
+    case.drain()
+    flows = synchronised(case, 60, 2)
+    case.end_at = read_ahead_behind_stored_job(case, flows, 400, split=0)
     return case
 
 
@@ -2828,18 +2831,21 @@ def stored_job_then_granted(case, flows, time):
     return time + 900
 
 
-def read_ahead_behind_stored_job(case, flows, time):
+def read_ahead_behind_stored_job(case, flows, time, split=3):
     """Flow A's 44-byte stored segment holds an 8-byte and a 17-byte frame and 11 bytes of a 17-byte
-    frame. A's 23-byte granted segment ends that frame and a 6-byte one and stops 3 bytes into a MAC
+    frame. A's granted segment ends that frame and a 6-byte one and stops split bytes into a MAC
     header, and A's 27-byte granted segment follows at once on the same channel. Its release is taken
     as the two complete frames become ready, so the back end starts a job of its own on it, and the
     job for those frames is picked behind it. That read ahead starts at the segment's first byte and
-    must be given up, so that the frame begun in the header leaves whole. Needs cut-through on, two
-    synchronised flows, and time of at least 3."""
+    must be given up, so that the frame begun in the header leaves whole. With split 0 the second
+    granted segment starts the frame, and the live job asked for at its hand-over comes while the
+    stored job still walks its head cell. It must wait for that job, or it starts from A's old head
+    and the second 17-byte frame leaves again. Needs cut-through on, two synchronised flows, and time
+    of at least 3."""
     flow, other = flows[:2]
     for length in (8, 17, 17, 6, 55):
         case.frame(flow, length)
-    stored, granted, following = case.cut(flow, [44, 23, 27], channels=(0,))
+    stored, granted, following = case.cut(flow, [44, 20 + split, 27], channels=(0,))
     case.frame(other, 56)
     case.send(case.cut(other, [64], channels=(5,))[0], time - 3)
     case.send(stored, time)
