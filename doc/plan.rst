@@ -1796,8 +1796,9 @@ The project's own checks cover what sign-off does not measure:
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
-At commit 960597b, with every mend of the extractor, window manager and
-word store, ``make ci`` on a clean clone (run int3) gave these results:
+With the mends of the output pace and of the latency, ``signoff run --only
+lock,design,bench,goals,coverage,mutants`` (run int4, at commit 197f635)
+gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -1806,37 +1807,32 @@ word store, ``make ci`` on a clean clone (run int3) gave these results:
    * - Check
      - Result
    * - lock, design
-     - PASS (lock not applicable in a clone without the lock folder)
+     - PASS (lock not applicable in a checkout without the lock folder)
    * - bench
      - PASS, all twelve runs. ``in_words_per_cycle`` 1.000,
-       ``out_words_per_cycle`` 0.990 against the goal of 1.0 (an open item,
-       then counted over two windows after a held output),
+       ``out_words_per_cycle`` 0.994 against the goal of 1.0 (an open item),
        ``latency_cycles`` 14 at the limit of 14
    * - coverage
-     - PASS, 98.2% of lines and 97.4% of branches
+     - PASS, 98.2% of lines and 97.5% of branches
    * - mutants
-     - FAIL over all modules, an open item: 24 of 30 against 26. Control
-       logic passes with 18 of 20. Of the six survivors, a BIST collar's
+     - FAIL over all modules, an open item: 25 of 30 against 26. Control
+       logic passes with 18 of 20. Of the five survivors, a BIST collar's
        fail flag stuck at 0 cannot show with fault-free macros, and the
-       bench may not reach inside the design to break one. Read in the RTL,
-       two change no output: the parser's copy of another frame's readiness
-       is only used with a flag that is reset with it, and a bit of its
-       prefetched state word is only read once the word has been loaded
-       again. Two more change no output that the interface specification
-       defines. The scheduler's turn group stuck at 0 serves the lowest
-       ready flow of the turn's group again before the others of that group,
-       an order across flows that the specification leaves free, and a flow
-       is passed over only while another of its group is ready at every pick.
-       The segment monitor's lookup forced to report a hit changes nothing,
-       because the front end takes a cut-through release no earlier than the
-       cycle in which the monitor starts that segment, and is never more
-       than three segments behind it. The last, the channel bit of one entry
-       of the segment-end queue stuck at 1, was not reached. It matters only
-       if the extractor reads a deferred last cell before it is written, and
-       with the interlock removed from every entry the first read came at
-       least 18 cycles after the segment end was passed on, while the
-       deferred write came within 23 cycles of it and ahead of the read in
-       every probe
+       bench may not reach inside the design to break one. Read in the RTL
+       of commit 960597b, two change no output: the parser's copy of another
+       frame's readiness is only used with a flag that is reset with it, and
+       a bit of its prefetched state word is only read once the word has
+       been loaded again. The parser's read ahead of the state word has
+       changed since, and this was not read again. Two more change no output
+       that the interface specification defines. The scheduler's turn group
+       stuck at 0 serves the lowest ready flow of the turn's group again
+       before the others of that group, an order across flows that the
+       specification leaves free, and a flow is passed over only while
+       another of its group is ready at every pick. The segment monitor's
+       lookup forced to report a hit changes nothing, because the front end
+       takes a cut-through release no earlier than the cycle in which the
+       monitor starts that segment, and is never more than three segments
+       behind it
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of

@@ -73,24 +73,39 @@ queue (commit d67f99f) placed at -2.808 ns (TNS -2,356 ns), so that change
 alone does not explain the loss. No timing change was made in this round,
 and the run was not taken through the clock tree.
 
-``signoff run --only lock,design,bench,goals,coverage,mutants`` on the same
-tree, four threads:
+``signoff run --only lock,design,bench,goals,coverage,mutants`` at commit
+197f635, four threads:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        16 of 16 items passed, 70 s
-   PASS  coverage     3 of 3 items passed, 83 s
-   OPEN  mutants      1 of 2 items passed, 926 s
-           fail all: 80 % (at least 85), 24 of 30 caught
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 94 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 94 s
+   OPEN  mutants      1 of 2 items passed, 981 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
    OPEN  goals        2 of 3 items passed, 0 s
-           fail bench_out_words_per_cycle: 0.994 (at least 1)
 
-Coverage was 98.2% of lines and 97.5% of branches, latency 14 cycles, and
-control logic passed the mutant check with 18 of 20. The draw moved with the
-new RTL: the channel bit of a queued segment end is now caught by
+Coverage was 98.2% of lines and 97.5% of branches, latency 14 cycles,
+out_words 0.994, and control logic passed the mutant check with 18 of 20.
+The machine ran a placement beside it (load average near 8), and the same
+runs took under 40 s without the last case. The draw moved with the new
+RTL. At commit 73747aa the channel bit of a queued segment end was caught by
 test=reorder, and ``!fetch_owner_spec`` inverted in the extractor's
-``held_by_back`` survives in its place.
+``held_by_back`` survived in its place (24 of 30). The case of commit
+0125a3e, a read ahead of a granted segment that starts on a frame behind a
+stored job of its flow, catches it: the mutant sends the 17-byte frame a
+second time.
+
+The CI job on a clean clone of commit 73747aa, with an empty HOME and four
+threads, passed in 1,673 s while the sign-off run above shared the machine.
+Its flow part gave the same placed figures. The floorplan and scan check
+passed every item: the outline is 3894.72 x 2434.32 um (1.600), utilisation
+at the floorplan 52.01% of the core less the keep-out, and 24,208 scan flops
+in eight chains of 3,026 with one lockup latch. ``signoff run --early`` on
+the placed database passed its sdc, constrained and exceptions checks. Its
+bench noted 49 s of runs in all, over the 40 s that sign-off asks for,
+with the flow running beside it.
 
 What was not checked: the tree, global routing and repair on this RTL, and
 ``signoff run --early`` on this placed database outside the CI job.

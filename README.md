@@ -56,7 +56,7 @@ cells in grey.*
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (open item), 18 of 20 | int4 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 18 of 20 | int4 |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.5% of branches | int4 |
 
 ## Layout of the repository
