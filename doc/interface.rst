@@ -379,8 +379,10 @@ a frame is byte 0 of its first beat, all beats but the last carry eight
 bytes, and the last carries 1 to 8 bytes. ``m_axis_tuser[7:0]`` holds the flow
 on every beat. ``m_axis_tuser[8]`` is meaningful only on the last beat, where
 it is 1 for an aborted frame. It is 0 on the other beats. ``m_axis_tvalid``
-may fall between beats of a frame, which happens when a cut-through frame
-waits for its data.
+may fall between beats of a frame. A cut-through frame waits for its data,
+and a stored frame can pause where its bytes come from segments with fewer
+than 8 payload bytes or while the input runs at full rate. The output rate
+under Performance counts these cycles.
 
 A stored frame is started only once its last byte has been released.
 Frames of different flows may leave in any order. A frame that waits for a

@@ -314,8 +314,11 @@ the pointer field and the LEN fields, and a realign stage shifts the frame
 bytes onto 8-byte output beats. Consumed cells go back to the free list as a
 chain. A frame is started only when its last byte has been released, except in
 cut-through, and a stored frame is started only when it can leave at one beat
-per cycle while ``m_axis_tready`` is high (the cases in which it still pauses
-are listed under Verification).
+per cycle while ``m_axis_tready`` is high. Even so, ``m_axis_tvalid`` may fall
+between beats of a frame. A cut-through frame waits for its data, and a stored
+frame can pause where its bytes come from segments with fewer than 8 payload
+bytes or while the input runs at full rate. The output rate under Performance
+in the interface counts these cycles.
 
 The parse stage works from its own cell register. Read data is written
 into it as it lands, and the parser decides on it in the next cycle, because
