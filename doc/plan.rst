@@ -436,6 +436,15 @@ the lost cells is not queued again. This also holds for a segment lost after
 the front end's check has confirmed the back end's read ahead on it, but
 before the segment was handed over.
 
+While the front end waits for the back end to let go of a flow, whether to
+drain it after a lost segment or a framing error or to end its live job, it
+also ends another flow's held frame on the same events as when it is idle.
+The job it waits for may be queued behind that frame, which in turn waits for
+the front end's abort. For example, a stored segment that holds two whole
+frames and then an oversized MAC header makes its flow ready at the state
+write before the drain, and that flow's job cannot start while a held frame
+of another flow is the back end's current job.
+
 The ingress returns every cell of a lost segment, and the extractor returns
 the rest of the flow's queue, so each cell must come back exactly once. The
 realigner marks each cell it takes as live while its segment's last beat is

@@ -755,7 +755,25 @@ module usr_extract_parse (
   // After a lost segment it has sent all it could.
   assign make_ready = state_write && state_grant && st.open && st.head != st.ready && !back_owns && !lost_live;
 
-  assign abort_request = state == PARSE_ABORT || (state == PARSE_END && held_flow == flow);
+  // Where we wait for the back end to let go of our flow, its job may be
+  // queued behind another flow's held frame, so that frame is ended from
+  // here as it would be from PARSE_IDLE. The hold is seen a cycle late, so
+  // the cycle after an abort asks for none.
+  logic abort_other;
+  logic abort_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_before <= 1'b0;
+    end else begin
+      abort_before <= abort_done && !clear;
+    end
+  end
+
+  assign abort_other = abort_now && !abort_before && held_flow != flow
+                       && (state == PARSE_DRAIN || state == PARSE_END);
+
+  assign abort_request = state == PARSE_ABORT || (state == PARSE_END && held_flow == flow) || abort_other;
 
   assign holding = state != PARSE_IDLE;
   // The loss of a cut-through segment is still work on that flow's
@@ -1704,7 +1722,7 @@ module usr_extract_parse (
         // The back end's live job of a lost segment is ended as soon as it
         // has sent what it holds. A frame still going ends aborted.
         PARSE_END: begin
-          if (abort_done || !back_owns) begin
+          if ((abort_done && held_flow == flow) || !back_owns) begin
             state <= PARSE_SAVE;
           end
         end
