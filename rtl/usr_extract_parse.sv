@@ -1397,6 +1397,12 @@ module usr_extract_parse (
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
+              // Linked at once when the check here ties the segment to the
+              // flow's queue, so that PARSE_LIVE need not wait for the link.
+              if (st.partial != PARTIAL_HEADER && (check_header == CHECK_CHAIN || check_header == CHECK_BODY)) begin
+                chained <= 1'b1;
+                chain_from <= st.tail;
+              end
               early <= st.partial != PARTIAL_HEADER;
               partial_kept <= partial_kept_now;
               check_early <= check_header;
