@@ -45,6 +45,9 @@ module usr_extract_fetch (
   input  logic [2:0]                   spec_id,
   input  logic                         spec_confirm,
   input  logic                         spec_cancel,
+  // a segment confirmed ahead of the parse, numbered cleared_id
+  input  logic                         run_confirm,
+  input  logic [2:0]                   cleared_id,
   // segment monitor
   input  logic                         segment_valid,
   input  logic [2:0]                   segment_id,
@@ -300,8 +303,19 @@ module usr_extract_fetch (
   assign ahead_current = segment_valid && segment_id == seen_id + 3'd1;
   assign ahead_starting = starting_now && starting_id == seen_id + 3'd1;
   assign ahead_cell = ahead_current ? segment_head : starting_cell;
-  assign enter_ahead = live && !ahead && (!spec_valid || spec_flow == flow) && walked && !view_dropped && !seen_far
-                       && !checked && (in_segment || seen_tail) && ((ahead_current && !segment_dropped) || ahead_starting);
+  // A segment already confirmed ahead of the parse is entered as one that
+  // is checked, so its slots open to the framer at once. We keep the newest
+  // such confirmation until we enter its segment, since the front end may
+  // have handled that segment long before we reach it.
+  logic       confirmed_valid;
+  logic [2:0] confirmed_id;
+  logic       next_cleared;
+
+  assign next_cleared = confirmed_valid && 3'(confirmed_id - seen_id - 3'd1) < 3'd4;
+
+  assign enter_ahead = live && !ahead && (!spec_valid || spec_flow == flow || next_cleared) && walked && !view_dropped
+                       && !seen_far && (!checked || next_cleared) && (in_segment || seen_tail)
+                       && ((ahead_current && !segment_dropped) || ahead_starting);
 
   // The front end's write that ends a handed segment can come in the very
   // cycle we enter it, and counts as that segment's release.
@@ -515,7 +529,7 @@ module usr_extract_fetch (
   // The ingress returns the cell if its segment breaks before the last beat.
   assign open_writing = in_segment && !(view_ended && !view_dropped);
   assign open_job = !pushed;
-  assign open_spec = ahead && !spec_confirm;
+  assign open_spec = ahead && !spec_confirm && !run_confirm;
 
   assign job_push = open_now && !pushed;
   assign job_push_flow = flow;
@@ -651,6 +665,8 @@ module usr_extract_fetch (
       seen_tail <= 1'b0;
       ahead <= 1'b0;
       ahead_job <= 1'b0;
+      confirmed_valid <= 1'b0;
+      confirmed_id <= '0;
       walked <= 1'b0;
       released <= 1'b0;
       recheck <= 1'b0;
@@ -672,6 +688,7 @@ module usr_extract_fetch (
       in_segment <= 1'b0;
       ahead <= 1'b0;
       ahead_job <= 1'b0;
+      confirmed_valid <= 1'b0;
       dropped <= 1'b0;
     end else begin
       dropped <= drop && drop_flow == flow;
@@ -952,7 +969,7 @@ module usr_extract_fetch (
                 seen_far <= 1'b0;
                 released <= 1'b0;
                 checked <= 1'b0;
-                ahead <= 1'b1;
+                ahead <= !next_cleared;
               end else begin
                 in_segment <= 1'b0;
                 seen_tail <= 1'b1;
@@ -1034,7 +1051,7 @@ module usr_extract_fetch (
             seen_tail <= 1'b0;
             released <= 1'b0;
             checked <= 1'b0;
-            ahead <= 1'b1;
+            ahead <= !next_cleared;
             state <= FETCH_LIVE;
           end else if (tail_now != walk_cell && (released || (recheck && !seen_tail))) begin
             // The flow's tail has moved on past our segment, so the next
@@ -1091,16 +1108,23 @@ module usr_extract_fetch (
       // A check made as we step into its segment counts for that segment.
       // One made while we are not ahead is of the segment after ours, which
       // is then taken only once the front end hands it over.
-      if (spec_confirm || over) begin
+      if (spec_confirm || run_confirm || over) begin
         ahead <= 1'b0;
         ahead_job <= 1'b0;
       end
-      if ((spec_confirm || spec_cancel) && !ahead) begin
+      if ((spec_confirm || spec_cancel || run_confirm) && !ahead) begin
         checked <= 1'b1;
+      end
+      if (state == FETCH_IDLE || (in_segment && seen_id == confirmed_id)) begin
+        confirmed_valid <= 1'b0;
+      end
+      if (run_confirm) begin
+        confirmed_valid <= 1'b1;
+        confirmed_id <= cleared_id;
       end
 
       // Read ahead given up
-      if (spec_cancel && (ahead || entering_ahead)) begin
+      if (spec_cancel && (ahead || (entering_ahead && !next_cleared))) begin
         ahead <= 1'b0;
         ahead_job <= 1'b0;
         in_segment <= 1'b0;

@@ -115,6 +115,19 @@ module usr_extract_parse (
   output logic [2:0]                   spec_id,
   output logic                         spec_confirm,
   output logic                         spec_cancel,
+  // later segments of the run, checked ahead of the parse from their header
+  // entries and lengths
+  input  logic                         live_carries,
+  output logic [2:0]                   run_id,
+  input  logic                         run_header_valid,
+  input  logic [15:0]                  run_header,
+  input  logic                         run_length_valid,
+  input  logic [11:0]                  run_length,
+  input  logic                         own_length_valid,
+  input  logic [11:0]                  own_length,
+  output logic                         run_confirm,
+  output logic                         cleared_valid,
+  output logic [2:0]                   cleared_id,
   // live cut-through flow
   output logic                         live_request,
   output logic [7:0]                   live_flow,
@@ -1088,6 +1101,147 @@ module usr_extract_parse (
   end
 
   // ---------------------------------------------------------------------------
+  // Check ahead of the parse
+  // In a run of granted segments of our flow, the parse can fall several
+  // segments behind the bus. Once it has parsed a segment that ends inside a
+  // frame of known length, every later segment of the run is checked from
+  // its header entry and the bytes left of that frame, and confirmed to the
+  // back end at once. A segment without a frame start takes its length off
+  // the bytes left, and the first one that starts a frame, or does not fit,
+  // ends the run. The parse still checks each segment and comes to the same
+  // outcome, but it confirms nothing that was confirmed here.
+
+  logic        run_valid;
+  logic        run_checked;
+  logic [10:0] run_left;
+  logic        run_pfv;
+  logic [13:0] run_pointer;
+  logic        run_live;
+  logic        run_fits;
+  logic        run_goes_on;
+  logic        run_confirm_now;
+  logic        run_advance;
+  logic        run_kill;
+  logic        run_start;
+  logic [10:0] run_start_left;
+  logic        taken_cleared;
+
+  assign run_pfv = run_header[7];
+  assign run_pointer = {run_header[5:0], run_header[15:8]};
+  // The segment is still being written whole, or has ended whole.
+  assign run_live = (segment_valid && segment_id == run_id && !segment_broken) || run_length_valid;
+  assign run_fits = !run_pfv || run_pointer == 14'(run_left);
+  assign run_goes_on = !run_pfv && run_left != 11'd0;
+  assign run_confirm_now = run_valid && !run_checked && run_header_valid && run_live && run_fits && back_carries
+                           && live_carries && !abort_request && !run_kill;
+  assign run_advance = run_length_valid && (run_checked || (run_confirm_now && run_goes_on));
+
+  // Anything but the plain parse of a run ends it, and so does a release
+  // that is not the run's next segment.
+  assign run_kill = clear || spec_cancel || stop || drop || !live_carries || state == PARSE_LOST || state == PARSE_ABORT
+                    || state == PARSE_DISCARD || state == PARSE_STREAM || state == PARSE_GAP
+                    || (take && !(rel_ct && rel_segment && !rel_gap && rel_flow == flow));
+
+  // A run starts from our own streamed segment once we know that it ends
+  // inside a frame whose LEN field is in, or on a frame boundary. A segment
+  // without a frame start that is already whole tells us at its header.
+  logic        run_base;
+  logic        header_fits;
+  logic [11:0] header_left;
+  logic        header_kept;
+  logic [11:0] header_kept_left;
+  logic        header_start;
+
+  assign run_base = cut && live_carries && !lost_now && !run_valid && (!cleared_valid || cleared_id == seg_id);
+  assign header_left = st.partial == PARTIAL_HEADER ? start_left : 12'(st.left);
+  assign header_fits = header_here && (spec_confirm || streaming) && !header_word[7] && !broken_mine
+                       && (st.partial == PARTIAL_HEADER ? partial_kept_now : check_header == CHECK_BODY
+                                                                             && st.partial == PARTIAL_BODY);
+
+  // The segment's length comes from the entry beside its header's, which is
+  // filled a few cycles after the last beat on the bus, so the bytes left
+  // at the header are kept until it is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_kept <= 1'b0;
+      header_kept_left <= '0;
+    end else if (take || run_kill || run_start || (header_kept && own_length_valid)) begin
+      header_kept <= 1'b0;
+    end else if (header_fits && !own_length_valid) begin
+      header_kept <= 1'b1;
+      header_kept_left <= header_left;
+    end
+  end
+
+  assign header_start = own_length_valid && header_valid
+                        && ((header_fits && header_left >= own_length)
+                            || (header_kept && header_kept_left >= own_length));
+
+  always_comb begin
+    run_start = 1'b0;
+    run_start_left = 11'(x - limit);
+    if (header_start && run_base) begin
+      run_start = 1'b1;
+      run_start_left = 11'((header_fits ? header_left : header_kept_left) - own_length);
+    end else if (starting && run_base && seg_known && streaming && x >= limit) begin
+      run_start = 1'b1;
+    end else if ((len_ready || state == PARSE_EVAL) && eval_kind == EVAL_PARTIAL && run_base && streaming) begin
+      run_start = 1'b1;
+      run_start_left = left_after;
+    end
+  end
+
+  assign taken_cleared = (cleared_valid && 3'(cleared_id - next_id) < 3'd4) || (run_confirm_now && run_id == next_id);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run_checked <= 1'b0;
+      run_id <= '0;
+      run_left <= '0;
+      run_confirm <= 1'b0;
+      cleared_valid <= 1'b0;
+      cleared_id <= '0;
+    end else begin
+      run_confirm <= run_confirm_now;
+      if (run_kill) begin
+        run_valid <= 1'b0;
+        cleared_valid <= 1'b0;
+      end else begin
+        if (commit_done && seg_id == cleared_id) begin
+          cleared_valid <= 1'b0;
+        end
+        if (take && !taken_cleared) begin
+          run_valid <= 1'b0;
+        end else if (run_start) begin
+          run_valid <= 1'b1;
+          run_checked <= 1'b0;
+          run_id <= seg_id + 3'd1;
+          run_left <= run_start_left;
+        end else if (run_valid && !run_checked && run_header_valid && !(run_live && run_fits && back_carries)) begin
+          run_valid <= 1'b0;
+        end else if (run_advance) begin
+          run_checked <= 1'b0;
+          run_id <= run_id + 3'd1;
+          run_left <= 11'(run_left - 11'(run_length));
+          if (12'(run_left) < run_length) begin
+            run_valid <= 1'b0;
+          end
+        end else if (run_confirm_now) begin
+          run_checked <= 1'b1;
+          if (!run_goes_on) begin
+            run_valid <= 1'b0;
+          end
+        end
+        if (run_confirm_now) begin
+          cleared_valid <= 1'b1;
+          cleared_id <= run_id;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // State machine
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1974,7 +2128,10 @@ module usr_extract_parse (
         want <= '0;
         want_data <= 1'b1;
         want_valid <= rel_segment && !rel_ct;
-        if (rel_ct && rel_segment && !rel_gap) begin
+        // A segment confirmed ahead of the parse is streaming already.
+        if (rel_ct && rel_segment && !rel_gap && taken_cleared) begin
+          streaming <= 1'b1;
+        end else if (rel_ct && rel_segment && !rel_gap) begin
           spec_valid <= 1'b1;
           spec_flow <= rel_flow;
           spec_id <= next_id;

@@ -134,6 +134,7 @@ module usr_extractor (
   logic        fe_holding_cut;
   logic        fe_back_owns;
   logic        fe_ahead_own;
+  logic        fe_live_carries;
   logic        live_request;
   logic [7:0]  live_flow;
   logic        live_taken;
@@ -154,6 +155,17 @@ module usr_extractor (
   logic [2:0]  spec_id;
   logic        spec_confirm;
   logic        spec_cancel;
+  logic        run_confirm;
+  logic        cleared_valid;
+  logic [2:0]  cleared_id;
+  logic        back_streaming;
+  logic [2:0]  run_id;
+  logic        run_header_valid;
+  logic [15:0] run_header;
+  logic        run_length_valid;
+  logic [11:0] run_length;
+  logic        own_length_valid;
+  logic [11:0] own_length;
 
   // monitor
   logic        segment_valid;
@@ -457,6 +469,7 @@ module usr_extractor (
   assign fe_back_owns = held_by_back(fe_flow);
   assign fe_ahead_own = fetch_owner_valid && fetch_owner_spec && fetch_owner_flow == fe_flow;
   assign fe_back_parked = fetch_parked && fetch_owner_flow == fe_flow;
+  assign fe_live_carries = fetch_owner_valid && fetch_live && !fetch_owner_spec && fetch_owner_flow == fe_flow;
 
   // ---------------------------------------------------------------------------
   // Ready set and scheduler
@@ -1153,6 +1166,46 @@ module usr_extractor (
     assign start_entry[k] = start_stored;
   end
 
+  // Payload length of each of those segments once it has ended whole, for
+  // the front end's check ahead of its parse
+  logic        length_entry_valid [4];
+  logic [11:0] length_entry [4];
+  logic        length_ends;
+
+  assign length_ends = segment_valid && segment_ended && !segment_dropped && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        length_entry_valid[k] <= 1'b0;
+      end
+    end else if (clear) begin
+      for (int k = 0; k < 4; k++) begin
+        length_entry_valid[k] <= 1'b0;
+      end
+    end else begin
+      if (length_ends) begin
+        length_entry_valid[segment_id[1:0]] <= 1'b1;
+      end
+      if (starting_now || dropping_now) begin
+        length_entry_valid[starting_id[1:0]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_ends) begin
+      length_entry[segment_id[1:0]] <= 12'({segment_beats - 9'd2, 3'b000}) + 12'(segment_last_bytes);
+    end
+  end
+
+  assign run_header_valid = header_entry_valid[run_id[1:0]] && header_entry_id[run_id[1:0]] == run_id;
+  assign run_header = header_entry[run_id[1:0]];
+  assign run_length_valid = run_header_valid && length_entry_valid[run_id[1:0]];
+  assign run_length = length_entry[run_id[1:0]];
+  assign own_length_valid = length_entry_valid[own_id[1:0]];
+  assign own_length = length_entry[own_id[1:0]];
+
   assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
   assign header_id = own_id;
   assign header_word = {48'd0, header_entry[own_id[1:0]]};
@@ -1219,6 +1272,10 @@ module usr_extractor (
 
   // Another flow's frame is ready while a cut-through frame is held.
   assign other_ready = (ready_set & ~(256'd1 << held_flow)) != '0 || (next_holds && next_flow != held_flow);
+
+  // Segments confirmed ahead of the parse stream on as the parse's own
+  // segment does.
+  assign back_streaming = streaming || cleared_valid;
 
   usr_extract_parse u_parse (
     .clk(clk),
@@ -1309,6 +1366,17 @@ module usr_extractor (
     .header_word(header_word),
     .payload_start_valid(payload_start_valid),
     .payload_start(payload_start),
+    .live_carries(fe_live_carries),
+    .run_id(run_id),
+    .run_header_valid(run_header_valid),
+    .run_header(run_header),
+    .run_length_valid(run_length_valid),
+    .run_length(run_length),
+    .own_length_valid(own_length_valid),
+    .own_length(own_length),
+    .run_confirm(run_confirm),
+    .cleared_valid(cleared_valid),
+    .cleared_id(cleared_id),
     .spec_valid(spec_valid),
     .spec_flow(spec_flow),
     .spec_id(spec_id),
@@ -1359,7 +1427,7 @@ module usr_extractor (
     .front_ready(fe_wdata.ready),
     .front_tail(fe_wdata.tail),
     .front_partial(fe_wdata.partial),
-    .streaming(streaming),
+    .streaming(back_streaming),
     .live_after_valid(live_after_valid),
     .live_after(live_after),
     .live_head(live_head),
@@ -1373,6 +1441,8 @@ module usr_extractor (
     .spec_id(spec_id),
     .spec_confirm(spec_confirm),
     .spec_cancel(spec_cancel),
+    .run_confirm(run_confirm),
+    .cleared_id(cleared_id),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
     .segment_head(segment_head),
@@ -1485,13 +1555,13 @@ module usr_extractor (
     .front_partial(fe_wdata.partial),
     .front_holds(fe_holding),
     .front_holds_flow(fe_front_flow),
-    .streaming(streaming),
+    .streaming(back_streaming),
     .segment_complete(segment_complete),
     .flow_lost(flow_lost),
     .fetch_quiet(fetch_quiet),
     .fetch_stopped(fetch_stopped),
     .following(fetch_following),
-    .spec_confirm(spec_confirm),
+    .spec_confirm(spec_confirm || run_confirm),
     .spec_cancel(spec_cancel),
     .abort_request(abort_request),
     .abort_done(abort_done),
