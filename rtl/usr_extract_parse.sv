@@ -760,9 +760,15 @@ module usr_extract_parse (
   assign rel_ready = (state == PARSE_IDLE || commit_done) && !abort_now;
   assign take = rel_valid && rel_ready;
 
-  assign chain_request = chained && !chain_done;
-  assign chain_tail = chain_from;
-  assign chain_next = seg_head;
+  // A segment whose check at its header ties it to the flow's queue is
+  // linked from PARSE_CT_START, from the flow's tail and the monitor's head
+  // cell, so that the hand-over need not wait for the link.
+  logic chain_at_header;
+  assign chain_at_header = header_here && !chained && st.partial != PARTIAL_HEADER
+                           && (check_header == CHECK_CHAIN || check_header == CHECK_BODY);
+  assign chain_request = (chained && !chain_done) || chain_at_header;
+  assign chain_tail = chained ? chain_from : st.tail;
+  assign chain_next = chained ? seg_head : seen_head;
 
   // The back end may start on the flow once its complete frames have moved.
   // After a lost segment it has sent all it could.
@@ -1125,6 +1131,7 @@ module usr_extract_parse (
   logic        run_start;
   logic [10:0] run_start_left;
   logic        taken_cleared;
+  logic        confirmed_early;
 
   assign run_pfv = run_header[7];
   assign run_pointer = {run_header[5:0], run_header[15:8]};
@@ -1190,6 +1197,11 @@ module usr_extract_parse (
       run_start_left = left_after;
     end
   end
+
+  // A segment that needs no parse at all
+  logic passing;
+  assign passing = header_here && confirmed_early && st.partial == PARTIAL_BODY && check_header == CHECK_BODY
+                   && !header_word[7] && own_length_valid && 12'(st.left) > own_length && !broken_mine;
 
   assign taken_cleared = (cleared_valid && 3'(cleared_id - next_id) < 3'd4) || (run_confirm_now && run_id == next_id);
 
@@ -1268,6 +1280,7 @@ module usr_extract_parse (
       seg_started <= 1'b0;
       early <= 1'b0;
       partial_kept <= 1'b0;
+      confirmed_early <= 1'b0;
       load_ahead <= 1'b0;
       check_early <= CHECK_WAIT;
       seg_pfv <= 1'b0;
@@ -1551,12 +1564,6 @@ module usr_extract_parse (
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
-              // Linked at once when the check here ties the segment to the
-              // flow's queue, so that PARSE_LIVE need not wait for the link.
-              if (st.partial != PARTIAL_HEADER && (check_header == CHECK_CHAIN || check_header == CHECK_BODY)) begin
-                chained <= 1'b1;
-                chain_from <= st.tail;
-              end
               early <= st.partial != PARTIAL_HEADER;
               partial_kept <= partial_kept_now;
               check_early <= check_header;
@@ -1573,6 +1580,48 @@ module usr_extract_parse (
               want_valid <= 1'b1;
               want_data <= 1'b1;
               state <= PARSE_DECIDE;
+              // The check here settles the segment's place in the queue, so
+              // PARSE_DECIDE has nothing left to do unless it must give up a
+              // read ahead. A segment confirmed ahead of the parse is
+              // streaming already and needs no hand-over either.
+              if (chain_at_header && (spec_confirm || !spec_valid)) begin
+                chained <= 1'b1;
+                chain_from <= st.tail;
+                want_valid <= 1'b0;
+                if (check_header == CHECK_CHAIN) begin
+                  st.sync <= 1'b1;
+                  x <= '0;
+                  x_eleven <= 12'd11;
+                  eleven_word <= 8'b0000_0010;
+                  eleven_byte <= 64'd1 << 11;
+                end else begin
+                  first_kind <= FIRST_BODY;
+                  x <= 12'(st.left);
+                  x_eleven <= 12'(st.left) + 12'd11;
+                  eleven_word <= word_hot(12'(st.left) + 12'd11);
+                  eleven_byte <= byte_hot(12'(st.left) + 12'd11);
+                  ready_due <= 1'b1;
+                end
+                if (confirmed_early) begin
+                  started_live <= 1'b1;
+                  ready_live <= st.ready;
+                  state <= PARSE_START;
+                end else begin
+                  state <= PARSE_LIVE;
+                end
+              end
+              // A segment confirmed ahead of the parse that lies wholly
+              // inside the frame in progress has nothing to parse. It is
+              // committed at once, as if handed over, so that a run of
+              // such segments does not leave us behind.
+              if (passing) begin
+                st.left <= 11'(12'(st.left) - own_length);
+                st.tail <= seen_cell;
+                started_live <= 1'b1;
+                ready_live <= st.ready;
+                want_valid <= 1'b0;
+                state <= PARSE_COMMIT;
+              end
             end else if (!want_valid) begin
               cell_id <= seen_head;
               seg_head <= seen_head;
@@ -2129,6 +2178,7 @@ module usr_extract_parse (
         want_data <= 1'b1;
         want_valid <= rel_segment && !rel_ct;
         // A segment confirmed ahead of the parse is streaming already.
+        confirmed_early <= rel_ct && rel_segment && !rel_gap && taken_cleared;
         if (rel_ct && rel_segment && !rel_gap && taken_cleared) begin
           streaming <= 1'b1;
         end else if (rel_ct && rel_segment && !rel_gap) begin
