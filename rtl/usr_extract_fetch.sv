@@ -72,6 +72,7 @@ module usr_extract_fetch (
   output logic                         open_writing,
   output logic                         open_job,
   output logic                         open_spec,
+  output logic                         open_far,
   output logic                         close_valid,
   output logic [1:0]                   close_slot,
   output logic [6:0]                   close_end,
@@ -170,6 +171,7 @@ module usr_extract_fetch (
   // Reading ahead on a segment the front end has not yet checked, for a job
   // of our own or as the next segment of the live job
   logic         ahead;
+  logic         ahead_far;
   logic         ahead_job;
   logic         walked;
 
@@ -316,6 +318,19 @@ module usr_extract_fetch (
   assign enter_ahead = live && !ahead && (!spec_valid || spec_flow == flow || next_cleared) && walked && !view_dropped
                        && !seen_far && (!checked || next_cleared) && (in_segment || seen_tail)
                        && ((ahead_current && !segment_dropped) || ahead_starting);
+
+  // A live job may also read ahead into the segment after the one it reads
+  // ahead in, so that it keeps up with the bus in a run of short segments.
+  // Checks come in segment order, so the first one confirms the nearer
+  // segment, and the realigner opens the slots of the farther one only on
+  // the next.
+  logic enter_far;
+  logic enter_next;
+
+  assign enter_far = live && ahead && !ahead_far && !ahead_job && (!spec_valid || spec_flow == flow) && walked
+                     && !view_dropped && !seen_far && (in_segment || seen_tail)
+                     && ((ahead_current && !segment_dropped) || ahead_starting);
+  assign enter_next = enter_ahead || enter_far;
 
   // The front end's write that ends a handed segment can come in the very
   // cycle we enter it, and counts as that segment's release.
@@ -529,7 +544,8 @@ module usr_extract_fetch (
   // The ingress returns the cell if its segment breaks before the last beat.
   assign open_writing = in_segment && !(view_ended && !view_dropped);
   assign open_job = !pushed;
-  assign open_spec = ahead && !spec_confirm && !run_confirm;
+  assign open_spec = ahead && (ahead_far || !(spec_confirm || run_confirm));
+  assign open_far = ahead_far && !(spec_confirm || run_confirm);
 
   assign job_push = open_now && !pushed;
   assign job_push_flow = flow;
@@ -612,15 +628,15 @@ module usr_extract_fetch (
 
   logic entering_ahead;
 
-  assign entering_ahead = !enter_handed && enter_ahead
+  assign entering_ahead = !enter_handed && enter_next
                           && ((state == FETCH_LIVE && segment_done) || (state == FETCH_WAIT && !over));
 
   always_comb begin
     case (state)
       FETCH_IDLE: seen_load = !spec_take && job_valid && take_in_segment;
       FETCH_LINK: seen_load = (link_known || primary) && done_stored && enter_handed && !over;
-      FETCH_LIVE: seen_load = segment_done && (enter_handed || (enter_ahead && ahead_current));
-      FETCH_WAIT: seen_load = !over && (enter_handed || (enter_ahead && ahead_current));
+      FETCH_LIVE: seen_load = segment_done && (enter_handed || (enter_next && ahead_current));
+      FETCH_WAIT: seen_load = !over && (enter_handed || (enter_next && ahead_current));
       FETCH_SPEC: seen_load = segment_valid && segment_id == spec_id;
       default: seen_load = 1'b0;
     endcase
@@ -664,6 +680,7 @@ module usr_extract_fetch (
       seen_far <= 1'b0;
       seen_tail <= 1'b0;
       ahead <= 1'b0;
+      ahead_far <= 1'b0;
       ahead_job <= 1'b0;
       confirmed_valid <= 1'b0;
       confirmed_id <= '0;
@@ -687,6 +704,7 @@ module usr_extract_fetch (
       next_head <= 1'b0;
       in_segment <= 1'b0;
       ahead <= 1'b0;
+      ahead_far <= 1'b0;
       ahead_job <= 1'b0;
       confirmed_valid <= 1'b0;
       dropped <= 1'b0;
@@ -706,6 +724,7 @@ module usr_extract_fetch (
       end
       if (state == FETCH_IDLE) begin
         walked <= 1'b0;
+        ahead_far <= 1'b0;
       end
       if (segment_valid && segment_id == seen_id + 3'd2) begin
         seen_far <= 1'b1;
@@ -939,6 +958,7 @@ module usr_extract_fetch (
             in_segment <= 1'b0;
             opened <= 1'b0;
             ahead <= 1'b0;
+            ahead_far <= 1'b0;
             ahead_job <= 1'b0;
             state <= pushed && !ahead_job ? FETCH_PARK : FETCH_IDLE;
           end else if (opened && cell_complete && done_now) begin
@@ -959,7 +979,7 @@ module usr_extract_fetch (
                 seen_far <= 1'b0;
                 released <= handed_released;
                 checked <= 1'b0;
-              end else if (enter_ahead) begin
+              end else if (enter_next) begin
                 walk_cell <= ahead_cell;
                 first <= 6'd8;
                 next_word <= 3'd1;
@@ -969,7 +989,11 @@ module usr_extract_fetch (
                 seen_far <= 1'b0;
                 released <= 1'b0;
                 checked <= 1'b0;
-                ahead <= !next_cleared;
+                if (enter_far) begin
+                  ahead_far <= 1'b1;
+                end else begin
+                  ahead <= !next_cleared;
+                end
               end else begin
                 in_segment <= 1'b0;
                 seen_tail <= 1'b1;
@@ -996,6 +1020,7 @@ module usr_extract_fetch (
           end else if (view_dropped) begin
             in_segment <= 1'b0;
             ahead <= 1'b0;
+            ahead_far <= 1'b0;
             ahead_job <= 1'b0;
             state <= pushed && !ahead_job ? FETCH_PARK : FETCH_IDLE;
           end else if (view_at_next) begin
@@ -1039,7 +1064,7 @@ module usr_extract_fetch (
             released <= handed_released;
             checked <= 1'b0;
             state <= FETCH_LIVE;
-          end else if (enter_ahead) begin
+          end else if (enter_next) begin
             walk_cell <= ahead_cell;
             first <= 6'd8;
             next_word <= 3'd1;
@@ -1051,7 +1076,11 @@ module usr_extract_fetch (
             seen_tail <= 1'b0;
             released <= 1'b0;
             checked <= 1'b0;
-            ahead <= !next_cleared;
+            if (enter_far) begin
+              ahead_far <= 1'b1;
+            end else begin
+              ahead <= !next_cleared;
+            end
             state <= FETCH_LIVE;
           end else if (tail_now != walk_cell && (released || (recheck && !seen_tail))) begin
             // The flow's tail has moved on past our segment, so the next
@@ -1108,7 +1137,13 @@ module usr_extract_fetch (
       // A check made as we step into its segment counts for that segment.
       // One made while we are not ahead is of the segment after ours, which
       // is then taken only once the front end hands it over.
-      if (spec_confirm || run_confirm || over) begin
+      if (over) begin
+        ahead <= 1'b0;
+        ahead_far <= 1'b0;
+        ahead_job <= 1'b0;
+      end else if ((spec_confirm || run_confirm) && (ahead_far || (enter_far && entering_ahead))) begin
+        ahead_far <= 1'b0;
+      end else if (spec_confirm || run_confirm) begin
         ahead <= 1'b0;
         ahead_job <= 1'b0;
       end
@@ -1126,6 +1161,7 @@ module usr_extract_fetch (
       // Read ahead given up
       if (spec_cancel && (ahead || (entering_ahead && !next_cleared))) begin
         ahead <= 1'b0;
+        ahead_far <= 1'b0;
         ahead_job <= 1'b0;
         in_segment <= 1'b0;
         opened <= 1'b0;

@@ -230,6 +230,7 @@ module usr_extractor (
   logic        open_writing;
   logic        open_job;
   logic        open_spec;
+  logic        open_far;
   logic        close_valid;
   logic [1:0]  close_slot;
   logic [6:0]  close_end;
@@ -1465,6 +1466,7 @@ module usr_extractor (
     .open_writing(open_writing),
     .open_job(open_job),
     .open_spec(open_spec),
+    .open_far(open_far),
     .close_valid(close_valid),
     .close_slot(close_slot),
     .close_end(close_end),
@@ -1529,6 +1531,7 @@ module usr_extractor (
     .open_writing(open_writing),
     .open_job(open_job),
     .open_spec(open_spec),
+    .open_far(open_far),
     .close_valid(close_valid),
     .close_slot(close_slot),
     .close_end(close_end),

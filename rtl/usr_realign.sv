@@ -21,6 +21,7 @@ module usr_realign (
   input  logic                         open_writing,
   input  logic                         open_job,
   input  logic                         open_spec,
+  input  logic                         open_far,
   input  logic                         close_valid,
   input  logic [1:0]                   close_slot,
   input  logic [6:0]                   close_end,
@@ -242,6 +243,7 @@ module usr_realign (
   logic [3:0]  slot_writing;
   logic [3:0]  slot_job;
   logic [3:0]  slot_spec;
+  logic [3:0]  slot_far;
   logic [3:0]  slot_void;
   logic [3:0]  slot_lead;
   logic [3:0]  slot_last;
@@ -288,12 +290,14 @@ module usr_realign (
         slot_closed[s] <= 1'b0;
         slot_job[s] <= 1'b0;
         slot_spec[s] <= 1'b0;
+        slot_far[s] <= 1'b0;
         slot_void[s] <= 1'b0;
         slot_last[s] <= 1'b0;
         slot_end[s] <= '0;
       end else if (clear) begin
         slot_have[s] <= '0;
         slot_spec[s] <= 1'b0;
+        slot_far[s] <= 1'b0;
         slot_void[s] <= 1'b0;
       end else if (waiting) begin
         slot_have[s] <= '0;
@@ -301,13 +305,17 @@ module usr_realign (
         slot_end[s] <= closing ? close_word : 8'd0;
         slot_job[s] <= open_job;
         slot_spec[s] <= open_spec;
+        slot_far[s] <= open_far;
         slot_void[s] <= 1'b0;
         slot_last[s] <= bytes_valid;
       end else begin
         // Read ahead confirmed or given up. A slot given up keeps its spec
         // flag, so that nothing takes its words, and is released unread,
-        // also behind a running live job that read ahead into it.
-        if (spec_confirm && !slot_void[s]) begin
+        // also behind a running live job that read ahead into it. A slot
+        // of the second segment read ahead waits for the next check.
+        if (spec_confirm && slot_far[s]) begin
+          slot_far[s] <= 1'b0;
+        end else if (spec_confirm && !slot_void[s]) begin
           slot_spec[s] <= 1'b0;
         end
         if (spec_cancel && slot_spec[s]) begin
