@@ -732,6 +732,7 @@ module usr_extract_parse (
 
   logic close_empty;
   logic commit_done;
+  logic pass_now;
   logic lost_now;
 
   // A queue left open and empty by the back end is closed here, since the
@@ -757,7 +758,7 @@ module usr_extract_parse (
 
   // The next release is taken as the last one's state write goes in.
   assign commit_done = state == PARSE_COMMIT && !close_empty && state_write && state_grant;
-  assign rel_ready = (state == PARSE_IDLE || commit_done) && !abort_now;
+  assign rel_ready = (state == PARSE_IDLE || commit_done || pass_now) && !abort_now;
   assign take = rel_valid && rel_ready;
 
   // A segment whose check at its header ties it to the flow's queue is
@@ -1203,7 +1204,20 @@ module usr_extract_parse (
   assign passing = header_here && confirmed_early && st.partial == PARTIAL_BODY && check_header == CHECK_BODY
                    && !header_word[7] && own_length_valid && 12'(st.left) > own_length && !broken_mine;
 
-  assign taken_cleared = (cleared_valid && 3'(cleared_id - next_id) < 3'd4) || (run_confirm_now && run_id == next_id);
+  // A segment that ends inside a frame moves neither the ready position nor
+  // anything else that the back end waits for. When the next release is the
+  // run's next confirmed segment, we take it at once and leave the state
+  // write to a later segment of the run, so that we catch up with the bus.
+  logic ends_inside;
+  assign ends_inside = (passing && chain_at_header && chain_grant)
+                       || (state == PARSE_START && seg_known && x > limit && (!chained || chain_done) && started_live
+                           && !live_request && !free_request && !lead_valid);
+  assign pass_now = ends_inside && rel_valid && rel_flow == flow && rel_ct && rel_segment && !rel_gap && taken_cleared;
+
+  // A release taken as PARSE_CT_START counts its header in is one number on.
+  logic [2:0] take_id;
+  assign take_id = state == PARSE_CT_START ? next_id + 3'd1 : next_id;
+  assign taken_cleared = (cleared_valid && 3'(cleared_id - take_id) < 3'd4) || (run_confirm_now && run_id == take_id);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1584,6 +1598,23 @@ module usr_extract_parse (
               // PARSE_DECIDE has nothing left to do unless it must give up a
               // read ahead. A segment confirmed ahead of the parse is
               // streaming already and needs no hand-over either.
+              if (header_here && check_header == CHECK_NEW && spec_confirm) begin
+                st.open <= 1'b1;
+                st.head <= position_of(seen_head, 6'd7);
+                st.head_at_end <= 1'b0;
+                st.ready <= position_of(seen_head, 6'd7);
+                st.partial <= PARTIAL_NONE;
+                queue_new <= 1'b1;
+                live_head_index <= '0;
+                x <= '0;
+                x_eleven <= 12'd11;
+                eleven_word <= 8'b0000_0010;
+                eleven_byte <= 64'd1 << 11;
+                want <= 12'd7;
+                want_data <= 1'b0;
+                want_valid <= 1'b0;
+                state <= PARSE_LIVE;
+              end
               if (chain_at_header && (spec_confirm || !spec_valid)) begin
                 chained <= 1'b1;
                 chain_from <= st.tail;
@@ -2184,9 +2215,9 @@ module usr_extract_parse (
         end else if (rel_ct && rel_segment && !rel_gap) begin
           spec_valid <= 1'b1;
           spec_flow <= rel_flow;
-          spec_id <= next_id;
+          spec_id <= take_id;
         end
-        seg_id <= next_id;
+        seg_id <= take_id;
         load_ahead <= 1'b0;
         if ((current && rel_flow == flow) || (pre_same && (pre_state_have || pre_arrival))) begin
           if (!(current && rel_flow == flow)) begin
