@@ -765,8 +765,9 @@ module usr_extract_parse (
   // linked from PARSE_CT_START, from the flow's tail and the monitor's head
   // cell, so that the hand-over need not wait for the link.
   logic chain_at_header;
-  assign chain_at_header = header_here && !chained && st.partial != PARTIAL_HEADER
-                           && (check_header == CHECK_CHAIN || check_header == CHECK_BODY);
+  assign chain_at_header = header_here && !chained
+                           && (st.partial == PARTIAL_HEADER ? partial_kept_now
+                                                            : check_header == CHECK_CHAIN || check_header == CHECK_BODY);
   assign chain_request = (chained && !chain_done) || chain_at_header;
   assign chain_tail = chained ? chain_from : st.tail;
   assign chain_next = chained ? seg_head : seen_head;
@@ -1619,7 +1620,18 @@ module usr_extract_parse (
                 chained <= 1'b1;
                 chain_from <= st.tail;
                 want_valid <= 1'b0;
-                if (check_header == CHECK_CHAIN) begin
+                if (st.partial == PARTIAL_HEADER) begin
+                  // The partial header completed from the bytes kept at
+                  // the header, as PARSE_DECIDE would find it
+                  first_kind <= FIRST_BODY;
+                  st.partial <= PARTIAL_BODY;
+                  st.left <= 11'(start_left);
+                  x <= start_left;
+                  x_eleven <= start_left + 12'd11;
+                  eleven_word <= word_hot(start_left + 12'd11);
+                  eleven_byte <= byte_hot(start_left + 12'd11);
+                  ready_due <= 1'b1;
+                end else if (check_header == CHECK_CHAIN) begin
                   st.sync <= 1'b1;
                   x <= '0;
                   x_eleven <= 12'd11;
