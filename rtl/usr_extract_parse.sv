@@ -761,6 +761,9 @@ module usr_extract_parse (
   assign rel_ready = (state == PARSE_IDLE || commit_done || pass_now) && !abort_now;
   assign take = rel_valid && rel_ready;
 
+  logic take_stored;
+  assign take_stored = rel_valid && (state == PARSE_IDLE || commit_done) && !abort_now && rel_segment && !rel_ct;
+
   // A segment whose check at its header ties it to the flow's queue is
   // linked from PARSE_CT_START, from the flow's tail and the monitor's head
   // cell, so that the hand-over need not wait for the link.
@@ -2254,12 +2257,15 @@ module usr_extract_parse (
           load_ahead <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant);
           state <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant) ? PARSE_LOAD : PARSE_READ;
         end
-        if (pre_same && rel_segment && !rel_ct) begin
-          for (int w = 0; w < 8; w++) begin
-            cell_words[w] <= pre_landing && data_mask[w] ? data_words[w] : pre_words[w];
-          end
-          cell_have <= pre_cell_have | (pre_landing ? data_mask : 8'h00);
+      end
+
+      // A stored release is never taken through pass_now, which is kept out
+      // of the cell register's load enable for its timing.
+      if (take_stored && pre_same) begin
+        for (int w = 0; w < 8; w++) begin
+          cell_words[w] <= pre_landing && data_mask[w] ? data_words[w] : pre_words[w];
         end
+        cell_have <= pre_cell_have | (pre_landing ? data_mask : 8'h00);
       end
     end
   end
