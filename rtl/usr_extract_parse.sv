@@ -764,17 +764,6 @@ module usr_extract_parse (
   logic take_stored;
   assign take_stored = rel_valid && (state == PARSE_IDLE || commit_done) && !abort_now && rel_segment && !rel_ct;
 
-  // A segment whose check at its header ties it to the flow's queue is
-  // linked from PARSE_CT_START, from the flow's tail and the monitor's head
-  // cell, so that the hand-over need not wait for the link.
-  logic chain_at_header;
-  assign chain_at_header = header_here && !chained
-                           && (st.partial == PARTIAL_HEADER ? partial_kept_now
-                                                            : check_header == CHECK_CHAIN || check_header == CHECK_BODY);
-  assign chain_request = (chained && !chain_done) || chain_at_header;
-  assign chain_tail = chained ? chain_from : st.tail;
-  assign chain_next = chained ? seg_head : seen_head;
-
   // The back end may start on the flow once its complete frames have moved.
   // After a lost segment it has sent all it could.
   assign make_ready = state_write && state_grant && st.open && st.head != st.ready && !back_owns && !lost_live;
@@ -1013,6 +1002,17 @@ module usr_extract_parse (
       spec_cancel = 1'b1;
     end
   end
+
+  // A segment whose check at its header ties it to the flow's queue is
+  // linked from PARSE_CT_START, from the flow's tail and the monitor's head
+  // cell, so that the hand-over need not wait for the link.
+  logic chain_at_header;
+  assign chain_at_header = header_here && !chained
+                           && (st.partial == PARTIAL_HEADER ? partial_kept_now
+                                                            : check_header == CHECK_CHAIN || check_header == CHECK_BODY);
+  assign chain_request = (chained && !chain_done) || chain_at_header;
+  assign chain_tail = chained ? chain_from : st.tail;
+  assign chain_next = chained ? seg_head : seen_head;
 
   // ---------------------------------------------------------------------------
   // LEN field and where its frame ends
