@@ -331,7 +331,9 @@ segment's header (pointer-field-valid bit and pointer) are taken off the bus
 into one of four entries, picked by the segment's number, and the check is
 made there at the header. The four entries cover every segment the front end
 can still be working on (see Cut-through path), and a segment dropped at its
-header beat empties its entry. Word 1 of the head cell, which holds the first
+header beat empties its entry. Beside each entry the extractor also keeps the
+segment's payload length once its last beat has been written whole. Word 1 of
+the head cell, which holds the first
 LEN field or the end of a partial header, is asked for as soon as the header
 is checked.
 
@@ -340,17 +342,20 @@ of the next segment to complete the LEN field. Each entry therefore also keeps
 the first three payload bytes, taken off the bus with the segment's second
 beat when that beat holds at least three bytes. When they are there at the
 header and the completed frame would be kept (LEN at most 2,042 and no
-pointer that contradicts it), the read ahead is confirmed at the header and
-the front end does not stop the back end while it decides. The full check
-still runs on the cell register, waits for the completed LEN field and is
-acted on a cycle after it is made, and it alone handles the other outcomes.
+pointer that contradicts it), the read ahead is confirmed at the header, and
+the segment is linked and set up as the frame's continuation there, as
+PARSE_DECIDE would find it. Only the other outcomes wait for the check on the
+cell register, which completes the LEN field there and is acted on a cycle
+after it is made.
 A cut-through release carries no head cell, so until the front end has the
 segment's head cell, its cell register takes data of that head cell only,
 never by the cell number that came with the release.
 
-The front end has to keep pace with back-to-back granted segments, because
-it checks a segment only after it has parsed the one before, and the back
-end opens the slots it has read ahead only on that check. A frame held open
+The back end opens the slots it has read ahead of a granted segment only on
+that segment's check. The front end makes the check at the header entry, but
+only once it has parsed the segment before, so in a run of granted segments
+it has to keep pace, unless the check ahead of the parse described below
+makes it first. A frame held open
 across two such segments carries on once the check is made, so the check
 must come while the second segment arrives and not after it. Take an
 85-byte segment that holds a 64-byte frame and the first 13 bytes of a
@@ -382,17 +387,53 @@ keeps to the stream in three ways:
   starts the record again, and it is dropped once the cell register is on
   its cell.
 
+A segment on the bus can take two cycles, while a frame start or a LEN field
+in it can take the parse several. So in a run of granted segments of one
+flow a check ahead of the parse confirms later segments of the run on its
+own. It starts once the front end knows how many bytes of the frame in
+progress are left at the end of its own streamed segment. That is at the
+header when the segment has no frame start and the flow's partial frame has
+a known length (from the flow state, or completed from the payload bytes
+kept at the header), and otherwise when the parse has read the segment's
+last LEN field. The check then takes each later segment as its header entry
+comes in. A segment with pfv 0 is confirmed, and its length is taken off the
+bytes left. A segment with pfv 1 is confirmed when its pointer equals the
+bytes left. The run ends after a segment in which a frame starts (at its
+pointer, at its first byte, or where the bytes left run out), since only
+the parse reads the new frame's LEN field. It also ends at the first
+segment that does not fit, at any drop, cancel or framing error, and when
+the flow's live job ends. For example, in a 189-byte frame carried by nine segments of 16 to
+54 bytes, the parse reads the LEN field in the first segment, and the other
+eight are confirmed as their headers come in. The parse still checks every
+segment and comes to the same outcome, but it confirms nothing that was
+confirmed ahead and hands such a segment over to no one, since the back end
+streams it already. Until the front end has linked the last segment
+confirmed ahead, the back end sees the flow as streaming, so that no chain
+of cells goes back across a link that is not yet written.
+
 Some steps of the parse are skipped where they have nothing to wait for. A
-segment that opens a new queue at its first byte opens it in PARSE_DECIDE,
-because the byte in front of the queue head is in the header word that the
-cell register already holds. Where the segment's first frame starts is
+granted segment whose check at the header ties it to the flow's queue is
+linked from PARSE_CT_START, from the flow's tail and the monitor's head
+cell, and goes on without PARSE_DECIDE unless a read ahead must be given up
+there. A segment that opens a new queue at its first byte opens it in the
+same step (PARSE_CT_START for a granted segment, PARSE_DECIDE for a stored
+one), because the byte in front of the queue head is in the header word that
+the cell register already holds. A segment confirmed ahead of the parse
+goes from PARSE_CT_START to PARSE_START without a hand-over, and one that
+lies wholly inside the frame in progress is committed from PARSE_CT_START.
+Where the segment's first frame starts is
 worked out in the cycle in which PARSE_LIVE's state write goes in, because
 that decision reads nothing the hand-over writes, and PARSE_START is left
 only for a segment whose end is not yet known. A segment that ends before
 the low byte of its last frame's LEN field is committed from there when the
 high byte, if the segment holds it, is already in the cell register.
-The front end then spends four cycles on a granted segment that holds only
-the first three bytes of a frame or fewer (PARSE_CT_START, PARSE_DECIDE,
+When a segment of a confirmed run ends inside a frame, which moves nothing
+that the back end waits for, and the next release is the run's next
+confirmed segment, the front end takes that release at once and leaves the
+state write to a later segment of the run. A segment of such a run that
+lies inside one frame then costs the front end one cycle, so it catches up
+with the bus. A granted segment checked at its header that holds only the
+first three bytes of a frame or fewer takes three cycles (PARSE_CT_START,
 PARSE_LIVE and PARSE_COMMIT), and one more in PARSE_MSB when it holds four
 or five.
 
@@ -574,9 +615,9 @@ The realign and output stages come after that. With this path the bench run
 test=latency gives ``latency_cycles`` = 14, the limit, and none of its 128
 frames is over it. The closest are pairs of granted segments back to back
 whose first segment stops two to five bytes into a MAC header (14 cycles).
-The front end spends five or six cycles on the first segment of each pair,
-one of them waiting for the flow's state word (PARSE_LOAD), before it can
-check the second. From that check, which opens what the back end has read
+The front end spends five cycles on the first segment of each pair, one of
+them waiting for the flow's state word (PARSE_LOAD), before it can check the
+second. From that check, which opens what the back end has read
 ahead of the second segment, the frame's first beat leaves three or four
 cycles later. The other frame at 14 cycles ends a long burst of
 back-to-back segments of one flow, in which the output runs at one beat per
@@ -607,15 +648,19 @@ flow's tail has moved past the cell. A link word read just before the release
 link is written therefore shows the cell itself, and the fetcher waits and
 reads it again when the tail moves.
 
-The fetcher reads ahead into one segment at a time. It steps into the
-monitor's next segment only once the check of the segment it is in has been
-made, because a confirmation opens every read-ahead slot of the realigner to
-the framer at once. Were the next segment's slots opened by the check of the
-one before, the job would send that segment's words ahead of its own check,
-and the realigner would return its cells before the front end had linked them
-into the flow's queue. When a check gives a read ahead up, the realigner
-releases its slots unread, also while the live job that read ahead goes on,
-for example to end a held frame aborted after a mismatching pointer.
+A live job reads ahead into at most two unchecked segments. Checks come in
+segment order, and the realigner marks the slots of the farther segment, so
+that a confirmation opens the slots of the nearer one and makes the farther
+one the nearer. Were a segment's slots opened by the check of the one
+before, the job would send that segment's words ahead of its own check, and
+the realigner would return its cells before the front end had linked them
+into the flow's queue. A segment confirmed ahead of the parse is entered as
+checked. The fetcher keeps the newest such confirmation until it has entered
+that segment, because the front end may have finished the segment long
+before the job reaches it. When a check gives a read ahead up, the realigner
+releases the slots of both segments unread, also while the live job that
+read ahead goes on, for example to end a held frame aborted after a
+mismatching pointer.
 
 A live job sends frames beyond the flow's last complete frame only from
 segments that were granted cut-through. When it meets the last complete frame
@@ -1733,9 +1778,8 @@ against a reference model.
        wait or are being sent, after which a new flow's frame must leave
        whole
 
-Two more cases fail on the present RTL and are kept out of the bench's run
-list as listed misses, so that sign-off's bench and mutant checks still run
-on passing runs. ``make fault-runs`` builds the bench outside sign-off, runs
+Two more cases are kept out of the bench's run list as listed misses, so
+that sign-off's bench and mutant checks still run on passing runs. ``make fault-runs`` builds the bench outside sign-off, runs
 both, and fails while either misses.
 
 .. list-table::
@@ -1752,10 +1796,9 @@ both, and fails while either misses.
    * - test=latency_runs
      - Runs of two to six granted segments of 9 to 60 bytes of one flow back
        to back, each run starting on a frame once the output is idle. The
-       front end spends at least four cycles on each segment, so it falls
-       behind in a run of short segments, and frames near the end of the run
-       leave up to 30 cycles after their segment's last beat. The run prints
-       ``FIGURE latency_cycles``, which the target holds to 14
+       run prints ``FIGURE latency_cycles``, which the target holds to 14.
+       With the check ahead of the parse it gives 13 (``make fault-runs`` at
+       commit 5a4aa64), and it no longer misses
 
 The project's own checks cover what sign-off does not measure:
 
@@ -1924,29 +1967,51 @@ until a case shows it or a change removes it.
   is therefore stricter than the specification. In random probes of
   back-to-back granted segments such frames reached 15 to 34 cycles, and in
   test=latency none of them is over 14.
-* In random probes of back-to-back granted segments (77 runs with 2,903
-  measured frames: bursts of two to six segments of 9 to 2,048 bytes, some
-  with up to two idle cycles between them, and split MAC headers with 0 to 3
-  idle cycles), 14 frames that the interface counts took 15 to 30 cycles. 12
-  of them, and the one pause of a frame whose bytes were all in, come from
-  three runs of segments of 9 to 60 bytes. The front end spends at least four
-  cycles on every granted segment, so a run of segments that arrive every two
-  to eight cycles leaves it further behind with each one, and the back end
-  opens what it has read ahead only on each check. The other two (15 cycles)
-  are frames held over two 60- to 90-byte segments, where the front end first
-  waits for the flow's state word in PARSE_LOAD and then two cycles in
-  PARSE_LSB for the low byte of a LEN field that straddles two cells.
-* The early check of a partial MAC header at the header must come to the
-  same outcome as the registered check in PARSE_DECIDE, which acts on it a
-  cycle later. Both read the same bytes and the same flow state, and the
-  early one is made only when the segment holds at least three payload
+* Runs of granted segments of one flow back to back, in a probing copy of
+  the testbench with 40 runs a probe: 30 probes of runs of two to ten
+  segments of 9 to 60 bytes (four of them with up to three idle cycles
+  between segments), four of two to five segments of 40 to 200 bytes, and
+  the two cases of a problem report (segments of 10, 32, 13 and 34 bytes,
+  and a 189-byte frame over nine segments of 16 to 54 bytes). All but two
+  give 12 to 14 cycles, and the report's cases 12. The two others give 18
+  and 36 cycles. Each has a segment too short to complete the MAC header
+  that the segment before it ended in. The front end spends six or seven
+  cycles on it (PARSE_DECIDE waits for the check on the cell register, then
+  PARSE_LIVE and PARSE_RESOLVE), no check ahead covers it, and in the second
+  the window manager then stops granting the run, so its later segments are
+  stored. Runs of four to twelve segments of 9 to 16 bytes fail in all six
+  probes of them (72 and 73 cycles). The front end spends five cycles on the
+  first segment of such a run (one in PARSE_LOAD for the flow's state word
+  and one in PARSE_MSB for the first LEN field) while the next segments
+  arrive every two cycles, falls three releases behind, and the window
+  manager stores the fifth segment and every one after it. The latency
+  limit is not met for such runs.
+* A partial MAC header that the check at the header keeps is acted on
+  there, and the registered check in PARSE_DECIDE does not run. That check
+  alone handles the other outcomes, so the two must agree whenever the early
+  one keeps the frame. Both read the same bytes and the same flow state, and
+  the early one is made only when the segment holds at least three payload
   bytes, so it cannot meet the short outcome. This rests on reading the RTL
   and on the bench and probes above, which all passed with exact data. It
   adds 100 flops beside the header entries and a 12-bit add and compare in
-  front of ``spec_confirm``, whose timing has not been measured. Nor has that
-  of the state word read for a release that enters the empty queue, which
-  puts a select of the window manager's release register in front of the
-  state memory's address.
+  front of ``spec_confirm`` and of the link asked for at the header. Nor has
+  the timing of the state word read for a release that enters the empty
+  queue been measured, which puts a select of the window manager's release
+  register in front of the state memory's address.
+* The check ahead of the parse must reach the outcome that the parse later
+  reaches for every segment it confirms, because the parse then confirms
+  nothing more for it, and a disagreement would show only as frames sent
+  from a segment that the parse drops. It follows the bytes left of one
+  frame whose LEN field the parse has read, and ends the run at anything
+  else. This rests on reading the RTL and on the bench and the probes above.
+  Within a confirmed run, the flow's state word in the state memory can lag
+  the front end's copy by several segments, since the state write of a
+  segment that ends inside a frame is left to a later one. A job far behind
+  that follows the flow's tail through those writes then steps on later,
+  and the idle timer's report of the partial frame comes with the run's last
+  write. The link asked for at the header puts the header check and the
+  monitor's head cell in front of the link port, and the early take of a
+  run's next release puts the link grant in front of the front end's take.
 * The parse's record of the bus beats ahead of its cell register is right
   only because every word of a granted segment's cell comes over the bus
   after word 0 of the cell's present use, and a beat hidden by landing read
@@ -1982,13 +2047,13 @@ until a case shows it or a change removes it.
   tracing copy of the testbench are not part of the repository.
 * A read still in flight for a read-ahead slot that was given up and
   released could fill that slot after it is opened again, which needs three
-  other slots opened first. This rests on reading the RTL. When the check of
-  a segment that a live job has read ahead comes after that segment's last
-  beat, the job waits at the segment's end until the check and only then
-  reads ahead into the next one. Counted in a tracing copy of the
-  testbench, this wait takes no cycle in test=latency and test=cut_through,
-  16 cycles in test=cut_through_behind and 43 in test=cut_through_split,
-  where short segments and a throttled output leave the front end behind.
+  other slots opened first. This rests on reading the RTL. When neither of
+  the two segments that a live job has read ahead is checked by the end of
+  the farther one, the job waits there until the nearer one is. Counted in a
+  tracing copy of the testbench before the second segment was allowed, this
+  wait took no cycle in test=latency and test=cut_through, 16 cycles in
+  test=cut_through_behind and 43 in test=cut_through_split, and it has not
+  been counted again since.
   The split-header and throttled groups of test=cut_through_split were
   picked by seeds that failed before their mends, and they do not check the
   count of aborts.
