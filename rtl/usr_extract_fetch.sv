@@ -290,10 +290,6 @@ module usr_extract_fetch (
   // cut-through only to this flow. Nothing follows a dropped segment in the
   // same frame, and one dropped at its header is not entered at all. Any
   // other segment is reached through the links.
-  // We read ahead into one segment at a time, so we step on only once our
-  // own segment's check is in. A confirmation opens every read-ahead slot
-  // in the realigner, and would otherwise pass the next segment's words
-  // before its own check.
   logic       enter_handed;
   logic       enter_ahead;
   logic       ahead_current;
@@ -320,10 +316,10 @@ module usr_extract_fetch (
                        && ((ahead_current && !segment_dropped) || ahead_starting);
 
   // A live job may also read ahead into the segment after the one it reads
-  // ahead in, so that it keeps up with the bus in a run of short segments.
-  // Checks come in segment order, so the first one confirms the nearer
-  // segment, and the realigner opens the slots of the farther one only on
-  // the next.
+  // ahead in, so that it keeps up with the bus in a run of short segments,
+  // but no further. Checks come in segment order, so the first one confirms
+  // the nearer segment, and the realigner opens the slots of the farther one
+  // only on the next.
   logic enter_far;
   logic enter_next;
 

@@ -1113,14 +1113,10 @@ module usr_extract_parse (
 
   // ---------------------------------------------------------------------------
   // Check ahead of the parse
-  // In a run of granted segments of our flow, the parse can fall several
-  // segments behind the bus. Once it has parsed a segment that ends inside a
-  // frame of known length, every later segment of the run is checked from
-  // its header entry and the bytes left of that frame, and confirmed to the
-  // back end at once. A segment without a frame start takes its length off
-  // the bytes left, and the first one that starts a frame, or does not fit,
-  // ends the run. The parse still checks each segment and comes to the same
-  // outcome, but it confirms nothing that was confirmed here.
+  // In a run of granted segments of our flow the parse can fall behind the
+  // bus, so later segments of the run are checked here from their header
+  // entries and the bytes left of the frame in progress, and confirmed at
+  // once. The parse still checks them and must come to the same outcome.
 
   logic        run_valid;
   logic        run_checked;
