@@ -1128,6 +1128,7 @@ module usr_extract_parse (
   logic        run_goes_on;
   logic        run_confirm_now;
   logic        run_advance;
+  logic        run_stop;
   logic        run_kill;
   logic        run_start;
   logic [10:0] run_start_left;
@@ -1141,14 +1142,15 @@ module usr_extract_parse (
   assign run_fits = !run_pfv || run_pointer == 14'(run_left);
   assign run_goes_on = !run_pfv && run_left != 11'd0;
   assign run_confirm_now = run_valid && !run_checked && run_header_valid && run_live && run_fits && back_carries
-                           && live_carries && !abort_request && !run_kill;
+                           && live_carries && !abort_request && !run_stop;
   assign run_advance = run_length_valid && (run_checked || (run_confirm_now && run_goes_on));
 
   // Anything but the plain parse of a run ends it, and so does a release
-  // that is not the run's next segment.
-  assign run_kill = clear || spec_cancel || stop || drop || !live_carries || state == PARSE_LOST || state == PARSE_ABORT
-                    || state == PARSE_DISCARD || state == PARSE_STREAM || state == PARSE_GAP
-                    || (take && !(rel_ct && rel_segment && !rel_gap && rel_flow == flow));
+  // that is not the run's next segment. The take depends on the check ahead
+  // through pass_now, so it reaches only the registers here, not the check.
+  assign run_stop = clear || spec_cancel || stop || drop || !live_carries || state == PARSE_LOST || state == PARSE_ABORT
+                    || state == PARSE_DISCARD || state == PARSE_STREAM || state == PARSE_GAP;
+  assign run_kill = run_stop || (take && !(rel_ct && rel_segment && !rel_gap && rel_flow == flow));
 
   // A run starts from our own streamed segment once we know that it ends
   // inside a frame whose LEN field is in, or on a frame boundary. A segment
@@ -1229,7 +1231,7 @@ module usr_extract_parse (
       cleared_valid <= 1'b0;
       cleared_id <= '0;
     end else begin
-      run_confirm <= run_confirm_now;
+      run_confirm <= run_confirm_now && !run_kill;
       if (run_kill) begin
         run_valid <= 1'b0;
         cleared_valid <= 1'b0;
