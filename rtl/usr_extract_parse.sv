@@ -15,6 +15,7 @@ module usr_extract_parse (
   // releases
   input  logic                         rel_valid,
   output logic                         rel_ready,
+  output logic                         rel_ready_base,
   input  logic [7:0]                   rel_flow,
   input  logic                         rel_segment,
   input  logic [8:0]                   rel_head,
@@ -758,11 +759,17 @@ module usr_extract_parse (
 
   // The next release is taken as the last one's state write goes in.
   assign commit_done = state == PARSE_COMMIT && !close_empty && state_write && state_grant;
-  assign rel_ready = (state == PARSE_IDLE || commit_done || pass_now) && !abort_now;
+  assign rel_ready_base = (state == PARSE_IDLE || commit_done) && !abort_now;
+  assign rel_ready = rel_ready_base || (pass_now && !abort_now);
   assign take = rel_valid && rel_ready;
 
+  // A take through pass_now is always of the run's next confirmed segment,
+  // so the check ahead and the cell register look only at the other takes,
+  // which keeps pass_now's logic off their registers.
+  logic take_base;
   logic take_stored;
-  assign take_stored = rel_valid && (state == PARSE_IDLE || commit_done) && !abort_now && rel_segment && !rel_ct;
+  assign take_base = rel_valid && rel_ready_base;
+  assign take_stored = take_base && rel_segment && !rel_ct;
 
   // The back end may start on the flow once its complete frames have moved.
   // After a lost segment it has sent all it could.
@@ -1147,14 +1154,15 @@ module usr_extract_parse (
 
   // Anything but the plain parse of a run ends it, and so does a release
   // that is not the run's next segment. The take depends on the check ahead
-  // through pass_now, so it reaches only the registers here, not the check.
+  // through pass_now, so it reaches only the registers here.
   assign run_stop = clear || spec_cancel || stop || drop || !live_carries || state == PARSE_LOST || state == PARSE_ABORT
                     || state == PARSE_DISCARD || state == PARSE_STREAM || state == PARSE_GAP;
-  assign run_kill = run_stop || (take && !(rel_ct && rel_segment && !rel_gap && rel_flow == flow));
+  assign run_kill = run_stop || (take_base && !(rel_ct && rel_segment && !rel_gap && rel_flow == flow));
 
   // A run starts from our own streamed segment once we know that it ends
-  // inside a frame whose LEN field is in, or on a frame boundary. A segment
-  // without a frame start that is already whole tells us at its header.
+  // inside a frame whose LEN field is in, or on a frame boundary: at its
+  // header when it has no frame start, else when its last frame start is
+  // worked out or its last LEN field evaluated.
   logic        run_base;
   logic        header_fits;
   logic [11:0] header_left;
@@ -1239,7 +1247,7 @@ module usr_extract_parse (
         if (commit_done && seg_id == cleared_id) begin
           cleared_valid <= 1'b0;
         end
-        if (take && !taken_cleared) begin
+        if (take_base && !taken_cleared) begin
           run_valid <= 1'b0;
         end else if (run_start) begin
           run_valid <= 1'b1;

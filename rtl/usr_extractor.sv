@@ -277,6 +277,7 @@ module usr_extractor (
 
   logic        take_valid;
   logic        take_ready;
+  logic        take_ready_base;
   logic [7:0]  take_flow;
   logic        take_segment;
   logic [8:0]  take_head;
@@ -1285,6 +1286,7 @@ module usr_extractor (
     .clear(clear),
     .rel_valid(take_valid),
     .rel_ready(take_ready),
+    .rel_ready_base(take_ready_base),
     .rel_flow(take_flow),
     .rel_segment(take_segment),
     .rel_head(take_head),
@@ -1670,7 +1672,9 @@ module usr_extractor (
 
   // With the back end idle, a cut-through release starts a job of its own at
   // once, which reads the segment as it arrives.
-  assign spec_take = take_valid && take_ready && take_ct && take_segment && !take_gap && back_idle && !clear;
+  // The early take of a run's next release needs a live job, so it is left
+  // out here, which keeps its logic off the fetcher's state.
+  assign spec_take = take_valid && take_ready_base && take_ct && take_segment && !take_gap && back_idle && !clear;
 
   logic busy_only;
 
