@@ -1442,8 +1442,41 @@ def loss():
         held.append(later)
     for flow, segment in enumerate(held):
         case.send(segment, CONTROL_SLACK + 8 * (FLOWS + flow))
-    case.end_at = CONTROL_SLACK + 16 * FLOWS + 2 * case.config.loss_ticks * (case.config.prescale + 1)
+    case.control(OP_WAIT, CONTROL_SLACK + 16 * FLOWS + 2 * case.config.loss_ticks * (case.config.prescale + 1))
+    case.drain()
+
+    # A held cut-through frame while another flow loses a segment after its header and the loss timer
+    # skips the gap
+    case.configure(cut_through=True)
+    flows = synchronised(case, 40, 8)
+    case.end_at = gap_behind_held(case, flows, 100)
     return case
+
+
+def gap_behind_held(case, flows, time):
+    """A granted segment opens a 200-byte frame, which is held. Another flow's next three segments
+    follow on another channel and are stored: the first opens a 150-byte frame, the second breaks its
+    keep rule at its second beat, and the third is held behind the gap. At the loss timeout the window
+    skips the gap, the partial frame is dropped (FRAME_DROP), and the frames from the third segment's
+    pointer are ready. The held frame must then end aborted, and leave again whole once the flow's
+    next segment, sent after the timeout, brings its tail."""
+    for number, (held, other) in enumerate(zip(flows[0::2], flows[1::2])):
+        opening_length = (72, 200, 136, 508)[number % 4]
+        piece = case.frame(held, opening_length - 8 + 136)
+        opening, closing = case.cut(held, [opening_length, 8 + 136], channels=(0,))
+        case.frame(other, 150)
+        case.frame(other, 100)
+        case.frame(other, 50 + 8 * number)
+        first, broken, behind = case.cut(other, [108, 108, 108 + 8 * number], channels=(1,))
+        broken.keep_mode = KEEP_MIDDLE_HOLE
+        case.send(opening, time)
+        case.send(first, time + opening.beats + 20)
+        case.send(broken, time + opening.beats + 40)
+        case.send(behind, time + opening.beats + 60)
+        case.send(closing, time + 3300)
+        case.aborts.append((held, piece, drains(case)))
+        time += 6000
+    return time
 
 
 def errors():
@@ -2084,9 +2117,52 @@ def cut_through():
                 (300, 100, KEEP_LAST_SPLIT, 300, 0x40, 200), (300, 160, KEEP_LAST_SPLIT, 2, 0x40, 0)]
     flows = synchronised(case, 200, len(variants))
     partner = synchronised(case, 199, 1)[0]
-    case.end_at = broken_behind_stored(case, flows, partner, 400, variants, aborts)
+    case.control(OP_WAIT, broken_behind_stored(case, flows, partner, 400, variants, aborts))
+    case.drain()
+
+    # A held frame, and another flow's stored segment that ends in an oversized MAC header behind
+    # zero to three whole frames. The held frame must end aborted once the other flow's frames are
+    # ready, and leave again whole with its tail.
+    variants = [((249, 278), 126), ((249, 278), 0), ((120,), 40), ((60, 70, 80), 300), ((), 126)]
+    flows = [7, 70] + list(range(8, 16))
+    sync_flows(case, flows, CONTROL_SLACK, spacing=60)
+    case.drain()
+    case.end_at = oversized_behind_held(case, flows, 100, variants, aborts)
     case.aborts = aborts
     return case
+
+
+def oversized_behind_held(case, flows, time, variants, aborts):
+    """A granted segment opens a 171-byte frame with its 49 bytes, and the frame is held. 44 cycles
+    after its header another flow's segment starts and is stored, since the extractor is busy. It
+    holds whole frames and then a MAC header whose LEN makes its frame longer than 2,048 bytes. Once
+    that segment is in, the held frame must end aborted, the other flow's whole frames leave and
+    that flow drops out of frame sync, so its next segment, with pfv 0, is discarded. The held flow's
+    next segment brings the other 122 bytes, and the frame is sent again whole."""
+    for (held, other), (wholes, more) in zip(zip(flows[0::2], flows[1::2]), variants):
+        piece = case.frame(held, 171)
+        opening, closing = case.cut(held, [57, 8 + 122], channels=(0,))
+        for length in wholes:
+            case.frame(other, length)
+        case.frame(other, 6 + more, len_field=2043)
+        payload = case.stream(other).length - case.cut_position[other]
+        stored = case.cut(other, [8 + payload], channels=(1,))[0]
+        case.frame(other, 100)
+        ignored = case.cut(other, [108], channels=(1,))[0]
+        repoint(ignored, 0, 0)
+        case.frame(other, 60)
+        resync = case.cut(other, [68], channels=(1,))[0]
+        case.send(opening, time)
+        case.send(stored, time + 44)
+        case.send(closing, time + 44 + stored.beats + 200)
+        case.send(ignored, time + 44 + stored.beats + 400)
+        case.send(resync, time + 44 + stored.beats + 500)
+        if wholes:
+            aborts.append((held, piece, drains(case)))
+        else:
+            aborts.append((held, piece, drains(case), True))
+        time += stored.beats + 1000
+    return time
 
 
 def broken_behind_stored(case, flows, partner, time, variants, aborts):

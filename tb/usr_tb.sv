@@ -1007,6 +1007,7 @@ module usr_tb;
 
   task automatic first_missing(input int phase);
     string kind;
+    string stopped;
     int flow;
     int position;
     int length;
@@ -1019,8 +1020,12 @@ module usr_tb;
         if (expected[index][102]) kind = "Aborted frame";
         position = record_position(index);
         length = int'(expected[index][115:104]);
-        fail($sformatf("%s %0d of flow %0d (%0d bytes) never arrived. It starts at stream byte %0d,%s and ends in%s",
-                       kind, index, flow, length, position, segments_at(flow, position),
+        stopped = "";
+        if (frame_bytes > 0)
+          stopped = $sformatf("The output stopped with a frame of flow %0d open after %0d bytes, its last beat taken in cycle %0d. ",
+                              frame_flow, frame_bytes, frame_beat_cycle[(frame_bytes - 1) / 8]);
+        fail($sformatf("%s%s %0d of flow %0d (%0d bytes) never arrived. It starts at stream byte %0d,%s and ends in%s",
+                       stopped, kind, index, flow, length, position, segments_at(flow, position),
                        segments_at(flow, position + length - 1)));
       end
     end
