@@ -682,7 +682,7 @@ def workload():
 
 
 def latency():
-    case = Case("latency", 12, watchdog=50_000)
+    case = Case("latency", 12, watchdog=80_000)
     flows = [1, 9, 40, 77, 128, 200, 254, 255]
     time = sync_flows(case, flows, 20, spacing=300)
     sizes = [64, 72, 128, 256, 512, 1024, 1500, 2048]
@@ -705,8 +705,47 @@ def latency():
     time = split_lengths(case, 60, time)
     time = held_then_waiting(case, 66, time)
     time = short_bursts(case, 68, time)
-    case.end_at = split_back_to_back(case, 72, time)
+    time = split_back_to_back(case, 72, time)
+    case.end_at = short_runs(case, [20, 21, 22, 23], time + 300, seed=33) + 500
     return case
+
+
+def short_runs(case, flows, time, seed):
+    """Runs of short granted segments of one flow back to back, each starting on a frame once the
+    output is idle. First forty runs of two to six segments of 9 to 60 bytes with frames of 6 to 160
+    bytes, then a 57-byte frame over segments of 10, 32, 13 and 34 bytes, and last 189-byte frames
+    over nine segments of 16 to 54 bytes. The part draws from its own generator, so that it does not
+    change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    time = sync_flows(case, flows, time, spacing=300) + 300
+
+    def burst(flow, sizes, channel):
+        nonlocal time
+        for segment in case.cut(flow, sizes, channels=(channel,)):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
+
+    for number in range(40):
+        flow = flows[number % len(flows)]
+        sizes = [case.random.randint(9, 60) for _ in range(case.random.randint(2, 6))]
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=160, small=0.1)
+        burst(flow, sizes, 2 * (number % 6))
+    case.frame(flows[0], 57)
+    burst(flows[0], [10, 32, 13, 34], 0)
+    for number in range(4):
+        while True:
+            payloads = [case.random.randint(8, 46) for _ in range(8)]
+            last = 189 - sum(payloads)
+            if 8 <= last <= 46:
+                break
+        flow = flows[(number + 1) % len(flows)]
+        case.frame(flow, 189)
+        burst(flow, [8 + payload for payload in payloads + [last]], 2 * number)
+    case.random = shared
+    return time
 
 
 def split_lengths(case, first_flow, time):
