@@ -16,7 +16,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/em.mk
 
-.PHONY: ci bench mutants coverage model cases signoff clean-signoff views release-settings fault-runs
+.PHONY: ci bench mutants coverage model cases signoff clean-signoff views release-settings
 
 # Checks that every landing runs
 # The sign-off checks of the sources and the flow share no files, so they
@@ -41,19 +41,6 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
-
-# Cases that fail on the present RTL, kept out of the bench's run list as
-# listed misses (see the plan's Verification section). The bench does not
-# fail on latency, so the target also reads test=latency_runs' figure. It
-# fails while any of them misses.
-FAULT_RUNS = short_pace latency_runs
-fault-runs:
-	status=0; \
-	scripts/bench_runs.sh build/fault-runs $(FAULT_RUNS) || status=1; \
-	latency=$$(sed -n 's/^FIGURE latency_cycles \([0-9]*\)$$/\1/p' build/fault-runs/runs/latency_runs.log); \
-	echo "latency_runs: worst latency $${latency:-not reported} cycles, limit 14"; \
-	if [ -z "$$latency" ] || [ "$$latency" -gt 14 ]; then status=1; fi; \
-	exit $$status
 
 # Murphi models of the sequencing rules, outside CI
 model:

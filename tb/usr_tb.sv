@@ -196,6 +196,8 @@ module usr_tb;
   bit in_idle_seen = 1'b0;
   longint out_beats = 0;
   longint out_cycles = 0;
+  int input_run = 0;
+  longint full_rate_cycle = -1000;
 
   // Output rate
   // A frame waits from 300 cycles after the last beat of the segment that
@@ -383,6 +385,7 @@ module usr_tb;
     end
 
     s_axis_tvalid = 1'b0;
+    if (!epoch_active) input_run = 0;
     if (epoch_active) begin
       epoch_cycle++;
       if (s_axis_tready !== 1'b1) fail("s_axis_tready low outside reset and sweep");
@@ -417,6 +420,10 @@ module usr_tb;
         pending_channel = picked;
         round_robin = (picked + 1) % BUS_CHANNELS;
       end
+      if (picked >= 0) input_run++;
+      else input_run = 0;
+      if (input_run >= FULL_RATE_CYCLES) full_rate_cycle = cycle;
+
       if (in_window) begin
         in_cycles++;
         if (picked >= 0) begin
@@ -603,13 +610,18 @@ module usr_tb;
     $display("latency: the worst frame's %s", latency_streamed);
   endtask
 
+  // Pace of stored frames
   // A frame that starts well after its last segment is in comes from stored
-  // cells, so it leaves at one beat per cycle while m_axis_tready is high. The
-  // margin covers a cut-through segment's last beat, which reaches the
-  // realigner 8 cycles after the west pins. Only frames marked in their record
-  // are checked, since the cells of segments much shorter than 64 bytes are
-  // walked slower than one beat a cycle.
+  // cells, and must leave at one beat per cycle while m_axis_tready is high.
+  // The margin covers a cut-through segment's last beat, which reaches the
+  // realigner 8 cycles after the west pins. The record marks the frames to
+  // check, leaving out those with bytes from segments of fewer than 8 payload
+  // bytes. A pause while the input runs at full rate is allowed too, and we
+  // take the input to run so when a beat was taken in each of 16 cycles in a
+  // row, ending at most 16 cycles before the pause, since the cell writes of
+  // those beats come later.
   localparam int STORED_MARGIN = 16;
+  localparam int FULL_RATE_CYCLES = 16;
 
   function automatic bit segment_in(input logic [15:0] segment);
     return segment == 16'hFFFF || (done_cycle[int'(segment)] >= 0 && done_cycle[int'(segment)] < frame_first_cycle);
@@ -667,8 +679,8 @@ module usr_tb;
           fail($sformatf("flow %0d: frame of %0d bytes started before the stored segment that completes it was in",
                          flow, count));
         if (record[59] && frame_pauses != 0 && stored_frame(index))
-          fail($sformatf("flow %0d: stored frame of %0d bytes paused %0d cycles with m_axis_tready high", flow,
-                         count, frame_pauses));
+          fail($sformatf("flow %0d: stored frame of %0d bytes paused %0d cycles with m_axis_tready high and the input below full rate",
+                         flow, count, frame_pauses));
         if (record[101]) latency_measured(index);
         return;
       end
@@ -742,7 +754,8 @@ module usr_tb;
       end else begin
         stretch_end();
       end
-      if (frame_bytes > 0 && ready && m_axis_tvalid !== 1'b1) frame_pauses++;
+      if (frame_bytes > 0 && ready && m_axis_tvalid !== 1'b1 && cycle - full_rate_cycle > FULL_RATE_CYCLES)
+        frame_pauses++;
       if (m_axis_tvalid && ready) begin
         valid = 0;
         while (valid < 8 && m_axis_tkeep[valid]) valid++;

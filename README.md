@@ -93,7 +93,6 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 | `make bench` | the testbench on RTL through `signoff`, with the goals that its figures give (throughput, latency) |
 | `make flow-place`, `flow-detail`, `flow-cts`, `flow-grt`, `flow-route`, `flow-gds` | the flow up to that stage; each stage reruns only when its inputs change in content |
 | `make four-state`, `scan-shift`, `bist-netlist`, `clock-check`, `trunk-width`, `supply-em` | the project's own checks (see the plan's Verification section) |
-| `make fault-runs` | the two listed-miss cases of the testbench, outside sign-off (see the plan's Verification section); fails while either misses |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make picture` | the layout picture of the placed database |
