@@ -345,7 +345,12 @@ module usr_tb;
     int channel;
     int picked;
     logic [RECORD_BITS-1:0] record;
-    if (cycle > watchdog_cycles) fail("watchdog expired");
+    if (cycle > watchdog_cycles) begin
+      if (frame_bytes > 0)
+        fail($sformatf("watchdog expired with a frame of flow %0d open on m_axis after %0d bytes, its last beat taken in cycle %0d",
+                       frame_flow, frame_bytes, frame_beat_cycle[(frame_bytes - 1) / 8]));
+      fail("watchdog expired");
+    end
 
     if (!core_rst_n) core_blocked = 1'b1;
     else if (core_blocked && s_axis_tready === 1'b1) core_blocked = 1'b0;
