@@ -1651,13 +1651,15 @@ against a reference model.
        segment is granted and breaks at its header, first payload beat, last
        beat or 2,048th byte, some with a granted segment of whole frames
        between and some under a throttled output. Last, a granted segment
-       opens a 171-byte frame with 49 bytes and the frame is held, and 44
-       cycles after its header another flow's segment is stored with zero
-       to three whole frames and then a MAC header with 6 + LEN > 2048.
-       The held frame must end aborted once the other flow's frames are
-       ready, they must leave, FRAME_ERROR counts once, that flow's next
-       segment with pfv 0 is discarded, and the held frame leaves again
-       whole with its tail. STATUS must show 512 free cells at the end
+       opens a 171-byte frame with 49 bytes and the frame is held, or with
+       2 or 3 bytes so that the live job waits inside the MAC header, and
+       44 cycles after its header another flow's segment is stored with
+       zero to three whole frames and then a MAC header with 6 + LEN >
+       2048. The held frame must end aborted once the other flow's frames
+       are ready (the waiting live job ends with nothing sent), those
+       frames must leave, FRAME_ERROR counts once, that flow's next segment
+       with pfv 0 is discarded, and the held flow's frame leaves whole with
+       its tail. STATUS must show 512 free cells at the end
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back

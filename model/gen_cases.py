@@ -2136,11 +2136,12 @@ def cut_through():
     case.control(OP_WAIT, broken_behind_stored(case, flows, partner, 400, variants, aborts))
     case.drain()
 
-    # A held frame, and another flow's stored segment that ends in an oversized MAC header behind
-    # zero to three whole frames. The held frame must end aborted once the other flow's frames are
-    # ready, and leave again whole with its tail.
-    variants = [((249, 278), 126), ((249, 278), 0), ((120,), 40), ((60, 70, 80), 300), ((), 126)]
-    flows = [7, 70] + list(range(8, 16))
+    # A held frame, or a live job waiting inside a MAC header, and another flow's stored segment that
+    # ends in an oversized MAC header behind zero to three whole frames. The held frame must end
+    # aborted once the other flow's frames are ready, and leave again whole with its tail.
+    variants = [((249, 278), 126, 49), ((249, 278), 0, 49), ((120,), 40, 49), ((60, 70, 80), 300, 49),
+                ((), 126, 49), ((249, 278), 126, 2), ((120,), 40, 3)]
+    flows = [7, 70] + list(range(8, 20))
     sync_flows(case, flows, CONTROL_SLACK, spacing=60)
     case.drain()
     case.end_at = oversized_behind_held(case, flows, 100, variants, aborts)
@@ -2149,15 +2150,16 @@ def cut_through():
 
 
 def oversized_behind_held(case, flows, time, variants, aborts):
-    """A granted segment opens a 171-byte frame with its 49 bytes, and the frame is held. 44 cycles
-    after its header another flow's segment starts and is stored, since the extractor is busy. It
-    holds whole frames and then a MAC header whose LEN makes its frame longer than 2,048 bytes. Once
-    that segment is in, the held frame must end aborted, the other flow's whole frames leave and
-    that flow drops out of frame sync, so its next segment, with pfv 0, is discarded. The held flow's
-    next segment brings the other 122 bytes, and the frame is sent again whole."""
-    for (held, other), (wholes, more) in zip(zip(flows[0::2], flows[1::2]), variants):
+    """A granted segment opens a 171-byte frame with its 49 bytes, and the frame is held, or with 2
+    or 3 bytes, and the live job waits inside the MAC header. 44 cycles after its header another
+    flow's segment starts and is stored, since the extractor is busy. It holds whole frames and then
+    a MAC header whose LEN makes its frame longer than 2,048 bytes. Once that segment is in, a held
+    frame must end aborted (a waiting live job ends with nothing sent), the other flow's whole frames
+    leave and that flow drops out of frame sync, so its next segment, with pfv 0, is discarded. The
+    held flow's next segment brings the rest, and the frame is sent whole."""
+    for (held, other), (wholes, more, opened) in zip(zip(flows[0::2], flows[1::2]), variants):
         piece = case.frame(held, 171)
-        opening, closing = case.cut(held, [57, 8 + 122], channels=(0,))
+        opening, closing = case.cut(held, [8 + opened, 8 + 171 - opened], channels=(0,))
         for length in wholes:
             case.frame(other, length)
         case.frame(other, 6 + more, len_field=2043)
@@ -2173,10 +2175,8 @@ def oversized_behind_held(case, flows, time, variants, aborts):
         case.send(closing, time + 44 + stored.beats + 200)
         case.send(ignored, time + 44 + stored.beats + 400)
         case.send(resync, time + 44 + stored.beats + 500)
-        if wholes:
-            aborts.append((held, piece, drains(case)))
-        else:
-            aborts.append((held, piece, drains(case), True))
+        if opened > 3:
+            aborts.append((held, piece, drains(case), not wholes))
         time += stored.beats + 1000
     return time
 

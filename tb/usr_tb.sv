@@ -1023,6 +1023,23 @@ module usr_tb;
     $display("counters: %s", text);
   endtask
 
+  function automatic string missing_flows(input int phase);
+    string text;
+    bit listed [FLOWS];
+    int flow;
+    text = "";
+    for (int index = 0; index < FLOWS; index++) listed[index] = 1'b0;
+    for (int index = 1; index <= expected_count; index++) begin
+      flow = int'(expected[index][151:144]);
+      if (int'(expected[index][159:152]) == EXP_FRAME && !expected[index][103] &&
+          int'(expected[index][100:93]) <= phase && index >= flow_next[flow] && !listed[flow]) begin
+        listed[flow] = 1'b1;
+        text = {text, $sformatf(" %0d", flow)};
+      end
+    end
+    return text;
+  endfunction
+
   task automatic first_missing(input int phase);
     string kind;
     string stopped;
@@ -1038,10 +1055,10 @@ module usr_tb;
         if (expected[index][102]) kind = "Aborted frame";
         position = record_position(index);
         length = int'(expected[index][115:104]);
-        stopped = "";
+        stopped = $sformatf("%0d frames never arrived, of flows%s. ", frames_missing(phase), missing_flows(phase));
         if (frame_bytes > 0)
-          stopped = $sformatf("The output stopped with a frame of flow %0d open after %0d bytes, its last beat taken in cycle %0d. ",
-                              frame_flow, frame_bytes, frame_beat_cycle[(frame_bytes - 1) / 8]);
+          stopped = {$sformatf("The output stopped with a frame of flow %0d open after %0d bytes, its last beat taken in cycle %0d. ",
+                               frame_flow, frame_bytes, frame_beat_cycle[(frame_bytes - 1) / 8]), stopped};
         fail($sformatf("%s%s %0d of flow %0d (%0d bytes) never arrived. It starts at stream byte %0d,%s and ends in%s",
                        stopped, kind, index, flow, length, position, segments_at(flow, position),
                        segments_at(flow, position + length - 1)));
