@@ -1795,10 +1795,10 @@ The project's own checks cover what sign-off does not measure:
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
-``signoff run --only lock,design,bench,goals`` at commit 3431e20 gave the
+``signoff run --only lock,design,bench,goals`` at commit 0b33361 gave the
 results below. Coverage and mutants need every run to pass, so they were
 run with the case files of test=cut_through from commit a6a6b99 in place,
-which lack its last part, the held frame behind an oversized MAC header.
+which lack its last part, the held frames behind an oversized MAC header.
 
 .. list-table::
    :header-rows: 1
@@ -1811,16 +1811,16 @@ which lack its last part, the held frame behind an oversized MAC header.
    * - bench
      - FAIL, 11 of 12 runs pass. test=cut_through stops in its last part:
        the output stays stopped with flow 7's held frame open after 48
-       bytes, and the other flow's frames never leave. ``in_words_per_cycle``
+       bytes, and none of the 29 frames after it leaves. ``in_words_per_cycle``
        1.000, ``out_words_per_cycle`` 0.994 against the goal of 1.0 (an open
        item), ``latency_cycles`` 30 against the limit of 14, with 18 of 179
        measured frames over 14, all of them in the runs of short granted
        segments. There the 57-byte frame takes 18 cycles and the 189-byte
        frames 29 and 30, because the front end spends at least four cycles
        on each granted segment and falls further behind with each one. The
-       twelve runs take 22.6 to 29.7 s in the bench check, depending on the
-       load of the machine, and 24.4 s one after another with the bench
-       already built
+       twelve runs take 22.6 to 32.1 s in the bench check, depending on the
+       load that other jobs put on the machine, and 24.4 s one after another
+       with the bench already built and a load average below 1
    * - coverage
      - PASS, 98.2% of lines and 97.5% of branches
    * - mutants
