@@ -612,8 +612,9 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency gives ``latency_cycles`` = 14, the limit, and none of its 128
-frames is over it. The closest are pairs of granted segments back to back
+test=latency gives ``latency_cycles`` = 14, the limit, and none of its 179
+frames is over it. In its runs of short granted segments every frame leaves
+within 13 cycles. The closest are pairs of granted segments back to back
 whose first segment stops two to five bytes into a MAC header (14 cycles).
 The front end spends five cycles on the first segment of each pair, one of
 them waiting for the flow's state word (PARSE_LOAD), before it can check the
