@@ -124,8 +124,13 @@ module usr_extract_parse (
   input  logic [15:0]                  run_header,
   input  logic                         run_length_valid,
   input  logic [11:0]                  run_length,
+  input  logic                         next_header_valid,
+  input  logic [15:0]                  next_header,
+  input  logic                         next_length_valid,
   input  logic                         own_length_valid,
   input  logic [11:0]                  own_length,
+  input  logic [8:0]                   own_tail,
+  input  logic [8:0]                   own_head,
   output logic                         run_confirm,
   output logic                         cleared_valid,
   output logic [2:0]                   cleared_id,
@@ -859,6 +864,10 @@ module usr_extract_parse (
   logic        early;
   logic [11:0] remaining;
   logic [11:0] remaining_eleven;
+  logic        partial_kept_now;
+  logic        partial_kept;
+  logic [11:0] kept_left;
+  logic        confirmed_early;
   logic        new_start;
 
   // Check of a flow without a partial header, which needs only the header's
@@ -896,8 +905,9 @@ module usr_extract_parse (
                       : check_pointer(header_word[7], 11'({header_word[5:0], header_word[15:8]}), st, back_owns);
   assign check_plain = check_pointer(seg_pfv, seg_pointer, st, back_owns);
 
-  assign remaining = st.partial == PARTIAL_HEADER ? completed_left : 12'(st.left);
-  assign remaining_eleven = st.partial == PARTIAL_HEADER ? completed_eleven : 12'(st.left) + 12'd11;
+  assign remaining = st.partial != PARTIAL_HEADER ? 12'(st.left) : partial_kept ? kept_left : completed_left;
+  assign remaining_eleven = st.partial != PARTIAL_HEADER ? 12'(st.left) + 12'd11
+                          : partial_kept ? kept_left + 12'd11 : completed_eleven;
 
   // A partial header is checked once the LEN field it starts is complete
   always_comb begin
@@ -923,8 +933,6 @@ module usr_extract_parse (
   // check in PARSE_DECIDE still runs and comes to the same outcome.
   logic [15:0] start_completed;
   logic [11:0] start_left;
-  logic        partial_kept_now;
-  logic        partial_kept;
 
   always_comb begin
     case (seen)
@@ -953,9 +961,11 @@ module usr_extract_parse (
     end
   end
 
+  // A partial header kept at the header goes on at once from the registered
+  // bytes left, without the check on the cell register.
   assign check = lost_now ? CHECK_LOST
                : early ? check_early
-               : st.sync && st.partial == PARTIAL_HEADER ? check_late
+               : st.sync && st.partial == PARTIAL_HEADER ? (partial_kept ? CHECK_BODY : check_late)
                : check_plain;
 
   // While the flow's partial frame may be dropped, the back end must not
@@ -1010,16 +1020,21 @@ module usr_extract_parse (
     end
   end
 
-  // A segment whose check at its header ties it to the flow's queue is
-  // linked from PARSE_CT_START, from the flow's tail and the monitor's head
-  // cell, so that the hand-over need not wait for the link.
+  // A segment whose check at its header ties it to the flow's queue asks
+  // for its link from the cycle after PARSE_CT_START, so that the link is in
+  // by the hand-over.
   logic chain_at_header;
-  assign chain_at_header = header_here && !chained
+  assign chain_at_header = header_here
                            && (st.partial == PARTIAL_HEADER ? partial_kept_now
                                                             : check_header == CHECK_CHAIN || check_header == CHECK_BODY);
-  assign chain_request = (chained && !chain_done) || chain_at_header;
+  // A segment confirmed ahead of the parse is linked from PARSE_CT_START
+  // itself, from the flow's tail and the head cell kept beside its header
+  // entry, all registers.
+  logic chain_confirmed;
+  assign chain_confirmed = state == PARSE_CT_START && confirmed_early && !chained;
+  assign chain_request = (chained && !chain_done) || chain_confirmed;
   assign chain_tail = chained ? chain_from : st.tail;
-  assign chain_next = chained ? seg_head : seen_head;
+  assign chain_next = chained ? seg_head : own_head;
 
   // ---------------------------------------------------------------------------
   // LEN field and where its frame ends
@@ -1133,14 +1148,16 @@ module usr_extract_parse (
   logic        run_live;
   logic        run_fits;
   logic        run_goes_on;
+  logic        run_confirm_here;
   logic        run_confirm_now;
+  logic [2:0]  confirm_id;
   logic        run_advance;
   logic        run_stop;
   logic        run_kill;
   logic        run_start;
   logic [10:0] run_start_left;
   logic        taken_cleared;
-  logic        confirmed_early;
+  logic        pass_kept;
 
   assign run_pfv = run_header[7];
   assign run_pointer = {run_header[5:0], run_header[15:8]};
@@ -1148,9 +1165,30 @@ module usr_extract_parse (
   assign run_live = (segment_valid && segment_id == run_id && !segment_broken) || run_length_valid;
   assign run_fits = !run_pfv || run_pointer == 14'(run_left);
   assign run_goes_on = !run_pfv && run_left != 11'd0;
-  assign run_confirm_now = run_valid && !run_checked && run_header_valid && run_live && run_fits && back_carries
-                           && live_carries && !abort_request && !run_stop;
-  assign run_advance = run_length_valid && (run_checked || (run_confirm_now && run_goes_on));
+  assign run_confirm_here = run_valid && !run_checked && run_header_valid && run_live && run_fits && back_carries
+                            && live_carries && !abort_request && !run_stop;
+  assign run_advance = run_length_valid && (run_checked || (run_confirm_here && run_goes_on));
+
+  // The segment after a confirmed one is checked in the cycle its length
+  // comes in, from the header entry of the next number, so that the run
+  // keeps one segment a cycle.
+  logic        next_pfv;
+  logic [13:0] next_pointer;
+  logic [11:0] next_left;
+  logic        next_live;
+  logic        run_confirm_next;
+  logic        next_goes_on;
+
+  assign next_pfv = next_header[7];
+  assign next_pointer = {next_header[5:0], next_header[15:8]};
+  assign next_left = 12'(run_left) - run_length;
+  assign next_live = (segment_valid && segment_id == run_id + 3'd1 && !segment_broken) || next_length_valid;
+  assign run_confirm_next = run_valid && run_checked && run_length_valid && 12'(run_left) >= run_length
+                            && next_header_valid && next_live && (!next_pfv || next_pointer == 14'(next_left))
+                            && back_carries && live_carries && !abort_request && !run_stop;
+  assign next_goes_on = !next_pfv && next_left != 12'd0;
+  assign run_confirm_now = run_confirm_here || run_confirm_next;
+  assign confirm_id = run_checked ? run_id + 3'd1 : run_id;
 
   // Anything but the plain parse of a run ends it, and so does a release
   // that is not the run's next segment. The take depends on the check ahead
@@ -1183,11 +1221,15 @@ module usr_extract_parse (
     if (!rst_n) begin
       header_kept <= 1'b0;
       header_kept_left <= '0;
-    end else if (take || run_kill || run_start || (header_kept && own_length_valid)) begin
-      header_kept <= 1'b0;
-    end else if (header_fits && !own_length_valid) begin
-      header_kept <= 1'b1;
-      header_kept_left <= header_left;
+    end else begin
+      if (take || run_kill || run_start || (header_kept && own_length_valid)) begin
+        header_kept <= 1'b0;
+      end else if (header_fits && !own_length_valid) begin
+        header_kept <= 1'b1;
+      end
+      if (state == PARSE_CT_START) begin
+        header_kept_left <= header_left;
+      end
     end
   end
 
@@ -1209,25 +1251,26 @@ module usr_extract_parse (
     end
   end
 
-  // A segment that needs no parse at all
+  // A segment confirmed ahead of the parse that has ended whole inside the
+  // frame in progress needs no parse at all.
   logic passing;
-  assign passing = header_here && confirmed_early && st.partial == PARTIAL_BODY && check_header == CHECK_BODY
-                   && !header_word[7] && own_length_valid && 12'(st.left) > own_length && !broken_mine;
+  assign passing = confirmed_early && st.partial == PARTIAL_BODY && !header_word[7] && own_length_valid
+                   && 12'(st.left) > own_length;
 
   // A segment that ends inside a frame moves neither the ready position nor
   // anything else that the back end waits for. When the next release is the
   // run's next confirmed segment, we take it at once and leave the state
   // write to a later segment of the run, so that we catch up with the bus.
+  // These decisions are taken from registers only, since the take reaches
+  // every register of the parse.
   logic ends_inside;
-  assign ends_inside = (passing && chain_at_header && chain_grant)
-                       || (state == PARSE_START && seg_known && x > limit && (!chained || chain_done) && started_live
-                           && !live_request && !free_request && !lead_valid);
-  assign pass_now = ends_inside && rel_valid && rel_flow == flow && rel_ct && rel_segment && !rel_gap && taken_cleared;
-
-  // A release taken as PARSE_CT_START counts its header in is one number on.
-  logic [2:0] take_id;
-  assign take_id = state == PARSE_CT_START ? next_id + 3'd1 : next_id;
-  assign taken_cleared = (cleared_valid && 3'(cleared_id - take_id) < 3'd4) || (run_confirm_now && run_id == take_id);
+  logic next_cleared;
+  assign ends_inside = (state == PARSE_COMMIT && pass_kept || state == PARSE_START && seg_known && x > limit
+                        && started_live && !live_request)
+                       && (!chained || chain_done) && !free_request && !lead_valid;
+  assign next_cleared = cleared_valid && 3'(cleared_id - next_id) < 3'd4;
+  assign pass_now = ends_inside && rel_valid && rel_flow == flow && rel_ct && rel_segment && !rel_gap && next_cleared;
+  assign taken_cleared = next_cleared || (run_confirm_now && confirm_id == next_id);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1256,6 +1299,12 @@ module usr_extract_parse (
           run_left <= run_start_left;
         end else if (run_valid && !run_checked && run_header_valid && !(run_live && run_fits && back_carries)) begin
           run_valid <= 1'b0;
+        end else if (run_confirm_next) begin
+          run_id <= run_id + 3'd1;
+          run_left <= 11'(next_left);
+          if (!next_goes_on) begin
+            run_valid <= 1'b0;
+          end
         end else if (run_advance) begin
           run_checked <= 1'b0;
           run_id <= run_id + 3'd1;
@@ -1263,7 +1312,7 @@ module usr_extract_parse (
           if (12'(run_left) < run_length) begin
             run_valid <= 1'b0;
           end
-        end else if (run_confirm_now) begin
+        end else if (run_confirm_here) begin
           run_checked <= 1'b1;
           if (!run_goes_on) begin
             run_valid <= 1'b0;
@@ -1271,7 +1320,7 @@ module usr_extract_parse (
         end
         if (run_confirm_now) begin
           cleared_valid <= 1'b1;
-          cleared_id <= run_id;
+          cleared_id <= confirm_id;
         end
       end
     end
@@ -1304,7 +1353,9 @@ module usr_extract_parse (
       seg_started <= 1'b0;
       early <= 1'b0;
       partial_kept <= 1'b0;
+      kept_left <= '0;
       confirmed_early <= 1'b0;
+      pass_kept <= 1'b0;
       load_ahead <= 1'b0;
       check_early <= CHECK_WAIT;
       seg_pfv <= 1'b0;
@@ -1604,43 +1655,26 @@ module usr_extract_parse (
               want_valid <= 1'b1;
               want_data <= 1'b1;
               state <= PARSE_DECIDE;
-              // The check here settles the segment's place in the queue, so
-              // PARSE_DECIDE has nothing left to do unless it must give up a
-              // read ahead. A segment confirmed ahead of the parse is
-              // streaming already and needs no hand-over either.
-              if (header_here && check_header == CHECK_NEW && spec_confirm) begin
-                st.open <= 1'b1;
-                st.head <= position_of(seen_head, 6'd7);
-                st.head_at_end <= 1'b0;
-                st.ready <= position_of(seen_head, 6'd7);
-                st.partial <= PARTIAL_NONE;
-                queue_new <= 1'b1;
-                live_head_index <= '0;
-                x <= '0;
-                x_eleven <= 12'd11;
-                eleven_word <= 8'b0000_0010;
-                eleven_byte <= 64'd1 << 11;
-                want <= 12'd7;
-                want_data <= 1'b0;
-                want_valid <= 1'b0;
-                state <= PARSE_LIVE;
-              end
-              if (chain_at_header && (spec_confirm || !spec_valid)) begin
+              // Linked from the next cycle when the check here ties the
+              // segment to the flow's queue. The bytes left of a partial
+              // header kept here are registered for PARSE_DECIDE.
+              if (chain_at_header) begin
                 chained <= 1'b1;
                 chain_from <= st.tail;
+              end
+              kept_left <= start_left;
+              // A segment confirmed ahead of the parse continues the frame
+              // in progress or starts on a frame boundary, and is streaming
+              // already, so it needs neither PARSE_DECIDE nor a hand-over.
+              // One that lies wholly inside the frame is committed at once.
+              if (confirmed_early) begin
+                chained <= 1'b1;
+                chain_from <= st.tail;
+                chain_done <= chain_confirmed && chain_grant;
                 want_valid <= 1'b0;
-                if (st.partial == PARTIAL_HEADER) begin
-                  // The partial header completed from the bytes kept at
-                  // the header, as PARSE_DECIDE would find it
-                  first_kind <= FIRST_BODY;
-                  st.partial <= PARTIAL_BODY;
-                  st.left <= 11'(start_left);
-                  x <= start_left;
-                  x_eleven <= start_left + 12'd11;
-                  eleven_word <= word_hot(start_left + 12'd11);
-                  eleven_byte <= byte_hot(start_left + 12'd11);
-                  ready_due <= 1'b1;
-                end else if (check_header == CHECK_CHAIN) begin
+                started_live <= 1'b1;
+                ready_live <= st.ready;
+                if (st.partial == PARTIAL_NONE) begin
                   st.sync <= 1'b1;
                   x <= '0;
                   x_eleven <= 12'd11;
@@ -1654,25 +1688,13 @@ module usr_extract_parse (
                   eleven_byte <= byte_hot(12'(st.left) + 12'd11);
                   ready_due <= 1'b1;
                 end
-                if (confirmed_early) begin
-                  started_live <= 1'b1;
-                  ready_live <= st.ready;
-                  state <= PARSE_START;
-                end else begin
-                  state <= PARSE_LIVE;
+                state <= PARSE_START;
+                if (passing) begin
+                  st.left <= 11'(12'(st.left) - own_length);
+                  st.tail <= own_tail;
+                  pass_kept <= 1'b1;
+                  state <= PARSE_COMMIT;
                 end
-              end
-              // A segment confirmed ahead of the parse that lies wholly
-              // inside the frame in progress has nothing to parse. It is
-              // committed at once, as if handed over, so that a run of
-              // such segments does not leave us behind.
-              if (passing) begin
-                st.left <= 11'(12'(st.left) - own_length);
-                st.tail <= seen_cell;
-                started_live <= 1'b1;
-                ready_live <= st.ready;
-                want_valid <= 1'b0;
-                state <= PARSE_COMMIT;
               end
             end else if (!want_valid) begin
               cell_id <= seen_head;
@@ -2231,14 +2253,15 @@ module usr_extract_parse (
         want_valid <= rel_segment && !rel_ct;
         // A segment confirmed ahead of the parse is streaming already.
         confirmed_early <= rel_ct && rel_segment && !rel_gap && taken_cleared;
+        pass_kept <= 1'b0;
         if (rel_ct && rel_segment && !rel_gap && taken_cleared) begin
           streaming <= 1'b1;
         end else if (rel_ct && rel_segment && !rel_gap) begin
           spec_valid <= 1'b1;
           spec_flow <= rel_flow;
-          spec_id <= take_id;
+          spec_id <= next_id;
         end
-        seg_id <= take_id;
+        seg_id <= next_id;
         load_ahead <= 1'b0;
         if ((current && rel_flow == flow) || (pre_same && (pre_state_have || pre_arrival))) begin
           if (!(current && rel_flow == flow)) begin

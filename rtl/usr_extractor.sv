@@ -164,8 +164,14 @@ module usr_extractor (
   logic [15:0] run_header;
   logic        run_length_valid;
   logic [11:0] run_length;
+  logic [2:0]  next_id_after;
+  logic        next_header_valid;
+  logic [15:0] next_header;
+  logic        next_length_valid;
   logic        own_length_valid;
   logic [11:0] own_length;
+  logic [8:0]  own_tail;
+  logic [8:0]  own_head;
 
   // monitor
   logic        segment_valid;
@@ -1168,10 +1174,12 @@ module usr_extractor (
     assign start_entry[k] = start_stored;
   end
 
-  // Payload length of each of those segments once it has ended whole, for
-  // the front end's check ahead of its parse
+  // Payload length and last cell of each of those segments once it has
+  // ended whole, for the front end's check ahead of its parse
   logic        length_entry_valid [4];
   logic [11:0] length_entry [4];
+  logic [8:0]  tail_entry [4];
+  logic [8:0]  head_entry [4];
   logic        length_ends;
 
   assign length_ends = segment_valid && segment_ended && !segment_dropped && !clear;
@@ -1196,8 +1204,12 @@ module usr_extractor (
   end
 
   always_ff @(posedge clk) begin
+    if (starting_now) begin
+      head_entry[starting_id[1:0]] <= starting_cell;
+    end
     if (length_ends) begin
       length_entry[segment_id[1:0]] <= 12'({segment_beats - 9'd2, 3'b000}) + 12'(segment_last_bytes);
+      tail_entry[segment_id[1:0]] <= segment_cell;
     end
   end
 
@@ -1205,8 +1217,14 @@ module usr_extractor (
   assign run_header = header_entry[run_id[1:0]];
   assign run_length_valid = run_header_valid && length_entry_valid[run_id[1:0]];
   assign run_length = length_entry[run_id[1:0]];
+  assign next_id_after = run_id + 3'd1;
+  assign next_header_valid = header_entry_valid[next_id_after[1:0]] && header_entry_id[next_id_after[1:0]] == next_id_after;
+  assign next_header = header_entry[next_id_after[1:0]];
+  assign next_length_valid = next_header_valid && length_entry_valid[next_id_after[1:0]];
   assign own_length_valid = length_entry_valid[own_id[1:0]];
   assign own_length = length_entry[own_id[1:0]];
+  assign own_tail = tail_entry[own_id[1:0]];
+  assign own_head = head_entry[own_id[1:0]];
 
   assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
   assign header_id = own_id;
@@ -1375,8 +1393,13 @@ module usr_extractor (
     .run_header(run_header),
     .run_length_valid(run_length_valid),
     .run_length(run_length),
+    .next_header_valid(next_header_valid),
+    .next_header(next_header),
+    .next_length_valid(next_length_valid),
     .own_length_valid(own_length_valid),
     .own_length(own_length),
+    .own_tail(own_tail),
+    .own_head(own_head),
     .run_confirm(run_confirm),
     .cleared_valid(cleared_valid),
     .cleared_id(cleared_id),
