@@ -332,8 +332,8 @@ into one of four entries, picked by the segment's number, and the check is
 made there at the header. The four entries cover every segment the front end
 can still be working on (see Cut-through path), and a segment dropped at its
 header beat empties its entry. Beside each entry the extractor also keeps the
-segment's payload length once its last beat has been written whole. Word 1 of
-the head cell, which holds the first
+segment's head cell, and its payload length and last cell once its last beat
+has been written whole. Word 1 of the head cell, which holds the first
 LEN field or the end of a partial header, is asked for as soon as the header
 is checked.
 
@@ -343,10 +343,10 @@ the first three payload bytes, taken off the bus with the segment's second
 beat when that beat holds at least three bytes. When they are there at the
 header and the completed frame would be kept (LEN at most 2,042 and no
 pointer that contradicts it), the read ahead is confirmed at the header, and
-the segment is linked and set up as the frame's continuation there, as
-PARSE_DECIDE would find it. Only the other outcomes wait for the check on the
-cell register, which completes the LEN field there and is acted on a cycle
-after it is made.
+PARSE_DECIDE carries the frame on at once from the bytes left registered
+there. Only the other outcomes wait for the check on the cell register,
+which completes the LEN field there and is acted on a cycle after it is
+made.
 A cut-through release carries no head cell, so until the front end has the
 segment's head cell, its cell register takes data of that head cell only,
 never by the cell number that came with the release.
@@ -396,8 +396,9 @@ header when the segment has no frame start and the flow's partial frame has
 a known length (from the flow state, or completed from the payload bytes
 kept at the header), and otherwise when the parse has read the segment's
 last LEN field. The check then takes each later segment as its header entry
-comes in. A segment with pfv 0 is confirmed, and its length is taken off the
-bytes left. A segment with pfv 1 is confirmed when its pointer equals the
+comes in, and the segment after a confirmed one in the cycle the confirmed
+one's length comes in. A segment with pfv 0 is confirmed, and its length is
+taken off the bytes left. A segment with pfv 1 is confirmed when its pointer equals the
 bytes left. The run ends after a segment in which a frame starts (at its
 pointer, at its first byte, or where the bytes left run out), since only
 the parse reads the new frame's LEN field. It also ends at the first
@@ -412,16 +413,18 @@ confirmed ahead, the back end sees the flow as streaming, so that no chain
 of cells goes back across a link that is not yet written.
 
 Some steps of the parse are skipped where they have nothing to wait for. A
-granted segment whose check at the header ties it to the flow's queue is
-linked from PARSE_CT_START, from the flow's tail and the monitor's head
-cell, and goes on without PARSE_DECIDE unless a read ahead must be given up
-there. A segment that opens a new queue at its first byte opens it in the
-same step (PARSE_CT_START for a granted segment, PARSE_DECIDE for a stored
-one), because the byte in front of the queue head is in the header word that
-the cell register already holds. A segment confirmed ahead of the parse
-goes from PARSE_CT_START to PARSE_START without a hand-over, and one that
-lies wholly inside the frame in progress is committed from PARSE_CT_START.
-Where the segment's first frame starts is
+granted segment whose check at the header ties it to the flow's queue asks
+for its link from the cycle after PARSE_CT_START, so that the link is in by
+the hand-over. A segment that opens a new queue at its first byte opens it
+in PARSE_DECIDE, because the byte in front of the queue head is in the
+header word that the cell register already holds. A segment confirmed ahead
+of the parse goes from PARSE_CT_START to PARSE_START without PARSE_DECIDE
+or a hand-over, and is linked from PARSE_CT_START itself, from the flow's
+tail and the head cell kept beside its header entry. One that has ended
+whole inside the frame in progress goes on to PARSE_COMMIT. These steps are
+decided from registers only, because the monitor's records and the header
+checks already end late in the cycle. Where the segment's first frame
+starts is
 worked out in the cycle in which PARSE_LIVE's state write goes in, because
 that decision reads nothing the hand-over writes, and PARSE_START is left
 only for a segment whose end is not yet known. A segment that ends before
@@ -429,13 +432,13 @@ the low byte of its last frame's LEN field is committed from there when the
 high byte, if the segment holds it, is already in the cell register.
 When a segment of a confirmed run ends inside a frame, which moves nothing
 that the back end waits for, and the next release is the run's next
-confirmed segment, the front end takes that release at once and leaves the
-state write to a later segment of the run. A segment of such a run that
-lies inside one frame then costs the front end one cycle, so it catches up
-with the bus. A granted segment checked at its header that holds only the
-first three bytes of a frame or fewer takes three cycles (PARSE_CT_START,
-PARSE_LIVE and PARSE_COMMIT), and one more in PARSE_MSB when it holds four
-or five.
+confirmed segment, the front end takes that release at once, in PARSE_START
+or PARSE_COMMIT, and leaves the state write to a later segment of the run.
+A segment of such a run that lies inside one frame then costs the front end
+two cycles, the rate at which the shortest segments arrive. A granted
+segment checked at its header that holds only the first three bytes of a
+frame or fewer takes four cycles (PARSE_CT_START, PARSE_DECIDE, PARSE_LIVE
+and PARSE_COMMIT), and one more in PARSE_MSB when it holds four or five.
 
 While the front end handles one release, it reads the state word of the
 flow of the next one ahead, so that it need not wait for it. A release that
@@ -1986,20 +1989,21 @@ until a case shows it or a change removes it.
   segments of 9 to 60 bytes (four of them with up to three idle cycles
   between segments), four of two to five segments of 40 to 200 bytes, and
   the two cases of a problem report (segments of 10, 32, 13 and 34 bytes,
-  and a 189-byte frame over nine segments of 16 to 54 bytes). All but two
-  give 12 to 14 cycles, and the report's cases 12. The two others give 18
-  and 36 cycles. Each has a segment too short to complete the MAC header
-  that the segment before it ended in. The front end spends six or seven
-  cycles on it (PARSE_DECIDE waits for the check on the cell register, then
-  PARSE_LIVE and PARSE_RESOLVE), no check ahead covers it, and in the second
-  the window manager then stops granting the run, so its later segments are
-  stored. Runs of four to twelve segments of 9 to 16 bytes fail in all six
-  probes of them (72 and 73 cycles). The front end spends five cycles on the
-  first segment of such a run (one in PARSE_LOAD for the flow's state word
-  and one in PARSE_MSB for the first LEN field) while the next segments
-  arrive every two cycles, falls three releases behind, and the window
-  manager stores the fifth segment and every one after it. The latency
-  limit is not met for such runs.
+  and a 189-byte frame over nine segments of 16 to 54 bytes). All but three
+  give 11 to 14 cycles, and the report's cases 11. The three others give
+  18, 36 and 41 cycles. Two of them have a segment too short to complete
+  the MAC header that the segment before it ended in. The front end spends
+  six or seven cycles on it (PARSE_DECIDE waits for the check on the cell
+  register, then PARSE_LIVE and PARSE_RESOLVE), and no check ahead covers
+  it. In the 36-cycle one, and in the 41-cycle one after the first segment
+  of its run, the front end falls three releases behind, and the window
+  manager stores the rest of the run. Runs of four to twelve segments of 9
+  to 16 bytes fail the same way in all six probes of them (72 and 73
+  cycles). The front end spends six cycles on the first segment of such a
+  run (one in PARSE_LOAD for the flow's state word and one in PARSE_MSB for
+  the first LEN field) while the next segments arrive every two cycles, and
+  the window manager stores the fifth segment and every one after it. The
+  latency limit is not met for such runs.
 * In earlier random probes of back-to-back granted segments (77 runs with
   2,903 measured frames: bursts of two to six segments of 9 to 2,048 bytes,
   some with up to two idle cycles between them, and split MAC headers with 0
@@ -2009,15 +2013,15 @@ until a case shows it or a change removes it.
   state word in PARSE_LOAD and then two cycles in PARSE_LSB for the low byte
   of a LEN field that straddles two cells. These probes were not run again
   on the present RTL.
-* A partial MAC header that the check at the header keeps is acted on
-  there, and the registered check in PARSE_DECIDE does not run. That check
-  alone handles the other outcomes, so the two must agree whenever the early
-  one keeps the frame. Both read the same bytes and the same flow state, and
+* A partial MAC header that the check at the header keeps is carried on by
+  PARSE_DECIDE from the bytes left registered at the header, and the check
+  on the cell register does not run. That check alone handles the other
+  outcomes, so the two must agree whenever the early one keeps the frame. Both read the same bytes and the same flow state, and
   the early one is made only when the segment holds at least three payload
   bytes, so it cannot meet the short outcome. This rests on reading the RTL
   and on the bench and probes above, which all passed with exact data. It
   adds 100 flops beside the header entries and a 12-bit add and compare in
-  front of ``spec_confirm`` and of the link asked for at the header. Nor has
+  front of ``spec_confirm``. Nor has
   the timing of the state word read for a release that enters the empty
   queue been measured, which puts a select of the window manager's release
   register in front of the state memory's address.
@@ -2032,9 +2036,7 @@ until a case shows it or a change removes it.
   segment that ends inside a frame is left to a later one. A job far behind
   that follows the flow's tail through those writes then steps on later,
   and the idle timer's report of the partial frame comes with the run's last
-  write. The link asked for at the header puts the header check and the
-  monitor's head cell in front of the link port, and the early take of a
-  run's next release puts the link grant in front of the front end's take.
+  write.
 * The parse's record of the bus beats ahead of its cell register is right
   only because every word of a granted segment's cell comes over the bus
   after word 0 of the cell's present use, and a beat hidden by landing read
