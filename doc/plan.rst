@@ -2037,6 +2037,16 @@ until a case shows it or a change removes it.
   that follows the flow's tail through those writes then steps on later,
   and the idle timer's report of the partial frame comes with the run's last
   write.
+* The check ahead, the second read-ahead segment and the run shortcuts were
+  placed once, with ``make flow-checks`` on their branch at commit d8d8674:
+  WNS -3.066 ns and TNS -3,504 ns over 2,697 endpoints. The RTL of commit
+  bde67ed, placed in the same way on the same day, gave WNS -4.602 ns (in
+  the parser's eleven_byte) and TNS -2,766 ns over 2,631 endpoints. The
+  worst paths of the branch end in the realigner's stock and word tags, and
+  most of the difference in the total is in the parser's cell words and the
+  realigner's word queue, which these changes do not feed. The check
+  ahead's own registers add 13 ns. Whether the rest is the placement's own
+  variation was not settled, since each design was placed only once.
 * The parse's record of the bus beats ahead of its cell register is right
   only because every word of a granted segment's cell comes over the bus
   after word 0 of the cell's present use, and a beat hidden by landing read
