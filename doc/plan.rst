@@ -2044,8 +2044,9 @@ until a case shows it or a change removes it.
   the parser's eleven_byte) and TNS -2,766 ns over 2,631 endpoints. The
   worst paths of the branch end in the realigner's stock and word tags, and
   most of the difference in the total is in the parser's cell words and the
-  realigner's word queue, which these changes do not feed. The check
-  ahead's own registers add 13 ns. Whether the rest is the placement's own
+  realigner's word queue, which these changes reach only through the
+  streaming flag (now an OR of two flops) and the read-ahead slot flags. The
+  check ahead's own registers add 13 ns. Whether the rest is the placement's own
   variation was not settled, since each design was placed only once.
 * The parse's record of the bus beats ahead of its cell register is right
   only because every word of a granted segment's cell comes over the bus
