@@ -1988,9 +1988,9 @@ until a case shows it or a change removes it.
   the testbench with 40 runs a probe: 30 probes of runs of two to ten
   segments of 9 to 60 bytes (four of them with up to three idle cycles
   between segments), four of two to five segments of 40 to 200 bytes, and
-  the two cases of a problem report (segments of 10, 32, 13 and 34 bytes,
-  and a 189-byte frame over nine segments of 16 to 54 bytes). All but three
-  give 11 to 14 cycles, and the report's cases 11. The three others give
+  two single runs (a 57-byte frame over segments of 10, 32, 13 and 34
+  bytes, and a 189-byte frame over nine segments of 16 to 54 bytes). All but
+  three give 11 to 14 cycles, and the two single runs 11. The three others give
   18, 36 and 41 cycles. Two of them have a segment too short to complete
   the MAC header that the segment before it ended in. The front end spends
   six or seven cycles on it (PARSE_DECIDE waits for the check on the cell
