@@ -63,7 +63,7 @@ module usr #(
   logic        cfg_cut_through;
   logic [15:0] cfg_loss_timeout;
   logic [15:0] cfg_idle_timeout;
-  logic [15:0] cfg_ct_wait;
+  logic [15:0] cfg_ct_wait_next;
   logic        tick;
   logic        count_segments_in;
   logic        count_crc_drop;
@@ -296,7 +296,7 @@ module usr #(
     .cfg_cut_through(cfg_cut_through),
     .cfg_loss_timeout(cfg_loss_timeout),
     .cfg_idle_timeout(cfg_idle_timeout),
-    .cfg_ct_wait(cfg_ct_wait),
+    .cfg_ct_wait_next(cfg_ct_wait_next),
     .tick(tick)
   );
 
@@ -608,7 +608,7 @@ module usr #(
     .init_active(extractor_init_active),
     .init_addr(extractor_init_addr),
     .tick(tick),
-    .cfg_ct_wait(cfg_ct_wait),
+    .cfg_ct_wait_next(cfg_ct_wait_next),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_flow(rel_flow),

@@ -133,7 +133,7 @@ module usr_extract_parse (
   output logic                         drop,
   input  logic                         other_ready,
   input  logic                         tick,
-  input  logic [15:0]                  cfg_ct_wait,
+  input  logic [15:0]                  cfg_ct_wait_next,
   output logic                         abort_request,
   input  logic                         abort_done,
   // status
@@ -680,11 +680,11 @@ module usr_extract_parse (
   // Held cut-through frame
 
   logic [16:0] wait_ticks;
+  logic [16:0] wait_ticks_next;
+  logic [16:0] wait_limit_next;
   logic        wait_over;
   logic        abort_now;
   logic        held_mine;
-
-  assign wait_over = wait_ticks >= (cfg_ct_wait == 16'd0 ? 17'h10000 : 17'(cfg_ct_wait));
   // The hold and the other flow's frame are registered here, so an abort
   // starts a cycle after the frame is held. The realigner checks again that
   // the frame is held before it ends it.
@@ -704,13 +704,26 @@ module usr_extract_parse (
   end
   assign held_mine = live_frame && held_flow == flow;
 
+  // The wait compare is made on the next count and the next CT_WAIT value
+  // and registered, so that it stays off the release take.
+  always_comb begin
+    wait_limit_next = cfg_ct_wait_next == 16'd0 ? 17'h10000 : 17'(cfg_ct_wait_next);
+    if (!held_seen || clear) begin
+      wait_ticks_next = '0;
+    end else if (tick && !wait_over) begin
+      wait_ticks_next = wait_ticks + 17'd1;
+    end else begin
+      wait_ticks_next = wait_ticks;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_ticks <= '0;
-    end else if (!held_seen || clear) begin
-      wait_ticks <= '0;
-    end else if (tick && !wait_over) begin
-      wait_ticks <= wait_ticks + 17'd1;
+      wait_over <= 1'b0;
+    end else begin
+      wait_ticks <= wait_ticks_next;
+      wait_over <= wait_ticks_next >= wait_limit_next;
     end
   end
 

@@ -16,7 +16,7 @@ module usr_extractor (
   input  logic               init_active,
   input  logic [8:0]         init_addr,
   input  logic               tick,
-  input  logic [15:0]        cfg_ct_wait,
+  input  logic [15:0]        cfg_ct_wait_next,
   // releases from the window manager
   input  logic               rel_valid,
   output logic               rel_ready,
@@ -1330,7 +1330,7 @@ module usr_extractor (
     .drop(fe_drop),
     .other_ready(other_ready),
     .tick(tick),
-    .cfg_ct_wait(cfg_ct_wait),
+    .cfg_ct_wait_next(cfg_ct_wait_next),
     .abort_request(abort_request),
     .abort_done(abort_done),
     .holding(fe_holding),

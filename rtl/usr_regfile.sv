@@ -41,7 +41,7 @@ module usr_regfile (
   output logic        cfg_cut_through,
   output logic [15:0] cfg_loss_timeout,
   output logic [15:0] cfg_idle_timeout,
-  output logic [15:0] cfg_ct_wait,
+  output logic [15:0] cfg_ct_wait_next,
   output logic        tick
 );
 
@@ -73,6 +73,7 @@ module usr_regfile (
   logic [REGISTERS-1:0] register_hit;
   logic [COUNTERS-1:0]  counter_hit;
   logic [15:0]          tick_prescale;
+  logic [15:0]          cfg_ct_wait;
   logic [15:0]          prescale_count;
   logic [COUNTERS-1:0]  counter_increment;
   logic [3:0]           config_load;
@@ -195,6 +196,10 @@ module usr_regfile (
       cfg_ct_wait <= access_wdata[15:0];
     end
   end
+
+  // The extractor compares its held-frame wait against CT_WAIT a cycle
+  // ahead, so it gets the value that the register holds from the next cycle.
+  assign cfg_ct_wait_next = config_load[2] ? access_wdata[15:0] : cfg_ct_wait;
 
   always_ff @(posedge config_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
