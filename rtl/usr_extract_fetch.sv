@@ -356,14 +356,13 @@ module usr_extract_fetch (
     wanted_stored = (8'hFF << first[5:3]) & ~(8'hFE << high);
   end
 
+  logic [7:0] wanted_live;
+
   always_comb begin
     logic [2:0] high;
     high = words_written == 4'd0 ? 3'd0 : 3'(words_written - 4'd1);
-    if (in_segment) begin
-      wanted = words_written > 4'(next_word) ? (8'hFF << next_word) & ~(8'hFE << high) : 8'h00;
-    end else begin
-      wanted = wanted_stored;
-    end
+    wanted_live = words_written > 4'(next_word) ? (8'hFF << next_word) & ~(8'hFE << high) : 8'h00;
+    wanted = in_segment ? wanted_live : wanted_stored;
     banks = wanted & ~got & ~ct_bank & ~snoop_now & ~snoop_next;
     need_read = banks != 8'h00;
   end
@@ -567,11 +566,22 @@ module usr_extract_fetch (
   // Nothing more will come from here for the current frame until the ingress
   // or the front end moves. What we read ahead does not count. A stop counts
   // once the reads of its last cell have landed.
+  // The test is made state by state, with the request terms that each state
+  // can raise. The walk is in a segment in FETCH_LIVE and FETCH_STEP and in
+  // no other state, so FETCH_LIVE takes the wanted words of the segment
+  // alone. This keeps the stop compare of a stored cell off the job end.
+  logic live_quiet;
+  logic [7:0] live_missing;
+
+  assign live_missing = wanted_live & ~got;
+  assign live_quiet = snoop_now == 8'h00 && !open_want
+                      && !((opened || open_want) && (live_missing & ~ct_bank & ~snoop_now & ~snoop_next) != 8'h00)
+                      && !(opened && cell_complete && live_missing == 8'h00);
+
   assign quiet = ahead || state == FETCH_PARK
-                 || (!reads_pending && snoop_now == 8'h00 && snoop_next == 8'h00 && !lag_valid && !link_waiting
-                     && !read_want && !link_want && !open_want
+                 || (!reads_pending && snoop_next == 8'h00 && !lag_valid && !link_waiting
                      && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC || state == FETCH_STOP
-                         || (state == FETCH_LIVE && !(opened && cell_complete && read_done))
+                         || (state == FETCH_LIVE && live_quiet)
                          || (state == FETCH_STEP && !view_past_next && !view_at_next)));
 
   // ---------------------------------------------------------------------------
