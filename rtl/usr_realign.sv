@@ -1091,23 +1091,28 @@ module usr_realign (
     assign slot_bytes[s] = {1'b0, end_index, 3'b000} + 7'(slot_end_count[s]) - 7'(from_byte);
   end
 
+  // The byte counts are summed as a tree rather than one after another.
   always_comb begin
     logic [1:0] index;
     logic       whole;
-    stock_total = 10'(left_count);
+    logic [3:0] queue_bytes [8];
+    logic [6:0] whole_bytes [4];
+    logic [9:0] queue_total;
+    logic [9:0] slot_total;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (3'(i) < word_count) begin
-        stock_total = stock_total + 10'(word_tag[i].where.count);
-      end
+      queue_bytes[i] = 3'(i) < word_count ? word_tag[i].where.count : 4'd0;
     end
+    queue_bytes[QUEUE_DEPTH] = 4'(left_count);
     whole = 1'b1;
     for (int k = 0; k < 4; k++) begin
       index = slot1 + 2'(k);
       whole = whole && slot_whole[index];
-      if (whole) begin
-        stock_total = stock_total + 10'(slot_bytes[index]);
-      end
+      whole_bytes[k] = whole ? slot_bytes[index] : 7'd0;
     end
+    queue_total = ((10'(queue_bytes[0]) + 10'(queue_bytes[1])) + (10'(queue_bytes[2]) + 10'(queue_bytes[3])))
+                  + ((10'(queue_bytes[4]) + 10'(queue_bytes[5])) + (10'(queue_bytes[6]) + 10'(queue_bytes[7])));
+    slot_total = (10'(whole_bytes[0]) + 10'(whole_bytes[1])) + (10'(whole_bytes[2]) + 10'(whole_bytes[3]));
+    stock_total = queue_total + slot_total;
   end
 
   assign stock_deep = stock_total >= 10'(8 * QUEUE_DEPTH) || word_full;
