@@ -20,6 +20,8 @@ module usr_extract_monitor (
   // segment seen so far
   output logic       segment_valid,
   output logic [2:0] segment_id,
+  output logic       next_valid,
+  output logic [2:0] next_id,
   output logic [8:0] segment_head,
   output logic [8:0] segment_cell,
   output logic [5:0] segment_index,
@@ -68,6 +70,20 @@ module usr_extract_monitor (
   assign starting_id = segment_id + 3'd1;
   assign starting_cell = ct_beat_cell;
   assign advancing_now = ct_beat_valid && !starting && ct_beat_cell != segment_cell && !clear;
+
+  // The record's flag and number in the next cycle, for matches made a
+  // cycle ahead
+  always_comb begin
+    next_valid = segment_valid;
+    next_id = segment_id;
+    if (clear) begin
+      next_valid = 1'b0;
+      next_id = '0;
+    end else if ((ct_beat_fail || ct_beat_valid) && starting) begin
+      next_valid = 1'b1;
+      next_id = segment_id + 3'd1;
+    end
+  end
 
   // Record lookup
   always_comb begin

@@ -85,6 +85,8 @@ module usr_extract_parse (
   // segment monitor
   input  logic                         segment_valid,
   input  logic [2:0]                   segment_id,
+  input  logic                         segment_next_valid,
+  input  logic [2:0]                   segment_next_id,
   input  logic [8:0]                   segment_head,
   input  logic [8:0]                   segment_cell,
   input  logic [5:0]                   segment_index,
@@ -383,7 +385,19 @@ module usr_extract_parse (
   logic        final_known;
   logic [8:0]  written;
 
-  assign segment_mine = segment_valid && segment_id == seg_id;
+  // The match with the monitor's record is made a cycle ahead from both
+  // sides' next values, because the record number fans out to most of the
+  // parser, the cell register and the realigner behind them.
+  logic seg_id_load;
+  assign seg_id_load = !clear && (take || (state == PARSE_GAP && !gap && segment && cut));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_mine <= 1'b0;
+    end else begin
+      segment_mine <= segment_next_valid && segment_next_id == (seg_id_load ? next_id : seg_id);
+    end
+  end
   assign segment_seen = segment_mine || before_valid;
   assign segment_over = !segment_mine || segment_ended;
   assign seen_broken = segment_mine ? segment_broken : before_broken;
