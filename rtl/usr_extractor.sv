@@ -158,6 +158,8 @@ module usr_extractor (
   // monitor
   logic        segment_valid;
   logic [2:0]  segment_id;
+  logic        segment_next_valid;
+  logic [2:0]  segment_next_id;
   logic [8:0]  segment_head;
   logic [8:0]  segment_cell;
   logic [5:0]  segment_index;
@@ -865,6 +867,7 @@ module usr_extractor (
   logic        recent_clk;
   logic [8:0]  recent_cell;
   logic [7:0]  recent_bank;
+  logic [2:0]  recent_word;
   logic        recent_last;
   logic [63:0] recent_data;
   logic        older_clk;
@@ -872,6 +875,7 @@ module usr_extractor (
   logic        older_last;
   logic [63:0] older_data;
   logic [7:0]  older_bank;
+  logic [2:0]  older_word;
 
   usr_clock_gate u_recent_gate (
     .clk(clk),
@@ -890,6 +894,7 @@ module usr_extractor (
   always_ff @(posedge recent_clk) begin
     recent_cell <= ct_beat_cell;
     recent_bank <= 8'h01 << ct_beat_word;
+    recent_word <= ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
   end
@@ -899,6 +904,7 @@ module usr_extractor (
     older_last <= recent_last;
     older_data <= recent_data;
     older_bank <= recent_bank;
+    older_word <= recent_word;
   end
 
   assign beat_cell[0] = recent_cell;
@@ -924,7 +930,13 @@ module usr_extractor (
   logic [7:0] fill_from_newer;
 
   assign fill_from_read = read_fill ? read_tag_banks[2] : 8'h00;
-  assign fill_from_newer = beat_valid[1] ? recent_bank & ~older_bank : recent_bank;
+  // The data selects decode a word number of their own, so that the 512
+  // fill multiplexers do not load the bank flops that the snoops start from.
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      fill_from_newer[w] = recent_word == 3'(w) && !(beat_valid[1] && older_word == 3'(w));
+    end
+  end
 
   // The front end sees read data first and a new beat when no read lands.
   logic [63:0] data_words [8];
@@ -1194,6 +1206,8 @@ module usr_extractor (
     .segment_broken(segment_broken),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
+    .next_valid(segment_next_valid),
+    .next_id(segment_next_id),
     .segment_head(segment_head),
     .segment_cell(segment_cell),
     .segment_index(segment_index),
@@ -1287,6 +1301,8 @@ module usr_extractor (
     .free_ready(fe_free_ready),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
+    .segment_next_valid(segment_next_valid),
+    .segment_next_id(segment_next_id),
     .segment_head(segment_head),
     .segment_cell(segment_cell),
     .segment_index(segment_index),
