@@ -805,6 +805,25 @@ module usr_extractor (
     end
   end
 
+  // A fetcher read that lands, and its words, in flops of their own for the
+  // same reason. The snoops and the realigner's bypass start from them, and
+  // the read tag keeps the other loads.
+  logic       read_fill;
+  logic [7:0] read_fill_banks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fill <= 1'b0;
+      read_fill_banks <= '0;
+    end else if (clear) begin
+      read_fill <= 1'b0;
+      read_fill_banks <= '0;
+    end else begin
+      read_fill <= read_tag_owner[1] == 2'd1;
+      read_fill_banks <= read_tag_owner[1] == 2'd1 ? read_tag_banks[1] : 8'h00;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag_owner[0] <= '0;
@@ -848,7 +867,6 @@ module usr_extractor (
   logic        beat_last [2];
   logic [63:0] beat_data [2];
   logic [7:0]  snoop_mask [2];
-  logic        read_fill;
   logic [63:0] fill_words [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -916,10 +934,9 @@ module usr_extractor (
   assign beat_data[0] = recent_data;
   assign beat_data[1] = older_data;
 
-  assign read_fill = read_tag_owner[2] == 2'd1;
   assign fill_valid = read_fill || snoop_mask[0] != 8'h00 || snoop_mask[1] != 8'h00;
   assign fill_slot = read_fill ? read_tag_slot[2] : fetch_slot;
-  assign fill_mask = (read_fill ? read_tag_banks[2] : 8'h00) | snoop_mask[0] | snoop_mask[1];
+  assign fill_mask = read_fill_banks | snoop_mask[0] | snoop_mask[1];
 
   // A fill never takes one word from both a read and a beat, and a newer
   // beat gives way to an older one of the same word, so each word's data is
@@ -929,7 +946,7 @@ module usr_extractor (
   logic [7:0] fill_from_read;
   logic [7:0] fill_from_newer;
 
-  assign fill_from_read = read_fill ? read_tag_banks[2] : 8'h00;
+  assign fill_from_read = read_fill_banks;
   // The data selects decode a word number of their own, so that the 512
   // fill multiplexers do not load the bank flops that the snoops start from.
   always_comb begin
@@ -1482,6 +1499,9 @@ module usr_extractor (
     .fill_slot(fill_slot),
     .fill_mask(fill_mask),
     .fill_data(fill_words),
+    .fill_read(read_fill),
+    .fill_read_slot(read_tag_slot[2]),
+    .fill_read_mask(read_fill_banks),
     .job_push(job_push),
     .job_flow(job_push_flow),
     .job_head(job_push_head),

@@ -28,6 +28,10 @@ module usr_realign (
   input  logic [1:0]                   fill_slot,
   input  logic [7:0]                   fill_mask,
   input  logic [63:0]                  fill_data [8],
+  // the fetcher read among the fills, from flops
+  input  logic                         fill_read,
+  input  logic [1:0]                   fill_read_slot,
+  input  logic [7:0]                   fill_read_mask,
   // jobs, in the order of their first slots
   input  logic                         job_push,
   input  logic [7:0]                   job_flow,
@@ -447,6 +451,14 @@ module usr_realign (
   assign last1 = (read_word & (end1 | 8'h80)) != 8'd0;
   assign count1 = ((read_word & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8) - 4'(low1);
   assign valid1 = usable1 && ((have1 & read_word) != 8'd0 || fill_hit1);
+
+  // The same without the snoops. While the fetcher is quiet it snoops only
+  // when it reads ahead, and then into a slot that is still speculative, at
+  // which the read point is never usable. So the job end can leave the
+  // snoop decision out.
+  logic valid1_read;
+  assign valid1_read = usable1 && ((have1 & read_word) != 8'd0
+                                   || (fill_read && read_slot[fill_read_slot] && (fill_read_mask & read_word) != 8'd0));
 
   assign last2 = (word_after & (end1 | 8'h80)) != 8'd0;
   assign count2 = (word_after & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8;
@@ -1012,7 +1024,7 @@ module usr_realign (
 
   // Nothing more on the way
   logic nothing_behind;
-  assign nothing_behind = fetch_quiet && !own_c && (gather_job != job_number_now || !(valid1 && !new_job));
+  assign nothing_behind = fetch_quiet && !own_c && (gather_job != job_number_now || !(valid1_read && !new_job));
 
   // The front end drops the rest of this job's flow, so once the complete
   // frames have gone (or frames of a lost segment past them), what is behind
