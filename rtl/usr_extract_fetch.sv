@@ -108,6 +108,7 @@ module usr_extract_fetch (
   input  logic [8:0]                   beat_cell [2],
   input  logic [7:0]                   beat_bank [2],
   input  logic                         beat_last [2],
+  input  logic                         beat_match [2],
   input  logic                         read_fill,
   input  logic [1:0]                   read_fill_slot,
   output logic [7:0]                   snoop_mask [2],
@@ -376,13 +377,17 @@ module usr_extract_fetch (
   // are of one word (a segment that ends in the first word of a cell, and the
   // next one's header), the newer beat waits a cycle, so that the fill data
   // of each word can be picked from the banks alone.
+  // The beats' cells are compared with ours in the cycle before, from the
+  // next values of the beat registers. The walk moves only in a cycle in
+  // which no cell is open, and stays for at least one cycle before its cell
+  // opens, so the compare is current whenever a snoop is possible.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [7:0] bit_mask;
       bit_mask = beat_bank[b];
       snoop_mask[b] = 8'h00;
       if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened
-          && beat_cell[b] == walk_cell && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
+          && beat_match[b] && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
           && (!read_fill || read_fill_slot == slot)
           && (closed || !beat_last[b])
           && !(b == 0 && beat_valid[1] && (beat_bank[0] & beat_bank[1]) != 8'h00)) begin

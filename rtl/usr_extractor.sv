@@ -925,6 +925,19 @@ module usr_extractor (
     older_word <= recent_word;
   end
 
+  // Each beat's cell against the fetcher's cell, a cycle ahead
+  logic beat_match [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_match[0] <= 1'b0;
+      beat_match[1] <= 1'b0;
+    end else begin
+      beat_match[0] <= (ct_beat_valid ? ct_beat_cell : recent_cell) == open_cell;
+      beat_match[1] <= (beat_valid[0] ? recent_cell : older_cell) == open_cell;
+    end
+  end
+
   assign beat_cell[0] = recent_cell;
   assign beat_cell[1] = older_cell;
   assign beat_bank[0] = recent_bank;
@@ -1464,6 +1477,7 @@ module usr_extractor (
     .beat_cell(beat_cell),
     .beat_bank(beat_bank),
     .beat_last(beat_last),
+    .beat_match(beat_match),
     .read_fill(read_fill),
     .read_fill_slot(read_tag_slot[2]),
     .snoop_mask(snoop_mask),
