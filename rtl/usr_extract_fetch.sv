@@ -109,8 +109,7 @@ module usr_extract_fetch (
   input  logic [7:0]                   beat_bank [2],
   input  logic                         beat_last [2],
   input  logic                         beat_match [2],
-  input  logic                         read_fill,
-  input  logic [1:0]                   read_fill_slot,
+  input  logic                         read_elsewhere,
   output logic [7:0]                   snoop_mask [2],
   output logic [1:0]                   snoop_slot,
   // status
@@ -388,7 +387,7 @@ module usr_extract_fetch (
       snoop_mask[b] = 8'h00;
       if (beat_valid[b] && state == FETCH_LIVE && in_segment && opened
           && beat_match[b] && ((8'hFF << next_word) & ~got & bit_mask) != 8'h00
-          && (!read_fill || read_fill_slot == slot)
+          && !read_elsewhere
           && (closed || !beat_last[b])
           && !(b == 0 && beat_valid[1] && (beat_bank[0] & beat_bank[1]) != 8'h00)) begin
         snoop_mask[b] = bit_mask;

@@ -807,20 +807,25 @@ module usr_extractor (
 
   // A fetcher read that lands, and its words, in flops of their own for the
   // same reason. The snoops and the realigner's bypass start from them, and
-  // the read tag keeps the other loads.
+  // the read tag keeps the other loads. Whether the read lands in a slot
+  // other than the fetcher's is worked out from the slot it will have.
   logic       read_fill;
   logic [7:0] read_fill_banks;
+  logic       read_elsewhere;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_fill <= 1'b0;
       read_fill_banks <= '0;
+      read_elsewhere <= 1'b0;
     end else if (clear) begin
       read_fill <= 1'b0;
       read_fill_banks <= '0;
+      read_elsewhere <= 1'b0;
     end else begin
       read_fill <= read_tag_owner[1] == 2'd1;
       read_fill_banks <= read_tag_owner[1] == 2'd1 ? read_tag_banks[1] : 8'h00;
+      read_elsewhere <= read_tag_owner[1] == 2'd1 && read_tag_slot[1] != (open_valid ? slot_next : fetch_slot);
     end
   end
 
@@ -1478,8 +1483,7 @@ module usr_extractor (
     .beat_bank(beat_bank),
     .beat_last(beat_last),
     .beat_match(beat_match),
-    .read_fill(read_fill),
-    .read_fill_slot(read_tag_slot[2]),
+    .read_elsewhere(read_elsewhere),
     .snoop_mask(snoop_mask),
     .snoop_slot(fetch_slot),
     .owner_valid(fetch_owner_valid),
