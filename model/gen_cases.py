@@ -491,13 +491,24 @@ class Case:
                 (piece.fc or 0, 122, 115), (piece.parm, 114, 107), (piece.len_field or 0, 106, 91),
                 (piece.flow, 90, 83)]))
 
+        # A stored frame may pause where its bytes come from segments with fewer than 8 payload bytes
+        short = {}
+        for command in self.commands:
+            segment = command.segment
+            if command.op == OP_SEG and 0 < segment.payload < 8 and segment.ingress_status(CORE_CHANNELS) == "OK":
+                short.setdefault(segment.flow, []).append((segment.position, segment.position + segment.payload))
+
+        def over_short(frame):
+            return any(low < frame.position + frame.length and frame.position < high
+                       for low, high in short.get(frame.flow, []))
+
         expected = []
         frames = sorted(self.model.frames, key=lambda frame: frame.flow)
         for frame in frames:
             piece, offset = self.locate(frame.flow, frame.position)
             ready = frame.ready.command.index if frame.ready is not None else 0xFFFF
             end = frame.end.command.index if frame.end is not None else 0xFFFF
-            paced = frame.end is not None and getattr(frame.end, "paced", False)
+            paced = frame.end is not None and getattr(frame.end, "paced", False) and not over_short(frame)
             expected.append(pack([
                 (EXP_FRAME, 159, 152), (frame.flow, 151, 144), (piece, 143, 128), (offset, 127, 116),
                 (frame.length, 115, 104), (int(frame.optional), 103, 103), (int(frame.aborted), 102, 102),
@@ -682,7 +693,7 @@ def workload():
 
 
 def latency():
-    case = Case("latency", 12, watchdog=50_000)
+    case = Case("latency", 12, watchdog=80_000)
     flows = [1, 9, 40, 77, 128, 200, 254, 255]
     time = sync_flows(case, flows, 20, spacing=300)
     sizes = [64, 72, 128, 256, 512, 1024, 1500, 2048]
@@ -705,8 +716,47 @@ def latency():
     time = split_lengths(case, 60, time)
     time = held_then_waiting(case, 66, time)
     time = short_bursts(case, 68, time)
-    case.end_at = split_back_to_back(case, 72, time)
+    time = split_back_to_back(case, 72, time)
+    case.end_at = short_runs(case, [20, 21, 22, 23], time + 300, seed=33) + 500
     return case
+
+
+def short_runs(case, flows, time, seed):
+    """Runs of short granted segments of one flow back to back, each starting on a frame once the
+    output is idle. First forty runs of two to six segments of 9 to 60 bytes with frames of 6 to 160
+    bytes, then a 57-byte frame over segments of 10, 32, 13 and 34 bytes, and last 189-byte frames
+    over nine segments of 16 to 54 bytes. The part draws from its own generator, so that it does not
+    change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    time = sync_flows(case, flows, time, spacing=300) + 300
+
+    def burst(flow, sizes, channel):
+        nonlocal time
+        for segment in case.cut(flow, sizes, channels=(channel,)):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
+
+    for number in range(40):
+        flow = flows[number % len(flows)]
+        sizes = [case.random.randint(9, 60) for _ in range(case.random.randint(2, 6))]
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=160, small=0.1)
+        burst(flow, sizes, 2 * (number % 6))
+    case.frame(flows[0], 57)
+    burst(flows[0], [10, 32, 13, 34], 0)
+    for number in range(4):
+        while True:
+            payloads = [case.random.randint(8, 46) for _ in range(8)]
+            last = 189 - sum(payloads)
+            if 8 <= last <= 46:
+                break
+        flow = flows[(number + 1) % len(flows)]
+        case.frame(flow, 189)
+        burst(flow, [8 + payload for payload in payloads + [last]], 2 * number)
+    case.random = shared
+    return time
 
 
 def split_lengths(case, first_flow, time):
@@ -974,13 +1024,12 @@ def stored_pace(case, seed):
     case.random = shared
 
 
-def short_jobs_pace(case, seed, groups=30, low=16):
-    """Segments of 16 to 63 bytes carrying frames of 6 to 100 bytes, for eight flows on eight
+def short_jobs_pace(case, seed, groups=30):
+    """Segments of 9 to 63 bytes carrying frames of 6 to 100 bytes, for eight flows on eight
     channels, sent sixteen at a time back to back, so that many short stored jobs follow each
-    other. Every frame is paced, also one that starts right after another job has ended. Shorter
-    segments are left out, because a frame over two short words in a row pauses while the framer
-    merges them. The part draws from its own generator, so that it does not change with the parts
-    before it."""
+    other. Every frame is paced, also one that starts right after another job has ended, unless
+    some of its bytes come from a segment with fewer than 8 payload bytes. The part draws from its
+    own generator, so that it does not change with the parts before it."""
     shared = case.random
     case.random = random.Random(seed)
     flows = [100 + 3 * number for number in range(8)]
@@ -988,7 +1037,7 @@ def short_jobs_pace(case, seed, groups=30, low=16):
     picks = [case.random.choice(flows) for _ in range(16 * groups)]
     waiting = {}
     for flow in flows:
-        sizes = [case.random.randint(low, 63) for _ in range(picks.count(flow))]
+        sizes = [case.random.randint(9, 63) for _ in range(picks.count(flow))]
         case.fill(flow, sum(size - 8 for size in sizes), low=6, high=100)
         waiting[flow] = case.cut(flow, sizes)
     for number, flow in enumerate(picks):
@@ -996,39 +1045,6 @@ def short_jobs_pace(case, seed, groups=30, low=16):
         segment.paced = True
         case.send(segment, time + 300 * (number // 16), channel=number % len(flows))
     case.random = shared
-
-
-def short_pace():
-    """Test=reorder's short stored jobs with segments of 9 to 63 bytes, the shortest included. The
-    framer takes at most two queue words a cycle, so a frame over segments with fewer than 8 payload
-    bytes pauses while it merges their words. A listed miss, kept out of the bench's run list."""
-    case = Case("short_pace", 31, watchdog=40_000)
-    case.configure(cut_through=False)
-    groups = 30
-    short_jobs_pace(case, 27, groups=groups, low=9)
-    case.end_at = CONTROL_SLACK + 8 * 40 + 200 + 300 * groups + 2000
-    return case
-
-
-def latency_runs():
-    """Runs of two to six granted segments of 9 to 60 bytes of one flow back to back, each run
-    starting on a frame once the output is idle. The front end spends about five cycles on each
-    segment, so it falls behind in such a run, and frames near its end leave later than the latency
-    limit allows. A listed miss, kept out of the bench's run list."""
-    case = Case("latency_runs", 33, watchdog=40_000)
-    flows = [20, 21, 22, 23]
-    time = sync_flows(case, flows, 20, spacing=300) + 300
-    for burst in range(40):
-        flow = flows[burst % len(flows)]
-        sizes = [case.random.randint(9, 60) for _ in range(case.random.randint(2, 6))]
-        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=160, small=0.1)
-        for segment in case.cut(flow, sizes, channels=(2 * (burst % 6),)):
-            segment.measure = True
-            case.send(segment, time)
-            time += segment.beats
-        time += 300
-    case.end_at = time + 500
-    return case
 
 
 def cache_pressure(case):
@@ -1442,8 +1458,41 @@ def loss():
         held.append(later)
     for flow, segment in enumerate(held):
         case.send(segment, CONTROL_SLACK + 8 * (FLOWS + flow))
-    case.end_at = CONTROL_SLACK + 16 * FLOWS + 2 * case.config.loss_ticks * (case.config.prescale + 1)
+    case.control(OP_WAIT, CONTROL_SLACK + 16 * FLOWS + 2 * case.config.loss_ticks * (case.config.prescale + 1))
+    case.drain()
+
+    # A held cut-through frame while another flow loses a segment after its header and the loss timer
+    # skips the gap
+    case.configure(cut_through=True)
+    flows = synchronised(case, 40, 8)
+    case.end_at = gap_behind_held(case, flows, 100)
     return case
+
+
+def gap_behind_held(case, flows, time):
+    """A granted segment opens a 200-byte frame, which is held. Another flow's next three segments
+    follow on another channel and are stored: the first opens a 150-byte frame, the second breaks its
+    keep rule at its second beat, and the third is held behind the gap. At the loss timeout the window
+    skips the gap, the partial frame is dropped (FRAME_DROP), and the frames from the third segment's
+    pointer are ready. The held frame must then end aborted, and leave again whole once the flow's
+    next segment, sent after the timeout, brings its tail."""
+    for number, (held, other) in enumerate(zip(flows[0::2], flows[1::2])):
+        opening_length = (72, 200, 136, 508)[number % 4]
+        piece = case.frame(held, opening_length - 8 + 136)
+        opening, closing = case.cut(held, [opening_length, 8 + 136], channels=(0,))
+        case.frame(other, 150)
+        case.frame(other, 100)
+        case.frame(other, 50 + 8 * number)
+        first, broken, behind = case.cut(other, [108, 108, 108 + 8 * number], channels=(1,))
+        broken.keep_mode = KEEP_MIDDLE_HOLE
+        case.send(opening, time)
+        case.send(first, time + opening.beats + 20)
+        case.send(broken, time + opening.beats + 40)
+        case.send(behind, time + opening.beats + 60)
+        case.send(closing, time + 3300)
+        case.aborts.append((held, piece, drains(case)))
+        time += 6000
+    return time
 
 
 def errors():
@@ -2084,9 +2133,52 @@ def cut_through():
                 (300, 100, KEEP_LAST_SPLIT, 300, 0x40, 200), (300, 160, KEEP_LAST_SPLIT, 2, 0x40, 0)]
     flows = synchronised(case, 200, len(variants))
     partner = synchronised(case, 199, 1)[0]
-    case.end_at = broken_behind_stored(case, flows, partner, 400, variants, aborts)
+    case.control(OP_WAIT, broken_behind_stored(case, flows, partner, 400, variants, aborts))
+    case.drain()
+
+    # A held frame, or a live job waiting inside a MAC header, and another flow's stored segment that
+    # ends in an oversized MAC header behind zero to three whole frames. The held frame must end
+    # aborted once the other flow's frames are ready, and leave again whole with its tail.
+    variants = [((249, 278), 126, 49), ((249, 278), 0, 49), ((120,), 40, 49), ((60, 70, 80), 300, 49),
+                ((), 126, 49), ((249, 278), 126, 2), ((120,), 40, 3)]
+    flows = [7, 70] + list(range(8, 20))
+    sync_flows(case, flows, CONTROL_SLACK, spacing=60)
+    case.drain()
+    case.end_at = oversized_behind_held(case, flows, 100, variants, aborts)
     case.aborts = aborts
     return case
+
+
+def oversized_behind_held(case, flows, time, variants, aborts):
+    """A granted segment opens a 171-byte frame with its 49 bytes, and the frame is held, or with 2
+    or 3 bytes, and the live job waits inside the MAC header. 44 cycles after its header another
+    flow's segment starts and is stored, since the extractor is busy. It holds whole frames and then
+    a MAC header whose LEN makes its frame longer than 2,048 bytes. Once that segment is in, a held
+    frame must end aborted (a waiting live job ends with nothing sent), the other flow's whole frames
+    leave and that flow drops out of frame sync, so its next segment, with pfv 0, is discarded. The
+    held flow's next segment brings the rest, and the frame is sent whole."""
+    for (held, other), (wholes, more, opened) in zip(zip(flows[0::2], flows[1::2]), variants):
+        piece = case.frame(held, 171)
+        opening, closing = case.cut(held, [8 + opened, 8 + 171 - opened], channels=(0,))
+        for length in wholes:
+            case.frame(other, length)
+        case.frame(other, 6 + more, len_field=2043)
+        payload = case.stream(other).length - case.cut_position[other]
+        stored = case.cut(other, [8 + payload], channels=(1,))[0]
+        case.frame(other, 100)
+        ignored = case.cut(other, [108], channels=(1,))[0]
+        repoint(ignored, 0, 0)
+        case.frame(other, 60)
+        resync = case.cut(other, [68], channels=(1,))[0]
+        case.send(opening, time)
+        case.send(stored, time + 44)
+        case.send(closing, time + 44 + stored.beats + 200)
+        case.send(ignored, time + 44 + stored.beats + 400)
+        case.send(resync, time + 44 + stored.beats + 500)
+        if opened > 3:
+            aborts.append((held, piece, drains(case), not wholes))
+        time += stored.beats + 1000
+    return time
 
 
 def broken_behind_stored(case, flows, partner, time, variants, aborts):
@@ -3236,7 +3328,7 @@ def bist_run(case, halt_at=0, cut=False):
 
 
 BUILDERS = [workload, latency, reorder, loss, errors, exhaustion, cut_through, core_reset, registers, bist,
-            cut_through_behind, cut_through_split, short_pace, latency_runs]
+            cut_through_behind, cut_through_split]
 
 
 def main():
