@@ -1556,9 +1556,9 @@ flip-flop, so a wide data register that loads only now and then (the word
 store's assembly words, the realigner's slot words, the extractor's beat
 registers and header entries, and the parse's records of the bus and its
 read-ahead cell words) loads on a clock gate per word rather than through
-a mux per bit. Synthesis of the RTL of run int4 gives 90,831 logic cells
-besides buffers and ties and 24,208 registers (``make flow-synth``, then
-sign-off's size check), 2,169 under the specification's ceiling. Channels 12 to 31 in
+a mux per bit. Synthesis of the RTL of run timing4 gives 89,964 logic
+cells besides buffers and ties and 24,228 registers (``make flow-synth``,
+then sign-off's size check), 3,036 under the specification's ceiling. Channels 12 to 31 in
 ``s_axis_tuser[4:0]`` are invalid and are dropped as channel errors.
 
 
@@ -2039,3 +2039,18 @@ until a case shows it or a change removes it.
   reached by none of the twelve runs. The frame end that waited for the
   return queue came only on other seeds of the workload's traffic, and no
   bench case shows it.
+* Three terms that the extractor's timing repair shortened rest on
+  invariants read from the RTL rather than proven. The fetcher's ``quiet``
+  takes the segment's wanted words alone in FETCH_LIVE, because the walk is
+  in a segment in FETCH_LIVE and FETCH_STEP and in no other state. The
+  snoops take the beat cell compares from the cycle before, because a cell
+  of the walk is open only from the second cycle after the walk has moved.
+  The realigner's ``nothing_behind`` leaves the snoops out, because a quiet
+  fetcher snoops only while it reads ahead, into a speculative slot that the
+  read point never uses. Each was run once through the twelve bench runs
+  beside the logic it replaced, with no difference in any cycle (run timing4
+  in the run records).
+* The bench does not notice when the parser's registered match with the
+  monitor's segment record skips the load of ``next_id``. That variant
+  differed from the compare in 379 cycles of test=cut_through, which still
+  passed.

@@ -278,3 +278,14 @@ router's own count where a run has reached it.
      - 124,790
      - 3894.72 x 2434.32
      - `The output-pace and latency mends, placed <int4.rst>`_
+   * - timing4
+     - commit 9988a79 (the extractor's deep paths cut), six threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -2.439
+     - -2294.3
+     - not run
+     - not routed
+     - not routed
+     - 122,302
+     - 3895.20 x 2434.32
+     - `The extractor's deep paths cut, placed <timing.rst>`_

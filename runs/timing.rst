@@ -1,0 +1,190 @@
+=====================================================
+Run timing4: the extractor's deep paths cut, placed
+=====================================================
+
+Run timing4 takes the RTL of commit 9988a79 through synthesis and detailed
+placement with ``make flow-checks``, six threads. Runs timing1 to timing3
+are the same flow on earlier commits of the same series, and each was read
+before the next set of changes was made. For every placed database we sorted
+the failing endpoints by register and start register, and for the worst
+path of each group we listed the registers in the fan-in of every gate on
+it. That names the RTL terms along a path whose nets synthesis has renamed.
+The script that does this reads the placed database through the flow's
+``run`` target and is not part of the repository.
+
+.. code-block:: text
+
+   Placed, slow corner, func: WNS -2.439 ns, TNS -2294.341 ns, 122302 instances
+   Placed checks in func passed
+   Placed checks in shift passed
+   Placed checks in capture passed
+   Placed checks in mbist passed
+
+Causes and changes
+==================
+
+In run int4 most failing paths ran through the realigner's job end.
+``job_ends`` loads the job registers and, through ``over``, every register of
+the fetcher, and the placer drives it through a chain of nine buffers
+(2.6 ns). It waited on the fetcher's ``quiet``, and ``quiet`` took the
+stored cell's stop compare (``walk_cell`` against the ready cell), the
+wanted words, the snoops and the read request one after another. We now
+work out ``quiet`` state by state, with the segment's wanted words alone in
+FETCH_LIVE, and ``nothing_behind`` leaves out the snoops, which cannot meet
+a usable read point while the fetcher is quiet (the plan's Weaknesses gives
+the reasoning). The snoops themselves now take the beat cell compares and
+the check for a read into another slot from flops set a cycle ahead, and a
+landing fetcher read comes from flops of its own rather than from the read
+tag, whose decode loaded 3,400 endpoints.
+
+The ``CT_WAIT`` compare (17 bits, 3.5 ns) ran through ``abort_now`` and
+``rel_ready`` into the load enables of the parser's 512-bit cell register.
+The register file now gives the value ``CT_WAIT`` holds from the next cycle,
+and the parser registers the compare of the next count against it, so
+``wait_over`` is the same in every cycle and comes from a flop.
+
+In run timing1 the cell register and the realigner's queue words failed
+from the monitor's ``segment_id`` (1,570 endpoints). The parser compared it
+with its own segment number in every use, in front of ``lost_now``, ``stop``
+and the head cell landing. The monitor now gives its record's next flag and
+number, and the parser registers the match against the number it will
+have. The realigner's stock count went from eleven adders in a row to a
+tree, and the fill data selects decode word numbers of their own, which
+took 512 loads off ``recent_bank`` (its clock-to-output was 1.48 ns).
+
+Each change was checked with the twelve bench runs, which gave the same
+cycle counts and figures as before. The four that replace a compare or a
+term by a register or rest on an invariant were also run once beside the
+logic they replace, with a check in every cycle. None saw a difference, and
+each saw differences when its term was broken on purpose (the commit
+messages give the counts).
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Placed instances
+     - Logic cells
+   * - int4 (eight threads)
+     - 262399f
+     - -2.921
+     - -2989.5
+     - 2,586
+     - 124,790
+     - 90,831
+   * - timing1
+     - 80918c0
+     - -3.137
+     - -3428.4
+     - 2,934
+     - 126,691
+     - 90,997
+   * - timing2
+     - 087e392
+     - -3.174
+     - -3418.3
+     - 2,643
+     - 124,751
+     - 90,753
+   * - timing3
+     - f83f199
+     - -2.836
+     - -3559.0
+     - 2,648
+     - 122,545
+     - 90,559
+   * - timing4
+     - 9988a79
+     - -2.439
+     - -2294.3
+     - 2,416
+     - 122,302
+     - 89,964
+
+Logic cells are sign-off's size figure after ``make flow-synth`` (at most
+93,000). The worst slack and the total over each group of endpoints, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - int4 worst
+     - timing4 worst
+     - int4 total
+     - timing4 total
+   * - realigner ``held_flow``
+     - -2.921
+     - -1.052
+     - -23.1
+     - -7.7
+   * - fetcher ``got``
+     - -2.878
+     - -1.787
+     - -22.8
+     - -14.1
+   * - realigner ``job``
+     - -2.545
+     - -1.632
+     - -175.0
+     - -105.6
+   * - parser ``cell_words``
+     - -2.306
+     - -0.935
+     - -564.4
+     - -159.8
+   * - realigner ``word_tag``
+     - -2.575
+     - -1.628
+     - -359.8
+     - -357.5
+   * - realigner ``word_data``
+     - -1.505
+     - -1.619
+     - -464.6
+     - -546.7
+   * - realigner ``stock``
+     - -2.195
+     - -0.239
+     - -20.9
+     - -0.9
+   * - parser ``eleven_byte``
+     - -1.910
+     - -1.599
+     - -108.9
+     - -84.5
+   * - fetcher ``seen_index``
+     - -2.594
+     - -2.439
+     - -15.1
+     - -13.7
+
+What is still open
+==================
+
+The goal of -1.441 ns is missed by 1.0 ns. The worst paths of timing4
+start at the fetcher's ``state`` (576 endpoints, worst -2.439 ns) and run
+through ``snoop_next``, which still compares the newer beat's cell with
+``walk_cell`` in the same cycle, into ``quiet``, the job end and ``over``,
+and end at the fetcher's segment record and walk registers. The parser's
+flow number (967 endpoints, worst -1.619 ns) is compared with the head of
+the release queue in ``lost_now`` and reaches the realigner's queue words
+through ``stop`` and the frame start. The parser's ``eleven_byte`` family
+moves with placement alone: -1.910, -3.137, -2.328, -2.836 and -1.599 ns
+over the five runs with no change to its logic, and the window manager's
+``match_b_flow`` went from -0.455 ns in int4 to -2.402 ns in timing1 the
+same way. A run of one commit therefore says little about a single path.
+
+Run int4 used eight threads and these runs six, which changes the placer's
+result. The TNS of timing1 to timing3 rose while the groups that the
+changes aimed at fell, and we have not separated the two effects. The
+merge of main at bde67ed into this series (commit 15f35cd) has not been
+placed. Nothing here went through the clock tree, routing or
+``signoff run --early``, and the mutant and coverage checks were not run on
+these commits.
