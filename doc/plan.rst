@@ -2044,7 +2044,7 @@ until a case shows it or a change removes it.
   takes the segment's wanted words alone in FETCH_LIVE, because the walk is
   in a segment in FETCH_LIVE and FETCH_STEP and in no other state. The
   snoops take the beat cell compares from the cycle before, because a cell
-  of the walk is open only from the second cycle after the walk has moved.
+  is open at the earliest in the second cycle of the walk on it.
   The realigner's ``nothing_behind`` leaves the snoops out, because a quiet
   fetcher snoops only while it reads ahead, into a speculative slot that the
   read point never uses. Each was run once through the twelve bench runs
