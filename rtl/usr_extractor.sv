@@ -16,7 +16,7 @@ module usr_extractor (
   input  logic               init_active,
   input  logic [8:0]         init_addr,
   input  logic               tick,
-  input  logic [15:0]        cfg_ct_wait,
+  input  logic [15:0]        cfg_ct_wait_next,
   // releases from the window manager
   input  logic               rel_valid,
   output logic               rel_ready,
@@ -176,6 +176,8 @@ module usr_extractor (
   // monitor
   logic        segment_valid;
   logic [2:0]  segment_id;
+  logic        segment_next_valid;
+  logic [2:0]  segment_next_id;
   logic [8:0]  segment_head;
   logic [8:0]  segment_cell;
   logic [5:0]  segment_index;
@@ -824,6 +826,30 @@ module usr_extractor (
     end
   end
 
+  // A fetcher read that lands, and its words, in flops of their own for the
+  // same reason. The snoops and the realigner's bypass start from them, and
+  // the read tag keeps the other loads. Whether the read lands in a slot
+  // other than the fetcher's is worked out from the slot it will have.
+  logic       read_fill;
+  logic [7:0] read_fill_banks;
+  logic       read_elsewhere;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fill <= 1'b0;
+      read_fill_banks <= '0;
+      read_elsewhere <= 1'b0;
+    end else if (clear) begin
+      read_fill <= 1'b0;
+      read_fill_banks <= '0;
+      read_elsewhere <= 1'b0;
+    end else begin
+      read_fill <= read_tag_owner[1] == 2'd1;
+      read_fill_banks <= read_tag_owner[1] == 2'd1 ? read_tag_banks[1] : 8'h00;
+      read_elsewhere <= read_tag_owner[1] == 2'd1 && read_tag_slot[1] != (open_valid ? slot_next : fetch_slot);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag_owner[0] <= '0;
@@ -867,7 +893,6 @@ module usr_extractor (
   logic        beat_last [2];
   logic [63:0] beat_data [2];
   logic [7:0]  snoop_mask [2];
-  logic        read_fill;
   logic [63:0] fill_words [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -886,6 +911,7 @@ module usr_extractor (
   logic        recent_clk;
   logic [8:0]  recent_cell;
   logic [7:0]  recent_bank;
+  logic [2:0]  recent_word;
   logic        recent_last;
   logic [63:0] recent_data;
   logic        older_clk;
@@ -893,6 +919,7 @@ module usr_extractor (
   logic        older_last;
   logic [63:0] older_data;
   logic [7:0]  older_bank;
+  logic [2:0]  older_word;
 
   usr_clock_gate u_recent_gate (
     .clk(clk),
@@ -911,6 +938,7 @@ module usr_extractor (
   always_ff @(posedge recent_clk) begin
     recent_cell <= ct_beat_cell;
     recent_bank <= 8'h01 << ct_beat_word;
+    recent_word <= ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
   end
@@ -920,6 +948,20 @@ module usr_extractor (
     older_last <= recent_last;
     older_data <= recent_data;
     older_bank <= recent_bank;
+    older_word <= recent_word;
+  end
+
+  // Each beat's cell against the fetcher's cell, a cycle ahead
+  logic beat_match [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_match[0] <= 1'b0;
+      beat_match[1] <= 1'b0;
+    end else begin
+      beat_match[0] <= (ct_beat_valid ? ct_beat_cell : recent_cell) == open_cell;
+      beat_match[1] <= (beat_valid[0] ? recent_cell : older_cell) == open_cell;
+    end
   end
 
   assign beat_cell[0] = recent_cell;
@@ -931,10 +973,9 @@ module usr_extractor (
   assign beat_data[0] = recent_data;
   assign beat_data[1] = older_data;
 
-  assign read_fill = read_tag_owner[2] == 2'd1;
   assign fill_valid = read_fill || snoop_mask[0] != 8'h00 || snoop_mask[1] != 8'h00;
   assign fill_slot = read_fill ? read_tag_slot[2] : fetch_slot;
-  assign fill_mask = (read_fill ? read_tag_banks[2] : 8'h00) | snoop_mask[0] | snoop_mask[1];
+  assign fill_mask = read_fill_banks | snoop_mask[0] | snoop_mask[1];
 
   // A fill never takes one word from both a read and a beat, and a newer
   // beat gives way to an older one of the same word, so each word's data is
@@ -944,8 +985,14 @@ module usr_extractor (
   logic [7:0] fill_from_read;
   logic [7:0] fill_from_newer;
 
-  assign fill_from_read = read_fill ? read_tag_banks[2] : 8'h00;
-  assign fill_from_newer = beat_valid[1] ? recent_bank & ~older_bank : recent_bank;
+  assign fill_from_read = read_fill_banks;
+  // The data selects decode a word number of their own, so that the 512
+  // fill multiplexers do not load the bank flops that the snoops start from.
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      fill_from_newer[w] = recent_word == 3'(w) && !(beat_valid[1] && older_word == 3'(w));
+    end
+  end
 
   // The front end sees read data first and a new beat when no read lands.
   logic [63:0] data_words [8];
@@ -1267,6 +1314,8 @@ module usr_extractor (
     .segment_broken(segment_broken),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
+    .next_valid(segment_next_valid),
+    .next_id(segment_next_id),
     .segment_head(segment_head),
     .segment_cell(segment_cell),
     .segment_index(segment_index),
@@ -1365,6 +1414,8 @@ module usr_extractor (
     .free_ready(fe_free_ready),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
+    .segment_next_valid(segment_next_valid),
+    .segment_next_id(segment_next_id),
     .segment_head(segment_head),
     .segment_cell(segment_cell),
     .segment_index(segment_index),
@@ -1424,7 +1475,7 @@ module usr_extractor (
     .drop(fe_drop),
     .other_ready(other_ready),
     .tick(tick),
-    .cfg_ct_wait(cfg_ct_wait),
+    .cfg_ct_wait_next(cfg_ct_wait_next),
     .abort_request(abort_request),
     .abort_done(abort_done),
     .holding(fe_holding),
@@ -1528,8 +1579,8 @@ module usr_extractor (
     .beat_cell(beat_cell),
     .beat_bank(beat_bank),
     .beat_last(beat_last),
-    .read_fill(read_fill),
-    .read_fill_slot(read_tag_slot[2]),
+    .beat_match(beat_match),
+    .read_elsewhere(read_elsewhere),
     .snoop_mask(snoop_mask),
     .snoop_slot(fetch_slot),
     .owner_valid(fetch_owner_valid),
@@ -1564,6 +1615,9 @@ module usr_extractor (
     .fill_slot(fill_slot),
     .fill_mask(fill_mask),
     .fill_data(fill_words),
+    .fill_read(read_fill),
+    .fill_read_slot(read_tag_slot[2]),
+    .fill_read_mask(read_fill_banks),
     .job_push(job_push),
     .job_flow(job_push_flow),
     .job_head(job_push_head),
