@@ -86,6 +86,8 @@ module usr_extract_parse (
   // segment monitor
   input  logic                         segment_valid,
   input  logic [2:0]                   segment_id,
+  input  logic                         segment_next_valid,
+  input  logic [2:0]                   segment_next_id,
   input  logic [8:0]                   segment_head,
   input  logic [8:0]                   segment_cell,
   input  logic [5:0]                   segment_index,
@@ -152,7 +154,7 @@ module usr_extract_parse (
   output logic                         drop,
   input  logic                         other_ready,
   input  logic                         tick,
-  input  logic [15:0]                  cfg_ct_wait,
+  input  logic [15:0]                  cfg_ct_wait_next,
   output logic                         abort_request,
   input  logic                         abort_done,
   // status
@@ -402,7 +404,19 @@ module usr_extract_parse (
   logic        final_known;
   logic [8:0]  written;
 
-  assign segment_mine = segment_valid && segment_id == seg_id;
+  // The match with the monitor's record is made a cycle ahead from both
+  // sides' next values, because the record number fans out to most of the
+  // parser, the cell register and the realigner behind them.
+  logic seg_id_load;
+  assign seg_id_load = !clear && (take || (state == PARSE_GAP && !gap && segment && cut));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_mine <= 1'b0;
+    end else begin
+      segment_mine <= segment_next_valid && segment_next_id == (seg_id_load ? next_id : seg_id);
+    end
+  end
   assign segment_seen = segment_mine || before_valid;
   assign segment_over = !segment_mine || segment_ended;
   assign seen_broken = segment_mine ? segment_broken : before_broken;
@@ -699,11 +713,11 @@ module usr_extract_parse (
   // Held cut-through frame
 
   logic [16:0] wait_ticks;
+  logic [16:0] wait_ticks_next;
+  logic [16:0] wait_limit_next;
   logic        wait_over;
   logic        abort_now;
   logic        held_mine;
-
-  assign wait_over = wait_ticks >= (cfg_ct_wait == 16'd0 ? 17'h10000 : 17'(cfg_ct_wait));
   // The hold and the other flow's frame are registered here, so an abort
   // starts a cycle after the frame is held. The realigner checks again that
   // the frame is held before it ends it.
@@ -723,13 +737,26 @@ module usr_extract_parse (
   end
   assign held_mine = live_frame && held_flow == flow;
 
+  // The wait compare is made on the next count and the next CT_WAIT value
+  // and registered, so that it stays off the release take.
+  always_comb begin
+    wait_limit_next = cfg_ct_wait_next == 16'd0 ? 17'h10000 : 17'(cfg_ct_wait_next);
+    if (!held_seen || clear) begin
+      wait_ticks_next = '0;
+    end else if (tick && !wait_over) begin
+      wait_ticks_next = wait_ticks + 17'd1;
+    end else begin
+      wait_ticks_next = wait_ticks;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_ticks <= '0;
-    end else if (!held_seen || clear) begin
-      wait_ticks <= '0;
-    end else if (tick && !wait_over) begin
-      wait_ticks <= wait_ticks + 17'd1;
+      wait_over <= 1'b0;
+    end else begin
+      wait_ticks <= wait_ticks_next;
+      wait_over <= wait_ticks_next >= wait_limit_next;
     end
   end
 

@@ -29,6 +29,10 @@ module usr_realign (
   input  logic [1:0]                   fill_slot,
   input  logic [7:0]                   fill_mask,
   input  logic [63:0]                  fill_data [8],
+  // the fetcher read among the fills, from flops
+  input  logic                         fill_read,
+  input  logic [1:0]                   fill_read_slot,
+  input  logic [7:0]                   fill_read_mask,
   // jobs, in the order of their first slots
   input  logic                         job_push,
   input  logic [7:0]                   job_flow,
@@ -455,6 +459,14 @@ module usr_realign (
   assign last1 = (read_word & (end1 | 8'h80)) != 8'd0;
   assign count1 = ((read_word & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8) - 4'(low1);
   assign valid1 = usable1 && ((have1 & read_word) != 8'd0 || fill_hit1);
+
+  // The same without the snoops. While the fetcher is quiet it snoops only
+  // when it reads ahead, and then into a slot that is still speculative, at
+  // which the read point is never usable. So the job end can leave the
+  // snoop decision out.
+  logic valid1_read;
+  assign valid1_read = usable1 && ((have1 & read_word) != 8'd0
+                                   || (fill_read && read_slot[fill_read_slot] && (fill_read_mask & read_word) != 8'd0));
 
   assign last2 = (word_after & (end1 | 8'h80)) != 8'd0;
   assign count2 = (word_after & end1) != 8'd0 ? slot_end_count[slot1] : 4'd8;
@@ -1020,7 +1032,7 @@ module usr_realign (
 
   // Nothing more on the way
   logic nothing_behind;
-  assign nothing_behind = fetch_quiet && !own_c && (gather_job != job_number_now || !(valid1 && !new_job));
+  assign nothing_behind = fetch_quiet && !own_c && (gather_job != job_number_now || !(valid1_read && !new_job));
 
   // The front end drops the rest of this job's flow, so once the complete
   // frames have gone (or frames of a lost segment past them), what is behind
@@ -1099,23 +1111,28 @@ module usr_realign (
     assign slot_bytes[s] = {1'b0, end_index, 3'b000} + 7'(slot_end_count[s]) - 7'(from_byte);
   end
 
+  // The byte counts are summed as a tree rather than one after another.
   always_comb begin
     logic [1:0] index;
     logic       whole;
-    stock_total = 10'(left_count);
+    logic [3:0] queue_bytes [8];
+    logic [6:0] whole_bytes [4];
+    logic [9:0] queue_total;
+    logic [9:0] slot_total;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (3'(i) < word_count) begin
-        stock_total = stock_total + 10'(word_tag[i].where.count);
-      end
+      queue_bytes[i] = 3'(i) < word_count ? word_tag[i].where.count : 4'd0;
     end
+    queue_bytes[QUEUE_DEPTH] = 4'(left_count);
     whole = 1'b1;
     for (int k = 0; k < 4; k++) begin
       index = slot1 + 2'(k);
       whole = whole && slot_whole[index];
-      if (whole) begin
-        stock_total = stock_total + 10'(slot_bytes[index]);
-      end
+      whole_bytes[k] = whole ? slot_bytes[index] : 7'd0;
     end
+    queue_total = ((10'(queue_bytes[0]) + 10'(queue_bytes[1])) + (10'(queue_bytes[2]) + 10'(queue_bytes[3])))
+                  + ((10'(queue_bytes[4]) + 10'(queue_bytes[5])) + (10'(queue_bytes[6]) + 10'(queue_bytes[7])));
+    slot_total = (10'(whole_bytes[0]) + 10'(whole_bytes[1])) + (10'(whole_bytes[2]) + 10'(whole_bytes[3]));
+    stock_total = queue_total + slot_total;
   end
 
   assign stock_deep = stock_total >= 10'(8 * QUEUE_DEPTH) || word_full;
