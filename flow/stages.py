@@ -127,24 +127,33 @@ def main():
     logs_dir = os.path.join(work, "logs", "ihp-sg13g2", "usr", arguments.variant)
     keys_dir = os.path.join(work, "objects", "ihp-sg13g2", "usr", arguments.variant, "keys")
     os.makedirs(keys_dir, exist_ok=True)
+    # The variant is only a folder, so a trial variant can start from a copy
+    # of another's results and keys. USR_TRIAL changes the repair from the
+    # tree on. The thread count changes the placer's and router's results, but
+    # a result made with another count stays valid: it is recorded beside the
+    # key and printed, and does not make a step run again.
     settings = {"flow_home": os.environ["FLOW_HOME"], "pdk_root": os.environ["PDK_ROOT"],
-                "design": os.path.relpath(design, PROJECT_DIR), "variant": arguments.variant}
-    # Settings that the environment can change, and the thread count, which
-    # changes the placer's and router's results.
-    for name in ("NUM_CORES", "USR_TRIAL"):
-        settings[name] = os.environ.get(name, "")
+                "design": os.path.relpath(design, PROJECT_DIR)}
+    threads = os.environ.get("NUM_CORES", "")
     common = [os.path.join(FLOW_DIR, "config.mk")]
+    step_names = [step[0] for step in STEPS]
 
     for name, targets, sources, results_in, results_out in STEPS:
         paths = common + [os.path.join(PROJECT_DIR, source) for source in sources]
         if name == "synth":
             paths += rtl_files(design)
-        key = step_key(name, paths, results_in, settings, results_dir)
+        step_settings = dict(settings)
+        if step_names.index(name) >= step_names.index("cts"):
+            step_settings["USR_TRIAL"] = os.environ.get("USR_TRIAL", "")
+        key = step_key(name, paths, results_in, step_settings, results_dir)
         key_file = os.path.join(keys_dir, name)
         done = all(os.path.exists(os.path.join(results_dir, result)) for result in results_out)
-        previous = open(key_file).read().strip() if os.path.exists(key_file) else ""
+        previous, made_with = "", ""
+        if os.path.exists(key_file):
+            previous, _, made_with = open(key_file).read().strip().partition(" ")
         if done and previous == key and not arguments.force:
-            print(f"{name}: up to date")
+            note = f" (made with {made_with} threads)" if made_with != threads else ""
+            print(f"{name}: up to date{note}")
         else:
             if os.path.exists(key_file):
                 os.remove(key_file)
@@ -163,7 +172,7 @@ def main():
                 print(f"{name}: FAILED to write the constraints again, see {logs_dir}", file=sys.stderr)
                 return 1
             with open(key_file, "w") as stream:
-                stream.write(key + "\n")
+                stream.write(f"{key} {threads}\n")
             print(f"{name}: done in {time.time() - started:.0f} s", flush=True)
         if name == arguments.through:
             return 0
