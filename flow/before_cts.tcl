@@ -129,28 +129,29 @@ proc attach {iterm net} {
   $iterm connect $net
 }
 
-# Stage delays at the slow corner with placement parasitics, fitted to a
-# trial tree of this block. A stage is a driver of n loads, whose distances
-# (um) add up to total, and the delay (ns) and slew run from its input to one
-# load at the given distance. The delay leaves out the driver's own input
-# slew, which its parent's branch adds with the driver's slew factor.
-set gate_delay 0.127
-set gate_slew 0.089
-set slew_factor [dict create $::env(CLOCK_TREE_BUFFER) 0.355 $::env(CLOCK_LEAF_BUFFER) 0.41 \
-  $::env(CLOCK_GATE_CELL) 0.31]
+# Stage delays at the slow corner (1.08 V, 125 C) with placement parasitics,
+# fitted to the stages of a tree built on this block. A stage is a driver of
+# n loads, whose distances (um) add up to total, and the delay (ns) and slew
+# run from its input to one load at the given distance. The delay leaves out
+# the driver's own input slew, which its parent's branch adds with the
+# driver's slew factor.
+set gate_delay 0.1482
+set gate_slew 0.0708
+set slew_factor [dict create $::env(CLOCK_TREE_BUFFER) 0.488 $::env(CLOCK_LEAF_BUFFER) 0.636 \
+  $::env(CLOCK_GATE_CELL) 0.465]
 
 proc stage_delay {master loads total length} {
   if {$master eq $::env(CLOCK_LEAF_BUFFER)} {
-    return [expr {0.0593 + 7.0e-4 * $loads + 3.09e-5 * $total + 7.22e-5 * $length - 9.7e-8 * $length * $length}]
+    return [expr {0.0857 + 4.09e-4 * $loads + 4.59e-5 * $total + 1.304e-4 * $length - 5.19e-7 * $length * $length}]
   }
-  expr {0.0551 + 1.78e-3 * $loads + 1.95e-5 * $total + 6.37e-5 * $length + 8.83e-8 * $length * $length}
+  expr {0.0824 + 2.02e-3 * $loads + 2.89e-5 * $total + 8.05e-5 * $length + 8.83e-8 * $length * $length}
 }
 
 proc stage_slew {master loads total length} {
   if {$master eq $::env(CLOCK_LEAF_BUFFER)} {
-    return [expr {0.0225 + 9.0e-4 * $loads + 3.91e-5 * $total + 2.95e-5 * $length}]
+    return [expr {0.0388 + 3.6e-5 * $loads + 5.58e-5 * $total + 1.067e-4 * $length - 5.42e-7 * $length * $length}]
   }
-  expr {0.0164 + 1.68e-3 * $loads + 3.10e-5 * $total - 8.0e-6 * $length + 3.08e-7 * $length * $length}
+  expr {0.0261 + 1.56e-3 * $loads + 4.34e-5 * $total + 5.5e-6 * $length + 2.61e-7 * $length * $length}
 }
 
 # Delay of one branch from the driver's input, through its repeaters, to the
