@@ -278,3 +278,14 @@ router's own count where a run has reached it.
      - 124,790
      - 3894.72 x 2434.32
      - `The output-pace and latency mends, placed <int4.rst>`_
+   * - tree-fit
+     - merge 262399f, the placed database of run int4, six threads
+     - clock tree with hold repair only (trial settings)
+     - -3.21 after the tree
+     - -3,796.6 after the tree
+     - 1,115 hold buffers, 0.05 left
+     - not routed
+     - not routed
+     - 133,538 after the tree
+     - 3894.72 x 2434.32
+     - `Clock tree: stage delays fitted at 1.08 V <tree-fit.rst>`_
