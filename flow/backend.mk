@@ -30,13 +30,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/before_cts.tcl
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_LEAF_BUFFER = sg13g2_buf_8
 export CLOCK_TREE_BUFFER = sg13g2_buf_16
-# At the slow corner's own 1.08 V library, the tree of run s17 with
-# repeaters 300 um apart had 3.475 ns of insertion delay and 0.422 ns of
-# skew, 450 um gave 3.118 and 0.444 ns, and 600 um 3.036 and 0.464 ns, all
-# with the platform's clock wire estimate. With Metal4's resistance instead,
-# 600 um gave 2.899 and 0.673 ns, since its long branches are mostly wire
-# delay and the padded short ones mostly buffer delay. The trunks are routed
-# at double width, so the routed figures lie between the two estimates.
+# Repeaters stand at most 600 um apart. In the stage model of
+# before_cts.tcl, fitted at 1.08 V (run tree-fit), a sg13g2_buf_16 stage
+# costs about 0.43 ns a millimetre at 500 to 800 um and 0.54 ns at 250 um,
+# so a shorter spacing only adds insertion delay.
 export CLOCK_BRANCH_LENGTH = 600
 # Leaves keep their registers within 300 um and under 0.12 ns of estimated
 # slew at the slow corner, which holds every clock pin under sign-off's
