@@ -41,7 +41,12 @@ proc add_straps {grid layer width pitch offset extend keepout_edge} {
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_straps core TopMetal1 8.0 50.0 10.0 1 [$block dbuToMicrons [expr {$keepout_x1 - [$core xMin]}]]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each stack is held to four cuts across the strap. A stack as wide as the
+# strap (19 cuts) takes Metal2 to Metal4 at every rail under it, so a third
+# of the vertical tracks could not pass a row, and the detailed router's
+# markers gathered there. Four Via1 cuts carry 1.6 mA, more than the two
+# rail ends that meet at a stack (0.44 mA each at Metal1's limit).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Lateral grid: Metal5
 # Metal5 spreads the current east and west to the TopMetal1 straps that
