@@ -1397,7 +1397,11 @@ widened for the same reason.
      - 0.84 mA per cut
 
 A 0.44 um rail may carry 0.26 mA, and because it is fed at each TopMetal1
-strap it carries only the current of the cells between two straps. The
+strap it carries only the current of the cells between two straps. The rails
+meet each strap of their net through a stack of four cuts on each of Via1 to
+Via4 (1.5 um wide), which may carry 0.96 mA, more than the 0.52 mA that the
+two rail ends beside it can bring. A stack as wide as the strap would close
+Metal2 to Metal4 at every rail under it, a third of the block's width. The
 project's own script scales the sign-off currents by 1.25 and keeps all
 power wires and vias under 60% of the LEF's limit. The 60% covers a 125 C
 junction and a 15-year field life.
