@@ -289,3 +289,14 @@ router's own count where a run has reached it.
      - 133,538 after the tree
      - 3894.72 x 2434.32
      - `Clock tree: stage delays fitted at 1.08 V <tree-fit.rst>`_
+   * - route-trial
+     - merge 262399f, the tree database of run tree-fit, six threads
+     - detailed routing, stopped after its second pass
+     - not read after global routing
+     - not read
+     - as tree-fit
+     - 0 at extra iteration 12 (0.30 on Metal2, 0.20 on Metal3); about 160 tiles from iteration 25 on with 0.45 on both
+     - 50,288 after the second pass (114,884 after the first), 88% on Metal2, a third of those at the supply via stacks
+     - 133,538 after the tree
+     - 3894.72 x 2434.32
+     - `Trial route: the supply via stacks block Metal2 <route-trial.rst>`_
