@@ -289,6 +289,17 @@ router's own count where a run has reached it.
      - 122,302
      - 3895.20 x 2434.32
      - `The extractor's deep paths cut, placed <timing.rst>`_
+   * - int5
+     - commit 8c19c24 (check ahead of the parse, first timing round), eight threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -2.461
+     - -3231.0
+     - not run
+     - not routed
+     - not routed
+     - 124,778
+     - 3907.68 x 2441.88
+     - `The check ahead of the parse and the timing round, placed <int5.rst>`_
    * - tree-fit
      - merge 262399f, the placed database of run int4, six threads
      - clock tree with hold repair only (trial settings)
