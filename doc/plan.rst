@@ -1650,12 +1650,17 @@ against a reference model.
        frame and 13 bytes of a 65-byte one followed by a 60-byte segment.
        Then eight pairs of granted segments back to back whose first segment
        ends one to five bytes into a MAC header, alone or behind a whole
-       frame. Last come runs of short granted segments of one flow back to
+       frame. Then come runs of short granted segments of one flow back to
        back, each starting on a frame with the output idle: forty runs of two
        to six segments of 9 to 60 bytes, a 57-byte frame over segments of
-       10, 32, 13 and 34 bytes, and four 189-byte frames over nine segments
-       of 16 to 54 bytes. Every measured frame of the run counts in the
-       figure. The run prints BENCH PASS whatever the figure, which is judged
+       10, 32, 13 and 34 bytes, four 189-byte frames over nine segments
+       of 16 to 54 bytes, and six runs of four to twelve segments of 9 to 16
+       bytes with frames of 6 to 14 bytes. Last come eight groups of three
+       granted segments back to back, the first ending one to four bytes
+       into a MAC header, alone or behind a whole frame, and the second
+       holding fewer bytes than that header still needs. Every measured
+       frame of the run counts in the figure. The run prints BENCH PASS
+       whatever the figure, which is judged
        against the limit of 14 as a goal of sign-off
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a

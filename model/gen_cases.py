@@ -717,7 +717,9 @@ def latency():
     time = held_then_waiting(case, 66, time)
     time = short_bursts(case, 68, time)
     time = split_back_to_back(case, 72, time)
-    case.end_at = short_runs(case, [20, 21, 22, 23], time + 300, seed=33) + 500
+    time = short_runs(case, [20, 21, 22, 23], time + 300, seed=33)
+    time = tiny_runs(case, [24, 25, 26], time, seed=34)
+    case.end_at = starved_headers(case, [27, 28, 29, 30], time) + 500
     return case
 
 
@@ -756,6 +758,53 @@ def short_runs(case, flows, time, seed):
         case.frame(flow, 189)
         burst(flow, [8 + payload for payload in payloads + [last]], 2 * number)
     case.random = shared
+    return time
+
+
+def tiny_runs(case, flows, time, seed, runs=6):
+    """Runs of four to twelve granted segments of 9 to 16 bytes of one flow back to back, each
+    starting on a frame with the output idle and nothing of the flow left in the block. The frames
+    are 6 to 14 bytes long, so most segments end a frame or split a MAC header. The part draws from
+    its own generator, so that it does not change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    time = sync_flows(case, flows, time, spacing=300) + 300
+    for number in range(runs):
+        flow = flows[number % len(flows)]
+        while True:
+            sizes = [case.random.randint(9, 16) for _ in range(case.random.randint(4, 12))]
+            if sum(size - 8 for size in sizes) >= 6:
+                break
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=14)
+        for segment in case.cut(flow, sizes, channels=(2 * (number % 6),)):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 400
+    case.random = shared
+    return time
+
+
+def starved_headers(case, flows, time):
+    """A granted segment ends one to four bytes into a MAC header, alone or behind a whole frame,
+    and the flow's next segment follows back to back with fewer bytes than the header still needs.
+    A third segment, right behind it, completes the frame. Each group starts on a frame once the
+    output is idle."""
+    time = sync_flows(case, flows, time, spacing=300) + 300
+    shapes = [(0, 1, 1, 26), (0, 1, 4, 40), (0, 2, 2, 26), (0, 3, 2, 64), (0, 4, 1, 26), (40, 1, 3, 60),
+              (40, 2, 1, 120), (64, 3, 1, 65)]
+    for number, (whole, split, short, length) in enumerate(shapes):
+        assert 0 < short < 6 - split
+        flow = flows[number % len(flows)]
+        if whole:
+            case.frame(flow, whole)
+        case.frame(flow, length)
+        sizes = [8 + whole + split, 8 + short, 8 + length - split - short]
+        for segment in case.cut(flow, sizes, channels=(number % 3,)):
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
     return time
 
 
