@@ -615,9 +615,12 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency gives ``latency_cycles`` = 14, the limit, and none of its 179
-frames is over it. In its runs of short granted segments every frame leaves
-within 13 cycles. The closest are pairs of granted segments back to back
+test=latency keeps 191 of its 209 frames within 14 cycles. The other 18 are
+in runs of four to twelve granted segments of 9 to 16 bytes and in groups
+whose second segment is too short to complete a MAC header, and they give
+``latency_cycles`` = 77 (see Weaknesses). In its runs of two to six
+segments of 9 to 60 bytes every frame leaves within 13 cycles. The closest
+of the frames within the limit are pairs of granted segments back to back
 whose first segment stops two to five bytes into a MAC header (14 cycles).
 The front end spends five cycles on the first segment of each pair, one of
 them waiting for the flow's state word (PARSE_LOAD), before it can check the
@@ -1941,8 +1944,9 @@ Weaknesses
 ----------
 
 Probes of random traffic, reading of the RTL and the mutant check found
-these weaknesses. None of them breaks a bench run, and each is kept here
-until a case shows it or a change removes it.
+these weaknesses. Each is kept here until a change removes it. The runs of
+short segments and the MAC headers starved by a short segment also show in
+test=latency's figure, and the others break no bench run.
 
 * The window manager blocks every grant while an open found no cache entry
   to pin. Removing that counter fails no run, and neither does removing the
