@@ -72,3 +72,44 @@ access):
      - 5
 
 No net lost its trunk rule (no ``GRT-0273``).
+
+Detailed routing
+================
+
+Pin access took 4:41 and track assignment 0:37. The first pass took about
+26 minutes and ended with 9% fewer violations than run route-trial's, with
+fewer shorts on every metal layer:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 103999.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  22108      0   2113      0    116      0    380
+   Recheck            223      0  13547      0   9341      0   2643      0   1984
+   Short                0    213  33744    238  16089     13    183      8   1025
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass 0
+     - All
+     - Metal2 shorts / spacing
+     - Metal3 shorts / spacing
+     - Metal4 and Metal5 shorts
+   * - route-trial
+     - 114,884
+     - 39,480 / 20,772
+     - 17,968 / 2,447
+     - 3,468
+   * - route-pdn
+     - 103,999
+     - 33,744 / 22,108
+     - 16,089 / 2,113
+     - 1,208
+
+The first pass says little about convergence, since run route-trial fell to
+50,288 in its second pass and then stood still in runs s16 and s18. The
+second pass of this run was still running when this record was written, and
+no later count is recorded here. Not done on this database: the passes after
+the first, antenna repair, fill, GDS, ``make trunk-width`` and the clock
+check with routed parasitics.
