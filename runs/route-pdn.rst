@@ -76,8 +76,8 @@ No net lost its trunk rule (no ``GRT-0273``).
 Detailed routing
 ================
 
-Pin access took 4:41 and track assignment 0:37. The first pass took about
-26 minutes and ended with 9% fewer violations than run route-trial's, with
+Pin access took 4:41 and track assignment 0:37. The first pass took
+33 minutes and ended with 9% fewer violations than run route-trial's, with
 fewer shorts on every metal layer:
 
 .. code-block:: text
