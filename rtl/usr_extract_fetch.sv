@@ -366,6 +366,9 @@ module usr_extract_fetch (
   logic       done_now;
   logic [7:0] snoop_now;
   logic [7:0] snoop_next;
+  logic       beat_here;
+
+  assign beat_here = beat_valid[0] && in_segment && beat_cell[0] == walk_cell;
 
   // A live job that stops reads its last cell whole, and only the slot ends
   // at the frame, so that the stop stays off the read requests.
@@ -419,8 +422,7 @@ module usr_extract_fetch (
       end
     end
     snoop_now = snoop_mask[0] | snoop_mask[1];
-    snoop_next = beat_valid[0] && in_segment && beat_cell[0] == walk_cell
-                 && snoop_mask[0] == 8'h00 ? beat_bank[0] : 8'h00;
+    snoop_next = beat_here && snoop_mask[0] == 8'h00 ? beat_bank[0] : 8'h00;
   end
 
   assign snoop_slot = slot;
@@ -603,13 +605,19 @@ module usr_extract_fetch (
   logic live_quiet;
   logic [7:0] live_missing;
 
+  // The newer beat is snooped only in FETCH_LIVE, and quiet needs no snoop
+  // now, so beat_here stands for snoop_next here. This keeps the snoop
+  // decision, which starts at state, off the job end.
+  logic [7:0] here_bank;
+
+  assign here_bank = beat_here ? beat_bank[0] : 8'h00;
   assign live_missing = wanted_live & ~got;
   assign live_quiet = snoop_now == 8'h00 && !open_want
-                      && !((opened || open_want) && (live_missing & ~ct_bank & ~snoop_now & ~snoop_next) != 8'h00)
+                      && !((opened || open_want) && (live_missing & ~ct_bank & ~here_bank) != 8'h00)
                       && !(opened && cell_complete && live_missing == 8'h00);
 
   assign quiet = ahead || state == FETCH_PARK
-                 || (!reads_pending && snoop_next == 8'h00 && !lag_valid && !link_waiting
+                 || (!reads_pending && !beat_here && !lag_valid && !link_waiting
                      && (state == FETCH_IDLE || state == FETCH_WAIT || state == FETCH_SPEC || state == FETCH_STOP
                          || (state == FETCH_LIVE && live_quiet)
                          || (state == FETCH_STEP && !view_past_next && !view_at_next)));
