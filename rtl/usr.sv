@@ -58,6 +58,7 @@ module usr #(
   logic       extractor_init_active;
   logic [8:0] extractor_init_addr;
   logic       extractor_bist_active;
+  logic       extractor_clear;
 
   // Configuration and counts
   logic        cfg_cut_through;
@@ -327,7 +328,8 @@ module usr #(
     .bist_active_clear(bist_active_clear),
     .init_active(regfile_init_active),
     .init_addr(),
-    .bist_active()
+    .bist_active(),
+    .clear()
   );
 
   usr_init u_ingress_init (
@@ -338,7 +340,8 @@ module usr #(
     .bist_active_clear(bist_active_clear),
     .init_active(ingress_init_active),
     .init_addr(),
-    .bist_active()
+    .bist_active(),
+    .clear()
   );
 
   usr_init u_word_store_init (
@@ -349,7 +352,8 @@ module usr #(
     .bist_active_clear(bist_active_clear),
     .init_active(),
     .init_addr(),
-    .bist_active(word_store_bist_active)
+    .bist_active(word_store_bist_active),
+    .clear()
   );
 
   usr_init u_buffer_init (
@@ -360,7 +364,8 @@ module usr #(
     .bist_active_clear(bist_active_clear),
     .init_active(buffer_init_active),
     .init_addr(buffer_init_addr),
-    .bist_active(buffer_bist_active)
+    .bist_active(buffer_bist_active),
+    .clear()
   );
 
   usr_init u_window_init (
@@ -371,7 +376,8 @@ module usr #(
     .bist_active_clear(bist_active_clear),
     .init_active(window_init_active),
     .init_addr(window_init_addr),
-    .bist_active(window_bist_active)
+    .bist_active(window_bist_active),
+    .clear()
   );
 
   usr_init u_extractor_init (
@@ -382,7 +388,8 @@ module usr #(
     .bist_active_clear(bist_active_clear),
     .init_active(extractor_init_active),
     .init_addr(extractor_init_addr),
-    .bist_active(extractor_bist_active)
+    .bist_active(extractor_bist_active),
+    .clear(extractor_clear)
   );
 
   // Ingress parser
@@ -607,6 +614,7 @@ module usr #(
     .bist_active(extractor_bist_active),
     .init_active(extractor_init_active),
     .init_addr(extractor_init_addr),
+    .clear(extractor_clear),
     .tick(tick),
     .cfg_ct_wait_next(cfg_ct_wait_next),
     .rel_valid(rel_valid),

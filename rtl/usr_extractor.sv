@@ -15,6 +15,8 @@ module usr_extractor (
   input  logic               bist_active,
   input  logic               init_active,
   input  logic [8:0]         init_addr,
+  // sweep or BIST, which leaves every part idle and empty
+  input  logic               clear,
   input  logic               tick,
   input  logic [15:0]        cfg_ct_wait_next,
   // releases from the window manager
@@ -88,11 +90,6 @@ module usr_extractor (
     logic [8:0] tail;
     logic [1:0] partial;
   } job_fields_t;
-
-  logic clear;
-
-  // Both sweeps and BIST leave every part of the extractor idle and empty.
-  assign clear = init_active || bist_active;
 
   // ---------------------------------------------------------------------------
   // Signals between the parts

@@ -1,4 +1,4 @@
-// Memory sweep after core reset and after BIST, and a copy of bist_active
+// Memory sweep after core reset and after BIST, with copies of bist_active
 module usr_init (
   input  logic       clk,
   input  logic       rst_n,
@@ -7,7 +7,8 @@ module usr_init (
   input  logic       bist_active_clear,
   output logic       init_active,
   output logic [8:0] init_addr,
-  output logic       bist_active
+  output logic       bist_active,
+  output logic       clear
 );
 
   // Sweep
@@ -36,6 +37,19 @@ module usr_init (
       bist_active <= 1'b0;
     end else begin
       bist_active <= bist_active_set || (bist_active && !bist_active_clear);
+    end
+  end
+
+  // Sweep or BIST
+  // This is init_active || bist_active from a flop of its own, built from
+  // the next values of both. A unit that idles on either then starts its
+  // widest fan-out at a flop rather than at an OR of two distant ones.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b1;
+    end else begin
+      clear <= bist_busy || (init_active && init_addr != 9'd511)
+               || bist_active_set || (bist_active && !bist_active_clear);
     end
   end
 
