@@ -21,6 +21,9 @@ module usr_extract_parse (
   input  logic [8:0]                   rel_head,
   input  logic                         rel_gap,
   input  logic                         rel_ct,
+  // the queue head's flow in the next cycle, after a take and without one
+  input  logic [7:0]                   next_flow_taken,
+  input  logic [7:0]                   next_flow_kept,
   // a release entering the empty release queue this cycle
   input  logic                         incoming_valid,
   input  logic [7:0]                   incoming_flow,
@@ -839,12 +842,30 @@ module usr_extract_parse (
   // to end first, which the drain of the flow sees to.
   assign lost_clean = header_lost && st.partial == PARTIAL_NONE && !back_parked;
 
+  // The queue head against our flow, registered. Our flow moves only on a
+  // take and on an abort from PARSE_IDLE, and the queue gives its head's
+  // flow for the next cycle either way, so rel_mine equals rel_flow == flow
+  // whenever rel_valid is asserted.
+  logic rel_mine;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_mine <= 1'b0;
+    end else if (take) begin
+      rel_mine <= next_flow_taken == rel_flow;
+    end else if (!clear && state == PARSE_IDLE && abort_now) begin
+      rel_mine <= next_flow_kept == held_flow;
+    end else begin
+      rel_mine <= next_flow_kept == flow;
+    end
+  end
+
   // A cut-through segment is lost while it streams when the ingress drops
   // it, or when a flush of the flow comes.
   logic broken_mine;
   assign broken_mine = cut && segment_seen && seen_broken;
   assign lost_now = cut && seg_started && !seg_known
-                    && (broken_mine || (rel_valid && rel_flow == flow && rel_gap && !segment_over));
+                    && (broken_mine || (rel_valid && rel_mine && rel_gap && !segment_over));
 
   // ---------------------------------------------------------------------------
   // Partial header completed from the segment's first bytes
@@ -1041,7 +1062,7 @@ module usr_extract_parse (
       endcase
       spec_cancel = !spec_confirm;
     end else if (spec_valid && (state == PARSE_LOST
-                                || (state == PARSE_CT_START && rel_valid && rel_flow == flow && rel_gap
+                                || (state == PARSE_CT_START && rel_valid && rel_mine && rel_gap
                                     && !segment_seen))) begin
       spec_cancel = 1'b1;
     end
@@ -1222,7 +1243,7 @@ module usr_extract_parse (
   // through pass_now, so it reaches only the registers here.
   assign run_stop = clear || spec_cancel || stop || drop || !live_carries || state == PARSE_LOST || state == PARSE_ABORT
                     || state == PARSE_DISCARD || state == PARSE_STREAM || state == PARSE_GAP;
-  assign run_kill = run_stop || (take_base && !(rel_ct && rel_segment && !rel_gap && rel_flow == flow));
+  assign run_kill = run_stop || (take_base && !(rel_ct && rel_segment && !rel_gap && rel_mine));
 
   // A run starts from our own streamed segment once we know that it ends
   // inside a frame whose LEN field is in, or on a frame boundary: at its
@@ -1296,7 +1317,7 @@ module usr_extract_parse (
                         && started_live && !live_request)
                        && (!chained || chain_done) && !free_request && !lead_valid;
   assign next_cleared = cleared_valid && 3'(cleared_id - next_id) < 3'd4;
-  assign pass_now = ends_inside && rel_valid && rel_flow == flow && rel_ct && rel_segment && !rel_gap && next_cleared;
+  assign pass_now = ends_inside && rel_valid && rel_mine && rel_ct && rel_segment && !rel_gap && next_cleared;
   assign taken_cleared = next_cleared || (run_confirm_now && confirm_id == next_id);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1656,7 +1677,7 @@ module usr_extract_parse (
         // 1 holds the first LEN field or the end of a partial header, so it
         // is asked for at once.
         PARSE_CT_START: begin
-          if (rel_valid && rel_flow == flow && rel_gap && !segment_seen) begin
+          if (rel_valid && rel_mine && rel_gap && !segment_seen) begin
             cut <= 1'b0;
             state <= PARSE_COMMIT;
           end else if (broken_mine && !(header_valid && header_id == seg_id)) begin
@@ -2290,8 +2311,8 @@ module usr_extract_parse (
         end
         seg_id <= next_id;
         load_ahead <= 1'b0;
-        if ((current && rel_flow == flow) || (pre_same && (pre_state_have || pre_arrival))) begin
-          if (!(current && rel_flow == flow)) begin
+        if ((current && rel_mine) || (pre_same && (pre_state_have || pre_arrival))) begin
+          if (!(current && rel_mine)) begin
             st <= pre_state_have ? pre_st : state_data;
             if (back_write && back_flow == rel_flow) begin
               st.open <= back_open;
