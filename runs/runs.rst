@@ -289,3 +289,14 @@ router's own count where a run has reached it.
      - 122,302
      - 3895.20 x 2434.32
      - `The extractor's deep paths cut, placed <timing.rst>`_
+   * - timing6
+     - commit 113f3ca (the extractor's clear from a flop of its own, quiet and the release compare), eight threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.537
+     - -1809.6
+     - not run
+     - not routed
+     - not routed
+     - 124,749
+     - 3905.76 x 2441.88
+     - `The extractor's deep paths cut, placed <timing.rst>`_

@@ -188,3 +188,188 @@ merge of main at bde67ed into this series (commit 15f35cd) has not been
 placed. Nothing here went through the clock tree, routing or
 ``signoff run --early``, and the mutant and coverage checks were not run on
 these commits.
+
+Run timing6: clear, quiet and the release compare
+=================================================
+
+Run timing6 takes commit 113f3ca through ``make flow-checks`` with eight
+threads. Its base is main at 8c19c24, which placed at -2.461 ns in run int5
+(TNS -3,231 ns, 2,925 failing endpoints), and we listed int5's failing
+endpoints with the same path script before making the changes.
+
+.. code-block:: text
+
+   Placed, slow corner, func: WNS -1.537 ns, TNS -1809.554 ns, 124749 instances
+   Placed checks in func passed
+   Placed checks in shift passed
+   Placed checks in capture passed
+   Placed checks in mbist passed
+
+Causes and changes
+------------------
+
+In int5 the worst path to 1,977 of the failing endpoints started at the
+extractor's copy of ``bist_active``, and those endpoints held -2,586 ns of
+the TNS. That flop is a size-1 cell on a long net (1.10 ns clock to output,
+1.57 ns at the first gate), and ``clear`` was its OR with ``init_active``,
+merged into the first gate of paths all over the extractor. The init unit
+now also registers ``init_active || bist_active`` from the next values of
+both, and the extractor takes that flop as ``clear``.
+
+``quiet`` tested ``snoop_next``, which waits on the snoop decision and so on
+the fetcher's ``state``. Quiet needs no snoop in the current cycle and the
+newer beat is snooped only in FETCH_LIVE, so ``quiet`` now takes the beat's
+cell compare (``beat_here``) alone. The compare itself is still made in the
+same cycle.
+
+The parser compared the release queue head's flow with its own in
+``lost_now``, ``pass_now`` and the run's kill. Its flow moves only on a take
+or on an abort from PARSE_IDLE, so the extractor gives the head's flow for
+the next cycle in both cases and the parser registers the compare as
+``rel_mine``. Every use is under ``rel_valid``, where ``rel_mine`` equals
+the old compare.
+
+Each change gave main's figures and cycle counts in the twelve bench runs.
+Each was also run once beside the logic it replaces, with a check in every
+cycle. The checks saw no difference, and saw differences when the new term
+was broken on purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles checked
+     - Differences
+     - Fault put in
+     - Differences with the fault
+   * - ``quiet``
+     - 1,110,632
+     - 0
+     - ``beat_here`` without ``in_segment``
+     - 1,399
+   * - ``clear``
+     - 87,347 with ``clear`` asserted
+     - 0
+     - ``bist_busy`` left out of the flop's input
+     - 4
+   * - ``rel_mine``
+     - 90,836 with ``rel_valid`` asserted
+     - 0
+     - the take case compares the kept head's flow
+     - 6,202
+
+Note that all twelve bench runs passed with each of these faults in place,
+so the bench alone does not hold these three terms.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Placed instances
+     - Logic cells
+   * - int5 (eight threads)
+     - 8c19c24
+     - -2.461
+     - -3231.0
+     - 2,925
+     - 124,778
+     - not measured here
+   * - timing6 (eight threads)
+     - 113f3ca
+     - -1.537
+     - -1809.6
+     - 2,176
+     - 124,749
+     - 91,270
+
+The worst slack and the total over each group of endpoints, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - int5 worst
+     - timing6 worst
+     - int5 total
+     - timing6 total
+   * - realigner ``word_data``
+     - -2.461
+     - -1.522
+     - -803.1
+     - -517.3
+   * - realigner ``word_tag``
+     - -2.319
+     - -1.333
+     - -560.1
+     - -325.8
+   * - realigner ``left_tag``
+     - -1.899
+     - -0.775
+     - -204.2
+     - -15.0
+   * - realigner ``left_bytes``
+     - -1.905
+     - -1.407
+     - -80.4
+     - -68.5
+   * - realigner ``job``
+     - -1.385
+     - -1.251
+     - -84.6
+     - -73.9
+   * - parser ``cell_words``
+     - -1.820
+     - -1.537
+     - -469.9
+     - -312.9
+   * - parser ``state_wdata``
+     - -1.832
+     - -1.449
+     - -82.8
+     - -48.3
+   * - parser ``pre_st``
+     - -1.631
+     - -1.067
+     - -62.2
+     - -30.2
+   * - fetcher ``got``
+     - -1.999
+     - -1.237
+     - -15.9
+     - -9.8
+   * - fetcher ``open_cell``
+     - -1.972
+     - -1.424
+     - -17.2
+     - -12.6
+   * - word store ``ram_addr``
+     - -1.889
+     - none failing
+     - -35.9
+     - 0
+
+What is still open
+------------------
+
+The goal of -1.441 ns is missed by 0.096 ns. The worst groups of timing6
+are the parser's ``cell_words`` from its own ``cell_index`` (499 endpoints,
+worst -1.537 ns), the realigner's ``word_data`` and ``word_tag`` from
+``word_tag`` (763 endpoints, worst -1.522 ns), and the realigner's ``job``
+and ``left_bytes`` from the monitor's ``segment_beats``. The new ``clear``
+flop still starts the worst path to 159 endpoints (worst -1.449 ns, through
+the parser's ``state_wdata`` and ``pre_st``). The fetcher's ``beat_here``
+compare is still made in the same cycle, and ``recent_word`` and the front
+end's ``recent_cell`` paths were not worked on.
+
+This is one placement of each commit, and placement alone moves single paths
+by up to 1.5 ns between runs, so the gain of each change on its own is not
+known. The logic cell figure of 8c19c24 was not measured here. Nothing in
+this run went through the clock tree, routing or ``signoff run --early``,
+and the mutant and coverage checks were not run on these commits.
