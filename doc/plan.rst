@@ -2133,6 +2133,15 @@ until a case shows it or a change removes it.
   read point never uses. Each was run once through the twelve bench runs
   beside the logic it replaced, with no difference in any cycle (run timing4
   in the run records).
+* Two more terms rest on invariants read from the RTL. The parser's
+  ``rel_mine`` stands for the compare of the release queue head's flow with
+  its own, because its flow moves only on a take or on an abort from
+  PARSE_IDLE. The fetcher's ``quiet`` takes the newer beat's cell compare
+  without the snoop decision, because that beat is snooped only in
+  FETCH_LIVE. Both were run once beside the old logic through the twelve
+  bench runs, with no difference in any cycle (run timing6). All twelve
+  runs still pass when either term is broken, and when the extractor's
+  ``clear`` flop ends a cycle early after BIST.
 * The bench does not notice when the parser's registered match with the
   monitor's segment record skips the load of ``next_id``. That variant
   differed from the compare in 379 cycles of test=cut_through, which still
