@@ -2141,7 +2141,7 @@ until a case shows it or a change removes it.
   FETCH_LIVE. Both were run once beside the old logic through the twelve
   bench runs, with no difference in any cycle (run timing6). All twelve
   runs still pass when either term is broken, and when the extractor's
-  ``clear`` flop ends a cycle early after BIST.
+  ``clear`` flop leaves ``bist_busy`` out of its input.
 * The bench does not notice when the parser's registered match with the
   monitor's segment record skips the load of ``next_id``. That variant
   differed from the compare in 379 cycles of test=cut_through, which still
