@@ -15,6 +15,8 @@ module usr_extractor (
   input  logic               bist_active,
   input  logic               init_active,
   input  logic [8:0]         init_addr,
+  // sweep or BIST, which leaves every part idle and empty
+  input  logic               clear,
   input  logic               tick,
   input  logic [15:0]        cfg_ct_wait_next,
   // releases from the window manager
@@ -88,11 +90,6 @@ module usr_extractor (
     logic [8:0] tail;
     logic [1:0] partial;
   } job_fields_t;
-
-  logic clear;
-
-  // Both sweeps and BIST leave every part of the extractor idle and empty.
-  assign clear = init_active || bist_active;
 
   // ---------------------------------------------------------------------------
   // Signals between the parts
@@ -1359,6 +1356,8 @@ module usr_extractor (
     .rel_head(take_head),
     .rel_gap(take_gap),
     .rel_ct(take_ct),
+    .next_flow_taken(release_count == 2'd2 ? release_entry[1][19:12] : rel_flow),
+    .next_flow_kept(release_count == 2'd0 ? rel_flow : take_flow),
     .incoming_valid(release_push && release_count == 2'd0),
     .incoming_flow(rel_flow),
     .incoming_head(rel_head),

@@ -300,6 +300,17 @@ router's own count where a run has reached it.
      - 124,778
      - 3907.68 x 2441.88
      - `The check ahead of the parse and the timing round, placed <int5.rst>`_
+   * - timing6
+     - commit 113f3ca (the extractor's clear from a flop of its own, quiet and the release compare), eight threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.537
+     - -1809.6
+     - not run
+     - not routed
+     - not routed
+     - 124,749
+     - 3905.76 x 2441.88
+     - `The extractor's deep paths cut, placed <timing.rst>`_
    * - tree-fit
      - merge 262399f, the placed database of run int4, six threads
      - clock tree with hold repair only (trial settings)
