@@ -1795,6 +1795,10 @@ against a reference model.
        a frame, and the live job asked for at its hand-over must wait until
        the stored job has taken the complete frames, or one of them leaves
        twice
+       Last, twelve flows each send three granted segments of one long
+       frame back to back while another flow's whole frame ends on a
+       second channel 0 to 10 cycles after the first, so that the held
+       frame may end aborted while its live job reads ahead.
    * - test=core_reset
      - Core reset alone in mid-traffic, and a segment and a register access in
        the first cycle after it. Also a read across a core reset at every
@@ -1911,7 +1915,12 @@ which lack its last part, the held frames behind an oversized MAC header.
        lookup forced to report a hit changes nothing, because the front end
        takes a cut-through release no earlier than the cycle in which the
        monitor starts that segment, and is never more than three segments
-       behind it
+       behind it. Three more survivors are not caught: the front end's run
+       check with ``state == PARSE_LOST`` inverted in ``run_stop`` (which
+       stops every run, since ``stop`` already covers PARSE_LOST), and the
+       fetch's ``if (over)`` in FETCH_LIVE and in FETCH_STEP never taken.
+       Each passes the twelve runs, checked by hand on a mutated copy
+       (test=cut_through_split for all three, test=latency for the first).
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of

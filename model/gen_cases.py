@@ -2737,6 +2737,11 @@ def cut_through_split():
     others = synchronised(case, 150, 1)
     handed_at_release(case, flows[2], others[0], 400)
     case.drain()
+    # Live jobs that end while they read ahead into two unchecked granted segments
+    flows = synchronised(case, 60, 12)
+    others = synchronised(case, 120, 12)
+    job_over_ahead(case, flows, others, 400, (32, 56), (0, 2, 4, 6, 8, 10))
+    case.drain()
     flows = synchronised(case, 60, 2)
     case.end_at = read_ahead_behind_stored_job(case, flows, 400, split=0)
     return case
@@ -3036,6 +3041,30 @@ def failing_behind_granted(case, flows, time):
     case.send(broken, time)
     case.send(following, time + opening.beats + broken.beats + 300, channel=2)
     return time + opening.beats + broken.beats + 600
+
+
+def job_over_ahead(case, flows, others, time, sizes, offsets):
+    """A granted segment opens a long frame, and two more granted segments of the flow follow back to
+    back on the same channel, while the back end streams the held frame and reads ahead into both.
+    Another flow's whole-frame segment ends on a second channel a few cycles later, so the held frame
+    ends aborted and the live job is over while the two segments behind it are unchecked. The flow's
+    next segment ends the frame, and the frames after it must leave whole."""
+    variants = [(size, offset) for size in sizes for offset in offsets]
+    for flow, other, (size, offset) in zip(flows, others, variants):
+        payload = size - 8
+        piece = case.frame(flow, 3 * payload + 60)
+        case.fill(flow, 150, low=40, high=100)
+        run = case.cut(flow, [size] * 3, channels=(0,))
+        following = case.cut(flow, [8 + case.stream(flow).length - case.cut_position[flow]], channels=(2,))[0]
+        case.frame(other, 24)
+        whole = case.cut(other, [32], channels=(1,))[0]
+        for segment in run:
+            case.send(segment, time)
+        case.send(whole, time + run[0].beats + offset)
+        case.send(following, time + 3 * run[0].beats + 400)
+        case.aborts.append((flow, piece, drains(case), True))
+        time += 1200
+    return time
 
 
 def held_then_waiting(case, first_flow, time):
