@@ -1794,7 +1794,7 @@ against a reference model.
        stored job comes once more with the second granted segment starting
        a frame, and the live job asked for at its hand-over must wait until
        the stored job has taken the complete frames, or one of them leaves
-       twice
+       twice.
        Last, twelve flows each send three granted segments of one long
        frame back to back while another flow's whole frame ends on a
        second channel 0 to 10 cycles after the first, so that the held
