@@ -1872,10 +1872,8 @@ The project's own checks cover what sign-off does not measure:
        ``make supply-em-fixtures`` shows it passing a good input
        and failing one over the limit and one with a damaged line.
 
-``signoff run --only lock,design,bench,goals`` at commit 0b33361 gave the
-results below. Coverage and mutants need every run to pass, so they were
-run with the case files of test=cut_through from commit a6a6b99 in place,
-which lack its last part, the held frames behind an oversized MAC header.
+``signoff run --only lock,design,bench,goals,coverage,mutants`` at commit
+102aa7c gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1886,44 +1884,45 @@ which lack its last part, the held frames behind an oversized MAC header.
    * - lock, design
      - PASS (lock not applicable in a checkout without the lock folder)
    * - bench
-     - FAIL, 11 of 12 runs pass. test=cut_through stops in its last part:
-       the output stays stopped with flow 7's held frame open after 48
-       bytes, and none of the 29 frames after it leaves. ``in_words_per_cycle``
-       1.000, ``out_words_per_cycle`` 0.994 against the goal of 1.0 (an open
-       item), ``latency_cycles`` 30 against the limit of 14, with 18 of 179
-       measured frames over 14, all of them in the runs of short granted
-       segments. There the 57-byte frame takes 18 cycles and the 189-byte
-       frames 29 and 30, because the front end spends at least four cycles
-       on each granted segment and falls further behind with each one. The
-       twelve runs take 22.6 to 32.1 s in the bench check, depending on the
-       load that other jobs put on the machine, and 24.4 s one after another
-       with the bench already built and a load average below 1
+     - PASS, all twelve runs. The twelve runs took 42 s in all with other
+       jobs on the machine, which sign-off notes as slow for gatesim and
+       mutants, and 22.4 s one after another with the bench already built
+   * - goals
+     - ``in_words_per_cycle`` 1.000. ``out_words_per_cycle`` 0.994 against
+       1.0 and ``latency_cycles`` 77 against 14, both open items. All 18
+       frames of test=latency over 14 cycles are in its runs of four to
+       twelve granted segments of 9 to 16 bytes and in its groups whose
+       second granted segment is too short to complete a MAC header (see
+       Weaknesses)
    * - coverage
-     - PASS, 98.2% of lines and 97.5% of branches
+     - PASS, 98.2% of lines and 97.7% of branches
    * - mutants
      - FAIL over all modules, an open item: 25 of 30 against 26. Control
-       logic passes with 18 of 20. Of the five survivors, a BIST collar's
-       fail flag stuck at 0 cannot show with fault-free macros, and the
-       bench may not reach inside the design to break one. Read in the RTL
-       of commit 960597b, two change no output: the parser's copy of another
-       frame's readiness is only used with a flag that is reset with it, and
-       a bit of its prefetched state word is only read once the word has
-       been loaded again. The parser's read ahead of the state word has
-       changed since, and this was not read again. Two more change no output
-       that the interface specification defines. The scheduler's turn group
-       stuck at 0 serves the lowest ready flow of the turn's group again
-       before the others of that group, an order across flows that the
-       specification leaves free, and a flow is passed over only while
-       another of its group is ready at every pick. The segment monitor's
-       lookup forced to report a hit changes nothing, because the front end
-       takes a cut-through release no earlier than the cycle in which the
-       monitor starts that segment, and is never more than three segments
-       behind it. Three more survivors are not caught: the front end's run
+       logic passes with 16 of 20. Of the five survivors over all modules,
+       a BIST collar's fail flag stuck at 0 cannot show with fault-free
+       macros, and the bench may not reach inside the design to break one.
+       Read in the RTL of commit 960597b, two change no output: the
+       parser's copy of another frame's readiness is only used with a flag
+       that is reset with it, and a bit of its prefetched state word is
+       only read once the word has been loaded again. The parser's read
+       ahead of the state word has changed since, and this was not read
+       again. Two more change no output that the interface specification
+       defines. The scheduler's turn group stuck at 0 serves the lowest
+       ready flow of the turn's group again before the others of that
+       group, an order across flows that the specification leaves free,
+       and a flow is passed over only while another of its group is ready
+       at every pick. The segment monitor's lookup forced to report a hit
+       changes nothing, because the front end takes a cut-through release
+       no earlier than the cycle in which the monitor starts that segment,
+       and is never more than three segments behind it. In control logic,
+       the realigner's ``event_lost`` stuck at 0 survives as before, and
+       three survivors come from the new run logic: the front end's run
        check with ``state == PARSE_LOST`` inverted in ``run_stop`` (which
-       stops every run, since ``stop`` already covers PARSE_LOST), and the
-       fetch's ``if (over)`` in FETCH_LIVE and in FETCH_STEP never taken.
-       Each passes the twelve runs, checked by hand on a mutated copy
-       (test=cut_through_split for all three, test=latency for the first).
+       stops every run, since ``stop`` already covers PARSE_LOST, and so
+       changes only latency), and the fetcher's ``if (over)`` in FETCH_LIVE
+       and in FETCH_STEP never taken. The live jobs of test=cut_through_split
+       that end while they read ahead into two unchecked segments do not
+       catch the last two, checked by hand on mutated copies
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of
@@ -1946,8 +1945,6 @@ queued link writes. With 24 channels (seeds 1 to 6) the rate is 0.943 to
 0.956 with 32 to 43 paused frames a run, because a burst of 48 link writes
 fills the eight-entry link write queue, which then goes ahead of every link
 read for about 40 cycles.
-The latency has no margin, and every change to the cut-through path is
-judged against it.
 
 Weaknesses
 ----------
@@ -1998,6 +1995,15 @@ test=latency's figure, and the others break no bench run.
   a flow's queue withdraws a pending live request. A read ahead can still
   start in the cycle in which the flow's frames are made ready, and is then
   given up at a cost of a few cycles.
+* The reference model's expected output is wrong for a granted segment that
+  is lost while a frame held into it ends inside it, before the failing
+  beat. The model always ends aborted the frame that was going when the
+  segment started, while the RTL sends that frame whole, as the interface's
+  rule for a granted segment dropped while it streams asks, and aborts the
+  next one. Cases avoid the pattern or list the frames by hand, and no case
+  loses a segment in the middle of a run that the front end confirms ahead.
+  The mutant that stops every such run (``state == PARSE_LOST`` inverted in
+  ``run_stop``) changes only latency, which fails no run.
 * The bench's latency figure counts every frame that leaves after its
   segment's last beat, also those that the interface excludes because an
   earlier frame of the flow was being sent when their first byte arrived. It

@@ -10,27 +10,26 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size and every run
-of the bench passes on it. The mutant check misses its bar and is listed
-open. Run s18 took the RTL of commit 01f5c22 through synthesis, the
-scripted floorplan, scan stitching, placement, the project's own clock tree
-and global routing with the release repair settings: setup reached -0.66 ns
-after the tree and -0.77 ns after repair with global-route parasitics,
-global routing ended without overflow before and after that repair, and the tree
-misses its insertion-delay and skew targets at the slow corner (3.232 ns and
-0.612 ns). No run has been routed in detail since run s16, whose detailed
-routing on older RTL was stopped with about 41,000 violations left, most of
-them on Metal2, so there is no GDS and no whole sign-off run. The output rate
-is 0.994 of one beat per cycle in test=workload, short of 1.0, and with other
-seeds of that traffic a few stored frames a run still pause. The latency
-reaches 30 cycles in test=latency, against 14, on runs of short granted
-segments back to back. The present RTL places at -2.921 ns (TNS -2,989 ns, run int4),
-worse than the -2.411 ns of commit 960597b (run int3), because the mends of
-the output pace and of the latency added logic to the extractor's deepest
-paths. Every open item is listed with its figure in `signoff/pending`.
+of the bench passes on it. Two of the bench's goals miss: the output rate is
+0.994 of one beat per cycle in test=workload against 1.0, and the latency
+reaches 77 cycles against 14 in test=latency's runs of four to twelve
+granted segments of 9 to 16 bytes back to back and in groups whose second
+granted segment is too short to complete a MAC header. Every other frame of
+test=latency, runs of two to nine short granted segments included, leaves
+within 14 cycles. The mutant check misses its bar. The present RTL places at
+-1.537 ns (TNS -1,810 ns, run timing6) against the target of -0.43 ns. The
+project's own clock tree, with its stage model fitted at 1.08 V, meets its
+insertion-delay and skew targets at both corners with placement parasitics
+(2.994 ns and 0.453 ns at the slow corner, run route-pdn). With the supply
+via stacks held to four cuts, global routing ends without overflow, but
+detailed routing has not been shown to converge: its first pass leaves
+about 104,000 violations, most of them on Metal2. So there is no GDS and no
+whole sign-off run. Every open item is listed with its figure in
+`signoff/pending`.
 
 ![Layout after global routing](runs/layout.png)
 
-*Global-routing database of run s18 after its repair (`runs/s18.rst`): two columns of four
+*Global-routing database of run route-pdn (`runs/route-pdn.rst`, RTL of run int4, trial settings): two columns of four
 payload banks west with the 300 um gap between them, kept free of cells
 between the middle rows, the reorder and state memories stacked south of
 the keep-out (northeast), the link memory beside the lower payload row,
@@ -40,22 +39,22 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | placed -2.921 ns (TNS -2,989 ns, ideal clocks) on the present RTL (int4), -2.411 ns (TNS -728 ns) on the RTL of commit 960597b (int3); on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | int4 (`runs/int4.rst`), int3, s18 (`runs/s18.rst`) |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 90,831 logic cells besides buffers and ties, 24,208 registers (sign-off's size check passes), 124,790 placed instances | int4 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -1.537 ns (TNS -1,810 ns, ideal clocks) on the present RTL; on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | timing6 (`runs/timing.rst`), s18 (`runs/s18.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,270 logic cells besides buffers and ties (sign-off's size check passes), 124,749 placed instances | timing6 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
-| Latency | 14 cycles at most | missed: 30 cycles, 18 of 179 frames over 14, all in runs of 2 to 9 granted segments of 9 to 60 bytes back to back | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3894.72 x 2434.32 um, from the synthesised area at 52% | int4 |
+| Latency | 14 cycles at most | missed: 77 cycles, 18 of 209 frames over 14, all in runs of four to twelve granted segments of 9 to 16 bytes back to back and in groups whose second granted segment is too short to complete a MAC header | test=latency on RTL |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3905.76 x 2441.88 um, from the synthesised area at 52% | timing6 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
-| Skew, insertion | 0.6 ns, 3.0 ns | missed: 0.612 ns, 3.232 ns at the slow corner, 0.504 ns, 1.809 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries) | s18, `make clock-check` |
-| Global routing | no overflow | no overflow at extra iteration 19, and none after the repair at global routing | s18 |
+| Skew, insertion | 0.6 ns, 3.0 ns | 0.453 ns, 2.994 ns at the slow corner, 0.412 ns, 1.682 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries); not yet with routed parasitics | route-pdn (`runs/route-pdn.rst`), `make clock-check` |
+| Global routing | no overflow | no overflow at extra iteration 5, trial settings; detailed routing not converged (103,999 violations after its first pass) | route-pdn |
 | Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 18 of 20 | int4 |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.5% of branches | int4 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 16 of 20 | sign-off at commit 102aa7c |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.7% of branches | sign-off at commit 102aa7c |
 
 ## Layout of the repository
 
