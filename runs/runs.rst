@@ -311,6 +311,17 @@ router's own count where a run has reached it.
      - 124,749
      - 3905.76 x 2441.88
      - `The extractor's deep paths cut, placed <timing.rst>`_
+   * - int6
+     - commit 102aa7c (RTL of timing6, four-cut supply stacks), eight threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -2.575
+     - -1910.2
+     - not run
+     - not routed
+     - not routed
+     - 123,138
+     - 3905.76 x 2441.88
+     - `The second timing round on the grid with four-cut stacks <int6.rst>`_
    * - tree-fit
      - merge 262399f, the placed database of run int4, six threads
      - clock tree with hold repair only (trial settings)
