@@ -42,9 +42,9 @@ other groups:
      - about -1.9
 
 The parser's ``own_id`` starts the worst path of 1,538 of the 2,466
-failing endpoints (-1,030 ns of the total). The ``eleven_byte`` family has
-now ranged from -1.60 to -3.14 ns over seven placements with no change to
-its logic, and the total is the steadier figure: -2,989 ns in run int4,
+failing endpoints (-1,030 ns of the total). The ``eleven_byte`` family moved
+between -1.60 and -3.14 ns over runs int4 and timing1 to timing4 with no
+change to its logic, and the total is the steadier figure: -2,989 ns in run int4,
 -1,810 ns in timing6 and -1,910 ns here. The placed WNS of the present RTL
 is therefore not shown to be better than -1.441 ns. The run was not taken
 through the tree or routing.

@@ -17,7 +17,10 @@ granted segments of 9 to 16 bytes back to back and in groups whose second
 granted segment is too short to complete a MAC header. Every other frame of
 test=latency, runs of two to nine short granted segments included, leaves
 within 14 cycles. The mutant check misses its bar. The present RTL places at
--1.537 ns (TNS -1,810 ns, run timing6) against the target of -0.43 ns. The
+-2.575 ns (TNS -1,910 ns, run int6) against the target of -0.43 ns, and
+at -1.537 ns (TNS -1,810 ns, run timing6) on the power grid before its
+supply via stacks were narrowed, so a single placement moves the worst
+path by about 1 ns. The
 project's own clock tree, with its stage model fitted at 1.08 V, meets its
 insertion-delay and skew targets at both corners with placement parasitics
 (2.994 ns and 0.453 ns at the slow corner, run route-pdn). With the supply
@@ -39,12 +42,12 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -1.537 ns (TNS -1,810 ns, ideal clocks) on the present RTL; on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | timing6 (`runs/timing.rst`), s18 (`runs/s18.rst`) |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,270 logic cells besides buffers and ties (sign-off's size check passes), 124,749 placed instances | timing6 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -2.575 ns (TNS -1,910 ns, ideal clocks) on the present RTL and flow, -1.537 ns (TNS -1,810 ns) for the same RTL on the grid with 19-cut supply stacks; on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | int6 (`runs/int6.rst`), timing6 (`runs/timing.rst`), s18 (`runs/s18.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,270 logic cells besides buffers and ties (sign-off's size check passes), 123,138 placed instances | timing6, int6 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
 | Latency | 14 cycles at most | missed: 77 cycles, 18 of 209 frames over 14, all in runs of four to twelve granted segments of 9 to 16 bytes back to back and in groups whose second granted segment is too short to complete a MAC header | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3905.76 x 2441.88 um, from the synthesised area at 52% | timing6 |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3905.76 x 2441.88 um, from the synthesised area at 52% | int6 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | 0.453 ns, 2.994 ns at the slow corner, 0.412 ns, 1.682 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries); not yet with routed parasitics | route-pdn (`runs/route-pdn.rst`), `make clock-check` |
