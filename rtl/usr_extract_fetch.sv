@@ -376,10 +376,10 @@ module usr_extract_fetch (
   // are of one word (a segment that ends in the first word of a cell, and the
   // next one's header), the newer beat waits a cycle, so that the fill data
   // of each word can be picked from the banks alone.
-  // The beats' cells are compared with ours in the cycle before, from the
-  // next values of the beat registers. The walk moves only in a cycle in
-  // which no cell is open, and stays for at least one cycle before its cell
-  // opens, so the compare is current whenever a snoop is possible.
+  // The beats' cells are compared with ours a cycle ahead, from the next
+  // values of the beat registers and our present cell. A cell is open at the
+  // earliest in the second cycle of the walk on it, so the compare is
+  // current whenever a snoop is possible.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [7:0] bit_mask;
