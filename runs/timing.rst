@@ -181,10 +181,10 @@ over the five runs with no change to its logic, and the window manager's
 ``match_b_flow`` went from -0.455 ns in int4 to -2.402 ns in timing1 the
 same way. A run of one commit therefore says little about a single path.
 
-Run int4 used eight threads and these runs six, which changes the placer's
-result. The TNS of timing1 to timing3 rose while the groups that the
-changes aimed at fell, and we have not separated the two effects. The
-merge of main at bde67ed into this series (commit 15f35cd) has not been
-placed. Nothing here went through the clock tree, routing or
+Run int4 used eight threads and these runs six. The RTL of run int4
+(commit a6a6b99) placed with six threads from a plain export gave exactly
+the int4 figures (-2.921 ns, TNS -2,989.483 ns, 124,790 instances), so the
+thread count does not move this flow's result, and the rise in TNS from
+timing1 to timing3 came with the RTL and its new placement. Nothing here went through the clock tree, routing or
 ``signoff run --early``, and the mutant and coverage checks were not run on
 these commits.
