@@ -289,3 +289,14 @@ router's own count where a run has reached it.
      - 122,302
      - 3895.20 x 2434.32
      - `The extractor's deep paths cut, placed <timing.rst>`_
+   * - timing5
+     - merge 15f35cd (timing4 merged with main at bde67ed), six threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -2.517
+     - -1833.4
+     - not run
+     - not routed
+     - not routed
+     - 123,148
+     - 3894.72 x 2434.32
+     - `The extractor's deep paths cut, placed <timing.rst>`_

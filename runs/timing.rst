@@ -107,9 +107,20 @@ Results
      - 2,416
      - 122,302
      - 89,964
+   * - timing5, merged with main
+     - 15f35cd
+     - -2.517
+     - -1833.4
+     - 2,529
+     - 123,148
+     - 90,408
 
 Logic cells are sign-off's size figure after ``make flow-synth`` (at most
-93,000). The worst slack and the total over each group of endpoints, in ns:
+93,000). Run timing5 places the series merged with main at bde67ed, whose
+parser aborts a held frame of another flow while the front end waits on the
+back end. Its worst paths are the ``eleven_byte`` family (-2.517 ns) and
+the realigner's queue tags from the fill data selects, which now start at
+``recent_word`` (-2.457 ns). The worst slack and the total over each group of endpoints, in ns:
 
 .. list-table::
    :header-rows: 1
