@@ -107,9 +107,20 @@ Results
      - 2,416
      - 122,302
      - 89,964
+   * - timing5, merged with main
+     - 15f35cd
+     - -2.517
+     - -1833.4
+     - 2,529
+     - 123,148
+     - 90,408
 
 Logic cells are sign-off's size figure after ``make flow-synth`` (at most
-93,000). The worst slack and the total over each group of endpoints, in ns:
+93,000). Run timing5 places the series merged with main at bde67ed, whose
+parser aborts a held frame of another flow while the front end waits on the
+back end. Its worst paths are the ``eleven_byte`` family (-2.517 ns) and
+the realigner's queue tags from the fill data selects, which now start at
+``recent_word`` (-2.457 ns). The worst slack and the total over each group of endpoints, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +192,11 @@ over the five runs with no change to its logic, and the window manager's
 ``match_b_flow`` went from -0.455 ns in int4 to -2.402 ns in timing1 the
 same way. A run of one commit therefore says little about a single path.
 
-Run int4 used eight threads and these runs six, which changes the placer's
-result. The TNS of timing1 to timing3 rose while the groups that the
-changes aimed at fell, and we have not separated the two effects. The
-merge of main at bde67ed into this series (commit 15f35cd) has not been
-placed. Nothing here went through the clock tree, routing or
+Run int4 used eight threads and these runs six. The RTL of run int4
+(commit a6a6b99) placed with six threads from a plain export gave exactly
+the int4 figures (-2.921 ns, TNS -2,989.483 ns, 124,790 instances), so the
+thread count does not move this flow's result, and the rise in TNS from
+timing1 to timing3 came with the RTL and its new placement. Nothing here went through the clock tree, routing or
 ``signoff run --early``, and the mutant and coverage checks were not run on
 these commits.
 
