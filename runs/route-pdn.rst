@@ -109,7 +109,18 @@ fewer shorts on every metal layer:
 
 The first pass says little about convergence, since run route-trial fell to
 50,288 in its second pass and then stood still in runs s16 and s18. The
-second pass of this run was still running when this record was written, and
-no later count is recorded here. Not done on this database: the passes after
-the first, antenna repair, fill, GDS, ``make trunk-width`` and the clock
-check with routed parasitics.
+detailed route was started again on the same global-routing database, six
+threads, and repeated the first pass exactly. Its second pass took 25.6
+minutes and left 39,224 violations, against 50,288 for run route-trial:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 39224.
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing    14948    331     50     26
+   Short            20551   2891     91    324
+
+Metal2 still holds 90% of them. The run was stopped during its third pass,
+so whether the route converges is not known. Not done on this database:
+the passes after the second, antenna repair, fill, GDS, ``make trunk-width``
+and the clock check with routed parasitics.

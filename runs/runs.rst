@@ -357,12 +357,12 @@ router's own count where a run has reached it.
      - `Trial route: the supply via stacks block Metal2 <route-trial.rst>`_
    * - route-pdn
      - merge 262399f placed again on the four-cut supply stacks (commit 0f658f8), six threads
-     - detailed routing, first pass
+     - detailed routing, stopped in its third pass
      - -3.54 after the tree
      - -4,147 after the tree
      - 1,475 hold buffers, 0.05 left
      - 0 at extra iteration 5
-     - 103,999 after the first pass, the second still running when recorded
+     - 39,224 after the second pass (103,999 after the first), 90% on Metal2
      - 132,239 after the tree
      - 3894.72 x 2434.32
      - `Route with narrow supply via stacks <route-pdn.rst>`_

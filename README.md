@@ -25,8 +25,8 @@ project's own clock tree, with its stage model fitted at 1.08 V, meets its
 insertion-delay and skew targets at both corners with placement parasitics
 (2.994 ns and 0.453 ns at the slow corner, run route-pdn). With the supply
 via stacks held to four cuts, global routing ends without overflow, but
-detailed routing has not been shown to converge: its first pass leaves
-about 104,000 violations, most of them on Metal2. So there is no GDS and no
+detailed routing has not been shown to converge: its second pass leaves
+39,224 violations, 90% of them on Metal2. So there is no GDS and no
 whole sign-off run. Every open item is listed with its figure in
 `signoff/pending`.
 
@@ -51,7 +51,7 @@ cells in grey.*
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | 0.453 ns, 2.994 ns at the slow corner, 0.412 ns, 1.682 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries); not yet with routed parasitics | route-pdn (`runs/route-pdn.rst`), `make clock-check` |
-| Global routing | no overflow | no overflow at extra iteration 5, trial settings; detailed routing not converged (103,999 violations after its first pass) | route-pdn |
+| Global routing | no overflow | no overflow at extra iteration 5, trial settings; detailed routing not converged (39,224 violations after its second pass) | route-pdn |
 | Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | no routed grid yet | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
