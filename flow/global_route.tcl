@@ -5,22 +5,17 @@ set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Every layer gets more room than in placement. The two middle rows of
 # payload banks block Metal2 to Metal4 over 392 um, so every vertical wire
-# must cross them in the column gap or at the array's sides, and the clock
-# trunks take two tracks there under their double-width rule. With the
-# placement's adjustments (0.5 and 0.15 on Metal2 and Metal4) the tree
-# database of run clone overflowed on 4,645 tiles over those banks, nearly
-# all vertical. With 0.3 and 0.05 on the vertical layers alone, run s15 still
-# had 8 tiles over at iteration 40, some of them horizontal at the corners of
-# the east payload column; the trial on run clone's tree that also lowered
-# Metal3 and Metal5 to 0.2 and 0.05 was down to 2 tiles by iteration 25.
-# Raising Metal2 and Metal3 to 0.45 on run int4's tree (run route-trial)
-# left about 160 tiles over from iteration 25 to 60, around the corners of
-# the window memories and at the mouths of the column gap, and the router
-# then took the trunk rule off a clock net (GRT-0273) to start again.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+# must cross them in the column gap or at the array's sides. With the supply
+# via stacks held to four cuts, the tree of run route-pdn routed without
+# overflow at 0.30, 0.20, 0.05 and 0.05, but its detailed route left 39,224
+# violations after the second pass, 90% of them on Metal2. At 0.65, 0.50,
+# 0.15 and 0.15 the same tree still routes without overflow (extra
+# iteration 20), with 36% less demand on Metal2 and the rest moved to
+# Metal4 and Metal5 (run grt65).
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # No region adjustments are used. A region adjustment, even of 0, sets
 # some edges inside the region to about 65,530 tracks (GRT-0113, GRT-0114),

@@ -366,3 +366,14 @@ router's own count where a run has reached it.
      - 132,239 after the tree
      - 3894.72 x 2434.32
      - `Route with narrow supply via stacks <route-pdn.rst>`_
+   * - grt65
+     - route-pdn's tree, global routing again at adjustments 0.65 / 0.50 / 0.15 / 0.15 (and 0.55 / 0.40 / 0.10 / 0.10), four threads
+     - global routing
+     - 
+     - 
+     - 
+     - 0 at extra iteration 20 (7)
+     - not routed; Metal2 demand 319,205 against 497,826
+     - 
+     - 3894.72 x 2434.32
+     - `Global-route adjustments for Metal2 <grt-adjust.rst>`_
