@@ -15,6 +15,7 @@ SIGNOFF = signoff run signoff/usr.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT
 include flow/flow.mk
 include flow/checks.mk
 include flow/em.mk
+include flow/eco.mk
 
 .PHONY: ci bench mutants coverage model cases signoff clean-signoff views release-settings
 
