@@ -13,7 +13,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usr/$(ECO_VARIANT)
 eco-names: release-settings flow-gds
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
 	  FLOW_VARIANT=$(ECO_VARIANT) DESIGN_JSON=$(CURDIR)/design.json \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/eco/net_names.tcl do-6_report do-gds
