@@ -128,6 +128,14 @@ load_ff = 10
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
+reason = "eight scan chains stitched by the flow after placement, idle with scan_en and test_mode low"
+
+# Registers are 32-bit words with at most 16 writable bits, so the byte
+# address bits and the upper half of the write data are not read.
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "word-aligned register port whose registers take writes in bits 15:0 only"
 
 [[allow]]
 what = "latch"
