@@ -197,6 +197,7 @@ class Case:
         self.aborts_exact = True
         self.streamed = []
         self.end_at = 0
+        self.limited = set()
 
     # streams
 
@@ -438,6 +439,11 @@ class Case:
         """The segment must not be granted cut-through, so the frames it makes ready start after it is in."""
         self.stored_segments.add(segment)
 
+    def run_start(self, segment):
+        """The segment starts a run on a frame with nothing of its flow on the output, so the frame that
+        starts at its first payload byte counts for the latency limit, which the bench then enforces."""
+        self.limited.add((segment.flow, segment.position))
+
     def write(self):
         self.control(OP_END, self.end_at)
         self.simulate()
@@ -509,11 +515,12 @@ class Case:
             ready = frame.ready.command.index if frame.ready is not None else 0xFFFF
             end = frame.end.command.index if frame.end is not None else 0xFFFF
             paced = frame.end is not None and getattr(frame.end, "paced", False) and not over_short(frame)
+            limited = frame.measure and (frame.flow, frame.position) in self.limited
             expected.append(pack([
                 (EXP_FRAME, 159, 152), (frame.flow, 151, 144), (piece, 143, 128), (offset, 127, 116),
                 (frame.length, 115, 104), (int(frame.optional), 103, 103), (int(frame.aborted), 102, 102),
                 (int(frame.measure), 101, 101), (frame.phase, 100, 93), (ready, 92, 77), (end, 76, 61),
-                (int(frame.ready in self.stored_segments), 60, 60), (int(paced), 59, 59)]))
+                (int(frame.ready in self.stored_segments), 60, 60), (int(paced), 59, 59), (int(limited), 58, 58)]))
         for name, _ in COUNTERS:
             low, high, mode = self.counter_overrides.get(name, (None, None, None))
             if mode is None:
@@ -708,7 +715,9 @@ def latency():
         case.fill(flow, total, low=40, high=900, small=0.1)
         first = 2 * (burst % (CORE_CHANNELS // 2))
         channels = (first,) if burst % 3 == 0 else (first, first + 1)
-        for segment in case.cut(flow, burst_sizes, channels=channels):
+        run = case.cut(flow, burst_sizes, channels=channels)
+        case.run_start(run[0])
+        for segment in run:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -735,7 +744,9 @@ def short_runs(case, flows, time, seed):
 
     def burst(flow, sizes, channel):
         nonlocal time
-        for segment in case.cut(flow, sizes, channels=(channel,)):
+        run = case.cut(flow, sizes, channels=(channel,))
+        case.run_start(run[0])
+        for segment in run:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -822,6 +833,7 @@ def split_lengths(case, first_flow, time):
         if tail:
             case.frame(flow, tail)
         opening, granted = case.cut(flow, [200, 8 + 64 - split + 296 + tail])
+        case.run_start(opening)
         for segment in (opening, granted):
             segment.measure = True
             case.send(segment, time)
@@ -845,7 +857,9 @@ def short_bursts(case, first_flow, time):
         bursts.append((flows[burst % len(flows)], sizes))
     for burst, (flow, sizes) in enumerate(bursts):
         channels = (0,) if burst % 2 == 0 else (2 * (burst % 6), 2 * (burst % 6) + 1)
-        for segment in case.cut(flow, sizes, channels=channels):
+        run = case.cut(flow, sizes, channels=channels)
+        case.run_start(run[0])
+        for segment in run:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -866,7 +880,9 @@ def split_back_to_back(case, first_flow, time):
         if whole:
             case.frame(flow, whole)
         case.frame(flow, length)
-        for segment in case.cut(flow, [8 + whole + split, 8 + length - split], channels=(number % 3,)):
+        pair = case.cut(flow, [8 + whole + split, 8 + length - split], channels=(number % 3,))
+        case.run_start(pair[0])
+        for segment in pair:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -3078,6 +3094,7 @@ def held_then_waiting(case, first_flow, time):
     for length in (248, 196, 161, 69, 100):
         case.frame(flow, length)
     segments = case.cut(flow, [8 + 241, 8 + 7 + 196 + 161 + 18, 8 + 51 + 100])
+    case.run_start(segments[0])
     for segment in segments:
         segment.measure = True
         case.send(segment, time)

@@ -573,6 +573,8 @@ module usr_tb;
   // Latency
   // A cut-through frame can end before the segment that holds its last byte
   // does. Only frames that leave after that segment's last beat are counted.
+  // Bit 58 of the record marks a frame that starts a run with nothing of its
+  // flow on the output, and such a frame fails the run above the limit.
   localparam int LATENCY_LIMIT = 14;
 
   task automatic latency_measured(input int index);
@@ -588,6 +590,10 @@ module usr_tb;
                expected[index][151:144], header_seq(stimulus[segment]), stimulus[segment][74:63],
                expected[index][115:104], streamed(segment));
     end
+    if (expected[index][58] && latency > LATENCY_LIMIT)
+      fail($sformatf("flow %0d: frame of %0d bytes that starts a run left %0d cycles after the last beat of seq %0d, over %0d",
+                     expected[index][151:144], expected[index][115:104], latency, header_seq(stimulus[segment]),
+                     LATENCY_LIMIT));
     if (latency > latency_worst) begin
       latency_worst = latency;
       latency_record = index;
