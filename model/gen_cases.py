@@ -3103,7 +3103,7 @@ def held_then_waiting(case, first_flow, time):
 
 
 def core_reset():
-    case = Case("core_reset", 18, watchdog=60_000)
+    case = Case("core_reset", 18, watchdog=80_000)
     crc_flow = 120
     steady_traffic(case, list(range(1, 9)), list(range(8)), count=25, start=0, size=128)
     case.fill(crc_flow, 3 * 120)
@@ -3140,6 +3140,7 @@ def core_reset():
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], 0x777)
     case.control(OP_WAIT, 30 * 8 * CORE_CHANNELS + 200)
     case.drain()
+    held_at_reset(case, 100, 110)
 
     # A read of ID across a core reset gets one acknowledge with the ID. The reset falls 1 to 11
     # reg_clk cycles after the read is posted, from before the request is taken to after its
@@ -3171,6 +3172,51 @@ def core_reset():
     steady_traffic(case, list(range(80, 84)), list(range(4)), count=5, start=CONTROL_SLACK, size=136)
     case.end_at = CONTROL_SLACK + 5 * 17 * 4 + 200
     return case
+
+
+def held_at_reset(case, first_held, first_other):
+    """A granted segment leaves a 1,000-byte frame held on the output, and another flow's stored
+    segment makes a frame ready, which ends the held frame aborted. The core reset falls 0 to 60
+    cycles after that segment's last beat, so it meets the held frame, the abort or the other
+    frame on its way out. After each reset both flows start again from their first segment: a
+    granted segment that opens a frame, its tail, and the other flow's frame must leave whole."""
+    case.aborts = []
+    case.aborts_exact = False
+    for number, delay in enumerate((0, 5, 12, 20, 24, 28, 34, 60)):
+        held = first_held + number
+        other = first_other + number
+        sync_flows(case, [held, other], CONTROL_SLACK, spacing=60)
+        piece = case.frame(held, 1000)
+        case.fill(held, 2 * 500 - 1000 + 100, low=40, high=100)
+        opening = case.cut(held, [508, 608], channels=(0,))[0]
+        case.frame(other, 100)
+        stored = case.cut(other, [108], channels=(1,))[0]
+        case.send(opening, CONTROL_SLACK + 200)
+        case.send(stored, CONTROL_SLACK + 200 + opening.beats + 30)
+        case.aborts.append((held, piece, epoch_count(case) - 1, True))
+        case.control(OP_CORE_RST, CONTROL_SLACK + 200 + opening.beats + 30 + stored.beats + delay, flags=0)
+        case.control(OP_CORE_WAIT, 0, data=30)
+        case.control(OP_CORE_RST, 0, flags=1)
+        case.control(OP_EPOCH, 0, data=600)
+        case.cut_position[held] = case.stream(held).length
+        case.cut_position[other] = case.stream(other).length
+        case.next_seq.pop(held)
+        case.next_seq.pop(other)
+
+    # every flow is unsynchronised after the last reset, so each starts again with a whole frame
+    flows = [first_held + number for number in range(8)] + [first_other + number for number in range(8)]
+    sync_flows(case, flows, CONTROL_SLACK, spacing=40)
+    time = CONTROL_SLACK + 40 * len(flows) + 200
+    for held, other in zip(flows[:8], flows[8:]):
+        case.frame(held, 600)
+        case.fill(held, 2 * 500 - 600, low=40, high=100)
+        for segment in case.cut(held, [508, 508], channels=(0,)):
+            case.send(segment, time)
+        case.frame(other, 100)
+        case.send(case.cut(other, [108], channels=(1,))[0], time + 200)
+        time += 500
+    case.control(OP_WAIT, time)
+    case.drain()
 
 
 def registers():
