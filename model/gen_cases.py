@@ -190,6 +190,7 @@ class Case:
         self.uncertain_epochs = set()
         self.counter_overrides = {}
         self.counter_corrections = {}
+        self.counter_slack = {}
         self.orderings = []
         self.adjacent = []
         self.optional_segments = set()
@@ -525,7 +526,7 @@ class Case:
             low, high, mode = self.counter_overrides.get(name, (None, None, None))
             if mode is None:
                 value = self.model.counters[name] + self.counter_corrections.get(name, 0)
-                low, high, mode = value, value, COUNTER_RANGE
+                low, high, mode = value, value + self.counter_slack.get(name, 0), COUNTER_RANGE
                 if name == "FRAMES_OUT":
                     mode = COUNTER_FRAMES_SEEN
                 if name == "FRAME_ABORT":
@@ -2201,6 +2202,11 @@ def cut_through():
     case.control(OP_WAIT, broken_behind_stored(case, flows, partner, 400, variants, aborts))
     case.drain()
 
+    # Runs of four granted segments of a flow back to back lose their first, second or last segment
+    flows = synchronised(case, 71, 18)
+    case.control(OP_WAIT, lost_in_run(case, flows, 100, seed=71))
+    case.drain()
+
     # A held frame, or a live job waiting inside a MAC header, and another flow's stored segment that
     # ends in an oversized MAC header behind zero to three whole frames. The held frame must end
     # aborted once the other flow's frames are ready, and leave again whole with its tail.
@@ -2212,6 +2218,62 @@ def cut_through():
     case.end_at = oversized_behind_held(case, flows, 100, variants, aborts)
     case.aborts = aborts
     return case
+
+
+def lost_in_run(case, flows, time, seed):
+    """Runs of four granted segments of one flow back to back, of 60 to 120 bytes with frames of 30
+    to 140 bytes, in which the first, second or last segment is dropped at its header beat, its first
+    payload beat or its last beat (a split keep). The frames that end before the failing beat leave
+    whole, also one held into the dropped segment from the segment before, the frame going at that
+    beat ends aborted, and the flow takes up frame sync again at the pointer of a later segment. The
+    frame going at the failing beat has either none or at least 8 of its bytes in front of it. Each
+    dropped segment is given its failing beat, so the model predicts these frames itself. The part
+    draws from its own generator, so that it does not change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    variants = [(keep, where) for keep in (KEEP_LAST_SPLIT, KEEP_MIDDLE_HOLE, KEEP_HEADER_HOLE)
+                for where in (0, 1, 3)] * 2
+
+    def lengths(total):
+        parts = []
+        while total > 140:
+            part = case.random.randint(30, min(140, total - 30))
+            parts.append(part)
+            total -= part
+        return parts + [total]
+
+    for flow, (keep, where) in zip(flows, variants):
+        start = case.cut_position[flow]
+        while True:
+            sizes = [case.random.randint(60, 120) for _ in range(4)]
+            if keep == KEEP_LAST_SPLIT:
+                # three bytes in the last beat, so that the split keep is not contiguous
+                sizes[where] += (3 - sizes[where]) % 8
+            frames = lengths(sum(size - 8 for size in sizes))
+            opening = start + sum(size - 8 for size in sizes[:where])
+            failing = 8 * ((sizes[where] + 7) // 8 - 2) if keep == KEEP_LAST_SPLIT else 0
+            ends = [start + sum(frames[:number + 1]) for number in range(len(frames))]
+            going = [end - length for end, length in zip(ends, frames) if end > opening + failing]
+            ahead = opening + failing - going[0]
+            held_through = any(end - length < opening < end <= opening + failing for end, length in zip(ends, frames))
+            if min(frames) >= 30 and (ahead == 0 or ahead >= 8) and (where == 0 or keep != KEEP_LAST_SPLIT
+                                                                       or held_through or flow % 2):
+                break
+        for length in frames:
+            case.frame(flow, length)
+        run = case.cut(flow, sizes, channels=(0,))
+        broken = run[where]
+        broken.keep_mode = keep
+        broken.cut_through = True
+        broken.failing = failing
+        for segment in run:
+            case.send(segment, time)
+        case.frame(flow, 50)
+        case.send(case.cut(flow, [58], channels=(0,))[0], time + 600, channel=2)
+        case.counter_slack["FRAME_DROP"] = case.counter_slack.get("FRAME_DROP", 0) + 1
+        time += 1200
+    case.random = shared
+    return time
 
 
 def oversized_behind_held(case, flows, time, variants, aborts):

@@ -177,6 +177,8 @@ class Segment:
         self.cut_through = False
         self.measure = False
         self.probe = False
+        # payload bytes taken before the beat at which a granted segment is dropped, where the case gives it
+        self.failing = None
         fields = parse_header(header)
         self.pfv = fields["pfv"]
         self.pointer = fields["pointer"]
@@ -457,8 +459,14 @@ class Reassembler:
         self.cut_through_failed(number, state, segment, time)
 
     def cut_through_failed(self, number, state, segment, time):
-        """A cut-through segment dropped while it streams: its frame ends aborted and frame sync is lost."""
+        """A cut-through segment dropped while it streams: its frame ends aborted and frame sync is lost.
+
+        Where the case gives the failing beat, the segment's bytes in front of it are parsed first, so
+        that frames ending there leave whole and the frame going at that beat is the one aborted. Else
+        the frame going when the segment started is taken to be the one aborted."""
         state.expected = (state.expected + 1) % SEQ_MODULO
+        if segment.failing is not None and state.in_sync:
+            self.extract(number, state, segment, False, segment, limit=segment.failing)
         if state.in_sync and state.frame_bytes > 0:
             length = state.frame_need or MAX_FRAME_BYTES
             self.frames.append(self.make_frame(number, state.frame_start, length, segment, segment, aborted=True))
@@ -499,18 +507,17 @@ class Reassembler:
         frame.measure = bool(end is not None and end.measure)
         return frame
 
-    def extract(self, number, state, segment, gap, ready):
+    def extract(self, number, state, segment, gap, ready, limit=None):
         stream = self.streams[number]
         if gap:
             self.extract_gap(state)
-        payload = segment.payload
-        data = stream.read(segment.position, payload)
+        data = stream.read(segment.position, segment.payload)
         index = 0
         if segment.pfv:
             if state.in_sync:
                 if state.frame_bytes == 0:
                     next_start = 0
-                elif state.frame_need is None and 4 - state.frame_bytes > payload:
+                elif state.frame_need is None and 4 - state.frame_bytes > segment.payload:
                     # the header in progress needs more bytes than the segment holds, so no pointer fits
                     next_start = None
                 else:
@@ -532,6 +539,7 @@ class Reassembler:
                 index = segment.pointer
         elif not state.in_sync:
             return
+        payload = segment.payload if limit is None else min(limit, segment.payload)
         while index < payload:
             if state.frame_bytes == 0:
                 state.frame_start = segment.position + index
