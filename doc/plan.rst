@@ -1662,9 +1662,14 @@ against a reference model.
        granted segments back to back, the first ending one to four bytes
        into a MAC header, alone or behind a whole frame, and the second
        holding fewer bytes than that header still needs. Every measured
-       frame of the run counts in the figure. The run prints BENCH PASS
-       whatever the figure, which is judged
-       against the limit of 14 as a goal of sign-off
+       frame of the run counts in the figure, which is judged against the
+       limit of 14 as a goal of sign-off. The run itself fails only when a
+       frame that starts a run of segments takes more than 14 cycles (the
+       case marks 120 such frames). Nothing of its flow is on the output
+       when such a frame's first byte arrives, so the interface counts it. The frames of the
+       runs of 9 to 16 bytes and of the groups with a short second
+       segment are not held to the limit, because 18 of them miss it (see
+       Weaknesses)
    * - test=reorder
      - Out-of-order and multi-cell segments, frames over many segments, a
        same-flow segment ending during a 16-slot release, segments of 9
@@ -1732,7 +1737,16 @@ against a reference model.
        are ready (the waiting live job ends with nothing sent), those
        frames must leave, FRAME_ERROR counts once, that flow's next segment
        with pfv 0 is discarded, and the held flow's frame leaves whole with
-       its tail. STATUS must show 512 free cells at the end
+       its tail. Before that, eighteen runs of four granted segments of one
+       flow back to back (60 to 120 bytes, frames of 30 to 140 bytes) lose
+       their first, second or last segment at its header beat, its first
+       payload beat or its last beat. The frames that end in front of the
+       failing beat must leave whole, also a frame held into the lost
+       segment from the one before, the frame going at that beat must end
+       aborted, and the flow takes up frame sync again at a later
+       segment's pointer. A trace of the parser in a scratch copy showed its
+       check ahead confirming segments in every such run. STATUS must show
+       512 free cells at the end
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
@@ -1807,7 +1821,12 @@ against a reference model.
        the first cycle after it. Also a read across a core reset at every
        step of its handshake, which must get one acknowledge with its data,
        and a Capture-DR of BIST_STATUS 30 ns after a core reset that follows
-       a finished run, which must read 0
+       a finished run, which must read 0. Also eight core resets while a
+       granted segment's 1,000-byte frame is held and another flow's stored
+       frame becomes ready, 0 to 60 cycles after that segment's last beat,
+       so that the reset meets the held frame, its abort or the other frame
+       on its way out. Both flows then start again from their first
+       segment, and their frames must leave whole
    * - test=registers
      - All registers, counter clears against increments, and the register
        reset alone in mid-traffic and in mid-access, with an access in the
@@ -1873,7 +1892,9 @@ The project's own checks cover what sign-off does not measure:
        and failing one over the limit and one with a damaged line.
 
 ``signoff run --only lock,design,bench,goals,coverage,mutants`` at commit
-102aa7c gave the results below.
+102aa7c gave the results below, except that the bench and mutant rows come
+from ``signoff run --only bench`` and ``--only mutants`` at commit 8e214b4,
+which has the same RTL and the present cases.
 
 .. list-table::
    :header-rows: 1
@@ -1884,9 +1905,9 @@ The project's own checks cover what sign-off does not measure:
    * - lock, design
      - PASS (lock not applicable in a checkout without the lock folder)
    * - bench
-     - PASS, all twelve runs. The twelve runs took 42 s in all with other
-       jobs on the machine, which sign-off notes as slow for gatesim and
-       mutants, and 22.4 s one after another with the bench already built
+     - PASS, all twelve runs. Sign-off counts 36.0 s of simulation for the
+       twelve runs with other jobs on the machine (a load of about 7), and
+       they took 25.2 s one after another with the bench already built
    * - goals
      - ``in_words_per_cycle`` 1.000. ``out_words_per_cycle`` 0.994 against
        1.0 and ``latency_cycles`` 77 against 14, both open items. All 18
@@ -1898,31 +1919,62 @@ The project's own checks cover what sign-off does not measure:
      - PASS, 98.2% of lines and 97.7% of branches
    * - mutants
      - FAIL over all modules, an open item: 25 of 30 against 26. Control
-       logic passes with 16 of 20. Of the five survivors over all modules,
-       a BIST collar's fail flag stuck at 0 cannot show with fault-free
-       macros, and the bench may not reach inside the design to break one.
-       Read in the RTL of commit 960597b, two change no output: the
-       parser's copy of another frame's readiness is only used with a flag
-       that is reset with it, and a bit of its prefetched state word is
-       only read once the word has been loaded again. The parser's read
-       ahead of the state word has changed since, and this was not read
-       again. Two more change no output that the interface specification
-       defines. The scheduler's turn group stuck at 0 serves the lowest
-       ready flow of the turn's group again before the others of that
-       group, an order across flows that the specification leaves free,
-       and a flow is passed over only while another of its group is ready
-       at every pick. The segment monitor's lookup forced to report a hit
-       changes nothing, because the front end takes a cut-through release
-       no earlier than the cycle in which the monitor starts that segment,
-       and is never more than three segments behind it. In control logic,
-       the realigner's ``event_lost`` stuck at 0 survives as before, and
-       three survivors come from the new run logic: the front end's run
-       check with ``state == PARSE_LOST`` inverted in ``run_stop`` (which
-       stops every run, since ``stop`` already covers PARSE_LOST, and so
-       changes only latency), and the fetcher's ``if (over)`` in FETCH_LIVE
-       and in FETCH_STEP never taken. The live jobs of test=cut_through_split
-       that end while they read ahead into two unchecked segments do not
-       catch the last two, checked by hand on mutated copies
+       logic passes with 18 of 20. test=latency's limit on frames that
+       start a run catches two control mutants that change only latency:
+       the front end's run check with ``state == PARSE_LOST`` inverted in
+       ``run_stop``, which stops every run, and the fetcher's
+       ``if (over)`` in FETCH_LIVE never taken for ``ahead_far``. The
+       seven survivors are in the table below
+
+As read in the RTL, none of the five survivors over all modules changes
+anything that the interface specification defines at the ports, so no test
+written from the specification can catch them. The all-modules bar can only
+be met once a redraw replaces some of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor at commit 8e214b4
+     - Why no run catches it
+   * - Scheduler's turn group stuck at 0 (all modules)
+     - It serves the lowest ready flow of the turn's group again before the
+       others of that group. This is an order across flows, which the
+       interface leaves free, and a flow is passed over only while another
+       of its group is ready at every pick.
+   * - Segment monitor's lookup forced to report a hit (all modules)
+     - The front end takes a cut-through release no earlier than the cycle
+       in which the monitor starts that segment, and is never more than
+       three segments behind it, so the lookup hits wherever it is used.
+       Sign-off's coverage of this RTL lists the miss branch of
+       PARSE_CT_START as never reached.
+   * - A BIST collar's fail flag stuck at 0 (all modules)
+     - It shows only with a faulty macro, and the bench may not reach
+       inside the design to break one. ``make bist-netlist`` breaks each
+       macro in turn on the netlists.
+   * - Parser's ``other_seen`` without its reset (all modules)
+     - The flop loads ``other_ready`` in every cycle, which comes from reset
+       flops and is 0 during a core reset. The abort it feeds is also gated
+       by ``held_seen``, which is reset, so no output can differ.
+   * - Bit 61 of the parser's prefetched state word stuck at 0 (all
+       modules)
+     - The bit lies in the spare field of the extractor's state word (bits
+       63 to 55), which no logic reads and which the sweep writes with 0.
+   * - Realigner's ``event_lost`` stuck at 0 (control)
+     - It differs only for a frame end of a lost live job that comes with
+       the job's end, or after the parser has left PARSE_END, PARSE_SAVE
+       and PARSE_DRAIN. A live job never ends at a frame end, and the parser
+       leaves PARSE_DRAIN only once the back end has let go of the flow. A
+       tracing copy of the bench saw 220 frame ends of lost live jobs in
+       test=cut_through, test=cut_through_behind, test=cut_through_split
+       and a probe of 60 dropped granted segments (under a free, throttled
+       and held output), each with the parser in PARSE_END.
+   * - Fetcher's ``if (over)`` in FETCH_STEP never taken for ``ahead_far``
+       (control)
+     - Not explained. The tracing copy saw ``over`` in FETCH_STEP in none of
+       test=latency, test=reorder, test=loss and the three cut-through runs,
+       and in FETCH_LIVE once, although the sibling mutant in FETCH_LIVE
+       changes the latency of a frame in test=latency.
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of
@@ -1995,15 +2047,18 @@ test=latency's figure, and the others break no bench run.
   a flow's queue withdraws a pending live request. A read ahead can still
   start in the cycle in which the flow's frames are made ready, and is then
   given up at a cost of a few cycles.
-* The reference model's expected output is wrong for a granted segment that
-  is lost while a frame held into it ends inside it, before the failing
-  beat. The model always ends aborted the frame that was going when the
-  segment started, while the RTL sends that frame whole, as the interface's
-  rule for a granted segment dropped while it streams asks, and aborts the
-  next one. Cases avoid the pattern or list the frames by hand, and no case
-  loses a segment in the middle of a run that the front end confirms ahead.
-  The mutant that stops every such run (``state == PARSE_LOST`` inverted in
-  ``run_stop``) changes only latency, which fails no run.
+* The reference model follows the interface's rule for a granted segment
+  dropped while it streams only where the case gives the beat at which the
+  segment fails. It then parses the segment's bytes up to that beat, so the
+  frames that end there leave whole, a frame held into the segment
+  included, and the frame going at that beat ends aborted. Without it, the
+  model ends aborted the frame that was going when the segment started,
+  which is wrong when that frame ends in front of the failing beat. The
+  runs of test=cut_through that lose a segment of a run confirmed ahead give
+  the failing beat and have the output free. The older loss cases, some of
+  them under a throttled output, keep the old rule and list the frames of
+  the dropped segment by hand as whole or aborted. The model cannot give the
+  failing beat of a segment that runs out of cells.
 * The bench's latency figure counts every frame that leaves after its
   segment's last beat, also those that the interface excludes because an
   earlier frame of the flow was being sent when their first byte arrived. It
