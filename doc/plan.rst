@@ -615,7 +615,7 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency keeps 191 of its 209 frames within 14 cycles. The other 18 are
+test=latency keeps 278 of its 296 frames within 14 cycles. The other 18 are
 in runs of four to twelve granted segments of 9 to 16 bytes and in groups
 whose second segment is too short to complete a MAC header, and they give
 ``latency_cycles`` = 77 (see Weaknesses). In its runs of two to six
@@ -1661,11 +1661,13 @@ against a reference model.
        bytes with frames of 6 to 14 bytes. Last come eight groups of three
        granted segments back to back, the first ending one to four bytes
        into a MAC header, alone or behind a whole frame, and the second
-       holding fewer bytes than that header still needs. Every measured
-       frame of the run counts in the figure, which is judged against the
-       limit of 14 as a goal of sign-off. The run itself fails only when a
-       frame that starts a run of segments takes more than 14 cycles (the
-       case marks 120 such frames). Nothing of its flow is on the output
+       holding fewer bytes than that header still needs. Then 48 runs of two
+       to six granted segments of 17 to 130 bytes or two to four of 60 to
+       200 bytes, with frames of 6 to 250 bytes. Every measured frame of
+       the run counts in the figure, which is judged against the limit of
+       14 as a goal of sign-off. The run itself fails only when a frame
+       that starts a run of segments takes more than 14 cycles (the case
+       marks 168 such frames). Nothing of its flow is on the output
        when such a frame's first byte arrives, so the interface counts it. The frames of the
        runs of 9 to 16 bytes and of the groups with a short second
        segment are not held to the limit, because 18 of them miss it (see
@@ -2086,7 +2088,12 @@ test=latency's figure, and the others break no bench run.
   run (one in PARSE_LOAD for the flow's state word and one in PARSE_MSB for
   the first LEN field) while the next segments arrive every two cycles, and
   the window manager stores the fifth segment and every one after it. The
-  latency limit is not met for such runs.
+  latency limit is not met for such runs. A probe of 150 runs in a scratch
+  copy of the bench, with the first frame of each run held to the limit,
+  found one more such frame. It is a 213-byte frame over segments of 9, 9,
+  16, 38 and 181 bytes, which leaves 16 cycles after the last beat. Every
+  first frame of a run without a segment under 17 bytes kept the limit, and
+  test=latency's mixed runs come from that probe.
 * In earlier random probes of back-to-back granted segments (77 runs with
   2,903 measured frames: bursts of two to six segments of 9 to 2,048 bytes,
   some with up to two idle cycles between them, and split MAC headers with 0

@@ -701,7 +701,7 @@ def workload():
 
 
 def latency():
-    case = Case("latency", 12, watchdog=80_000)
+    case = Case("latency", 12, watchdog=110_000)
     flows = [1, 9, 40, 77, 128, 200, 254, 255]
     time = sync_flows(case, flows, 20, spacing=300)
     sizes = [64, 72, 128, 256, 512, 1024, 1500, 2048]
@@ -729,8 +729,35 @@ def latency():
     time = split_back_to_back(case, 72, time)
     time = short_runs(case, [20, 21, 22, 23], time + 300, seed=33)
     time = tiny_runs(case, [24, 25, 26], time, seed=34)
-    case.end_at = starved_headers(case, [27, 28, 29, 30], time) + 500
+    time = starved_headers(case, [27, 28, 29, 30], time)
+    case.end_at = mixed_runs(case, [80, 81, 82, 83], time, seed=35) + 500
     return case
+
+
+def mixed_runs(case, flows, time, seed, runs=48):
+    """Runs of granted segments of one flow back to back, each starting on a frame once the output is
+    idle: two to six segments of 17 to 130 bytes, or two to four of 60 to 200 bytes, with frames of 6
+    to 250 bytes. The part draws from its own generator, so that it does not change with the parts
+    before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    time = sync_flows(case, flows, time, spacing=300) + 300
+    for number in range(runs):
+        flow = flows[number % len(flows)]
+        if number % 2:
+            sizes = [case.random.randint(60, 200) for _ in range(case.random.randint(2, 4))]
+        else:
+            sizes = [case.random.randint(17, 130) for _ in range(case.random.randint(2, 6))]
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=250, small=0.2)
+        run = case.cut(flow, sizes, channels=(2 * (number % 6),))
+        case.run_start(run[0])
+        for segment in run:
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
+    case.random = shared
+    return time
 
 
 def short_runs(case, flows, time, seed):
