@@ -1895,7 +1895,7 @@ The project's own checks cover what sign-off does not measure:
 
 ``signoff run --only lock,design,bench,goals,coverage,mutants`` at commit
 102aa7c gave the results below, except that the bench and mutant rows come
-from ``signoff run --only bench`` and ``--only mutants`` at commit 8e214b4,
+from ``signoff run --only bench`` and ``--only mutants`` at commit 79e1ef5,
 which has the same RTL and the present cases.
 
 .. list-table::
@@ -1907,9 +1907,10 @@ which has the same RTL and the present cases.
    * - lock, design
      - PASS (lock not applicable in a checkout without the lock folder)
    * - bench
-     - PASS, all twelve runs. Sign-off counts 36.0 s of simulation for the
-       twelve runs with other jobs on the machine (a load of about 7), and
-       they took 25.2 s one after another with the bench already built
+     - PASS, all twelve runs. Sign-off counts 39.9 s of simulation for the
+       twelve runs with other jobs on the machine (a load of about 6), and
+       they took 23.5 s one after another with the bench already built, at
+       a load of 3.5
    * - goals
      - ``in_words_per_cycle`` 1.000. ``out_words_per_cycle`` 0.994 against
        1.0 and ``latency_cycles`` 77 against 14, both open items. All 18
@@ -1937,7 +1938,7 @@ be met once a redraw replaces some of them.
    :header-rows: 1
    :widths: 35 65
 
-   * - Survivor at commit 8e214b4
+   * - Survivor at commit 79e1ef5
      - Why no run catches it
    * - Scheduler's turn group stuck at 0 (all modules)
      - It serves the lowest ready flow of the turn's group again before the
