@@ -1967,17 +1967,17 @@ be met once a redraw replaces some of them.
      - It differs only for a frame end of a lost live job that comes with
        the job's end, or after the parser has left PARSE_END, PARSE_SAVE
        and PARSE_DRAIN. A live job never ends at a frame end, and the parser
-       leaves PARSE_DRAIN only once the back end has let go of the flow. A
-       tracing copy of the bench saw 220 frame ends of lost live jobs in
-       test=cut_through, test=cut_through_behind, test=cut_through_split
-       and a probe of 60 dropped granted segments (under a free, throttled
-       and held output), each with the parser in PARSE_END.
+       leaves PARSE_DRAIN only once the back end has let go of the flow. In
+       a tracing copy of the bench, each frame end of a lost live job that
+       hands back cells came with the parser in PARSE_END: 138 in the
+       twelve runs (all in the three cut-through runs) and 83 in a probe of
+       60 dropped granted segments under a free, throttled and held output.
    * - Fetcher's ``if (over)`` in FETCH_STEP never taken for ``ahead_far``
        (control)
      - Not explained. The tracing copy saw ``over`` in FETCH_STEP in none of
-       test=latency, test=reorder, test=loss and the three cut-through runs,
-       and in FETCH_LIVE once, although the sibling mutant in FETCH_LIVE
-       changes the latency of a frame in test=latency.
+       the twelve runs, and in FETCH_LIVE once (in test=cut_through),
+       although the sibling mutant in FETCH_LIVE changes the latency of a
+       frame in test=latency.
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of
