@@ -190,6 +190,7 @@ class Case:
         self.uncertain_epochs = set()
         self.counter_overrides = {}
         self.counter_corrections = {}
+        self.counter_slack = {}
         self.orderings = []
         self.adjacent = []
         self.optional_segments = set()
@@ -197,6 +198,7 @@ class Case:
         self.aborts_exact = True
         self.streamed = []
         self.end_at = 0
+        self.limited = set()
 
     # streams
 
@@ -438,6 +440,11 @@ class Case:
         """The segment must not be granted cut-through, so the frames it makes ready start after it is in."""
         self.stored_segments.add(segment)
 
+    def run_start(self, segment):
+        """The segment starts a run on a frame with nothing of its flow on the output, so the frame that
+        starts at its first payload byte counts for the latency limit, which the bench then enforces."""
+        self.limited.add((segment.flow, segment.position))
+
     def write(self):
         self.control(OP_END, self.end_at)
         self.simulate()
@@ -509,16 +516,17 @@ class Case:
             ready = frame.ready.command.index if frame.ready is not None else 0xFFFF
             end = frame.end.command.index if frame.end is not None else 0xFFFF
             paced = frame.end is not None and getattr(frame.end, "paced", False) and not over_short(frame)
+            limited = frame.measure and (frame.flow, frame.position) in self.limited
             expected.append(pack([
                 (EXP_FRAME, 159, 152), (frame.flow, 151, 144), (piece, 143, 128), (offset, 127, 116),
                 (frame.length, 115, 104), (int(frame.optional), 103, 103), (int(frame.aborted), 102, 102),
                 (int(frame.measure), 101, 101), (frame.phase, 100, 93), (ready, 92, 77), (end, 76, 61),
-                (int(frame.ready in self.stored_segments), 60, 60), (int(paced), 59, 59)]))
+                (int(frame.ready in self.stored_segments), 60, 60), (int(paced), 59, 59), (int(limited), 58, 58)]))
         for name, _ in COUNTERS:
             low, high, mode = self.counter_overrides.get(name, (None, None, None))
             if mode is None:
                 value = self.model.counters[name] + self.counter_corrections.get(name, 0)
-                low, high, mode = value, value, COUNTER_RANGE
+                low, high, mode = value, value + self.counter_slack.get(name, 0), COUNTER_RANGE
                 if name == "FRAMES_OUT":
                     mode = COUNTER_FRAMES_SEEN
                 if name == "FRAME_ABORT":
@@ -693,7 +701,7 @@ def workload():
 
 
 def latency():
-    case = Case("latency", 12, watchdog=80_000)
+    case = Case("latency", 12, watchdog=110_000)
     flows = [1, 9, 40, 77, 128, 200, 254, 255]
     time = sync_flows(case, flows, 20, spacing=300)
     sizes = [64, 72, 128, 256, 512, 1024, 1500, 2048]
@@ -708,7 +716,9 @@ def latency():
         case.fill(flow, total, low=40, high=900, small=0.1)
         first = 2 * (burst % (CORE_CHANNELS // 2))
         channels = (first,) if burst % 3 == 0 else (first, first + 1)
-        for segment in case.cut(flow, burst_sizes, channels=channels):
+        run = case.cut(flow, burst_sizes, channels=channels)
+        case.run_start(run[0])
+        for segment in run:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -719,8 +729,35 @@ def latency():
     time = split_back_to_back(case, 72, time)
     time = short_runs(case, [20, 21, 22, 23], time + 300, seed=33)
     time = tiny_runs(case, [24, 25, 26], time, seed=34)
-    case.end_at = starved_headers(case, [27, 28, 29, 30], time) + 500
+    time = starved_headers(case, [27, 28, 29, 30], time)
+    case.end_at = mixed_runs(case, [80, 81, 82, 83], time, seed=35) + 500
     return case
+
+
+def mixed_runs(case, flows, time, seed, runs=48):
+    """Runs of granted segments of one flow back to back, each starting on a frame once the output is
+    idle: two to six segments of 17 to 130 bytes, or two to four of 60 to 200 bytes, with frames of 6
+    to 250 bytes. The part draws from its own generator, so that it does not change with the parts
+    before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    time = sync_flows(case, flows, time, spacing=300) + 300
+    for number in range(runs):
+        flow = flows[number % len(flows)]
+        if number % 2:
+            sizes = [case.random.randint(60, 200) for _ in range(case.random.randint(2, 4))]
+        else:
+            sizes = [case.random.randint(17, 130) for _ in range(case.random.randint(2, 6))]
+        case.fill(flow, sum(size - 8 for size in sizes), low=6, high=250, small=0.2)
+        run = case.cut(flow, sizes, channels=(2 * (number % 6),))
+        case.run_start(run[0])
+        for segment in run:
+            segment.measure = True
+            case.send(segment, time)
+            time += segment.beats
+        time += 300
+    case.random = shared
+    return time
 
 
 def short_runs(case, flows, time, seed):
@@ -735,7 +772,9 @@ def short_runs(case, flows, time, seed):
 
     def burst(flow, sizes, channel):
         nonlocal time
-        for segment in case.cut(flow, sizes, channels=(channel,)):
+        run = case.cut(flow, sizes, channels=(channel,))
+        case.run_start(run[0])
+        for segment in run:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -822,6 +861,7 @@ def split_lengths(case, first_flow, time):
         if tail:
             case.frame(flow, tail)
         opening, granted = case.cut(flow, [200, 8 + 64 - split + 296 + tail])
+        case.run_start(opening)
         for segment in (opening, granted):
             segment.measure = True
             case.send(segment, time)
@@ -845,7 +885,9 @@ def short_bursts(case, first_flow, time):
         bursts.append((flows[burst % len(flows)], sizes))
     for burst, (flow, sizes) in enumerate(bursts):
         channels = (0,) if burst % 2 == 0 else (2 * (burst % 6), 2 * (burst % 6) + 1)
-        for segment in case.cut(flow, sizes, channels=channels):
+        run = case.cut(flow, sizes, channels=channels)
+        case.run_start(run[0])
+        for segment in run:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -866,7 +908,9 @@ def split_back_to_back(case, first_flow, time):
         if whole:
             case.frame(flow, whole)
         case.frame(flow, length)
-        for segment in case.cut(flow, [8 + whole + split, 8 + length - split], channels=(number % 3,)):
+        pair = case.cut(flow, [8 + whole + split, 8 + length - split], channels=(number % 3,))
+        case.run_start(pair[0])
+        for segment in pair:
             segment.measure = True
             case.send(segment, time)
             time += segment.beats
@@ -2185,6 +2229,11 @@ def cut_through():
     case.control(OP_WAIT, broken_behind_stored(case, flows, partner, 400, variants, aborts))
     case.drain()
 
+    # Runs of four granted segments of a flow back to back lose their first, second or last segment
+    flows = synchronised(case, 71, 18)
+    case.control(OP_WAIT, lost_in_run(case, flows, 100, seed=71))
+    case.drain()
+
     # A held frame, or a live job waiting inside a MAC header, and another flow's stored segment that
     # ends in an oversized MAC header behind zero to three whole frames. The held frame must end
     # aborted once the other flow's frames are ready, and leave again whole with its tail.
@@ -2196,6 +2245,62 @@ def cut_through():
     case.end_at = oversized_behind_held(case, flows, 100, variants, aborts)
     case.aborts = aborts
     return case
+
+
+def lost_in_run(case, flows, time, seed):
+    """Runs of four granted segments of one flow back to back, of 60 to 120 bytes with frames of 30
+    to 140 bytes, in which the first, second or last segment is dropped at its header beat, its first
+    payload beat or its last beat (a split keep). The frames that end before the failing beat leave
+    whole, also one held into the dropped segment from the segment before, the frame going at that
+    beat ends aborted, and the flow takes up frame sync again at the pointer of a later segment. The
+    frame going at the failing beat has either none or at least 8 of its bytes in front of it. Each
+    dropped segment is given its failing beat, so the model predicts these frames itself. The part
+    draws from its own generator, so that it does not change with the parts before it."""
+    shared = case.random
+    case.random = random.Random(seed)
+    variants = [(keep, where) for keep in (KEEP_LAST_SPLIT, KEEP_MIDDLE_HOLE, KEEP_HEADER_HOLE)
+                for where in (0, 1, 3)] * 2
+
+    def lengths(total):
+        parts = []
+        while total > 140:
+            part = case.random.randint(30, min(140, total - 30))
+            parts.append(part)
+            total -= part
+        return parts + [total]
+
+    for flow, (keep, where) in zip(flows, variants):
+        start = case.cut_position[flow]
+        while True:
+            sizes = [case.random.randint(60, 120) for _ in range(4)]
+            if keep == KEEP_LAST_SPLIT:
+                # three bytes in the last beat, so that the split keep is not contiguous
+                sizes[where] += (3 - sizes[where]) % 8
+            frames = lengths(sum(size - 8 for size in sizes))
+            opening = start + sum(size - 8 for size in sizes[:where])
+            failing = 8 * ((sizes[where] + 7) // 8 - 2) if keep == KEEP_LAST_SPLIT else 0
+            ends = [start + sum(frames[:number + 1]) for number in range(len(frames))]
+            going = [end - length for end, length in zip(ends, frames) if end > opening + failing]
+            ahead = opening + failing - going[0]
+            held_through = any(end - length < opening < end <= opening + failing for end, length in zip(ends, frames))
+            if min(frames) >= 30 and (ahead == 0 or ahead >= 8) and (where == 0 or keep != KEEP_LAST_SPLIT
+                                                                       or held_through or flow % 2):
+                break
+        for length in frames:
+            case.frame(flow, length)
+        run = case.cut(flow, sizes, channels=(0,))
+        broken = run[where]
+        broken.keep_mode = keep
+        broken.cut_through = True
+        broken.failing = failing
+        for segment in run:
+            case.send(segment, time)
+        case.frame(flow, 50)
+        case.send(case.cut(flow, [58], channels=(0,))[0], time + 600, channel=2)
+        case.counter_slack["FRAME_DROP"] = case.counter_slack.get("FRAME_DROP", 0) + 1
+        time += 1200
+    case.random = shared
+    return time
 
 
 def oversized_behind_held(case, flows, time, variants, aborts):
@@ -3078,6 +3183,7 @@ def held_then_waiting(case, first_flow, time):
     for length in (248, 196, 161, 69, 100):
         case.frame(flow, length)
     segments = case.cut(flow, [8 + 241, 8 + 7 + 196 + 161 + 18, 8 + 51 + 100])
+    case.run_start(segments[0])
     for segment in segments:
         segment.measure = True
         case.send(segment, time)
@@ -3086,7 +3192,7 @@ def held_then_waiting(case, first_flow, time):
 
 
 def core_reset():
-    case = Case("core_reset", 18, watchdog=60_000)
+    case = Case("core_reset", 18, watchdog=80_000)
     crc_flow = 120
     steady_traffic(case, list(range(1, 9)), list(range(8)), count=25, start=0, size=128)
     case.fill(crc_flow, 3 * 120)
@@ -3123,6 +3229,7 @@ def core_reset():
     case.csr_read(REGISTERS["LOSS_TIMEOUT"][0], 0x777)
     case.control(OP_WAIT, 30 * 8 * CORE_CHANNELS + 200)
     case.drain()
+    held_at_reset(case, 100, 110)
 
     # A read of ID across a core reset gets one acknowledge with the ID. The reset falls 1 to 11
     # reg_clk cycles after the read is posted, from before the request is taken to after its
@@ -3154,6 +3261,51 @@ def core_reset():
     steady_traffic(case, list(range(80, 84)), list(range(4)), count=5, start=CONTROL_SLACK, size=136)
     case.end_at = CONTROL_SLACK + 5 * 17 * 4 + 200
     return case
+
+
+def held_at_reset(case, first_held, first_other):
+    """A granted segment leaves a 1,000-byte frame held on the output, and another flow's stored
+    segment makes a frame ready, which ends the held frame aborted. The core reset falls 0 to 60
+    cycles after that segment's last beat, so it meets the held frame, the abort or the other
+    frame on its way out. After each reset both flows start again from their first segment: a
+    granted segment that opens a frame, its tail, and the other flow's frame must leave whole."""
+    case.aborts = []
+    case.aborts_exact = False
+    for number, delay in enumerate((0, 5, 12, 20, 24, 28, 34, 60)):
+        held = first_held + number
+        other = first_other + number
+        sync_flows(case, [held, other], CONTROL_SLACK, spacing=60)
+        piece = case.frame(held, 1000)
+        case.fill(held, 2 * 500 - 1000 + 100, low=40, high=100)
+        opening = case.cut(held, [508, 608], channels=(0,))[0]
+        case.frame(other, 100)
+        stored = case.cut(other, [108], channels=(1,))[0]
+        case.send(opening, CONTROL_SLACK + 200)
+        case.send(stored, CONTROL_SLACK + 200 + opening.beats + 30)
+        case.aborts.append((held, piece, epoch_count(case) - 1, True))
+        case.control(OP_CORE_RST, CONTROL_SLACK + 200 + opening.beats + 30 + stored.beats + delay, flags=0)
+        case.control(OP_CORE_WAIT, 0, data=30)
+        case.control(OP_CORE_RST, 0, flags=1)
+        case.control(OP_EPOCH, 0, data=600)
+        case.cut_position[held] = case.stream(held).length
+        case.cut_position[other] = case.stream(other).length
+        case.next_seq.pop(held)
+        case.next_seq.pop(other)
+
+    # every flow is unsynchronised after the last reset, so each starts again with a whole frame
+    flows = [first_held + number for number in range(8)] + [first_other + number for number in range(8)]
+    sync_flows(case, flows, CONTROL_SLACK, spacing=40)
+    time = CONTROL_SLACK + 40 * len(flows) + 200
+    for held, other in zip(flows[:8], flows[8:]):
+        case.frame(held, 600)
+        case.fill(held, 2 * 500 - 600, low=40, high=100)
+        for segment in case.cut(held, [508, 508], channels=(0,)):
+            case.send(segment, time)
+        case.frame(other, 100)
+        case.send(case.cut(other, [108], channels=(1,))[0], time + 200)
+        time += 500
+    case.control(OP_WAIT, time)
+    case.drain()
 
 
 def registers():
