@@ -116,7 +116,8 @@ proc new_buffer {master name x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # Verilog keeps nets and instances in one name space
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
@@ -348,7 +349,7 @@ proc clock_loads {iterm prefix} {
         }
         [$copy findITerm $pin_name] connect [$pin getNet]
       }
-      set copy_net [odb::dbNet_create $block ${name}_copy$index]
+      set copy_net [odb::dbNet_create $block ${name}_copy${index}_net]
       $copy_net setSigType CLOCK
       [$copy findITerm GCLK] connect $copy_net
     }
