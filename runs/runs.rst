@@ -377,3 +377,14 @@ router's own count where a run has reached it.
      - 
      - 3894.72 x 2434.32
      - `Global-route adjustments for Metal2 <grt-adjust.rst>`_
+   * - release1
+     - commit 513a131 on the flow of 897e094, release settings, eight threads
+     - GDS
+     - -0.79 after the tree, -1.186 at global routing
+     - -258.8 after the tree
+     - 1,621 and 240 hold buffers, 0.05 met after each repair
+     - 0 at extra iteration 31
+     - 0 after pass 8 and after each antenna round
+     - 
+     - 3905.76 x 2441.88
+     - `Release run 1: the block routed to GDS <release1.rst>`_

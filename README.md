@@ -10,25 +10,23 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size and every run
-of the bench passes on it. Two of the bench's goals miss: the output rate is
-0.994 of one beat per cycle in test=workload against 1.0, and the latency
-reaches 77 cycles against 14 in test=latency's runs of four to twelve
-granted segments of 9 to 16 bytes back to back and in groups whose second
-granted segment is too short to complete a MAC header. Every other frame of
-test=latency, runs of two to nine short granted segments included, leaves
-within 14 cycles. The mutant check misses its bar. The present RTL places at
--2.575 ns (TNS -1,910 ns, run int6) against the target of -0.43 ns, and
-at -1.537 ns (TNS -1,810 ns, run timing6) on the power grid before its
-supply via stacks were narrowed, so a single placement moves the worst
-path by about 1 ns. The
-project's own clock tree, with its stage model fitted at 1.08 V, meets its
-insertion-delay and skew targets at both corners with placement parasitics
-(2.994 ns and 0.453 ns at the slow corner, run route-pdn). With the supply
-via stacks held to four cuts, global routing ends without overflow, but
-detailed routing has not been shown to converge: its second pass leaves
-39,224 violations, 90% of them on Metal2. So there is no GDS and no
-whole sign-off run. Every open item is listed with its figure in
-`signoff/pending`.
+of the bench passes on it. The block has been taken to GDS once (run
+release1, RTL of commit 513a131): detailed routing ends with no violation
+and no antenna violation, and sign-off passes placement, antenna, the grid,
+the gate-level bench runs, structure and the equivalence of the synthesised
+and routed netlists on it. Open on that layout: setup (-1.186 ns at global
+routing against -0.43 ns), core_clk skew at the slow corner (0.688 ns
+against 0.6 ns with routed parasitics), trunk segments drawn at single
+width, one VDD-VSS short in LVS, a difference between the RTL and the
+netlist in 36 registers and 224 macro inputs, and DRC, power, IR drop and
+supply EM, which the whole sign-off run did not reach because it ran out of
+memory. Two of the bench's goals miss: the output rate is 0.994 of one beat
+per cycle in test=workload against 1.0, and the latency reaches 77 cycles
+against 14 in test=latency's runs of four to twelve granted segments of 9
+to 16 bytes back to back and in groups whose second granted segment is too
+short to complete a MAC header. The mutant check misses its bar. Every open
+item is listed with its figure in `signoff/pending`, and run release1's
+record is `runs/release1.rst`.
 
 ![Layout after global routing](runs/layout.png)
 
@@ -42,21 +40,21 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -2.575 ns (TNS -1,910 ns, ideal clocks) on the present RTL and flow, -1.537 ns (TNS -1,810 ns) for the same RTL on the grid with 19-cut supply stacks; on the RTL of commit 01f5c22, -0.66 ns (TNS -60 ns) after the tree and its setup repair, with propagated clocks and placement parasitics; -0.768 ns setup and -0.142 ns hold after repair with global-route parasitics | int6 (`runs/int6.rst`), timing6 (`runs/timing.rst`), s18 (`runs/s18.rst`) |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -2.575 ns (TNS -1,910 ns, ideal clocks); -0.79 ns (TNS -259 ns) after the tree and its repair with placement parasitics; -1.186 ns after repair at global routing with global-route parasitics; not yet read by sign-off with extracted parasitics | int6 (`runs/int6.rst`), release1 (`runs/release1.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,270 logic cells besides buffers and ties (sign-off's size check passes), 123,138 placed instances | timing6, int6 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
-| Latency | 14 cycles at most | missed: 77 cycles, 18 of 209 frames over 14, all in runs of four to twelve granted segments of 9 to 16 bytes back to back and in groups whose second granted segment is too short to complete a MAC header | test=latency on RTL |
+| Latency | 14 cycles at most | missed: 77 cycles, 18 of 296 frames over 14, all in runs of four to twelve granted segments of 9 to 16 bytes back to back and in groups whose second granted segment is too short to complete a MAC header | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3905.76 x 2441.88 um, from the synthesised area at 52% | int6 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
-| Skew, insertion | 0.6 ns, 3.0 ns | 0.453 ns, 2.994 ns at the slow corner, 0.412 ns, 1.682 ns at the fast one (placement parasitics, the flow's own 1.08 V and 1.32 V libraries); not yet with routed parasitics | route-pdn (`runs/route-pdn.rst`), `make clock-check` |
-| Global routing | no overflow | no overflow at extra iteration 5, trial settings; detailed routing not converged (39,224 violations after its second pass) | route-pdn |
-| Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | no routed grid yet | |
-| Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; no routed grid to run it on | |
+| Skew, insertion | 0.6 ns, 3.0 ns | skew missed: 0.688 ns and 2.844 ns at the slow corner with routed parasitics, 0.333 ns and 1.348 ns at the fast one; with placement parasitics the slow insertion was 3.047 ns | release1, `make clock-check` |
+| Global routing | no overflow | no overflow at extra iteration 31; detailed routing ends with no violation after nine passes and two antenna rounds | release1 |
+| Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | not judged: the whole sign-off run on release1 ran out of memory before it | |
+| Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; needs the whole sign-off run's currents, which release1 has not given | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
 | Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 16 of 20 | sign-off at commit 102aa7c |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 18 of 20 | sign-off at commit 79e1ef5 of the bench |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.7% of branches | sign-off at commit 102aa7c |
 
 ## Layout of the repository
@@ -98,5 +96,6 @@ command `signoff`, which is the project's sign-off. Only SIGNOFF PASS from
 | `make picture` | the layout picture of the placed database |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) of the routed database |
+| `make eco-names` | renames the clock nets of a layout routed at commit 897e094 or before, whose tree named nets like their buffers, in a variant `base-names` (outside CI) |
 
 `.ci/run` calls `make ci` on a clean checkout.
