@@ -179,6 +179,7 @@ module usr #(
   logic        ct_beat_valid;
   logic [8:0]  ct_beat_cell;
   logic [2:0]  ct_beat_word;
+  logic [7:0]  ct_beat_bank;
   logic [3:0]  ct_beat_bytes;
   logic        ct_beat_last;
   logic        ct_beat_fail;
@@ -457,6 +458,7 @@ module usr #(
     .ct_beat_valid(ct_beat_valid),
     .ct_beat_cell(ct_beat_cell),
     .ct_beat_word(ct_beat_word),
+    .ct_beat_bank(ct_beat_bank),
     .ct_beat_bytes(ct_beat_bytes),
     .ct_beat_last(ct_beat_last),
     .ct_beat_fail(ct_beat_fail),
@@ -632,6 +634,7 @@ module usr #(
     .ct_beat_valid(ct_beat_valid),
     .ct_beat_cell(ct_beat_cell),
     .ct_beat_word(ct_beat_word),
+    .ct_beat_bank(ct_beat_bank),
     .ct_beat_bytes(ct_beat_bytes),
     .ct_beat_last(ct_beat_last),
     .ct_beat_fail(ct_beat_fail),

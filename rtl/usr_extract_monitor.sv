@@ -13,6 +13,8 @@ module usr_extract_monitor (
   // the front end gives up on its segment, which is looked up by number
   input  logic       fail,
   input  logic [2:0] lookup_id,
+  input  logic       lookup_load,
+  input  logic [2:0] lookup_loaded,
   // the ingress dropped the segment, and the front end has yet to give up
   output logic       segment_broken,
   // the segment was dropped, by the ingress or by the front end
@@ -85,9 +87,52 @@ module usr_extract_monitor (
     end
   end
 
+  // History shift as a segment starts
+  logic shift;
+  assign shift = starting_now || dropping_now;
+
   // Record lookup
+  // The record is picked a cycle ahead, from the next history and the
+  // number the front end will have, because that number reaches most of
+  // the parser. The numbers in the history are consecutive, so at most one
+  // record matches.
+  logic       valid_next [3];
+  logic [2:0] id_next [3];
+  logic [2:0] pick;
+
   always_comb begin
-    before_valid = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      valid_next[k] = history_valid[k];
+      id_next[k] = history_id[k];
+    end
+    if (clear) begin
+      for (int k = 0; k < 3; k++) begin
+        valid_next[k] = 1'b0;
+      end
+    end else if (shift) begin
+      valid_next[0] = segment_valid;
+      valid_next[1] = history_valid[0];
+      valid_next[2] = history_valid[1];
+    end
+    if (shift) begin
+      id_next[0] = segment_id;
+      id_next[1] = history_id[0];
+      id_next[2] = history_id[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        pick[k] <= valid_next[k] && (lookup_load ? id_next[k] == lookup_loaded : id_next[k] == lookup_id);
+      end
+    end
+  end
+
+  always_comb begin
+    before_valid = pick != 3'b000;
     before_broken = 1'b0;
     before_head = '0;
     before_cell = '0;
@@ -95,21 +140,14 @@ module usr_extract_monitor (
     before_beats = '0;
     before_last_bytes = '0;
     for (int k = 0; k < 3; k++) begin
-      if (history_valid[k] && history_id[k] == lookup_id) begin
-        before_valid = 1'b1;
-        before_broken = history_broken[k];
-        before_head = history_head[k];
-        before_cell = history_cell[k];
-        before_index = history_index[k];
-        before_beats = history_beats[k];
-        before_last_bytes = history_last_bytes[k];
-      end
+      before_broken = before_broken | (pick[k] && history_broken[k]);
+      before_head = before_head | (pick[k] ? history_head[k] : 9'd0);
+      before_cell = before_cell | (pick[k] ? history_cell[k] : 9'd0);
+      before_index = before_index | (pick[k] ? history_index[k] : 6'd0);
+      before_beats = before_beats | (pick[k] ? history_beats[k] : 9'd0);
+      before_last_bytes = before_last_bytes | (pick[k] ? history_last_bytes[k] : 4'd0);
     end
   end
-
-  // History shift as a segment starts
-  logic shift;
-  assign shift = starting_now || dropping_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

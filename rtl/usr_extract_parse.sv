@@ -107,6 +107,9 @@ module usr_extract_parse (
   input  logic [3:0]                   before_last_bytes,
   output logic                         segment_fail,
   output logic [2:0]                   own_id,
+  // own_id moves on to own_id_loaded in this cycle
+  output logic                         own_id_load,
+  output logic [2:0]                   own_id_loaded,
   // the flow's live segment was lost, while we drop the rest of its bytes
   output logic                         flow_lost,
   // header word of the newest cut-through segment, from any read of it
@@ -424,6 +427,8 @@ module usr_extract_parse (
   assign segment_over = !segment_mine || segment_ended;
   assign seen_broken = segment_mine ? segment_broken : before_broken;
   assign own_id = seg_id;
+  assign own_id_load = seg_id_load;
+  assign own_id_loaded = next_id;
   assign seen_head = segment_mine ? segment_head : before_head;
   assign seen_cell = segment_mine ? segment_cell : before_cell;
   assign seen_index = segment_mine ? segment_index : before_index;

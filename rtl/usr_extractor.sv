@@ -36,6 +36,7 @@ module usr_extractor (
   input  logic               ct_beat_valid,
   input  logic [8:0]         ct_beat_cell,
   input  logic [2:0]         ct_beat_word,
+  input  logic [7:0]         ct_beat_bank,
   input  logic [3:0]         ct_beat_bytes,
   input  logic               ct_beat_last,
   input  logic               ct_beat_fail,
@@ -189,6 +190,8 @@ module usr_extractor (
   logic        dropping_now;
   logic        advancing_now;
   logic [2:0]  own_id;
+  logic        own_id_load;
+  logic [2:0]  own_id_loaded;
   logic        before_valid;
   logic        before_broken;
   logic [8:0]  before_head;
@@ -415,7 +418,9 @@ module usr_extractor (
 
   // Read data arrives two cycles after the read. Writes made in between are
   // merged into it, so that a reader sees every write before its data and
-  // snoops every write after.
+  // snoops every write after. A write in the cycle of arrival is matched by
+  // its own flow number rather than by the port address, which keeps the
+  // readers' arbitration off the merge.
   logic [1:0]  read_owner [2];
   logic [7:0]  read_flow [2];
   logic        last_write;
@@ -451,7 +456,7 @@ module usr_extractor (
     if (last_write && last_write_flow == read_flow[1]) begin
       merged = (merged & ~last_write_mask) | (last_write_data & last_write_mask);
     end
-    if ((back_write || front_write) && state_addr == read_flow[1]) begin
+    if ((back_write && commit_flow == read_flow[1]) || (front_write && fe_flow == read_flow[1])) begin
       merged = (merged & ~state_wmask) | (state_wdata & state_wmask);
     end
   end
@@ -485,6 +490,7 @@ module usr_extractor (
   // next one while the current job runs.
 
   logic [255:0] ready_set;
+  logic [15:0]  ready_groups;
   logic [15:0]  turn_groups_after;
   logic [15:0]  turn_group;
   logic [15:0]  turn_members;
@@ -508,57 +514,62 @@ module usr_extractor (
   logic [7:0]  front_last_flow;
   job_fields_t front_last;
 
-  // Lowest set bit, found group by group so that the search is a tree
-  function automatic logic [8:0] lowest(input logic [255:0] set);
-    logic [15:0] any;
-    logic [3:0]  group;
-    logic [3:0]  member;
-    logic [15:0] bits;
-    for (int g = 0; g < 16; g++) begin
-      any[g] = set[16 * g +: 16] != 16'h0000;
-    end
-    group = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (any[g]) begin
-        group = 4'(g);
-      end
-    end
-    bits = set[16 * group +: 16];
-    member = '0;
+  function automatic logic [3:0] lowest(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
     for (int b = 15; b >= 0; b--) begin
       if (bits[b]) begin
-        member = 4'(b);
+        index = 4'(b);
       end
     end
-    return {any != 16'h0000, group, member};
+    return index;
+  endfunction
+
+  // Whether a flow other than the given one is ready
+  function automatic logic ready_besides(input logic [7:0] flow_number);
+    return (ready_groups & ~(16'h0001 << flow_number[7:4])) != 16'h0000
+           || (ready_set[16 * flow_number[7:4] +: 16] & ~(16'h0001 << flow_number[3:0])) != 16'h0000;
   endfunction
 
   // The next flow at or after the turn, else the first one. The search is
   // registered, so a pick uses the set as it was a cycle before. A flow is
   // taken out of the set only by a pick, after which the scheduler is busy
   // for several cycles, so the registered candidate is always still ready.
-  // The turn is kept decoded by groups of 16 flows, so that the search does
-  // not wait on a 256-bit shift.
-  logic [255:0] turn_mask;
-  logic [7:0]   turn_next;
+  // The search goes by groups of 16 flows. Which groups hold a ready flow is
+  // kept in flops of its own, and the turn is kept decoded by group.
+  logic [7:0]  turn_next;
+  logic [15:0] turn_bits;
+  logic [15:0] after_groups;
 
   assign turn_next = candidate + 8'd1;
 
-  for (genvar g = 0; g < 16; g++) begin : g_turn
-    assign turn_mask[16 * g +: 16] = turn_groups_after[g] ? 16'hFFFF : turn_group[g] ? turn_members : 16'h0000;
+  always_comb begin
+    turn_bits = '0;
+    for (int g = 0; g < 16; g++) begin
+      turn_bits = turn_bits | (turn_group[g] ? ready_set[16 * g +: 16] : 16'h0000);
+    end
+    turn_bits = turn_bits & turn_members;
   end
+
+  assign after_groups = ready_groups & turn_groups_after;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate <= '0;
     end else begin
-      logic [8:0] after_turn;
-      logic [8:0] first;
-      after_turn = lowest(ready_set & turn_mask);
-      first = lowest(ready_set);
-      candidate_valid <= first[8] && !clear && !pick;
-      candidate <= after_turn[8] ? after_turn[7:0] : first[7:0];
+      logic [3:0] after_group;
+      logic [3:0] first_group;
+      after_group = lowest(after_groups);
+      first_group = lowest(ready_groups);
+      candidate_valid <= ready_groups != 16'h0000 && !clear && !pick;
+      if (turn_bits != 16'h0000) begin
+        candidate <= {lowest(turn_group), lowest(turn_bits)};
+      end else if (after_groups != 16'h0000) begin
+        candidate <= {after_group, lowest(ready_set[16 * after_group +: 16])};
+      end else begin
+        candidate <= {first_group, lowest(ready_set[16 * first_group +: 16])};
+      end
     end
   end
 
@@ -590,6 +601,7 @@ module usr_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_set <= '0;
+      ready_groups <= '0;
       turn_groups_after <= 16'hFFFE;
       turn_group <= 16'h0001;
       turn_members <= 16'hFFFF;
@@ -599,6 +611,7 @@ module usr_extractor (
       next_data <= '0;
     end else if (clear) begin
       ready_set <= '0;
+      ready_groups <= '0;
       turn_groups_after <= 16'hFFFE;
       turn_group <= 16'h0001;
       turn_members <= 16'hFFFF;
@@ -659,6 +672,9 @@ module usr_extractor (
         end
       endcase
       ready_set <= set_next;
+      for (int g = 0; g < 16; g++) begin
+        ready_groups[g] <= set_next[16 * g +: 16] != 16'h0000;
+      end
     end
   end
 
@@ -727,8 +743,10 @@ module usr_extractor (
   logic       read_whole;
 
   // The bank of a cut-through beat announced this cycle is written in the
-  // next, when a read granted now reaches the banks.
-  assign ct_bank = ct_beat_valid ? 8'h01 << ct_beat_word : 8'h00;
+  // next, when a read granted now reaches the banks. The ingress decodes it
+  // into flops of their own, because the word number also steers every
+  // payload bank.
+  assign ct_bank = ct_beat_bank;
 
   assign fe_read_grant = fe_read_request && !front_held && !clear;
   assign pre_read_grant = pre_read_request && !ahead_held && !clear;
@@ -934,7 +952,7 @@ module usr_extractor (
 
   always_ff @(posedge recent_clk) begin
     recent_cell <= ct_beat_cell;
-    recent_bank <= 8'h01 << ct_beat_word;
+    recent_bank <= ct_beat_bank;
     recent_word <= ct_beat_word;
     recent_last <= ct_beat_last;
     recent_data <= ct_beat_data;
@@ -1147,8 +1165,8 @@ module usr_extractor (
   logic        payload_start_valid;
   logic [23:0] payload_start;
 
-  assign start_arriving = ct_beat_valid && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
-                          && ct_beat_word == 3'd1 && ct_beat_bytes >= 4'd3;
+  assign start_arriving = ct_beat_bank[1] && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
+                          && ct_beat_bytes >= 4'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1265,15 +1283,75 @@ module usr_extractor (
   assign next_header_valid = header_entry_valid[next_id_after[1:0]] && header_entry_id[next_id_after[1:0]] == next_id_after;
   assign next_header = header_entry[next_id_after[1:0]];
   assign next_length_valid = next_header_valid && length_entry_valid[next_id_after[1:0]];
-  assign own_length_valid = length_entry_valid[own_id[1:0]];
+  // The flags of the front end's own entries are worked out a cycle ahead,
+  // from the next flags and the number it will have, because that number
+  // reaches most of the parser.
+  logic       header_valid_next [4];
+  logic [2:0] header_id_next [4];
+  logic       start_valid_next [4];
+  logic       length_valid_next [4];
+  logic       own_header_valid;
+  logic       own_start_valid;
+  logic       own_length_ready;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      header_valid_next[k] = header_entry_valid[k];
+      header_id_next[k] = header_entry_id[k];
+      start_valid_next[k] = start_entry_valid[k];
+      length_valid_next[k] = length_entry_valid[k];
+      if (starting_now && starting_id[1:0] == 2'(k)) begin
+        header_id_next[k] = starting_id;
+      end
+      if ((starting_now || dropping_now) && starting_id[1:0] == 2'(k)) begin
+        header_valid_next[k] = starting_now;
+      end
+      if (starting_now || dropping_now) begin
+        if (starting_id[1:0] == 2'(k)) begin
+          start_valid_next[k] = 1'b0;
+        end
+      end else if (start_arriving && segment_id[1:0] == 2'(k)) begin
+        start_valid_next[k] = 1'b1;
+      end
+      if (length_ends && segment_id[1:0] == 2'(k)) begin
+        length_valid_next[k] = 1'b1;
+      end
+      if ((starting_now || dropping_now) && starting_id[1:0] == 2'(k)) begin
+        length_valid_next[k] = 1'b0;
+      end
+      if (clear) begin
+        header_valid_next[k] = 1'b0;
+        start_valid_next[k] = 1'b0;
+        length_valid_next[k] = 1'b0;
+      end
+    end
+  end
+
+  function automatic logic [2:0] own_flags(input logic [2:0] id);
+    logic header;
+    header = header_valid_next[id[1:0]] && header_id_next[id[1:0]] == id;
+    return {header, header && start_valid_next[id[1:0]], length_valid_next[id[1:0]]};
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_header_valid <= 1'b0;
+      own_start_valid <= 1'b0;
+      own_length_ready <= 1'b0;
+    end else begin
+      {own_header_valid, own_start_valid, own_length_ready} <= own_id_load ? own_flags(own_id_loaded) : own_flags(own_id);
+    end
+  end
+
+  assign own_length_valid = own_length_ready;
   assign own_length = length_entry[own_id[1:0]];
   assign own_tail = tail_entry[own_id[1:0]];
   assign own_head = head_entry[own_id[1:0]];
 
-  assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
+  assign header_valid = own_header_valid;
   assign header_id = own_id;
   assign header_word = {48'd0, header_entry[own_id[1:0]]};
-  assign payload_start_valid = header_valid && start_entry_valid[own_id[1:0]];
+  assign payload_start_valid = own_start_valid;
   assign payload_start = start_entry[own_id[1:0]];
 
   // ---------------------------------------------------------------------------
@@ -1308,6 +1386,8 @@ module usr_extractor (
     .ct_beat_fail(ct_beat_fail && !clear),
     .fail(segment_fail),
     .lookup_id(own_id),
+    .lookup_load(own_id_load),
+    .lookup_loaded(own_id_loaded),
     .segment_broken(segment_broken),
     .segment_valid(segment_valid),
     .segment_id(segment_id),
@@ -1337,7 +1417,7 @@ module usr_extractor (
   logic other_ready;
 
   // Another flow's frame is ready while a cut-through frame is held.
-  assign other_ready = (ready_set & ~(256'd1 << held_flow)) != '0 || (next_holds && next_flow != held_flow);
+  assign other_ready = ready_besides(held_flow) || (next_holds && next_flow != held_flow);
 
   // Segments confirmed ahead of the parse stream on as the parse's own
   // segment does.
@@ -1431,6 +1511,8 @@ module usr_extractor (
     .before_last_bytes(before_last_bytes),
     .segment_fail(segment_fail),
     .own_id(own_id),
+    .own_id_load(own_id_load),
+    .own_id_loaded(own_id_loaded),
     .flow_lost(flow_lost),
     .header_valid(header_valid),
     .header_id(header_id),
@@ -1693,7 +1775,7 @@ module usr_extractor (
   logic       front_cut;
   logic       queue_only;
 
-  assign back_idle = !re_busy && !fetch_owner_valid && !next_holds && ready_set == '0 && !live_request;
+  assign back_idle = !re_busy && !fetch_owner_valid && !next_holds && ready_groups == 16'h0000 && !live_request;
 
   // Queued releases that are all cut-through segments of one flow
   always_comb begin
@@ -1729,7 +1811,7 @@ module usr_extractor (
     end else begin
       only_flow = live_flow;
     end
-    one_flow = (ready_set & ~(256'd1 << only_flow)) == '0;
+    one_flow = !ready_besides(only_flow);
     for (int i = 0; i < 3; i++) begin
       if (re_owner_valid[i] && re_owner_flow[i] != only_flow) begin
         one_flow = 1'b0;

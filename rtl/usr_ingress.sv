@@ -77,6 +77,7 @@ module usr_ingress #(
   output logic        ct_beat_valid,
   output logic [8:0]  ct_beat_cell,
   output logic [2:0]  ct_beat_word,
+  output logic [7:0]  ct_beat_bank,
   output logic [3:0]  ct_beat_bytes,
   output logic        ct_beat_last,
   output logic        ct_beat_fail,
@@ -897,6 +898,7 @@ module usr_ingress #(
       ws_header_write <= 1'b0;
       link_write_req <= 1'b0;
       ct_beat_valid <= 1'b0;
+      ct_beat_bank <= 8'h00;
       ct_beat_fail <= 1'b0;
       count_segments_in <= 1'b0;
       count_crc_drop <= 1'b0;
@@ -916,6 +918,7 @@ module usr_ingress #(
       ws_header_write <= patch_issue;
       link_write_req <= (e_take && !e_first) || (e_ok && e_last);
       ct_beat_valid <= e_store_ct;
+      ct_beat_bank <= e_store_ct ? 8'h01 << e_word : 8'h00;
       ct_beat_fail <= e_ct_fail;
       count_segments_in <= e_ending && e_status == STATUS_OK;
       count_crc_drop <= e_tag.crc_drop;
