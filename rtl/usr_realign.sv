@@ -1847,7 +1847,9 @@ module usr_realign (
       m_axis_tkeep <= beat_keep;
       m_axis_tuser <= beat_user;
     end
-    if (!out_load && !skid_valid) begin
+    // The skid register follows the framer while it is empty, whatever the
+    // sink does, so that m_axis_tready stays off its 82 enables.
+    if (!skid_valid) begin
       skid_data <= beat_data;
       skid_keep <= beat_keep;
       skid_last <= beat_last;
