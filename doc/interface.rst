@@ -381,7 +381,8 @@ on every beat. ``m_axis_tuser[8]`` is meaningful only on the last beat, where
 it is 1 for an aborted frame. It is 0 on the other beats. ``m_axis_tvalid``
 may fall between beats of a frame. A cut-through frame waits for its data,
 and a stored frame can pause where its bytes come from segments with fewer
-than 8 payload bytes or while the input runs at full rate. The output rate
+than 8 payload bytes, after a frame of 8 bytes or fewer of its flow, or while
+the input runs at full rate. The output rate
 under Performance counts these cycles.
 
 A stored frame is started only once its last byte has been released.

@@ -317,8 +317,9 @@ cut-through, and a stored frame is started only when it can leave at one beat
 per cycle while ``m_axis_tready`` is high. Even so, ``m_axis_tvalid`` may fall
 between beats of a frame. A cut-through frame waits for its data, and a stored
 frame can pause where its bytes come from segments with fewer than 8 payload
-bytes or while the input runs at full rate. The output rate under Performance
-in the interface counts these cycles.
+bytes, after a frame of 8 bytes or fewer of its flow, or while the input runs
+at full rate. The output rate under Performance in the interface counts
+these cycles.
 
 The parse stage works from its own cell register. Read data is written
 into it as it lands, and the parser decides on it in the next cycle, because

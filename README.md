@@ -43,7 +43,7 @@ cells in grey.*
 | Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -2.575 ns (TNS -1,910 ns, ideal clocks); -0.79 ns (TNS -259 ns) after the tree and its repair with placement parasitics; -1.186 ns after repair at global routing with global-route parasitics; not yet read by sign-off with extracted parasitics | int6 (`runs/int6.rst`), release1 (`runs/release1.rst`) |
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,270 logic cells besides buffers and ties (sign-off's size check passes), 123,138 placed instances | timing6, int6 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
-| Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
+| Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes or after a frame of 8 bytes or fewer of their flow may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
 | Latency | 14 cycles at most | missed: 77 cycles, 18 of 296 frames over 14, all in runs of four to twelve granted segments of 9 to 16 bytes back to back and in groups whose second granted segment is too short to complete a MAC header | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3905.76 x 2441.88 um, from the synthesised area at 52% | int6 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
