@@ -333,6 +333,27 @@ module usr_extract_fetch (
   logic handed_released;
   assign handed_released = front_here && front_tail == segment_cell;
 
+  // The front end can finish the monitor's newest segment, tail write and
+  // all, long before a stalled live job reads ahead into it. We keep that
+  // write until the next segment starts and enter the segment released,
+  // because its end would otherwise wait for a write that has gone by.
+  logic current_released;
+  logic current_release_now;
+  logic ahead_released;
+
+  assign current_release_now = front_write && segment_valid && segment_ended && front_tail == segment_cell;
+  assign ahead_released = ahead_current && (current_released || current_release_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_released <= 1'b0;
+    end else if (clear || starting_now) begin
+      current_released <= 1'b0;
+    end else if (current_release_now) begin
+      current_released <= 1'b1;
+    end
+  end
+
   // A live job is ended by the realigner.
   logic over;
   logic dropped;
@@ -1005,7 +1026,7 @@ module usr_extract_fetch (
                 index_next <= 6'd1;
                 seen_id <= seen_id + 3'd1;
                 seen_far <= 1'b0;
-                released <= 1'b0;
+                released <= ahead_released;
                 checked <= 1'b0;
                 if (enter_far) begin
                   ahead_far <= 1'b1;
@@ -1092,7 +1113,7 @@ module usr_extract_fetch (
             seen_id <= seen_id + 3'd1;
             seen_far <= 1'b0;
             seen_tail <= 1'b0;
-            released <= 1'b0;
+            released <= ahead_released;
             checked <= 1'b0;
             if (enter_far) begin
               ahead_far <= 1'b1;

@@ -1907,7 +1907,12 @@ module usr_extract_parse (
           end
         end
 
-        // A frame still held open for the flow has to end first.
+        // A frame still held open for the flow has to end first. The back
+        // end's current job never waits for a release queued behind this
+        // one. It needs only checks and state writes of segments taken
+        // before, since grants go to one flow at a time, and otherwise it
+        // ends once its complete frames have gone or is ended as a held
+        // frame from here.
         PARSE_DRAIN: begin
           if (held_mine) begin
             resume <= PARSE_DRAIN;
