@@ -1701,12 +1701,17 @@ against a reference model.
        case of a gap followed by held and ahead segments, and the model
        cases T1, T2 and T6. Also a segment that comes 0 to 7 idle cycles
        after the same flow's next segment has ended, with cut-through on,
-       which must be stored, so its frames start only once it is in. Last,
+       which must be stored, so its frames start only once it is in. Then
        a held cut-through frame while another flow's next segment breaks
        after its header and the one after waits behind the gap. At the loss
        timeout that flow's partial frame is dropped (FRAME_DROP), the frames
        from the pointer leave, and the held frame ends aborted and is sent
-       again whole with its tail
+       again whole with its tail. Last, with ``m_axis_tready`` low, a live
+       job reads ahead through sixteen short granted segments of one flow
+       while another flow's gap is skipped and its partial frame dropped.
+       The front end has finished the last granted segment before the
+       stalled job reads ahead into it, and every frame of both flows must
+       leave once ``m_axis_tready`` is high again
    * - test=errors
      - CRC, length, channel, pointer and framing errors, and frames of
        every LEN from 2 to 2,042 whose LEN + 6 carries through a run of

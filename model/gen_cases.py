@@ -1329,7 +1329,7 @@ def granted_behind_cell_drop(case, flows, time):
 
 
 def loss():
-    case = Case("loss", 14, watchdog=120_000)
+    case = Case("loss", 14, watchdog=150_000)
     case.aborts = []
     case.config.arm_delay = 100
     case.config.scan_margin = 600
@@ -1558,8 +1558,59 @@ def loss():
     # skips the gap
     case.configure(cut_through=True)
     flows = synchronised(case, 40, 8)
-    case.end_at = gap_behind_held(case, flows, 100)
+    gap_behind_held(case, flows, 100)
+    case.drain()
+
+    # A skip of one flow while another flow's live job reads ahead with the output stopped
+    case.end_at = skip_beside_live(case, 48, 91)
     return case
+
+
+def skip_beside_live(case, skipping, live):
+    """Flow skipping loses its segment E + 1 while flow live's live job reads ahead through a run of
+    granted segments with m_axis_tready low. Sixteen whole-frame segments of the live flow come back to
+    back, then the skipping flow's E + 2 with two whole frames, which is held, then E with four whole
+    frames and the first 8 bytes of a fifth. LOSS_TIMEOUT then drops to 9 ticks, so the window skips the
+    gap and the partial frame is dropped, and m_axis_tready goes high again about 5,800 cycles later.
+    The sixteen frames of the live flow and the six whole frames of the skipping flow must leave. With
+    these frame lengths the front end has finished the run's last granted segment, its state write
+    included, before the stalled live job reads ahead into it. Needs cut-through on.
+
+    The timeouts are written straight to the registers, and the model keeps those of the run. That
+    changes nothing here, because the skipping flow sends nothing after the gap, and the run's own
+    values are written back at the end."""
+    case.csr_write(REGISTERS["TICK_PRESCALE"][0], 9)
+    case.csr_write(REGISTERS["LOSS_TIMEOUT"][0], 60_000)
+    case.csr_write(REGISTERS["IDLE_TIMEOUT"][0], 60_000)
+    time = CONTROL_SLACK + 600
+
+    # the skipping flow's E, E + 1 and E + 2 are cut first, so that E + 1 can be left out
+    case.frame(skipping, 55)
+    for length in (35, 46, 111, 61, 40, 30, 23):
+        case.frame(skipping, length)
+    before, opening, lost, behind = case.cut(skipping, [63, 269, 40, 61])
+    case.send(before, time, channel=1)
+
+    # the live flow's run, then the held segment and the one that leaves a frame open at the gap
+    lengths = (55, 48, 6, 22, 45, 51, 12, 54, 55, 16, 22, 17, 34, 28, 10, 58)
+    for length in lengths:
+        case.frame(live, length)
+    for segment in case.cut(live, [length + 8 for length in lengths], channels=(5,)):
+        case.send(segment, time + 20)
+    case.send(behind, time + 117, channel=6)
+    case.send(opening, time + 152, channel=8)
+    case.ends_before(behind, opening)
+
+    # the output stops, the gap is skipped, and the output opens much later
+    case.control(OP_TREADY, time + 30, flags=TREADY_OFF)
+    case.csr_write(REGISTERS["LOSS_TIMEOUT"][0], 9, at=time + 610)
+    case.control(OP_TREADY, time + 6415, flags=TREADY_ON)
+
+    config = case.config
+    for name, value in (("TICK_PRESCALE", config.prescale), ("LOSS_TIMEOUT", config.loss_ticks),
+                        ("IDLE_TIMEOUT", config.idle_ticks)):
+        case.csr_write(REGISTERS[name][0], value, at=time + 7000)
+    return time + 7200
 
 
 def gap_behind_held(case, flows, time):
