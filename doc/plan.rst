@@ -2049,8 +2049,11 @@ test=latency's figure, and the others break no bench run.
   variants of test=cut_through rely on their timing to be granted, one
   short-segment pattern of test=cut_through_split relies on cell 0 being in
   use at its start, and that run's last part meets a live job ending as its
-  link arrives only with the frame sizes of its own seed, so timing changes
-  elsewhere can stop them from reaching their cases.
+  link arrives only with the frame sizes of its own seed. The last part of
+  test=loss has a stalled live job read ahead into a segment that the front
+  end has already finished only with its own frame lengths, as 18 of 200
+  random length sets did in probes of the same layout. Timing changes
+  elsewhere can stop any of these from reaching their cases.
 * No case exercises the front end's route by which a later release closing
   a flow's queue withdraws a pending live request. A read ahead can still
   start in the cycle in which the flow's frames are made ready, and is then
