@@ -408,9 +408,17 @@ the flow's live job ends. For example, in a 189-byte frame carried by nine segme
 eight are confirmed as their headers come in. The parse still checks every
 segment and comes to the same outcome, but it confirms nothing that was
 confirmed ahead and hands such a segment over to no one, since the back end
-streams it already. Until the front end has linked the last segment
-confirmed ahead, the back end sees the flow as streaming, so that no chain
-of cells goes back across a link that is not yet written.
+streams it already. Until the front end has committed the last segment
+confirmed ahead, the back end sees the flow as streaming.
+
+While the flow streams, the cells of the frames that the live job has sent
+must not go back across a link that is not yet written, nor while their
+segment can still be lost. The realigner therefore parks their chain with
+the number of the newest segment that it may send from, and returns the
+chain once the parse has moved past that segment or nothing streams any
+more. The chain of the frames sent after it gathers behind it meanwhile, so
+in a long run of granted segments of one flow the cells come back while the
+run goes on.
 
 Some steps of the parse are skipped where they have nothing to wait for. A
 granted segment whose check at the header ties it to the flow's queue asks

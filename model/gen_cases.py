@@ -2234,6 +2234,12 @@ def cut_through():
     case.control(OP_WAIT, lost_in_run(case, flows, 100, seed=71))
     case.drain()
 
+    # Long runs of granted segments of one flow at the full input rate, with more payload than the
+    # cells hold, so the cells of sent frames must come back while the run goes on
+    flows = synchronised(case, 250, 2)
+    case.control(OP_WAIT, long_granted_runs(case, flows, 100, seed=250))
+    case.drain()
+
     # A held frame, or a live job waiting inside a MAC header, and another flow's stored segment that
     # ends in an oversized MAC header behind zero to three whole frames. The held frame must end
     # aborted once the other flow's frames are ready, and leave again whole with its tail.
@@ -2299,6 +2305,31 @@ def lost_in_run(case, flows, time, seed):
         case.send(case.cut(flow, [58], channels=(0,))[0], time + 600, channel=2)
         case.counter_slack["FRAME_DROP"] = case.counter_slack.get("FRAME_DROP", 0) + 1
         time += 1200
+    case.random = shared
+    return time
+
+
+def long_granted_runs(case, flows, time, seed):
+    """Back to back on one channel: 56 in-sequence segments of the first flow, each one whole frame
+    of 1,000 to 2,040 bytes, and then 120 segments of 64 to 2,048 bytes of the second flow, whose
+    frames of 64 to 1,518 bytes span segments. Each run carries about twice the 32 KB of the cells.
+    No segment may be dropped and every frame leaves whole. The part draws from its own generator."""
+    shared = case.random
+    case.random = random.Random(seed)
+    whole, spanning = flows
+
+    lengths = [case.random.randint(1000, 2040) for _ in range(56)]
+    for length in lengths:
+        case.frame(whole, length)
+    for segment in case.cut(whole, [length + 8 for length in lengths], channels=(6,)):
+        case.send(segment, time)
+    time += sum((length + 15) // 8 for length in lengths) + 400
+
+    sizes = [case.random.randint(64, 2048) for _ in range(120)]
+    case.fill(spanning, sum(size - 8 for size in sizes), low=64, high=1518)
+    for segment in case.cut(spanning, sizes, channels=(6,)):
+        case.send(segment, time)
+    time += sum((size + 7) // 8 for size in sizes) + 400
     case.random = shared
     return time
 

@@ -1343,6 +1343,19 @@ module usr_extractor (
   // segment does.
   assign back_streaming = streaming || cleared_valid;
 
+  // Newest segment that the back end may send from. The realigner keeps the
+  // cells of sent frames until the parse has moved past it, by which time
+  // that segment and every one before it are linked and whole.
+  logic [2:0] sendable_id;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sendable_id <= '0;
+    end else begin
+      sendable_id <= cleared_valid && 3'(cleared_id - own_id) < 3'd4 ? cleared_id : own_id;
+    end
+  end
+
   usr_extract_parse u_parse (
     .clk(clk),
     .rst_n(rst_n),
@@ -1637,6 +1650,8 @@ module usr_extractor (
     .front_holds(fe_holding),
     .front_holds_flow(fe_front_flow),
     .streaming(back_streaming),
+    .sendable_id(sendable_id),
+    .front_id(own_id),
     .segment_complete(segment_complete),
     .flow_lost(flow_lost),
     .fetch_quiet(fetch_quiet),

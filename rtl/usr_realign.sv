@@ -57,6 +57,8 @@ module usr_realign (
   input  logic [7:0]                   front_holds_flow,
   // cut-through control
   input  logic                         streaming,
+  input  logic [2:0]                   sendable_id,
+  input  logic [2:0]                   front_id,
   input  logic                         segment_complete,
   input  logic                         flow_lost,
   input  logic                         fetch_quiet,
@@ -1548,6 +1550,15 @@ module usr_realign (
   logic       drop_event;
   logic       hold_returns;
   logic       move_pending;
+  chain_t     waiting;
+  logic       waiting_valid;
+  logic       waiting_closed;
+  logic       waiting_head_live;
+  logic [2:0] waiting_id;
+  logic       waiting_ripe;
+  logic       waiting_mine;
+  logic       park;
+  logic       move_waiting;
   logic       close_anchor;
   logic [8:0] anchor_close;
   logic       queue_pop;
@@ -1570,6 +1581,7 @@ module usr_realign (
   assign lost_now = flow_lost && job[0].valid && job[0].live && !job[0].spec && job[0].flow == stop_flow;
   assign losing = job_lost || lost_now;
   assign pending_mine = pending_valid && !pending_closed;
+  assign waiting_mine = waiting_valid && !waiting_closed;
   assign rewind_take = losing && job_active && !rewind_taken;
 
   // A chain that is not closed belongs to the job that runs, since a job
@@ -1581,6 +1593,9 @@ module usr_realign (
     end else if (job_starting) begin
       rewind_cell_now = anchor_now.cell_id;
       rewind_live_now = anchor_live_now;
+    end else if (waiting_mine) begin
+      rewind_cell_now = waiting.head;
+      rewind_live_now = waiting_head_live;
     end else if (pending_mine) begin
       rewind_cell_now = pending.head;
       rewind_live_now = pending_head_live;
@@ -1621,14 +1636,25 @@ module usr_realign (
   chain_t closed_chain;
 
   assign closing = event_valid && event_ends && !queue_full;
-  assign close_push = closing && (pending_valid || extend);
-  assign returns_wait = (pending_valid && pending_closed) || (event_valid && event_ends && queue_full);
-  assign closed_chain.head = pending_valid ? pending.head : event_head;
-  assign closed_chain.tail = extend ? event_tail : pending.tail;
-  assign closed_chain.count = (pending_valid ? pending.count : 10'd0) + (extend ? event_count : 10'd0);
+  assign close_push = closing && (waiting_valid || pending_valid || extend);
+  assign returns_wait = (pending_valid && pending_closed) || (waiting_valid && waiting_closed)
+                        || (event_valid && event_ends && queue_full);
+  assign closed_chain.head = waiting_valid ? waiting.head : pending_valid ? pending.head : event_head;
+  assign closed_chain.tail = extend ? event_tail : pending_valid ? pending.tail : waiting.tail;
+  assign closed_chain.count = (waiting_valid ? waiting.count : 10'd0) + (pending_valid ? pending.count : 10'd0)
+                              + (extend ? event_count : 10'd0);
 
   assign move_pending = pending_valid && !extend && (!hold_returns || pending_closed) && !queue_full
                         && !(losing && pending_mine) && !closing;
+
+  // While the live job streams, the front end may not yet have linked or
+  // seen the end of the segments that the chain reaches, so the chain is
+  // parked with the newest segment we may send from. It goes back once the
+  // parse has moved past that segment or nothing streams any more, and the
+  // next chain gathers behind it meanwhile.
+  assign park = pending_mine && !extend && hold_returns && !waiting_valid && !losing && !closing;
+  assign move_waiting = waiting_valid && waiting_ripe && !move_pending && !queue_full && !(losing && waiting_mine)
+                        && !closing;
 
   assign queue_pop = queue_count != 2'd0 && free_ready;
 
@@ -1676,6 +1702,12 @@ module usr_realign (
         popped[popped_count] = closed_chain;
         popped_count = popped_count + 2'd1;
       end
+      if (move_waiting) begin
+        kept[kept_count] = waiting;
+        kept_count = kept_count + 2'd1;
+        popped[popped_count] = waiting;
+        popped_count = popped_count + 2'd1;
+      end
       if (close_anchor) begin
         kept[kept_count] = '{head: anchor_close, tail: anchor_close, count: 10'd1};
         kept_count = kept_count + 2'd1;
@@ -1706,11 +1738,49 @@ module usr_realign (
           pending_head_live <= event_head_live && !segment_complete;
         end
         pending_closed <= event_ends;
-      end else if (move_pending) begin
+      end else if (move_pending || park) begin
         pending_valid <= 1'b0;
         pending_closed <= 1'b0;
       end else if (event_valid && event_ends && pending_valid) begin
         pending_closed <= 1'b1;
+      end
+    end
+  end
+
+  // Parked chain
+  logic front_past;
+
+  assign front_past = 3'(front_id - waiting_id - 3'd1) < 3'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+      waiting_closed <= 1'b0;
+      waiting_head_live <= 1'b0;
+      waiting_ripe <= 1'b0;
+      waiting <= '0;
+      waiting_id <= '0;
+    end else if (clear) begin
+      waiting_valid <= 1'b0;
+      waiting_closed <= 1'b0;
+      waiting_head_live <= 1'b0;
+      waiting_ripe <= 1'b0;
+    end else begin
+      waiting_ripe <= waiting_valid && !move_waiting && !closing && !(rewind_take && waiting_mine)
+                      && (waiting_ripe || waiting_closed || !hold_returns || front_past);
+      if (segment_complete) begin
+        waiting_head_live <= 1'b0;
+      end
+      if (park) begin
+        waiting_valid <= 1'b1;
+        waiting <= pending;
+        waiting_head_live <= pending_head_live && !segment_complete;
+        waiting_id <= sendable_id;
+      end else if ((rewind_take && waiting_mine) || closing || move_waiting) begin
+        waiting_valid <= 1'b0;
+        waiting_closed <= 1'b0;
+      end else if (event_valid && event_ends && waiting_valid) begin
+        waiting_closed <= 1'b1;
       end
     end
   end
