@@ -1559,6 +1559,7 @@ module usr_realign (
   logic       waiting_mine;
   logic       park;
   logic       move_waiting;
+  chain_t     moved_chain;
   logic       close_anchor;
   logic [8:0] anchor_close;
   logic       queue_pop;
@@ -1645,7 +1646,7 @@ module usr_realign (
                               + (extend ? event_count : 10'd0);
 
   assign move_pending = pending_valid && !extend && (!hold_returns || pending_closed) && !queue_full
-                        && !(losing && pending_mine) && !closing;
+                        && !(losing && pending_mine) && !closing && !(waiting_valid && waiting_ripe);
 
   // While the live job streams, the front end may not yet have linked or
   // seen the end of the segments that the chain reaches, so the chain is
@@ -1653,8 +1654,8 @@ module usr_realign (
   // parse has moved past that segment or nothing streams any more, and the
   // next chain gathers behind it meanwhile.
   assign park = pending_mine && !extend && hold_returns && !waiting_valid && !losing && !closing;
-  assign move_waiting = waiting_valid && waiting_ripe && !move_pending && !queue_full && !(losing && waiting_mine)
-                        && !closing;
+  assign move_waiting = waiting_valid && waiting_ripe && !queue_full && !(losing && waiting_mine) && !closing;
+  assign moved_chain = waiting_valid && waiting_ripe ? waiting : pending;
 
   assign queue_pop = queue_count != 2'd0 && free_ready;
 
@@ -1690,22 +1691,16 @@ module usr_realign (
       popped[1] = queue[2];
       popped[2] = queue[2];
       popped_count = queue_count - 2'd1;
-      if (move_pending) begin
-        kept[kept_count] = pending;
+      if (move_pending || move_waiting) begin
+        kept[kept_count] = moved_chain;
         kept_count = kept_count + 2'd1;
-        popped[popped_count] = pending;
+        popped[popped_count] = moved_chain;
         popped_count = popped_count + 2'd1;
       end
       if (close_push) begin
         kept[kept_count] = closed_chain;
         kept_count = kept_count + 2'd1;
         popped[popped_count] = closed_chain;
-        popped_count = popped_count + 2'd1;
-      end
-      if (move_waiting) begin
-        kept[kept_count] = waiting;
-        kept_count = kept_count + 2'd1;
-        popped[popped_count] = waiting;
         popped_count = popped_count + 2'd1;
       end
       if (close_anchor) begin
