@@ -1761,8 +1761,14 @@ against a reference model.
        segment from the one before, the frame going at that beat must end
        aborted, and the flow takes up frame sync again at a later
        segment's pointer. A trace of the parser in a scratch copy showed its
-       check ahead confirming segments in every such run. STATUS must show
-       512 free cells at the end
+       check ahead confirming segments in every such run. Then two long
+       runs of granted segments of one flow back to back at one beat per
+       cycle, each carrying about twice the bytes that the cells hold: 56
+       segments with one whole frame of 1,000 to 2,040 bytes each, and 120
+       segments of 64 to 2,048 bytes whose frames span segments. No segment
+       may be dropped and every frame must leave whole, so the cells of sent
+       frames must go back while the run goes on. STATUS must show 512 free
+       cells at the end
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
