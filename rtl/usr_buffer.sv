@@ -117,7 +117,7 @@ module usr_buffer #(
   logic [15:0]           link_wdata;
   logic [15:0]           link_wmask;
   logic [15:0]           link_rdata;
-  logic [8:0]            queue [PREFETCH];
+  logic [PREFETCH-1:0][8:0] queue;
   logic [QUEUE_BITS-1:0] queue_count;
   logic [QUEUE_BITS-1:0] queue_held;
   logic                  push;

@@ -158,7 +158,17 @@ module usr_word_slice #(
 
   always_ff @(posedge store_clk) begin
     ram_data <= store_data;
-    ram_lower <= !header_write || cell_write;
+  end
+
+  // Lower-half mask
+  // A header write alone writes only the upper half of the word. Header
+  // writes come to slice 0 alone, and the other slices write whole words.
+  if (SLICE == 0) begin : g_header_mask
+    always_ff @(posedge store_clk) begin
+      ram_lower <= !header_write || cell_write;
+    end
+  end else begin : g_word_mask
+    assign ram_lower = 1'b1;
   end
 
   assign ram_mask = {{32{1'b1}}, {32{ram_lower}}};
