@@ -317,8 +317,9 @@ cut-through, and a stored frame is started only when it can leave at one beat
 per cycle while ``m_axis_tready`` is high. Even so, ``m_axis_tvalid`` may fall
 between beats of a frame. A cut-through frame waits for its data, and a stored
 frame can pause where its bytes come from segments with fewer than 8 payload
-bytes or while the input runs at full rate. The output rate under Performance
-in the interface counts these cycles.
+bytes, after a frame of 8 bytes or fewer of its flow, or while the input runs
+at full rate. The output rate under Performance in the interface counts
+these cycles.
 
 The parse stage works from its own cell register. Read data is written
 into it as it lands, and the parser decides on it in the next cycle, because
@@ -408,9 +409,17 @@ the flow's live job ends. For example, in a 189-byte frame carried by nine segme
 eight are confirmed as their headers come in. The parse still checks every
 segment and comes to the same outcome, but it confirms nothing that was
 confirmed ahead and hands such a segment over to no one, since the back end
-streams it already. Until the front end has linked the last segment
-confirmed ahead, the back end sees the flow as streaming, so that no chain
-of cells goes back across a link that is not yet written.
+streams it already. Until the front end has committed the last segment
+confirmed ahead, the back end sees the flow as streaming.
+
+While the flow streams, the cells of the frames that the live job has sent
+must not go back across a link that is not yet written, nor while their
+segment can still be lost. The realigner therefore parks their chain with
+the number of the newest segment that it may send from, and returns the
+chain once the parse has moved past that segment or nothing streams any
+more. The chain of the frames sent after it gathers behind it meanwhile, so
+in a long run of granted segments of one flow the cells come back while the
+run goes on.
 
 Some steps of the parse are skipped where they have nothing to wait for. A
 granted segment whose check at the header ties it to the flow's queue asks
@@ -1701,12 +1710,17 @@ against a reference model.
        case of a gap followed by held and ahead segments, and the model
        cases T1, T2 and T6. Also a segment that comes 0 to 7 idle cycles
        after the same flow's next segment has ended, with cut-through on,
-       which must be stored, so its frames start only once it is in. Last,
+       which must be stored, so its frames start only once it is in. Then
        a held cut-through frame while another flow's next segment breaks
        after its header and the one after waits behind the gap. At the loss
        timeout that flow's partial frame is dropped (FRAME_DROP), the frames
        from the pointer leave, and the held frame ends aborted and is sent
-       again whole with its tail
+       again whole with its tail. Last, with ``m_axis_tready`` low, a live
+       job reads ahead through sixteen short granted segments of one flow
+       while another flow's gap is skipped and its partial frame dropped.
+       The front end has finished the last granted segment before the
+       stalled job reads ahead into it, and every frame of both flows must
+       leave once ``m_axis_tready`` is high again
    * - test=errors
      - CRC, length, channel, pointer and framing errors, and frames of
        every LEN from 2 to 2,042 whose LEN + 6 carries through a run of
@@ -1747,8 +1761,14 @@ against a reference model.
        segment from the one before, the frame going at that beat must end
        aborted, and the flow takes up frame sync again at a later
        segment's pointer. A trace of the parser in a scratch copy showed its
-       check ahead confirming segments in every such run. STATUS must show
-       512 free cells at the end
+       check ahead confirming segments in every such run. Then two long
+       runs of granted segments of one flow back to back at one beat per
+       cycle, each carrying about twice the bytes that the cells hold: 56
+       segments with one whole frame of 1,000 to 2,040 bytes each, and 120
+       segments of 64 to 2,048 bytes whose frames span segments. No segment
+       may be dropped and every frame must leave whole, so the cells of sent
+       frames must go back while the run goes on. STATUS must show 512 free
+       cells at the end
    * - test=cut_through_behind
      - A segment that fails right behind a cut-through segment of the same
        flow, at its header beat or its second beat, and three segments back
@@ -2044,8 +2064,11 @@ test=latency's figure, and the others break no bench run.
   variants of test=cut_through rely on their timing to be granted, one
   short-segment pattern of test=cut_through_split relies on cell 0 being in
   use at its start, and that run's last part meets a live job ending as its
-  link arrives only with the frame sizes of its own seed, so timing changes
-  elsewhere can stop them from reaching their cases.
+  link arrives only with the frame sizes of its own seed. The last part of
+  test=loss has a stalled live job read ahead into a segment that the front
+  end has already finished only with its own frame lengths, as 18 of 200
+  random length sets did in probes of the same layout. Timing changes
+  elsewhere can stop any of these from reaching their cases.
 * No case exercises the front end's route by which a later release closing
   a flow's queue withdraws a pending live request. A read ahead can still
   start in the cycle in which the flow's frames are made ready, and is then
