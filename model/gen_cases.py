@@ -730,7 +730,8 @@ def latency():
     time = short_runs(case, [20, 21, 22, 23], time + 300, seed=33)
     time = tiny_runs(case, [24, 25, 26], time, seed=34)
     time = starved_headers(case, [27, 28, 29, 30], time)
-    case.end_at = mixed_runs(case, [80, 81, 82, 83], time, seed=35) + 500
+    time = mixed_runs(case, [80, 81, 82, 83], time, seed=35)
+    case.end_at = pointer_run(case, 9, time) + 500
     return case
 
 
@@ -758,6 +759,21 @@ def mixed_runs(case, flows, time, seed, runs=48):
         time += 300
     case.random = shared
     return time
+
+
+def pointer_run(case, flow, time):
+    """Four granted segments of one flow back to back on channel 0 with the output idle. The first
+    holds 4 bytes of a 7-byte frame (pointer 0), the second its last 3 bytes and the first 3 of a
+    66-byte frame (pointer 3), and the next two the rest of the 66-byte frame in 44 and 19 bytes."""
+    case.frame(flow, 7)
+    case.frame(flow, 66)
+    run = case.cut(flow, [12, 14, 52, 27])
+    case.run_start(run[0])
+    for segment in run:
+        segment.measure = True
+        case.send(segment, time)
+        time += segment.beats
+    return time + 300
 
 
 def short_runs(case, flows, time, seed):
