@@ -113,8 +113,9 @@ module usr_extract_parse (
   input  logic                         header_valid,
   input  logic [2:0]                   header_id,
   input  logic [63:0]                  header_word,
-  input  logic                         payload_start_valid,
-  input  logic [23:0]                  payload_start,
+  input  logic                         payload_word_valid,
+  input  logic [1:0]                   payload_word_bytes,
+  input  logic [63:0]                  payload_word,
   // the back end may run ahead on a cut-through segment until we decide
   output logic                         spec_valid,
   output logic [7:0]                   spec_flow,
@@ -507,6 +508,7 @@ module usr_extract_parse (
   logic [7:0] from_data;
   logic [7:0] from_ahead;
   logic       from_opening;
+  logic       from_entry;
 
   assign stepping = step_needed && next_ready;
   assign seeding = cell_stale
@@ -521,6 +523,8 @@ module usr_extract_parse (
                      | (stepping ? step_landing : 8'h00);
   assign from_ahead = ((seeding ? ahead_head : 8'h00) | (stepping ? ahead_next : 8'h00)) & ~from_data;
   assign from_opening = stepping && opening_next && !from_data[0] && !from_ahead[0];
+  assign from_entry = state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id
+                      && payload_word_valid && !from_data[1] && !from_ahead[1];
 
   // ---------------------------------------------------------------------------
   // Requests
@@ -788,6 +792,17 @@ module usr_extract_parse (
   // A frame start is worked out in PARSE_START, and already in the cycle in
   // which PARSE_LIVE's state write goes in.
   logic starting;
+
+  // The byte in front of a frame start, in the cell register's cell or the
+  // one before
+  logic [5:0] ready_index;
+  logic       ready_here;
+  logic       ready_near;
+
+  assign ready_index = 6'((x + 12'd7) >> 6);
+  assign ready_here = ready_index == cell_index;
+  assign ready_near = ready_here || (cell_index != 6'd0 && ready_index + 6'd1 == cell_index);
+
   assign starting = state == PARSE_START
                     || (state == PARSE_LIVE && (!chained || chain_done) && state_grant && first_kind != FIRST_SHORT
                         && !lost_now);
@@ -984,14 +999,14 @@ module usr_extract_parse (
 
   always_comb begin
     case (seen)
-      2'd1: start_completed = {payload_start[15:8], payload_start[23:16]};
-      2'd2: start_completed = {payload_start[7:0], payload_start[15:8]};
-      default: start_completed = {st.left[7:0], payload_start[7:0]};
+      2'd1: start_completed = {payload_word[15:8], payload_word[23:16]};
+      2'd2: start_completed = {payload_word[7:0], payload_word[15:8]};
+      default: start_completed = {st.left[7:0], payload_word[7:0]};
     endcase
     start_left = 12'(start_completed) + (12'd6 - 12'(seen));
   end
 
-  assign partial_kept_now = payload_start_valid && st.sync && st.partial == PARTIAL_HEADER && !lost_now
+  assign partial_kept_now = payload_word_valid && 3'(payload_word_bytes) >= need && st.sync && st.partial == PARTIAL_HEADER && !lost_now
                             && start_completed <= 16'd2042
                             && !(header_word[7] && 12'(11'({header_word[5:0], header_word[15:8]})) != start_left);
 
@@ -1516,9 +1531,10 @@ module usr_extract_parse (
         cell_have <= view_have;
       end
       for (int w = 0; w < 8; w++) begin
-        if (from_data[w] || from_ahead[w] || (w == 0 && from_opening)) begin
+        if (from_data[w] || from_ahead[w] || (w == 0 && from_opening) || (w == 1 && from_entry)) begin
           cell_words[w] <= from_ahead[w] ? ahead_words[w]
                          : w == 0 && from_opening ? opening_word
+                         : w == 1 && from_entry ? payload_word
                          : data_words[w];
         end
       end
@@ -1693,7 +1709,7 @@ module usr_extract_parse (
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
-              cell_have <= view_have | ahead_head | 8'h01;
+              cell_have <= view_have | ahead_head | 8'h01 | (payload_word_valid ? 8'h02 : 8'h00);
               cell_read_pending <= 1'b0;
               seg_pfv <= header_word[7];
               seg_pointer <= 11'({header_word[5:0], header_word[15:8]});
@@ -1718,6 +1734,14 @@ module usr_extract_parse (
               if (confirmed_early) begin
                 chained <= 1'b1;
                 chain_from <= st.tail;
+                if (own_length_valid) begin
+                  seg_tail <= own_tail;
+                  seg_length <= own_length;
+                  seg_room_base <= 14'(own_length) - 14'd6;
+                  seg_cells <= 6'((13'(own_length) + 13'd71) >> 6);
+                  seg_known <= 1'b1;
+                  seg_known_len <= 1'b1;
+                end
                 chain_done <= chain_confirmed && chain_grant;
                 want_valid <= 1'b0;
                 started_live <= 1'b1;
@@ -2179,9 +2203,13 @@ module usr_extract_parse (
             st.tail <= seg_tail;
             state <= PARSE_COMMIT;
           end
-        end else if (seg_known && !ready_due && (limit_gap < 12'd3 || (limit_gap == 12'd3 && ten_here))) begin
+        end else if (seg_known && (!ready_due || ready_near) && (limit_gap < 12'd3 || (limit_gap == 12'd3 && ten_here))) begin
           // The segment ends before the LEN field's low byte, and its high
           // byte, if the segment holds it, is already at hand.
+          if (ready_due) begin
+            st.ready <= position_of(ready_here ? cell_id : cell_pred, 6'(x + 12'd7));
+            ready_due <= 1'b0;
+          end
           st.partial <= PARTIAL_HEADER;
           st.left <= {1'b0, 2'(limit_gap), limit_gap == 12'd3 ? byte_hot_at(cell_words, ten_byte) : 8'h00};
           st.tail <= seg_tail;

@@ -1130,10 +1130,12 @@ module usr_extractor (
   // entry, or the entry would still hold the segment eight numbers before.
   // Only the first two bytes (pointer-field-valid bit and pointer) are kept,
   // since the front end checks nothing else.
-  // The first three payload bytes, from word 1 of the head cell, are kept
-  // beside them, so that a flow that ended its last segment inside a MAC
-  // header can be checked at the header as well. They are kept only when
-  // that beat holds at least three bytes.
+  // Word 1 of the head cell is kept beside them, with its byte count up to
+  // three. Its first payload bytes let a flow that ended its last segment
+  // inside a MAC header be checked at the header when they complete the LEN
+  // field. The whole word seeds the front end's cell register, because in a
+  // run of short segments the beat has long left the bus when the front end
+  // gets to the segment.
 
   logic        header_entry_valid [4];
   logic [2:0]  header_entry_id [4];
@@ -1141,14 +1143,16 @@ module usr_extractor (
   logic        header_valid;
   logic [2:0]  header_id;
   logic [63:0] header_word;
-  logic        start_entry_valid [4];
-  logic [23:0] start_entry [4];
-  logic        start_arriving;
-  logic        payload_start_valid;
-  logic [23:0] payload_start;
+  logic        word_entry_valid [4];
+  logic [1:0]  word_entry_bytes [4];
+  logic [63:0] word_entry [4];
+  logic        word_arriving;
+  logic        payload_word_valid;
+  logic [1:0]  payload_word_bytes;
+  logic [63:0] payload_word;
 
-  assign start_arriving = ct_beat_valid && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
-                          && ct_beat_word == 3'd1 && ct_beat_bytes >= 4'd3;
+  assign word_arriving = ct_beat_valid && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
+                         && ct_beat_word == 3'd1 && ct_beat_bytes != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1167,16 +1171,16 @@ module usr_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        start_entry_valid[k] <= 1'b0;
+        word_entry_valid[k] <= 1'b0;
       end
     end else if (clear) begin
       for (int k = 0; k < 4; k++) begin
-        start_entry_valid[k] <= 1'b0;
+        word_entry_valid[k] <= 1'b0;
       end
     end else if (starting_now || dropping_now) begin
-      start_entry_valid[starting_id[1:0]] <= 1'b0;
-    end else if (start_arriving) begin
-      start_entry_valid[segment_id[1:0]] <= 1'b1;
+      word_entry_valid[starting_id[1:0]] <= 1'b0;
+    end else if (word_arriving) begin
+      word_entry_valid[segment_id[1:0]] <= 1'b1;
     end
   end
 
@@ -1185,10 +1189,11 @@ module usr_extractor (
   // bit.
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic        header_clk;
-    logic        start_clk;
+    logic        word_clk;
     logic [2:0]  header_stored_id;
     logic [15:0] header_stored;
-    logic [23:0] start_stored;
+    logic [63:0] word_stored;
+    logic [1:0]  word_bytes;
 
     usr_clock_gate u_header_gate (
       .clk(clk),
@@ -1202,20 +1207,22 @@ module usr_extractor (
       header_stored <= ct_beat_data[15:0];
     end
 
-    usr_clock_gate u_start_gate (
+    usr_clock_gate u_word_gate (
       .clk(clk),
-      .enable(start_arriving && segment_id[1:0] == 2'(k)),
+      .enable(word_arriving && segment_id[1:0] == 2'(k)),
       .test_enable(scan_en),
-      .gated_clk(start_clk)
+      .gated_clk(word_clk)
     );
 
-    always_ff @(posedge start_clk) begin
-      start_stored <= ct_beat_data[23:0];
+    always_ff @(posedge word_clk) begin
+      word_stored <= ct_beat_data;
+      word_bytes <= ct_beat_bytes >= 4'd3 ? 2'd3 : 2'(ct_beat_bytes);
     end
 
     assign header_entry_id[k] = header_stored_id;
     assign header_entry[k] = header_stored;
-    assign start_entry[k] = start_stored;
+    assign word_entry[k] = word_stored;
+    assign word_entry_bytes[k] = word_bytes;
   end
 
   // Payload length and last cell of each of those segments once it has
@@ -1273,8 +1280,9 @@ module usr_extractor (
   assign header_valid = header_entry_valid[own_id[1:0]] && header_entry_id[own_id[1:0]] == own_id;
   assign header_id = own_id;
   assign header_word = {48'd0, header_entry[own_id[1:0]]};
-  assign payload_start_valid = header_valid && start_entry_valid[own_id[1:0]];
-  assign payload_start = start_entry[own_id[1:0]];
+  assign payload_word_valid = header_valid && word_entry_valid[own_id[1:0]];
+  assign payload_word_bytes = word_entry_bytes[own_id[1:0]];
+  assign payload_word = word_entry[own_id[1:0]];
 
   // ---------------------------------------------------------------------------
   // Chain returns: the realigner's first
@@ -1435,8 +1443,9 @@ module usr_extractor (
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
-    .payload_start_valid(payload_start_valid),
-    .payload_start(payload_start),
+    .payload_word_valid(payload_word_valid),
+    .payload_word_bytes(payload_word_bytes),
+    .payload_word(payload_word),
     .live_carries(fe_live_carries),
     .run_id(run_id),
     .run_header_valid(run_header_valid),
