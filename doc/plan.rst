@@ -339,14 +339,26 @@ is checked.
 
 A flow whose last segment ended inside a MAC header needs up to three bytes
 of the next segment to complete the LEN field. Each entry therefore also keeps
-the first three payload bytes, taken off the bus with the segment's second
-beat when that beat holds at least three bytes. When they are there at the
-header and the completed frame would be kept (LEN at most 2,042 and no
-pointer that contradicts it), the read ahead is confirmed at the header, and
-PARSE_DECIDE carries the frame on at once from the bytes left registered
-there. Only the other outcomes wait for the check on the cell register,
-which completes the LEN field there and is acted on a cycle after it is
-made.
+word 1 of the head cell, taken off the bus with the segment's second beat,
+and how many bytes that beat holds, counted up to three. When the kept bytes
+complete the LEN field and the completed frame would be kept (LEN at most
+2,042 and no pointer that contradicts it), the read ahead is confirmed at the
+header, and PARSE_DECIDE carries the frame on at once from the bytes left
+registered there. Only the other outcomes wait for the check on the cell
+register, which completes the LEN field there and is acted on a cycle after
+it is made.
+
+The cell register also takes the kept word at the header check. In a run of
+short granted segments, a segment's second beat has long left the bus when
+the front end gets to the segment, and the record of beats ahead (below) has
+moved on to a later segment's cell. Without the kept word the parse would
+read it back from its bank, which takes about six cycles, and the check of
+the next segment would wait for that. Take flow 9's run in test=latency,
+four segments back to back with 4, 6, 44 and 19 payload bytes. The second
+one ends a 7-byte frame at pointer 3 and holds the first three bytes of a
+66-byte frame. Its LEN field's high byte is in the kept word, so the
+segment commits from PARSE_START, and the third one is confirmed at its
+header from its own kept bytes.
 A cut-through release carries no head cell, so until the front end has the
 segment's head cell, its cell register takes data of that head cell only,
 never by the cell number that came with the release.
@@ -429,7 +441,12 @@ worked out in the cycle in which PARSE_LIVE's state write goes in, because
 that decision reads nothing the hand-over writes, and PARSE_START is left
 only for a segment whose end is not yet known. A segment that ends before
 the low byte of its last frame's LEN field is committed from there when the
-high byte, if the segment holds it, is already in the cell register.
+high byte, if the segment holds it, is already in the cell register. This
+also holds when that frame's start ends the frame before it, because the
+byte in front of the start lies in the cell register's cell or the one
+before it. A segment confirmed ahead of the parse takes its length and last
+cell from its entry in PARSE_CT_START, so that it can be committed from the
+next cycle.
 When a segment of a confirmed run ends inside a frame, which moves nothing
 that the back end waits for, and the next release is the run's next
 confirmed segment, the front end takes that release at once, in PARSE_START
@@ -615,11 +632,13 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency keeps 278 of its 296 frames within 14 cycles. The other 18 are
-in runs of four to twelve granted segments of 9 to 16 bytes and in groups
-whose second segment is too short to complete a MAC header, and they give
-``latency_cycles`` = 77 (see Weaknesses). In its runs of two to six
-segments of 9 to 60 bytes every frame leaves within 13 cycles. The closest
+test=latency keeps 284 of its 298 frames within 14 cycles. Twelve of the
+other 14 are in runs of four to twelve granted segments of 9 to 16 bytes,
+and they give ``latency_cycles`` = 76. The last two are in groups whose
+second segment holds one byte, too few to complete the MAC header that the
+first one ended in (19 and 18 cycles, see Weaknesses). In its runs of two
+to six segments of 9 to 60 bytes every frame leaves within 14 cycles, and
+so does flow 9's run of four segments described under Frame extractor. The closest
 of the frames within the limit are pairs of granted segments back to back
 whose first segment stops two to five bytes into a MAC header (14 cycles).
 The front end spends five cycles on the first segment of each pair, one of
@@ -2089,7 +2108,15 @@ test=latency's figure, and the others break no bench run.
   run (one in PARSE_LOAD for the flow's state word and one in PARSE_MSB for
   the first LEN field) while the next segments arrive every two cycles, and
   the window manager stores the fifth segment and every one after it. The
-  latency limit is not met for such runs. A probe of 150 runs in a scratch
+  latency limit is not met for such runs. On the present RTL, where a
+  segment's word 1 is kept at its header entry, test=latency's runs of 9- to
+  16-byte segments still reach 76 cycles. The front end spends at least four
+  cycles (PARSE_CT_START, PARSE_DECIDE, PARSE_LIVE and PARSE_COMMIT) on each
+  segment in which a frame starts, while such segments arrive every two
+  cycles, so it falls three releases behind and the window manager stores
+  the rest of the run. A segment of one byte that does not complete the MAC
+  header in front of it still costs six or seven cycles, which gives 19 and
+  18 cycles in test=latency. A probe of 150 runs in a scratch
   copy of the bench, with the first frame of each run held to the limit,
   found one more such frame. It is a 213-byte frame over segments of 9, 9,
   16, 38 and 181 bytes, which leaves 16 cycles after the last beat. Every
@@ -2108,11 +2135,14 @@ test=latency's figure, and the others break no bench run.
   PARSE_DECIDE from the bytes left registered at the header, and the check
   on the cell register does not run. That check alone handles the other
   outcomes, so the two must agree whenever the early one keeps the frame. Both read the same bytes and the same flow state, and
-  the early one is made only when the segment holds at least three payload
-  bytes, so it cannot meet the short outcome. This rests on reading the RTL
-  and on the bench and probes above, which all passed with exact data. It
-  adds 100 flops beside the header entries and a 12-bit add and compare in
-  front of ``spec_confirm``. Nor has
+  the early one is made only when the kept bytes complete the LEN field, so
+  it cannot meet the short outcome. This rests on reading the RTL and on
+  the twelve bench runs, which pass. The probes above ran while the early
+  check still needed three kept bytes, and were not run again. The kept
+  words and their byte counts add 268 flops beside the header entries, and
+  the check adds a 12-bit add and compare in front of ``spec_confirm``. The
+  kept word's select in front of the cell register's word 1 has not been
+  timed. Nor has
   the timing of the state word read for a release that enters the empty
   queue been measured, which puts a select of the window manager's release
   register in front of the state memory's address.
