@@ -793,15 +793,10 @@ module usr_extract_parse (
   // which PARSE_LIVE's state write goes in.
   logic starting;
 
-  // The byte in front of a frame start, in the cell register's cell or the
-  // one before
-  logic [5:0] ready_index;
-  logic       ready_here;
-  logic       ready_near;
+  // Byte in front of a frame start, still in the head cell
+  logic ready_here;
 
-  assign ready_index = 6'((x + 12'd7) >> 6);
-  assign ready_here = ready_index == cell_index;
-  assign ready_near = ready_here || (cell_index != 6'd0 && ready_index + 6'd1 == cell_index);
+  assign ready_here = x < 12'd57 && cell_index == 6'd0;
 
   assign starting = state == PARSE_START
                     || (state == PARSE_LIVE && (!chained || chain_done) && state_grant && first_kind != FIRST_SHORT
@@ -1603,8 +1598,10 @@ module usr_extract_parse (
         streaming <= 1'b1;
       end
 
-      // The end of a cut-through segment, once its last beat is in
-      if (cut && seg_started && !seg_known && segment_seen && segment_over && !seen_broken) begin
+      // The end of a cut-through segment, once its last beat is in. A
+      // segment that has ended whole by its header check takes it there.
+      if (cut && !seg_known && segment_seen && segment_over && !seen_broken
+          && (seg_started || header_here)) begin
         seg_tail <= seen_cell;
         seg_length <= seen_length - 12'd8;
         seg_room_base <= 14'(12'(seen_length - 12'd8)) - 14'd6;
@@ -1734,14 +1731,6 @@ module usr_extract_parse (
               if (confirmed_early) begin
                 chained <= 1'b1;
                 chain_from <= st.tail;
-                if (own_length_valid) begin
-                  seg_tail <= own_tail;
-                  seg_length <= own_length;
-                  seg_room_base <= 14'(own_length) - 14'd6;
-                  seg_cells <= 6'((13'(own_length) + 13'd71) >> 6);
-                  seg_known <= 1'b1;
-                  seg_known_len <= 1'b1;
-                end
                 chain_done <= chain_confirmed && chain_grant;
                 want_valid <= 1'b0;
                 started_live <= 1'b1;
@@ -2203,11 +2192,11 @@ module usr_extract_parse (
             st.tail <= seg_tail;
             state <= PARSE_COMMIT;
           end
-        end else if (seg_known && (!ready_due || ready_near) && (limit_gap < 12'd3 || (limit_gap == 12'd3 && ten_here))) begin
+        end else if (seg_known && (!ready_due || ready_here) && (limit_gap < 12'd3 || (limit_gap == 12'd3 && ten_here))) begin
           // The segment ends before the LEN field's low byte, and its high
           // byte, if the segment holds it, is already at hand.
           if (ready_due) begin
-            st.ready <= position_of(ready_here ? cell_id : cell_pred, 6'(x + 12'd7));
+            st.ready <= position_of(cell_id, 6'(x + 12'd7));
             ready_due <= 1'b0;
           end
           st.partial <= PARTIAL_HEADER;
