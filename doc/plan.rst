@@ -451,11 +451,12 @@ that decision reads nothing the hand-over writes, and PARSE_START is left
 only for a segment whose end is not yet known. A segment that ends before
 the low byte of its last frame's LEN field is committed from there when the
 high byte, if the segment holds it, is already in the cell register. This
-also holds when that frame's start ends the frame before it, because the
-byte in front of the start lies in the cell register's cell or the one
-before it. A segment confirmed ahead of the parse takes its length and last
-cell from its entry in PARSE_CT_START, so that it can be committed from the
-next cycle.
+also holds when that frame's start ends the frame before it, as long as the
+byte in front of the start is still in the head cell (x below 57), where the
+cell register is at that point. A segment that has ended whole by its
+header check takes its length and last cell from the monitor's record in
+PARSE_CT_START rather than a cycle later, so that it can be committed from
+the next cycle.
 When a segment of a confirmed run ends inside a frame, which moves nothing
 that the back end waits for, and the next release is the run's next
 confirmed segment, the front end takes that release at once, in PARSE_START
@@ -2163,9 +2164,12 @@ test=latency's figure, and the others break no bench run.
   the twelve bench runs, which pass. The probes above ran while the early
   check still needed three kept bytes, and were not run again. The kept
   words and their byte counts add 268 flops beside the header entries, and
-  the check adds a 12-bit add and compare in front of ``spec_confirm``. The
-  kept word's select in front of the cell register's word 1 has not been
-  timed. Nor has
+  the check adds a 12-bit add and compare in front of ``spec_confirm``. With
+  the two shortcuts of PARSE_CT_START and PARSE_START that go with it, the
+  kept word costs 605 logic cells in synthesis (91,875 at commit 065e1a7
+  against 91,270 at commit e00cc58, ``make flow-synth`` and sign-off's size
+  check). The kept word's select in front of the cell register's word 1 has
+  not been timed. Nor has
   the timing of the state word read for a release that enters the empty
   queue been measured, which puts a select of the window manager's release
   register in front of the state memory's address.
