@@ -1192,6 +1192,7 @@ module usr_extractor (
     logic        word_clk;
     logic [2:0]  header_stored_id;
     logic [15:0] header_stored;
+    logic [8:0]  head_stored;
     logic [63:0] word_stored;
     logic [1:0]  word_bytes;
 
@@ -1205,6 +1206,7 @@ module usr_extractor (
     always_ff @(posedge header_clk) begin
       header_stored_id <= starting_id;
       header_stored <= ct_beat_data[15:0];
+      head_stored <= starting_cell;
     end
 
     usr_clock_gate u_word_gate (
@@ -1221,6 +1223,7 @@ module usr_extractor (
 
     assign header_entry_id[k] = header_stored_id;
     assign header_entry[k] = header_stored;
+    assign head_entry[k] = head_stored;
     assign word_entry[k] = word_stored;
     assign word_entry_bytes[k] = word_bytes;
   end
@@ -1254,14 +1257,25 @@ module usr_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (starting_now) begin
-      head_entry[starting_id[1:0]] <= starting_cell;
+  for (genvar k = 0; k < 4; k++) begin : g_length
+    logic        length_clk;
+    logic [11:0] length_stored;
+    logic [8:0]  tail_stored;
+
+    usr_clock_gate u_length_gate (
+      .clk(clk),
+      .enable(length_ends && segment_id[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      length_stored <= 12'({segment_beats - 9'd2, 3'b000}) + 12'(segment_last_bytes);
+      tail_stored <= segment_cell;
     end
-    if (length_ends) begin
-      length_entry[segment_id[1:0]] <= 12'({segment_beats - 9'd2, 3'b000}) + 12'(segment_last_bytes);
-      tail_entry[segment_id[1:0]] <= segment_cell;
-    end
+
+    assign length_entry[k] = length_stored;
+    assign tail_entry[k] = tail_stored;
   end
 
   assign run_header_valid = header_entry_valid[run_id[1:0]] && header_entry_id[run_id[1:0]] == run_id;
