@@ -2165,11 +2165,12 @@ test=latency's figure, and the others break no bench run.
   check still needed three kept bytes, and were not run again. The kept
   words and their byte counts add 268 flops beside the header entries, and
   the check adds a 12-bit add and compare in front of ``spec_confirm``. With
-  the two shortcuts of PARSE_CT_START and PARSE_START that go with it, the
-  kept word costs 605 logic cells in synthesis (91,875 at commit 065e1a7
-  against 91,270 at commit e00cc58, ``make flow-synth`` and sign-off's size
-  check). The kept word's select in front of the cell register's word 1 has
-  not been timed. Nor has
+  the two shortcuts of PARSE_CT_START and PARSE_START that go with it, and
+  the entries' head cell, length and last cell moved onto clock gates, the
+  block synthesises to 91,928 logic cells at commit bf2f121 against 91,780
+  at commit 71c18da, which has none of these (``make flow-synth`` and
+  sign-off's size check). The kept word's select in front of the cell
+  register's word 1 has not been timed. Nor has
   the timing of the state word read for a release that enters the empty
   queue been measured, which puts a select of the window manager's release
   register in front of the state memory's address.
