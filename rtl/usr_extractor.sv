@@ -1148,10 +1148,12 @@ module usr_extractor (
   // entry, or the entry would still hold the segment eight numbers before.
   // Only the first two bytes (pointer-field-valid bit and pointer) are kept,
   // since the front end checks nothing else.
-  // The first three payload bytes, from word 1 of the head cell, are kept
-  // beside them, so that a flow that ended its last segment inside a MAC
-  // header can be checked at the header as well. They are kept only when
-  // that beat holds at least three bytes.
+  // Word 1 of the head cell is kept beside them, with its byte count up to
+  // three. Its first payload bytes let a flow that ended its last segment
+  // inside a MAC header be checked at the header when they complete the LEN
+  // field. The whole word seeds the front end's cell register, because in a
+  // run of short segments the beat has long left the bus when the front end
+  // gets to the segment.
 
   logic        header_entry_valid [4];
   logic [2:0]  header_entry_id [4];
@@ -1159,14 +1161,16 @@ module usr_extractor (
   logic        header_valid;
   logic [2:0]  header_id;
   logic [63:0] header_word;
-  logic        start_entry_valid [4];
-  logic [23:0] start_entry [4];
-  logic        start_arriving;
-  logic        payload_start_valid;
-  logic [23:0] payload_start;
+  logic        word_entry_valid [4];
+  logic [1:0]  word_entry_bytes [4];
+  logic [63:0] word_entry [4];
+  logic        word_arriving;
+  logic        payload_word_valid;
+  logic [1:0]  payload_word_bytes;
+  logic [63:0] payload_word;
 
-  assign start_arriving = ct_beat_bank[1] && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
-                          && ct_beat_bytes >= 4'd3;
+  assign word_arriving = ct_beat_bank[1] && !starting_now && !clear && segment_valid && ct_beat_cell == segment_head
+                         && ct_beat_bytes != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1185,16 +1189,16 @@ module usr_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        start_entry_valid[k] <= 1'b0;
+        word_entry_valid[k] <= 1'b0;
       end
     end else if (clear) begin
       for (int k = 0; k < 4; k++) begin
-        start_entry_valid[k] <= 1'b0;
+        word_entry_valid[k] <= 1'b0;
       end
     end else if (starting_now || dropping_now) begin
-      start_entry_valid[starting_id[1:0]] <= 1'b0;
-    end else if (start_arriving) begin
-      start_entry_valid[segment_id[1:0]] <= 1'b1;
+      word_entry_valid[starting_id[1:0]] <= 1'b0;
+    end else if (word_arriving) begin
+      word_entry_valid[segment_id[1:0]] <= 1'b1;
     end
   end
 
@@ -1203,10 +1207,12 @@ module usr_extractor (
   // bit.
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic        header_clk;
-    logic        start_clk;
+    logic        word_clk;
     logic [2:0]  header_stored_id;
     logic [15:0] header_stored;
-    logic [23:0] start_stored;
+    logic [8:0]  head_stored;
+    logic [63:0] word_stored;
+    logic [1:0]  word_bytes;
 
     usr_clock_gate u_header_gate (
       .clk(clk),
@@ -1218,22 +1224,26 @@ module usr_extractor (
     always_ff @(posedge header_clk) begin
       header_stored_id <= starting_id;
       header_stored <= ct_beat_data[15:0];
+      head_stored <= starting_cell;
     end
 
-    usr_clock_gate u_start_gate (
+    usr_clock_gate u_word_gate (
       .clk(clk),
-      .enable(start_arriving && segment_id[1:0] == 2'(k)),
+      .enable(word_arriving && segment_id[1:0] == 2'(k)),
       .test_enable(scan_en),
-      .gated_clk(start_clk)
+      .gated_clk(word_clk)
     );
 
-    always_ff @(posedge start_clk) begin
-      start_stored <= ct_beat_data[23:0];
+    always_ff @(posedge word_clk) begin
+      word_stored <= ct_beat_data;
+      word_bytes <= ct_beat_bytes >= 4'd3 ? 2'd3 : 2'(ct_beat_bytes);
     end
 
     assign header_entry_id[k] = header_stored_id;
     assign header_entry[k] = header_stored;
-    assign start_entry[k] = start_stored;
+    assign head_entry[k] = head_stored;
+    assign word_entry[k] = word_stored;
+    assign word_entry_bytes[k] = word_bytes;
   end
 
   // Payload length and last cell of each of those segments once it has
@@ -1265,14 +1275,25 @@ module usr_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (starting_now) begin
-      head_entry[starting_id[1:0]] <= starting_cell;
+  for (genvar k = 0; k < 4; k++) begin : g_length
+    logic        length_clk;
+    logic [11:0] length_stored;
+    logic [8:0]  tail_stored;
+
+    usr_clock_gate u_length_gate (
+      .clk(clk),
+      .enable(length_ends && segment_id[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      length_stored <= 12'({segment_beats - 9'd2, 3'b000}) + 12'(segment_last_bytes);
+      tail_stored <= segment_cell;
     end
-    if (length_ends) begin
-      length_entry[segment_id[1:0]] <= 12'({segment_beats - 9'd2, 3'b000}) + 12'(segment_last_bytes);
-      tail_entry[segment_id[1:0]] <= segment_cell;
-    end
+
+    assign length_entry[k] = length_stored;
+    assign tail_entry[k] = tail_stored;
   end
 
   assign run_header_valid = header_entry_valid[run_id[1:0]] && header_entry_id[run_id[1:0]] == run_id;
@@ -1288,17 +1309,17 @@ module usr_extractor (
   // reaches most of the parser.
   logic       header_valid_next [4];
   logic [2:0] header_id_next [4];
-  logic       start_valid_next [4];
+  logic       word_valid_next [4];
   logic       length_valid_next [4];
   logic       own_header_valid;
-  logic       own_start_valid;
+  logic       own_word_valid;
   logic       own_length_ready;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       header_valid_next[k] = header_entry_valid[k];
       header_id_next[k] = header_entry_id[k];
-      start_valid_next[k] = start_entry_valid[k];
+      word_valid_next[k] = word_entry_valid[k];
       length_valid_next[k] = length_entry_valid[k];
       if (starting_now && starting_id[1:0] == 2'(k)) begin
         header_id_next[k] = starting_id;
@@ -1308,10 +1329,10 @@ module usr_extractor (
       end
       if (starting_now || dropping_now) begin
         if (starting_id[1:0] == 2'(k)) begin
-          start_valid_next[k] = 1'b0;
+          word_valid_next[k] = 1'b0;
         end
-      end else if (start_arriving && segment_id[1:0] == 2'(k)) begin
-        start_valid_next[k] = 1'b1;
+      end else if (word_arriving && segment_id[1:0] == 2'(k)) begin
+        word_valid_next[k] = 1'b1;
       end
       if (length_ends && segment_id[1:0] == 2'(k)) begin
         length_valid_next[k] = 1'b1;
@@ -1321,7 +1342,7 @@ module usr_extractor (
       end
       if (clear) begin
         header_valid_next[k] = 1'b0;
-        start_valid_next[k] = 1'b0;
+        word_valid_next[k] = 1'b0;
         length_valid_next[k] = 1'b0;
       end
     end
@@ -1330,16 +1351,16 @@ module usr_extractor (
   function automatic logic [2:0] own_flags(input logic [2:0] id);
     logic header;
     header = header_valid_next[id[1:0]] && header_id_next[id[1:0]] == id;
-    return {header, header && start_valid_next[id[1:0]], length_valid_next[id[1:0]]};
+    return {header, header && word_valid_next[id[1:0]], length_valid_next[id[1:0]]};
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_header_valid <= 1'b0;
-      own_start_valid <= 1'b0;
+      own_word_valid <= 1'b0;
       own_length_ready <= 1'b0;
     end else begin
-      {own_header_valid, own_start_valid, own_length_ready} <= own_id_load ? own_flags(own_id_loaded) : own_flags(own_id);
+      {own_header_valid, own_word_valid, own_length_ready} <= own_id_load ? own_flags(own_id_loaded) : own_flags(own_id);
     end
   end
 
@@ -1351,8 +1372,9 @@ module usr_extractor (
   assign header_valid = own_header_valid;
   assign header_id = own_id;
   assign header_word = {48'd0, header_entry[own_id[1:0]]};
-  assign payload_start_valid = own_start_valid;
-  assign payload_start = start_entry[own_id[1:0]];
+  assign payload_word_valid = own_word_valid;
+  assign payload_word_bytes = word_entry_bytes[own_id[1:0]];
+  assign payload_word = word_entry[own_id[1:0]];
 
   // ---------------------------------------------------------------------------
   // Chain returns: the realigner's first
@@ -1530,8 +1552,9 @@ module usr_extractor (
     .header_valid(header_valid),
     .header_id(header_id),
     .header_word(header_word),
-    .payload_start_valid(payload_start_valid),
-    .payload_start(payload_start),
+    .payload_word_valid(payload_word_valid),
+    .payload_word_bytes(payload_word_bytes),
+    .payload_word(payload_word),
     .live_carries(fe_live_carries),
     .run_id(run_id),
     .run_header_valid(run_header_valid),
