@@ -475,20 +475,21 @@ module usr_extract_parse (
   // while the segment is written, else the link written when the cell filled.
   logic       next_ready;
   logic [8:0] next_cell;
-  logic       next_is_tail;
-  logic       next_is_newest;
   logic       link_valid_now;
 
-  assign next_is_tail = seg_known && cell_index + 6'd1 == seg_cells - 6'd1;
-  assign next_is_newest = !next_is_tail && cut && segment_mine && segment_index == cell_index + 6'd1;
-  assign next_ready = next_is_tail || next_is_newest || cell_next_known;
-  assign next_cell = next_is_tail ? seg_tail : next_is_newest ? segment_cell : cell_next;
-
-  // A cell number against the next cell, compared with each source before
-  // the choice, which keeps the choice off the landing checks
-  function automatic logic is_next(input logic [8:0] cell_number);
-    return next_is_tail ? cell_number == seg_tail : next_is_newest ? cell_number == segment_cell : cell_number == cell_next;
-  endfunction
+  always_comb begin
+    next_ready = 1'b0;
+    next_cell = cell_next;
+    if (seg_known && cell_index + 6'd1 == seg_cells - 6'd1) begin
+      next_ready = 1'b1;
+      next_cell = seg_tail;
+    end else if (cut && segment_mine && segment_index == cell_index + 6'd1) begin
+      next_ready = 1'b1;
+      next_cell = segment_cell;
+    end else if (cell_next_known) begin
+      next_ready = 1'b1;
+    end
+  end
 
   assign link_valid_now = !cut || segment_over || segment_index > cell_index;
 
@@ -517,11 +518,11 @@ module usr_extract_parse (
   assign stepping = step_needed && next_ready;
   assign seeding = cell_stale
                    || (state == PARSE_CT_START && segment_seen && header_valid && header_id == seg_id);
-  assign step_landing = (data_valid && is_next(data_cell) ? data_mask : 8'h00)
-                        | (beat_valid && is_next(beat_cell) ? beat_mask : 8'h00);
+  assign step_landing = (data_valid && data_cell == next_cell ? data_mask : 8'h00)
+                        | (beat_valid && beat_cell == next_cell ? beat_mask : 8'h00);
   assign ahead_head = cut && ahead_cell == seen_head ? ahead_have : 8'h00;
-  assign ahead_next = cut && is_next(ahead_cell) ? ahead_have : 8'h00;
-  assign opening_next = cut && opening_valid && is_next(opening_cell);
+  assign ahead_next = cut && ahead_cell == next_cell ? ahead_have : 8'h00;
+  assign opening_next = cut && opening_valid && opening_cell == next_cell;
   assign step_have = step_landing | ahead_next | {7'd0, opening_next};
   assign from_data = (landing ? data_mask : 8'h00) | (beat_landing ? beat_mask : 8'h00)
                      | (stepping ? step_landing : 8'h00);
