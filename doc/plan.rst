@@ -2306,3 +2306,17 @@ test=latency's figure, and the others break no bench run.
   monitor's segment record skips the load of ``next_id``. That variant
   differed from the compare in 379 cycles of test=cut_through, which still
   passed.
+* Several registers copy a match a cycle ahead from next values that are
+  written out beside the registers they follow: the monitor's pick of the
+  history record for the front end's segment, the flags of its header
+  entry, kept word and length, and the scheduler's flags of the groups of
+  flows with a ready flow. A change to how any of those registers loads must
+  be made in both places. The monitor's pick is an AND-OR, which is right
+  because the numbers in its history are consecutive. The state memory's
+  read merge matches a write in the cycle of arrival by the writer's own
+  flow number, because neither writer may write while ``clear`` is asserted
+  and the port address can then only be one of theirs. Each was run beside
+  the logic it replaced through the twelve bench runs with no difference
+  in any cycle (run timing10). The checks saw each fault put in on
+  purpose. The bench failed too, but the faults went in three or four at a
+  time, so which of these terms the bench holds on its own is not known.

@@ -388,3 +388,47 @@ router's own count where a run has reached it.
      - 
      - 3905.76 x 2441.88
      - `Release run 1: the block routed to GDS <release1.rst>`_
+   * - timing8
+     - commit 591a331 (own_id's matches, the beat's bank, the read merge and the ready groups from flops of their own), four threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.501
+     - -927.6
+     - not run
+     - not routed
+     - not routed
+     - 121,695
+     - 3907.68 x 2441.88
+     - `The starts of the worst paths cut <timing8.rst>`_
+   * - timing9
+     - commit cd8ac08 (timing8, the skid register off m_axis_tready, the next cell compared by source), four threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.933
+     - -1222.4
+     - not run
+     - not routed
+     - not routed
+     - 119,260
+     - 3906.72 x 2441.88
+     - `The starts of the worst paths cut <timing8.rst>`_
+   * - int7
+     - main at commit 1fe0858 (the return, deadlock and latency mends), four threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -3.040
+     - -1526.2
+     - not run
+     - not routed
+     - not routed
+     - 122,454
+     - 3916.80 x 2449.44
+     - `The starts of the worst paths cut <timing8.rst>`_
+   * - timing10
+     - commit fa8f747 (timing9 without the next-cell compares, merged with main at 1fe0858), four threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -3.173
+     - -2159.4
+     - not run
+     - not routed
+     - not routed
+     - 121,421
+     - 3915.36 x 2445.66
+     - `The starts of the worst paths cut <timing8.rst>`_
