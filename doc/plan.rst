@@ -1934,9 +1934,9 @@ The project's own checks cover what sign-off does not measure:
        and failing one over the limit and one with a damaged line.
 
 ``signoff run --only lock,design,bench,goals,coverage,mutants`` at commit
-102aa7c gave the results below, except that the bench and mutant rows come
-from ``signoff run --only bench`` and ``--only mutants`` at commit 79e1ef5,
-which has the same RTL and the present cases.
+102aa7c gave the results below, except that the bench row comes from
+``signoff run --only bench`` at commit 79e1ef5 and the mutant row from
+``signoff run --only mutants`` at commit 1fe0858.
 
 .. list-table::
    :header-rows: 1
@@ -1961,63 +1961,90 @@ which has the same RTL and the present cases.
    * - coverage
      - PASS, 98.2% of lines and 97.7% of branches
    * - mutants
-     - FAIL over all modules, an open item: 25 of 30 against 26. Control
-       logic passes with 18 of 20. test=latency's limit on frames that
-       start a run catches two control mutants that change only latency:
-       the front end's run check with ``state == PARSE_LOST`` inverted in
-       ``run_stop``, which stops every run, and the fetcher's
-       ``if (over)`` in FETCH_LIVE never taken for ``ahead_far``. The
-       seven survivors are in the table below
+     - FAIL over all modules, an open item: 25 of 30 against 26, with one
+       more proved equivalent and one set aside. Control logic passes with
+       18 of 20. test=latency's limit on frames that start a run catches two
+       control mutants that change only latency: the front end's run check
+       with ``state == PARSE_LOST`` inverted in ``run_stop``, which stops
+       every run, and the fetcher's ``if (over)`` in FETCH_LIVE never taken
+       for ``ahead_far``. The seven survivors are in the table below
 
-As read in the RTL, none of the five survivors over all modules changes
-anything that the interface specification defines at the ports, so no test
-written from the specification can catch them. The all-modules bar can only
-be met once a redraw replaces some of them.
+We worked each survivor through the RTL against the interface
+specification. As far as the RTL and tracing copies of it show, none of them
+changes anything that the interface defines at the ports in a case that the
+bench can reach, so no run was added for them. Each one but the collar's was
+also put by hand into a scratch copy of the RTL, and all twelve runs passed.
+The first five are over all modules, and the all-modules bar can only be met
+once a redraw replaces some of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
-   * - Survivor at commit 79e1ef5
+   * - Survivor at commit 1fe0858
      - Why no run catches it
    * - Scheduler's turn group stuck at 0 (all modules)
-     - It serves the lowest ready flow of the turn's group again before the
-       others of that group. This is an order across flows, which the
-       interface leaves free, and a flow is passed over only while another
-       of its group is ready at every pick.
+     - After a pick the search skips the rest of the picked flow's group of
+       16 flows and reaches it again only after wrapping to the lowest ready
+       flow. Every frame still leaves, and only the order across flows
+       changes, which the interface leaves free. The grant rules look only
+       at whether a stored frame is being sent, and both searches keep the
+       output busy alike.
    * - Segment monitor's lookup forced to report a hit (all modules)
-     - The front end takes a cut-through release no earlier than the cycle
-       in which the monitor starts that segment, and is never more than
-       three segments behind it, so the lookup hits wherever it is used.
-       Sign-off's coverage of this RTL lists the miss branch of
-       PARSE_CT_START as never reached.
+     - The lookup matters only while the front end works on a granted
+       segment that the monitor has neither started nor kept among the
+       three before its current one. The grant and the release come from
+       the same window update, and the release then passes the window's
+       release register and the extractor's queue, so the front end enters
+       PARSE_CT_START at least one cycle after the monitor starts the
+       segment. It cannot fall more than three segments behind, because a
+       grant needs an empty release queue in the window manager and the
+       extractor's queue holds two. In a tracing copy of the RTL the
+       front end entered PARSE_CT_START 3,719 times in the seven runs with
+       cut-through traffic, at the earliest one cycle after the start, and
+       none of the twelve runs used a lookup that missed.
    * - A BIST collar's fail flag stuck at 0 (all modules)
      - It shows only with a faulty macro, and the bench may not reach
-       inside the design to break one. ``make bist-netlist`` breaks each
-       macro in turn on the netlists.
+       inside the design to break one. Raising ``test_mode`` during a run
+       would make every collar fail, but the interface allows
+       ``test_mode`` only for scan. ``make bist-netlist`` breaks each macro
+       in turn on the netlists.
    * - Parser's ``other_seen`` without its reset (all modules)
-     - The flop loads ``other_ready`` in every cycle, which comes from reset
-       flops and is 0 during a core reset. The abort it feeds is also gated
-       by ``held_seen``, which is reset, so no output can differ.
+     - The flop loads ``other_ready`` in every cycle, and its only reader is
+       the abort term, which is gated by ``held_seen``. That flop is reset
+       and is still 0 in the first cycle after a reset, when ``other_seen``
+       is first loaded, so no output can differ.
    * - Bit 61 of the parser's prefetched state word stuck at 0 (all
        modules)
      - The bit lies in the spare field of the extractor's state word (bits
-       63 to 55), which no logic reads and which the sweep writes with 0.
+       63 to 55). No logic reads that field. It only goes back to the state
+       memory with a front-end write, the back end's writes mask it, and the
+       sweep writes it with 0, so it is always 0.
    * - Realigner's ``event_lost`` stuck at 0 (control)
-     - It differs only for a frame end of a lost live job that comes with
-       the job's end, or after the parser has left PARSE_END, PARSE_SAVE
-       and PARSE_DRAIN. A live job never ends at a frame end, and the parser
-       leaves PARSE_DRAIN only once the back end has let go of the flow. In
-       a tracing copy of the bench, each frame end of a lost live job that
-       hands back cells came with the parser in PARSE_END: 138 in the
-       twelve runs (all in the three cut-through runs) and 83 in a probe of
-       60 dropped granted segments under a free, throttled and held output.
-   * - Fetcher's ``if (over)`` in FETCH_STEP never taken for ``ahead_far``
-       (control)
-     - Not explained. The tracing copy saw ``over`` in FETCH_STEP in none of
-       the twelve runs, and in FETCH_LIVE once (in test=cut_through),
-       although the sibling mutant in FETCH_LIVE changes the latency of a
-       frame in test=latency.
+     - A frame end hands back no cells when ``event_lost`` is set, or when
+       ``lost_now`` is set in the event's own cycle and the job does not end
+       there. The two differ only for a frame end of a lost live job in the
+       cycle of the job's end, or after the front end has left PARSE_END,
+       PARSE_SAVE and PARSE_DRAIN while the job runs. Only a job that is not
+       live ends at a frame end, and the front end leaves those states only
+       once the back end has let go of the flow, or for PARSE_ABORT when the
+       job's frame is held, and that abort ends the job. In a tracing copy
+       of the RTL, 139 frame ends of lost live jobs in the four runs with
+       lost segments all came while the front end was in those states, and
+       in no cycle did a lost job run with the front end elsewhere. 24 probes
+       of test=cut_through with other lengths for its runs of four granted
+       segments that lose one met no cycle in which the two terms differ.
+   * - Fetcher's ``if (over)`` in FETCH_STEP for ``ahead_far`` (control)
+     - Whichever bit of that arm is changed, ``ahead_far`` can differ only
+       in FETCH_STEP with ``ahead_far`` set. On a job end the later
+       ``if (over)`` clears it in the same cycle, and otherwise the arm
+       clears it only for a dropped segment. That needs a live job still two
+       segments ahead of the front end's checks at the first cell boundary of
+       the farther segment, just as that segment fails. In a tracing copy,
+       ``ahead_far`` stayed set for one cycle at a time in test=latency (40
+       times) and in a probe of 24 runs of two to six granted segments of 9
+       to 24 bytes ended by a 67-byte segment that fails at its ninth beat
+       (50 times). It was not set in FETCH_STEP in any of the twelve runs.
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of
