@@ -2038,13 +2038,16 @@ once a redraw replaces some of them.
      - Whichever bit of that arm is changed, ``ahead_far`` can differ only
        in FETCH_STEP with ``ahead_far`` set. On a job end the later
        ``if (over)`` clears it in the same cycle, and otherwise the arm
-       clears it only for a dropped segment. That needs a live job still two
-       segments ahead of the front end's checks at the first cell boundary of
-       the farther segment, just as that segment fails. In a tracing copy,
-       ``ahead_far`` stayed set for one cycle at a time in test=latency (40
-       times) and in a probe of 24 runs of two to six granted segments of 9
-       to 24 bytes ended by a 67-byte segment that fails at its ninth beat
-       (50 times). It was not set in FETCH_STEP in any of the twelve runs.
+       clears it only for a dropped segment. The fault then leaves
+       ``ahead_far`` set in FETCH_PARK, or for one cycle in FETCH_IDLE,
+       until the job ends. There it reaches only the far flag of the
+       realigner's next slot, and a slot opens only in FETCH_CELL or
+       FETCH_LIVE, so no output can differ. No bench run reaches the case.
+       A probe of 48 runs of four granted segments of one flow reached it
+       twice, and passed with the fault put in by hand. Each run had a
+       segment of 64 to 300 bytes ending in 3 to 12 frames of 6 to 9 bytes,
+       one of 9 to 16 bytes, one of 67 bytes that fails at its ninth beat,
+       and one of 48 bytes.
 
 test=workload gives ``out_words_per_cycle`` 0.994, still short of 1.0, and
 no stored frame pauses in it. Of the 24,107 cycles in its five stretches of
