@@ -24,6 +24,7 @@ module usr_extract_fetch (
   // front-end state writes
   input  logic                         front_write,
   input  logic [7:0]                   front_flow,
+  input  logic                         front_same,
   input  usr_extract_pkg::position_t   front_ready,
   input  logic [8:0]                   front_tail,
   input  logic [1:0]                   front_partial,
@@ -237,7 +238,7 @@ module usr_extract_fetch (
   logic [1:0] partial_now;
   logic       front_here;
 
-  assign front_here = front_write && front_flow == flow;
+  assign front_here = front_write && front_same;
   assign ready_now = front_here ? front_ready : ready;
   assign tail_now = front_here ? front_tail : tail;
   assign partial_now = front_here ? front_partial : partial;

@@ -156,6 +156,7 @@ module usr_extract_parse (
   // held frame
   input  logic                         held,
   input  logic [7:0]                   held_flow,
+  output logic                         abort_load,
   input  logic                         live_frame,
   output logic                         stop,
   output logic                         drop,
@@ -737,6 +738,7 @@ module usr_extract_parse (
   logic other_seen;
 
   assign abort_now = held_seen && (other_seen || wait_over);
+  assign abort_load = !clear && state == PARSE_IDLE && abort_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -868,7 +870,7 @@ module usr_extract_parse (
       rel_mine <= 1'b0;
     end else if (take) begin
       rel_mine <= next_flow_taken == rel_flow;
-    end else if (!clear && state == PARSE_IDLE && abort_now) begin
+    end else if (abort_load) begin
       rel_mine <= next_flow_kept == held_flow;
     end else begin
       rel_mine <= next_flow_kept == flow;

@@ -478,10 +478,42 @@ module usr_extractor (
            || (re_owner_valid[2] && re_owner_flow[2] == flow_number);
   endfunction
 
-  assign fe_back_owns = held_by_back(fe_flow);
-  assign fe_ahead_own = fetch_owner_valid && fetch_owner_spec && fetch_owner_flow == fe_flow;
-  assign fe_back_parked = fetch_parked && fetch_owner_flow == fe_flow;
-  assign fe_live_carries = fetch_owner_valid && fetch_live && !fetch_owner_spec && fetch_owner_flow == fe_flow;
+  // The parser's flow against the fetcher's, registered. Each of the two
+  // moves only when it loads, so the compare is made a cycle ahead against
+  // the value that each one loads (take_flow, held_flow or job_flow). The
+  // fetcher's read ahead loads take_flow, which a take of the parser loads
+  // too.
+  logic fe_fetch_same;
+  logic fe_abort_load;
+  logic fetch_takes_spec;
+  logic fetch_takes_job;
+
+  assign fetch_takes_spec = spec_take && !fetch_owner_valid;
+  assign fetch_takes_job = job_take && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_fetch_same <= 1'b1;
+    end else if (release_pop) begin
+      fe_fetch_same <= fetch_takes_spec || (fetch_takes_job ? take_flow == job_flow : take_flow == fetch_owner_flow);
+    end else if (fe_abort_load) begin
+      fe_fetch_same <= fetch_takes_spec ? held_flow == take_flow
+                       : fetch_takes_job ? held_flow == job_flow : held_flow == fetch_owner_flow;
+    end else if (fetch_takes_spec) begin
+      fe_fetch_same <= fe_flow == take_flow;
+    end else if (fetch_takes_job) begin
+      fe_fetch_same <= fe_flow == job_flow;
+    end
+  end
+
+  assign fe_back_owns = (next_holds && next_flow == fe_flow)
+                        || (fetch_owner_valid && !fetch_owner_spec && fe_fetch_same)
+                        || (re_owner_valid[0] && re_owner_flow[0] == fe_flow)
+                        || (re_owner_valid[1] && re_owner_flow[1] == fe_flow)
+                        || (re_owner_valid[2] && re_owner_flow[2] == fe_flow);
+  assign fe_ahead_own = fetch_owner_valid && fetch_owner_spec && fe_fetch_same;
+  assign fe_back_parked = fetch_parked && fe_fetch_same;
+  assign fe_live_carries = fetch_owner_valid && fetch_live && !fetch_owner_spec && fe_fetch_same;
 
   // ---------------------------------------------------------------------------
   // Ready set and scheduler
@@ -934,7 +966,6 @@ module usr_extractor (
   logic        older_last;
   logic [63:0] older_data;
   logic [7:0]  older_bank;
-  logic [2:0]  older_word;
 
   usr_clock_gate u_recent_gate (
     .clk(clk),
@@ -963,7 +994,20 @@ module usr_extractor (
     older_last <= recent_last;
     older_data <= recent_data;
     older_bank <= recent_bank;
-    older_word <= recent_word;
+  end
+
+  // The fetcher's own copy of the newer beat's bank, which it reads only
+  // with beat_valid[0]. It loads in every cycle and has a reset, so that
+  // synthesis does not merge it with recent_bank and the placer can put it
+  // beside the fetcher's snoop logic.
+  logic [7:0] snoop_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_bank <= 8'h00;
+    end else begin
+      snoop_bank <= ct_beat_bank;
+    end
   end
 
   // Each beat's cell against the fetcher's cell, a cycle ahead
@@ -981,7 +1025,7 @@ module usr_extractor (
 
   assign beat_cell[0] = recent_cell;
   assign beat_cell[1] = older_cell;
-  assign beat_bank[0] = recent_bank;
+  assign beat_bank[0] = snoop_bank;
   assign beat_bank[1] = older_bank;
   assign beat_last[0] = recent_last;
   assign beat_last[1] = older_last;
@@ -1001,11 +1045,19 @@ module usr_extractor (
   logic [7:0] fill_from_newer;
 
   assign fill_from_read = read_fill_banks;
-  // The data selects decode a word number of their own, so that the 512
-  // fill multiplexers do not load the bank flops that the snoops start from.
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      fill_from_newer[w] = recent_word == 3'(w) && !(beat_valid[1] && older_word == 3'(w));
+
+  // The data selects are decoded a cycle ahead from the word numbers, so
+  // that the 512 fill multiplexers load flops of their own and not the bank
+  // flops that the snoops start from. The older beat is the newer one of
+  // this cycle whenever it is valid in the next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_from_newer <= 8'h00;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        fill_from_newer[w] <= (ct_beat_valid ? ct_beat_word : recent_word) == 3'(w)
+                              && !(beat_valid[0] && !clear && recent_word == 3'(w));
+      end
     end
   end
 
@@ -1587,6 +1639,7 @@ module usr_extractor (
     .live_head_index(live_head_index),
     .held(held),
     .held_flow(held_flow),
+    .abort_load(fe_abort_load),
     .live_frame(live_frame),
     .stop(fe_stop),
     .drop(fe_drop),
@@ -1618,6 +1671,7 @@ module usr_extractor (
     .job_take(job_take),
     .front_write(front_write),
     .front_flow(fe_front_flow),
+    .front_same(fe_fetch_same),
     .front_ready(fe_wdata.ready),
     .front_tail(fe_wdata.tail),
     .front_partial(fe_wdata.partial),
