@@ -291,6 +291,8 @@ module usr_extract_parse (
   logic [7:0]  cell_have;
   logic [8:0]  cell_id;
   logic [5:0]  cell_index;
+  logic [5:0]  cell_index_next;
+  logic [5:0]  cell_index_after_next;
   logic [8:0]  cell_pred;
   logic [8:0]  cell_next;
   logic        cell_next_known;
@@ -481,10 +483,10 @@ module usr_extract_parse (
   always_comb begin
     next_ready = 1'b0;
     next_cell = cell_next;
-    if (seg_known && cell_index + 6'd1 == seg_cells - 6'd1) begin
+    if (seg_known && cell_index_after_next == seg_cells) begin
       next_ready = 1'b1;
       next_cell = seg_tail;
-    end else if (cut && segment_mine && segment_index == cell_index + 6'd1) begin
+    end else if (cut && segment_mine && segment_index == cell_index_next) begin
       next_ready = 1'b1;
       next_cell = segment_cell;
     end else if (cell_next_known) begin
@@ -499,7 +501,7 @@ module usr_extract_parse (
   // the bus. A wanted byte past the segment's last cell is never reached,
   // and that cell's link is not read.
   logic at_last;
-  assign at_last = seg_known ? cell_index + 6'd1 == seg_cells
+  assign at_last = seg_known ? cell_index_next == seg_cells
                              : cut && segment_seen && segment_over && cell_index == seen_index;
 
   // Words of the next cell that land in the cycle we step onto it are kept
@@ -1451,6 +1453,8 @@ module usr_extract_parse (
       cell_id <= '0;
       cell_known <= 1'b0;
       cell_index <= '0;
+      cell_index_next <= 6'd1;
+      cell_index_after_next <= 6'd2;
       cell_pred <= '0;
       cell_next <= '0;
       cell_next_known <= 1'b0;
@@ -1582,7 +1586,9 @@ module usr_extract_parse (
       if (step_needed && next_ready) begin
         cell_pred <= cell_id;
         cell_id <= next_cell;
-        cell_index <= cell_index + 6'd1;
+        cell_index <= cell_index_next;
+        cell_index_next <= cell_index_after_next;
+        cell_index_after_next <= cell_index_after_next + 6'd1;
         cell_have <= step_have;
         cell_next_known <= 1'b0;
         cell_link_asked <= 1'b0;
@@ -2321,6 +2327,8 @@ module usr_extract_parse (
         cell_id <= rel_head;
         cell_known <= !(rel_ct && rel_segment);
         cell_index <= '0;
+        cell_index_next <= 6'd1;
+        cell_index_after_next <= 6'd2;
         cell_have <= '0;
         cell_next_known <= 1'b0;
         cell_link_asked <= 1'b0;
