@@ -24,6 +24,7 @@ module usr_extract_parse (
   // the queue head's flow in the next cycle, after a take and without one
   input  logic [7:0]                   next_flow_taken,
   input  logic [7:0]                   next_flow_kept,
+  input  logic [8:0]                   next_head_kept,
   // a release entering the empty release queue this cycle
   input  logic                         incoming_valid,
   input  logic [7:0]                   incoming_flow,
@@ -590,6 +591,7 @@ module usr_extract_parse (
   logic        pre_wanted;
   logic        pre_same;
   logic        pre_landing;
+  logic        pre_loads;
   logic [1:0]  pre_flight;
   logic        pre_arrival;
   logic        load_ahead;
@@ -609,6 +611,25 @@ module usr_extract_parse (
   assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
   assign pre_read_request = rel_valid && !clear && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
   assign pre_landing = pre_valid && pre_cell_asked && data_valid && data_cell == pre_head;
+  assign pre_loads = (pre_state_read && pre_state_grant) || (pre_read_request && pre_read_grant);
+
+  // pre_same for the queue head, registered for the loads at a take. Without
+  // a take the head moves only when a release enters the empty queue
+  // (next_flow_kept, next_head_kept), and a prefetch always loads the head
+  // or that release, so the flag is set whenever the prefetch loads.
+  logic pre_head_same;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_head_same <= 1'b0;
+    end else if (clear || take) begin
+      pre_head_same <= 1'b0;
+    end else if (pre_loads) begin
+      pre_head_same <= 1'b1;
+    end else begin
+      pre_head_same <= pre_valid && pre_flow == next_flow_kept && pre_head == next_head_kept;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -630,7 +651,7 @@ module usr_extract_parse (
       pre_cell_have <= '0;
     end else begin
       pre_flight <= {pre_flight[0], pre_state_read && pre_state_grant};
-      if ((pre_state_read && pre_state_grant) || (pre_read_request && pre_read_grant)) begin
+      if (pre_loads) begin
         if (!pre_same) begin
           pre_state_asked <= 1'b0;
           pre_state_have <= 1'b0;
@@ -2348,7 +2369,7 @@ module usr_extract_parse (
         end
         seg_id <= next_id;
         load_ahead <= 1'b0;
-        if ((current && rel_mine) || (pre_same && (pre_state_have || pre_arrival))) begin
+        if ((current && rel_mine) || (pre_head_same && (pre_state_have || pre_arrival))) begin
           if (!(current && rel_mine)) begin
             st <= pre_state_have ? pre_st : state_data;
             if (back_write && back_flow == rel_flow) begin
@@ -2368,14 +2389,14 @@ module usr_extract_parse (
         end else begin
           // The state read of this release may go out in this very cycle.
           current <= 1'b0;
-          load_ahead <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant);
-          state <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant) ? PARSE_LOAD : PARSE_READ;
+          load_ahead <= (pre_head_same && pre_state_asked) || (pre_state_read && pre_state_grant);
+          state <= (pre_head_same && pre_state_asked) || (pre_state_read && pre_state_grant) ? PARSE_LOAD : PARSE_READ;
         end
       end
 
       // A stored release is never taken through pass_now, which is kept out
       // of the cell register's load enable for its timing.
-      if (take_stored && pre_same) begin
+      if (take_stored && pre_head_same) begin
         for (int w = 0; w < 8; w++) begin
           cell_words[w] <= pre_landing && data_mask[w] ? data_words[w] : pre_words[w];
         end

@@ -1525,6 +1525,7 @@ module usr_extractor (
     .rel_ct(take_ct),
     .next_flow_taken(release_count == 2'd2 ? release_entry[1][19:12] : rel_flow),
     .next_flow_kept(release_count == 2'd0 ? rel_flow : take_flow),
+    .next_head_kept(release_count == 2'd0 ? rel_head : take_head),
     .incoming_valid(release_push && release_count == 2'd0),
     .incoming_flow(rel_flow),
     .incoming_head(rel_head),
