@@ -996,16 +996,19 @@ module usr_extractor (
     older_bank <= recent_bank;
   end
 
-  // The fetcher's own copy of the newer beat's bank, which it reads only
-  // with beat_valid[0]. It loads in every cycle and has a reset, so that
-  // synthesis does not merge it with recent_bank and the placer can put it
-  // beside the fetcher's snoop logic.
+  // The fetcher's own copies of the newer beat's cell and bank, which it
+  // reads only with beat_valid[0]. They load in every cycle and have a
+  // reset, so that synthesis does not merge them with recent_cell and
+  // recent_bank and the placer can put them beside the fetcher's snoop logic.
+  logic [8:0] snoop_cell;
   logic [7:0] snoop_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      snoop_cell <= '0;
       snoop_bank <= 8'h00;
     end else begin
+      snoop_cell <= ct_beat_cell;
       snoop_bank <= ct_beat_bank;
     end
   end
@@ -1023,7 +1026,7 @@ module usr_extractor (
     end
   end
 
-  assign beat_cell[0] = recent_cell;
+  assign beat_cell[0] = snoop_cell;
   assign beat_cell[1] = older_cell;
   assign beat_bank[0] = snoop_bank;
   assign beat_bank[1] = older_bank;
@@ -1559,11 +1562,11 @@ module usr_extractor (
     .read_grant(fe_read_grant),
     .ct_bank(ct_bank),
     .data_valid(read_landing || beat_valid[0]),
-    .data_cell(read_landing ? read_tag_cell[2] : beat_cell[0]),
+    .data_cell(read_landing ? read_tag_cell[2] : recent_cell),
     .data_mask(read_landing ? read_tag_banks[2] : recent_bank),
     .data_words(data_words),
     .beat_valid(beat_valid[0]),
-    .beat_cell(beat_cell[0]),
+    .beat_cell(recent_cell),
     .beat_mask(recent_bank & ~read_landing_word),
     .link_request(fe_link_request),
     .link_cell(fe_link_cell),
