@@ -2339,10 +2339,18 @@ test=latency's figure, and the others break no bench run.
 * Several registers copy a match a cycle ahead from next values that are
   written out beside the registers they follow: the monitor's pick of the
   history record for the front end's segment, the flags of its header
-  entry, kept word and length, and the scheduler's flags of the groups of
-  flows with a ready flow. A change to how any of those registers loads must
-  be made in both places. The monitor's pick is an AND-OR, which is right
-  because the numbers in its history are consecutive. The state memory's
+  entry, kept word and length, the scheduler's flags of the groups of
+  flows with a ready flow, the extractor's match of the parser's flow with
+  the fetcher's (``fe_fetch_same``), its fill selects of the newer beat
+  (``fill_from_newer``) and the parser's match of its prefetch with the
+  release queue head (``pre_head_same``). The parser's
+  ``cell_index_next`` and ``cell_index_after_next`` follow ``cell_index``
+  in the same way. A change to how any of those registers loads must be
+  made in both places. The fetcher's ``snoop_cell`` and ``snoop_bank`` load
+  in every cycle and equal ``recent_cell`` and ``recent_bank`` only while
+  ``beat_valid[0]`` is asserted, which is the only time they are read. The
+  monitor's pick is an AND-OR, which is right because the numbers in its
+  history are consecutive. The state memory's
   read merge matches a write in the cycle of arrival by the writer's own
   flow number, because neither writer may write while ``clear`` is asserted
   and the port address can then only be one of theirs. Each was run beside
@@ -2350,3 +2358,17 @@ test=latency's figure, and the others break no bench run.
   in any cycle (run timing10). The checks saw each fault put in on
   purpose. The bench failed too, but the faults went in three or four at a
   time, so which of these terms the bench holds on its own is not known.
+  The same holds for ``fe_fetch_same``, ``snoop_bank`` and
+  ``fill_from_newer`` (run timing11). ``snoop_cell`` was checked in the
+  same way, and with its fault alone the bench failed in four runs (run
+  timing13). The cell index registers were only seen to leave the twelve
+  bench logs unchanged.
+* ``pre_head_same`` was checked against ``pre_same`` in every cycle with
+  ``rel_valid`` (run timing12). Of three faults put into it, the bench
+  failed only on the one that leaves the flag clear when the prefetch
+  loads (in test=latency). Left set for a cycle after a take, the flag
+  differed in 9,111 cycles, but nothing reads it then, because the parser
+  is never in PARSE_IDLE or PARSE_COMMIT just after a take and a take
+  clears the prefetched state. With the head compare left out it never
+  differed, because while the queue holds a release a prefetch of the
+  head's flow is always of the head itself. Both rest on reading the RTL.

@@ -432,3 +432,25 @@ router's own count where a run has reached it.
      - 121,421
      - 3915.36 x 2445.66
      - `The starts of the worst paths cut <timing8.rst>`_
+   * - timing11
+     - commit 836bea6 (timing10, the parser's flow against the fetcher's, the fetcher's beat bank and the fill selects from flops of their own), three threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -3.045
+     - -1604.5
+     - not run
+     - not routed
+     - not routed
+     - 121,536
+     - 3914.40 x 2445.66
+     - `Compares moved onto flops <timing11.rst>`_
+   * - timing12
+     - commit 2d57e35 (timing11, the cell index's next values and the prefetch's match with the queue head from flops of their own), three threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.443
+     - -1082.2
+     - not run
+     - not routed
+     - not routed
+     - 120,861
+     - 3915.36 x 2445.66
+     - `Compares moved onto flops <timing11.rst>`_
