@@ -454,3 +454,14 @@ router's own count where a run has reached it.
      - 120,861
      - 3915.36 x 2445.66
      - `Compares moved onto flops <timing11.rst>`_
+   * - timing13
+     - commit b671de5 (timing12 and the fetcher's own copy of the newer beat's cell), three threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.346
+     - -484.9
+     - not run
+     - not routed
+     - not routed
+     - 121,019
+     - 3917.76 x 2449.44
+     - `Compares moved onto flops <timing11.rst>`_

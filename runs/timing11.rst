@@ -151,6 +151,7 @@ Results
 
    timing11  Placed, slow corner, func: WNS -3.045 ns, TNS -1604.472 ns, 121536 instances
    timing12  Placed, slow corner, func: WNS -1.443 ns, TNS -1082.246 ns, 120861 instances
+   timing13  Placed, slow corner, func: WNS -1.346 ns, TNS -484.923 ns, 121019 instances
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,13 @@ Results
      - 1,830
      - 120,861
      - 90,702
+   * - timing13
+     - b671de5
+     - -1.346
+     - -484.9
+     - 1,328
+     - 121,019
+     - 91,597
 
 Logic cells are sign-off's size figure after synthesis (at most 93,000).
 In timing11 ``recent_bank`` and ``recent_word`` start no failing path, and
@@ -199,7 +207,29 @@ Next come the realigner's ``job_number`` (911 endpoints, -400.4 ns, worst
 the parser's ``eleven_byte`` (136 endpoints, -118.8 ns, worst -1.319 ns),
 a long path of small gates with no single slow stage.
 
+In timing13 neither ``recent_cell`` nor ``job_number`` starts a failing
+path, although only the first was worked on. The worst group runs from
+the parser's cell register into ``eleven_byte`` (63 endpoints, worst
+-1.346 ns). The largest totals start at the parser's flow (578 endpoints,
+-196.2 ns, worst -1.298 ns, into the realigner's jobs), the cell register
+(124, -104.7 ns) and the parser's ``seg_known`` (373, -89.9 ns, worst
+-0.827 ns). The die is 3917.76 x 2449.44 um.
+
 What is still open
 ==================
 
-OPEN_TEXT
+The placed WNS of timing13 (-1.346 ns) is within the -1.441 ns of the RTL
+before the repairs, and its TNS is a third of that of main at commit
+1fe0858 (-1,526.2 ns, run int7). The specification's -0.43 ns is still
+missed. Each commit was placed once, and a group moved by 0.55 ns between
+timing11 and timing12 with no change to its logic (``recent_cell``), so
+the gain of each change on its own is not known.
+
+The weak gates on long wires are left to the flow at this stage, as
+described above. The job compares of the realigner still start at flops
+that drive over 200 fF straight from Q (``job_number`` in timing12), and
+they may come back in another placement. Nothing here went through the
+clock tree, routing or ``signoff run --early``, and the mutant and
+coverage checks were not run on these commits. The size grew by 895 logic
+cells from timing12 to timing13 for nine flops, which is how synthesis
+mapped the netlist this time.

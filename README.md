@@ -40,12 +40,12 @@ cells in grey.*
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -3.173 ns (TNS -2,159 ns, ideal clocks); on the RTL of commit 513a131, -0.79 ns (TNS -259 ns) after the tree and its repair with placement parasitics and -1.186 ns after repair at global routing with global-route parasitics; not yet read by sign-off with extracted parasitics | timing10 (`runs/timing8.rst`), release1 (`runs/release1.rst`) |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 90,567 logic cells besides buffers and ties (sign-off's size check passes), 121,421 placed instances | timing10 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -1.346 ns (TNS -485 ns, ideal clocks); on the RTL of commit 513a131, -0.79 ns (TNS -259 ns) after the tree and its repair with placement parasitics and -1.186 ns after repair at global routing with global-route parasitics; not yet read by sign-off with extracted parasitics | timing13 (`runs/timing11.rst`), release1 (`runs/release1.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,597 logic cells besides buffers and ties (sign-off's size check passes), 121,019 placed instances | timing13 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes or after a frame of 8 bytes or fewer of their flow may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
 | Latency | 14 cycles at most | missed: 76 cycles, 14 of 298 frames over 14, twelve in runs of four to twelve granted segments of 9 to 16 bytes back to back and two (19 and 18 cycles) in groups whose second granted segment holds one byte, too few to complete a MAC header | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3915.36 x 2445.66 um, from the synthesised area at 52% | timing10 |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3917.76 x 2449.44 um, from the synthesised area at 52% | timing13 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | skew missed: 0.688 ns and 2.844 ns at the slow corner with routed parasitics, 0.333 ns and 1.348 ns at the fast one; with placement parasitics the slow insertion was 3.047 ns | release1, `make clock-check` |
