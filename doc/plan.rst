@@ -2105,6 +2105,30 @@ test=latency's figure, and the others break no bench run.
   them under a throttled output, keep the old rule and list the frames of
   the dropped segment by hand as whole or aborted. The model cannot give the
   failing beat of a segment that runs out of cells.
+* In a run of short granted segments of one flow back to back, the front end
+  trails the input by one or two segments, and this costs frames when a
+  segment late in the run breaks a length rule. Once a release waits for the
+  front end at a header, the window manager stores that segment, and the
+  later ones of the run while it is not done. A stored segment that breaks
+  is dropped whole without moving E, so the flow's next segment is held and
+  its frames wait for the loss timeout. A frame held into the dropped
+  segment may end aborted when ``CT_WAIT`` runs out, and it is dropped at
+  the skip (FRAME_DROP). A granted segment that breaks while the front end
+  is still behind it loses the whole frames in front of its failing beat
+  that have not left yet. A frame held into it from the segment before is
+  lost too, and ends aborted only if it was already on the output. Both
+  outcomes meet the specification, since a grant needs a front end that is
+  free for the flow, and a dropped granted segment's bytes are lost with it.
+  The reference model's rule above expects those frames to leave, though. We
+  ran a random probe of this in a scratch copy of the generator, on the RTL
+  of commit 1fe0858. Each of its 96 flows sends two to six segments of 9 to
+  24 bytes back to back and then a 67-byte segment whose last beat has a
+  split keep. Over seeds 1 to 20 the window manager stored 527 of the 1,920
+  breaking segments, and each cost its flow one loss timeout. Of the 930
+  granted ones with whole frames in front of the failing beat, 151 lost some
+  of them (522 of 1,979 frames). Every cell came back once the loss timers
+  had acted. The runs of test=cut_through that lose a segment use segments
+  of 60 to 120 bytes, where the front end keeps pace.
 * The bench's latency figure counts every frame that leaves after its
   segment's last beat, also those that the interface excludes because an
   earlier frame of the flow was being sent when their first byte arrived. It
