@@ -175,3 +175,9 @@ scheme = "reset"
 from = ["u_core_reset.second_stage"]
 modes = ["func", "mbist"]
 reason = "the core domain's reset enters reg_clk only through its own reset synchroniser there, u_reg_core_reset, which clears the register port's handshake and the TAP's synchronised BIST done"
+
+# The kit's main rules only, as a release run of over 10,000 cells takes them.
+# Its extra rules ran for more than two and a half hours on this die without
+# finishing (run release1), and sign-off prints that they are left out.
+[decks]
+extra_rules = false
