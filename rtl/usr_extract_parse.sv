@@ -1078,12 +1078,20 @@ module usr_extract_parse (
     end
   end
 
+  // A segment with pfv 0 that has ended whole in two beats, with fewer
+  // payload bytes than the partial header still needs, is found short at
+  // the header. We compare the monitor's beat count and last-beat bytes
+  // rather than its length, to keep an adder off this path.
+  logic short_at_header;
+  assign short_at_header = st.sync && st.partial == PARTIAL_HEADER && !header_word[7] && segment_over && !seen_broken
+                           && seen_beats == 9'd2 && seen_last_bytes < 4'(need);
+
   // A segment whose check at its header ties it to the flow's queue asks
   // for its link from the cycle after PARSE_CT_START, so that the link is in
   // by the hand-over.
   logic chain_at_header;
   assign chain_at_header = header_here
-                           && (st.partial == PARTIAL_HEADER ? partial_kept_now
+                           && (st.partial == PARTIAL_HEADER ? partial_kept_now || short_at_header
                                                             : check_header == CHECK_CHAIN || check_header == CHECK_BODY);
   // A segment confirmed ahead of the parse is linked from PARSE_CT_START
   // itself, from the flow's tail and the head cell kept beside its header
@@ -1700,9 +1708,9 @@ module usr_extract_parse (
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
-              early <= st.partial != PARTIAL_HEADER;
+              early <= st.partial != PARTIAL_HEADER || short_at_header;
               partial_kept <= partial_kept_now;
-              check_early <= check_header;
+              check_early <= short_at_header ? CHECK_SHORT : check_header;
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
@@ -1868,6 +1876,19 @@ module usr_extract_parse (
               chain_from <= st.tail;
               first_kind <= FIRST_SHORT;
               state <= cut ? PARSE_LIVE : PARSE_RESOLVE;
+              // Found short at the header while the live job reads it: no
+              // hand-over is needed, and its bytes are already in word 1, so
+              // PARSE_RESOLVE's update is made here.
+              if (early && spec_confirm && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || kept_have[1])) begin
+                st.left[9:8] <= seen + 2'(seg_length);
+                if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
+                  st.left[7:0] <= byte_at(cell_words, 6'd10 - 6'(seen));
+                end
+                st.tail <= seg_tail;
+                started_live <= 1'b1;
+                ready_live <= st.ready;
+                state <= PARSE_COMMIT;
+              end
             end
             // Oversized frame: it and this segment are dropped.
             CHECK_OVERSIZE: begin
