@@ -176,9 +176,13 @@ segment's head cell is stored with its upper half replaced.
    * - [63:60]
      - 0
 
-For a one-cell segment this is part of the cell write. For a longer one it is
-an extra masked write of bank 0 at the head cell (``A_BM`` set on bits 63:32
-only) when the segment ends. The extractor then learns a segment's tail and
+For a one-cell segment this is part of the cell write. For a longer one, and
+for a cut-through segment, it is an extra masked write of bank 0 at the head
+cell (``A_BM`` set on bits 63:32 only) when the segment ends. It goes in a
+cycle in which the beat in the ingress's last stage does not write bank 0,
+which a cut-through beat does only at word 0 and a stored beat only when it
+completes a cell. In a run of two-beat granted segments back to back every
+other cycle is free, so the ends are reported while the run goes on. The extractor then learns a segment's tail and
 length from one bank read without walking the links. Each segment end
 passes the segment-end queue, which sends the header update, or returns the
 cells of a dropped segment, and then reports ``seg_done`` (OK, dropped for lack
@@ -345,9 +349,11 @@ and how many bytes that beat holds, counted up to three. When the kept bytes
 complete the LEN field and the completed frame would be kept (LEN at most
 2,042 and no pointer that contradicts it), the read ahead is confirmed at the
 header, and PARSE_DECIDE carries the frame on at once from the bytes left
-registered there. Only the other outcomes wait for the check on the cell
-register, which completes the LEN field there and is acted on a cycle after
-it is made.
+registered there. A segment with pfv 0 that has ended whole in two beats,
+with fewer payload bytes than the header still needs, is found short at the
+header too, from the monitor's beat count and its last beat's bytes. Only
+the other outcomes wait for the check on the cell register, which completes
+the LEN field there and is acted on a cycle after it is made.
 
 The cell register also takes the kept word at the header check. In a run of
 short granted segments, a segment's second beat has long left the bus when
@@ -466,6 +472,11 @@ two cycles, the rate at which the shortest segments arrive. A granted
 segment checked at its header that holds only the first three bytes of a
 frame or fewer takes four cycles (PARSE_CT_START, PARSE_DECIDE, PARSE_LIVE
 and PARSE_COMMIT), and one more in PARSE_MSB when it holds four or five.
+A segment found short at its header, which the live job already reads,
+needs no hand-over either. PARSE_DECIDE makes PARSE_RESOLVE's update from
+word 1, which the cell register took from the header entry, and goes on to
+PARSE_COMMIT, so the segment takes three cycles and the check of the next
+one comes two cycles sooner.
 
 While the front end handles one release, it reads the state word of the
 flow of the next one ahead, so that it need not wait for it. A release that
@@ -642,20 +653,20 @@ realigner:
      - 8
 
 The realign and output stages come after that. With this path the bench run
-test=latency keeps 284 of its 298 frames within 14 cycles. Twelve of the
-other 14 are in runs of four to twelve granted segments of 9 to 16 bytes,
-and they give ``latency_cycles`` = 76. The last two are in groups whose
-second segment holds one byte, too few to complete the MAC header that the
-first one ended in (19 and 18 cycles, see Weaknesses). In its runs of two
-to six segments of 9 to 60 bytes every frame leaves within 14 cycles, and
-so does flow 9's run of four segments described under Frame extractor. The closest
-of the frames within the limit are pairs of granted segments back to back
-whose first segment stops two to five bytes into a MAC header (14 cycles).
-The front end spends five cycles on the first segment of each pair, one of
+test=latency keeps 285 of its 298 frames within 14 cycles, 11 of them at
+exactly 14. Twelve of the other 13 are in runs of four to twelve granted
+segments of 9 to 16 bytes, and they give ``latency_cycles`` = 60. The last
+one is in flow 27's group, whose second segment holds one byte, too few to
+complete the MAC header that the first one ended in (15 cycles, see
+Weaknesses). In its runs of two to six segments of 9 to 60 bytes every
+frame leaves within 14 cycles, and so does flow 9's run of four segments
+described under Frame extractor. Among the frames at 14 cycles are pairs of
+granted segments back to back whose first segment stops two to five bytes
+into a MAC header (flows 73 to 75). The front end spends five cycles on the first segment of each pair, one of
 them waiting for the flow's state word (PARSE_LOAD), before it can check the
 second. From that check, which opens what the back end has read
 ahead of the second segment, the frame's first beat leaves three or four
-cycles later. The other frame at 14 cycles ends a long burst of
+cycles later. Another frame at 14 cycles ends a long burst of
 back-to-back segments of one flow, in which the output runs at one beat per
 cycle and every frame end costs a partial beat, so its latency is set by the
 beats queued ahead of it more than by this path.
@@ -2132,15 +2143,21 @@ test=latency's figure, and the others break no bench run.
   run (one in PARSE_LOAD for the flow's state word and one in PARSE_MSB for
   the first LEN field) while the next segments arrive every two cycles, and
   the window manager stores the fifth segment and every one after it. The
-  latency limit is not met for such runs. On the present RTL, where a
-  segment's word 1 is kept at its header entry, test=latency's runs of 9- to
-  16-byte segments still reach 76 cycles. The front end spends at least four
-  cycles (PARSE_CT_START, PARSE_DECIDE, PARSE_LIVE and PARSE_COMMIT) on each
-  segment in which a frame starts, while such segments arrive every two
-  cycles, so it falls three releases behind and the window manager stores
-  the rest of the run. A segment of one byte that does not complete the MAC
-  header in front of it still costs six or seven cycles, which gives 19 and
-  18 cycles in test=latency. A probe of 150 runs in a scratch
+  latency limit is not met for such runs. On the present RTL test=latency's
+  runs of 9- to 16-byte segments still reach 60 cycles. The front end spends
+  at least four cycles (PARSE_CT_START, PARSE_DECIDE, PARSE_LIVE and
+  PARSE_COMMIT) on each segment in which a frame starts, while such segments
+  arrive every two cycles, so it falls three releases behind and the window
+  manager stores the rest of the run. The stored segments' ends are
+  reported while the run goes on, but the front end spends four to six
+  cycles on each of them, and their frames leave from a stored job of the
+  flow, which starts only once the live job has ended. A front end that
+  finishes a one-beat granted segment in two cycles would keep such a run
+  granted. A segment of one byte that does not complete the MAC header in
+  front of it now costs three cycles while the live job reads it, but flow
+  27's group in test=latency (one, one and 24 bytes of a 26-byte frame)
+  still takes 15 cycles, since its first segment takes five, one of them in
+  PARSE_LOAD. A probe of 150 runs in a scratch
   copy of the bench, with the first frame of each run held to the limit,
   found one more such frame. It is a 213-byte frame over segments of 9, 9,
   16, 38 and 181 bytes, which leaves 16 cycles after the last beat. Every
@@ -2174,6 +2191,20 @@ test=latency's figure, and the others break no bench run.
   the timing of the state word read for a release that enters the empty
   queue been measured, which puts a select of the window manager's release
   register in front of the state memory's address.
+* The short outcome is decided at the header as well, for a segment with
+  pfv 0 that has ended whole in two beats, and the check on the cell
+  register then does not run. Both checks find the segment short on the same
+  terms, because the payload of a two-beat segment is its last beat. When
+  the live job's read ahead is confirmed in PARSE_DECIDE, the segment skips
+  the hand-over as a segment confirmed ahead does. The hand-over would be
+  taken at once anyway, since the live job continues, and its state write
+  would carry the old tail. This rests on reading the RTL and on the twelve
+  bench runs, which pass. The term puts a 9-bit and a 4-bit compare of the
+  monitor's record in front of the registers loaded at the header, and it
+  has not been timed. With it and the ingress's bank 0 term, the block
+  synthesises to 91,871 logic cells at commit 052edfe, against 91,928 at
+  commit bf2f121, which has the RTL before the two (``make flow-synth`` and
+  sign-off's size check).
 * The check ahead of the parse must reach the outcome that the parse later
   reaches for every segment it confirms, because the parse then confirms
   nothing more for it, and a disagreement would show only as frames sent

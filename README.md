@@ -21,9 +21,9 @@ width, one VDD-VSS short in LVS, a difference between the RTL and the
 netlist in 36 registers and 224 macro inputs, and DRC, power, IR drop and
 supply EM, which the whole sign-off run did not reach because it ran out of
 memory. Two of the bench's goals miss: the output rate is 0.994 of one beat
-per cycle in test=workload against 1.0, and the latency reaches 76 cycles
+per cycle in test=workload against 1.0, and the latency reaches 60 cycles
 against 14 in test=latency's runs of four to twelve granted segments of 9
-to 16 bytes back to back, and 19 cycles in groups whose second granted
+to 16 bytes back to back, and 15 cycles in a group whose second granted
 segment holds one byte, too few to complete a MAC header. The mutant check misses its bar. Every open
 item is listed with its figure in `signoff/pending`, and run release1's
 record is `runs/release1.rst`.
@@ -44,7 +44,7 @@ cells in grey.*
 | Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,270 logic cells besides buffers and ties (sign-off's size check passes), 123,138 placed instances | timing6, int6 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes or after a frame of 8 bytes or fewer of their flow may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
-| Latency | 14 cycles at most | missed: 76 cycles, 14 of 298 frames over 14, twelve in runs of four to twelve granted segments of 9 to 16 bytes back to back and two (19 and 18 cycles) in groups whose second granted segment holds one byte, too few to complete a MAC header | test=latency on RTL |
+| Latency | 14 cycles at most | missed: 60 cycles, 13 of 298 frames over 14, twelve in runs of four to twelve granted segments of 9 to 16 bytes back to back and one (15 cycles) in a group whose second granted segment holds one byte, too few to complete a MAC header | test=latency on RTL |
 | Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3905.76 x 2441.88 um, from the synthesised area at 52% | int6 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
