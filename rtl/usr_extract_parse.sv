@@ -1876,8 +1876,8 @@ module usr_extract_parse (
               chain_from <= st.tail;
               first_kind <= FIRST_SHORT;
               state <= cut ? PARSE_LIVE : PARSE_RESOLVE;
-              // Found short at the header while the live job reads it: no
-              // hand-over is needed, and its bytes are already in word 1, so
+              // A segment found short at its header while the live job reads
+              // it needs no hand-over. Its bytes are already in word 1, so
               // PARSE_RESOLVE's update is made here.
               if (early && spec_confirm && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || kept_have[1])) begin
                 st.left[9:8] <= seen + 2'(seg_length);

@@ -552,8 +552,8 @@ module usr_ingress #(
 
   // Worked out before the allocation and the pointer check, which keeps
   // both out of the header update's path. At worst the update waits a cycle.
-  // The grant is a register, so a cut-through beat can be told apart: it
-  // writes only its own word's bank.
+  // The grant is a register, so we can also tell a cut-through beat, which
+  // writes only the bank of its own word.
   assign e_bank0_busy = e_tag.process && e_ok_before && (e_cut_through ? e_word == 3'd0 : e_complete);
 
   // Segment end queue
