@@ -1078,13 +1078,13 @@ module usr_extract_parse (
     end
   end
 
-  // A segment with pfv 0 that has ended whole in two beats, with fewer
-  // payload bytes than the partial header still needs, is found short at
-  // the header. We compare the monitor's beat count and last-beat bytes
-  // rather than its length, to keep an adder off this path.
+  // A segment with pfv 0 that has ended whole with fewer payload bytes than
+  // the partial header still needs is found short at the header. Its length
+  // is taken from the entry beside its header's, which is selected by the
+  // low bits of our number alone.
   logic short_at_header;
   assign short_at_header = st.sync && st.partial == PARTIAL_HEADER && !header_word[7] && segment_over && !seen_broken
-                           && seen_beats == 9'd2 && seen_last_bytes < 4'(need);
+                           && own_length_valid && own_length < 12'(need);
 
   // A segment whose check at its header ties it to the flow's queue asks
   // for its link from the cycle after PARSE_CT_START, so that the link is in
@@ -1878,8 +1878,10 @@ module usr_extract_parse (
               state <= cut ? PARSE_LIVE : PARSE_RESOLVE;
               // A segment found short at its header while the live job reads
               // it needs no hand-over. Its bytes are already in word 1, so
-              // PARSE_RESOLVE's update is made here.
-              if (early && spec_confirm && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || kept_have[1])) begin
+              // PARSE_RESOLVE's update is made here. The terms are those of
+              // spec_confirm in this case, taken without its priority chain.
+              if (early && cut && spec_valid && back_carries
+                  && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || kept_have[1])) begin
                 st.left[9:8] <= seen + 2'(seg_length);
                 if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
                   st.left[7:0] <= byte_at(cell_words, 6'd10 - 6'(seen));
