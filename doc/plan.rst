@@ -182,8 +182,9 @@ cell (``A_BM`` set on bits 63:32 only) when the segment ends. It goes in a
 cycle in which the beat in the ingress's last stage does not write bank 0,
 which a cut-through beat does only at word 0 and a stored beat only when it
 completes a cell. In a run of two-beat granted segments back to back every
-other cycle is free, so the ends are reported while the run goes on. The extractor then learns a segment's tail and
-length from one bank read without walking the links. Each segment end
+other cycle is free, so the ends are reported while the run goes on. The
+extractor then learns a segment's tail and length from one bank read
+without walking the links. Each segment end
 passes the segment-end queue, which sends the header update, or returns the
 cells of a dropped segment, and then reports ``seg_done`` (OK, dropped for lack
 of cells, or dropped for length) to the window manager. After a header update
@@ -349,9 +350,9 @@ and how many bytes that beat holds, counted up to three. When the kept bytes
 complete the LEN field and the completed frame would be kept (LEN at most
 2,042 and no pointer that contradicts it), the read ahead is confirmed at the
 header, and PARSE_DECIDE carries the frame on at once from the bytes left
-registered there. A segment with pfv 0 that has ended whole in two beats,
-with fewer payload bytes than the header still needs, is found short at the
-header too, from the monitor's beat count and its last beat's bytes. Only
+registered there. A segment with pfv 0 that has ended whole with fewer
+payload bytes than the header still needs is found short at the header
+too, from the payload length kept beside its entry. Only
 the other outcomes wait for the check on the cell register, which completes
 the LEN field there and is acted on a cycle after it is made.
 
@@ -662,11 +663,11 @@ Weaknesses). In its runs of two to six segments of 9 to 60 bytes every
 frame leaves within 14 cycles, and so does flow 9's run of four segments
 described under Frame extractor. Among the frames at 14 cycles are pairs of
 granted segments back to back whose first segment stops two to five bytes
-into a MAC header (flows 73 to 75). The front end spends five cycles on the first segment of each pair, one of
-them waiting for the flow's state word (PARSE_LOAD), before it can check the
-second. From that check, which opens what the back end has read
-ahead of the second segment, the frame's first beat leaves three or four
-cycles later. Another frame at 14 cycles ends a long burst of
+into a MAC header (flows 73 to 75). The front end spends five cycles on the
+first segment of each pair, one of them waiting for the flow's state word
+(PARSE_LOAD), before it can check the second. From that check, which
+opens what the back end has read ahead of the second segment, the frame's
+first beat leaves three or four cycles later. Another frame at 14 cycles ends a long burst of
 back-to-back segments of one flow, in which the output runs at one beat per
 cycle and every frame end costs a partial beat, so its latency is set by the
 beats queued ahead of it more than by this path.
@@ -2192,19 +2193,23 @@ test=latency's figure, and the others break no bench run.
   queue been measured, which puts a select of the window manager's release
   register in front of the state memory's address.
 * The short outcome is decided at the header as well, for a segment with
-  pfv 0 that has ended whole in two beats, and the check on the cell
-  register then does not run. Both checks find the segment short on the same
-  terms, because the payload of a two-beat segment is its last beat. When
-  the live job's read ahead is confirmed in PARSE_DECIDE, the segment skips
-  the hand-over as a segment confirmed ahead does. The hand-over would be
-  taken at once anyway, since the live job continues, and its state write
-  would carry the old tail. This rests on reading the RTL and on the twelve
-  bench runs, which pass. The term puts a 9-bit and a 4-bit compare of the
-  monitor's record in front of the registers loaded at the header, and it
-  has not been timed. With it and the ingress's bank 0 term, the block
-  synthesises to 91,871 logic cells at commit 052edfe, against 91,928 at
-  commit bf2f121, which has the RTL before the two (``make flow-synth`` and
-  sign-off's size check).
+  pfv 0 that has ended whole, and the check on the cell register then does
+  not run. Both compare the same payload length with the same number of
+  header bytes still needed. When the live job's read ahead is confirmed in
+  PARSE_DECIDE, the segment skips the hand-over as a segment confirmed ahead
+  does. The hand-over would be taken at once anyway, since the live job
+  continues, and its state write would carry the old tail. This rests on
+  reading the RTL and on the twelve bench runs, which pass. With this and
+  the ingress's bank 0 term, the block synthesises to 91,843 logic cells at
+  commit 15a70ae, against 91,928 at commit 1fe0858 (``make flow-synth`` and
+  sign-off's size check). Placed with ``make flow-checks``, commit 15a70ae
+  gives WNS -2.423 ns and TNS -1,932 ns (worst path in the realigner, from
+  ended_job to event_extend), and commit 1fe0858 gives -3.040 ns and
+  -1,526 ns (in the parser's eleven_byte). Summed over their flops, the
+  parser's negative slacks come to -310 ns against -795 ns and the
+  realigner's to -1,467 ns against -554 ns.
+  These are single placements, which we have not repeated to see how far
+  they spread.
 * The check ahead of the parse must reach the outcome that the parse later
   reaches for every segment it confirms, because the parse then confirms
   nothing more for it, and a disagreement would show only as frames sent
