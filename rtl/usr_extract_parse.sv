@@ -1108,12 +1108,20 @@ module usr_extract_parse (
     end
   end
 
+  // A segment with pfv 0 that has ended whole with fewer payload bytes than
+  // the partial header still needs is found short at the header. Its length
+  // is taken from the entry beside its header's, which is selected by the
+  // low bits of our number alone.
+  logic short_at_header;
+  assign short_at_header = st.sync && st.partial == PARTIAL_HEADER && !header_word[7] && segment_over && !seen_broken
+                           && own_length_valid && own_length < 12'(need);
+
   // A segment whose check at its header ties it to the flow's queue asks
   // for its link from the cycle after PARSE_CT_START, so that the link is in
   // by the hand-over.
   logic chain_at_header;
   assign chain_at_header = header_here
-                           && (st.partial == PARTIAL_HEADER ? partial_kept_now
+                           && (st.partial == PARTIAL_HEADER ? partial_kept_now || short_at_header
                                                             : check_header == CHECK_CHAIN || check_header == CHECK_BODY);
   // A segment confirmed ahead of the parse is linked from PARSE_CT_START
   // itself, from the flow's tail and the head cell kept beside its header
@@ -1734,9 +1742,9 @@ module usr_extract_parse (
             state <= PARSE_LOST;
           end else if (segment_seen) begin
             if (header_valid && header_id == seg_id) begin
-              early <= st.partial != PARTIAL_HEADER;
+              early <= st.partial != PARTIAL_HEADER || short_at_header;
               partial_kept <= partial_kept_now;
-              check_early <= check_header;
+              check_early <= short_at_header ? CHECK_SHORT : check_header;
               seg_head <= seen_head;
               cell_id <= seen_head;
               cell_words[0] <= header_word;
@@ -1902,6 +1910,21 @@ module usr_extract_parse (
               chain_from <= st.tail;
               first_kind <= FIRST_SHORT;
               state <= cut ? PARSE_LIVE : PARSE_RESOLVE;
+              // A segment found short at its header while the live job reads
+              // it needs no hand-over. Its bytes are already in word 1, so
+              // PARSE_RESOLVE's update is made here. The terms are those of
+              // spec_confirm in this case, taken without its priority chain.
+              if (early && cut && spec_valid && back_carries
+                  && (seen == 2'd3 || 12'(seen) + seg_length != 12'd3 || kept_have[1])) begin
+                st.left[9:8] <= seen + 2'(seg_length);
+                if (seen != 2'd3 && 12'(seen) + seg_length == 12'd3) begin
+                  st.left[7:0] <= byte_at(cell_words, 6'd10 - 6'(seen));
+                end
+                st.tail <= seg_tail;
+                started_live <= 1'b1;
+                ready_live <= st.ready;
+                state <= PARSE_COMMIT;
+              end
             end
             // Oversized frame: it and this segment are dropped.
             CHECK_OVERSIZE: begin
