@@ -24,6 +24,7 @@ module usr_extract_parse (
   // the queue head's flow in the next cycle, after a take and without one
   input  logic [7:0]                   next_flow_taken,
   input  logic [7:0]                   next_flow_kept,
+  input  logic [8:0]                   next_head_kept,
   // a release entering the empty release queue this cycle
   input  logic                         incoming_valid,
   input  logic [7:0]                   incoming_flow,
@@ -107,6 +108,9 @@ module usr_extract_parse (
   input  logic [3:0]                   before_last_bytes,
   output logic                         segment_fail,
   output logic [2:0]                   own_id,
+  // own_id moves on to own_id_loaded in this cycle
+  output logic                         own_id_load,
+  output logic [2:0]                   own_id_loaded,
   // the flow's live segment was lost, while we drop the rest of its bytes
   output logic                         flow_lost,
   // header word of the newest cut-through segment, from any read of it
@@ -153,6 +157,7 @@ module usr_extract_parse (
   // held frame
   input  logic                         held,
   input  logic [7:0]                   held_flow,
+  output logic                         abort_load,
   input  logic                         live_frame,
   output logic                         stop,
   output logic                         drop,
@@ -287,6 +292,8 @@ module usr_extract_parse (
   logic [7:0]  cell_have;
   logic [8:0]  cell_id;
   logic [5:0]  cell_index;
+  logic [5:0]  cell_index_next;
+  logic [5:0]  cell_index_after_next;
   logic [8:0]  cell_pred;
   logic [8:0]  cell_next;
   logic        cell_next_known;
@@ -425,6 +432,8 @@ module usr_extract_parse (
   assign segment_over = !segment_mine || segment_ended;
   assign seen_broken = segment_mine ? segment_broken : before_broken;
   assign own_id = seg_id;
+  assign own_id_load = seg_id_load;
+  assign own_id_loaded = next_id;
   assign seen_head = segment_mine ? segment_head : before_head;
   assign seen_cell = segment_mine ? segment_cell : before_cell;
   assign seen_index = segment_mine ? segment_index : before_index;
@@ -475,10 +484,10 @@ module usr_extract_parse (
   always_comb begin
     next_ready = 1'b0;
     next_cell = cell_next;
-    if (seg_known && cell_index + 6'd1 == seg_cells - 6'd1) begin
+    if (seg_known && cell_index_after_next == seg_cells) begin
       next_ready = 1'b1;
       next_cell = seg_tail;
-    end else if (cut && segment_mine && segment_index == cell_index + 6'd1) begin
+    end else if (cut && segment_mine && segment_index == cell_index_next) begin
       next_ready = 1'b1;
       next_cell = segment_cell;
     end else if (cell_next_known) begin
@@ -493,7 +502,7 @@ module usr_extract_parse (
   // the bus. A wanted byte past the segment's last cell is never reached,
   // and that cell's link is not read.
   logic at_last;
-  assign at_last = seg_known ? cell_index + 6'd1 == seg_cells
+  assign at_last = seg_known ? cell_index_next == seg_cells
                              : cut && segment_seen && segment_over && cell_index == seen_index;
 
   // Words of the next cell that land in the cycle we step onto it are kept
@@ -582,6 +591,7 @@ module usr_extract_parse (
   logic        pre_wanted;
   logic        pre_same;
   logic        pre_landing;
+  logic        pre_loads;
   logic [1:0]  pre_flight;
   logic        pre_arrival;
   logic        load_ahead;
@@ -601,6 +611,25 @@ module usr_extract_parse (
   assign pre_state_read = pre_wanted && !(pre_same && pre_state_asked);
   assign pre_read_request = rel_valid && !clear && rel_segment && !rel_ct && !(pre_same && pre_cell_asked);
   assign pre_landing = pre_valid && pre_cell_asked && data_valid && data_cell == pre_head;
+  assign pre_loads = (pre_state_read && pre_state_grant) || (pre_read_request && pre_read_grant);
+
+  // pre_same for the queue head, registered for the loads at a take. Without
+  // a take the head moves only when a release enters the empty queue
+  // (next_flow_kept, next_head_kept), and a prefetch always loads the head
+  // or that release, so the flag is set whenever the prefetch loads.
+  logic pre_head_same;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_head_same <= 1'b0;
+    end else if (clear || take) begin
+      pre_head_same <= 1'b0;
+    end else if (pre_loads) begin
+      pre_head_same <= 1'b1;
+    end else begin
+      pre_head_same <= pre_valid && pre_flow == next_flow_kept && pre_head == next_head_kept;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -622,7 +651,7 @@ module usr_extract_parse (
       pre_cell_have <= '0;
     end else begin
       pre_flight <= {pre_flight[0], pre_state_read && pre_state_grant};
-      if ((pre_state_read && pre_state_grant) || (pre_read_request && pre_read_grant)) begin
+      if (pre_loads) begin
         if (!pre_same) begin
           pre_state_asked <= 1'b0;
           pre_state_have <= 1'b0;
@@ -732,6 +761,7 @@ module usr_extract_parse (
   logic other_seen;
 
   assign abort_now = held_seen && (other_seen || wait_over);
+  assign abort_load = !clear && state == PARSE_IDLE && abort_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,7 +893,7 @@ module usr_extract_parse (
       rel_mine <= 1'b0;
     end else if (take) begin
       rel_mine <= next_flow_taken == rel_flow;
-    end else if (!clear && state == PARSE_IDLE && abort_now) begin
+    end else if (abort_load) begin
       rel_mine <= next_flow_kept == held_flow;
     end else begin
       rel_mine <= next_flow_kept == flow;
@@ -1452,6 +1482,8 @@ module usr_extract_parse (
       cell_id <= '0;
       cell_known <= 1'b0;
       cell_index <= '0;
+      cell_index_next <= 6'd1;
+      cell_index_after_next <= 6'd2;
       cell_pred <= '0;
       cell_next <= '0;
       cell_next_known <= 1'b0;
@@ -1583,7 +1615,9 @@ module usr_extract_parse (
       if (step_needed && next_ready) begin
         cell_pred <= cell_id;
         cell_id <= next_cell;
-        cell_index <= cell_index + 6'd1;
+        cell_index <= cell_index_next;
+        cell_index_next <= cell_index_after_next;
+        cell_index_after_next <= cell_index_after_next + 6'd1;
         cell_have <= step_have;
         cell_next_known <= 1'b0;
         cell_link_asked <= 1'b0;
@@ -2337,6 +2371,8 @@ module usr_extract_parse (
         cell_id <= rel_head;
         cell_known <= !(rel_ct && rel_segment);
         cell_index <= '0;
+        cell_index_next <= 6'd1;
+        cell_index_after_next <= 6'd2;
         cell_have <= '0;
         cell_next_known <= 1'b0;
         cell_link_asked <= 1'b0;
@@ -2356,7 +2392,7 @@ module usr_extract_parse (
         end
         seg_id <= next_id;
         load_ahead <= 1'b0;
-        if ((current && rel_mine) || (pre_same && (pre_state_have || pre_arrival))) begin
+        if ((current && rel_mine) || (pre_head_same && (pre_state_have || pre_arrival))) begin
           if (!(current && rel_mine)) begin
             st <= pre_state_have ? pre_st : state_data;
             if (back_write && back_flow == rel_flow) begin
@@ -2376,14 +2412,14 @@ module usr_extract_parse (
         end else begin
           // The state read of this release may go out in this very cycle.
           current <= 1'b0;
-          load_ahead <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant);
-          state <= (pre_same && pre_state_asked) || (pre_state_read && pre_state_grant) ? PARSE_LOAD : PARSE_READ;
+          load_ahead <= (pre_head_same && pre_state_asked) || (pre_state_read && pre_state_grant);
+          state <= (pre_head_same && pre_state_asked) || (pre_state_read && pre_state_grant) ? PARSE_LOAD : PARSE_READ;
         end
       end
 
       // A stored release is never taken through pass_now, which is kept out
       // of the cell register's load enable for its timing.
-      if (take_stored && pre_same) begin
+      if (take_stored && pre_head_same) begin
         for (int w = 0; w < 8; w++) begin
           cell_words[w] <= pre_landing && data_mask[w] ? data_words[w] : pre_words[w];
         end
