@@ -465,3 +465,25 @@ router's own count where a run has reached it.
      - 121,019
      - 3917.76 x 2449.44
      - `Compares moved onto flops <timing11.rst>`_
+   * - release2
+     - commit bb5948e (the return and deadlock mends, the packed queue) on the flow of 39db008, release settings, eight threads
+     - GDS
+     - -1.859 placed, -0.64 after the tree, -1.148 at global routing
+     - -1661.1 placed, -134.6 after the tree, -304.6 at global routing
+     - 941 hold buffers after the tree, 0.05 met
+     - 0 at extra iteration 16
+     - 0 after pass 8; one antenna violation left after five rounds
+     - 122,359
+     - 3908.64 x 2441.88
+     - `Release run 2: the mended RTL routed to GDS <release2.rst>`_
+   * - int8
+     - main at commit 059ec2a (release2's RTL with the latency and timing rounds), four threads
+     - detailed placement, scan stitched, placed checks in every mode
+     - -1.530
+     - -655.1
+     - not run
+     - not routed
+     - not routed
+     - 121,806
+     - 3916.32 x 2449.44
+     - `Release run 2: the mended RTL routed to GDS <release2.rst>`_

@@ -10,52 +10,53 @@ access port, and a fixed outline with a northeast keep-out for the chip's
 eFuse bank.
 
 **Status: not signed off.** The RTL is complete at full size and every run
-of the bench passes on it. The block has been taken to GDS once (run
-release1, RTL of commit 513a131): detailed routing ends with no violation
-and no antenna violation, and sign-off passes placement, antenna, the grid,
-the gate-level bench runs, structure and the equivalence of the synthesised
-and routed netlists on it. Open on that layout: setup (-1.186 ns at global
-routing against -0.43 ns), core_clk skew at the slow corner (0.688 ns
-against 0.6 ns with routed parasitics), trunk segments drawn at single
-width, one VDD-VSS short in LVS, a difference between the RTL and the
-netlist in 36 registers and 224 macro inputs, and DRC, power, IR drop and
-supply EM, which the whole sign-off run did not reach because it ran out of
-memory. Two of the bench's goals miss: the output rate is 0.994 of one beat
-per cycle in test=workload against 1.0, and the latency reaches 60 cycles
-against 14 in test=latency's runs of four to twelve granted segments of 9
-to 16 bytes back to back, and 15 cycles in a group whose second granted
-segment holds one byte, too few to complete a MAC header. The mutant check misses its bar. Every open
-item is listed with its figure in `signoff/pending`, and run release1's
-record is `runs/release1.rst`.
+of the bench passes on it. The latest layout is run release2 (RTL of commit
+bb5948e): detailed routing ends with no violation, and one antenna
+violation is left after five repair rounds. On it sign-off passes size,
+structure, the equivalence of the synthesised and routed netlists, the
+clock-domain crossings and placement. Open on that layout: the antenna
+violation, setup (-1.148 ns at global routing against -0.43 ns), core_clk
+skew at the slow corner (0.667 ns against 0.6 ns with routed parasitics),
+trunk segments drawn at single width, and the checks listed in
+`signoff/pending` with their figures. The present RTL (commit 059ec2a and
+later) adds the latency and timing rounds to release2's RTL and has been
+placed only, at -1.530 ns (TNS -655 ns, run int8), against the -1.441 ns
+listed before the repairs. Two of the bench's goals miss: the output rate
+is 0.994 of one beat per cycle in test=workload against 1.0, and the
+latency reaches 60 cycles against 14 in test=latency's runs of four to
+twelve granted segments of 9 to 16 bytes back to back, and 15 cycles in a
+group whose second granted segment holds one byte, too few to complete a
+MAC header. The mutant check misses its bar. Run release2's record is
+`runs/release2.rst`.
 
-![Layout after global routing](runs/layout.png)
+![Routed layout of run release2](runs/layout.png)
 
-*Global-routing database of run route-pdn (`runs/route-pdn.rst`, RTL of run int4, trial settings): two columns of four
+*Routed database of run release2 (`runs/release2.rst`): two columns of four
 payload banks west with the 300 um gap between them, kept free of cells
 between the middle rows, the reorder and state memories stacked south of
 the keep-out (northeast), the link memory beside the lower payload row,
-cells in grey.*
+cells and wiring in grey.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: placed -1.346 ns (TNS -485 ns, ideal clocks); on the RTL of commit 513a131, -0.79 ns (TNS -259 ns) after the tree and its repair with placement parasitics and -1.186 ns after repair at global routing with global-route parasitics; not yet read by sign-off with extracted parasitics | timing13 (`runs/timing11.rst`), release1 (`runs/release1.rst`) |
-| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,597 logic cells besides buffers and ties (sign-off's size check passes), 121,019 placed instances | timing13 |
+| Clock | 8.51 ns (117.5 MHz) at 1.08 V, 125 C; placed WNS no worse than -0.43 ns | missed: the present RTL places at -1.530 ns (TNS -655 ns, 1,846 failing endpoints, ideal clocks); release2's RTL placed at -1.859 ns and read -0.64 ns (TNS -135 ns) after the tree and its repair, and -1.148 ns after repair at global routing | int8, release2 (`runs/release2.rst`) |
+| Size | about 31,000 placed instances; synthesis at most 93,000 logic cells | 91,389 logic cells besides buffers and ties (sign-off's size check passes), 121,806 placed instances | int8 |
 | Channel contexts | 12 to 24, set from the placed count | 12, the least allowed, since every count is far above the plan | `runs/trial-16.rst`, `runs/speed-12.rst` |
 | Throughput in and out | 1.0 beat per cycle | in 1.000; out 0.994, missed, over every stretch of at least 200 cycles in which a complete frame has waited 300 cycles or more (24,107 cycles in five stretches); stored frames over segments with fewer than 8 payload bytes or after a frame of 8 bytes or fewer of their flow may pause, as the interface allows, and test=reorder checks that no other stored frame does | test=workload, test=reorder on RTL |
 | Latency | 14 cycles at most | missed: 60 cycles, 13 of 298 frames over 14, twelve in runs of four to twelve granted segments of 9 to 16 bytes back to back and one (15 cycles) in a group whose second granted segment holds one byte, too few to complete a MAC header | test=latency on RTL |
-| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3917.76 x 2449.44 um, from the synthesised area at 52% | timing13 |
+| Outline | 1.6:1, 52% utilisation over the core less the keep-out | die 3916.32 x 2449.44 um, from the synthesised area at 52% (3908.64 x 2441.88 um in release2) | int8 |
 | Keep-out | northeast, 12% of the outline | placed and checked by `scripts/check_floorplan.py` | CI |
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
-| Skew, insertion | 0.6 ns, 3.0 ns | skew missed: 0.688 ns and 2.844 ns at the slow corner with routed parasitics, 0.333 ns and 1.348 ns at the fast one; with placement parasitics the slow insertion was 3.047 ns | release1, `make clock-check` |
-| Global routing | no overflow | no overflow at extra iteration 31; detailed routing ends with no violation after nine passes and two antenna rounds | release1 |
+| Skew, insertion | 0.6 ns, 3.0 ns | skew missed: 0.667 ns and 2.749 ns at the slow corner with routed parasitics, 0.319 ns and 1.320 ns at the fast one; with placement parasitics the same tree gave 0.430 ns and 2.956 ns | release2, `make clock-check` |
+| Global routing | no overflow | no overflow at extra iteration 16; detailed routing ends with no violation after nine passes, and five antenna rounds leave one violation | release2 |
 | Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | not judged: the whole sign-off run on release1 ran out of memory before it | |
 | Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; needs the whole sign-off run's currents, which release1 has not given | |
-| BIST | passes on the final netlist | passes on RTL (test=bist) and on the synthesised and placed netlists (`make bist-netlist`); no final netlist yet | speed |
-| Scan | eight chains, flushed in simulation | eight chains of 2,715 and 2,716 flops flushed (`make scan-shift`) | speed |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item), 18 of 20 | sign-off at commit 79e1ef5 of the bench |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.7% of branches | sign-off at commit 102aa7c |
+| BIST | passes on the final netlist | passes on RTL (test=bist) and on run release2's routed netlist, with each of the 13 macros broken in turn reported alone (`make bist-netlist`) | release2 |
+| Scan | eight chains, flushed in simulation | eight chains of 3,056 and 3,057 flops flushed on run release2's routed netlist (`make scan-shift`) | release2 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item; none of the five survivors shows at the ports), 18 of 20 | sign-off at commit 1fe0858 |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | sign-off at commit 71c18da |
 
 ## Layout of the repository
 
