@@ -105,8 +105,17 @@ moved on by then.
      - Result
    * - size, structure, equiv, crossings
      - pass
-   * - placement
+   * - gatesim
+     - pass: the 24 items of the bench runs on the routed netlist
+   * - rtl
+     - pass (the open item from run release1 is removed)
+   * - placement, grid, power
      - pass
+   * - lvs
+     - open: 11 of 12 items pass; one short between VDD and VSS at the
+       supply pins of ``_166583_`` (3058.32, 493.29), in the cell rows
+       between the two reorder-slot memories, near where run release1 had
+       its one short (3030.96, 531.09)
    * - antenna
      - fail: the one net above
    * - ``make clock-check``, routed parasitics
@@ -141,3 +150,8 @@ After the layout started, the latency and timing rounds were merged
 with 1,846 failing endpoints and 91,389 logic cells, against -1.859 ns and
 TNS -1,661 ns for release2's RTL. It has not been taken through the tree
 or routing.
+
+Sign-off's DRC, and its ir, slack, corners, parasitics, clocks, electrical,
+sdc, constrained, exceptions, routing and macros checks, had not finished
+when this record was written, about 40 minutes after they started, so
+supply EM has no currents to read yet.

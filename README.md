@@ -13,11 +13,13 @@ eFuse bank.
 of the bench passes on it. The latest layout is run release2 (RTL of commit
 bb5948e): detailed routing ends with no violation, and one antenna
 violation is left after five repair rounds. On it sign-off passes size,
-structure, the equivalence of the synthesised and routed netlists, the
-clock-domain crossings and placement. Open on that layout: the antenna
+structure, the equivalence of the routed netlist with the synthesised one
+and with the RTL, the clock-domain crossings, the bench runs on the routed netlist, placement,
+the power grid and power. Open on that layout: the antenna
 violation, setup (-1.148 ns at global routing against -0.43 ns), core_clk
 skew at the slow corner (0.667 ns against 0.6 ns with routed parasitics),
-trunk segments drawn at single width, and the checks listed in
+trunk segments drawn at single width, one VDD-VSS short in LVS in the cell
+rows between the two reorder-slot memories, and the checks listed in
 `signoff/pending` with their figures. The present RTL (commit 059ec2a and
 later) adds the latency and timing rounds to release2's RTL and has been
 placed only, at -1.530 ns (TNS -655 ns, run int8), against the -1.441 ns
@@ -51,11 +53,11 @@ cells and wiring in grey.*
 | Port budgets | 3.4 ns in, 4.25 ns out, 9 ns register port | `signoff run --early` passes sdc, constrained and exceptions in all four modes | CI |
 | Skew, insertion | 0.6 ns, 3.0 ns | skew missed: 0.667 ns and 2.749 ns at the slow corner with routed parasitics, 0.319 ns and 1.320 ns at the fast one; with placement parasitics the same tree gave 0.430 ns and 2.956 ns | release2, `make clock-check` |
 | Global routing | no overflow | no overflow at extra iteration 16; detailed routing ends with no violation after nine passes, and five antenna rounds leave one violation | release2 |
-| Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | not judged: the whole sign-off run on release1 ran out of memory before it | |
-| Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; needs the whole sign-off run's currents, which release1 has not given | |
+| Static IR drop | 1.6% at peak power (64-byte segments, the window peak_from_ns to peak_to_ns of test=workload) | not judged: sign-off's ir check on run release2 had not finished when this table was written (its power check passes) | |
+| Supply EM | 60% of the LEF DC limit at 1.25 x peak | `make supply-em` written and shown failing on bad inputs; needs the currents of sign-off's ir check, which run release2 has not yet given | |
 | BIST | passes on the final netlist | passes on RTL (test=bist) and on run release2's routed netlist, with each of the 13 macros broken in turn reported alone (`make bist-netlist`) | release2 |
 | Scan | eight chains, flushed in simulation | eight chains of 3,056 and 3,057 flops flushed on run release2's routed netlist (`make scan-shift`) | release2 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item; none of the five survivors shows at the ports), 18 of 20 | sign-off at commit 1fe0858 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open item; two survivors of the timing round have no better test yet, the rest do not show at the ports), 17 of 20 | sign-off at commit 059ec2a |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | sign-off at commit 71c18da |
 
 ## Layout of the repository
