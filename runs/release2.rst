@@ -118,6 +118,10 @@ moved on by then.
        its one short (3030.96, 531.09)
    * - antenna
      - fail: the one net above
+   * - drc (the kit's main rules, 2,715 s)
+     - open: 3 of 6 items pass; TopVia1 width (TV1.a, 3,461 markers) and
+       spacing (TV1.b, 26,636), and Metal5 space or notch (M5.b, 905), all
+       in the power grid's straps between Metal5 and TopMetal1
    * - ``make clock-check``, routed parasitics
      - fail: core_clk skew 0.667 ns at the slow corner (insertion 2.749 ns,
        earliest pin ``u_extractor.candidate[2]``); 1.320 and 0.319 ns at the
@@ -151,7 +155,7 @@ with 1,846 failing endpoints and 91,389 logic cells, against -1.859 ns and
 TNS -1,661 ns for release2's RTL. It has not been taken through the tree
 or routing.
 
-Sign-off's DRC, and its ir, slack, corners, parasitics, clocks, electrical,
+Sign-off's ir, slack, corners, parasitics, clocks, electrical,
 sdc, constrained, exceptions, routing and macros checks, had not finished
 when this record was written, about 40 minutes after they started, so
 supply EM has no currents to read yet.

@@ -19,7 +19,8 @@ the power grid and power. Open on that layout: the antenna
 violation, setup (-1.148 ns at global routing against -0.43 ns), core_clk
 skew at the slow corner (0.667 ns against 0.6 ns with routed parasitics),
 trunk segments drawn at single width, one VDD-VSS short in LVS in the cell
-rows between the two reorder-slot memories, and the checks listed in
+rows between the two reorder-slot memories, DRC markers on the power
+grid's TopVia1 and Metal5 (three rules), and the checks listed in
 `signoff/pending` with their figures. The present RTL (commit 059ec2a and
 later) adds the latency and timing rounds to release2's RTL and has been
 placed only, at -1.530 ns (TNS -655 ns, run int8), against the -1.441 ns
